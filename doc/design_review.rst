@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported only faults they could show. A second reading of the plan, later,
+added R13 to R15. Every finding below changed the plan. The last column
+names the test or run that shows the fix; a finding marked open still
+needs that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A C-mode header ends in the T-mode sync word, so the T template claims
+       a context and the C detection 32 ticks later, of the other mode,
+       matches nothing and is dropped when the contexts are full.
+     - The merge ignores the mode: bin within 2, tick within the window of
+       the first detection. The demodulator decides the mode from the 16
+       chips after the T sync word.
+     - Bench run review: C-mode frames with seven contexts busy.
+   * - R2
+     - high
+     - Two new frames detected in adjacent cycles both see one context free
+       in S3, since the first claim writes its tag only in S4. One frame is
+       lost without a count.
+     - The claim sets valid in S3, and S2 also compares against claims in S3
+       and S4.
+     - Murphi claim model; bench run review: two frames detected in adjacent
+       cycles.
+   * - R3
+     - medium
+     - The claim's first ring read competes with the demodulator's reads in
+       no stated order, and the word has nowhere to land.
+     - Ring order writer, claim, demodulator. The word lands in the
+       context's start-word register. The slot budget counts writer and
+       claim cycles.
+     - Murphi replay model; scheduler unit bench, six cycles from detection
+       to ring read.
+   * - R4
+     - medium
+     - One 32-bit header word cannot hold the tick with length, mode, bin,
+       offset and level.
+     - Two header words, the tick alone in the second. The longest frame
+       takes 66 words.
+     - Bench run review: every header field of a maximum-length frame.
+   * - R5
+     - medium
+     - Eight maximum-length frames ending together need 528 FIFO words of
+       512, and dropping one loses a frame while the host is reading.
+     - The commit waits for room. The frame stays in staging and its
+       context stays busy.
+     - Bench run review: maximum-length frames with a slow host.
+   * - R6
+     - high
+     - On the ring and queue macros, turned R90 and R270, the Metal4 supply
+       stripes run east to west beside Metal5, so Metal5 straps cannot reach
+       them. VDD! lies only in a 39 um strip at the pin edge.
+     - Vertical TopMetal1 straps on the pin geometry of the turned macros,
+       one VDD strap inside the strip, stacked vias to Metal4.
+     - Floorplan run: check_power_grid, and the sign-off grid and macro
+       checks on the placed database.
+   * - R7
+     - medium
+     - The 72 um channel between the ring banks has no row left after two
+       40 um halos, yet sample_in and the channelizer were placed in it.
+     - The channel carries only the sample-bus wires. Both units sit east
+       of the ring halo.
+     - Placement run and its layout picture.
+   * - R8
+     - medium
+     - The word clock is free-running. At 100 ppm a fixed 575-cycle tick
+       slips a word every 1,250 ticks, and a strobe near a boundary moves a
+       word into the next tick.
+     - A tick starts at every eighth accepted word. Every unit budgets
+       against the shortest tick, 572 cycles.
+     - Bench run ppm: 100 ppm fast and slow with strobe jitter, sweep within
+       the tick.
+   * - R9
+     - low
+     - The plan's 1,720 um core gave 51.5% by its own formula and 50.4% by
+       the sign-off command's.
+     - Utilization is defined (cells without fill and decap, plus macros,
+       over the core less the keep-out), and the core edge follows from the
+       measured area.
+     - The floorplan check script on each placed database.
+   * - R10
+     - high
+     - BIST ownership held in a TAP register survives rst_n. With trst_n
+       high at power-up it can come up set, and every DOUT goes unknown.
+     - Ownership is a clk-domain flop that rst_n clears and only a
+       synchronized TAP start sets.
+     - Four-state reset simulation with trst_n high; bench run bist: BIST,
+       rst_n, then reception.
+   * - R11
+     - medium
+     - Macros keep their contents through rst_n, so the first 64 ticks
+       correlate stale history, and a replay can start at a word not written
+       since the reset.
+     - Detections wait 64 ticks after rst_n. The replay start is clamped to
+       the first word written since the reset.
+     - Bench runs resets and bist: a frame after a reset in mid-traffic and
+       after BIST.
+   * - R12
+     - medium
+     - rst_n ending while spi_cs_n is low released the SPI flops at an
+       arbitrary spi_sclk phase.
+     - The SPI domain stays in reset until spi_cs_n has been high and leaves
+       it on the next fall.
+     - Bench run review: rst_n in a FIFO read burst, then a clean transfer.
+   * - R13
+     - high
+     - A strong C-mode frame matches a shifted T template 4 ticks early and
+       claims a context. Its exact C match comes 36 ticks after that first
+       detection, outside a 34-tick window, and claims a second context. The
+       host receives the frame twice.
+     - The window is 40 ticks: 4 early, 32 between the templates and 4
+       late.
+     - Scheduler unit bench; bench run review: strong C-mode frames at
+       several timing shifts, received once.
+   * - R14
+     - high
+     - A claim sets valid in S3, but the start word lands only after S8. A
+       slot that ends in between can serve the context with the previous
+       frame's bin and start word.
+     - A ready bit per context, set when the start word lands. The
+       demodulator serves only ready contexts.
+     - Murphi claim model (serve before ready is its planted fault);
+       scheduler unit bench.
+   * - R15
+     - medium
+     - A stronger later detection of a C-mode frame moved the tag's tick by
+       32 ticks, so the reported arrival time depended on noise, and the
+       match window lost its start.
+     - The first tick is kept for matching only. The arrival time is the
+       ring word in which the demodulator finds the end of the T-mode sync
+       word, in both modes.
+     - Bench run review: identical strong C-mode frames with different
+       noise report the same tick.

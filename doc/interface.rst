@@ -1,0 +1,346 @@
+Interface
+=========
+
+makalu-wmrx receives Wireless M-Bus frames of the T and C modes from an
+external sub-GHz transceiver and hands them to a host over SPI. The
+transceiver delivers 8-bit I and Q words on a strobed bus. Frames are found
+in 24 frequency-offset bins, demodulated by up to eight contexts at once and
+queued with their arrival time until the host reads them. This note gives
+what is seen at the pins and in the registers. Internal structure is in the
+plan.
+
+Pins
+----
+
+All signal pads are 1.2 V core-side cells of the kit's I/O library.
+Inputs use the plain input pad and outputs the 16 mA output pad. We assume a
+10 pF board load on each output.
+
+======================  =====  ======  ==========================================
+pin                     dir    side    function
+======================  =====  ======  ==========================================
+clk                     in     south   core clock, 115 MHz
+rst_n                   in     south   chip reset, active low, asynchronous
+sample_data[7:0]        in     west    sample word; scan inputs in test mode
+sample_strobe           in     west    rises once for each sample word
+sample_iq               in     west    1 for an I word, 0 for a Q word
+spi_sclk                in     east    SPI clock, up to 20 MHz, idle low
+spi_cs_n                in     east    SPI chip select, active low
+spi_mosi                in     east    SPI data in
+spi_miso                out    east    SPI data out, 0 when not selected
+irq                     out    east    interrupt, active high, level
+status[7:0]             out    east    context busy flags; scan outputs in test mode
+tck                     in     north   JTAG clock, up to 10 MHz
+tms                     in     north   JTAG mode select
+tdi                     in     north   JTAG data in
+tdo                     out    north   JTAG data out, launched on the falling tck edge
+trst_n                  in     north   JTAG reset, active low, asynchronous
+test_mode               in     north   1 selects scan (shift and capture)
+scan_en                 in     north   1 shifts the scan chains
+======================  =====  ======  ==========================================
+
+The remaining 32 pads are supplies: six core VDD/VSS pairs (two north, two
+south, one east, one west) and twenty I/O supply pads.
+
+Clocks
+------
+
+clk, spi_sclk and tck are asynchronous to each other. Every signal that
+crosses between them is synchronized or held stable under a handshake.
+
+Resets
+------
+
+========  =====================================  ===========================================
+reset     what it resets                          release
+========  =====================================  ===========================================
+rst_n     the clk domain and the SPI domain       clk domain: two clk edges after rst_n rises
+                                                  SPI domain: see below
+spi_cs_n  the SPI shift state (high level)        the falling edge of spi_cs_n
+trst_n    the JTAG TAP alone                      at once, next tck edge is valid
+========  =====================================  ===========================================
+
+rst_n returns every register of the core to its reset value, stops a running
+march test, and returns all memories to their functional ports. It does not
+clear the memories. After rst_n the chip ignores detections until 64 ticks
+(320 us) of samples have been written, so that history left from before the
+reset, or from a march test, cannot start a frame. The tick counter restarts
+at 0.
+
+The SPI domain stays in reset after rst_n ends until spi_cs_n has been seen
+high, and leaves reset on the next falling edge of spi_cs_n. So a reset that
+ends in the middle of a transfer ignores the rest of that transfer, and the
+next transfer works. spi_cs_n must stay high for at least 100 ns before the
+first transfer after rst_n, and for at least 50 ns between transfers.
+
+spi_cs_n high resets the SPI shift state alone: the bit count, the shift
+registers and the transfer's command. Registers are not touched.
+
+trst_n resets the TAP to Test-Logic-Reset with IDCODE selected. It does not
+stop a march test that is running. A march test's result stays readable.
+
+While a domain is in reset its port accepts nothing: sample words are
+ignored, spi_miso reads 0 and MOSI bits are ignored, and TDO is 0.
+
+In test mode (test_mode = 1) the reset synchronizer is bypassed, rst_n acts
+directly on every flop of the core, and spi_cs_n resets nothing.
+
+Sample bus
+----------
+
+Each word is 8 bits, two's complement. The transceiver sends I and Q words
+alternately at 1.6 Mwords/s, so complex samples arrive at 800 kS/s. The word
+rate may be 100 ppm off nominal and is not locked to clk.
+
+- sample_data and sample_iq are stable from 300 ns before to 300 ns after
+  each rising edge of sample_strobe. The strobe is high for at least 100 ns
+  and low for at least 100 ns.
+- The strobe is synchronized on chip (two clk stages), so a word is taken
+  3 to 4 clk cycles after the strobe rises.
+- A complex sample is an I word (sample_iq = 1) followed by a Q word
+  (sample_iq = 0). A Q word that does not follow an I word is dropped. An I
+  word that follows an I word replaces it.
+- Every four complex samples form one capture-ring word, and one tick. The
+  tick counter counts ring words from 0 after rst_n. Ring word T holds
+  complex samples 4T to 4T + 3.
+
+Received frames
+---------------
+
+The chip receives the T mode (meter to other, 3-of-6 coding, frame format A)
+and the C mode (meter to other, NRZ, frame formats A and B) at 100 kchip/s
+with plus or minus 50 kHz deviation. A chip of 1 is the upper frequency.
+Frames may arrive at any offset within plus or minus 48 kHz of the nominal
+carrier, and up to eight may be in progress at once.
+
+- Every block CRC is checked (CRC-16, polynomial 0x3D65, initial value 0,
+  final complement). A frame with a failing CRC, or with an invalid 3-of-6
+  code, is dropped and counted in CRC_ERRORS.
+- A frame is queued only once all its blocks have passed. Its stored bytes
+  are the frame's bytes from the L field on, with every CRC removed. The
+  longest stored frame has 256 bytes.
+- A frame that finds no free context is lost and counted in LOST.
+- A context that falls too far behind the writer (the capture ring holds
+  5.12 ms) aborts its frame and counts it in OVERRUNS. This does not happen
+  under any load that the chip is specified for.
+- The demodulator decides the mode from the 16 chips that follow the T-mode
+  sync word: 0101010000111101 is C mode format A, 0101010011001101 is C mode
+  format B, and anything else is T mode.
+
+Frame queue
+-----------
+
+Each queued frame is a record of 32-bit words: two header words and then the
+stored bytes, four to a word, the first byte in bits 7:0. The last word is
+padded with zeros. A frame of n stored bytes takes 2 + ceil(n/4) words. The
+queue holds 512 words, so eight frames of the longest length do not fit at
+once. A finished frame waits for room while its context stays busy, and
+no frame is lost as long as the host keeps reading.
+
+Header word 0:
+
+=======  ============  ==========================================================
+bits     field         meaning
+=======  ============  ==========================================================
+8:0      length        stored bytes, 1 to 256
+10:9     mode          0 T mode, 1 C mode format A, 2 C mode format B
+15:11    bin           offset bin that the demodulator used (0 to 23)
+23:16    offset        fine frequency offset found by the demodulator, signed,
+                       in units of 48.83 Hz (800 kHz / 2^14) from the bin centre
+31:24    level         detection level, 8-bit pseudo-logarithm of the strongest
+                       correlation (see the plan)
+=======  ============  ==========================================================
+
+Bin k is centred on (k - 11.5) x 4003.9 Hz. Header word 1 is the arrival
+time: the tick number (units of 5 us) of the ring word in which the
+demodulator found the end of the T-mode sync word. Both modes report the same
+point, so two copies of one frame report the same time whatever their
+strength.
+
+Records enter the queue whole. The host sees a record only after all of its
+words have been written.
+
+SPI
+---
+
+The chip is an SPI slave in mode 0: spi_sclk idles low, the chip samples
+spi_mosi on the rising edge and launches spi_miso on the rising edge, and
+the host samples spi_miso on the next rising edge. Each bit thus has a whole
+period less the 25 ns output budget. Bytes are sent MSB first.
+
+A transfer starts with spi_cs_n falling, at least 25 ns before the first
+rising edge of spi_sclk. The first byte is a command: bit 7 is 1 for a write
+and 0 for a read, bits 6:0 are the register address.
+
+- Write: every following byte is written to the address, then address + 1,
+  and so on.
+- Read: the second byte is a dummy byte (spi_miso is 0 during it, MOSI is
+  ignored). Every following byte returns the register at the address, then
+  address + 1, and so on.
+- FIFO_DATA (0x10) does not increment: a burst on it returns successive
+  queue bytes. A queue byte is removed once the host has clocked all eight of
+  its bits. A transfer that ends early removes nothing more.
+- Reading FIFO_DATA with the queue empty returns 0 and removes nothing.
+- Registers that do not exist read 0, and writes to them or to read-only
+  registers are ignored.
+- spi_miso is 0 while spi_cs_n is high and during the command byte.
+
+A written byte takes effect within 10 clk cycles after the rising edge that
+carried its last bit. A read byte is fetched from the core while the byte
+before it is being shifted out.
+
+Registers
+---------
+
+=======  =============  ====  =========  ====================================================
+addr     name           type  reset      contents
+=======  =============  ====  =========  ====================================================
+0x00     ID             RO    0x57       chip identifier
+0x01     VERSION        RO    0x01       design version
+0x02     CONTROL        RW    0x07       bit 0 RX_EN: detections may claim contexts;
+                                         bit 1 IRQ_FIFO: irq on a non-empty queue;
+                                         bit 2 IRQ_LOSS: irq on a counted loss;
+                                         bit 3 PAUSE: the demodulator serves no context
+0x03     THRESHOLD      RW    0x20       detection threshold (see the plan)
+0x04     STATUS         RO    -          bit 0 queue not empty; bit 1 LOSS (LOST, CRC_ERRORS or
+                                         OVERRUNS not zero); bit 2 BIST owns the memories;
+                                         bit 3 history still filling after reset
+0x05     BUSY           RO    0x00       context busy flags, as on status[7:0]
+0x06     FIFO_WORDS_LO  RO    0x00       words in the queue, bits 7:0; reading it
+                                         takes a snapshot of bits 9:8 for FIFO_WORDS_HI
+0x07     FIFO_WORDS_HI  RO    0x00       bits 9:8 of the snapshot
+0x08     FRAMES         RC    0x00       frames queued
+0x09     LOST           RC    0x00       detections dropped with no free context
+0x0A     CRC_ERRORS     RC    0x00       frames dropped by a CRC or coding error
+0x0B     OVERRUNS       RC    0x00       contexts aborted by overrun
+0x0C     NO_SYNC        RC    0x00       contexts released without a sync word
+0x10     FIFO_DATA      RO    -          next queue byte
+0x14     TICK0          RO    0x00       tick counter bits 7:0; reading it takes a snapshot
+                                         of bits 31:8 for TICK1 to TICK3
+0x15     TICK1          RO    0x00       snapshot bits 15:8
+0x16     TICK2          RO    0x00       snapshot bits 23:16
+0x17     TICK3          RO    0x00       snapshot bits 31:24
+0x18     SWEEP_LO       RO    0x00       longest correlator sweep since rst_n, clk cycles,
+                                         bits 7:0; reading it takes a snapshot of bits 9:8
+0x19     SWEEP_HI       RO    0x00       bits 9:8 of the snapshot
+=======  =============  ====  =========  ====================================================
+
+PAUSE is a test aid. Contexts keep their frames while it is set, and one
+that falls 1008 words behind the writer aborts with an overrun, which no
+specified load can otherwise cause.
+
+RC counters are 8 bits, saturate at 255, and are cleared by a write of any
+value. When a clear and an event land in the same clk cycle, the clear acts
+first and the event is counted, so the counter reads 1.
+
+CRC_ERRORS and NO_SYNC also count contexts that a false detection started.
+An FSK frame is detected in bins up to 50 kHz from its centre, and noise can
+match a template now and then. Such a context usually ends without a sync
+word, but it can find a false one and then fail its CRC. So CRC_ERRORS is a
+measure of channel quality, and a frame is lost only when it is missing from
+the queue.
+
+LOST counts detections, not frames. A frame that finds every context busy is
+usually detected in several ticks and bins, and each of those counts.
+
+Interrupt and status pins
+-------------------------
+
+irq = (queue not empty and IRQ_FIFO) or (LOSS and IRQ_LOSS). It follows the
+condition within a few clk cycles and is not latched. status[k] is high while
+context k holds a frame. Both are quasi-static and change at most once a
+clk cycle.
+
+JTAG
+----
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures 0001. It has no boundary-scan register. TDO changes on the falling
+edge of tck.
+
+=============  =====  ========  ===================================================
+instruction    code   DR bits   action
+=============  =====  ========  ===================================================
+IDCODE         0001   32        0x15742001 (reset instruction)
+BIST_START     1000   1         Update-DR with a 1 starts one march pass
+BIST_STATUS    1001   80        march result, captured in Capture-DR, read only
+BYPASS         1111   1         bypass; every other code also selects bypass
+=============  =====  ========  ===================================================
+
+BIST_STATUS, bit 0 shifted out first:
+
+=======  ===========================================================
+bits     contents
+=======  ===========================================================
+0        done: the last pass has finished
+1        running
+7:2      fail flags: ring0, ring1, history, context, queue0, queue1
+16:8     first failing address of ring0
+25:17    first failing address of ring1
+34:26    first failing address of history
+43:35    first failing address of context (bits 40:35 used)
+52:44    first failing address of queue0
+61:53    first failing address of queue1
+63:62    0
+79:64    clk cycles of the last pass, saturating at 65535
+=======  ===========================================================
+
+A failing address is valid only where its fail flag is set, and is 0
+otherwise.
+
+BIST procedure
+--------------
+
+1. Hold the chip in functional mode (test_mode = 0) with clk running. rst_n
+   must be high.
+2. Load BIST_START, shift a 1 through Shift-DR, and pass Update-DR. The start
+   crosses to clk and the march begins within 5 clk cycles. From then on the
+   six memories belong to the march, and the receiver's data is lost.
+3. Load BIST_STATUS and read it until done is 1. One pass takes about 5,200
+   clk cycles (45 us at 115 MHz).
+4. Read the fail flags and addresses. A pass with no fail flag set is a good
+   chip.
+5. Pulse rst_n to return the memories to the receiver. The chip then refills
+   its history for 64 ticks before it detects frames again.
+
+A start while a pass runs is ignored. A start after a pass runs it again.
+
+Test mode
+---------
+
+==========  ========  =======  ================================================
+mode        test_mode scan_en  pins
+==========  ========  =======  ================================================
+functional  0         0        as above
+shift       1         1        chains shift on clk and spi_sclk, tied together
+                               by the tester at 25 MHz; sample_data[k] enters
+                               chain k and status[k] leaves it
+capture     1         0        one clock pulsed at a time at its own rate
+==========  ========  =======  ================================================
+
+Every flop except the TAP's is on one of the eight chains. The chain order
+and lengths are written out by the flow for the test engineer.
+
+Where requests meet
+-------------------
+
+=====================================  ===============================================
+requests                               outcome
+=====================================  ===============================================
+ring writer, claim read and            writer first, then the claim, then the
+demodulator read in one cycle          demodulator; the losers wait a cycle
+two detections of one frame in         one context; the second updates it or is dropped
+adjacent cycles
+two detections of different frames     two contexts, lowest free first
+in adjacent cycles
+detection with no free context         dropped, LOST counts it
+counter clear and event together       clear first, then the event counts (reads 1)
+SPI write of CONTROL or THRESHOLD      takes effect between detections; a
+during a sweep                         detection in flight uses the old value
+queue read and frame commit            the read sees only whole records
+frame ready while the queue is full    waits, its context stays busy
+BIST start and receiver traffic        the march takes the memories; traffic is lost
+rst_n during a march                   the march stops; memories return to the receiver
+trst_n during a march                  the march goes on and its result stays readable
+spi_cs_n high in a burst               the transfer ends; registers keep their values
+=====================================  ===============================================

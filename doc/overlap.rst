@@ -1,0 +1,117 @@
+Overlapping frames
+==================
+
+A T-mode or C-mode frame is sent at 100 kchip/s with plus or minus 50 kHz
+deviation, so it occupies about 200 kHz of spectrum. The offsets that the
+chip searches span only plus or minus 64 kHz. Every frame therefore covers
+the carrier of every other frame, and no bin or filter can separate two
+frames that are on air at the same time. The bins tell frames apart only at
+detection, because the 32-chip correlation falls off within a bin or two of
+the carrier. The demodulator's half-chip windows pass the whole band, so
+whatever else is on air during a frame's data reaches its discriminator.
+
+The figures below come from the receiver model in model/receiver.py, run
+from the repository root. Amplitudes are in codes of the 8-bit samples, and
+the noise has a standard deviation of 3 codes on I and on Q.
+
+Frames in a chain
+-----------------
+
+Frames that overlap only in preamble and postamble are all received. The
+workload case holds eight short frames, mixed in mode, at offsets at least
+12 kHz apart, each starting in the postamble of the one before. No data chip
+of any frame overlaps another frame's signal. They are on air from 0.625 ms
+to 14.609 ms.
+
+::
+
+    python3 model/run_model.py workload
+
+===  ==========  =====  ==========  =========  ===  =====  =====
+no   mode        L      offset      amplitude  bin  level  tick
+===  ==========  =====  ==========  =========  ===  =====  =====
+0    T           9      +54.53 kHz  40         29   186    221
+1    C format A  10     -42.24 kHz  18         5    171    593
+2    C format B  12     +18.26 kHz  25         20   177    949
+3    T           9      -17.70 kHz  32         11   182    1285
+4    C format A  9      +41.76 kHz  15         26   164    1657
+5    C format B  13     -54.53 kHz  22         2    175    1965
+6    T           9      +5.61 kHz   28         17   181    2317
+7    C format A  9      -30.03 kHz  20         8    174    2689
+===  ==========  =====  ==========  =========  ===  =====  =====
+
+The model receives all eight with correct bytes. With the scheduler's
+40-tick merge window, measured from a context's first detection, six of them
+are also queued a second time, because the T template already fires on the
+preamble up to 48 ticks before the sync word ends. Every offset lies within
+0.15 bin of a bin centre. Near the edge of a bin the correlation loses up to
+7 dB, and at the reset THRESHOLD of 0x60 a frame about 0.3 bin or more from
+a centre is not detected.
+
+Overlapping data
+----------------
+
+When the data of two frames overlap, at most the stronger is received. In
+the collide case a T-mode frame (amplitude 12.6) is detected and claims a
+context, and 60 chips later a C-mode frame 10 dB stronger starts over its
+data. The weak frame fails at its first invalid 3-of-6 code word and counts
+in CRC_ERRORS. The strong frame is received.
+
+::
+
+    python3 model/run_model.py collide
+
+We measured the capture margin with two frames of L = 20 that start within
+two chips of each other, at offsets at least 15 kHz apart and in random
+modes. The stronger frame has amplitude 40, and the other is weaker by the
+given difference. Each row is 40 trials.
+
+::
+
+    python3 model/run_model.py --capture --trials 40 --differences 2:10:1
+
+==========  ==================  ==============
+difference  stronger received   weaker received
+==========  ==================  ==============
+2 dB        2                   0
+3 dB        11                  0
+4 dB        31                  0
+5 dB        38                  0
+6 dB        40                  0
+7 to 9 dB   40 each             0
+==========  ==================  ==============
+
+The capture margin is 6 dB. From there on the stronger frame was received in
+every trial, and the weaker frame was never received.
+
+Eight frames at once
+--------------------
+
+A frame is received only when its power exceeds the sum of the other
+frames' power by the capture margin. At most one frame of any set can exceed
+the sum of the others at all, since the power of that frame alone is more
+than any other frame's. So of frames whose data overlap fully, at most one
+can be received. With eight frames at comparable levels every frame sees
+seven interferers, 8.5 dB more than its own power when the levels are
+equal, and none is received. This holds for any receiver of this bandwidth
+that recovers each frame on its own and treats the others as noise, because
+the interferers lie inside the frame's own spectrum and no filter removes
+them.
+
+::
+
+    python3 model/run_model.py --capture --frames 8 --trials 12 --differences 0:25:3
+
+=============================  ==================
+each of the other seven lower  strongest received
+=============================  ==================
+0 to 12 dB                     0 of 12
+15 dB                          7 of 12
+18 to 24 dB                    12 of 12
+=============================  ==================
+
+The strongest of eight is received once it leads each of the others by
+18 dB, which puts it 9.5 dB above their sum. No weaker frame was received in
+any trial. The eight contexts therefore serve frames that overlap in time
+at their headers and postambles, and frames whose replay lags the writer,
+not frames whose data are on air together.

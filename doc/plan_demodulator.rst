@@ -1,0 +1,285 @@
+Demodulator
+===========
+
+One datapath serves the eight contexts in turn. A slot takes one context,
+loads its state from the context macro, reads two ring words, runs their
+eight raw samples through the NCO, the half-chip windows and the chip
+decisions, decodes any finished byte, and stores the state again. This note
+adds to the Demodulator section of the plan and rules where the two differ
+(see Changes to the plan).
+
+The unit is ``demodulator`` with the sub-modules ``demod_datapath`` (samples,
+discriminators, loops), ``demod_decoder`` (hunt, mode, line codes, blocks,
+CRC), ``three_of_six`` and ``crc16``. The sine table is the channelizer's
+(``makalu_pkg::sine``).
+
+Scheduling
+----------
+
+A context is eligible when ``ctx_valid``, ``ctx_ready`` and no commit is
+pending, it is not in the slot now running, it was not released in the
+previous cycle, and both of its next ring words have been written. With the
+read pointer ``r`` kept modulo 1024 per context and ``d = (tick_count - r)
+mod 1024``, the words are written unless ``d`` is 0 or 1023.
+
+- A scan looks at one context a cycle and holds the first eligible one as the
+  candidate. After a slot starts, the scan resumes at the context after the
+  one taken, so service is round robin.
+- While ``ctx_new`` is high the context's read pointer follows ``ctx_start``.
+- A slot starts in the first cycle that the datapath is idle, a candidate is
+  held, and ``bist_own`` and ``pause`` (CONTROL bit PAUSE) are low. A context
+  left behind during a pause is tested for overrun at its next slot start.
+- If ``d >= 1008`` when the slot starts, the slot does nothing else. The
+  context is released and ``overrun_pulse`` is given in the next cycle.
+
+The first slot of a frame reads both of its words from the ring, like every
+other slot. ``ctx_ready`` rises two cycles after ``ctx_valid``, once the read
+pointer holds the final ``ctx_start``, so no stale tag or pointer is ever
+served.
+
+Slot sequence
+-------------
+
+Cycle 0 is the cycle in which the slot starts. The ring request is raised and
+held until ``dm_grant``. The four state words are read in cycles 1 to 4 and
+arrive from the capture register in cycles 3 to 6. A new context reads
+nothing and takes fixed initial words in the same cycles.
+
+==========  =============================================================
+cycle       work
+==========  =============================================================
+0           slot starts, overrun test, ``ctx_init`` for a new context
+1 to 4      context macro reads words 0 to 3 (ring granted at best in 1)
+3           ring data arrives (``dm_valid``) when granted in cycle 1
+3 to 6      words 0 to 3 load, datapath words first
+5           datapath starts if the ring data has arrived
+6           first sample issued, then one sample every second cycle
+later       a sample that closes a chip holds the next issue 5 cycles more
+last + 1    four store cycles write words 0 to 3
+after       release, error and commit events in the cycle after the last store
+==========  =============================================================
+
+Eight samples need 15 issue cycles, and the chip decisions add 5 cycles each.
+A slot has one chip in the common case and two at most (after a window of
+3). The longest slot is 37 cycles when the ring grants in cycle 1 or 2. The
+writer is the only other requester and takes one cycle a tick, so a slot
+waits at most one cycle for the ring and takes at most 38 cycles, within the
+plan's 45. A slot whose frame ends stops issuing samples, so it is shorter.
+
+Context state
+-------------
+
+Context ``k`` owns words ``8k`` to ``8k + 3`` of the context macro. Words
+``8k + 4`` to ``8k + 7`` are not used. Every state word is written in every
+slot with all bits enabled. Signed fields are two's complement.
+
+=====  ========  =============  ================================================
+word   bits      field          meaning
+=====  ========  =============  ================================================
+0      15:0      phase          NCO phase of the next raw sample
+0      25:16     fine           fine offset, -328 to 328
+0      30:26     bin            bin used for the step
+0      48:31     acc_u          open window, I sum (18 bits)
+0      51:49     count          samples in the open window
+0      54:52     length         length of the open window, 3, 4 or 5
+0      55        half           1 while the open window is the second half
+0      56        last_chip      the previous chip
+0      58:57     tcount         timing counter, -1 to 1
+1      17:0      acc_v          open window, Q sum (18 bits)
+1      27:18     a_i            first half of the current chip, I
+1      37:28     a_q            first half of the current chip, Q
+1      47:38     bp_i           second half of the previous chip, I
+1      57:48     bp_q           second half of the previous chip, Q
+2      31:0      arrival        arrival tick
+2      47:32     crc            CRC register of the open block
+2      63:48     shift          last 16 chips, newest in bit 0
+3      1:0       state          0 hunt, 1 mode, 2 data, 3 finished
+3      8:2       chips          chip counter of the state
+3      10:9      mode           0 T, 1 C format A, 2 C format B
+3      18:11     L              length field
+3      27:19     index          stored bytes so far
+3      34:28     block_left     data bytes still to come in the block
+3      36:35     crc_phase      0 data, 1 CRC high byte, 2 CRC low byte
+3      63:52     dprev          previous D, shifted right by 8
+=====  ========  =============  ================================================
+
+A new context starts with every field 0 except ``length`` = 4. So the NCO
+phase is 0, the fine offset is 0, the integrator is empty, ``a`` and ``b'``
+are 0, and the frame state is the hunt.
+
+Arithmetic
+----------
+
+The reference model follows these rules bit for bit. Slot ``j`` of a frame
+processes ring words ``S + 2j`` and ``S + 2j + 1`` (``S`` is ``ctx_start``),
+samples 0 to 3 of the first word and then of the second, in the layout of the
+Sample input section of the plan.
+
+Each slot takes ``ctx_bin`` of the context in cycle 3, when word 0 loads. If
+it differs from the stored bin, the fine offset is set to 0 and the new bin
+is stored. A bin that the scheduler moves later in the slot takes effect at
+the next slot. The NCO step is ``328 bin - 164 (BINS - 1) + fine``, modulo 2^16.
+
+For each raw sample ``(x_I, x_Q)``, in order:
+
+#. ``p`` = bits 15:8 of the phase, ``cos = sine(p + 64)``, ``sin = sine(p)``.
+#. ``u = x_I cos + x_Q sin`` and ``v = x_Q cos - x_I sin``.
+#. The phase steps by the current step.
+#. ``U += u``, ``V += v``, ``count += 1``.
+#. If ``count = length``, the window closes: the half-chip value is
+   ``(U >>> 8, V >>> 8)``, then ``U = V = 0``, ``count = 0`` and
+   ``length = 4``. A first-half value is kept as ``a``. A second-half value
+   ``b`` makes a chip (below). ``half`` toggles.
+
+``|u|`` is at most 128 x 180 = 23,040, so a window of five sums to less than
+2^17 and a half-chip value lies in -450 to 450. The value is thus kept in 10
+bits. It equals the plan's 12-bit value, which never saturates.
+
+For each chip, with ``a``, ``b`` and ``b'`` as in the plan:
+
+#. ``D = b_Q a_I - b_I a_Q``, ``B = a_Q b'_I - a_I b'_Q``,
+   ``R = b_I a_I + b_Q a_Q``. The chip is 1 when ``D > 0``.
+#. Timing error ``e``. If the chip differs from ``last_chip``, ``e = B`` for a
+   chip 1 and ``-B`` for a chip 0. Otherwise, while the frame state is the
+   hunt, ``e = sign(B) x sign((D >>> 8) - dprev)``. Otherwise ``e = 0``.
+#. ``tcount += sign(e)``. At 2 the length of the window now open becomes 3,
+   at -2 it becomes 5, and ``tcount`` returns to 0.
+#. ``dprev = D >>> 8``, ``b' = b``, ``last_chip`` = the chip.
+#. Carrier error ``-R`` for a chip 1 and ``R`` for a chip 0 moves the fine
+   offset by one step towards its sign, held within -328 to 328.
+#. The chip goes to the frame state machine. The hunt test in step 2 uses
+   the state before this chip.
+
+The loop signs of the plan are right. With the timing error inverted no frame
+is received, and the carrier loop converges to the residual offset.
+
+The hunt term of step 2 is new. When a window pair starts near the middle of
+a chip, the pair straddles a chip edge, ``D`` is close to 0 and the residual
+carrier tilts every decision the same way. No transition is then seen, the
+plan's rule never moves the timing, and the sync word is missed. The difference ``D - D_prev`` removes the carrier's bias, so the
+counter walks away from that point within a few chips. We checked this on a
+bit-exact model with 1,500 frames of all three kinds (12 to 100 LSB
+amplitude, noise of 3 LSB, carrier offset within 2 kHz of the bin centre,
+rate error within 100 ppm, start within one half-chip):
+
+==========================================  ==========  ==========
+chip edges                                  plan rule   this rule
+==========================================  ==========  ==========
+anywhere in a ring word                     1 lost      0 lost
+3.3 to 3.7 samples into a ring word         14 lost     0 lost
+==========================================  ==========  ==========
+
+Frame state machine
+-------------------
+
+The hunt shifts every chip into ``shift`` and counts chips. When the last 12
+chips are 010000111101 the state becomes mode, the chip counter restarts and
+``arrival`` is set. If the 96th chip of the hunt does not complete the
+pattern, the frame ends without sync.
+
+``arrival`` is the ring word that holds the last raw sample of the sync's last
+chip, that is the second word of the slot if that sample was sample 4 to 7
+and the first otherwise.
+
+In the mode state, the 16th chip decides as the Interface note (Received
+frames) says. For the C mode, data starts with the next chip and a byte is
+taken every 8 chips, MSB first. For the T mode the 16 chips are data, so the
+first byte is decoded from the two code words in chips 1 to 12 at once and
+the counter continues at 4. After that a byte is taken every 12 chips, high
+nibble first. An invalid code word fails the frame.
+
+Bytes then follow the block rules. The first byte is ``L``, and it fails the
+frame when it is below 9 in format A, or below 12, or 128 or 129, in
+format B (format B has no block layout for those two). Otherwise:
+
+========================  ====================================================
+format                    data bytes per block
+========================  ====================================================
+A                         10, then 16 each, the last block takes the rest of
+                          ``L + 1`` bytes
+B, ``L`` up to 127        ``L - 1`` in one block
+B, ``L`` of 130 or more   126, then ``L - 129``
+========================  ====================================================
+
+Each data byte updates the block's CRC (polynomial 0x3D65, MSB first, from 0)
+and is written to staging at once. After a block's last data byte the next
+two bytes must equal the complement of the CRC, high byte first, or the frame
+fails. When the last block's CRC passes, the frame is complete.
+
+A finished frame stops the slot. No further samples of that slot are
+processed, so the fine offset stays as it was at the last CRC byte.
+
+Duplicate contexts
+------------------
+
+Two contexts can lock onto one frame, for example when they were claimed
+from detections in bins more than 12 apart or outside the merge window. Both
+then find the end of the sync word at the same ring word, give or take the
+timing loop, so the second one is dropped at its sync.
+
+- Each context has a ``synced`` flag and the low 12 bits of its ``arrival``
+  in flops. They are set in the cycle after the context's sync chip, unless
+  that sync is a duplicate, and the flag is cleared whenever ``ctx_release``
+  is high for the context and by rst_n. A context that waits for
+  ``commit_done`` still holds its flag.
+- When a context finds the end of the sync word at arrival A, and another
+  context's flag is set with ``(A - stored + 2) mod 4096 <= 4``, that is
+  within two ticks, the sync is a duplicate. The test is made in the cycle
+  after the sync chip, before the next chip can arrive.
+- A duplicate sets the frame state to finished, so the slot stops issuing
+  samples, and the context is released after the slot's stores. No counter
+  pulse is given and nothing is committed.
+
+A context's own flag is always clear at its sync, since every frame ends in a
+release, so the test needs no exception for it. The test compares 12 bits to
+save flops, which makes arrivals 4096 ticks (20.48 ms) apart look equal. A
+frame whose sync ends 4094 to 4098 ticks after that of a frame still held by
+a context is therefore dropped. That needs a context still busy 20 ms after
+its sync, either on a long T-mode frame (the longest runs 6,960 ticks past
+its sync) or waiting for room in the FIFO.
+
+Outputs
+-------
+
+=============================  ==================================================
+port                           behaviour
+=============================  ==================================================
+``ctx_init``                   pulse in cycle 1 of a new context's first slot
+``stage_wr_*``                 one write a data byte: address 64 ctx + index / 4,
+                               data the byte in all four lanes, mask 0xFF in
+                               lane index mod 4
+``commit_valid``, ``_ctx``     pulse after the last store of the slot whose frame
+                               completed; the context then needs no more slots
+``commit_header0``             valid with ``commit_valid``: length (stored bytes),
+                               mode, bin used, fine offset >>> 2, ``ctx_level``
+                               of the context in that cycle
+``commit_header1``             valid with ``commit_valid``: ``arrival``
+``ctx_release``                after the slot's last store on a failure, no sync
+                               or duplicate, on a slot start that finds an
+                               overrun, and in the cycle after ``commit_done``
+``crc_error_pulse``            with the release of a failed frame (CRC, code or
+                               length field)
+``nosync_pulse``               with the release after 96 chips of hunt
+``overrun_pulse``              with the release of an overrun
+=============================  ==================================================
+
+The fine offset never exceeds 328 in magnitude, so ``fine >>> 2`` always fits
+the 8-bit header field and needs no saturation.
+
+The datapath, the decoder and the slot control run on a clock gated off while
+no context is valid and no slot runs (``clock_gate``, test enable on
+``scan_en``). The context macro and its capture register stay on ``clk`` for
+the march.
+
+Changes to the plan
+-------------------
+
+- The timing loop has the hunt term (Arithmetic).
+- Half-chip values and window sums are narrower, with the same values.
+- The bin is taken at each slot start, and a new bin clears the fine offset.
+- A slot uses 4 state words, and the first slot reads both words from the
+  ring, so there is no start word.
+- A length field without a block layout fails the frame.
+- A finished frame ends its slot early.
+- A context that syncs within two ticks of another context's arrival is
+  released without a count (Duplicate contexts).

@@ -1,0 +1,137 @@
+Scheduler and capture ring
+==========================
+
+The scheduler keeps eight context tags in flops and merges every detection
+into one of them, claims a free context for it, or drops it. The capture ring
+serves the writer and the demodulator. These notes add to the Scheduler and
+Capture ring sections of the plan and rule where the two differ.
+
+Merge rule
+----------
+
+A detection with tick D matches a context when all of these hold in the
+detection's S3 cycle:
+
+- the context is valid and is not released in that cycle,
+- abs(bin - tag bin) <= 12,
+- 0 <= D - L <= 40 in 32-bit modulo arithmetic, where L is the tick of the
+  last detection that matched the context, or of the one that claimed it.
+
+The window therefore slides with the frame. Every match moves L, a dropped
+one as well as an update, and the replay start stays with the claiming
+detection. Where a detection matches several contexts, the lowest-numbered
+one is used and only its window moves. A detection updates bin and level when
+its level is strictly higher and is otherwise dropped. With no match it
+claims the lowest free context, counting one released in the same cycle as
+free. With none free it is lost and lost_pulse is high in cycle 3.
+
+We use a span of 12 bins because a frame with plus or minus 50 kHz deviation
+is detected up to 12.5 bins from its centre. The window slides because the T
+template already fires on the preamble up to 48 ticks before the sync word
+ends and the C template fires 32 ticks after it, so a window fixed at the
+first detection let the late detections of one frame claim a second context.
+
+Because the tag's bin follows updates, a run of updates walks the bin (11, 20
+and 31 in consecutive cycles stay in one context).
+
+Pipeline
+--------
+
+A detection is counted from the cycle in which det_valid is high (cycle 0).
+The scheduler takes a detection in every cycle and never stalls.
+
+=====  ======  ===========================================================
+stage  cycle   work
+=====  ======  ===========================================================
+S1     0       det_bin, det_level and det_tick - 71 are registered
+S2     1       compare against the eight tags and against the detection
+               in S3
+S3     2       update, claim or drop, with every tag field of the chosen
+               context written at the end of the cycle and lost_pulse
+               registered
+S4     3       the clamp is decided
+S5     4       ctx_ready is set
+=====  ======  ===========================================================
+
+So ctx_valid and ctx_new are high from cycle 3, ctx_start is final from
+cycle 4 and ctx_ready is high from cycle 5. The demodulator copies ctx_start
+into its read pointer one cycle after the clamp, and ready waits for that
+copy, so the demodulator never starts a slot from a stale pointer. ready is
+cleared with valid on release, and a release before cycle 5 cancels it.
+
+We write all of a claimed context's tag at the end of S3, not only its valid
+bit. Only the detection one stage ahead is then in flight. S2 compares the
+new detection with it (bin, window and level) beside the eight tags, and S3
+uses that result for the context whose bin and level the detection ahead
+wrote or whose window it moved. The outcome is exactly that of taking every
+detection whole, in arrival order, in its S3 cycle.
+
+Tag storage
+-----------
+
+The replay start of a claim is S = D - 71, so S1 converts every tick to its
+start and the tags hold starts in place of ticks. Each tag keeps the
+unclamped start of the claiming detection, which is never updated, and the
+start of the last matching detection for the window. Starts differ exactly
+as ticks do, so the 40-tick window is unchanged.
+
+The window test must fit S2 with eight copies in parallel. A 32-bit subtract
+followed by a compare is too deep for one cycle at the slow corner, so the
+test is split. The low six bits are subtracted, which gives the low
+difference and a borrow. The upper 26 bits of the difference are zero exactly
+when tick + ~last + ~borrow sums to zero, and for a zero sum the carry into
+each bit follows from the two bits below it. Every upper bit is therefore
+checked on its own and the results are ANDed, with no carry chain.
+
+The bin test adds 12 to bin - tag bin in six bits. The true value lies in
+-19 to 43, so it lands in 0 to 24 exactly when the bins are within 12, and
+the negative values fall in 45 to 63.
+
+ctx_start reads 0 while the context's clamp bit is set, else the stored
+start. The clamp bit is taken in S4 from ticks_written in that cycle (set
+while it is 71 or less).
+
+Capture ring
+------------
+
+Word T lives in bank T[0] at row T[9:1]. The ring grants one requester a
+cycle, the writer first:
+
+- dm_grant = dm_req and no write and not bist_own.
+
+A write enables only its own bank. A demodulator read of words w and w + 1
+enables both banks, at rows w[9:1] + w[0] in bank 0 and w[9:1] in bank 1, so
+an odd w reads word w + 1 from the next row of bank 0. Data follows two
+cycles after the grant, when dm_valid is high for one cycle, and dm_data is
+{word w + 1, word w}. The writer takes one cycle a tick, so a demodulator
+read waits at most one cycle. No read is granted while the march owns the
+banks, because the wrapper holds the functional enable low and no word would
+come back. A request then waits until rst_n clears the ownership.
+
+Where requests meet
+-------------------
+
+======================================  =============================================
+requests in one cycle                   outcome
+======================================  =============================================
+release of a context and a claim in S3  the release acts first and the claim may
+                                        take that context, which then stays valid
+                                        with new set and ready clear
+release of a context and a detection    the context matches nothing and the
+in S3 that matches it                   detection claims a free context, possibly
+                                        that one
+release and ctx_init                    new is cleared
+claim and ctx_init of one context       new is set
+release in S4 or S5 of the claim        ready stays clear
+writer and demodulator read             the writer wins and dm_grant follows in the
+                                        next cycle
+======================================  =============================================
+
+Assumptions at the boundary
+---------------------------
+
+- det_valid and its fields, ctx_release and ctx_init come from registers.
+  S1 subtracts 71 from det_tick and S3 decodes ctx_release in the same cycle
+  they arrive.
+- det_mode and tick_count reach the scheduler but are not used, since the
+  merge ignores the mode and the window is taken from det_tick.

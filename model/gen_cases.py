@@ -1,0 +1,325 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+import channel
+import receiver
+import wmbus
+
+BIN_COUNT = 32
+BIN_SPACING = channel.SAMPLE_RATE * 328 / 2**16
+OFFSET_UNIT = channel.SAMPLE_RATE / 2**14
+QUIET_SAMPLES = 480
+TAIL_SAMPLES = 800
+RECORD_WORDS = 72
+PAYLOAD_WORDS = 64
+HEADER_MASK = 0x000007FF
+TICK_TOLERANCE = 2
+BIN_TOLERANCE = 2
+
+CASE_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+@dataclass
+class FrameSpec:
+    mode: int
+    length_field: int
+    offset_hz: float
+    amplitude: float
+    start: float  # samples from the first sample of the file to the first preamble chip
+    rate_error_ppm: float = 0.0
+    corrupt_block: int | None = None  # flip one data bit of this block after its CRC is made
+    receivable: bool = True  # False for a frame that another one overlaps and destroys
+
+
+@dataclass
+class Case:
+    name: str
+    seed: int
+    frames: list
+    noise_sigma: float = 3.0
+    length: int | None = None  # samples; by default the last frame's end plus a tail
+    notes: list = field(default_factory=list)
+    chained: bool = False  # frames overlap only in header and postamble
+
+
+@dataclass
+class Frame:
+    spec: FrameSpec
+    transmission: wmbus.Transmission
+    burst: channel.Burst
+
+    @property
+    def expected(self):
+        return self.spec.corrupt_block is None and self.spec.receivable
+
+
+# CASES
+def near_centre(index, fraction):
+    return bin_centre(index) + fraction * BIN_SPACING
+
+
+def chain(specs, first_start, gap=0.375):
+    """Start each frame at the end of the previous frame's last data chip, plus a fraction of a sample."""
+    start = first_start
+    for spec in specs:
+        spec.start = start
+        form = wmbus.frame_format(spec.mode)
+        header = 2 * wmbus.PREAMBLE_PAIRS[spec.mode] + len(wmbus.SYNC_T)
+        if spec.mode != wmbus.MODE_T:
+            header += len(wmbus.SYNC_C_FORMAT_A)
+        chips_per_byte = 12 if spec.mode == wmbus.MODE_T else 8
+        data = chips_per_byte * wmbus.transmitted_length(spec.length_field, form)
+        period = channel.SAMPLES_PER_CHIP / (1.0 + 1e-6 * spec.rate_error_ppm)
+        start += (header + data) * period + gap
+    return specs
+
+
+def case_list():
+    T, CA, CB = wmbus.MODE_T, wmbus.MODE_C_FORMAT_A, wmbus.MODE_C_FORMAT_B
+
+    # Eight short frames in a chain across the band. Each offset lies within 0.15 bin of a bin
+    # centre, and neighbours in time are never 50 kHz apart.
+    workload = chain([
+        FrameSpec(T, 9, near_centre(29, 0.12), 40, 0.0, 35.0),
+        FrameSpec(CA, 10, near_centre(5, -0.05), 18, 0.0, -40.0),
+        FrameSpec(CB, 12, near_centre(20, 0.06), 25, 0.0, 10.0),
+        FrameSpec(T, 9, near_centre(11, 0.08), 32, 0.0, 60.0),
+        FrameSpec(CA, 9, near_centre(26, -0.07), 15, 0.0, -25.0),
+        FrameSpec(CB, 13, near_centre(2, -0.12), 22, 0.0, -60.0),
+        FrameSpec(T, 9, near_centre(17, -0.10), 28, 0.0, 45.0),
+        FrameSpec(CA, 9, near_centre(8, 0.0), 20, 0.0, 0.0),
+    ], 500.25)
+
+    # A weak T-mode frame, then a frame 10 dB stronger whose header lands in its data
+    weak = FrameSpec(T, 20, near_centre(9, 0.05), 40 / math.sqrt(10), 505.5, 20.0, receivable=False)
+    strong = FrameSpec(CA, 20, near_centre(21, -0.08), 40, 505.5 + 8 * 60 + 3.25, -30.0)
+
+    return [
+        Case("tmode", 101, [FrameSpec(T, 20, 10_150.0, 40, 517.375, 20.0)]),
+        Case("cmode_a", 102, [FrameSpec(CA, 20, -23_400.0, 38, 509.625, -30.0)]),
+        Case("cmode_b", 103, [FrameSpec(CB, 30, 41_700.0, 36, 533.125, 50.0)]),
+        Case("workload", 104, workload, chained=True),
+        Case("maxlen", 105, [FrameSpec(CA, 255, -4_800.0, 40, 521.500, -45.0)]),
+        Case("crcfail", 106, [FrameSpec(T, 20, -31_200.0, 40, 512.750, 15.0, corrupt_block=1)],
+             notes=["one CRC failure expected (CRC_ERRORS = 1) and no frame queued"]),
+        Case("strong_c", 107, [FrameSpec(CA, 20, 18_600.0, 124, 526.875, 25.0)]),
+        Case("collide", 108, [weak, strong],
+             notes=["the C-mode frame is 10 dB stronger and its signal covers the T-mode frame's data,",
+                    "so only the C-mode frame is expected and the T-mode frame fails (CRC_ERRORS = 1)"]),
+    ]
+
+
+# FRAME CONSTRUCTION
+def build_frame(spec, rng):
+    form = wmbus.frame_format(spec.mode)
+    stored = wmbus.make_stored(spec.length_field, form, rng)
+    raw = wmbus.insert_crcs(stored, form)
+    if spec.corrupt_block is not None:
+        segments = wmbus.crc_segments(spec.length_field, form)
+        block_start = sum(count + 2 for count in segments[:spec.corrupt_block])
+        position = block_start + int(rng.integers(0, segments[spec.corrupt_block]))
+        corrupted = bytearray(raw)
+        corrupted[position] ^= 1 << int(rng.integers(0, 8))
+        raw = bytes(corrupted)
+    transmission = wmbus.transmission(stored, spec.mode, raw=raw)
+    burst = channel.Burst(transmission.chips, spec.start, spec.offset_hz, spec.amplitude,
+                          spec.rate_error_ppm, float(rng.uniform(0.0, 2.0 * math.pi)))
+    return Frame(spec, transmission, burst)
+
+
+def nearest_bin(offset_hz):
+    return min(BIN_COUNT - 1, max(0, round(offset_hz / BIN_SPACING + (BIN_COUNT - 1) / 2)))
+
+
+def bin_centre(index):
+    return (index - (BIN_COUNT - 1) / 2) * BIN_SPACING
+
+
+def header_word(frame):
+    bin_index = nearest_bin(frame.spec.offset_hz)
+    fine = round((frame.spec.offset_hz - bin_centre(bin_index)) / OFFSET_UNIT)
+    return (len(frame.transmission.stored)
+            | frame.spec.mode << 9
+            | bin_index << 11
+            | (fine & 0xFF) << 16)
+
+
+def arrival_tick(frame):
+    return channel.word_of_edge(frame.burst.edge(frame.transmission.sync_end))
+
+
+def record_words(frame, model=None):
+    """The .exp record; header fields from the receiver model's record where it has one."""
+    stored = frame.transmission.stored
+    padded = stored + bytes(4 * PAYLOAD_WORDS - len(stored))
+    payload = [int.from_bytes(padded[4 * k:4 * k + 4], "little") for k in range(PAYLOAD_WORDS)]
+    if model is None:
+        header, tick, bin_index = header_word(frame), arrival_tick(frame), nearest_bin(frame.spec.offset_hz)
+    else:
+        header, tick, bin_index = model.header0, model.tick, model.bin
+    head = [
+        header,
+        HEADER_MASK,
+        tick,
+        TICK_TOLERANCE,
+        len(stored),
+        bin_index,
+        BIN_TOLERANCE,
+        0,
+    ]
+    return head + payload
+
+
+def describe(frame):
+    spec = frame.spec
+    return (f"{wmbus.MODE_NAMES[spec.mode]}, L = {spec.length_field}, "
+            f"{len(frame.transmission.stored)} stored bytes, offset {spec.offset_hz / 1e3:+.2f} kHz, "
+            f"amplitude {spec.amplitude:g}, {spec.rate_error_ppm:+g} ppm, start sample {spec.start:.3f}, "
+            f"on air {milliseconds(spec.start):.3f} to {milliseconds(frame.burst.end):.3f} ms")
+
+
+def milliseconds(samples):
+    return 1e3 * samples / channel.SAMPLE_RATE
+
+
+# CASE FILES
+HEAD_LABELS = ("header word 0", "header mask", "arrival tick", "tick tolerance",
+               "stored bytes", "bin", "bin tolerance", "reserved")
+
+
+def write_expected(path, header, frames, notes, models=None):
+    models = models or {}
+    expected = sorted((frame for frame in frames if frame.expected), key=lambda frame: frame.burst.end)
+    lines = [f"// {header}"]
+    lines += [f"// {note}" for note in notes]
+    if len(expected) > 1:
+        lines.append("// records follow the order in which the frames end on air")
+    lines.append(f"{len(expected):08x} // frames")
+    for number, frame in enumerate(expected):
+        lines.append(f"// frame {number}: {describe(frame)}")
+        words = record_words(frame, models.get(id(frame)))
+        assert len(words) == RECORD_WORDS
+        lines += [f"{word:08x} // {label}" for word, label in zip(words[:8], HEAD_LABELS)]
+        for row in range(8, RECORD_WORDS, 8):
+            lines.append(" ".join(f"{word:08x}" for word in words[row:row + 8]))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return expected
+
+
+# RECEIVER MODEL
+def model_records(frames, samples):
+    """Receiver model's first record of each frame, and notes on what else it did."""
+    result = receiver.receive(samples)
+    models = {}
+    used = set()
+    for frame in frames:
+        for number, record in enumerate(result.records):
+            if record.stored == frame.transmission.stored and record.mode == frame.spec.mode:
+                models[id(frame)] = record
+                used.add(number)
+                break
+
+    notes = []
+    missed = [str(number) for number, frame in enumerate(frames)
+              if frame.expected and id(frame) not in models]
+    if missed:
+        notes.append(f"the receiver model at THRESHOLD 0x{receiver.THRESHOLD_RESET:02x} does not receive "
+                     f"frame {', '.join(missed)} of the case (header fields nominal)")
+    unexpected = [str(number) for number, frame in enumerate(frames)
+                  if not frame.expected and id(frame) in models]
+    if unexpected:
+        notes.append(f"the receiver model receives frame {', '.join(unexpected)} of the case, "
+                     f"which is not expected")
+    copies = len(result.records) - len(used)
+    if copies:
+        notes.append(f"the receiver model queues {copies} more record(s), copies of frames above")
+    failures = result.count("crc") + result.count("coding") + result.count("length")
+    notes.append(f"receiver model: {len(result.records)} record(s), {failures} CRC or coding failure(s), "
+                 f"{result.count('nosync')} context(s) without sync, {result.lost} lost detection(s)")
+    return models, notes
+
+
+def check_chain(frames):
+    """No chip from the T-mode sync end to the last data chip overlaps another frame."""
+    for frame in frames:
+        chips = len(frame.transmission.chips)
+        first = frame.burst.edge(frame.transmission.sync_end)
+        last = frame.burst.edge(chips - wmbus.POSTAMBLE_CHIPS)
+        for other in frames:
+            if other is not frame and other.burst.start < last and other.burst.end > first:
+                return False
+    return True
+
+
+def generate(case, directory, seed=None):
+    seed = case.seed if seed is None else seed
+    rng = np.random.default_rng(seed)
+    frames = [build_frame(spec, rng) for spec in case.frames]
+    for frame in frames:
+        if frame.spec.start < QUIET_SAMPLES:
+            raise ValueError(f"{case.name}: a frame starts inside the first {QUIET_SAMPLES} samples")
+
+    length = case.length
+    if length is None:
+        length = math.ceil(max(frame.burst.end for frame in frames)) + TAIL_SAMPLES
+    length = -(-length // channel.SAMPLES_PER_WORD) * channel.SAMPLES_PER_WORD
+    if max(frame.burst.end for frame in frames) > length:
+        raise ValueError(f"{case.name}: a frame runs past the end of the file")
+
+    signal = channel.render([frame.burst for frame in frames], length, case.noise_sigma, rng)
+    samples, clipped = channel.quantize(signal)
+
+    notes = list(case.notes)
+    if case.chained:
+        if not check_chain(frames):
+            raise ValueError(f"{case.name}: a frame's data overlaps another frame")
+        notes.append(f"{len(frames)} frames on air from {milliseconds(frames[0].burst.start):.3f} to "
+                     f"{milliseconds(max(frame.burst.end for frame in frames)):.3f} ms, each overlapping "
+                     f"its neighbours only in preamble and postamble")
+    elif len(frames) > 1:
+        together = max(frame.burst.edge(frame.transmission.sync_end) for frame in frames)
+        first_end = min(frame.burst.end for frame in frames)
+        if first_end <= together:
+            raise ValueError(f"{case.name}: the frames are never all in flight together")
+        notes.append(f"all {len(frames)} frames are past their sync word and on air "
+                     f"from {milliseconds(together):.3f} to {milliseconds(first_end):.3f} ms")
+    if clipped:
+        notes.append(f"{clipped} of {2 * length} I and Q values saturated")
+
+    models, model_notes = model_records(frames, samples)
+    notes += model_notes
+
+    header = f"generated by model/gen_cases.py --case {case.name} --seed {seed}"
+    directory.mkdir(parents=True, exist_ok=True)
+    channel.write_samples(directory / f"{case.name}.smp", samples, header)
+    expected = write_expected(directory / f"{case.name}.exp", header, frames, notes, models)
+    return frames, expected, samples, clipped
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description="Write the receiver's test cases.")
+    names = [case.name for case in case_list()]
+    parser.add_argument("--case", action="append", choices=names,
+                        help="case to write (repeatable; all cases by default)")
+    parser.add_argument("--seed", type=int, help="replace the case's own seed")
+    parser.add_argument("--out", type=Path, default=CASE_DIRECTORY, help="output directory")
+    arguments = parser.parse_args(argv)
+
+    for case in case_list():
+        if arguments.case and case.name not in arguments.case:
+            continue
+        frames, expected, samples, clipped = generate(case, arguments.out, arguments.seed)
+        print(f"{case.name}: {len(samples)} samples ({milliseconds(len(samples)):.2f} ms), "
+              f"{len(frames)} frames, {len(expected)} expected, {clipped} values saturated")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

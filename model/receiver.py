@@ -1,0 +1,592 @@
+import math
+from dataclasses import dataclass, field
+
+import numpy as np
+
+import wmbus
+
+LANES = 6
+BINS = 4 * LANES
+CONTEXTS = 8
+
+PHASE_BITS = 16
+PHASE_MASK = (1 << PHASE_BITS) - 1
+BIN_STEP = 328
+BASE_STEP = -164 * (BINS - 1)
+
+HISTORY_TICKS = 64
+WORDS_PER_BIN = HISTORY_TICKS // 4
+THRESHOLD_RESET = 0x20
+FILL_WORDS = 64
+
+MATCH_BINS = 2
+DUPLICATE_TICKS = 2
+DUPLICATE_BITS = 16
+CAPTURE_LEVEL = 16
+ABSORB_BINS = 13
+MATCH_TICKS = 40
+START_LEAD = 71
+
+HUNT_CHIPS = 96
+MODE_CHIPS = 16
+FINE_LIMIT = 328
+TIMING_LIMIT = 2
+OVERRUN_WORDS = 1008
+
+# Shortest tick less the writer's cycle, in 45-cycle slots
+SLOTS_PER_TICK = (572 - 1) // 45
+
+HUNT_PATTERN = [int(chip) for chip in "01" + wmbus.SYNC_T]
+MODE_PATTERNS = {
+    tuple(int(chip) for chip in wmbus.SYNC_C_FORMAT_A): wmbus.MODE_C_FORMAT_A,
+    tuple(int(chip) for chip in wmbus.SYNC_C_FORMAT_B): wmbus.MODE_C_FORMAT_B,
+}
+
+
+def wrap32(value):
+    return value & 0xFFFFFFFF
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+# SAMPLE INPUT
+def pair_words(words, iq_flags):
+    """Complex samples from bus words: a Q word completes the I word before it."""
+    samples = []
+    held = None
+    for word, is_i in zip(words, iq_flags):
+        value = signed(int(word), 8)
+        if is_i:
+            held = value
+        elif held is not None:
+            samples.append((held, value))
+            held = None
+    return np.array(samples, dtype=np.int8).reshape(-1, 2)
+
+
+def ring_words(samples):
+    """64-bit ring words, four complex samples each, I in the low byte of each 16-bit field."""
+    codes = samples.astype(np.int64).reshape(-1, 4, 2) & 0xFF
+    fields = codes[:, :, 0] | (codes[:, :, 1] << 8)
+    words = np.zeros(len(fields), dtype=np.uint64)
+    for j in range(4):
+        words |= fields[:, j].astype(np.uint64) << np.uint64(16 * j)
+    return words
+
+
+def ring_samples(words):
+    words = np.asarray(words, dtype=np.uint64)
+    fields = [(words >> np.uint64(16 * j)) & np.uint64(0xFFFF) for j in range(4)]
+    codes = np.stack(fields, axis=1).astype(np.int64)
+    pairs = np.stack((codes & 0xFF, codes >> 8), axis=2).reshape(-1, 2)
+    return np.where(pairs >= 128, pairs - 256, pairs).astype(np.int8)
+
+
+# PHASORS
+def quarter_table():
+    return [math.floor(127 * math.sin(2 * math.pi * i / 256) + 0.5) for i in range(65)]
+
+
+QUARTER = quarter_table()
+
+
+def sine(index):
+    index &= 0xFF
+    fold = index & 0x7F
+    magnitude = QUARTER[fold] if fold <= 64 else QUARTER[128 - fold]
+    return -magnitude if index & 0x80 else magnitude
+
+
+SINE = np.array([sine(index) for index in range(256)], dtype=np.int64)
+COSINE = np.array([sine(index + 64) for index in range(256)], dtype=np.int64)
+
+
+# CHANNELIZER
+def channel_phases(count, first=0):
+    """Phase of every bin for complex samples first .. first + count - 1, one accumulator."""
+    number = (first + np.arange(count, dtype=np.int64)) & PHASE_MASK
+    steps = np.empty((count, BINS), dtype=np.int64)
+    steps[:, 0] = (number * BASE_STEP) & PHASE_MASK
+    steps[:, 1:] = ((number * BIN_STEP) & PHASE_MASK)[:, None]
+    return np.cumsum(steps, axis=1) & PHASE_MASK
+
+
+def channelize(samples, first=0):
+    """Bin samples h(k, T) of every tick, shape (ticks, BINS, 2), I then Q."""
+    samples = np.asarray(samples, dtype=np.int64)
+    count = len(samples) - len(samples) % 4
+    x_i = samples[:count, 0][:, None]
+    x_q = samples[:count, 1][:, None]
+    index = channel_phases(count, first) >> 8
+    cos, sin = COSINE[index], SINE[index]
+    u = x_i * cos + x_q * sin
+    v = x_q * cos - x_i * sin
+    sums = np.stack((u, v), axis=2).reshape(count // 4, 4, BINS, 2).sum(axis=1)
+    return np.clip((sums + 256) >> 9, -128, 127)
+
+
+# TEMPLATES
+TEMPLATE_T_CHIPS = "01" * 11 + wmbus.SYNC_T
+TEMPLATE_C_CHIPS = "010101" + wmbus.SYNC_T + wmbus.SYNC_C_FORMAT_A
+
+
+def template(chips):
+    """Half-chip template, (64, 2) of I and Q, m = 0 the oldest."""
+    # Phase in eighths of a turn: a half-chip turns it by two, and its middle lies one further.
+    values = []
+    phase = 0
+    for chip in chips:
+        step = 1 if chip == "1" else -1
+        for _ in range(2):
+            octant = (phase + step) & 7
+            phase += 2 * step
+            values.append((-5 if octant in (3, 5) else 5, -5 if octant in (5, 7) else 5))
+    return np.array(values, dtype=np.int64)
+
+
+TEMPLATES = np.stack((template(TEMPLATE_T_CHIPS), template(TEMPLATE_C_CHIPS)))
+
+
+# CORRELATOR
+@dataclass
+class Detection:
+    tick: int
+    bin: int
+    mode: int  # 0 the T template, 1 the C template
+    level: int
+    power: int
+    energy: int
+    action: str = ""
+    context: int = -1
+
+
+def level_of(x):
+    if x <= 0:
+        return 0
+    top = x.bit_length() - 1
+    below = (x >> (top - 3)) if top >= 3 else (x << (3 - top))
+    return 8 * top + (below & 7)
+
+
+class Correlator:
+    def __init__(self, threshold=THRESHOLD_RESET, rx_enable=True):
+        self.threshold = threshold
+        self.rx_enable = rx_enable
+        self.history = np.zeros((BINS, WORDS_PER_BIN, 4, 2), dtype=np.int64)
+        slot = np.arange(HISTORY_TICKS)
+        self.slot_templates = []
+        for tick in range(HISTORY_TICKS):
+            index = (slot - tick - 1) % HISTORY_TICKS
+            self.slot_templates.append(TEMPLATES[:, index, :])
+
+    def write(self, tick, values):
+        self.history[:, (tick % HISTORY_TICKS) // 4, tick % 4, :] = values
+
+    def sweep(self, tick):
+        """C_re, C_im (template, bin), E (bin) and P (template, bin) of the history after tick."""
+        h = self.history.reshape(BINS, HISTORY_TICKS, 2)
+        t = self.slot_templates[tick % HISTORY_TICKS]
+        h_i, h_q = h[None, :, :, 0], h[None, :, :, 1]
+        t_i, t_q = t[:, None, :, 0], t[:, None, :, 1]
+        c_re = (h_i * t_i + h_q * t_q).sum(axis=2)
+        c_im = (h_q * t_i - h_i * t_q).sum(axis=2)
+        energy = (h[:, :, 0] ** 2 + h[:, :, 1] ** 2).sum(axis=1)
+        return c_re, c_im, energy, c_re ** 2 + c_im ** 2
+
+    def detect(self, tick, words_written):
+        c_re, c_im, energy, power = self.sweep(tick)
+        if not self.rx_enable or words_written < FILL_WORDS:
+            return []
+        scaled = power >> 4
+        hits = scaled > self.threshold * energy[None, :]
+        detections = []
+        for k in np.flatnonzero(hits[0] | hits[1]):
+            mode = 1 if hits[1, k] and (not hits[0, k] or power[1, k] > power[0, k]) else 0
+            detections.append(Detection(tick, int(k), mode, level_of(int(scaled[mode, k])),
+                                        int(power[mode, k]), int(energy[k])))
+        return detections
+
+
+# SCHEDULER
+@dataclass
+class Tag:
+    valid: bool = False
+    bin: int = 0
+    first_tick: int = 0
+    level: int = 0
+    start: int = 0
+    last_tick: int = 0
+
+
+class Scheduler:
+    """Context tags; the window runs from the last detection that matched a tag."""
+
+    def __init__(self, window=MATCH_TICKS, sliding=True):
+        self.tags = [Tag() for _ in range(CONTEXTS)]
+        self.lost = 0
+        self.window = window
+        self.sliding = sliding
+
+    def match(self, detection):
+        for number, tag in enumerate(self.tags):
+            reference = tag.last_tick if self.sliding else tag.first_tick
+            if not (tag.valid and abs(detection.bin - tag.bin) <= ABSORB_BINS):
+                continue
+            # outside the window only a detection that can capture the receiver starts a frame
+            if wrap32(detection.tick - reference) <= self.window or detection.level < tag.level + CAPTURE_LEVEL:
+                return number
+        return None
+
+    def accept(self, detection, words_written):
+        number = self.match(detection)
+        if number is not None:
+            tag = self.tags[number]
+            tag.last_tick = detection.tick
+            detection.context = number
+            if detection.level > tag.level and abs(detection.bin - tag.bin) <= MATCH_BINS:
+                tag.bin, tag.level = detection.bin, detection.level
+                detection.action = "update"
+            else:
+                detection.action = "drop"
+            return None
+        for number, tag in enumerate(self.tags):
+            if not tag.valid:
+                start = 0 if words_written <= START_LEAD else wrap32(detection.tick - START_LEAD)
+                self.tags[number] = Tag(True, detection.bin, detection.tick, detection.level, start,
+                                        detection.tick)
+                detection.action = "claim"
+                detection.context = number
+                return number
+        detection.action = "lost"
+        self.lost += 1
+        return None
+
+    def release(self, number):
+        self.tags[number] = Tag()
+
+
+# DEMODULATOR
+class Failure(Exception):
+    pass
+
+
+@dataclass
+class Record:
+    context: int
+    mode: int
+    bin: int
+    offset: int
+    level: int
+    tick: int
+    stored: bytes
+    commit_tick: int = 0
+    claim_tick: int = 0
+
+    @property
+    def header0(self):
+        return (len(self.stored) | self.mode << 9 | self.bin << 11
+                | (self.offset & 0xFF) << 16 | self.level << 24)
+
+    def words(self):
+        padded = self.stored + bytes(-len(self.stored) % 4)
+        payload = [int.from_bytes(padded[k:k + 4], "little") for k in range(0, len(padded), 4)]
+        return [self.header0, self.tick] + payload
+
+
+def block_layout(length_field, mode):
+    """Data bytes of each CRC block, or Failure for an L that has no layout."""
+    total = length_field + 1
+    if mode != wmbus.MODE_C_FORMAT_B:
+        if length_field < 9:
+            raise Failure(f"L = {length_field} is too short for format A")
+        blocks = [10]
+        rest = total - 10
+        while rest > 0:
+            blocks.append(min(16, rest))
+            rest -= blocks[-1]
+        return blocks
+    if length_field < 12 or length_field in (128, 129):
+        raise Failure(f"L = {length_field} has no format B layout")
+    if total <= 128:
+        return [total - 2]
+    return [126, total - 130]
+
+
+def sign(value):
+    return (value > 0) - (value < 0)
+
+
+class Demodulator:
+    """One context's datapath state, fed raw samples in ring order."""
+
+    def __init__(self, start, synced=None, number=0):
+        self.pointer = start
+        self.synced = {} if synced is None else synced   # arrival ticks of contexts past their sync
+        self.number = number
+        self.bin = 0
+        self.phase = 0
+        self.fine = 0
+        self.sum_i = self.sum_q = 0
+        self.count = 0
+        self.window = 4
+        self.second_half = False
+        self.a = (0, 0)
+        self.previous_b = (0, 0)  # zero, so the first chip gives no timing error
+        self.previous_chip = 0
+        self.previous_d = 0       # D of the previous chip, shifted right by 8
+        self.timing = 0
+        self.chips_seen = 0
+        self.hunt = []
+        self.state = "hunt"
+        self.mode_chips = []
+        self.mode = None
+        self.code = []
+        self.nibble = None
+        self.byte_bits = []
+        self.blocks = None
+        self.block = 0
+        self.block_fill = 0
+        self.crc = 0
+        self.check = []
+        self.stored = bytearray()
+        self.arrival = None
+
+    # RAW SAMPLES
+    def run(self, samples, bin_index):
+        """Process the samples of words pointer and pointer + 1; a result when the frame ends."""
+        # The bin is taken at the slot start, and a new bin clears the fine offset.
+        if bin_index != self.bin:
+            self.bin = bin_index
+            self.fine = 0
+        base = BIN_STEP * self.bin + BASE_STEP
+        step = (base + self.fine) & PHASE_MASK
+        first = 4 * self.pointer
+        self.pointer += 2
+        for offset in range(len(samples)):
+            x_i, x_q = samples[offset]
+            index = self.phase >> 8
+            cos, sin = int(COSINE[index]), int(SINE[index])
+            self.sum_i += x_i * cos + x_q * sin
+            self.sum_q += x_q * cos - x_i * sin
+            self.phase = (self.phase + step) & PHASE_MASK
+            self.count += 1
+            if self.count < self.window:
+                continue
+            value = (min(2047, max(-2048, self.sum_i >> 8)), min(2047, max(-2048, self.sum_q >> 8)))
+            self.sum_i = self.sum_q = 0
+            self.count = 0
+            self.window = 4
+            if not self.second_half:
+                self.a = value
+                self.second_half = True
+                continue
+            self.second_half = False
+            result = self.chip(value, (first + offset) // 4)
+            step = (base + self.fine) & PHASE_MASK
+            if result is not None:
+                return result
+        return None
+
+    # HALF-CHIPS
+    def chip(self, b, word):
+        a, previous = self.a, self.previous_b
+        d = b[1] * a[0] - b[0] * a[1]
+        chip = 1 if d > 0 else 0
+
+        # Without a transition the hunt still steers by the change in D, which
+        # removes the residual carrier's bias from a window pair astride an edge.
+        boundary = a[1] * previous[0] - a[0] * previous[1]
+        if chip != self.previous_chip:
+            error = boundary if chip else -boundary
+        elif self.state == "hunt":
+            error = sign(boundary) * sign((d >> 8) - self.previous_d)
+        else:
+            error = 0
+        self.previous_d = d >> 8
+        self.timing += sign(error)
+        if self.timing >= TIMING_LIMIT:
+            self.window, self.timing = 3, 0
+        elif self.timing <= -TIMING_LIMIT:
+            self.window, self.timing = 5, 0
+
+        rotation = b[0] * a[0] + b[1] * a[1]
+        error = -rotation if chip else rotation
+        self.fine = min(FINE_LIMIT, max(-FINE_LIMIT, self.fine + sign(error)))
+
+        self.previous_b = b
+        self.previous_chip = chip
+        return self.decode(chip, word)
+
+    # CHIPS
+    def decode(self, chip, word):
+        self.chips_seen += 1
+        if self.state == "hunt":
+            self.hunt = (self.hunt + [chip])[-len(HUNT_PATTERN):]
+            if self.hunt == HUNT_PATTERN:
+                # another context past its sync within two ticks, compared on the low bits
+                if any((word - other + DUPLICATE_TICKS) % (1 << DUPLICATE_BITS) <= 2 * DUPLICATE_TICKS
+                       for other in self.synced.values()):
+                    return "duplicate"
+                self.state = "mode"
+                self.arrival = word
+                self.synced[self.number] = word
+            elif self.chips_seen >= HUNT_CHIPS:
+                return "nosync"
+            return None
+
+        if self.state == "mode":
+            self.mode_chips.append(chip)
+            if len(self.mode_chips) < MODE_CHIPS:
+                return None
+            self.mode = MODE_PATTERNS.get(tuple(self.mode_chips), wmbus.MODE_T)
+            self.state = "data"
+            if self.mode == wmbus.MODE_T:
+                for early in self.mode_chips:
+                    result = self.data_chip(early)
+                    if result is not None:
+                        return result
+            return None
+
+        return self.data_chip(chip)
+
+    def data_chip(self, chip):
+        if self.mode == wmbus.MODE_T:
+            self.code.append(chip)
+            if len(self.code) < 6:
+                return None
+            code = int("".join(map(str, self.code)), 2)
+            self.code = []
+            if code not in wmbus.SIX_TO_NIBBLE:
+                return "coding"
+            if self.nibble is None:
+                self.nibble = wmbus.SIX_TO_NIBBLE[code]
+                return None
+            value = self.nibble << 4 | wmbus.SIX_TO_NIBBLE[code]
+            self.nibble = None
+            return self.data_byte(value)
+
+        self.byte_bits.append(chip)
+        if len(self.byte_bits) < 8:
+            return None
+        value = int("".join(map(str, self.byte_bits)), 2)
+        self.byte_bits = []
+        return self.data_byte(value)
+
+    # BLOCKS
+    def data_byte(self, value):
+        if self.blocks is None:
+            try:
+                self.blocks = block_layout(value, self.mode)
+            except Failure:
+                return "length"
+        if self.block_fill < self.blocks[self.block]:
+            self.stored.append(value)
+            self.crc = wmbus.crc16_update(self.crc, value)
+            self.block_fill += 1
+            return None
+        self.check.append(value)
+        if len(self.check) < 2:
+            return None
+        expected = self.crc ^ 0xFFFF
+        if self.check != [expected >> 8, expected & 0xFF]:
+            return "crc"
+        self.block += 1
+        self.block_fill = 0
+        self.crc = 0
+        self.check = []
+        return "frame" if self.block == len(self.blocks) else None
+
+    @property
+    def offset(self):
+        return min(127, max(-128, self.fine >> 2))
+
+
+# RECEIVER
+@dataclass
+class Event:
+    tick: int
+    context: int
+    kind: str  # frame, nosync, crc, coding, length, overrun, duplicate
+    claim_tick: int = 0
+
+
+@dataclass
+class Result:
+    detections: list = field(default_factory=list)
+    records: list = field(default_factory=list)
+    events: list = field(default_factory=list)
+    ticks: int = 0
+    lost: int = 0
+    contexts_busy_at_end: list = field(default_factory=list)
+    demodulators: dict = field(default_factory=dict)
+
+    def count(self, kind):
+        return sum(1 for event in self.events if event.kind == kind)
+
+
+def receive(samples, threshold=THRESHOLD_RESET, rx_enable=True, slots_per_tick=SLOTS_PER_TICK,
+            window=MATCH_TICKS, sliding=True, keep_demodulators=False):
+    """Run the receiver over complex samples counted from rst_n."""
+    samples = np.asarray(samples, dtype=np.int64)
+    bins = channelize(samples)
+    ticks = len(bins)
+    raw = samples[:4 * ticks].tolist()
+    correlator = Correlator(threshold, rx_enable)
+    scheduler = Scheduler(window, sliding)
+    contexts = [None] * CONTEXTS
+    claim_ticks = [0] * CONTEXTS
+    synced = {}
+    result = Result(ticks=ticks)
+    served = CONTEXTS - 1
+
+    for tick in range(ticks):
+        # sweep of tick T, in the period while word T + 1 fills
+        correlator.write(tick, bins[tick])
+        for detection in correlator.detect(tick, tick + 1):
+            claimed = scheduler.accept(detection, tick + 1)
+            result.detections.append(detection)
+            if claimed is not None:
+                contexts[claimed] = Demodulator(scheduler.tags[claimed].start, synced, claimed)
+                claim_ticks[claimed] = tick
+
+        # slots, round robin over contexts whose next two words are written
+        for _ in range(slots_per_tick):
+            chosen = None
+            for step in range(1, CONTEXTS + 1):
+                number = (served + step) % CONTEXTS
+                context = contexts[number]
+                if context is not None and context.pointer + 1 <= tick:
+                    chosen = number
+                    break
+            if chosen is None:
+                break
+            served = chosen
+            context = contexts[chosen]
+            tag = scheduler.tags[chosen]
+            if tick + 1 - context.pointer >= OVERRUN_WORDS:
+                outcome = "overrun"
+            else:
+                word = context.pointer
+                outcome = context.run(raw[4 * word:4 * word + 8], tag.bin)
+            if outcome is None:
+                continue
+            if outcome == "frame":
+                result.records.append(Record(chosen, context.mode, context.bin, context.offset, tag.level,
+                                             context.arrival, bytes(context.stored), tick,
+                                             claim_ticks[chosen]))
+            result.events.append(Event(tick, chosen, outcome, claim_ticks[chosen]))
+            if keep_demodulators:
+                result.demodulators[(chosen, claim_ticks[chosen])] = context
+            contexts[chosen] = None
+            synced.pop(chosen, None)
+            scheduler.release(chosen)
+
+    result.contexts_busy_at_end = [number for number in range(CONTEXTS) if contexts[number] is not None]
+    if keep_demodulators:
+        for number in result.contexts_busy_at_end:
+            result.demodulators[(number, claim_ticks[number])] = contexts[number]
+    result.lost = scheduler.lost
+    return result

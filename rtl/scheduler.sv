@@ -1,0 +1,287 @@
+// Scheduler: merges detections into eight context tags.
+module scheduler (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // detections
+  input  logic             det_valid,
+  input  logic [4:0]       det_bin,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic             det_mode,        // merge ignores the mode
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0]       det_level,
+  input  logic [31:0]      det_tick,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]      tick_count,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0]       ticks_written,
+
+  // contexts
+  output logic [7:0]       ctx_valid,
+  output logic [7:0]       ctx_ready,
+  output logic [7:0]       ctx_new,
+  output logic [7:0][4:0]  ctx_bin,
+  output logic [7:0][7:0]  ctx_level,
+  output logic [7:0][31:0] ctx_start,
+  input  logic [7:0]       ctx_init,
+  input  logic [7:0]       ctx_release,
+  output logic             lost_pulse
+);
+
+  localparam int CONTEXTS = 8;
+  localparam logic [5:0]  BIN_SPAN    = 6'd2;    // bins either side of the tag that may move it
+  localparam logic [5:0]  ABSORB_SPAN = 6'd13;   // bins either side that a frame's detections reach
+  localparam logic [8:0]  CAPTURE_LEVEL = 9'd16; // 6 dB in level units
+  localparam logic [5:0]  TICK_WINDOW = 6'd40;   // ticks after the last matching detection
+  localparam logic [31:0] START_LEAD  = 32'd71;  // words before the detection
+  localparam logic [7:0]  CLAMP_WORDS = 8'd71;
+
+  // bin - tag + span lies in -31 to 44, which seven bits hold without
+  // aliasing into 0 to 26.
+  function automatic logic bins_within(input logic [4:0] bin, input logic [4:0] tag, input logic [5:0] span);
+    logic [6:0] offset;
+    offset = {2'b0, bin} - {2'b0, tag} + {1'b0, span};
+    return offset <= {span, 1'b0};
+  endfunction
+
+  // A detection at least 6 dB above the frame can capture the receiver.
+  function automatic logic captures(input logic [7:0] level, input logic [7:0] tag_level);
+    return {1'b0, level} >= {1'b0, tag_level} + CAPTURE_LEVEL;
+  endfunction
+
+  // The window test needs no carry chain. tick - last is at most 40 when the
+  // low six bits differ by at most 40 and the upper difference is zero. An
+  // upper sum of zero fixes the carry into every bit from the bit below it, so
+  // each bit is checked alone.
+  function automatic logic ticks_near(input logic [31:0] tick, input logic [31:0] last);
+    logic [6:0]  low;
+    logic [25:0] upper_a;
+    logic [25:0] upper_b;
+    logic [25:0] carry;
+    low     = {1'b0, tick[5:0]} - {1'b0, last[5:0]};
+    upper_a = tick[31:6];
+    upper_b = ~last[31:6];
+    carry   = {upper_a[24:0] | upper_b[24:0], ~low[6]};
+    return (&(~(upper_a ^ upper_b ^ carry))) & (low[5:0] <= TICK_WINDOW);
+  endfunction
+
+  function automatic logic [CONTEXTS-1:0] lowest(input logic [CONTEXTS-1:0] vector);
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      lowest[i] = vector[i] & ~seen;
+      seen      = seen | vector[i];
+    end
+  endfunction
+
+  // S1 DETECTION REGISTER
+  // The tick is kept as its replay start D - 71 from here on, so the tags
+  // hold starts in place of ticks and the window test compares starts, which
+  // differ exactly as the ticks do.
+  logic        s1_valid;
+  logic [4:0]  s1_bin;
+  logic [7:0]  s1_level;
+  logic [31:0] s1_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_bin   <= '0;
+      s1_level <= '0;
+      s1_start <= '0;
+    end else begin
+      s1_valid <= det_valid;
+      s1_bin   <= det_bin;
+      s1_level <= det_level;
+      s1_start <= det_tick - START_LEAD;
+    end
+  end
+
+  // S2 COMPARE
+  // The detection one stage ahead writes its context only at the end of this
+  // cycle, so it is compared here as well and S3 substitutes that result for
+  // the stale tag.
+  logic [CONTEXTS-1:0][31:0] tag_start;     // unclamped replay start, never updated
+  logic [CONTEXTS-1:0][31:0] tag_last;      // start of the last matching detection
+  logic [CONTEXTS-1:0]       tag_bin_near;
+  logic [CONTEXTS-1:0]       tag_bin_absorb;
+  logic [CONTEXTS-1:0]       tag_capture;
+  logic [CONTEXTS-1:0]       tag_tick_near;
+  logic [CONTEXTS-1:0]       tag_stronger;
+
+  logic        s2_valid;
+  logic [4:0]  s2_bin;
+  logic [7:0]  s2_level;
+  logic [31:0] s2_start;
+  logic [CONTEXTS-1:0] s2_tag_bin_near;
+  logic [CONTEXTS-1:0] s2_tag_tick_near;
+  logic [CONTEXTS-1:0] s2_tag_stronger;
+  logic [CONTEXTS-1:0] s2_tag_bin_absorb;
+  logic [CONTEXTS-1:0] s2_tag_capture;
+  logic        s2_ahead_bin_near;
+  logic        s2_ahead_bin_absorb;
+  logic        s2_ahead_capture;
+  logic        s2_ahead_tick_near;
+  logic        s2_ahead_stronger;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      tag_tick_near[i] = ticks_near(s1_start, tag_last[i]);
+      tag_bin_near[i]   = bins_within(s1_bin, ctx_bin[i], BIN_SPAN);
+      tag_bin_absorb[i] = bins_within(s1_bin, ctx_bin[i], ABSORB_SPAN);
+      tag_stronger[i]   = s1_level > ctx_level[i];
+      tag_capture[i]    = captures(s1_level, ctx_level[i]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid           <= 1'b0;
+      s2_bin             <= '0;
+      s2_level           <= '0;
+      s2_start           <= '0;
+      s2_tag_bin_near    <= '0;
+      s2_tag_tick_near   <= '0;
+      s2_tag_stronger    <= '0;
+      s2_tag_bin_absorb  <= '0;
+      s2_tag_capture     <= '0;
+      s2_ahead_bin_near  <= 1'b0;
+      s2_ahead_bin_absorb <= 1'b0;
+      s2_ahead_capture   <= 1'b0;
+      s2_ahead_tick_near <= 1'b0;
+      s2_ahead_stronger  <= 1'b0;
+    end else begin
+      s2_valid           <= s1_valid;
+      s2_bin             <= s1_bin;
+      s2_level           <= s1_level;
+      s2_start           <= s1_start;
+      s2_tag_bin_near    <= tag_bin_near;
+      s2_tag_tick_near   <= tag_tick_near;
+      s2_tag_stronger    <= tag_stronger;
+      s2_tag_bin_absorb  <= tag_bin_absorb;
+      s2_tag_capture     <= tag_capture;
+      s2_ahead_bin_near  <= bins_within(s1_bin, s2_bin, BIN_SPAN);
+      s2_ahead_bin_absorb <= bins_within(s1_bin, s2_bin, ABSORB_SPAN);
+      s2_ahead_capture   <= captures(s1_level, s2_level);
+      s2_ahead_tick_near <= ticks_near(s1_start, s2_start);
+      s2_ahead_stronger  <= s1_level > s2_level;
+    end
+  end
+
+  // S3 DECISION
+  // Releases of this cycle act first. A released context matches nothing and
+  // is free for this claim.
+  logic [CONTEXTS-1:0] s3_write;       // context whose bin and level the detection ahead wrote
+  logic [CONTEXTS-1:0] s3_touch;       // context whose window the detection ahead moved
+  logic [CONTEXTS-1:0] s3_claimed;     // context that the detection ahead claimed
+
+  logic [CONTEXTS-1:0] live;
+  logic [CONTEXTS-1:0] match;
+  logic [CONTEXTS-1:0] stronger;
+  logic [CONTEXTS-1:0] first_hit;
+  logic [CONTEXTS-1:0] free;
+  logic [CONTEXTS-1:0] first_free;
+  logic                update;
+  logic                claim;
+  logic                lost;
+  logic [CONTEXTS-1:0] write;
+  logic [CONTEXTS-1:0] claimed;
+  logic [CONTEXTS-1:0] touch;
+
+  always_comb begin
+    live = ctx_valid & ~ctx_release;
+    // Within the absorb span a detection belongs to the frame, unless it comes
+    // after the window and is strong enough to capture the receiver. Only one
+    // within the bin span may move the tag.
+    for (int i = 0; i < CONTEXTS; i++) begin
+      match[i]    = live[i]
+                  & (s3_write[i] ? s2_ahead_bin_absorb : s2_tag_bin_absorb[i])
+                  & ((s3_touch[i] ? s2_ahead_tick_near : s2_tag_tick_near[i])
+                     | ~(s3_write[i] ? s2_ahead_capture : s2_tag_capture[i]));
+      stronger[i] = (s3_write[i] ? s2_ahead_bin_near : s2_tag_bin_near[i])
+                  & (s3_write[i] ? s2_ahead_stronger : s2_tag_stronger[i]);
+    end
+
+    first_hit  = lowest(match);
+    free       = ~ctx_valid | ctx_release;
+    first_free = lowest(free);
+
+    update = s2_valid & |(first_hit & stronger);
+    claim  = s2_valid & ~|match & |free;
+    lost   = s2_valid & ~|match & ~|free;
+
+    claimed = claim ? first_free : '0;
+    write   = update ? first_hit : claimed;
+    touch   = s2_valid ? (first_hit | claimed) : '0;
+  end
+
+  // TAGS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_valid <= '0;
+      ctx_new   <= '0;
+      ctx_bin   <= '0;
+      ctx_level <= '0;
+      tag_start <= '0;
+      tag_last  <= '0;
+    end else begin
+      ctx_valid <= claimed | (ctx_valid & ~ctx_release);
+      ctx_new   <= claimed | (ctx_new & ~ctx_release & ~ctx_init);
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (write[i]) begin
+          ctx_bin[i]   <= s2_bin;
+          ctx_level[i] <= s2_level;
+        end
+        if (claimed[i]) begin
+          tag_start[i] <= s2_start;
+        end
+        if (touch[i]) begin
+          tag_last[i] <= s2_start;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_write   <= '0;
+      s3_touch   <= '0;
+      s3_claimed <= '0;
+      lost_pulse <= 1'b0;
+    end else begin
+      s3_write   <= write;
+      s3_touch   <= touch;
+      s3_claimed <= claimed;
+      lost_pulse <= lost;
+    end
+  end
+
+  // S4 REPLAY START
+  // ready follows one cycle after the clamp, when the demodulator's copy of
+  // ctx_start has caught up.
+  logic [CONTEXTS-1:0] clamp;
+  logic [CONTEXTS-1:0] ready_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clamp     <= '0;
+      ready_due <= '0;
+      ctx_ready <= '0;
+    end else begin
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (s3_claimed[i]) begin
+          clamp[i] <= ticks_written <= CLAMP_WORDS;
+        end
+      end
+      ready_due <= s3_claimed & ~ctx_release;
+      ctx_ready <= (ctx_ready | ready_due) & ~ctx_release;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      ctx_start[i] = clamp[i] ? 32'd0 : tag_start[i];
+    end
+  end
+
+endmodule

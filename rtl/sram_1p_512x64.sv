@@ -1,0 +1,55 @@
+// Single-port 512x64 SRAM with its read capture register and BIST port.
+module sram_1p_512x64 (
+  input  logic        clk,
+  input  logic        bist_own,   // functional port disabled
+  // functional port
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [8:0]  addr,
+  input  logic [63:0] din,
+  input  logic [63:0] bm,
+  output logic [63:0] dout,      // registered read data
+  // march port
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic [63:0] bist_din,
+  input  logic [63:0] bist_bm
+);
+
+  logic [63:0] macro_dout;
+  logic        men_gated;
+
+  assign men_gated = men & ~bist_own;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK      (clk),
+    .A_MEN      (men_gated),
+    .A_WEN      (wen),
+    .A_REN      (ren),
+    .A_ADDR     (addr),
+    .A_DIN      (din),
+    .A_DLY      (1'b1),
+    .A_DOUT     (macro_dout),
+    .A_BM       (bm),
+    .A_BIST_CLK (clk),
+    .A_BIST_EN  (bist_en),
+    .A_BIST_MEN (bist_men),
+    .A_BIST_WEN (bist_wen),
+    .A_BIST_REN (bist_ren),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN (bist_din),
+    .A_BIST_BM  (bist_bm)
+  );
+
+  // CAPTURE REGISTER
+  // Read data leaves the macro late in the cycle, so every bit goes straight
+  // into a flop at the pin. Functional logic and the march comparator share it.
+  always_ff @(posedge clk) begin
+    dout <= macro_dout;
+  end
+
+endmodule

@@ -1,0 +1,5 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
+place-1710,2026-12-21,uncommitted,place,-0.618,-2.153,-0.574,221.8,,735289,44544,first placement of the RTL; 53.8% full so the core edge moved to 1738
+place-1738,2026-12-21,uncommitted,place,-1.202,-8.327,-0.571,217.8,,747235,45208,52.5% full; sample_iq to det_tick misses its bound by 1.2 ns
+place-1744,2026-12-22,uncommitted,place,-1.403,-9.277,-0.572,217.6,,747188,45207,52.1% full from its cell area; RTL changed before the check
+place-1744-rebuild,2026-12-22,uncommitted,place,-0.998,-15.287,-0.577,216.5,,752834,45630,newer RTL rebuilt by make check-floorplan; 52.2% full; all six floorplan checks pass
