@@ -125,12 +125,33 @@ module frame_queue (
   end
 
   // HEAD REQUEST
-  assign {head_ctx, head_header0, head_header1} = request_entry[request_rd_ptr];
-  assign head_length   = head_header0[8:0];
-  assign payload_words = 7'((10'(head_length) + 10'd3) >> 2);
-  assign last_index    = payload_words + 7'd1;
-  assign record_words  = payload_words + 7'd2;
-  assign free_words    = 10'd512 - fifo_words;
+  // The head entry and its sizes are registered as the engine leaves IDLE, so
+  // the copy cycles see flops rather than the eight-way entry mux.
+  logic [66:0] head_entry;
+  logic [8:0]  entry_length;
+  logic [6:0]  entry_payload_words;
+
+  assign head_entry          = request_entry[request_rd_ptr];
+  assign entry_length        = head_entry[40:32];
+  assign entry_payload_words = 7'((10'(entry_length) + 10'd3) >> 2);
+  assign head_length         = head_header0[8:0];
+  assign free_words          = 10'd512 - fifo_words;
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_ctx      <= 3'd0;
+      head_header0  <= 32'd0;
+      head_header1  <= 32'd0;
+      payload_words <= 7'd0;
+      last_index    <= 7'd0;
+      record_words  <= 7'd0;
+    end else if (state == IDLE) begin
+      {head_ctx, head_header0, head_header1} <= head_entry;
+      payload_words <= entry_payload_words;
+      last_index    <= entry_payload_words + 7'd1;
+      record_words  <= entry_payload_words + 7'd2;
+    end
+  end
 
   // ENGINE CLOCK
   assign engine_active = (state != IDLE) | (request_count != 4'd0);
