@@ -22,7 +22,6 @@ FILL_WORDS = 64
 MATCH_BINS = 2
 DUPLICATE_TICKS = 2
 DUPLICATE_BITS = 16
-CAPTURE_LEVEL = 16
 ABSORB_BINS = 13
 MATCH_TICKS = 40
 START_LEAD = 71
@@ -235,8 +234,7 @@ class Scheduler:
             reference = tag.last_tick if self.sliding else tag.first_tick
             if not (tag.valid and abs(detection.bin - tag.bin) <= ABSORB_BINS):
                 continue
-            # outside the window only a detection that can capture the receiver starts a frame
-            if wrap32(detection.tick - reference) <= self.window or detection.level < tag.level + CAPTURE_LEVEL:
+            if wrap32(detection.tick - reference) <= self.window:
                 return number
         return None
 

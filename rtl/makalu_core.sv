@@ -24,7 +24,8 @@ module makalu_core (
   logic       rst_n_core;
   logic [7:0] scan_out;
 
-  // chain tails; the scan flow connects them
+  // Chain tails. Synthesis folds the tied-low mux inputs, and the scan stage
+  // puts back one mux a status pad that carries the chain's last flop.
   assign scan_out = 8'd0;
 
   // SAMPLE PATH

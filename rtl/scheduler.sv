@@ -31,7 +31,6 @@ module scheduler (
   localparam int CONTEXTS = 8;
   localparam logic [5:0]  BIN_SPAN    = 6'd2;    // bins either side of the tag that may move it
   localparam logic [5:0]  ABSORB_SPAN = 6'd13;   // bins either side that a frame's detections reach
-  localparam logic [8:0]  CAPTURE_LEVEL = 9'd16; // 6 dB in level units
   localparam logic [5:0]  TICK_WINDOW = 6'd40;   // ticks after the last matching detection
   localparam logic [31:0] START_LEAD  = 32'd71;  // words before the detection
   localparam logic [7:0]  CLAMP_WORDS = 8'd71;
@@ -42,11 +41,6 @@ module scheduler (
     logic [6:0] offset;
     offset = {2'b0, bin} - {2'b0, tag} + {1'b0, span};
     return offset <= {span, 1'b0};
-  endfunction
-
-  // A detection at least 6 dB above the frame can capture the receiver.
-  function automatic logic captures(input logic [7:0] level, input logic [7:0] tag_level);
-    return {1'b0, level} >= {1'b0, tag_level} + CAPTURE_LEVEL;
   endfunction
 
   // The window test needs no carry chain. tick - last is at most 40 when the
@@ -105,7 +99,6 @@ module scheduler (
   logic [CONTEXTS-1:0][31:0] tag_last;      // start of the last matching detection
   logic [CONTEXTS-1:0]       tag_bin_near;
   logic [CONTEXTS-1:0]       tag_bin_absorb;
-  logic [CONTEXTS-1:0]       tag_capture;
   logic [CONTEXTS-1:0]       tag_tick_near;
   logic [CONTEXTS-1:0]       tag_stronger;
 
@@ -117,10 +110,8 @@ module scheduler (
   logic [CONTEXTS-1:0] s2_tag_tick_near;
   logic [CONTEXTS-1:0] s2_tag_stronger;
   logic [CONTEXTS-1:0] s2_tag_bin_absorb;
-  logic [CONTEXTS-1:0] s2_tag_capture;
   logic        s2_ahead_bin_near;
   logic        s2_ahead_bin_absorb;
-  logic        s2_ahead_capture;
   logic        s2_ahead_tick_near;
   logic        s2_ahead_stronger;
 
@@ -130,7 +121,6 @@ module scheduler (
       tag_bin_near[i]   = bins_within(s1_bin, ctx_bin[i], BIN_SPAN);
       tag_bin_absorb[i] = bins_within(s1_bin, ctx_bin[i], ABSORB_SPAN);
       tag_stronger[i]   = s1_level > ctx_level[i];
-      tag_capture[i]    = captures(s1_level, ctx_level[i]);
     end
   end
 
@@ -144,10 +134,8 @@ module scheduler (
       s2_tag_tick_near   <= '0;
       s2_tag_stronger    <= '0;
       s2_tag_bin_absorb  <= '0;
-      s2_tag_capture     <= '0;
       s2_ahead_bin_near  <= 1'b0;
       s2_ahead_bin_absorb <= 1'b0;
-      s2_ahead_capture   <= 1'b0;
       s2_ahead_tick_near <= 1'b0;
       s2_ahead_stronger  <= 1'b0;
     end else begin
@@ -159,10 +147,8 @@ module scheduler (
       s2_tag_tick_near   <= tag_tick_near;
       s2_tag_stronger    <= tag_stronger;
       s2_tag_bin_absorb  <= tag_bin_absorb;
-      s2_tag_capture     <= tag_capture;
       s2_ahead_bin_near  <= bins_within(s1_bin, s2_bin, BIN_SPAN);
       s2_ahead_bin_absorb <= bins_within(s1_bin, s2_bin, ABSORB_SPAN);
-      s2_ahead_capture   <= captures(s1_level, s2_level);
       s2_ahead_tick_near <= ticks_near(s1_start, s2_start);
       s2_ahead_stronger  <= s1_level > s2_level;
     end
@@ -190,14 +176,13 @@ module scheduler (
 
   always_comb begin
     live = ctx_valid & ~ctx_release;
-    // Within the absorb span a detection belongs to the frame, unless it comes
-    // after the window and is strong enough to capture the receiver. Only one
+    // Inside the window a detection within the absorb span belongs to the
+    // frame, since an FSK frame is seen up to 50 kHz from its centre. Only one
     // within the bin span may move the tag.
     for (int i = 0; i < CONTEXTS; i++) begin
       match[i]    = live[i]
                   & (s3_write[i] ? s2_ahead_bin_absorb : s2_tag_bin_absorb[i])
-                  & ((s3_touch[i] ? s2_ahead_tick_near : s2_tag_tick_near[i])
-                     | ~(s3_write[i] ? s2_ahead_capture : s2_tag_capture[i]));
+                  & (s3_touch[i] ? s2_ahead_tick_near : s2_tag_tick_near[i]);
       stronger[i] = (s3_write[i] ? s2_ahead_bin_near : s2_tag_bin_near[i])
                   & (s3_write[i] ? s2_ahead_stronger : s2_tag_stronger[i]);
     end

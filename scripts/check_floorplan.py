@@ -4,8 +4,11 @@ import os
 import re
 import sys
 import tempfile
+from collections import Counter
 
 import odb
+
+from chain_order import CHAINS, SCAN_FLOP, driver, is_tap, pad_net, source_net, trace_chains
 
 SIDE_PORTS = {
     "west": ["sample_data", "sample_strobe", "sample_iq"],
@@ -16,16 +19,15 @@ SIDE_PORTS = {
 CORE_PAIRS = {"west": 1, "east": 1, "north": 2, "south": 2}
 PADS_PER_SIDE = 16
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-CHAINS = 8
 CHAIN_SPREAD = 0.05
-NOT_SCANNED = "u_core.u_jtag_tap."
-# Cells that pass a scan bit unchanged: buffers, inverters, delay cells and the lockup latch
-TRANSPARENT = re.compile(r"^sg13g2_(buf|inv|dlygate\w*|dllrq)_\d+$")
+SYNC_FIRST_STAGE = re.compile(r"\.stage1$")
 
+checks = []
 failures = []
 
 
 def report(name, problems, detail):
+    checks.append(name)
     if problems:
         failures.append(name)
         print(f"FAIL {name}: {detail}")
@@ -284,84 +286,111 @@ def check_macros(block, core, keepout, settings):
 
 
 # SCAN CHAINS
-def driven_sinks(net):
-    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-
-
-def next_in_chain(net, seen):
-    """The next scan flop's SCD through buffers and lockup latches, else the output pads within a few gates."""
-    found, pads = [], []
-    for transparent_only in (True, False):
-        waiting, visited = [(net, 0)], set()
-        while waiting:
-            current, depth = waiting.pop(0)
-            if current.getId() in visited:
-                continue
-            visited.add(current.getId())
-            for iterm in driven_sinks(current):
-                inst, master = iterm.getInst(), iterm.getInst().getMaster()
-                name = master.getName()
-                if transparent_only and name.startswith("sg13g2_sdf") and iterm.getMTerm().getName() == "SCD":
-                    found.append(inst)
-                elif not transparent_only and name == "sg13g2_IOPadOut16mA":
-                    pads.append(inst)
-                elif TRANSPARENT.match(name) or not transparent_only and depth < 4 and master.isCore() and not master.isSequential():
-                    for output in inst.getITerms():
-                        if output.isOutputSignal() and output.getNet() is not None:
-                            waiting.append((output.getNet(), depth + 1))
-        if found:
-            break
-    return [inst for inst in found if inst.getName() not in seen], pads
-
-
 def check_chains(block, stage):
-    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")]
-    stitched = [inst for inst in scan_flops if inst.findITerm("SCD").getNet() is not None]
-    if not stitched:
+    scan_flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
+    if not any(inst.findITerm("SCD").getNet() is not None for inst in scan_flops):
         if stage == "pre-scan":
             report("chains", [], f"not yet stitched ({len(scan_flops)} scan flops), accepted before scan stitching")
         else:
             report("chains", ["no scan flop has its SCD connected"], "chains are not yet stitched")
         return
-    problems, lengths = [], {}
-    seen = set()
-    for index in range(CHAINS):
-        pad = port_pad(block, f"sample_data[{index}]")
-        net = pad.findITerm("p2c").getNet() if pad else None
-        if net is None:
-            problems.append(f"sample_data[{index}] has no pad net")
+    try:
+        chains = trace_chains(block)
+        scan_en = pad_net(block, "scan_en")
+    except ValueError as error:
+        report("chains", [str(error)], "the scan ports")
+        return
+
+    # Ends, lengths and cover
+    problems = [problem for chain in chains for problem in chain.problems]
+    for chain in chains:
+        if chain.mux is None:
             continue
-        length, tail = 0, None
-        while True:
-            flops, pads = next_in_chain(net, seen)
-            if len(flops) > 1:
-                problems.append(f"chain {index} forks after {length} flops")
-                break
-            if flops:
-                seen.add(flops[0].getName())
-                length += 1
-                net = flops[0].findITerm("Q").getNet()
-                if net is None:
-                    problems.append(f"chain {index} stops at {flops[0].getName()}, whose Q is open")
-                    break
+        if chain.scan_out != f"status[{chain.index}]":
+            problems.append(f"chain {chain.index} leaves on {chain.scan_out or 'no pad'}, not status[{chain.index}]")
+        if not chain.mux.getName().startswith("u_core.u_test_ctrl."):
+            problems.append(f"chain {chain.index} leaves through {chain.mux.getName()}, outside test_ctrl")
+    lengths = [len(chain.flops) for chain in chains]
+    mean = sum(lengths) / len(lengths)
+    for chain, length in zip(chains, lengths):
+        if abs(length - mean) > CHAIN_SPREAD * mean:
+            problems.append(f"chain {chain.index} holds {length} flops, more than 5% from the mean {mean:.1f}")
+    places = Counter(element.inst.getName() for chain in chains for element in chain.flops)
+    for inst in scan_flops:
+        name = inst.getName()
+        if is_tap(inst):
+            if name in places:
+                problems.append(f"TAP flop {name} is on a chain")
+        elif places[name] != 1:
+            problems.append(f"{name} is on {places[name]} chains")
+    report("chains", problems, f"{CHAINS} chains from sample_data to status through test_ctrl, "
+           f"lengths {min(lengths)} to {max(lengths)}, every flop but the TAP's on exactly one")
+
+    # Bands
+    # Each chain crosses the die in its own horizontal band, south to north, so
+    # the flops of a chain's first clock tree never reach into the next band.
+    problems = []
+    bands = []
+    for chain in chains:
+        first = [element.inst.getLocation()[1] for element in chain.flops if element.clock == chain.flops[0].clock]
+        bands.append((min(first), max(first)) if first else None)
+    for index in range(CHAINS - 1):
+        if bands[index] and bands[index + 1] and bands[index][1] > bands[index + 1][0]:
+            problems.append(f"chain {index} reaches y {um(bands[index][1]):.1f} um, "
+                            f"above the start of chain {index + 1} at {um(bands[index + 1][0]):.1f} um")
+    wiring = sum(abs(first.getLocation()[0] - second.getLocation()[0]) + abs(first.getLocation()[1] - second.getLocation()[1])
+                 for chain in chains for first, second in zip([element.inst for element in chain.elements],
+                                                              [element.inst for element in chain.elements[1:]]))
+    report("chain order", problems, f"chains in bands from south to north, {um(wiring) / 1000:.1f} mm between scan cells")
+
+    # Scan enable
+    problems = []
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if master.startswith("sg13g2_slgcp_") or SCAN_FLOP.match(master) and inst.getName() in places:
+            enable = inst.findITerm("SCE").getNet()
+            if enable is None or source_net(enable).getId() != scan_en.getId():
+                problems.append(f"{inst.getName()} takes its scan enable from {enable.getName() if enable else 'nothing'}")
+    report("scan enable", problems, "scan_en drives the SCE pin of every chain flop and clock gate")
+
+    # Lockup latches
+    problems = []
+    owners = {}
+    for chain in chains:
+        launch, between, trees = None, [], []
+        for element in chain.elements:
+            if element.kind == "latch":
+                reset = element.inst.findITerm("RESET_B").getNet()
+                tie = driver(reset) if reset else None
+                if tie is None or tie.getInst().getMaster().getName() != "sg13g2_tiehi":
+                    problems.append(f"lockup latch {element.inst.getName()} has RESET_B not tied high")
+                between.append(element)
                 continue
-            status = [inst for inst in pads if inst.getName() == f"u_pad_status_{index}"]
-            tail = status[0] if status else None
-            break
-        if tail is None and not any(problem.startswith(f"chain {index} ") for problem in problems):
-            problems.append(f"chain {index} ends after {length} flops without reaching status[{index}]")
-        lengths[index] = length
-    if lengths:
-        mean = sum(lengths.values()) / len(lengths)
-        for index, length in lengths.items():
-            if mean and abs(length - mean) > CHAIN_SPREAD * mean:
-                problems.append(f"chain {index} holds {length} flops, more than 5% from the mean {mean:.1f}")
-    if len(lengths) != CHAINS:
-        problems.append(f"{len(lengths)} chains traced, not {CHAINS}")
-    missing = [inst.getName() for inst in scan_flops if inst.getName() not in seen and not inst.getName().startswith(NOT_SCANNED)]
-    if missing:
-        problems.append(f"{len(missing)} scan flops are on no chain, such as {missing[0]}")
-    report("chains", problems, f"{CHAINS} chains from sample_data to status, lengths {sorted(lengths.values())}")
+            if launch is not None and element.clock != launch.clock:
+                if len(between) != 1:
+                    problems.append(f"chain {chain.index} changes from {launch.clock} to {element.clock} at "
+                                    f"{element.inst.getName()} behind {len(between)} lockup latches")
+                elif between[0].clock != launch.clock:
+                    problems.append(f"lockup latch {between[0].inst.getName()} opens on {between[0].clock}, "
+                                    f"not on the launching {launch.clock}")
+            if not trees or trees[-1] != element.clock:
+                trees.append(element.clock)
+            launch, between = element, []
+        if len(trees) > 2:
+            problems.append(f"chain {chain.index} changes clock tree {len(trees) - 1} times: {' '.join(trees)}")
+        for tree in trees[1:]:
+            owners.setdefault(tree, []).append(chain.index)
+    for tree, owner in owners.items():
+        if len(owner) > 1:
+            problems.append(f"the {tree} flops are split over chains {owner}")
+    latches = sum(len(chain.latches) for chain in chains)
+    report("lockup latches", problems, f"every change of clock tree passes one latch, open while the launching "
+           f"clock is low, and each other tree sits at one chain's tail ({latches} in all)")
+
+    # Chain ends
+    problems = [f"chain {chain.index} ends on the synchronizer first stage {chain.flops[-1].inst.getName()}"
+                for chain in chains if chain.flops and SYNC_FIRST_STAGE.search(chain.flops[-1].inst.getName())]
+    report("chain ends", problems, "no chain ends on a synchronizer's first stage")
 
 
 # ROUTING LAYERS
@@ -408,7 +437,7 @@ def main():
     check_macros(block, core, keepout, settings)
     check_chains(block, args.stage)
     check_layers(block, settings)
-    print(f"{6 - len(failures)} passed, {len(failures)} failed")
+    print(f"{len(checks) - len(failures)} passed, {len(failures)} failed")
     return 1 if failures else 0
 
 

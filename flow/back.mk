@@ -1,0 +1,61 @@
+# CLOCK TREE, ROUTING AND FINISHING
+# The clock tree starts from the stitched database. Until stitching lands,
+# CTS_INPUT can name the placed one instead.
+CTS_INPUT  ?= $(FLOW_BUILD)/5_scan.odb
+VIEWS_DIR  ?= $(FLOW_BUILD)/views
+BACK_ENV    = $(FLOW_ENV) CTS_INPUT=$(CTS_INPUT) VIEWS_DIR=$(VIEWS_DIR)
+KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH)
+VIEW_CORNERS = slow typ fast
+
+.PHONY: cts route finish views
+
+cts: $(FLOW_BUILD)/6_cts.odb
+route: $(FLOW_BUILD)/7_route.odb
+finish: $(FLOW_BUILD)/8_final.gds
+views: $(VIEWS_DIR)/makalu.gds $(VIEWS_DIR)/makalu.lef $(VIEWS_DIR)/makalu.v $(VIEWS_DIR)/makalu.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/makalu_$(corner).lib $(VIEWS_DIR)/makalu_$(corner).spef)
+
+# Runs one stage into its log and prints its summary lines and its time.
+# $(1) stage, $(2) command, $(3) log, $(4) summary pattern
+define run_stage
+	@echo "$(1) -> $@"
+	@start=$$(date +%s); $(2) > $(3) 2>&1 || { grep -E '^(CHECK|Error|\[ERROR)' $(3); tail -5 $(3); exit 1; }; \
+	  echo "$(1) took $$(( $$(date +%s) - start )) s" >> $(3)
+	@grep -E '$(4)|took [0-9]+ s$$' $(3)
+endef
+
+$(FLOW_BUILD)/6_cts.odb: $(CTS_INPUT) flow/makalu/cts.tcl flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	$(call run_stage,cts,$(BACK_ENV) $(OPENROAD) flow/makalu/cts.tcl,$(FLOW_BUILD)/6_cts.log,^(CTS|CHECK))
+
+$(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_cts.odb flow/makalu/route.tcl flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	$(call run_stage,route,$(BACK_ENV) $(OPENROAD) flow/makalu/route.tcl,$(FLOW_BUILD)/7_route.log,^(ROUTE|CHECK))
+
+$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_route.odb flow/makalu/finish.tcl flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	$(call run_stage,finish,$(BACK_ENV) $(OPENROAD) flow/makalu/finish.tcl,$(FLOW_BUILD)/8_final.log,^(FINAL|CHECK))
+
+# The seal ring and fill are added to the streamed layout in the design's own top cell.
+$(FLOW_BUILD)/8_final.gds: $(FLOW_BUILD)/8_final.odb flow/makalu/stream.py
+	$(call run_stage,stream,$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/makalu/stream.py \
+	  -rd design=$(FLOW_BUILD)/8_final.def -rd output=$(FLOW_BUILD)/8_streamed.gds,$(FLOW_BUILD)/8_stream.log,^STREAM)
+	$(call run_stage,sealring,$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
+	  -rd input=$(FLOW_BUILD)/8_streamed.gds -rd output=$(FLOW_BUILD)/8_sealed.gds \
+	  -rd width=$$(cat $(FLOW_BUILD)/8_final.die) -rd height=$$(cat $(FLOW_BUILD)/8_final.die),$(FLOW_BUILD)/8_sealring.log,^SEAL)
+	$(call run_stage,fill,$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/makalu/fill.py \
+	  -rd input=$(FLOW_BUILD)/8_sealed.gds -rd keepout=$(FLOW_BUILD)/8_final.keepout \
+	  -rd output=$(FLOW_BUILD)/8_active_fill.gds,$(FLOW_BUILD)/8_fill.log,^FILL)
+	$(call run_stage,metal fill,$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/filler.py \
+	  -rd no_activ -rd output_file=$@ $(FLOW_BUILD)/8_active_fill.gds,$(FLOW_BUILD)/8_metal_fill.log,^FILL)
+
+# VIEWS
+# Each Liberty view comes from a session with its own corner alone, because
+# with several corners loaded a view takes the slow corner's clock-to-output.
+$(VIEWS_DIR)/makalu_%.lib $(VIEWS_DIR)/makalu_%.spef: $(FLOW_BUILD)/8_final.odb flow/makalu/views.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_stage,views $*,$(BACK_ENV) VIEW_CORNER=$* $(OPENROAD) flow/makalu/views.tcl,$(FLOW_BUILD)/9_views_$*.log,^VIEWS)
+
+$(VIEWS_DIR)/makalu.lef $(VIEWS_DIR)/makalu.v $(VIEWS_DIR)/makalu.sdc: $(VIEWS_DIR)/makalu_slow.lib
+
+$(VIEWS_DIR)/makalu.gds: $(FLOW_BUILD)/8_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@

@@ -1,0 +1,334 @@
+source flow/makalu/setup.tcl
+source flow/lib/openroad.tcl
+source flow/makalu/reports.tcl
+
+load_stage [setting CTS_INPUT $build_dir/5_scan.odb] constraints/flow.sdc
+set block [ord::get_db_block]
+
+# The platform's wire values follow the extraction rules that sign-off uses.
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+
+# SRAM CLOCK PINS
+# The tree builder puts the macros on a tree of their own, clocked well ahead
+# of the registers. Their clock pins leave the net here and join the register
+# tree once it is built.
+set macro_clock_pins {}
+foreach inst [macro_instances] {
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^[AB](_BIST)?_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      dict lappend macro_clock_pins [$inst getName] [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+
+# CLOCK TREES
+# The fanout limit of 8 binds clock nets too, so leaf clusters hold 8 sinks at
+# most and the trunk is buffered every 200 um, which gave 0.26 ns less
+# latency than 100 um and a fifth fewer hold buffers. Non-default rules are left off,
+# since they stop repair after the tree (ODB-0445).
+repair_clock_inverters
+clock_tree_synthesis \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers [setting CTS_BUFFER_DISTANCE 200] \
+  -repair_clock_nets \
+  -apply_ndr none
+
+# CLOCK TREE WALKS
+proc is_buffer {inst} {
+  string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+proc is_gate {inst} {
+  string match sg13g2_*lgcp_* [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc buffer_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc arrival {iterm} {
+  get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [arrival $iterm]}]
+  }
+  expr {$sum / max(1, [llength $iterms])}
+}
+
+# Register clock pins below a net, through buffers and, where asked, gates
+proc registers_below {net through_gates} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] || ($through_gates && [is_gate $inst])} {
+        if {[output_net $inst] ne "NULL"} {
+          lappend queue [output_net $inst]
+        }
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# Buffered nets of the ungated tree, each with its driver and whether free registers hang below it
+proc ungated_nets {root} {
+  set nets {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
+        lappend queue [output_net $inst]
+      }
+    }
+  }
+  return $nets
+}
+
+proc clock_root {port} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_IOPadIn"} {
+      return [output_net [$iterm getInst]]
+    }
+  }
+  error "no input pad on $port"
+}
+
+# GATED BRANCHES
+# The tree builder gives the clock gates a shallow tree of their own and
+# leaves their branches unbalanced, 807 registers behind one gate against 42
+# behind another (2.2 ns of skew). Each gate moves onto the register tree
+# where the tree's arrival plus the gate's own branch latency meets the free
+# registers' mean arrival, within 400 um of the gate, and the gates' tree is
+# removed.
+estimate_parasitics -placement
+foreach port {clk spi_sclk tck} {
+  set root [clock_root $port]
+  set free [registers_below $root 0]
+  set target [mean_arrival $free]
+  set candidates {}
+  set gates {}
+  set dead {}
+  foreach net [ungated_nets $root] {
+    foreach iterm [loads $net] {
+      if {[is_gate [$iterm getInst]]} {
+        lappend gates $iterm
+      }
+    }
+    set driver [net_driver $net]
+    if {$net eq $root} {
+      continue
+    }
+    if {[llength [registers_below $net 0]]} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend candidates [list $net [arrival $driver] $x $y]
+    } else {
+      lappend dead [$driver getInst]
+    }
+  }
+  foreach gate $gates {
+    set inst [$gate getInst]
+    set branch [mean_arrival [registers_below [output_net $inst] 1]]
+    set wanted [expr {$target - ($branch - [arrival $gate])}]
+    lassign [$inst getLocation] gate_x gate_y
+    set best {}
+    foreach candidate $candidates {
+      lassign $candidate net time x y
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
+      if {$distance > 400 || [llength [$net getITerms]] > 8} {
+        continue
+      }
+      set error [expr {abs($time + 0.0002 * $distance - $wanted)}]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $net $time]
+      }
+    }
+    if {$best eq ""} {
+      puts "CTS [$inst getName] stays, no tree net within 400 um"
+      continue
+    }
+    $gate disconnect
+    $gate connect [lindex $best 1]
+    puts [format "CTS %s on %s, %.3f ns for %.3f ns" [$inst getName] [[lindex $best 1] getName] [lindex $best 2] $wanted]
+  }
+
+  # The gates' own tree now drives nothing but the tree builder's dummy loads.
+  foreach inst [lreverse $dead] {
+    set net [output_net $inst]
+    if {$net ne "NULL" && [llength [registers_below $net 1]] == 0} {
+      foreach iterm [loads $net] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  puts [format "CTS %s: free registers at %.3f ns, %d gates" $port $target [llength $gates]]
+}
+
+# SRAM CLOCK TAPS
+# Each macro gets a buffer beside its clock pins, fed from the net that feeds
+# the nearest leaf buffer of the ungated tree, so the macro sees the
+# registers' latency. A leaf net is one that reaches a register clock pin.
+proc ungated_leaf_buffers {root} {
+  set leaves {}
+  foreach net [ungated_nets $root] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      continue
+    }
+    foreach iterm [loads $net] {
+      if {[[[$iterm getInst] getMaster] isSequential]} {
+        lappend leaves [$driver getInst]
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+set tap_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach {macro pins} $macro_clock_pins {
+  set root [lindex $pins 0 1]
+  lassign [[lindex $pins 0 0] getAvgXY] found pin_x pin_y
+  set best {}
+  foreach leaf [ungated_leaf_buffers $root] {
+    set feed [[buffer_input $leaf] getNet]
+    if {[llength [$feed getITerms]] > 8} {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $feed]
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of the tree on [$root getName] can feed $macro"
+  }
+  set feed [lindex $best 1]
+  set name [string map {. _} $macro]_clock
+  set tap [odb::dbInst_create $block $tap_master ${name}_tap]
+  $tap setLocation $pin_x $pin_y
+  $tap setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [buffer_input $tap] connect $feed
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  foreach pin $pins {
+    [lindex $pin 0] connect $net
+  }
+  puts [format "CTS %s on %s, %.0f um from the leaf" $macro [$feed getName] [expr {[lindex $best 0] / 1000.0}]]
+}
+global_connect
+detailed_placement
+
+# PORT BUDGETS
+# Port budgets count from the clock as built, so the SDC is read again.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corners cts_built
+
+# SETUP REPAIR
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+report_corners cts_setup
+
+# HOLD REPAIR
+# A margin of 0.03 ns was used up by extraction at sign-off, so 0.05 is kept.
+set area_before [cell_area]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 0.05
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / 1e6}]
+    incr hold_count
+  }
+}
+
+# LEGALIZATION
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_corners cts
+set area [cell_area]
+puts [format "CTS cell_area_um2 %.0f hold_buffers %d hold_buffer_area_um2 %.0f hold_buffer_pct %.2f" \
+  $area $hold_count $hold_area [expr {100.0 * $hold_area / $area}]]
+report_clock_latency -scenes slow -digits 3
+report_clock_latency -scenes fast -digits 3
+report_clock_skew -setup -scenes slow -digits 3
+report_clock_skew -hold -scenes fast -digits 3
+report_paths $build_dir/6_cts_paths.rpt
+
+# CHECKS
+check_supply
+check_macros
+check_constraints
+save_stage $build_dir/6_cts.odb
