@@ -48,7 +48,16 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=tmode",
+                 "+test=resets",
+                 "+test=bist",
+                 "+test=spi",
+                 "+test=errors",
+                 "+test=ppm",
+                 "+test=review",
+                 "+test=strong",
+                 "+test=maxlen"]
   },
   "spec": "doc/plan.rst",
   "model": "model/receiver.py",

@@ -3,16 +3,18 @@ Plan
 
 makalu-wmrx is a Wireless M-Bus collector receiver for the C and T modes,
 built as a whole chip in IHP SG13G2. An external transceiver hands it 8-bit
-I and Q words. The chip searches 32 frequency-offset bins for the preamble
-tail and sync word of both modes, demodulates up to eight overlapping frames
-from a 5 ms capture ring, checks every block CRC and queues finished frames
-for a host on SPI. One 115 MHz core clock runs the receiver. Six SRAM macros
-sit in a 64-pad ring, and the chip is tested by full scan and by a march BIST
-behind a JTAG port.
+I and Q words. The chip searches 24 frequency-offset bins for the preamble
+tail and sync word of both modes, demodulates up to eight frames from a 5 ms
+capture ring, checks every block CRC and queues finished frames for a host
+on SPI. One 115 MHz core clock runs the receiver. Six SRAM macros sit in a
+64-pad ring, and the chip is tested by full scan and by a march BIST behind
+a JTAG port.
 
 The pins, registers and host protocol are in the interface note. This note
 is the specification of the inside: units, arithmetic, memories, clocks,
-test and floorplan.
+test and floorplan. The unit notes at the end give each unit's cycle plan
+and the details that verification needs; where they are more precise than a
+section here, they rule.
 
 Rates
 -----
@@ -40,25 +42,26 @@ unit            job                                                       memory
 ==============  ========================================================  ===========
 sample_in       synchronizes the strobe, pairs I with Q, builds ring
                 words, counts ticks
-capture_ring    two 512x64 banks, writer, claim and demodulator ports     ring0, ring1
+capture_ring    two 512x64 banks, writer and demodulator ports            ring0, ring1
 channelizer     derotates each sample into the bins, integrates 4
-                samples a bin, buffers the history writes
+                samples a bin, writes the history
 correlator      history macro, sweep sequencer, templates, LANES lanes,   history
                 detection arbiter
 scheduler       merges detections, holds 8 context tags, claims a
-                context, fetches its start word
+                context
 demodulator     time-shared datapath with timing and carrier loops,       context
                 3-of-6 and NRZ decoding, CRC-16
 frame_queue     per-context staging, commit engine, host FIFO             queue0, queue1
 host_spi        SPI slave, byte handshake, registers, interrupt
 jtag_tap        TAP controller, instruction register, BIST registers
 mbist           March C- on all six macros, fail capture
-test_ctrl       reset synchronizer and bypass, scan output muxes
+test_ctrl       reset synchronizer and bypass, status pad mux
 ==============  ========================================================  ===========
 
 LANES (6 to 8) sets the size. Each lane serves four bins, so BINS =
-4 x LANES and the bins span plus or minus 8 x LANES kHz. The value is set
-from the first synthesis (see Sizes).
+4 x LANES and the bins span plus or minus 8 x LANES kHz. The first synthesis
+set LANES to 6 (see Sizes), so the chip has 24 bins across plus or minus
+48 kHz.
 
 The SRAMs sit behind the wrappers sram_1p_512x64, sram_1p_64x64 and
 sram_2p_512x32, clock gates behind clock_gate (sg13g2_slgcp_1 with the test
@@ -76,27 +79,23 @@ otherwise. A pulse is high for one cycle.
 signal                        from   meaning
 ============================  =====  ==============================================
 smp_valid, smp_i, smp_q       in     pulse with one complex sample (8-bit each)
-tick_valid                    in     pulse when a ring word is complete; same cycle
-                                     as ring_wr_valid and the last smp_valid of it
+tick_valid                    in     pulse when a ring word is complete
 ring_wr_valid, ring_wr_data   in     the ring word (64 bits, layout below)
-tick_count[31:0]              in     number of the last complete ring word; it
+tick_count[31:0]              in     number of the newest complete ring word; it
                                      changes with tick_valid
 ticks_written[7:0]            in     ring words written since rst_n, saturating
+history_write_*               chan   one bin's new sample for the history
 det_valid                     cor    pulse with one detection
 det_bin[4:0], det_mode        cor    bin; 0 the T template, 1 the C template
 det_level[7:0], det_tick      cor    level; tick D of the newest sample in the window
-claim_req, claim_addr[9:0]    sch    claim read of one ring word
-claim_grant                   ring   the request is taken this cycle
-claim_data[63:0], _valid      ring   the word, two cycles after the grant
 dm_req, dm_addr[9:0]          dem    read of words w and w + 1 (one from each bank)
 dm_grant                      ring   the request is taken this cycle
 dm_data[127:0], dm_valid      ring   {word w + 1, word w}, two cycles after the grant
 ctx_valid[7:0]                sch    context holds a frame (also the BUSY flags)
-ctx_ready[7:0]                sch    start word has landed; the demodulator may serve it
+ctx_ready[7:0]                sch    tag complete; the demodulator may serve it
 ctx_new[7:0]                  sch    not yet initialized by the demodulator
 ctx_bin, ctx_level            sch    per context, 5 and 8 bits
 ctx_start[31:0]               sch    per context, tick of the replay start word
-ctx_start_word[63:0]          sch    per context, the start word itself
 ctx_init[7:0]                 dem    pulse: context initialized, clears ctx_new
 ctx_release[7:0]              dem    pulse: context free again
 stage_wr_en, _addr, _data,    dem    staging write: queue0 word address 64 x context
@@ -108,7 +107,8 @@ lost_pulse                    sch    a detection found no free context
 crc_error_pulse               dem    a frame failed a CRC or a 3-of-6 code
 overrun_pulse, nosync_pulse   dem    a context overran, or found no sync word
 frame_pulse                   fq     a record entered the FIFO
-threshold[7:0], rx_enable     spi    CONTROL and THRESHOLD register values
+threshold[7:0], rx_enable,    spi    CONTROL and THRESHOLD register values
+pause
 sweep_max[9:0]                cor    longest sweep since rst_n, in cycles
 bist_own                      mbist  the march owns every macro
 ============================  =====  ==============================================
@@ -125,9 +125,10 @@ scan_en.
 Sample input
 ------------
 
-The strobe passes a two-stage synchronizer and its rising edge takes
-sample_data and sample_iq, which are stable for 300 ns around it. Pairing
-follows the interface note. Four complex samples make one ring word:
+The strobe passes a two-stage synchronizer, and its rising edge takes
+sample_data and sample_iq into capture flops. The bus is stable for 300 ns
+around the strobe, so the pads feed nothing but those flops. Pairing follows
+the interface note. Four complex samples make one ring word:
 
 - bits 16j + 7 to 16j hold I of sample j, and bits 16j + 15 to 16j + 8 hold Q,
   for j = 0 to 3 in time order.
@@ -137,9 +138,8 @@ Capture ring
 
 The ring holds 1024 words in two banks. Word T lives in bank T mod 2 at row
 (T mod 1024) / 2, so words w and w + 1 are always in different banks and one
-cycle reads both. The ring is single-port. In each cycle it serves one
-requester, in the order writer, claim, demodulator. The writer needs one
-cycle a tick.
+cycle reads both. The ring is single-port. The writer takes its cycle once a
+tick, and the demodulator has every other cycle.
 
 - A context never reads a word that has not been written.
 - A context aborts, with an overrun count, when the writer is 1008 or more
@@ -167,12 +167,12 @@ negatives for the second half; cos(p) = sin(p + 64).
 
 - Derotation by e^{-j theta}: u = x_I cos + x_Q sin, v = x_Q cos - x_I sin,
   17-bit signed.
-- Integration over the four samples of ring word T gives U and V (19 bits).
+- Integration over the four samples of ring word T gives U and V.
 - Output h(k, T) = sat8((U + 256) >>> 9) for I and the same for Q, where
   >>> is an arithmetic shift and sat8 clips to -128..127.
 
-The 32 outputs of tick T wait in a buffer and are written to the history in
-the cycles that open the next tick, with the macro's bit mask.
+Each output is written to the history as it is formed, with the macro's bit
+mask, in the cycles that open the next tick.
 
 Correlator
 ----------
@@ -180,10 +180,11 @@ Correlator
 The history holds 64 samples of each bin. Sample h(k, T) goes to word
 16 k + (T mod 64) / 4, in the 16-bit field (T mod 4), I in the low byte.
 
-After the samples of tick T are written, the sequencer reads all 16 x BINS
-words, one a cycle, in the order group g = 0..3, word j = 0..15, lane
-l = 0..LANES - 1, bin = g x LANES + l, so that each lane receives a word
-every LANES cycles. The read capture register feeds every lane.
+After the samples of tick T are written, the sequencer reads the history in
+rounds of 8 cycles. Lane l takes its word in slot l of a round, so a lane
+receives a word every 8 cycles and does one complex multiply-accumulate a
+cycle (4 samples against each template). With fewer than 8 lanes the spare
+slots leave the macro idle. The read capture register feeds every lane.
 
 The templates cover 32 chips, that is 64 half-chip samples m = 0 (oldest) to
 63 (tick T):
@@ -195,135 +196,113 @@ For chip values c (chip 1 = +1, chip 0 = -1), half-chip m has the phase
 psi_m = (pi / 2) x sum of s over the half-chips before m + (pi / 4) s_m, where
 s is the sign of the chip that holds the half-chip. Every psi_m is an odd
 multiple of pi / 4, so the template sample is t_m = 5 (sign cos psi_m +
-j sign sin psi_m), 4-bit signed.
+j sign sin psi_m), 4-bit signed. A word of the history holds slots s = 4j to
+4j + 3. Slot s holds tick t with t = s mod 64, and its template index is
+m = (s - T - 1) mod 64.
 
-A word of the history holds slots s = 4j to 4j + 3. Slot s holds tick t with
-t = s mod 64, and its template index is m = (s - T - 1) mod 64.
-
-Each lane forms, for its bin, with 8-by-4 multipliers:
+For its bin, a lane forms
 
 - C_re = sum (h_I t_I + h_Q t_Q), C_im = sum (h_Q t_I - h_I t_Q), 18-bit, for
   each template,
 - E = sum (h_I^2 + h_Q^2), 22-bit unsigned,
-- P = C_re^2 + C_im^2, 36-bit unsigned, for each template.
 
-A template detects when (P >> 4) > THRESHOLD x E. A full match gives
-P / E = 3200, that is THRESHOLD = 200; noise alone gives about 3. The reset
-value 0x60 asks for 48% of a full match. When both templates detect, the
-larger P wins (T on a tie), and the bin gives one detection:
+and one detection arbiter, shared by all lanes, forms P = C_re^2 + C_im^2
+(36-bit unsigned) for each template and compares. A template detects when
+(P >> 4) > THRESHOLD x E. When both detect, the larger P wins (T on a tie),
+and the bin gives one detection:
 
 - det_tick = T, det_bin = k, det_mode = 0 for T and 1 for C.
 - det_level: with x = P >> 4 (32 bits), level = 0 for x = 0, else
   8 floor(log2 x) + the three bits of x below its leading one.
 
+A full match at a bin centre gives P / E = 3200, that is THRESHOLD = 200, and
+noise alone about 3. The correlation is coherent over 320 us, so a frame
+2 kHz from a bin centre (the bin edge) loses up to 7 dB: the reference model
+measured 35 to 46 there. THRESHOLD therefore resets to 0x20 (32), which
+catches a frame at any offset. The cost is false detections in other bins
+and in a frame's own data, which the scheduler absorbs or the demodulator
+releases (below).
+
 No detection leaves the correlator while RX_EN is 0 or while fewer than 64
 words have been written since rst_n. Detections of one sweep leave in bin
-order, one a cycle.
-
-The sweep time is counted from tick_valid to the last lane's decision; the
-longest since rst_n is readable in the registers (SWEEP) and must stay under
-572 cycles.
+order, one a cycle. The sweep takes 523 + 5 LANES cycles from tick_valid to
+the last decision (553 at LANES = 6), within the shortest tick of 572.
 
 Scheduler
 ---------
 
 The scheduler keeps each context's tag in flops: valid, ready, new, bin,
-first tick, level, replay start and the start word. A detection matches a
-context when the context is valid, |bin - tag bin| <= 2, and
-0 <= D - first tick <= 40, in 32-bit modulo arithmetic. The window covers the
-C template's match 32 ticks after the T template's, plus four ticks at each
-end for a strong frame that matches a template shifted by a chip. The first
-tick is never updated. A matching detection with a higher level updates the
-tag's bin and level, and a weaker one is dropped. A detection that matches
-nothing claims the lowest free context. With no free context it is dropped
-and counted.
+level, replay start and the tick of the last detection that matched it.
+
+- A detection matches a live context when |bin - tag bin| <= 13 and
+  0 <= D - last tick <= 40. An FSK frame with 50 kHz deviation is detected
+  up to 12.5 bins from its centre, and at several ticks around its sync
+  word, so all of these belong to one context. The window slides with every
+  matching detection.
+- A matching detection within 2 bins and with a higher level moves the tag's
+  bin and level. Every other matching detection is dropped.
+- A detection that matches nothing claims the lowest free context. With no
+  free context it is dropped and LOST counts it.
+- Where a detection matches several contexts, the lowest is used.
 
 ========  ============================================================
 stage     work
 ========  ============================================================
-S1        register one detection from the arbiter
-S2        compare against all 8 tags and against claims in S3 and S4
-S3        choose update, claim or drop; pick the free context, set valid
-S4        write bin, first tick, level and new; compute the replay start
-S5        claim read request to the ring, behind the writer
-S6        ring address and enable registered at the macro
-S7, S8    macro read and capture register; the word lands, ready is set
+S1        register one detection from the arbiter, form D - 71
+S2        compare against all 8 tags and against the detection in S3
+S3        update, claim or drop; a claim writes valid and the whole tag
+S4        the replay start is clamped; ready is set in the next cycle
 ========  ============================================================
 
 - The replay start is S = D - 71 (eight words before the 64-word window),
   or 0 while 71 or fewer words have been written since rst_n, so no context
   waits for a word that the writer will only reach a ring later.
-- S4 marks the context as needing a start word. A claim reader sends these
-  to the ring, lowest context first, in any cycle that the writer leaves
-  free, so a writer cycle delays a claim by one cycle and stalls nothing
-  else.
-- ready is set when the start word lands and cleared with valid on release.
-  The demodulator serves only ready contexts, so it never initializes from a
-  previous frame's tag or start word.
+- ready is set once the tag is complete and cleared with valid on release.
+  The demodulator serves only ready contexts, so it never starts from a
+  previous frame's tag.
+- A release and a claim in one cycle: the release acts first, and the claim
+  may take the context just released.
 
 Demodulator
 -----------
 
 One datapath serves the contexts in turn. A slot serves one ready context
-whose next two ring words have been written, chosen round robin. A slot
-loads the context's eight state words from the context macro, reads two ring
-words (the first slot of a frame takes the first from the start word
-register), processes their eight raw samples, and stores the state. A slot
-takes at most 45 cycles.
+whose next two ring words have been written, chosen round robin. It loads
+the context's state from the context macro, reads two ring words, processes
+their eight raw samples, and stores the state. A slot takes at most 45
+cycles, so eight busy contexts get far more than the one slot a tick that
+each needs. The first slot of a frame reads its words like any other.
 
-First slot (ctx_new): read pointer = ctx_start, NCO phase 0, fine offset 0,
-integrator empty, window length 4, hunt state. The demodulator pulses
-ctx_init.
+Raw samples are derotated by the context's NCO (step 328 bin - 164 (BINS - 1)
++ fine per raw sample, with the bin read at each slot start) and summed over
+half-chip windows of 4 samples, or 3 or 5 once after a timing correction.
+Two half-chips a and b make a chip, decided by the discriminator
+D = b_Q a_I - b_I a_Q (chip 1 when D > 0). The timing loop uses the boundary
+discriminator between a chip and the one before, and the carrier loop the
+in-chip rotation R = b_I a_I + b_Q a_Q. The unit note gives the exact rules.
 
-Raw samples (exact):
-
-- The NCO step is 328 bin - 164 (BINS - 1) + fine, 16 bits, per raw sample.
-  Each raw sample is derotated as in the channelizer (8-bit phase index,
-  17-bit u and v), then the phase steps.
-- A half-chip value sums the derotated samples of one window. A window is
-  normally 4 samples, or 3 or 5 once after a timing correction. The value
-  kept is the sum >>> 8 (12 bits, saturating).
-
-Half-chips alternate between the first (a) and the second (b) half of a chip.
-
-- In-chip discriminator D = b_Q a_I - b_I a_Q; the chip is 1 when D > 0.
-- Boundary discriminator B = a_Q b'_I - a_I b'_Q, with b' the previous chip's
-  second half.
-- Timing: on a chip that differs from the one before, the error is +B for a
-  chip 1 and -B for a chip 0. A positive error adds 1 to a counter, a
-  negative one subtracts 1. At +2 the next window is 3 samples (the windows
-  were late), at -2 it is 5, and the counter returns to 0.
-- Carrier: R = b_I a_I + b_Q a_Q. The error is -R for a chip 1 and +R for a
-  chip 0. The fine offset steps by +1 for a positive error and -1 for a
-  negative one, within plus or minus 328 (4 kHz). The header reports the
-  fine offset >>> 2, saturated to 8 bits.
-
-Chips:
-
-- Hunt: chips shift into a register. When the last 12 chips are
-  010000111101, the sync word has ended. The arrival tick is the number of
-  the ring word that holds the last raw sample of that chip. After 96 chips
-  without it the context is released and NO_SYNC counts it.
+- Hunt: when the last 12 chips are 010000111101, the sync word has ended,
+  and the arrival tick is the ring word that holds the chip's last raw
+  sample. After 96 chips without it the context is released and NO_SYNC
+  counts it.
+- Duplicates: a context whose sync end lands within 2 ticks of another live
+  context's is released with no count, so a frame reaches the queue once
+  however many contexts locked onto it.
 - Mode: the next 16 chips decide the mode (interface note). In T mode they
   are the first 16 data chips.
 - T mode: six chips form a 3-of-6 code word, two code words a byte, high
-  nibble first. An invalid code word fails the frame.
-- C mode: eight chips form a byte, MSB first.
-
-Blocks: the L field is the first byte. Format A has a first block of 10
-bytes and blocks of 16, each followed by its CRC, and L + 1 data bytes in
-all (L of 9 or more). Format B counts L + 1 bytes including CRCs: bytes 0 to
-9 and up to byte 125 form the first CRC's block, ending with its CRC at
-bytes 126 and 127 or at the frame's end; a longer frame has a third block
-with its own CRC (L of 12 or more). The CRC register starts at 0 for each
-block, and the two bytes after a block must equal its complement, high byte
-first. Data bytes go to staging at once. When the last CRC passes, the
-demodulator sends the commit with both header words, marks the context as
-committing (it needs no more slots) and releases it on commit_done. A CRC
-or code failure releases the context and pulses crc_error_pulse.
-
-The context is aborted at the start of any slot whose read pointer the
-writer has passed by 1008 words or more.
+  nibble first. An invalid code word fails the frame. C mode: eight chips
+  form a byte, MSB first.
+- Blocks: format A has a first block of 10 bytes and blocks of 16, each
+  followed by its CRC (L + 1 data bytes, L of 9 or more). Format B counts
+  L + 1 bytes including CRCs, with a first CRC after byte 125 or at the end
+  and a third block after it (L of 12 or more, not 128 or 129). The CRC
+  starts at 0 for each block, and the two bytes after a block must equal its
+  complement, high byte first.
+- Data bytes go to staging at once. When the last CRC passes, the
+  demodulator sends the commit with both header words and releases the
+  context on commit_done. A CRC or code failure releases it and counts
+  CRC_ERRORS.
 
 Frame queue
 -----------
@@ -343,26 +322,26 @@ The SPI slave shifts on spi_sclk. Each complete byte crosses to clk by a
 toggle and a two-stage synchronizer. The clk side decodes it, performs the
 register access, and leaves the next read byte in a holding register that
 the SPI side loads at the next byte boundary, at least seven spi_sclk
-periods later, so the holding register is stable whenever it is loaded.
-The SPI domain's reset follows the interface note: a clk-domain flag,
-cleared by rst_n and set once spi_cs_n has been seen high, enables the SPI
-domain, and spi_cs_n high holds the shift state in reset.
+periods later, so the holding register is stable whenever it is loaded. A
+clk-domain flag, cleared by rst_n and set once spi_cs_n has been seen high,
+enables the SPI domain, and spi_cs_n high holds the shift state in reset.
 
 JTAG and BIST
 -------------
 
-The TAP lives on tck and is reset by trst_n alone. BIST_START toggles a tck
-flop; the toggle crosses to clk through a two-stage synchronizer and sets
-the BIST ownership flop, which rst_n clears. So rst_n alone always returns
-the macros to their functional ports, and the flop can never come up set.
+The TAP lives on tck and is reset by trst_n alone. BIST_START raises a
+request for one tck period after Update-DR; the request crosses to clk
+through a two-stage synchronizer, and its rising edge sets the BIST
+ownership flop, which rst_n clears. So rst_n alone always returns the macros
+to their functional ports, and the flop can never come up set.
 
 The march runs March C- on all six macros at once: w0 up; r0 w1 up; r1 w0
 up; r0 w1 down; r1 w0 down; r0 down, with solid data. The two-port macros
 write through port A and read through port B. The comparator reads each
 macro's capture register two cycles after the read. The first failing
 address of each macro is kept. A_BIST_EN changes only with both enables low
-for a cycle on each side. The status crosses to tck as held data, qualified
-by the synchronized done flag.
+for a cycle on each side. One pass takes 5,125 cycles. The status crosses to
+tck as held data, qualified by the synchronized done flag.
 
 Clocks, resets and modes
 ------------------------
@@ -377,10 +356,11 @@ tck       100 ns     100 ns   100 ns    100 ns
 
 The three clocks are asynchronous in func and bist. In shift the tester
 drives clk and spi_sclk with one waveform, so they are timed as related, and
-each chain's change of clock tree passes a lockup latch. In capture each
+the chain that changes clock tree passes a lockup latch. In capture each
 domain is pulsed alone at its own functional rate. Crossings keep a bound of
 one core period (set_max_delay with -ignore_clock_latency, and hold cut),
-never a clock group.
+never a clock group. The constraints note lists every crossing and
+exception.
 
 ========  =========  =======  ====================================
 mode      test_mode  scan_en  other
@@ -390,6 +370,19 @@ shift     1          1
 capture   1          0
 bist      0          0        BIST ownership flop set
 ========  =========  =======  ====================================
+
+Test
+----
+
+Every flop except the TAP's is scanned. The scan stage of the flow stitches
+eight chains of equal length by placement, each in its own horizontal band,
+entering on sample_data[k] and leaving on status[k]. Synthesis folds the
+status mux's tied-low scan inputs, so the scan stage puts one mux back at
+each status pad, selected by test_mode. The SPI domain's flops sit together
+at the tail of one chain behind one lockup latch (sg13g2_dllrq_1, open while
+clk is low). A synchronizer's first stage is always followed on the chain by
+its second stage, so no chain ends on one. The chain order is written out by
+scripts/chain_order.py.
 
 Memories
 --------
@@ -412,6 +405,65 @@ to 1, as the macro datasheet asks.
 Sizes
 -----
 
+The first synthesis of the whole chip (flow/makalu/synth.tcl, slow corner,
+buffers and ties left out) counted:
+
+========  ============  ==================
+LANES     logic cells   logic area (um2)
+========  ============  ==================
+6         34,906        547,058
+7         36,392        575,814
+8         37,839        602,494
+========  ============  ==================
+
+LANES = 6 comes nearest the estimate of 31,000, so the chip has 6 lanes and
+24 bins. The estimate was low. The scheduler, demodulator and detection
+arbiter came out two to three times their planned sizes, so the planned size
+of the chip is about 35,000 logic cells.
+
 The macros take 0.802 mm2 (three 784.48 x 191.34 um, one 784.48 x 64.36 um,
-two 685.49 x 219.77 um). The standard-cell area, the cell count and the LANES
-value come from the first synthesis and are recorded in the runs.
+two 685.49 x 219.77 um). Our utilization is standard-cell area (no fill or
+decap) plus macro area over the core less the 250 x 250 um keep-out. The
+floorplan section gives the core edge that 52% of it needs.
+
+Floorplan
+---------
+
+The pads follow the inherited pinout, 16 a side: the sample bus west, SPI,
+interrupt and status east, JTAG and test pins north, clock and reset south.
+The macros sit on the core edges with their pins towards the logic and 40 um
+halos: the ring banks stacked on the west edge with a wiring channel between
+them for the sample bus, the history on the south edge with its pins up to
+the lanes, the context macro on the north edge with its pins down to the
+demodulator, and the queue banks on the east edge below the keep-out. The
+keep-out for the process monitor is the last 250 um of the core in x and y,
+with no cells and no wires on Metal1 to Metal5.
+
+The power grid has Metal1 rails, TopMetal1 and TopMetal2 straps and a
+TopMetal core ring tied to the six VDD/VSS pad pairs. History and context
+get Metal5 straps across their upright Metal4 supply stripes. The turned
+ring and queue macros get vertical TopMetal1 straps on their pin geometry,
+one VDD strap inside the pin-edge strip, with stacked vias down to Metal4.
+The static drop limit of 2% at 1.25 times full-load power is 1.6% at the
+workload's power.
+
+Sign-off names
+--------------
+
+- One level, makalu, flat: the RTL top is makalu (pads) around makalu_core,
+  so the chip's timing is the flat timing. Configuration signoff/makalu.toml
+  includes the locked signoff/makalu.limits.toml.
+- Modes func, shift, capture, bist. Clocks clk, spi_sclk, tck. One SDC a mode
+  under constraints/.
+- The bench top is makalu_tb. Its workload run prints FIGURE sweep_cycles and
+  FIGURE frames_lost, and its BIST run FIGURE bist_cycles.
+
+.. include:: plan_frontend.rst
+
+.. include:: plan_scheduler.rst
+
+.. include:: plan_demodulator.rst
+
+.. include:: plan_host_test.rst
+
+.. include:: models.rst

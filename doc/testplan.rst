@@ -31,7 +31,8 @@ A record is matched to an expected frame by length, mode and stored bytes,
 in any order. Of identical frames, the one nearest in time is taken. The bin
 and the arrival tick must then lie within the tolerances that the case file
 gives, and the level must be at least the least value that a detection at the
-lowest THRESHOLD of the run can give. A record that matches nothing, a frame
+lowest THRESHOLD of the run can give. The case file takes the bin, tick and
+level from the reference model and also gives the true carrier offset. A record that matches nothing, a frame
 that never arrives and a frame that arrives twice all fail. Each BUSY read is
 checked against status[7:0] over the same transfer, and the tick counter is
 checked exactly against the number of words sent whenever the source stops.
@@ -43,79 +44,127 @@ parameter and writes no file.
 Runs
 ----
 
-=========  ========================================================  =======================  ===============
-run        checks                                                     cases                    covers
-=========  ========================================================  =======================  ===============
-workload   every frame received with good bytes; FIGURE frames_lost   workload
-           and FIGURE sweep_cycles (under 572); FRAMES; irq follows
-           LOSS; tick count
-modes      T mode and C mode format A at nominal rate; FRAMES and     tmode, cmode_a
-           LOST; sweep within the tick; irq; tick count
-resets     first sample word in the first cycle after rst_n (exact    short_c                  R11, R12
-           tick count) and an SPI read 100 ns after it; trst_n in a
-           data scan and in an instruction scan, then IDCODE on the
-           next tck edge; rst_n in a FIFO burst (the rest reads 0,
-           the next transfer reads every reset value); rst_n in
-           mid-reception, then the same frame from the first cycle;
-           spi_cs_n raised in a read, in a command and in a write
-           burst
-bist       IDCODE, bypass on 1111 and on unused codes; BIST_STATUS    short_c                  R10, R11
-           before a pass; two passes, one with a second start and
-           trst_n in it; done, no fail flag, addresses 0, cycles
-           against the bench's own count; FIGURE bist_cycles; STATUS
-           bit 2 through the march and after it; rst_n, no claim
-           before the frame, frame received; rst_n in a march stops it
-spi        reset value of every address; writes, burst writes,        spi_pair
-           writes to read-only and unused addresses; STATUS fill bit;
-           TICK and SWEEP snapshots; irq with IRQ_FIFO and IRQ_LOSS;
-           a FIFO burst cut in a byte removes nothing more and the
-           next burst crosses the record boundary; empty queue reads
-           0; RC clear by a write
-errors     invalid 3-of-6 code word and failed CRC counted, nothing   coding, pause_head,
-           queued, LOSS and irq, clear; under PAUSE four stub pairs    pause_tail
-           fill all eight contexts, a ninth stub counts in LOST, and
-           after PAUSE clears exactly the first pair overruns
-ppm        word rate 100 ppm fast and 100 ppm slow with 10 ns strobe  short_t, short_c          R8
-           jitter; frames received, sweep within the tick, tick count
-review     under PAUSE three stub pairs hold six contexts and C-mode  r1_head, r1_tail, r2      R1, R2
-           frames of formats A and B claim the last two with nothing
-           lost and are received with their modes; a stub pair whose
-           sync words end in one tick claims two contexts in one
-           sweep
-strong     one strong frame at shifts of 0, 3/8 and 5/8 chip and     strong_shift             second review
-           again with other noise: never two contexts at once, each                            cases 1 to 3
-           received once, arrival ticks within 2 of each other
-maxlen     every header field of a frame of 256 stored bytes,         maxlen                   R4
-           including the offset against the true carrier (2 kHz)
-=========  ========================================================  =======================  ===============
+========  ==============================================  ==============================  ==========
+run       main checks                                     cases                           covers
+========  ==============================================  ==============================  ==========
+workload  eight chained frames received, FIGURE lines     workload                        throughput
+tmode     T mode with two blocks at the nominal rate      tmode
+resets    each reset alone, first access after each       short_c                         R11, R12
+bist      march through the TAP, rst_n after it           short_c                         R10, R11
+spi       registers, snapshots, queue bursts, irq         spi_pair
+errors    coding and CRC errors, claims, LOST, overrun    coding, pause_head, pause_tail
+ppm       word rate 100 ppm fast and slow, jitter         short_t, short_c                R8
+review    C frames with seven contexts busy, two claims   r1_a_*, r1_b_*, r2              R1, R2
+strong    strong frame at sub-chip shifts                 strong_shift                    R13, R15
+maxlen    every header field of a 256-byte frame          maxlen                          R4
+========  ==============================================  ==============================  ==========
 
-Own cases
----------
+Every run checks the records it receives, FRAMES, and LOST and OVERRUNS
+where they must stay 0. CRC_ERRORS and NO_SYNC are not required to be 0,
+because contexts that false detections start end in them. In detail:
 
-model/gen_bench_cases.py writes the cases that the bench needs beyond those
-of model/gen_cases.py. It uses the same frame builder, channel and record
-format. A stub is the shortest pattern that the T template matches (11 chip
-pairs and the sync word): it claims a context but carries no frame. Offsets
-lie within 0.15 bin of a bin centre.
+- workload plays eight frames of mixed modes and the shortest lengths, at
+  offsets 12 kHz apart, each starting in the postamble of the one before.
+  All must be received with LOST 0. It prints FIGURE frames_lost, the
+  expected frames not received, and FIGURE sweep_cycles from the SWEEP
+  registers, which must stay under 572.
+- resets sends the first sample word in the first clk cycle after rst_n and
+  checks the tick count exactly, and reads ID 100 ns after rst_n. It pulses
+  trst_n in a data scan and in an instruction scan and reads IDCODE from the
+  next tck edge. It pulses rst_n in a FIFO burst, where the rest of the
+  transfer must read 0 and the next one every reset value, and in
+  mid-reception, after which the same frame is sent again from the first
+  cycle. It raises spi_cs_n in a read, in a command byte and in a write
+  burst, with samples running.
+- bist reads IDCODE and bypass on 1111 and on unused codes, and runs two
+  passes, the first with a second start and a trst_n pulse in it. Each pass
+  must end with done, no fail flag and all addresses 0, and its cycle count
+  must lie within the TAP polling time of the bench's own count from the
+  Update-DR of BIST_START to the capture that saw done. The first pass
+  prints FIGURE bist_cycles. STATUS bit 2 is checked in the march, after it
+  and after rst_n. After rst_n no context may be claimed before the frame is
+  on air, and the frame must be received. A third pass is stopped by rst_n.
+- spi reads every address after rst_n, writes single bytes and bursts, and
+  writes to read-only and unused addresses. It checks the fill bit of
+  STATUS, the TICK and SWEEP snapshots, irq under IRQ_FIFO and IRQ_LOSS, a
+  FIFO burst cut in its sixth byte (five bytes removed), a burst across the
+  record boundary, reads of the empty queue and the clear of an RC counter.
+- errors checks that an invalid 3-of-6 code word and a failed CRC are
+  counted, queue nothing, set LOSS and raise irq until cleared. Under PAUSE
+  four stub pairs must claim the contexts lowest first, so BUSY reads 0x03,
+  0x0F, 0x3F and 0xFF after them with LOST still 0. A ninth stub must count
+  in LOST. Once PAUSE clears, exactly the first pair overruns.
+- ppm runs the word rate 100 ppm fast and 100 ppm slow with 10 ns of strobe
+  jitter, and checks reception, the sweep and the tick count.
+- review covers R1 twice, once for each C-mode format. Under PAUSE seven
+  stubs hold contexts 0 to 6 (BUSY 0x7F), and the frame claims context 7.
+  Its C-template detections 32 ticks later then find every context busy, so
+  LOST must stay 0 and exactly eight claims must be seen. Once PAUSE clears,
+  the frame must be received once with its mode. For R2 a stub pair at bins
+  2 and 21, whose sync words end in one tick, must claim two contexts
+  (BUSY 0x03) within one sweep, some 400 clk cycles apart.
+- strong sends one strong frame at shifts of 0, 3/8 and 5/8 chip and again
+  with other noise. From 80 ticks before each frame's arrival tick to 40
+  after it exactly one context may be claimed (R13), each frame must be
+  received once, and the arrival ticks must agree within 2 (R15). A context
+  that a frame's last detections claim after its commit hunts without sync
+  and is allowed.
+- maxlen checks every header field of a frame of 256 stored bytes, with bin
+  and offset within 2 kHz of the true carrier.
 
-============  ==========================================================
-case          contents
-============  ==========================================================
-short_c       one C-mode frame, format A, L = 9
-short_t       one T-mode frame, L = 9
-spi_pair      C format A (L = 14) then C format B (L = 14)
-coding        T-mode frame with an invalid code word, then a C-mode frame
-              whose second block fails its CRC
-pause         four stub pairs at the band edges 128 ticks apart, then a
-              ninth stub; cut where the first pair is 1018 words behind
-r1            three stub pairs, then C format A and C format B; cut 12
-              ticks after the C-template detection of format B
-r2            a stub pair ending in one tick, then a C-mode frame
-strong_shift  four identical C-mode frames at amplitude 124
-============  ==========================================================
+The runs take about 32 s together on one thread.
 
-The runs that use stubs set THRESHOLD to 0x60, so that each stub is detected
-only in its own bins.
+Cases
+-----
+
+model/gen_cases.py writes the cases of the specification's reference model
+(tmode, cmode_a, cmode_b, workload, maxlen, crcfail, strong_c, collide), and
+model/gen_bench_cases.py the ones that the bench needs beyond them. Both take
+the bin grid from the model and keep every carrier within 44 kHz of nominal.
+`python3 model/run_model.py` must show that the model receives what every
+case file expects.
+
+A stub is the shortest pattern that the T template matches (11 chip pairs and
+the sync word). It claims a context but carries no frame. At THRESHOLD 0x60 a
+stub is detected only in its own bin, from 4 ticks before the end of its sync
+word to 8 ticks after. Two stubs at once therefore claim two contexts when
+they lie more than 13 bins apart, and stubs 96 ticks apart leave each other's
+40-tick window. Pairs use bins 2 and 21, where both stubs first pass 0x60 in
+the tick that ends their sync words. At bins 1 and 22 one of them passes it
+four ticks early, in an earlier sweep.
+
+=============  =========================================================
+case           contents
+=============  =========================================================
+short_c        one C-mode frame, format A, L = 9
+short_t        one T-mode frame, L = 9
+spi_pair       C format A (L = 14) then C format B (L = 14)
+coding         T-mode frame with an invalid code word, then a C-mode frame
+               whose second block fails its CRC
+pause          four stub pairs at bins 2 and 21, 128 ticks apart, then a
+               ninth stub at bin 12; cut where the first pair is 1018 words
+               behind and the second 890
+r1_a, r1_b     three stub pairs 96 ticks apart and a seventh stub, then a
+               C-mode frame of format A or B at bin 12; cut 24 ticks after
+               the frame, some 700 words behind the first stub
+r2             a stub pair ending in one tick, then a C-mode frame
+strong_shift   four identical C-mode frames at amplitude 124
+=============  =========================================================
+
+The runs that use stubs set THRESHOLD to 0x60. model/gen_bench_cases.py runs
+the model on each of its cases as the bench plays it, with no demodulator
+slot while PAUSE holds the head, and also at THRESHOLD 10% above and below.
+It rejects a case unless the frames are received once, BUSY and LOST match
+the run's checkpoints, PAUSE sees exactly eight claims, the frame's
+C-template detection joins its own context, the overruns are as expected and
+the R2 pair claims in one sweep.
+
+The reported bin is the one that the demodulator used, which is not always
+the frame's own. In the workload chain, frames 2, 5 and 7 are claimed by a
+detection in the last ticks of the frame before, 9 bins away, after that
+frame's context has been released. The tag keeps that bin because the
+frame's own detections lie more than 2 bins from it, so the frames are
+demodulated 36 kHz off and still received. The case expects the model's bins.
 
 Not covered
 -----------
@@ -129,7 +178,8 @@ Not covered
   exercised. The TICK and SWEEP snapshots are.
 - A counter clear and an event in the same clk cycle cannot be aligned from
   the pins.
-- The merge of two detections of different frames in adjacent cycles cannot
-  occur, because frames closer than 12 bins share a context and a lane group
-  spans 6 bins. The review run checks two claims in one sweep.
+- Two detections of different frames cannot leave the correlator in
+  adjacent cycles, because frames within 13 bins share a context and a lane
+  group spans 6 bins. The review run checks two claims in one sweep.
+- A context held more than 1024 words behind under PAUSE is not exercised.
 - R6, R7 and R9 are layout findings and are checked by the flow.

@@ -9,6 +9,7 @@ import numpy as np
 
 import channel
 import gen_cases
+import receiver
 import wmbus
 
 T, CA, CB = wmbus.MODE_T, wmbus.MODE_C_FORMAT_A, wmbus.MODE_C_FORMAT_B
@@ -29,8 +30,10 @@ REPLAY_LEAD = 71
 CASE_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
+# Offsets are placed on the receiver's own bin grid, within 0.15 bin of a centre where a frame
+# must be detected at the reset THRESHOLD.
 def offset_of_bin(index, fraction=0.0):
-    return gen_cases.bin_centre(index) + fraction * gen_cases.BIN_SPACING
+    return (index - (receiver.BINS - 1) / 2 + fraction) * gen_cases.BIN_SPACING
 
 
 @dataclass
@@ -48,12 +51,24 @@ class Burst:
 
 
 @dataclass
+class Checkpoint:
+    """BUSY and LOST that the host must see at the end of a tick of the case."""
+    tick: int
+    busy: int
+    lost: int  # -1 for at least one
+
+
+@dataclass
 class Case:
     name: str
     seed: int
     bursts: list
     length: int | None = None
     split: int | None = None  # sample at which the file is cut into NAME_head and NAME_tail
+    threshold: int = receiver.THRESHOLD_RESET
+    checkpoints: list = field(default_factory=list)
+    overruns: int = 0
+    sweep_claims: int = 1  # claims that the model must show in one sweep
     notes: list = field(default_factory=list)
 
 
@@ -94,79 +109,229 @@ def chips_to_samples(chips):
 
 # CASES
 def stub(start_chip, index, amplitude=40.0):
-    return Burst("stub", T, 0, offset_of_bin(index, 0.1), amplitude, chips_to_samples(start_chip))
+    return Burst("stub", T, 0, offset_of_bin(index, 0.05), amplitude, chips_to_samples(start_chip))
+
+
+def stub_sync_tick(start_chip):
+    return 2 * (start_chip + len(STUB_CHIPS) - 2) - 1
 
 
 def case_list():
     cases = []
 
     cases.append(Case("short_c", 201, [
-        Burst("frame", CA, 9, offset_of_bin(18, 0.2), 40.0, QUIET_SAMPLES + 2.5, 20.0)]))
+        Burst("frame", CA, 9, offset_of_bin(14, 0.1), 40.0, QUIET_SAMPLES + 2.5, 20.0)]))
     cases.append(Case("short_t", 202, [
-        Burst("frame", T, 9, offset_of_bin(11, -0.3), 40.0, QUIET_SAMPLES + 5.25, -30.0)]))
+        Burst("frame", T, 9, offset_of_bin(8, -0.1), 40.0, QUIET_SAMPLES + 5.25, -30.0)]))
 
     # Two records of different formats and lengths for the host side
     cases.append(Case("spi_pair", 203, [
-        Burst("frame", CA, 14, offset_of_bin(9, 0.1), 40.0, QUIET_SAMPLES + 1.0, 15.0),
-        Burst("frame", CB, 14, offset_of_bin(23, -0.2), 36.0, QUIET_SAMPLES + 1.0 + chips_to_samples(210), -20.0)]))
+        Burst("frame", CA, 14, offset_of_bin(5, 0.1), 40.0, QUIET_SAMPLES + 1.0, 15.0),
+        Burst("frame", CB, 14, offset_of_bin(19, -0.1), 36.0, QUIET_SAMPLES + 1.0 + chips_to_samples(216), -20.0)]))
 
-    # A broken 3-of-6 code word, then a good frame in another bin
+    # A broken 3-of-6 code word, then a C-mode frame whose second block fails its CRC
     cases.append(Case("coding", 204, [
-        Burst("coding", T, 9, offset_of_bin(6, 0.25), 40.0, QUIET_SAMPLES + 3.0, 10.0),
-        Burst("frame", CA, 9, offset_of_bin(24, -0.1), 40.0, QUIET_SAMPLES + 3.0 + chips_to_samples(240), 0.0)],
-        notes=["the T-mode frame carries an invalid 3-of-6 code word: CRC_ERRORS = 1, no record"]))
+        Burst("coding", T, 9, offset_of_bin(3, 0.1), 40.0, QUIET_SAMPLES + 3.0, 10.0),
+        Burst("frame", CA, 12, offset_of_bin(20, -0.1), 40.0, QUIET_SAMPLES + 3.0 + chips_to_samples(204), 0.0,
+              corrupt_block=1)],
+        notes=["neither frame is queued: an invalid 3-of-6 code word, then a failed CRC"]))
 
-    # PAUSE set: seven stubs, a frame and a stub that finds no context. The head ends when the
-    # first stub is between 1008 and 1080 words behind the writer and the others are not.
-    bins = [1, 5, 9, 13, 17, 21, 25]
-    bursts = [stub(40 + 36 * k, bins[k]) for k in range(7)]
-    bursts.append(Burst("frame", CA, 9, offset_of_bin(29, 0.1), 40.0, chips_to_samples(294) + 1.5, 10.0))
-    bursts.append(stub(456, 3))
-    first_detection = 2 * (40 + len(STUB_CHIPS) - 2)
-    head = (first_detection - REPLAY_LEAD + OVERRUN_WORDS + 36) * SAMPLES_PER_TICK
-    cases.append(Case("pause", 205, bursts, length=head + 800, split=head, notes=[
-        "play NAME_head with PAUSE set and clear PAUSE at its end: stub 0 overruns, stubs 1 to 6 resume,",
-        "the frame is received and the last stub counts in LOST"]))
+    # At THRESHOLD 0x60 a stub is detected in its own bin alone, from 4 ticks before the end of
+    # its sync word to 8 after. Two stubs at once claim two contexts when they lie more than 13
+    # bins apart, so stubs go in pairs at bins 2 and 21. Pairs 96 ticks or more apart leave the
+    # 40-tick window of the pair before. At bins 1 and 22 one stub of a pair passes 0x60 four
+    # ticks before the other, which splits the pair's claims over two sweeps.
+    edges = (2, receiver.BINS - 3)
+    middle = receiver.BINS // 2
 
-    # R1: six stubs hold contexts under PAUSE, then C-mode frames of formats A and B claim the
-    # last two; each must merge its later C detection into its own context.
-    bins = [0, 4, 8, 12, 20, 24]
-    bursts = [stub(40 + 36 * k, bins[k]) for k in range(6)]
-    bursts.append(Burst("frame", CA, 9, offset_of_bin(28, -0.2), 44.0, chips_to_samples(258) + 0.75, 20.0))
-    bursts.append(Burst("frame", CB, 12, offset_of_bin(16, 0.15), 44.0, chips_to_samples(420) + 2.25, -15.0))
-    c_detection = 2 * (420 + len(wmbus.SYNC_T) + 32 + 16)
-    cases.append(Case("r1", 206, bursts, split=(c_detection + 12) * SAMPLES_PER_TICK, notes=[
-        "play NAME_head with PAUSE set and clear PAUSE at its end, after the C detection of format B"]))
+    # PAUSE set: four pairs claim all eight contexts, lowest first, and a ninth stub is lost. The
+    # head ends when the first pair is 1018 words behind the writer and the second 890, so
+    # exactly two contexts overrun once PAUSE clears.
+    spacing = 64
+    starts = [40 + spacing * pair for pair in range(5)]
+    bursts = []
+    for start in starts[:4]:
+        bursts += [stub(start, edges[0]), stub(start, edges[1])]
+    bursts.append(stub(starts[4], middle))
+    checkpoints = [Checkpoint(stub_sync_tick(start) + 32, (1 << 2 * (pair + 1)) - 1, 0)
+                   for pair, start in enumerate(starts[:4])]
+    checkpoints.append(Checkpoint(stub_sync_tick(starts[4]) + 32, 0xFF, -1))
+    first_start = stub_sync_tick(starts[0]) - REPLAY_LEAD
+    head = (first_start + OVERRUN_WORDS + 10) * SAMPLES_PER_TICK
+    cases.append(Case("pause", 205, bursts, length=head + 400, split=head, threshold=0x60,
+                      checkpoints=checkpoints, overruns=2, notes=[
+        "play NAME_head with PAUSE set and clear PAUSE at its end: the first pair overruns and",
+        "the last stub counts in LOST"]))
 
-    # R2: a frame and a stub whose T-mode sync words end in the same tick, far apart in offset.
-    # Their detections leave one sweep in adjacent cycles. The stub is 6 dB weaker and ends
-    # with the sync word, so the frame's data is clean.
-    a_start = QUIET_SAMPLES + 4.0
-    cases.append(Case("r2", 207, [
-        Burst("frame", CA, 9, offset_of_bin(3, 0.1), 60.0, a_start, 0.0),
-        Burst("stub", T, 0, offset_of_bin(28, -0.1), 30.0, a_start + chips_to_samples(10))],
-        notes=["the frame and the stub reach the end of the T-mode sync word in the same tick"]))
+    # R1: three pairs and a seventh stub hold seven contexts under PAUSE. A C-mode frame then
+    # claims the eighth, and its C-template detections 32 ticks later must stay with it. The
+    # head ends after the frame, when the first stub is some 700 words behind the writer.
+    spacing = 48
+    starts = [40 + spacing * pair for pair in range(4)]
+    for name, seed, mode, length_field in (("r1_a", 206, CA, 9), ("r1_b", 207, CB, 12)):
+        bursts = []
+        for start in starts[:3]:
+            bursts += [stub(start, edges[0]), stub(start, edges[1])]
+        bursts.append(stub(starts[3], edges[0]))
+        frame_start = starts[3] + len(STUB_CHIPS) + 4
+        bursts.append(Burst("frame", mode, length_field, offset_of_bin(middle, 0.05), 44.0,
+                            chips_to_samples(frame_start) + 0.75, 20.0))
+        frame_sync = 2 * (frame_start + 2 * wmbus.PREAMBLE_PAIRS[mode] + len(wmbus.SYNC_T)) - 1
+        checkpoints = [Checkpoint(stub_sync_tick(starts[3]) + 32, 0x7F, 0),
+                       Checkpoint(frame_sync + 32 + 24, 0xFF, 0)]
+        frame_chips = (2 * wmbus.PREAMBLE_PAIRS[mode] + len(wmbus.SYNC_T) + len(wmbus.SYNC_C_FORMAT_A)
+                       + 8 * wmbus.transmitted_length(length_field, wmbus.frame_format(mode)))
+        frame_end = 2 * (frame_start + frame_chips)
+        head = (frame_end + 24) * SAMPLES_PER_TICK
+        cases.append(Case(name, seed, bursts, length=head + 800, split=head, threshold=0x60,
+                          checkpoints=checkpoints, notes=[
+            "play NAME_head with PAUSE set and clear PAUSE at its end"]))
+
+    # R2: a pair of stubs whose sync words end in the same tick claims two contexts from
+    # detections of one sweep. A frame follows on its own.
+    cases.append(Case("r2", 211, [
+        stub(40, edges[0]), stub(40, edges[1]),
+        Burst("frame", CA, 9, offset_of_bin(11, 0.05), 44.0, chips_to_samples(40 + 100) + 3.0, 0.0)],
+        threshold=0x60, checkpoints=[Checkpoint(stub_sync_tick(40) + 32, 0x03, 0)], sweep_claims=2,
+        notes=["the two stubs reach the end of the T-mode sync word in the same tick"]))
 
     # Second review: one strong frame at sub-chip shifts, and again at the first shift with
     # other noise. All four carry the same bytes.
     strong = []
     start = QUIET_SAMPLES
     for shift in (0.0, 3.0, 5.0, 0.0):
-        strong.append(Burst("frame", CA, 9, offset_of_bin(20, 0.3), 124.0, start + shift, 25.0,
+        strong.append(Burst("frame", CA, 9, offset_of_bin(16, 0.1), 124.0, start + shift, 25.0,
                             payload_seed=2081))
         start += chips_to_samples(200)
     cases.append(Case("strong_shift", 208, strong, notes=[
-        "identical strong frames shifted by 0, 3/8, 5/8 and 0 chips; each claims one context"]))
-
-    # R5: eight frames of the longest length end within a millisecond
-    offsets = [-52_300.0, 37_800.0, -8_100.0, 51_600.0, -23_700.0, 22_900.0, -37_400.0, 7_300.0]
-    amplitudes = [40, 18, 25, 32, 15, 22, 28, 20]
-    starts = [480.25, 680.625, 880.0, 1060.5, 1230.875, 1400.125, 1580.375, 1750.75]
-    rates = [35.0, -40.0, 10.0, 60.0, -25.0, -60.0, 45.0, 0.0]
-    cases.append(Case("maxlen8", 209, [
-        Burst("frame", CA, 255, offsets[k], amplitudes[k], starts[k], rates[k]) for k in range(8)],
-        notes=["eight records of 66 words need 528 of the 512 queue words"]))
+        "identical strong frames shifted by 0, 3/8, 5/8 and 0 chips"]))
     return cases
+
+
+# RECEIVER MODEL
+@dataclass
+class ModelRun:
+    result: receiver.Result
+    claims: int
+    busy: dict  # tick: busy flags
+    lost: dict  # tick: LOST
+
+
+def model_run(samples, threshold, pause_ticks, watched):
+    """The receiver as the bench plays a case: no demodulator slot while PAUSE holds the head."""
+    # receiver.receive has no PAUSE, so its loop is repeated here with the slots held off.
+    samples = np.asarray(samples, dtype=np.int64)
+    bins = receiver.channelize(samples)
+    raw = samples[:4 * len(bins)].tolist()
+    correlator = receiver.Correlator(threshold)
+    scheduler = receiver.Scheduler()
+    contexts = [None] * receiver.CONTEXTS
+    claimed_at = [0] * receiver.CONTEXTS
+    synced = {}
+    run = ModelRun(receiver.Result(ticks=len(bins)), 0, {}, {})
+    served = receiver.CONTEXTS - 1
+
+    for tick in range(len(bins)):
+        correlator.write(tick, bins[tick])
+        for detection in correlator.detect(tick, tick + 1):
+            number = scheduler.accept(detection, tick + 1)
+            run.result.detections.append(detection)
+            if number is not None:
+                contexts[number] = receiver.Demodulator(scheduler.tags[number].start, synced, number)
+                claimed_at[number] = tick
+                run.claims += 1
+        if tick in watched:
+            run.busy[tick] = sum(1 << number for number in range(receiver.CONTEXTS) if contexts[number])
+            run.lost[tick] = scheduler.lost
+        if tick < pause_ticks:
+            continue
+
+        for _ in range(receiver.SLOTS_PER_TICK):
+            chosen = None
+            for step in range(1, receiver.CONTEXTS + 1):
+                number = (served + step) % receiver.CONTEXTS
+                if contexts[number] is not None and contexts[number].pointer + 1 <= tick:
+                    chosen = number
+                    break
+            if chosen is None:
+                break
+            served = chosen
+            context = contexts[chosen]
+            tag = scheduler.tags[chosen]
+            if tick + 1 - context.pointer >= receiver.OVERRUN_WORDS:
+                outcome = "overrun"
+            else:
+                word = context.pointer
+                outcome = context.run(raw[4 * word:4 * word + 8], tag.bin)
+            if outcome is None:
+                continue
+            if outcome == "frame":
+                run.result.records.append(receiver.Record(chosen, context.mode, context.bin, context.offset,
+                                                          tag.level, context.arrival, bytes(context.stored),
+                                                          tick, claimed_at[chosen]))
+            run.result.events.append(receiver.Event(tick, chosen, outcome, claimed_at[chosen]))
+            contexts[chosen] = None
+            synced.pop(chosen, None)
+            scheduler.release(chosen)
+    run.result.lost = scheduler.lost
+    return run
+
+
+def check_run(case, frames, run):
+    result = run.result
+    problems = []
+    for frame in frames:
+        copies = [record for record in result.records
+                  if record.stored == frame.transmission.stored and record.mode == frame.spec.mode
+                  and abs(record.tick - sync_tick(frame)) <= gen_cases.TICK_TOLERANCE]
+        if frame.expected and len(copies) != 1:
+            problems.append(f"a {wmbus.MODE_NAMES[frame.spec.mode]} frame is received {len(copies)} times")
+        if not frame.expected and copies:
+            problems.append("a frame that must fail is received")
+    expected = sum(frame.expected for frame in frames)
+    if len(result.records) != expected:
+        problems.append(f"{len(result.records)} records for {expected} frames")
+    for point in case.checkpoints:
+        lost = run.lost[point.tick]
+        if run.busy[point.tick] != point.busy or (lost == 0 if point.lost < 0 else lost != point.lost):
+            problems.append(f"tick {point.tick}: busy 0x{run.busy[point.tick]:02x} lost {lost}, "
+                            f"expected 0x{point.busy:02x} and {'some' if point.lost < 0 else point.lost}")
+    if case.split and run.claims != receiver.CONTEXTS:
+        problems.append(f"{run.claims} claims, expected {receiver.CONTEXTS}")
+
+    # Under PAUSE a frame's C-template detections come with every context busy and must stay
+    # with the frame's own context.
+    for record in result.records if case.split else []:
+        if not any(detection.mode == 1 and detection.context == record.context and detection.action != "claim"
+                   and detection.tick > record.claim_tick for detection in result.detections):
+            problems.append("no C-template detection joins the frame's context")
+    claim_ticks = [detection.tick for detection in result.detections if detection.action == "claim"]
+    if max(claim_ticks.count(tick) for tick in claim_ticks) < case.sweep_claims:
+        problems.append(f"fewer than {case.sweep_claims} claims in any one sweep")
+    if result.count("overrun") != case.overruns:
+        problems.append(f"{result.count('overrun')} overruns, expected {case.overruns}")
+    return problems
+
+
+def check_case(case, frames, samples):
+    """The model must give what the bench checks, also at THRESHOLD 10% off, or the case is wrong."""
+    pause_ticks = 0 if case.split is None else case.split // SAMPLES_PER_TICK
+    watched = {point.tick for point in case.checkpoints}
+    for threshold in (case.threshold, case.threshold / 1.1, case.threshold * 1.1):
+        run = model_run(samples, threshold, pause_ticks, watched)
+        problems = check_run(case, frames, run)
+        if problems:
+            raise ValueError(f"{case.name} at THRESHOLD {threshold:.1f}: " + "; ".join(problems))
+        if threshold == case.threshold:
+            nominal = run
+
+    result = nominal.result
+    failures = result.count("crc") + result.count("coding") + result.count("length")
+    return [f"receiver model at THRESHOLD 0x{case.threshold:02x}"
+            f"{', PAUSE over the head' if case.split else ''}: {len(result.records)} record(s), "
+            f"{nominal.claims} claim(s), {result.lost} lost, {failures} CRC or coding failure(s), "
+            f"{result.count('overrun')} overrun(s), {result.count('nosync')} without sync, "
+            f"{result.count('duplicate')} duplicate(s)"]
 
 
 # CASE FILES
@@ -174,6 +339,9 @@ def generate(case, directory, seed=None):
     seed = case.seed if seed is None else seed
     rng = np.random.default_rng(seed)
     frames = [build(burst, rng) for burst in case.bursts]
+    for burst in case.bursts:
+        if abs(burst.offset_hz) > gen_cases.OFFSET_LIMIT:
+            raise ValueError(f"{case.name}: offset {burst.offset_hz:.0f} Hz is outside the band")
     last_end = max(frame.burst.end for frame in frames)
     length = case.length if case.length is not None else math.ceil(last_end) + TAIL_SAMPLES
     length = -(-length // SAMPLES_PER_TICK) * SAMPLES_PER_TICK
@@ -188,8 +356,12 @@ def generate(case, directory, seed=None):
         notes.append(f"{burst.kind} bin {gen_cases.nearest_bin(burst.offset_hz)}, "
                      f"start sample {burst.start:.2f}, sync end tick {sync_tick(frame)}, "
                      f"end tick {math.ceil(frame.burst.end / SAMPLES_PER_TICK)}")
+    for point in case.checkpoints:
+        notes.append(f"at the end of tick {point.tick}: BUSY 0x{point.busy:02x}, "
+                     f"LOST {'above 0' if point.lost < 0 else point.lost}")
     if clipped:
         notes.append(f"{clipped} of {2 * length} I and Q values saturated")
+    notes += check_case(case, frames, samples)
 
     command = f"model/gen_bench_cases.py --case {case.name} --seed {seed}"
     directory.mkdir(parents=True, exist_ok=True)
@@ -200,6 +372,8 @@ def generate(case, directory, seed=None):
     else:
         if case.split % SAMPLES_PER_TICK:
             raise ValueError(f"{case.name}: the split is not on a tick")
+        if any(frame.expected and frame.burst.end > case.split for frame in frames):
+            raise ValueError(f"{case.name}: a frame runs past the head")
         header = f"generated by {command} (samples 0 to {case.split - 1})"
         channel.write_samples(directory / f"{case.name}_head.smp", samples[:case.split], header)
         gen_cases.write_expected(directory / f"{case.name}_head.exp", header, frames, notes)

@@ -11,10 +11,12 @@ import channel
 import receiver
 import wmbus
 
-BIN_COUNT = 32
+BIN_COUNT = receiver.BINS
 BIN_SPACING = channel.SAMPLE_RATE * 328 / 2**16
 OFFSET_UNIT = channel.SAMPLE_RATE / 2**14
-QUIET_SAMPLES = 480
+OFFSET_LIMIT = 44_000.0
+CHAIN_SPACING = 12_000.0
+QUIET_SAMPLES = 320
 TAIL_SAMPLES = 800
 RECORD_WORDS = 72
 PAYLOAD_WORDS = 64
@@ -83,18 +85,19 @@ def chain(specs, first_start, gap=0.375):
 def case_list():
     T, CA, CB = wmbus.MODE_T, wmbus.MODE_C_FORMAT_A, wmbus.MODE_C_FORMAT_B
 
-    # Eight short frames in a chain across the band. Each offset lies within 0.15 bin of a bin
-    # centre, and neighbours in time are never 50 kHz apart.
+    # Eight of the shortest frames in a chain, each starting in the postamble of the one before.
+    # Offsets are three bins (12 kHz) apart, and the fractions rise with the bin so that no two
+    # come closer.
     workload = chain([
-        FrameSpec(T, 9, near_centre(29, 0.12), 40, 0.0, 35.0),
-        FrameSpec(CA, 10, near_centre(5, -0.05), 18, 0.0, -40.0),
-        FrameSpec(CB, 12, near_centre(20, 0.06), 25, 0.0, 10.0),
-        FrameSpec(T, 9, near_centre(11, 0.08), 32, 0.0, 60.0),
-        FrameSpec(CA, 9, near_centre(26, -0.07), 15, 0.0, -25.0),
-        FrameSpec(CB, 13, near_centre(2, -0.12), 22, 0.0, -60.0),
-        FrameSpec(T, 9, near_centre(17, -0.10), 28, 0.0, 45.0),
-        FrameSpec(CA, 9, near_centre(8, 0.0), 20, 0.0, 0.0),
-    ], 500.25)
+        FrameSpec(T, 9, near_centre(22, 0.10), 40, 0.0, 35.0),
+        FrameSpec(CA, 9, near_centre(7, -0.03), 18, 0.0, -40.0),
+        FrameSpec(CB, 12, near_centre(16, 0.03), 25, 0.0, 10.0),
+        FrameSpec(CA, 9, near_centre(1, -0.10), 32, 0.0, 60.0),
+        FrameSpec(T, 9, near_centre(13, 0.0), 15, 0.0, -25.0),
+        FrameSpec(CB, 12, near_centre(4, -0.06), 22, 0.0, -60.0),
+        FrameSpec(CA, 9, near_centre(19, 0.06), 28, 0.0, 45.0),
+        FrameSpec(CB, 12, near_centre(10, -0.01), 20, 0.0, 0.0),
+    ], QUIET_SAMPLES + 0.25)
 
     # A weak T-mode frame, then a frame 10 dB stronger whose header lands in its data
     weak = FrameSpec(T, 20, near_centre(9, 0.05), 40 / math.sqrt(10), 505.5, 20.0, receivable=False)
@@ -171,7 +174,7 @@ def record_words(frame, model=None):
         len(stored),
         bin_index,
         BIN_TOLERANCE,
-        0,
+        round(frame.spec.offset_hz) & 0xFFFFFFFF,
     ]
     return head + payload
 
@@ -190,7 +193,7 @@ def milliseconds(samples):
 
 # CASE FILES
 HEAD_LABELS = ("header word 0", "header mask", "arrival tick", "tick tolerance",
-               "stored bytes", "bin", "bin tolerance", "reserved")
+               "stored bytes", "bin", "bin tolerance", "carrier offset, Hz")
 
 
 def write_expected(path, header, frames, notes, models=None):
@@ -265,6 +268,8 @@ def generate(case, directory, seed=None):
     for frame in frames:
         if frame.spec.start < QUIET_SAMPLES:
             raise ValueError(f"{case.name}: a frame starts inside the first {QUIET_SAMPLES} samples")
+        if abs(frame.spec.offset_hz) > OFFSET_LIMIT:
+            raise ValueError(f"{case.name}: offset {frame.spec.offset_hz:.0f} Hz is outside the band")
 
     length = case.length
     if length is None:
@@ -280,6 +285,9 @@ def generate(case, directory, seed=None):
     if case.chained:
         if not check_chain(frames):
             raise ValueError(f"{case.name}: a frame's data overlaps another frame")
+        offsets = sorted(frame.spec.offset_hz for frame in frames)
+        if min(high - low for low, high in zip(offsets, offsets[1:])) < CHAIN_SPACING:
+            raise ValueError(f"{case.name}: two offsets are less than {CHAIN_SPACING:.0f} Hz apart")
         notes.append(f"{len(frames)} frames on air from {milliseconds(frames[0].burst.start):.3f} to "
                      f"{milliseconds(max(frame.burst.end for frame in frames)):.3f} ms, each overlapping "
                      f"its neighbours only in preamble and postamble")

@@ -48,10 +48,11 @@ def check_tables():
     for value in np.random.default_rng(7).integers(1, 2 ** 32, size=200):
         assert receiver.level_of(int(value)) == run_model.direct_level(int(value))
 
-    # Bin 0 turns back by 164 x 31 a sample, and bin k + 1 is 328 ahead of bin k
+    # Bin 0 turns back by 164 (BINS - 1) a sample, and bin k + 1 is 328 ahead of bin k
+    last = receiver.BINS - 1
     phases = receiver.channel_phases(3, 65535)
-    assert phases[0, 0] == (65535 * -164 * 31) % 65536
-    assert phases[2, 5] == (1 * (328 * 5 - 164 * 31)) % 65536
+    assert phases[0, 0] == (65535 * -164 * last) % 65536
+    assert phases[2, 5] == (1 * (328 * 5 - 164 * last)) % 65536
 
     # A full match: E = 64 |h|^2 and P / E = 3200
     for index, chips in enumerate((receiver.TEMPLATE_T_CHIPS, receiver.TEMPLATE_C_CHIPS)):
@@ -95,7 +96,8 @@ def check_received(name, expected=None):
         assert (record.header0 ^ frame["header"]) & frame["mask"] == 0, f"{name}: length or mode differ"
         assert abs(record.tick - frame["tick"]) <= frame["tick_tolerance"], f"{name}: tick {record.tick}"
         assert abs(record.bin - frame["bin"]) <= frame["bin_tolerance"], f"{name}: bin {record.bin}"
-    assert result.count("crc") + result.count("coding") + result.count("length") == 0
+    # False detections may end in CRC or coding failures; the frame itself arrives once.
+    assert len(result.records) == 1, f"{name}: {len(result.records)} records"
 
 
 def check_crc_failure():

@@ -5,6 +5,7 @@ import numpy as np
 
 import channel
 import gen_cases
+import receiver
 import wmbus
 
 # C-mode frame format B example of EN 13757-4: L = 0x14, one CRC over blocks 1 and 2
@@ -166,11 +167,11 @@ def check_case_record(rng):
     assert len(words) == gen_cases.RECORD_WORDS
     header = words[0]
     assert header & 0x1FF == 29 and (header >> 9) & 3 == 2
-    assert (header >> 11) & 31 == 26 == words[5]  # 41.7 kHz / 4003.9 Hz + 15.5 = 25.9
+    assert (header >> 11) & 31 == 22 == words[5]  # 41.7 kHz / 4003.9 Hz + 11.5 = 21.9
     assert (533.125 + 42 * 8 - 1) // 4 == words[2] == 217
     stored = b"".join(word.to_bytes(4, "little") for word in words[8:])
     assert stored[:29] == frame.transmission.stored and not any(stored[29:])
-    assert gen_cases.nearest_bin(-70_000.0) == 0 and gen_cases.nearest_bin(70_000.0) == 31
+    assert gen_cases.nearest_bin(-70_000.0) == 0 and gen_cases.nearest_bin(70_000.0) == receiver.BINS - 1
 
 
 def expect_failure(check, *arguments):

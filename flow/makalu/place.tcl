@@ -25,6 +25,14 @@ global_connect
 
 # DETAILED PLACEMENT
 detailed_placement
+
+# SETUP REPAIR
+# The fanout trees that repair_design builds from single-drive buffers cost
+# up to 2.8 ns on the demodulator's control nets, so setup is repaired here
+# from placement parasitics. Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -2,104 +2,90 @@
 
 const
   CONTEXTS: 2;                      -- 8 in the chip
-  WINDOW: 1;                        -- ticks, 40 in the chip
-  BIN_REACH: 2;
-  BIN_SPREAD: 1;                    -- bins one source is seen in
+  WINDOW: 1;                        -- ticks after the last matching detection, 40 in the chip
+  NEAR_SPAN: 0;                     -- bins within which a detection may move the tag, 2 in the chip
+  ABSORB_SPAN: 1;                   -- bins within which a detection joins the frame, 13 in the chip
   WRITER_GAP: 3;                    -- cycles between writer accesses at least, 572 in the chip
   FILL_TICKS: 1;                    -- 64 in the chip
   FAULT: 0;                         -- planted faults, see run.sh
 
-  AGE_TOP: WINDOW + 2;              -- ages saturate here, outside every window compare
+  AGE_TOP: WINDOW + 2;              -- ages saturate here, outside every window test
   NO_CONTEXT: CONTEXTS;
 
 -- TYPES
 
 type
   context_t: 0 .. CONTEXTS - 1;
-  match_t: 0 .. CONTEXTS;           -- NO_CONTEXT when nothing matched
+  match_t: 0 .. CONTEXTS;           -- NO_CONTEXT for none
   source_t: 0 .. 1;
   generation_t: 0 .. 1;
   frame_t: 0 .. 3;                  -- source * 2 + generation
-  bin_t: 0 .. 5;                    -- source 0 sends from bin 0 up, source 1 from bin 4 up
+  bin_t: 0 .. 5;                    -- source 0 sends in bins 0 and 1, source 1 in bins 4 and 5
+  offset_t: 0 .. 1;
+  input_t: 0 .. 2;                  -- source of this cycle's detection, 2 for none
   age_t: 0 .. AGE_TOP;
   level_t: 1 .. 2;
   gap_t: 0 .. WRITER_GAP - 1;
   fill_t: 0 .. FILL_TICKS;
-  input_t: 0 .. 2;                  -- source of this cycle's detection, 2 for none
-  offset_t: 0 .. BIN_SPREAD - 1;
-
-  flight_t: enum { FlightNone, FlightS4, FlightS5 };
-  action_t: enum { ActClaim, ActUpdate, ActDrop };
+  settle_t: 0 .. 2;
 
   tag_r: record
     valid: boolean;
+    new: boolean;
     ready: boolean;
     bin: bin_t;
-    age: age_t;                     -- ticks since first_tick
     level: level_t;
+    last: age_t;                    -- ticks since the last matching detection
     owner: frame_t;                 -- ghost
-    landed: boolean;                -- ghost, start word is in the register
+    settle: settle_t;               -- ghost, cycles since the claim's S3, saturating
   end;
 
-  stage_r: record
+  whole_r: record                   -- ghost tag of the whole-detection reference
+    valid: boolean;
+    bin: bin_t;
+    level: level_t;
+    last: age_t;
+    owner: frame_t;
+  end;
+
+  detection_r: record
     full: boolean;
     frame: frame_t;                 -- ghost
     bin: bin_t;
     level: level_t;
     lag: age_t;                     -- ticks since the detection's tick
-    tag_match: match_t;             -- from S2
-    flight_match: flight_t;         -- from S2, where the matched claim is when this one is in S3
-    stronger: boolean;              -- from S2, used only when FAULT = 6
-    action: action_t;               -- from S3
-    context: context_t;             -- from S3
+  end;
+
+  compare_r: record
+    absorb: boolean;
+    near: boolean;
+    window: boolean;
+    stronger: boolean;
   end;
 
   source_r: record
     generation: generation_t;
-    age: age_t;                     -- ticks since the frame's first detection
+    age: age_t;                     -- ticks since the source's last detection
   end;
 
 -- STATE
 
 var
   tags: array [context_t] of tag_r;
-  s2: stage_r;                      -- registered by the detection arbiter in S1
-  s3: stage_r;
-  s4: stage_r;
-  s5: stage_r;
-  s6: stage_r;
-  s7: stage_r;                      -- start word in the pin capture register
+  whole: array [context_t] of whole_r;
+  s1: detection_r;                  -- compared in S2
+  s2: detection_r;                  -- decided in S3
+  s2_tag: array [context_t] of compare_r;
+  s2_ahead: compare_r;
+  s3_write: array [context_t] of boolean;
+  s3_touch: array [context_t] of boolean;
+  s3_claimed: array [context_t] of boolean;
+  ready_due: array [context_t] of boolean;
   since_write: gap_t;
   fill: fill_t;
   sources: array [source_t] of source_r;
 
 -- HELPERS
-
-procedure empty(var stage: stage_r);
-begin
-  undefine stage;
-  stage.full := false;
-end;
-
-procedure strip(var stage: stage_r);
-var
-  context: context_t;
-begin
-  if stage.full then
-    context := stage.context;
-    undefine stage;
-    stage.full := true;
-    stage.context := context;
-  end;
-end;
-
-procedure free_tag(k: context_t);
-begin
-  undefine tags[k];
-  tags[k].valid := false;
-  tags[k].ready := false;
-  tags[k].landed := false;
-end;
 
 function distance(a: bin_t; b: bin_t): bin_t;
 begin
@@ -110,29 +96,59 @@ begin
   end;
 end;
 
-function in_window(first_age: age_t; lag: age_t): boolean;
+function in_window(last: age_t; lag: age_t): boolean;
 begin
-  assert first_age >= lag "detections arrive out of tick order";
-  return first_age - lag <= WINDOW;
+  assert last >= lag "detections arrive out of tick order";
+  return last - lag <= WINDOW;
 end;
 
-function servable(k: context_t): boolean;
+procedure compare(var result: compare_r; bin: bin_t; last: age_t; level: level_t);
 begin
-  if FAULT = 3 then
-    return tags[k].valid;
-  else
-    return tags[k].ready;
+  result.absorb := distance(s1.bin, bin) <= ABSORB_SPAN;
+  result.near := distance(s1.bin, bin) <= NEAR_SPAN;
+  result.window := in_window(last, s1.lag);
+  result.stronger := s1.level > level;
+end;
+
+procedure no_compare(var result: compare_r);
+begin
+  result.absorb := false;
+  result.near := false;
+  result.window := false;
+  result.stronger := false;
+end;
+
+procedure empty(var detection: detection_r);
+begin
+  undefine detection;
+  detection.full := false;
+end;
+
+procedure free_tag(k: context_t);
+begin
+  undefine tags[k];
+  tags[k].valid := false;
+  tags[k].new := false;
+  tags[k].ready := false;
+end;
+
+procedure free_whole(k: context_t);
+begin
+  undefine whole[k];
+  whole[k].valid := false;
+end;
+
+function owned(frame: frame_t): boolean;
+begin
+  return exists k: context_t do
+    (!isundefined(tags[k].owner) & tags[k].owner = frame)
+    | (!isundefined(whole[k].owner) & whole[k].owner = frame)
   end;
 end;
 
-function frame_held(frame: frame_t): boolean;
-begin
-  return exists k: context_t do tags[k].valid & tags[k].owner = frame end;
-end;
-
--- A source starts a new frame only after its previous frame's detections
--- have all left the window, because a frame lasts far longer on air. The
--- ghost frame number is reused only once nothing refers to it.
+-- A source starts a new frame only after its last detection has left the
+-- window, because a frame lasts far longer on air than the window. The ghost
+-- frame number is reused only once nothing refers to it.
 function may_detect(source: source_t): boolean;
 var
   upcoming: frame_t;
@@ -143,9 +159,9 @@ begin
     end;
     upcoming := source * 2 + 1 - src.generation;
     return src.age = AGE_TOP
-      & !(exists k: context_t do !isundefined(tags[k].owner) & tags[k].owner = upcoming end)
-      & !(s2.full & s2.frame = upcoming)
-      & !(s3.full & s3.frame = upcoming);
+      & !owned(upcoming)
+      & !(s1.full & s1.frame = upcoming)
+      & !(s2.full & s2.frame = upcoming);
   end;
 end;
 
@@ -153,13 +169,16 @@ procedure reset_all();
 begin
   for k: context_t do
     free_tag(k);
+    free_whole(k);
+    no_compare(s2_tag[k]);
+    s3_write[k] := false;
+    s3_touch[k] := false;
+    s3_claimed[k] := false;
+    ready_due[k] := false;
   end;
+  empty(s1);
   empty(s2);
-  empty(s3);
-  empty(s4);
-  empty(s5);
-  empty(s6);
-  empty(s7);
+  no_compare(s2_ahead);
   since_write := WRITER_GAP - 1;
   fill := 0;
 end;
@@ -175,238 +194,205 @@ end;
 
 -- CLOCK
 
--- One firing is one clock cycle.
-ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; release: match_t do
+-- One firing is one clock cycle. The demodulator releases any valid context
+-- and initializes a new, ready one.
+ruleset input: input_t; offset: offset_t; level: level_t; write: boolean;
+        release: match_t; init: match_t do
   rule "cycle"
     (write -> since_write = WRITER_GAP - 1)
-    & (release != NO_CONTEXT -> tags[release].ready)
+    & (release != NO_CONTEXT -> tags[release].valid)
+    & (init != NO_CONTEXT -> tags[init].new & tags[init].ready)
     & (input = 2 -> offset = 0 & level = 1)
     & (input != 2 -> fill = FILL_TICKS & may_detect(input))
-    & (input != 2 & FAULT != 5 -> !(s5.full & write))
   ==>
   var
-    stall: boolean;
-    held: boolean;
     source: source_t;
+    next1: detection_r;
+    next_tag: array [context_t] of compare_r;
+    next_ahead: compare_r;
+    live: array [context_t] of boolean;
+    free: array [context_t] of boolean;
+    match: array [context_t] of boolean;
+    stronger: array [context_t] of boolean;
     hit: match_t;
-    flight: flight_t;
-    stronger: boolean;
-    target: match_t;
-    free: match_t;
-    next2: stage_r;
-    next3: stage_r;
-    next4: stage_r;
-    next5: stage_r;
-    next6: stage_r;
-    next7: stage_r;
+    chosen: match_t;
+    update: boolean;
+    claimed: match_t;
+    lost: boolean;
+    whole_hit: match_t;
+    whole_claimed: match_t;
+    whole_lost: boolean;
   begin
-    held := s5.full & write;
-    stall := held & FAULT != 5;
-    if held then
-      cover "writer holds a start-word read in S5" true;
-      if s4.full & s4.action = ActClaim then
-        cover "claim waits in S4 behind a held S5" true;
-      end;
-    end;
-
-    -- S1 detection arbiter
-    empty(next2);
+    -- S1 detection register
+    empty(next1);
     if input != 2 then
       source := input;
       alias src: sources[source] do
         if src.age > WINDOW then
           src.generation := 1 - src.generation;
-          src.age := 0;
-          if frame_held(source * 2 + 1 - src.generation) then
-            cover "new frame of a source while its old frame holds a context" true;
-          end;
         end;
-        next2.full := true;
-        next2.frame := source * 2 + src.generation;
+        src.age := 0;
+        next1.full := true;
+        next1.frame := source * 2 + src.generation;
       end;
-      next2.bin := source * 4 + offset;
-      next2.level := level;
-      next2.lag := 0;
+      next1.bin := source * 4 + offset;
+      next1.level := level;
+      next1.lag := 0;
     end;
 
-    -- S2 compare against every tag and the claims in S3 and S4
-    next3 := s2;
-    if s2.full then
-      hit := NO_CONTEXT;
-      flight := FlightNone;
-      stronger := false;
-      for k: context_t do
-        if tags[k].valid
-           & !(FAULT != 4 & s4.full & s4.action = ActClaim & s4.context = k) then
-          -- S3 sets valid a cycle before S4 writes the rest of the tag.
-          assert !isundefined(tags[k].bin) "S2 compares a tag whose claim has not written it yet";
-          if distance(s2.bin, tags[k].bin) <= BIN_REACH & in_window(tags[k].age, s2.lag) then
-            assert tags[k].owner = s2.frame "detection matches another frame's context";
-            assert hit = NO_CONTEXT "detection matches two contexts";
-            hit := k;
-            stronger := s2.level > tags[k].level;
-          end;
-        end;
-      end;
-      -- S3 decides in this same cycle, so the detection in S3 is compared
-      -- whatever it becomes and S3 looks at its action a cycle later.
-      if FAULT != 2 & s4.full & s4.action = ActClaim
-         & distance(s2.bin, s4.bin) <= BIN_REACH & in_window(s4.lag, s2.lag) then
-        flight := FlightS5;
-        stronger := s2.level > s4.level;
-      elsif FAULT != 2 & s3.full
-         & distance(s2.bin, s3.bin) <= BIN_REACH & in_window(s3.lag, s2.lag) then
-        flight := FlightS4;
-        stronger := s2.level > s3.level;
-      end;
-      if hit != NO_CONTEXT then
-        stronger := s2.level > tags[hit].level;
-      end;
-      next3.tag_match := hit;
-      next3.flight_match := flight;
-      if FAULT = 6 then
-        next3.stronger := stronger;
-      end;
-    end;
-
-    -- S3 choose update, claim or drop
-    next4 := s3;
-    if s3.full then
-      target := NO_CONTEXT;
-      if s3.tag_match != NO_CONTEXT then
-        if tags[s3.tag_match].valid then
-          target := s3.tag_match;
-        else
-          cover "matched context released before S3" true;
-        end;
-      elsif s3.flight_match = FlightS4 & s4.full & s4.action = ActClaim then
-        target := s4.context;
-        cover "detection merges into the claim one cycle ahead" true;
-      elsif s3.flight_match = FlightS5 then
-        assert s5.full "claim in flight left S5 early";
-        target := s5.context;
-        cover "detection merges into the claim two cycles ahead" true;
-      end;
-
-      if target != NO_CONTEXT then
-        assert tags[target].owner = s3.frame "detection merged into another frame's context";
-        next4.action := ActUpdate;
-        next4.context := target;
-      elsif s3.tag_match != NO_CONTEXT then
-        next4.action := ActDrop;
+    -- S2 compare against every tag and against the detection one stage ahead
+    for k: context_t do
+      if s1.full & tags[k].valid then
+        compare(next_tag[k], tags[k].bin, tags[k].last, tags[k].level);
       else
-        free := NO_CONTEXT;
+        no_compare(next_tag[k]);
+      end;
+    end;
+    if s1.full & s2.full then
+      compare(next_ahead, s2.bin, s2.lag, s2.level);
+    else
+      no_compare(next_ahead);
+    end;
+
+    -- S3 decision, releases of this cycle first
+    hit := NO_CONTEXT;
+    chosen := NO_CONTEXT;
+    update := false;
+    claimed := NO_CONTEXT;
+    lost := false;
+    for k: context_t do
+      live[k] := tags[k].valid & (FAULT = 2 | release != k);
+      free[k] := !tags[k].valid | (FAULT != 3 & release = k);
+      if FAULT = 1 then
+        match[k] := live[k] & s2_tag[k].absorb & s2_tag[k].window;
+        stronger[k] := s2_tag[k].near & s2_tag[k].stronger;
+      else
+        match[k] := live[k]
+          & (s3_write[k] ? s2_ahead.absorb : s2_tag[k].absorb)
+          & ((FAULT = 6 ? s3_write[k] : s3_touch[k]) ? s2_ahead.window : s2_tag[k].window);
+        stronger[k] := (s3_write[k] ? s2_ahead.near : s2_tag[k].near)
+          & (s3_write[k] ? s2_ahead.stronger : s2_tag[k].stronger);
+      end;
+      if match[k] & hit = NO_CONTEXT then
+        hit := k;
+      end;
+      if free[k] & chosen = NO_CONTEXT then
+        chosen := k;
+      end;
+    end;
+    if s2.full then
+      if hit != NO_CONTEXT then
+        update := stronger[hit];
+      elsif chosen != NO_CONTEXT then
+        claimed := chosen;
+      else
+        lost := true;
+      end;
+    end;
+
+    -- REFERENCE, every detection taken whole in its S3 cycle
+    whole_hit := NO_CONTEXT;
+    whole_claimed := NO_CONTEXT;
+    whole_lost := false;
+    for k: context_t do
+      if release = k then
+        free_whole(k);
+      end;
+    end;
+    if s2.full then
+      for k: context_t do
+        if whole_hit = NO_CONTEXT & whole[k].valid
+           & distance(s2.bin, whole[k].bin) <= ABSORB_SPAN & in_window(whole[k].last, s2.lag) then
+          whole_hit := k;
+        end;
+      end;
+      if whole_hit != NO_CONTEXT then
+        alias tag: whole[whole_hit] do
+          assert tag.owner = s2.frame "detection joins another frame's context";
+          if distance(s2.bin, tag.bin) <= NEAR_SPAN & s2.level > tag.level then
+            tag.bin := s2.bin;
+            tag.level := s2.level;
+          end;
+          tag.last := s2.lag;
+        end;
+      else
+        assert !(exists k: context_t do whole[k].valid & whole[k].owner = s2.frame end)
+          "detection of a held frame matches nothing";
         for k: context_t do
-          if free = NO_CONTEXT & !tags[k].valid then
-            free := k;
+          if whole_claimed = NO_CONTEXT & !whole[k].valid then
+            whole_claimed := k;
           end;
         end;
-        if free != NO_CONTEXT then
-          assert isundefined(tags[free].owner) "claim takes a live context";
-          assert !frame_held(s3.frame) "two contexts hold one frame";
-          next4.action := ActClaim;
-          next4.context := free;
-          if s4.full & s4.action = ActClaim then
-            cover "claims of two frames in adjacent cycles" true;
+        if whole_claimed != NO_CONTEXT then
+          alias tag: whole[whole_claimed] do
+            tag.valid := true;
+            tag.bin := s2.bin;
+            tag.level := s2.level;
+            tag.last := s2.lag;
+            tag.owner := s2.frame;
           end;
         else
-          assert !frame_held(s3.frame) "detection of a held frame counted as lost";
-          cover "detection dropped and counted, no context free" true;
-          next4.action := ActDrop;
+          whole_lost := true;
+          cover "detection lost with every context busy" true;
         end;
       end;
     end;
-
-    -- S5 ring read request, then S6 address at the macro
-    if held then
-      next5 := s5;
-      empty(next6);
-      if !stall & s4.full & s4.action = ActClaim then
-        error "claim in S4 meets a start-word read held in S5";
-      end;
-    else
-      empty(next5);
-      next6 := s5;
+    assert hit = whole_hit & claimed = whole_claimed & lost = whole_lost
+      "S3 decides otherwise than the whole detection would";
+    if s2.full & hit != NO_CONTEXT & (s3_write[hit] | s3_touch[hit]) then
+      cover "detection decided on the tag the detection ahead just wrote" true;
     end;
-    if !held | !stall then
-      if s4.full & s4.action = ActClaim then
-        next5 := s4;
-      end;
+    if s2.full & release != NO_CONTEXT & claimed = release then
+      cover "claim takes a context released in the same cycle" true;
     end;
-    next7 := s6;
 
-    -- S4 writes the tag
-    if !stall & s4.full & s4.action != ActDrop then
-      alias tag: tags[s4.context] do
-        if s4.action = ActClaim then
+    -- TAGS
+    for k: context_t do
+      alias tag: tags[k] do
+        if claimed = k then
           tag.valid := true;
-          tag.bin := s4.bin;
-          tag.age := s4.lag;
-          tag.level := s4.level;
-        elsif s4.action = ActUpdate then
-          -- The level test is made here, against the tag as it stands, so
-          -- an update just ahead in the pipeline is seen.
-          if !tag.valid then
-            cover "update of a context released in S4 discarded" true;
-          elsif (FAULT = 6 & s4.stronger) | (FAULT != 6 & s4.level > tag.level) then
-            assert s4.level > tag.level "update lowers or keeps the tag's level";
-            tag.bin := s4.bin;
-            tag.level := s4.level;
+          tag.new := true;
+          tag.ready := false;
+          tag.bin := s2.bin;
+          tag.level := s2.level;
+          tag.last := s2.lag;
+          tag.owner := s2.frame;
+          tag.settle := 0;
+        else
+          if update & hit = k then
+            tag.bin := s2.bin;
+            tag.level := s2.level;
+          end;
+          if hit = k then
+            tag.last := s2.lag;
+          end;
+          if init = k then
+            tag.new := false;
+          end;
+          if FAULT = 4 then
+            tag.ready := (tag.ready | s3_claimed[k]) & release != k;
+          else
+            tag.ready := (tag.ready | ready_due[k]) & release != k;
+          end;
+          if release = k then
+            free_tag(k);
+          elsif tag.valid & tag.settle < 2 then
+            tag.settle := tag.settle + 1;
           end;
         end;
       end;
     end;
-
-    -- S3 claim sets valid
-    if !stall & next4.full & next4.action = ActClaim then
-      tags[next4.context].owner := next4.frame;
-      if FAULT != 1 then
-        tags[next4.context].valid := true;
-      end;
+    -- PIPELINE REGISTERS
+    for k: context_t do
+      ready_due[k] := s3_claimed[k] & release != k;
+      s3_claimed[k] := claimed = k;
+      s3_write[k] := (update & hit = k) | (FAULT != 5 & claimed = k);
+      s3_touch[k] := hit = k | claimed = k;
+      s2_tag[k] := next_tag[k];
     end;
-
-    -- start word lands and sets ready
-    if s7.full then
-      alias tag: tags[s7.context] do
-        assert tag.valid & !tag.ready "start word lands on a context that does not wait for it";
-        tag.ready := true;
-        tag.landed := true;
-      end;
-    end;
-
-    -- demodulator releases a context
-    if release != NO_CONTEXT then
-      free_tag(release);
-    end;
-
-    -- pipeline registers
-    if !stall then
-      s2 := next2;
-      s3 := next3;
-      s4 := next4;
-    end;
-    s5 := next5;
-    s6 := next6;
-    s7 := next7;
-    if s4.full then
-      undefine s4.frame;
-      undefine s4.tag_match;
-      undefine s4.flight_match;
-      if FAULT != 6 then
-        undefine s4.stronger;
-      end;
-      if s4.action = ActUpdate then
-        undefine s4.lag;
-      elsif s4.action = ActDrop then
-        undefine s4.bin;
-        undefine s4.level;
-        undefine s4.lag;
-        undefine s4.context;
-      end;
-    end;
-    strip(s5);
-    strip(s6);
-    strip(s7);
+    s2_ahead := next_ahead;
+    s2 := s1;
+    s1 := next1;
 
     -- writer access ends the tick
     if write then
@@ -415,8 +401,11 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; releas
         fill := fill + 1;
       end;
       for k: context_t do
-        if tags[k].valid & !isundefined(tags[k].age) & tags[k].age < AGE_TOP then
-          tags[k].age := tags[k].age + 1;
+        if !isundefined(tags[k].last) & tags[k].last < AGE_TOP then
+          tags[k].last := tags[k].last + 1;
+        end;
+        if !isundefined(whole[k].last) & whole[k].last < AGE_TOP then
+          whole[k].last := whole[k].last + 1;
         end;
       end;
       for s: source_t do
@@ -424,11 +413,21 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; releas
           sources[s].age := sources[s].age + 1;
         end;
       end;
-      if s2.full & s2.lag < AGE_TOP then s2.lag := s2.lag + 1; end;
-      if s3.full & s3.lag < AGE_TOP then s3.lag := s3.lag + 1; end;
-      if s4.full & !isundefined(s4.lag) & s4.lag < AGE_TOP then s4.lag := s4.lag + 1; end;
+      if s1.full & s1.lag < AGE_TOP then
+        s1.lag := s1.lag + 1;
+      end;
+      if s2.full & s2.lag < AGE_TOP then
+        s2.lag := s2.lag + 1;
+      end;
     elsif since_write < WRITER_GAP - 1 then
       since_write := since_write + 1;
+    end;
+
+    for k: context_t do
+      assert tags[k].valid = whole[k].valid
+             & (tags[k].valid -> tags[k].bin = whole[k].bin & tags[k].level = whole[k].level
+                               & tags[k].last = whole[k].last & tags[k].owner = whole[k].owner)
+             "tags differ from taking every detection whole";
     end;
   end;
 end;
@@ -447,16 +446,17 @@ invariant "no two contexts hold one frame"
     (a != b & tags[a].valid & tags[b].valid) -> tags[a].owner != tags[b].owner
   end end;
 
-invariant "a claimed context that is not ready has its start-word read in flight"
+invariant "ready only once the replay start is final and copied"
   forall k: context_t do
-    (tags[k].valid & !tags[k].ready) ->
-      ((s4.full & s4.action = ActClaim & s4.context = k)
-       | (s5.full & s5.context = k)
-       | (s6.full & s6.context = k)
-       | (s7.full & s7.context = k))
+    tags[k].ready -> tags[k].valid & tags[k].settle = 2
   end;
 
-invariant "the demodulator serves only contexts whose start word has landed"
+invariant "a claimed context that is not ready is in S4 or S5"
   forall k: context_t do
-    servable(k) -> tags[k].landed
+    (tags[k].valid & !tags[k].ready) -> (s3_claimed[k] | ready_due[k])
+  end;
+
+invariant "new only while valid"
+  forall k: context_t do
+    tags[k].new -> tags[k].valid
   end;

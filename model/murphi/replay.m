@@ -3,14 +3,14 @@
 const
   RING_WORDS: 8;                    -- 1024 in the chip
   MARGIN: 2;                        -- 16 in the chip
-  TICK_SPAN: 16;                    -- tick numbers and pointers wrap here
-  CONTEXTS: 2;
-  REPLAY_BACK: 2;                   -- start word = detection tick - 71 in the chip
-  FILL_TICKS: 1;                    -- 64 in the chip
+  TICK_SPAN: 16;                    -- tick numbers wrap here, 2^32 in the chip
+  CONTEXTS: 3;                      -- 8 in the chip
+  START_LEAD: 2;                    -- 71 in the chip
+  FILL_WORDS: 1;                    -- 64 in the chip
   FAULT: 0;                         -- planted faults, see run.sh
 
-  OVERRUN_AHEAD: (FAULT = 4 ? RING_WORDS + 1 : RING_WORDS - MARGIN);
-  START_BEHIND: REPLAY_BACK + 1;    -- detection tick is the newest word written
+  OVERRUN_DISTANCE: RING_WORDS - MARGIN;
+  LAG_TOP: RING_WORDS + 2;
 
 -- TYPES
 
@@ -18,47 +18,74 @@ type
   tick_t: 0 .. TICK_SPAN - 1;
   address_t: 0 .. RING_WORDS - 1;
   context_t: scalarset(CONTEXTS);
-  fill_t: 0 .. START_BEHIND;
-  advance_t: 0 .. 2;
+  written_t: 0 .. START_LEAD + 1;   -- ticks_written, saturating
+  lag_t: 0 .. LAG_TOP;
 
-  phase_t: enum { Free, Claimed, Landing, Ready };
+  phase_t: enum { Free, Claimed, Clamped, Ready, Committing };
+  slot_t: enum { SlotIdle, SlotRequest, SlotGranted, SlotProcess };
+  outcome_t: enum { GoOn, Complete, Fail };
 
   context_r: record
     phase: phase_t;
-    first: boolean;                 -- first slot still to come
-    pointer: tick_t;                -- oldest word the next slot needs
-    start_word: tick_t;             -- tick of the word in the start-word register
-    lag: tick_t;                    -- words written since the pointer's word, counted apart from the pointers
-    crossed: boolean;               -- a write went ahead of the waiting start-word read
+    start: tick_t;                  -- unclamped start, detection tick - START_LEAD
+    clamp: boolean;
+    pointer: address_t;             -- read pointer, modulo the ring as in the chip
+    word: tick_t;                   -- ghost, tick the pointer must address
+    lag: lag_t;                     -- ghost, words written since that tick, saturating
+    crossed: boolean;               -- a write went by between claim and ready
     served: boolean;                -- had a slot since the last write
     missed: boolean;                -- had no slot in the previous tick
-    progressed: boolean;            -- advanced or aborted in the last step
+    progressed: boolean;            -- advanced, aborted or ended in the last step
   end;
-
-  capture_t: enum { CaptureEmpty, CaptureStart, CaptureSlot };
-  slot_t: enum { SlotIdle, SlotRequest, SlotCaptured, SlotProcess };
 
 -- STATE
 
 var
-  tick: tick_t;                     -- next word the writer stores
-  filled: fill_t;                   -- words written since reset, saturating
-  ring: array [address_t] of tick_t;  -- tick of each stored word, undefined until written after reset
+  tick: tick_t;                     -- words written since reset, so the next word's tick
+  written: written_t;
+  ring: array [address_t] of tick_t;  -- ghost, tick of each stored word, undefined until written after reset
   write_pending: boolean;
   contexts: array [context_t] of context_r;
-  capture: capture_t;               -- read capture registers at the macro pins
-  capture_context: context_t;
-  capture_word: tick_t;
+  candidate: context_t;             -- held by the scan, undefined when none
+  candidate_crossed: boolean;
   slot: slot_t;
   slot_context: context_t;
-  slot_crossed: boolean;            -- a write went ahead of the waiting slot read
-  quiet: boolean;                   -- no reset and no frame end from here on
+  slot_crossed: boolean;            -- a write went by during the slot
+  paused: boolean;                  -- CONTROL bit PAUSE
+  quiet: boolean;                   -- no reset and no pause from here on
 
 -- HELPERS
 
-function behind(pointer: tick_t): tick_t;
+-- d of the demodulator, with tick_count = tick - 1
+function distance(c: context_t): address_t;
 begin
-  return (tick + TICK_SPAN - pointer) % TICK_SPAN;
+  return (tick + 2 * RING_WORDS - 1 - contexts[c].pointer) % RING_WORDS;
+end;
+
+function eligible(c: context_t): boolean;
+begin
+  alias k: contexts[c] do
+    return k.phase = Ready
+      & (slot = SlotIdle | slot_context != c)
+      & distance(c) != 0
+      & (FAULT = 5 | distance(c) != RING_WORDS - 1);
+  end;
+end;
+
+-- d = RING_WORDS - 1 is a pointer one word ahead of the writer, not an overrun
+function overrun(c: context_t): boolean;
+begin
+  return distance(c) >= OVERRUN_DISTANCE & distance(c) != RING_WORDS - 1;
+end;
+
+function in_slot(c: context_t): boolean;
+begin
+  return slot != SlotIdle & slot_context = c;
+end;
+
+function is_candidate(c: context_t): boolean;
+begin
+  return !isundefined(candidate) & candidate = c;
 end;
 
 procedure clear_progress();
@@ -70,61 +97,40 @@ end;
 
 procedure release(c: context_t);
 begin
+  undefine contexts[c];
   contexts[c].phase := Free;
-  undefine contexts[c].first;
-  undefine contexts[c].pointer;
-  undefine contexts[c].start_word;
-  undefine contexts[c].lag;
-  undefine contexts[c].crossed;
-  undefine contexts[c].served;
-  undefine contexts[c].missed;
-end;
-
-procedure check_word(word: tick_t);
-begin
-  assert !isundefined(ring[word % RING_WORDS]) "ring word read before it was written since reset";
-  assert ring[word % RING_WORDS] = word "ring word read holds another tick's data";
-end;
-
--- The capture registers hold a read for one cycle only, so every port
--- cycle first hands the previous cycle's data to its requester.
-procedure deliver();
-begin
-  if capture = CaptureStart then
-    alias k: contexts[capture_context] do
-      assert k.phase = Landing "start word lands on a context that does not wait for it";
-      k.start_word := capture_word;
-      k.phase := Ready;
-      k.served := false;
-      k.missed := false;
-    end;
-  elsif capture = CaptureSlot then
-    assert slot = SlotCaptured & slot_context = capture_context "ring data returns to a slot that did not ask for it";
-    slot := SlotProcess;
+  contexts[c].progressed := true;
+  if is_candidate(c) then
+    undefine candidate;
+    undefine candidate_crossed;
   end;
-  capture := CaptureEmpty;
-  undefine capture_context;
-  undefine capture_word;
+end;
+
+procedure check_word(address: address_t; word: tick_t);
+begin
+  assert !isundefined(ring[address]) "ring word read before it was written since reset";
+  assert ring[address] = word "ring word read holds another tick's data";
 end;
 
 procedure reset_all();
 begin
   tick := 0;
-  filled := 0;
+  written := 0;
   for a: address_t do
     undefine ring[a];
   end;
   write_pending := false;
   for c: context_t do
-    release(c);
+    undefine contexts[c];
+    contexts[c].phase := Free;
     contexts[c].progressed := false;
   end;
-  capture := CaptureEmpty;
-  undefine capture_context;
-  undefine capture_word;
+  undefine candidate;
+  undefine candidate_crossed;
   slot := SlotIdle;
   undefine slot_context;
   undefine slot_crossed;
+  paused := false;
 end;
 
 startstate "power up"
@@ -135,13 +141,22 @@ end;
 
 -- WRITER
 
--- A slot and a start-word read each take less than a tick, and the
--- demodulator gives every ready context a slot at least every other tick.
+-- A slot lasts less than a tick, a claim reaches ready within 5 cycles, the
+-- scan visits every context within 8 cycles, and while not paused every
+-- eligible context gets a slot at least every other tick.
 rule "writer has a word"
   !write_pending
-  & !(slot = SlotRequest & slot_crossed)
-  & (forall c: context_t do !(contexts[c].phase = Claimed & contexts[c].crossed) end)
-  & (forall c: context_t do !(contexts[c].phase = Ready & contexts[c].missed & !contexts[c].served) end)
+  & !(slot != SlotIdle & slot_crossed)
+  & !(!isundefined(candidate) & candidate_crossed & !paused)
+  & (forall c: context_t do
+       !((contexts[c].phase = Claimed | contexts[c].phase = Clamped) & contexts[c].crossed)
+     end)
+  & (forall c: context_t do
+       !(!paused & eligible(c) & contexts[c].missed & !contexts[c].served)
+     end)
+  & (FAULT = 3 | forall c: context_t do
+       !(contexts[c].phase = Ready & !in_slot(c) & overrun(c))
+     end)
 ==>
 begin
   clear_progress();
@@ -155,28 +170,24 @@ rule "ring cycle: write"
 ==>
 begin
   clear_progress();
-  deliver();
-  for c: context_t do
-    if contexts[c].phase = Claimed then
-      cover "writer wins the port over a start-word read" true;
-    end;
-  end;
   ring[tick % RING_WORDS] := tick;
   tick := (tick + 1) % TICK_SPAN;
-  if filled < START_BEHIND then
-    filled := filled + 1;
+  if written < START_LEAD + 1 then
+    written := written + 1;
   end;
   write_pending := false;
-  if slot = SlotRequest then
-    cover "writer wins the port over a slot read" true;
+  if slot != SlotIdle then
     slot_crossed := true;
+  end;
+  if !isundefined(candidate) & !paused then
+    candidate_crossed := true;
   end;
   for c: context_t do
     alias k: contexts[c] do
-      if k.phase != Free & k.lag < TICK_SPAN - 1 then
+      if k.phase != Free & k.phase != Committing & k.lag < LAG_TOP then
         k.lag := k.lag + 1;
       end;
-      if k.phase = Claimed then
+      if k.phase = Claimed | k.phase = Clamped then
         k.crossed := true;
       end;
       if k.phase = Ready then
@@ -187,89 +198,107 @@ begin
   end;
 end;
 
-ruleset c: context_t do
-  rule "ring cycle: start-word read"
-    !write_pending & contexts[c].phase = Claimed
-  ==>
-  begin
-    clear_progress();
-    deliver();
-    if slot = SlotRequest then
-      cover "start-word read wins the port over a slot" true;
-    end;
-    check_word(contexts[c].pointer);
-    capture := CaptureStart;
-    capture_context := c;
-    capture_word := ring[contexts[c].pointer % RING_WORDS];
-    contexts[c].phase := Landing;
-    undefine contexts[c].crossed;
-  end;
-end;
-
 rule "ring cycle: slot read"
-  !write_pending
-  & slot = SlotRequest
-  & (forall c: context_t do contexts[c].phase != Claimed end)
+  !write_pending & slot = SlotRequest
 ==>
 begin
   clear_progress();
-  deliver();
-  alias k: contexts[slot_context] do
-    if !k.first then
-      check_word(k.pointer);
-    end;
-    check_word((k.pointer + 1) % TICK_SPAN);
+  if slot_crossed then
+    cover "writer takes the port from a slot read" true;
   end;
-  capture := CaptureSlot;
-  capture_context := slot_context;
-  slot := SlotCaptured;
-  undefine slot_crossed;
+  alias k: contexts[slot_context] do
+    check_word(k.pointer, k.word);
+    check_word((k.pointer + 1) % RING_WORDS, (k.word + 1) % TICK_SPAN);
+    assert k.lag >= 2 "ring word read before it was written";
+    assert k.lag <= RING_WORDS "ring word read after the writer replaced it";
+  end;
+  slot := SlotGranted;
 end;
 
-rule "ring cycle: no request"
-  capture != CaptureEmpty
-  & !write_pending
-  & slot != SlotRequest
-  & (forall c: context_t do contexts[c].phase != Claimed end)
+-- dm_valid two cycles after the grant
+rule "ring data returns"
+  slot = SlotGranted
 ==>
 begin
   clear_progress();
-  deliver();
+  slot := SlotProcess;
 end;
 
--- CLAIM
+-- SCHEDULER
 
+-- S1 to S3 of a claim. The clamp is decided with the same ticks_written as
+-- the detection tick, because a word can complete before S4.
 ruleset c: context_t do
   rule "claim"
-    contexts[c].phase = Free & filled >= FILL_TICKS
+    contexts[c].phase = Free & written >= FILL_WORDS
   ==>
   var
-    back: tick_t;
+    detection: tick_t;
   begin
     clear_progress();
-    back := START_BEHIND;
-    if FAULT = 2 then
-      if tick < START_BEHIND then
-        back := tick;
-      end;
-    elsif FAULT != 1 then
-      if filled < START_BEHIND then
-        back := filled;
-      end;
-    end;
-
-    -- Starting early reads unwritten words, which check_word catches.
-    assert back >= filled "replay starts later than the clamped start word";
-    if back < START_BEHIND then
-      cover "replay start clamped after reset" true;
-    end;
-
+    detection := (tick + TICK_SPAN - 1) % TICK_SPAN;
     alias k: contexts[c] do
       k.phase := Claimed;
-      k.first := true;
-      k.pointer := (tick + TICK_SPAN - back) % TICK_SPAN;
-      k.lag := back;
+      k.start := (detection + TICK_SPAN - START_LEAD) % TICK_SPAN;
+      if written <= START_LEAD then
+        k.word := 0;
+        cover "replay start clamped after reset" true;
+      else
+        k.word := k.start;
+      end;
+      if FAULT != 1 & FAULT != 2 then
+        k.clamp := written <= START_LEAD;
+      end;
+      k.pointer := k.start % RING_WORDS;
+      k.lag := (tick + TICK_SPAN - k.word) % TICK_SPAN;
       k.crossed := false;
+    end;
+  end;
+end;
+
+-- S4 fixes ctx_start, and the demodulator's pointer copies it a cycle later.
+ruleset c: context_t do
+  rule "claim S4"
+    contexts[c].phase = Claimed
+  ==>
+  begin
+    clear_progress();
+    alias k: contexts[c] do
+      if FAULT = 1 then
+        k.clamp := false;
+      elsif FAULT = 2 then
+        k.clamp := written <= START_LEAD;
+      end;
+      if FAULT = 4 then
+        k.phase := Ready;
+        k.served := false;
+        k.missed := false;
+        undefine k.crossed;
+      else
+        k.phase := Clamped;
+      end;
+    end;
+  end;
+end;
+
+ruleset c: context_t do
+  rule "claim ready"
+    contexts[c].phase = Clamped
+  ==>
+  begin
+    clear_progress();
+    alias k: contexts[c] do
+      if k.clamp then
+        k.pointer := 0;
+      else
+        k.pointer := k.start % RING_WORDS;
+      end;
+      undefine k.start;
+      undefine k.clamp;
+      k.phase := Ready;
+      k.served := false;
+      k.missed := false;
+      undefine k.crossed;
     end;
   end;
 end;
@@ -277,64 +306,91 @@ end;
 -- DEMODULATOR
 
 ruleset c: context_t do
-  rule "slot begins"
-    slot = SlotIdle
-    & (FAULT = 3 ? contexts[c].phase != Free : contexts[c].phase = Ready)
+  rule "scan holds a candidate"
+    isundefined(candidate) & eligible(c) & (FAULT = 3 | !paused)
+    & (FAULT = 3 | !overrun(c))
   ==>
-  var
-    ahead: tick_t;
   begin
     clear_progress();
-    alias k: contexts[c] do
-      k.served := true;
-      ahead := behind(k.pointer);
-      assert (ahead >= OVERRUN_AHEAD) = (k.lag >= OVERRUN_AHEAD) "overrun flag differs from the margin rule";
+    candidate := c;
+    candidate_crossed := false;
+  end;
+end;
 
-      if ahead >= OVERRUN_AHEAD then
-        cover "overrun abort" true;
-        k.progressed := true;
-        release(c);
-      elsif ahead < 2 then
-        cover "context waits for the writer" true;
-      else
-        if k.first then
-          assert !isundefined(k.start_word) "first slot runs before its start word landed";
-          assert k.start_word = k.pointer "start-word register holds another word";
-        end;
-        slot := SlotRequest;
-        slot_context := c;
-        slot_crossed := false;
-      end;
+-- The scan tests overrun on every context it visits, paused or not, because
+-- the pointer is kept modulo the ring and a slot start after a long pause
+-- would see the distance wrapped.
+ruleset c: context_t do
+  rule "scan finds an overrun"
+    FAULT != 3
+    & contexts[c].phase = Ready & !in_slot(c) & overrun(c)
+  ==>
+  begin
+    clear_progress();
+    assert contexts[c].lag >= OVERRUN_DISTANCE + 1 "overrun flag differs from the margin rule";
+    cover "scan aborts an overrun" true;
+    release(c);
+  end;
+end;
+
+rule "slot starts"
+  slot = SlotIdle & !isundefined(candidate) & !paused
+==>
+var
+  c: context_t;
+begin
+  clear_progress();
+  c := candidate;
+  undefine candidate;
+  undefine candidate_crossed;
+  alias k: contexts[c] do
+    assert k.phase = Ready "slot starts for a context that is not ready";
+    k.served := true;
+    assert (distance(c) >= OVERRUN_DISTANCE) = (k.lag >= OVERRUN_DISTANCE + 1)
+           "overrun flag differs from the margin rule";
+    if distance(c) >= OVERRUN_DISTANCE then
+      cover "slot start aborts an overrun" true;
+      release(c);
+    else
+      slot := SlotRequest;
+      slot_context := c;
+      slot_crossed := false;
     end;
   end;
 end;
 
--- The timing loop moves the window by one raw sample at a time, so a
--- slot advances its pointer by 0, 1 or 2 words.
-ruleset a: advance_t do
+ruleset outcome: outcome_t do
   rule "slot ends"
     slot = SlotProcess
   ==>
   begin
     clear_progress();
     alias k: contexts[slot_context] do
-      k.pointer := (k.pointer + a) % TICK_SPAN;
-      k.lag := k.lag - a;
-      k.first := false;
-      if a > 0 then
-        k.progressed := true;
+      k.pointer := (k.pointer + 2) % RING_WORDS;
+      k.word := (k.word + 2) % TICK_SPAN;
+      k.lag := k.lag - 2;
+      k.progressed := true;
+      if outcome = Complete then
+        k.phase := Committing;
+        undefine k.pointer;
+        undefine k.word;
+        undefine k.lag;
+        undefine k.served;
+        undefine k.missed;
       end;
+    end;
+    if outcome = Fail then
+      release(slot_context);
     end;
     slot := SlotIdle;
     undefine slot_context;
+    undefine slot_crossed;
   end;
 end;
 
 ruleset c: context_t do
-  rule "frame ends"
-    !quiet
-    & contexts[c].phase = Ready
-    & (slot = SlotIdle | slot_context != c)
+  rule "commit done"
+    contexts[c].phase = Committing
   ==>
   begin
     clear_progress();
@@ -342,7 +398,30 @@ ruleset c: context_t do
   end;
 end;
 
--- RESET
+-- HOST AND RESET
+
+rule "pause"
+  !quiet & !paused
+==>
+begin
+  clear_progress();
+  paused := true;
+  if FAULT != 3 then
+    undefine candidate;
+    undefine candidate_crossed;
+  end;
+end;
+
+rule "resume"
+  paused
+==>
+begin
+  clear_progress();
+  paused := false;
+  if !isundefined(candidate) then
+    candidate_crossed := false;
+  end;
+end;
 
 rule "reset"
   !quiet
@@ -351,8 +430,8 @@ begin
   reset_all();
 end;
 
-rule "no more resets or frame ends"
-  !quiet
+rule "no more resets or pauses"
+  !quiet & !paused
 ==>
 begin
   clear_progress();
@@ -362,6 +441,6 @@ end;
 -- PROPERTIES
 
 ruleset c: context_t do
-  liveness "a live context advances or aborts"
+  liveness "a live context advances, aborts or ends"
     !quiet | contexts[c].phase = Free | contexts[c].progressed;
 end;

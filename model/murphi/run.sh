@@ -19,6 +19,8 @@ replay 1 ring word read before it was written since reset
 replay 2 replay starts later than the clamped start word
 replay 3 first slot runs before its start word landed
 replay 4 ring word read holds another tick's data
+replay 5 a context waiting for its start word has the read on its way
+replay 6 slot waits for a word that is already written
 claim 1 claim takes a live context
 claim 2 two contexts hold one frame
 claim 3 the demodulator serves only contexts whose start word has landed
@@ -44,13 +46,15 @@ check() {
   cc -O2 -mcx16 -o "$work/$name" "$work/$name.c" -lpthread
   status=0
   timeout "$limit" "$work/$name" > "$work/$name.log" 2>&1 || status=$?
-  result=$(grep -E 'states, [0-9]+ rules fired' "$work/$name.log" | tail -n 1 | sed 's/^[[:space:]]*//')
+  result=$(grep -E 'states, [0-9]+ rules fired' "$work/$name.log" | tail -n 1 | sed 's/^[[:space:]]*//' || true)
 }
 
 passed=0
 failed=0
 
 if [ "${1:-}" = faults ]; then
+  # one thread gives the same shortest trace on every run
+  threads=1
   while read -r model fault message; do
     check "$model" "$fault"
     if [ "$status" = 1 ] && grep -qF "$message" "$work/$model"_fault"$fault.log"; then

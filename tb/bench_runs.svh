@@ -1,0 +1,612 @@
+// SHARED STEPS
+task automatic collect_case(input real poll_us = 100.0, input real drain_us = 2000.0, input bit drain = 1);
+  realtime deadline;
+  while (play_count > 0) begin
+    wait_us(poll_us);
+    service_queue(drain);
+  end
+  deadline = $realtime + drain_us * 1000.0;
+  do begin
+    wait_us(20.0);
+    service_queue(drain);
+  end while ((frames_missing() > 0 || queue_words != 0) && drain && $realtime < deadline
+             || !drain && last_busy != 8'h00 && $realtime < deadline);
+endtask
+
+task automatic receive_case(input string name, input real poll_us = 100.0, input real drain_us = 2000.0);
+  noise_on();
+  start_case(name);
+  collect_case(poll_us, drain_us);
+endtask
+
+task automatic expect_loss_irq(input string what);
+  read_counters();
+  expect_irq(count_lost != 0 || count_crc != 0 || count_overruns != 0, what);
+endtask
+
+// No context may be claimed before the case's first burst is on air.
+task automatic expect_no_claim_before(input int sample, input string what);
+  int earlier;
+  earlier = claims;
+  wait_case_sample(sample);
+  if (claims != earlier)
+    fail($sformatf("%s: %0d claims before sample %0d, where only noise was sent", what, claims - earlier, sample));
+endtask
+
+task automatic wait_status_bit(input logic [7:0] mask, input logic [7:0] value, input real limit_us,
+                               input string what);
+  realtime deadline;
+  logic [7:0] seen;
+  deadline = $realtime + limit_us * 1000.0;
+  do begin
+    wait_us(10.0);
+    read_register(ADDR_STATUS, seen);
+  end while ((seen & mask) != value && $realtime < deadline);
+  if ((seen & mask) != value)
+    fail($sformatf("%s: STATUS 0x%02h after %0.0f us", what, seen, limit_us));
+endtask
+
+// BUSY and LOST at the end of a tick of the running case; lost -1 asks for at least one.
+task automatic expect_busy_at(input int tick, input logic [7:0] busy, input int lost, input string what);
+  wait_case_sample(4 * (tick + 2));
+  status_window_start();
+  spi_read(ADDR_BUSY, 1);
+  status_window_check(spi_data[0]);
+  if (spi_data[0] !== busy)
+    fail($sformatf("%s: BUSY 0x%02h after tick %0d, expected 0x%02h", what, spi_data[0], tick, busy));
+  read_counters();
+  if (lost < 0 ? count_lost == 0 : count_lost != lost)
+    fail($sformatf("%s: LOST %0d after tick %0d, expected %s", what, count_lost, tick,
+                   lost < 0 ? "above 0" : $sformatf("%0d", lost)));
+endtask
+
+// WORKLOAD
+task automatic run_workload();
+  int sweep;
+  int lost;
+  start_run(19000.0);
+  receive_case("workload");
+  lost = frames_missing();
+  $display("FIGURE frames_lost %0d", lost);
+  read_sweep(sweep);
+  $display("FIGURE sweep_cycles %0d", sweep);
+  if (sweep == 0 || sweep >= 572)
+    fail($sformatf("longest sweep %0d cycles, must be above 0 and under 572", sweep));
+  $display("workload: at most %0d contexts busy at once", busy_peak);
+  expect_quiet_end("workload");
+  expect_counters(expected_count, 0, -1, 0, -1, "workload");
+  expect_loss_irq("workload");
+  expect_tick_count("workload");
+endtask
+
+// T MODE, TWO BLOCKS
+task automatic run_tmode();
+  int sweep;
+  start_run(8000.0);
+  receive_case("tmode");
+  expect_quiet_end("tmode");
+  expect_counters(1, 0, -1, 0, -1, "tmode");
+  expect_loss_irq("tmode, queue empty");
+  expect_sweep_in_tick("tmode", sweep);
+  expect_tick_count("tmode");
+endtask
+
+// RESETS
+task automatic run_resets();
+  logic [7:0] value;
+  logic out;
+  int entry;
+  start_run(9000.0);
+
+  // First cycle after rst_n: a sample word, and an SPI transfer 100 ns after
+  reset_chip("short_c");
+  spi_read(ADDR_ID, 2);
+  if (spi_data[0] !== 8'h57 || spi_data[1] !== 8'h01)
+    fail($sformatf("first transfer after rst_n read 0x%02h 0x%02h", spi_data[0], spi_data[1]));
+  entry = expected_count - 1;
+
+  // trst_n in an IDCODE scan and in an instruction scan, then IDCODE at the next tck edge
+  tap_instruction(IR_IDCODE);
+  tap_move(1'b1);
+  tap_move(1'b0);
+  tap_move(1'b0);
+  for (int k = 0; k < 13; k++)
+    tap_step(1'b0, 1'b1, out);
+  trst_pulse();
+  expect_idcode_after_reset("trst_n in a data scan");
+  tap_move(1'b1);
+  tap_move(1'b1);
+  tap_move(1'b0);
+  tap_move(1'b0);
+  tap_step(1'b0, 1'b1, out);
+  tap_step(1'b0, 1'b0, out);
+  trst_pulse();
+  expect_idcode_after_reset("trst_n in an instruction scan");
+
+  // Reset values to look for after the next rst_n
+  write_register(ADDR_CONTROL, 8'h03);
+  write_register(ADDR_THRESHOLD, 8'h5C);
+  finish_case();
+  noise_on();
+  wait_status_bit(STATUS_NOT_EMPTY, STATUS_NOT_EMPTY, 2000.0, "frame after a first-cycle word");
+  expect_tick_count("first sample word in the first cycle after rst_n");
+
+  // rst_n in a FIFO burst: the rest of the transfer reads 0, the next one works
+  spi_begin();
+  spi_command(1'b0, ADDR_FIFO_DATA);
+  spi_byte(8'h00, value);
+  spi_byte(8'h00, value);
+  if (value !== expected_length[entry][7:0])
+    fail($sformatf("first queue byte 0x%02h, expected the length 0x%02h", value, expected_length[entry][7:0]));
+  spi_byte(8'h00, value);
+  spi_byte(8'h00, value);
+  spi_byte(8'h00, value, 4);
+  reset_chip();
+  for (int k = 0; k < 3; k++) begin
+    spi_byte(8'hFF, value);
+    if (value !== 8'h00)
+      fail($sformatf("spi_miso 0x%02h in a transfer that rst_n ended", value));
+  end
+  spi_end();
+  spi_read(ADDR_ID, 9);
+  if (spi_data[0] !== 8'h57 || spi_data[1] !== 8'h01 || spi_data[2] !== CONTROL_DEFAULT
+      || spi_data[3] !== THRESHOLD_DEFAULT || spi_data[4] !== STATUS_FILLING || spi_data[5] !== 8'h00
+      || spi_data[6] !== 8'h00 || spi_data[7] !== 8'h00 || spi_data[8] !== 8'h00)
+    fail($sformatf("registers after rst_n in a burst: %02h %02h %02h %02h %02h %02h %02h %02h %02h",
+                   spi_data[0], spi_data[1], spi_data[2], spi_data[3], spi_data[4], spi_data[5],
+                   spi_data[6], spi_data[7], spi_data[8]));
+  spi_read(ADDR_FIFO_DATA, 4);
+  if ({spi_data[0], spi_data[1], spi_data[2], spi_data[3]} !== 32'd0)
+    fail("queue not empty after rst_n");
+
+  // rst_n in mid-reception, then the same frame again from the first cycle after
+  noise_on();
+  start_case("short_c");
+  while (status == 8'h00 && play_count != 0)
+    @(status or player_moved);
+  if (status == 8'h00)
+    fail("short_c claimed no context");
+  wait_us(150.0);
+  rst_n = 1'b0;
+  wait_cycles(3);
+  if (status !== 8'h00 || irq !== 1'b0)
+    fail($sformatf("status 0x%02h irq %b while rst_n is low", status, irq));
+  reset_chip("short_c");
+  expect_register(ADDR_BUSY, 8'h00, "first transfer after rst_n in mid-reception");
+
+  // spi_cs_n high in mid-transfer, with samples running
+  spi_begin();
+  spi_command(1'b0, ADDR_ID);
+  spi_byte(8'h00, value);
+  spi_byte(8'h00, value);
+  if (value !== 8'h57)
+    fail($sformatf("ID 0x%02h in a transfer cut later", value));
+  spi_byte(8'h00, value, 3);
+  spi_end();
+  spi_read(ADDR_ID, 4);
+  if ({spi_data[0], spi_data[1], spi_data[2], spi_data[3]} !== {8'h57, 8'h01, CONTROL_DEFAULT, THRESHOLD_DEFAULT})
+    fail("read after a transfer cut in a byte");
+  spi_begin();
+  spi_byte({1'b1, ADDR_THRESHOLD}, value, 4);
+  spi_end();
+  expect_register(ADDR_THRESHOLD, THRESHOLD_DEFAULT, "after a command cut in its fifth bit");
+  spi_begin();
+  spi_command(1'b1, ADDR_CONTROL);
+  spi_byte(8'h03, value);
+  spi_byte(8'h5A, value, 5);
+  spi_end();
+  spi_read(ADDR_CONTROL, 2);
+  if (spi_data[0] !== 8'h03 || spi_data[1] !== THRESHOLD_DEFAULT)
+    fail($sformatf("write burst cut in its second byte left CONTROL 0x%02h THRESHOLD 0x%02h",
+                   spi_data[0], spi_data[1]));
+  write_register(ADDR_CONTROL, CONTROL_DEFAULT);
+
+  noise_on();
+  collect_case();
+  expect_quiet_end("frame after rst_n in mid-reception");
+  expect_counters(1, 0, -1, 0, -1, "after rst_n in mid-reception");
+  expect_tick_count("after rst_n in mid-reception");
+endtask
+
+// BIST
+task automatic check_bist_result(input longint start, input longint seen, input string what, output int cycles);
+  longint bench_count;
+  int tolerance;
+  cycles = bist_status[79:64];
+  bench_count = seen - start;
+  $display("%s: march %0d cycles, %0d cycles from BIST_START to the scan that saw done", what, cycles,
+           bench_count);
+  if (bist_status[1:0] !== 2'b01)
+    fail($sformatf("%s: done %b running %b", what, bist_status[0], bist_status[1]));
+  if (bist_status[7:2] !== 6'd0)
+    fail($sformatf("%s: fail flags %b (ring0 first)", what, bist_status[7:2]));
+  if (bist_status[63:8] !== 56'd0)
+    fail($sformatf("%s: addresses 0x%014h, all 0 on a pass", what, bist_status[63:8]));
+  if (cycles < 10 * 512 || cycles >= 50000)
+    fail($sformatf("%s: %0d cycles for March C- on 512 words", what, cycles));
+
+  // Start within 5 cycles, done across 3 tck periods, a poll every 7
+  tolerance = 5 + int'(1100.0 / period_ns) + 2;
+  if (longint'(cycles) > bench_count || bench_count - cycles > tolerance)
+    fail($sformatf("%s: march counted %0d cycles, the bench %0d (allowed %0d less)", what, cycles,
+                   bench_count, tolerance));
+endtask
+
+task automatic run_bist();
+  longint start, seen;
+  int cycles, again;
+  logic [7:0] value;
+  start_run(8000.0);
+
+  expect_idcode("after trst_n");
+  expect_bypass(IR_BYPASS);
+  expect_bypass(4'b0110);
+  expect_bypass(4'b0000);
+  tap_instruction(IR_BIST_STATUS);
+  bist_read();
+  if (bist_status !== 80'd0)
+    fail($sformatf("BIST_STATUS 0x%020h before any pass", bist_status));
+  expect_register(ADDR_STATUS, STATUS_FILLING, "before BIST");
+
+  // First pass, with a second start and trst_n while it runs
+  bist_start();
+  start = tap_update_cycle;
+  tap_instruction(IR_BIST_STATUS);
+  bist_read(2);
+  if (bist_status[1:0] !== 2'b10)
+    fail($sformatf("BIST_STATUS done %b running %b just after the start", bist_status[0], bist_status[1]));
+  read_register(ADDR_STATUS, value);
+  if (!value[2])
+    fail($sformatf("STATUS 0x%02h in a march, bit 2 clear", value));
+  wait_cycles(1000);
+  bist_start();
+  trst_pulse();
+  expect_idcode_after_reset("trst_n in a march");
+  bist_wait_done(400, seen);
+  $display("FIGURE bist_cycles %0d", bist_status[79:64]);
+  check_bist_result(start, seen, "first pass", cycles);
+  expect_register(ADDR_STATUS, STATUS_FILLING | STATUS_BIST, "after a march, before rst_n");
+
+  // A start after a pass runs it again
+  bist_start();
+  start = tap_update_cycle;
+  bist_wait_done(400, seen);
+  check_bist_result(start, seen, "second pass", again);
+  if (again != cycles)
+    fail($sformatf("second pass %0d cycles, first %0d", again, cycles));
+
+  // rst_n returns the memories; no claim from the march patterns, then a frame
+  reset_chip();
+  expect_register(ADDR_STATUS, STATUS_FILLING, "after rst_n following a march");
+  noise_on();
+  start_case("short_c");
+  expect_no_claim_before(320, "after a march");
+  collect_case();
+  expect_quiet_end("after a march");
+  expect_counters(1, 0, -1, 0, -1, "after a march");
+
+  // rst_n in a march stops it
+  bist_start();
+  tap_instruction(IR_BIST_STATUS);
+  bist_read(2);
+  if (bist_status[1] !== 1'b1)
+    fail("third pass not running");
+  wait_cycles(2000);
+  reset_chip();
+  expect_register(ADDR_STATUS, STATUS_FILLING, "after rst_n in a march");
+  wait_cycles(20);
+  bist_read(2);
+  if (bist_status[1] !== 1'b0)
+    fail("march still running after rst_n");
+  noise_on();
+  start_case("short_c");
+  expect_no_claim_before(320, "after rst_n in a march");
+  collect_case();
+  expect_quiet_end("after rst_n in a march");
+  expect_counters(1, 0, -1, 0, -1, "after rst_n in a march");
+endtask
+
+// SPI
+function automatic logic [7:0] reset_value(input logic [6:0] address);
+  case (address)
+    ADDR_ID: return 8'h57;
+    ADDR_VERSION: return 8'h01;
+    ADDR_CONTROL: return CONTROL_DEFAULT;
+    ADDR_THRESHOLD: return THRESHOLD_DEFAULT;
+    ADDR_STATUS: return STATUS_FILLING;
+    default: return 8'h00;
+  endcase
+endfunction
+
+task automatic run_spi();
+  logic [7:0] value;
+  logic [7:0] snapshot;
+  longint tick;
+  int sweep, words;
+  logic [6:0] read_only [20] = '{7'h00, 7'h01, 7'h04, 7'h05, 7'h06, 7'h07, 7'h0D, 7'h0E, 7'h0F, 7'h10,
+                                  7'h11, 7'h14, 7'h15, 7'h16, 7'h17, 7'h18, 7'h19, 7'h1A, 7'h20, 7'h7F};
+  start_run(8000.0);
+
+  // Reset values, one at a time and in a burst, before any sample
+  for (int address = 0; address < 32; address++)
+    expect_register(7'(address), reset_value(7'(address)), "reset value");
+  foreach (read_only[k])
+    if (read_only[k] >= 7'h20)
+      expect_register(read_only[k], 8'h00, "unused address");
+  spi_read(ADDR_ID, 13, 8'hFF);
+  for (int k = 0; k < 13; k++)
+    if (spi_data[k] !== reset_value(7'(k)))
+      fail($sformatf("burst from 0x00: byte %0d reads 0x%02h, expected 0x%02h", k, spi_data[k],
+                     reset_value(7'(k))));
+
+  // Writes, bursts and read-only addresses
+  write_register(ADDR_CONTROL, 8'h05);
+  expect_register(ADDR_CONTROL, 8'h05, "CONTROL write");
+  write_register(ADDR_THRESHOLD, 8'hA5);
+  expect_register(ADDR_THRESHOLD, 8'hA5, "THRESHOLD write");
+  spi_data[0] = 8'h06;
+  spi_data[1] = 8'h5A;
+  spi_write(ADDR_CONTROL, 2);
+  spi_read(ADDR_CONTROL, 2);
+  if (spi_data[0] !== 8'h06 || spi_data[1] !== 8'h5A)
+    fail($sformatf("burst write read back 0x%02h 0x%02h", spi_data[0], spi_data[1]));
+  foreach (read_only[k])
+    write_register(read_only[k], 8'hFF);
+  for (int k = 0; k < 4; k++)
+    spi_data[k] = 8'hC3 ^ 8'(k);
+  spi_data[2] = CONTROL_DEFAULT;
+  spi_data[3] = THRESHOLD_DEFAULT;
+  spi_write(ADDR_ID, 4);
+  for (int address = 0; address < 32; address++)
+    expect_register(7'(address), reset_value(7'(address)), "after writes to read-only addresses");
+
+  // Traffic; the host watches but leaves the queue alone
+  noise_on();
+  start_case("spi_pair");
+  wait_case_sample(4 * 16);
+  read_register(ADDR_STATUS, value);
+  if (value !== STATUS_FILLING)
+    fail($sformatf("STATUS 0x%02h 16 ticks after rst_n", value));
+  wait_case_sample(4 * 80);
+  read_register(ADDR_STATUS, value);
+  if (value !== 8'h00)
+    fail($sformatf("STATUS 0x%02h 80 ticks after rst_n", value));
+
+  wait_case_sample(4 * 100);
+  tick = samples_sent / 4 - 1;
+  read_register(ADDR_TICK0, snapshot);
+  if (8'(snapshot - 8'(tick)) > 8'd1)
+    fail($sformatf("TICK0 0x%02h with ring word %0d the newest", snapshot, tick));
+  read_register(ADDR_SWEEP_HI, value);
+  if (value !== 8'h00)
+    fail($sformatf("SWEEP_HI 0x%02h, not the snapshot 0 taken at reset", value));
+  expect_sweep_in_tick("spi", sweep);
+  wait_case_sample(4 * 400);
+  read_register(ADDR_TICK1, value);
+  if (value !== 8'h00)
+    fail($sformatf("TICK1 0x%02h, not the snapshot 0 taken at tick %0d", value, tick));
+
+  finish_case();
+  words = 0;
+  for (int entry = 0; entry < expected_count; entry++)
+    words += 2 + (expected_length[entry] + 3) / 4;
+  collect_case(100.0, 2000.0, 0);
+  if (queue_words != words)
+    fail($sformatf("FIFO_WORDS %0d, expected %0d for the two records", queue_words, words));
+  expect_tick_count("spi");
+  noise_on();
+  expect_counters(2, 0, -1, 0, -1, "spi");
+
+  // irq follows the queue and its enable
+  expect_irq(1'b1, "queue not empty, IRQ_FIFO set");
+  write_register(ADDR_CONTROL, 8'h05);
+  expect_irq(1'b0, "queue not empty, IRQ_FIFO clear");
+  write_register(ADDR_CONTROL, 8'h03);
+  expect_irq(1'b1, "queue not empty, IRQ_LOSS clear");
+  write_register(ADDR_CONTROL, CONTROL_DEFAULT);
+
+  // A burst cut in its sixth byte removes five bytes; the next crosses the record boundary
+  spi_begin();
+  spi_command(1'b0, ADDR_FIFO_DATA);
+  spi_byte(8'h00, value);
+  for (int k = 0; k < 5; k++)
+    spi_byte(8'h00, parse_buffer[k]);
+  spi_byte(8'h00, value, 3);
+  spi_end();
+  parse_bytes(5);
+  spi_read(ADDR_FIFO_DATA, 4 * words - 5);
+  parse_read_bytes(4 * words - 5);
+  if (records_received != 2)
+    fail($sformatf("%0d records parsed, expected 2", records_received));
+  expect_all_received("spi");
+
+  spi_read(ADDR_STATUS, 4);
+  if (spi_data[0] !== 8'h00 || spi_data[2] !== 8'h00 || spi_data[3] !== 8'h00)
+    fail($sformatf("STATUS 0x%02h FIFO_WORDS 0x%02h%02h after the queue was read", spi_data[0], spi_data[3],
+                   spi_data[2]));
+  expect_irq(1'b0, "queue empty");
+
+  // Reading the empty queue returns 0 and removes nothing
+  spi_read(ADDR_FIFO_DATA, 8);
+  for (int k = 0; k < 8; k++)
+    if (spi_data[k] !== 8'h00)
+      fail($sformatf("empty queue byte %0d reads 0x%02h", k, spi_data[k]));
+  expect_register(ADDR_FIFO_WORDS_LO, 8'h00, "after reading the empty queue");
+
+  // A write of any value clears an RC counter
+  write_register(ADDR_FRAMES, 8'h5A);
+  expect_register(ADDR_FRAMES, 8'h00, "FRAMES after a write");
+endtask
+
+// ERRORS
+task automatic run_errors();
+  logic [7:0] value;
+  start_run(13000.0);
+
+  // An invalid 3-of-6 code word and a failed CRC: counted, nothing queued, irq on the loss
+  receive_case("coding");
+  expect_quiet_end("coding");
+  expect_counters(0, 0, -1, 0, -1, "coding");
+  if (count_crc < 2)
+    fail($sformatf("CRC_ERRORS %0d after a bad 3-of-6 code word and a failed CRC", count_crc));
+  read_register(ADDR_STATUS, value);
+  if (value !== STATUS_LOSS)
+    fail($sformatf("STATUS 0x%02h after CRC errors, expected 0x%02h", value, STATUS_LOSS));
+  expect_irq(1'b1, "loss, IRQ_LOSS set");
+  write_register(ADDR_CONTROL, 8'h03);
+  expect_irq(1'b0, "loss, IRQ_LOSS clear");
+  write_register(ADDR_CONTROL, CONTROL_DEFAULT);
+  expect_irq(1'b1, "loss, IRQ_LOSS set again");
+  clear_counters();
+  read_register(ADDR_STATUS, value);
+  if (value[1] !== 1'b0)
+    fail($sformatf("STATUS 0x%02h after the counters were cleared", value));
+  expect_irq(1'b0, "no loss left");
+
+  // PAUSE: four stub pairs claim the contexts lowest first and a ninth stub is lost. Pairs lie
+  // 19 bins and 128 ticks apart, so every stub claims its own context. THRESHOLD 0x60 keeps each
+  // stub to detections in its own bin.
+  write_register(ADDR_THRESHOLD, 8'h60);
+  write_register(ADDR_CONTROL, CONTROL_DEFAULT | CONTROL_PAUSE);
+  expect_register(ADDR_CONTROL, CONTROL_DEFAULT | CONTROL_PAUSE, "CONTROL with PAUSE");
+  noise_on();
+  start_case("pause_head");
+  expect_busy_at(175, 8'h03, 0, "first stub pair under PAUSE");
+  expect_busy_at(303, 8'h0F, 0, "second stub pair under PAUSE");
+  expect_busy_at(431, 8'h3F, 0, "third stub pair under PAUSE");
+  expect_busy_at(559, 8'hFF, 0, "fourth stub pair under PAUSE");
+  expect_busy_at(687, 8'hFF, -1, "ninth stub with every context busy");
+  if (count_overruns != 0 || count_frames != 0)
+    fail("a context finished while PAUSE was set");
+  if (claims - claims_at_clear != 8)
+    fail($sformatf("%0d claims under PAUSE, expected 8", claims - claims_at_clear));
+
+  // At the end of the head the first pair is 1018 words behind the writer and the second 890
+  idle_noise = 1'b0;
+  finish_case();
+  start_case("pause_tail");
+  noise_on();
+  write_register(ADDR_CONTROL, CONTROL_DEFAULT);
+  collect_case();
+  expect_quiet_end("pause");
+  read_counters();
+  if (count_overruns != 2)
+    fail($sformatf("OVERRUNS %0d, expected 2 (the first stub pair alone was 1008 words behind)", count_overruns));
+  expect_irq(1'b1, "LOST and OVERRUNS set");
+  write_register(ADDR_THRESHOLD, THRESHOLD_DEFAULT);
+endtask
+
+// WORD RATE OFF NOMINAL
+task automatic run_ppm();
+  int sweep;
+  start_run(8000.0);
+  jitter_ns = 10.0;
+  word_ns = NOMINAL_WORD_NS / (1.0 + 100.0e-6);
+  receive_case("short_t");
+  expect_quiet_end("100 ppm fast");
+  expect_counters(1, 0, -1, 0, -1, "100 ppm fast");
+  expect_sweep_in_tick("100 ppm fast", sweep);
+  expect_tick_count("100 ppm fast");
+
+  reset_chip();
+  word_ns = NOMINAL_WORD_NS / (1.0 - 100.0e-6);
+  receive_case("short_c");
+  expect_quiet_end("100 ppm slow");
+  expect_counters(1, 0, -1, 0, -1, "100 ppm slow");
+  expect_sweep_in_tick("100 ppm slow", sweep);
+  expect_tick_count("100 ppm slow");
+endtask
+
+// REVIEW FINDINGS
+// R1: three stub pairs and a seventh stub hold seven contexts under PAUSE, then a C-mode frame
+// claims the eighth. Its C-template detections 32 ticks later find every context busy, so they
+// must join the frame's own context or LOST counts them.
+task automatic review_r1(input string name, input string what);
+  clear_counters();
+  write_register(ADDR_CONTROL, CONTROL_DEFAULT | CONTROL_PAUSE);
+  noise_on();
+  start_case({name, "_head"});
+  expect_busy_at(463, 8'h7F, 0, {what, ", seven stubs under PAUSE"});
+  expect_busy_at(583, 8'hFF, 0, {what, " after its C-template detection"});
+  idle_noise = 1'b0;
+  finish_case();
+  read_counters();
+  if (count_lost != 0 || count_frames != 0 || count_overruns != 0)
+    fail($sformatf("%s: LOST %0d FRAMES %0d OVERRUNS %0d at the end of PAUSE, all 0 expected", what,
+                   count_lost, count_frames, count_overruns));
+  if (claims - claims_at_clear != 8)
+    fail($sformatf("%s: %0d claims for seven stubs and one frame", what, claims - claims_at_clear));
+  start_case({name, "_tail"});
+  noise_on();
+  write_register(ADDR_CONTROL, CONTROL_DEFAULT);
+  collect_case();
+  expect_quiet_end(what);
+  expect_counters(1, 0, -1, 0, -1, what);
+endtask
+
+task automatic run_review();
+  start_run(16000.0);
+  write_register(ADDR_THRESHOLD, 8'h60);
+  review_r1("r1_a", "R1, C mode format A");
+  review_r1("r1_b", "R1, C mode format B");
+
+  // R2: a stub pair at bins 2 and 21 is detected in one sweep and claims two contexts. The
+  // bins lie in different lane groups, so their detections leave the sweep some 400 cycles apart.
+  reset_chip();
+  write_register(ADDR_THRESHOLD, 8'h60);
+  rise_gap_least = 1.0e9;
+  noise_on();
+  start_case("r2");
+  expect_busy_at(175, 8'h03, 0, "R2, stub pair");
+  collect_case();
+  expect_quiet_end("R2");
+  $display("R2: closest claims %0.1f ns apart", rise_gap_least);
+  if (rise_gap_least > 572.0 * period_ns)
+    fail($sformatf("R2: no two contexts claimed within one sweep (closest %0.1f ns)", rise_gap_least));
+  expect_counters(1, 0, -1, 0, -1, "R2");
+  write_register(ADDR_THRESHOLD, THRESHOLD_DEFAULT);
+endtask
+
+// SECOND REVIEW: strong frames at sub-chip shifts
+task automatic run_strong();
+  longint low, high;
+  int count;
+  bit first;
+  start_run(11000.0);
+  receive_case("strong_shift");
+  expect_quiet_end("strong");
+  expect_counters(4, 0, -1, 0, -1, "strong");
+
+  // R13: a strong frame's shifted and exact matches, from 80 ticks before its arrival to 40
+  // after it, claim one context. A context that its tail claims after the commit is not counted.
+  // R15: identical frames report the same point whatever their noise and shift.
+  first = 1'b1;
+  for (int entry = 0; entry < expected_count; entry++)
+    if (expected_case[entry] == "strong_shift" && expected_found[entry]) begin
+      count = 0;
+      foreach (claim_ticks[k])
+        if (claim_ticks[k] >= expected_tick[entry] - 80 && claim_ticks[k] <= expected_tick[entry] + 40)
+          count++;
+      $display("strong_shift frame %0d: tick %0d from the expected, %0d claims around it", entry,
+               expected_tick_error[entry], count);
+      if (count != 1)
+        fail($sformatf("strong_shift frame %0d: %0d claims from 80 ticks before tick %0d to 40 after", entry,
+                       count, expected_tick[entry]));
+      if (first || expected_tick_error[entry] < low)
+        low = expected_tick_error[entry];
+      if (first || expected_tick_error[entry] > high)
+        high = expected_tick_error[entry];
+      first = 1'b0;
+    end
+  if (high - low > 2)
+    fail($sformatf("arrival ticks of identical frames spread over %0d ticks", high - low));
+endtask
+
+// LONGEST FRAMES
+task automatic run_maxlen();
+  start_run(32000.0);
+  check_offset = 1'b1;
+  receive_case("maxlen", 1000.0, 3000.0);
+  expect_quiet_end("maxlen");
+  expect_counters(1, 0, -1, 0, -1, "maxlen");
+endtask
