@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported only faults they could show. A second reading of the plan, later,
-added R13 to R15. Every finding below changed the plan. The last column
+added R13 to R15, and our own model and bench runs found R16 to R19. Every
+finding below changed the plan. The last column
 names the test or run that shows the fix; a finding marked open still
 needs that run.
 
@@ -25,7 +26,8 @@ needs that run.
      - The merge ignores the mode: bin within 2, tick within the window of
        the first detection. The demodulator decides the mode from the 16
        chips after the T sync word.
-     - Bench run review: C-mode frames with seven contexts busy.
+     - Bench run review: a C-mode frame of each format with seven contexts
+       busy is received once with its mode.
    * - R2
      - high
      - Two new frames detected in adjacent cycles both see one context free
@@ -33,8 +35,7 @@ needs that run.
        lost without a count.
      - The claim sets valid in S3, and S2 also compares against claims in S3
        and S4.
-     - Murphi claim model; bench run review: two frames detected in adjacent
-       cycles.
+     - Murphi claim model; bench run review (two claims in one sweep).
    * - R3
      - medium
      - The claim's first ring read competes with the demodulator's reads in
@@ -42,8 +43,8 @@ needs that run.
      - Ring order writer, claim, demodulator. The word lands in the
        context's start-word register. The slot budget counts writer and
        claim cycles.
-     - Murphi replay model; scheduler unit bench, six cycles from detection
-       to ring read.
+     - The claim read was later removed (R14), so the ring serves the writer
+       first and the demodulator second. Murphi replay model.
    * - R4
      - medium
      - One 32-bit header word cannot hold the tick with length, mode, bin,
@@ -57,7 +58,11 @@ needs that run.
        512, and dropping one loses a frame while the host is reading.
      - The commit waits for room. The frame stays in staging and its
        context stays busy.
-     - Bench run review: maximum-length frames with a slow host.
+     - Open: eight maximum-length frames follow one another on air for
+       170 ms, too long for the bench. A unit bench of the frame queue,
+       which is not kept in the repository, filled the FIFO with seven such
+       records and saw the eighth commit wait until the host had read 68
+       bytes.
    * - R6
      - high
      - On the ring and queue macros, turned R90 and R270, the Metal4 supply
@@ -81,8 +86,8 @@ needs that run.
        word into the next tick.
      - A tick starts at every eighth accepted word. Every unit budgets
        against the shortest tick, 572 cycles.
-     - Bench run ppm: 100 ppm fast and slow with strobe jitter, sweep within
-       the tick.
+     - Bench run ppm: 100 ppm fast and slow with strobe jitter; the longest
+       sweep read 553 cycles.
    * - R9
      - low
      - The plan's 1,720 um core gave 51.5% by its own formula and 50.4% by
@@ -97,8 +102,8 @@ needs that run.
        high at power-up it can come up set, and every DOUT goes unknown.
      - Ownership is a clk-domain flop that rst_n clears and only a
        synchronized TAP start sets.
-     - Four-state reset simulation with trst_n high; bench run bist: BIST,
-       rst_n, then reception.
+     - Bench run bist: BIST, rst_n, then reception. The four-state reset
+       simulation on the final netlist is open.
    * - R11
      - medium
      - Macros keep their contents through rst_n, so the first 64 ticks
@@ -107,14 +112,14 @@ needs that run.
      - Detections wait 64 ticks after rst_n. The replay start is clamped to
        the first word written since the reset.
      - Bench runs resets and bist: a frame after a reset in mid-traffic and
-       after BIST.
+       after BIST, with no claim before it.
    * - R12
      - medium
      - rst_n ending while spi_cs_n is low released the SPI flops at an
        arbitrary spi_sclk phase.
      - The SPI domain stays in reset until spi_cs_n has been high and leaves
        it on the next fall.
-     - Bench run review: rst_n in a FIFO read burst, then a clean transfer.
+     - Bench run resets: rst_n in a FIFO read burst, then a clean transfer.
    * - R13
      - high
      - A strong C-mode frame matches a shifted T template 4 ticks early and
@@ -123,17 +128,18 @@ needs that run.
        host receives the frame twice.
      - The window is 40 ticks: 4 early, 32 between the templates and 4
        late.
-     - Scheduler unit bench; bench run review: strong C-mode frames at
-       several timing shifts, received once.
+     - The window now slides from the last matching detection (R18). Bench
+       run strong: one claim per strong frame at three sub-chip shifts.
    * - R14
      - high
      - A claim sets valid in S3, but the start word lands only after S8. A
        slot that ends in between can serve the context with the previous
        frame's bin and start word.
-     - A ready bit per context, set when the start word lands. The
-       demodulator serves only ready contexts.
-     - Murphi claim model (serve before ready is its planted fault);
-       scheduler unit bench.
+     - A ready bit per context, set once the whole tag is written. The
+       demodulator serves only ready contexts and reads its first words
+       itself, so the claim read and the start-word registers went.
+     - Murphi claim model (serve before ready is its planted fault); the
+       demodulator's service assertion, which every bench run carries.
    * - R15
      - medium
      - A stronger later detection of a C-mode frame moved the tag's tick by
@@ -142,5 +148,44 @@ needs that run.
      - The first tick is kept for matching only. The arrival time is the
        ring word in which the demodulator finds the end of the T-mode sync
        word, in both modes.
-     - Bench run review: identical strong C-mode frames with different
-       noise report the same tick.
+     - Bench run strong: identical strong frames with other noise report
+       arrival ticks within 2 of each other.
+   * - R16
+     - high
+     - Eight frames overlapping on air at distinct offsets, as the plan's
+       workload had them, cannot all be received: an FSK frame occupies about
+       200 kHz against the 96 kHz span of the bins. The reference model with
+       ideal timing lost every frame.
+     - Frames that overlap in data are received only by capture (6 dB, see
+       the overlap note). The workload chains eight frames at offsets 12 kHz
+       apart, each starting in the postamble of the one before.
+     - Model run --capture; bench run workload (8 of 8 received).
+   * - R17
+     - high
+     - The correlation is coherent over 320 us, so a frame near a bin edge
+       lost up to 7 dB. At THRESHOLD 0x60 frames 0.3 bin or more from a bin
+       centre were never detected (40 of 120 in the model).
+     - THRESHOLD resets to 0x20. The extra false detections are absorbed by
+       the scheduler or end in NO_SYNC.
+     - Model runs at random offsets (24 of 24 received); bench runs at
+       offsets across the band.
+   * - R18
+     - high
+     - One frame is detected in bins up to 12.5 bins from its centre and in
+       several ticks, so a fixed 40-tick window and a 2-bin span gave it two
+       or more contexts, and the model queued most frames twice.
+     - Inside a 40-tick window that slides with every match, detections
+       within 13 bins belong to the frame. A context whose sync end lands
+       within 2 ticks of another's is released with no count.
+     - Bench run strong (one claim a frame); every bench run rejects a frame
+       that arrives twice.
+   * - R19
+     - low
+     - A frame's last detections, after its context is released, can claim a
+       context that then absorbs the next frame within 13 bins. That frame is
+       received, but its header reports the earlier detection's bin and an
+       offset from it, up to 13 bins away (3 of the 8 workload frames).
+     - Open. Decoding is not affected. A fix would let a much stronger
+       detection move the tag across the absorb span.
+     - Bench run workload, which expects the model's bins.
+

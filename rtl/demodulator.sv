@@ -443,4 +443,13 @@ module demodulator (
     end
   end
 
+  // SERVICE RULE
+  // A slot starts only on a context whose tag is complete, so it never
+  // initializes from the previous frame's bin or start.
+  always_ff @(posedge clk) begin
+    if (rst_n && slot_state == IDLE && consume && !overrun) begin
+      assert (ctx_valid[candidate] && ctx_ready[candidate]);
+    end
+  end
+
 endmodule

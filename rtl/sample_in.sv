@@ -107,8 +107,14 @@ module sample_in (
     end else begin
       tick_valid <= word_done;
       if (pair_ready) begin
-        sample_index                       <= sample_index + 2'd1;
-        ring_wr_data[16*sample_index +: 16] <= {word_data, i_word};
+        sample_index <= sample_index + 2'd1;
+        // Constant slices, as a variable one becomes a negative-offset select in the Yosys netlist that Verilator misreads.
+        case (sample_index)
+          2'd0: ring_wr_data[15:0]  <= {word_data, i_word};
+          2'd1: ring_wr_data[31:16] <= {word_data, i_word};
+          2'd2: ring_wr_data[47:32] <= {word_data, i_word};
+          2'd3: ring_wr_data[63:48] <= {word_data, i_word};
+        endcase
       end
     end
   end

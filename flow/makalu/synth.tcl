@@ -15,6 +15,10 @@ foreach lib $slow_libs {
 read_slang --top $design {*}$rtl_files
 hierarchy -check -top $design
 
+# Assertions are for simulation; they leave no cells.
+chformal -remove
+delete t:\$check
+
 # GENERIC SYNTHESIS
 synth -top $design -flatten -noabc
 opt_clean -purge
