@@ -100,9 +100,10 @@ rate may be 100 ppm off nominal and is not locked to clk.
 - A complex sample is an I word (sample_iq = 1) followed by a Q word
   (sample_iq = 0). A Q word that does not follow an I word is dropped. An I
   word that follows an I word replaces it.
-- Every four complex samples form one capture-ring word, and one tick. The
-  tick counter counts ring words from 0 after rst_n. Ring word T holds
-  complex samples 4T to 4T + 3.
+- Every four complex samples form one capture-ring word, and one tick. Ring
+  word T holds complex samples 4T to 4T + 3, counted from the first sample
+  after rst_n. The tick counter holds the number of the newest complete ring
+  word, so it reads 0 until the second word is complete.
 
 Received frames
 ---------------
@@ -183,7 +184,12 @@ and 0 for a read, bits 6:0 are the register address.
 - Reading FIFO_DATA with the queue empty returns 0 and removes nothing.
 - Registers that do not exist read 0, and writes to them or to read-only
   registers are ignored.
-- spi_miso is 0 while spi_cs_n is high and during the command byte.
+- spi_miso is 0 while spi_cs_n is high, during the command byte, during the
+  dummy byte and during the data bytes of a write. The rising edge that
+  carries the last bit of the dummy byte launches the MSB of the first data
+  byte.
+- The address wraps from 0x7F to 0x00. A write burst to FIFO_DATA stays at
+  0x10, like a read burst.
 
 A written byte takes effect within 10 clk cycles after the rising edge that
 carried its last bit. A read byte is fetched from the core while the byte
@@ -197,7 +203,7 @@ addr     name           type  reset      contents
 =======  =============  ====  =========  ====================================================
 0x00     ID             RO    0x57       chip identifier
 0x01     VERSION        RO    0x01       design version
-0x02     CONTROL        RW    0x07       bit 0 RX_EN: detections may claim contexts;
+0x02     CONTROL        RW    0x07       bits 7:4 read 0; bit 0 RX_EN: detections may claim contexts;
                                          bit 1 IRQ_FIFO: irq on a non-empty queue;
                                          bit 2 IRQ_LOSS: irq on a counted loss;
                                          bit 3 PAUSE: the demodulator serves no context
@@ -239,6 +245,10 @@ match a template now and then. Such a context usually ends without a sync
 word, but it can find a false one and then fail its CRC. So CRC_ERRORS is a
 measure of channel quality, and a frame is lost only when it is missing from
 the queue.
+
+A context can also be released with no count at all: when two contexts
+lock onto one frame, the one that finds the sync word second is released,
+so the frame is queued once.
 
 LOST counts detections, not frames. A frame that finds every context busy is
 usually detected in several ticks and bins, and each of those counts.
@@ -296,8 +306,8 @@ BIST procedure
 2. Load BIST_START, shift a 1 through Shift-DR, and pass Update-DR. The start
    crosses to clk and the march begins within 5 clk cycles. From then on the
    six memories belong to the march, and the receiver's data is lost.
-3. Load BIST_STATUS and read it until done is 1. One pass takes about 5,200
-   clk cycles (45 us at 115 MHz).
+3. Load BIST_STATUS and read it until done is 1. One pass takes 5,125 clk
+   cycles (44.6 us at 115 MHz).
 4. Read the fail flags and addresses. A pass with no fail flag set is a good
    chip.
 5. Pulse rst_n to return the memories to the receiver. The chip then refills
@@ -319,7 +329,10 @@ capture     1         0        one clock pulsed at a time at its own rate
 ==========  ========  =======  ================================================
 
 Every flop except the TAP's is on one of the eight chains. The chain order
-and lengths are written out by the flow for the test engineer.
+and lengths are written out by the flow for the test engineer. The test
+program keeps rst_n high through shift and capture, holds spi_mosi low in
+shift and does not strobe spi_miso there, and changes test_mode and scan_en
+only while the clocks are stopped.
 
 Where requests meet
 -------------------

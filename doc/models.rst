@@ -1,14 +1,18 @@
 Protocol models
 ===============
 
-A claim reads its start word from the capture ring into the new context's
-start-word register, and the demodulator then replays the frame from the ring
-behind the writer. We model-checked this protocol in Murphi before writing the
-RTL of the scheduler and the capture ring. There are two models:
+The scheduler hands a claimed context to the demodulator through ``ctx_valid``,
+``ctx_start`` and ``ctx_ready``. The demodulator then replays the frame from
+the capture ring behind the writer, two words per slot, with a read pointer
+kept modulo the ring. We model-checked the handover and the replay in Murphi.
+There are two models:
 
-- ``model/murphi/replay.m`` follows the ring's requesters event by event.
-- ``model/murphi/claim.m`` follows the scheduler's claim pipeline cycle by
-  cycle, with every table the pipeline reads.
+- ``model/murphi/replay.m`` follows the writer, the claim's handover and the
+  demodulator's slots event by event, against a ghost copy of the ring.
+- ``model/murphi/claim.m`` follows the scheduler's pipeline cycle by cycle,
+  with every tag and register that the pipeline reads, and compares each
+  decision with a reference that takes each detection whole, in arrival
+  order.
 
 ``make model`` runs ``model/murphi/run.sh``, which generates each verifier with
 rumur (Debian package ``rumur``, version 2025.02.02), compiles it with
@@ -16,176 +20,167 @@ rumur (Debian package ``rumur``, version 2025.02.02), compiles it with
 error or runs past five minutes. ``model/murphi/run.sh faults`` runs the planted
 faults listed below and fails unless each one is caught. Both models are cut
 down to the smallest size at which requests collide. A field that holds nothing
-in a given state is undefined, so an idle register adds no states, and a read
+in a given state is undefined, so an idle register adds no states and a read
 of one stops the checker.
 
 Replay model
 ------------
 
-One rule fires per event: a request, a port cycle, a claim, the start or end
-of a slot, a frame end or a reset.
+One rule fires per event. The events are a writer request, a port cycle, the
+three steps of a claim, a scan step, the start and end of a slot, a commit,
+a pause, and a reset.
 
-- The writer stores one word a tick and always wins the port.
-- Once the fill is done, a claim may take any free context. It computes the
-  start word, clamps it and requests one ring read. The word lands in the
-  start-word register a cycle later, and this sets ready.
-- The demodulator runs one slot at a time, for ready contexts only. A slot
-  first tests for overrun and for the word it needs next. It then reads words
-  p and p+1 in one access. The first slot reads only p+1, because it takes p
-  from the start-word register. At the end of the slot the pointer moves 0, 1
-  or 2 words, as the timing loop moves the sample window.
-- The port serves the writer first, then start-word reads, then the slot. Read
-  data stays in the pin capture registers for one cycle, and the next port
-  cycle hands it to its requester. Data that reaches a requester that is not
-  waiting for it is an error.
-- Reset may come at any time. It clears the tick counter, the contexts and all
-  requests, but not the ring.
+- The writer stores one word a tick and always wins the port. ``tick_count``
+  and ``ticks_written`` move with the word.
+- A claim takes a free context once the fill is done. S1 to S3 give the
+  unclamped start, detection tick - 71. S4 fixes ``ctx_start``. In the cycle
+  after S4, the demodulator's pointer copies ``ctx_start`` and ready rises.
+- The scan holds one eligible context as the candidate. A context is eligible
+  when it is ready, not committing and not in the running slot, and
+  d = (tick_count - r) mod 1024 is neither 0 nor 1023.
+- A slot starts from the candidate when the datapath is idle and PAUSE is
+  low. It aborts with overrun if d >= 1008. Otherwise it reads words r and
+  r + 1 in one access, which the writer can delay by a cycle. At its end r
+  moves on by 2, and the frame goes on, completes (the context then waits for
+  its commit) or fails.
+- Reset may come at any time. It clears the tick count, the contexts and the
+  slot, but not the ring.
 
-A ghost copy of the ring records the tick of the word at every address and
-forgets all words at reset. Every read is checked against it.
+A ghost copy of the ring records the tick of the word at every address, and
+it forgets every word at reset. A ghost tick and a ghost distance follow each
+context's replay independently of the 3-bit pointer, and every read is checked
+against them.
 
 =============================  ===========  ============
 Quantity                       Model        Chip
 =============================  ===========  ============
-ring                           8 words      1024 words
+ring and pointer modulus       8 words      1024 words
 overrun margin                 2 words      16 words
-tick numbers and pointers      modulo 16    modulo 2^32
+tick numbers                   modulo 16    modulo 2^32
 contexts                       3            8
-start word behind the writer   3 words      72 to 75 words
+replay start lead              2 ticks      71 ticks
 fill before detections         1 tick       64 ticks
 =============================  ===========  ============
 
-The model assumes two things about timing. A slot's test and its read have at
-most one writer access between them, and so do a claim and its start-word
-read. Every ready context gets a slot at least every other tick. In the chip
-a slot is shorter than a tick and every ready context gets a slot each tick,
-so the model allows more than the chip does.
+The model assumes the following timing, which the chip meets with room to
+spare:
+
+- A slot lasts less than a tick.
+- A claim goes from S1 to ready within one tick.
+- The scan visits every context within a tick.
+- While PAUSE is low, a held candidate starts within a tick, and every
+  eligible context gets a slot at least every other tick.
 
 The model checks these properties:
 
-- Every ring read returns the word written since reset for the tick it asks
-  for.
-- No replay starts later than the clamped start word.
-- A slot aborts with overrun when, and only when, the writer is 6 or more
-  words ahead of its pointer (1008 in the chip). This distance is counted
-  separately from the pointer arithmetic.
-- A slot waits only when the word it needs has not been written yet.
-- The first slot finds its own start word in the register.
-- A context waiting for its start word has the read in the capture registers.
-- After resets and frame ends stop, every live context can still advance its
-  pointer or abort (a rumur liveness property).
+- Every slot read returns words written since reset, for the ticks that its
+  replay has reached.
+- Overrun is flagged, at a slot start or in the scan, when and only when the
+  writer is 1008 or more words ahead (6 in the model).
+- After resets and pauses stop, every live context can still advance, abort
+  or end (a rumur liveness property).
 
 Claim model
 -----------
 
 One rule fires per clock cycle. In each cycle the inputs are an optional
-detection from one of two sources, an optional writer access and an optional
-release by the demodulator.
+detection from one of two sources, an optional writer access, and a
+``ctx_release`` or ``ctx_init`` from the demodulator.
 
 =====  ==========================================================================
 Stage  Work in the model
 =====  ==========================================================================
-S1     The detection arbiter registers one detection.
-S2     Bin (within 2) and tick (0 to WINDOW ticks after first_tick) are compared
-       against every valid tag except the one claimed in S4, against the
-       detection in S3 and against the claim in S4.
-S3     The detection updates a context if a tag or a claim in flight matched.
-       Otherwise it claims the lowest free context and sets its valid bit, or
-       is dropped and counted when no context is free.
-S4     A claim writes bin, first_tick and level. An update compares its level
-       with the tag as it stands and writes bin and level if it is stronger.
-S5     The start-word read is requested. If the writer takes the port, S5 holds
-       for a cycle and S1 to S4 hold with it.
-S6     The address is registered at the macro.
-S7     The word is in the pin capture register. It is written to the
-       start-word register at the end of the cycle, and ready is set.
+S1     The detection is registered.
+S2     Bin, window and level are compared against every tag, and against the
+       detection in S3.
+S3     Releases act first. The detection joins the lowest live context that
+       matches, and updates bin and level when it is stronger within the near
+       span. Otherwise it claims the lowest free context, counting one
+       released in this cycle, or is lost. For the context that the detection
+       ahead wrote or whose window it moved, S3 takes the S2 result against
+       that detection instead of the stale tag.
+S4     The clamp is decided and ``ready_due`` is set.
+S5     ``ctx_ready`` rises unless the context was released.
 =====  ==========================================================================
 
-Ticks are kept as ages since the event (a detection, a first_tick). Ages
-saturate at WINDOW + 2, which gives the same compare result as the 32-bit
-difference because detections arrive in tick order (this is asserted). Each
-source sends in one bin (0 and 4, which are never within 2 of each other) at
-levels 1 and 2. A frame is a source plus a generation bit. All of a frame's
-detections fall within WINDOW ticks of its first one. A source starts its next
-frame only after its last frame's detections have left the window, because a
-frame lasts far longer on air than 40 ticks. Ghost fields record which frame
-each context holds and whether its start word has landed.
+Ticks are kept as ages: ticks since the last matching detection in the tags,
+and ticks since the detection in S1 and S2. Ages saturate at WINDOW + 2, which
+gives the same window result as the 32-bit difference because detections
+arrive in tick order (this is asserted). Each source sends in one bin (0 and
+4) at levels 1 and 2. A frame is a source plus a generation bit.
+Consecutive detections of a frame are at most WINDOW ticks apart. A source
+starts its next frame only after its last detection has left the window.
 
-The model checks these properties:
+The reference tag table applies each detection whole in its S3 cycle, after
+that cycle's releases. The model checks these properties:
 
+- S3 makes the same decision as the reference (join which context, claim
+  which context, or lose), and after every cycle the tags equal the
+  reference's tags.
+- Under the reference, a detection joins only its own frame's context, and a
+  detection whose frame holds a context always matches it.
 - No two valid contexts hold the same frame.
-- A claim takes only a context that holds no frame.
-- A detection merges only into its own frame's context.
-- A detection whose frame holds a context is never counted as lost. The lost
-  branch is taken only when no context is free.
-- An update that writes the tag raises its level.
-- A start word lands only on a valid context that is not yet ready.
-- A valid context that is not ready has its start-word read in S4 to S7.
-  Because S5 holds for at most one cycle in every WRITER_GAP, this invariant
-  together with rumur's deadlock test rules out a stuck claim.
-- The demodulator serves only contexts whose start word has landed.
+- A context is ready only from the second cycle after its claim. By then
+  ``ctx_start`` is final and the demodulator's pointer holds it.
+- A valid context that is not ready has its claim in S4 or S5, so no claim
+  can stall.
 
-=============  =====  ============================================
+=============  =====  ======================================
 Constant       Model  Chip
-=============  =====  ============================================
+=============  =====  ======================================
 CONTEXTS       2      8
 WINDOW         1      40 ticks
-BIN_REACH      2      2 bins
-WRITER_GAP     3      572 cycles or more between writer accesses
+NEAR_SPAN      0      2 bins (a detection may move the tag)
+ABSORB_SPAN    1      13 bins (a detection joins the frame)
+WRITER_GAP     3      572 cycles or more
 FILL_TICKS     1      64 ticks
-=============  =====  ============================================
+=============  =====  ======================================
 
 Rules the models decided
 ------------------------
 
-The descriptions of the claim pipeline and the replay left these rules open,
-or the models showed that a literal reading of them fails. The RTL follows
-the rules as written here.
+Two rules of the Scheduler and capture ring note and the Demodulator note fail
+in the replay model, and the others hold as stated. The models hold the rules
+below. The RTL needs the first two changes.
 
-#. **Back-pressure behind S5.** The plan says only that S5 waits for the
-   writer. With claims of two frames in adjacent cycles, the second claim
-   reaches S4 while the first is held in S5 (claim fault 5). When S5 loses the
-   port, S1 to S5 therefore hold for that cycle and the detection arbiter keeps
-   its detection. S6 and S7 move on. The claim-to-read latency is six cycles
-   without contention and seven when the writer's cycle falls on S5.
-#. **Tag compare in S2.** S3 sets valid one cycle before S4 writes bin,
-   first_tick and level. As a result, S2 sees a valid tag that still holds the
-   previous frame's fields (claim fault 4). S2 masks the tag of the context
-   being claimed in S4 and uses its compare against that claim instead.
-#. **Compare against S3.** S3 decides in the same cycle that S2 compares, so
-   S2 compares against the detection in S3 whatever that detection becomes.
-   A cycle later, S3 uses the match only if that detection became a claim.
-   When S2 matches both S4 and S3, the claim in S4 is preferred.
-#. **Stronger test.** The compare against claims in flight does not cover an
-   update one cycle ahead, so a test made in S2 or S3 reads a level that is
-   about to change (claim fault 6). The level test and the write are both
-   made in S4. A detection of equal level is not stronger and leaves the tag
-   as it is.
-#. **Release during a claim.** The demodulator may release a context at any
-   time, and releases win over a same-cycle update. If a context matched in
-   S2 is released before S3, S3 drops the detection without counting it. S4
-   writes an update only if the target is still valid. A later detection of
-   the same frame matches nothing and claims a new context.
-#. **Clamp.** The replay start is clamped with a saturating count of words
-   written since rst_n (the fill counter, made wide enough to pass the start
-   offset), not by comparing the tick counter (replay fault 2). At 200,000 ticks/s the 32-bit tick
-   counter wraps about every 6 hours. A compare on the tick counter would then
-   clamp again, and the replay would start after the sync word.
-#. **Tick and pointer arithmetic.** Every compare between ticks, pointers and
-   the writer uses the difference modulo 2^32. A plain compare after the wrap
-   makes a context wait for a word that is already in the ring (replay fault 6).
-#. **Overrun test.** The overrun test is made at the start of each slot of the
-   context, before its ring read, on the pointer loaded with the context's
-   state. A slot's test and read have at most one writer access between them,
-   so a margin of one word is enough (replay fault 4 reads an overwritten word
-   without it), and 16 words leave ample room. Because every ready context
-   gets a slot each tick, the flag is raised in the first slot after the
-   writer reaches 1008 words ahead.
-#. **Held requests.** A start-word read that loses the port to the writer stays
-   requested (replay fault 5). It does not retry later from the context.
-#. **First slot.** The first slot takes the start word from the register and
-   reads only the next word from the ring. It waits until that word is
-   written.
+#. **Overrun during a pause.** The read pointer is kept modulo 1024, and
+   overrun is tested only when a slot starts. A context that falls more than
+   1024 - d words behind while PAUSE is set therefore comes back with d
+   wrapped. Its next slot passes the test and reads words from a later lap
+   (replay fault 3). With d near 75 this takes a pause of about 4.7 ms, and
+   with d near 1007 only 17 ticks. We keep two rules:
+
+   - The scan tests every context it visits, paused or not, and releases one
+     with 1008 <= d <= 1022 with ``overrun_pulse``. Here d = 1023 is a pointer
+     one word ahead of the writer, not an overrun.
+   - No candidate is held while PAUSE is set.
+
+   Keeping the read pointers as 32-bit ticks would also remove the wrap.
+#. **Clamp with the detection's count.** ``det_tick`` is ``tick_count`` in the
+   cycle of ``det_valid``, but S4 takes the clamp from ``ticks_written`` three
+   cycles later. Suppose a word completes in between for a detection at tick
+   70. Then ``ticks_written`` reads 72, and the start 2^32 - 1 is not clamped.
+   The first slot reads word 1023, which has not been written since the reset
+   (replay fault 2). The clamp is decided in S1 from ``ticks_written`` in the
+   same cycle as ``det_tick`` (clamp while it is 71 or less) and travels with
+   the detection.
+#. **Ready after the pointer copy.** Ready must rise only after the
+   demodulator's pointer holds the final ``ctx_start``, which is S5. One cycle
+   earlier, the pointer still holds the unclamped start (replay fault 4 and
+   claim fault 4).
+#. **Eligibility excludes d = 1023.** After a slot, a context that has caught
+   up sits one word ahead of the writer, with d = 1023. The slot-start test
+   would read that as 1023 words behind and abort a healthy frame (replay
+   fault 5).
+#. **S3 substitution.** The outcome equals taking each detection whole in its
+   S3 cycle only with all of the following (claim faults 1, 2, 3, 5 and 6):
+
+   - The bin and level results are substituted for a context that the
+     detection ahead wrote, and a claim counts as a write.
+   - The window result is substituted for every context whose window the
+     detection ahead moved, including one that it joined without writing.
+   - A context released in the same cycle does not match.
+   - A context released in the same cycle counts as free.
 
 Results
 -------
@@ -193,147 +188,139 @@ Results
 The counts below are exact. The times are for four threads on the shared
 15-core build machine.
 
-=========  ====================================  ==========  ===========  ======
-Model      Size                                  States      Rules fired  Time
-=========  ====================================  ==========  ===========  ======
-replay.m   8-word ring, margin 2, 3 contexts     2,020,950   9,653,434    21 s
-claim.m    2 contexts, 2 sources, window 1 tick  2,742,356   34,210,116   52 s
-=========  ====================================  ==========  ===========  ======
+=========  ==========================================  ==========  ===========  ======
+Model      Size                                        States      Rules fired  Time
+=========  ==========================================  ==========  ===========  ======
+replay.m   8-word ring, margin 2, 3 contexts           3,463,455   14,929,327   49 s
+claim.m    2 contexts, 2 sources of one bin, window 1  1,585,944   38,823,200   114 s
+=========  ==========================================  ==========  ===========  ======
 
-Neither model found a fault in the design as decided above. Every cover point
-was hit. Among them are the writer winning the port over a start-word read
-and over a slot, an overrun abort, a clamped start after reset, a detection
-merging into a claim one and two cycles ahead, claims of two frames in
-adjacent cycles, a claim waiting in S4 behind a held S5, and a counted drop
-with no context free.
+With the rules above, neither model finds an error. Every cover point is hit:
 
-The replay model with a 16-word ring and 3 contexts took 488 s and reached
-35,140,286 states, so we kept 8 words. The claim model with 3 contexts had
-passed 16 million states when it was stopped at 400 s, and with two bins a
-source it had passed 27 million states after 675 s without finishing. Both
-were cut back to the sizes in the table.
+- The writer takes the port from a slot read.
+- A start is clamped after reset.
+- The scan aborts an overrun, including during a pause, and a slot start
+  aborts one.
+- A detection is decided on the tag that the detection ahead has just
+  written.
+- A claim takes a context released in the same cycle.
+- A detection is lost while every context is busy.
+
+The claim model was cut down twice. With two bins a source it had passed 6
+million states when it was stopped at 420 s. With three contexts it had
+passed 4.4 million states at 290 s and ran past the five-minute limit. So
+each source has one bin, and there are two contexts.
 
 Counterexamples and bench tests
 -------------------------------
 
 Each fault is switched on by the model's FAULT constant and is caught in the
-number of steps shown (``run.sh faults`` runs on one thread, so it prints the
-same shortest trace every time). Each one names the bench test that must cover
-the same case in the RTL.
+number of steps shown. ``run.sh faults`` runs on one thread, so it prints the
+same shortest trace every time. Each fault names the bench test that must
+cover the same case in the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 26 40 22
+   :widths: 12 24 40 24
 
    * - Fault
      - Change
      - Trace
      - Bench test
    * - replay 1
-     - No clamp of the replay start
-     - One word is written after reset. A claim then starts 3 words back at a
-       word not written since the reset, and its start-word read fails (4
-       steps).
+     - No clamp
+     - One word is written after reset. A claim then starts 2 ticks before
+       it, and the first slot reads an address that has not been written
+       since reset (8 steps).
      - Frame right after reset: rst_n in mid-traffic, then a frame detected
-       64 to 70 ticks after the reset. The replay starts at word 0 and the
-       frame is received.
-   * - replay 2
-     - Clamp by comparing the tick counter
-     - Sixteen writes wrap the tick to 0. A claim clamps to the tick counter
-       and starts at the word about to be written instead of 3 words back (33
-       steps).
-     - Frame across the tick wrap: the tick counter is forced to 2^32 - 40,
-       and a frame is detected just after the wrap. The replay starts at the
-       detection tick - 71 and the frame carries its wrapped arrival tick.
-   * - replay 3
-     - Demodulator serves valid contexts
-     - A context is claimed two words after reset, and its first slot starts
-       before the start-word read is granted (6 steps).
-     - No slot before ready: an assertion on every claim of the workload run.
-   * - replay 4
-     - Overrun only once the pointer's word is gone (9 words)
-     - A context advances 0 words in two slots. Its slot test sees the writer
-       8 words ahead and passes, and then the writer stores word 8 over word 0
-       before the read (28 steps).
-     - Context held to the overrun margin: one context's slots are held by
-       force until the writer is 1008 words ahead. Overrun is flagged and
-       counted in its next slot, no read returns another tick's word, and the
-       other frames are received.
-   * - replay 5
-     - Start-word request dropped when the writer wins
-     - The writer takes the port from a claim's read. The context then waits
-       for a start word that no one reads (5 steps).
-     - Claim against a writer access: S5 is timed onto the writer's cycle. The
-       context becomes ready one cycle late and the frame is received.
-   * - replay 6
-     - Wait test on plain tick numbers
-     - A claim at tick 15 starts at word 12. The tick wraps to 0, and the
-       slot waits although word 13 is in the ring (35 steps).
-     - Catching up across the tick wrap: the counter is forced as in replay 2
-       and a long frame is demodulated through the wrap. The frame is received
-       without overrun.
-   * - claim 1
-     - Valid set in S4
-     - Frames A and B are detected in cycles 2 and 3. In cycle 5, S3 finds
-       A's context 0 still free and gives it to B (5 steps).
-     - Two frames detected in adjacent cycles: two frames at least 3 bins
-       apart, with two contexts free. Both are claimed and received.
-   * - claim 2
-     - S2 omits claims in flight
-     - Frame A is detected in cycles 2 and 3. The first detection claims
-       context 0 and the second claims context 1 (5 steps).
-     - One frame detected in adjacent cycles: detections within 2 bins, one
-       and two cycles apart. One context is claimed and one frame is queued.
-   * - claim 3
-     - Demodulator serves valid contexts
-     - A context is claimed in cycle 4 and can be served before its start
-       word lands (4 steps).
-     - No slot before ready, as for replay 3.
-   * - claim 4
-     - S2 compares every valid tag
-     - Frame A is detected in cycles 2 to 4. In cycle 5 the third detection
-       compares against context 0, which A's claim in S4 has not written yet
-       (5 steps).
-     - Detection during a tag write: a context is released early and
-       reclaimed, and a late detection of its old frame arrives while the new
-       claim is in S4. No update reaches the new frame's tag.
-   * - claim 5
-     - S1 to S4 do not hold behind S5
-     - Frames A and B are detected in cycles 2 and 3. In cycle 6 the writer
-       takes the port while A's read is in S5 and B's claim is in S4 (6
-       steps).
-     - Two claims against a writer access: as claim 1, with the first S5 on
-       the writer's cycle. Both contexts become ready and both frames are
+       at ticks 64 to 70. Its replay starts at word 0 and the frame is
        received.
+   * - replay 2
+     - Clamp taken in S4, as in Scheduler and capture ring, Tag storage
+     - A detection at tick 1 needs the clamp. A word completes before S4,
+       ``ticks_written`` passes the limit, and the first slot reads a word
+       from before the reset (12 steps).
+     - Claim across a word boundary (scheduler unit bench): a detection at
+       tick 70 with ``tick_valid`` in the 3 cycles after ``det_valid``.
+       ``ctx_start`` is 0.
+   * - replay 3
+     - Overrun tested only at slot start, as in Demodulator, Scheduling
+     - A context is held as the candidate, and PAUSE is set. Four words pass
+       and the context is 9 words behind. After the pause its slot sees
+       d = 0 and goes on (25 steps).
+     - Long pause: PAUSE held for 6 ms (1,200 ticks) with frames in flight.
+       Every context that is still reading aborts with an overrun, no slot
+       reads a later lap, and the frames after the pause are received.
+   * - replay 4
+     - Ready one cycle before the pointer copy
+     - A claim needs the clamp, and ready rises while the pointer still holds
+       the unclamped start, so the first slot reads a stale word (7 steps).
+     - Demodulator bench assertion: no slot starts for a context before its
+       pointer equals ``ctx_start``.
+   * - replay 5
+     - Eligibility ignores d = 1023
+     - A context catches up and ends a slot one word ahead of the writer. The
+       scan holds it, and the slot start aborts it as an overrun (14 steps).
+     - Caught-up context: one frame alone with no pause. No overrun is
+       counted and the frame is received.
+   * - claim 1
+     - S3 uses the stale tag result for every context
+     - Frame A is detected in cycles 2, 3 and 4. The first detection claims
+       context 0 in cycle 4. In cycle 5 the second is decided on its S2
+       result against context 0 while it was still free, and claims context
+       1 (5 steps).
+     - One frame detected in consecutive cycles: one context claimed, one
+       record in the FIFO.
+   * - claim 2
+     - A context released in the same cycle still matches
+     - Context 0 is claimed for frame A in cycle 4 and released in cycle 5.
+       The next detection of A joins the released context instead of
+       claiming (5 steps).
+     - Release meeting a detection (scheduler unit bench): ``ctx_release``
+       of a context in the cycle that a detection of its frame reaches S3.
+       The detection claims a context.
+   * - claim 3
+     - A context released in the same cycle is not free
+     - As claim 2, except the detection claims context 1 instead of the
+       released context 0 (5 steps).
+     - As claim 2, with only that context free. The detection claims it and
+       nothing is lost.
+   * - claim 4
+     - Ready one cycle early
+     - ``ctx_ready`` rises in cycle 4 after ``det_valid``, before the
+       demodulator's pointer holds ``ctx_start`` (5 steps).
+     - Scheduler unit bench: ``ctx_ready`` rises 5 cycles after
+       ``det_valid``.
+   * - claim 5
+     - A claim not marked as written for the detection behind
+     - As claim 1 (5 steps).
+     - As claim 1.
    * - claim 6
-     - Stronger test made in S2
-     - Frame A is detected at levels 1, 2 and 2 in cycles 2 to 4. The third
-       detection was found stronger than level 1 in S2, and it writes its
-       level and bin again over the second detection's level 2 (7 steps).
-     - One frame rising in level: detections of one frame that are weak,
-       then strong, then medium, in consecutive cycles. The queue header
-       carries the strong detection's level and bin.
+     - Window substituted only after a write
+     - Frame A holds context 0 with a window about to close. A weak
+       detection of A moves the window, and the next one, decided on the old
+       window, claims context 1 (10 steps).
+     - Sliding window (scheduler unit bench): detections of one frame at
+       one level, each 40 ticks after the one before, two of them in
+       consecutive cycles. One context is claimed.
 
 What the models leave out
 -------------------------
 
-- Sizes. The models use the ring, contexts, window and tick spacing in the
-  tables above. The replay model's pointers wrap at 16, which is enough
-  because no ready context falls more than a ring behind between its slots.
-- The claim model uses one bin a source, so an update never moves a tag's
-  bin. It has two sources, two levels, and no frames of one source that
-  overlap in the window. Detections that start a new frame within the window
-  of a context that is still live are merged by the rule itself and are not
-  a fault.
-- The claim model does not compute the replay start value (the replay model
-  checks it) or the frame mode, which the merge ignores. It leaves out the
-  demodulator's own ring reads, which never stall S5, and the value of the
-  lost counter. The branch that counts is checked, but the count is not.
-- In the replay model, claims come from no pipeline. Any free context can be
-  claimed at any time after the fill, which covers every order the pipeline
-  can produce.
-- Neither model covers the wait for room in the host FIFO. A context that
-  waits there has finished reading the ring, so it must be exempt from the
-  overrun test, or its frame would be lost after all.
-- Resets other than rst_n, BIST ownership of the ring macros, and the bank
-  split are not modelled. Words w and w+1 are always in different banks.
+- Sizes. The models use the ring, contexts, window and spacing in the tables
+  above. In the claim model one bin a source makes the near and absorb
+  spans equal in effect, so the rule that only a detection within 2 bins may
+  move the tag is not exercised.
+- The claim model allows a release of any valid context. The demodulator
+  releases only contexts it has served, so the model covers more than the
+  chip does, including the release in S4 or S5 of a claim.
+- The replay model does not model the scheduler's merging (the claim model
+  does), and any free context can be claimed at any time after the fill. It
+  does not model the frame queue beyond the wait for a commit, during which
+  a context reads nothing and is not tested for overrun. It does not model
+  duplicate contexts, the context macro, the march's ownership of the ring
+  (which holds slot starts like PAUSE), or the bank split. Words w and w + 1
+  are always in different banks.
+- Neither model checks the frame mode, the arithmetic, or the lost and
+  overrun counter values. The branches that count are checked, but the
+  counts are not.

@@ -115,11 +115,18 @@ module demodulator (
   logic [9:0] scan_distance;
   logic       scan_eligible;
 
+  logic       scan_live;
+  logic       scan_overrun;
+
+  // The pointer is kept modulo 1024, so overrun is tested on every visit of
+  // the scan, paused or not: a test only at slot start would miss a context
+  // that a long pause left a whole ring behind.
   assign scan_distance = tick_count[9:0] - read_pointer[scan_index];
-  assign scan_eligible = ctx_valid[scan_index] & ctx_ready[scan_index] & ~committing[scan_index]
+  assign scan_live     = ctx_valid[scan_index] & ctx_ready[scan_index] & ~committing[scan_index]
                        & ~ctx_release[scan_index]
-                       & ~((slot_state != IDLE) & (slot_context == scan_index))
-                       & (scan_distance != 10'd0) & (scan_distance != 10'h3FF);
+                       & ~((slot_state != IDLE) & (slot_context == scan_index));
+  assign scan_overrun  = scan_live & (scan_distance >= OVERRUN_DISTANCE) & (scan_distance != 10'h3FF);
+  assign scan_eligible = scan_live & ~pause & (scan_distance < OVERRUN_DISTANCE) & (scan_distance != 10'd0);
 
   // SLOT START
   logic [9:0] candidate_distance;
@@ -340,12 +347,24 @@ module demodulator (
       overrun_pulse <= 1'b0;
       nosync_pulse <= 1'b0;
 
-      // scan for the next eligible context
+      // scan for the next eligible context; none is held while paused
       scan_index <= scan_index + 3'd1;
-      if (!candidate_valid && scan_eligible) begin
+      if (pause) begin
+        candidate_valid <= 1'b0;
+      end else if (!candidate_valid && scan_eligible) begin
         candidate <= scan_index;
         candidate_pointer <= read_pointer[scan_index];
         candidate_valid <= 1'b1;
+      end
+
+      // An overrun found by the scan waits for its next visit if a slot
+      // start reports one in the same cycle.
+      if (scan_overrun && !(consume && overrun)) begin
+        ctx_release[scan_index] <= 1'b1;
+        overrun_pulse <= 1'b1;
+        if (candidate_valid && (candidate == scan_index)) begin
+          candidate_valid <= 1'b0;
+        end
       end
 
       // new contexts
@@ -447,7 +466,7 @@ module demodulator (
   // A slot starts only on a context whose tag is complete, so it never
   // initializes from the previous frame's bin or start.
   always_ff @(posedge clk) begin
-    if (rst_n && slot_state == IDLE && consume && !overrun) begin
+    if (slot_state == IDLE && consume && !overrun) begin
       assert (ctx_valid[candidate] && ctx_ready[candidate]);
     end
   end

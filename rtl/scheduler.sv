@@ -76,6 +76,7 @@ module scheduler (
   logic [4:0]  s1_bin;
   logic [7:0]  s1_level;
   logic [31:0] s1_start;
+  logic        s1_clamp;        // start before the first word written since rst_n
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,11 +84,13 @@ module scheduler (
       s1_bin   <= '0;
       s1_level <= '0;
       s1_start <= '0;
+      s1_clamp <= 1'b0;
     end else begin
       s1_valid <= det_valid;
       s1_bin   <= det_bin;
       s1_level <= det_level;
       s1_start <= det_tick - START_LEAD;
+      s1_clamp <= ticks_written <= CLAMP_WORDS;
     end
   end
 
@@ -106,6 +109,7 @@ module scheduler (
   logic [4:0]  s2_bin;
   logic [7:0]  s2_level;
   logic [31:0] s2_start;
+  logic        s2_clamp;
   logic [CONTEXTS-1:0] s2_tag_bin_near;
   logic [CONTEXTS-1:0] s2_tag_tick_near;
   logic [CONTEXTS-1:0] s2_tag_stronger;
@@ -130,6 +134,7 @@ module scheduler (
       s2_bin             <= '0;
       s2_level           <= '0;
       s2_start           <= '0;
+      s2_clamp           <= 1'b0;
       s2_tag_bin_near    <= '0;
       s2_tag_tick_near   <= '0;
       s2_tag_stronger    <= '0;
@@ -143,6 +148,7 @@ module scheduler (
       s2_bin             <= s1_bin;
       s2_level           <= s1_level;
       s2_start           <= s1_start;
+      s2_clamp           <= s1_clamp;
       s2_tag_bin_near    <= tag_bin_near;
       s2_tag_tick_near   <= tag_tick_near;
       s2_tag_stronger    <= tag_stronger;
@@ -160,6 +166,7 @@ module scheduler (
   logic [CONTEXTS-1:0] s3_write;       // context whose bin and level the detection ahead wrote
   logic [CONTEXTS-1:0] s3_touch;       // context whose window the detection ahead moved
   logic [CONTEXTS-1:0] s3_claimed;     // context that the detection ahead claimed
+  logic                s3_clamp;
 
   logic [CONTEXTS-1:0] live;
   logic [CONTEXTS-1:0] match;
@@ -232,18 +239,22 @@ module scheduler (
       s3_write   <= '0;
       s3_touch   <= '0;
       s3_claimed <= '0;
+      s3_clamp   <= 1'b0;
       lost_pulse <= 1'b0;
     end else begin
       s3_write   <= write;
       s3_touch   <= touch;
       s3_claimed <= claimed;
+      s3_clamp   <= s2_clamp;
       lost_pulse <= lost;
     end
   end
 
   // S4 REPLAY START
-  // ready follows one cycle after the clamp, when the demodulator's copy of
-  // ctx_start has caught up.
+  // The clamp is decided from ticks_written in the detection's own cycle: a
+  // word written between S1 and S4 must not lift the clamp off a start that
+  // lies before the first word written since rst_n. ready follows one cycle
+  // after the clamp, when the demodulator's copy of ctx_start has caught up.
   logic [CONTEXTS-1:0] clamp;
   logic [CONTEXTS-1:0] ready_due;
 
@@ -255,7 +266,7 @@ module scheduler (
     end else begin
       for (int i = 0; i < CONTEXTS; i++) begin
         if (s3_claimed[i]) begin
-          clamp[i] <= ticks_written <= CLAMP_WORDS;
+          clamp[i] <= s3_clamp;
         end
       end
       ready_due <= s3_claimed & ~ctx_release;

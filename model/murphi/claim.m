@@ -5,6 +5,7 @@ const
   WINDOW: 1;                        -- ticks after the last matching detection, 40 in the chip
   NEAR_SPAN: 0;                     -- bins within which a detection may move the tag, 2 in the chip
   ABSORB_SPAN: 1;                   -- bins within which a detection joins the frame, 13 in the chip
+  BIN_SPREAD: 1;                    -- bins one source is seen in
   WRITER_GAP: 3;                    -- cycles between writer accesses at least, 572 in the chip
   FILL_TICKS: 1;                    -- 64 in the chip
   FAULT: 0;                         -- planted faults, see run.sh
@@ -20,8 +21,9 @@ type
   source_t: 0 .. 1;
   generation_t: 0 .. 1;
   frame_t: 0 .. 3;                  -- source * 2 + generation
-  bin_t: 0 .. 5;                    -- source 0 sends in bins 0 and 1, source 1 in bins 4 and 5
-  offset_t: 0 .. 1;
+  bin_t: 0 .. 5;                    -- source 0 sends from bin 0 up, source 1 from bin 4 up
+  offset_t: 0 .. BIN_SPREAD - 1;
+  demod_t: 0 .. 2 * CONTEXTS;       -- release of a context, ctx_init of a context, or neither
   input_t: 0 .. 2;                  -- source of this cycle's detection, 2 for none
   age_t: 0 .. AGE_TOP;
   level_t: 1 .. 2;
@@ -195,17 +197,18 @@ end;
 -- CLOCK
 
 -- One firing is one clock cycle. The demodulator releases any valid context
--- and initializes a new, ready one.
-ruleset input: input_t; offset: offset_t; level: level_t; write: boolean;
-        release: match_t; init: match_t do
+-- or initializes a new, ready one.
+ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod: demod_t do
   rule "cycle"
     (write -> since_write = WRITER_GAP - 1)
-    & (release != NO_CONTEXT -> tags[release].valid)
-    & (init != NO_CONTEXT -> tags[init].new & tags[init].ready)
+    & (demod < CONTEXTS -> tags[demod].valid)
+    & (demod >= CONTEXTS & demod < 2 * CONTEXTS -> tags[demod - CONTEXTS].new & tags[demod - CONTEXTS].ready)
     & (input = 2 -> offset = 0 & level = 1)
     & (input != 2 -> fill = FILL_TICKS & may_detect(input))
   ==>
   var
+    release: match_t;
+    init: match_t;
     source: source_t;
     next1: detection_r;
     next_tag: array [context_t] of compare_r;
@@ -223,6 +226,14 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean;
     whole_claimed: match_t;
     whole_lost: boolean;
   begin
+    release := NO_CONTEXT;
+    init := NO_CONTEXT;
+    if demod < CONTEXTS then
+      release := demod;
+    elsif demod < 2 * CONTEXTS then
+      init := demod - CONTEXTS;
+    end;
+
     -- S1 detection register
     empty(next1);
     if input != 2 then

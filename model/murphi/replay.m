@@ -329,6 +329,9 @@ ruleset c: context_t do
     clear_progress();
     assert contexts[c].lag >= OVERRUN_DISTANCE + 1 "overrun flag differs from the margin rule";
     cover "scan aborts an overrun" true;
+    if paused then
+      cover "scan aborts an overrun during a pause" true;
+    end;
     release(c);
   end;
 end;

@@ -16,17 +16,16 @@ mkdir -p "$work"
 # FAULTS: model, FAULT value, message the checker must stop on
 faults=$(cat <<'EOF'
 replay 1 ring word read before it was written since reset
-replay 2 replay starts later than the clamped start word
-replay 3 first slot runs before its start word landed
-replay 4 ring word read holds another tick's data
-replay 5 a context waiting for its start word has the read on its way
-replay 6 slot waits for a word that is already written
-claim 1 claim takes a live context
-claim 2 two contexts hold one frame
-claim 3 the demodulator serves only contexts whose start word has landed
-claim 4 S2 compares a tag whose claim has not written it yet
-claim 5 claim in S4 meets a start-word read held in S5
-claim 6 update lowers or keeps the tag's level
+replay 2 ring word read before it was written since reset
+replay 3 overrun flag differs from the margin rule
+replay 4 ring word read before it was written since reset
+replay 5 overrun flag differs from the margin rule
+claim 1 S3 decides otherwise than the whole detection would
+claim 2 S3 decides otherwise than the whole detection would
+claim 3 S3 decides otherwise than the whole detection would
+claim 4 ready only once the replay start is final and copied
+claim 5 S3 decides otherwise than the whole detection would
+claim 6 S3 decides otherwise than the whole detection would
 EOF
 )
 
