@@ -54,7 +54,8 @@ Resets
 ========  =====================================  ===========================================
 reset     what it resets                          release
 ========  =====================================  ===========================================
-rst_n     the clk domain and the SPI domain       clk domain: two clk edges after rst_n rises
+rst_n     the clk domain, the SPI domain, and     clk domain: two clk edges after rst_n rises
+          the TAP's instruction (to IDCODE)
                                                   SPI domain: see below
 spi_cs_n  the SPI shift state (high level)        the falling edge of spi_cs_n
 trst_n    the JTAG TAP alone                      at once, next tck edge is valid
@@ -78,6 +79,10 @@ registers and the transfer's command. Registers are not touched.
 
 trst_n resets the TAP to Test-Logic-Reset with IDCODE selected. It does not
 stop a march test that is running. A march test's result stays readable.
+rst_n returns the TAP's instruction to IDCODE and ends a start request, but
+leaves its state machine alone. So a TAP whose state is unknown at power-up,
+because trst_n was left high, cannot start a march on its way to
+Test-Logic-Reset.
 
 While a domain is in reset its port accepts nothing: sample words are
 ignored, spi_miso reads 0 and MOSI bits are ignored, and TDO is 0.

@@ -2,6 +2,7 @@
 module jtag_tap (
   input  logic            tck,
   input  logic            trst_n,
+  input  logic            rst_n,          // chip reset, clears the instruction
   input  logic            tms,
   input  logic            tdi,
   output logic            tdo,
@@ -102,8 +103,15 @@ module jtag_tap (
   end
 
   // INSTRUCTION REGISTER
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  // rst_n also returns the instruction to IDCODE and ends a start request.
+  // With trst_n left high at power-up the state is unknown, and a TAP that
+  // passes Update-DR on its way to Test-Logic-Reset must not start a march.
+  logic ir_rst_n;
+
+  assign ir_rst_n = trst_n & rst_n;
+
+  always_ff @(posedge tck or negedge ir_rst_n) begin
+    if (!ir_rst_n) begin
       ir_shift <= 4'b0001;
       ir       <= IR_IDCODE;
     end else begin
@@ -172,8 +180,8 @@ module jtag_tap (
   // MARCH START
   // High for the one tck period after Update-DR, so a trst_n pulse can only
   // end a request and never make one.
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(posedge tck or negedge ir_rst_n) begin
+    if (!ir_rst_n) begin
       bist_start_request <= 1'b0;
     end else begin
       bist_start_request <= (state == UPDATE_DR) & (ir == IR_BIST_START) & bypass_bit;

@@ -392,6 +392,7 @@ module makalu_core (
   jtag_tap u_jtag_tap (
     .tck               (tck),
     .trst_n            (trst_n),
+    .rst_n             (rst_n),
     .tms               (tms),
     .tdi               (tdi),
     .tdo               (tdo),
