@@ -3,11 +3,12 @@ THREADS ?= 4
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all lint test bench mutants model cases check-model check-bad early picture signoff clean
+.PHONY: all test bench mutants coverage model cases check-model check-bad early picture signoff final-checks clean
 
 all: test
 
 -include flow/flow.mk
+-include flow/checks.mk
 
 # CI
 # The README's test command. Each step fails the run on its own.
@@ -23,6 +24,9 @@ bench:
 
 mutants:
 	$(SIGNOFF) run signoff/makalu.toml --only mutants --out build/signoff/mutants -j $(THREADS)
+
+coverage:
+	$(SIGNOFF) run signoff/makalu.toml --only coverage --out build/signoff/coverage -j $(THREADS)
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -45,6 +49,22 @@ check-bad: $(FLOW_BUILD)/5_scan.odb
 # EARLY SIGN-OFF ON THE PLACED AND STITCHED DATABASE
 early: $(FLOW_BUILD)/5_scan.odb
 	$(SIGNOFF) run signoff/makalu.toml --early $(FLOW_BUILD)/5_scan.odb --out build/signoff/early -j $(THREADS)
+
+# SIGN-OFF
+# Every stage from what is committed, then the sign-off command and our own
+# checks. The command's verdict decides the exit status once every check ran.
+signoff:
+	$(MAKE) finish views THREADS=$(THREADS)
+	$(MAKE) picture
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/makalu.toml -j $(THREADS); echo $$? > build/signoff/verdict.exit
+	$(MAKE) final-checks THREADS=$(THREADS)
+	test "$$(cat build/signoff/verdict.exit)" = 0
+
+final-checks: $(FLOW_BUILD)/8_final.odb
+	openroad -no_init -exit -python scripts/check_floorplan.py $(FLOW_BUILD)/8_final.odb --stage scan
+	python3 scripts/scan_shift.py $(FLOW_BUILD)/8_final.v $(FLOW_BUILD)/scan_chains.txt
+	$(MAKE) checks CHECK_NETLIST=$(FLOW_BUILD)/8_final.v
 
 # MURPHI MODELS, outside CI
 model:

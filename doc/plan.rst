@@ -458,6 +458,14 @@ Sign-off names
 - The bench top is makalu_tb. Its workload run prints FIGURE sweep_cycles and
   FIGURE frames_lost, and its BIST run FIGURE bist_cycles.
 
+RTL freeze
+----------
+
+The RTL froze at commit 27cbd5f. At that commit the ten bench runs reached
+97.8% of the RTL's lines and 95.2% of its branches (sign-off coverage
+check, no exclusion). A later RTL change needs a reason from a report, a
+review or a failing test, and its commit message names it.
+
 .. include:: plan_frontend.rst
 
 .. include:: plan_scheduler.rst

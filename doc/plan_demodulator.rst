@@ -16,21 +16,26 @@ CRC), ``three_of_six`` and ``crc16``. The sine table is the channelizer's
 Scheduling
 ----------
 
-A context is eligible when ``ctx_valid``, ``ctx_ready`` and no commit is
-pending, it is not in the slot now running, it was not released in the
-previous cycle, and both of its next ring words have been written. With the
-read pointer ``r`` kept modulo 1024 per context and ``d = (tick_count - r)
-mod 1024``, the words are written unless ``d`` is 0 or 1023.
+A context is live when ``ctx_valid``, ``ctx_ready`` and no commit is
+pending, it is not in the slot now running, and it was not released in the
+previous cycle. With the read pointer ``r`` kept modulo 1024 per context and
+``d = (tick_count - r) mod 1024``, both of its next words are written unless
+``d`` is 0 or 1023, and it has overrun when ``d`` lies in 1008 to 1022.
 
-- A scan looks at one context a cycle and holds the first eligible one as the
-  candidate. After a slot starts, the scan resumes at the context after the
-  one taken, so service is round robin.
+- A scan looks at one context a cycle. A live context that has overrun is
+  released at once and ``overrun_pulse`` is given, whether or not PAUSE is
+  set. The scan visits every context every eight cycles, and ``d`` grows by
+  one a tick, so the 15-word band cannot be skipped, even by a context that a
+  long pause holds a whole ring behind.
+- Otherwise the scan holds the first eligible context (live, words written,
+  not overrun) as the candidate, except while ``pause`` is set, when no
+  candidate is held. After a slot starts, the scan resumes at the context
+  after the one taken, so service is round robin.
 - While ``ctx_new`` is high the context's read pointer follows ``ctx_start``.
 - A slot starts in the first cycle that the datapath is idle, a candidate is
-  held, and ``bist_own`` and ``pause`` (CONTROL bit PAUSE) are low. A context
-  left behind during a pause is tested for overrun at its next slot start.
-- If ``d >= 1008`` when the slot starts, the slot does nothing else. The
-  context is released and ``overrun_pulse`` is given in the next cycle.
+  held, and ``bist_own`` and ``pause`` (CONTROL bit PAUSE) are low. If the
+  candidate's ``d`` has reached 1008 since the scan took it, the slot does
+  nothing else, and the context is released with ``overrun_pulse``.
 
 The first slot of a frame reads both of its words from the ring, like every
 other slot. ``ctx_ready`` rises two cycles after ``ctx_valid``, once the read

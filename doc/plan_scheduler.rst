@@ -13,26 +13,30 @@ A detection with tick D matches a context when all of these hold in the
 detection's S3 cycle:
 
 - the context is valid and is not released in that cycle,
-- abs(bin - tag bin) <= 12,
+- abs(bin - tag bin) <= 13,
 - 0 <= D - L <= 40 in 32-bit modulo arithmetic, where L is the tick of the
   last detection that matched the context, or of the one that claimed it.
 
 The window therefore slides with the frame. Every match moves L, a dropped
 one as well as an update, and the replay start stays with the claiming
 detection. Where a detection matches several contexts, the lowest-numbered
-one is used and only its window moves. A detection updates bin and level when
-its level is strictly higher and is otherwise dropped. With no match it
+one is used and only its window moves. A detection within 2 bins of the tag
+updates bin and level when its level is strictly higher, and every other
+matching detection is dropped. With no match it
 claims the lowest free context, counting one released in the same cycle as
 free. With none free it is lost and lost_pulse is high in cycle 3.
 
-We use a span of 12 bins because a frame with plus or minus 50 kHz deviation
-is detected up to 12.5 bins from its centre. The window slides because the T
+We use a span of 13 bins because a frame with plus or minus 50 kHz deviation
+is detected up to 12.5 bins from its centre. Only a detection within 2 bins
+may move the tag, because at a bin edge the detection 12.5 bins away (the
+frame's tone at 50 kHz) is stronger than the true one, and the demodulator
+tolerates the 2 kHz error of a near bin but not 50 kHz. The window slides because the T
 template already fires on the preamble up to 48 ticks before the sync word
 ends and the C template fires 32 ticks after it, so a window fixed at the
 first detection let the late detections of one frame claim a second context.
 
-Because the tag's bin follows updates, a run of updates walks the bin (11, 20
-and 31 in consecutive cycles stay in one context).
+Because the tag's bin follows updates, a run of updates within 2 bins of each
+other walks the bin and stays in one context.
 
 Pipeline
 --------
@@ -43,13 +47,14 @@ The scheduler takes a detection in every cycle and never stalls.
 =====  ======  ===========================================================
 stage  cycle   work
 =====  ======  ===========================================================
-S1     0       det_bin, det_level and det_tick - 71 are registered
+S1     0       det_bin, det_level and det_tick - 71 are registered, with
+               the clamp taken from ticks_written in this cycle
 S2     1       compare against the eight tags and against the detection
                in S3
 S3     2       update, claim or drop, with every tag field of the chosen
                context written at the end of the cycle and lost_pulse
                registered
-S4     3       the clamp is decided
+S4     3       the clamp carried from S1 is stored
 S5     4       ctx_ready is set
 =====  ======  ===========================================================
 
@@ -83,13 +88,15 @@ when tick + ~last + ~borrow sums to zero, and for a zero sum the carry into
 each bit follows from the two bits below it. Every upper bit is therefore
 checked on its own and the results are ANDed, with no carry chain.
 
-The bin test adds 12 to bin - tag bin in six bits. The true value lies in
--19 to 43, so it lands in 0 to 24 exactly when the bins are within 12, and
-the negative values fall in 45 to 63.
+The bin tests add the span to bin - tag bin in seven bits. The true value
+lies in -31 to 44, so it lands in 0 to twice the span exactly when the bins
+are within the span, and the negative values fall in 97 to 127.
 
 ctx_start reads 0 while the context's clamp bit is set, else the stored
-start. The clamp bit is taken in S4 from ticks_written in that cycle (set
-while it is 71 or less).
+start. The clamp bit is set when ticks_written is 71 or less in the
+detection's own cycle (S1) and carried with it. Taken later, a word written
+in between could lift the clamp off a start that lies before the first word
+written since rst_n; the replay model found that case.
 
 Capture ring
 ------------

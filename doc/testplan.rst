@@ -15,12 +15,14 @@ The bench has four agents, each a single process that the runs call:
 - The sample source plays a case file at 1.6 Mwords/s, I word then Q word,
   with data held 312 ns on each side of the strobe. The word period and a
   strobe jitter can be set for the off-nominal runs. Between cases it sends
-  noise of a few codes, and it can place the first strobe in the first clk
-  cycle after rst_n.
+  noise of a few codes. It can place the first strobe of a case in the first
+  clk cycle after rst_n, or start a burst of noise samples at any point of
+  the release.
 - The SPI host runs mode 0 at 20 MHz. It takes spi_miso on the rising edge
   after the one that launched it, so the bits of a read byte are taken on the
   same edges that carry the host's own byte. It checks that spi_miso is 0
-  before every transfer, during the command byte and during the dummy byte.
+  before every transfer, during the command byte, during the dummy byte and
+  during the data bytes of a write.
 - The JTAG master runs at 10 MHz, changes TMS and TDI after the falling edge
   of tck and takes TDO before the rising edge. Every instruction scan checks
   the captured 0001.
@@ -52,9 +54,9 @@ tmode     T mode with two blocks at the nominal rate      tmode
 resets    each reset alone, first access after each       short_c                         R11, R12
 bist      march through the TAP, rst_n after it           short_c                         R10, R11
 spi       registers, snapshots, queue bursts, irq         spi_pair
-errors    coding and CRC errors, claims, LOST, overrun    coding, pause_head, pause_tail
+errors    coding and CRC errors, claims, LOST, overrun    coding, pause_*, early_pair     R11
 ppm       word rate 100 ppm fast and slow, jitter         short_t, short_c                R8
-review    C frames with seven contexts busy, two claims   r1_a_*, r1_b_*, r2              R1, R2
+review    C frames with seven contexts busy, two claims   r1_a_*, r1_b_*, r2, c_header    R1, R2
 strong    strong frame at sub-chip shifts                 strong_shift                    R13, R15
 maxlen    every header field of a 256-byte frame          maxlen                          R4
 ========  ==============================================  ==============================  ==========
@@ -68,32 +70,47 @@ because contexts that false detections start end in them. In detail:
   All must be received with LOST 0. It prints FIGURE frames_lost, the
   expected frames not received, and FIGURE sweep_cycles from the SWEEP
   registers, which must stay under 572.
-- resets sends the first sample word in the first clk cycle after rst_n and
-  checks the tick count exactly, and reads ID 100 ns after rst_n. It pulses
+- resets starts a frame with its first strobe in the first clk cycle after
+  rst_n and reads ID 100 ns after rst_n. It pulses
   trst_n in a data scan and in an instruction scan and reads IDCODE from the
   next tck edge. It pulses rst_n in a FIFO burst, where the rest of the
   transfer must read 0 and the next one every reset value, and in
   mid-reception, after which the same frame is sent again from the first
   cycle. It raises spi_cs_n in a read, in a command byte and in a write
-  burst, with samples running.
+  burst, with samples running. Last, two bursts of twelve complex samples
+  check the release to the cycle. rst_n rises on a falling clk edge, so the
+  clk domain leaves reset on the rising edge 1.5 cycles later. A first strobe
+  half a cycle before that edge must be ignored, with the Q word after it,
+  so TICK reads 1. A first strobe half a cycle after it must be taken, so
+  TICK reads 2.
 - bist reads IDCODE and bypass on 1111 and on unused codes, and runs two
   passes, the first with a second start and a trst_n pulse in it. Each pass
   must end with done, no fail flag and all addresses 0, and its cycle count
-  must lie within the TAP polling time of the bench's own count from the
-  Update-DR of BIST_START to the capture that saw done. The first pass
-  prints FIGURE bist_cycles. STATUS bit 2 is checked in the march, after it
-  and after rst_n. After rst_n no context may be claimed before the frame is
+  must be 5,125 and lie within the TAP polling time of the bench's own count
+  from the Update-DR of BIST_START to the capture that saw done. The first
+  pass prints FIGURE bist_cycles. STATUS bit 2 is checked in the march, after
+  it and after rst_n. rst_n with BIST_STATUS loaded must leave IDCODE for the
+  next data scan. After rst_n no context may be claimed before the frame is
   on air, and the frame must be received. A third pass is stopped by rst_n.
-- spi reads every address after rst_n, writes single bytes and bursts, and
-  writes to read-only and unused addresses. It checks the fill bit of
-  STATUS, the TICK and SWEEP snapshots, irq under IRQ_FIFO and IRQ_LOSS, a
+- spi reads every address after rst_n, a burst that wraps from 0x7F to
+  0x00, writes single bytes and bursts, and writes to read-only and unused
+  addresses. CONTROL written with 0xF5 must read 0x05. It checks the fill bit
+  of STATUS, the TICK and SWEEP snapshots, irq under IRQ_FIFO and IRQ_LOSS, a
   FIFO burst cut in its sixth byte (five bytes removed), a burst across the
-  record boundary, reads of the empty queue and the clear of an RC counter.
+  record boundary and reads of the empty queue. FRAMES must keep its count
+  through writes to CONTROL, LOST and NO_SYNC and clear on its own write.
 - errors checks that an invalid 3-of-6 code word and a failed CRC are
   counted, queue nothing, set LOSS and raise irq until cleared. Under PAUSE
   four stub pairs must claim the contexts lowest first, so BUSY reads 0x03,
   0x0F, 0x3F and 0xFF after them with LOST still 0. A ninth stub must count
-  in LOST. Once PAUSE clears, exactly the first pair overruns.
+  in LOST. Then THRESHOLD 1 for 40 ticks lets noise be detected in most bins
+  of every sweep, some 22 detections a tick, all lost, so LOST must read 255.
+  Once PAUSE clears, exactly the first pair overruns. A write to OVERRUNS
+  must clear it and leave LOST, and a write to LOST clear LOST. After rst_n
+  and under PAUSE, the early_pair stubs are claimed while 71 or fewer words
+  are written, so both replays start at word 0. At tick 1004 both contexts
+  must still be busy with OVERRUNS 0, and at tick 1012 both must have
+  aborted with OVERRUNS 2.
 - ppm runs the word rate 100 ppm fast and 100 ppm slow with 10 ns of strobe
   jitter, and checks reception, the sweep and the tick count.
 - review covers R1 twice, once for each C-mode format. Under PAUSE seven
@@ -102,7 +119,9 @@ because contexts that false detections start end in them. In detail:
   LOST must stay 0 and exactly eight claims must be seen. Once PAUSE clears,
   the frame must be received once with its mode. For R2 a stub pair at bins
   2 and 21, whose sync words end in one tick, must claim two contexts
-  (BUSY 0x03) within one sweep, some 400 clk cycles apart.
+  (BUSY 0x03) within one sweep, some 400 clk cycles apart. Last, at
+  THRESHOLD 0x6D, the c_header frame must be received. Only the C template
+  detects it.
 - strong sends one strong frame at shifts of 0, 3/8 and 5/8 chip and again
   with other noise. From 80 ticks before each frame's arrival tick to 40
   after it exactly one context may be claimed (R13), each frame must be
@@ -110,7 +129,10 @@ because contexts that false detections start end in them. In detail:
   that a frame's last detections claim after its commit hunts without sync
   and is allowed.
 - maxlen checks every header field of a frame of 256 stored bytes, with bin
-  and offset within 2 kHz of the true carrier.
+  and offset within 500 Hz of the true carrier. The carrier loop moves the
+  fine offset by one 12.2 Hz step a chip, so the 2,000 chips of the frame
+  leave it ample time to settle. The frame lies 1.2 kHz from its bin centre,
+  so an offset left at 0 fails.
 
 The runs take about 32 s together on one thread.
 
@@ -148,6 +170,10 @@ r1_a, r1_b     three stub pairs 96 ticks apart and a seventh stub, then a
                C-mode frame of format A or B at bin 12; cut 24 ticks after
                the frame, some 700 words behind the first stub
 r2             a stub pair ending in one tick, then a C-mode frame
+early_pair     a stub pair at bins 2 and 21 whose sync words end in
+               tick 65, played from the first sample after rst_n
+c_header       C format A (L = 9) at bin 12 whose preamble is 0011
+               repeated up to its last three pairs
 strong_shift   four identical C-mode frames at amplitude 124
 =============  =========================================================
 
@@ -157,7 +183,12 @@ slot while PAUSE holds the head, and also at THRESHOLD 10% above and below.
 It rejects a case unless the frames are received once, BUSY and LOST match
 the run's checkpoints, PAUSE sees exactly eight claims, the frame's
 C-template detection joins its own context, the overruns are as expected and
-the R2 pair claims in one sweep.
+the R2 pair claims in one sweep. For early_pair it requires both claims
+before word 72, with replay start 0. For c_header it requires that the T
+template detects nothing at the three thresholds. The T template reaches
+half a full match at the frame's sync word and about 0.8 of the C
+template's value where the C-mode sync word ends, so 0x6D lies between the
+two with some 10% on each side.
 
 The reported bin is the one that the demodulator used, which is not always
 the frame's own. In the workload chain, frames 2, 5 and 7 are claimed by a

@@ -3,3 +3,6 @@ place-1710,2026-12-21,uncommitted,place,-0.618,-2.153,-0.574,221.8,,735289,44544
 place-1738,2026-12-21,uncommitted,place,-1.202,-8.327,-0.571,217.8,,747235,45208,52.5% full; sample_iq to det_tick misses its bound by 1.2 ns
 place-1744,2026-12-22,uncommitted,place,-1.403,-9.277,-0.572,217.6,,747188,45207,52.1% full from its cell area; RTL changed before the check
 place-1744-rebuild,2026-12-22,uncommitted,place,-0.998,-15.287,-0.577,216.5,,752834,45630,newer RTL rebuilt by make check-floorplan; 52.2% full; all six floorplan checks pass
+l6-1710,2026-12-22,535931b,scan,-0.568,-4.936,-0.537,,,685604,41827,LANES 6; setup not repaired at placement; buf_1 fanout chains on the demodulator's control
+l6-1715,2026-12-22,4486c4f,scan,0.270,0.000,-0.523,,,685537,41818,repair_timing -setup after detailed placement; core edge 1715 for 52%
+l6-final,2026-12-22,27cbd5f,scan,-0.007,-0.013,-0.527,,,685950,41878,frozen RTL; 8 chains of 699 to 700 flops

@@ -1,0 +1,173 @@
+Own checks
+==========
+
+makalu-wmrx is signed off by the sign-off command together with a few
+scripts of our own, which judge the specification's targets that the command
+does not measure: the march BIST read through the TAP, known controls after
+rst_n, supply current density and the area of hold buffers. Each script runs
+from make (flow/checks.mk) and writes its log to build/makalu/checks/. A
+check fails when its input is missing, when a tool crashes or times out, or
+when a line it needs cannot be read. None of them builds its own input.
+
+===============  ==================================  =================================================
+make target      runs on                             passes when
+===============  ==================================  =================================================
+bist-sim         CHECK_NETLIST (build/makalu/        a clean pass reports no fail flag in under 50,000
+                 8_final.v, else 5_scan.v)           cycles, and a planted stuck bit is reported in
+                                                     exactly its macro and at its address
+reset-xcheck     design.json's RTL, and              every output and 17 memory controls are 0 or 1
+                 CHECK_NETLIST                       in each of 256 clk cycles after rst_n
+current-density  SIGNOFF_IR (the ir folder of a      every supply segment and via stays at or below
+                 whole sign-off run) and CHECK_ODB   70% of its DC limit at 1.25 times the run's
+                                                     current
+hold-buffers     CHECK_ODB (build/makalu/            hold buffers take less than 8% of the
+                 8_final.odb)                        standard-cell area
+===============  ==================================  =================================================
+
+``make checks`` runs all four and ``make checks-bad`` runs each on the bad
+input listed below, where it must fail for the stated reason.
+
+BIST through the TAP
+--------------------
+
+scripts/bist_sim.py compiles tests/bist/bist_tb.sv with the netlist in
+Icarus, using the kit's cell, pad and SRAM models (the SRAMs with
+FUNCTIONAL). Every flop and latch output of the cell models gets 50 ps, as in
+the scan shift simulation, so that a flop behind a clock gate never samples
+its neighbour's new value. The bench runs clk at 115 MHz and tck at 10 MHz,
+pulses trst_n and rst_n, takes the TAP to Run-Test/Idle by TMS, and follows
+the BIST procedure of the interface note:
+BIST_START with a 1 through Update-DR, then 80-bit reads of BIST_STATUS until
+done. The script decodes the last read.
+
+The same bench then runs on a copy of the netlist in which one macro instance
+uses a copy of the kit's model with one stuck cell. Both copies are written
+under the work folder at run time. By default bit 17 of history word 300 is
+stuck at 1. History shares its macro type with ring0 and ring1, so the run
+also shows that the flag and address belong to the right instance.
+``--macro``, ``--address``, ``--bit`` and ``--stuck`` move the fault.
+
+Pass rule:
+
+- Clean netlist: done set, running clear, no fail flag, every address field
+  0, and a cycle count above 0 and below 50,000.
+- Planted netlist: the same, except that exactly the planted macro's flag is
+  set and its first failing address is the planted word.
+- Both instruction scans capture 0001.
+
+Bad input: a netlist copy with address bit 8 of ring1's march port tied low.
+The clean run then reports ring1 failing at address 256, where the upper half
+of the macro first reads the lower half, and both runs fail. A missing
+netlist also fails.
+
+Reset with unknown start
+------------------------
+
+scripts/reset_xcheck.py runs tests/reset/reset_tb.sv in four states, once on
+design.json's files and once on the netlist. Every input is driven to a
+known value, test_mode and scan_en are 0, spi_cs_n is high, trst_n is held
+high throughout and rst_n is pulsed low for 1 us. tck runs with TMS high,
+which brings the TAP to Test-Logic-Reset without trst_n in silicon and in the
+RTL. Flops and memories start unknown.
+
+From the 8th clk cycle after rst_n rises, and for 256 cycles, these must be 0
+or 1 at every falling edge of clk:
+
+- the outputs spi_miso, irq, status[7:0] and tdo,
+- the BIST ownership flop (u_core.bist_own, its Q pin in a netlist),
+- A_MEN and A_BIST_EN of every macro, and B_MEN and B_BIST_EN of the two
+  queue macros.
+
+Note that the RTL run is optimistic, because an if on an unknown condition
+takes its else branch, so the netlist run is the one that decides.
+
+Two rewrites are made at run time for Icarus. The RTL top declares its
+outputs as variables, which Icarus will not join to the inout pad pin of the
+kit's output pads, so a copy of the pad models gives those pads an output pin.
+Icarus also rejects the part-select ``ctx_start[k][9:0]`` in the demodulator,
+so the simulated copy takes the equal cast ``10'(ctx_start[k])``.
+
+Bad input: a copy of rtl/mbist.sv whose reset branch no longer clears
+bist_own. The RTL run reports u_core.bist_own unknown and fails.
+
+Current density
+---------------
+
+scripts/current_density.py runs in ``openroad -python``. It reads
+NET.current.csv of VDD and VSS from the ir folder of a whole sign-off run
+(one line for each resistor of the grid solve, in amperes), the DC current
+density of every layer from the technology LEF, and the database that the run
+judged. The CSV gives no widths, so the database gives them:
+
+- A wire segment is judged at the narrower of its two ends, each end taking
+  the widest drawn supply shape that holds it. The limit is the layer's
+  value in mA per um of width.
+- A via is judged over the cuts of the drawn via nearest its nodes, within
+  5 um, because the solver puts a via's nodes on the nearest nodes of its two
+  layers. The LEF values of the cut layers (0.4 mA for Via1 to Via4, 1.4 for
+  TopVia1, 10 for TopVia2) are taken per cut. Read per square micron of cut,
+  Via1 would carry 0.014 mA, a tenth of a minimum Metal1 wire.
+- Segments that lie only on a cell's, pad's or macro's own pins are left to
+  that cell and counted in a note. A segment on no shape at all is judged at
+  the layer's minimum width, and a via that is not found as one cut.
+
+Each current is multiplied by 1.25 and the check fails if any segment or via
+is above 70% of its limit. It prints the worst ratio of each layer and where
+it lies. A LEF layer given as a table, not one value, stops the check.
+
+Bad inputs: a copy of VDD.current.csv with one Metal1 segment at 1 A, which
+fails with that segment as the worst of Metal1, and a copy of VSS.current.csv
+with one field missing from line 3, which fails as unreadable. A missing ir
+folder also fails. On the trial currents below, which pass at ``--scale 0.2``,
+the 1 A copy fails at that scale on exactly one segment.
+
+Hold buffers
+------------
+
+scripts/hold_buffers.py runs in ``openroad -python``. repair_timing names
+every buffer that it inserts for hold holdN, at clock tree synthesis and
+again after global routing, so the script sums the area of instances named
+holdN over the standard-cell area (core cells less fill, decap and antenna
+diodes, as the flow's own report counts it). A database with no clock tree
+buffer (clkbuf_*) fails, since hold repair cannot have run on it and a share
+of 0 would prove nothing.
+
+Bad inputs: the routed database with ``--limit 0.5``, which fails on its
+measured share, and the stitched database from before clock tree synthesis,
+which fails as having no clock tree.
+
+Results so far
+--------------
+
+No final netlist or final database exists yet in build/makalu, and no whole
+sign-off run has been made, so the stitched netlist stood in for the final
+one, and a trial route of the placement before scan stitching stood in for
+the final database.
+
+===============  ========================================  ================================================
+check            input                                     result
+===============  ========================================  ================================================
+bist-sim         5_scan.v                                  pass: 5,125 cycles, no flag; history word 300
+                                                           planted and found (also ring0, ring1, context,
+                                                           queue0 and queue1, each with its own address)
+reset-xcheck     RTL                                       pass
+reset-xcheck     5_scan.v                                  fail: tdo, bist_own and every A_BIST_EN and
+                                                           B_BIST_EN unknown from the 8th cycle
+hold-buffers     trial route                               pass: 392 cells, 6,401 of 759,020 um2, 0.84%
+current-density  trial route, currents of a solve of our   fail: Metal1 rail 345% and TopVia1 103% (VDD),
+                 own at the default activity                TopVia1 130% (VSS); not a sign-off figure
+===============  ========================================  ================================================
+
+The reset failure comes from the TAP. With trst_n never asserted its state
+stays unknown in the netlist even with TMS high, because the gates of the
+next-state logic do not resolve an unknown state, so bist_start_request is
+unknown. Once mbist's armed_count reaches 3, a few cycles after rst_n rises,
+the start decision becomes unknown and so do bist_own and A_BIST_EN. With
+trst_n pulsed together
+with rst_n the same netlist passes with no unknown signal. The hazard is real
+in silicon too. A TAP that powers up in Exit1-DR, Pause-DR, Exit2-DR or
+Update-DR, with BIST_START in its instruction register and a 1 in its bypass
+flop, raises the start request within three TMS-high tck edges. If those
+edges come after rst_n has risen, a march starts and keeps the memories until
+the next rst_n. The interface note states no
+power-up requirement on trst_n.
