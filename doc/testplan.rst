@@ -54,7 +54,7 @@ tmode     T mode with two blocks at the nominal rate      tmode
 resets    each reset alone, first access after each       short_c                         R11, R12
 bist      march through the TAP, rst_n after it           short_c                         R10, R11
 spi       registers, snapshots, queue bursts, irq         spi_pair
-errors    coding and CRC errors, claims, LOST, overrun    coding, pause_*, early_pair     R11
+errors    coding and CRC errors, claims, LOST, overrun    coding, pause_head, pause_tail  R11
 ppm       word rate 100 ppm fast and slow, jitter         short_t, short_c                R8
 review    C frames with seven contexts busy, two claims   r1_a_*, r1_b_*, r2, c_header    R1, R2
 strong    strong frame at sub-chip shifts                 strong_shift                    R13, R15
@@ -71,18 +71,17 @@ because contexts that false detections start end in them. In detail:
   expected frames not received, and FIGURE sweep_cycles from the SWEEP
   registers, which must stay under 572.
 - resets starts a frame with its first strobe in the first clk cycle after
-  rst_n and reads ID 100 ns after rst_n. It pulses
-  trst_n in a data scan and in an instruction scan and reads IDCODE from the
-  next tck edge. It pulses rst_n in a FIFO burst, where the rest of the
-  transfer must read 0 and the next one every reset value, and in
-  mid-reception, after which the same frame is sent again from the first
-  cycle. It raises spi_cs_n in a read, in a command byte and in a write
-  burst, with samples running. Last, two bursts of twelve complex samples
-  check the release to the cycle. rst_n rises on a falling clk edge, so the
-  clk domain leaves reset on the rising edge 1.5 cycles later. A first strobe
-  half a cycle before that edge must be ignored, with the Q word after it,
-  so TICK reads 1. A first strobe half a cycle after it must be taken, so
-  TICK reads 2.
+  rst_n and reads ID 100 ns after rst_n. It pulses trst_n in a data scan and
+  in an instruction scan and reads IDCODE from the next tck edge. It pulses
+  rst_n in a FIFO burst, where the rest of the transfer must read 0 and the
+  next one every reset value, and in mid-reception, after which the same
+  frame is sent again from the first cycle. It raises spi_cs_n in a read, in
+  a command byte and in a write burst, with samples running. Last, two
+  bursts of twelve complex samples check the release to the cycle. rst_n
+  rises on a falling clk edge, so the clk domain leaves reset on the rising
+  edge 1.5 cycles later. A first strobe half a cycle before that edge must
+  be ignored, with the Q word after it, so TICK reads 1. A first strobe half
+  a cycle after it must be taken, so TICK reads 2.
 - bist reads IDCODE and bypass on 1111 and on unused codes, and runs two
   passes, the first with a second start and a trst_n pulse in it. Each pass
   must end with done, no fail flag and all addresses 0, and its cycle count
@@ -100,17 +99,17 @@ because contexts that false detections start end in them. In detail:
   record boundary and reads of the empty queue. FRAMES must keep its count
   through writes to CONTROL, LOST and NO_SYNC and clear on its own write.
 - errors checks that an invalid 3-of-6 code word and a failed CRC are
-  counted, queue nothing, set LOSS and raise irq until cleared. Under PAUSE
-  four stub pairs must claim the contexts lowest first, so BUSY reads 0x03,
-  0x0F, 0x3F and 0xFF after them with LOST still 0. A ninth stub must count
-  in LOST. Then THRESHOLD 1 for 40 ticks lets noise be detected in most bins
-  of every sweep, some 22 detections a tick, all lost, so LOST must read 255.
-  Once PAUSE clears, exactly the first pair overruns. A write to OVERRUNS
-  must clear it and leave LOST, and a write to LOST clear LOST. After rst_n
-  and under PAUSE, the early_pair stubs are claimed while 71 or fewer words
-  are written, so both replays start at word 0. At tick 1004 both contexts
-  must still be busy with OVERRUNS 0, and at tick 1012 both must have
-  aborted with OVERRUNS 2.
+  counted, queue nothing, set LOSS and raise irq until cleared. After rst_n,
+  with PAUSE set, four stub pairs must claim the contexts lowest first, so
+  BUSY reads 0x03, 0x0F, 0x3F and 0xFF after them with LOST still 0. A ninth
+  stub must count in LOST. Then THRESHOLD 1 for 40 ticks lets noise be
+  detected in most bins of every sweep, some 22 detections a tick, all lost,
+  so LOST must read 255. The first pair is claimed while 71 or fewer words
+  are written, so its replay starts at word 0. At tick 1004 every context
+  must still be busy with OVERRUNS 0, and at tick 1012 the first pair must
+  have aborted under PAUSE (BUSY 0xFC, OVERRUNS 2). Once PAUSE clears, no
+  other context overruns. A write to OVERRUNS must clear it and leave LOST,
+  and a write to LOST clear LOST.
 - ppm runs the word rate 100 ppm fast and 100 ppm slow with 10 ns of strobe
   jitter, and checks reception, the sweep and the tick count.
 - review covers R1 twice, once for each C-mode format. Under PAUSE seven
@@ -120,8 +119,8 @@ because contexts that false detections start end in them. In detail:
   the frame must be received once with its mode. For R2 a stub pair at bins
   2 and 21, whose sync words end in one tick, must claim two contexts
   (BUSY 0x03) within one sweep, some 400 clk cycles apart. Last, at
-  THRESHOLD 0x6D, the c_header frame must be received. Only the C template
-  detects it.
+  THRESHOLD 0x6D, the c_header frame must be received. It is sent from its
+  last three preamble pairs, so only the C template detects it.
 - strong sends one strong frame at shifts of 0, 3/8 and 5/8 chip and again
   with other noise. From 80 ticks before each frame's arrival tick to 40
   after it exactly one context may be claimed (R13), each frame must be
@@ -134,7 +133,8 @@ because contexts that false detections start end in them. In detail:
   leave it ample time to settle. The frame lies 1.2 kHz from its bin centre,
   so an offset left at 0 fails.
 
-The runs take about 32 s together on one thread.
+The runs simulate 104 ms together, which took 35 to 47 s on one thread of
+the shared machine, depending on its load.
 
 Cases
 -----
@@ -163,17 +163,16 @@ short_t        one T-mode frame, L = 9
 spi_pair       C format A (L = 14) then C format B (L = 14)
 coding         T-mode frame with an invalid code word, then a C-mode frame
                whose second block fails its CRC
-pause          four stub pairs at bins 2 and 21, 128 ticks apart, then a
-               ninth stub at bin 12; cut where the first pair is 1018 words
-               behind and the second 890
+pause          four stub pairs at bins 2 and 21, 128 ticks apart, the
+               first ending its sync words in tick 65, then a ninth stub at
+               bin 12; played from the first sample after rst_n and cut
+               where the first pair is 1018 words behind and the second 896
 r1_a, r1_b     three stub pairs 96 ticks apart and a seventh stub, then a
                C-mode frame of format A or B at bin 12; cut 24 ticks after
                the frame, some 700 words behind the first stub
 r2             a stub pair ending in one tick, then a C-mode frame
-early_pair     a stub pair at bins 2 and 21 whose sync words end in
-               tick 65, played from the first sample after rst_n
-c_header       C format A (L = 9) at bin 12 whose preamble is 0011
-               repeated up to its last three pairs
+c_header       C format A (L = 9) at bin 12, sent from its last three
+               preamble pairs
 strong_shift   four identical C-mode frames at amplitude 124
 =============  =========================================================
 
@@ -183,8 +182,8 @@ slot while PAUSE holds the head, and also at THRESHOLD 10% above and below.
 It rejects a case unless the frames are received once, BUSY and LOST match
 the run's checkpoints, PAUSE sees exactly eight claims, the frame's
 C-template detection joins its own context, the overruns are as expected and
-the R2 pair claims in one sweep. For early_pair it requires both claims
-before word 72, with replay start 0. For c_header it requires that the T
+the R2 pair claims in one sweep. For pause it requires both claims of the
+first pair before word 72, with replay start 0. For c_header it requires that the T
 template detects nothing at the three thresholds. The T template reaches
 half a full match at the frame's sync word and about 0.8 of the C
 template's value where the C-mode sync word ends, so 0x6D lies between the
@@ -212,5 +211,33 @@ Not covered
 - Two detections of different frames cannot leave the correlator in
   adjacent cycles, because frames within 13 bins share a context and a lane
   group spans 6 bins. The review run checks two claims in one sweep.
-- A context held more than 1024 words behind under PAUSE is not exercised.
+- A context aborts under PAUSE once it is 1008 words behind, so none is
+  ever held a whole ring behind.
 - R6, R7 and R9 are layout findings and are checked by the flow.
+
+Some faults of the sign-off mutant check change nothing that a test at the
+pins can see:
+
+- A memory fault cannot be planted from the pins. The march's fail flags,
+  first-fail addresses and compare logic are therefore only ever seen at 0,
+  and the context macro's march port works as well on the inverted clock,
+  since the comparator still reads the same solid data.
+- A second, early load of the SPI holding register between the steps of a
+  read would reach MISO only with byte boundaries some ten clk cycles apart,
+  which is far above 20 MHz.
+- A flop on a gated clock or a pulse register that loses its reset keeps at
+  most a stale request or accumulator through rst_n, which the next sweep or
+  slot overwrites before any output uses it.
+- Logic that restores a value it already holds: the march's wait counter is
+  0 whenever DRAIN starts, a staging write on a failed byte repeats the last
+  byte written, and the I word register reloads the same word between
+  strobes.
+- The context macro's enable does not need the march gate after the march
+  starts, because no slot starts while the march owns the memories.
+- Two overruns in one cycle, one found by the scan and one at a slot start,
+  need a tick to end between a context's selection and its slot start while
+  another context is exactly 1008 words behind. The pins cannot align that.
+- A reset synchronizer whose first stage keeps no reset releases the clk
+  domain one cycle early. At the pins this shows as a word whose strobe
+  rises in the first cycle after the release being taken, which the
+  interface asks for and the resets run checks.

@@ -38,8 +38,9 @@ def offset_of_bin(index, fraction=0.0):
 
 @dataclass
 class Burst:
-    """One transmission: a frame, a frame with a broken 3-of-6 code word, or a stub."""
-    kind: str  # frame, coding or stub
+    """One transmission: a frame, a frame with a broken 3-of-6 code word, a C-mode frame that
+    starts at its last three preamble pairs, or a stub."""
+    kind: str  # frame, coding, c_header or stub
     mode: int
     length_field: int
     offset_hz: float
@@ -69,6 +70,8 @@ class Case:
     checkpoints: list = field(default_factory=list)
     overruns: int = 0
     sweep_claims: int = 1  # claims that the model must show in one sweep
+    clamped: int = 0  # claims, from the first, that come before 72 words are written and replay from 0
+    c_only: bool = False  # the frame is detected by the C template alone
     notes: list = field(default_factory=list)
 
 
@@ -93,6 +96,12 @@ def build(burst, rng):
             transmission = wmbus.Transmission(transmission.mode, transmission.stored, transmission.raw,
                                               chips, transmission.sync_end, transmission.data_start)
             spec.corrupt_block = -1
+        if burst.kind == "c_header":
+            # Only the last three preamble pairs, which the C template covers, are sent
+            cut = 2 * (wmbus.PREAMBLE_PAIRS[burst.mode] - 3)
+            transmission = wmbus.Transmission(transmission.mode, transmission.stored, transmission.raw,
+                                              transmission.chips[cut:], transmission.sync_end - cut,
+                                              transmission.data_start - cut)
     phase = float(rng.uniform(0.0, 2.0 * math.pi))
     air = channel.Burst(transmission.chips, burst.start, burst.offset_hz, burst.amplitude,
                         burst.rate_error_ppm, phase)
@@ -144,11 +153,12 @@ def case_list():
     edges = (2, receiver.BINS - 3)
     middle = receiver.BINS // 2
 
-    # PAUSE set: four pairs claim all eight contexts, lowest first, and a ninth stub is lost. The
-    # head ends when the first pair is 1018 words behind the writer and the second 890, so
-    # exactly two contexts overrun once PAUSE clears.
+    # PAUSE set from rst_n: four pairs claim all eight contexts, lowest first, and a ninth stub is
+    # lost. The sync words of the first pair end in tick 65, so both of its claims come while 71
+    # or fewer words are written and its replay starts at word 0. The head ends when the first
+    # pair is 1018 words behind the writer and the second 896, so exactly two contexts overrun.
     spacing = 64
-    starts = [40 + spacing * pair for pair in range(5)]
+    starts = [1 + spacing * pair for pair in range(5)]
     bursts = []
     for start in starts[:4]:
         bursts += [stub(start, edges[0]), stub(start, edges[1])]
@@ -156,12 +166,12 @@ def case_list():
     checkpoints = [Checkpoint(stub_sync_tick(start) + 32, (1 << 2 * (pair + 1)) - 1, 0)
                    for pair, start in enumerate(starts[:4])]
     checkpoints.append(Checkpoint(stub_sync_tick(starts[4]) + 32, 0xFF, -1))
-    first_start = stub_sync_tick(starts[0]) - REPLAY_LEAD
-    head = (first_start + OVERRUN_WORDS + 10) * SAMPLES_PER_TICK
+    checkpoints.append(Checkpoint(OVERRUN_WORDS - 4, 0xFF, -1))
+    head = (OVERRUN_WORDS + 10) * SAMPLES_PER_TICK
     cases.append(Case("pause", 205, bursts, length=head + 400, split=head, threshold=0x60,
-                      checkpoints=checkpoints, overruns=2, notes=[
-        "play NAME_head with PAUSE set and clear PAUSE at its end: the first pair overruns and",
-        "the last stub counts in LOST"]))
+                      checkpoints=checkpoints, overruns=2, clamped=2, notes=[
+        "play NAME_head from the first sample after rst_n with PAUSE set, and clear PAUSE at its end:",
+        "the first pair overruns and the last stub counts in LOST"]))
 
     # R1: three pairs and a seventh stub hold seven contexts under PAUSE. A C-mode frame then
     # claims the eighth, and its C-template detections 32 ticks later must stay with it. The
@@ -195,6 +205,14 @@ def case_list():
         threshold=0x60, checkpoints=[Checkpoint(stub_sync_tick(40) + 32, 0x03, 0)], sweep_claims=2,
         notes=["the two stubs reach the end of the T-mode sync word in the same tick"]))
 
+    # A C-mode frame that starts at its last three preamble pairs. At THRESHOLD 0x6D only the C
+    # template detects it: the T template reaches half of its full match at the sync word and
+    # 0.8 of the C template's where the C-mode sync word ends.
+    cases.append(Case("c_header", 302, [
+        Burst("c_header", CA, 9, offset_of_bin(12, 0.03), 40.0, QUIET_SAMPLES + 1.5, 10.0)],
+        threshold=0x6D, c_only=True,
+        notes=["the frame is sent from its last three preamble pairs, so the C template alone detects it"]))
+
     # Second review: one strong frame at sub-chip shifts, and again at the first shift with
     # other noise. All four carry the same bytes.
     strong = []
@@ -215,6 +233,7 @@ class ModelRun:
     claims: int
     busy: dict  # tick: busy flags
     lost: dict  # tick: LOST
+    starts: list = field(default_factory=list)  # (words written, replay start) of each claim
 
 
 def model_run(samples, threshold, pause_ticks, watched):
@@ -240,6 +259,7 @@ def model_run(samples, threshold, pause_ticks, watched):
                 contexts[number] = receiver.Demodulator(scheduler.tags[number].start, synced, number)
                 claimed_at[number] = tick
                 run.claims += 1
+                run.starts.append((tick + 1, scheduler.tags[number].start))
         if tick in watched:
             run.busy[tick] = sum(1 << number for number in range(receiver.CONTEXTS) if contexts[number])
             run.lost[tick] = scheduler.lost
@@ -308,6 +328,11 @@ def check_run(case, frames, run):
     claim_ticks = [detection.tick for detection in result.detections if detection.action == "claim"]
     if max(claim_ticks.count(tick) for tick in claim_ticks) < case.sweep_claims:
         problems.append(f"fewer than {case.sweep_claims} claims in any one sweep")
+    early = run.starts[:case.clamped]
+    if len(early) < case.clamped or any(written > receiver.START_LEAD or start != 0 for written, start in early):
+        problems.append(f"first claims (words written, replay start) {early}, {case.clamped} expected clamped to 0")
+    if case.c_only and any(detection.mode == 0 for detection in result.detections):
+        problems.append("the T template detects the frame")
     if result.count("overrun") != case.overruns:
         problems.append(f"{result.count('overrun')} overruns, expected {case.overruns}")
     return problems

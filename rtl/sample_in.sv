@@ -25,24 +25,32 @@ module sample_in (
   logic       word_done;
 
   // STROBE EDGE
-  // Both stages and the edge register come out of reset high, so a strobe that
-  // is already high when reset ends is not taken as a new word.
-  sync_bit #(.RESET_VALUE(1'b1)) u_strobe_sync (
+  // The synchronizer and the edge register run through reset, so at release
+  // they hold the strobe's true recent history. A rise that the first stage
+  // took at or before the releasing edge belongs to the reset and is masked,
+  // and one that comes after it is a word, from the first cycle on.
+  logic [1:0] settle;
+
+  sync_bit u_strobe_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d    (sample_strobe),
     .q    (strobe_sync)
   );
 
+  always_ff @(posedge clk) begin
+    strobe_last <= strobe_sync;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      strobe_last <= 1'b1;
+      settle <= 2'b00;
     end else begin
-      strobe_last <= strobe_sync;
+      settle <= {settle[0], 1'b1};
     end
   end
 
-  assign word_taken = strobe_sync & ~strobe_last;
+  assign word_taken = strobe_sync & ~strobe_last & settle[1];
 
   // WORD CAPTURE
   // The pads feed only these flops. The bus is held 300 ns around the strobe,

@@ -206,6 +206,23 @@ task automatic run_resets();
   expect_quiet_end("frame after rst_n in mid-reception");
   expect_counters(1, 0, -1, 0, -1, "after rst_n in mid-reception");
   expect_tick_count("after rst_n in mid-reception");
+
+  // Words at the release: twelve complex samples, whose first strobe rises in the last cycle of
+  // the reset or in the first cycle after it. A word in the reset is ignored, and so is the Q
+  // word after it, which leaves eleven samples and TICK 1. A word after it is taken.
+  reset_chip("", 12, 1.0);
+  expect_burst_tick(12, 1, "first strobe in the last clk cycle of rst_n");
+  reset_chip("", 12, 2.0);
+  expect_burst_tick(12, 2, "first strobe in the first clk cycle after the release");
+endtask
+
+task automatic expect_burst_tick(input int count, input longint tick, input string what);
+  longint value;
+  wait_samples(count);
+  #(2000.0);
+  read_tick(value);
+  if (value != tick)
+    fail($sformatf("%s: TICK %0d after %0d complex samples, expected %0d", what, value, count, tick));
 endtask
 
 // BIST
@@ -222,8 +239,8 @@ task automatic check_bist_result(input longint start, input longint seen, input 
     fail($sformatf("%s: fail flags %b (ring0 first)", what, bist_status[7:2]));
   if (bist_status[63:8] !== 56'd0)
     fail($sformatf("%s: addresses 0x%014h, all 0 on a pass", what, bist_status[63:8]));
-  if (cycles < 10 * 512 || cycles >= 50000)
-    fail($sformatf("%s: %0d cycles for March C- on 512 words", what, cycles));
+  if (cycles != 5125)
+    fail($sformatf("%s: %0d cycles, a pass takes 5125", what, cycles));
 
   // Start within 5 cycles, done across 3 tck periods, a poll every 7
   tolerance = 5 + int'(1100.0 / period_ns) + 2;
@@ -275,8 +292,12 @@ task automatic run_bist();
   if (again != cycles)
     fail($sformatf("second pass %0d cycles, first %0d", again, cycles));
 
-  // rst_n returns the memories; no claim from the march patterns, then a frame
+  // rst_n returns the memories and the TAP's instruction to IDCODE; no claim from the march
+  // patterns, then a frame
   reset_chip();
+  tap_data(32, '0);
+  if (tap_out[31:0] !== IDCODE_VALUE)
+    fail($sformatf("data scan after rst_n with BIST_STATUS loaded: 0x%08h, expected IDCODE", tap_out[31:0]));
   expect_register(ADDR_STATUS, STATUS_FILLING, "after rst_n following a march");
   noise_on();
   start_case("short_c");
@@ -339,9 +360,15 @@ task automatic run_spi();
       fail($sformatf("burst from 0x00: byte %0d reads 0x%02h, expected 0x%02h", k, spi_data[k],
                      reset_value(7'(k))));
 
-  // Writes, bursts and read-only addresses
-  write_register(ADDR_CONTROL, 8'h05);
-  expect_register(ADDR_CONTROL, 8'h05, "CONTROL write");
+  // The address wraps from 0x7F to 0x00
+  spi_read(7'h7F, 3, 8'hFF);
+  if (spi_data[0] !== 8'h00 || spi_data[1] !== 8'h57 || spi_data[2] !== 8'h01)
+    fail($sformatf("burst from 0x7F reads 0x%02h 0x%02h 0x%02h, expected 0x00 0x57 0x01", spi_data[0],
+                   spi_data[1], spi_data[2]));
+
+  // Writes, bursts and read-only addresses; CONTROL bits 7:4 read 0
+  write_register(ADDR_CONTROL, 8'hF5);
+  expect_register(ADDR_CONTROL, 8'h05, "CONTROL write of 0xF5");
   write_register(ADDR_THRESHOLD, 8'hA5);
   expect_register(ADDR_THRESHOLD, 8'hA5, "THRESHOLD write");
   spi_data[0] = 8'h06;
@@ -433,7 +460,10 @@ task automatic run_spi();
       fail($sformatf("empty queue byte %0d reads 0x%02h", k, spi_data[k]));
   expect_register(ADDR_FIFO_WORDS_LO, 8'h00, "after reading the empty queue");
 
-  // A write of any value clears an RC counter
+  // A write of any value clears an RC counter, and writes elsewhere leave it
+  write_register(ADDR_LOST, 8'h00);
+  write_register(ADDR_NO_SYNC, 8'hA5);
+  expect_register(ADDR_FRAMES, 8'd2, "FRAMES after writes to CONTROL, LOST and NO_SYNC");
   write_register(ADDR_FRAMES, 8'h5A);
   expect_register(ADDR_FRAMES, 8'h00, "FRAMES after a write");
 endtask
@@ -441,7 +471,8 @@ endtask
 // ERRORS
 task automatic run_errors();
   logic [7:0] value;
-  start_run(13000.0);
+  logic [7:0] lost;
+  start_run(14000.0);
 
   // An invalid 3-of-6 code word and a failed CRC: counted, nothing queued, irq on the loss
   receive_case("coding");
@@ -463,25 +494,44 @@ task automatic run_errors();
     fail($sformatf("STATUS 0x%02h after the counters were cleared", value));
   expect_irq(1'b0, "no loss left");
 
-  // PAUSE: four stub pairs claim the contexts lowest first and a ninth stub is lost. Pairs lie
-  // 19 bins and 128 ticks apart, so every stub claims its own context. THRESHOLD 0x60 keeps each
-  // stub to detections in its own bin.
+  // PAUSE from rst_n: four stub pairs claim the contexts lowest first and a ninth stub is lost.
+  // Pairs lie 19 bins and 128 ticks apart, so every stub claims its own context. THRESHOLD 0x60
+  // keeps each stub to detections in its own bin.
+  reset_chip();
   write_register(ADDR_THRESHOLD, 8'h60);
   write_register(ADDR_CONTROL, CONTROL_DEFAULT | CONTROL_PAUSE);
   expect_register(ADDR_CONTROL, CONTROL_DEFAULT | CONTROL_PAUSE, "CONTROL with PAUSE");
-  noise_on();
   start_case("pause_head");
-  expect_busy_at(175, 8'h03, 0, "first stub pair under PAUSE");
-  expect_busy_at(303, 8'h0F, 0, "second stub pair under PAUSE");
-  expect_busy_at(431, 8'h3F, 0, "third stub pair under PAUSE");
-  expect_busy_at(559, 8'hFF, 0, "fourth stub pair under PAUSE");
-  expect_busy_at(687, 8'hFF, -1, "ninth stub with every context busy");
+  noise_on();
+  expect_busy_at(97, 8'h03, 0, "first stub pair under PAUSE");
+  expect_busy_at(225, 8'h0F, 0, "second stub pair under PAUSE");
+  expect_busy_at(353, 8'h3F, 0, "third stub pair under PAUSE");
+  expect_busy_at(481, 8'hFF, 0, "fourth stub pair under PAUSE");
+  expect_busy_at(609, 8'hFF, -1, "ninth stub with every context busy");
   if (count_overruns != 0 || count_frames != 0)
     fail("a context finished while PAUSE was set");
   if (claims - claims_at_clear != 8)
     fail($sformatf("%0d claims under PAUSE, expected 8", claims - claims_at_clear));
 
-  // At the end of the head the first pair is 1018 words behind the writer and the second 890
+  // LOST saturates. At THRESHOLD 1 noise is detected in most bins of every sweep, and with
+  // every context busy and no tag window left open each detection is lost.
+  wait_case_sample(4 * 650);
+  write_register(ADDR_THRESHOLD, 8'h01);
+  wait_case_sample(4 * 690);
+  write_register(ADDR_THRESHOLD, 8'h60);
+  expect_register(ADDR_LOST, 8'hFF, "LOST after some 40 ticks of noise detections with every context busy");
+
+  // The sync words of the first pair end in tick 65, so it is claimed while 71 or fewer words
+  // are written and replays from word 0. It is 1004 words behind the writer at tick 1004 and
+  // aborts under PAUSE once it is 1008 behind.
+  expect_busy_at(1003, 8'hFF, -1, "first stub pair 1004 words behind");
+  if (count_overruns != 0)
+    fail($sformatf("OVERRUNS %0d with the first stub pair 1004 words behind", count_overruns));
+  expect_busy_at(1011, 8'hFC, -1, "first stub pair 1012 words behind");
+  if (count_overruns != 2)
+    fail($sformatf("OVERRUNS %0d with the first stub pair 1012 words behind, expected 2", count_overruns));
+
+  // At the end of the head the second pair is 896 words behind the writer
   idle_noise = 1'b0;
   finish_case();
   start_case("pause_tail");
@@ -493,6 +543,16 @@ task automatic run_errors();
   if (count_overruns != 2)
     fail($sformatf("OVERRUNS %0d, expected 2 (the first stub pair alone was 1008 words behind)", count_overruns));
   expect_irq(1'b1, "LOST and OVERRUNS set");
+
+  // Each counter is cleared by its own write alone; no context is busy to move them meanwhile
+  lost = count_lost;
+  write_register(ADDR_OVERRUNS, 8'h3C);
+  read_counters();
+  if (count_overruns != 0 || count_lost != lost)
+    fail($sformatf("after a write to OVERRUNS: OVERRUNS %0d LOST %0d, expected 0 and %0d", count_overruns,
+                   count_lost, lost));
+  write_register(ADDR_LOST, 8'hC3);
+  expect_register(ADDR_LOST, 8'h00, "LOST after a write");
   write_register(ADDR_THRESHOLD, THRESHOLD_DEFAULT);
 endtask
 
@@ -545,7 +605,7 @@ task automatic review_r1(input string name, input string what);
 endtask
 
 task automatic run_review();
-  start_run(16000.0);
+  start_run(20000.0);
   write_register(ADDR_THRESHOLD, 8'h60);
   review_r1("r1_a", "R1, C mode format A");
   review_r1("r1_b", "R1, C mode format B");
@@ -564,6 +624,14 @@ task automatic run_review();
   if (rise_gap_least > 572.0 * period_ns)
     fail($sformatf("R2: no two contexts claimed within one sweep (closest %0.1f ns)", rise_gap_least));
   expect_counters(1, 0, -1, 0, -1, "R2");
+
+  // At THRESHOLD 0x6D only the C template detects a C-mode frame sent from its last three
+  // preamble pairs, and the frame must still be received.
+  write_register(ADDR_THRESHOLD, 8'h6D);
+  clear_counters();
+  receive_case("c_header");
+  expect_quiet_end("C template alone");
+  expect_counters(1, 0, -1, 0, -1, "C template alone");
   write_register(ADDR_THRESHOLD, THRESHOLD_DEFAULT);
 endtask
 

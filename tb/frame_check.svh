@@ -26,6 +26,10 @@ bit expected_found [EXPECTED_CAPACITY];
 bit expected_dropped [EXPECTED_CAPACITY];       // discarded by a reset before it was read
 longint expected_tick_error [EXPECTED_CAPACITY];
 
+// The carrier loop moves the fine offset one 12.2 Hz step a chip, so a frame of 256 bytes
+// leaves it some 2,000 chips to settle on the carrier.
+localparam real OFFSET_TOLERANCE_HZ = 500.0;
+
 bit check_offset = 0;                           // header offset against the true carrier
 logic [7:0] threshold_lowest = 8'h20;
 
@@ -200,9 +204,9 @@ task automatic check_record(input int words);
     if (check_offset) begin
       offset_hz = (real'(bin) - BIN_MIDDLE) * BIN_HZ + real'(offset) * OFFSET_UNIT_HZ;
       true_hz = real'(expected_carrier_hz[best]);
-      if (offset_hz - true_hz > 2000.0 || true_hz - offset_hz > 2000.0)
-        fail($sformatf("record %0d: bin and offset give %.0f Hz, the carrier is at %.0f Hz",
-                       records_received, offset_hz, true_hz));
+      if (offset_hz - true_hz > OFFSET_TOLERANCE_HZ || true_hz - offset_hz > OFFSET_TOLERANCE_HZ)
+        fail($sformatf("record %0d: bin and offset give %.0f Hz, the carrier is at %.0f Hz (allowed %.0f Hz)",
+                       records_received, offset_hz, true_hz, OFFSET_TOLERANCE_HZ));
     end
     expected_found[best] = 1'b1;
     expected_tick_error[best] = best_error;

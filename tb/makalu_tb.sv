@@ -170,9 +170,10 @@ module makalu_tb;
   endtask
 
   // RESETS
-  // rst_n low for 48 cycles and released on a falling clk edge. With a case named, its first
-  // strobe rises just after the second rising edge, the first cycle out of reset.
-  task automatic reset_chip(input string first_case = "");
+  // rst_n low for 48 cycles and released on a falling clk edge, so the clk domain leaves reset on
+  // the rising edge 1.5 cycles later. With a case named, its first strobe rises just after that
+  // edge, in the first cycle out of reset. A burst of noise samples can start at any point instead.
+  task automatic reset_chip(input string first_case = "", input int burst = 0, input real strobe_cycles = 1.5);
     realtime release_at;
     rst_n = 1'b0;
     stop_samples();
@@ -183,6 +184,8 @@ module makalu_tb;
     release_at = $realtime + 48.0 * period_ns;
     if (first_case != "")
       start_case(first_case, release_at + 1.5 * period_ns + 2.0);
+    else if (burst > 0)
+      start_burst(burst, release_at + strobe_cycles * period_ns);
     repeat (48) @(negedge clk);
     rst_n = 1'b1;
     claims_at_clear = claims;

@@ -19,6 +19,7 @@ int play_count = 0;                  // -1 while play_name waits to be loaded
 string play_name = "";
 int play_index = 0;
 int cases_started = 0;
+int burst_left = 0;                  // noise samples still to send as one timed burst
 
 // Plain waits on expressions are re-evaluated at every step of the simulation, so the player
 // announces its changes on events instead.
@@ -98,6 +99,14 @@ initial begin : player
         send_sample(sample_memory[play_index][15:8], sample_memory[play_index][7:0]);
       play_count = 0;
       ->player_moved;
+    end else if (burst_left > 0 && !play_abort) begin
+      player_idle = 1'b0;
+      if (first_strobe_at > 0.0) begin
+        word_due = first_strobe_at - word_ns / 2.0;
+        first_strobe_at = 0.0;
+      end
+      send_noise_sample();
+      burst_left--;
     end else if (idle_noise && !play_abort) begin
       player_idle = 1'b0;
       send_noise_sample();
@@ -133,12 +142,27 @@ task automatic noise_on();
   ->player_wake;
 endtask
 
+// A burst of noise samples whose first strobe rises at strobe_at; returns at once.
+task automatic start_burst(input int count, input realtime strobe_at);
+  first_strobe_at = strobe_at;
+  burst_left = count;
+  ->player_wake;
+endtask
+
 task automatic stop_samples();
   idle_noise = 1'b0;
+  burst_left = 0;
   play_abort = 1'b1;
   while (!player_idle)
     @(player_moved);
   play_abort = 1'b0;
+endtask
+
+task automatic wait_samples(input longint count);
+  while (samples_sent < count && !player_idle)
+    @(player_moved);
+  if (samples_sent < count)
+    fail($sformatf("the source stopped at sample %0d, before sample %0d", samples_sent, count));
 endtask
 
 // Sample position of the running case, for timed host actions

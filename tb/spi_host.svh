@@ -125,6 +125,8 @@ initial begin : spi_driver
         spi_drive_head(1'b1);
         for (int k = 0; k < spi_count; k++) begin
           spi_drive_byte(spi_data[k], 8);
+          if (spi_in !== 8'h00)
+            fail($sformatf("spi_miso 0x%02h during data byte %0d of a write to 0x%02h", spi_in, k, spi_address));
           if (7'(spi_address + k) == ADDR_THRESHOLD && spi_data[k] < threshold_lowest)
             threshold_lowest = spi_data[k];
         end
