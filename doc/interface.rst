@@ -101,7 +101,9 @@ rate may be 100 ppm off nominal and is not locked to clk.
   each rising edge of sample_strobe. The strobe is high for at least 100 ns
   and low for at least 100 ns.
 - The strobe is synchronized on chip (two clk stages), so a word is taken
-  3 to 4 clk cycles after the strobe rises.
+  3 to 4 clk cycles after the strobe rises. A strobe that rises while the clk
+  domain is in reset is ignored, and one that rises in the first clk cycle
+  after the release is taken.
 - A complex sample is an I word (sample_iq = 1) followed by a Q word
   (sample_iq = 0). A Q word that does not follow an I word is dropped. An I
   word that follows an I word replaces it.

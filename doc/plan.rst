@@ -126,7 +126,10 @@ Sample input
 ------------
 
 The strobe passes a two-stage synchronizer, and its rising edge takes
-sample_data and sample_iq into capture flops. The bus is stable for 300 ns
+sample_data and sample_iq into capture flops. The synchronizer and the edge
+register run through reset, so a rise taken at or before the edge that
+releases the core is masked and every later one is a word, from the first
+cycle after reset on. The bus is stable for 300 ns
 around the strobe, so the pads feed nothing but those flops. Pairing follows
 the interface note. Four complex samples make one ring word:
 
@@ -465,6 +468,11 @@ The RTL froze at commit 27cbd5f. At that commit the ten bench runs reached
 97.8% of the RTL's lines and 95.2% of its branches (sign-off coverage
 check, no exclusion). A later RTL change needs a reason from a report, a
 review or a failing test, and its commit message names it.
+
+One change followed, at commit 44cd60c: the bench's first-cycle access check
+after rst_n found that sample_in dropped a strobe rising in the first cycle
+after reset, because its synchronizer came out of reset high. The
+synchronizer now runs through reset (Sample input).
 
 .. include:: plan_frontend.rst
 
