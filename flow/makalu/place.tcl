@@ -32,6 +32,7 @@ detailed_placement
 # from placement parasitics. Hold waits for the clock tree.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
+global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
