@@ -42,10 +42,10 @@ $(FLOW_BUILD)/8_final.gds: $(FLOW_BUILD)/8_final.odb flow/makalu/stream.py
 	  -rd input=$(FLOW_BUILD)/8_streamed.gds -rd output=$(FLOW_BUILD)/8_sealed.gds \
 	  -rd width=$$(cat $(FLOW_BUILD)/8_final.die) -rd height=$$(cat $(FLOW_BUILD)/8_final.die),$(FLOW_BUILD)/8_sealring.log,^SEAL)
 	$(call run_stage,fill,$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/makalu/fill.py \
-	  -rd input=$(FLOW_BUILD)/8_sealed.gds -rd keepout=$(FLOW_BUILD)/8_final.keepout \
-	  -rd output=$(FLOW_BUILD)/8_active_fill.gds,$(FLOW_BUILD)/8_fill.log,^FILL)
-	$(call run_stage,metal fill,$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/filler.py \
-	  -rd no_activ -rd output_file=$@ $(FLOW_BUILD)/8_active_fill.gds,$(FLOW_BUILD)/8_metal_fill.log,^FILL)
+	  -rd input=$(FLOW_BUILD)/8_sealed.gds -rd keepout_file=$(FLOW_BUILD)/8_final.keepout \
+	  -rd output=$(FLOW_BUILD)/8_filled.gds,$(FLOW_BUILD)/8_fill.log,^FILL)
+	$(call run_stage,top metal fill,$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/filler.py \
+	  -rd no_activ -rd no_metal -rd output_file=$@ $(FLOW_BUILD)/8_filled.gds,$(FLOW_BUILD)/8_top_fill.log,^Start)
 
 # VIEWS
 # Each Liberty view comes from a session with its own corner alone, because

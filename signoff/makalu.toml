@@ -128,6 +128,12 @@ from = ["u_core.bist_fail", "u_core.bist_fail_addr", "u_core.bist_cycles"]
 reason = "the march results are constant while done is high and are captured on tck only behind the synchronized done"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_jtag_tap.ir*", "u_core.bist_start_request"]
+reason = "rst_n also clears the TAP's instruction and start request directly. The BIST procedure keeps tck still around rst_n, and a release that meets a tck edge leaves IDCODE or the shifted code, neither of which starts a march"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]

@@ -5,9 +5,7 @@ source flow/makalu/reports.tcl
 load_stage [setting CTS_INPUT $build_dir/5_scan.odb] constraints/flow.sdc
 set block [ord::get_db_block]
 
-# The platform's wire values follow the extraction rules that sign-off uses.
-source $platform/setRC.tcl
-set_routing_layers -signal $signal_layers
+set_corner_rc
 set_dont_use $dont_use
 
 # SRAM CLOCK PINS
@@ -142,6 +140,55 @@ proc clock_root {port} {
   }
   error "no input pad on $port"
 }
+
+# CLOCK FANOUT
+# The tree builder leaves up to 16 loads on a few upper buffers of the small
+# trees, against the fanout limit of 8. Their loads are split by position
+# among new buffers of the driver's size, ahead of the balancing below.
+set splits 0
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  set sinks [loads $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![is_buffer [$driver getInst]] || [llength $sinks] <= 8} {
+    continue
+  }
+  set positions {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend positions [list $iterm $x $y]
+  }
+  set groups [expr {int(ceil([llength $sinks] / 8.0))}]
+  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+  set positions [lsort -integer -index 1 $positions]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $positions [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set name [$net getName]_split$group
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    foreach member $members {
+      [lindex $member 0] disconnect
+      [lindex $member 0] connect $branch
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $branch
+      } elseif {[$iterm isInputSignal]} {
+        $iterm connect $net
+      }
+    }
+  }
+  incr splits
+}
+puts "CTS $splits clock nets split to 8 loads at most"
 
 # GATED BRANCHES
 # The tree builder gives the clock gates a shallow tree of their own and
@@ -293,6 +340,7 @@ report_corners cts_setup
 
 # HOLD REPAIR
 # A margin of 0.03 ns was used up by extraction at sign-off, so 0.05 is kept.
+time_shift_hold
 set area_before [cell_area]
 set before [dict create]
 foreach inst [$block getInsts] {

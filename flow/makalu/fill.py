@@ -1,14 +1,24 @@
 import pya
 
-# ACTIV AND GATPOLY FILL
-# The kit's fill script for these layers takes too long on this die, so they
-# are filled here in tiles, only where no cell lies. The rows need none, since
-# the kit's fill cells carry Activ and GatPoly of their own.
-TILE = (5.0, 7.0)
-ACTIV = (0.8, 0.8, 4.2, 4.2)  # 3.4 um square, 1.6 um apart
-GATPOLY = (0.4, 5.3, 4.6, 6.7)  # 1.1 um from the Activ above and below
-MARGIN = 1.1  # from any cell's outline, the largest fill spacing to Activ, GatPoly and NWell
+# FILL FOR ACTIV, GATPOLY AND METAL1 TO METAL5
+# The kit's fill script takes too long for Activ and GatPoly on this die, and
+# its metal pattern leaves 800 um windows over the routed core under the 25%
+# local density of Metal1 to Metal4. These layers are filled here, the top
+# metals by the kit's script afterwards.
 SEAL_MARGIN = 5.0
+
+# Activ and GatPoly go only where no cell lies: the pads bring Activ and the
+# kit's fill cells bring both, but GatPoly needs 2 points more than they give.
+TILE = (5.0, 8.4)
+ACTIV = (0.5, 0.5, 4.5, 3.9)  # 1.0 um to the next tile's
+GATPOLY = (0.4, 5.0, 4.6, 7.8)  # 1.1 um from the Activ above and below
+CELL_MARGIN = 1.1  # the largest fill spacing to Activ, GatPoly, Cont and NWell
+
+# Metal fill: 1 um squares, the narrowest allowed, 0.42 um from each other and from any wire.
+METALS = [8, 10, 30, 50, 67]
+SQUARE = 1.0
+SPACE = 0.42
+TRANS_SPACE = 1.0
 
 layout = pya.Layout()
 layout.read(input)  # noqa: F821
@@ -16,24 +26,48 @@ top = layout.top_cell()
 dbu = layout.dbu
 
 
+def um(value):
+    return round(value / dbu)
+
+
 def box(corners):
     return pya.DBox(*corners).to_itype(dbu)
 
 
-# Free area: inside the seal ring, away from every cell and from the keep-out
-inside = pya.Region(top.begin_shapes_rec(layout.layer(39, 0))).holes().sized(-round(SEAL_MARGIN / dbu))
+def shapes(layer, datatype):
+    return pya.Region(top.begin_shapes_rec(layout.layer(layer, datatype)))
+
+
+def fill(region, name, layers, size):
+    tile = layout.create_cell(f"{top.name}_{name}_fill")
+    for layer, corners in layers:
+        tile.shapes(layout.layer(layer, 22)).insert(box(corners))
+    before = top.child_instances()
+    top.fill_region(region, tile.cell_index(), box((0, 0) + size), None)
+    print(f"FILL {name}: {top.child_instances() - before} arrays over {region.area() * dbu * dbu / 1e6:.3f} mm2")
+
+
+inside = shapes(39, 0).holes().sized(-um(SEAL_MARGIN))
+keepout = pya.Region()
+for line in open(keepout_file):  # noqa: F821
+    keepout.insert(box([float(value) for value in line.split()]))
+
+# ACTIV AND GATPOLY
 cells = pya.Region()
 for instance in top.each_inst():
     if not instance.cell.name.startswith(("sealring", "VIA")):
         cells.insert(instance.bbox())
-free = inside - cells.sized(round(MARGIN / dbu))
-for line in open(keepout):  # noqa: F821
-    free -= pya.Region(box([float(value) for value in line.split()]).enlarged(round(MARGIN / dbu)))
+free = inside - cells.sized(um(CELL_MARGIN)) - keepout.sized(um(CELL_MARGIN))
+fill(free, "active", [(1, ACTIV), (5, GATPOLY)], TILE)
 
-tile = layout.create_cell(f"{top.name}_active_fill")
-tile.shapes(layout.layer(1, 22)).insert(box(ACTIV))
-tile.shapes(layout.layer(5, 22)).insert(box(GATPOLY))
-tiles_before = top.child_instances()
-top.fill_region(free, tile.cell_index(), box((0, 0) + TILE), None)
-print(f"FILL {top.child_instances() - tiles_before} tiles of {TILE[0]} x {TILE[1]} um over {free.area() * dbu * dbu / 1e6:.3f} mm2 of free area")
+# METAL1 TO METAL5
+trans = shapes(26, 0).sized(um(TRANS_SPACE))
+no_fill = shapes(160, 0)
+pitch = SQUARE + SPACE
+for metal in METALS:
+    taken = shapes(metal, 0) + shapes(metal, 2)
+    free = inside - taken.sized(um(SPACE)) - trans - no_fill - shapes(metal, 23) - keepout.sized(um(SPACE))
+    margin = SPACE / 2
+    fill(free.sized(um(margin)), f"metal{METALS.index(metal) + 1}", [(metal, (margin, margin, margin + SQUARE, margin + SQUARE))], (pitch, pitch))
+
 layout.write(output)  # noqa: F821

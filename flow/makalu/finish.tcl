@@ -68,7 +68,18 @@ report_clock_latency -scenes fast -digits 3
 report_clock_skew -setup -scenes slow -digits 3
 report_clock_skew -hold -scenes fast -digits 3
 set antennas [check_antennas -report_file $build_dir/8_antennas.rpt]
-puts [format "FINAL cell_area_um2 %.0f antenna_nets %d" [cell_area] $antennas]
+set hold_count 0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  if {[regexp {^hold\d+$} [$inst getName]]} {
+    set master [$inst getMaster]
+    incr hold_count
+    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+}
+set area [cell_area]
+puts [format "FINAL cell_area_um2 %.0f antenna_nets %d hold_buffers %d hold_buffer_area_um2 %.0f hold_buffer_pct %.2f" \
+  $area $antennas $hold_count $hold_area [expr {100.0 * $hold_area / $area}]]
 
 # CHECKS
 check_placement -verbose

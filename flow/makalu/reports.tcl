@@ -31,3 +31,86 @@ proc report_paths {file} {
   report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
+
+# SHIFT HOLD
+# The flow's SDC is the functional one, which cuts hold in two places that
+# scan shift still times. The sample bus is bounded like an asynchronous
+# input, yet in shift it carries the chains' scan data with no input delay
+# against a clock that arrives 1 to 2.5 ns later. Between clk and spi_sclk
+# hold is cut, yet the tester drives both with one waveform in shift, and the
+# scan flop's hold check on D holds whatever SCE is. Hold is therefore timed
+# again on both, so that repair covers shift too.
+proc time_shift_hold {} {
+  set block [ord::get_db_block]
+  set heads {}
+  set others {}
+  foreach bterm [$block getBTerms] {
+    if {![string match sample_data* [$bterm getName]]} {
+      continue
+    }
+    set queue {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_IOPadIn"} {
+        foreach pin [[$iterm getInst] getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend queue [$pin getNet]
+          }
+        }
+      }
+    }
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+          foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+              lappend queue [$pin getNet]
+            }
+          }
+        } elseif {[[$inst getMaster] isSequential]} {
+          set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+          if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend heads $pin
+          } else {
+            lappend others $pin
+          }
+        }
+      }
+    }
+  }
+  set bus [get_ports sample_data*]
+  unset_path_exceptions -hold -from $bus
+  if {[llength $others]} {
+    set_false_path -hold -from $bus -to $others
+  }
+  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
+  unset_path_exceptions -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
+  puts "SCAN hold timed from the sample bus at [llength $heads] scan inputs, and between clk and spi_sclk"
+}
+
+# CORNER PARASITICS
+# The platform's layer values follow the kit's nominal extraction. Sign-off
+# scales capacitance by 1.12 at the slow corner and 0.88 at the fast one, so
+# estimates do the same; with one set for both, hold met at global route
+# came out 0.09 ns short after extraction.
+proc set_corner_rc {} {
+  global platform
+  set file [open $platform/setRC.tcl]
+  set text [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach {line layer ohms farads} [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+      set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
+    }
+    foreach {line kind ohms farads} [regexp -all -inline -line {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text] {
+      set_wire_rc -corner $corner -$kind -resistance $ohms -capacitance [expr {$farads * $scale}]
+    }
+    foreach {line via ohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $text] {
+      set_layer_rc -corner $corner -via $via -resistance $ohms
+    }
+  }
+}

@@ -4,7 +4,7 @@ source flow/makalu/reports.tcl
 
 load_stage $build_dir/6_cts.odb constraints/flow.sdc
 set block [ord::get_db_block]
-source $platform/setRC.tcl
+set_corner_rc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 
@@ -31,14 +31,23 @@ estimate_parasitics -global_routing
 report_corners route_global
 
 # REPAIR
-# Slew, capacitance and hold on global-route wires, then the moved cells' nets
-# are routed again. Setup is left alone here, since global-route wires read it
-# about 0.6 ns worse than extraction does.
-repair_design
-repair_timing -hold -hold_margin 0.05
+# Slew, capacitance and hold on global-route wires, each followed by
+# legalization and rerouting of the moved cells' nets. Hold takes two rounds,
+# since legalizing its buffers moves it again (0.05 ns met, then -0.165 ns).
+# Setup is left alone here, since global-route wires read it about 0.5 ns
+# worse than extraction does.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
+time_shift_hold
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin 0.05
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+}
 estimate_parasitics -global_routing
 report_corners route_repaired
 
@@ -63,9 +72,9 @@ detailed_route \
   -verbose 1
 
 # Antennas left after routing take diodes in place of fill, then the touched nets are routed again.
-for {set round 1} {$round <= 2 && [check_antennas -report_file $build_dir/7_antennas.rpt]} {incr round} {
+for {set round 1} {$round <= 3 && [check_antennas -report_file $build_dir/7_antennas.rpt]} {incr round} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -ratio_margin 30
   filler_placement $fill_cells
   global_connect
   detailed_route \
