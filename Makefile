@@ -46,6 +46,11 @@ check-bad: $(FLOW_BUILD)/5_scan.odb
 	    --settings $(FLOW_BUILD)/bad_setup.tcl
 	! openroad -no_init -exit -python scripts/check_floorplan.py $(FLOW_BUILD)/missing.odb --stage scan
 
+# A signal wire planted in the keep-out of the routed database must fail it.
+check-keepout-bad: $(FLOW_BUILD)/8_final.odb
+	openroad -no_init -exit -python tests/checks/plant_keepout_wire.py $< $(FLOW_BUILD)/bad_keepout.odb
+	! openroad -no_init -exit -python scripts/check_floorplan.py $(FLOW_BUILD)/bad_keepout.odb --stage scan --tolerance 10
+
 # EARLY SIGN-OFF ON THE PLACED AND STITCHED DATABASE
 early: $(FLOW_BUILD)/5_scan.odb
 	$(SIGNOFF) run signoff/makalu.toml --early $(FLOW_BUILD)/5_scan.odb --out build/signoff/early -j $(THREADS)
@@ -61,10 +66,14 @@ signoff:
 	$(MAKE) final-checks THREADS=$(THREADS)
 	test "$$(cat build/signoff/verdict.exit)" = 0
 
-final-checks: $(FLOW_BUILD)/8_final.odb
+$(FLOW_BUILD)/8_final.v: $(FLOW_BUILD)/8_final.odb flow/makalu/netlist.tcl
+	$(FLOW_ENV) openroad -no_init -exit flow/makalu/netlist.tcl
+
+final-checks: $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/8_final.v $(FLOW_BUILD)/scan_chains.txt
 	openroad -no_init -exit -python scripts/check_floorplan.py $(FLOW_BUILD)/8_final.odb --stage scan
 	python3 scripts/scan_shift.py $(FLOW_BUILD)/8_final.v $(FLOW_BUILD)/scan_chains.txt
 	$(MAKE) checks CHECK_NETLIST=$(FLOW_BUILD)/8_final.v
+	$(MAKE) check-keepout-bad
 
 # MURPHI MODELS, outside CI
 model:

@@ -15,8 +15,10 @@ make target      runs on                             passes when
 bist-sim         CHECK_NETLIST (build/makalu/        a clean pass reports no fail flag in under 50,000
                  8_final.v, else 5_scan.v)           cycles, and a planted stuck bit is reported in
                                                      exactly its macro and at its address
-reset-xcheck     design.json's RTL, and              every output and 17 memory controls are 0 or 1
-                 CHECK_NETLIST                       in each of 256 clk cycles after rst_n
+reset-xcheck     design.json's RTL, and              every output of the domains that rst_n resets
+                 CHECK_NETLIST                       and 17 memory controls are 0 or 1 in each of
+                                                     256 clk cycles after rst_n alone, and tdo after
+                                                     trst_n, the TAP's own reset
 current-density  SIGNOFF_IR (the ir folder of a      every supply segment and via stays at or below
                  whole sign-off run) and CHECK_ODB   70% of its DC limit at 1.25 times the run's
                                                      current

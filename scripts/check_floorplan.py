@@ -110,14 +110,34 @@ def routed_shapes(block, layers):
         odb.write_def(block, path)
         with open(path) as text:
             nets = text.read().split("\nNETS ", 1)[1].split("END NETS", 1)[0]
-    for statement in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)((?:\s+\d+)?(?:\s*\(\s*[-\d*]+\s+[-\d*]+(?:\s+\d+)?\s*\)|\s+[A-Za-z]\S*)+)", nets):
-        layer, rest = statement.group(1), statement.group(2)
-        points = []
-        for x, y in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", rest):
-            last = points[-1] if points else (0, 0)
-            points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+    # Each ROUTED or NEW statement is a layer, points in parentheses, and
+    # optional via names or RECT patches; a point's * repeats the last value.
+    for statement in re.split(r"\s(?:ROUTED|NEW)\s", nets)[1:]:
+        tokens = re.findall(r"\([^)]*\)|[^\s()]+", statement.split(";")[0].split("\n+")[0])
+        if not tokens:
+            continue
+        layer = tokens[0]
         if layer not in layers:
             continue
+        points = []
+        patch = False
+        for token in tokens[1:]:
+            if token == "RECT":
+                patch = True
+                continue
+            if not token.startswith("("):
+                if not re.fullmatch(r"-?\d+", token):
+                    patch = False
+                continue
+            values = token.strip("()").split()
+            if patch:
+                if points and len(values) == 4:
+                    x, y = points[-1]
+                    shapes.append((layer, (x + int(values[0]), y + int(values[1]), x + int(values[2]), y + int(values[3]))))
+                patch = False
+                continue
+            last = points[-1] if points else (0, 0)
+            points.append((last[0] if values[0] == "*" else int(values[0]), last[1] if values[1] == "*" else int(values[1])))
         for first, second in zip(points, points[1:] or points):
             shapes.append((layer, (min(first[0], second[0]) - 200, min(first[1], second[1]) - 200,
                                    max(first[0], second[0]) + 200, max(first[1], second[1]) + 200)))

@@ -8,7 +8,7 @@ import sys
 from scan_shift import kit_models
 
 BENCH = "tests/reset/reset_tb.sv"
-OUTPUTS = 11
+OUTPUTS = 10
 CONTROLS = 17
 SECONDS = 900
 
@@ -78,7 +78,7 @@ def simulate(name, sources, models, work, defines):
     for line in run.stdout.splitlines():
         if line.startswith("UNKNOWN "):
             unknown.append(line[len("UNKNOWN "):])
-        elif found := re.match(r"^CHECKED (\d+) outputs and (\d+) controls over (\d+) cycles, (\d+) unknown$", line):
+        elif found := re.match(r"^CHECKED (\d+) outputs and (\d+) controls over (\d+) cycles, and tdo after trst_n, (\d+) unknown$", line):
             checked = [int(value) for value in found.groups()]
     if run.returncode or checked is None:
         raise CheckError(f"{name}: the simulation ended without its summary, see {work}/{name}.log")
@@ -131,8 +131,9 @@ def main():
             print(f"FAIL reset {label}: {error}")
             failed += 1
             continue
-        print(f"{'FAIL' if unknown else 'PASS'} reset {label}: {len(unknown)} of {OUTPUTS + CONTROLS} signals unknown "
-              f"({OUTPUTS} outputs, {CONTROLS} memory controls) in {cycles} clk cycles from the 8th after rst_n rises")
+        print(f"{'FAIL' if unknown else 'PASS'} reset {label}: {len(unknown)} of {OUTPUTS + CONTROLS + 1} signals unknown "
+              f"({OUTPUTS} outputs and {CONTROLS} memory controls in {cycles} clk cycles from the 8th after rst_n rises, "
+              f"tdo after trst_n)")
         for line in unknown:
             print(f"  {line}")
         failed += bool(unknown)

@@ -7,12 +7,13 @@ module reset_tb;
   localparam real TCK_HALF = 50.0;          // 10 MHz
   localparam int  SETTLE = 8;               // clk cycles from the release to the first check
   localparam int  WINDOW = 256;             // clk cycles checked
-  localparam int  OUTPUTS = 11;
+  localparam int  OUTPUTS = 10;            // the outputs of the domains that rst_n resets
   localparam int  CONTROLS = 17;
 
   logic       clk = 1'b0;
   logic       rst_n = 1'b1;
   logic       tck = 1'b0;
+  logic       trst_n = 1'b1;
   logic       spi_miso;
   logic       irq;
   logic [7:0] status;
@@ -39,7 +40,7 @@ module reset_tb;
     .tms          (1'b1),
     .tdi          (1'b0),
     .tdo          (tdo),
-    .trst_n       (1'b1),
+    .trst_n       (trst_n),
     .test_mode    (1'b0),
     .scan_en      (1'b0)
   );
@@ -47,12 +48,13 @@ module reset_tb;
   // CLOCKS
   // tck runs with TMS high, which takes the TAP to Test-Logic-Reset without
   // trst_n in silicon and in the RTL. The gates of a netlist do not resolve
-  // an unknown TAP state this way.
+  // an unknown TAP state this way, so tdo, the TAP's own output, is judged
+  // after trst_n, the TAP's reset, and the rest after rst_n alone.
   always #(CLK_HALF) clk = ~clk;
   always #(TCK_HALF) tck = ~tck;
 
   // WATCHED SIGNALS
-  assign outputs = {tdo, status, irq, spi_miso};
+  assign outputs = {status, irq, spi_miso};
 
 `ifdef NETLIST
   assign controls = {
@@ -98,7 +100,7 @@ module reset_tb;
 
   // Names in bit order, from bit 0
   string output_names [OUTPUTS] = '{"spi_miso", "irq", "status[0]", "status[1]", "status[2]", "status[3]",
-                                     "status[4]", "status[5]", "status[6]", "status[7]", "tdo"};
+                                     "status[4]", "status[5]", "status[6]", "status[7]"};
   string control_names [CONTROLS] = '{"u_core.bist_own", "ring0 A_MEN", "ring0 A_BIST_EN", "ring1 A_MEN",
                                       "ring1 A_BIST_EN", "history A_MEN", "history A_BIST_EN", "context A_MEN",
                                       "context A_BIST_EN", "queue0 A_MEN", "queue0 A_BIST_EN", "queue0 B_MEN",
@@ -128,7 +130,20 @@ module reset_tb;
         end
       end
     end
-    $display("CHECKED %0d outputs and %0d controls over %0d cycles, %0d unknown", OUTPUTS, CONTROLS, WINDOW, unknown);
+
+    // TAP OUTPUT
+    trst_n = 1'b0;
+    #(4 * TCK_HALF) trst_n = 1'b1;
+    for (int cycle = 0; cycle < 64; cycle++) begin
+      @(negedge tck);
+      if ($isunknown(tdo)) begin
+        unknown++;
+        $display("UNKNOWN tdo %b at tck cycle %0d after trst_n", tdo, cycle);
+        break;
+      end
+    end
+    $display("CHECKED %0d outputs and %0d controls over %0d cycles, and tdo after trst_n, %0d unknown",
+             OUTPUTS, CONTROLS, WINDOW, unknown);
     $finish;
   end
 

@@ -1,0 +1,16 @@
+# Plants one signal wire in the keep-out of a copy of a database, to show that the floorplan check finds it.
+import odb, sys
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+block = db.getChip().getBlock()
+tech = db.getTech()
+net = odb.dbNet_create(block, "bad_keepout_wire")
+wire = odb.dbWire_create(net)
+encoder = odb.dbWireEncoder()
+encoder.begin(wire)
+encoder.newPath(tech.findLayer("Metal3"), "ROUTED")
+encoder.addPoint(1900000, 1900000)
+encoder.addPoint(1950000, 1900000)
+encoder.end()
+odb.write_db(db, sys.argv[2])
+print("PLANTED a Metal3 wire in the keep-out of", sys.argv[2])
