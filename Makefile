@@ -2,6 +2,7 @@ SHELL   := /bin/bash
 THREADS ?= 4
 PYTHON  ?= python3
 SIGNOFF ?= signoff
+FLOW_THREADS_CI ?= 8
 
 .PHONY: all test bench mutants coverage model cases check-model check-bad early picture signoff final-checks clean
 
@@ -13,14 +14,14 @@ all: test
 # CI
 # The README's test command. Each step fails the run on its own.
 test: check-model bench
-	$(MAKE) scan THREADS=$(THREADS)
+	$(MAKE) scan THREADS=$(FLOW_THREADS_CI)
 	$(MAKE) check-scan
 	$(MAKE) check-bad
 	$(MAKE) early
 
 # RTL AND BENCH
 bench:
-	$(SIGNOFF) run signoff/makalu.toml --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+	$(SIGNOFF) run signoff/makalu.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
 
 mutants:
 	$(SIGNOFF) run signoff/makalu.toml --only mutants --out build/signoff/mutants -j $(THREADS)

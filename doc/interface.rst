@@ -347,12 +347,15 @@ Where requests meet
 =====================================  ===============================================
 requests                               outcome
 =====================================  ===============================================
-ring writer, claim read and            writer first, then the claim, then the
-demodulator read in one cycle          demodulator; the losers wait a cycle
+ring writer and demodulator read in    writer first; the read waits a cycle
+one cycle
 two detections of one frame in         one context; the second updates it or is dropped
 adjacent cycles
-two detections of different frames     two contexts, lowest free first
-in adjacent cycles
+two detections in adjacent cycles      two contexts, lowest free first, when their bins
+of different frames                    are more than 13 apart; otherwise one context,
+                                       since frames that overlap on air collide
+release of a context and a new         the release acts first, and the detection may
+detection in the same cycle            claim that context
 detection with no free context         dropped, LOST counts it
 counter clear and event together       clear first, then the event counts (reads 1)
 SPI write of CONTROL or THRESHOLD      takes effect between detections; a

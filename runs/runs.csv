@@ -6,3 +6,6 @@ place-1744-rebuild,2026-12-22,uncommitted,place,-0.998,-15.287,-0.577,216.5,,752
 l6-1710,2026-12-22,535931b,scan,-0.568,-4.936,-0.537,,,685604,41827,LANES 6; setup not repaired at placement; buf_1 fanout chains on the demodulator's control
 l6-1715,2026-12-22,4486c4f,scan,0.270,0.000,-0.523,,,685537,41818,repair_timing -setup after detailed placement; core edge 1715 for 52%
 l6-final,2026-12-22,27cbd5f,scan,-0.007,-0.013,-0.527,,,685950,41878,frozen RTL; 8 chains of 699 to 700 flops
+cts-1710-stock,2026-12-22,uncommitted,cts,0.024,0.000,0.046,,,767907,,stock tree: gated branches unbalanced (latency 1.07 to 3.33 ns); 724 hold buffers
+cts-1710,2026-12-22,uncommitted,cts,0.076,0.000,0.045,,,755478,,gates moved onto the register tree by latency; buffers every 200 um; clk 2.03 to 2.74 ns slow; 339 hold buffers
+route-1710,2026-12-22,uncommitted,final,-0.272,-1.108,-0.084,0,0,759020,,extracted; 2 antenna nets; SRAM input hold and shift hold from sample_data fail; first GDS and fill

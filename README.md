@@ -8,46 +8,78 @@ every block CRC and queues finished frames for a host on SPI. It runs at
 115 MHz with about 35,000 logic cells and six SRAM macros in a 64-pad ring,
 and is tested by full scan and a march BIST behind JTAG.
 
-![layout after placement and scan stitching](doc/layout.png)
+![layout of the routed chip](doc/layout.png)
 
-The picture is the placed and stitched chip (`make picture`, from the
-database of the run named below): ring banks on the west, history south,
-context north, queue banks east, and the keep-out in the northeast corner.
+The picture is the routed chip from the run below (`make picture`): ring
+banks on the west, history south, context north, queue banks east, and the
+keep-out for the process monitor in the northeast corner of the core.
+
+**The chip is not signed off.** The sign-off command's verdict on the final
+database is SIGNOFF OPEN: every failing item is listed in signoff/pending
+with its figure, and the table below gives the targets.
 
 ## Targets and results
 
-Figures are from commit FIGURES_COMMIT unless a row names another run.
+Figures come from the flow and sign-off run of commit ee43f68 (RTL of commit
+44cd60c), `make finish THREADS=8` then `signoff run signoff/makalu.toml -j 6`,
+unless a row names another run.
 
-| target | limit | measured | run |
+| target | limit | measured | state |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns | MEASURED_CLOCK | |
-| longest correlator sweep | 575 cycles | 553 cycles | bench, workload |
-| frames lost in the workload | 0 | 0 of 8 | bench, workload |
-| BIST, one March C- pass over six macros | 50,000 cycles | 5,125 cycles | bench, bist |
-| logic cells | 62,000 (sign-off ceiling) | 34,914 at synthesis | `make synth` |
-| utilization, cells and macros over core less keep-out | 52% | 52.4% at a 1,715 um core edge | `make check-scan` |
-| scan chains within 5% of the mean | 5% | 698 to 699 flops, 8 chains | `make check-scan` |
-| lockup latches where a chain changes clock tree | every change | 1 | `make check-scan` |
-| hold buffers | under 8% of cell area | OPEN | |
-| static IR drop at 1.25 x full load | 2% a rail | OPEN | |
-| supply current density | under 70% of DC limit | OPEN | |
-| DRC, LVS, antenna with seal ring and fill | clean | OPEN | |
+| setup, slow corner, every mode | 0 ns slack at 8.695 ns | -0.342 ns, 27 endpoints (demodulator scan to candidate pointer) | open |
+| hold, every mode and corner | 0 ns slack | -0.104 ns fast, 24 endpoints (SRAM data inputs) | open |
+| longest correlator sweep | 575 cycles | 553 cycles | met |
+| frames lost in the workload | 0 | 0 of 8 | met |
+| BIST, one March C- pass over six macros | 50,000 cycles | 5,125 cycles | met |
+| logic cells | 62,000 (sign-off ceiling) | 34,941 at synthesis | met |
+| utilization at placement, cells and macros over core less keep-out | 52% | 52.1% at a 1,715 um core | met |
+| utilization on the routed database | 52% | 55.1%; a 1,763 um core gives 52% | open |
+| scan chains within 5% of the mean | 5% | 8 chains of 700 to 701 flops | met |
+| lockup latch where a chain changes clock tree | every change | 1 latch, 1 change | met |
+| scan shift through every chain, final netlist | all chains | 8 of 8 | met |
+| BIST through the TAP, final netlist | pass, and fail on a planted fault | pass; the planted fault found at its macro and address | met |
+| no control output unknown after reset (four-state) | 0 | 0 of 28 on RTL and final netlist | met |
+| hold buffers | under 8% of cell area | 1.24% | met |
+| static IR drop at 1.25 x full load | 1.6% at full load | SIGNOFF_IR | SIGNOFF_IR_STATE |
+| supply current density at 1.25 x full load | under 70% of DC limit | CURRENT_DENSITY | CURRENT_STATE |
+| antennas | none | 2 nets (ratio 237.5 and 201.9 of 200) | open |
+| DRC and LVS with seal ring and fill | clean | DRC_LVS | DRC_LVS_STATE |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 13 of 20 in control (run build/signoff/ci-bench at 44cd60c) | open |
+| coverage | 90% of lines and branches | 97.8% of lines, 95.2% of branches | met |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (doc/plan.rst with the unit notes, doc/interface.rst), the
-  design review table (doc/design_review.rst), the reference model
-  (model/receiver.py) and the Murphi models (make model).
-- The whole RTL at full size, LANES = 6 (doc/plan.rst, Sizes; runs/lanes.rst).
-- The testbench: ten runs, all passing on the RTL in about 31 s
-  (`signoff run ... --only lock,design,bench`: no failing item).
-- The flow from synthesis through placement and scan stitching, with setup
-  met at placement.
+- Specification: doc/plan.rst with the unit notes, doc/interface.rst, the
+  review table doc/design_review.rst (R1 to R19), the overlap note
+  doc/overlap.rst and the constraints note doc/constraints.rst.
+- The reference model (model/receiver.py, `make check-model`) and the Murphi
+  models of the replay and the claim pipeline (`make model`), which found
+  two faults that the RTL then fixed.
+- The whole RTL at full size, LANES = 6 (runs/lanes.rst). RTL freeze at
+  commit 27cbd5f, with one change since for a failing bench check
+  (doc/plan.rst, RTL freeze).
+- The testbench: ten runs, all passing on the RTL (`make bench`).
+- The flow from synthesis to a GDS with seal ring and fill, with scan
+  stitching, clock trees, routing and the own checks (doc/checks.rst).
 
-Open: see signoff/pending, which lists every sign-off item that is not met
-with its figure and cause.
+Open, each in signoff/pending with its figure:
+
+- Setup at the slow corner misses by 0.342 ns on the demodulator's scan
+  (the overrun test added after the freeze lengthened it), and hold by up to
+  0.104 ns at SRAM data inputs. No ECO stage has been run yet.
+- Two antenna nets, slew on some history BIST data pins and the load on two
+  ring DOUT pins.
+- The ports are the bond pads, which lie on TopMetal2, so the routing check
+  counts 32 signal nets above Metal5.
+- Mutants in control logic: 13 of 20 caught; the survivors change nothing
+  that the pins can show under the specified inputs (doc/testplan.rst).
+- Utilization on the routed database is 55.1%: repair and the clock trees
+  add 14% of cell area after placement, so the next run takes a 1,763 um
+  core.
+- Header bin and offset of a frame claimed by the previous frame's last
+  detections (design review R19).
 
 ## Use
 
@@ -60,7 +92,7 @@ Murphi models outside CI.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: model self tests, the sign-off bench, the flow through placement and scan, our floorplan and scan check (and its run on a bad input), and `signoff run --early` on the stitched database |
+| `make test` | the CI test: model self tests, the sign-off bench, the flow through placement and scan, our floorplan and scan check and its runs on bad input, and `signoff run --early` on the stitched database |
 | `make synth floorplan pdn place scan` | the flow stage by stage into build/makalu/ |
 | `make cts route finish` | clock trees, routing, GDS with seal ring and fill |
 | `make signoff` | every stage from a clean checkout, then the sign-off command and our own checks |
@@ -69,4 +101,5 @@ Murphi models outside CI.
 | `make cases` | regenerate the test inputs in tests/cases/ |
 
 runs/ has the table of runs (runs/runs.csv) and a short record of each run
-that decided something.
+that decided something. The chain order for the test engineer is written
+by `make scan` to build/makalu/scan_chains.txt.
