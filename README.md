@@ -14,9 +14,11 @@ The picture is the routed chip from the run below (`make picture`): ring
 banks on the west, history south, context north, queue banks east, and the
 keep-out for the process monitor in the northeast corner of the core.
 
-**The chip is not signed off.** The sign-off command's verdict on the final
-database is SIGNOFF OPEN: every failing item is listed in signoff/pending
-with its figure, and the table below gives the targets.
+**The chip is not signed off.** The whole sign-off run on the final database
+had not finished when these figures were committed: DRC's extra rules, the
+gate-level simulations of the final netlist (passing so far) and the RTL
+comparison were still running. Every item that had failed is listed in
+signoff/pending with its figure.
 
 ## Targets and results
 
@@ -40,11 +42,12 @@ unless a row names another run.
 | BIST through the TAP, final netlist | pass, and fail on a planted fault | pass; the planted fault found at its macro and address | met |
 | no control output unknown after reset (four-state) | 0 | 0 of 28 on RTL and final netlist | met |
 | hold buffers | under 8% of cell area | 1.24% | met |
-| static IR drop at 1.25 x full load | 1.6% at full load | SIGNOFF_IR | SIGNOFF_IR_STATE |
-| supply current density at 1.25 x full load | under 70% of DC limit | CURRENT_DENSITY | CURRENT_STATE |
+| static IR drop at 1.25 x full load | 1.6% at full load | 0.63% on VDD, 0.68% on VSS | met |
+| supply current density at 1.25 x full load | under 70% of DC limit | 24.9% worst (TopVia1 on VSS) | met |
 | antennas | none | 2 nets (ratio 237.5 and 201.9 of 200) | open |
-| DRC and LVS with seal ring and fill | clean | DRC_LVS | DRC_LVS_STATE |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 13 of 20 in control (run build/signoff/ci-bench at 44cd60c) | open |
+| LVS | clean | 25 of 25 items | met |
+| DRC with seal ring and fill | clean | 16 markers (TV2.a, TV2.b) in the main deck; density, front end and wells clean; the extra rules had not finished | open |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 13 of 20 in control (`make bench` at 44cd60c) | open |
 | coverage | 90% of lines and branches | 97.8% of lines, 95.2% of branches | met |
 
 ## What is closed and what is open
@@ -70,7 +73,7 @@ Open, each in signoff/pending with its figure:
   (the overrun test added after the freeze lengthened it), and hold by up to
   0.104 ns at SRAM data inputs. No ECO stage has been run yet.
 - Two antenna nets, slew on some history BIST data pins and the load on two
-  ring DOUT pins.
+  ring DOUT pins, and 16 TopVia2 markers in the main DRC deck.
 - The ports are the bond pads, which lie on TopMetal2, so the routing check
   counts 32 signal nets above Metal5.
 - Mutants in control logic: 13 of 20 caught; the survivors change nothing
