@@ -15,9 +15,8 @@ banks on the west, history south, context north, queue banks east, and the
 keep-out for the process monitor in the northeast corner of the core.
 
 **The chip is not signed off.** The whole sign-off run on the final database
-had not finished when these figures were committed: DRC's extra rules, the
-gate-level simulations of the final netlist (passing so far) and the RTL
-comparison were still running. Every item that had failed is listed in
+had not finished when these figures were committed: the gate-level
+simulations of the final netlist (passing so far) were still running. Every item that had failed is listed in
 signoff/pending with its figure.
 
 ## Targets and results
@@ -46,7 +45,8 @@ unless a row names another run.
 | supply current density at 1.25 x full load | under 70% of DC limit | 24.9% worst (TopVia1 on VSS) | met |
 | antennas | none | 2 nets (ratio 237.5 and 201.9 of 200) | open |
 | LVS | clean | 25 of 25 items | met |
-| DRC with seal ring and fill | clean | 16 markers (TV2.a, TV2.b) in the main deck; density, front end and wells clean; the extra rules had not finished | open |
+| DRC with seal ring and fill | clean | 16 markers (TV2.a, TV2.b) at the core ring's corners; every other rule clean, density included | open |
+| final netlist against the RTL | equal | rtl 7 of 7, equiv 6 of 6 | met |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 13 of 20 in control (`make bench` at 44cd60c) | open |
 | coverage | 90% of lines and branches | 97.8% of lines, 95.2% of branches | met |
 
