@@ -15,9 +15,10 @@ banks on the west, history south, context north, queue banks east, and the
 keep-out for the process monitor in the northeast corner of the core.
 
 **The chip is not signed off.** The whole sign-off run on the final database
-had not finished when these figures were committed: the gate-level
-simulations of the final netlist (passing so far) were still running. Every item that had failed is listed in
-signoff/pending with its figure.
+ended SIGNOFF FAIL with 23 checks passed and mutants, routing, antenna, drc,
+slack, electrical and record failed. That run started before signoff/pending
+was written; every item that failed is listed there now with its figure, so
+the next whole run should end SIGNOFF OPEN.
 
 ## Targets and results
 
@@ -41,6 +42,8 @@ unless a row names another run.
 | BIST through the TAP, final netlist | pass, and fail on a planted fault | pass; the planted fault found at its macro and address | met |
 | no control output unknown after reset (four-state) | 0 | 0 of 28 on RTL and final netlist | met |
 | hold buffers | under 8% of cell area | 1.24% | met |
+| gate-level runs of the bench, synthesized and final netlists | pass | 20 of 20 items | met |
+| power of the workload (typical corner) | | 49.2 mW | recorded |
 | static IR drop at 1.25 x full load | 1.6% at full load | 0.63% on VDD, 0.68% on VSS | met |
 | supply current density at 1.25 x full load | under 70% of DC limit | 24.9% worst (TopVia1 on VSS) | met |
 | antennas | none | 2 nets (ratio 237.5 and 201.9 of 200) | open |
