@@ -9,3 +9,6 @@ l6-final,2026-12-22,27cbd5f,scan,-0.007,-0.013,-0.527,,,685950,41878,frozen RTL;
 cts-1710-stock,2026-12-22,uncommitted,cts,0.024,0.000,0.046,,,767907,,stock tree: gated branches unbalanced (latency 1.07 to 3.33 ns); 724 hold buffers
 cts-1710,2026-12-22,uncommitted,cts,0.076,0.000,0.045,,,755478,,gates moved onto the register tree by latency; buffers every 200 um; clk 2.03 to 2.74 ns slow; 339 hold buffers
 route-1710,2026-12-22,uncommitted,final,-0.272,-1.108,-0.084,0,0,759020,,extracted; 2 antenna nets; SRAM input hold and shift hold from sample_data fail; first GDS and fill
+back-1715,2026-12-22,3ee5547,final,-0.044,-0.211,-0.090,0,16,779680,46160,stitched database; SRAM input hold at fast; DRC only TV2.a and TV2.b at the pad straps; LVS passes
+back-1715-rc,2026-12-22,3ee5547,final,0.164,0.000,-0.063,0,,781262,,per-corner RC in estimates; 31-buffer repair chain removed at the tree; 2 antenna nets; before post-route hold repair
+final-ee43f68,2026-12-22,ee43f68,gds,-0.342,-2.818,-0.104,0,16,781438,46262,whole sign-off: 23 checks pass; setup and hold misses, 2 antenna nets, 16 TopVia2 DRC markers, bond-pad ports above Metal5

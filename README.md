@@ -17,8 +17,7 @@ keep-out for the process monitor in the northeast corner of the core.
 **The chip is not signed off.** The whole sign-off run on the final database
 ended SIGNOFF FAIL with 23 checks passed and mutants, routing, antenna, drc,
 slack, electrical and record failed. That run started before signoff/pending
-was written; every item that failed is listed there now with its figure, so
-the next whole run should end SIGNOFF OPEN.
+was written; every item that failed is listed there now with its figure.
 
 ## Targets and results
 
