@@ -31,16 +31,18 @@ $(FLOW_BUILD)/6_cts.odb: $(CTS_INPUT) flow/makalu/cts.tcl flow/makalu/reports.tc
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_cts.odb flow/makalu/route.tcl flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
 	$(call run_stage,route,$(BACK_ENV) $(OPENROAD) flow/makalu/route.tcl,$(FLOW_BUILD)/7_route.log,^(ROUTE|CHECK))
 
-$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_route.odb flow/makalu/finish.tcl flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
+# The routed database is extracted in a session of its own for the last hold repair.
+$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_route.odb flow/makalu/extract.tcl flow/makalu/finish.tcl flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	$(call run_stage,extract,$(BACK_ENV) $(OPENROAD) flow/makalu/extract.tcl,$(FLOW_BUILD)/7_extract.log,^EXTRACT)
 	$(call run_stage,finish,$(BACK_ENV) $(OPENROAD) flow/makalu/finish.tcl,$(FLOW_BUILD)/8_final.log,^(FINAL|CHECK))
 
 # The seal ring and fill are added to the streamed layout in the design's own top cell.
-$(FLOW_BUILD)/8_final.gds: $(FLOW_BUILD)/8_final.odb flow/makalu/stream.py
+$(FLOW_BUILD)/8_final.gds: $(FLOW_BUILD)/8_final.odb flow/makalu/stream.py flow/makalu/fill.py
 	$(call run_stage,stream,$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/makalu/stream.py \
 	  -rd design=$(FLOW_BUILD)/8_final.def -rd output=$(FLOW_BUILD)/8_streamed.gds,$(FLOW_BUILD)/8_stream.log,^STREAM)
 	$(call run_stage,sealring,$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
 	  -rd input=$(FLOW_BUILD)/8_streamed.gds -rd output=$(FLOW_BUILD)/8_sealed.gds \
-	  -rd width=$$(cat $(FLOW_BUILD)/8_final.die) -rd height=$$(cat $(FLOW_BUILD)/8_final.die),$(FLOW_BUILD)/8_sealring.log,^SEAL)
+	  -rd width=$$(cat $(FLOW_BUILD)/8_final.die) -rd height=$$(cat $(FLOW_BUILD)/8_final.die),$(FLOW_BUILD)/8_sealring.log,^Error)
 	$(call run_stage,fill,$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/makalu/fill.py \
 	  -rd input=$(FLOW_BUILD)/8_sealed.gds -rd keepout_file=$(FLOW_BUILD)/8_final.keepout \
 	  -rd output=$(FLOW_BUILD)/8_filled.gds,$(FLOW_BUILD)/8_fill.log,^FILL)

@@ -12,3 +12,4 @@ route-1710,2026-12-22,uncommitted,final,-0.272,-1.108,-0.084,0,0,759020,,extract
 back-1715,2026-12-22,3ee5547,final,-0.044,-0.211,-0.090,0,16,779680,46160,stitched database; SRAM input hold at fast; DRC only TV2.a and TV2.b at the pad straps; LVS passes
 back-1715-rc,2026-12-22,3ee5547,final,0.164,0.000,-0.063,0,,781262,,per-corner RC in estimates; 31-buffer repair chain removed at the tree; 2 antenna nets; before post-route hold repair
 final-ee43f68,2026-12-22,ee43f68,gds,-0.342,-2.818,-0.104,0,16,781438,46262,whole sign-off: 23 checks pass; setup and hold misses, 2 antenna nets, 16 TopVia2 DRC markers, bond-pad ports above Metal5
+back-1715-final,2026-12-22,uncommitted,gds,0.164,0.000,0.038,0,16,782059,46289,post-route repair on extracted wires: 47 hold and 4 repair buffers; 1 antenna net; 5 slew and 2 capacitance pins over at slow; power 49.6 mW; drop 0.66%

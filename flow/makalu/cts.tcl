@@ -24,9 +24,9 @@ foreach inst [macro_instances] {
 
 # CLOCK TREES
 # The fanout limit of 8 binds clock nets too, so leaf clusters hold 8 sinks at
-# most and the trunk is buffered every 200 um, which gave 0.26 ns less
-# latency than 100 um and a fifth fewer hold buffers. Non-default rules are left off,
-# since they stop repair after the tree (ODB-0445).
+# most. The trunk is buffered every 200 um, which gave 0.26 ns less latency
+# than 100 um and a fifth fewer hold buffers. Non-default rules are left off,
+# as repair after the tree can stop on them (ODB-0445).
 repair_clock_inverters
 clock_tree_synthesis \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
@@ -333,15 +333,51 @@ estimate_parasitics -placement
 report_corners cts_built
 
 # SETUP REPAIR
+# repair_timing can string dozens of buffers along one path and then fail on
+# it (30 in series into det_tick, -0.41 ns). Chains of four or more of its
+# buffers are removed, and setup is repaired once more without buffering.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set driver [net_driver [[buffer_input $inst] getNet]]
+  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+    continue
+  }
+  set chain [list [$inst getName]]
+  set next $inst
+  while {1} {
+    set followers {}
+    foreach iterm [loads [output_net $next]] {
+      if {[string match rebuffer* [[$iterm getInst] getName]]} {
+        lappend followers [$iterm getInst]
+      }
+    }
+    if {[llength $followers] != 1} {
+      break
+    }
+    set next [lindex $followers 0]
+    lappend chain [$next getName]
+  }
+  if {[llength $chain] >= 4} {
+    lappend chained {*}$chain
+  }
+}
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering
+}
+puts "CTS [llength $chained] buffers in chains removed"
 detailed_placement
 estimate_parasitics -placement
 report_corners cts_setup
 
 # HOLD REPAIR
-# A margin of 0.03 ns was used up by extraction at sign-off, so 0.05 is kept.
+# Extraction takes 0.03 ns and more from hold, so repair keeps 0.05 ns, and
+# routing repairs it again on global-route wires.
 time_shift_hold
-set area_before [cell_area]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1

@@ -1,9 +1,9 @@
 import pya
 
 # FILL FOR ACTIV, GATPOLY AND METAL1 TO METAL5
-# The kit's fill script takes too long for Activ and GatPoly on this die, and
-# its metal pattern leaves 800 um windows over the routed core under the 25%
-# local density of Metal1 to Metal4. These layers are filled here, the top
+# The kit's fill script fills Activ and GatPoly too slowly for a die of this
+# size, and its metal pattern left 800 um windows over the routed core under
+# the 25% local density of Metal1 to Metal4. These layers are filled here, the top
 # metals by the kit's script afterwards.
 SEAL_MARGIN = 5.0
 
@@ -38,13 +38,31 @@ def shapes(layer, datatype):
     return pya.Region(top.begin_shapes_rec(layout.layer(layer, datatype)))
 
 
+# The raster is chosen for each free polygon, which fits more squares between
+# wires than one raster for the die, and each tile array is then moved onto
+# the 5 nm manufacturing grid. The free area is shrunk by a grid step first,
+# so that the move cannot bring a square too near a wire. A second round
+# fills what the first left.
+GRID = 0.005
+
+
 def fill(region, name, layers, size):
     tile = layout.create_cell(f"{top.name}_{name}_fill")
     for layer, corners in layers:
         tile.shapes(layout.layer(layer, 22)).insert(box(corners))
-    before = top.child_instances()
-    top.fill_region(region, tile.cell_index(), box((0, 0) + size), None)
-    print(f"FILL {name}: {top.child_instances() - before} arrays over {region.area() * dbu * dbu / 1e6:.3f} mm2")
+    step = um(GRID)
+    left = region
+    for _ in range(2):
+        remaining = pya.Region()
+        top.fill_region(left.sized(-step), tile.cell_index(), box((0, 0) + size), None, remaining, pya.Vector(), None)
+        left = remaining
+        arrays = 0
+        for instance in top.each_inst():
+            if instance.cell_index == tile.cell_index():
+                place = instance.trans
+                instance.transform(pya.Trans(pya.Vector(round(place.disp.x / step) * step, round(place.disp.y / step) * step) - place.disp))
+                arrays += 1
+    print(f"FILL {name}: {arrays} arrays over {region.area() * dbu * dbu / 1e6:.3f} mm2")
 
 
 inside = shapes(39, 0).holes().sized(-um(SEAL_MARGIN))

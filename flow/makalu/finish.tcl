@@ -5,12 +5,61 @@ source flow/makalu/reports.tcl
 load_stage $build_dir/7_route.odb constraints/flow.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# POST-ROUTE REPAIR
+# Extraction reads hold at the SRAM inputs up to 0.1 ns worse than global
+# routing did, and a few SRAM pins just over their slew and capacitance
+# limits, so both are repaired once more on extracted wires. The new buffers
+# take the place of fill, and the nets that they split or that legalization
+# moved are routed again, with their antennas.
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/7_route_$corner.spef
+}
+time_shift_hold
+remove_fillers
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {$net ne "NULL"} {
+      lappend touched [$net getName]
+    }
+  }
+}
+global_route -end_incremental
+place_fill
+set violations 0
+if {[llength $touched]} {
+  detailed_route -output_drc $build_dir/8_route_drc.rpt -droute_end_iter 64 -verbose 1
+  repair_routed_antennas $build_dir/8_antennas.rpt $build_dir/8_route_drc.rpt
+  set report [open $build_dir/8_route_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+puts "FINAL hold repair rerouted [llength [lsort -unique $touched]] nets, drc_violations $violations"
 
 # FINAL DATABASE
 # Extraction drops the router's patches, so the database and its DEF are written first.
 save_stage $build_dir/8_final.odb
 write_def $build_dir/8_final.def
 
+# STREAMING INPUTS
 # The streaming script takes the views that made the database, and the GDS of
 # each: the kit's cells, pads and SRAMs, and the platform's bond pad.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -25,7 +74,8 @@ foreach cell $macro_cells {
   puts $layout "gds [find_view [list $sram_views/gds] $cell.gds]"
 }
 close $layout
-# The keep-out takes no fill.
+
+# The keep-out takes no fill, and the seal ring follows the die.
 set file [open $build_dir/8_final.keepout w]
 foreach blockage [$block getBlockages] {
   puts $file [lmap value [box_of [$blockage getBBox]] {expr {$value / 1000.0}}]
@@ -37,28 +87,7 @@ puts $file [expr {[$die dx] / 1000.0}]
 close $file
 
 # PARASITICS
-# The kit's rules are nominal. Capacitance is scaled by 1.12 at the slow
-# corner and 0.88 at the fast one, the spread of the kit's other rule sets,
-# as sign-off does. Cuts keep the technology LEF's resistance.
-set tech_text [read [open $tech_lef]]
-foreach {all name body} [regexp -all -inline {LAYER (\w+)\s+TYPE CUT ;(.*?)END \1} $tech_text] {
-  if {[regexp {RESISTANCE\s+([\d.]+)} $body -> ohms]} {
-    [[ord::get_db_tech] findLayer $name] setResistance $ohms
-  }
-}
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build_dir/8_final.spef
-set spef [read [open $build_dir/8_final.spef]]
-foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
-  set file [open $build_dir/8_final_$corner.spef w]
-  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
-  close $file
-}
-unset spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/8_final_$corner.spef
-}
+extract_corners $build_dir/8_final
 
 # REPORTS
 report_corners final

@@ -114,3 +114,56 @@ proc set_corner_rc {} {
     }
   }
 }
+
+# EXTRACTION
+# The kit's rules are nominal. Capacitance is scaled by 1.12 at the slow
+# corner and 0.88 at the fast one, the spread of the kit's other rule sets,
+# as sign-off does, and each corner reads its own file. Cuts keep the
+# technology LEF's resistance.
+proc extract_corners {name} {
+  global tech_lef platform corners
+  if {![info exists ::extraction_ready]} {
+    set file [open $tech_lef]
+    set text [read $file]
+    close $file
+    foreach {all layer body} [regexp -all -inline {LAYER (\w+)\s+TYPE CUT ;(.*?)END \1} $text] {
+      if {[regexp {RESISTANCE\s+([\d.]+)} $body -> ohms]} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      }
+    }
+    define_process_corner -ext_model_index 0 nominal
+    set ::extraction_ready 1
+  }
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $name.spef
+  set file [open $name.spef]
+  set spef [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
+    set file [open ${name}_$corner.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+    close $file
+  }
+  foreach corner $corners {
+    read_spef -corner $corner ${name}_$corner.spef
+  }
+}
+
+# FILL CELLS
+# Plain fill only: the kit's decap cells break M1.b.
+proc place_fill {} {
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+}
+
+# ROUTED ANTENNAS
+# Antennas left after detailed routing take diodes in place of fill, and the
+# touched nets are routed again, for three rounds at most.
+proc repair_routed_antennas {antenna_report drc_report} {
+  for {set round 1} {$round <= 3 && [check_antennas -report_file $antenna_report]} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    place_fill
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  }
+}

@@ -10,8 +10,8 @@ set_dont_use $dont_use
 
 # LAYERS
 # TopMetal1 and TopMetal2 carry only the grid. Metal1 holds the cells' pins
-# and rails, and Metal2 their access, so both keep most of their tracks free;
-# these reductions also halve detailed routing against a flat one.
+# and rails, and Metal2 their access, so both keep most of their tracks free
+# for the detailed router.
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -34,8 +34,8 @@ report_corners route_global
 # Slew, capacitance and hold on global-route wires, each followed by
 # legalization and rerouting of the moved cells' nets. Hold takes two rounds,
 # since legalizing its buffers moves it again (0.05 ns met, then -0.165 ns).
-# Setup is left alone here, since global-route wires read it about 0.5 ns
-# worse than extraction does.
+# Setup is left alone here, since global-route wires read it 0.5 to 0.9 ns
+# worse than extraction did.
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
@@ -57,10 +57,7 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 
 # FILL CELLS
-# Plain fill only: the kit's decap cells break M1.b.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
-global_connect
+place_fill
 check_placement -verbose
 
 # DETAILED ROUTE
@@ -71,17 +68,7 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 
-# Antennas left after routing take diodes in place of fill, then the touched nets are routed again.
-for {set round 1} {$round <= 3 && [check_antennas -report_file $build_dir/7_antennas.rpt]} {incr round} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -ratio_margin 30
-  filler_placement $fill_cells
-  global_connect
-  detailed_route \
-    -output_drc $build_dir/7_route_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-}
+repair_routed_antennas $build_dir/7_antennas.rpt $build_dir/7_route_drc.rpt
 
 # REPORTS
 set violations 0
