@@ -2,7 +2,7 @@
 FLOW_BUILD    ?= build/makalu
 FLOW_RTL      ?= $(or $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null),$(wildcard rtl/*.sv))
 FLOW_THREADS  ?= $(or $(THREADS),4)
-CORE_EDGE     ?= 1715
+CORE_EDGE     ?= 1760
 PLACE_DENSITY ?= 0.60
 FLOW_STAGE    ?= pre-scan
 SYNTH_ABC_SCRIPT ?=

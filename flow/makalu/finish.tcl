@@ -23,7 +23,11 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
-repair_design -slew_margin 10 -cap_margin 10
+# Sign-off read SRAM data pins up to 5% over their slew limit and macro
+# outputs 4% over their load after a repair with 10% margins, so a quarter
+# is kept. Setup is repaired too, where extraction reads it short.
+repair_design -slew_margin 25 -cap_margin 25
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 set touched {}
@@ -48,6 +52,22 @@ set violations 0
 if {[llength $touched]} {
   detailed_route -output_drc $build_dir/8_route_drc.rpt -droute_end_iter 64 -verbose 1
   repair_routed_antennas $build_dir/8_antennas.rpt $build_dir/8_route_drc.rpt
+}
+# Antennas that diodes leave at macro inputs get a buffer beside the macro.
+set antenna_buffers {}
+if {[check_antennas -report_file $build_dir/8_antennas.rpt]} {
+  remove_fillers
+  global_route -start_incremental
+  set antenna_buffers [buffer_macro_antennas $build_dir/8_antennas.rpt sg13g2_buf_2]
+  global_route -end_incremental
+  place_fill
+  if {[llength $antenna_buffers]} {
+    detailed_route -output_drc $build_dir/8_route_drc.rpt -droute_end_iter 64 -verbose 1
+    repair_routed_antennas $build_dir/8_antennas.rpt $build_dir/8_route_drc.rpt
+  }
+}
+puts "FINAL antenna buffers [llength $antenna_buffers]"
+if {[llength $touched] || [llength $antenna_buffers]} {
   set report [open $build_dir/8_route_drc.rpt]
   set violations [regexp -all -line {^violation type} [read $report]]
   close $report

@@ -176,7 +176,54 @@ proc clear_span {side layer other inward_a inward_b along_a along_b spacing} {
   return $best
 }
 
+# A via array between TopMetal1 and TopMetal2 over a box, kept 1.06 um (the
+# TopVia2 space) clear of the vias that pdngen already dropped there where a
+# core stripe meets the ring: overlapping arrays on different grids break
+# TV2.a and TV2.b. The box is split along its long side around them.
 proc add_via_array {swire box} {
+  set clearance 1060
+  lassign $box x1 y1 x2 y2
+  set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+  set blocked {}
+  foreach other [[$swire getNet] getSWires] {
+    foreach via [$other getWires] {
+      if {![$via isVia]} {
+        continue
+      }
+      set grown [list [expr {[$via xMin] - $clearance}] [expr {[$via yMin] - $clearance}] \
+        [expr {[$via xMax] + $clearance}] [expr {[$via yMax] + $clearance}]]
+      if {![boxes_overlap $grown $box]} {
+        continue
+      }
+      if {$horizontal} {
+        lappend blocked [list [lindex $grown 0] [lindex $grown 2]]
+      } else {
+        lappend blocked [list [lindex $grown 1] [lindex $grown 3]]
+      }
+    }
+  }
+  set start [expr {$horizontal ? $x1 : $y1}]
+  set end [expr {$horizontal ? $x2 : $y2}]
+  set placed 0
+  foreach span [concat [lsort -integer -index 0 $blocked] [list [list $end $end]]] {
+    lassign $span low high
+    set stop [expr {min($low, $end)}]
+    if {$stop - $start >= 2000} {
+      if {$horizontal} {
+        add_via_block $swire [list $start $y1 $stop $y2]
+      } else {
+        add_via_block $swire [list $x1 $start $x2 $stop]
+      }
+      incr placed
+    }
+    set start [expr {max($start, $high)}]
+  }
+  if {!$placed} {
+    error "no room for a TopVia2 array in [lmap v $box {expr {$v / 1000.0}}]"
+  }
+}
+
+proc add_via_block {swire box} {
   global via_rule top1 top2 tech block
   lassign $box x1 y1 x2 y2
   set columns [expr {int(([expr {$x2 - $x1}] - 2 * 550 + 1060) / 1960)}]

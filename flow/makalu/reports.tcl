@@ -167,3 +167,84 @@ proc repair_routed_antennas {antenna_report drc_report} {
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   }
 }
+
+# ANTENNAS AT MACRO INPUTS
+# Rows stop 40 um from each macro, so no diode can sit beside a macro's input
+# pin, and a long Metal2 stub on the pin that only an upper layer joins to
+# the rest of the net keeps breaking the ratio after every diode round. A
+# buffer in the nearest row then drives the pin alone, and its output
+# diffusion protects the stub. The buffer is legalized with every other cell
+# locked, and the nets it splits are routed again. Returns the buffers made.
+proc buffer_macro_antennas {antenna_report buffer_cell} {
+  set block [ord::get_db_block]
+  set file [open $antenna_report]
+  set text [read $file]
+  close $file
+  set pins {}
+  foreach {- pin_name} [regexp -all -inline -line {^\s+Pin:\s+(\S+)\s} $text] {
+    lassign [split $pin_name /] inst_name mterm_name
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      lappend pins [$inst findITerm $mterm_name]
+    }
+  }
+  set before [$block getInsts]
+  set made {}
+  set nets {}
+  foreach iterm [lsort -unique $pins] {
+    set inst [$iterm getInst]
+    set macro [$inst getBBox]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    # Out from the nearest macro edge, past the 40 um halo
+    set gaps [list [expr {$x - [$macro xMin]}] [expr {[$macro xMax] - $x}] \
+      [expr {$y - [$macro yMin]}] [expr {[$macro yMax] - $y}]]
+    set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+    set out 42000
+    switch $side {
+      0 {set x [expr {[$macro xMin] - $out}]}
+      1 {set x [expr {[$macro xMax] + $out}]}
+      2 {set y [expr {[$macro yMin] - $out}]}
+      3 {set y [expr {[$macro yMax] + $out}]}
+    }
+    set net [$iterm getNet]
+    set index [llength $made]
+    set name antenna_buffer_$index
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+      -load_pins [list [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name $name -net_name antenna_net_$index
+    # insert_buffer may number the names it is given, so the buffer is
+    # found as the new driver of the macro pin.
+    set new_net [$iterm getNet]
+    foreach buffer_pin [$new_net getITerms] {
+      if {[$buffer_pin isOutputSignal]} {
+        set name [[$buffer_pin getInst] getName]
+      }
+    }
+    lappend made $name
+    lappend nets $net $new_net
+    puts "ANTENNA buffer $name before [$inst getName]/[[$iterm getMTerm] getName] on [$net getName]"
+  }
+  if {![llength $made]} {
+    return {}
+  }
+  set locked {}
+  foreach inst $before {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $made
+}
