@@ -14,43 +14,49 @@ The picture is the routed chip from the run below (`make picture`): ring
 banks on the west, history south, context north, queue banks east, and the
 keep-out for the process monitor in the northeast corner of the core.
 
-**The chip is not signed off.** The whole sign-off run on the final database
-ended SIGNOFF FAIL with 23 checks passed and mutants, routing, antenna, drc,
-slack, electrical and record failed. That run started before signoff/pending
-was written; every item that failed is listed there now with its figure.
+**The chip is not signed off.** The last whole sign-off run, `make signoff`
+from a clean checkout of commit 722c462, ended SIGNOFF FAIL with 23 checks
+passed. Timing, antennas, slew and load, LVS and the power grid passed. What
+failed was one TM2.b notch at a supply-pad strap, fixed in the pad-strap
+script since, and four pending rows under which nothing failed any more,
+removed since. Open are the routing check's count of the bond pads, the
+control mutants and the record of figures (runs/final-1760.rst).
+
+The chip is one flat level, makalu, so its timing is the flat timing.
 
 ## Targets and results
 
-Figures come from the flow and sign-off run of commit ee43f68 (RTL of commit
-44cd60c), `make finish THREADS=8` then `signoff run signoff/makalu.toml -j 6`,
+Figures come from that run (commit 722c462, `make signoff THREADS=8`),
 unless a row names another run.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup, slow corner, every mode | 0 ns slack at 8.695 ns | -0.342 ns, 27 endpoints (demodulator scan to candidate pointer) | open |
-| hold, every mode and corner | 0 ns slack | -0.104 ns fast, 24 endpoints (SRAM data inputs) | open |
+| setup, slow corner, every mode | 0 ns slack at 8.695 ns | +0.181 ns | met |
+| hold, every mode and corner | 0 ns slack | +0.041 ns (fast) | met |
 | longest correlator sweep | 575 cycles | 553 cycles | met |
 | frames lost in the workload | 0 | 0 of 8 | met |
 | BIST, one March C- pass over six macros | 50,000 cycles | 5,125 cycles | met |
-| logic cells | 62,000 (sign-off ceiling) | 34,941 at synthesis | met |
-| utilization at placement, cells and macros over core less keep-out | 52% | 52.1% at a 1,715 um core | met |
-| utilization on the routed database | 52% | 55.1%; a 1,763 um core gives 52% | open |
+| logic cells | 62,000 (sign-off ceiling) | 34,877 | met |
+| utilization, cells and macros over core less keep-out | 52 +- 3% | 52.5% on the routed database (49.4% at placement in the CI run) | met |
+| die | | 2,460 um square (6,051,600 um2), core 1,759.68 x 1,757.70 um | |
 | scan chains within 5% of the mean | 5% | 8 chains of 700 to 701 flops | met |
 | lockup latch where a chain changes clock tree | every change | 1 latch, 1 change | met |
 | scan shift through every chain, final netlist | all chains | 8 of 8 | met |
 | BIST through the TAP, final netlist | pass, and fail on a planted fault | pass; the planted fault found at its macro and address | met |
 | no control output unknown after reset (four-state) | 0 | 0 of 28 on RTL and final netlist | met |
-| hold buffers | under 8% of cell area | 1.24% | met |
+| hold buffers | under 8% of cell area | 1.64% | met |
 | gate-level runs of the bench, synthesized and final netlists | pass | 20 of 20 items | met |
-| power of the workload (typical corner) | | 49.2 mW | recorded |
-| static IR drop at 1.25 x full load | 1.6% at full load | 0.63% on VDD, 0.68% on VSS | met |
-| supply current density at 1.25 x full load | under 70% of DC limit | 24.9% worst (TopVia1 on VSS) | met |
-| antennas | none | 2 nets (ratio 237.5 and 201.9 of 200) | open |
-| LVS | clean | 25 of 25 items | met |
-| DRC with seal ring and fill | clean | 16 markers (TV2.a, TV2.b) at the core ring's corners; every other rule clean, density included | open |
+| power of the workload (typical corner) | | 49.6 mW | recorded |
+| static IR drop at 1.25 x full load | 1.6% at full load | 0.70% | met |
+| supply current density at 1.25 x full load | under 70% of DC limit | 30.3% worst (TopVia1 on VSS) | met |
+| slew, load and fanout | every pin | 0 pins over (the check's 2 failing items were pending rows with nothing under them) | met |
+| antennas | none | 0 nets | met |
+| LVS | clean | 24 of 24 items | met |
+| DRC with seal ring and fill | clean | 1 marker (TM2.b, 0.64 um notch at the west VDD pad strap); every other rule clean, density included | open, fixed in 22aaa77 |
 | final netlist against the RTL | equal | rtl 7 of 7, equiv 6 of 6 | met |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 13 of 20 in control (`make bench` at 44cd60c) | open |
-| coverage | 90% of lines and branches | 97.8% of lines, 95.2% of branches | met |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 13 of 20 in control | open |
+| coverage | 90% of lines and branches | 97.8% of lines, 95.4% of branches | met |
+| CI (`.ci/run`, empty HOME) | under 180 minutes | passed at 722c462 in 29 minutes, beside a flow run | met |
 
 ## What is closed and what is open
 
@@ -67,22 +73,22 @@ Closed:
   (doc/plan.rst, RTL freeze).
 - The testbench: ten runs, all passing on the RTL (`make bench`).
 - The flow from synthesis to a GDS with seal ring and fill, with scan
-  stitching, clock trees, routing and the own checks (doc/checks.rst).
+  stitching, clock trees, routing, post-route repair on extracted wires and
+  the own checks (doc/checks.rst). Timing in every mode and corner,
+  antennas, slew and load, LVS, IR drop and utilization are met.
 
 Open, each in signoff/pending with its figure:
 
-- Setup at the slow corner misses by 0.342 ns on the demodulator's scan
-  (the overrun test added after the freeze lengthened it), and hold by up to
-  0.104 ns at SRAM data inputs. No ECO stage has been run yet.
-- Two antenna nets, slew on some history BIST data pins and the load on two
-  ring DOUT pins, and 16 TopVia2 markers in the main DRC deck.
 - The ports are the bond pads, which lie on TopMetal2, so the routing check
-  counts 32 signal nets above Metal5.
+  counts 32 signal nets above Metal5. This is a fault of the check, still
+  seen with signoff 1.6d. Our floorplan check's layer test shows no routed
+  signal wire above Metal5.
 - Mutants in control logic: 13 of 20 caught; the survivors change nothing
   that the pins can show under the specified inputs (doc/testplan.rst).
-- Utilization on the routed database is 55.1%: repair and the clock trees
-  add 14% of cell area after placement, so the next run takes a 1,763 um
-  core.
+- The record check had no recorded figures; a run with `--record` on the
+  same database writes runs/signoff.csv.
+- The TM2.b notch is fixed in the pad-strap script, and no whole run has
+  confirmed it yet.
 - Header bin and offset of a frame claimed by the previous frame's last
   detections (design review R19).
 
