@@ -85,8 +85,8 @@ Open, each in signoff/pending with its figure:
   signal wire above Metal5.
 - Mutants in control logic: 13 of 20 caught; the survivors change nothing
   that the pins can show under the specified inputs (doc/testplan.rst).
-- The record check had no recorded figures; a run with `--record` on the
-  same database writes runs/signoff.csv.
+- The record check had no recorded figures in that run. A second sign-off
+  run with `--record` on the same database wrote runs/signoff.csv.
 - The TM2.b notch is fixed in the pad-strap script, and no whole run has
   confirmed it yet.
 - Header bin and offset of a frame claimed by the previous frame's last
