@@ -259,9 +259,10 @@ proc overlap {a b} {
 
 # A strap that ends short of a core stripe of its own net by less than the
 # layer's space leaves a notch (TM2.b found one 0.64 um wide at a west VDD
-# pad), so such an end is carried over the stripe. The longer strap must
-# still clear the other net.
-proc join_own_shapes {side layer net other strap spacing} {
+# pad), so such an end is pulled back to the space. Carrying it over the
+# stripe instead made the strap 32.8 um wide, over the 30 um that TopMetal2
+# may reach without a slit (Slt.c.TM2).
+proc clear_own_shapes {side layer net other strap spacing} {
   lassign $strap x1 y1 x2 y2
   set along [expr {$side in {west east} ? {1 3} : {0 2}}]
   set inward [expr {$side in {west east} ? {0 2} : {1 3}}]
@@ -280,24 +281,27 @@ proc join_own_shapes {side layer net other strap spacing} {
       set shape_low [lindex $shape [lindex $along 0]]
       set shape_high [lindex $shape [lindex $along 1]]
       if {$shape_low >= $high && $shape_low - $high < $spacing} {
-        set high [expr {max($high, $shape_high)}]
+        set high [expr {$shape_low - $spacing}]
       } elseif {$shape_high <= $low && $low - $shape_high < $spacing} {
-        set low [expr {min($low, $shape_low)}]
+        set low [expr {$shape_high + $spacing}]
       }
     }
   }
-  set joined [lreplace $strap [lindex $along 0] [lindex $along 0] $low]
-  set joined [lreplace $joined [lindex $along 1] [lindex $along 1] $high]
-  lassign $joined x1 y1 x2 y2
+  if {$high - $low < 10000} {
+    error "no room for a supply strap between [expr {$low / 1000.0}] and [expr {$high / 1000.0}] um"
+  }
+  set cleared [lreplace $strap [lindex $along 0] [lindex $along 0] $low]
+  set cleared [lreplace $cleared [lindex $along 1] [lindex $along 1] $high]
+  lassign $cleared x1 y1 x2 y2
   set grown [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
   foreach swire [$other getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $layer && [boxes_overlap [box_of $box] $grown]} {
-        error "supply strap [lmap v $joined {expr {$v / 1000.0}}] comes within [expr {$spacing / 1000.0}] um of [$other getName]"
+        error "supply strap [lmap v $cleared {expr {$v / 1000.0}}] comes within [expr {$spacing / 1000.0}] um of [$other getName]"
       }
     }
   }
-  return $joined
+  return $cleared
 }
 
 set nets [dict create VDD [$block findNet VDD] VSS [$block findNet VSS]]
@@ -324,7 +328,7 @@ foreach inst [$block getInsts] {
     # TopMetal2 from the pad's vdd shape to the ring
     set from [pad_depth $inst $side 141.5]
     lassign [clear_span $side $top2 $other $from $ring_far [expr {$middle - 15000}] [expr {$middle + 15000}] 2000] low high
-    set strap [join_own_shapes $side $top2 $net $other [side_box $side $from $ring_far $low $high] 2000]
+    set strap [clear_own_shapes $side $top2 $net $other [side_box $side $from $ring_far $low $high] 2000]
     odb::dbSBox_create $swire $top2 {*}$strap STRIPE
     if {$side in {west east}} {
       add_via_array $swire [overlap $strap $ring]
@@ -333,7 +337,7 @@ foreach inst [$block getInsts] {
     # TopMetal1 from the pad's vss rail, under the VDD ring, to the VSS ring
     set from [pad_depth $inst $side 160.0]
     lassign [clear_span $side $top1 $other $from $ring_far [expr {$middle - 15000}] [expr {$middle + 15000}] 1640] low high
-    set strap [join_own_shapes $side $top1 $net $other [side_box $side $from $ring_far $low $high] 1640]
+    set strap [clear_own_shapes $side $top1 $net $other [side_box $side $from $ring_far $low $high] 1640]
     odb::dbSBox_create $swire $top1 {*}$strap STRIPE
     add_via_array $swire [overlap $strap $ring]
   } else {
@@ -344,8 +348,8 @@ foreach inst [$block getInsts] {
     set hop_end [expr {$outer_near + $step}]
     set hop_start [expr {$hop_end + 3 * $step}]
     lassign [clear_span $side $top2 $other $hop_start $ring_far [expr {$middle - 15000}] [expr {$middle + 15000}] 2000] low high
-    set lower [join_own_shapes $side $top1 $net $other [side_box $side $from $hop_end $low $high] 1640]
-    set upper [join_own_shapes $side $top2 $net $other [side_box $side $hop_start $ring_far $low $high] 2000]
+    set lower [clear_own_shapes $side $top1 $net $other [side_box $side $from $hop_end $low $high] 1640]
+    set upper [clear_own_shapes $side $top2 $net $other [side_box $side $hop_start $ring_far $low $high] 2000]
     odb::dbSBox_create $swire $top1 {*}$lower STRIPE
     odb::dbSBox_create $swire $top2 {*}$upper STRIPE
     add_via_array $swire [overlap $lower $upper]
