@@ -134,3 +134,73 @@ The sign-off run's check lines::
   OPEN  record       0 of 1 items passed, 0 s
   SIGNOFF FAIL makalu (not signed off): 23 passed; failed: antenna, drc, slack, electrical;
     open: mutants, routing, record; not applicable: frozen, rebuilt, levels, faults
+
+Second run, commit 22aaa77
+--------------------------
+
+A clean clone of commit 22aaa77, whose pad-strap script carried a strap's
+end over a core stripe of its own net and whose pending list had lost the
+rows with nothing under them, ran the same ``make signoff THREADS=8`` from
+12:02 to 14:11. The changed strap moved global routing a little: one
+antenna net at a macro input was left after the diodes, and the final stage
+placed one buffer beside the macro for it, which cleared it.
+
+Tool lines::
+
+  ROUTE drc_violations 0 antenna_nets 1 diodes 271
+  FINAL antenna buffers 1
+  FINAL setup_slow_wns_ns 0.191 setup_slow_tns_ns 0.000 hold_slow_ns 0.176 hold_fast_ns 0.051 hold_fast_tns_ns 0.000
+  FINAL cell_area_um2 786301 antenna_nets 0 hold_buffers 786 hold_buffer_area_um2 12835 hold_buffer_pct 1.63
+  fail rule/Slt.c.TM2: 1 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (310.45, 614.42) in makalu
+  SIGNOFF FAIL makalu (not signed off): 26 passed; failed: drc; open: mutants, routing, record
+
+The notch was gone, but the strap, 30 um wide before, was now 32.84 um
+wide where it covered the stripe, over the 30 um that TopMetal2 may reach
+without a slit. The script now pulls such an end back to the layer's space
+instead (commit 66a5d8e), which leaves the strap 28.64 um wide and a subset
+of the first run's shape. The same query of the supply shapes found no gap
+under the space and no shape over 30 um on the new pdn database, against
+the one gap of the first run and the 32.84 um strap of the second. A
+whole run on that commit has not finished at the time of writing.
+
+The record check had no row in runs/signoff.csv in this run, because the
+file was written by a run with ``--record`` on the first run's database
+while this run was going. Our own checks all passed (hold buffers 786
+cells, 1.63% of cell area; current density 30.3% worst). Check lines::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 6 s
+  PASS  structure    7 of 7 items passed, 18 s
+  PASS  antenna      1 of 1 items passed, 61 s
+  PASS  placement    3 of 3 items passed, 79 s
+  PASS  bench        15 of 15 items passed, 98 s
+  PASS  crossings    22 of 22 items passed, 100 s
+  PASS  equiv        6 of 6 items passed, 115 s
+  PASS  grid         11 of 11 items passed, 128 s
+  PASS  coverage     3 of 3 items passed, 181 s
+  PASS  parasitics   3 of 3 items passed, 222 s
+  PASS  electrical   37 of 37 items passed, 226 s
+  PASS  slack        78 of 78 items passed, 229 s
+  PASS  corners      18 of 18 items passed, 229 s
+  PASS  constrained  33 of 33 items passed, 353 s
+  PASS  clocks       35 of 35 items passed, 362 s
+  PASS  sdc          44 of 44 items passed, 364 s
+  PASS  exceptions   3 of 3 items passed, 365 s
+  PASS  macros       15 of 15 items passed, 437 s
+  OPEN  routing      5 of 6 items passed, 440 s
+  PASS  power        5 of 5 items passed, 728 s
+  PASS  ir           2 of 2 items passed, 805 s
+  PASS  lvs          24 of 24 items passed, 807 s
+  PASS  rtl          7 of 7 items passed, 1930 s
+  FAIL  drc          3 of 4 items passed, 2127 s
+  PASS  gatesim      20 of 20 items passed, 2236 s
+  OPEN  mutants      1 of 2 items passed, 2408 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  OPEN  record       0 of 1 items passed, 0 s
+  SIGNOFF FAIL makalu (not signed off): 26 passed; failed: drc;
+    open: mutants, routing, record; not applicable: frozen, rebuilt, levels, faults
