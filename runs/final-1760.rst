@@ -160,8 +160,8 @@ without a slit. The script now pulls such an end back to the layer's space
 instead (commit 66a5d8e), which leaves the strap 28.64 um wide and a subset
 of the first run's shape. The same query of the supply shapes found no gap
 under the space and no shape over 30 um on the new pdn database, against
-the one gap of the first run and the 32.84 um strap of the second. A
-whole run on that commit has not finished at the time of writing.
+the one gap of the first run and the 32.84 um strap of the second. The
+third run below confirmed it.
 
 The record check had no row in runs/signoff.csv in this run, because the
 file was written by a run with ``--record`` on the first run's database
@@ -204,3 +204,58 @@ cells, 1.63% of cell area; current density 30.3% worst). Check lines::
   OPEN  record       0 of 1 items passed, 0 s
   SIGNOFF FAIL makalu (not signed off): 26 passed; failed: drc;
     open: mutants, routing, record; not applicable: frozen, rebuilt, levels, faults
+
+Third run, commit 66a5d8e
+-------------------------
+
+A clean clone of commit 66a5d8e, which pulls a pad strap back to the
+layer's space from a core stripe of its own net, ran ``make signoff
+THREADS=8`` from 14:12 to about 15:50. The routed database came out as in
+the first run (same slack, cell area and hold buffers to the unit). DRC
+passed with no marker, and the record check passed against the figures
+recorded from the first run. The verdict was SIGNOFF OPEN, so every item
+that is not met stands in signoff/pending, and ``make signoff`` exited 0.
+
+Tool lines::
+
+  FINAL setup_slow_wns_ns 0.181 setup_slow_tns_ns 0.000 hold_slow_ns 0.177 hold_fast_ns 0.041 hold_fast_tns_ns 0.000
+  FINAL cell_area_um2 786359 antenna_nets 0 hold_buffers 791 hold_buffer_area_um2 12917 hold_buffer_pct 1.64
+
+Check lines::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 6 s
+  PASS  structure    7 of 7 items passed, 15 s
+  PASS  bench        15 of 15 items passed, 37 s
+  PASS  equiv        6 of 6 items passed, 91 s
+  PASS  placement    3 of 3 items passed, 92 s
+  PASS  crossings    22 of 22 items passed, 92 s
+  PASS  antenna      1 of 1 items passed, 109 s
+  PASS  grid         11 of 11 items passed, 145 s
+  PASS  parasitics   3 of 3 items passed, 160 s
+  PASS  electrical   37 of 37 items passed, 169 s
+  PASS  coverage     3 of 3 items passed, 170 s
+  PASS  corners      18 of 18 items passed, 170 s
+  PASS  slack        78 of 78 items passed, 171 s
+  PASS  constrained  33 of 33 items passed, 356 s
+  PASS  clocks       35 of 35 items passed, 357 s
+  PASS  sdc          44 of 44 items passed, 357 s
+  PASS  exceptions   3 of 3 items passed, 359 s
+  OPEN  routing      5 of 6 items passed, 435 s
+  PASS  macros       15 of 15 items passed, 529 s
+  PASS  power        5 of 5 items passed, 657 s
+  PASS  ir           2 of 2 items passed, 814 s
+  PASS  lvs          24 of 24 items passed, 977 s
+  PASS  rtl          7 of 7 items passed, 2060 s
+  PASS  drc          3 of 3 items passed, 2262 s
+  PASS  gatesim      20 of 20 items passed, 2403 s
+  OPEN  mutants      1 of 2 items passed, 2553 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF OPEN makalu (not signed off): 28 passed; open: mutants, routing;
+    not applicable: frozen, rebuilt, levels, faults

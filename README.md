@@ -15,25 +15,22 @@ banks on the west, history south, context north, queue banks east, and the
 keep-out for the process monitor in the northeast corner of the core.
 
 **The chip is not signed off.** The last whole sign-off run, `make signoff`
-from a clean checkout of commit 22aaa77, ended SIGNOFF FAIL with 26 checks
-passed. Timing in every mode and corner, antennas, slew and load, LVS, the
-power grid and the IR drop passed. What failed was one DRC marker: the
-strap from the west VDD pad was 32.84 um wide on TopMetal2, over the 30 um
-allowed without a slit. Commit 66a5d8e corrects the strap, and no whole run
-has confirmed that yet. Open are the routing check's count of the bond
-pads, the control mutants and the record of figures (runs/final-1760.rst).
+from a clean checkout of commit 66a5d8e, ended SIGNOFF OPEN with 28 checks
+passed, DRC with seal ring and fill among them. Two items stay open, both
+in signoff/pending: the routing check's count of the bond pads, a fault of
+the check, and the control mutants (runs/final-1760.rst).
 
 The chip is one flat level, makalu, so its timing is the flat timing.
 
 ## Targets and results
 
-Figures come from that run (commit 22aaa77, `make signoff THREADS=8`),
+Figures come from that run (commit 66a5d8e, `make signoff THREADS=8`),
 unless a row names another run.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup, slow corner, every mode | 0 ns slack at 8.695 ns | +0.191 ns | met |
-| hold, every mode and corner | 0 ns slack | +0.051 ns (fast) | met |
+| setup, slow corner, every mode | 0 ns slack at 8.695 ns | +0.181 ns | met |
+| hold, every mode and corner | 0 ns slack | +0.041 ns (fast) | met |
 | longest correlator sweep | 575 cycles | 553 cycles | met |
 | frames lost in the workload | 0 | 0 of 8 | met |
 | BIST, one March C- pass over six macros | 50,000 cycles | 5,125 cycles | met |
@@ -45,15 +42,15 @@ unless a row names another run.
 | scan shift through every chain, final netlist | all chains | 8 of 8 | met |
 | BIST through the TAP, final netlist | pass, and fail on a planted fault | pass; the planted fault found at its macro and address | met |
 | no control output unknown after reset (four-state) | 0 | 0 of 28 on RTL and final netlist | met |
-| hold buffers | under 8% of cell area | 1.63% | met |
+| hold buffers | under 8% of cell area | 1.64% | met |
 | gate-level runs of the bench, synthesized and final netlists | pass | 20 of 20 items | met |
 | power of the workload (typical corner) | | 49.6 mW | recorded |
-| static IR drop at 1.25 x full load | 1.6% at full load | 0.71% | met |
+| static IR drop at 1.25 x full load | 1.6% at full load | 0.70% | met |
 | supply current density at 1.25 x full load | under 70% of DC limit | 30.3% worst (TopVia1 on VSS) | met |
 | slew, load and fanout | every pin | 0 pins over (the check's 2 failing items were pending rows with nothing under them) | met |
-| antennas | none | 0 nets, one of them after a buffer beside its macro | met |
+| antennas | none | 0 nets | met |
 | LVS | clean | 24 of 24 items | met |
-| DRC with seal ring and fill | clean | 1 marker (Slt.c.TM2, the west VDD pad strap 32.84 um wide); every other rule clean, density included. The run of 722c462 had one TM2.b notch at the same strap instead | open, corrected in 66a5d8e |
+| DRC with seal ring and fill | clean | 0 markers, density included | met |
 | final netlist against the RTL | equal | rtl 7 of 7, equiv 6 of 6 | met |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 13 of 20 in control | open |
 | coverage | 90% of lines and branches | 97.8% of lines, 95.4% of branches | met |
@@ -86,10 +83,6 @@ Open, each in signoff/pending with its figure:
   signal wire above Metal5.
 - Mutants in control logic: 13 of 20 caught; the survivors change nothing
   that the pins can show under the specified inputs (doc/testplan.rst).
-- The record check had no recorded figures in that run. A sign-off run
-  with `--record` on the database of 722c462 wrote runs/signoff.csv since.
-- The pad-strap correction of 66a5d8e has been checked on the supply
-  shapes of its pdn database only; no whole run has confirmed it yet.
 - Header bin and offset of a frame claimed by the previous frame's last
   detections (design review R19).
 
