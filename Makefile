@@ -3,8 +3,9 @@ THREADS ?= 4
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 FLOW_THREADS_CI ?= 8
+BENCH_THREADS_CI ?= 6
 
-.PHONY: all test bench mutants coverage model cases check-model check-bad early picture signoff final-checks clean
+.PHONY: all test bench-ci flow-ci bench mutants coverage model cases check-model check-bad early picture signoff final-checks clean
 
 all: test
 
@@ -12,8 +13,15 @@ all: test
 -include flow/checks.mk
 
 # CI
-# The README's test command. Each step fails the run on its own.
-test: check-model bench
+# The README's test command. Each step fails the run on its own. The bench
+# and the flow share nothing, so they run side by side.
+test: check-model
+	$(MAKE) -j2 --output-sync=target bench-ci flow-ci
+
+bench-ci:
+	$(MAKE) bench THREADS=$(BENCH_THREADS_CI)
+
+flow-ci:
 	$(MAKE) scan THREADS=$(FLOW_THREADS_CI)
 	$(MAKE) check-scan
 	$(MAKE) check-bad

@@ -103,7 +103,8 @@ needs that run.
      - Ownership is a clk-domain flop that rst_n clears and only a
        synchronized TAP start sets.
      - Bench run bist: BIST, rst_n, then reception. The four-state reset
-       simulation on the final netlist is open.
+       simulation (make reset-xcheck) finds no control output unknown, on
+       the RTL and on the final netlist of each whole run.
    * - R11
      - medium
      - Macros keep their contents through rst_n, so the first 64 ticks

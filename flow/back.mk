@@ -8,10 +8,11 @@ KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH)
 VIEW_CORNERS = slow typ fast
 
-.PHONY: cts route finish views
+.PHONY: cts route eco finish views
 
 cts: $(FLOW_BUILD)/6_cts.odb
 route: $(FLOW_BUILD)/7_route.odb
+eco: $(FLOW_BUILD)/7_eco.odb
 finish: $(FLOW_BUILD)/8_final.gds
 views: $(VIEWS_DIR)/makalu.gds $(VIEWS_DIR)/makalu.lef $(VIEWS_DIR)/makalu.v $(VIEWS_DIR)/makalu.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/makalu_$(corner).lib $(VIEWS_DIR)/makalu_$(corner).spef)
@@ -31,9 +32,18 @@ $(FLOW_BUILD)/6_cts.odb: $(CTS_INPUT) flow/makalu/cts.tcl flow/makalu/reports.tc
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_cts.odb flow/makalu/route.tcl flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
 	$(call run_stage,route,$(BACK_ENV) $(OPENROAD) flow/makalu/route.tcl,$(FLOW_BUILD)/7_route.log,^(ROUTE|CHECK))
 
-# The routed database is extracted in a session of its own for the last hold repair.
-$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_route.odb flow/makalu/extract.tcl flow/makalu/finish.tcl flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
+# The routed database is extracted in a session of its own, for the ECO stage.
+$(FLOW_BUILD)/7_route_slow.spef: $(FLOW_BUILD)/7_route.odb flow/makalu/extract.tcl flow/makalu/reports.tcl $(FLOW_SETUP)
 	$(call run_stage,extract,$(BACK_ENV) $(OPENROAD) flow/makalu/extract.tcl,$(FLOW_BUILD)/7_extract.log,^EXTRACT)
+
+$(FLOW_BUILD)/7_route_typ.spef $(FLOW_BUILD)/7_route_fast.spef: $(FLOW_BUILD)/7_route_slow.spef
+
+# Post-route repair on extracted wires
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/7_route_slow.spef flow/makalu/eco.tcl \
+	flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	$(call run_stage,eco,$(BACK_ENV) $(OPENROAD) flow/makalu/eco.tcl,$(FLOW_BUILD)/7_eco.log,^(ECO|CHECK))
+
+$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_eco.odb flow/makalu/finish.tcl flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
 	$(call run_stage,finish,$(BACK_ENV) $(OPENROAD) flow/makalu/finish.tcl,$(FLOW_BUILD)/8_final.log,^(FINAL|CHECK))
 
 # The seal ring and fill are added to the streamed layout in the design's own top cell.

@@ -16,7 +16,7 @@ OPENROAD   = openroad -no_init -exit -threads $(FLOW_THREADS)
 .PHONY: synth floorplan pdn place check-floorplan
 
 # A stage reruns when a variable it reads changes, not only its files.
-FLOW_GOALS = synth floorplan pdn place check-floorplan scan check-scan scan-shift cts route finish views $(FLOW_BUILD)/%
+FLOW_GOALS = synth floorplan pdn place check-floorplan scan check-scan scan-shift cts route eco finish views $(FLOW_BUILD)/%
 ifneq ($(filter $(FLOW_GOALS),$(MAKECMDGOALS)),)
 flow_stamp = $(shell mkdir -p $(FLOW_BUILD) && (echo '$(2)' | cmp -s - $(FLOW_BUILD)/$(1).vars || echo '$(2)' > $(FLOW_BUILD)/$(1).vars))
 $(call flow_stamp,synth,$(FLOW_RTL) $(SYNTH_ABC_SCRIPT))

@@ -1,0 +1,136 @@
+source flow/makalu/setup.tcl
+source flow/lib/openroad.tcl
+source flow/makalu/reports.tcl
+
+set input [setting ECO_INPUT $build_dir/7_route.odb]
+set output [setting ECO_OUTPUT $build_dir/7_eco.odb]
+set spef [setting ECO_SPEF [file rootname $input]]
+load_stage $input constraints/flow.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# EXTRACTED WIRES
+foreach corner $corners {
+  read_spef -corner $corner ${spef}_$corner.spef
+}
+time_shift_hold
+report_corners eco_before
+
+# Snapshot of every instance, so that the stage can say what it changed
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# POST-ROUTE REPAIR
+# Extraction reads hold at the SRAM inputs up to 0.1 ns worse than global
+# routing did, and a few SRAM pins just over their slew and capacitance
+# limits. Sign-off read SRAM data pins up to 5% over their slew limit and
+# macro outputs 4% over their load after a repair with 10% margins, so a
+# quarter is kept. New buffers take the place of fill.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 25
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+
+# Nets of every new, resized or moved cell are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend touched [$net getName]
+  }
+}
+global_route -end_incremental
+place_fill
+set touched [lsort -unique $touched]
+if {[llength $touched]} {
+  detailed_route -output_drc $build_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  repair_routed_antennas $build_dir/7_eco_antennas.rpt $build_dir/7_eco_drc.rpt
+}
+
+# MACRO INPUT ANTENNAS
+# Antennas that diodes leave at macro inputs get a buffer beside the macro.
+set antenna_buffers {}
+if {[check_antennas -report_file $build_dir/7_eco_antennas.rpt]} {
+  remove_fillers
+  global_route -start_incremental
+  set antenna_buffers [buffer_macro_antennas $build_dir/7_eco_antennas.rpt sg13g2_buf_2]
+  global_route -end_incremental
+  place_fill
+  if {[llength $antenna_buffers]} {
+    detailed_route -output_drc $build_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    repair_routed_antennas $build_dir/7_eco_antennas.rpt $build_dir/7_eco_drc.rpt
+  }
+}
+
+# CHANGES
+set added {}
+set resized {}
+set moved {}
+set after [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_fill} $master]} {
+    continue
+  }
+  set name [$inst getName]
+  dict set after $name 1
+  if {![dict exists $before $name]} {
+    lappend added "$name $master"
+  } elseif {[lindex [dict get $before $name] 0] ne $master} {
+    lappend resized "$name [lindex [dict get $before $name] 0] $master"
+  } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    lappend moved $name
+  }
+}
+set removed {}
+dict for {name value} $before {
+  if {![dict exists $after $name] && ![regexp {^sg13g2_fill} [lindex $value 0]]} {
+    lappend removed "$name [lindex $value 0]"
+  }
+}
+set file [open $build_dir/7_eco_changes.txt w]
+foreach {kind list} [list added $added resized $resized moved $moved removed $removed] {
+  foreach line $list {
+    puts $file "$kind $line"
+  }
+}
+close $file
+set kinds [dict create]
+foreach line $added {
+  dict incr kinds [lindex $line 1]
+}
+puts "ECO added [llength $added] ([join [lmap {master count} $kinds {string cat $master " " $count}] {, }])"
+puts "ECO resized [llength $resized] moved [llength $moved] removed [llength $removed] antenna_buffers [llength $antenna_buffers]"
+
+set violations 0
+if {[llength $touched] || [llength $antenna_buffers]} {
+  set report [open $build_dir/7_eco_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+set antennas [check_antennas -report_file $build_dir/7_eco_antennas.rpt]
+puts "ECO rerouted_nets [llength $touched] drc_violations $violations antenna_nets $antennas"
+
+# CHECKS
+global_connect
+check_placement -verbose
+check_supply
+check_macros
+save_stage $output
+write_def [file rootname $output].def
