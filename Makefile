@@ -4,7 +4,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 FLOW_THREADS_CI ?= 8
 
-.PHONY: all test bench mutants coverage model cases check-model check-bad early picture signoff final-checks clean
+.PHONY: all test bench queue-bench queue-bench-bad mutants coverage model cases check-model check-bad early picture signoff final-checks clean
 
 all: test
 
@@ -13,7 +13,7 @@ all: test
 
 # CI
 # The README's test command. Each step fails the run on its own.
-test: check-model bench
+test: check-model queue-bench queue-bench-bad bench
 	$(MAKE) scan THREADS=$(FLOW_THREADS_CI)
 	$(MAKE) check-scan
 	$(MAKE) check-bad
@@ -22,6 +22,41 @@ test: check-model bench
 # RTL AND BENCH
 bench:
 	$(SIGNOFF) run signoff/makalu.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
+
+# FRAME QUEUE UNIT BENCH
+# Icarus with the kit's models of the clock gate and the two-port SRAM. The
+# run passes only on the bench's own PASS line.
+QUEUE_BUILD  = build/queue
+KIT_MODELS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+QUEUE_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+QUEUE_BENCH  = tests/queue/frame_queue_tb.sv rtl/clock_gate.sv rtl/sram_2p_512x32.sv
+
+queue-bench:
+	@mkdir -p $(QUEUE_BUILD)/good
+	iverilog -g2012 -DFUNCTIONAL -s frame_queue_tb -o $(QUEUE_BUILD)/good/bench.vvp \
+	  $(QUEUE_BENCH) rtl/frame_queue.sv $(QUEUE_MODELS) 2> $(QUEUE_BUILD)/good/compile.log \
+	  || { grep -v 'sorry: ifnone' $(QUEUE_BUILD)/good/compile.log; false; }
+	vvp -n $(QUEUE_BUILD)/good/bench.vvp > $(QUEUE_BUILD)/good/bench.log 2>&1; status=$$?; \
+	  cat $(QUEUE_BUILD)/good/bench.log; test $$status = 0
+	grep -q '^QUEUE BENCH PASS$$' $(QUEUE_BUILD)/good/bench.log
+	! grep -q 'FAIL' $(QUEUE_BUILD)/good/bench.log
+
+# The commit engine leaves ROOM at once, so the eighth record is copied over
+# the first before the host has read it.
+queue-bench-bad:
+	@mkdir -p $(QUEUE_BUILD)/bad
+	sed -e "s/if (10'(record_words) <= free_words) begin/if (1'b1) begin/" rtl/frame_queue.sv \
+	  > $(QUEUE_BUILD)/bad/frame_queue.sv
+	! cmp -s rtl/frame_queue.sv $(QUEUE_BUILD)/bad/frame_queue.sv
+	iverilog -g2012 -DFUNCTIONAL -s frame_queue_tb -o $(QUEUE_BUILD)/bad/bench.vvp \
+	  $(QUEUE_BENCH) $(QUEUE_BUILD)/bad/frame_queue.sv $(QUEUE_MODELS) 2> $(QUEUE_BUILD)/bad/compile.log \
+	  || { grep -v 'sorry: ifnone' $(QUEUE_BUILD)/bad/compile.log; false; }
+	vvp -n $(QUEUE_BUILD)/bad/bench.vvp > $(QUEUE_BUILD)/bad/bench.log 2>&1; cat $(QUEUE_BUILD)/bad/bench.log
+	grep -q '^QUEUE BENCH FAIL .*overwrites a visible word' $(QUEUE_BUILD)/bad/bench.log
+	! grep -q 'QUEUE BENCH PASS' $(QUEUE_BUILD)/bad/bench.log
 
 mutants:
 	$(SIGNOFF) run signoff/makalu.toml --only mutants --out build/signoff/mutants -j $(THREADS)
