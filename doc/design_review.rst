@@ -58,11 +58,13 @@ needs that run.
        512, and dropping one loses a frame while the host is reading.
      - The commit waits for room. The frame stays in staging and its
        context stays busy.
-     - Open: eight maximum-length frames follow one another on air for
-       170 ms, too long for the bench. A unit bench of the frame queue,
-       which is not kept in the repository, filled the FIFO with seven such
-       records and saw the eighth commit wait until the host had read 68
-       bytes.
+     - Unit bench of the frame queue (make queue-bench, run at 04d0dff).
+       Seven such records left 462 words visible, and the eighth commit
+       stayed pending with its context busy through 2,000 cycles without a
+       host read. Room came once the host had read 64 bytes (16 words), and
+       the commit was done 67 cycles later, at 65 bytes. All 15 records read
+       back byte for byte. Eight such frames on air take 170 ms and are not
+       run at the top level.
    * - R6
      - high
      - On the ring and queue macros, turned R90 and R270, the Metal4 supply

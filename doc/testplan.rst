@@ -196,6 +196,56 @@ frame's context has been released. The tag keeps that bin because the
 frame's own detections lie more than 2 bins from it, so the frames are
 demodulated 36 kHz off and still received. The case expects the model's bins.
 
+Frame queue unit bench
+----------------------
+
+The R5 case needs eight frames of 256 bytes queued together, which the
+top-level bench cannot reach in its time. tests/queue/frame_queue_tb.sv
+therefore drives the frame queue alone, in Icarus with the kit's models of
+the clock gate and the two-port SRAM (`make queue-bench`, a few seconds). It
+is written from the frame queue section of the host side and test logic
+note, and plays both the demodulator and the host:
+
+- Eight frames of 256 stored bytes end in eight consecutive cycles, each
+  commit in the cycle of its frame's last staging write. Seven records fill
+  462 of the 512 words, so the eighth (66 words) must wait.
+- The seven released contexts take frames of 1, 2, 3, 127, 128, 253 and 255
+  bytes over staging that still holds nonzero bytes of the first frames, so
+  the padding is checked. Their commits queue behind the waiting one, and no
+  commit may be done during 2,000 cycles without a host read.
+- The host then reads every record at one byte every 46 cycles (20 MHz
+  SPI). While the second byte of a word is out it reads the word after the
+  head with fifo_rd_next, and it pops after the fourth byte.
+
+Every cycle the bench checks that fifo_words follows commits and pops
+exactly, that commit_done comes in commit order, equals frame_pulse and
+finds room for its whole record, and that once the oldest commit has room,
+its commit_done comes within W + 3 cycles of the latest of its request, the
+previous commit_done and the room. It also watches the FIFO's write port
+inside the unit: every write must go to the next word behind the visible
+ones, and none to a visible word. Every byte the host reads must equal the
+byte written, header words and padding included, and all 15 records must
+arrive.
+
+The run at 04d0dff (seed 5) printed:
+
+=====================================  ==========
+figure                                 value
+=====================================  ==========
+visible words while the eighth waits   462
+host bytes read when room came         64
+host bytes read at the eighth commit   65
+cycles from room to commit_done        67
+eighth commit_valid to commit_done     6,293
+records / bytes compared               15 / 2,948
+=====================================  ==========
+
+`make queue-bench-bad` runs the bench on a copy of the frame queue whose
+engine leaves ROOM at once, and passes only if the bench fails with a write
+over a visible word. At 04d0dff it stopped with "FIFO write to word 0
+overwrites a visible word (head 0, 462 visible)". Both targets are part of
+`make test`.
+
 Not covered
 -----------
 
@@ -203,7 +253,8 @@ Not covered
 - R5 needs eight frames of 256 bytes queued together. Frames whose data
   overlap cannot all be received, so they must follow each other, which is
   at least 170 ms on air and about 50 s of simulation. The maxlen run checks
-  one such frame, and the queue's wait for room is not exercised.
+  one such frame, and the queue's wait for room is exercised only by the
+  frame queue unit bench.
 - The FIFO_WORDS_HI snapshot needs 256 or more words in the queue and is not
   exercised. The TICK and SWEEP snapshots are.
 - A counter clear and an event in the same clk cycle cannot be aligned from
