@@ -251,7 +251,7 @@ module frame_queue_tb;
   int written = 0;
   int last_done = 0;
   int room_cycle = -1;
-  int deadline;
+  int due;
   logic [8:0] write_offset;
 
   // Figures of the eighth commit
@@ -300,8 +300,8 @@ module frame_queue_tb;
         fail("commit_done and frame_pulse differ");
       end
 
-      // Pending head: once it has room, its commit_done is due W + 3 cycles
-      // after the latest of its request, the previous commit and the room.
+      // Oldest commit: IDLE follows its request or the previous DONE, ROOM
+      // holds until the record fits, then W COPY cycles and DONE.
       if (request_ctx.size() != 0) begin
         if (room_cycle < 0 && fifo_words + request_words[0] <= FIFO_WORDS) begin
           room_cycle = cycle;
@@ -311,13 +311,13 @@ module frame_queue_tb;
           end
         end
         if (room_cycle >= 0) begin
-          deadline = request_cycle[0];
-          if (last_done > deadline) deadline = last_done;
-          if (room_cycle > deadline) deadline = room_cycle;
-          deadline += request_words[0] + 3;
-          if (cycle > deadline) begin
-            fail($sformatf("commit of context %0d not done by cycle %0d although the FIFO has room",
-                           request_ctx[0], deadline));
+          due = (last_done > request_cycle[0] ? last_done : request_cycle[0]) + request_words[0] + 3;
+          if (room_cycle + request_words[0] + 1 > due) due = room_cycle + request_words[0] + 1;
+          if (commit_done && cycle != due) begin
+            fail($sformatf("commit of context %0d done, due at cycle %0d", request_ctx[0], due));
+          end
+          if (!commit_done && cycle >= due) begin
+            fail($sformatf("commit of context %0d not done, due at cycle %0d", request_ctx[0], due));
           end
         end
       end
