@@ -58,7 +58,7 @@ needs that run.
        512, and dropping one loses a frame while the host is reading.
      - The commit waits for room. The frame stays in staging and its
        context stays busy.
-     - Unit bench of the frame queue (make queue-bench, run at 04d0dff).
+     - Unit bench of the frame queue (make queue-bench, run at aa55434).
        Seven such records left 462 words visible, and the eighth commit
        stayed pending with its context busy through 2,000 cycles without a
        host read. Room came once the host had read 64 bytes (16 words), and

@@ -219,15 +219,17 @@ note, and plays both the demodulator and the host:
 
 Every cycle the bench checks that fifo_words follows commits and pops
 exactly, that commit_done comes in commit order, equals frame_pulse and
-finds room for its whole record, and that once the oldest commit has room,
-its commit_done comes within W + 3 cycles of the latest of its request, the
-previous commit_done and the room. It also watches the FIFO's write port
-inside the unit: every write must go to the next word behind the visible
-ones, and none to a visible word. Every byte the host reads must equal the
-byte written, header words and padding included, and all 15 records must
-arrive.
+finds room for its whole record. Each commit_done must come in exactly the
+cycle that the engine's state table gives: W + 3 cycles after its request or
+the previous commit_done, whichever is later, or W + 1 cycles after the first
+cycle in which its record fits, if that is later still. The bench also
+watches the FIFO's write port inside the unit. Every write must go to the
+next word behind the visible ones, and none to a visible word. Every byte
+the host reads must equal the byte written, header words and padding
+included, and all 15 records must arrive. The seed is 5 unless +seed= gives
+another, and seeds 1, 2 and 77 also passed.
 
-The run at 04d0dff (seed 5) printed:
+The run at aa55434 (seed 5) printed:
 
 =====================================  ==========
 figure                                 value
@@ -242,7 +244,7 @@ records / bytes compared               15 / 2,948
 
 `make queue-bench-bad` runs the bench on a copy of the frame queue whose
 engine leaves ROOM at once, and passes only if the bench fails with a write
-over a visible word. At 04d0dff it stopped with "FIFO write to word 0
+over a visible word. At aa55434 it stopped with "FIFO write to word 0
 overwrites a visible word (head 0, 462 visible)". Both targets are part of
 `make test`.
 
