@@ -49,6 +49,7 @@ class Burst:
     rate_error_ppm: float = 0.0
     corrupt_block: int | None = None
     payload_seed: int | None = None  # frames with one seed carry the same bytes
+    cut_chips: int | None = None  # chips sent; the rest of the frame never goes on air
 
 
 @dataclass
@@ -72,6 +73,8 @@ class Case:
     sweep_claims: int = 1  # claims that the model must show in one sweep
     clamped: int = 0  # claims, from the first, that come before 72 words are written and replay from 0
     c_only: bool = False  # the frame is detected by the C template alone
+    full_load: tuple | None = None  # first and last tick that must end with every context busy
+    model_headers: bool = False  # header fields of the records from the receiver model
     notes: list = field(default_factory=list)
 
 
@@ -95,6 +98,11 @@ def build(burst, rng):
             chips[first:first + 6] = 0
             transmission = wmbus.Transmission(transmission.mode, transmission.stored, transmission.raw,
                                               chips, transmission.sync_end, transmission.data_start)
+            spec.corrupt_block = -1
+        if burst.cut_chips is not None:
+            transmission = wmbus.Transmission(transmission.mode, transmission.stored, transmission.raw,
+                                              transmission.chips[:burst.cut_chips], transmission.sync_end,
+                                              transmission.data_start)
             spec.corrupt_block = -1
         if burst.kind == "c_header":
             # Only the last three preamble pairs, which the C template covers, are sent
@@ -223,7 +231,40 @@ def case_list():
         start += chips_to_samples(200)
     cases.append(Case("strong_shift", 208, strong, notes=[
         "identical strong frames shifted by 0, 3/8, 5/8 and 0 chips"]))
+
+    cases.append(full_load_case())
     return cases
+
+
+# Seven C-mode format B frames are cut off after their L field, each where the next one starts, so
+# each context that they claim decodes whatever is on air until its block of L - 1 bytes fails its
+# CRC. Their bins alternate between the low and the high end, more than 13 apart, so no two merge.
+# A whole frame follows after a pause that lets every earlier merge window close, so that it
+# claims the eighth context in its own bin. The L fields end every block a few chips after it.
+FULL_LOAD_SPACING = 66  # chips: preamble, both sync words and the L field
+FULL_LOAD_PAUSE = 40  # chips
+FULL_LOAD_MARGIN = 12  # chips from the end of the whole frame to the first block end
+FULL_LOAD_SLACK = 8  # ticks of every context busy that the model must show beyond each end of the window
+
+
+def full_load_case():
+    header_chips = 2 * wmbus.PREAMBLE_PAIRS[CB] + len(wmbus.SYNC_T) + len(wmbus.SYNC_C_FORMAT_B)
+    whole_chips = (2 * wmbus.PREAMBLE_PAIRS[CA] + len(wmbus.SYNC_T) + len(wmbus.SYNC_C_FORMAT_A)
+                   + 8 * wmbus.transmitted_length(9, wmbus.frame_format(CA)) + wmbus.POSTAMBLE_CHIPS)
+    whole_start = 7 * FULL_LOAD_SPACING + FULL_LOAD_PAUSE
+    last_block_end = whole_start + whole_chips + FULL_LOAD_MARGIN
+    first = QUIET_SAMPLES + 0.5
+    bursts = []
+    for k, (index, amplitude, rate) in enumerate([(1, 40.0, -30.0), (17, 28.0, 20.0), (3, 36.0, 45.0),
+                                                  (19, 24.0, -10.0), (5, 44.0, 0.0), (21, 32.0, 60.0),
+                                                  (7, 30.0, -50.0)]):
+        length_field = math.ceil((last_block_end - k * FULL_LOAD_SPACING - header_chips) / 8) - 1
+        bursts.append(Burst("frame", CB, length_field, offset_of_bin(index, 0.05), amplitude,
+                            first + chips_to_samples(k * FULL_LOAD_SPACING), rate, cut_chips=FULL_LOAD_SPACING))
+    bursts.append(Burst("frame", CA, 9, offset_of_bin(22, 0.05), 36.0, first + chips_to_samples(whole_start), 20.0))
+    return Case("full_load", 209, bursts, full_load=(1121, 1383), model_headers=True, notes=[
+        "seven C-mode format B frames cut after their L field claim seven contexts, and a whole",
+        "C-mode frame the eighth; each cut frame's block fails its CRC after the whole frame ends"])
 
 
 # RECEIVER MODEL
@@ -335,6 +376,13 @@ def check_run(case, frames, run):
         problems.append("the T template detects the frame")
     if result.count("overrun") != case.overruns:
         problems.append(f"{result.count('overrun')} overruns, expected {case.overruns}")
+    if case.full_load:
+        first, last = case.full_load
+        short = [tick for tick in range(first - FULL_LOAD_SLACK, last + FULL_LOAD_SLACK + 1)
+                 if run.busy[tick] != (1 << receiver.CONTEXTS) - 1]
+        if short:
+            problems.append(f"not every context busy at the end of tick {short[0]}"
+                            f"{f' and {len(short) - 1} more' if len(short) > 1 else ''}")
     return problems
 
 
@@ -342,6 +390,8 @@ def check_case(case, frames, samples):
     """The model must give what the bench checks, also at THRESHOLD 10% off, or the case is wrong."""
     pause_ticks = 0 if case.split is None else case.split // SAMPLES_PER_TICK
     watched = {point.tick for point in case.checkpoints}
+    if case.full_load:
+        watched |= set(range(case.full_load[0] - FULL_LOAD_SLACK, case.full_load[1] + FULL_LOAD_SLACK + 1))
     for threshold in (case.threshold, case.threshold / 1.1, case.threshold * 1.1):
         run = model_run(samples, threshold, pause_ticks, watched)
         problems = check_run(case, frames, run)
@@ -352,11 +402,16 @@ def check_case(case, frames, samples):
 
     result = nominal.result
     failures = result.count("crc") + result.count("coding") + result.count("length")
-    return [f"receiver model at THRESHOLD 0x{case.threshold:02x}"
-            f"{', PAUSE over the head' if case.split else ''}: {len(result.records)} record(s), "
-            f"{nominal.claims} claim(s), {result.lost} lost, {failures} CRC or coding failure(s), "
-            f"{result.count('overrun')} overrun(s), {result.count('nosync')} without sync, "
-            f"{result.count('duplicate')} duplicate(s)"]
+    notes = []
+    if case.full_load:
+        notes.append(f"every context busy at the end of each tick from {case.full_load[0]} to {case.full_load[1]}, "
+                     f"and {FULL_LOAD_SLACK} ticks beyond each end, in the model at the three thresholds")
+    notes.append(f"receiver model at THRESHOLD 0x{case.threshold:02x}"
+                 f"{', PAUSE over the head' if case.split else ''}: {len(result.records)} record(s), "
+                 f"{nominal.claims} claim(s), {result.lost} lost, {failures} CRC or coding failure(s), "
+                 f"{result.count('overrun')} overrun(s), {result.count('nosync')} without sync, "
+                 f"{result.count('duplicate')} duplicate(s)")
+    return notes, result
 
 
 # CASE FILES
@@ -378,7 +433,8 @@ def generate(case, directory, seed=None):
 
     notes = list(case.notes)
     for frame, burst in zip(frames, case.bursts):
-        notes.append(f"{burst.kind} bin {gen_cases.nearest_bin(burst.offset_hz)}, "
+        kind = burst.kind if burst.cut_chips is None else f"frame (L = {burst.length_field}) cut after {burst.cut_chips} chips,"
+        notes.append(f"{kind} bin {gen_cases.nearest_bin(burst.offset_hz)}, "
                      f"start sample {burst.start:.2f}, sync end tick {sync_tick(frame)}, "
                      f"end tick {math.ceil(frame.burst.end / SAMPLES_PER_TICK)}")
     for point in case.checkpoints:
@@ -386,14 +442,21 @@ def generate(case, directory, seed=None):
                      f"LOST {'above 0' if point.lost < 0 else point.lost}")
     if clipped:
         notes.append(f"{clipped} of {2 * length} I and Q values saturated")
-    notes += check_case(case, frames, samples)
+    case_notes, result = check_case(case, frames, samples)
+    notes += case_notes
+    models = {}
+    if case.model_headers:
+        for frame in frames:
+            for record in result.records:
+                if record.stored == frame.transmission.stored and record.mode == frame.spec.mode:
+                    models[id(frame)] = record
 
     command = f"model/gen_bench_cases.py --case {case.name} --seed {seed}"
     directory.mkdir(parents=True, exist_ok=True)
     if case.split is None:
         header = f"generated by {command}"
         channel.write_samples(directory / f"{case.name}.smp", samples, header)
-        gen_cases.write_expected(directory / f"{case.name}.exp", header, frames, notes)
+        gen_cases.write_expected(directory / f"{case.name}.exp", header, frames, notes, models)
     else:
         if case.split % SAMPLES_PER_TICK:
             raise ValueError(f"{case.name}: the split is not on a tick")
