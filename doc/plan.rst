@@ -447,8 +447,26 @@ TopMetal core ring tied to the six VDD/VSS pad pairs. History and context
 get Metal5 straps across their upright Metal4 supply stripes. The turned
 ring and queue macros get vertical TopMetal1 straps on their pin geometry,
 one VDD strap inside the pin-edge strip, with stacked vias down to Metal4.
-The static drop limit of 2% at 1.25 times full-load power is 1.6% at the
-workload's power.
+
+The specification allows a static drop of 2% a rail at 1.25 times full-load
+power, full load being all contexts busy. The static drop is the supply
+current times the grid resistance, and at a fixed supply the current is the
+power over the voltage, so the drop scales with power as long as the current
+keeps its spread over the grid. A drop of at most 2% at 1.25 times full-load
+power is therefore at most 2% / 1.25 = 1.6% at full-load power, and the
+sign-off IR check holds each rail to 1.6% at the power of a full-load
+workload. The chip is signed off flat, so no part of the limit goes to
+another level.
+
+The full-load workload is the first phase of the bench's workload run. It
+plays the full_load case, in which seven cut frames and one whole frame hold
+all eight contexts while the whole frame is on air and the demodulator
+serves them. The run prints FIGURE full_load_from_ns and FIGURE
+full_load_to_ns around ticks 1121 to 1383 of the case, and sign-off takes
+the power from that window only. The run also prints FIGURE
+full_load_busy_least, the fewest contexts that status[7:0] shows busy in
+the window, and fails unless it is 8. The chained frames of the same run
+never hold more than two contexts, so they are left out of the power.
 
 Sign-off names
 --------------
@@ -458,8 +476,10 @@ Sign-off names
   includes the locked signoff/makalu.limits.toml.
 - Modes func, shift, capture, bist. Clocks clk, spi_sclk, tck. One SDC a mode
   under constraints/.
-- The bench top is makalu_tb. Its workload run prints FIGURE sweep_cycles and
-  FIGURE frames_lost, and its BIST run FIGURE bist_cycles.
+- The bench top is makalu_tb. Its workload run prints FIGURE sweep_cycles,
+  FIGURE frames_lost and the power window (FIGURE full_load_from_ns,
+  full_load_to_ns and full_load_busy_least), and its BIST run FIGURE
+  bist_cycles.
 
 RTL freeze
 ----------

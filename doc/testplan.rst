@@ -39,6 +39,13 @@ that never arrives and a frame that arrives twice all fail. Each BUSY read is
 checked against status[7:0] over the same transfer, and the tick counter is
 checked exactly against the number of words sent whenever the source stops.
 
+In the workload run the header's bin and offset (bits 23:11) must equal the
+case file's header exactly. The plan specifies the demodulator's arithmetic
+bit for bit (Demodulator, Arithmetic), so the reference model's bin and
+offset allow no tolerance. Both cases of the run take their headers from the
+model, and each case starts at the first sample after rst_n, where the model
+starts its count of the channelizer phase.
+
 A watchdog ends every run that overruns its time, and the first failed check
 ends the run. The bench reaches nothing inside the design, overrides no
 parameter and writes no file.
@@ -49,7 +56,7 @@ Runs
 ========  ==============================================  ==============================  ==========
 run       main checks                                     cases                           covers
 ========  ==============================================  ==============================  ==========
-workload  eight chained frames received, FIGURE lines     workload                        throughput
+workload  eight contexts busy, chained frames received    full_load, workload             throughput, power
 tmode     T mode with two blocks at the nominal rate      tmode
 resets    each reset alone, first access after each       short_c                         R11, R12
 bist      march through the TAP, rst_n after it           short_c                         R10, R11
@@ -65,11 +72,19 @@ Every run checks the records it receives, FRAMES, and LOST and OVERRUNS
 where they must stay 0. CRC_ERRORS and NO_SYNC are not required to be 0,
 because contexts that false detections start end in them. In detail:
 
-- workload plays eight frames of mixed modes and the shortest lengths, at
-  offsets 12 kHz apart, each starting in the postamble of the one before.
-  All must be received with LOST 0. It prints FIGURE frames_lost, the
-  expected frames not received, and FIGURE sweep_cycles from the SWEEP
-  registers, which must stay under 572.
+- workload first plays full_load, the full-load workload for power. From
+  the end of tick 1121 to the end of tick 1383 of the case every context
+  must stay busy on status[7:0]. The run prints the window's start and end
+  (FIGURE full_load_from_ns and full_load_to_ns) and the fewest contexts
+  busy in it (FIGURE full_load_busy_least), which must be 8. The whole
+  frame must be received, LOST and OVERRUNS must stay 0, and CRC_ERRORS must
+  reach at least 7, one for each cut frame whose context the demodulator
+  served to the end of its block. After rst_n the run plays eight frames of
+  mixed modes and the shortest lengths, at offsets 12 kHz apart, each
+  starting in the postamble of the one before. All must be received with
+  LOST 0. It prints FIGURE frames_lost, the expected frames not received,
+  and FIGURE sweep_cycles from the SWEEP registers, which must stay under
+  572.
 - resets starts a frame with its first strobe in the first clk cycle after
   rst_n and reads ID 100 ns after rst_n. It pulses trst_n in a data scan and
   in an instruction scan and reads IDCODE from the next tck edge. It pulses
@@ -133,8 +148,12 @@ because contexts that false detections start end in them. In detail:
   leave it ample time to settle. The frame lies 1.2 kHz from its bin centre,
   so an offset left at 0 fails.
 
-The runs simulate 104 ms together, which took 35 to 47 s on one thread of
-the shared machine, depending on its load.
+The runs simulate 111 ms together, of which the full-load phase of the
+workload run takes 7 ms. Before that phase was added they simulated 104 ms,
+which took 35 to 47 s on one thread of the shared machine, depending on its
+load. With it, a sign-off bench check at a machine load of about 13 took
+64 s, the workload run stopping at its first failed check (frame 2 of the
+workload case, offset 38 against the model's 39).
 
 Cases
 -----
@@ -174,7 +193,21 @@ r2             a stub pair ending in one tick, then a C-mode frame
 c_header       C format A (L = 9) at bin 12, sent from its last three
                preamble pairs
 strong_shift   four identical C-mode frames at amplitude 124
+full_load      seven C-mode format B frames cut after their L field, at
+               bins alternating between 1 to 7 and 17 to 21, then a whole
+               C-mode frame at bin 22 after a pause of 40 chips
 =============  =========================================================
+
+The full_load case holds all eight contexts with the demodulator running,
+which no set of receivable frames can do, since frames whose data overlap on
+air are lost. Each cut frame claims a context, whose L field then sets a
+block of L - 1 bytes. The context decodes whatever is on air until that
+block fails its CRC, 12 chips after the whole frame's last chip. The cut
+frames follow each other without a gap and alternate between low and high
+bins, more than 13 apart, so no two merge. The pause before the whole frame
+lets every earlier merge window close, so that the whole frame claims the
+eighth context in its own bin. In the model every context is busy from tick
+1111, the whole frame's claim, to tick 1393, its commit.
 
 The runs that use stubs set THRESHOLD to 0x60. model/gen_bench_cases.py runs
 the model on each of its cases as the bench plays it, with no demodulator
@@ -182,8 +215,9 @@ slot while PAUSE holds the head, and also at THRESHOLD 10% above and below.
 It rejects a case unless the frames are received once, BUSY and LOST match
 the run's checkpoints, PAUSE sees exactly eight claims, the frame's
 C-template detection joins its own context, the overruns are as expected and
-the R2 pair claims in one sweep. For pause it requires both claims of the
-first pair before word 72, with replay start 0. For c_header it requires that the T
+the R2 pair claims in one sweep, and for full_load that every context is
+busy from 8 ticks before the bench's window to 8 ticks after it. For pause
+it requires both claims of the first pair before word 72, with replay start 0. For c_header it requires that the T
 template detects nothing at the three thresholds. The T template reaches
 half a full match at the frame's sync word and about 0.8 of the C
 template's value where the C-mode sync word ends, so 0x6D lies between the

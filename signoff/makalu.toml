@@ -162,9 +162,13 @@ to = ["u_core.u_host_spi.u_shift.*"]
 reason = "spi_cs_n high holds the shift state in reset and the host drops it at least 25 ns before the first spi_sclk edge. In test mode the gate that rst_n drives masks it"
 
 # POWER
+# Activity from the workload run's full-load phase, between the window FIGUREs
+# that it prints, in which all eight contexts are busy.
 [power]
 workload = "test=workload"
 mode = "func"
+from_ns = "full_load_from_ns"
+to_ns = "full_load_to_ns"
 
 # SCAN
 # With test_mode at 0 the status pads show the busy flags in both netlists, so

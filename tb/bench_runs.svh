@@ -61,12 +61,60 @@ task automatic expect_busy_at(input int tick, input logic [7:0] busy, input int 
 endtask
 
 // WORKLOAD
+// Seven cut frames and a whole one hold all eight contexts while the whole frame is on air. The
+// window lies 10 ticks inside the stretch in which the reference model has every context busy.
+localparam int FULL_LOAD_FIRST_TICK = 1121;
+localparam int FULL_LOAD_LAST_TICK = 1383;
+
+bit load_window = 1'b0;
+int load_busy_least = 8;
+
+always @(status)
+  if (load_window && $countones(status) < load_busy_least)
+    load_busy_least = $countones(status);
+
+task automatic run_full_load();
+  realtime from_ns;
+  realtime to_ns;
+  noise_on();
+  start_case("full_load");
+  wait_case_sample(4 * (FULL_LOAD_FIRST_TICK + 2));
+  from_ns = $realtime;
+  load_busy_least = $countones(status);
+  load_window = 1'b1;
+  wait_case_sample(4 * (FULL_LOAD_LAST_TICK + 2));
+  load_window = 1'b0;
+  to_ns = $realtime;
+  $display("FIGURE full_load_from_ns %0d", longint'(from_ns));
+  $display("FIGURE full_load_to_ns %0d", longint'(to_ns));
+  $display("FIGURE full_load_busy_least %0d", load_busy_least);
+  if (load_busy_least != 8)
+    fail($sformatf("full load: %0d contexts busy at the least from tick %0d to %0d, all 8 expected",
+                   load_busy_least, FULL_LOAD_FIRST_TICK, FULL_LOAD_LAST_TICK));
+
+  // Every cut frame's context must reach the end of its block
+  collect_case();
+  expect_quiet_end("full load");
+  expect_counters(1, 0, -1, 0, -1, "full load");
+  if (count_crc < 7)
+    fail($sformatf("full load: CRC_ERRORS %0d, the blocks of the seven cut frames must all fail", count_crc));
+endtask
+
 task automatic run_workload();
   int sweep;
   int lost;
-  start_run(19000.0);
+  int first;
+  start_run(27000.0);
+  exact_header = 1'b1;
+  run_full_load();
+
+  // Chained frames. Each case starts at the first sample after rst_n, as the model counts the
+  // channelizer phase from there.
+  reset_chip();
+  busy_peak = 0;
+  first = expected_count;
   receive_case("workload");
-  lost = frames_missing();
+  lost = frames_missing(first);
   $display("FIGURE frames_lost %0d", lost);
   read_sweep(sweep);
   $display("FIGURE sweep_cycles %0d", sweep);
@@ -74,7 +122,7 @@ task automatic run_workload();
     fail($sformatf("longest sweep %0d cycles, must be above 0 and under 572", sweep));
   $display("workload: at most %0d contexts busy at once", busy_peak);
   expect_quiet_end("workload");
-  expect_counters(expected_count, 0, -1, 0, -1, "workload");
+  expect_counters(expected_count - first, 0, -1, 0, -1, "workload");
   expect_loss_irq("workload");
   expect_tick_count("workload");
 endtask

@@ -22,6 +22,7 @@ int expected_bin_tolerance [EXPECTED_CAPACITY];
 int expected_carrier_hz [EXPECTED_CAPACITY];
 logic [31:0] expected_payload [EXPECTED_CAPACITY * PAYLOAD_WORDS];
 string expected_case [EXPECTED_CAPACITY];
+int expected_index [EXPECTED_CAPACITY];        // record number in its case file
 bit expected_found [EXPECTED_CAPACITY];
 bit expected_dropped [EXPECTED_CAPACITY];       // discarded by a reset before it was read
 longint expected_tick_error [EXPECTED_CAPACITY];
@@ -31,6 +32,7 @@ longint expected_tick_error [EXPECTED_CAPACITY];
 localparam real OFFSET_TOLERANCE_HZ = 500.0;
 
 bit check_offset = 0;                           // header offset against the true carrier
+bit exact_header = 0;                           // bin and offset equal to the case file's header
 logic [7:0] threshold_lowest = 8'h20;
 
 task automatic load_expected(input string name);
@@ -76,6 +78,7 @@ task automatic add_expected(input longint tick_base);
     for (int k = 0; k < PAYLOAD_WORDS; k++)
       expected_payload[entry * PAYLOAD_WORDS + k] = expected_file[base + 8 + k];
     expected_case[entry] = expected_file_case;
+    expected_index[entry] = frame;
     expected_found[entry] = 1'b0;
     expected_dropped[entry] = 1'b0;
     expected_count++;
@@ -89,10 +92,10 @@ task automatic drop_expected();
       expected_dropped[entry] = 1'b1;
 endtask
 
-function automatic int frames_missing();
+function automatic int frames_missing(input int first = 0);
   int missing;
   missing = 0;
-  for (int entry = 0; entry < expected_count; entry++)
+  for (int entry = first; entry < expected_count; entry++)
     if (!expected_found[entry] && !expected_dropped[entry])
       missing++;
   return missing;
@@ -198,6 +201,12 @@ task automatic check_record(input int words);
     if ((bin_error < 0 ? -bin_error : bin_error) > expected_bin_tolerance[best])
       fail($sformatf("record %0d (%s frame %0d): bin %0d, expected %0d +- %0d", records_received,
                      expected_case[best], best, bin, expected_bin[best], expected_bin_tolerance[best]));
+    // The demodulator's arithmetic is specified bit for bit, so a case file whose header comes
+    // from the reference model fixes the bin and offset exactly.
+    if (exact_header && header[23:11] != expected_header[best][23:11])
+      fail($sformatf("record %0d (frame %0d of %s): bin %0d offset %0d, the model gives bin %0d offset %0d",
+                     records_received, expected_index[best], expected_case[best], bin, offset,
+                     expected_header[best][15:11], $signed(expected_header[best][23:16])));
     if ((best_error < 0 ? -best_error : best_error) > expected_tick_tolerance[best])
       fail($sformatf("record %0d (%s frame %0d): tick %0d, expected %0d +- %0d", records_received,
                      expected_case[best], best, tick, expected_tick[best], expected_tick_tolerance[best]));
