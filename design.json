@@ -57,7 +57,8 @@
                  "+test=ppm",
                  "+test=review",
                  "+test=strong",
-                 "+test=maxlen"]
+                 "+test=maxlen",
+                 "+test=interrupted +verilator+seed+7 +verilator+rand+reset+2"]
   },
   "spec": "doc/plan.rst",
   "model": "model/receiver.py",

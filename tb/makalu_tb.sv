@@ -203,19 +203,27 @@ module makalu_tb;
     trst_n = 1'b1;
   endtask
 
+  // The simulator resets a flop only on an edge of its reset net, so from a random start a net that
+  // is low from time 0 would leave its flops as they started. Test mode routes rst_n to every
+  // reset net of the core, so both resets rise and fall there once, before the first clk edge.
   task automatic start_run(input real limit_us);
     watchdog_ns = limit_us * 1000.0;
-    rst_n = 1'b0;
-    trst_n = 1'b0;
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    test_mode = 1'b1;
     spi_sclk = 1'b0;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     tck = 1'b0;
     tms = 1'b1;
     tdi = 1'b0;
-    test_mode = 1'b0;
     scan_en = 1'b0;
-    #(200.0);
+    #(1.0);
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    #(1.0);
+    test_mode = 1'b0;
+    #(198.0);
     trst_n = 1'b1;
     reset_chip();
     monitors_on = 1'b1;
@@ -238,6 +246,7 @@ module makalu_tb;
   endtask
 
   `include "bench_runs.svh"
+  `include "interrupted_runs.svh"
 
   // DISPATCH
   initial begin : main
@@ -259,6 +268,7 @@ module makalu_tb;
       "review": run_review();
       "strong": run_strong();
       "maxlen": run_maxlen();
+      "interrupted": run_interrupted();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
