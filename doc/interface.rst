@@ -322,18 +322,54 @@ BIST procedure
 
 A start while a pass runs is ignored. A start after a pass runs it again.
 
+Ports while the march owns the memories
+---------------------------------------
+
+The memories belong to the march from its start until the next rst_n, so
+also after done. STATUS bit 2 is set over exactly that time. The march
+result does not depend on anything that the other ports do meanwhile. The
+receiver's logic keeps running on clk, but it stores no sample, reads the
+march's data where it expects history and starts no demodulator slot.
+
+==================  ==========================================================
+port                while the march owns the memories
+==================  ==========================================================
+sample bus          words are taken and paired as usual and TICK counts them,
+                    but no sample is stored, so frames on air are lost
+SPI                 every transfer works as usual. Every register can be
+                    read, and writes to CONTROL, THRESHOLD and the RC
+                    counters take effect
+FIFO_DATA           with the queue empty it reads 0 and removes nothing.
+                    Otherwise the bytes returned are not defined and are
+                    removed as usual
+FIFO_WORDS, FRAMES  not defined, since a record whose copy is under way at
+                    the start is queued with march data
+BUSY, status[7:0]   not defined. Detections on the march's data can claim
+                    contexts, which are never served, so they stay busy
+                    until rst_n or until they overrun
+other counters      not defined, for the same reason. irq follows them and
+                    FIFO_WORDS as usual
+JTAG                as usual. BIST_STATUS gives the result once done is 1
+rst_n               ends the march, returns the memories and resets the chip
+                    as given under Resets
+==================  ==========================================================
+
+A host that shares the chip with a march must therefore treat STATUS bit 2
+as the end of its received data. It should not read FIFO_DATA while the bit
+is set, and everything the receiver reports starts afresh at rst_n.
+
 Test mode
 ---------
 
-==========  ========  =======  ================================================
-mode        test_mode scan_en  pins
-==========  ========  =======  ================================================
-functional  0         0        as above
-shift       1         1        chains shift on clk and spi_sclk, tied together
-                               by the tester at 25 MHz; sample_data[k] enters
-                               chain k and status[k] leaves it
-capture     1         0        one clock pulsed at a time at its own rate
-==========  ========  =======  ================================================
+==========  =========  =======  ================================================
+mode        test_mode  scan_en  pins
+==========  =========  =======  ================================================
+functional  0          0        as above
+shift       1          1        chains shift on clk and spi_sclk, tied together
+                                by the tester at 25 MHz; sample_data[k] enters
+                                chain k and status[k] leaves it
+capture     1          0        one clock pulsed at a time at its own rate
+==========  =========  =======  ================================================
 
 Every flop except the TAP's is on one of the eight chains. The chain order
 and lengths are written out by the flow for the test engineer. The test

@@ -39,27 +39,32 @@ that never arrives and a frame that arrives twice all fail. Each BUSY read is
 checked against status[7:0] over the same transfer, and the tick counter is
 checked exactly against the number of words sent whenever the source stops.
 
-A watchdog ends every run that overruns its time, and the first failed check
-ends the run. The bench reaches nothing inside the design, overrides no
+Every run begins with rst_n and trst_n high in test mode, drops both before
+the first clk edge and then leaves test mode. Verilator applies an
+asynchronous reset only on an edge of its net, so a derived reset net that
+is low from time 0 (the SPI domain's, for example) would otherwise keep a
+random start. A watchdog ends every run that overruns its time, and the
+first failed check ends the run. The bench reaches nothing inside the design, overrides no
 parameter and writes no file.
 
 Runs
 ----
 
-========  ==============================================  ==============================  ==========
-run       main checks                                     cases                           covers
-========  ==============================================  ==============================  ==========
-workload  eight chained frames received, FIGURE lines     workload                        throughput
-tmode     T mode with two blocks at the nominal rate      tmode
-resets    each reset alone, first access after each       short_c                         R11, R12
-bist      march through the TAP, rst_n after it           short_c                         R10, R11
-spi       registers, snapshots, queue bursts, irq         spi_pair
-errors    coding and CRC errors, claims, LOST, overrun    coding, pause_head, pause_tail  R11
-ppm       word rate 100 ppm fast and slow, jitter         short_t, short_c                R8
-review    C frames with seven contexts busy, two claims   r1_a_*, r1_b_*, r2, c_header    R1, R2
-strong    strong frame at sub-chip shifts                 strong_shift                    R13, R15
-maxlen    every header field of a 256-byte frame          maxlen                          R4
-========  ==============================================  ==============================  ==========
+===========  ==============================================  ==============================  ==========
+run          main checks                                     cases                           covers
+===========  ==============================================  ==============================  ==========
+workload     eight chained frames received, FIGURE lines     workload                        throughput
+tmode        T mode with two blocks at the nominal rate      tmode
+resets       each reset alone, first access after each       short_c                         R11, R12
+bist         march through the TAP, rst_n after it           short_c                         R10, R11
+spi          registers, snapshots, queue bursts, irq         spi_pair
+errors       coding and CRC errors, claims, LOST, overrun    coding, pause_head, pause_tail  R11
+ppm          word rate 100 ppm fast and slow, jitter         short_t, short_c                R8
+review       C frames with seven contexts busy, two claims   r1_a_*, r1_b_*, r2, c_header    R1, R2
+strong       strong frame at sub-chip shifts                 strong_shift                    R13, R15
+maxlen       every header field of a 256-byte frame          maxlen                          R4
+interrupted  rst_n alone, march over traffic, random start   short_c
+===========  ==============================================  ==============================  ==========
 
 Every run checks the records it receives, FRAMES, and LOST and OVERRUNS
 where they must stay 0. CRC_ERRORS and NO_SYNC are not required to be 0,
@@ -133,8 +138,23 @@ because contexts that false detections start end in them. In detail:
   leave it ample time to settle. The frame lies 1.2 kHz from its bin centre,
   so an offset left at 0 fails.
 
-The runs simulate 104 ms together, which took 35 to 47 s on one thread of
-the shared machine, depending on its load.
+- interrupted (run as +test=interrupted +verilator+seed+7
+  +verilator+rand+reset+2, so every flop and memory starts from a fixed random
+  pattern and a lost reset shows) pulses rst_n alone in mid-reception and in
+  the third byte of a write burst, after CONTROL and THRESHOLD have been
+  written and with BIST_STATUS loaded in the TAP. The rest of the burst must
+  read 0, the next transfers must read every address from 0x00 to 0x1F at its
+  reset value, the next data scan must give IDCODE, and a frame starts in the
+  first clk cycle after the release. In mid-reception of that frame a march
+  starts. While it runs, the registers are read, THRESHOLD is written and the
+  empty queue is read, and TICK must follow the words sent. The march must
+  still pass in 5,125 cycles. After done, STATUS bit 2 must stay set and TICK
+  must equal the words sent. A last rst_n, with the frame again from the
+  first cycle after it, must give every reset value and the frame once.
+
+The runs simulate 108 ms together. In the sign-off bench check of commit
+4ad6af7 they took 75 s on the shared machine under load, of which the
+interrupted run took 2.0 s for 4 ms.
 
 Cases
 -----
@@ -215,29 +235,88 @@ Not covered
   ever held a whole ring behind.
 - R6, R7 and R9 are layout findings and are checked by the flow.
 
-Some faults of the sign-off mutant check change nothing that a test at the
-pins can see:
+Mutant survivors
+----------------
 
-- A memory fault cannot be planted from the pins. The march's fail flags,
-  first-fail addresses and compare logic are therefore only ever seen at 0,
-  and the context macro's march port works as well on the inverted clock,
-  since the comparator still reads the same solid data.
-- A second, early load of the SPI holding register between the steps of a
-  read would reach MISO only with byte boundaries some ten clk cycles apart,
-  which is far above 20 MHz.
-- A flop on a gated clock or a pulse register that loses its reset keeps at
-  most a stale request or accumulator through rst_n, which the next sweep or
-  slot overwrites before any output uses it.
-- Logic that restores a value it already holds: the march's wait counter is
-  0 whenever DRAIN starts, a staging write on a failed byte repeats the last
-  byte written, and the I word register reloads the same word between
-  strobes.
-- The context macro's enable does not need the march gate after the march
-  starts, because no slot starts while the march owns the memories.
-- Two overruns in one cycle, one found by the scan and one at a slot start,
-  need a tick to end between a context's selection and its slot start while
-  another context is exactly 1008 words behind. The pins cannot align that.
-- A reset synchronizer whose first stage keeps no reset releases the clk
-  domain one cycle early. At the pins this shows as a word whose strobe
-  rises in the first cycle after the release being taken, which the
-  interface asks for and the resets run checks.
+The sign-off mutant check of the default draw leaves seven survivors among
+the 20 control mutants. None of them is caught by the interrupted run or by
+any other run. Six are equivalent at the pins, and the seventh changes only
+what the interface leaves undefined while the march owns the memories.
+
+===  ===============================  ==========================================  ===========
+id   place                            change                                      answer
+===  ===============================  ==========================================  ===========
+93   rtl/demod_decoder.sv:237         staging write also on a byte that fails     equivalent
+                                      its code or length check
+94   rtl/sram_1p_64x64.sv:26          context macro enable not gated by           undefined
+                                      bist_own                                    output only
+95   rtl/demodulator.sv:313           dm_req never reset                          equivalent
+97   rtl/demodulator.sv:362           consume stuck at 0 in consume && overrun,   equivalent
+                                      for overrun_pulse only
+99   rtl/correlator_lane.sv:114       product_valid of lane 1 never reset         equivalent
+100  rtl/sample_in.sv:83              i_word loaded when word_valid is low        equivalent
+                                      instead of high
+107  rtl/mbist.sv:180                 the last_op arm no longer clears            equivalent
+                                      wait_count
+===  ===============================  ==========================================  ===========
+
+The arguments:
+
+- 93: stage_wr_addr, stage_byte and stage_lane change only with a staging
+  write, so they hold the most recent one. The extra write puts the same
+  byte into the same lane of the same word, and no write has reached that
+  word since, so the memory keeps its contents. While the march owns the
+  memory the write port is gated, and the rst_n that ends the ownership
+  resets the three registers. Before the first write after rst_n the extra
+  write puts 0 into byte 0 of context 0, which every frame in context 0
+  writes (its L field) before it can be committed.
+- 94: the gate matters only while bist_own is 1 and A_BIST_EN is 0. That is
+  the first clk cycle of a march, since A_BIST_EN follows a cycle later, and
+  the time from done to rst_n. No slot starts while bist_own is set, and a
+  slot uses the context macro only in its first four load cycles and its
+  four store cycles, so the macro is idle after done. In the first cycle a
+  slot that is loading reads the word it asked for instead of keeping the
+  last word read, and a slot that is storing writes a word that the first
+  march element overwrites. That slot can still end during the march, but
+  its outcome shows only in FRAMES, FIFO_WORDS, BUSY, status[7:0] and the
+  counters before rst_n, which the interface leaves undefined while the
+  march owns the memories, and rst_n discards it.
+- 95: dm_req runs on the demodulator's gated clock, which stops after rst_n
+  while no context is busy. A request left high keeps reading row 0 of both
+  ring banks in every cycle without a ring write, and the returns go only
+  into the samples register and ring_done, on the same stopped clock. At
+  the first gated edge after a claim the request clears, and its last return
+  arrives two edges later. A slot start clears ring_done and asks for its
+  own words, which return by its fourth load step, at most a cycle late for
+  a ring write, so the samples register holds them when the engine starts,
+  as it does without the mutant. Only a march that starts in those cycles,
+  and so takes away the slot's own read, lets the slot run on the stale
+  words, and then again only undefined outputs change.
+- 97: the pulse is set when (scan overrun and not (consume and overrun)) or
+  (consume and overrun), which equals scan overrun or (consume and overrun),
+  the mutant's expression. The release and the candidate logic keep the
+  original term.
+- 99: product_valid only enables the lane's sum clock, and it falls at the
+  first clk edge of the reset because its input, the lane control, is
+  reset. The one extra accumulation changes current, other and energy,
+  which have no reset, are cleared by the first two products of every
+  correlation (clear_pair on the T and C products of the first sample,
+  clear_energy on the T product), and are read only with result_valid,
+  which is reset.
+- 100: i_word is used only when a Q word completes a pair. word_valid comes
+  from an edge detector and is never high in two adjacent cycles, so the I
+  word that set i_pending sits in word_data with word_iq 1 for at least one
+  cycle with word_valid low before the Q word arrives, and the mutant loads
+  the same value there.
+- 107: wait_count is 0 at reset and changes only in DRAIN, which counts it
+  from 0 to 3 and leaves as the 2-bit increment wraps it to 0. It is
+  therefore 0 whenever last_op enters DRAIN, and the clear writes the value
+  it already holds.
+
+The four survivors of the draw over all modules are outside the control
+bar. A memory fault cannot be planted from the pins, so the march's
+compare for ring0 (0) and the context macro's part in the march (28) are
+only ever seen with good memories, and the context macro's march port works
+as well on the inverted clock (21), since the comparator still reads the
+same solid data. An early load of the SPI holding register (3) would reach
+MISO only with byte boundaries some ten clk cycles apart, far above 20 MHz.
