@@ -242,6 +242,19 @@ The sign-off mutant check of the default draw leaves seven survivors among
 the 20 control mutants. None of them is caught by the interrupted run or by
 any other run. Six are equivalent at the pins, and the seventh changes only
 what the interface leaves undefined while the march owns the memories.
+The control bar of 14 is therefore not met by this draw.
+
+=====================  ===========  =====  =================================
+draw                   caught       bar    note
+=====================  ===========  =====  =================================
+all modules            26 of 30     85%    86.7%
+control                13 of 20     70%    65%, one more proved equivalent
+=====================  ===========  =====  =================================
+
+These figures come from the sign-off mutant check of commit 4ad6af7
+(signoff run signoff/makalu.toml --only mutants -j 3, 2,097 s). The
+interrupted run caught four mutants there first (12, 22, 23 and 104), which
+the bist run also catches.
 
 ===  ===============================  ==========================================  ===========
 id   place                            change                                      answer
