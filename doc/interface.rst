@@ -326,37 +326,34 @@ Ports while the march owns the memories
 ---------------------------------------
 
 The memories belong to the march from its start until the next rst_n, so
-also after done. STATUS bit 2 is set over exactly that time. The march
-result does not depend on anything that the other ports do meanwhile. The
-receiver's logic keeps running on clk, but it stores no sample, reads the
-march's data where it expects history and starts no demodulator slot.
+also after done. STATUS bit 2 is set over exactly that time. No transfer is
+accepted behind the march: the chip stores no sample, claims no context,
+takes no SPI write and hands out no queue byte. The march result does not
+depend on anything that the other ports do meanwhile.
 
 ==================  ==========================================================
 port                while the march owns the memories
 ==================  ==========================================================
 sample bus          words are taken and paired as usual and TICK counts them,
-                    but no sample is stored, so frames on air are lost
-SPI                 every transfer works as usual. Every register can be
-                    read, and writes to CONTROL, THRESHOLD and the RC
-                    counters take effect
-FIFO_DATA           with the queue empty it reads 0 and removes nothing.
-                    Otherwise the bytes returned are not defined and are
-                    removed as usual
-FIFO_WORDS, FRAMES  not defined, since a record whose copy is under way at
-                    the start is queued with march data
-BUSY, status[7:0]   not defined. Detections on the march's data can claim
-                    contexts, which are never served, so they stay busy
-                    until rst_n or until they overrun
-other counters      not defined, for the same reason. irq follows them and
-                    FIFO_WORDS as usual
+                    but no sample is stored and no detection claims a
+                    context, so frames on air are lost
+SPI writes          have no effect. CONTROL, THRESHOLD and the counters keep
+                    their values
+SPI reads           every register reads as usual. FIFO_DATA reads 0 and
+                    removes nothing
+FIFO_WORDS, FRAMES  hold what was queued, except that a record whose copy is
+                    under way at the start is queued with march data
+BUSY, status[7:0]   contexts busy at the start stay busy, since no slot is
+                    served. No other context becomes busy
+irq                 follows FIFO_WORDS and the counters as usual
 JTAG                as usual. BIST_STATUS gives the result once done is 1
 rst_n               ends the march, returns the memories and resets the chip
                     as given under Resets
 ==================  ==========================================================
 
-A host that shares the chip with a march must therefore treat STATUS bit 2
-as the end of its received data. It should not read FIFO_DATA while the bit
-is set, and everything the receiver reports starts afresh at rst_n.
+A host that shares the chip with a march must treat STATUS bit 2 as the end
+of its received data. Everything the receiver reports starts afresh at
+rst_n.
 
 Test mode
 ---------

@@ -261,7 +261,7 @@ module makalu_core (
   scheduler u_scheduler (
     .clk           (clk),
     .rst_n         (rst_n_core),
-    .det_valid     (det_valid),
+    .det_valid     (det_valid & ~bist_own),  // march data in the history claims nothing
     .det_bin       (det_bin),
     .det_mode      (det_mode),
     .det_level     (det_level),

@@ -101,7 +101,9 @@ module spi_regs (
   );
 
   assign address_next    = (address == ADDR_FIFO_DATA) ? address : address + 7'd1;
-  assign write_strobe    = (step == 3'd1) & ~byte_first & write_transfer;
+  // Behind the march no write takes effect and no queue byte is fetched, so
+  // FIFO_DATA reads 0 and removes nothing.
+  assign write_strobe    = (step == 3'd1) & ~byte_first & write_transfer & ~bist_own;
   assign bytes_available = {fifo_words, 2'b00} - 12'(head_byte);
   assign fetch_position  = 3'(head_byte) + 3'(tag_out);
 
@@ -162,7 +164,7 @@ module spi_regs (
         end
         3'd3: begin
           fetch_fifo <= 1'b0;
-          if ((address == ADDR_FIFO_DATA) & (bytes_available > 12'(tag_out))) begin
+          if ((address == ADDR_FIFO_DATA) & (bytes_available > 12'(tag_out)) & ~bist_own) begin
             fetch_fifo   <= 1'b1;
             fetch_lane   <= fetch_position[1:0];
             fifo_rd_en   <= 1'b1;
