@@ -7,6 +7,7 @@ BACK_ENV    = $(FLOW_ENV) CTS_INPUT=$(CTS_INPUT) VIEWS_DIR=$(VIEWS_DIR)
 KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH)
 VIEW_CORNERS = slow typ fast
+VIEW_MODES   = func shift capture bist
 
 .PHONY: cts route eco finish views
 
@@ -14,7 +15,8 @@ cts: $(FLOW_BUILD)/6_cts.odb
 route: $(FLOW_BUILD)/7_route.odb
 eco: $(FLOW_BUILD)/7_eco.odb
 finish: $(FLOW_BUILD)/8_final.gds
-views: $(VIEWS_DIR)/makalu.gds $(VIEWS_DIR)/makalu.lef $(VIEWS_DIR)/makalu.v $(VIEWS_DIR)/makalu.sdc \
+views: $(VIEWS_DIR)/makalu.gds $(VIEWS_DIR)/makalu.lef $(VIEWS_DIR)/makalu.v $(VIEWS_DIR)/makalu_pg.v \
+	$(VIEWS_DIR)/makalu_pads.csv $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/makalu_$(mode).sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/makalu_$(corner).lib $(VIEWS_DIR)/makalu_$(corner).spef)
 
 # Runs one stage into its log and prints its summary lines and its time.
@@ -60,13 +62,18 @@ $(FLOW_BUILD)/8_final.gds: $(FLOW_BUILD)/8_final.odb flow/makalu/stream.py flow/
 	  -rd no_activ -rd no_metal -rd output_file=$@ $(FLOW_BUILD)/8_filled.gds,$(FLOW_BUILD)/8_top_fill.log,^Start)
 
 # VIEWS
-# Each Liberty view comes from a session with its own corner alone, because
-# with several corners loaded a view takes the slow corner's clock-to-output.
+# Each corner and each mode is written in a session of its own (views.tcl).
 $(VIEWS_DIR)/makalu_%.lib $(VIEWS_DIR)/makalu_%.spef: $(FLOW_BUILD)/8_final.odb flow/makalu/views.tcl $(FLOW_SETUP) $(FLOW_SDC)
 	@mkdir -p $(VIEWS_DIR)
 	$(call run_stage,views $*,$(BACK_ENV) VIEW_CORNER=$* $(OPENROAD) flow/makalu/views.tcl,$(FLOW_BUILD)/9_views_$*.log,^VIEWS)
 
-$(VIEWS_DIR)/makalu.lef $(VIEWS_DIR)/makalu.v $(VIEWS_DIR)/makalu.sdc: $(VIEWS_DIR)/makalu_slow.lib
+$(VIEWS_DIR)/makalu_%.sdc: $(FLOW_BUILD)/8_final.odb flow/makalu/views.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_stage,views $*,$(BACK_ENV) VIEW_MODE=$* $(OPENROAD) flow/makalu/views.tcl,$(FLOW_BUILD)/9_views_$*.log,^VIEWS)
+
+$(VIEWS_DIR)/makalu.lef $(VIEWS_DIR)/makalu.v $(VIEWS_DIR)/makalu_pg.v $(VIEWS_DIR)/makalu_pads.csv &: $(FLOW_BUILD)/8_final.odb flow/makalu/views.tcl $(FLOW_SETUP)
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_stage,views,$(BACK_ENV) $(OPENROAD) flow/makalu/views.tcl,$(FLOW_BUILD)/9_views.log,^VIEWS)
 
 $(VIEWS_DIR)/makalu.gds: $(FLOW_BUILD)/8_final.gds
 	@mkdir -p $(VIEWS_DIR)
