@@ -1,0 +1,361 @@
+Integration
+===========
+
+makalu-wmrx is a whole chip in IHP SG13G2: a 2,460 um square die with a
+ring of 64 pads, 16 on each side, around a 1,760 um core. It needs a 1.2 V
+core supply, a 3.3 V I/O supply, a 115 MHz clock and a reset, and it talks
+to a transceiver on the sample bus, to a host on SPI and to a tester on JTAG.
+What is seen at the pins and in the registers is specified in the interface
+note (Interface), and is not repeated here.
+
+Figures marked with a run come from that run. Figures without one are the
+specification's or the kit's.
+
+Die and pads
+------------
+
+The die is 2,460 x 2,460 um with the kit's seal ring inside its edge. Every
+pad has a 70 x 70 um bond pad on TopMetal2 whose centre lies 105 um from the
+die edge, and the pads are 111 um apart. The pad cells are the kit's I/O
+cells, with a corner cell at each corner and I/O fillers between pads.
+
+Positions count from the south on the west and east sides and from the west
+on the north and south sides. Coordinates are die coordinates with the origin
+at the southwest corner. The table is the pad list that ``make views`` writes
+(makalu_pads.csv), read from the final database of the flow run of commit
+fb133eb.
+
+=====  ========  ====================  ===================  ==============  =========
+side   position  bond pad centre (um)  pad cell             signal          direction
+=====  ========  ====================  ===================  ==============  =========
+west   1         105, 391              sg13g2_IOPadIOVdd    IOVDD           supply
+west   2         105, 502              sg13g2_IOPadIOVss    IOVSS           supply
+west   3         105, 613              sg13g2_IOPadVdd      VDD             supply
+west   4         105, 724              sg13g2_IOPadIn       sample_data[0]  in
+west   5         105, 835              sg13g2_IOPadIn       sample_data[1]  in
+west   6         105, 946              sg13g2_IOPadIn       sample_data[2]  in
+west   7         105, 1057             sg13g2_IOPadIn       sample_data[3]  in
+west   8         105, 1168             sg13g2_IOPadIn       sample_data[4]  in
+west   9         105, 1279             sg13g2_IOPadIn       sample_data[5]  in
+west   10        105, 1390             sg13g2_IOPadIn       sample_data[6]  in
+west   11        105, 1501             sg13g2_IOPadIn       sample_data[7]  in
+west   12        105, 1612             sg13g2_IOPadIn       sample_strobe   in
+west   13        105, 1723             sg13g2_IOPadIn       sample_iq       in
+west   14        105, 1834             sg13g2_IOPadVss      VSS             supply
+west   15        105, 1945             sg13g2_IOPadIOVdd    IOVDD           supply
+west   16        105, 2056             sg13g2_IOPadIOVss    IOVSS           supply
+south  1         391, 105              sg13g2_IOPadIOVdd    IOVDD           supply
+south  2         502, 105              sg13g2_IOPadIOVss    IOVSS           supply
+south  3         613, 105              sg13g2_IOPadVdd      VDD             supply
+south  4         724, 105              sg13g2_IOPadVss      VSS             supply
+south  5         835, 105              sg13g2_IOPadIOVdd    IOVDD           supply
+south  6         946, 105              sg13g2_IOPadIOVss    IOVSS           supply
+south  7         1057, 105             sg13g2_IOPadVdd      VDD             supply
+south  8         1168, 105             sg13g2_IOPadVss      VSS             supply
+south  9         1279, 105             sg13g2_IOPadIOVdd    IOVDD           supply
+south  10        1390, 105             sg13g2_IOPadIOVss    IOVSS           supply
+south  11        1501, 105             sg13g2_IOPadIOVdd    IOVDD           supply
+south  12        1612, 105             sg13g2_IOPadIOVss    IOVSS           supply
+south  13        1723, 105             sg13g2_IOPadIn       clk             in
+south  14        1834, 105             sg13g2_IOPadIn       rst_n           in
+south  15        1945, 105             sg13g2_IOPadIOVdd    IOVDD           supply
+south  16        2056, 105             sg13g2_IOPadIOVss    IOVSS           supply
+east   1         2355, 391             sg13g2_IOPadOut16mA  status[0]       out
+east   2         2355, 502             sg13g2_IOPadOut16mA  status[1]       out
+east   3         2355, 613             sg13g2_IOPadIOVdd    IOVDD           supply
+east   4         2355, 724             sg13g2_IOPadOut16mA  status[2]       out
+east   5         2355, 835             sg13g2_IOPadOut16mA  status[3]       out
+east   6         2355, 946             sg13g2_IOPadIn       spi_sclk        in
+east   7         2355, 1057            sg13g2_IOPadIn       spi_cs_n        in
+east   8         2355, 1168            sg13g2_IOPadIn       spi_mosi        in
+east   9         2355, 1279            sg13g2_IOPadVdd      VDD             supply
+east   10        2355, 1390            sg13g2_IOPadOut16mA  spi_miso        out
+east   11        2355, 1501            sg13g2_IOPadOut16mA  irq             out
+east   12        2355, 1612            sg13g2_IOPadOut16mA  status[4]       out
+east   13        2355, 1723            sg13g2_IOPadOut16mA  status[5]       out
+east   14        2355, 1834            sg13g2_IOPadVss      VSS             supply
+east   15        2355, 1945            sg13g2_IOPadOut16mA  status[6]       out
+east   16        2355, 2056            sg13g2_IOPadOut16mA  status[7]       out
+north  1         391, 2355             sg13g2_IOPadIOVdd    IOVDD           supply
+north  2         502, 2355             sg13g2_IOPadIn       tck             in
+north  3         613, 2355             sg13g2_IOPadIOVss    IOVSS           supply
+north  4         724, 2355             sg13g2_IOPadIn       tms             in
+north  5         835, 2355             sg13g2_IOPadVdd      VDD             supply
+north  6         946, 2355             sg13g2_IOPadIn       tdi             in
+north  7         1057, 2355            sg13g2_IOPadVss      VSS             supply
+north  8         1168, 2355            sg13g2_IOPadOut16mA  tdo             out
+north  9         1279, 2355            sg13g2_IOPadIOVdd    IOVDD           supply
+north  10        1390, 2355            sg13g2_IOPadIOVss    IOVSS           supply
+north  11        1501, 2355            sg13g2_IOPadIn       trst_n          in
+north  12        1612, 2355            sg13g2_IOPadVdd      VDD             supply
+north  13        1723, 2355            sg13g2_IOPadIn       test_mode       in
+north  14        1834, 2355            sg13g2_IOPadVss      VSS             supply
+north  15        1945, 2355            sg13g2_IOPadIn       scan_en         in
+north  16        2056, 2355            sg13g2_IOPadIOVss    IOVSS           supply
+=====  ========  ====================  ===================  ==============  =========
+
+Note that the east side has no IOVSS pad. Its ten output pads return their
+current through the pad ring's IOVSS rail to the pads of the other sides.
+
+Supplies
+--------
+
+========  =======  ======================  ==========================================
+net       nominal  pads                    feeds
+========  =======  ======================  ==========================================
+VDD       1.2 V    6 (2 north, 2 south,    core logic, SRAMs, and the core side of
+                   1 east, 1 west)         every pad cell
+VSS       0 V      6, one beside each VDD  as VDD
+IOVDD     3.3 V    10 (5 south, 2 west,    pad drivers and input stages
+                   2 north, 1 east)
+IOVSS     0 V      10 (5 south, 2 west,    as IOVDD
+                   3 north)
+========  =======  ======================  ==========================================
+
+Timing holds from 1.08 V and 3.0 V at 125 C (slow corner) to 1.32 V and
+3.6 V at -40 C (fast corner). The pad ring carries all four nets around the
+die by abutment, and a TopMetal1 and TopMetal2 ring inside the pads joins the
+six VDD/VSS pairs to the core grid.
+
+Every core VDD and VSS pad must be bonded. The grid was judged for drop and
+current density with all six pairs feeding it, and a missing pair moves the
+current to its neighbours.
+
+Power, as measured so far:
+
+================================================  ===========  ========================================
+condition                                         figure       source
+================================================  ===========  ========================================
+workload bench, typical corner, functional mode   49.6 mW      sign-off run of commit 66a5d8e
+at 115 MHz, taken as full load
+1.25 times that, for the grid                     62.0 mW      derived from the line above
+core current, all on VDD at 1.2 V                 41.3 mA      derived, 6.9 mA a VDD pad
+core current at 1.25 times                        51.7 mA      derived, 8.6 mA a VDD pad
+static drop on VDD and VSS at that power          0.70%        sign-off run of commit 66a5d8e
+                                                               (limit 1.6%, the specification's 2% at
+                                                               1.25 times full load)
+supply current density at 1.25 times              30.3% of     sign-off run of commit 66a5d8e
+                                                  DC limit     (TopVia1 on VSS, limit 70%)
+================================================  ===========  ========================================
+
+The figure is the sign-off total for the final netlist with its parasitics.
+That run averaged the power over the whole workload bench (eight chained
+frames), in which the eight contexts are not all busy at once, so it is
+below the full-load power that the specification means. The power check
+now reads only the bench's full-load phase, with all eight contexts busy,
+and the figures above will be replaced by those of the closing run. The run
+recorded no split between VDD and IOVDD, so the currents take the whole
+figure on VDD and are an upper bound for that net at that load. Power at
+lighter traffic, at the slow and fast corners, in scan shift and during a
+march test has not been measured.
+
+The board load adds I/O power that the figure does not hold. With 10 pF on
+each output at 3.3 V, spi_miso at 20 MHz with a bit pattern that toggles
+every bit takes about 1.1 mW from IOVDD (C V^2 f at 10 MHz), and tdo at
+10 MHz about 0.5 mW. irq and status are quasi-static. This is an estimate
+from the load alone, not a run.
+
+Board
+-----
+
+Every signal pad is a kit I/O cell with its pad side on IOVDD: inputs use
+sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA. The pads have no pull-up or
+pull-down, so every input must be driven or tied on the board.
+
+- test_mode and scan_en must be tied low in the application. The functional
+  timing assumes both at 0.
+- trst_n should be held low whenever JTAG is not in use, and pulsed low with
+  rst_n at power-up. A TAP left in an unknown state cannot start a march
+  (interface note, Resets), but only trst_n puts it in Test-Logic-Reset.
+- spi_miso and tdo are push-pull outputs that drive 0 when idle. spi_miso is
+  0 while spi_cs_n is high, so it cannot share a MISO line with other
+  devices without an external buffer.
+
+The timing assumes this board:
+
+- Each input is driven like an sg13g2_buf_8 of the core library, clocks
+  included. The input pad accepts edges up to 3.5 ns at its pin.
+- Each output carries 10 pF. This lies beyond the output pad's own limits
+  (2.1 pF and 1.2 ns) but within its delay tables, which reach 15 pF, so the
+  sign-off configuration exempts the eleven output pad pins from those
+  limits and holds them to the table range. A board that loads an output
+  beyond 15 pF is outside what was timed.
+
+Clock and reset
+---------------
+
+clk comes from a pad on the south side and must be a 115 MHz source (8.695 ns
+period). The timing uses a 50% duty cycle and 0.26 ns of setup uncertainty
+for jitter and margin together, with 5% early and late derates. spi_sclk (up
+to 20 MHz) and tck (up to 10 MHz) are asynchronous to clk and to each other,
+and need no phase relation.
+
+- rst_n asserts asynchronously and is released through a two-stage
+  synchronizer, so clk must run while rst_n rises. The clk domain leaves
+  reset two clk edges after rst_n rises.
+- After rst_n the chip detects no frame until 64 ticks (320 us) of samples
+  have been written (interface note, Resets).
+- spi_cs_n must stay high for at least 100 ns before the first transfer
+  after rst_n, and for at least 50 ns between transfers.
+- spi_cs_n must fall at least 25 ns before the first rising edge of spi_sclk.
+- spi_sclk idles low.
+
+Sample bus
+----------
+
+sample_data and sample_iq must be stable from 300 ns before to 300 ns after
+each rising edge of sample_strobe. The strobe is high for at least 100 ns and
+low for at least 100 ns, and words arrive at 1.6 Mwords/s within 100 ppm.
+The strobe is synchronized on chip and the word is taken 3 to 4 clk cycles
+after it rises, well inside the hold window. The timing bounds these inputs
+like crossings and checks no setup or hold against clk, so the 300 ns window
+is the whole requirement.
+
+SPI and JTAG at the pins
+------------------------
+
+SPI is mode 0 as the interface note gives it (interface note, SPI): the chip
+samples spi_mosi on the rising edge of spi_sclk and launches spi_miso on the
+rising edge, and the host samples spi_miso on the next rising edge. TDO
+changes on the falling edge of tck. The budgets below are the ones that the
+chip is timed to, at the pins, with the board above.
+
+=========  ================  ===========================================================
+pin        reference edge    what the timing assumes at the pin
+=========  ================  ===========================================================
+spi_mosi   spi_sclk rising   changes no earlier than a rising edge and settles within
+                             20 ns of it, which gives 30 ns of setup to the next edge at
+                             20 MHz and 0 ns of hold
+spi_miso   spi_sclk rising   the chip changes it no earlier than a rising edge and has it
+                             valid within 25 ns, which leaves the host 25 ns of setup at
+                             20 MHz
+tdi, tms   tck rising        change no earlier than a rising edge and settle within 40 ns
+                             of it, which gives 60 ns of setup at 10 MHz
+tdo        tck falling       the chip has it valid within 10 ns of the falling edge, 40 ns
+                             before the next rising edge
+=========  ================  ===========================================================
+
+What the chip itself needs is far less. On the final database of the flow
+run of commit fb133eb, in the functional mode with the board above, the
+pins came out as follows (setup and clock-to-output at the slow corner, hold
+and the earliest change at the fast corner, at the pins).
+
+=========  ===================================================================
+pin        measured
+=========  ===================================================================
+spi_mosi   2.0 ns of setup before the sampling edge, and a change up to
+           0.17 ns before that edge is still taken correctly
+tdi        2.1 ns of setup, and a change up to 0.20 ns before the edge
+tms        2.3 ns of setup, and a change up to 0.16 ns before the edge
+spi_miso   valid 6.9 ns after the rising edge, and unchanged until 2.0 ns
+           after it
+tdo        valid 7.7 ns after the falling edge, and unchanged until 2.3 ns
+           after it
+=========  ===================================================================
+
+Note that a host which changes spi_mosi on the falling edge of a 20 MHz
+spi_sclk gives 25 ns of setup, less than the 30 ns that was timed. With such
+a host spi_sclk should run at 16.7 MHz or less, where half a period is at
+least 30 ns.
+
+irq and status have no budget. They are quasi-static and reach their pins
+within one core period (8.695 ns) of the register that changes them.
+
+Scan shift and capture use the same pins with their own budgets and are
+specified in the interface note (Test mode) and in the constraints note
+(Ports).
+
+Firmware
+--------
+
+The register map, the SPI transfer format, the frame records and the BIST
+procedure are specified in the interface note (Registers, SPI, Frame queue,
+BIST procedure). A march test takes 5,125 clk cycles (44.6 us) and the
+receiver loses its data for the time of the test and the 320 us refill after
+the rst_n that ends it.
+
+Process monitor keep-out
+------------------------
+
+The core's northeast corner is kept free for the process monitor that every
+die of the line carries. In die coordinates the keep-out is the 250 x 250 um
+box from (1,860.08, 1,859.24) to (2,110.08, 2,109.24). It holds no cell, no
+row and no wire or fill on Metal1 to Metal5, and it has a hard placement
+blockage and a routing obstruction on each of those layers.
+
+We checked the keep-out on the final database of the flow run of commit
+fb133eb in two ways:
+
+- Our floorplan check (scripts/check_floorplan.py, its keep-out item) found
+  the blockage and the five obstructions, and no instance, row, supply
+  shape, routed signal segment or via of Metal1 to Metal5 in the box. It
+  fails, as it must, on a copy of the database with a Metal3 wire planted
+  in the box.
+- A KLayout query of the final GDS, with seal ring and fill, found no shape
+  of Metal1 to Metal5, of Via1 to Via4, or of Activ or GatPoly in the box,
+  drawn or fill. The same query on a box of the same size in the routed
+  core of the streamed layout finds shapes on each of Metal1 to Metal5 and
+  Via1 to Via4.
+
+What the box does hold is on the top metals: the core grid's 32 TopMetal1
+and 32 TopMetal2 strap pieces and 25 TopVia2 cuts, and 340 TopMetal1 and
+320 TopMetal2 fill shapes from the kit's top-metal fill, which is not told
+of the keep-out. The monitor must sit under them, or the fill must be
+cleared from the box when the monitor is placed. The NWell of the cells in
+the rows west of the box reaches 0.16 um into it along its west edge, which
+the monitor's own NWell spacing must allow for.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views from the final database into
+build/makalu/views/ (the make variable VIEWS_DIR), after ``make finish``.
+Each corner and each mode is written in an OpenROAD session of its own.
+
+==================================  ====================================================================
+file                                contents
+==================================  ====================================================================
+makalu.gds                          layout with seal ring and fill, the stream of ``make finish``
+makalu.lef                          abstract: size, bond pads as pins on TopMetal2, obstructions
+makalu_slow.lib, makalu_typ.lib,    timing model of the functional mode at that corner, from its
+makalu_fast.lib                     parasitics, with the board's driving cell left out of the arcs
+makalu_slow.spef, makalu_typ.spef,  parasitics of the final database at that corner
+makalu_fast.spef
+makalu.v                            final netlist without supply pins, fill and antenna diodes left out
+makalu_pg.v                         final netlist with supply pins and every instance
+makalu_func.sdc, makalu_shift.sdc,  the constraints of each mode as sign-off reads them, written out
+makalu_capture.sdc,                 flat with every object named and clocks propagated
+makalu_bist.sdc
+makalu_pads.csv                     the pad list of this note: side, position, pad, cell, signal,
+                                    direction and bond pad centre
+==================================  ====================================================================
+
+On the final database and GDS of the flow run of commit fb133eb, ``make
+views`` wrote all fifteen files, in eight OpenROAD sessions that took
+under two minutes on two threads. The netlist without supply pins linked against the
+kit's views, and each mode's SDC read back onto it without a warning.
+
+The corners are the kit's: slow 1.08 V and 125 C, typical 1.2 V and 25 C,
+fast 1.32 V and -40 C, with the I/O cells at 3.0, 3.3 and 3.6 V.
+
+What is not signed off
+----------------------
+
+The chip is not signed off. The last whole sign-off run (commit 66a5d8e)
+ended SIGNOFF OPEN with two checks on the pending list:
+
+- The routing check counts the 32 signal ports, which are bond pads on
+  TopMetal2, as nets above Metal5. This is a fault of the check. Our
+  floorplan check finds no routed signal wire above Metal5, also on the
+  final database of the flow run of commit fb133eb.
+- Control mutants: 13 of 20 caught, against 14 needed. The survivors change
+  nothing that the pins can show under the specified inputs.
+
+One known limitation stays open as well. A frame that the previous frame's
+last detections claimed is received, but its header can report the earlier
+detection's bin and an offset from it (design review, R19). Firmware that
+uses the header's bin and offset should allow for it.
+
+The hand-off views are not judged by sign-off. The Liberty views were not
+compared against the flat timing, and the LEF and the netlist with supply
+pins were not read back by any tool.
