@@ -61,3 +61,28 @@ $(VIEWS_DIR)/makalu.lef $(VIEWS_DIR)/makalu.v $(VIEWS_DIR)/makalu.sdc: $(VIEWS_D
 $(VIEWS_DIR)/makalu.gds: $(FLOW_BUILD)/8_final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# CLOCK REPORT
+# Clock trees, lockup-latch hold and worst paths from the routed database,
+# one session for each mode and corner as sign-off times them. CLOCK_SPEF
+# names the extraction without its corner; 'estimate' times a database that
+# has none with placement estimates.
+CLOCK_DB      ?= $(FLOW_BUILD)/8_final.odb
+CLOCK_SPEF    ?= $(FLOW_BUILD)/8_final
+CLOCK_MODES   ?= func shift capture bist
+CLOCK_CORNERS ?= slow fast
+CLOCK_OUT     ?= $(FLOW_BUILD)/clock_report
+
+.PHONY: clock-report
+
+clock-report:
+	@rm -rf $(CLOCK_OUT) $(CLOCK_OUT).txt && mkdir -p $(CLOCK_OUT)
+	@for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	  echo "clock report $$mode $$corner"; \
+	  $(BACK_ENV) CLOCK_REPORT_DB=$(CLOCK_DB) CLOCK_REPORT_SPEF=$(CLOCK_SPEF) CLOCK_REPORT_MODE=$$mode \
+	    CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_OUTPUT=$(CLOCK_OUT)/$${mode}_$$corner.txt \
+	    $(OPENROAD) scripts/clock_report.tcl > $(CLOCK_OUT)/$${mode}_$$corner.log 2>&1 \
+	    || { grep -E '^Error|ERROR' $(CLOCK_OUT)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/clock_table.py $(CLOCK_OUT) --modes $(CLOCK_MODES) --corners $(CLOCK_CORNERS) > $(CLOCK_OUT).txt
+	@cat $(CLOCK_OUT).txt

@@ -97,12 +97,15 @@ proc time_shift_hold {} {
 # scales capacitance by 1.12 at the slow corner and 0.88 at the fast one, so
 # estimates do the same; with one set for both, hold met at global route
 # came out 0.09 ns short after extraction.
-proc set_corner_rc {} {
+proc set_corner_rc {{only {slow fast}}} {
   global platform
   set file [open $platform/setRC.tcl]
   set text [read $file]
   close $file
   foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {$corner ni $only} {
+      continue
+    }
     foreach {line layer ohms farads} [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
       set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
     }
