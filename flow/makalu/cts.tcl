@@ -190,14 +190,91 @@ foreach net [$block getNets] {
 }
 puts "CTS $splits clock nets split to 8 loads at most"
 
+# REGISTERS ABOVE THE LEAVES
+# The tree builder leaves a few registers on the nets that feed the leaf
+# buffers, one buffer level (0.15 ns at slow) ahead of their neighbours. Each
+# gets a buffer of the leaf buffers' size beside it.
+proc new_clock_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isInputSignal]} {
+      $iterm connect $input
+    }
+  }
+  return $buffer
+}
+
+set lifted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf_master ""
+  set registers {}
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] && ![string match clkload* [$inst getName]]} {
+      set leaf_master [$inst getMaster]
+    } elseif {[[$inst getMaster] isSequential] && ![is_gate $inst]} {
+      lappend registers $iterm
+    }
+  }
+  if {$leaf_master ne ""} {
+    foreach iterm $registers {
+      lappend lifted [list $iterm $net $leaf_master]
+    }
+  }
+}
+foreach entry $lifted {
+  lassign $entry iterm net master
+  lassign [[$iterm getInst] getLocation] x y
+  set buffer [new_clock_buffer $master clock_lift_[incr lift_count] $x $y $net]
+  $iterm disconnect
+  $iterm connect [output_net $buffer]
+}
+puts "CTS [llength $lifted] registers above the leaf level get a buffer"
+
+# The tree net whose arrival plus the delay through a feed buffer and its
+# wire comes nearest the wanted arrival at a gate, within 400 um, on a net
+# with room under the fanout limit
+proc nearest_feed {candidates inst wanted offset per_um} {
+  lassign [$inst getLocation] gate_x gate_y
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net time x y
+    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
+    if {$distance > 400 || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    set error [expr {abs($time + $offset + $per_um * $distance - $wanted)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $net $time $x $y]
+    }
+  }
+  return $best
+}
+
 # GATED BRANCHES
 # The tree builder gives the clock gates a shallow tree of their own and
 # leaves their branches unbalanced, 807 registers behind one gate against 42
 # behind another (2.2 ns of skew). Each gate moves onto the register tree
 # where the tree's arrival plus the gate's own branch latency meets the free
 # registers' mean arrival, within 400 um of the gate, and the gates' tree is
-# removed.
+# removed. A gate hangs from the tree net through a buffer placed at the
+# net's driver: wired to the net directly, up to 400 um of wire on a trunk
+# net made every register below it late (0.1 ns under the lane gates). A
+# second pass moves the buffers whose branch still misses the target by more
+# than 0.05 ns, with the delay through buffer and wire as measured.
+set feed_master [[ord::get_db] findMaster sg13g2_buf_8]
 estimate_parasitics -placement
+set gate_feeds {}
 foreach port {clk spi_sclk tck} {
   set root [clock_root $port]
   set free [registers_below $root 0]
@@ -226,26 +303,17 @@ foreach port {clk spi_sclk tck} {
     set inst [$gate getInst]
     set branch [mean_arrival [registers_below [output_net $inst] 1]]
     set wanted [expr {$target - ($branch - [arrival $gate])}]
-    lassign [$inst getLocation] gate_x gate_y
-    set best {}
-    foreach candidate $candidates {
-      lassign $candidate net time x y
-      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
-      if {$distance > 400 || [llength [$net getITerms]] > 8} {
-        continue
-      }
-      set error [expr {abs($time + 0.0002 * $distance - $wanted)}]
-      if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error $net $time]
-      }
-    }
+    set best [nearest_feed $candidates $inst $wanted 0.12 0.0002]
     if {$best eq ""} {
       puts "CTS [$inst getName] stays, no tree net within 400 um"
       continue
     }
+    lassign $best error net time x y
+    set buffer [new_clock_buffer $feed_master clock_gate_feed_[llength $gate_feeds] $x $y $net]
     $gate disconnect
-    $gate connect [lindex $best 1]
-    puts [format "CTS %s on %s, %.3f ns for %.3f ns" [$inst getName] [[lindex $best 1] getName] [lindex $best 2] $wanted]
+    $gate connect [output_net $buffer]
+    lappend gate_feeds [list $gate $buffer $target $candidates]
+    puts [format "CTS %s on %s, %.3f ns for %.3f ns" [$inst getName] [$net getName] $time $wanted]
   }
 
   # The gates' own tree now drives nothing but the tree builder's dummy loads.
@@ -262,10 +330,38 @@ foreach port {clk spi_sclk tck} {
   puts [format "CTS %s: free registers at %.3f ns, %d gates" $port $target [llength $gates]]
 }
 
+# Second pass on the measured arrivals
+estimate_parasitics -placement
+set moved 0
+foreach feed $gate_feeds {
+  lassign $feed gate buffer target candidates
+  set inst [$gate getInst]
+  set error [expr {[mean_arrival [registers_below [output_net $inst] 1]] - $target}]
+  if {abs($error) <= 0.05} {
+    continue
+  }
+  set input [buffer_input $buffer]
+  set now [arrival [net_driver [$input getNet]]]
+  set offset [expr {[arrival $gate] - $now}]
+  set best [nearest_feed $candidates $inst [expr {$now + $offset - $error}] $offset 0]
+  if {$best eq "" || [lindex $best 1] eq [$input getNet]} {
+    continue
+  }
+  lassign $best - net time x y
+  $input disconnect
+  $input connect $net
+  $buffer setLocation $x $y
+  incr moved
+  puts [format "CTS %s moved to %s, %.3f ns off" [$inst getName] [$net getName] $error]
+}
+puts "CTS [llength $gate_feeds] gates fed by a buffer, $moved moved in the second pass"
+
 # SRAM CLOCK TAPS
-# Each macro gets a buffer beside its clock pins, fed from the net that feeds
-# the nearest leaf buffer of the ungated tree, so the macro sees the
-# registers' latency. A leaf net is one that reaches a register clock pin.
+# Each macro gets a buffer of the leaf buffers' size beside the leaf buffer
+# of the ungated tree that lies nearest its clock pins, fed from the same
+# net, so the macro sees the registers' latency. A leaf net is one that
+# reaches a register clock pin. The tap drives the wire to the macro itself
+# (up to 300 um), so the feed net carries no more wire than for a leaf.
 proc ungated_leaf_buffers {root} {
   set leaves {}
   foreach net [ungated_nets $root] {
@@ -274,7 +370,7 @@ proc ungated_leaf_buffers {root} {
       continue
     }
     foreach iterm [loads $net] {
-      if {[[[$iterm getInst] getMaster] isSequential]} {
+      if {[[[$iterm getInst] getMaster] isSequential] && ![is_gate [$iterm getInst]]} {
         lappend leaves [$driver getInst]
         break
       }
@@ -283,7 +379,7 @@ proc ungated_leaf_buffers {root} {
   return $leaves
 }
 
-set tap_master [[ord::get_db] findMaster sg13g2_buf_4]
+set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
 foreach {macro pins} $macro_clock_pins {
   set root [lindex $pins 0 1]
   lassign [[lindex $pins 0 0] getAvgXY] found pin_x pin_y
@@ -296,16 +392,16 @@ foreach {macro pins} $macro_clock_pins {
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $feed]
+      set best [list $distance $feed $x $y]
     }
   }
   if {$best eq ""} {
     error "no leaf of the tree on [$root getName] can feed $macro"
   }
-  set feed [lindex $best 1]
+  lassign $best distance feed leaf_x leaf_y
   set name [string map {. _} $macro]_clock
   set tap [odb::dbInst_create $block $tap_master ${name}_tap]
-  $tap setLocation $pin_x $pin_y
+  $tap setLocation $leaf_x $leaf_y
   $tap setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
