@@ -23,6 +23,8 @@ MATCH_BINS = 2
 DUPLICATE_TICKS = 2
 DUPLICATE_BITS = 16
 ABSORB_BINS = 13
+RETAG_BINS = 10
+RETAG_MARGIN = 16
 MATCH_TICKS = 40
 START_LEAD = 71
 
@@ -223,30 +225,41 @@ class Tag:
 class Scheduler:
     """Context tags; the window runs from the last detection that matched a tag."""
 
-    def __init__(self, window=MATCH_TICKS, sliding=True):
+    def __init__(self, window=MATCH_TICKS, sliding=True, synced=None):
         self.tags = [Tag() for _ in range(CONTEXTS)]
         self.lost = 0
         self.window = window
         self.sliding = sliding
+        self.synced = {} if synced is None else synced   # contexts past their sync word
 
-    def match(self, detection):
+    def matches(self, detection):
+        found = []
         for number, tag in enumerate(self.tags):
             reference = tag.last_tick if self.sliding else tag.first_tick
             if not (tag.valid and abs(detection.bin - tag.bin) <= ABSORB_BINS):
                 continue
             if wrap32(detection.tick - reference) <= self.window:
-                return number
-        return None
+                found.append(number)
+        return found
 
     def accept(self, detection, words_written):
-        number = self.match(detection)
+        found = self.matches(detection)
+        number = found[0] if found else None
         if number is not None:
             tag = self.tags[number]
             tag.last_tick = detection.tick
             detection.context = number
-            if detection.level > tag.level and abs(detection.bin - tag.bin) <= MATCH_BINS:
+            distance = abs(detection.bin - tag.bin)
+            if detection.level > tag.level and distance <= MATCH_BINS:
                 tag.bin, tag.level = detection.bin, detection.level
                 detection.action = "update"
+            elif (len(found) == 1 and number not in self.synced and MATCH_BINS < distance <= RETAG_BINS
+                  and detection.level + RETAG_MARGIN > tag.level):
+                # Before the sync word, a detection 3 to 10 bins away is another frame: a
+                # frame's own detections lie within 2 bins and its tones 11 to 13 bins away.
+                # One that another context also absorbs may be that frame's tone.
+                tag.bin, tag.level = detection.bin, detection.level
+                detection.action = "retag"
             else:
                 detection.action = "drop"
             return None
@@ -533,10 +546,10 @@ def receive(samples, threshold=THRESHOLD_RESET, rx_enable=True, slots_per_tick=S
     ticks = len(bins)
     raw = samples[:4 * ticks].tolist()
     correlator = Correlator(threshold, rx_enable)
-    scheduler = Scheduler(window, sliding)
+    synced = {}
+    scheduler = Scheduler(window, sliding, synced)
     contexts = [None] * CONTEXTS
     claim_ticks = [0] * CONTEXTS
-    synced = {}
     result = Result(ticks=ticks)
     served = CONTEXTS - 1
 

@@ -124,7 +124,8 @@ def read_expected(path):
         length = record[4]
         payload = b"".join(word.to_bytes(4, "little") for word in record[8:])[:length]
         frames.append({"header": record[0], "mask": record[1], "tick": record[2], "tick_tolerance": record[3],
-                       "length": length, "bin": record[5], "bin_tolerance": record[6], "stored": payload})
+                       "length": length, "bin": record[5], "bin_tolerance": record[6],
+                       "carrier_hz": receiver.signed(record[7], 32), "stored": payload})
     return frames
 
 

@@ -12,6 +12,10 @@ CASES = run_model.CASE_DIRECTORY
 # cmode_a lies 0.34 bin from the nearest bin centre, where the reset threshold is not reached
 CASE_THRESHOLDS = {"tmode": receiver.THRESHOLD_RESET, "cmode_b": receiver.THRESHOLD_RESET, "cmode_a": 0x30}
 
+BIN_HZ = channel.SAMPLE_RATE * receiver.BIN_STEP / 2 ** 16
+OFFSET_UNIT_HZ = channel.SAMPLE_RATE / 2 ** 14
+CARRIER_TOLERANCE_HZ = 1000.0   # a quarter bin
+
 
 # CHECKS
 def check_blocks(rng):
@@ -100,6 +104,19 @@ def check_received(name, expected=None):
     assert len(result.records) == 1, f"{name}: {len(result.records)} records"
 
 
+def check_own_bins(name):
+    """Every record's bin and offset give its own carrier, whichever context received it."""
+    result = receiver.receive(channel.read_samples(CASES / f"{name}.smp"))
+    for frame in run_model.read_expected(CASES / f"{name}.exp"):
+        records = [record for record in result.records if record.stored == frame["stored"]]
+        assert records, f"{name}: a frame is missing"
+        for record in records:
+            carrier = (record.bin - (receiver.BINS - 1) / 2) * BIN_HZ + record.offset * OFFSET_UNIT_HZ
+            assert abs(carrier - frame["carrier_hz"]) <= CARRIER_TOLERANCE_HZ, \
+                f"{name}: bin {record.bin} and offset {record.offset} give {carrier:.0f} Hz, " \
+                f"the carrier is at {frame['carrier_hz']} Hz"
+
+
 def check_crc_failure():
     result = receiver.receive(channel.read_samples(CASES / "crcfail.smp"))
     assert not result.records and result.count("crc") == 1
@@ -125,10 +142,18 @@ def main():
     for name in CASE_THRESHOLDS:
         check_received(name)
     check_crc_failure()
+    check_own_bins("workload")
 
     wrong = run_model.read_expected(CASES / "tmode.exp")
     wrong[0]["stored"] = bytes([wrong[0]["stored"][0] ^ 1]) + wrong[0]["stored"][1:]
     expect_failure(check_received, "tmode", wrong)
+
+    # Without the retag a context claimed by a frame's last detections keeps their bin
+    # for the next frame.
+    retag_bins = receiver.RETAG_BINS
+    receiver.RETAG_BINS = receiver.MATCH_BINS
+    expect_failure(check_own_bins, "workload")
+    receiver.RETAG_BINS = retag_bins
     print("test_receiver: all checks passed")
     return 0
 

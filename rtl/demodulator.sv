@@ -14,6 +14,7 @@ module demodulator (
   input  logic [7:0][31:0] ctx_start,
   output logic [7:0]       ctx_init,
   output logic [7:0]       ctx_release,
+  output logic [7:0]       ctx_synced,
   input  logic [31:0]      tick_count,
 
   // ring
@@ -277,6 +278,7 @@ module demodulator (
   end
 
   assign duplicate = sync_found & |(synced & arrival_near);
+  assign ctx_synced = synced;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin

@@ -69,6 +69,7 @@ module makalu_core (
   logic [7:0][31:0] ctx_start;
   logic [7:0]       ctx_init;
   logic [7:0]       ctx_release;
+  logic [7:0]       ctx_synced;
 
   // STAGING AND COMMIT
   logic        stage_wr_en;
@@ -276,6 +277,7 @@ module makalu_core (
     .ctx_start     (ctx_start),
     .ctx_init      (ctx_init),
     .ctx_release   (ctx_release),
+    .ctx_synced    (ctx_synced),
     .lost_pulse    (lost_pulse)
   );
 
@@ -292,6 +294,7 @@ module makalu_core (
     .ctx_start        (ctx_start),
     .ctx_init         (ctx_init),
     .ctx_release      (ctx_release),
+    .ctx_synced       (ctx_synced),
     .tick_count       (tick_count),
     .dm_req           (dm_req),
     .dm_addr          (dm_addr),

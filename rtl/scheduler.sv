@@ -25,12 +25,15 @@ module scheduler (
   output logic [7:0][31:0] ctx_start,
   input  logic [7:0]       ctx_init,
   input  logic [7:0]       ctx_release,
+  input  logic [7:0]       ctx_synced,      // sync word found, the frame is fixed
   output logic             lost_pulse
 );
 
   localparam int CONTEXTS = 8;
   localparam logic [5:0]  BIN_SPAN    = 6'd2;    // bins either side of the tag that may move it
   localparam logic [5:0]  ABSORB_SPAN = 6'd13;   // bins either side that a frame's detections reach
+  localparam logic [5:0]  RETAG_SPAN  = 6'd10;   // bins either side that may retag a hunting context
+  localparam logic [8:0]  RETAG_MARGIN = 9'd16;  // levels, 6 dB
   localparam logic [5:0]  TICK_WINDOW = 6'd40;   // ticks after the last matching detection
   localparam logic [31:0] START_LEAD  = 32'd71;  // words before the detection
   localparam logic [7:0]  CLAMP_WORDS = 8'd71;
@@ -57,6 +60,13 @@ module scheduler (
     upper_b = ~last[31:6];
     carry   = {upper_a[24:0] | upper_b[24:0], ~low[6]};
     return (&(~(upper_a ^ upper_b ^ carry))) & (low[5:0] <= TICK_WINDOW);
+  endfunction
+
+  // 3 to 10 bins away and less than 6 dB weaker
+  function automatic logic retag_near(input logic [4:0] bin, input logic [7:0] level,
+                                      input logic [4:0] tag, input logic [7:0] tag_level);
+    return bins_within(bin, tag, RETAG_SPAN) & ~bins_within(bin, tag, BIN_SPAN)
+         & ({1'b0, level} + RETAG_MARGIN > {1'b0, tag_level});
   endfunction
 
   function automatic logic [CONTEXTS-1:0] lowest(input logic [CONTEXTS-1:0] vector);
@@ -104,6 +114,7 @@ module scheduler (
   logic [CONTEXTS-1:0]       tag_bin_absorb;
   logic [CONTEXTS-1:0]       tag_tick_near;
   logic [CONTEXTS-1:0]       tag_stronger;
+  logic [CONTEXTS-1:0]       tag_retag;
 
   logic        s2_valid;
   logic [4:0]  s2_bin;
@@ -114,10 +125,12 @@ module scheduler (
   logic [CONTEXTS-1:0] s2_tag_tick_near;
   logic [CONTEXTS-1:0] s2_tag_stronger;
   logic [CONTEXTS-1:0] s2_tag_bin_absorb;
+  logic [CONTEXTS-1:0] s2_tag_retag;
   logic        s2_ahead_bin_near;
   logic        s2_ahead_bin_absorb;
   logic        s2_ahead_tick_near;
   logic        s2_ahead_stronger;
+  logic        s2_ahead_retag;
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
@@ -125,6 +138,7 @@ module scheduler (
       tag_bin_near[i]   = bins_within(s1_bin, ctx_bin[i], BIN_SPAN);
       tag_bin_absorb[i] = bins_within(s1_bin, ctx_bin[i], ABSORB_SPAN);
       tag_stronger[i]   = s1_level > ctx_level[i];
+      tag_retag[i]      = retag_near(s1_bin, s1_level, ctx_bin[i], ctx_level[i]);
     end
   end
 
@@ -139,10 +153,12 @@ module scheduler (
       s2_tag_tick_near   <= '0;
       s2_tag_stronger    <= '0;
       s2_tag_bin_absorb  <= '0;
+      s2_tag_retag       <= '0;
       s2_ahead_bin_near  <= 1'b0;
       s2_ahead_bin_absorb <= 1'b0;
       s2_ahead_tick_near <= 1'b0;
       s2_ahead_stronger  <= 1'b0;
+      s2_ahead_retag     <= 1'b0;
     end else begin
       s2_valid           <= s1_valid;
       s2_bin             <= s1_bin;
@@ -153,10 +169,12 @@ module scheduler (
       s2_tag_tick_near   <= tag_tick_near;
       s2_tag_stronger    <= tag_stronger;
       s2_tag_bin_absorb  <= tag_bin_absorb;
+      s2_tag_retag       <= tag_retag;
       s2_ahead_bin_near  <= bins_within(s1_bin, s2_bin, BIN_SPAN);
       s2_ahead_bin_absorb <= bins_within(s1_bin, s2_bin, ABSORB_SPAN);
       s2_ahead_tick_near <= ticks_near(s1_start, s2_start);
       s2_ahead_stronger  <= s1_level > s2_level;
+      s2_ahead_retag     <= retag_near(s1_bin, s1_level, s2_bin, s2_level);
     end
   end
 
@@ -171,6 +189,8 @@ module scheduler (
   logic [CONTEXTS-1:0] live;
   logic [CONTEXTS-1:0] match;
   logic [CONTEXTS-1:0] stronger;
+  logic [CONTEXTS-1:0] retag;
+  logic                sole;
   logic [CONTEXTS-1:0] first_hit;
   logic [CONTEXTS-1:0] free;
   logic [CONTEXTS-1:0] first_free;
@@ -185,20 +205,26 @@ module scheduler (
     live = ctx_valid & ~ctx_release;
     // Inside the window a detection within the absorb span belongs to the
     // frame, since an FSK frame is seen up to 50 kHz from its centre. Only one
-    // within the bin span may move the tag.
+    // within the bin span may move the tag of a frame past its sync word.
     for (int i = 0; i < CONTEXTS; i++) begin
       match[i]    = live[i]
                   & (s3_write[i] ? s2_ahead_bin_absorb : s2_tag_bin_absorb[i])
                   & (s3_touch[i] ? s2_ahead_tick_near : s2_tag_tick_near[i]);
       stronger[i] = (s3_write[i] ? s2_ahead_bin_near : s2_tag_bin_near[i])
                   & (s3_write[i] ? s2_ahead_stronger : s2_tag_stronger[i]);
+      retag[i]    = ~ctx_synced[i] & (s3_write[i] ? s2_ahead_retag : s2_tag_retag[i]);
     end
 
     first_hit  = lowest(match);
     free       = ~ctx_valid | ctx_release;
     first_free = lowest(free);
 
-    update = s2_valid & |(first_hit & stronger);
+    // A hunting context takes the bin of a detection 3 to 10 bins away, which
+    // is another frame, so a context claimed by a frame's last detections
+    // demodulates the next frame at its own bin. A detection that a second
+    // context also absorbs may be that context's tone and retags nothing.
+    sole   = ~|(match & ~first_hit);
+    update = s2_valid & |(first_hit & (stronger | (retag & {CONTEXTS{sole}})));
     claim  = s2_valid & ~|match & |free;
     lost   = s2_valid & ~|match & ~|free;
 
