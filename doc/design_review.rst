@@ -185,7 +185,14 @@ needs that run.
        context that then absorbs the next frame within 13 bins. That frame is
        received, but its header reports the earlier detection's bin and an
        offset from it, up to 13 bins away (3 of the 8 workload frames).
-     - Open. Decoding is not affected. A fix would let a much stronger
-       detection move the tag across the absorb span.
-     - Bench run workload, which expects the model's bins.
+     - Until its sync word is found, a context takes bin and level from a
+       matching detection 3 to 10 bins away (another frame, since a frame's
+       own detections lie within 2 bins and its tones 11 to 13 away) that is
+       less than 6 dB weaker and matches no other context. After the sync
+       only the 2-bin update applies. The demodulator hands its synced flags
+       to the scheduler, which adds 9 flops.
+     - Bench run workload, which checks every frame's bin against the
+       model's expected file: frames 2, 5 and 7 report bins 16, 4 and 10.
+       The model test checks bin and offset within 1 kHz of each carrier.
+       Murphi run claim_retag.
 

@@ -152,14 +152,18 @@ bits     field         meaning
 =======  ============  ==========================================================
 8:0      length        stored bytes, 1 to 256
 10:9     mode          0 T mode, 1 C mode format A, 2 C mode format B
-15:11    bin           offset bin that the demodulator used (0 to 23)
+15:11    bin           offset bin in which the frame was demodulated, that of
+                       one of the frame's own detections (0 to 23)
 23:16    offset        fine frequency offset found by the demodulator, signed,
                        in units of 48.83 Hz (800 kHz / 2^14) from the bin centre
 31:24    level         detection level, 8-bit pseudo-logarithm of the strongest
                        correlation (see the plan)
 =======  ============  ==========================================================
 
-Bin k is centred on (k - 11.5) x 4003.9 Hz. Header word 1 is the arrival
+Bin k is centred on (k - 11.5) x 4003.9 Hz, so bin and offset together give
+the frame's carrier. The bin is always taken from the frame's own
+detections, never from those of a frame before it, even when the context
+that receives the frame was claimed by another detection. Header word 1 is the arrival
 time: the tick number (units of 5 us) of the ring word in which the
 demodulator found the end of the T-mode sync word. Both modes report the same
 point, so two copies of one frame report the same time whatever their

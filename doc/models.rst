@@ -85,7 +85,8 @@ Claim model
 
 One rule fires per clock cycle. In each cycle the inputs are an optional
 detection from one of two sources, an optional writer access, and a
-``ctx_release`` or ``ctx_init`` from the demodulator.
+``ctx_release``, a ``ctx_init`` or a sync of a ready context (which sets its
+``ctx_synced``) from the demodulator.
 
 =====  ==========================================================================
 Stage  Work in the model
@@ -95,7 +96,9 @@ S2     Bin, window and level are compared against every tag, and against the
        detection in S3.
 S3     Releases act first. The detection joins the lowest live context that
        matches, and updates bin and level when it is stronger within the near
-       span. Otherwise it claims the lowest free context, counting one
+       span, or retags a context without sync when it lies in the retag band,
+       passes the level margin and matches no other context. Otherwise it
+       claims the lowest free context, counting one
        released in this cycle, or is lost. For the context that the detection
        ahead wrote or whose window it moved, S3 takes the S2 result against
        that detection instead of the stale tag.
@@ -108,6 +111,12 @@ and ticks since the detection in S1 and S2. Ages saturate at WINDOW + 2, which
 gives the same window result as the 32-bit difference because detections
 arrive in tick order (this is asserted). Each source sends in one bin (0 and
 4) at levels 1 and 2. A frame is a source plus a generation bit.
+
+With one bin a source no detection falls in the retag band, so ``run.sh``
+checks the model twice. The run ``claim`` has both sources, each in one bin,
+and no sync events. The run ``claim_retag`` has source 0 alone, seen in bins
+0 and 1, and sync events, so a hunting context retags and a synced one
+keeps its bin.
 Consecutive detections of a frame are at most WINDOW ticks apart. A source
 starts its next frame only after its last detection has left the window.
 
@@ -132,6 +141,10 @@ CONTEXTS       2      8
 WINDOW         1      40 ticks
 NEAR_SPAN      0      2 bins (a detection may move the tag)
 ABSORB_SPAN    1      13 bins (a detection joins the frame)
+RETAG_SPAN     1      10 bins (a detection may retag a hunting context)
+RETAG_MARGIN   1      16 levels below the tag
+SENDERS        2, 1   any number of frames
+BIN_SPREAD     1, 2   27 bins from a frame's tone to the other
 WRITER_GAP     3      572 cycles or more
 FILL_TICKS     1      64 ticks
 =============  =====  ======================================
@@ -185,17 +198,19 @@ below. The RTL needs the first two changes.
 Results
 -------
 
-The counts below are exact. The times are for four threads on the shared
-15-core build machine.
+The counts below are exact. The times are for three threads
+(``MODEL_THREADS=3``) on the shared 15-core build machine under load. The
+first run of the claim model, before the retag, took 114 s on four threads.
 
-=========  ==========================================  ==========  ===========  ======
-Model      Size                                        States      Rules fired  Time
-=========  ==========================================  ==========  ===========  ======
-replay.m   8-word ring, margin 2, 3 contexts           3,463,455   14,929,327   49 s
-claim.m    2 contexts, 2 sources of one bin, window 1  1,585,944   38,823,200   114 s
-=========  ==========================================  ==========  ===========  ======
+===========  ==========================================  ==========  ===========  ======
+Run          Size                                        States      Rules fired  Time
+===========  ==========================================  ==========  ===========  ======
+replay       8-word ring, margin 2, 3 contexts           3,463,455   14,929,327   66 s
+claim        2 contexts, 2 sources of one bin, window 1  1,585,944   38,823,200   243 s
+claim_retag  2 contexts, 1 source of two bins, window 1  1,084,540   36,805,464   219 s
+===========  ==========================================  ==========  ===========  ======
 
-With the rules above, neither model finds an error. Every cover point is hit:
+With the rules above, no run finds an error. Every cover point is hit in a run:
 
 - The writer takes the port from a slot read.
 - A start is clamped after reset.
@@ -204,12 +219,21 @@ With the rules above, neither model finds an error. Every cover point is hit:
 - A detection is decided on the tag that the detection ahead has just
   written.
 - A claim takes a context released in the same cycle.
-- A detection is lost while every context is busy.
+- A detection is lost while every context is busy (``claim`` only, since
+  one source never holds more than two frames).
+- A hunting context is retagged, and a synced one keeps its bin against a
+  detection in the band (``claim_retag`` only).
+
+rumur counts a cover that is never hit as an error, so ``run.sh`` passes a
+run with exactly the covers that its sizes cannot reach unhit and no other
+error.
 
 The claim model was cut down twice. With two bins a source it had passed 6
 million states when it was stopped at 420 s. With three contexts it had
 passed 4.4 million states at 290 s and ran past the five-minute limit. So
-each source has one bin, and there are two contexts.
+each source has one bin, and there are two contexts. Two sources with source
+0 in two bins and the sync events had passed 2.8 million states when it was
+stopped at 600 s on three threads, which is why the retag has its own run.
 
 Counterexamples and bench tests
 -------------------------------
@@ -303,14 +327,30 @@ cover the same case in the RTL.
      - Sliding window (scheduler unit bench): detections of one frame at
        one level, each 40 ticks after the one before, two of them in
        consecutive cycles. One context is claimed.
+   * - claim_retag 7
+     - Retag result not substituted after a write
+     - Frame A is detected in bins 0, 1 and 0 in consecutive cycles. The
+       first claims context 0, the second retags it to bin 1, and the third,
+       decided against bin 0, leaves the tag where the reference moves it
+       back (5 steps).
+     - Workload run: frames 2, 5 and 7 report their own bins.
+   * - claim_retag 8
+     - Retag ignores ``ctx_synced``
+     - Context 0 is claimed at bin 0, becomes ready and finds its sync word.
+       A detection in bin 1 then moves its bin (8 steps).
+     - Not covered by a bench run: no case puts a second frame within 10
+       bins of a frame past its sync word inside the window.
 
 What the models leave out
 -------------------------
 
 - Sizes. The models use the ring, contexts, window and spacing in the tables
-  above. In the claim model one bin a source makes the near and absorb
-  spans equal in effect, so the rule that only a detection within 2 bins may
-  move the tag is not exercised.
+  above. In the run ``claim`` one bin a source makes the near and absorb
+  spans equal in effect. The run ``claim_retag`` has one source in two bins,
+  so the retag and the synced flag are exercised, but no detection matches
+  two contexts, and the rule that such a detection retags nothing always
+  holds there. The reference model covers that rule (a tone of a frame
+  held elsewhere).
 - The claim model allows a release of any valid context. The demodulator
   releases only contexts it has served, so the model covers more than the
   chip does, including the release in S4 or S5 of a claim.

@@ -98,6 +98,7 @@ ctx_bin, ctx_level            sch    per context, 5 and 8 bits
 ctx_start[31:0]               sch    per context, tick of the replay start word
 ctx_init[7:0]                 dem    pulse: context initialized, clears ctx_new
 ctx_release[7:0]              dem    pulse: context free again
+ctx_synced[7:0]               dem    the context has found its sync word
 stage_wr_en, _addr, _data,    dem    staging write: queue0 word address 64 x context
 _bm                                  + byte index / 4, 32-bit data, bit mask
 commit_valid, commit_ctx      dem    pulse: a frame of this context is complete
@@ -243,7 +244,11 @@ level, replay start and the tick of the last detection that matched it.
   word, so all of these belong to one context. The window slides with every
   matching detection.
 - A matching detection within 2 bins and with a higher level moves the tag's
-  bin and level. Every other matching detection is dropped.
+  bin and level.
+- Until the demodulator has found the context's sync word, a matching
+  detection 3 to 10 bins away that is less than 6 dB weaker than the tag and
+  matches no other context also moves bin and level (retag). Every other
+  matching detection is dropped.
 - A detection that matches nothing claims the lowest free context. With no
   free context it is dropped and LOST counts it.
 - Where a detection matches several contexts, the lowest is used.

@@ -250,6 +250,8 @@ Outputs
 port                           behaviour
 =============================  ==================================================
 ``ctx_init``                   pulse in cycle 1 of a new context's first slot
+``ctx_synced``                 the ``synced`` flags of Duplicate contexts, which
+                               stop the scheduler's retag of a hunting context
 ``stage_wr_*``                 one write a data byte: address 64 ctx + index / 4,
                                data the byte in all four lanes, mask 0xFF in
                                lane index mod 4

@@ -21,8 +21,15 @@ The window therefore slides with the frame. Every match moves L, a dropped
 one as well as an update, and the replay start stays with the claiming
 detection. Where a detection matches several contexts, the lowest-numbered
 one is used and only its window moves. A detection within 2 bins of the tag
-updates bin and level when its level is strictly higher, and every other
-matching detection is dropped. With no match it
+updates bin and level when its level is strictly higher. A detection 3 to
+10 bins from the tag retags the context, writing bin and level, when all of
+these hold in its S3 cycle:
+
+- ``ctx_synced`` of the context is low,
+- its level plus 16 is greater than the tag's level,
+- it matches no other context.
+
+Every other matching detection is dropped. With no match it
 claims the lowest free context, counting one released in the same cycle as
 free. With none free it is lost and lost_pulse is high in cycle 3.
 
@@ -37,6 +44,29 @@ first detection let the late detections of one frame claim a second context.
 
 Because the tag's bin follows updates, a run of updates within 2 bins of each
 other walks the bin and stays in one context.
+
+The retag exists because a context is not always claimed by its frame's own
+detection. A frame is detected through its data and for some 16 ticks after
+it ends, so once its context is released its last detections claim a new
+one, which hunts. A false detection can claim a context in the same way. A
+frame that starts within the window and within 13 bins is then absorbed by
+that context. Its sync word is found there, but without the retag the tag
+kept the earlier bin, so the frame was demodulated up to 13 bins (52 kHz)
+off and its header carried that bin and an offset from it. In the reference
+model this hit 50 of 96 frames in 12 chained workloads of 8 frames, and the
+retag leaves none.
+
+The band of 3 to 10 bins holds neither a frame's own detections (within 2
+bins) nor its tones (11 to 13 bins), so a detection there is another frame
+or noise. The margin of 16 levels (6 dB) keeps noise detections, which lie
+some 50 levels below a frame, from moving the tag, while a following frame
+up to 6 dB weaker than the one before still takes the context. A tone of a
+frame that holds its own context lies within 13 bins of that context too, so
+the rule against a second match keeps a hunting context off that tone. Once
+the sync word is found the frame is fixed, and only the 2-bin update can move
+its bin, so a stronger frame nearby cannot pull a frame that is being
+decoded. The demodulator takes the bin at each slot start and clears the
+fine offset on a new bin, so a retag is seen from the next slot.
 
 Pipeline
 --------
@@ -121,6 +151,8 @@ Where requests meet
 ======================================  =============================================
 requests in one cycle                   outcome
 ======================================  =============================================
+sync found (``ctx_synced`` rising) and  the retag acts, because S3 reads
+a retag of that context in S3           ``ctx_synced`` as it stood in that cycle
 release of a context and a claim in S3  the release acts first and the claim may
                                         take that context, which then stays valid
                                         with new set and ready clear
@@ -137,7 +169,8 @@ writer and demodulator read             the writer wins and dm_grant follows in 
 Assumptions at the boundary
 ---------------------------
 
-- det_valid and its fields, ctx_release and ctx_init come from registers.
+- det_valid and its fields, ctx_release, ctx_init and ctx_synced come from
+  registers.
   S1 subtracts 71 from det_tick and S3 decodes ctx_release in the same cycle
   they arrive.
 - det_mode and tick_count reach the scheduler but are not used, since the

@@ -189,12 +189,14 @@ half a full match at the frame's sync word and about 0.8 of the C
 template's value where the C-mode sync word ends, so 0x6D lies between the
 two with some 10% on each side.
 
-The reported bin is the one that the demodulator used, which is not always
-the frame's own. In the workload chain, frames 2, 5 and 7 are claimed by a
-detection in the last ticks of the frame before, 9 bins away, after that
-frame's context has been released. The tag keeps that bin because the
-frame's own detections lie more than 2 bins from it, so the frames are
-demodulated 36 kHz off and still received. The case expects the model's bins.
+In the workload chain, frames 2, 5 and 7 are absorbed by a context that a
+detection in the last ticks of the frame before claimed, 9 bins away, after
+that frame's context had been released. The context retags to the frame's
+own bin before its sync word (Scheduler and capture ring, Merge rule), so
+the case expects the bin of every frame's own carrier (16, 4 and 10 for
+those three). model/test_receiver.py checks that the model's bin and offset
+of every workload record lie within 1 kHz of the carrier, and that the
+check fails without the retag.
 
 Not covered
 -----------

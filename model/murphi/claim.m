@@ -5,7 +5,10 @@ const
   WINDOW: 1;                        -- ticks after the last matching detection, 40 in the chip
   NEAR_SPAN: 0;                     -- bins within which a detection may move the tag, 2 in the chip
   ABSORB_SPAN: 1;                   -- bins within which a detection joins the frame, 13 in the chip
-  BIN_SPREAD: 1;                    -- bins one source is seen in
+  RETAG_SPAN: 1;                    -- bins within which a detection may retag a hunting context, 10 in the chip
+  RETAG_MARGIN: 1;                  -- levels below the tag that may still retag, 16 in the chip
+  SENDERS: 2;                       -- sources that send, 1 in the retag run
+  BIN_SPREAD: 1;                    -- bins source 0 is seen in, 2 in the retag run
   WRITER_GAP: 3;                    -- cycles between writer accesses at least, 572 in the chip
   FILL_TICKS: 1;                    -- 64 in the chip
   FAULT: 0;                         -- planted faults, see run.sh
@@ -23,7 +26,7 @@ type
   frame_t: 0 .. 3;                  -- source * 2 + generation
   bin_t: 0 .. 5;                    -- source 0 sends from bin 0 up, source 1 from bin 4 up
   offset_t: 0 .. BIN_SPREAD - 1;
-  demod_t: 0 .. 2 * CONTEXTS;       -- release of a context, ctx_init of a context, or neither
+  demod_t: 0 .. 3 * CONTEXTS;       -- release, ctx_init or sync of a context, or none
   input_t: 0 .. 2;                  -- source of this cycle's detection, 2 for none
   age_t: 0 .. AGE_TOP;
   level_t: 1 .. 2;
@@ -35,6 +38,7 @@ type
     valid: boolean;
     new: boolean;
     ready: boolean;
+    synced: boolean;                -- the demodulator has found the sync word
     bin: bin_t;
     level: level_t;
     last: age_t;                    -- ticks since the last matching detection
@@ -44,6 +48,7 @@ type
 
   whole_r: record                   -- ghost tag of the whole-detection reference
     valid: boolean;
+    synced: boolean;
     bin: bin_t;
     level: level_t;
     last: age_t;
@@ -63,6 +68,7 @@ type
     near: boolean;
     window: boolean;
     stronger: boolean;
+    retag: boolean;
   end;
 
   source_r: record
@@ -104,12 +110,19 @@ begin
   return last - lag <= WINDOW;
 end;
 
+function retag_near(bin: bin_t; level: level_t; tag_bin: bin_t; tag_level: level_t): boolean;
+begin
+  return distance(bin, tag_bin) > NEAR_SPAN & distance(bin, tag_bin) <= RETAG_SPAN
+    & level + RETAG_MARGIN > tag_level;
+end;
+
 procedure compare(var result: compare_r; bin: bin_t; last: age_t; level: level_t);
 begin
   result.absorb := distance(s1.bin, bin) <= ABSORB_SPAN;
   result.near := distance(s1.bin, bin) <= NEAR_SPAN;
   result.window := in_window(last, s1.lag);
   result.stronger := s1.level > level;
+  result.retag := retag_near(s1.bin, s1.level, bin, level);
 end;
 
 procedure no_compare(var result: compare_r);
@@ -118,6 +131,7 @@ begin
   result.near := false;
   result.window := false;
   result.stronger := false;
+  result.retag := false;
 end;
 
 procedure empty(var detection: detection_r);
@@ -132,12 +146,14 @@ begin
   tags[k].valid := false;
   tags[k].new := false;
   tags[k].ready := false;
+  tags[k].synced := false;
 end;
 
 procedure free_whole(k: context_t);
 begin
   undefine whole[k];
   whole[k].valid := false;
+  whole[k].synced := false;
 end;
 
 function owned(frame: frame_t): boolean;
@@ -196,19 +212,24 @@ end;
 
 -- CLOCK
 
--- One firing is one clock cycle. The demodulator releases any valid context
--- or initializes a new, ready one.
+-- One firing is one clock cycle. The demodulator releases any valid context,
+-- initializes a new, ready one, or finds the sync word of a ready one.
 ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod: demod_t do
   rule "cycle"
     (write -> since_write = WRITER_GAP - 1)
     & (demod < CONTEXTS -> tags[demod].valid)
     & (demod >= CONTEXTS & demod < 2 * CONTEXTS -> tags[demod - CONTEXTS].new & tags[demod - CONTEXTS].ready)
-    & (input = 2 -> offset = 0 & level = 1)
+    & (demod >= 2 * CONTEXTS & demod < 3 * CONTEXTS
+       -> BIN_SPREAD > 1 & tags[demod - 2 * CONTEXTS].ready & !tags[demod - 2 * CONTEXTS].synced)
+    & (input != 0 -> offset = 0)
+    & (input = 2 -> level = 1)
+    & (input != 2 -> input < SENDERS)
     & (input != 2 -> fill = FILL_TICKS & may_detect(input))
   ==>
   var
     release: match_t;
     init: match_t;
+    sync: match_t;
     source: source_t;
     next1: detection_r;
     next_tag: array [context_t] of compare_r;
@@ -217,21 +238,27 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
     free: array [context_t] of boolean;
     match: array [context_t] of boolean;
     stronger: array [context_t] of boolean;
+    retag: array [context_t] of boolean;
+    matches: 0 .. CONTEXTS;
     hit: match_t;
     chosen: match_t;
     update: boolean;
     claimed: match_t;
     lost: boolean;
     whole_hit: match_t;
+    whole_matches: 0 .. CONTEXTS;
     whole_claimed: match_t;
     whole_lost: boolean;
   begin
     release := NO_CONTEXT;
     init := NO_CONTEXT;
+    sync := NO_CONTEXT;
     if demod < CONTEXTS then
       release := demod;
     elsif demod < 2 * CONTEXTS then
       init := demod - CONTEXTS;
+    elsif demod < 3 * CONTEXTS then
+      sync := demod - 2 * CONTEXTS;
     end;
 
     -- S1 detection register
@@ -271,6 +298,7 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
     update := false;
     claimed := NO_CONTEXT;
     lost := false;
+    matches := 0;
     for k: context_t do
       live[k] := tags[k].valid & (FAULT = 2 | release != k);
       free[k] := !tags[k].valid | (FAULT != 3 & release = k);
@@ -284,6 +312,11 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
         stronger[k] := (s3_write[k] ? s2_ahead.near : s2_tag[k].near)
           & (s3_write[k] ? s2_ahead.stronger : s2_tag[k].stronger);
       end;
+      retag[k] := (FAULT = 8 | !tags[k].synced)
+        & ((FAULT != 7 & s3_write[k]) ? s2_ahead.retag : s2_tag[k].retag);
+      if match[k] then
+        matches := matches + 1;
+      end;
       if match[k] & hit = NO_CONTEXT then
         hit := k;
       end;
@@ -293,7 +326,7 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
     end;
     if s2.full then
       if hit != NO_CONTEXT then
-        update := stronger[hit];
+        update := stronger[hit] | (retag[hit] & matches = 1);
       elsif chosen != NO_CONTEXT then
         claimed := chosen;
       else
@@ -303,6 +336,7 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
 
     -- REFERENCE, every detection taken whole in its S3 cycle
     whole_hit := NO_CONTEXT;
+    whole_matches := 0;
     whole_claimed := NO_CONTEXT;
     whole_lost := false;
     for k: context_t do
@@ -312,9 +346,12 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
     end;
     if s2.full then
       for k: context_t do
-        if whole_hit = NO_CONTEXT & whole[k].valid
+        if whole[k].valid
            & distance(s2.bin, whole[k].bin) <= ABSORB_SPAN & in_window(whole[k].last, s2.lag) then
-          whole_hit := k;
+          whole_matches := whole_matches + 1;
+          if whole_hit = NO_CONTEXT then
+            whole_hit := k;
+          end;
         end;
       end;
       if whole_hit != NO_CONTEXT then
@@ -323,6 +360,10 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
           if distance(s2.bin, tag.bin) <= NEAR_SPAN & s2.level > tag.level then
             tag.bin := s2.bin;
             tag.level := s2.level;
+          elsif !tag.synced & whole_matches = 1 & retag_near(s2.bin, s2.level, tag.bin, tag.level) then
+            tag.bin := s2.bin;
+            tag.level := s2.level;
+            cover "hunting context retagged" true;
           end;
           tag.last := s2.lag;
         end;
@@ -337,6 +378,7 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
         if whole_claimed != NO_CONTEXT then
           alias tag: whole[whole_claimed] do
             tag.valid := true;
+            tag.synced := false;
             tag.bin := s2.bin;
             tag.level := s2.level;
             tag.last := s2.lag;
@@ -356,6 +398,12 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
     if s2.full & release != NO_CONTEXT & claimed = release then
       cover "claim takes a context released in the same cycle" true;
     end;
+    if s2.full & hit != NO_CONTEXT & tags[hit].synced & retag_near(s2.bin, s2.level, tags[hit].bin, tags[hit].level) then
+      cover "context past its sync word keeps its bin" true;
+    end;
+    if sync != NO_CONTEXT then
+      whole[sync].synced := true;
+    end;
 
     -- TAGS
     for k: context_t do
@@ -364,6 +412,7 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
           tag.valid := true;
           tag.new := true;
           tag.ready := false;
+          tag.synced := false;
           tag.bin := s2.bin;
           tag.level := s2.level;
           tag.last := s2.lag;
@@ -379,6 +428,9 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
           end;
           if init = k then
             tag.new := false;
+          end;
+          if sync = k then
+            tag.synced := true;
           end;
           if FAULT = 4 then
             tag.ready := (tag.ready | s3_claimed[k]) & release != k;
@@ -436,6 +488,7 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
 
     for k: context_t do
       assert tags[k].valid = whole[k].valid
+             & tags[k].synced = whole[k].synced
              & (tags[k].valid -> tags[k].bin = whole[k].bin & tags[k].level = whole[k].level
                                & tags[k].last = whole[k].last & tags[k].owner = whole[k].owner)
              "tags differ from taking every detection whole";

@@ -4,7 +4,7 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 work=${MODEL_BUILD:-$root/build/murphi}
-threads=4
+threads=${MODEL_THREADS:-4}
 limit=300
 
 if ! command -v rumur >/dev/null; then
@@ -13,7 +13,26 @@ if ! command -v rumur >/dev/null; then
 fi
 mkdir -p "$work"
 
-# FAULTS: model, FAULT value, message the checker must stop on
+# VARIANTS: name, model, constants it sets. With one bin a source no
+# detection falls in the retag band, so the sync event is left out of claim
+# and claim_retag has one source seen in two bins.
+variants=$(cat <<'EOF'
+replay replay
+claim claim
+claim_retag claim SENDERS=1 BIN_SPREAD=2
+EOF
+)
+
+# COVERS that a variant's sizes cannot reach. rumur counts each cover never
+# hit as an error, so such a variant passes with exactly these unhit.
+unreached=$(cat <<'EOF'
+claim hunting context retagged
+claim context past its sync word keeps its bin
+claim_retag detection lost with every context busy
+EOF
+)
+
+# FAULTS: variant, FAULT value, message the checker must stop on
 faults=$(cat <<'EOF'
 replay 1 ring word read before it was written since reset
 replay 2 ring word read before it was written since reset
@@ -26,21 +45,35 @@ claim 3 S3 decides otherwise than the whole detection would
 claim 4 ready only once the replay start is final and copied
 claim 5 S3 decides otherwise than the whole detection would
 claim 6 S3 decides otherwise than the whole detection would
+claim_retag 7 tags differ from taking every detection whole
+claim_retag 8 tags differ from taking every detection whole
 EOF
 )
 
 # Build and run one variant, leaving status and result
 check() {
-  local model=$1 fault=$2
-  local name=$model
+  local variant=$1 fault=$2
+  local name=$variant model constant value
   if [ "$fault" != 0 ]; then
-    name=${model}_fault$fault
+    name=${variant}_fault$fault
   fi
+  set -- $(grep "^$variant " <<< "$variants")
+  model=$2
+  shift 2
   sed "s/^  FAULT: 0; /  FAULT: $fault; /" "$here/$model.m" > "$work/$name.m"
   if ! grep -q "^  FAULT: $fault; " "$work/$name.m"; then
     echo "FAIL $name: no FAULT constant to set"
     exit 1
   fi
+  for setting in "$@"; do
+    constant=${setting%=*}
+    value=${setting#*=}
+    sed -i "s/^  $constant: [0-9]*; /  $constant: $value; /" "$work/$name.m"
+    if ! grep -q "^  $constant: $value; " "$work/$name.m"; then
+      echo "FAIL $name: no $constant constant to set"
+      exit 1
+    fi
+  done
   rumur --quiet --threads "$threads" --output "$work/$name.c" "$work/$name.m"
   cc -O2 -mcx16 -o "$work/$name" "$work/$name.c" -lpthread
   status=0
@@ -54,31 +87,38 @@ failed=0
 if [ "${1:-}" = faults ]; then
   # one thread gives the same shortest trace on every run
   threads=1
-  while read -r model fault message; do
-    check "$model" "$fault"
-    if [ "$status" = 1 ] && grep -qF "$message" "$work/$model"_fault"$fault.log"; then
-      steps=$(grep -cE '^Rule .* fired' "$work/$model"_fault"$fault.log" || true)
-      echo "caught $model fault $fault after $steps steps: $message ($result)"
+  while read -r variant fault message; do
+    check "$variant" "$fault"
+    if [ "$status" = 1 ] && grep -qF "$message" "$work/$variant"_fault"$fault.log"; then
+      steps=$(grep -cE '^Rule .* fired' "$work/$variant"_fault"$fault.log" || true)
+      echo "caught $variant fault $fault after $steps steps: $message ($result)"
       passed=$((passed + 1))
     else
-      echo "FAIL $model fault $fault not caught as expected (exit $status), see $work/$model"_fault"$fault.log"
+      echo "FAIL $variant fault $fault not caught as expected (exit $status), see $work/$variant"_fault"$fault.log"
       failed=$((failed + 1))
     fi
   done <<< "$faults"
 else
-  for model in replay claim; do
-    check "$model" 0
-    if [ "$status" = 0 ] && grep -q 'No error found' "$work/$model.log"; then
-      echo "pass $model: $result"
+  while read -r variant _; do
+    check "$variant" 0
+    expected=$(grep "^$variant " <<< "$unreached" | cut -d' ' -f2- | sort || true)
+    unhit=$(sed -n 's/^[[:space:]]*cover "\(.*\)" not hit$/\1/p' "$work/$variant.log" | sort)
+    errors=$(sed -n 's/^[[:space:]]*\([0-9]*\) error(s) found.*/\1/p' "$work/$variant.log")
+    if [ "$status" = 0 ] && [ -z "$expected" ] && grep -q 'No error found' "$work/$variant.log"; then
+      echo "pass $variant: $result"
+      passed=$((passed + 1))
+    elif [ "$status" = 1 ] && [ -n "$expected" ] && [ "$unhit" = "$expected" ] \
+         && [ "$errors" = "$(wc -l <<< "$expected")" ]; then
+      echo "pass $variant: $result, $errors cover(s) unreachable at its sizes"
       passed=$((passed + 1))
     elif [ "$status" = 124 ]; then
-      echo "FAIL $model: ran past $limit s"
+      echo "FAIL $variant: ran past $limit s"
       failed=$((failed + 1))
     else
-      echo "FAIL $model (exit $status), see $work/$model.log"
+      echo "FAIL $variant (exit $status), see $work/$variant.log"
       failed=$((failed + 1))
     fi
-  done
+  done <<< "$variants"
 fi
 
 echo "$passed passed, $failed failed"
