@@ -35,7 +35,10 @@ hold-buffers:
 # Each check must fail, for the reason given, on a copy that is known to be wrong.
 checks-bad: bist-sim-bad reset-xcheck-bad current-density-bad hold-buffers-bad
 
-# Address bit 8 of ring1's march port tied low, so the upper half aliases the lower.
+# Address bit 8 of ring1's march port tied low, so the upper half aliases the
+# lower and the clean run reports ring1 at word 256. Then the context macro's
+# compare flop is tied low, so the march is blind to its planted bit, and the
+# procedure gives step 1 a tck count that the bench does not take.
 bist-sim-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	sed -e "/u_capture_ring.u_ring1.u_macro /,/);/ s/\.A_BIST_ADDR({[^,]*,/.A_BIST_ADDR({1'b0,/" \
@@ -43,7 +46,19 @@ bist-sim-bad:
 	! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/bad/ring1_address.v
 	! python3 scripts/bist_sim.py $(CHECKS_DIR)/bad/ring1_address.v --work $(CHECKS_DIR)/bad/bist \
 	  > $(CHECKS_DIR)/bad/bist_sim.log
-	grep -q '^FAIL good: .*fail flags 010000' $(CHECKS_DIR)/bad/bist_sim.log
+	grep -q '^FAIL good: .*fail flags 010000 (ring0 first), ring1 first failing address 256' $(CHECKS_DIR)/bad/bist_sim.log
+	sed -e '/u_core.u_mbist.mismatch\[3\] /,/);/ s/\.D([^)]*)/.D(1'"'"'b0)/' \
+	  $(CHECK_NETLIST) > $(CHECKS_DIR)/bad/context_blind.v
+	! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/bad/context_blind.v
+	! python3 scripts/bist_sim.py $(CHECKS_DIR)/bad/context_blind.v --work $(CHECKS_DIR)/bad/bist_blind \
+	  > $(CHECKS_DIR)/bad/bist_blind.log
+	grep -q '^PASS good: ' $(CHECKS_DIR)/bad/bist_blind.log
+	grep -q '^FAIL planted_context .*fail flags 000000' $(CHECKS_DIR)/bad/bist_blind.log
+	sed -e '/^1  *reset the TAP/ s/ 6$$/ 5/' doc/test.rst > $(CHECKS_DIR)/bad/test.rst
+	! cmp -s doc/test.rst $(CHECKS_DIR)/bad/test.rst
+	! python3 scripts/bist_sim.py $(CHECK_NETLIST) --procedure $(CHECKS_DIR)/bad/test.rst \
+	  --work $(CHECKS_DIR)/bad/bist_procedure > $(CHECKS_DIR)/bad/bist_procedure.log
+	grep -q '^  tck per step .*1: 6,' $(CHECKS_DIR)/bad/bist_procedure.log
 	! python3 scripts/bist_sim.py $(CHECKS_DIR)/bad/missing.v > $(CHECKS_DIR)/bad/bist_missing.log
 
 # The ownership flop loses its reset.

@@ -1,5 +1,5 @@
 # SCAN STITCHING
-.PHONY: scan check-scan scan-shift
+.PHONY: scan check-scan scan-shift scan-order scan-order-doc test-pins
 
 scan: $(FLOW_BUILD)/5_scan.odb $(FLOW_BUILD)/scan_chains.txt
 
@@ -19,3 +19,20 @@ check-scan: $(FLOW_BUILD)/5_scan.odb
 
 scan-shift: $(FLOW_BUILD)/5_scan.v $(FLOW_BUILD)/scan_chains.txt
 	python3 scripts/scan_shift.py $(FLOW_BUILD)/5_scan.v $(FLOW_BUILD)/scan_chains.txt
+
+# TEST HAND-OFF
+# The chain order of the final database is written with the views, so that the
+# sign-off run can hold the committed copy in doc/ to it. scan-order-doc
+# refreshes that copy, and test-pins the pad table of doc/test.rst.
+scan-order: $(FLOW_BUILD)/scan_chains_final.txt
+
+views: $(FLOW_BUILD)/scan_chains_final.txt
+
+$(FLOW_BUILD)/scan_chains_final.txt: $(FLOW_BUILD)/8_final.odb scripts/chain_order.py
+	openroad -no_init -exit -python scripts/chain_order.py $< $@
+
+scan-order-doc: $(FLOW_BUILD)/scan_chains_final.txt
+	cp $< doc/scan_chains.txt
+
+test-pins: $(FLOW_BUILD)/8_final.odb scripts/pin_map.py
+	openroad -no_init -exit -python scripts/pin_map.py $< doc/test.rst

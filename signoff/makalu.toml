@@ -179,3 +179,10 @@ reason = "scan stitching rewires every flop's scan input and enable, the chain h
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each lockup latch (sg13g2_dllrq_1) passes a chain from one clock tree to the next and is open while the launching clock is low, so the capturing flop gets half a shift period of hold"
+
+# TEST HAND-OFF
+# The chain order handed to test is a committed copy of the one that
+# scripts/chain_order.py writes from the final database with the views.
+[[rebuilt]]
+committed = "doc/scan_chains.txt"
+built = "$build/scan_chains_final.txt"

@@ -1,4 +1,4 @@
-// Runs one march pass through the TAP of the chip netlist and prints the status it reads back.
+// Runs the production BIST sequence through the TAP of the chip netlist and prints what TDO returns.
 `timescale 1ns/1ps
 
 module bist_tb;
@@ -21,10 +21,11 @@ module bist_tb;
   logic        tdo_seen;
   logic [3:0]  captured;
   logic [79:0] result;
-  longint      cycle = 0;
-  longint      started;
-  int          polls;
-  int          max_polls;
+  int          tck_count = 0;
+  int          step_start;
+  int          wait_tck;
+  int          trst_at;
+  int          rst_at;
 
   makalu dut (
     .clk          (clk),
@@ -50,10 +51,6 @@ module bist_tb;
   // CLOCK
   always #(CLK_HALF) clk = ~clk;
 
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
-  end
-
   // TAP
   // TMS and TDI change after the falling edge of tck, and TDO is sampled
   // just before the rising edge.
@@ -63,10 +60,12 @@ module bist_tb;
     #(TCK_HALF);
     tdo_seen = tdo;
     tck = 1'b1;
+    tck_count++;
     #(TCK_HALF);
     tck = 1'b0;
   endtask
 
+  // From Run-Test/Idle through Update-IR back to Run-Test/Idle
   task automatic tap_instruction(input logic [3:0] code);
     tap_clock(1'b1, 1'b0);
     tap_clock(1'b1, 1'b0);
@@ -95,35 +94,85 @@ module bist_tb;
     tap_clock(1'b0, 1'b0);
   endtask
 
+  task automatic step_done(input int number);
+    $display("STEP %0d %0d", number, tck_count - step_start);
+    step_start = tck_count;
+  endtask
+
+  // Either reset is pulsed with tck stopped, after which the TAP holds IDCODE
+  // and BIST_STATUS is loaded again.
+  task automatic reset_in_march(input bit tap_reset);
+    #(TCK_HALF);
+    if (tap_reset) begin
+      trst_n = 1'b0;
+      #(2 * TCK_HALF) trst_n = 1'b1;
+    end else begin
+      rst_n = 1'b0;
+      repeat (20) @(posedge clk);
+      #1 rst_n = 1'b1;
+    end
+    #(TCK_HALF);
+    $display("RESET %0s", tap_reset ? "trst_n" : "rst_n");
+    if (tap_reset) begin
+      tap_clock(1'b0, 1'b0);
+    end
+    tap_instruction(IR_BIST_STATUS);
+  endtask
+
   // SEQUENCE
   initial begin
-    if (!$value$plusargs("polls=%d", max_polls)) begin
-      max_polls = 40;
+    if (!$value$plusargs("wait=%d", wait_tck)) begin
+      $fatal(1, "no +wait given");
+    end
+    if (!$value$plusargs("trst_at=%d", trst_at)) begin
+      trst_at = -1;
+    end
+    if (!$value$plusargs("rst_at=%d", rst_at)) begin
+      rst_at = -1;
     end
 
-    #(3 * TCK_HALF) trst_n = 1'b1;
-    #(4 * TCK_HALF) rst_n = 1'b1;
+    // Power-up with both resets low and clk running
     repeat (20) @(posedge clk);
+    #1 trst_n = 1'b1;
+    repeat (10) @(posedge clk);
+    #1 rst_n = 1'b1;
+    repeat (20) @(posedge clk);
+    step_start = tck_count;
+
     repeat (5) tap_clock(1'b1, 1'b0);
     tap_clock(1'b0, 1'b0);
+    step_done(1);
+
+    tap_data(32, 80'd0, result);
+    $display("IDCODE %b", result[31:0]);
+    step_done(2);
 
     tap_instruction(IR_BIST_START);
+    step_done(3);
+
     tap_data(1, 80'd1, result);
-    started = cycle;
+    step_done(4);
 
     tap_instruction(IR_BIST_STATUS);
-    polls = 0;
-    do begin
-      tap_data(80, 80'd0, result);
-      polls++;
-      $display("POLL %0d %b", polls, result);
-    end while (result[0] !== 1'b1 && polls < max_polls);
+    step_done(5);
 
-    if (result[0] === 1'b1) begin
-      $display("DONE %b %0d", result, cycle - started);
-    end else begin
-      $display("TIMEOUT after %0d polls", polls);
+    for (int k = 0; k < wait_tck; k++) begin
+      if (k == trst_at || k == rst_at) begin
+        reset_in_march(k == trst_at);
+      end
+      tap_clock(1'b0, 1'b0);
     end
+    step_done(6);
+
+    tap_data(80, 80'd0, result);
+    $display("STATUS %b", result);
+    $display("PINS %b %b %b", status, irq, spi_miso);
+    step_done(7);
+
+    #(TCK_HALF) rst_n = 1'b0;
+    repeat (20) @(posedge clk);
+    #1 rst_n = 1'b1;
+    $display("END %0d", tck_count);
     $finish;
   end
 
