@@ -12,9 +12,10 @@ when a line it needs cannot be read. None of them builds its own input.
 ===============  ==================================  =================================================
 make target      runs on                             passes when
 ===============  ==================================  =================================================
-bist-sim         CHECK_NETLIST (build/makalu/        a clean pass reports no fail flag in under 50,000
-                 8_final.v, else 5_scan.v)           cycles, and a planted stuck bit is reported in
-                                                     exactly its macro and at its address
+bist-sim         CHECK_NETLIST (build/makalu/        the production BIST sequence gives a clean pass
+                 8_final.v, else 5_scan.v)           of 5,125 cycles, and a stuck bit planted in each
+                                                     macro type is reported in exactly its macro and
+                                                     at its address
 reset-xcheck     design.json's RTL, and              every output of the domains that rst_n resets
                  CHECK_NETLIST                       and 17 memory controls are 0 or 1 in each of
                                                      256 clk cycles after rst_n alone, and tdo after
@@ -36,31 +37,43 @@ scripts/bist_sim.py compiles tests/bist/bist_tb.sv with the netlist in
 Icarus, using the kit's cell, pad and SRAM models (the SRAMs with
 FUNCTIONAL). Every flop and latch output of the cell models gets 50 ps, as in
 the scan shift simulation, so that a flop behind a clock gate never samples
-its neighbour's new value. The bench runs clk at 115 MHz and tck at 10 MHz,
-pulses trst_n and rst_n, takes the TAP to Run-Test/Idle by TMS, and follows
-the BIST procedure of the interface note:
-BIST_START with a 1 through Update-DR, then 80-bit reads of BIST_STATUS until
-done. The script decodes the last read.
+its neighbour's new value. The bench runs clk at 115 MHz and tck at 10 MHz
+and follows the BIST sequence of the production test note (Production test,
+BIST, Sequence) step by step. The script reads the tck count of every step
+from that table, passes the wait of step 6 to the bench and fails when the
+bench took another count in any step.
 
-The same bench then runs on a copy of the netlist in which one macro instance
-uses a copy of the kit's model with one stuck cell. Both copies are written
-under the work folder at run time. By default bit 17 of history word 300 is
-stuck at 1. History shares its macro type with ring0 and ring1, so the run
-also shows that the flag and address belong to the right instance.
-``--macro``, ``--address``, ``--bit`` and ``--stuck`` move the fault.
+Six runs are made, two at a time:
+
+- the sequence as written on the netlist,
+- the same with trst_n, and then with rst_n, pulsed 200 tck into the wait,
+- three copies of the netlist, each with one macro instance on a copy of the
+  kit's model that keeps one bit stuck on every write to one word: history
+  word 300 bit 17 at 1 (1P 512x64), context word 41 bit 50 at 0 (1P 64x64)
+  and queue1 word 450 bit 9 at 0 (2P 512x32). History shares its type with
+  ring0 and ring1, so the run also shows that the flag and address belong
+  to the right instance.
 
 Pass rule:
 
-- Clean netlist: done set, running clear, no fail flag, every address field
-  0, and a cycle count above 0 and below 50,000.
-- Planted netlist: the same, except that exactly the planted macro's flag is
-  set and its first failing address is the planted word.
-- Both instruction scans capture 0001.
+- IDCODE reads 0x15742001 and both instruction scans capture 0001.
+- status, irq and spi_miso are 0 at the status read.
+- Clean and trst_n runs: done set, running clear, no fail flag, every
+  address field 0 and 5,125 cycles, below the limit of 50,000.
+- rst_n run: BIST_STATUS reads all zeros.
+- Planted runs: as the clean run, except that exactly the planted macro's
+  flag is set and its first failing address is the planted word.
 
-Bad input: a netlist copy with address bit 8 of ring1's march port tied low.
-The clean run then reports ring1 failing at address 256, where the upper half
-of the macro first reads the lower half, and both runs fail. A missing
-netlist also fails.
+Bad inputs, in ``make bist-sim-bad``:
+
+- address bit 8 of ring1's march port tied low. The clean run reports ring1
+  failing at word 256, where the upper half first reads the lower half.
+- the context macro's compare flop (u_core.u_mbist.mismatch[3]) with its D
+  input tied low. The clean run passes and the planted context run fails
+  with no flag set.
+- a copy of the production test note whose step 1 takes 5 tck. Every run
+  fails on the tck count.
+- a missing netlist.
 
 Reset with unknown start
 ------------------------
