@@ -32,7 +32,7 @@ are in um from the lower left corner of the die. "pattern" marks an input
 that the scan pattern sets, "sequence" one that the BIST sequence drives,
 and "not strobed" an output that the tester does not compare in that mode.
 
-.. The pad tables below are written by scripts/pin_map.py from 5_scan.odb
+.. The pad tables below are written by scripts/pin_map.py from 8_final.odb
    (make test-pins) and are not edited by hand.
 
 West
@@ -142,8 +142,7 @@ on every flop, and spi_cs_n resets nothing. The clock gates take scan_en as
 their test enable, so they are open through shift and follow their own
 enables in capture. The TAP is held in Test-Logic-Reset by trst_n at 0,
 which keeps TDO at 0 and the BIST start request low. The SRAM macros are not
-on the chains. Their outputs reach the chains only through the capture
-registers behind them, and they are tested by the BIST.
+on the chains and are tested by the BIST.
 
 Entering and leaving test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,8 +282,9 @@ step  action                  TMS, first to last    TDI               TDO in the
 The sequence takes 654 tck, 65.4 us at 10 MHz. The march starts within four
 clk cycles of the Update-DR of step 4 and takes 5,125 clk cycles, 44.6 us at
 115 MHz. The result is captured in step 7 at tck 513 after that Update-DR,
-51.3 us later. That leaves 6.4 us for the two-stage synchronizer of done on
-tck and for a slower clk, down to about 101 MHz.
+51.3 us later. In the simulation of the final netlist done is first captured
+with a wait of 435 tck, so the wait of 500 leaves 6.5 us for a slower clk,
+down to about 101 MHz.
 
 Result register
 ~~~~~~~~~~~~~~~
@@ -381,5 +381,32 @@ shifts random bits through every chain of the netlist and finds each chain's
 delay from scan in to scan out, which must equal its length in the chain
 order file.
 
+Results
+~~~~~~~
+
+The figures in these notes come from the final database of the main
+branch's flow run that finished at 19:45 UTC on 22 December 2026 (routed
+from f374004, with the ECO stage of 52ee932), and from the netlist that
+flow/makalu/netlist.tcl wrote from that 8_final.odb.
+
+=============================================  ==========================================================
+run                                            result
+=============================================  ==========================================================
+scripts/chain_order.py on 8_final.odb          8 chains of 700 to 701 flops, 5,601 in all, 1 lockup
+                                               latch; equal to the order of 5_scan.odb
+scripts/scan_shift.py on 8_final.v             8 of 8 chains shift with their listed length, 1,502
+                                               cycles
+bist-sim, good                                 BIST_STATUS 0x1405_0000_0000_0000_0001, 5,125 cycles
+bist-sim, trst_n in the march                  the same
+bist-sim, rst_n in the march                   all zeros
+bist-sim, history word 300 bit 17 at 1         history flag only, first failing address 300
+bist-sim, context word 41 bit 50 at 0          context flag only, first failing address 41
+bist-sim, queue1 word 450 bit 9 at 0           queue1 flag only, first failing address 450
+signoff rebuilt, doc/scan_chains.txt           pass; fails on a copy written from 5_scan.odb, whose
+                                               first line names that database
+=============================================  ==========================================================
+
 No scan pattern set has been generated or simulated, and capture has not
-been simulated on any netlist.
+been simulated on any netlist. The shift timing at the pins rests on the
+sign-off timing of the shift mode, not on a simulation with delays, since
+the shift and BIST simulations run the netlist without back-annotation.
