@@ -322,18 +322,51 @@ BIST procedure
 
 A start while a pass runs is ignored. A start after a pass runs it again.
 
+Ports while the march owns the memories
+---------------------------------------
+
+The memories belong to the march from its start until the next rst_n, so
+also after done. STATUS bit 2 is set over exactly that time. No transfer is
+accepted behind the march: the chip stores no sample, claims no context,
+takes no SPI write and hands out no queue byte. The march result does not
+depend on anything that the other ports do meanwhile.
+
+==================  ==========================================================
+port                while the march owns the memories
+==================  ==========================================================
+sample bus          words are taken and paired as usual and TICK counts them,
+                    but no sample is stored and no detection claims a
+                    context, so frames on air are lost
+SPI writes          have no effect. CONTROL, THRESHOLD and the counters keep
+                    their values
+SPI reads           every register reads as usual. FIFO_DATA reads 0 and
+                    removes nothing
+FIFO_WORDS, FRAMES  hold what was queued, except that a record whose copy is
+                    under way at the start is queued with march data
+BUSY, status[7:0]   contexts busy at the start stay busy, since no slot is
+                    served. No other context becomes busy
+irq                 follows FIFO_WORDS and the counters as usual
+JTAG                as usual. BIST_STATUS gives the result once done is 1
+rst_n               ends the march, returns the memories and resets the chip
+                    as given under Resets
+==================  ==========================================================
+
+A host that shares the chip with a march must treat STATUS bit 2 as the end
+of its received data. Everything the receiver reports starts afresh at
+rst_n.
+
 Test mode
 ---------
 
-==========  ========  =======  ================================================
-mode        test_mode scan_en  pins
-==========  ========  =======  ================================================
-functional  0         0        as above
-shift       1         1        chains shift on clk and spi_sclk, tied together
-                               by the tester at 25 MHz; sample_data[k] enters
-                               chain k and status[k] leaves it
-capture     1         0        one clock pulsed at a time at its own rate
-==========  ========  =======  ================================================
+==========  =========  =======  ================================================
+mode        test_mode  scan_en  pins
+==========  =========  =======  ================================================
+functional  0          0        as above
+shift       1          1        chains shift on clk and spi_sclk, tied together
+                                by the tester at 25 MHz; sample_data[k] enters
+                                chain k and status[k] leaves it
+capture     1          0        one clock pulsed at a time at its own rate
+==========  =========  =======  ================================================
 
 Every flop except the TAP's is on one of the eight chains. The chain order
 and lengths are written out by the flow for the test engineer. The test

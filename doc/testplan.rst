@@ -39,37 +39,57 @@ that never arrives and a frame that arrives twice all fail. Each BUSY read is
 checked against status[7:0] over the same transfer, and the tick counter is
 checked exactly against the number of words sent whenever the source stops.
 
-A watchdog ends every run that overruns its time, and the first failed check
-ends the run. The bench reaches nothing inside the design, overrides no
+In the workload run the header's bin and offset (bits 23:11) must equal the
+case file's header exactly. The plan specifies the demodulator's arithmetic
+bit for bit (Demodulator, Arithmetic), so the reference model's bin and
+offset allow no tolerance. Both cases of the run take their headers from the
+model, and each case starts at the first sample after rst_n, where the model
+starts its count of the channelizer phase.
+
+Every run begins with rst_n and trst_n high in test mode, drops both before
+the first clk edge and then leaves test mode. Verilator applies an
+asynchronous reset only on an edge of its net, so a derived reset net that
+is low from time 0 (the SPI domain's, for example) would otherwise keep a
+random start. A watchdog ends every run that overruns its time, and the
+first failed check ends the run. The bench reaches nothing inside the design, overrides no
 parameter and writes no file.
 
 Runs
 ----
 
-========  ==============================================  ==============================  ==========
-run       main checks                                     cases                           covers
-========  ==============================================  ==============================  ==========
-workload  eight chained frames received, FIGURE lines     workload                        throughput
-tmode     T mode with two blocks at the nominal rate      tmode
-resets    each reset alone, first access after each       short_c                         R11, R12
-bist      march through the TAP, rst_n after it           short_c                         R10, R11
-spi       registers, snapshots, queue bursts, irq         spi_pair
-errors    coding and CRC errors, claims, LOST, overrun    coding, pause_head, pause_tail  R11
-ppm       word rate 100 ppm fast and slow, jitter         short_t, short_c                R8
-review    C frames with seven contexts busy, two claims   r1_a_*, r1_b_*, r2, c_header    R1, R2
-strong    strong frame at sub-chip shifts                 strong_shift                    R13, R15
-maxlen    every header field of a 256-byte frame          maxlen                          R4
-========  ==============================================  ==============================  ==========
+===========  ==============================================  ==============================  ==========
+run          main checks                                     cases                           covers
+===========  ==============================================  ==============================  ==========
+workload     eight contexts busy, chained frames received    full_load, workload             throughput, power
+tmode        T mode with two blocks at the nominal rate      tmode
+resets       each reset alone, first access after each       short_c                         R11, R12
+bist         march through the TAP, rst_n after it           short_c                         R10, R11
+spi          registers, snapshots, queue bursts, irq         spi_pair
+errors       coding and CRC errors, claims, LOST, overrun    coding, pause_head, pause_tail  R11
+ppm          word rate 100 ppm fast and slow, jitter         short_t, short_c                R8
+review       C frames with seven contexts busy, two claims   r1_a_*, r1_b_*, r2, c_header    R1, R2
+strong       strong frame at sub-chip shifts                 strong_shift                    R13, R15
+maxlen       every header field of a 256-byte frame          maxlen                          R4
+interrupted  rst_n alone, march over traffic, random start   short_c
+===========  ==============================================  ==============================  ==========
 
 Every run checks the records it receives, FRAMES, and LOST and OVERRUNS
 where they must stay 0. CRC_ERRORS and NO_SYNC are not required to be 0,
 because contexts that false detections start end in them. In detail:
 
-- workload plays eight frames of mixed modes and the shortest lengths, at
-  offsets 12 kHz apart, each starting in the postamble of the one before.
-  All must be received with LOST 0. It prints FIGURE frames_lost, the
-  expected frames not received, and FIGURE sweep_cycles from the SWEEP
-  registers, which must stay under 572.
+- workload first plays full_load, the full-load workload for power. From
+  the end of tick 1121 to the end of tick 1383 of the case every context
+  must stay busy on status[7:0]. The run prints the window's start and end
+  (FIGURE full_load_from_ns and full_load_to_ns) and the fewest contexts
+  busy in it (FIGURE full_load_busy_least), which must be 8. The whole
+  frame must be received, LOST and OVERRUNS must stay 0, and CRC_ERRORS must
+  reach at least 7, one for each cut frame whose context the demodulator
+  served to the end of its block. After rst_n the run plays eight frames of
+  mixed modes and the shortest lengths, at offsets 12 kHz apart, each
+  starting in the postamble of the one before. All must be received with
+  LOST 0. It prints FIGURE frames_lost, the expected frames not received,
+  and FIGURE sweep_cycles from the SWEEP registers, which must stay under
+  572.
 - resets starts a frame with its first strobe in the first clk cycle after
   rst_n and reads ID 100 ns after rst_n. It pulses trst_n in a data scan and
   in an instruction scan and reads IDCODE from the next tck edge. It pulses
@@ -133,8 +153,25 @@ because contexts that false detections start end in them. In detail:
   leave it ample time to settle. The frame lies 1.2 kHz from its bin centre,
   so an offset left at 0 fails.
 
-The runs simulate 104 ms together, which took 35 to 47 s on one thread of
-the shared machine, depending on its load.
+- interrupted (run as +test=interrupted +verilator+seed+7
+  +verilator+rand+reset+2, so every flop and memory starts from a fixed random
+  pattern and a lost reset shows) pulses rst_n alone in mid-reception and in
+  the third byte of a write burst, after CONTROL and THRESHOLD have been
+  written and with BIST_STATUS loaded in the TAP. The rest of the burst must
+  read 0, the next transfers must read every address from 0x00 to 0x1F at its
+  reset value, the next data scan must give IDCODE, and a frame starts in the
+  first clk cycle after the release. In mid-reception of that frame a march
+  starts. While it runs, the registers are read, THRESHOLD is written and the
+  empty queue is read, and TICK must follow the words sent. The march must
+  still pass in 5,125 cycles. After done, STATUS bit 2 must stay set and TICK
+  must equal the words sent. A last rst_n, with the frame again from the
+  first cycle after it, must give every reset value and the frame once.
+
+The runs simulate about 115 ms together: the full-load phase adds 7 ms to
+the workload run and the interrupted run takes 4 ms. Before the full-load
+phase they simulated 104 ms, which took 35 to 47 s on one thread of the
+shared machine, depending on its load. The runs' wall time on the machine
+of a whole sign-off run is in that run's record.
 
 Cases
 -----
@@ -174,7 +211,21 @@ r2             a stub pair ending in one tick, then a C-mode frame
 c_header       C format A (L = 9) at bin 12, sent from its last three
                preamble pairs
 strong_shift   four identical C-mode frames at amplitude 124
+full_load      seven C-mode format B frames cut after their L field, at
+               bins alternating between 1 to 7 and 17 to 21, then a whole
+               C-mode frame at bin 22 after a pause of 40 chips
 =============  =========================================================
+
+The full_load case holds all eight contexts with the demodulator running,
+which no set of receivable frames can do, since frames whose data overlap on
+air are lost. Each cut frame claims a context, whose L field then sets a
+block of L - 1 bytes. The context decodes whatever is on air until that
+block fails its CRC, 12 chips after the whole frame's last chip. The cut
+frames follow each other without a gap and alternate between low and high
+bins, more than 13 apart, so no two merge. The pause before the whole frame
+lets every earlier merge window close, so that the whole frame claims the
+eighth context in its own bin. In the model every context is busy from tick
+1111, the whole frame's claim, to tick 1393, its commit.
 
 The runs that use stubs set THRESHOLD to 0x60. model/gen_bench_cases.py runs
 the model on each of its cases as the bench plays it, with no demodulator
@@ -182,8 +233,9 @@ slot while PAUSE holds the head, and also at THRESHOLD 10% above and below.
 It rejects a case unless the frames are received once, BUSY and LOST match
 the run's checkpoints, PAUSE sees exactly eight claims, the frame's
 C-template detection joins its own context, the overruns are as expected and
-the R2 pair claims in one sweep. For pause it requires both claims of the
-first pair before word 72, with replay start 0. For c_header it requires that the T
+the R2 pair claims in one sweep, and for full_load that every context is
+busy from 8 ticks before the bench's window to 8 ticks after it. For pause
+it requires both claims of the first pair before word 72, with replay start 0. For c_header it requires that the T
 template detects nothing at the three thresholds. The T template reaches
 half a full match at the frame's sync word and about 0.8 of the C
 template's value where the C-mode sync word ends, so 0x6D lies between the
@@ -196,6 +248,58 @@ frame's context has been released. The tag keeps that bin because the
 frame's own detections lie more than 2 bins from it, so the frames are
 demodulated 36 kHz off and still received. The case expects the model's bins.
 
+Frame queue unit bench
+----------------------
+
+The R5 case needs eight frames of 256 bytes queued together, which the
+top-level bench cannot reach in its time. tests/queue/frame_queue_tb.sv
+therefore drives the frame queue alone, in Icarus with the kit's models of
+the clock gate and the two-port SRAM (`make queue-bench`, a few seconds). It
+is written from the frame queue section of the host side and test logic
+note, and plays both the demodulator and the host:
+
+- Eight frames of 256 stored bytes end in eight consecutive cycles, each
+  commit in the cycle of its frame's last staging write. Seven records fill
+  462 of the 512 words, so the eighth (66 words) must wait.
+- The seven released contexts take frames of 1, 2, 3, 127, 128, 253 and 255
+  bytes over staging that still holds nonzero bytes of the first frames, so
+  the padding is checked. Their commits queue behind the waiting one, and no
+  commit may be done during 2,000 cycles without a host read.
+- The host then reads every record at one byte every 46 cycles (20 MHz
+  SPI). While the second byte of a word is out it reads the word after the
+  head with fifo_rd_next, and it pops after the fourth byte.
+
+Every cycle the bench checks that fifo_words follows commits and pops
+exactly, that commit_done comes in commit order, equals frame_pulse and
+finds room for its whole record. Each commit_done must come in exactly the
+cycle that the engine's state table gives: W + 3 cycles after its request or
+the previous commit_done, whichever is later, or W + 1 cycles after the first
+cycle in which its record fits, if that is later still. The bench also
+watches the FIFO's write port inside the unit. Every write must go to the
+next word behind the visible ones, and none to a visible word. Every byte
+the host reads must equal the byte written, header words and padding
+included, and all 15 records must arrive. The seed is 5 unless +seed= gives
+another, and seeds 1, 2 and 77 also passed.
+
+The run at aa55434 (seed 5) printed:
+
+=====================================  ==========
+figure                                 value
+=====================================  ==========
+visible words while the eighth waits   462
+host bytes read when room came         64
+host bytes read at the eighth commit   65
+cycles from room to commit_done        67
+eighth commit_valid to commit_done     6,293
+records / bytes compared               15 / 2,948
+=====================================  ==========
+
+`make queue-bench-bad` runs the bench on a copy of the frame queue whose
+engine leaves ROOM at once, and passes only if the bench fails with a write
+over a visible word. At aa55434 it stopped with "FIFO write to word 0
+overwrites a visible word (head 0, 462 visible)". Both targets are part of
+`make test`.
+
 Not covered
 -----------
 
@@ -203,7 +307,8 @@ Not covered
 - R5 needs eight frames of 256 bytes queued together. Frames whose data
   overlap cannot all be received, so they must follow each other, which is
   at least 170 ms on air and about 50 s of simulation. The maxlen run checks
-  one such frame, and the queue's wait for room is not exercised.
+  one such frame, and the queue's wait for room is exercised only by the
+  frame queue unit bench.
 - The FIFO_WORDS_HI snapshot needs 256 or more words in the queue and is not
   exercised. The TICK and SWEEP snapshots are.
 - A counter clear and an event in the same clk cycle cannot be aligned from
@@ -215,29 +320,101 @@ Not covered
   ever held a whole ring behind.
 - R6, R7 and R9 are layout findings and are checked by the flow.
 
-Some faults of the sign-off mutant check change nothing that a test at the
-pins can see:
+Mutant survivors
+----------------
 
-- A memory fault cannot be planted from the pins. The march's fail flags,
-  first-fail addresses and compare logic are therefore only ever seen at 0,
-  and the context macro's march port works as well on the inverted clock,
-  since the comparator still reads the same solid data.
-- A second, early load of the SPI holding register between the steps of a
-  read would reach MISO only with byte boundaries some ten clk cycles apart,
-  which is far above 20 MHz.
-- A flop on a gated clock or a pulse register that loses its reset keeps at
-  most a stale request or accumulator through rst_n, which the next sweep or
-  slot overwrites before any output uses it.
-- Logic that restores a value it already holds: the march's wait counter is
-  0 whenever DRAIN starts, a staging write on a failed byte repeats the last
-  byte written, and the I word register reloads the same word between
-  strobes.
-- The context macro's enable does not need the march gate after the march
-  starts, because no slot starts while the march owns the memories.
-- Two overruns in one cycle, one found by the scan and one at a slot start,
-  need a tick to end between a context's selection and its slot start while
-  another context is exactly 1008 words behind. The pins cannot align that.
-- A reset synchronizer whose first stage keeps no reset releases the clk
-  domain one cycle early. At the pins this shows as a word whose strobe
-  rises in the first cycle after the release being taken, which the
-  interface asks for and the resets run checks.
+The sign-off mutant check of the default draw leaves seven survivors among
+the 20 control mutants. None of them is caught by the interrupted run or by
+any other run. Six are equivalent at the pins, and the seventh changes only
+what the interface leaves undefined while the march owns the memories.
+The control bar of 14 is therefore not met by this draw.
+
+=====================  ===========  =====  =================================
+draw                   caught       bar    note
+=====================  ===========  =====  =================================
+all modules            26 of 30     85%    86.7%
+control                13 of 20     70%    65%, one more proved equivalent
+=====================  ===========  =====  =================================
+
+These figures come from the sign-off mutant check of commit 4ad6af7
+(signoff run signoff/makalu.toml --only mutants -j 3, 2,097 s). The
+interrupted run caught four mutants there first (12, 22, 23 and 104), which
+the bist run also catches.
+
+===  ===============================  ==========================================  ===========
+id   place                            change                                      answer
+===  ===============================  ==========================================  ===========
+93   rtl/demod_decoder.sv:237         staging write also on a byte that fails     equivalent
+                                      its code or length check
+94   rtl/sram_1p_64x64.sv:26          context macro enable not gated by           undefined
+                                      bist_own                                    output only
+95   rtl/demodulator.sv:313           dm_req never reset                          equivalent
+97   rtl/demodulator.sv:362           consume stuck at 0 in consume && overrun,   equivalent
+                                      for overrun_pulse only
+99   rtl/correlator_lane.sv:114       product_valid of lane 1 never reset         equivalent
+100  rtl/sample_in.sv:83              i_word loaded when word_valid is low        equivalent
+                                      instead of high
+107  rtl/mbist.sv:180                 the last_op arm no longer clears            equivalent
+                                      wait_count
+===  ===============================  ==========================================  ===========
+
+The arguments:
+
+- 93: stage_wr_addr, stage_byte and stage_lane change only with a staging
+  write, so they hold the most recent one. The extra write puts the same
+  byte into the same lane of the same word, and no write has reached that
+  word since, so the memory keeps its contents. While the march owns the
+  memory the write port is gated, and the rst_n that ends the ownership
+  resets the three registers. Before the first write after rst_n the extra
+  write puts 0 into byte 0 of context 0, which every frame in context 0
+  writes (its L field) before it can be committed.
+- 94: the gate matters only while bist_own is 1 and A_BIST_EN is 0. That is
+  the first clk cycle of a march, since A_BIST_EN follows a cycle later, and
+  the time from done to rst_n. No slot starts while bist_own is set, and a
+  slot uses the context macro only in its first four load cycles and its
+  four store cycles, so the macro is idle after done. In the first cycle a
+  slot that is loading reads the word it asked for instead of keeping the
+  last word read, and a slot that is storing writes a word that the first
+  march element overwrites. That slot can still end during the march, but
+  its outcome shows only in FRAMES, FIFO_WORDS, BUSY, status[7:0] and the
+  counters before rst_n, which the interface leaves undefined while the
+  march owns the memories, and rst_n discards it.
+- 95: dm_req runs on the demodulator's gated clock, which stops after rst_n
+  while no context is busy. A request left high keeps reading row 0 of both
+  ring banks in every cycle without a ring write, and the returns go only
+  into the samples register and ring_done, on the same stopped clock. At
+  the first gated edge after a claim the request clears, and its last return
+  arrives two edges later. A slot start clears ring_done and asks for its
+  own words, which return by its fourth load step, at most a cycle late for
+  a ring write, so the samples register holds them when the engine starts,
+  as it does without the mutant. Only a march that starts in those cycles,
+  and so takes away the slot's own read, lets the slot run on the stale
+  words, and then again only undefined outputs change.
+- 97: the pulse is set when (scan overrun and not (consume and overrun)) or
+  (consume and overrun), which equals scan overrun or (consume and overrun),
+  the mutant's expression. The release and the candidate logic keep the
+  original term.
+- 99: product_valid only enables the lane's sum clock, and it falls at the
+  first clk edge of the reset because its input, the lane control, is
+  reset. The one extra accumulation changes current, other and energy,
+  which have no reset, are cleared by the first two products of every
+  correlation (clear_pair on the T and C products of the first sample,
+  clear_energy on the T product), and are read only with result_valid,
+  which is reset.
+- 100: i_word is used only when a Q word completes a pair. word_valid comes
+  from an edge detector and is never high in two adjacent cycles, so the I
+  word that set i_pending sits in word_data with word_iq 1 for at least one
+  cycle with word_valid low before the Q word arrives, and the mutant loads
+  the same value there.
+- 107: wait_count is 0 at reset and changes only in DRAIN, which counts it
+  from 0 to 3 and leaves as the 2-bit increment wraps it to 0. It is
+  therefore 0 whenever last_op enters DRAIN, and the clear writes the value
+  it already holds.
+
+The four survivors of the draw over all modules are outside the control
+bar. A memory fault cannot be planted from the pins, so the march's
+compare for ring0 (0) and the context macro's part in the march (28) are
+only ever seen with good memories, and the context macro's march port works
+as well on the inverted clock (21), since the comparator still reads the
+same solid data. An early load of the SPI holding register (3) would reach
+MISO only with byte boundaries some ten clk cycles apart, far above 20 MHz.

@@ -7,13 +7,16 @@ BACK_ENV    = $(FLOW_ENV) CTS_INPUT=$(CTS_INPUT) VIEWS_DIR=$(VIEWS_DIR)
 KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH)
 VIEW_CORNERS = slow typ fast
+VIEW_MODES   = func shift capture bist
 
-.PHONY: cts route finish views
+.PHONY: cts route eco finish views
 
 cts: $(FLOW_BUILD)/6_cts.odb
 route: $(FLOW_BUILD)/7_route.odb
+eco: $(FLOW_BUILD)/7_eco.odb
 finish: $(FLOW_BUILD)/8_final.gds
-views: $(VIEWS_DIR)/makalu.gds $(VIEWS_DIR)/makalu.lef $(VIEWS_DIR)/makalu.v $(VIEWS_DIR)/makalu.sdc \
+views: $(VIEWS_DIR)/makalu.gds $(VIEWS_DIR)/makalu.lef $(VIEWS_DIR)/makalu.v $(VIEWS_DIR)/makalu_pg.v \
+	$(VIEWS_DIR)/makalu_pads.csv $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/makalu_$(mode).sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/makalu_$(corner).lib $(VIEWS_DIR)/makalu_$(corner).spef)
 
 # Runs one stage into its log and prints its summary lines and its time.
@@ -31,9 +34,18 @@ $(FLOW_BUILD)/6_cts.odb: $(CTS_INPUT) flow/makalu/cts.tcl flow/makalu/reports.tc
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_cts.odb flow/makalu/route.tcl flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
 	$(call run_stage,route,$(BACK_ENV) $(OPENROAD) flow/makalu/route.tcl,$(FLOW_BUILD)/7_route.log,^(ROUTE|CHECK))
 
-# The routed database is extracted in a session of its own for the last hold repair.
-$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_route.odb flow/makalu/extract.tcl flow/makalu/finish.tcl flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
+# The routed database is extracted in a session of its own, for the ECO stage.
+$(FLOW_BUILD)/7_route_slow.spef: $(FLOW_BUILD)/7_route.odb flow/makalu/extract.tcl flow/makalu/reports.tcl $(FLOW_SETUP)
 	$(call run_stage,extract,$(BACK_ENV) $(OPENROAD) flow/makalu/extract.tcl,$(FLOW_BUILD)/7_extract.log,^EXTRACT)
+
+$(FLOW_BUILD)/7_route_typ.spef $(FLOW_BUILD)/7_route_fast.spef: $(FLOW_BUILD)/7_route_slow.spef
+
+# Post-route repair on extracted wires
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/7_route_slow.spef flow/makalu/eco.tcl \
+	flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	$(call run_stage,eco,$(BACK_ENV) $(OPENROAD) flow/makalu/eco.tcl,$(FLOW_BUILD)/7_eco.log,^(ECO|CHECK))
+
+$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_eco.odb flow/makalu/finish.tcl flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
 	$(call run_stage,finish,$(BACK_ENV) $(OPENROAD) flow/makalu/finish.tcl,$(FLOW_BUILD)/8_final.log,^(FINAL|CHECK))
 
 # The seal ring and fill are added to the streamed layout in the design's own top cell.
@@ -50,14 +62,44 @@ $(FLOW_BUILD)/8_final.gds: $(FLOW_BUILD)/8_final.odb flow/makalu/stream.py flow/
 	  -rd no_activ -rd no_metal -rd output_file=$@ $(FLOW_BUILD)/8_filled.gds,$(FLOW_BUILD)/8_top_fill.log,^Start)
 
 # VIEWS
-# Each Liberty view comes from a session with its own corner alone, because
-# with several corners loaded a view takes the slow corner's clock-to-output.
+# Each corner and each mode is written in a session of its own (views.tcl).
 $(VIEWS_DIR)/makalu_%.lib $(VIEWS_DIR)/makalu_%.spef: $(FLOW_BUILD)/8_final.odb flow/makalu/views.tcl $(FLOW_SETUP) $(FLOW_SDC)
 	@mkdir -p $(VIEWS_DIR)
 	$(call run_stage,views $*,$(BACK_ENV) VIEW_CORNER=$* $(OPENROAD) flow/makalu/views.tcl,$(FLOW_BUILD)/9_views_$*.log,^VIEWS)
 
-$(VIEWS_DIR)/makalu.lef $(VIEWS_DIR)/makalu.v $(VIEWS_DIR)/makalu.sdc: $(VIEWS_DIR)/makalu_slow.lib
+$(VIEWS_DIR)/makalu_%.sdc: $(FLOW_BUILD)/8_final.odb flow/makalu/views.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_stage,views $*,$(BACK_ENV) VIEW_MODE=$* $(OPENROAD) flow/makalu/views.tcl,$(FLOW_BUILD)/9_views_$*.log,^VIEWS)
+
+$(VIEWS_DIR)/makalu.lef $(VIEWS_DIR)/makalu.v $(VIEWS_DIR)/makalu_pg.v $(VIEWS_DIR)/makalu_pads.csv &: $(FLOW_BUILD)/8_final.odb flow/makalu/views.tcl $(FLOW_SETUP)
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_stage,views,$(BACK_ENV) $(OPENROAD) flow/makalu/views.tcl,$(FLOW_BUILD)/9_views.log,^VIEWS)
 
 $(VIEWS_DIR)/makalu.gds: $(FLOW_BUILD)/8_final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# CLOCK REPORT
+# Clock trees, lockup-latch hold and worst paths from the routed database,
+# one session for each mode and corner as sign-off times them. CLOCK_SPEF
+# names the extraction without its corner; 'estimate' times a database that
+# has none with placement estimates.
+CLOCK_DB      ?= $(FLOW_BUILD)/8_final.odb
+CLOCK_SPEF    ?= $(FLOW_BUILD)/8_final
+CLOCK_MODES   ?= func shift capture bist
+CLOCK_CORNERS ?= slow fast
+CLOCK_OUT     ?= $(FLOW_BUILD)/clock_report
+
+.PHONY: clock-report
+
+clock-report:
+	@rm -rf $(CLOCK_OUT) $(CLOCK_OUT).txt && mkdir -p $(CLOCK_OUT)
+	@for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	  echo "clock report $$mode $$corner"; \
+	  $(BACK_ENV) CLOCK_REPORT_DB=$(CLOCK_DB) CLOCK_REPORT_SPEF=$(CLOCK_SPEF) CLOCK_REPORT_MODE=$$mode \
+	    CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_OUTPUT=$(CLOCK_OUT)/$${mode}_$$corner.txt \
+	    $(OPENROAD) scripts/clock_report.tcl > $(CLOCK_OUT)/$${mode}_$$corner.log 2>&1 \
+	    || { grep -E '^Error|ERROR' $(CLOCK_OUT)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/clock_table.py $(CLOCK_OUT) --modes $(CLOCK_MODES) --corners $(CLOCK_CORNERS) > $(CLOCK_OUT).txt
+	@cat $(CLOCK_OUT).txt
