@@ -385,9 +385,11 @@ Results
 ~~~~~~~
 
 The figures in these notes come from the final database of the main
-branch's flow run that finished at 19:45 UTC on 22 December 2026 (routed
-from f374004, with the ECO stage of 52ee932), and from the netlist that
-flow/makalu/netlist.tcl wrote from that 8_final.odb.
+branch's flow run that finished at 19:45 UTC on 22 December 2026 (placed,
+stitched and routed from f374004, then repaired and finished by the ECO and
+finish stages that main held at 19:23), and from the netlist that
+flow/makalu/netlist.tcl wrote from that 8_final.odb. Later changes to the
+RTL have not been through these runs.
 
 =============================================  ==========================================================
 run                                            result
@@ -402,6 +404,9 @@ bist-sim, rst_n in the march                   all zeros
 bist-sim, history word 300 bit 17 at 1         history flag only, first failing address 300
 bist-sim, context word 41 bit 50 at 0          context flag only, first failing address 41
 bist-sim, queue1 word 450 bit 9 at 0           queue1 flag only, first failing address 450
+bist-sim-bad                                   fails on ring1 address bit 8 tied low (ring1 at 256),
+                                               on the blind context compare (no flag), on a step 1
+                                               of 5 tck and on a missing netlist
 signoff rebuilt, doc/scan_chains.txt           pass; fails on a copy written from 5_scan.odb, whose
                                                first line names that database
 =============================================  ==========================================================
