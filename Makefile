@@ -113,9 +113,10 @@ signoff:
 $(FLOW_BUILD)/8_final.v: $(FLOW_BUILD)/8_final.odb flow/makalu/netlist.tcl
 	$(FLOW_ENV) openroad -no_init -exit flow/makalu/netlist.tcl
 
-final-checks: $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/8_final.v $(FLOW_BUILD)/scan_chains.txt
+final-checks: $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/8_final.v $(FLOW_BUILD)/scan_chains_final.txt
 	openroad -no_init -exit -python scripts/check_floorplan.py $(FLOW_BUILD)/8_final.odb --stage scan
-	python3 scripts/scan_shift.py $(FLOW_BUILD)/8_final.v $(FLOW_BUILD)/scan_chains.txt
+	python3 scripts/scan_shift.py $(FLOW_BUILD)/8_final.v $(FLOW_BUILD)/scan_chains_final.txt
+	$(MAKE) clock-report THREADS=$(THREADS)
 	$(MAKE) checks CHECK_NETLIST=$(FLOW_BUILD)/8_final.v
 	$(MAKE) check-keepout-bad
 
