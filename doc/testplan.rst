@@ -160,15 +160,26 @@ because contexts that false detections start end in them. In detail:
   written and with BIST_STATUS loaded in the TAP. The rest of the burst must
   read 0, the next transfers must read every address from 0x00 to 0x1F at its
   reset value, the next data scan must give IDCODE, and a frame starts in the
-  first clk cycle after the release. In mid-reception of that frame a march
-  starts. While it runs, the registers are read, THRESHOLD is written and the
-  empty queue is read, and TICK must follow the words sent. The march must
-  still pass in 5,125 cycles. After done, STATUS bit 2 must stay set and TICK
-  must equal the words sent. A last rst_n, with the frame again from the
+  first clk cycle after the release. That frame is received and left in the
+  queue, and a march starts in mid-reception of the next one. From then on
+  status[7:0] must not change. The registers from ID to NO_SYNC are read just
+  after the start, with FIFO_WORDS and FRAMES as before the march, BUSY as on
+  the pins and irq high. Then THRESHOLD, CONTROL (0x00) and the counters are
+  written and FIFO_DATA is read for the whole queue. Every queue byte must
+  read 0, the registers must read as at the start and irq must stay high. TICK
+  must follow the words sent, and the march must still pass in 5,125 cycles.
+  After done the rest of that frame is cut and a whole frame is sent, which
+  must claim no context. The registers must still read as at the start, and
+  TICK must equal the words sent. A last rst_n, with the frame again from the
   first cycle after it, must give every reset value and the frame once.
+  Copies of the RTL without the march gate on SPI writes, on queue fetches
+  or on detections each fail the run, on the registers read after the
+  writes, on the queue bytes and on status[7:0] rising while the march runs.
+  The frame sent after done claims no context even without the detection
+  gate, so that check alone does not show the gate.
 
-The runs simulate about 115 ms together: the full-load phase adds 7 ms to
-the workload run and the interrupted run takes 4 ms. Before the full-load
+The runs simulate about 120 ms together: the full-load phase adds 7 ms to
+the workload run and the interrupted run takes 9 ms. Before the full-load
 phase they simulated 104 ms, which took 35 to 47 s on one thread of the
 shared machine, depending on its load. The runs' wall time on the machine
 of a whole sign-off run is in that run's record.

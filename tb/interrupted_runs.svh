@@ -24,30 +24,55 @@ task automatic wait_reception(input real extra_us, input string what);
   wait_us(extra_us);
 endtask
 
-// Registers while the march owns the memories. The receiver keeps taking words and detecting,
-// but serves no context, so only the fixed registers, the queue and STATUS are checked exactly.
-task automatic expect_march_registers(input logic [7:0] threshold_value, input string what);
+// MARCH OWNERSHIP
+logic [7:0] march_registers [13];       // ID to NO_SYNC at the march start
+logic [7:0] march_busy = 8'h00;
+bit march_watch = 1'b0;
+
+// No context is claimed or released from the march start to rst_n
+always @(status)
+  if (march_watch && status !== march_busy)
+    fail($sformatf("status[7:0] 0x%02h in a march that started with 0x%02h busy", status, march_busy));
+
+// Registers from ID to NO_SYNC just after the march start, with the queue and FRAMES as
+// they were before it.
+task automatic take_march_registers(input int words, input int frames, input string what);
   logic [7:0] loss;
-  status_window_start();
   spi_read(ADDR_ID, 13);
-  status_window_check(spi_data[5]);
+  for (int k = 0; k < 13; k++)
+    march_registers[k] = spi_data[k];
   if (spi_data[0] !== 8'h57 || spi_data[1] !== 8'h01 || spi_data[2] !== CONTROL_DEFAULT
-      || spi_data[3] !== threshold_value)
+      || spi_data[3] !== THRESHOLD_DEFAULT)
     fail($sformatf("%s: ID 0x%02h VERSION 0x%02h CONTROL 0x%02h THRESHOLD 0x%02h", what, spi_data[0],
                    spi_data[1], spi_data[2], spi_data[3]));
   loss = (spi_data[9] != 8'h00 || spi_data[10] != 8'h00 || spi_data[11] != 8'h00) ? STATUS_LOSS : 8'h00;
-  if (spi_data[4] !== (STATUS_BIST | loss))
-    fail($sformatf("%s: STATUS 0x%02h, expected 0x%02h", what, spi_data[4], STATUS_BIST | loss));
-  if (spi_data[6] !== 8'h00 || spi_data[7] !== 8'h00 || spi_data[8] !== 8'h00)
-    fail($sformatf("%s: FIFO_WORDS 0x%02h%02h FRAMES %0d with nothing queued", what, spi_data[7], spi_data[6],
-                   spi_data[8]));
+  if (spi_data[4] !== (STATUS_BIST | STATUS_NOT_EMPTY | loss))
+    fail($sformatf("%s: STATUS 0x%02h, expected 0x%02h", what, spi_data[4],
+                   STATUS_BIST | STATUS_NOT_EMPTY | loss));
+  if (spi_data[5] !== march_busy)
+    fail($sformatf("%s: BUSY 0x%02h, status[7:0] 0x%02h", what, spi_data[5], march_busy));
+  if ({spi_data[7], spi_data[6]} !== 16'(words) || spi_data[8] !== 8'(frames))
+    fail($sformatf("%s: FIFO_WORDS 0x%02h%02h FRAMES %0d, before the march %0d and %0d", what, spi_data[7],
+                   spi_data[6], spi_data[8], words, frames));
+  if (irq !== 1'b1)
+    fail($sformatf("%s: irq %b with a record queued", what, irq));
+endtask
+
+task automatic expect_march_registers(input string what);
+  spi_read(ADDR_ID, 13);
+  for (int k = 0; k < 13; k++)
+    if (spi_data[k] !== march_registers[k])
+      fail($sformatf("%s: register 0x%02h reads 0x%02h, 0x%02h at the march start", what, k, spi_data[k],
+                     march_registers[k]));
+  if (irq !== 1'b1)
+    fail($sformatf("%s: irq %b with a record queued", what, irq));
 endtask
 
 task automatic run_interrupted();
   logic [7:0] value;
   longint start, seen, tick;
-  int cycles;
-  start_run(9000.0);
+  int cycles, words, frames, claims_before;
+  start_run(12000.0);
 
   // rst_n alone in mid-reception and in a write burst, with the TAP holding BIST_STATUS and
   // the registers away from their reset values. The next frame starts in the first clk cycle
@@ -73,25 +98,50 @@ task automatic run_interrupted();
   if (tap_out[31:0] !== IDCODE_VALUE)
     fail($sformatf("data scan after rst_n alone: 0x%08h, expected IDCODE", tap_out[31:0]));
 
-  // A march started in mid-reception, with host transfers while it runs
-  wait_reception(150.0, "frame after rst_n");
+  // That frame stays queued, and the march starts in mid-reception of the next one
+  noise_on();
+  collect_case(100.0, 2000.0, 0);
+  spi_read(ADDR_FIFO_WORDS_LO, 3);
+  words = {spi_data[1][1:0], spi_data[0]};
+  frames = spi_data[2];
+  if (words == 0 || frames != 1)
+    fail($sformatf("frame before the march: FIFO_WORDS %0d FRAMES %0d", words, frames));
+  start_case("short_c");
+  wait_reception(150.0, "frame before the march");
   bist_start();
   start = tap_update_cycle;
-  expect_march_registers(THRESHOLD_DEFAULT, "in a march");
+  march_busy = status;
+  march_watch = 1'b1;
+  $display("march started with status[7:0] 0x%02h, %0d queue words and FRAMES %0d", march_busy, words, frames);
+  take_march_registers(words, frames, "in a march");
+
+  // Writes take no effect and queue reads remove nothing
   write_register(ADDR_THRESHOLD, 8'h1E);
-  spi_read(ADDR_FIFO_DATA, 8);
-  for (int k = 0; k < 8; k++)
+  write_register(ADDR_CONTROL, 8'h00);
+  for (int k = 0; k < 5; k++)
+    spi_data[k] = 8'hFF;
+  spi_write(ADDR_FRAMES, 5);
+  spi_read(ADDR_FIFO_DATA, 4 * words);
+  for (int k = 0; k < 4 * words; k++)
     if (spi_data[k] !== 8'h00)
-      fail($sformatf("empty queue byte %0d reads 0x%02h in a march", k, spi_data[k]));
-  expect_march_registers(8'h1E, "in a march, after a THRESHOLD write and a queue read");
+      fail($sformatf("queue byte %0d reads 0x%02h in a march", k, spi_data[k]));
+  expect_march_registers("in a march, after writes and a queue read");
   read_tick(tick);
   if (tick > samples_sent / 4 || tick + 2 < samples_sent / 4)
     fail($sformatf("TICK %0d in a march after %0d samples", tick, samples_sent));
   bist_wait_done(400, seen);
   check_bist_result(start, seen, "march over traffic", cycles);
 
-  // The march keeps the memories until rst_n, and every word sent in it was counted
-  expect_march_registers(8'h1E, "after a march, before rst_n");
+  // A whole frame sent after done claims no context, and every word sent was counted
+  stop_samples();
+  noise_on();
+  claims_before = claims;
+  start_case("short_c");
+  finish_case();
+  wait_us(200.0);
+  if (claims != claims_before)
+    fail($sformatf("%0d contexts claimed by a frame sent in a march", claims - claims_before));
+  expect_march_registers("after a frame sent in a march");
   stop_samples();
   #(2000.0);
   read_tick(tick);
@@ -100,6 +150,7 @@ task automatic run_interrupted();
                    samples_sent / 4 - 1));
 
   // rst_n returns the memories; the next frame starts in the first cycle after the release
+  march_watch = 1'b0;
   reset_chip("short_c");
   expect_every_reset_value("after rst_n following a march over traffic");
   noise_on();
