@@ -125,6 +125,29 @@ it differs from the stored bin, the fine offset is set to 0 and the new bin
 is stored. A bin that the scheduler moves later in the slot takes effect at
 the next slot. The NCO step is ``328 bin - 164 (BINS - 1) + fine``, modulo 2^16.
 
+Within a tick the slots come before the detections. A context that keeps up
+with the writer becomes eligible when word T is written, and its slot starts
+a few cycles after ``tick_valid``. The detections of the sweep of tick T reach
+S3 much later, because the lanes finish bins in groups of six every 128
+cycles. In the bench's workload run S3 came 288 cycles after that slot's
+start for bin 7 and 420 cycles after it for bin 16, which puts bin 0 near
+160. So:
+
+- an update or retag by a detection of tick T acts from the context's next
+  slot, the one that reads word T + 1,
+- a context released after the slot that reads word T (a failure, or a
+  commit that has been copied) is free for the detections of tick T, and a
+  sync found in that slot already holds ``ctx_synced`` for them.
+
+The reference model runs each tick's slots before its detections. It is
+exact while every slot that reads word T, and the copy of any frame that it
+completes, ends before the first detection of tick T reaches S3. Four or
+more contexts eligible in one tick, or a commit that waits for room in the
+FIFO, can break that order. A context that is still replaying its first
+words after the claim runs slots all through the tick, so in the chip a
+detection can land between two of them, where the model applies it after
+all of them. That matters only when such a detection moves the bin.
+
 For each raw sample ``(x_I, x_Q)``, in order:
 
 #. ``p`` = bits 15:8 of the phase, ``cos = sine(p + 64)``, ``sin = sine(p)``.

@@ -554,14 +554,7 @@ def receive(samples, threshold=THRESHOLD_RESET, rx_enable=True, slots_per_tick=S
     served = CONTEXTS - 1
 
     for tick in range(ticks):
-        # sweep of tick T, in the period while word T + 1 fills
         correlator.write(tick, bins[tick])
-        for detection in correlator.detect(tick, tick + 1):
-            claimed = scheduler.accept(detection, tick + 1)
-            result.detections.append(detection)
-            if claimed is not None:
-                contexts[claimed] = Demodulator(scheduler.tags[claimed].start, synced, claimed)
-                claim_ticks[claimed] = tick
 
         # slots, round robin over contexts whose next two words are written
         for _ in range(slots_per_tick):
@@ -594,6 +587,14 @@ def receive(samples, threshold=THRESHOLD_RESET, rx_enable=True, slots_per_tick=S
             contexts[chosen] = None
             synced.pop(chosen, None)
             scheduler.release(chosen)
+
+        # sweep of tick T, in the period while word T + 1 fills
+        for detection in correlator.detect(tick, tick + 1):
+            claimed = scheduler.accept(detection, tick + 1)
+            result.detections.append(detection)
+            if claimed is not None:
+                contexts[claimed] = Demodulator(scheduler.tags[claimed].start, synced, claimed)
+                claim_ticks[claimed] = tick
 
     result.contexts_busy_at_end = [number for number in range(CONTEXTS) if contexts[number] is not None]
     if keep_demodulators:
