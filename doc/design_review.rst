@@ -194,8 +194,9 @@ needs that run.
        less than 6 dB weaker and matches no other context. After the sync
        only the 2-bin update applies. The demodulator hands its synced flags
        to the scheduler, which adds 9 flops.
-     - Bench run workload, which checks every frame's bin against the
-       model's expected file: frames 2, 5 and 7 report bins 16, 4 and 10.
+     - Bench run workload, which checks every frame's bin and offset
+       exactly against the model's header: frames 2, 5 and 7 report bins
+       16, 4 and 10 with offsets 3, -1 and -3.
        The model test checks bin and offset within 1 kHz of each carrier.
        Murphi run claim_retag.
 
