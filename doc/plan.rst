@@ -499,6 +499,18 @@ after rst_n found that sample_in dropped a strobe rising in the first cycle
 after reset, because its synchronizer came out of reset high. The
 synchronizer now runs through reset (Sample input).
 
+Two more followed during closure:
+
+- Review R19 (commit dfee24d). A frame absorbed by a context that the
+  previous frame's last detections had claimed reported that detection's
+  bin. Until its sync word is found, a context now takes the bin of a
+  matching detection of another frame (Scheduler), at a cost of 9 flops.
+- The march's ownership of the memories (commit cb9483c). A host that read
+  FIFO_DATA during a march got march data and removed queue bytes, and
+  detections on march data claimed contexts that were never served. SPI
+  writes, queue fetches and claims are now gated while the march owns the
+  memories (Interface, Ports while the march owns the memories).
+
 .. include:: plan_frontend.rst
 
 .. include:: plan_scheduler.rst
