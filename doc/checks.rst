@@ -151,38 +151,12 @@ Bad inputs: the routed database with ``--limit 0.5``, which fails on its
 measured share, and the stitched database from before clock tree synthesis,
 which fails as having no clock tree.
 
-Results so far
---------------
+Results
+-------
 
-No final netlist or final database exists yet in build/makalu, and no whole
-sign-off run has been made, so the stitched netlist stood in for the final
-one, and a trial route of the placement before scan stitching stood in for
-the final database.
-
-===============  ========================================  ================================================
-check            input                                     result
-===============  ========================================  ================================================
-bist-sim         5_scan.v                                  pass: 5,125 cycles, no flag; history word 300
-                                                           planted and found (also ring0, ring1, context,
-                                                           queue0 and queue1, each with its own address)
-reset-xcheck     RTL                                       pass
-reset-xcheck     5_scan.v                                  fail: tdo, bist_own and every A_BIST_EN and
-                                                           B_BIST_EN unknown from the 8th cycle
-hold-buffers     trial route                               pass: 392 cells, 6,401 of 759,020 um2, 0.84%
-current-density  trial route, currents of a solve of our   fail: Metal1 rail 345% and TopVia1 103% (VDD),
-                 own at the default activity                TopVia1 130% (VSS); not a sign-off figure
-===============  ========================================  ================================================
-
-The reset failure comes from the TAP. With trst_n never asserted its state
-stays unknown in the netlist even with TMS high, because the gates of the
-next-state logic do not resolve an unknown state, so bist_start_request is
-unknown. Once mbist's armed_count reaches 3, a few cycles after rst_n rises,
-the start decision becomes unknown and so do bist_own and A_BIST_EN. With
-trst_n pulsed together
-with rst_n the same netlist passes with no unknown signal. The hazard is real
-in silicon too. A TAP that powers up in Exit1-DR, Pause-DR, Exit2-DR or
-Update-DR, with BIST_START in its instruction register and a 1 in its bypass
-flop, raises the start request within three TMS-high tck edges. If those
-edges come after rst_n has risen, a march starts and keeps the memories until
-the next rst_n. The interface note states no
-power-up requirement on trst_n.
+``make signoff`` runs every check above after the sign-off command, on the
+final netlist and database of the same run, and the run's record in runs/
+gives the results. An early finding of the four-state check, a TAP that
+powers up in an update state with trst_n high and starts a march after
+rst_n, was fixed in the RTL: rst_n now returns the TAP's instruction to
+IDCODE and ends a start request (Interface, Resets).

@@ -225,5 +225,6 @@ latch, and equivalence with scan_en and test_mode at 0 proves all 11 outputs,
 the status pads included, equal to the synthesized netlist.
 
 The whole-run timing checks judge the budgets against the built clock tree and
-hold the pad pins to their tables. They need a routed database and have not
-been run.
+hold the pad pins to their tables. They run in every whole sign-off run, on
+the routed and extracted database, and each run's record gives their
+results.
