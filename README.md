@@ -14,13 +14,29 @@ The picture is the routed chip from the run below (`make picture`): ring
 banks on the west, history south, context north, queue banks east, and the
 keep-out for the process monitor in the northeast corner of the core.
 
-**The chip is not signed off.** The last whole sign-off run, `make signoff`
-from a clean checkout of commit 66a5d8e, ended SIGNOFF OPEN with 28 checks
-passed, DRC with seal ring and fill among them. Two items stay open, both
-in signoff/pending: the routing check's count of the bond pads, a fault of
-the check, and the control mutants (runs/final-1760.rst).
+**The chip is not signed off.** The closing run of this change set, `make
+signoff THREADS=8` from a clean clone of commit 530a0a2 (runs/runs.csv row
+clean-530a0a2), was still in its sign-off step when these notes landed.
+By then 23 checks had passed, among them bench, gatesim, coverage, equiv,
+rtl, crossings, lvs, antenna, electrical, grid, power, ir and rebuilt (the
+committed chain order equals the one written from the final database).
+slack failed at two endpoints, each by less than 0.03 ns:
 
-The chip is one flat level, makalu, so its timing is the flat timing.
+- setup -0.021 ns at slow in func, capture and bist, from
+  u_demodulator.u_datapath.c3_valid to commit_header0[22];
+- hold -0.025 ns at fast in func, shift and capture, from ring_wr_data[52]
+  to ring1 A_DIN[52].
+
+The post-route repair (flow/makalu/eco.tcl, now a stage of its own) judged
+both on wires extracted before it rerouted 300 nets. A second repair round
+on the re-extracted ECO database read the same two misses (-0.021 and
+-0.025 ns, equal to sign-off) and added four cells, but that trial stopped
+before its result was extracted, so the fix is not shown yet. Both misses
+stand in signoff/pending. routing top_layer (a fault of the check: the 32
+bond-pad ports on TopMetal2, no routed signal wire above Metal5), the
+control mutants (13 of 20) and record are open there too. DRC, mutants and
+our own final checks of that run had not finished. The table below still
+gives the last complete run (commit 66a5d8e) unless a row says otherwise.
 
 ## Targets and results
 
@@ -44,7 +60,7 @@ unless a row names another run.
 | no control output unknown after reset (four-state) | 0 | 0 of 28 on RTL and final netlist | met |
 | hold buffers | under 8% of cell area | 1.64% | met |
 | gate-level runs of the bench, synthesized and final netlists | pass | 20 of 20 items | met |
-| power of the workload (typical corner) | | 49.6 mW | recorded |
+| power of the workload (typical corner) | | 52.0 mW over the full-load phase, all eight contexts busy (run clean-530a0a2); 49.6 mW over the whole earlier workload | recorded |
 | static IR drop at 1.25 x full load | 1.6% at full load | 0.70% | met |
 | supply current density at 1.25 x full load | under 70% of DC limit | 30.3% worst (TopVia1 on VSS) | met |
 | slew, load and fanout | every pin | 0 pins over (the check's 2 failing items were pending rows with nothing under them) | met |
@@ -54,7 +70,7 @@ unless a row names another run.
 | final netlist against the RTL | equal | rtl 7 of 7, equiv 6 of 6 | met |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 13 of 20 in control | open |
 | coverage | 90% of lines and branches | 97.8% of lines, 95.4% of branches | met |
-| CI (`.ci/run`, empty HOME) | under 180 minutes | passed at 722c462 in 29 minutes, beside a flow run | met |
+| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | passed at 530a0a2 in 1,034 s (17.2 minutes), beside a flow run of 8 threads | met |
 
 ## What is closed and what is open
 
@@ -81,10 +97,12 @@ Open, each in signoff/pending with its figure:
   counts 32 signal nets above Metal5. This is a fault of the check, still
   seen with signoff 1.6d. Our floorplan check's layer test shows no routed
   signal wire above Metal5.
-- Mutants in control logic: 13 of 20 caught; the survivors change nothing
-  that the pins can show under the specified inputs (doc/testplan.rst).
-- Header bin and offset of a frame claimed by the previous frame's last
-  detections (design review R19).
+- Mutants in control logic: 13 of 20 caught. doc/testplan.rst gives each of
+  the seven survivors its argument (six equivalent at the pins, one a
+  single clk cycle at the march start).
+- Setup and hold at one endpoint each in the run of 530a0a2 (above).
+- Not yet done: the release run (`signoff run --release`), the clock-tree
+  table of the closing run, and a CI time measured on a quiet machine.
 
 ## Use
 
