@@ -13,7 +13,7 @@ VIEW_MODES   = func shift capture bist
 
 cts: $(FLOW_BUILD)/6_cts.odb
 route: $(FLOW_BUILD)/7_route.odb
-eco: $(FLOW_BUILD)/7_eco.odb
+eco: $(FLOW_BUILD)/7_eco2.odb
 finish: $(FLOW_BUILD)/8_final.gds
 views: $(VIEWS_DIR)/makalu.gds $(VIEWS_DIR)/makalu.lef $(VIEWS_DIR)/makalu.v $(VIEWS_DIR)/makalu_pg.v \
 	$(VIEWS_DIR)/makalu_pads.csv $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/makalu_$(mode).sdc) \
@@ -45,7 +45,21 @@ $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/7_route_slow.sp
 	flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
 	$(call run_stage,eco,$(BACK_ENV) $(OPENROAD) flow/makalu/eco.tcl,$(FLOW_BUILD)/7_eco.log,^(ECO|CHECK))
 
-$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_eco.odb flow/makalu/finish.tcl flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
+# A second round on the first round's extracted wires: the first round's
+# rerouting moves neighbours and clock wires, which left one setup and one
+# hold endpoint 0.02 ns short at sign-off in run clean-530a0a2.
+$(FLOW_BUILD)/7_eco_slow.spef: $(FLOW_BUILD)/7_eco.odb flow/makalu/extract.tcl flow/makalu/reports.tcl $(FLOW_SETUP)
+	$(call run_stage,extract eco,$(BACK_ENV) EXTRACT_INPUT=$(FLOW_BUILD)/7_eco.odb EXTRACT_OUTPUT=$(FLOW_BUILD)/7_eco \
+	  $(OPENROAD) flow/makalu/extract.tcl,$(FLOW_BUILD)/7_eco_extract.log,^EXTRACT)
+
+$(FLOW_BUILD)/7_eco_typ.spef $(FLOW_BUILD)/7_eco_fast.spef: $(FLOW_BUILD)/7_eco_slow.spef
+
+$(FLOW_BUILD)/7_eco2.odb: $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco_slow.spef flow/makalu/eco.tcl \
+	flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	$(call run_stage,eco2,$(BACK_ENV) ECO_INPUT=$(FLOW_BUILD)/7_eco.odb ECO_OUTPUT=$(FLOW_BUILD)/7_eco2.odb \
+	  $(OPENROAD) flow/makalu/eco.tcl,$(FLOW_BUILD)/7_eco2.log,^(ECO|CHECK))
+
+$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_eco2.odb flow/makalu/finish.tcl flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
 	$(call run_stage,finish,$(BACK_ENV) $(OPENROAD) flow/makalu/finish.tcl,$(FLOW_BUILD)/8_final.log,^(FINAL|CHECK))
 
 # The seal ring and fill are added to the streamed layout in the design's own top cell.

@@ -5,6 +5,10 @@ source flow/makalu/reports.tcl
 set input [setting ECO_INPUT $build_dir/7_route.odb]
 set output [setting ECO_OUTPUT $build_dir/7_eco.odb]
 set spef [setting ECO_SPEF [file rootname $input]]
+# Reports take the output's name: 7_eco_drc.rpt, 7_eco2_drc.rpt, ...
+set stem [file rootname $output]
+# Summary lines: ECO_BEFORE, ECO added ... in the first round, ECO2_... in the second
+set label [string toupper [regsub {^\d+_} [file tail $stem] {}]]
 load_stage $input constraints/flow.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -15,7 +19,7 @@ foreach corner $corners {
   read_spef -corner $corner ${spef}_$corner.spef
 }
 time_shift_hold
-report_corners eco_before
+report_corners ${label}_before
 
 # Snapshot of every instance, so that the stage can say what it changed
 set before [dict create]
@@ -59,22 +63,22 @@ global_route -end_incremental
 place_fill
 set touched [lsort -unique $touched]
 if {[llength $touched]} {
-  detailed_route -output_drc $build_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  repair_routed_antennas $build_dir/7_eco_antennas.rpt $build_dir/7_eco_drc.rpt
+  detailed_route -output_drc ${stem}_drc.rpt -droute_end_iter 64 -verbose 1
+  repair_routed_antennas ${stem}_antennas.rpt ${stem}_drc.rpt
 }
 
 # MACRO INPUT ANTENNAS
 # Antennas that diodes leave at macro inputs get a buffer beside the macro.
 set antenna_buffers {}
-if {[check_antennas -report_file $build_dir/7_eco_antennas.rpt]} {
+if {[check_antennas -report_file ${stem}_antennas.rpt]} {
   remove_fillers
   global_route -start_incremental
-  set antenna_buffers [buffer_macro_antennas $build_dir/7_eco_antennas.rpt sg13g2_buf_2]
+  set antenna_buffers [buffer_macro_antennas ${stem}_antennas.rpt sg13g2_buf_2]
   global_route -end_incremental
   place_fill
   if {[llength $antenna_buffers]} {
-    detailed_route -output_drc $build_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    repair_routed_antennas $build_dir/7_eco_antennas.rpt $build_dir/7_eco_drc.rpt
+    detailed_route -output_drc ${stem}_drc.rpt -droute_end_iter 64 -verbose 1
+    repair_routed_antennas ${stem}_antennas.rpt ${stem}_drc.rpt
   }
 }
 
@@ -104,7 +108,7 @@ dict for {name value} $before {
     lappend removed "$name [lindex $value 0]"
   }
 }
-set file [open $build_dir/7_eco_changes.txt w]
+set file [open ${stem}_changes.txt w]
 foreach {kind list} [list added $added resized $resized moved $moved removed $removed] {
   foreach line $list {
     puts $file "$kind $line"
@@ -115,17 +119,17 @@ set kinds [dict create]
 foreach line $added {
   dict incr kinds [lindex $line 1]
 }
-puts "ECO added [llength $added] ([join [lmap {master count} $kinds {string cat $master " " $count}] {, }])"
-puts "ECO resized [llength $resized] moved [llength $moved] removed [llength $removed] antenna_buffers [llength $antenna_buffers]"
+puts "$label added [llength $added] ([join [lmap {master count} $kinds {string cat $master " " $count}] {, }])"
+puts "$label resized [llength $resized] moved [llength $moved] removed [llength $removed] antenna_buffers [llength $antenna_buffers]"
 
 set violations 0
 if {[llength $touched] || [llength $antenna_buffers]} {
-  set report [open $build_dir/7_eco_drc.rpt]
+  set report [open ${stem}_drc.rpt]
   set violations [regexp -all -line {^violation type} [read $report]]
   close $report
 }
-set antennas [check_antennas -report_file $build_dir/7_eco_antennas.rpt]
-puts "ECO rerouted_nets [llength $touched] drc_violations $violations antenna_nets $antennas"
+set antennas [check_antennas -report_file ${stem}_antennas.rpt]
+puts "$label rerouted_nets [llength $touched] drc_violations $violations antenna_nets $antennas"
 
 # CHECKS
 global_connect

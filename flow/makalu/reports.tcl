@@ -129,8 +129,12 @@ proc extract_corners {name} {
     set file [open $tech_lef]
     set text [read $file]
     close $file
-    foreach {all layer body} [regexp -all -inline {LAYER (\w+)\s+TYPE CUT ;(.*?)END \1} $text] {
-      if {[regexp {RESISTANCE\s+([\d.]+)} $body -> ohms]} {
+    # Each LAYER section up to its first END line; a back-referenced
+    # regexp over the whole file took ten minutes a call.
+    foreach section [lrange [split [string map [list "\nLAYER " \x01] $text] \x01] 1 end] {
+      set body [lindex [split [string map [list "\nEND " \x02] $section] \x02] 0]
+      if {[regexp {^(\w+)\s+TYPE CUT ;} $body -> layer]
+          && [regexp {RESISTANCE\s+([\d.]+)} $body -> ohms]} {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
       }
     }
