@@ -9,6 +9,68 @@ set spef [setting ECO_SPEF [file rootname $input]]
 set stem [file rootname $output]
 # Summary lines: ECO_BEFORE, ECO added ... in the first round, ECO2_... in the second
 set label [string toupper [regsub {^\d+_} [file tail $stem] {}]]
+
+# SLOW LOADS ON SHORT PATHS
+# In run clean-530a0a2 and a second round on its database, repair_timing
+# left c3_valid to commit_header0[22] 0.004 ns short: on that path an
+# sg13g2_xor2_1, the kit's only xor2, drives 46 fF with 0.61 ns of slew
+# into the path and into four other loads that have 0.9 to 1.9 ns to
+# spare, and its rebuffering failed (RSZ-0075). A driver on a path still
+# within the margin, with more than 0.3 ns of slew and three loads or more,
+# hands its loads off the path to a new buffer when each of them has 0.3 ns
+# to spare. Clock nets are left alone.
+proc split_slow_loads {margin buffer_cell} {
+  set done [dict create]
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 50 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    set pins [[$path_end path] pins]
+    for {set i 0} {$i < [llength $pins]} {incr i} {
+      set pin [lindex $pins $i]
+      set name [get_full_name $pin]
+      if {[get_property $pin direction] ne "output" || [dict exists $done $name]} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"
+          || [get_property $pin slew_max] < 0.3} {
+        continue
+      }
+      set loads [get_pins -of_objects $net -filter "direction==input"]
+      # The path's load on this net: a neighbour in the list of pins, which
+      # runs from the endpoint back to the clock source.
+      set next {}
+      foreach j [list [expr {$i - 1}] [expr {$i + 1}]] {
+        if {$j >= 0 && $j < [llength $pins]
+            && [get_full_name [lindex $pins $j]] in [lmap load $loads {get_full_name $load}]} {
+          set next [get_full_name [lindex $pins $j]]
+        }
+      }
+      if {$next eq {} || [llength $loads] < 3} {
+        continue
+      }
+      set others {}
+      foreach load $loads {
+        if {[get_full_name $load] eq $next} {
+          continue
+        }
+        if {[get_property $load slack_max] < 0.3} {
+          set others {}
+          break
+        }
+        lappend others $load
+      }
+      if {![llength $others]} {
+        continue
+      }
+      dict set done $name [llength $others]
+      insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $others \
+        -buffer_name split_load -net_name split_load
+      puts "$::label split [llength $others] loads of $name (slew [format %.3f [get_property $pin slew_max]] ns) to a $buffer_cell"
+    }
+  }
+  return [dict size $done]
+}
+
 load_stage $input constraints/flow.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -37,6 +99,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
+set split_drivers [split_slow_loads 0.02 sg13g2_buf_2]
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 
@@ -120,7 +183,7 @@ foreach line $added {
   dict incr kinds [lindex $line 1]
 }
 puts "$label added [llength $added] ([join [lmap {master count} $kinds {string cat $master " " $count}] {, }])"
-puts "$label resized [llength $resized] moved [llength $moved] removed [llength $removed] antenna_buffers [llength $antenna_buffers]"
+puts "$label resized [llength $resized] moved [llength $moved] removed [llength $removed] antenna_buffers [llength $antenna_buffers] split_drivers $split_drivers"
 
 set violations 0
 if {[llength $touched] || [llength $antenna_buffers]} {
