@@ -84,9 +84,16 @@ time_shift_hold
 report_corners ${label}_before
 
 # Snapshot of every instance, so that the stage can say what it changed
+# and which net each pin is on
+proc pin_nets {inst} {
+  lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "-" : [$net getName]}
+  }
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
 }
 
 # POST-ROUTE REPAIR
@@ -98,17 +105,21 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 25
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
+# No pin swaps: a swap leaves the cell where it is, so its nets kept their
+# old wires on the swapped pins (seen on the database of run clean-530a0a2,
+# two swaps a round, and the path they were to speed up stayed short).
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap
 set split_drivers [split_slow_loads 0.02 sg13g2_buf_2]
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 
-# Nets of every new, resized or moved cell are routed again
+# Nets of every new, resized or moved cell, and of every cell whose pins
+# changed nets, are routed again
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -149,6 +160,7 @@ if {[check_antennas -report_file ${stem}_antennas.rpt]} {
 set added {}
 set resized {}
 set moved {}
+set reconnected {}
 set after [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -163,6 +175,8 @@ foreach inst [$block getInsts] {
     lappend resized "$name [lindex [dict get $before $name] 0] $master"
   } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
     lappend moved $name
+  } elseif {[lindex [dict get $before $name] 2] ne [pin_nets $inst]} {
+    lappend reconnected $name
   }
 }
 set removed {}
@@ -172,7 +186,7 @@ dict for {name value} $before {
   }
 }
 set file [open ${stem}_changes.txt w]
-foreach {kind list} [list added $added resized $resized moved $moved removed $removed] {
+foreach {kind list} [list added $added resized $resized moved $moved reconnected $reconnected removed $removed] {
   foreach line $list {
     puts $file "$kind $line"
   }
@@ -183,7 +197,7 @@ foreach line $added {
   dict incr kinds [lindex $line 1]
 }
 puts "$label added [llength $added] ([join [lmap {master count} $kinds {string cat $master " " $count}] {, }])"
-puts "$label resized [llength $resized] moved [llength $moved] removed [llength $removed] antenna_buffers [llength $antenna_buffers] split_drivers $split_drivers"
+puts "$label resized [llength $resized] moved [llength $moved] reconnected [llength $reconnected] removed [llength $removed] antenna_buffers [llength $antenna_buffers] split_drivers $split_drivers"
 
 set violations 0
 if {[llength $touched] || [llength $antenna_buffers]} {
