@@ -121,33 +121,37 @@ Every core VDD and VSS pad must be bonded. The grid was judged for drop and
 current density with all six pairs feeding it, and a missing pair moves the
 current to its neighbours.
 
-Power, as measured so far:
+Power at full load, from the closing run's sign-off power and ir checks
+(run clean-b3e0552 in runs/runs.csv):
 
 ================================================  ===========  ========================================
 condition                                         figure       source
 ================================================  ===========  ========================================
-workload bench, typical corner, functional mode   49.6 mW      sign-off run of commit 66a5d8e
-at 115 MHz, taken as full load
-1.25 times that, for the grid                     62.0 mW      derived from the line above
-core current, all on VDD at 1.2 V                 41.3 mA      derived, 6.9 mA a VDD pad
-core current at 1.25 times                        51.7 mA      derived, 8.6 mA a VDD pad
-static drop on VDD and VSS at that power          0.70%        sign-off run of commit 66a5d8e
-                                                               (limit 1.6%, the specification's 2% at
-                                                               1.25 times full load)
-supply current density at 1.25 times              30.3% of     sign-off run of commit 66a5d8e
-                                                  DC limit     (TopVia1 on VSS, limit 70%)
+workload bench, typical corner, functional mode   52.0 mW      sign-off power check, over the bench's
+at 115 MHz, full-load phase (all eight                         full-load window (5.616 to 6.926 ms of
+contexts busy)                                                 the run)
+of which clock tree and registers                 24.7 mW and  the same check
+                                                  20.0 mW
+1.25 times full load, for the grid                65.0 mW      derived from the first line
+core current, all on VDD at 1.2 V                 43.4 mA      derived, 7.2 mA a VDD pad
+core current at 1.25 times                        54.2 mA      derived, 9.0 mA a VDD pad
+static drop at full load                          VDD 0.62%,   sign-off ir check (limit 1.6%, the
+                                                  VSS 0.73%    specification's 2% at 1.25 times full
+                                                               load)
+static drop at 1.25 times full load               VDD 0.78%,   derived: the static drop scales with
+                                                  VSS 0.91%    the current
+supply current density at 1.25 times              32.5% of     our current-density check (TopVia1 on
+                                                  DC limit     VSS; VDD 20.7% on Metal1; limit 70%)
 ================================================  ===========  ========================================
 
-The figure is the sign-off total for the final netlist with its parasitics.
-That run averaged the power over the whole workload bench (eight chained
-frames), in which the eight contexts are not all busy at once, so it is
-below the full-load power that the specification means. The power check
-now reads only the bench's full-load phase, with all eight contexts busy,
-and the figures above will be replaced by those of the closing run. The run
-recorded no split between VDD and IOVDD, so the currents take the whole
-figure on VDD and are an upper bound for that net at that load. Power at
-lighter traffic, at the slow and fast corners, in scan shift and during a
-march test has not been measured.
+The power figure is the sign-off total for the final netlist with its
+parasitics, over the part of the workload bench in which all eight
+contexts are busy (the bench prints the fewest busy contexts over that
+window, 8). The run recorded no split between VDD and IOVDD (the pads' own
+power is 0.035 mW), so the currents take the whole figure on VDD and are an
+upper bound for that net at that load. Power at lighter traffic, at the
+slow and fast corners, in scan shift and during a march test has not been
+measured.
 
 The board load adds I/O power that the figure does not hold. With 10 pF on
 each output at 3.3 V, spi_miso at 20 MHz with a bit pattern that toggles
@@ -341,20 +345,21 @@ fast 1.32 V and -40 C, with the I/O cells at 3.0, 3.3 and 3.6 V.
 What is not signed off
 ----------------------
 
-The chip is not signed off. The last whole sign-off run (commit 66a5d8e)
-ended SIGNOFF OPEN with two checks on the pending list:
+The chip is not signed off: only SIGNOFF PASS from the sign-off command
+counts, and the closing run leaves two items open on the pending list.
 
 - The routing check counts the 32 signal ports, which are bond pads on
   TopMetal2, as nets above Metal5. This is a fault of the check. Our
-  floorplan check finds no routed signal wire above Metal5, also on the
-  final database of the flow run of commit fb133eb.
-- Control mutants: 13 of 20 caught, against 14 needed. The survivors change
-  nothing that the pins can show under the specified inputs.
+  floorplan check finds no routed signal wire above Metal5 on the final
+  database.
+- Control mutants: 13 of 20 caught, against 14 needed. The test plan gives
+  each survivor its argument; one of them (94) differs only in outputs that
+  the interface leaves undefined while the march owns the memories.
 
-One known limitation stays open as well. A frame that the previous frame's
-last detections claimed is received, but its header can report the earlier
-detection's bin and an offset from it (design review, R19). Firmware that
-uses the header's bin and offset should allow for it.
+The header's bin and offset of a frame that the previous frame's last
+detections claimed (design review, R19) are fixed in the RTL: every header
+carries its own detections' bin and offset, which the workload bench checks
+for all eight frames.
 
 The hand-off views are not judged by sign-off. The Liberty views were not
 compared against the flat timing, and the LEF and the netlist with supply

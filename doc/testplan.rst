@@ -350,7 +350,9 @@ control                13 of 20     70%    65%, one more proved equivalent
 =====================  ===========  =====  =================================
 
 These figures come from the sign-off mutant check of commit 4ad6af7
-(signoff run signoff/makalu.toml --only mutants -j 3, 2,097 s). The
+(signoff run signoff/makalu.toml --only mutants -j 3, 2,097 s), and the
+whole sign-off run of clean-b3e0552 read the same figures and the same
+seven survivors. The
 interrupted run caught four mutants there first (12, 22, 23 and 104), which
 the bist run also catches.
 

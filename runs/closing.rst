@@ -1,0 +1,183 @@
+Closing runs: two ECO rounds, sign-off and release
+==================================================
+
+Two whole runs of ``make signoff THREADS=8`` from clean clones, with the
+post-route repair of runs/eco-rounds.rst: two rounds on extracted wires,
+no pin swaps, and the nets of every reconnected cell routed again.
+
+clean-b3e0552
+-------------
+
+A clean clone of commit de58045 started at 00:17. Before its routing stage
+ended, the clone was updated to commit b3e0552, which changes only
+flow/makalu/eco.tcl (no pin swaps, reconnected cells, the split step), so
+that both ECO rounds ran with that script. The flow ended at 02:16 and the
+sign-off command at 03:38; our own final checks followed.
+
+Stage times at 8 threads: clock tree 171 s, route 3,052 s, extraction 36 s,
+ECO round one 1,437 s, extraction 38 s, round two 997 s, finish 120 s, fill
+790 s, views under a minute.
+
+Tool lines::
+
+  SYNTH logic_cells 35219 logic_area_um2 552980.1 buffers_and_ties 5653 buffer_area_um2 47513.7
+  PLACE cells 42220 cell_area_um2 688959 wns_ns 0.059 tns_ns 0.000 hold_ns -0.573
+  SCAN flops 5610 chains 8 lockup_latches 1 tap_ties 99
+  CTS setup_slow_wns_ns 0.084 setup_slow_tns_ns 0.000 hold_slow_ns 0.136 hold_fast_ns 0.023 hold_fast_tns_ns 0.000
+  CTS cell_area_um2 784880 hold_buffers 465 hold_buffer_area_um2 7593 hold_buffer_pct 0.97
+  ROUTE overflow 0
+  ROUTE drc_violations 0 antenna_nets 2 diodes 293
+  ECO_BEFORE setup_slow_wns_ns -0.009 setup_slow_tns_ns -0.009 hold_slow_ns -0.038 hold_fast_ns -0.047 hold_fast_tns_ns -0.376
+  ECO added 95 (sg13g2_antennanp 34, sg13g2_dlygate4sd3_1 52, sg13g2_buf_1 9)
+  ECO resized 3 moved 80 reconnected 114 removed 0 antenna_buffers 0 split_drivers 0
+  ECO rerouted_nets 522 drc_violations 0 antenna_nets 0
+  ECO2_BEFORE setup_slow_wns_ns 0.082 setup_slow_tns_ns 0.000 hold_slow_ns 0.097 hold_fast_ns -0.029 hold_fast_tns_ns -0.029
+  ECO2 added 4 (sg13g2_dlygate4sd3_1 1, sg13g2_buf_1 2, sg13g2_antennanp 1)
+  ECO2 resized 0 moved 4 reconnected 10 removed 0 antenna_buffers 0 split_drivers 0
+  ECO2 rerouted_nets 15 drc_violations 0 antenna_nets 0
+  FINAL setup_slow_wns_ns 0.082 setup_slow_tns_ns 0.000 hold_slow_ns 0.176 hold_fast_ns 0.050 hold_fast_tns_ns 0.000
+  FINAL cell_area_um2 787368 antenna_nets 0 hold_buffers 607 hold_buffer_area_um2 9912 hold_buffer_pct 1.26
+
+The first round met setup without pin swaps (two cells sized up) and left
+one hold endpoint at -0.029 ns after its reroute; the second round met it.
+The split step found nothing to do in either round.
+
+Sign-off check lines::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      1 of 1 items passed, 0 s
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  size         2 of 2 items passed, 14 s
+  PASS  structure    7 of 7 items passed, 36 s
+  PASS  placement    3 of 3 items passed, 85 s
+  PASS  antenna      1 of 1 items passed, 86 s
+  PASS  bench        16 of 16 items passed, 128 s
+  PASS  grid         11 of 11 items passed, 168 s
+  PASS  equiv        6 of 6 items passed, 183 s
+  PASS  crossings    22 of 22 items passed, 187 s
+  PASS  parasitics   3 of 3 items passed, 201 s
+  PASS  electrical   37 of 37 items passed, 204 s
+  FAIL  slack        78 of 84 items passed, 232 s
+  PASS  corners      18 of 18 items passed, 232 s
+  PASS  coverage     3 of 3 items passed, 255 s
+  PASS  constrained  33 of 33 items passed, 466 s
+  PASS  clocks       35 of 35 items passed, 466 s
+  PASS  exceptions   3 of 3 items passed, 466 s
+  PASS  sdc          44 of 44 items passed, 466 s
+  OPEN  routing      5 of 6 items passed, 1119 s
+  PASS  lvs          24 of 24 items passed, 1860 s
+  PASS  power        5 of 5 items passed, 2466 s
+  PASS  macros       15 of 15 items passed, 2824 s
+  PASS  ir           2 of 2 items passed, 2926 s
+  PASS  rtl          7 of 7 items passed, 2983 s
+  PASS  gatesim      22 of 22 items passed, 3086 s
+  OPEN  mutants      1 of 2 items passed, 4462 s
+  PASS  drc          3 of 3 items passed, 4636 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  FAIL  record       21 of 22 items passed, 0 s
+  SIGNOFF FAIL makalu (not signed off): 27 passed; failed: slack, record; open: mutants, routing; not applicable: frozen, levels, faults
+  figures: ... cell_area_um2=7.8915e+05 wire_length_um=2.4901e+06 power_mw=52.035 period_ns=8.695 setup_slack_ns=0.081998 hold_slack_ns=0.050406 ...
+
+Every timing item passed. slack and record failed only on rows of
+signoff/pending with nothing left under them (six slack rows written for
+the misses of clean-530a0a2, and the record row, since every figure lay
+within the record check's bounds of the recorded ones). Commit 4d95146
+removed the slack rows and commit 7a0c6f0 the record row. routing stays
+open on its tool row and mutants on the control bar (below).
+
+The routing tool row
+~~~~~~~~~~~~~~~~~~~~
+
+The top_layer item lists 32 nets above Metal5, each a signal port on
+TopMetal2 at its bond pad::
+
+  fail top_layer: 32 nets above Metal5: clk on TopMetal2 at 1723.000 105.000 um, irq on TopMetal2 at 2355.000 1501.000 um, rst_n on TopMetal2 at 1834.000 105.000 um, sample_data[0] on TopMetal2 at 105.000 724.000 um, sample_data[1] on TopMetal2 at 105.000 835.000 um and 27 more
+
+The chip has 32 signal pads, and our floorplan check on the final database
+reads ``PASS layers: signals on Metal1 to Metal5``. The row stays true with
+signoff 1.6d.
+
+Our final checks
+~~~~~~~~~~~~~~~~
+
+=========================  =====================================================================
+check                      result
+=========================  =====================================================================
+floorplan and scan         10 of 10; utilization 52.5% (core edge for 52%: 1,767 um)
+scan shift, final netlist  8 of 8 chains, 701 or 702 cycles as the chain file says
+BIST through the TAP       6 of 6 runs as expected, 654 tck, 5,125 clk cycles; planted faults
+                           found at history 300, context 41, queue1 450
+reset, four-state          0 of 28 unknown on RTL and final netlist
+current density at 1.25x   VDD worst 20.7% (Metal1), VSS worst 32.5% (TopVia1), limit 70%
+hold buffers               607 cells, 1.26% of standard-cell area
+=========================  =====================================================================
+
+Static drop over the full-load window of the workload, from the sign-off ir
+logs (52.0 mW): VDD 0.62% (7.44 mV), VSS 0.73% (8.79 mV), against the
+locked 1.6%. The drop scales with the current, so at 1.25 times that power
+it is 0.78% and 0.91%, against the specification's 2%.
+
+Clock trees
+~~~~~~~~~~~
+
+From ``make clock-report`` on 8_final.odb with its extraction, one session
+a mode and corner. Latency is the late arrival at a register or macro clock
+pin; the table repeats for each mode, since the modes only hold pins
+constant::
+
+  clock    mode     corner  sinks macro     min     max    mean    skew   flops ports  p.skew   p.off
+  clk      func     slow     5585     8   1.864   2.413   2.060   0.549   0.549     0       -       -
+  clk      func     fast     5585     8   0.787   1.057   0.883   0.270   0.270     0       -       -
+  clk      shift    slow     5585     8   1.864   2.413   2.060   0.549   0.549    23   0.162   0.085
+  clk      shift    fast     5585     8   0.787   1.057   0.883   0.270   0.270    23   0.076   0.038
+  spi_sclk func     slow       34     0   0.784   0.799   0.795   0.015   0.015     3   0.001   0.004
+  spi_sclk func     fast       34     0   0.316   0.331   0.326   0.015   0.015     3   0.001   0.004
+  tck      func     slow       99     0   0.913   0.984   0.927   0.071   0.071     9   0.071   0.057
+  tck      func     fast       99     0   0.375   0.409   0.387   0.034   0.034     9   0.034   0.022
+
+The clk skew of 0.549 ns at slow is one branch: the demodulator's clock gate
+(807 sinks) arrives at 2.295 to 2.413 ns, against 1.864 to 2.162 ns for
+every other branch and 1.953 to 2.058 ns for the 1,989 free registers. The
+tree stage had already hung that gate on a trunk net 0.2 ns later than its
+target (``CTS u_core.u_demodulator.u_clock_gate.u_cell on
+clknet_1_1_0_clk_core_regs, 1.533 ns for 1.329 ns``): no trunk net close
+enough arrives early enough for a branch that deep. It costs setup on the
+paths from other branches into the demodulator and helps those out of it;
+the worst setup paths below run inside the demodulator's branch. Feeding
+that gate from the root is left open; it was not tried.
+
+Hold at the lockup latch and where the clk and spi_sclk trees meet in
+shift, at fast::
+
+  shift   fast  scan_lockup_4 into slack 0.121 from u_frame_queue.read_ptr[8]/Q clk 0.860 to scan_lockup_4/D clk 0.860
+  shift   fast  scan_lockup_4 out slack 20.886 from scan_lockup_4/Q clk 0.860 to u_host_spi.u_shift.in_shift[0]/SCD spi_sclk 0.330
+  shift   fast  clk spi_sclk slack 0.642 from u_host_spi.tx_toggle/Q clk 0.863 to u_host_spi.u_shift.u_tx_sync.stage1/D spi_sclk 0.325
+  shift   fast  spi_sclk clk slack 0.347 from u_host_spi.rx_toggle/Q spi_sclk 0.316 to u_host_spi.u_regs.u_rx_sync.stage1/D clk 0.858
+
+Worst paths
+~~~~~~~~~~~
+
+Setup at slow (func; capture and bist give the same three)::
+
+  func    slack 0.082 from u_demodulator.u_datapath.a_valid/Q clk 2.334 to u_demodulator.store_word1[17]/D clk 2.320 arrival 10.244 required 10.326
+  func    slack 0.083 from u_demodulator.scan_index[1]/Q clk 2.321 to u_demodulator.candidate_pointer[0]/D clk 2.315 arrival 10.254 required 10.337
+  func    slack 0.095 from u_demodulator.scan_index[1]/Q clk 2.321 to u_demodulator.candidate_pointer[1]/D clk 2.335 arrival 10.264 required 10.359
+
+Both run inside the demodulator: the datapath's valid flag fans out through
+a buffer tree to the store-word compare, and the scan index through the
+8-way read-pointer mux and the overrun compare (runs/final.rst). Logic
+depth limits them, not the clock. In shift the worst setup is the reset
+recovery from rst_n (2.343 ns).
+
+Hold at fast (func and shift give the same endpoints)::
+
+  func    slack 0.050 from context_dout[61]/Q clk 0.865 to u_demodulator.store_word2[62]/SCD clk 0.980 arrival 0.929 required 0.878
+  func    slack 0.051 from u_scheduler.s3_write[0]/Q clk 0.862 to ctx_synced[3]/SCD clk 0.980 arrival 0.930 required 0.879
+  func    slack 0.051 from u_frame_queue.head_header1[1]/Q clk 0.864 to u_frame_queue.u_queue1.u_macro/A_DIN[1] clk 0.867 arrival 1.302 required 1.250
+
+Each sits at the repair's hold margin of 0.05 ns: scan-data pins that the
+late demodulator branch captures 0.115 ns after their launch, and an SRAM
+data pin with 0.31 ns of hold time.

@@ -10,99 +10,139 @@ and is tested by full scan and a march BIST behind JTAG.
 
 ![layout of the routed chip](doc/layout.png)
 
-The picture is the routed chip from the run below (`make picture`): ring
+The picture is the final database of the closing run (`make picture`): ring
 banks on the west, history south, context north, queue banks east, and the
 keep-out for the process monitor in the northeast corner of the core.
 
-**The chip is not signed off.** The closing run of this change set, `make
-signoff THREADS=8` from a clean clone of commit 530a0a2 (runs/runs.csv row
-clean-530a0a2), was still in its sign-off step when these notes landed.
-By then 23 checks had passed, among them bench, gatesim, coverage, equiv,
-rtl, crossings, lvs, antenna, electrical, grid, power, ir and rebuilt (the
+**The chip is not signed off: the sign-off verdict is SIGNOFF FAIL, not
+SIGNOFF PASS.** The closing run is `make signoff THREADS=8` from a clean
+clone of commit b3e0552 (runs/runs.csv row clean-b3e0552, record in
+runs/closing.rst), on 2026-12-23 from 00:17 to 03:38. It ran every stage from the
+committed files, then the sign-off command and our own final checks. 27
+checks passed, among them slack (setup +0.082 ns at slow, hold +0.050 ns at
+fast, every mode), drc with seal ring and fill, lvs, antenna, electrical,
+ir, power, gatesim, equiv, rtl, crossings, bench, coverage and rebuilt (the
 committed chain order equals the one written from the final database).
-slack failed at two endpoints, each by less than 0.03 ns:
+Open:
 
-- setup -0.021 ns at slow in func, capture and bist, from
-  u_demodulator.u_datapath.c3_valid to commit_header0[22];
-- hold -0.025 ns at fast in func, shift and capture, from ring_wr_data[52]
-  to ring1 A_DIN[52].
+- routing, top_layer: a fault of the check, which counts the 32 signal
+  ports, bond pads on TopMetal2 by the kit's pad design, as nets above
+  Metal5. Our floorplan check finds every routed signal wire on Metal1 to
+  Metal5. This row is a 'tool:' row of signoff/pending.
+- mutants, control: 13 of 20 caught against 14 needed. doc/testplan.rst
+  gives each of the seven survivors its argument: six are equivalent at the
+  pins, and one changes only outputs that the interface leaves undefined
+  while the march owns the memories.
 
-The post-route repair (flow/makalu/eco.tcl, now a stage of its own) judged
-both on wires extracted before it rerouted 300 nets. A second repair round
-on the re-extracted ECO database read the same two misses (-0.021 and
--0.025 ns, equal to sign-off) and added four cells, but that trial stopped
-before its result was extracted, so the fix is not shown yet. Both misses
-stand in signoff/pending. routing top_layer (a fault of the check: the 32
-bond-pad ports on TopMetal2, no routed signal wire above Metal5), the
-control mutants (13 of 20) and record are open there too. DRC, mutants and
-our own final checks of that run had not finished. The table below still
-gives the last complete run (commit 66a5d8e) unless a row says otherwise.
+slack and record failed only on rows of signoff/pending with nothing left
+under them: six rows for the timing misses of the earlier run clean-530a0a2,
+which the two ECO rounds met, and the record row, since every figure lay
+within the record check's bounds. Those rows are now removed. A whole run of
+the commit with the corrected list had not finished when these notes
+landed.
 
 ## Targets and results
 
-Figures come from that run (commit 66a5d8e, `make signoff THREADS=8`),
-unless a row names another run.
+Figures come from the closing run (commit b3e0552, `make signoff
+THREADS=8` from a clean clone), unless a row names another run.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup, slow corner, every mode | 0 ns slack at 8.695 ns | +0.181 ns | met |
-| hold, every mode and corner | 0 ns slack | +0.041 ns (fast) | met |
+| setup, slow corner, every mode | 0 ns slack at 8.695 ns | +0.082 ns (demodulator store-word compare) | met |
+| hold, every mode and corner | 0 ns slack | +0.050 ns (fast) | met |
+| clk insertion delay, func | | 1.864 to 2.413 ns slow, 0.787 to 1.057 ns fast | recorded |
+| clk skew among registers and macros | | 0.549 ns slow, 0.270 ns fast (the demodulator's gated branch; runs/closing.rst) | recorded |
+| clk skew at the port registers, shift | | 0.162 ns slow, 0.076 ns fast (23 registers) | recorded |
+| spi_sclk and tck insertion and skew | | spi_sclk 0.784 to 0.799 ns, tck 0.913 to 0.984 ns (slow) | recorded |
+| hold at the lockup latch and where clk and spi_sclk meet, shift, fast | 0 ns | +0.121 ns and +0.347 ns | met |
 | longest correlator sweep | 575 cycles | 553 cycles | met |
 | frames lost in the workload | 0 | 0 of 8 | met |
 | BIST, one March C- pass over six macros | 50,000 cycles | 5,125 cycles | met |
-| logic cells | 62,000 (sign-off ceiling) | 34,877 | met |
-| utilization, cells and macros over core less keep-out | 52 +- 3% | 52.5% on the routed database (49.4% at placement in the CI run of 722c462) | met |
-| die | | 2,460 um square (6,051,600 um2), core 1,759.68 x 1,757.70 um | |
-| scan chains within 5% of the mean | 5% | 8 chains of 700 to 701 flops | met |
+| logic cells | 62,000 (sign-off ceiling) | 35,155 | met |
+| utilization, cells and macros over core less keep-out | 52 +- 3% | 52.5% on the final database | met |
+| die | at most 6,086,089 um2 | 2,460 um square, 6,051,600 um2; core 1,759.68 x 1,757.70 um | met |
+| scan chains within 5% of the mean | 5% | 8 chains of 701 to 702 flops (5,610) | met |
 | lockup latch where a chain changes clock tree | every change | 1 latch, 1 change | met |
 | scan shift through every chain, final netlist | all chains | 8 of 8 | met |
-| BIST through the TAP, final netlist | pass, and fail on a planted fault | pass; the planted fault found at its macro and address | met |
+| BIST through the TAP, final netlist | pass, and fail on a planted fault | pass; a planted fault in each macro kind found at its macro and address | met |
 | no control output unknown after reset (four-state) | 0 | 0 of 28 on RTL and final netlist | met |
-| hold buffers | under 8% of cell area | 1.64% | met |
-| gate-level runs of the bench, synthesized and final netlists | pass | 20 of 20 items | met |
-| power of the workload (typical corner) | | 52.0 mW over the full-load phase, all eight contexts busy (run clean-530a0a2); 49.6 mW over the whole earlier workload | recorded |
-| static IR drop at 1.25 x full load | 1.6% at full load | 0.70% | met |
-| supply current density at 1.25 x full load | under 70% of DC limit | 30.3% worst (TopVia1 on VSS) | met |
-| slew, load and fanout | every pin | 0 pins over (the check's 2 failing items were pending rows with nothing under them) | met |
+| hold buffers | under 8% of cell area | 1.26% (607 cells) | met |
+| gate-level runs of the bench, synthesized and final netlists | pass | 22 of 22 items | met |
+| power of the workload, full-load phase, all eight contexts busy (typical) | | 52.0 mW | recorded |
+| static IR drop at full load | 1.6% (the specification's 2% at 1.25 x full load) | VDD 0.62%, VSS 0.73% (0.78% and 0.91% at 1.25 x) | met |
+| supply current density at 1.25 x full load | under 70% of DC limit | 32.5% worst (TopVia1 on VSS) | met |
+| slew, load and fanout | every pin | 37 of 37 items | met |
 | antennas | none | 0 nets | met |
 | LVS | clean | 24 of 24 items | met |
 | DRC with seal ring and fill | clean | 0 markers, density included | met |
 | final netlist against the RTL | equal | rtl 7 of 7, equiv 6 of 6 | met |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 13 of 20 in control | open |
-| coverage | 90% of lines and branches | 97.8% of lines, 95.4% of branches | met |
-| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | passed at 530a0a2 in 1,034 s (17.2 minutes), beside a flow run of 8 threads | met |
+| mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 13 of 20 (65%) in control | open |
+| coverage | 90% of lines and branches | 97.9% of lines, 96.3% of branches | met |
+| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 1,011 s (16.9 minutes), CI's own run of 5e0ac66 | met |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification: doc/plan.rst with the unit notes, doc/interface.rst, the
-  review table doc/design_review.rst (R1 to R19), the overlap note
-  doc/overlap.rst and the constraints note doc/constraints.rst.
+- Specification: doc/plan.rst with the unit notes, doc/interface.rst
+  (including what each port does while the march owns the memories), the
+  review table doc/design_review.rst (R1 to R19, each with the test or run
+  that shows its fix), the overlap note doc/overlap.rst and the constraints
+  note doc/constraints.rst.
 - The reference model (model/receiver.py, `make check-model`) and the Murphi
-  models of the replay and the claim pipeline (`make model`), which found
-  two faults that the RTL then fixed.
-- The whole RTL at full size, LANES = 6 (runs/lanes.rst). RTL freeze at
-  commit 27cbd5f, with one change since for a failing bench check
-  (doc/plan.rst, RTL freeze).
-- The testbench: ten runs, all passing on the RTL (`make bench`).
-- The flow from synthesis to a GDS with seal ring and fill, with scan
-  stitching, clock trees, routing, post-route repair on extracted wires and
-  the own checks (doc/checks.rst). Timing in every mode and corner,
-  antennas, slew and load, LVS, IR drop and utilization are met.
+  models of the replay and the claim pipeline (`make model`).
+- The whole RTL at full size, LANES = 6 (runs/lanes.rst), with the closure
+  changes listed in doc/plan.rst, RTL freeze: R19 (a frame's header carries
+  its own detections' bin and offset) and the march's ownership of the
+  ports.
+- The testbench: every run passing on the RTL and on the synthesized and
+  final netlists (`make bench`, sign-off bench and gatesim), the frame-queue
+  unit bench, and the interrupted run (rst_n alone mid-reception and
+  mid-burst from Verilator's random reset, and every port behind the march).
+- The flow from synthesis to a GDS with seal ring and fill: scan stitching
+  with one lockup latch, clock trees (runs/cts-skew.rst), routing, two
+  rounds of post-route repair on extracted wires (flow/makalu/eco.tcl,
+  runs/eco-rounds.rst), and our own checks (doc/checks.rst). Timing in
+  every mode and corner, DRC, LVS, antennas, slew and load, IR drop,
+  current density and utilization are met.
+- Test hand-off: doc/test.rst (pin map of the 64 pads in every mode, scan
+  protocol, chain table, BIST procedure with its codes, counts and good-die
+  values) and doc/scan_chains.txt, the order of every flop, which sign-off
+  compares with the one rebuilt from the final database.
+- Integration: doc/integration.rst and `make views`.
 
-Open, each in signoff/pending with its figure:
+Open, each in signoff/pending with its figure and reason:
 
-- The ports are the bond pads, which lie on TopMetal2, so the routing check
-  counts 32 signal nets above Metal5. This is a fault of the check, still
-  seen with signoff 1.6d. Our floorplan check's layer test shows no routed
-  signal wire above Metal5.
-- Mutants in control logic: 13 of 20 caught. doc/testplan.rst gives each of
-  the seven survivors its argument (six equivalent at the pins, one a
-  single clk cycle at the march start).
-- Setup and hold at one endpoint each in the run of 530a0a2 (above).
-- Not yet done: the release run (`signoff run --release`), the clock-tree
-  table of the closing run, and a CI time measured on a quiet machine.
+- routing, top_layer (a 'tool:' row): the 32 signal ports are bond pads on
+  TopMetal2, which the check counts as nets above Metal5. Seen again with
+  signoff 1.6d in the closing run; our floorplan check's layer test finds no
+  routed signal wire above Metal5.
+- mutants, control: 13 of 20 caught, 14 needed. The seven survivors (93,
+  94, 95, 97, 99, 100, 107) and the argument for each are in
+  doc/testplan.rst, Mutant survivors. Six are equivalent at the pins. The
+  seventh (94, the context macro's enable not gated by bist_own) differs
+  only in the first clk cycle of a march, in outputs that the interface
+  leaves undefined while the march owns the memories.
+
+Weaknesses found and not fixed, outside the pending list:
+
+- The demodulator's gated clock branch (807 sinks) arrives up to 0.35 ns
+  after the other branches at slow, which gives clk its 0.549 ns of skew;
+  the tree stage found no trunk net early enough for it. Feeding that gate
+  from the root was not tried.
+- Hold at the worst endpoints sits at the repair margin (+0.050 ns at
+  fast), with nothing more in hand.
+
+## Release 1.0
+
+Release 1.0 is not yet cut. Its run (`make signoff` from a clean clone of
+the commit with the corrected pending list, and `signoff run
+signoff/makalu.toml --release` on that build) had not finished when these
+notes landed. The hand-off views are those of `make views` (build/makalu/views/,
+listed in doc/integration.rst, Hand-off views; none is committed), and the
+documents are doc/test.rst, doc/scan_chains.txt, doc/integration.rst and
+doc/interface.rst. The open rows of signoff/pending are
+makalu:routing:top_layer (a 'tool:' row) and makalu:mutants:control.
 
 ## Use
 
@@ -115,14 +155,18 @@ Murphi models outside CI.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: model self tests, the sign-off bench, the flow through placement and scan, our floorplan and scan check and its runs on bad input, and `signoff run --early` on the stitched database |
+| `make test` | the CI test: model self tests, the frame-queue unit bench and its run on a bad copy, the sign-off bench, the flow through placement and scan, our floorplan and scan check and its runs on bad input, and `signoff run --early` on the stitched database |
 | `make synth floorplan pdn place scan` | the flow stage by stage into build/makalu/ |
-| `make cts route finish` | clock trees, routing, GDS with seal ring and fill |
-| `make signoff` | every stage from a clean checkout, then the sign-off command and our own checks |
-| `make views` | hand-off views: GDS, LEF, Liberty a corner, netlist, SPEF, SDC |
+| `make cts route eco finish` | clock trees, routing, two rounds of post-route repair on extracted wires, GDS with seal ring and fill |
+| `make signoff` | every stage from a clean checkout, the views, then the sign-off command and our own final checks |
+| `make views` | hand-off views into build/makalu/views/: GDS, LEF, Liberty at slow, typical and fast, netlist with and without supply pins, SPEF a corner, SDC a mode, pad list (doc/integration.rst) |
+| `make clock-report` | clock insertion, skew, lockup-latch and clock-meeting hold, and the worst paths, one session a mode and corner |
+| `make test-pins` | the pad tables of doc/test.rst from the final database |
 | `make model` | the Murphi models |
 | `make cases` | regenerate the test inputs in tests/cases/ |
 
 runs/ has the table of runs (runs/runs.csv) and a short record of each run
-that decided something. The chain order for the test engineer is written
-by `make scan` to build/makalu/scan_chains.txt.
+that decided something. The chain order for the test engineer is
+doc/scan_chains.txt, written by scripts/chain_order.py from the stitched
+database; `make signoff` writes it again from the final database to
+build/makalu/scan_chains_final.txt, and sign-off compares the two.
