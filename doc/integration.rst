@@ -122,7 +122,7 @@ current density with all six pairs feeding it, and a missing pair moves the
 current to its neighbours.
 
 Power at full load, from the closing run's sign-off power and ir checks
-(run clean-b3e0552 in runs/runs.csv):
+(run clean-7a0c6f0 in runs/runs.csv):
 
 ================================================  ===========  ========================================
 condition                                         figure       source

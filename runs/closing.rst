@@ -3,7 +3,73 @@ Closing runs: two ECO rounds, sign-off and release
 
 Two whole runs of ``make signoff THREADS=8`` from clean clones, with the
 post-route repair of runs/eco-rounds.rst: two rounds on extracted wires,
-no pin swaps, and the nets of every reconnected cell routed again.
+no pin swaps, and the nets of every reconnected cell routed again. The
+second, clean-7a0c6f0, is the closing run; the first, clean-b3e0552, made
+the same database and its record below (clock trees, worst paths, our
+checks) holds for both.
+
+clean-7a0c6f0, the closing run
+------------------------------
+
+A clean clone of commit 4d95146 started at 02:25 on 2026-12-23. Before its
+sign-off step the clone was moved to commit 7a0c6f0, which changes only
+signoff/pending (the record row removed); no make rule reads that file. The
+flow ended at 04:33 and the sign-off command at 05:51. Every tool line from
+synthesis to the final database equals that of clean-b3e0552 below, and the
+sign-off report's 139 figures are equal except the bench's simulation time.
+
+Verdict and check lines::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      1 of 1 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 14 s
+  PASS  structure    7 of 7 items passed, 31 s
+  PASS  placement    3 of 3 items passed, 61 s
+  PASS  bench        16 of 16 items passed, 90 s
+  PASS  antenna      1 of 1 items passed, 94 s
+  PASS  grid         11 of 11 items passed, 159 s
+  PASS  equiv        6 of 6 items passed, 166 s
+  PASS  crossings    22 of 22 items passed, 175 s
+  PASS  parasitics   3 of 3 items passed, 207 s
+  PASS  electrical   37 of 37 items passed, 211 s
+  PASS  slack        78 of 78 items passed, 216 s
+  PASS  coverage     3 of 3 items passed, 220 s
+  PASS  corners      18 of 18 items passed, 221 s
+  OPEN  routing      5 of 6 items passed, 497 s
+  PASS  clocks       35 of 35 items passed, 593 s
+  PASS  constrained  33 of 33 items passed, 593 s
+  PASS  exceptions   3 of 3 items passed, 685 s
+  PASS  sdc          44 of 44 items passed, 713 s
+  PASS  macros       15 of 15 items passed, 1257 s
+  PASS  lvs          24 of 24 items passed, 1536 s
+  PASS  power        5 of 5 items passed, 1941 s
+  PASS  ir           2 of 2 items passed, 3154 s
+  PASS  rtl          7 of 7 items passed, 3350 s
+  PASS  gatesim      22 of 22 items passed, 3359 s
+  OPEN  mutants      1 of 2 items passed, 4028 s
+  PASS  drc          3 of 3 items passed, 4660 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF OPEN makalu (not signed off): 29 passed; open: mutants, routing; not applicable: frozen, levels, faults
+
+The two open items are the two rows of signoff/pending: routing's
+top_layer item (the same 32 bond-pad ports on TopMetal2 as below, a fault
+of the check) and the control mutants (13 of 20, the same seven
+survivors). The figures of runs/signoff.csv were then written from this
+build by ``signoff run signoff/makalu.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record``
+(19 figures), and the release bars are in runs/release-1.0.rst.
+
+Our final checks on this build passed with the figures of the table under
+clean-b3e0552 below (floorplan and scan 10 of 10, scan shift 8 of 8, BIST 6
+of 6 runs, reset 0 of 28 unknown, current density VDD and VSS under 70%,
+hold buffers 1.26%), and the planted keep-out wire failed the floorplan
+check as it must (9 passed, 1 failed on the bad copy). ``make signoff``
+exited 0.
 
 clean-b3e0552
 -------------

@@ -18,3 +18,4 @@ clean-22aaa77,2026-12-22,22aaa77,signoff,0.191,0.000,0.051,0,1,786301,46612,make
 clean-66a5d8e,2026-12-22,66a5d8e,signoff,0.181,0.000,0.041,0,0,786359,46603,make signoff from a clean clone: SIGNOFF OPEN with 28 checks passed; open only the routing tool row and the control mutants
 clean-530a0a2,2026-12-22,530a0a2,signoff,-0.021,-0.021,-0.025,0,,787333,,make signoff from a clean clone with the ECO stage, the rebuilt clock tree and the RTL fixes; slack misses at one setup and one hold endpoint; stopped in its sign-off step before drc, mutants and the final checks
 clean-b3e0552,2026-12-23,b3e0552,signoff,0.082,0.000,0.050,0,0,787368,46760,make signoff from a clean clone with two ECO rounds and no pin swaps: every timing item met; SIGNOFF FAIL only on pending rows with nothing left under them (slack and record); open routing (tool row) and control mutants; 27 checks passed
+clean-7a0c6f0,2026-12-23,7a0c6f0,signoff,0.082,0.000,0.050,0,0,787368,46760,closing run: make signoff from a clean clone (made at 4d95146 and moved to 7a0c6f0 before sign-off); SIGNOFF OPEN with 29 checks passed; open only routing (tool row) and control mutants; flow results equal to clean-b3e0552
