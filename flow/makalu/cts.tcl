@@ -241,8 +241,63 @@ foreach entry $lifted {
 }
 puts "CTS [llength $lifted] registers above the leaf level get a buffer"
 
+# DEEP GATED BRANCHES
+# The tree builder splits a wide gated branch in two at its upper levels, so
+# the demodulator's 807 registers sat six buffers below their gate against
+# four for the channelizer's 864, and 0.3 ns after the free registers. Where
+# a buffer of a gated branch drives exactly two buffers whose loads add up to
+# 8 at most, the two are taken out and their loads join its own net.
+proc gated_trees {root} {
+  set trees {}
+  foreach net [ungated_nets $root] {
+    foreach iterm [loads $net] {
+      if {[is_gate [$iterm getInst]] && [output_net [$iterm getInst]] ne "NULL"} {
+        lappend trees [output_net [$iterm getInst]]
+      }
+    }
+  }
+  return $trees
+}
+
+set collapsed 0
+foreach port {clk spi_sclk tck} {
+  foreach tree [gated_trees [clock_root $port]] {
+    set queue [list $tree]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      set children {}
+      set grandchildren 0
+      foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
+          lappend children $inst
+          incr grandchildren [llength [loads [output_net $inst]]]
+        }
+      }
+      if {[llength $children] == 2 && [llength [loads $net]] == 2 && $grandchildren <= 8} {
+        foreach child $children {
+          set below [output_net $child]
+          foreach iterm [loads $below] {
+            $iterm disconnect
+            $iterm connect $net
+          }
+          odb::dbInst_destroy $child
+          odb::dbNet_destroy $below
+          incr collapsed
+        }
+        lappend queue $net
+        continue
+      }
+      foreach child $children {
+        lappend queue [output_net $child]
+      }
+    }
+  }
+}
+puts "CTS $collapsed buffers of two-way splits in gated branches removed"
+
 # The tree net whose arrival plus the delay through a feed buffer and its
-# wire comes nearest the wanted arrival at a gate, within 400 um, on a net
+# wire comes nearest the wanted arrival at a gate, within 600 um, on a net
 # with room under the fanout limit
 proc nearest_feed {candidates inst wanted offset per_um} {
   lassign [$inst getLocation] gate_x gate_y
@@ -250,12 +305,12 @@ proc nearest_feed {candidates inst wanted offset per_um} {
   foreach candidate $candidates {
     lassign $candidate net time x y
     set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
-    if {$distance > 400 || [llength [$net getITerms]] > 8} {
+    if {$distance > 600 || [llength [$net getITerms]] > 8} {
       continue
     }
     set error [expr {abs($time + $offset + $per_um * $distance - $wanted)}]
     if {$best eq "" || $error < [lindex $best 0]} {
-      set best [list $error $net $time $x $y]
+      set best [list $error $net $time $x $y $distance]
     }
   }
   return $best
@@ -266,13 +321,18 @@ proc nearest_feed {candidates inst wanted offset per_um} {
 # leaves their branches unbalanced, 807 registers behind one gate against 42
 # behind another (2.2 ns of skew). Each gate moves onto the register tree
 # where the tree's arrival plus the gate's own branch latency meets the free
-# registers' mean arrival, within 400 um of the gate, and the gates' tree is
+# registers' mean arrival, within 600 um of the gate, and the gates' tree is
 # removed. A gate hangs from the tree net through a buffer placed at the
 # net's driver: wired to the net directly, up to 400 um of wire on a trunk
 # net made every register below it late (0.1 ns under the lane gates). A
 # second pass moves the buffers whose branch still misses the target by more
 # than 0.05 ns, with the delay through buffer and wire as measured.
-set feed_master [[ord::get_db] findMaster sg13g2_buf_8]
+# The demodulator's gate needs the trunk's first buffer, 480 um away, which a
+# reach of 400 um left it 0.2 ns late. A buf_8 over more than 400 um of wire
+# gave a gate clock pin 0.156 ns of slew at slow, so longer feeds get a buf_16.
+proc feed_master {distance} {
+  [ord::get_db] findMaster [expr {$distance > 400 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+}
 estimate_parasitics -placement
 set gate_feeds {}
 foreach port {clk spi_sclk tck} {
@@ -305,11 +365,11 @@ foreach port {clk spi_sclk tck} {
     set wanted [expr {$target - ($branch - [arrival $gate])}]
     set best [nearest_feed $candidates $inst $wanted 0.12 0.0002]
     if {$best eq ""} {
-      puts "CTS [$inst getName] stays, no tree net within 400 um"
+      puts "CTS [$inst getName] stays, no tree net within 600 um"
       continue
     }
-    lassign $best error net time x y
-    set buffer [new_clock_buffer $feed_master clock_gate_feed_[llength $gate_feeds] $x $y $net]
+    lassign $best error net time x y distance
+    set buffer [new_clock_buffer [feed_master $distance] clock_gate_feed_[llength $gate_feeds] $x $y $net]
     $gate disconnect
     $gate connect [output_net $buffer]
     lappend gate_feeds [list $gate $buffer $target $candidates]
@@ -347,10 +407,11 @@ foreach feed $gate_feeds {
   if {$best eq "" || [lindex $best 1] eq [$input getNet]} {
     continue
   }
-  lassign $best - net time x y
+  lassign $best - net time x y distance
   $input disconnect
   $input connect $net
   $buffer setLocation $x $y
+  $buffer swapMaster [feed_master $distance]
   incr moved
   puts [format "CTS %s moved to %s, %.3f ns off" [$inst getName] [$net getName] $error]
 }
