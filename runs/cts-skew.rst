@@ -114,3 +114,70 @@ What is left and unchecked
   spi_sclk into clk, so those paths need delay (0.347 ns left at fast after
   routing).
 - Detailed routing, extraction and sign-off were not run on the fixed tree.
+
+Deep gated branches
+-------------------
+
+The closing run clean-7a0c6f0 still read a clk skew of 0.549 ns at slow
+and 0.270 ns at fast on its final database, and one branch made most of it.
+The demodulator's gate drives 807 registers, and its branch arrived from
+2.295 to 2.413 ns against at most 2.162 ns for every other branch. We walked
+its tree on that run's 6_cts.odb with placement estimates:
+
+- The tree builder had split the branch in two at each of its upper
+  levels, so the registers sat six buffers below the gate (1, 2, 4, 8, 32
+  and 151 nets a level). The channelizer's integrator gate, with 864
+  registers, has four (1, 4, 32, 119). Each level costs about 0.15 ns at
+  slow.
+- The gate step looked for a trunk net within 400 um of the gate. The
+  trunk's first buffers (``clk_core_regs`` at 1.244 ns,
+  ``clknet_0_clk_core_regs`` at 1.389 ns) lie 470 to 480 um away, so the
+  gate went to ``clknet_1_1_0_clk_core_regs`` at 1.533 ns, where the step
+  wanted 1.329 ns::
+
+    CTS u_core.u_demodulator.u_clock_gate.u_cell on clknet_1_1_0_clk_core_regs, 1.533 ns for 1.329 ns
+
+In flow/makalu/cts.tcl a new step takes out the two buffers below any
+buffer of a gated branch that drives exactly two, when their loads add up to
+8 at most (90 buffers over the 30 gated branches). The gate step now reaches
+600 um, and a feed over more than 400 um gets an ``sg13g2_buf_16``. With an
+``sg13g2_buf_8`` there, the channelizer's stage gate read 0.156 ns of clock
+pin slew at slow; with the buf_16, 0.131 ns. Tool lines of the new tree::
+
+  CTS 90 buffers of two-way splits in gated branches removed
+  CTS u_core.u_demodulator.u_clock_gate.u_cell on clk_core_regs, 1.244 ns for 1.441 ns
+  CTS 30 gates fed by a buffer, 8 moved in the second pass
+  CTS setup_slow_wns_ns 0.085 setup_slow_tns_ns 0.000 hold_slow_ns 0.158 hold_fast_ns 0.011 hold_fast_tns_ns 0.000
+  CTS cell_area_um2 781752 hold_buffers 514 hold_buffer_area_um2 8393 hold_buffer_pct 1.07
+
+Both trees below start from the 5_scan.odb of clean-7a0c6f0, at 8 threads,
+and the figures come from ``make clock-report`` on each 6_cts.odb with
+placement estimates (func, and shift for the port registers). The reach
+alone, at 800 um and without the other two changes, was tried on an older
+tree and is in the table above. With the collapse and a 600 um reach but a
+buf_8 on every feed, skew read 0.330 and 0.251 ns.
+
+=====================================  ==============  ==============
+figure (tree stage)                    clean-7a0c6f0   new tree
+=====================================  ==============  ==============
+clk insertion, slow (ns)               2.391 to 2.977  2.386 to 2.727
+clk insertion, fast (ns)               1.153 to 1.462  1.135 to 1.398
+skew of all sinks, slow / fast (ns)    0.586 / 0.309   0.341 / 0.263
+demodulator branch, slow (ns)          2.811 to 2.977  2.388 to 2.589
+free registers' mean, slow (ns)        2.546           2.563
+gate branch means, slow (ns)           2.413 to 2.834  2.412 to 2.661
+SRAM clock pins, slow (ns)             2.533 to 2.674  2.548 to 2.680
+port registers skew, slow / fast (ns)  0.216 / 0.110   0.229 / 0.166
+port offset from mean, slow (ns)       0.135           0.139
+worst clock pin slew, slow (ns)        0.090           0.131
+setup WNS at the tree (ns)             +0.084          +0.085
+hold at the tree, fast (ns)            +0.023          +0.011
+hold buffers at the tree               465             514
+cell area at the tree (um2)            784,880         781,752
+=====================================  ==============  ==============
+
+What is left at the tree stage: the demodulator's own branch spans 0.2 ns,
+the free registers span 0.22 ns (the latest is ``queue0_dout[19]``), and the
+shift-mode port registers spread more than before, within the sign-off
+bar. The figures on the final database of a whole run are in the run's
+record.
