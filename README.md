@@ -81,7 +81,7 @@ another run.
 | final netlist against the RTL | equal | rtl 7 of 7, equiv 6 of 6 | met |
 | mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 13 of 20 (65%) in control | open |
 | coverage | 90% of lines and branches | 97.9% of lines, 96.3% of branches | met |
-| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 1,011 s (16.9 minutes), CI's own run of 5e0ac66 | met |
+| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 1,040 s (17.3 minutes), `.ci/run` on a clean clone of 367b308 with an empty HOME and no flow or sign-off run beside it; CI's own run of 367b308 took 1,068 s | met |
 
 ## What is closed and what is open
 
@@ -135,6 +135,9 @@ Weaknesses found and not fixed, outside the pending list:
   from the root was not tried.
 - Hold at the worst endpoints sits at the repair margin (+0.050 ns at
   fast), with nothing more in hand.
+- The sign-off bench's runs take 84 s together (the bench check's note in
+  our own run of `.ci/run` on 367b308), against the 40 s that sign-off asks
+  for to keep gatesim and mutants short.
 
 ## Release 1.0
 
