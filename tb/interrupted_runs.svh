@@ -27,6 +27,7 @@ endtask
 // MARCH OWNERSHIP
 logic [7:0] march_registers [13];       // ID to NO_SYNC at the march start
 logic [7:0] march_busy = 8'h00;
+logic march_irq = 1'b0;
 bit march_watch = 1'b0;
 
 // No context is claimed or released from the march start to rst_n
@@ -35,9 +36,10 @@ always @(status)
     fail($sformatf("status[7:0] 0x%02h in a march that started with 0x%02h busy", status, march_busy));
 
 // Registers from ID to NO_SYNC just after the march start, with the queue and FRAMES as
-// they were before it.
+// they were before it. CONTROL is at its reset value, so irq follows the queue and LOSS.
 task automatic take_march_registers(input int words, input int frames, input string what);
   logic [7:0] loss;
+  logic [7:0] not_empty;
   spi_read(ADDR_ID, 13);
   for (int k = 0; k < 13; k++)
     march_registers[k] = spi_data[k];
@@ -46,16 +48,17 @@ task automatic take_march_registers(input int words, input int frames, input str
     fail($sformatf("%s: ID 0x%02h VERSION 0x%02h CONTROL 0x%02h THRESHOLD 0x%02h", what, spi_data[0],
                    spi_data[1], spi_data[2], spi_data[3]));
   loss = (spi_data[9] != 8'h00 || spi_data[10] != 8'h00 || spi_data[11] != 8'h00) ? STATUS_LOSS : 8'h00;
-  if (spi_data[4] !== (STATUS_BIST | STATUS_NOT_EMPTY | loss))
-    fail($sformatf("%s: STATUS 0x%02h, expected 0x%02h", what, spi_data[4],
-                   STATUS_BIST | STATUS_NOT_EMPTY | loss));
+  not_empty = (words != 0) ? STATUS_NOT_EMPTY : 8'h00;
+  march_irq = (words != 0 || loss != 8'h00);
+  if (spi_data[4] !== (STATUS_BIST | not_empty | loss))
+    fail($sformatf("%s: STATUS 0x%02h, expected 0x%02h", what, spi_data[4], STATUS_BIST | not_empty | loss));
   if (spi_data[5] !== march_busy)
     fail($sformatf("%s: BUSY 0x%02h, status[7:0] 0x%02h", what, spi_data[5], march_busy));
   if ({spi_data[7], spi_data[6]} !== 16'(words) || spi_data[8] !== 8'(frames))
     fail($sformatf("%s: FIFO_WORDS 0x%02h%02h FRAMES %0d, before the march %0d and %0d", what, spi_data[7],
                    spi_data[6], spi_data[8], words, frames));
-  if (irq !== 1'b1)
-    fail($sformatf("%s: irq %b with a record queued", what, irq));
+  if (irq !== march_irq)
+    fail($sformatf("%s: irq %b, expected %b", what, irq, march_irq));
 endtask
 
 task automatic expect_march_registers(input string what);
@@ -64,15 +67,74 @@ task automatic expect_march_registers(input string what);
     if (spi_data[k] !== march_registers[k])
       fail($sformatf("%s: register 0x%02h reads 0x%02h, 0x%02h at the march start", what, k, spi_data[k],
                      march_registers[k]));
-  if (irq !== 1'b1)
-    fail($sformatf("%s: irq %b with a record queued", what, irq));
+  if (irq !== march_irq)
+    fail($sformatf("%s: irq %b, %b at the march start", what, irq, march_irq));
+endtask
+
+// LAST SLOT AT THE MARCH START
+// The pass with no march counts clk cycles from the release until the frame's context goes idle.
+// The next pass repeats its samples from the release, so its slots fall in the same cycles. Its
+// update edge comes 1 ns after a falling clk edge, LAST_LOAD_LEAD cycles before that count, so
+// the first march cycle falls on the fourth context load of the frame's last slot.
+localparam int LAST_LOAD_LEAD = 43;
+
+int release_to_idle = 0;
+
+task automatic count_release_to_idle();
+  int count;
+  count = 0;
+  while (status === 8'h00) begin
+    @(negedge clk);
+    count++;
+  end
+  while (status !== 8'h00) begin
+    @(negedge clk);
+    count++;
+  end
+  release_to_idle = count;
+endtask
+
+task automatic run_last_slot_march(input int delay);
+  longint start, seen;
+  int cycles;
+  if (release_to_idle <= LAST_LOAD_LEAD)
+    fail($sformatf("the pass with no march went idle %0d cycles after the release", release_to_idle));
+  reset_chip("short_c");
+  fork
+    repeat (release_to_idle - LAST_LOAD_LEAD + delay) @(negedge clk);
+    bist_start_hold();
+  join
+  #(1.0);
+  march_busy = status;
+  if (march_busy == 8'h00)
+    fail("no context busy when the march starts on the last slot");
+  march_watch = 1'b1;
+  bist_start_update();
+  start = tap_update_cycle;
+  $display("march started %0d cycles after the release with status[7:0] 0x%02h", release_to_idle - LAST_LOAD_LEAD
+           + delay, march_busy);
+  take_march_registers(0, 0, "march on the last slot");
+  bist_wait_done(400, seen);
+  check_bist_result(start, seen, "march on the last slot", cycles);
+  expect_march_registers("march on the last slot, after done");
+  march_watch = 1'b0;
+  reset_chip();
+  expect_every_reset_value("after rst_n following a march on the last slot");
 endtask
 
 task automatic run_interrupted();
   logic [7:0] value;
   longint start, seen, tick;
-  int cycles, words, frames, claims_before;
-  start_run(12000.0);
+  int cycles, words, frames, claims_before, march_delay;
+  real after_march_us;
+
+  // The defaults pass. A march_delay of 1 to 32 lets the last slot commit its frame in the march,
+  // and an after_march_us of 6000 lets the overrun scan release the context, so both fail.
+  if (!$value$plusargs("march_delay=%d", march_delay))
+    march_delay = 0;
+  if (!$value$plusargs("after_march_us=%f", after_march_us))
+    after_march_us = 200.0;
+  start_run(14000.0 + after_march_us);
 
   // rst_n alone in mid-reception and in a write burst, with the TAP holding BIST_STATUS and
   // the registers away from their reset values. The next frame starts in the first clk cycle
@@ -138,7 +200,7 @@ task automatic run_interrupted();
   claims_before = claims;
   start_case("short_c");
   finish_case();
-  wait_us(200.0);
+  wait_us(after_march_us);
   if (claims != claims_before)
     fail($sformatf("%0d contexts claimed by a frame sent in a march", claims - claims_before));
   expect_march_registers("after a frame sent in a march");
@@ -152,10 +214,16 @@ task automatic run_interrupted();
   // rst_n returns the memories; the next frame starts in the first cycle after the release
   march_watch = 1'b0;
   reset_chip("short_c");
+  fork
+    count_release_to_idle();
+  join_none
   expect_every_reset_value("after rst_n following a march over traffic");
   noise_on();
   collect_case();
   expect_quiet_end("frame after a march over traffic");
   expect_counters(1, 0, -1, 0, -1, "frame after a march over traffic");
   expect_tick_count("frame after a march over traffic");
+
+  // The same frame again, with the march starting on its last slot
+  run_last_slot_march(march_delay);
 endtask

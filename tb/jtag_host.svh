@@ -16,6 +16,8 @@ localparam int TAP_STEP = 0;
 localparam int TAP_RESET = 1;
 localparam int TAP_INSTRUCTION = 2;
 localparam int TAP_DATA = 3;
+localparam int TAP_HOLD = 4;
+localparam int TAP_UPDATE = 5;
 
 int tap_operation = TAP_STEP;
 logic tap_mode = 1'b1;
@@ -70,7 +72,17 @@ initial begin : tap_driver
           fail($sformatf("instruction register captured %b, expected 0001", captured));
       end
 
-      // Data register scan from Run-Test/Idle back to Run-Test/Idle, bit 0 first
+      // The edge that leaves Update-DR, at once and with tck low afterwards
+      TAP_UPDATE: begin
+        tck = 1'b1;
+        tap_update_cycle = cycle();
+        #(TCK_HALF_NS);
+        tck = 1'b0;
+        #(TCK_HALF_NS);
+      end
+
+      // Data register scan from Run-Test/Idle back to Run-Test/Idle, bit 0 first. A hold stops
+      // in Update-DR with tck low, so that the update lands in a clk cycle of the caller's choice.
       default: begin
         tap_out = '0;
         tap_clock(1'b1, 1'b0);
@@ -82,8 +94,12 @@ initial begin : tap_driver
           tap_out[k] = tap_result;
         end
         tap_clock(1'b1, 1'b0);
-        tap_update_cycle = cycle();
-        tap_clock(1'b0, 1'b0);
+        if (tap_operation == TAP_HOLD) begin
+          tms = 1'b0;
+        end else begin
+          tap_update_cycle = cycle();
+          tap_clock(1'b0, 1'b0);
+        end
       end
     endcase
     tap_completions++;
@@ -153,6 +169,16 @@ logic [79:0] bist_status;
 task automatic bist_start();
   tap_instruction(IR_BIST_START);
   tap_data(1, 128'd1);
+endtask
+
+// BIST_START scanned up to Update-DR; bist_start_update then starts the march at once.
+task automatic bist_start_hold();
+  tap_instruction(IR_BIST_START);
+  tap_call(TAP_HOLD, 1'b0, 128'd1, 1);
+endtask
+
+task automatic bist_start_update();
+  tap_call(TAP_UPDATE, 1'b0, '0, 0);
 endtask
 
 task automatic bist_read(input int length = 80);
