@@ -128,7 +128,7 @@ task automatic run_interrupted();
   int cycles, words, frames, claims_before, march_delay;
   real after_march_us;
 
-  // The defaults pass. A march_delay of 1 to 32 lets the last slot commit its frame in the march,
+  // The defaults pass. A march_delay of 1 to 42 lets the last slot commit its frame in the march,
   // and an after_march_us of 6000 lets the overrun scan release the context, so both fail.
   if (!$value$plusargs("march_delay=%d", march_delay))
     march_delay = 0;
