@@ -335,20 +335,33 @@ accepted behind the march: the chip stores no sample, claims no context,
 takes no SPI write and hands out no queue byte. The march result does not
 depend on anything that the other ports do meanwhile.
 
+The functional ports of the memories are off from the first clk cycle in
+which bist_own is set. A demodulator slot under way in that cycle runs to
+its end if its ring read has been granted, and stops if it has not. A slot
+that has read its four context words by then works on its own state and
+can finish its frame in the march, which releases the context and counts
+the frame as usual. A context read in that cycle or later returns the word
+read before it, so a slot that is still loading works on stale words. The
+stores of a slot under way are lost. The overrun scan runs on with TICK.
+
 ==================  ==========================================================
 port                while the march owns the memories
 ==================  ==========================================================
 sample bus          words are taken and paired as usual and TICK counts them,
                     but no sample is stored and no detection claims a
                     context, so frames on air are lost
-SPI writes          have no effect. CONTROL, THRESHOLD and the counters keep
-                    their values
+SPI writes          have no effect. CONTROL and THRESHOLD keep their values
 SPI reads           every register reads as usual. FIFO_DATA reads 0 and
                     removes nothing
-FIFO_WORDS, FRAMES  hold what was queued, except that a record whose copy is
-                    under way at the start is queued with march data
-BUSY, status[7:0]   contexts busy at the start stay busy, since no slot is
-                    served. No other context becomes busy
+FIFO_WORDS, FRAMES  hold what was queued. A record whose copy is under way
+                    at the start, and a frame that a slot under way
+                    finishes, are queued with march data
+counters            count only what a slot under way finishes (CRC_ERRORS,
+                    NO_SYNC) and what the overrun scan releases (OVERRUNS)
+BUSY, status[7:0]   no context becomes busy. A context busy at the start is
+                    released when a slot under way finishes its frame, or
+                    by the overrun scan once the writer is 1008 words ahead
+                    of it, about 5 ms after its last slot
 irq                 follows FIFO_WORDS and the counters as usual
 JTAG                as usual. BIST_STATUS gives the result once done is 1
 rst_n               ends the march, returns the memories and resets the chip

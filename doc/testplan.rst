@@ -187,11 +187,18 @@ because contexts that false detections start end in them. In detail:
   status[7:0] must not change. Just after the start and again after done,
   the registers from ID to NO_SYNC must read BUSY as on the pins, an empty
   queue, FRAMES 0 and unchanged counters, with irq low. The march must pass
-  in 5,125 cycles, and rst_n must then give every reset value. A copy of the
-  RTL whose context macro takes its functional enable in the first march
-  cycle (mutant 94) loads the last state word, commits the frame in the
-  march and fails on status[7:0] falling. The options that make this run
-  fail on the design are listed under Misses against the interface.
+  in 5,125 cycles, and rst_n must then give every reset value. The
+  interface makes a context read in the first march cycle return the word
+  before it, so the last slot works on its third context word in place of
+  the fourth. For this frame that keeps the slot from finishing the frame,
+  which we saw on the design; it is not a rule for every frame. A copy of
+  the RTL whose context macro takes its functional enable in the first
+  march cycle (mutant 94) loads the fourth word, commits the frame in the
+  march and fails on status[7:0] falling. The lead of 43 cycles was found
+  with a probe inside the design, and nothing at the pins checks that the
+  march still lands on the fourth load, so a change of slot timing would
+  leave this check passing without aiming at that load. Two options of the
+  run are described under Interface rows found by the interrupted run.
 
 The runs simulate about 122 ms together: the full-load phase adds 7 ms to
 the workload run and the interrupted run takes 11 ms, 2.3 ms of it for the
@@ -351,12 +358,16 @@ Not covered
   ever held a whole ring behind.
 - R6, R7 and R9 are layout findings and are checked by the flow.
 
-Misses against the interface
-----------------------------
+Interface rows found by the interrupted run
+-------------------------------------------
 
-The design leaves the table of ports while the march owns the memories in
-two cases. The interrupted run shows each with one option, and passes
-without them.
+The first table of ports while the march owns the memories said that
+contexts busy at the start stay busy and that the counters keep their
+values. Two options of the interrupted run showed that the design does
+otherwise, and the interface now says what the design does. Under these
+options the run still checks the first table, so it fails on the design,
+and neither option is in the bench's list. No run yet checks the rows that
+replaced it.
 
 - A slot that has loaded its context when the march starts runs to its end
   on the ring words it has already read. If that is the frame's last slot,
@@ -369,8 +380,7 @@ without them.
   the same way, 42 being the last cycle before the context goes idle, and
   delays of -1 to -3 (the first three loads) pass. A last slot that fails
   its CRC, or hunts to its limit, would count in CRC_ERRORS or NO_SYNC in
-  the same way. The table's own exception for a copy under way at the start
-  also implies that a context busy at the start is released.
+  the same way; that case was not run.
 - A context that is busy at the start keeps its read pointer while TICK
   counts on, so once the writer is 1008 words ahead the overrun scan
   releases it and counts it in OVERRUNS, about 5 ms after its last slot.
@@ -455,7 +465,8 @@ The arguments:
   a ring write, so the samples register holds them when the engine starts,
   as it does without the mutant. Only a march that starts in those cycles,
   and so takes away the slot's own read, lets the slot run on the stale
-  words, and then again only undefined outputs change.
+  words, and the interface fixes nothing about what a slot does with stale
+  words.
 - 97: the pulse is set when (scan overrun and not (consume and overrun)) or
   (consume and overrun), which equals scan overrun or (consume and overrun),
   the mutant's expression. The release and the candidate logic keep the

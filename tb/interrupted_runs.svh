@@ -129,7 +129,8 @@ task automatic run_interrupted();
   real after_march_us;
 
   // The defaults pass. A march_delay of 1 to 42 lets the last slot commit its frame in the march,
-  // and an after_march_us of 6000 lets the overrun scan release the context, so both fail.
+  // and an after_march_us of 6000 lets the overrun scan release the context. The checks below
+  // still expect busy contexts to stay busy, so both fail.
   if (!$value$plusargs("march_delay=%d", march_delay))
     march_delay = 0;
   if (!$value$plusargs("after_march_us=%f", after_march_us))
