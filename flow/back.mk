@@ -117,3 +117,19 @@ clock-report:
 	done; done
 	python3 scripts/clock_table.py $(CLOCK_OUT) --modes $(CLOCK_MODES) --corners $(CLOCK_CORNERS) > $(CLOCK_OUT).txt
 	@cat $(CLOCK_OUT).txt
+
+# STRICT ANTENNA RUN
+# The kit's antenna deck counts a driver's diffusion that only a higher metal
+# joins, so a run-time copy counts only diodes over 0.16 um2. Gates up to a
+# ratio of 220 stand. Not part of sign-off or CI.
+ANTENNA_DECKS = $(KLAYOUT_TECH)/tech/drc/rule_decks
+ANTENNA_OUT  ?= $(FLOW_BUILD)/antenna_strict
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: antenna-strict
+antenna-strict: $(FLOW_BUILD)/8_final.gds
+	@mkdir -p $(ANTENNA_OUT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(FLOW_BUILD)/8_streamed.gds -rd topcell=makalu \
+	  -rd report=$(ANTENNA_OUT)/antenna.lyrdb -rd threads=$(THREADS) > $(ANTENNA_OUT)/strict.log 2>&1
+	$(KLAYOUT_PYTHON) scripts/antenna_strict.py $(ANTENNA_OUT)/antenna.lyrdb --log $(ANTENNA_OUT)/strict.log
