@@ -122,26 +122,26 @@ current density with all six pairs feeding it, and a missing pair moves the
 current to its neighbours.
 
 Power at full load, from the closing run's sign-off power and ir checks
-(run clean-7a0c6f0 in runs/runs.csv):
+(run clean-4463354 in runs/runs.csv):
 
 ================================================  ===========  ========================================
 condition                                         figure       source
 ================================================  ===========  ========================================
-workload bench, typical corner, functional mode   52.0 mW      sign-off power check, over the bench's
+workload bench, typical corner, functional mode   51.95 mW     sign-off power check, over the bench's
 at 115 MHz, full-load phase (all eight                         full-load window (5.616 to 6.926 ms of
 contexts busy)                                                 the run)
-of which clock tree and registers                 24.7 mW and  the same check
+of which clock tree and registers                 24.6 mW and  the same check
                                                   20.0 mW
-1.25 times full load, for the grid                65.0 mW      derived from the first line
-core current, all on VDD at 1.2 V                 43.4 mA      derived, 7.2 mA a VDD pad
-core current at 1.25 times                        54.2 mA      derived, 9.0 mA a VDD pad
+1.25 times full load, for the grid                64.9 mW      derived from the first line
+core current, all on VDD at 1.2 V                 43.3 mA      derived, 7.2 mA a VDD pad
+core current at 1.25 times                        54.1 mA      derived, 9.0 mA a VDD pad
 static drop at full load                          VDD 0.62%,   sign-off ir check (limit 1.6%, the
                                                   VSS 0.73%    specification's 2% at 1.25 times full
                                                                load)
 static drop at 1.25 times full load               VDD 0.78%,   derived: the static drop scales with
-                                                  VSS 0.91%    the current
-supply current density at 1.25 times              32.5% of     our current-density check (TopVia1 on
-                                                  DC limit     VSS; VDD 20.7% on Metal1; limit 70%)
+                                                  VSS 0.92%    the current
+supply current density at 1.25 times              32.4% of     our current-density check (TopVia1 on
+                                                  DC limit     VSS; VDD 20.6% on Metal1; limit 70%)
 ================================================  ===========  ========================================
 
 The power figure is the sign-off total for the final netlist with its
@@ -346,15 +346,16 @@ What is not signed off
 ----------------------
 
 The chip is not signed off: only SIGNOFF PASS from the sign-off command
-counts, and the closing run leaves two items open on the pending list.
+counts. The closing run left one item open on the pending list, and its
+verdict failed on one figure of the record check, recorded since.
 
 - The routing check counts the 32 signal ports, which are bond pads on
   TopMetal2, as nets above Metal5. This is a fault of the check. Our
   floorplan check finds no routed signal wire above Metal5 on the final
   database.
-- Control mutants: 13 of 20 caught, against 14 needed. The test plan gives
-  each survivor its argument; one of them (94) differs only in outputs that
-  the interface leaves undefined while the march owns the memories.
+- Two SRAM input pins read an antenna ratio over 220 in the stricter run of
+  the kit's antenna deck (``make antenna-strict``), which sign-off does not
+  judge.
 
 The header's bin and offset of a frame that the previous frame's last
 detections claimed (design review, R19) are fixed in the RTL: every header

@@ -406,7 +406,8 @@ control                14 of 20     70%    70%, one more proved equivalent
 These figures come from the sign-off mutant check of commit 3ed678e
 (signoff run signoff/makalu.toml --only mutants -j 3, 1,637 s). Against the
 closing run clean-7a0c6f0 only mutant 94 changed its verdict, from survived
-to caught by the interrupted run.
+to caught by the interrupted run. The whole sign-off run of clean-4463354
+read the same figures and the same ten survivors.
 
 Mutant 94 (rtl/sram_1p_64x64.sv:26, '~bist_own' stuck at 1 in the context
 macro's functional enable) differs from the design only in the first clk

@@ -1,15 +1,188 @@
 Closing runs: two ECO rounds, sign-off and release
 ==================================================
 
-Two whole runs of ``make signoff THREADS=8`` from clean clones, with the
+Whole runs of ``make signoff THREADS=8`` from clean clones, with the
 post-route repair of runs/eco-rounds.rst: two rounds on extracted wires,
 no pin swaps, and the nets of every reconnected cell routed again. The
-second, clean-7a0c6f0, is the closing run; the first, clean-b3e0552, made
-the same database and its record below (clock trees, worst paths, our
-checks) holds for both.
+latest, clean-4463354, also has the clock tree of runs/cts-skew.rst (Deep
+gated branches) and the interrupted run's march on the last slot. The two
+before it, clean-7a0c6f0 and clean-b3e0552, made the same database as each
+other.
 
-clean-7a0c6f0, the closing run
+clean-4463354, the closing run
 ------------------------------
+
+A clean clone of commit e2f2bfa (the clock-tree change of runs/cts-skew.rst,
+Deep gated branches) started ``make signoff THREADS=8`` at 06:57 on
+2026-12-23. During its routing stage the clone was moved to commit 4463354,
+which changes only tb/, doc/, runs/, README.md and signoff/pending (the
+interrupted run's march on the last slot, the interface's rows for a march,
+and the control mutants row removed); no make rule of the flow reads those
+files, and the sign-off step ran with them. The flow ended at 08:56 and the
+sign-off command at @SIGNOFF_END@.
+
+Stage times at 8 threads: clock tree 166 s, route 3,021 s, extraction 32 s,
+ECO round one 2,043 s, extraction 38 s, round two 467 s, finish 94 s, fill
+805 s, views under a minute.
+
+Tool lines (synthesis, placement and scan equal those of clean-b3e0552)::
+
+  CTS 90 buffers of two-way splits in gated branches removed
+  CTS u_core.u_demodulator.u_clock_gate.u_cell on clk_core_regs, 1.244 ns for 1.441 ns
+  CTS setup_slow_wns_ns 0.085 setup_slow_tns_ns 0.000 hold_slow_ns 0.158 hold_fast_ns 0.011 hold_fast_tns_ns 0.000
+  CTS cell_area_um2 781752 hold_buffers 514 hold_buffer_area_um2 8393 hold_buffer_pct 1.07
+  ROUTE overflow 0
+  ROUTE_REPAIRED setup_slow_wns_ns -0.883 setup_slow_tns_ns -116.991 hold_slow_ns 0.220 hold_fast_ns 0.050 hold_fast_tns_ns 0.000
+  ROUTE drc_violations 0 antenna_nets 2 diodes 298
+  ECO_BEFORE setup_slow_wns_ns -0.143 setup_slow_tns_ns -0.308 hold_slow_ns -0.031 hold_fast_ns -0.066 hold_fast_tns_ns -0.486
+  ECO added 111 (sg13g2_dlygate4sd3_1 62, sg13g2_buf_1 11, sg13g2_antennanp 37, sg13g2_buf_2 1)
+  ECO resized 5 moved 101 reconnected 132 removed 0 antenna_buffers 1 split_drivers 0
+  ECO rerouted_nets 567 drc_violations 0 antenna_nets 0
+  ECO2_BEFORE setup_slow_wns_ns 0.021 setup_slow_tns_ns 0.000 hold_slow_ns 0.218 hold_fast_ns 0.026 hold_fast_tns_ns 0.000
+  ECO2 added 4 (sg13g2_dlygate4sd3_1 3, sg13g2_buf_1 1)
+  ECO2 resized 0 moved 9 reconnected 10 removed 0 antenna_buffers 0 split_drivers 0
+  ECO2 rerouted_nets 51 drc_violations 0 antenna_nets 0
+  FINAL setup_slow_wns_ns 0.016 setup_slow_tns_ns 0.000 hold_slow_ns 0.218 hold_fast_ns 0.051 hold_fast_tns_ns 0.000
+  FINAL cell_area_um2 784302 antenna_nets 0 hold_buffers 658 hold_buffer_area_um2 10745 hold_buffer_pct 1.37
+
+Sign-off check lines::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      1 of 1 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 12 s
+  PASS  structure    7 of 7 items passed, 38 s
+  PASS  placement    3 of 3 items passed, 38 s
+  PASS  antenna      1 of 1 items passed, 97 s
+  PASS  bench        16 of 16 items passed, 159 s
+  PASS  grid         11 of 11 items passed, 168 s
+  PASS  crossings    22 of 22 items passed, 179 s
+  PASS  equiv        6 of 6 items passed, 190 s
+  PASS  parasitics   3 of 3 items passed, 254 s
+  PASS  coverage     3 of 3 items passed, 255 s
+  PASS  electrical   37 of 37 items passed, 257 s
+  PASS  slack        78 of 78 items passed, 261 s
+  PASS  corners      18 of 18 items passed, 262 s
+  PASS  constrained  33 of 33 items passed, 499 s
+  PASS  clocks       35 of 35 items passed, 499 s
+  PASS  exceptions   3 of 3 items passed, 499 s
+  PASS  sdc          44 of 44 items passed, 500 s
+  OPEN  routing      5 of 6 items passed, 978 s
+  PASS  macros       15 of 15 items passed, 1167 s
+  PASS  lvs          24 of 24 items passed, 1632 s
+  PASS  power        5 of 5 items passed, 1861 s
+  PASS  ir           2 of 2 items passed, 2927 s
+  PASS  gatesim      22 of 22 items passed, 2999 s
+  PASS  rtl          7 of 7 items passed, 3207 s
+  PASS  mutants      2 of 2 items passed, 3950 s
+  PASS  drc          3 of 3 items passed, 4307 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  FAIL  record       20 of 21 items passed, 0 s
+          fail excepted_endpoints: 11827, recorded as 11811 (within 0.02)
+  SIGNOFF FAIL makalu (not signed off): 29 passed; failed: record; open: routing; not applicable: frozen, levels, faults
+  figures: ... cell_area_um2=7.8613e+05 wire_length_um=2.49e+06 power_mw=51.955 setup_slack_ns=0.016261 hold_slack_ns=0.050586 timed_endpoints=58478 exceptions=29 excepted_endpoints=11827 ...
+
+The control mutants now pass (14 of 20, 70%; all modules 26 of 30), with
+mutant 94 caught by the interrupted run, so routing's tool row is the only
+open item. The record check failed on one figure. runs/signoff.csv held
+11,811 excepted endpoints from clean-7a0c6f0, and this build has 11,827. We
+compared the two runs' timing audits at slow: every register and port
+endpoint is the same in all four modes (14,835 timed pins outside antenna
+diodes in func), and the 16 extra endpoints are input pins of
+``sg13g2_antennanp`` diodes that the router and the ECO rounds placed on
+nets of the reset exception (constraints/makalu.sdc, the false path from
+rst_n and trst_n): 16 against 15 in func and bist, 19 against 16 in shift
+and capture. The exception itself did not change.
+
+Our final checks passed:
+
+=========================  =====================================================================
+check                      result
+=========================  =====================================================================
+floorplan and scan         10 of 10; utilization 52.4% (core edge for 52%: 1,765 um)
+scan shift, final netlist  8 of 8 chains, 701 or 702 cycles as the chain file says
+BIST through the TAP       6 of 6 runs as expected, 654 tck, 5,125 clk cycles; planted faults
+                           found at history 300, context 41, queue1 450
+reset, four-state          0 of 28 unknown on RTL and final netlist
+current density at 1.25x   VDD worst 20.6% (Metal1), VSS worst 32.4% (TopVia1), limit 70%
+hold buffers               658 cells, 1.37% of standard-cell area
+=========================  =====================================================================
+
+The planted keep-out wire failed the floorplan check as it must (9 passed,
+1 failed on the bad copy). ``make signoff`` exited 2 on the verdict.
+
+Static drop over the full-load window of the workload, from the sign-off ir
+logs (51.95 mW): VDD 0.62% (7.44 mV), VSS 0.73% (8.80 mV), against the
+locked 1.6%, so 0.78% and 0.92% at 1.25 times that power.
+
+Clock trees of clean-4463354
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make clock-report`` on 8_final.odb with its extraction::
+
+  clock    mode     corner  sinks macro     min     max    mean    skew   flops ports  p.skew   p.off
+  clk      func     slow     5585     8   1.846   2.090   1.975   0.244   0.244     0       -       -
+  clk      func     fast     5585     8   0.770   0.921   0.846   0.151   0.151     0       -       -
+  clk      shift    slow     5585     8   1.846   2.090   1.975   0.244   0.244    23   0.213   0.115
+  clk      shift    fast     5585     8   0.770   0.921   0.846   0.151   0.151    23   0.127   0.068
+  spi_sclk func     slow       34     0   0.779   0.793   0.790   0.014   0.014     3   0.000   0.003
+  spi_sclk func     fast       34     0   0.314   0.328   0.325   0.014   0.014     3   0.001   0.003
+  tck      func     slow       99     0   0.911   0.983   0.926   0.072   0.072     9   0.071   0.057
+  tck      func     fast       99     0   0.373   0.408   0.386   0.035   0.035     9   0.035   0.022
+
+The earliest clk sink is a lane product register at 1.846 ns and the latest
+another lane's at 2.090 ns. The demodulator's branch (807 sinks) now spans
+1.856 to 1.966 ns, against 2.295 to 2.413 ns in clean-7a0c6f0. Capture and
+bist give the func rows. Sign-off's clock slew at typical is 36.2 ps worst.
+
+Hold at the lockup latch and where the clk and spi_sclk trees meet in
+shift, at fast::
+
+  shift   fast  scan_lockup_4 into slack 0.125 from u_frame_queue.read_ptr[8]/Q clk 0.863 to scan_lockup_4/D clk 0.863
+  shift   fast  scan_lockup_4 out slack 20.898 from scan_lockup_4/Q clk 0.863 to u_host_spi.u_shift.in_shift[0]/SCD spi_sclk 0.328
+  shift   fast  clk spi_sclk slack 0.648 from u_host_spi.tx_toggle/Q clk 0.866 to u_host_spi.u_shift.u_tx_sync.stage1/D spi_sclk 0.323
+  shift   fast  spi_sclk clk slack 0.338 from u_host_spi.rx_toggle/Q spi_sclk 0.314 to u_host_spi.u_regs.u_rx_sync.stage1/D clk 0.861
+
+Worst paths of clean-4463354
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup at slow (capture and bist give the same three)::
+
+  func    slack 0.016 from u_demodulator.u_datapath.a_valid/Q clk 1.930 to u_demodulator.store_word1[17]/D clk 1.897 arrival 9.902 required 9.919
+  func    slack 0.046 from u_demodulator.scan_index[2]/Q clk 1.871 to u_demodulator.candidate_pointer[0]/D clk 1.881 arrival 9.862 required 9.908
+  func    slack 0.060 from u_demodulator.scan_index[2]/Q clk 1.871 to u_demodulator.candidate_pointer[1]/D clk 1.902 arrival 9.870 required 9.930
+
+The same two demodulator paths as before limit setup; logic depth binds, and
+post-route repair stops at its 0.02 ns margin (runs/cts-skew.rst). In shift
+the worst setup is tdo at +2.468 ns.
+
+Hold at fast (func and shift give the same endpoints)::
+
+  func    slack 0.051 from u_frame_queue.head_header1[25]/Q clk 0.813 to u_frame_queue.u_queue1.u_macro/A_DIN[25] clk 0.871 arrival 1.265 required 1.214
+  func    slack 0.052 from ring_wr_data[48]/Q clk 0.860 to u_capture_ring.u_ring1.u_macro/A_DIN[48] clk 0.877 arrival 1.241 required 1.190
+  func    slack 0.054 from u_frame_queue.head_header1[14]/Q clk 0.817 to u_frame_queue.u_queue1.u_macro/A_DIN[14] clk 0.871 arrival 1.276 required 1.221
+
+Each sits at the repair's hold margin of 0.05 ns, on SRAM data pins with
+about 0.3 ns of hold time.
+
+Stricter antenna run
+~~~~~~~~~~~~~~~~~~~~
+
+``make antenna-strict`` on this build's GDS (the kit's antenna deck in a
+run-time copy that counts only diodes over 0.16 um2) lists 22 transistor
+gates over a ratio of 200, in pairs behind 11 SRAM input pins: five in
+queue1, three in queue0, two in history and one in ring0. Two pins, both in
+queue1, are over 220, the most that may stand (243.4 and 237.2), so the
+target fails. The previous closing run's GDS gave 28 gates, six over 220.
+Signoff's antenna check passes every net, and the kit's own antenna deck,
+run unchanged on the same GDS, reports 0 items. A diode beside each macro
+input before global routing is the likely fix; it was not tried.
+
+clean-7a0c6f0, the previous closing run
+---------------------------------------
 
 A clean clone of commit 4d95146 started at 02:25 on 2026-12-23. Before its
 sign-off step the clone was moved to commit 7a0c6f0, which changes only

@@ -179,5 +179,30 @@ cell area at the tree (um2)            784,880         781,752
 What is left at the tree stage: the demodulator's own branch spans 0.2 ns,
 the free registers span 0.22 ns (the latest is ``queue0_dout[19]``), and the
 shift-mode port registers spread more than before, within the sign-off
-bar. The figures on the final database of a whole run are in the run's
-record.
+bar.
+
+On the final databases of the two closing runs, with their extraction
+(``make clock-report``), the new tree keeps most of its gain:
+
+=====================================  ==============  ==============
+figure (final database)                clean-7a0c6f0   clean-4463354
+=====================================  ==============  ==============
+clk insertion, slow (ns)               1.864 to 2.413  1.846 to 2.090
+clk insertion, fast (ns)               0.787 to 1.057  0.770 to 0.921
+skew of all sinks, slow / fast (ns)    0.549 / 0.270   0.244 / 0.151
+demodulator branch, slow (ns)          2.295 to 2.413  1.856 to 1.966
+free registers, slow (ns)              1.953 to 2.058  1.968 to 2.071
+port registers skew, slow / fast (ns)  0.162 / 0.076   0.213 / 0.127
+port offset from mean, slow (ns)       0.085           0.115
+setup WNS, slow (ns)                   +0.082          +0.016
+hold WNS, fast (ns)                    +0.050          +0.051
+hold buffers                           607             658
+=====================================  ==============  ==============
+
+The worst setup path is the same in both runs, from the datapath's a_valid
+to store_word1[17] inside the demodulator. Its logic and wires take 7.972 ns
+against 7.910 ns before, and the capture clock now comes 0.033 ns before
+the launch clock instead of 0.014 ns. Post-route repair stops at its setup
+margin of 0.02 ns, which the first ECO round reached from -0.143 ns, so the
+slack ends near that margin. The demodulator branch now arrives about
+0.1 ns before the free registers.

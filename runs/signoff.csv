@@ -5,16 +5,16 @@ makalu,bench_full_load_busy_least,8
 makalu,bench_full_load_from_ns,5.6161e+06
 makalu,bench_full_load_to_ns,6.9261e+06
 makalu,bench_sweep_cycles,553
-makalu,cell_area_um2,789153
+makalu,cell_area_um2,786125
 makalu,core_area_um2,3.09299e+06
 makalu,die_area_um2,6.0516e+06
-makalu,excepted_endpoints,11811
+makalu,excepted_endpoints,11827
 makalu,exceptions,29
-makalu,hold_slack_ns,0.050406
+makalu,hold_slack_ns,0.050586
 makalu,max_delays_ns,8.695
 makalu,period_ns,8.695
-makalu,power_mw,52.0352
-makalu,setup_slack_ns,0.081998
+makalu,power_mw,51.955
+makalu,setup_slack_ns,0.016261
 makalu,synth_cells,40840
-makalu,timed_endpoints,58470
-makalu,wire_length_um,2.49013e+06
+makalu,timed_endpoints,58478
+makalu,wire_length_um,2.48995e+06
