@@ -97,6 +97,16 @@ nets of the reset exception (constraints/makalu.sdc, the false path from
 rst_n and trst_n): 16 against 15 in func and bist, 19 against 16 in shift
 and capture. The exception itself did not change.
 
+runs/signoff.csv was then recorded from this build (commit 3f0cd26,
+``signoff run signoff/makalu.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record``,
+19 figures), and ``signoff run signoff/makalu.toml -j 8`` ran again on the
+same build at that commit, from 10:42 to 11:59 (4,114 s). It read the same
+figures and ended::
+
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF OPEN makalu (not signed off): 30 passed; open: routing; not applicable: frozen, levels, faults
+
 Our final checks passed:
 
 =========================  =====================================================================

@@ -27,11 +27,16 @@ with seal ring and fill, lvs, antenna, electrical, ir, power, gatesim,
 equiv, rtl, crossings, bench, coverage and rebuilt. Our own final checks
 passed.
 
-The verdict was SIGNOFF FAIL, on one item of the record check: 16 more
-excepted endpoints than runs/signoff.csv held from the previous closing
-run. They are input pins of antenna diodes that routing placed on reset
-nets; every register and port endpoint of the exceptions is unchanged
-(runs/closing.rst). runs/signoff.csv was then recorded from this build.
+The verdict of that run was SIGNOFF FAIL, on one item of the record check:
+16 more excepted endpoints than runs/signoff.csv held from the previous
+closing run. They are input pins of antenna diodes that routing placed on
+reset nets; every register and port endpoint of the exceptions is unchanged
+(runs/closing.rst). runs/signoff.csv was then recorded from this build
+(commit 3f0cd26), and the whole sign-off command run again on the same
+build at that commit ended **SIGNOFF OPEN, 30 checks passed, open only
+routing** (record 21 of 21, the same figures). This second verdict is not a
+new clean run: it reuses the closing run's flow results, whose flow files
+equal those of every later commit.
 
 Open:
 
@@ -39,10 +44,10 @@ Open:
   check counts the 32 signal ports, bond pads on TopMetal2 by the kit's pad
   design, as nets above Metal5. Our floorplan check finds every routed
   signal wire on Metal1 to Metal5. Retried with signoff 1.6d on both
-  closing runs, with the same 32 items. This row alone would keep the
-  verdict at SIGNOFF OPEN.
-- A sign-off verdict with the new record: none has been run on this build
-  since runs/signoff.csv was recorded.
+  closing runs, with the same 32 items. This item alone keeps the verdict
+  from SIGNOFF PASS.
+- A whole `make signoff` from a clean clone at the final commit has not
+  been run.
 
 ## Targets and results
 
@@ -120,7 +125,7 @@ Closed:
   compares with the one rebuilt from the final database.
 - Integration: doc/integration.rst and `make views`.
 
-Open: the routing tool row and a verdict with the new record (above).
+Open: the routing tool row and a clean run at the final commit (above).
 
 Weaknesses found and not fixed, outside the pending list:
 
