@@ -35,8 +35,9 @@ reset nets; every register and port endpoint of the exceptions is unchanged
 (commit 3f0cd26), and the whole sign-off command run again on the same
 build at that commit ended **SIGNOFF OPEN, 30 checks passed, open only
 routing** (record 21 of 21, the same figures). This second verdict is not a
-new clean run: it reuses the closing run's flow results, whose flow files
-equal those of every later commit.
+new clean run: it reuses the closing run's flow results. No later commit
+changes a flow stage; the one later change to flow/back.mk only adds the
+antenna-strict target.
 
 Open:
 
