@@ -70,7 +70,7 @@ ppm          word rate 100 ppm fast and slow, jitter         short_t, short_c   
 review       C frames with seven contexts busy, two claims   r1_a_*, r1_b_*, r2, c_header    R1, R2
 strong       strong frame at sub-chip shifts                 strong_shift                    R13, R15
 maxlen       every header field of a 256-byte frame          maxlen                          R4
-interrupted  rst_n alone, two marches, random start            short_c
+interrupted  rst_n alone, three marches, random start          short_c
 ===========  ==============================================  ==============================  ==========
 
 Every run checks the records it receives, FRAMES, and LOST and OVERRUNS
@@ -169,45 +169,71 @@ because contexts that false detections start end in them. In detail:
   read 0, the registers must read as at the start and irq must stay high. TICK
   must follow the words sent, and the march must still pass in 5,125 cycles.
   After done the rest of that frame is cut and a whole frame is sent, which
-  must claim no context. The registers must still read as at the start, and
-  TICK must equal the words sent. A last rst_n, with the frame again from the
-  first cycle after it, must give every reset value and the frame once.
+  must claim no context, and 200 us later the registers must still read as
+  at the start. Noise then runs on until the overrun scan releases the
+  context that was busy at the start. Its last slot left the read pointer at
+  most one word past the newest complete ring word of the start (tick S), so
+  the release must come by tick S + 1,011 (1,008 words, one for the slot
+  under way and two for the scan). It must not come before tick S + 992,
+  which allows the pointer to lag 16 words at the start. The registers must
+  then read BUSY 0, OVERRUNS one higher for each released context and LOSS
+  set in STATUS, with the rest as at the start and irq still high. Once the
+  source stops, TICK must equal the words sent. A last rst_n, with the frame
+  again from the first cycle after it, must give every reset value and the
+  frame once.
   Copies of the RTL without the march gate on SPI writes, on queue fetches
   or on detections each fail the run, on the registers read after the
   writes, on the queue bytes and on status[7:0] rising while the march runs.
   The frame sent after done claims no context even without the detection
   gate, so that check alone does not show the gate.
   That last pass counts the clk cycles from the release until the frame's
-  context goes idle. The run then pulses rst_n again, sends the same frame
-  from the first cycle after the release, so every slot falls in the same
-  cycle as before, and starts a march 43 cycles before that count. The TAP
-  waits in Update-DR with tck low and raises tck 1 ns after a falling clk
-  edge, so the start crosses to clk in a known cycle, and the first march
-  cycle is the fourth context load of the frame's last slot. From then on
-  status[7:0] must not change. Just after the start and again after done,
-  the registers from ID to NO_SYNC must read BUSY as on the pins, an empty
-  queue, FRAMES 0 and unchanged counters, with irq low. The march must pass
-  in 5,125 cycles, and rst_n must then give every reset value. The
-  interface makes a context read in the first march cycle return the word
-  before it, so the last slot works on its third context word in place of
-  the fourth. For this frame that keeps the slot from finishing the frame,
-  which we saw on the design; it is not a rule for every frame. A copy of
+  context goes idle. The run then pulses rst_n twice more, each time sending
+  the same frame from the first cycle after the release, so every slot falls
+  in the same cycle as before. The TAP waits in Update-DR with tck low and
+  raises tck 1 ns after a falling clk edge, so the start crosses to clk in a
+  known cycle. The first of these marches starts 43 cycles before that
+  count, and its first cycle is the fourth context load of the frame's last
+  slot. From then on status[7:0] must not change. Just after the start and
+  again after done, the registers from ID to NO_SYNC must read BUSY as on
+  the pins, an empty queue, FRAMES 0 and unchanged counters, with irq low.
+  The interface makes a context read in the first march cycle return the
+  word before it, so the last slot works on its third context word in place
+  of the fourth. For this frame that keeps the slot from finishing the
+  frame, which we saw on the design. It is not a rule for every frame.
+  The second march starts one cycle later, after the fourth load, so the
+  slot has its whole state and runs to its end. The frame's context must go
+  idle in exactly the cycle counted without a march, and irq must rise. The
+  registers must then read BUSY 0, FIFO_WORDS 5 (the record of the frame's
+  10 bytes), FRAMES 1, LOST and OVERRUNS 0, and STATUS bits 0 and 2 with
+  LOSS as the counters give. A read of the whole record from FIFO_DATA must
+  return 0 and remove nothing, and the registers must read the same after
+  done. Each march must pass in 5,125 cycles, and rst_n must then give
+  every reset value.
+  The two marches bracket the fourth load at the pins. The lead of 43
+  cycles was found with a probe inside the design. If a change of slot
+  timing moved the load one cycle later, the marches would fall on the
+  third and fourth loads, and the second would fail on the frame staying
+  busy. If it moved one cycle earlier, both would fall after the load, and
+  the first would fail on status[7:0] falling. The option +last_load_lead=N
+  moves both marches to show this. With 44 the run stops with "march after
+  the last load: status[7:0] 0x01 88 cycles after the start", and with 42
+  with "status[7:0] 0x00 in a march that started with 0x01 busy". A copy of
   the RTL whose context macro takes its functional enable in the first
-  march cycle (mutant 94) loads the fourth word, commits the frame in the
-  march and fails on status[7:0] falling. The lead of 43 cycles was found
-  with a probe inside the design, and nothing at the pins checks that the
-  march still lands on the fourth load, so a change of slot timing would
-  leave this check passing without aiming at that load. Two options of the
-  run are described under Interface rows found by the interrupted run.
+  march cycle (mutant 94) loads the fourth word in the first of these
+  marches, commits the frame and fails with the same message.
 
-The runs simulate about 122 ms together: the full-load phase adds 7 ms to
-the workload run and the interrupted run takes 11 ms, 2.3 ms of it for the
-march on the last slot. Before the full-load phase they simulated 104 ms,
-which took 35 to 47 s on one thread of the shared machine, depending on its
-load. On a busier machine the sign-off bench check reported 68 s and 80 s
+The runs simulate about 126 ms together: the full-load phase adds 7 ms to
+the workload run and the interrupted run takes 16 ms, about 2 ms for each
+march on the last slot and 2.3 ms for the wait for the overrun release.
+Before the full-load phase they simulated 104 ms, which took 35 to 47 s on
+one thread of the shared machine, depending on its load. On a busier machine the sign-off bench check reported 68 s and 80 s
 for all runs before the last-slot march and 86 s and 90 s with it, so the
-runs are over the command's 40 s aim. The runs' wall time on the machine of
-a whole sign-off run is in that run's record.
+runs are over the command's 40 s aim. The march after the last load and the
+overrun release (commit 40f1b15) took the interrupted run from 11.4 ms to
+15.7 ms of simulated time. Run alone on one thread, one after the other, it
+took 5.1 s and 5.3 s before that commit and 7.6 s and 7.0 s with it, so the
+change adds about 2 s to the runs. The runs' wall time on the machine of a
+whole sign-off run is in that run's record.
 
 Cases
 -----
@@ -363,31 +389,56 @@ Interface rows found by the interrupted run
 
 The first table of ports while the march owns the memories said that
 contexts busy at the start stay busy and that the counters keep their
-values. Two options of the interrupted run showed that the design does
-otherwise, and the interface now says what the design does. Under these
-options the run still checks the first table, so it fails on the design,
-and neither option is in the bench's list. No run yet checks the rows that
-replaced it.
+values. The interrupted run showed that the design does otherwise, and the
+interface now says what the design does. The run checks the rows that
+replaced that table as follows.
 
 - A slot that has loaded its context when the march starts runs to its end
   on the ring words it has already read. If that is the frame's last slot,
   the frame is committed and its context released in the march, so
-  status[7:0] and BUSY fall while FIFO_WORDS, FRAMES and irq rise. With
-  +march_delay=1 the last-slot march starts one cycle after the fourth
-  context load, and the run stops with "status[7:0] 0x00 in a march that
-  started with 0x01 busy". With +max_failures=6 as well it goes on to read
-  FIFO_WORDS 5, FRAMES 1 and irq 1. Delays of 16, 32, 33, 40 and 42 fail in
-  the same way, 42 being the last cycle before the context goes idle, and
-  delays of -1 to -3 (the first three loads) pass. A last slot that fails
-  its CRC, or hunts to its limit, would count in CRC_ERRORS or NO_SYNC in
-  the same way; that case was not run.
+  status[7:0] and BUSY fall while FIFO_WORDS, FRAMES and irq rise. The
+  march after the last load checks this. With the march 16, 32, 33, 40 and
+  42 cycles after the fourth load the frame was committed in the same way,
+  42 being the last cycle before the context goes idle, and with the march
+  on any of the first three loads it stayed busy. Those positions are not
+  in the run.
+- The bytes of a record queued in the march are not checked, because
+  FIFO_DATA reads 0 until rst_n, which empties the queue. A last slot that
+  fails its CRC, or hunts to its limit, would count in CRC_ERRORS or
+  NO_SYNC in the same way. That case is not run.
 - A context that is busy at the start keeps its read pointer while TICK
   counts on, so once the writer is 1008 words ahead the overrun scan
-  releases it and counts it in OVERRUNS, about 5 ms after its last slot.
-  With +after_march_us=6000 the run waits 6 ms instead of 200 us after the
-  frame that it sends after done, and it stops with the same message at
-  9,048.5 us. With +max_failures=6 the registers then read STATUS 0x07,
-  BUSY 0x00 and OVERRUNS 1.
+  releases it and counts it in OVERRUNS. The march over traffic checks
+  this. In the run at 40f1b15 the context was released at tick 1,667,
+  1,007 words after the start at tick 660, and STATUS then read 0x07 with
+  OVERRUNS 1.
+- A context read in the first march cycle returns the word read before it.
+  Only the march on the fourth load shows this, through a frame that stays
+  busy.
+
+Each new check failed once on a copy of the RTL made for the purpose
+outside the repository, with the run as in the bench's list:
+
+==========================================  ==============================================
+change in the copy                          the run stopped with
+==========================================  ==============================================
+every read pointer of the demodulator       "context busy at the march start: status[7:0]
+follows TICK while bist_own is set          0x01 at tick 1672, the march started at tick
+                                            660"
+overrun distance 960 in place of 1008       "context busy at the march start: released at
+                                            tick 1619, 959 words after the march start,
+                                            992 at the least"
+no overrun_pulse from the scan while        "context busy at the march start, after the
+bist_own is set                             release: register 0x04 reads 0x05, expected
+                                            0x07", and OVERRUNS 0 for 1
+a running slot returns to IDLE while        "march after the last load: status[7:0] 0x01
+bist_own is set                             86 cycles after the start"
+the frame queue copies one word more        "march after the last load: context idle
+while bist_own is set                       223652 cycles after the release, 223651
+                                            without the march"
+frame_pulse masked by bist_own              "march after the last load: FIFO_WORDS 0x0005
+                                            FRAMES 0, expected 5 and 1"
+==========================================  ==============================================
 
 Mutant survivors
 ----------------
@@ -407,7 +458,9 @@ These figures come from the sign-off mutant check of commit 3ed678e
 (signoff run signoff/makalu.toml --only mutants -j 3, 1,637 s). Against the
 closing run clean-7a0c6f0 only mutant 94 changed its verdict, from survived
 to caught by the interrupted run. The whole sign-off run of clean-4463354
-read the same figures and the same ten survivors.
+read the same figures and the same ten survivors, and so did the mutant
+check of 40f1b15 (signoff run signoff/makalu.toml --only mutants -j 3,
+1,577 s), in which the interrupted run still catches mutant 94.
 
 Mutant 94 (rtl/sram_1p_64x64.sv:26, '~bist_own' stuck at 1 in the context
 macro's functional enable) differs from the design only in the first clk

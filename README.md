@@ -141,14 +141,6 @@ Weaknesses found and not fixed, outside the pending list:
   items) and the sign-off antenna check pass them, since they count the
   driver's diffusion that a higher metal joins. A diode beside each macro
   input, placed before global routing, was not tried (runs/closing.rst).
-- The interface's rows for a march over traffic (a slot under way finishes
-  its frame, the overrun scan releases a busy context) describe what the
-  design does, but no run checks them yet (doc/testplan.rst, Interface rows
-  found by the interrupted run).
-- The interrupted run aims its last march at the fourth context load with a
-  lead of 43 cycles, found with a probe inside the design. Nothing at the
-  pins checks that aim, so a change of slot timing would leave the check
-  passing without catching mutant 94.
 - The sign-off bench's runs take 84 s together (the bench check's note in
   our own run of `.ci/run` on 367b308), against the 40 s that sign-off asks
   for to keep gatesim and mutants short.
