@@ -226,9 +226,10 @@ The runs simulate about 126 ms together: the full-load phase adds 7 ms to
 the workload run and the interrupted run takes 16 ms, about 2 ms for each
 march on the last slot and 2.3 ms for the wait for the overrun release.
 Before the full-load phase they simulated 104 ms, which took 35 to 47 s on
-one thread of the shared machine, depending on its load. On a busier machine the sign-off bench check reported 68 s and 80 s
-for all runs before the last-slot march and 86 s and 90 s with it, so the
-runs are over the command's 40 s aim. The march after the last load and the
+one thread of the shared machine, depending on its load. On a busier
+machine the sign-off bench check reported 68 s and 80 s for all runs before
+the last-slot march and 86 s and 90 s with it, so the runs are over the
+command's 40 s aim. The march after the last load and the
 overrun release (commit 40f1b15) took the interrupted run from 11.4 ms to
 15.7 ms of simulated time. Run alone on one thread, one after the other, it
 took 5.1 s and 5.3 s before that commit and 7.6 s and 7.0 s with it, so the
