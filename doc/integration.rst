@@ -121,8 +121,9 @@ Every core VDD and VSS pad must be bonded. The grid was judged for drop and
 current density with all six pairs feeding it, and a missing pair moves the
 current to its neighbours.
 
-Power at full load, from the closing run's sign-off power and ir checks
-(run clean-4463354 in runs/runs.csv):
+Power at full load, from the sign-off power and ir checks of the closing
+run (run clean-b4201a8 in runs/runs.csv, which read the same figures as
+clean-4463354):
 
 ================================================  ===========  ========================================
 condition                                         figure       source
@@ -346,8 +347,8 @@ What is not signed off
 ----------------------
 
 The chip is not signed off: only SIGNOFF PASS from the sign-off command
-counts. The closing run left one item open on the pending list, and its
-verdict failed on one figure of the record check, recorded since.
+counts. The closing run ended SIGNOFF OPEN with one item open, the only
+row of the pending list.
 
 - The routing check counts the 32 signal ports, which are bond pads on
   TopMetal2, as nets above Metal5. This is a fault of the check. Our

@@ -461,7 +461,9 @@ closing run clean-7a0c6f0 only mutant 94 changed its verdict, from survived
 to caught by the interrupted run. The whole sign-off run of clean-4463354
 read the same figures and the same ten survivors, and so did the mutant
 check of 40f1b15 (signoff run signoff/makalu.toml --only mutants -j 3,
-1,577 s), in which the interrupted run still catches mutant 94.
+1,577 s), in which the interrupted run still catches mutant 94. The whole
+sign-off run of clean-b4201a8, the closing run, with that bench, read the
+same figures and survivors.
 
 Mutant 94 (rtl/sram_1p_64x64.sv:26, '~bist_own' stuck at 1 in the context
 macro's functional enable) differs from the design only in the first clk

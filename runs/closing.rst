@@ -4,13 +4,110 @@ Closing runs: two ECO rounds, sign-off and release
 Whole runs of ``make signoff THREADS=8`` from clean clones, with the
 post-route repair of runs/eco-rounds.rst: two rounds on extracted wires,
 no pin swaps, and the nets of every reconnected cell routed again. The
-latest, clean-4463354, also has the clock tree of runs/cts-skew.rst (Deep
-gated branches) and the interrupted run's march on the last slot. The two
-before it, clean-7a0c6f0 and clean-b3e0552, made the same database as each
+latest, clean-b4201a8, made the same database as clean-4463354, which
+also has the clock tree of runs/cts-skew.rst (Deep gated branches) and the
+interrupted run's march on the last slot. The two before it, clean-7a0c6f0 and clean-b3e0552, made the same database as each
 other.
 
-clean-4463354, the closing run
+clean-b4201a8, the closing run
 ------------------------------
+
+A clean clone of commit d6f7939 started ``make signoff THREADS=8`` at 12:21
+on 2026-12-23. During its fill stage (14:09) the clone was moved to commit
+b4201a8, which changes only tb/, doc/testplan.rst and README.md (the
+interrupted run's checks of the march rows); no make rule of the flow reads
+those files, and the sign-off step ran with them. The flow ended at 14:13,
+the sign-off command at 15:23 and our final checks at 15:30. ``make
+signoff`` exited 0.
+
+Stage times at 8 threads: clock tree 161 s, route 2,804 s, extraction 32 s,
+ECO round one 1,936 s, extraction 31 s, round two 469 s, finish 108 s, fill
+733 s, views under a minute. The flow files are those of clean-4463354
+(commit e2f2bfa), and every tool line from synthesis to the final database
+is the same. 7_route.odb, 7_eco.odb, 7_eco2.odb and 8_final.odb are
+byte-identical to clean-4463354's, and 8_final.gds differs only in the
+dates of its library and structure records (compared record by record).
+Its extraction files differ only in their date line.
+
+Sign-off check lines (the routing item and the notes shortened)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      1 of 1 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 14 s
+  PASS  structure    7 of 7 items passed, 37 s
+  PASS  placement    3 of 3 items passed, 90 s
+  PASS  bench        16 of 16 items passed, 109 s
+          note: the runs took 101 s in all; over 40 s makes gatesim and mutants slow
+  PASS  antenna      1 of 1 items passed, 143 s
+  PASS  grid         11 of 11 items passed, 164 s
+  PASS  crossings    22 of 22 items passed, 194 s
+  PASS  equiv        6 of 6 items passed, 195 s
+  PASS  parasitics   3 of 3 items passed, 209 s
+  PASS  electrical   37 of 37 items passed, 213 s
+  PASS  slack        78 of 78 items passed, 234 s
+  PASS  corners      18 of 18 items passed, 238 s
+  PASS  coverage     3 of 3 items passed, 257 s
+  PASS  constrained  33 of 33 items passed, 593 s
+  PASS  clocks       35 of 35 items passed, 674 s
+  PASS  exceptions   3 of 3 items passed, 710 s
+  PASS  sdc          44 of 44 items passed, 724 s
+  OPEN  routing      5 of 6 items passed, 896 s
+          fail top_layer: 32 nets above Metal5: clk on TopMetal2 at 1723.000 105.000 um, ... [open: tool: ...]
+  PASS  macros       15 of 15 items passed, 1202 s
+  PASS  lvs          24 of 24 items passed, 1460 s
+  PASS  power        5 of 5 items passed, 3197 s
+  PASS  ir           2 of 2 items passed, 3369 s
+  PASS  gatesim      22 of 22 items passed, 3403 s
+  PASS  rtl          7 of 7 items passed, 3567 s
+  PASS  drc          3 of 3 items passed, 4046 s
+  PASS  mutants      2 of 2 items passed, 4197 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       21 of 21 items passed, 0 s
+  figures: ... cell_area_um2=7.8613e+05 wire_length_um=2.49e+06 power_mw=51.955 setup_slack_ns=0.016261 hold_slack_ns=0.050586 timed_endpoints=58478 exceptions=29 excepted_endpoints=11827 ...
+  SIGNOFF OPEN makalu (not signed off): 30 passed; open: routing; not applicable: frozen, levels, faults
+
+The routing item lists the same 32 bond-pad ports on TopMetal2 as before,
+and our floorplan check's layer test finds every signal wire on Metal1 to
+Metal5 (below). The same item, run alone with signoff 1.6d on the build of
+clean-4463354 before this run, gave the same list. Mutants: 26 of 30 in all
+(86.7%), 14 of 20 in control (70%), with the same ten survivors (0, 3, 21,
+29, 93, 95, 97, 99, 100, 107) and mutant 90 proved equivalent. IR at the
+full-load window (51.955 mW): VDD 0.62% (7.44 mV), VSS 0.73% (8.80 mV).
+
+The bench at b4201a8 adds the interrupted run's checks of the march rows
+(doc/testplan.rst, Interface rows found by the interrupted run). Before the
+clone was moved, the gatesim check alone (signoff run --only gatesim -j 4)
+passed 22 of 22 with that bench on the netlists of clean-4463354, which are
+the same files as this run's.
+
+Our final checks (``make final-checks``, run by ``make signoff``) passed:
+
+=========================  =====================================================================
+check                      result
+=========================  =====================================================================
+floorplan and scan         10 of 10; utilization 52.4%; signals on Metal1 to Metal5
+scan shift, final netlist  8 of 8 chains, 701 or 702 cycles as the chain file says
+BIST through the TAP       6 of 6 runs as expected, 5,125 clk cycles; planted faults found at
+                           history 300, context 41, queue1 450
+reset, four-state          0 of 28 unknown on RTL and final netlist
+current density at 1.25x   0 segments or vias over 70% of the DC limit on VDD and VSS
+                           (VDD worst 20.6%, Metal1)
+hold buffers               658 cells, 1.37% of standard-cell area
+clock report               the tables of clean-4463354 below, to the last digit (the whole
+                           output of the final checks equals that run's)
+=========================  =====================================================================
+
+The planted keep-out wire failed the floorplan check as it must (9 passed,
+1 failed on the bad copy). Because the final database is the same file,
+the worst paths and the stricter antenna run of clean-4463354 below hold
+for this run too; neither was run again.
+
+clean-4463354
+-------------
 
 A clean clone of commit e2f2bfa (the clock-tree change of runs/cts-skew.rst,
 Deep gated branches) started ``make signoff THREADS=8`` at 06:57 on
@@ -19,7 +116,7 @@ which changes only tb/, doc/, runs/, README.md and signoff/pending (the
 interrupted run's march on the last slot, the interface's rows for a march,
 and the control mutants row removed); no make rule of the flow reads those
 files, and the sign-off step ran with them. The flow ended at 08:56 and the
-sign-off command at @SIGNOFF_END@.
+sign-off command at 10:12.
 
 Stage times at 8 threads: clock tree 166 s, route 3,021 s, extraction 32 s,
 ECO round one 2,043 s, extraction 38 s, round two 467 s, finish 94 s, fill

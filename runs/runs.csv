@@ -21,3 +21,4 @@ clean-b3e0552,2026-12-23,b3e0552,signoff,0.082,0.000,0.050,0,0,787368,46760,make
 clean-7a0c6f0,2026-12-23,7a0c6f0,signoff,0.082,0.000,0.050,0,0,787368,46760,closing run: make signoff from a clean clone (made at 4d95146 and moved to 7a0c6f0 before sign-off); SIGNOFF OPEN with 29 checks passed; open only routing (tool row) and control mutants; flow results equal to clean-b3e0552
 clean-4463354,2026-12-23,4463354,signoff,0.016,0.000,0.051,0,0,784302,46732,closing run: make signoff from a clean clone of e2f2bfa (new clock tree) moved to 4463354 during routing (bench and pending only); SIGNOFF FAIL only on the record check (16 excepted endpoints that are antenna-diode pins); control mutants 14 of 20 met; open routing (tool row); 29 checks passed
 clean-4463354-rerun,2026-12-23,3f0cd26,signoff,0.016,0.000,0.051,0,0,784302,46732,the sign-off command run again on the build of clean-4463354 after runs/signoff.csv was recorded from it: SIGNOFF OPEN with 30 checks passed; open only routing (tool row)
+clean-b4201a8,2026-12-23,b4201a8,signoff,0.016,0.000,0.051,0,0,784302,46732,closing run: make signoff THREADS=8 from a clean clone of d6f7939 moved to b4201a8 during fill (bench and documents only); SIGNOFF OPEN with 30 checks passed and open only routing (tool row); every database from routing to the final one byte-identical to clean-4463354's; make signoff exit 0
