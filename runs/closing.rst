@@ -75,7 +75,9 @@ and our floorplan check's layer test finds every signal wire on Metal1 to
 Metal5 (below). The same item, run alone with signoff 1.6d on the build of
 clean-4463354 before this run, gave the same list. Mutants: 26 of 30 in all
 (86.7%), 14 of 20 in control (70%), with the same ten survivors (0, 3, 21,
-29, 93, 95, 97, 99, 100, 107) and mutant 90 proved equivalent. IR at the
+29, 93, 95, 97, 99, 100, 107) and mutant 90 proved equivalent. Coverage
+rose with the new checks to 98.0% of lines (1,382 of 1,410) and 96.4% of
+branches (543 of 563), from 97.9% and 96.3%. IR at the
 full-load window (51.955 mW): VDD 0.62% (7.44 mV), VSS 0.73% (8.80 mV).
 
 The bench at b4201a8 adds the interrupted run's checks of the march rows
@@ -100,6 +102,11 @@ hold buffers               658 cells, 1.37% of standard-cell area
 clock report               the tables of clean-4463354 below, to the last digit (the whole
                            output of the final checks equals that run's)
 =========================  =====================================================================
+
+runs/signoff.csv was written again from this build at b4201a8 (``signoff
+run signoff/makalu.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record
+-j 4``, 15:41 to 16:10): the same 19 figures, and the file unchanged.
 
 The planted keep-out wire failed the floorplan check as it must (9 passed,
 1 failed on the bad copy). Because the final database is the same file,

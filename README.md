@@ -26,7 +26,10 @@ b4201a8. Among the checks passed are slack (setup +0.016 ns at slow, hold
 +0.051 ns at fast, every mode), mutants (control 14 of 20), drc with seal
 ring and fill, lvs, antenna, electrical, ir, power, gatesim, equiv, rtl,
 crossings, bench, coverage, rebuilt and record (21 of 21 figures of
-runs/signoff.csv). Our own final checks passed. Every database from
+runs/signoff.csv). Our own final checks passed. runs/signoff.csv was then
+written again from this run's build (`signoff run --only
+bench,size,placement,routing,power,slack,constrained,exceptions
+--record`), and came out the same file. Every database from
 routing to the final one is byte-identical to that of the previous closing
 run, clean-4463354, whose flow files are the same.
 
@@ -78,8 +81,8 @@ those of clean-4463354 to the byte, so rows that name that run hold for it.
 | DRC with seal ring and fill | clean | 0 markers, density included | met |
 | final netlist against the RTL | equal | rtl 7 of 7, equiv 6 of 6 | met |
 | mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 14 of 20 (70%) in control | met |
-| coverage | 90% of lines and branches | 97.9% of lines, 96.3% of branches | met |
-| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 1,040 s (17.3 minutes), `.ci/run` on a clean clone of 367b308 with an empty HOME and no flow or sign-off run beside it; CI's own run of 367b308 took 1,068 s | met |
+| coverage | 90% of lines and branches | 98.0% of lines (1,382 of 1,410), 96.4% of branches (543 of 563) | met |
+| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 1,071 s (17.9 minutes), `.ci/run` on a clean clone of b4201a8 with an empty HOME and a 4-thread sign-off record run beside it; 1,040 s on 367b308 with nothing beside it | met |
 
 ## What is closed and what is open
 
