@@ -31,7 +31,9 @@ written again from this run's build (`signoff run --only
 bench,size,placement,routing,power,slack,constrained,exceptions
 --record`), and came out the same file. Every database from
 routing to the final one is byte-identical to that of the previous closing
-run, clean-4463354, whose flow files are the same.
+run, clean-4463354, whose flow files are the same. Later commits change
+only this file, doc/integration.rst, doc/testplan.rst and runs/, which
+neither the flow nor the bench reads.
 
 Open:
 
