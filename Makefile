@@ -11,6 +11,7 @@ all: test
 
 -include flow/flow.mk
 -include flow/checks.mk
+-include flow/eco.mk
 
 # CI
 # The README's test command. Each step fails the run on its own. The bench

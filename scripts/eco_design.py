@@ -1,0 +1,35 @@
+"""Write the design description of a patched copy of the project."""
+
+import argparse
+import json
+import pathlib
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design", type=pathlib.Path)
+    parser.add_argument("copy", type=pathlib.Path)
+    args = parser.parse_args()
+
+    design = json.loads(args.design.read_text())
+
+    # RTL AND BENCH FROM THE COPY
+    # The bench's data files are not patched, and the bench opens them by
+    # their path in the project.
+    for group in (design, design["bench"]):
+        for key in ("files", "inc"):
+            moved = []
+            for name in group[key]:
+                path = args.copy / name
+                if not path.exists():
+                    sys.exit(f"eco_design: {path} is not in the copy")
+                moved.append(str(path))
+            group[key] = moved
+
+    json.dump(design, sys.stdout, indent=2)
+    print()
+
+
+if __name__ == "__main__":
+    main()
