@@ -31,11 +31,58 @@ $(ECO_RTL): $(ECO_SOURCE)/design.json
 # The 1.0 synthesis script on the patched RTL.
 eco-synth: $(ECO_BUILD)/1_synth.v
 
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/1_synth.v: $(ECO_SOURCE)/design.json flow/makalu/synth.tcl $(FLOW_SETUP)
 	@echo "synth 1.1 -> $@"
 	@$(ECO_ENV) yosys -c flow/makalu/synth.tcl > $(ECO_BUILD)/1_synth.log 2>&1 || { tail -20 $(ECO_BUILD)/1_synth.log; exit 1; }
 	@grep '^SYNTH' $(ECO_BUILD)/1_synth.log
+endif
 
 # BENCH ON THE PATCHED RTL
 eco-bench: $(ECO_SOURCE)/design.json
 	$(SIGNOFF) run $(ECO_SIGNOFF) -D build=$(ECO_BUILD) --only lock,design,bench --out build/signoff/bench_1p1 -j $(THREADS)
+
+# FUNCTIONAL PATCH
+# The changed registers' cones of the resynthesized netlist, cut where a net
+# of the released final netlist carries the same function. The status pads'
+# inputs are left out: scan stitching put the chain outputs in front of them.
+ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_BACK_ENV = $(BACK_ENV) BUILD_DIR=$(ECO_BUILD) RELEASED_DIR=$(FLOW_BUILD)
+
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
+$(ECO_BUILD)/eco_1p1_changes.txt: $(ECO_BUILD)/1_synth.v $(FLOW_BUILD)/8_final.v $(FLOW_BUILD)/8_final.odb scripts/eco_patch.py
+	python3 scripts/eco_patch.py --liberty $(ECO_LIBERTY) --released $(FLOW_BUILD)/8_final.v \
+	  --new $(ECO_BUILD)/1_synth.v --def $(FLOW_BUILD)/8_final.def --skip-load 'u_pad_status_*/c2p' \
+	  --changes $@.tmp --report $(ECO_BUILD)/eco_1p1_patch.txt
+	mv $@.tmp $@
+
+# ECO ON THE RELEASED DATABASE
+$(ECO_BUILD)/7_eco_1p1.odb: $(ECO_BUILD)/eco_1p1_changes.txt $(FLOW_BUILD)/8_final.odb flow/makalu/eco_1p1.tcl \
+	flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	$(call run_stage,eco 1.1,$(ECO_BACK_ENV) $(OPENROAD) flow/makalu/eco_1p1.tcl,$(ECO_BUILD)/7_eco_1p1.log,^(ECO_1P1|CHECK))
+
+# finish.tcl reads the routed database under the name of release 1.0's last
+# repair stage.
+$(ECO_BUILD)/8_final.odb: $(ECO_BUILD)/7_eco_1p1.odb flow/makalu/finish.tcl flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	cp $(ECO_BUILD)/7_eco_1p1.odb $(ECO_BUILD)/7_eco2.odb
+	$(call run_stage,finish 1.1,$(ECO_BACK_ENV) $(OPENROAD) flow/makalu/finish.tcl,$(ECO_BUILD)/8_final.log,^(FINAL|CHECK))
+endif
+
+# STREAM, VIEWS AND NETLIST
+# Release 1.0's rules, run on the ECO's folder with its final database taken as built.
+ECO_MAKE = $(MAKE) FLOW_BUILD=$(ECO_BUILD) VIEWS_DIR=$(ECO_BUILD)/views -o $(ECO_BUILD)/8_final.odb
+
+eco-1p1: $(ECO_BUILD)/8_final.odb
+	$(ECO_MAKE) $(ECO_BUILD)/8_final.gds views $(ECO_BUILD)/8_final.v THREADS=$(THREADS)
+
+# SIGN-OFF OF RELEASE 1.1
+# The verdict decides the exit status once our own checks have run too.
+eco-signoff: eco-1p1
+	@mkdir -p build/signoff
+	$(SIGNOFF) run $(ECO_SIGNOFF) -D build=$(ECO_BUILD) -j $(THREADS); echo $$? > build/signoff/verdict_1p1.exit
+	$(MAKE) eco-final-checks THREADS=$(THREADS)
+	test "$$(cat build/signoff/verdict_1p1.exit)" = 0
+
+eco-final-checks: $(ECO_BUILD)/8_final.odb
+	$(ECO_MAKE) final-checks THREADS=$(THREADS) SIGNOFF_IR=build/signoff/makalu_1p1/ir \
+	  CHECK_DESIGN=$(ECO_SOURCE)/design.json BIST_IDCODE=0x25742001
