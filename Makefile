@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 FLOW_THREADS_CI ?= 8
 BENCH_THREADS_CI ?= 6
 
-.PHONY: all test bench-ci flow-ci bench queue-bench queue-bench-bad mutants coverage model cases check-model check-bad early picture signoff final-checks clean
+.PHONY: all test bench-ci flow-ci bench queue-bench queue-bench-bad mutants coverage model cases check-model check-bad early picture signoff signoff-1p0 final-checks clean
 
 all: test
 
@@ -101,11 +101,17 @@ early: $(FLOW_BUILD)/5_scan.odb
 	$(SIGNOFF) run signoff/makalu.toml --early $(FLOW_BUILD)/5_scan.odb --out build/signoff/early -j $(THREADS)
 
 # SIGN-OFF
-# Every stage from what is committed, then the sign-off command and our own
-# checks. The command's verdict decides the exit status once every check ran.
+# Every stage of both releases from what is committed, then the sign-off
+# command and our own checks on each. Release 1.1 starts from 1.0's final
+# database, so its ECO runs beside 1.0's sign-off. Each command's verdict
+# decides the exit status once every check ran.
 signoff:
 	$(MAKE) finish views THREADS=$(THREADS)
 	$(MAKE) picture
+	@mkdir -p build/signoff
+	$(MAKE) -k -j2 --output-sync=target signoff-1p0 eco-signoff THREADS=$(THREADS)
+
+signoff-1p0:
 	@mkdir -p build/signoff
 	$(SIGNOFF) run signoff/makalu.toml -j $(THREADS); echo $$? > build/signoff/verdict.exit
 	$(MAKE) final-checks THREADS=$(THREADS)
@@ -130,4 +136,4 @@ picture: $(FLOW_BUILD)/8_final.def
 	klayout -zz -r scripts/layout_picture.py -rd def=$(FLOW_BUILD)/8_final.def -rd out=doc/layout.png
 
 clean:
-	rm -rf build/makalu build/signoff
+	rm -rf build/makalu build/makalu_1p1 build/signoff

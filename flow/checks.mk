@@ -7,6 +7,9 @@ CHECK_NETLIST ?= $(or $(wildcard $(FLOW_BUILD)/8_final.v),$(FLOW_BUILD)/5_scan.v
 CHECK_ODB     ?= $(FLOW_BUILD)/8_final.odb
 SIGNOFF_IR    ?= build/signoff/makalu/ir
 CHECK_PYTHON   = openroad -no_init -exit -python
+CHECK_DESIGN  ?= design.json
+# Release 1.0's IDCODE; release 1.1 gives its own
+BIST_IDCODE   ?= 0x15742001
 
 .PHONY: checks bist-sim reset-xcheck current-density hold-buffers \
 	checks-bad bist-sim-bad reset-xcheck-bad current-density-bad hold-buffers-bad
@@ -15,11 +18,11 @@ checks: bist-sim reset-xcheck current-density hold-buffers
 
 bist-sim:
 	@mkdir -p $(CHECKS_DIR)
-	set -o pipefail; python3 scripts/bist_sim.py $(CHECK_NETLIST) --work $(CHECKS_DIR)/bist | tee $(CHECKS_DIR)/bist_sim.log
+	set -o pipefail; python3 scripts/bist_sim.py $(CHECK_NETLIST) --idcode $(BIST_IDCODE) --work $(CHECKS_DIR)/bist | tee $(CHECKS_DIR)/bist_sim.log
 
 reset-xcheck:
 	@mkdir -p $(CHECKS_DIR)
-	set -o pipefail; python3 scripts/reset_xcheck.py --rtl --netlist $(CHECK_NETLIST) --work $(CHECKS_DIR)/reset \
+	set -o pipefail; python3 scripts/reset_xcheck.py --rtl --design $(CHECK_DESIGN) --netlist $(CHECK_NETLIST) --work $(CHECKS_DIR)/reset \
 	  | tee $(CHECKS_DIR)/reset_xcheck.log
 
 current-density:
@@ -44,22 +47,22 @@ bist-sim-bad:
 	sed -e "/u_capture_ring.u_ring1.u_macro /,/);/ s/\.A_BIST_ADDR({[^,]*,/.A_BIST_ADDR({1'b0,/" \
 	  $(CHECK_NETLIST) > $(CHECKS_DIR)/bad/ring1_address.v
 	! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/bad/ring1_address.v
-	! python3 scripts/bist_sim.py $(CHECKS_DIR)/bad/ring1_address.v --work $(CHECKS_DIR)/bad/bist \
+	! python3 scripts/bist_sim.py $(CHECKS_DIR)/bad/ring1_address.v --idcode $(BIST_IDCODE) --work $(CHECKS_DIR)/bad/bist \
 	  > $(CHECKS_DIR)/bad/bist_sim.log
 	grep -q '^FAIL good: .*fail flags 010000 (ring0 first), ring1 first failing address 256' $(CHECKS_DIR)/bad/bist_sim.log
 	sed -e '/u_core.u_mbist.mismatch\[3\] /,/);/ s/\.D([^)]*)/.D(1'"'"'b0)/' \
 	  $(CHECK_NETLIST) > $(CHECKS_DIR)/bad/context_blind.v
 	! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/bad/context_blind.v
-	! python3 scripts/bist_sim.py $(CHECKS_DIR)/bad/context_blind.v --work $(CHECKS_DIR)/bad/bist_blind \
+	! python3 scripts/bist_sim.py $(CHECKS_DIR)/bad/context_blind.v --idcode $(BIST_IDCODE) --work $(CHECKS_DIR)/bad/bist_blind \
 	  > $(CHECKS_DIR)/bad/bist_blind.log
 	grep -q '^PASS good: ' $(CHECKS_DIR)/bad/bist_blind.log
 	grep -q '^FAIL planted_context .*fail flags 000000' $(CHECKS_DIR)/bad/bist_blind.log
 	sed -e '/^1  *reset the TAP/ s/ 6$$/ 5/' doc/test.rst > $(CHECKS_DIR)/bad/test.rst
 	! cmp -s doc/test.rst $(CHECKS_DIR)/bad/test.rst
-	! python3 scripts/bist_sim.py $(CHECK_NETLIST) --procedure $(CHECKS_DIR)/bad/test.rst \
+	! python3 scripts/bist_sim.py $(CHECK_NETLIST) --idcode $(BIST_IDCODE) --procedure $(CHECKS_DIR)/bad/test.rst \
 	  --work $(CHECKS_DIR)/bad/bist_procedure > $(CHECKS_DIR)/bad/bist_procedure.log
 	grep -q '^  tck per step .*1: 6,' $(CHECKS_DIR)/bad/bist_procedure.log
-	! python3 scripts/bist_sim.py $(CHECKS_DIR)/bad/missing.v > $(CHECKS_DIR)/bad/bist_missing.log
+	! python3 scripts/bist_sim.py $(CHECKS_DIR)/bad/missing.v --idcode $(BIST_IDCODE) > $(CHECKS_DIR)/bad/bist_missing.log
 
 # The ownership flop loses its reset.
 reset-xcheck-bad:

@@ -11,7 +11,6 @@ BENCH = "tests/bist/bist_tb.sv"
 PROCEDURE = "doc/test.rst"
 CYCLE_LIMIT = 50000
 PASS_CYCLES = 5125
-IDCODE = 0x15742001
 SECONDS = 1800
 
 # Fail flag order of BIST_STATUS
@@ -148,7 +147,7 @@ def simulate(run, models, work, wait):
     return printed
 
 
-def judge(run, printed, steps):
+def judge(run, printed, steps, idcode):
     """Problems in what one run printed, against the procedure and the result expected."""
     problems = []
     expected_steps = dict(steps)
@@ -160,8 +159,8 @@ def judge(run, printed, steps):
         problems.append(f"tck per step {printed['steps']}, the procedure gives {expected_steps}")
     if printed["resets"] != ([run["reset"]] if run["reset"] else []):
         problems.append(f"resets pulsed in the march: {printed['resets'] or 'none'}")
-    if printed.get("idcode") != f"{IDCODE:032b}":
-        problems.append(f"IDCODE read {printed.get('idcode')}, expected {IDCODE:032b}")
+    if printed.get("idcode") != f"{idcode:032b}":
+        problems.append(f"IDCODE read {printed.get('idcode')}, expected {idcode:032b}")
     for code, captured in printed["ir"]:
         if captured != "0001":
             problems.append(f"the instruction register captured {captured} while {code} was loaded")
@@ -209,6 +208,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--work", help="folder for the compiled benches and model copies")
     parser.add_argument("--procedure", default=PROCEDURE, help="document whose sequence table the bench must follow")
+    parser.add_argument("--idcode", required=True, type=lambda value: int(value, 16),
+                        help="the release's IDCODE, in hexadecimal")
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
 
@@ -236,7 +237,7 @@ def main():
 
     failed = 0
     for run, printed in zip(runs, results):
-        summary, problems = judge(run, printed, steps)
+        summary, problems = judge(run, printed, steps, args.idcode)
         label = run["name"]
         if run["fault"]:
             label += f" (word {run['fault'][1]} bit {run['fault'][2]} stuck at {run['fault'][3]})"

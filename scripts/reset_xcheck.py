@@ -91,7 +91,8 @@ def simulate(name, sources, models, work, defines):
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of the RTL and a netlist: "
                                                  "no output or memory control may stay unknown after rst_n.")
-    parser.add_argument("--rtl", action="store_true", help="simulate design.json's files")
+    parser.add_argument("--rtl", action="store_true", help="simulate the design description's files")
+    parser.add_argument("--design", default="design.json", help="design description that lists the RTL")
     parser.add_argument("--netlist", action="append", default=[], help="simulate this netlist (repeatable)")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                         help="simulate COPY in place of an RTL file")
@@ -105,7 +106,7 @@ def main():
         os.makedirs(args.work, exist_ok=True)
         models = kit_models(args.work)
         if args.rtl:
-            with open("design.json") as text:
+            with open(args.design) as text:
                 files = json_files = json.load(text)["files"]
             for pair in args.replace:
                 original, copy = pair.split("=", 1)
