@@ -213,14 +213,14 @@ Registers
 addr     name           type  reset      contents
 =======  =============  ====  =========  ====================================================
 0x00     ID             RO    0x57       chip identifier
-0x01     VERSION        RO    0x01       design version
+0x01     VERSION        RO    0x02       design version (0x01 in release 1.0)
 0x02     CONTROL        RW    0x07       bits 7:4 read 0; bit 0 RX_EN: detections may claim contexts;
                                          bit 1 IRQ_FIFO: irq on a non-empty queue;
                                          bit 2 IRQ_LOSS: irq on a counted loss;
                                          bit 3 PAUSE: the demodulator serves no context
 0x03     THRESHOLD      RW    0x20       detection threshold (see the plan)
-0x04     STATUS         RO    -          bit 0 queue not empty; bit 1 LOSS (LOST, CRC_ERRORS or
-                                         OVERRUNS not zero); bit 2 BIST owns the memories;
+0x04     STATUS         RO    -          bit 0 queue not empty; bit 1 LOSS (LOST or OVERRUNS not
+                                         zero); bit 2 BIST owns the memories;
                                          bit 3 history still filling after reset
 0x05     BUSY           RO    0x00       context busy flags, as on status[7:0]
 0x06     FIFO_WORDS_LO  RO    0x00       words in the queue, bits 7:0; reading it
@@ -255,7 +255,8 @@ An FSK frame is detected in bins up to 50 kHz from its centre, and noise can
 match a template now and then. Such a context usually ends without a sync
 word, but it can find a false one and then fail its CRC. So CRC_ERRORS is a
 measure of channel quality, and a frame is lost only when it is missing from
-the queue.
+the queue. For that reason CRC_ERRORS neither sets LOSS nor raises irq.
+Release 1.0 counted it in LOSS, so irq rose on false detections.
 
 A context can also be released with no count at all: when two contexts
 lock onto one frame, the one that finds the sync word second is released,
@@ -282,7 +283,7 @@ edge of tck.
 =============  =====  ========  ===================================================
 instruction    code   DR bits   action
 =============  =====  ========  ===================================================
-IDCODE         0001   32        0x15742001 (reset instruction)
+IDCODE         0001   32        0x25742001 (reset instruction; 0x15742001 in 1.0)
 BIST_START     1000   1         Update-DR with a 1 starts one march pass
 BIST_STATUS    1001   80        march result, captured in Capture-DR, read only
 BYPASS         1111   1         bypass; every other code also selects bypass
