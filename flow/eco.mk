@@ -10,7 +10,7 @@ ECO_RTL       = $(addprefix $(ECO_SOURCE)/,$(FLOW_RTL))
 ECO_ENV       = $(FLOW_ENV) BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)"
 ECO_SIGNOFF   = signoff/makalu_1p1.toml
 
-.PHONY: eco-source eco-synth eco-bench eco-1p1 eco-views eco-signoff eco-final-checks
+.PHONY: eco-source eco-synth eco-bench eco-1p1 eco-signoff eco-final-checks eco-antenna-strict eco-picture
 
 # PATCHED COPY
 # The copy's design.json names the patched RTL and bench, and the bench's
@@ -86,3 +86,12 @@ eco-signoff: eco-1p1
 eco-final-checks: $(ECO_BUILD)/8_final.odb
 	$(ECO_MAKE) final-checks THREADS=$(THREADS) SIGNOFF_IR=build/signoff/makalu_1p1/ir \
 	  CHECK_DESIGN=$(ECO_SOURCE)/design.json BIST_IDCODE=0x25742001
+
+# STRICTER ANTENNA RUN OF RELEASE 1.1
+eco-antenna-strict: $(ECO_BUILD)/8_final.odb
+	$(ECO_MAKE) antenna-strict THREADS=$(THREADS)
+
+# PICTURE OF THE ECO FOR ITS RUN RECORD
+eco-picture: $(ECO_BUILD)/8_final.odb
+	klayout -zz -r scripts/eco_picture.py -rd def=$(ECO_BUILD)/8_final.def -rd cells=$(ECO_BUILD)/7_eco_1p1_cells.txt \
+	  -rd before=$(FLOW_BUILD)/8_final.def -rd out=runs/eco-1.1.png

@@ -295,7 +295,7 @@ def read_places(path):
                 continue
             if line.startswith("END COMPONENTS"):
                 break
-            if inside and line.startswith("-"):
+            if inside and line.lstrip().startswith("-"):
                 parts = line.split()
                 found = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
                 if found:
@@ -371,6 +371,8 @@ def main():
     # A net of the new cone whose signature an existing net has is taken from
     # the released netlist, from the driver nearest the changed load.
     places = read_places(args.def_file)
+    if not places:
+        sys.exit(f"eco_patch: {args.def_file} gives no placed component")
     by_value = {}
     for net, value in old_values.items():
         if net in released.driver or net.startswith("1'b") or released.ports.get(net) == "input":

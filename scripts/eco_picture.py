@@ -42,7 +42,7 @@ def places(path):
                 inside = True
             elif line.startswith("END COMPONENTS"):
                 break
-            elif inside and line.startswith("-"):
+            elif inside and line.lstrip().startswith("-"):
                 place = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
                 if place:
                     found[line.split()[1].replace("\\", "")] = (int(place.group(1)), int(place.group(2)))
