@@ -552,3 +552,136 @@ only ever seen with good memories, and the context macro's march port works
 as well on the inverted clock (21), since the comparator still reads the
 same solid data. An early load of the SPI holding register (3) would reach
 MISO only with byte boundaries some ten clk cycles apart, far above 20 MHz.
+
+Release 1.1
+-----------
+
+Release 1.1 takes CRC_ERRORS out of LOSS. CRC_ERRORS counts as before, but
+LOSS is set by LOST or OVERRUNS alone, so a CRC error never raises irq.
+VERSION reads 0x02 and IDCODE 0x25742001. The 1.0 bench stays as it is, and
+the bench of 1.1 is a patch on it in eco/, which `make eco-source` applies
+before the RTL patch to a copy of both.
+
+The patch changes these expectations of the 1.0 bench:
+
+- VERSION 0x02 wherever a run reads it (resets, spi, interrupted) and
+  IDCODE 0x25742001 in every TAP data scan (resets, bist, interrupted).
+- irq at the end of workload and tmode, and LOSS at each march start of the
+  interrupted run, follow LOST and OVERRUNS only.
+- The coding case of the errors run expects STATUS 0x00 after its CRC
+  errors, in place of LOSS and irq.
+
+It adds these checks at the pins:
+
+- CONTROL is written to 0x05 (IRQ_LOSS set, IRQ_FIFO clear) as soon as the
+  coding case, the full-load case of the workload run and the strong case
+  start. From then until the case has drained, irq must not rise and every
+  STATUS that the host agent polls must have LOSS clear. At the end LOST and
+  OVERRUNS must read 0, CRC_ERRORS at least 2, 7 and 1, LOSS clear and irq
+  low. The coding case carries a bad 3-of-6 code word and a failed CRC, and
+  the full-load case seven cut frames. The workload's false detections all
+  end in NO_SYNC, so none counts in CRC_ERRORS. In the strong run the four
+  frames are each received once and CRC_ERRORS reads 1, so a context that
+  carried none of them failed its CRC. That count is what the case gives on
+  the design, not a rule of the interface.
+- In the errors run, with CONTROL 0x0D under PAUSE, the ninth stub counts
+  in LOST while CRC_ERRORS and OVERRUNS are 0. STATUS must read 0x02, and irq
+  must be high, fall when IRQ_LOSS is cleared and rise when it is set again.
+  At the end of the run a write to LOST must clear LOST and leave OVERRUNS
+  at 2, and STATUS and irq must then behave in the same way on OVERRUNS
+  alone. A write to OVERRUNS must leave NO_SYNC, and STATUS must then read
+  0x00 with irq low. The 1.0 run cleared OVERRUNS first and checked that
+  LOST stayed.
+
+The patch adds 21 us to the 127.0 ms that the runs simulate, and the FIGURE
+lines print the same values as in 1.0.
+
+Failures on the 1.0 RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the patched bench on the 1.0 RTL from a copy outside the repository
+whose design description names the 1.0 RTL and the patched bench, with
+`signoff run signoff/makalu_1p1.toml -D build=COPY --only lock,design,bench
+-j 4`. Seven runs failed, each on its first failed check, and tmode, ppm,
+review and maxlen passed:
+
+===========  ==============================================================
+run          the run stopped with
+===========  ==============================================================
+workload     "full load: irq 1 with IRQ_FIFO clear, where LOST and
+             OVERRUNS stay 0" at 7,052 us
+resets       "first transfer after rst_n read 0x57 0x01"
+bist         "after trst_n: IDCODE 0x15742001, expected 0x25742001"
+spi          "reset value: register 0x01 reads 0x01, expected 0x02"
+errors       "coding: irq 1 with IRQ_FIFO clear, where LOST and OVERRUNS
+             stay 0" at 1,486 us
+strong       "strong: irq 1 with IRQ_FIFO clear, where LOST and OVERRUNS
+             stay 0" at 6,426 us
+interrupted  "first transfers after rst_n in a write burst: register 0x01
+             reads 0x01, expected 0x02"
+===========  ==============================================================
+
+With +max_failures=100 added to every run, the closing checks of the three
+watched cases failed as well, for example "STATUS 0x02 after CRC errors
+alone, expected 0x00", "full load: STATUS 0x02 with CRC_ERRORS 7 alone, LOSS
+set" and "strong: CRC_ERRORS 1 alone, IRQ_LOSS set: irq 1, expected 0". Every
+polled STATUS of those cases failed with "LOSS set where LOST and OVERRUNS
+stay 0". The VERSION reads and IDCODE scans failed too, including the
+register checks at the three march starts of the interrupted run ("in a
+march: ID 0x57 VERSION 0x01 CONTROL 0x07 THRESHOLD 0x20").
+
+The checks on LOST and OVERRUNS alone pass on both releases. So do the
+expectations that follow LOST and OVERRUNS at the end of workload and tmode
+and at the march starts, because CRC_ERRORS is 0 there. Each of them failed
+on a copy of the 1.1 RTL with one change in its register file, run with
++max_failures=100 from our own Verilator build with the sign-off command's
+options:
+
+==========================================  ==============================================
+change in the copy                          first failures
+==========================================  ==============================================
+LOSS without the LOST term                  errors: "LOST alone: STATUS 0x00, expected
+                                            0x02", "LOST alone, IRQ_LOSS set: irq 0,
+                                            expected 1"
+LOSS without the OVERRUNS term              errors: "OVERRUNS alone: STATUS 0x00,
+                                            expected 0x02"; interrupted: "context busy
+                                            at the march start, after the release:
+                                            register 0x04 reads 0x05, expected 0x07"
+irq not masked by IRQ_LOSS                  errors: "LOST alone, IRQ_LOSS clear: irq 1,
+                                            expected 0"
+a write to LOST clears every counter        errors: "after a write to LOST: LOST 0
+                                            OVERRUNS 0, expected 0 and 2"
+a write to OVERRUNS clears every counter    errors: "after a write to OVERRUNS:
+                                            OVERRUNS 0 NO_SYNC 0, expected 0 and 6"
+LOSS also set by NO_SYNC                    tmode: "tmode, queue empty: irq 1, expected
+                                            0"; workload: "workload: irq 1, expected
+                                            0"; interrupted: "in a march: STATUS 0x07,
+                                            expected 0x05"; errors: "STATUS 0x02 with
+                                            LOST and OVERRUNS cleared, CRC_ERRORS 0"
+==========================================  ==============================================
+
+Sign-off figures of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+`make eco-bench THREADS=4` passed all 16 bench items. Its runs took 69 s in
+all (the 1.0 bench on the 1.0 RTL took 74 s in the same way), and the
+sign-off check took 46 s. The check of bench, coverage and mutants, `signoff
+run signoff/makalu_1p1.toml -D build=build/makalu_1p1 --only
+lock,design,bench,coverage,mutants --out build/signoff/bench_1p1_full -j 4`
+at 6e3239f, ended SIGNOFF PARTIAL with every check that it ran passed, in
+26 min:
+
+=====================  =========================  =========================
+figure                 1.0                        1.1
+=====================  =========================  =========================
+mutants, all modules   26 of 30                   26 of 30
+mutants, control       14 of 20                   14 of 20
+lines                  98.0% (1,382 of 1,410)     98.0% (1,382 of 1,410)
+branches               96.4% (543 of 563)         96.4% (543 of 563)
+mutant check time      1,637 s (-j 3)             1,564 s (-j 4)
+=====================  =========================  =========================
+
+The survivors are the same ten as in 1.0 (0, 3, 21, 29, 93, 95, 97, 99, 100
+and 107), so the arguments above still hold. No mutant of the draw lies in
+the LOSS expression, the VERSION constant or IDCODE. Only the copies in the
+table above test that logic.
