@@ -22,11 +22,13 @@ test: check-model queue-bench queue-bench-bad
 bench-ci:
 	$(MAKE) bench THREADS=$(BENCH_THREADS_CI)
 
+# Release 1.1's bench on its patched RTL runs after the flow, beside 1.0's mutants.
 flow-ci:
 	$(MAKE) scan THREADS=$(FLOW_THREADS_CI)
 	$(MAKE) check-scan
 	$(MAKE) check-bad
 	$(MAKE) early
+	$(MAKE) eco-bench THREADS=$(FLOW_THREADS_CI)
 
 # RTL AND BENCH
 bench:

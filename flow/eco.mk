@@ -14,25 +14,33 @@ ECO_SIGNOFF   = signoff/makalu_1p1.toml
 
 # PATCHED COPY
 # The copy's design.json names the patched RTL and bench, and the bench's
-# data where it lies in the project.
+# data where it lies in the project. The copy is written beside the old one
+# and only files whose content changed replace theirs, so that a bench
+# patch leaves the resynthesis alone.
 eco-source: $(ECO_SOURCE)/design.json
 
 $(ECO_SOURCE)/design.json: design.json $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_design.py
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(ECO_SOURCE) > $@.tmp
-	mv $@.tmp $@
+	rm -rf $(ECO_BUILD)/src.new
+	mkdir -p $(ECO_BUILD)/src.new $(ECO_SOURCE)
+	cp -r --parents $(ECO_COPIED) $(ECO_BUILD)/src.new/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_BUILD)/src.new < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(ECO_SOURCE) --root $(ECO_BUILD)/src.new > $(ECO_BUILD)/src.new/design.json
+	cd $(ECO_BUILD)/src.new && find . -type f | while read -r file; do \
+	  cmp -s "$$file" "../src/$$file" || install -D -m 644 "$$file" "../src/$$file" || exit 1; done
+	cd $(ECO_SOURCE) && find . -type f | while read -r file; do \
+	  test -e "../src.new/$$file" || rm "$$file"; done
+	rm -rf $(ECO_BUILD)/src.new
+	touch $@
 
-$(ECO_RTL): $(ECO_SOURCE)/design.json
+# The patched RTL keeps its date unless its content changed.
+$(ECO_RTL): $(ECO_SOURCE)/design.json ;
 
 # RESYNTHESIS
 # The 1.0 synthesis script on the patched RTL.
 eco-synth: $(ECO_BUILD)/1_synth.v
 
 ifneq ($(FLOW_BUILD),$(ECO_BUILD))
-$(ECO_BUILD)/1_synth.v: $(ECO_SOURCE)/design.json flow/makalu/synth.tcl $(FLOW_SETUP)
+$(ECO_BUILD)/1_synth.v: $(ECO_RTL) flow/makalu/synth.tcl $(FLOW_SETUP)
 	@echo "synth 1.1 -> $@"
 	@$(ECO_ENV) yosys -c flow/makalu/synth.tcl > $(ECO_BUILD)/1_synth.log 2>&1 || { tail -20 $(ECO_BUILD)/1_synth.log; exit 1; }
 	@grep '^SYNTH' $(ECO_BUILD)/1_synth.log

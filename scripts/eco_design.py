@@ -9,8 +9,10 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", type=pathlib.Path)
-    parser.add_argument("copy", type=pathlib.Path)
+    parser.add_argument("copy", type=pathlib.Path, help="the copy's folder, as the description names it")
+    parser.add_argument("--root", type=pathlib.Path, help="where the copy lies now, if elsewhere")
     args = parser.parse_args()
+    root = args.root or args.copy
 
     design = json.loads(args.design.read_text())
 
@@ -21,10 +23,9 @@ def main():
         for key in ("files", "inc"):
             moved = []
             for name in group[key]:
-                path = args.copy / name
-                if not path.exists():
-                    sys.exit(f"eco_design: {path} is not in the copy")
-                moved.append(str(path))
+                if not (root / name).exists():
+                    sys.exit(f"eco_design: {name} is not in the copy")
+                moved.append(str(args.copy / name))
             group[key] = moved
 
     json.dump(design, sys.stdout, indent=2)
