@@ -10,7 +10,7 @@ ECO_RTL       = $(addprefix $(ECO_SOURCE)/,$(FLOW_RTL))
 ECO_ENV       = $(FLOW_ENV) BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)"
 ECO_SIGNOFF   = signoff/makalu_1p1.toml
 
-.PHONY: eco-source eco-synth eco-bench eco-1p1 eco-signoff eco-final-checks eco-antenna-strict eco-picture
+.PHONY: eco-source eco-synth eco-bench eco-1p1 eco-signoff eco-final-checks eco-antenna-strict eco-picture eco-patch-bad
 
 # PATCHED COPY
 # The copy's design.json names the patched RTL and bench, and the bench's
@@ -92,6 +92,7 @@ eco-signoff: eco-1p1
 	test "$$(cat build/signoff/verdict_1p1.exit)" = 0
 
 eco-final-checks: $(ECO_BUILD)/8_final.odb
+	$(MAKE) eco-patch-bad
 	$(ECO_MAKE) final-checks THREADS=$(THREADS) SIGNOFF_IR=build/signoff/makalu_1p1/ir \
 	  CHECK_DESIGN=$(ECO_SOURCE)/design.json BIST_IDCODE=0x25742001
 
@@ -103,3 +104,13 @@ eco-antenna-strict: $(ECO_BUILD)/8_final.odb
 eco-picture: $(ECO_BUILD)/8_final.odb
 	klayout -zz -r scripts/eco_picture.py -rd def=$(ECO_BUILD)/8_final.def -rd cells=$(ECO_BUILD)/7_eco_1p1_cells.txt \
 	  -rd before=$(FLOW_BUILD)/8_final.def -rd out=runs/eco-1.1.png
+
+# BAD INPUT
+# With 2,048 patterns a seed, nets that differ only on rare patterns pass for
+# equal and the patch reuses them, which the second seed's simulation of the
+# patched netlist must catch.
+eco-patch-bad: $(ECO_BUILD)/1_synth.v $(FLOW_BUILD)/8_final.v $(FLOW_BUILD)/8_final.odb
+	! python3 scripts/eco_patch.py --patterns 2048 --liberty $(ECO_LIBERTY) --released $(FLOW_BUILD)/8_final.v \
+	  --new $(ECO_BUILD)/1_synth.v --def $(FLOW_BUILD)/8_final.def --skip-load 'u_pad_status_*/c2p' \
+	  --changes $(ECO_BUILD)/bad_changes.txt --report $(ECO_BUILD)/bad_patch.txt > $(ECO_BUILD)/bad_patch.log 2>&1
+	grep -q 'loads still differ after the patch' $(ECO_BUILD)/bad_patch.log

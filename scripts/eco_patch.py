@@ -6,7 +6,7 @@ import hashlib
 import re
 import sys
 
-PATTERNS = 2048
+PATTERNS = 16384
 MASK = (1 << PATTERNS) - 1
 
 
@@ -224,12 +224,15 @@ GROUP = PATTERNS // 8
 DRAWS = (1, 1, 2, 2, 4, 4, 6, 6)
 
 
+SALT = ["match"]
+
+
 def source_value(key):
     value = 0
     for group, draws in enumerate(DRAWS):
         bits = (1 << GROUP) - 1
         for draw in range(draws):
-            digest = hashlib.shake_256(f"{key} {group} {draw}".encode()).digest(GROUP // 8)
+            digest = hashlib.shake_256(f"{SALT[0]} {key} {group} {draw}".encode()).digest(GROUP // 8)
             bits &= int.from_bytes(digest, "little")
         if group in (3, 5, 7):
             bits ^= (1 << GROUP) - 1
@@ -303,41 +306,12 @@ def read_places(path):
     return places
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--liberty", required=True)
-    parser.add_argument("--released", required=True)
-    parser.add_argument("--new", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--hold", action="append", default=[], help="PORT=0|1 held in both netlists")
-    parser.add_argument("--skip-port", action="append", default=[], help="output ports rewired after synthesis")
-    parser.add_argument("--skip-load", action="append", default=[], help="INSTANCE/PIN rewired after synthesis")
-    parser.add_argument("--prefix", default="eco1p1")
-    parser.add_argument("--changes", required=True)
-    parser.add_argument("--report", required=True)
-    args = parser.parse_args()
+def changed_loads(released, new, old_values, new_values, cells, args):
+    """Inputs of registers, clock gates, macros and pads whose function differs.
 
-    cells = read_liberty(args.liberty)
-    # Pads and macros: outputs by name, the rest are loads
-    for cell, pins in (("sg13g2_IOPadIn", ("p2c",)), ("sg13g2_IOPadOut16mA", ()), ("sg13g2_IOPadOut4mA", ()),
-                       ("sg13g2_IOPadInOut16mA", ("p2c",)), ("sg13g2_IOPadInOut4mA", ("p2c",))):
-        OTHER_OUTPUTS[cell] = pins
-    for cell in ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"):
-        OTHER_OUTPUTS[cell] = ("A_DOUT",)
-    OTHER_OUTPUTS["RM_IHPSG13_2P_512x32_c2_bm_bist"] = ("A_DOUT", "B_DOUT")
-
-    released = Netlist(args.released, cells)
-    new = Netlist(args.new, cells)
-    held = {}
-    for item in args.hold:
-        port, value = item.split("=")
-        held[port] = MASK if value == "1" else 0
-    old_values = evaluate(released, held)
-    new_values = evaluate(new, held)
-
-    # CHANGED LOADS
-    # Registers, clock gates, macros and pads keep their names, so each of
-    # their inputs is compared with its namesake; clock pins are not.
+    Those cells keep their names, so each of their inputs is compared with
+    its namesake; clock pins are not.
+    """
     changed = []
     compared = 0
     for name, (cell, pins) in new.instances.items():
@@ -366,6 +340,47 @@ def main():
         compared += 1
         if new_values[new.net(port)] != old_values[released.net(port)]:
             sys.exit(f"eco_patch: output {port} changed, which no register explains")
+    return changed, compared
+
+
+def main():
+    global PATTERNS, MASK, GROUP
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--released", required=True)
+    parser.add_argument("--new", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--hold", action="append", default=[], help="PORT=0|1 held in both netlists")
+    parser.add_argument("--skip-port", action="append", default=[], help="output ports rewired after synthesis")
+    parser.add_argument("--skip-load", action="append", default=[], help="INSTANCE/PIN rewired after synthesis")
+    parser.add_argument("--prefix", default="eco1p1")
+    parser.add_argument("--patterns", type=int, default=PATTERNS, help="patterns a seed, a multiple of 512")
+    parser.add_argument("--changes", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+    PATTERNS = args.patterns
+    MASK = (1 << PATTERNS) - 1
+    GROUP = PATTERNS // 8
+
+    cells = read_liberty(args.liberty)
+    # Pads and macros: outputs by name, the rest are loads
+    for cell, pins in (("sg13g2_IOPadIn", ("p2c",)), ("sg13g2_IOPadOut16mA", ()), ("sg13g2_IOPadOut4mA", ()),
+                       ("sg13g2_IOPadInOut16mA", ("p2c",)), ("sg13g2_IOPadInOut4mA", ("p2c",))):
+        OTHER_OUTPUTS[cell] = pins
+    for cell in ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"):
+        OTHER_OUTPUTS[cell] = ("A_DOUT",)
+    OTHER_OUTPUTS["RM_IHPSG13_2P_512x32_c2_bm_bist"] = ("A_DOUT", "B_DOUT")
+
+    released = Netlist(args.released, cells)
+    new = Netlist(args.new, cells)
+    held = {}
+    for item in args.hold:
+        port, value = item.split("=")
+        held[port] = MASK if value == "1" else 0
+    old_values = evaluate(released, held)
+    new_values = evaluate(new, held)
+
+    changed, compared = changed_loads(released, new, old_values, new_values, cells, args)
 
     # REUSE
     # A net of the new cone whose signature an existing net has is taken from
@@ -453,6 +468,15 @@ def main():
             removed.append((name, released.instances[name][0]))
             del released.instances[name]
         released.index()
+
+    # CHECK
+    # The patched netlist is simulated again on patterns of another seed, and
+    # every compared load must then match the resynthesized netlist.
+    SALT[0] = "check"
+    still, _ = changed_loads(released, new, evaluate(released, held), evaluate(new, held), cells, args)
+    if still:
+        sys.exit(f"eco_patch: {len(still)} loads still differ after the patch: "
+                 + ", ".join(f"{name}/{pin}" for name, pin in still[:10]))
 
     # CONE SIZES
     # Whole cones of the changed inputs bound the patch: at most the new

@@ -27,14 +27,13 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # The gates that the rewired register inputs left driving nothing, which the
 # ECO removes; the run record of release 1.1 lists each with its cell.
 except = [
-  "_50389_", "_50390_", "_50391_", "_50392_", "_50393_", "_50394_", "_50395_",
-  "_50396_", "_50397_", "_50399_", "_50400_", "_50401_", "_50402_", "_50403_",
-  "_50404_", "_50405_", "_50406_", "_50407_", "_50408_", "_50409_", "_50411_",
-  "_50415_", "_50416_", "_50417_", "_50418_", "_50419_", "_50420_", "_50421_",
-  "_50422_", "_50423_", "_50424_", "_50425_", "_50426_", "_50428_", "_50429_",
-  "_50433_", "_50457_", "_50459_", "_50460_", "_50461_", "_50462_", "_50463_",
-  "_50464_", "_50465_", "_50466_", "_50467_", "_50468_", "_53059_", "_53061_",
-  "_53062_", "_53065_", "_53066_", "_53067_", "_59386_", "_59387_", "fanout9274"
+  "_50395_", "_50396_", "_50397_", "_50399_", "_50400_", "_50401_", "_50402_",
+  "_50403_", "_50404_", "_50405_", "_50406_", "_50407_", "_50408_", "_50409_",
+  "_50411_", "_50415_", "_50416_", "_50417_", "_50418_", "_50419_", "_50420_",
+  "_50421_", "_50428_", "_50429_", "_50433_", "_50457_", "_50459_", "_50460_",
+  "_50461_", "_50462_", "_50463_", "_50464_", "_50465_", "_50466_", "_50467_",
+  "_50468_", "_53059_", "_53061_", "_53062_", "_53065_", "_53066_", "_53067_",
+  "_59386_", "_59387_", "fanout9274"
 ]
 reason = "the gates of release 1.0's read mux, LOSS, interrupt and IDCODE cones that the five rewired register inputs left driving nothing are removed"
 
