@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported only faults they could show. A second reading of the plan, later,
-added R13 to R15, and our own model and bench runs found R16 to R19. Every
+added R13 to R15, and our own model and bench runs found R16 to R19. R20
+came after release 1.0 and is fixed in release 1.1 by an ECO. Every
 finding below changed the plan. The last column
 names the test or run that shows the fix; a finding marked open still
 needs that run.
@@ -199,4 +200,19 @@ needs that run.
        16, 4 and 10 with offsets 3, -1 and -3.
        The model test checks bin and offset within 1 kHz of each carrier.
        Murphi run claim_retag.
-
+   * - R20
+     - medium
+     - The receiver listens to noise between frames, and a false detection
+       that finds a false sync word fails its CRC and counts in CRC_ERRORS.
+       LOSS included CRC_ERRORS and IRQ_LOSS is set at reset, so irq rose at
+       the rate of false detections until the host cleared the counter, and
+       the host could not tell a lost frame from noise. The strong run, whose
+       four frames all reach the queue, ends with CRC_ERRORS at 1.
+     - Release 1.1: LOSS is LOST or OVERRUNS not zero; CRC_ERRORS counts
+       and reads as before. VERSION reads 0x02 and IDCODE 0x25742001. Made
+       as an ECO on release 1.0's final database.
+     - The release 1.1 bench (test plan, Release 1.1): irq low and LOSS
+       clear through the coding, full-load and strong cases with IRQ_FIFO
+       clear, and LOST alone and OVERRUNS alone each raising both. Run
+       eco-1.1 (equivalence of the patched database with the resynthesized
+       RTL).

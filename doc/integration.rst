@@ -279,6 +279,23 @@ BIST procedure). A march test takes 5,125 clk cycles (44.6 us) and the
 receiver loses its data for the time of the test and the 320 us refill after
 the rst_n that ends it.
 
+Release 1.1
+-----------
+
+Release 1.1 differs from release 1.0 in three things that firmware and the
+tester can see: LOSS no longer includes CRC_ERRORS, so irq with IRQ_LOSS set
+rises only on LOST or OVERRUNS; VERSION reads 0x02; and IDCODE reads
+0x25742001 (interface note, Registers and JTAG). Pins, pads, die, outline,
+timing at the pins, scan chains and the BIST procedure are those of release
+1.0, and firmware can tell the releases apart by VERSION.
+
+The change is an ECO on release 1.0's final database: the changed logic
+cones are placed in free sites, no released cell moves, and only the
+touched nets are routed again. ``make eco-1p1`` writes release 1.1's final
+database, GDS and views into build/makalu_1p1/ and build/makalu_1p1/views/,
+with the same files as release 1.0's views below. Release 1.0 is still
+built by ``make finish views`` into build/makalu/.
+
 Process monitor keep-out
 ------------------------
 

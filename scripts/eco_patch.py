@@ -354,6 +354,7 @@ def main():
     parser.add_argument("--skip-port", action="append", default=[], help="output ports rewired after synthesis")
     parser.add_argument("--skip-load", action="append", default=[], help="INSTANCE/PIN rewired after synthesis")
     parser.add_argument("--prefix", default="eco1p1")
+    parser.add_argument("--max-fanout", type=int, default=8, help="loads a reused net may reach")
     parser.add_argument("--patterns", type=int, default=PATTERNS, help="patterns a seed, a multiple of 512")
     parser.add_argument("--changes", required=True)
     parser.add_argument("--report", required=True)
@@ -382,6 +383,28 @@ def main():
 
     changed, compared = changed_loads(released, new, old_values, new_values, cells, args)
 
+    # FREED LOADS
+    # The gates that only the changed loads use go unless the patch reuses
+    # them, so their inputs do not count against a net's fanout.
+    freed = set()
+    cut = {(name, pin) for name, pin in changed}
+    while True:
+        more = set()
+        for name, (cell, pins) in released.instances.items():
+            if name in freed or released.kind(name) != "logic":
+                continue
+            outputs = [bit for pin, bit in pins.items() if released.direction(cell, pin) == "output"]
+            if outputs and all(released.net(bit) not in released.ports and all(
+                    load in cut or load[0] in freed for load in released.loads.get(released.net(bit), []))
+                    for bit in outputs):
+                more.add(name)
+        if not more:
+            break
+        freed |= more
+
+    def load_count(net):
+        return sum(1 for load in released.loads.get(net, []) if load[0] not in freed)
+
     # REUSE
     # A net of the new cone whose signature an existing net has is taken from
     # the released netlist, from the driver nearest the changed load.
@@ -400,6 +423,45 @@ def main():
         (x1, y1), (x2, y2) = places[driver[0]], places[target]
         return abs(x1 - x2) + abs(y1 - y2)
 
+    # A reused net takes one more load each time, up to the fanout limit.
+    extra_loads = {}
+
+    def take(candidates, target):
+        room = [net for net in candidates
+                if load_count(net) + extra_loads.get(net, 0) < args.max_fanout]
+        if not room:
+            return None
+        net = min(room, key=lambda candidate: (distance(candidate, target), candidate))
+        extra_loads[net] = extra_loads.get(net, 0) + 1
+        return net
+
+    # A register output whose every copy is at the fanout limit gets a buffer,
+    # which takes the nearest of the copy's loads with it.
+    moved_loads = []
+
+    def split(value, target):
+        full = min(by_value[value], key=lambda candidate: (distance(candidate, target), candidate))
+        loads = [load for load in released.loads.get(full, [])
+                 if load[0] not in freed and load not in [(name, pin) for name, pin, _ in moved_loads]]
+        if not loads:
+            sys.exit(f"eco_patch: {full} has no load to move")
+        def load_distance(load):
+            if load[0] not in places or target not in places:
+                return 1 << 62
+            (x1, y1), (x2, y2) = places[load[0]], places[target]
+            return abs(x1 - x2) + abs(y1 - y2)
+        moved = min(loads, key=lambda load: (load_distance(load), load))
+        counter[0] += 1
+        instance = f"{args.prefix}_cell_{counter[0]}"
+        output = f"{args.prefix}_net_{counter[0]}"
+        added[instance] = "sg13g2_buf_1"
+        connections.append((instance, "X", output))
+        connections.append((instance, "A", full))
+        moved_loads.append((moved[0], moved[1], output))
+        by_value[value].append(output)
+        extra_loads[output] = 2
+        return output
+
     added = {}
     new_nets = {}
     connections = []
@@ -409,22 +471,29 @@ def main():
         """The released net that carries the new net's function, made if need be."""
         net = new.net(net)
         value = new_values[net]
-        if value in by_value:
-            return min(by_value[value], key=lambda candidate: (distance(candidate, target), candidate))
         if net in new_nets:
             return new_nets[net]
+        if value in by_value:
+            reused = take(by_value[value], target)
+            if reused:
+                return reused
         # An existing net of the opposite sense costs one inverter.
         inverse = value ^ MASK
-        if inverse in by_value and net in new.driver and new.kind(new.driver[net][0]) == "logic":
+        logic = net in new.driver and new.kind(new.driver[net][0]) == "logic"
+        source = take(by_value.get(inverse, []), target) if logic else None
+        if source:
             counter[0] += 1
             instance = f"{args.prefix}_cell_{counter[0]}"
             output = f"{args.prefix}_net_{counter[0]}"
             new_nets[net] = output
             added[instance] = "sg13g2_inv_1"
-            source = min(by_value[inverse], key=lambda candidate: (distance(candidate, target), candidate))
             connections.append((instance, "Y", output))
             connections.append((instance, "A", source))
             return output
+        if not logic:
+            if value not in by_value:
+                sys.exit(f"eco_patch: no released net carries {net}")
+            return split(value, target)
         name, pin = new.driver[net]
         cell, pins = new.instances[name]
         counter[0] += 1
@@ -448,6 +517,8 @@ def main():
     # in turn do their own drivers.
     for name, pin, old_net, root in rewired:
         released.instances[name][1][pin] = root
+    for name, pin, net in moved_loads:
+        released.instances[name][1][pin] = net
     for instance, cell in added.items():
         released.instances[instance] = [cell, {}]
     for instance, pin, net in connections:
@@ -468,6 +539,12 @@ def main():
             removed.append((name, released.instances[name][0]))
             del released.instances[name]
         released.index()
+
+    # FANOUT
+    for instance, pin, net in connections + [(name, pin, net) for name, pin, net in moved_loads]:
+        count = len(released.loads.get(released.net(net), []))
+        if count > args.max_fanout and not net.startswith("1'b"):
+            sys.exit(f"eco_patch: {net} has {count} loads after the patch")
 
     # CHECK
     # The patched netlist is simulated again on patterns of another seed, and
@@ -506,12 +583,16 @@ def main():
             file.write(f"connect {instance} {pin} {net}\n")
         for name, pin, old_net, root in rewired:
             file.write(f"rewire {name} {pin} {root}\n")
+        for name, pin, net in moved_loads:
+            file.write(f"rewire {name} {pin} {net}\n")
         for name, cell in removed:
             file.write(f"remove {name} {cell}\n")
     with open(args.report, "w") as file:
         file.write(f"compared {compared} loads, changed {len(changed)}\n")
         for name, pin, old_net, root in rewired:
             file.write(f"changed {name}/{pin} from {old_net} to {root}\n")
+        for name, pin, net in moved_loads:
+            file.write(f"moved load {name}/{pin} to the new buffer on {net}\n")
         file.write(f"added {len(added)} removed {len(removed)}\n")
         file.write(f"cones: {len(new_cone)} gates resynthesized, {len(old_cone)} gates released\n")
         for instance, cell in added.items():
