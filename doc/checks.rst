@@ -56,7 +56,8 @@ Six runs are made, two at a time:
 
 Pass rule:
 
-- IDCODE reads 0x15742001 and both instruction scans capture 0001.
+- IDCODE reads the release's value (0x15742001 for 1.0, 0x25742001 for
+  1.1, given by ``--idcode``) and both instruction scans capture 0001.
 - status, irq and spi_miso are 0 at the status read.
 - Clean and trst_n runs: done set, running clear, no fail flag, every
   address field 0 and 5,125 cycles, below the limit of 50,000.
@@ -150,6 +151,19 @@ of 0 would prove nothing.
 Bad inputs: the routed database with ``--limit 0.5``, which fails on its
 measured share, and the stitched database from before clock tree synthesis,
 which fails as having no clock tree.
+
+Release 1.1
+-----------
+
+``make eco-final-checks`` runs the same checks on release 1.1's final
+netlist and database in build/makalu_1p1/, with its IDCODE, the patched
+RTL's design description for the four-state run, and the current files of
+its own sign-off run. Before them, ``make eco-patch-bad`` runs the ECO's
+patch script (scripts/eco_patch.py) on 2,048 patterns a seed, where it
+reuses nets that differ on rare patterns, and passes only if the script's
+second-seed simulation of the patched netlist stops it with "loads still
+differ after the patch". The patch is proved by the sign-off command's
+equivalence check, not by that simulation.
 
 Results
 -------
