@@ -49,7 +49,9 @@ def icarus_copies(files, originals, work):
     """Each file with a construct that Icarus cannot read, replaced by a rewritten copy."""
     result = []
     for path, original in zip(files, originals):
-        rewrites = ICARUS_REWRITES.get(original)
+        # A patched copy keeps the project's paths below its own folder.
+        rewrites = next((value for key, value in ICARUS_REWRITES.items()
+                         if original == key or original.endswith("/" + key)), None)
         if rewrites:
             with open(path) as text:
                 source = text.read()
