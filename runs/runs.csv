@@ -22,3 +22,4 @@ clean-7a0c6f0,2026-12-23,7a0c6f0,signoff,0.082,0.000,0.050,0,0,787368,46760,clos
 clean-4463354,2026-12-23,4463354,signoff,0.016,0.000,0.051,0,0,784302,46732,closing run: make signoff from a clean clone of e2f2bfa (new clock tree) moved to 4463354 during routing (bench and pending only); SIGNOFF FAIL only on the record check (16 excepted endpoints that are antenna-diode pins); control mutants 14 of 20 met; open routing (tool row); 29 checks passed
 clean-4463354-rerun,2026-12-23,3f0cd26,signoff,0.016,0.000,0.051,0,0,784302,46732,the sign-off command run again on the build of clean-4463354 after runs/signoff.csv was recorded from it: SIGNOFF OPEN with 30 checks passed; open only routing (tool row)
 clean-b4201a8,2026-12-23,b4201a8,signoff,0.016,0.000,0.051,0,0,784302,46732,closing run: make signoff THREADS=8 from a clean clone of d6f7939 moved to b4201a8 during fill (bench and documents only); SIGNOFF OPEN with 30 checks passed and open only routing (tool row); every database from routing to the final one byte-identical to clean-4463354's; make signoff exit 0
+eco-1.1,2026-12-24,da26ac5,signoff,0.017,0.000,0.047,0,0,784318,46748,release 1.1: make eco-1p1 THREADS=8 on a clean clone whose release 1.0 build (make finish views at 6a62882) is byte-identical to clean-b4201a8's; then make signoff at da26ac5; makalu_1p1 SIGNOFF OPEN with 31 checks passed and open only routing (tool row); 49 gates added and 45 removed; 1.0 in the same run SIGNOFF OPEN with 30 passed

@@ -14,7 +14,11 @@ The picture is the final database of the closing run (`make picture`): ring
 banks on the west, history south, context north, queue banks east, and the
 keep-out for the process monitor in the northeast corner of the core.
 
-**The chip is not signed off: no run has ended SIGNOFF PASS.** The closing
+**The chip is not signed off: no run has ended SIGNOFF PASS.** Release 1.1,
+an ECO on release 1.0's final database that takes CRC_ERRORS out of LOSS,
+ended SIGNOFF OPEN with only the same routing 'tool:' row open, in run
+eco-1.1 (section Release 1.1 below). The figures of this section and of the
+table are release 1.0's. The closing
 run is `make signoff THREADS=8` from a clean clone of commit d6f7939, moved
 to commit b4201a8 during its fill stage (runs/runs.csv row clean-b4201a8,
 record in runs/closing.rst), on 2026-12-23 from 12:21; its sign-off command
@@ -31,9 +35,9 @@ written again from this run's build (`signoff run --only
 bench,size,placement,routing,power,slack,constrained,exceptions
 --record`), and came out the same file. Every database from
 routing to the final one is byte-identical to that of the previous closing
-run, clean-4463354, whose flow files are the same. Later commits change
-only this file, doc/integration.rst, doc/testplan.rst and runs/, which
-neither the flow nor the bench reads.
+run, clean-4463354, whose flow files are the same. Release 1.1's commits leave release 1.0's
+RTL, constraints and flow stages unchanged, and run eco-1.1 rebuilt
+release 1.0's databases to the byte.
 
 Open:
 
@@ -122,7 +126,11 @@ Closed:
   compares with the one rebuilt from the final database.
 - Integration: doc/integration.rst and `make views`.
 
-Open: the routing tool row (above).
+- Release 1.1: the ECO of the LOSS change (eco/, flow/makalu/eco_1p1.tcl,
+  scripts/eco_patch.py, signoff/makalu_1p1.toml), signed off to SIGNOFF
+  OPEN with only the routing tool row open (section Release 1.1).
+
+Open: the routing tool row (above), for both releases.
 
 Weaknesses found and not fixed, outside the pending list:
 
@@ -177,6 +185,54 @@ hand-off views and documents listed here are made the same way from it.
   makalu:mutants:control (13 of 20, each survivor's reason in
   doc/testplan.rst).
 
+## Release 1.1
+
+Release 1.1 takes CRC_ERRORS out of LOSS, so that irq no longer rises on
+false detections, and reads VERSION 0x02 and IDCODE 0x25742001 (design
+review R20; interface note, Registers). It is made as an ECO on release
+1.0's final database: the RTL and bench changes are patches in eco/ that
+make applies to a copy, the copy is resynthesized, and
+flow/makalu/eco_1p1.tcl brings the changed registers' cones into the
+routed database (runs/eco-1.1.rst, with a picture of the ECO's cells).
+Release 1.0's RTL, constraints and flow are unchanged, and its databases
+are rebuilt to the byte. `make finish views` builds release 1.0 into
+build/makalu/, and `make eco-1p1` builds release 1.1 from it into
+build/makalu_1p1/.
+
+- Run: eco-1.1 (runs/eco-1.1.rst, runs/runs.csv). A clean clone built
+  release 1.0 with `make finish views THREADS=8` at commit 6a62882 (its
+  databases byte-identical to clean-b4201a8's), then release 1.1 with `make
+  eco-1p1 THREADS=8` at commit d10bc16, and then ran `make signoff
+  THREADS=8` at commit da26ac5, which found both releases built and ran
+  both sign-off configurations side by side.
+- Verdict of signoff/makalu_1p1.toml: **SIGNOFF OPEN, 31 checks passed,
+  open only routing**, the same 'tool:' row as release 1.0
+  (makalu_1p1:routing:top_layer in signoff/pending). frozen passed (ports,
+  pins, pin order, outline, clock tree, placement), and equiv proved the
+  patched database equal to the resynthesized RTL. Release 1.0's
+  configuration in the same run: SIGNOFF OPEN, 30 passed, open only
+  routing.
+- Figures: setup +0.017 ns, hold +0.047 ns, 51.96 mW, IR 0.73%, mutants 26
+  of 30 and control 14 of 20, coverage 98.0% of lines and 96.4% of branches
+  (on the patched RTL), record 21 of 21. ECO goals: 49 cells added (at most
+  63), 45 removed (at most 75), none resized or moved, 265 nets rerouted (at
+  most 400).
+- Our own final checks on release 1.1: the BIST through the TAP (IDCODE
+  0x25742001) and the patch script's bad input passed in the run. The
+  four-state reset run of the patched RTL did not compile there (the Icarus
+  rewrites missed the copy's paths), was fixed in commit 0ddba25, and the
+  final checks were run again on the same build; see runs/eco-1.1.rst.
+- runs/signoff.csv holds release 1.1's 19 figures (rows makalu_1p1),
+  recorded from the clone's build.
+- Open for release 1.1: the routing tool row; the stricter antenna run
+  still has two queue1 inputs over 220 (243.4 and 237.2; the diodes brought
+  seven of the eleven pins under 200 and left four unchanged); `signoff run
+  --release` was not run on the build.
+- CI also runs release 1.1's bench (`make eco-bench`, about 2 minutes, after
+  the flow checks and beside release 1.0's mutants): `.ci/run` on a clean
+  clone of d10bc16 with an empty HOME passed in 1,151 s, with two sign-off
+  runs and the stricter antenna run beside it.
+
 ## Use
 
 The project needs Yosys (with read_slang), OpenROAD, Verilator, Icarus
@@ -188,10 +244,14 @@ Murphi models outside CI.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: model self tests, the frame-queue unit bench and its run on a bad copy, the sign-off bench, the flow through placement and scan, our floorplan and scan check and its runs on bad input, and `signoff run --early` on the stitched database |
+| `make test` | the CI test: model self tests, the frame-queue unit bench and its run on a bad copy, the sign-off bench, the flow through placement and scan, our floorplan and scan check and its runs on bad input, `signoff run --early` on the stitched database, and release 1.1's bench on its patched RTL (`make eco-bench`) |
 | `make synth floorplan pdn place scan` | the flow stage by stage into build/makalu/ |
 | `make cts route eco finish` | clock trees, routing, two rounds of post-route repair on extracted wires, GDS with seal ring and fill |
-| `make signoff` | every stage from a clean checkout, the views, then the sign-off command and our own final checks |
+| `make signoff` | every stage of both releases from a clean checkout, the views, then the sign-off command and our own final checks on each (release 1.0's beside release 1.1's ECO) |
+| `make finish views` | release 1.0: final database, GDS and views in build/makalu/ |
+| `make eco-1p1` | release 1.1: the patched RTL copy, its resynthesis, the ECO on release 1.0's final database, GDS and views in build/makalu_1p1/ |
+| `make eco-signoff`, `make eco-final-checks` | release 1.1's sign-off command (signoff/makalu_1p1.toml) and our own checks on its final netlist and database |
+| `make eco-antenna-strict`, `make eco-picture` | the stricter antenna run on release 1.1's GDS, and the picture of the ECO's cells |
 | `make views` | hand-off views into build/makalu/views/: GDS, LEF, Liberty at slow, typical and fast, netlist with and without supply pins, SPEF a corner, SDC a mode, pad list (doc/integration.rst) |
 | `make clock-report` | clock insertion, skew, lockup-latch and clock-meeting hold, and the worst paths, one session a mode and corner |
 | `make test-pins` | the pad tables of doc/test.rst from the final database |
