@@ -122,12 +122,16 @@ signoff-1p0:
 $(FLOW_BUILD)/8_final.v: $(FLOW_BUILD)/8_final.odb flow/makalu/netlist.tcl
 	$(FLOW_ENV) openroad -no_init -exit flow/makalu/netlist.tcl
 
+# make passes no -o to a sub-make, so a build whose final database is taken
+# as built (release 1.1's) names it again in HOLD_BUILT.
+HOLD_BUILT ?=
+
 final-checks: $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/8_final.v $(FLOW_BUILD)/scan_chains_final.txt
 	openroad -no_init -exit -python scripts/check_floorplan.py $(FLOW_BUILD)/8_final.odb --stage scan
 	python3 scripts/scan_shift.py $(FLOW_BUILD)/8_final.v $(FLOW_BUILD)/scan_chains_final.txt
-	$(MAKE) clock-report THREADS=$(THREADS)
-	$(MAKE) checks CHECK_NETLIST=$(FLOW_BUILD)/8_final.v
-	$(MAKE) check-keepout-bad
+	$(MAKE) $(HOLD_BUILT) clock-report THREADS=$(THREADS)
+	$(MAKE) $(HOLD_BUILT) checks CHECK_NETLIST=$(FLOW_BUILD)/8_final.v
+	$(MAKE) $(HOLD_BUILT) check-keepout-bad
 
 # MURPHI MODELS, outside CI
 model:

@@ -78,7 +78,8 @@ endif
 
 # STREAM, VIEWS AND NETLIST
 # Release 1.0's rules, run on the ECO's folder with its final database taken as built.
-ECO_MAKE = $(MAKE) FLOW_BUILD=$(ECO_BUILD) VIEWS_DIR=$(ECO_BUILD)/views -o $(ECO_BUILD)/8_final.odb
+ECO_MAKE = $(MAKE) FLOW_BUILD=$(ECO_BUILD) VIEWS_DIR=$(ECO_BUILD)/views -o $(ECO_BUILD)/8_final.odb \
+	  HOLD_BUILT="-o $(ECO_BUILD)/8_final.odb"
 
 eco-1p1: $(ECO_BUILD)/8_final.odb
 	$(ECO_MAKE) $(ECO_BUILD)/8_final.gds views $(ECO_BUILD)/8_final.v THREADS=$(THREADS)

@@ -179,12 +179,28 @@ rerouted nets are more than the 169 that the ECO stripped, since the router
 also moves neighbours. Equivalence proved every register's next state and
 every macro input equal to the resynthesized netlist (6 of 6 items).
 
-Our own final checks ran on release 1.1's final netlist and database:
-``make eco-patch-bad`` failed as it must, the BIST through the TAP read
-IDCODE 0x25742001 with 6 of 6 runs as expected, and the scan shift, the
-four-state reset run, current density, hold buffers and the clock report
-ran as for release 1.0. The clock report differs from release 1.0's by at
-most 1 ps (clk skew 0.244 ns slow, 0.152 ns fast).
+Our own final checks ran on release 1.1's final netlist and database, in
+``make eco-final-checks`` after ``make signoff``: the floorplan check (10 of
+10), scan shift through all 8 chains, the clock report, the BIST through
+the TAP reading IDCODE 0x25742001 (6 of 6 runs as expected), the four-state
+reset run on the patched RTL and on the final netlist (0 of 28 unknown),
+current density (nothing above 70% on VDD or VSS) and hold buffers (658
+cells, 1.37%) passed, and ``make eco-patch-bad`` failed as it must. The
+clock report differs from release 1.0's by at most 1 ps (clk skew 0.244 ns
+slow, 0.152 ns fast).
+
+Two faults of our own make rules showed up on the way:
+
+- In ``make signoff`` the four-state RTL run of release 1.1 did not compile,
+  since the Icarus rewrites were keyed by release 1.0's paths. The key is
+  now matched below the copy's folder (commit 0ddba25).
+- In ``make eco-final-checks`` the last step, the floorplan check on a
+  planted keep-out wire, ran in a sub-make that no longer had make's -o
+  for the ECO's final database, so make began to build release 1.0's flow
+  into the ECO's folder. It was stopped at placement, and the planted-wire
+  run was not made for release 1.1. final-checks now passes HOLD_BUILT to
+  its sub-makes. The stop left the ECO folder's 1_synth.v overwritten,
+  after sign-off had used it, so that build is not kept as is.
 
 Not done: ``signoff run --release`` on this build was not run, so its
 release bars are not recorded; with the routing row open it cannot pass.

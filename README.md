@@ -217,11 +217,20 @@ build/makalu_1p1/.
   (on the patched RTL), record 21 of 21. ECO goals: 49 cells added (at most
   63), 45 removed (at most 75), none resized or moved, 265 nets rerouted (at
   most 400).
-- Our own final checks on release 1.1: the BIST through the TAP (IDCODE
-  0x25742001) and the patch script's bad input passed in the run. The
-  four-state reset run of the patched RTL did not compile there (the Icarus
-  rewrites missed the copy's paths), was fixed in commit 0ddba25, and the
-  final checks were run again on the same build; see runs/eco-1.1.rst.
+- Our own final checks on release 1.1, on the clone's build: the floorplan
+  check (10 of 10), scan shift through all 8 chains, the clock report
+  (within 1 ps of release 1.0's), BIST through the TAP with IDCODE
+  0x25742001 (6 of 6 runs), the four-state reset run on the patched RTL and
+  the final netlist (0 of 28 unknown), current density and hold buffers
+  (1.37%) passed, and so did the patch script's bad input. The four-state
+  RTL run first failed to compile in `make signoff` (the Icarus rewrites
+  missed the copy's paths; fixed in 0ddba25) and the checks were run again
+  with `make eco-final-checks`. That second run then reached the planted
+  keep-out wire with a sub-make that had lost make's -o and began to rebuild
+  release 1.0's flow into the ECO's folder; it was stopped, the planted-wire
+  run was not made for release 1.1, and the make rule was fixed
+  (HOLD_BUILT). The stop overwrote the ECO folder's 1_synth.v, after
+  sign-off had used it.
 - runs/signoff.csv holds release 1.1's 19 figures (rows makalu_1p1),
   recorded from the clone's build.
 - Open for release 1.1: the routing tool row; the stricter antenna run
