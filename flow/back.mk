@@ -134,3 +134,17 @@ antenna-strict: $(FLOW_BUILD)/8_final.gds
 	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(FLOW_BUILD)/8_streamed.gds -rd topcell=makalu \
 	  -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb -rd threads=$(THREADS) > $(ANTENNA_OUT)/strict.log 2>&1
 	$(KLAYOUT_PYTHON) scripts/antenna_strict.py $(ANTENNA_OUT)/antenna.lyrdb --log $(ANTENNA_OUT)/strict.log
+
+# PINS BEHIND THE STRICT RUN'S GATES
+# After antenna-strict on release 1.0: traces each gate over 200 to the SRAM
+# pin that its net reaches, and fails unless those pins are release 1.1's
+# diode list in flow/makalu/eco_1p1.tcl, which is this output.
+.PHONY: antenna-pins
+antenna-pins:
+	$(KLAYOUT_PYTHON) scripts/antenna_trace.py $(FLOW_BUILD)/8_streamed.gds makalu $(ANTENNA_OUT)/antenna.lyrdb \
+	  > $(ANTENNA_OUT)/trace.txt
+	openroad -no_init -exit -python scripts/pin_at.py $(FLOW_BUILD)/8_final.odb $(ANTENNA_OUT)/trace.txt \
+	  > $(ANTENNA_OUT)/pins.txt
+	grep '^PIN ' $(ANTENNA_OUT)/pins.txt
+	sed -n '/^set diode_pins {/,/^}/p' flow/makalu/eco_1p1.tcl | grep / | tr -d ' ' > $(ANTENNA_OUT)/pins_listed.txt
+	awk '/^PIN /{print $$2}' $(ANTENNA_OUT)/pins.txt | diff - $(ANTENNA_OUT)/pins_listed.txt

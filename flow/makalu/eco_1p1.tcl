@@ -151,19 +151,23 @@ proc place_at_neighbours {inst_names} {
 }
 
 # MACRO INPUT DIODES
-# The stricter antenna run of release 1.0 left these SRAM inputs over a
-# ratio of 200 (two of them over 220). Each gets a diode at the free site
-# nearest its pin, which the router joins to the net.
+# The stricter antenna run of release 1.0 left gates inside the SRAMs over a
+# ratio of 200 (two pins' gates over 220). Each gate's net was traced in
+# release 1.0's GDS from poly up to Metal2 to the macro pin that it reaches
+# (scripts/antenna_trace.py, then scripts/pin_at.py names the pin; make
+# antenna-pins), since that pin is often not the one nearest the gate. The
+# list is that output, highest ratio first. Each pin gets a diode at the
+# free site nearest it, which the router joins to the net.
 set diode_pins {
-  u_core.u_frame_queue.u_queue1.u_macro/A_CLK
-  u_core.u_frame_queue.u_queue1.u_macro/B_ADDR[6]
-  u_core.u_frame_queue.u_queue1.u_macro/A_ADDR[6]
+  u_core.u_frame_queue.u_queue1.u_macro/A_ADDR[1]
+  u_core.u_frame_queue.u_queue1.u_macro/B_ADDR[8]
+  u_core.u_frame_queue.u_queue1.u_macro/A_ADDR[8]
   u_core.u_frame_queue.u_queue1.u_macro/B_ADDR[5]
-  u_core.u_correlator.u_history.u_macro/A_BIST_ADDR[3]
+  u_core.u_correlator.u_history.u_macro/A_BIST_ADDR[5]
   u_core.u_frame_queue.u_queue0.u_macro/A_BIST_BM[0]
   u_core.u_frame_queue.u_queue0.u_macro/B_BIST_DIN[17]
   u_core.u_capture_ring.u_ring0.u_macro/A_ADDR[6]
-  u_core.u_correlator.u_history.u_macro/A_BIST_ADDR[5]
+  u_core.u_correlator.u_history.u_macro/A_ADDR[4]
   u_core.u_frame_queue.u_queue1.u_macro/A_ADDR[5]
   u_core.u_frame_queue.u_queue0.u_macro/B_BIST_BM[15]
 }
