@@ -96,6 +96,7 @@ eco-final-checks: $(ECO_BUILD)/8_final.odb
 	$(MAKE) eco-patch-bad
 	$(ECO_MAKE) final-checks THREADS=$(THREADS) SIGNOFF_IR=build/signoff/makalu_1p1/ir \
 	  CHECK_DESIGN=$(ECO_SOURCE)/design.json BIST_IDCODE=0x25742001
+	$(MAKE) eco-antenna-strict THREADS=$(THREADS)
 
 # STRICTER ANTENNA RUN OF RELEASE 1.1
 eco-antenna-strict: $(ECO_BUILD)/8_final.odb
