@@ -163,7 +163,19 @@ patch script (scripts/eco_patch.py) on 2,048 patterns a seed, where it
 reuses nets that differ on rare patterns, and passes only if the script's
 second-seed simulation of the patched netlist stops it with "loads still
 differ after the patch". The patch is proved by the sign-off command's
-equivalence check, not by that simulation.
+equivalence check, not by that simulation. After them, ``make
+eco-antenna-strict`` runs the stricter antenna deck (the kit's deck in a
+run-time copy that counts only diodes over 0.16 um2) on release 1.1's GDS,
+and fails when a gate is over a ratio of 220.
+
+``make antenna-pins``, after ``make antenna-strict`` on release 1.0, names
+the SRAM pin behind each gate that the stricter run lists over 200, and
+fails unless those pins are release 1.1's diode list in
+flow/makalu/eco_1p1.tcl. scripts/antenna_trace.py traces each gate's net in
+the GDS from poly up to Metal2 in a window of 500 um and prints the net's
+Metal2 on the macro's pin strip; scripts/pin_at.py names the pin there from
+the final database. The comparison was seen to fail on the first diode list,
+which differs in four pins.
 
 Results
 -------

@@ -296,6 +296,10 @@ database, GDS and views into build/makalu_1p1/ and build/makalu_1p1/views/,
 with the same files as release 1.0's views below. Release 1.0 is still
 built by ``make finish views`` into build/makalu/.
 
+Release 1.1 also carries 11 antenna diodes (sg13g2_antennanp), one on the
+net of each SRAM input whose gates the stricter antenna run of release 1.0
+put over a ratio of 200; its stricter run lists no gate over 200.
+
 Process monitor keep-out
 ------------------------
 
@@ -371,9 +375,10 @@ row of the pending list.
   TopMetal2, as nets above Metal5. This is a fault of the check. Our
   floorplan check finds no routed signal wire above Metal5 on the final
   database.
-- Two SRAM input pins read an antenna ratio over 220 in the stricter run of
-  the kit's antenna deck (``make antenna-strict``), which sign-off does not
-  judge.
+- In release 1.0, two SRAM input pins read an antenna ratio over 220 in the
+  stricter run of the kit's antenna deck (``make antenna-strict``), which
+  sign-off does not judge. Release 1.1's diodes bring every such gate under
+  200 (section Release 1.1).
 
 The header's bin and offset of a frame that the previous frame's last
 detections claimed (design review, R19) are fixed in the RTL: every header

@@ -23,3 +23,6 @@ clean-4463354,2026-12-23,4463354,signoff,0.016,0.000,0.051,0,0,784302,46732,clos
 clean-4463354-rerun,2026-12-23,3f0cd26,signoff,0.016,0.000,0.051,0,0,784302,46732,the sign-off command run again on the build of clean-4463354 after runs/signoff.csv was recorded from it: SIGNOFF OPEN with 30 checks passed; open only routing (tool row)
 clean-b4201a8,2026-12-23,b4201a8,signoff,0.016,0.000,0.051,0,0,784302,46732,closing run: make signoff THREADS=8 from a clean clone of d6f7939 moved to b4201a8 during fill (bench and documents only); SIGNOFF OPEN with 30 checks passed and open only routing (tool row); every database from routing to the final one byte-identical to clean-4463354's; make signoff exit 0
 eco-1.1,2026-12-24,da26ac5,signoff,0.017,0.000,0.047,0,0,784318,46748,release 1.1: make eco-1p1 THREADS=8 on a clean clone whose release 1.0 build (make finish views at 6a62882) is byte-identical to clean-b4201a8's; then make signoff at da26ac5; makalu_1p1 SIGNOFF OPEN with 31 checks passed and open only routing (tool row); 49 gates added and 45 removed; 1.0 in the same run SIGNOFF OPEN with 30 passed
+clean-18bde07,2026-12-24,18bde07,signoff,0.017,0.000,0.047,0,0,784318,46748,make signoff THREADS=8 from a clean clone of 18bde07 in 2 h 17 min: both releases rebuilt; makalu SIGNOFF OPEN with 30 passed and makalu_1p1 SIGNOFF OPEN with 31 passed; both open only routing (tool row); final checks of both passed with the planted keep-out run on the ECO's own database; release 1.1's stricter antenna run with the first diode list 8 gates over 200 and 4 over 220
+clean-c3285cc,2026-12-24,c3285cc,signoff,0.017,0.000,0.048,0,0,784318,46747,release 1.1's run: make signoff THREADS=8 from a clean clone of c3285cc (03:21 to 06:10); release 1.0's databases byte-identical to clean-18bde07's; makalu_1p1 SIGNOFF OPEN with 31 passed and makalu SIGNOFF OPEN with 30 passed; both open only routing (tool row); final checks of both passed; release 1.1's stricter antenna run 0 gates over 200
+release-1.1,2026-12-24,c3285cc,signoff,0.017,0.000,0.048,0,0,784318,46747,signoff run --release on clean-c3285cc's release 1.1 build (04:44 to 06:10): SIGNOFF FAIL with 31 passed; failed only routing (tool row)

@@ -16,9 +16,9 @@ keep-out for the process monitor in the northeast corner of the core.
 
 **The chip is not signed off: no run has ended SIGNOFF PASS.** Release 1.1,
 an ECO on release 1.0's final database that takes CRC_ERRORS out of LOSS,
-ended SIGNOFF OPEN with only the same routing 'tool:' row open, in run
-eco-1.1 (section Release 1.1 below). The figures of this section and of the
-table are release 1.0's. The closing
+ended SIGNOFF OPEN with only the same routing 'tool:' row open in run clean-c3285cc, a whole `make signoff` of both releases
+from a clean clone of its release commit (section Release 1.1 below). The
+figures of this section and of the table are release 1.0's. The closing
 run is `make signoff THREADS=8` from a clean clone of commit d6f7939, moved
 to commit b4201a8 during its fill stage (runs/runs.csv row clean-b4201a8,
 record in runs/closing.rst), on 2026-12-23 from 12:21; its sign-off command
@@ -128,7 +128,8 @@ Closed:
 
 - Release 1.1: the ECO of the LOSS change (eco/, flow/makalu/eco_1p1.tcl,
   scripts/eco_patch.py, signoff/makalu_1p1.toml), signed off to SIGNOFF
-  OPEN with only the routing tool row open (section Release 1.1).
+  OPEN with only the routing tool row open, and its GDS clean in the
+  stricter antenna run (section Release 1.1).
 
 Open: the routing tool row (above), for both releases.
 
@@ -138,13 +139,13 @@ Weaknesses found and not fixed, outside the pending list:
   0.02 ns (the first ECO round started from -0.143 ns), on the same
   demodulator path as before (runs/cts-skew.rst). Hold sits at its repair
   margin (+0.051 ns at fast).
-- Two SRAM input pins read an antenna ratio over 220 in `make
-  antenna-strict`, the kit's antenna deck in a copy that counts only diodes
-  over 0.16 um2 (243.4 and 237.2 in queue1; nine more pins between 200.2
-  and 219.3 in queue1, queue0, history and ring0). The kit's own deck (0
-  items) and the sign-off antenna check pass them, since they count the
-  driver's diffusion that a higher metal joins. A diode beside each macro
-  input, placed before global routing, was not tried (runs/closing.rst).
+- Release 1.0 only: two SRAM input pins read an antenna ratio over 220 in
+  `make antenna-strict`, the kit's antenna deck in a copy that counts only
+  diodes over 0.16 um2 (243.4 and 237.2 in queue1; nine more pins between
+  200.2 and 219.3 in queue1, queue0, history and ring0). The kit's own deck
+  (0 items) and the sign-off antenna check pass them, since they count the
+  driver's diffusion that a higher metal joins. Release 1.0 is handed off
+  as it is; release 1.1's diodes on those 11 pins leave no gate over 200.
 - The sign-off bench's runs take 101 s together (the bench check's note in
   the closing run), against the 40 s that sign-off asks for to keep gatesim
   and mutants short.
@@ -193,54 +194,55 @@ review R20; interface note, Registers). It is made as an ECO on release
 1.0's final database: the RTL and bench changes are patches in eco/ that
 make applies to a copy, the copy is resynthesized, and
 flow/makalu/eco_1p1.tcl brings the changed registers' cones into the
-routed database (runs/eco-1.1.rst, with a picture of the ECO's cells).
-Release 1.0's RTL, constraints and flow are unchanged, and its databases
-are rebuilt to the byte. `make finish views` builds release 1.0 into
-build/makalu/, and `make eco-1p1` builds release 1.1 from it into
+routed database and puts a diode on each SRAM input that the stricter
+antenna run of release 1.0 flags (runs/eco-1.1.rst, with a picture of the
+ECO's cells). Release 1.0's RTL, constraints and flow are unchanged, and
+its databases are rebuilt to the byte. `make finish views` builds release
+1.0 into build/makalu/, and `make eco-1p1` builds release 1.1 from it into
 build/makalu_1p1/.
 
-- Run: eco-1.1 (runs/eco-1.1.rst, runs/runs.csv). A clean clone built
-  release 1.0 with `make finish views THREADS=8` at commit 6a62882 (its
-  databases byte-identical to clean-b4201a8's), then release 1.1 with `make
-  eco-1p1 THREADS=8` at commit d10bc16, and then ran `make signoff
-  THREADS=8` at commit da26ac5, which found both releases built and ran
-  both sign-off configurations side by side.
-- Verdict of signoff/makalu_1p1.toml: **SIGNOFF OPEN, 31 checks passed,
-  open only routing**, the same 'tool:' row as release 1.0
-  (makalu_1p1:routing:top_layer in signoff/pending). frozen passed (ports,
-  pins, pin order, outline, clock tree, placement), and equiv proved the
-  patched database equal to the resynthesized RTL. Release 1.0's
-  configuration in the same run: SIGNOFF OPEN, 30 passed, open only
-  routing.
-- Figures: setup +0.017 ns, hold +0.047 ns, 51.96 mW, IR 0.73%, mutants 26
-  of 30 and control 14 of 20, coverage 98.0% of lines and 96.4% of branches
-  (on the patched RTL), record 21 of 21. ECO goals: 49 cells added (at most
-  63), 45 removed (at most 75), none resized or moved, 265 nets rerouted (at
-  most 400).
-- Our own final checks on release 1.1, on the clone's build: the floorplan
-  check (10 of 10), scan shift through all 8 chains, the clock report
-  (within 1 ps of release 1.0's), BIST through the TAP with IDCODE
-  0x25742001 (6 of 6 runs), the four-state reset run on the patched RTL and
-  the final netlist (0 of 28 unknown), current density and hold buffers
-  (1.37%) passed, and so did the patch script's bad input. The four-state
-  RTL run first failed to compile in `make signoff` (the Icarus rewrites
-  missed the copy's paths; fixed in 0ddba25) and the checks were run again
-  with `make eco-final-checks`. That second run then reached the planted
-  keep-out wire with a sub-make that had lost make's -o and began to rebuild
-  release 1.0's flow into the ECO's folder; it was stopped, the planted-wire
-  run was not made for release 1.1, and the make rule was fixed
-  (HOLD_BUILT). The stop overwrote the ECO folder's 1_synth.v, after
-  sign-off had used it.
+- Release commit: c3285cc. Run: clean-c3285cc (runs/eco-1.1.rst,
+  runs/runs.csv), `make signoff THREADS=8` from a clean clone of c3285cc,
+  on 2026-12-24 from 03:21 to 06:10: release 1.0's flow, release 1.1's
+  patched copy, resynthesis, ECO, GDS and views, then both sign-off
+  configurations side by side and our final checks on each. Release 1.0's
+  synthesis, scan, routed, repaired and final databases and netlists equal
+  those of the run before it (clean-18bde07) to the byte (1_synth.v,
+  5_scan.v, 7_route.odb, 7_eco.odb, 7_eco2.odb, 8_final.odb and 8_final.v
+  compared); its GDS differs only in the date stamps of its records.
+- Verdict of signoff/makalu_1p1.toml: **SIGNOFF OPEN, 31 checks passed, open only routing**, the same 'tool:' row as
+  release 1.0 (makalu_1p1:routing:top_layer in signoff/pending, retried
+  with signoff 1.6d in this run). frozen passed (ports, pins, pin order,
+  outline, clock tree, placement), and equiv proved the patched database
+  equal to the resynthesized RTL. Release 1.0's configuration in the same
+  run: **SIGNOFF OPEN, 30 passed, open only routing**.
+- Release bars: `signoff run signoff/makalu_1p1.toml -D
+  build=build/makalu_1p1 --release --out build/signoff/release_1p1 -j 4`
+  on the same build, 04:44 to 06:10: **SIGNOFF FAIL, 31 passed, failed only routing**, the same tool row (under the release bars an open item fails)
+  (runs/eco-1.1.rst, Release bars).
+- Figures: setup +0.017 ns (+0.016804), hold +0.048 ns (+0.048096), 51.96 mW, IR 0.73%, mutants 26 of 30 and control 14 of 20, coverage 98.0% of lines and 96.4% of branches (on the patched RTL), record 21 of 21. ECO goals: 49 cells added (at most 63), 45 removed (at most 75), none resized or moved, 264 nets rerouted (at most 400); the ECO's own count of 60 added cells also holds the 11 diodes, which sign-off's cells_added leaves out.
+- Stricter antenna run on release 1.1's GDS (`make eco-antenna-strict`,
+  part of its final checks): no gate over 200 ("ANTENNA 0 gates over 200, 0 over 220"), where release 1.0 has 22 over 200 and 4 over 220. The 11 diodes sit on the pins that
+  the flagged gates' nets really reach, traced in the GDS
+  (scripts/antenna_trace.py, `make antenna-pins`); the first list took the
+  pin nearest each gate and had four wrong.
+- Our own final checks on release 1.1 in the same run: the floorplan check
+  (10 of 10), scan shift through all 8 chains, the clock report, BIST
+  through the TAP with IDCODE 0x25742001 (6 of 6 runs), the four-state
+  reset run (0 of 28 unknown on the patched RTL and the final netlist),
+  current density and hold buffers (1.37%) passed, and the patch script's
+  bad input and the planted keep-out wire failed as they must. Release
+  1.0's final checks in the same run passed too.
 - runs/signoff.csv holds release 1.1's 19 figures (rows makalu_1p1),
-  recorded from the clone's build.
-- Open for release 1.1: the routing tool row; the stricter antenna run
-  still has two queue1 inputs over 220 (243.4 and 237.2; the diodes brought
-  seven of the eleven pins under 200 and left four unchanged); `signoff run
-  --release` was not run on the build.
+  recorded from the first ECO build (run eco-1.1), which had four diodes on
+  other pins; this run's record check compared its figures with them and
+  passed (21 of 21 items). They were not recorded again from this build.
+- Open for release 1.1: the routing tool row, so the release bars fail on
+  it alone.
 - CI also runs release 1.1's bench (`make eco-bench`, about 2 minutes, after
   the flow checks and beside release 1.0's mutants): `.ci/run` on a clean
-  clone of d10bc16 with an empty HOME passed in 1,151 s, with two sign-off
-  runs and the stricter antenna run beside it.
+  clone of c3285cc with an empty HOME passed in 764 s, with the clean run's
+  flow beside it.
 
 ## Use
 
@@ -261,6 +263,7 @@ Murphi models outside CI.
 | `make eco-1p1` | release 1.1: the patched RTL copy, its resynthesis, the ECO on release 1.0's final database, GDS and views in build/makalu_1p1/ |
 | `make eco-signoff`, `make eco-final-checks` | release 1.1's sign-off command (signoff/makalu_1p1.toml) and our own checks on its final netlist and database |
 | `make eco-antenna-strict`, `make eco-picture` | the stricter antenna run on release 1.1's GDS, and the picture of the ECO's cells |
+| `make antenna-strict`, then `make antenna-pins` | the stricter antenna run on release 1.0's GDS (it fails there: four gates over 220), then the SRAM pin behind each gate over 200, checked against release 1.1's diode list |
 | `make views` | hand-off views into build/makalu/views/: GDS, LEF, Liberty at slow, typical and fast, netlist with and without supply pins, SPEF a corner, SDC a mode, pad list (doc/integration.rst) |
 | `make clock-report` | clock insertion, skew, lockup-latch and clock-meeting hold, and the worst paths, one session a mode and corner |
 | `make test-pins` | the pad tables of doc/test.rst from the final database |
