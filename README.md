@@ -45,7 +45,8 @@ Open:
   check counts the 32 signal ports, bond pads on TopMetal2 by the kit's pad
   design, as nets above Metal5. Our floorplan check finds every routed
   signal wire on Metal1 to Metal5. Retried with signoff 1.6d in the closing
-  run, with the same 32 items. This item alone keeps the verdict from
+  run and again in runs clean-18bde07 and clean-c3285cc (both releases),
+  with the same 32 items. This item alone keeps the verdict from
   SIGNOFF PASS.
 
 ## Targets and results
