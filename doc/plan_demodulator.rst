@@ -245,13 +245,13 @@ from detections in bins more than 12 apart or outside the merge window. Both
 then find the end of the sync word at the same ring word, give or take the
 timing loop, so the second one is dropped at its sync.
 
-- Each context has a ``synced`` flag and the low 12 bits of its ``arrival``
+- Each context has a ``synced`` flag and the low 16 bits of its ``arrival``
   in flops. They are set in the cycle after the context's sync chip, unless
   that sync is a duplicate, and the flag is cleared whenever ``ctx_release``
   is high for the context and by rst_n. A context that waits for
   ``commit_done`` still holds its flag.
 - When a context finds the end of the sync word at arrival A, and another
-  context's flag is set with ``(A - stored + 2) mod 4096 <= 4``, that is
+  context's flag is set with ``(A - stored + 2) mod 65536 <= 4``, that is
   within two ticks, the sync is a duplicate. The test is made in the cycle
   after the sync chip, before the next chip can arrive.
 - A duplicate sets the frame state to finished, so the slot stops issuing
@@ -259,12 +259,12 @@ timing loop, so the second one is dropped at its sync.
   pulse is given and nothing is committed.
 
 A context's own flag is always clear at its sync, since every frame ends in a
-release, so the test needs no exception for it. The test compares 12 bits to
-save flops, which makes arrivals 4096 ticks (20.48 ms) apart look equal. A
-frame whose sync ends 4094 to 4098 ticks after that of a frame still held by
-a context is therefore dropped. That needs a context still busy 20 ms after
-its sync, either on a long T-mode frame (the longest runs 6,960 ticks past
-its sync) or waiting for room in the FIFO.
+release, so the test needs no exception for it. The test compares 16 bits to
+save flops, which makes arrivals 65,536 ticks (327.68 ms) apart look equal. A
+frame whose sync ends 65,534 to 65,538 ticks after that of a frame still held
+by a context is therefore dropped. No frame keeps a context that long by
+itself, since the longest T-mode frame runs 6,960 ticks past its sync, so it
+needs a context that waits over 290 ms for room in the FIFO.
 
 Outputs
 -------

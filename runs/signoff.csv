@@ -24,16 +24,16 @@ makalu_1p1,bench_full_load_busy_least,8
 makalu_1p1,bench_full_load_from_ns,5.6161e+06
 makalu_1p1,bench_full_load_to_ns,6.9261e+06
 makalu_1p1,bench_sweep_cycles,553
-makalu_1p1,cell_area_um2,786207
+makalu_1p1,cell_area_um2,786201
 makalu_1p1,core_area_um2,3.09299e+06
 makalu_1p1,die_area_um2,6.0516e+06
 makalu_1p1,excepted_endpoints,11827
 makalu_1p1,exceptions,29
-makalu_1p1,hold_slack_ns,0.046859
+makalu_1p1,hold_slack_ns,0.048096
 makalu_1p1,max_delays_ns,8.695
 makalu_1p1,period_ns,8.695
-makalu_1p1,power_mw,51.9565
-makalu_1p1,setup_slack_ns,0.016816
+makalu_1p1,power_mw,51.9564
+makalu_1p1,setup_slack_ns,0.016804
 makalu_1p1,synth_cells,41059
 makalu_1p1,timed_endpoints,58478
-makalu_1p1,wire_length_um,2.49349e+06
+makalu_1p1,wire_length_um,2.49352e+06
