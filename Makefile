@@ -5,13 +5,15 @@ SIGNOFF ?= signoff
 FLOW_THREADS_CI ?= 8
 BENCH_THREADS_CI ?= 6
 
-.PHONY: all test bench-ci flow-ci bench queue-bench queue-bench-bad mutants coverage model cases check-model check-bad early picture signoff signoff-1p0 final-checks clean
+.PHONY: all test bench-ci flow-ci bench queue-bench queue-bench-bad mutants coverage model cases check-model check-bad early picture signoff signoff-1p0 base-line final-checks clean
 
 all: test
 
 -include flow/flow.mk
 -include flow/checks.mk
 -include flow/eco.mk
+-include flow/base.mk
+-include flow/release_1p2.mk
 
 # CI
 # The README's test command. Each step fails the run on its own. The bench
@@ -103,15 +105,25 @@ early: $(FLOW_BUILD)/5_scan.odb
 	$(SIGNOFF) run signoff/makalu.toml --early $(FLOW_BUILD)/5_scan.odb --out build/signoff/early -j $(THREADS)
 
 # SIGN-OFF
-# Every stage of both releases from what is committed, then the sign-off
-# command and our own checks on each. Release 1.1 starts from 1.0's final
-# database, so its ECO runs beside 1.0's sign-off. Each command's verdict
+# Every stage of the releases from what is committed, then the sign-off
+# command and our own checks on each. Releases 1.1 and 1.2 and the base all
+# start from 1.0's final database, so three lines run side by side: 1.0's
+# sign-off, release 1.1, and the base followed by release 1.2. Release 1.1's
+# resynthesis feeds both ECO lines, so it runs first. Each command's verdict
 # decides the exit status once every check ran.
+LINE_THREADS ?= 4
+BASE_THREADS ?= 6
+
 signoff:
 	$(MAKE) finish views THREADS=$(THREADS)
-	$(MAKE) picture
+	$(MAKE) picture eco-synth THREADS=$(THREADS)
 	@mkdir -p build/signoff
-	$(MAKE) -k -j2 --output-sync=target signoff-1p0 eco-signoff THREADS=$(THREADS)
+	$(MAKE) -k -j3 --output-sync=target signoff-1p0 eco-signoff base-line THREADS=$(LINE_THREADS)
+
+# The base's sign-off and release 1.2's ECO both start from the base.
+base-line:
+	$(MAKE) base THREADS=$(BASE_THREADS)
+	$(MAKE) -k -j2 --output-sync=target signoff-base signoff-1p2 THREADS=$(LINE_THREADS)
 
 signoff-1p0:
 	@mkdir -p build/signoff
@@ -142,4 +154,4 @@ picture: $(FLOW_BUILD)/8_final.def
 	klayout -zz -r scripts/layout_picture.py -rd def=$(FLOW_BUILD)/8_final.def -rd out=doc/layout.png
 
 clean:
-	rm -rf build/makalu build/makalu_1p1 build/signoff
+	rm -rf build/makalu build/makalu_1p1 build/makalu_base build/makalu_1p2 build/signoff

@@ -26,12 +26,12 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # BASE SIZE
 # Placement compares positions only and equivalence passes a resized cell, so
 # the goals hold every released cell. The fabric is 65 clusters of 13 spares
-# and 5 ties, 11 diodes go on SRAM inputs, and the antenna rounds of the base
-# stage place 6 more on the two nets that the router moved aside for the
-# fabric (run record of release 1.2).
+# and 5 ties. The 11 diodes on SRAM inputs and the 6 that the base stage's
+# antenna rounds place are not counted as added cells, as release 1.1's 11
+# were not.
 [[goal]]
 figure = "cells_added"
-max = 1187
+max = 1170
 
 [[goal]]
 figure = "cells_removed"
