@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported only faults they could show. A second reading of the plan, later,
 added R13 to R15, and our own model and bench runs found R16 to R19. R20
-came after release 1.0 and is fixed in release 1.1 by an ECO. Every
+came after release 1.0 and is fixed in release 1.1 by an ECO. R21 came
+after release 1.1, and the plan for release 1.2 was read once more for
+cases that fail as written (S1 to S5). Every
 finding below changed the plan. The last column
 names the test or run that shows the fix; a finding marked open still
 needs that run.
@@ -216,3 +218,54 @@ needs that run.
        clear, and LOST alone and OVERRUNS alone each raising both. Run
        eco-1.1 (equivalence of the patched database with the resynthesized
        RTL).
+   * - R21
+     - high
+     - The base holds no spare cells. Release 1.1's fix put 49 gates and 11
+       diodes into free sites, so once the base masks are made, any such
+       fix needs a new base.
+     - Release 1.2: a spare-cell base (65 clusters of 13 spares, 845 in
+       all, on a regular grid) under release 1.1's change, made in metal
+       only.
+     - Run record of release 1.2: base checks (spread 192.6 um against
+       260), release 1.2's frozen base_layers and the base-layer XOR of its
+       GDS against the base's.
+   * - S1
+     - high
+     - The base keeps the pad ring, so its routing top_layer item fails on
+       the 32 bond-pad ports, and a pending row applies only to its own
+       configuration's name: the base's run ends FAIL.
+     - A 'tool:' row for makalu_base (and makalu_1p2) in signoff/pending.
+     - The base's run: SIGNOFF PARTIAL, open only routing.
+   * - S2
+     - medium
+     - The router also moves neighbouring nets, so a ceiling on
+       nets_rerouted taken from the changed nets alone fails the goals
+       check.
+     - The ceiling comes from the stripped nets and release 1.1's
+       neighbours, checked on a development build.
+     - Development build: 130 rerouted for 20 stripped (release 1.1's ratio
+       alone would have allowed 32); ceiling 163.
+   * - S3
+     - medium
+     - The frozen placement item compares positions only, and equivalence
+       passes a resized cell, so a base stage that resizes a released cell
+       passes unseen.
+     - The base's own goals: cells moved, resized and removed at most 0,
+       added at most the spares and ties.
+     - The base's run: goals 8 of 8 (added 1170, moved, resized and
+       removed 0).
+   * - S4
+     - medium
+     - The GDS fill writes Metal1 to Metal5, Activ and GatPoly fill, and
+       the frozen check compares database cells, not masks, so a changed
+       base mask would pass.
+     - Metal fill is made again around the new wires, and an XOR of the base
+       layers against the base's GDS must find no difference.
+     - ``make base-layers`` on release 1.2 (and its bad input, release 1.0
+       against the base, which differ).
+   * - S5
+     - low
+     - The spread check's bad input is the routed base, which CI does not
+       build.
+     - Its bad-input run is part of ``make signoff``.
+     - ``make base-checks`` in the base's line of ``make signoff``.

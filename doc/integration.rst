@@ -300,6 +300,66 @@ Release 1.1 also carries 11 antenna diodes (sg13g2_antennanp), one on the
 net of each SRAM input whose gates the stricter antenna run of release 1.0
 put over a ratio of 200; its stricter run lists no gate over 200.
 
+Release 1.2 and the spare fabric
+--------------------------------
+
+Release 1.2 is the database meant for tape-out. It has release 1.1's
+function (VERSION 0x02, IDCODE 0x25742001, LOSS without CRC_ERRORS) and
+release 1.0's pins, pads, die, placement, clock trees, scan chains and BIST
+procedure. Its base layers are those of the spare-cell base, which is
+release 1.0's placement with a spare fabric and release 1.1's 11 SRAM-pin
+diodes (and 6 more beside the ring banks) in free sites. Release 1.1's
+change is carried in the metal layers only.
+
+The fabric has 65 clusters on a regular grid of 7 columns and 10 rows over
+the standard-cell area (pitch 181.2 x 175.8 um). Points inside the history
+and context macros' halos hold none. Each cluster holds 13 spares and 5 tie
+cells:
+
+==================  =================
+spare               in each cluster
+==================  =================
+sg13g2_inv_1        2
+sg13g2_buf_2        1
+sg13g2_nand2_1      2
+sg13g2_nor2_1       2
+sg13g2_nand3_1      1
+sg13g2_a21oi_1      1
+sg13g2_o21ai_1      1
+sg13g2_a22oi_1      1
+sg13g2_mux2_1       1
+sg13g2_xor2_1       1
+==================  =================
+
+Spares are named ``spare_r<row>c<column>_<index>`` and their tie cells
+``spare_r<row>c<column>_tie<index>`` (tie-low and tie-high in turn, 6 spare
+inputs on each). A free spare has every input on a tie net and its output
+open. Every logic cell has a whole cluster within 260 um, the distance at
+which a fix's two rerouted nets still cost under 10% of the clock period
+at the slow corner (run record of release 1.2). There is no spare flop, so
+a fix that needs a new register is a base change.
+
+A later metal-only fix goes the same way as release 1.2's:
+
+1. Apply the RTL change to a copy and resynthesize it, as for release 1.1
+   (eco/ and flow/eco.mk). The netlist is what the fix is proved against.
+2. Write the edits, as in flow/makalu/eco_1p2_edits.txt: pins tied off,
+   pins moved to nets that exist, and spares by type with their inputs.
+   Prefer ties and existing nets, and only then spares.
+3. scripts/eco_spare.py maps them onto the base: the nearest tie net of the
+   level with room under the fanout limit of 8, and the nearest free spare
+   of the type. It fails unless every register, macro and pad input then
+   matches the resynthesized netlist on two seeds of random patterns.
+4. flow/makalu/eco_1p2.tcl moves the pins, strips and reroutes only the
+   touched nets, and repairs antennas by rerouting with jumpers, never with
+   a diode. Fill stays in place.
+5. Sign-off with base_layers kept, the check of the GDS's base layers
+   against the base's (scripts/base_layers_xor.py), and the final checks.
+
+``make base`` writes the base into build/makalu_base/, and ``make
+release-1p2`` writes release 1.2's final database, GDS and views into
+build/makalu_1p2/ and build/makalu_1p2/views/.
+
 Process monitor keep-out
 ------------------------
 

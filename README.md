@@ -235,15 +235,39 @@ build/makalu_1p1/.
   bad input and the planted keep-out wire failed as they must. Release
   1.0's final checks in the same run passed too.
 - runs/signoff.csv holds release 1.1's 19 figures (rows makalu_1p1),
-  recorded from the first ECO build (run eco-1.1), which had four diodes on
-  other pins; this run's record check compared its figures with them and
-  passed (21 of 21 items). They were not recorded again from this build.
+  recorded again from run clean-c3285cc's build of the release commit
+  (`signoff run signoff/makalu_1p1.toml --only
+  bench,size,placement,routing,power,slack,constrained,exceptions --record`
+  on that folder, 2026-12-24). The first rows came from an earlier ECO build
+  whose four diodes sat on other pins.
 - Open for release 1.1: the routing tool row, so the release bars fail on
   it alone.
 - CI also runs release 1.1's bench (`make eco-bench`, about 2 minutes, after
   the flow checks and beside release 1.0's mutants): `.ci/run` on a clean
   clone of c3285cc with an empty HOME passed in 764 s, with the clean run's
   flow beside it.
+
+## Release 1.2
+
+Release 1.2 is the database meant for tape-out: release 1.1's function on a
+spare-cell base, with release 1.1's change carried in the metal layers only
+(design review R21 and S1 to S5; runs/release-1.2.rst, with a picture of
+the fabric and the one spare used). The base is release 1.0's final
+database with 845 spares in 65 clusters on a regular grid, their 325 tie
+cells, release 1.1's 11 SRAM-pin diodes and 6 more from the base's antenna
+rounds, all in free sites, with no released cell moved, resized or removed.
+Release 1.2 then moves 14 pins: 2 to a tie-low net, 9 to other existing
+nets, and 3 onto one spare nand2_1. Three gates are left dead in place.
+
+- State: **not signed off; open.** On the development build of commit
+  f0ba41c the base ended SIGNOFF PARTIAL with 9 checks passed and only the
+  routing tool row open, and release 1.2's sign-off run (stopped before its
+  verdict) failed routing, lvs and parasitics on one cause: the 18 nets the
+  change touched were left without wires by the ECO's detailed routing.
+  frozen (base_layers included), goals, equiv, rtl, gatesim, drc and the
+  rest passed, and so did our final checks (runs/release-1.2.rst).
+- No whole `make signoff` of all four databases from a clean clone has run.
+- CI (`.ci/run`, empty HOME) passed on a clean clone of f0ba41c in 914 s.
 
 ## Use
 
@@ -259,7 +283,9 @@ Murphi models outside CI.
 | `make test` | the CI test: model self tests, the frame-queue unit bench and its run on a bad copy, the sign-off bench, the flow through placement and scan, our floorplan and scan check and its runs on bad input, `signoff run --early` on the stitched database, and release 1.1's bench on its patched RTL (`make eco-bench`) |
 | `make synth floorplan pdn place scan` | the flow stage by stage into build/makalu/ |
 | `make cts route eco finish` | clock trees, routing, two rounds of post-route repair on extracted wires, GDS with seal ring and fill |
-| `make signoff` | every stage of both releases from a clean checkout, the views, then the sign-off command and our own final checks on each (release 1.0's beside release 1.1's ECO) |
+| `make signoff` | every stage of every release from a clean checkout, the views, then the sign-off command and our own final checks on each: release 1.0's sign-off, release 1.1, and the base followed by release 1.2, side by side |
+| `make base`, `make signoff-base` | the spare-cell base into build/makalu_base/ (flow/makalu/base.tcl), then its sign-off run (--only) and the spread check with its bad inputs (`make base-checks`) |
+| `make release-1p2`, `make signoff-1p2` | release 1.2: the metal-only change on the base, GDS and views in build/makalu_1p2/, then its sign-off command (signoff/makalu_1p2.toml) and our final checks, with the base-layer XOR against the base's GDS |
 | `make finish views` | release 1.0: final database, GDS and views in build/makalu/ |
 | `make eco-1p1` | release 1.1: the patched RTL copy, its resynthesis, the ECO on release 1.0's final database, GDS and views in build/makalu_1p1/ |
 | `make eco-signoff`, `make eco-final-checks` | release 1.1's sign-off command (signoff/makalu_1p1.toml) and our own checks on its final netlist and database |
