@@ -5,15 +5,12 @@ SIGNOFF ?= signoff
 FLOW_THREADS_CI ?= 8
 BENCH_THREADS_CI ?= 6
 
-.PHONY: all test bench-ci flow-ci bench queue-bench queue-bench-bad mutants coverage model cases check-model check-bad early picture signoff signoff-1p0 base-line final-checks clean
+.PHONY: all test bench-ci flow-ci bench queue-bench queue-bench-bad mutants coverage model cases check-model check-bad early picture signoff final-checks clean
 
 all: test
 
 -include flow/flow.mk
 -include flow/checks.mk
--include flow/eco.mk
--include flow/base.mk
--include flow/release_1p2.mk
 
 # CI
 # The README's test command. Each step fails the run on its own. The bench
@@ -24,13 +21,11 @@ test: check-model queue-bench queue-bench-bad
 bench-ci:
 	$(MAKE) bench THREADS=$(BENCH_THREADS_CI)
 
-# Release 1.1's bench on its patched RTL runs after the flow, beside 1.0's mutants.
 flow-ci:
 	$(MAKE) scan THREADS=$(FLOW_THREADS_CI)
 	$(MAKE) check-scan
 	$(MAKE) check-bad
 	$(MAKE) early
-	$(MAKE) eco-bench THREADS=$(FLOW_THREADS_CI)
 
 # RTL AND BENCH
 bench:
@@ -105,27 +100,11 @@ early: $(FLOW_BUILD)/5_scan.odb
 	$(SIGNOFF) run signoff/makalu.toml --early $(FLOW_BUILD)/5_scan.odb --out build/signoff/early -j $(THREADS)
 
 # SIGN-OFF
-# Every stage of the releases from what is committed, then the sign-off
-# command and our own checks on each. Releases 1.1 and 1.2 and the base all
-# start from 1.0's final database, so three lines run side by side: 1.0's
-# sign-off, release 1.1, and the base followed by release 1.2. Release 1.1's
-# resynthesis feeds both ECO lines, so it runs first. Each command's verdict
-# decides the exit status once every check ran.
-LINE_THREADS ?= 4
-BASE_THREADS ?= 6
-
+# Every stage from what is committed, then the sign-off command and our own
+# checks. The command's verdict decides the exit status once every check ran.
 signoff:
 	$(MAKE) finish views THREADS=$(THREADS)
-	$(MAKE) picture eco-synth THREADS=$(THREADS)
-	@mkdir -p build/signoff
-	$(MAKE) -k -j3 --output-sync=target signoff-1p0 eco-signoff base-line THREADS=$(LINE_THREADS)
-
-# The base's sign-off and release 1.2's ECO both start from the base.
-base-line:
-	$(MAKE) base THREADS=$(BASE_THREADS)
-	$(MAKE) -k -j2 --output-sync=target signoff-base signoff-1p2 THREADS=$(LINE_THREADS)
-
-signoff-1p0:
+	$(MAKE) picture THREADS=$(THREADS)
 	@mkdir -p build/signoff
 	$(SIGNOFF) run signoff/makalu.toml -j $(THREADS); echo $$? > build/signoff/verdict.exit
 	$(MAKE) final-checks THREADS=$(THREADS)
@@ -134,16 +113,12 @@ signoff-1p0:
 $(FLOW_BUILD)/8_final.v: $(FLOW_BUILD)/8_final.odb flow/makalu/netlist.tcl
 	$(FLOW_ENV) openroad -no_init -exit flow/makalu/netlist.tcl
 
-# make passes no -o to a sub-make, so a build whose final database is taken
-# as built (release 1.1's) names it again in HOLD_BUILT.
-HOLD_BUILT ?=
-
 final-checks: $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/8_final.v $(FLOW_BUILD)/scan_chains_final.txt
 	openroad -no_init -exit -python scripts/check_floorplan.py $(FLOW_BUILD)/8_final.odb --stage scan
 	python3 scripts/scan_shift.py $(FLOW_BUILD)/8_final.v $(FLOW_BUILD)/scan_chains_final.txt
-	$(MAKE) $(HOLD_BUILT) clock-report THREADS=$(THREADS)
-	$(MAKE) $(HOLD_BUILT) checks CHECK_NETLIST=$(FLOW_BUILD)/8_final.v
-	$(MAKE) $(HOLD_BUILT) check-keepout-bad
+	$(MAKE) clock-report THREADS=$(THREADS)
+	$(MAKE) checks CHECK_NETLIST=$(FLOW_BUILD)/8_final.v
+	$(MAKE) check-keepout-bad
 
 # MURPHI MODELS, outside CI
 model:
@@ -154,4 +129,4 @@ picture: $(FLOW_BUILD)/8_final.def
 	klayout -zz -r scripts/layout_picture.py -rd def=$(FLOW_BUILD)/8_final.def -rd out=doc/layout.png
 
 clean:
-	rm -rf build/makalu build/makalu_1p1 build/makalu_base build/makalu_1p2 build/signoff
+	rm -rf build/makalu build/signoff

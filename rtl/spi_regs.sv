@@ -53,7 +53,7 @@ module spi_regs (
   localparam logic [6:0] ADDR_SWEEP_HI      = 7'h19;
 
   localparam logic [7:0] CHIP_ID      = 8'h57;
-  localparam logic [7:0] CHIP_VERSION = 8'h01;
+  localparam logic [7:0] CHIP_VERSION = 8'h03;
 
   // BYTE SEQUENCE
   logic        rx_sync;
@@ -265,7 +265,8 @@ module spi_regs (
   end
 
   // READ MUX
-  assign loss    = (lost_count != 8'd0) | (crc_error_count != 8'd0) | (overrun_count != 8'd0);
+  // CRC errors count false detections too, so they stay out of LOSS and irq
+  assign loss    = (lost_count != 8'd0) | (overrun_count != 8'd0);
   assign filling = (ticks_written < 8'd64);
 
   always_comb begin

@@ -58,11 +58,11 @@ task automatic take_march_registers(input int words, input int frames, input str
   spi_read(ADDR_ID, 13);
   for (int k = 0; k < 13; k++)
     march_registers[k] = spi_data[k];
-  if (spi_data[0] !== 8'h57 || spi_data[1] !== 8'h01 || spi_data[2] !== CONTROL_DEFAULT
+  if (spi_data[0] !== 8'h57 || spi_data[1] !== CHIP_VERSION || spi_data[2] !== CONTROL_DEFAULT
       || spi_data[3] !== THRESHOLD_DEFAULT)
     fail($sformatf("%s: ID 0x%02h VERSION 0x%02h CONTROL 0x%02h THRESHOLD 0x%02h", what, spi_data[0],
                    spi_data[1], spi_data[2], spi_data[3]));
-  loss = (spi_data[9] != 8'h00 || spi_data[10] != 8'h00 || spi_data[11] != 8'h00) ? STATUS_LOSS : 8'h00;
+  loss = (spi_data[9] != 8'h00 || spi_data[11] != 8'h00) ? STATUS_LOSS : 8'h00;
   not_empty = (words != 0) ? STATUS_NOT_EMPTY : 8'h00;
   march_irq = (words != 0 || loss != 8'h00);
   if (spi_data[4] !== (STATUS_BIST | not_empty | loss))

@@ -113,6 +113,8 @@ module makalu_tb;
   realtime rise_gap_least = 1.0e9;          // least time between claims of two contexts
   logic [7:0] window_or = 8'h00;
   logic [7:0] window_and = 8'hFF;
+  bit crc_watch = 0;                     // IRQ_FIFO clear, LOST and OVERRUNS stay 0
+  string crc_watch_what = "";
 
   `include "sample_source.svh"
   `include "frame_check.svh"
@@ -142,6 +144,10 @@ module makalu_tb;
     end
     status_previous = status;
   end
+
+  always @(irq)
+    if (crc_watch && irq !== 1'b0)
+      fail($sformatf("%s: irq %b with IRQ_FIFO clear, where LOST and OVERRUNS stay 0", crc_watch_what, irq));
 
   // BUSY is fetched during the transfer, so it lies between the AND and the OR of the pins over it.
   task automatic status_window_start();

@@ -28,6 +28,7 @@ localparam logic [7:0] CONTROL_IRQ_LOSS = 8'h04;
 localparam logic [7:0] CONTROL_PAUSE = 8'h08;
 localparam logic [7:0] CONTROL_DEFAULT = 8'h07;
 localparam logic [7:0] THRESHOLD_DEFAULT = 8'h20;
+localparam logic [7:0] CHIP_VERSION = 8'h03;
 
 localparam logic [7:0] STATUS_NOT_EMPTY = 8'h01;
 localparam logic [7:0] STATUS_LOSS = 8'h02;
@@ -275,6 +276,9 @@ task automatic service_body(input bit drain);
     fail("STATUS shows a non-empty queue but FIFO_WORDS is 0");
   if (last_status[7:4] != 4'd0)
     fail($sformatf("STATUS reads 0x%02h, bits 7:4 set", last_status));
+  if (crc_watch && last_status[1])
+    fail($sformatf("%s: STATUS reads 0x%02h, LOSS set where LOST and OVERRUNS stay 0", crc_watch_what,
+                   last_status));
   if (drain && queue_words > 0) begin
     bytes = 4 * queue_words;
     spi_read(ADDR_FIFO_DATA, bytes);
