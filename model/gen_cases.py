@@ -14,7 +14,7 @@ import wmbus
 BIN_COUNT = receiver.BINS
 BIN_SPACING = channel.SAMPLE_RATE * 328 / 2**16
 OFFSET_UNIT = channel.SAMPLE_RATE / 2**14
-OFFSET_LIMIT = 44_000.0
+OFFSET_LIMIT = 48_000.0
 CHAIN_SPACING = 12_000.0
 QUIET_SAMPLES = 320
 TAIL_SAMPLES = 800
@@ -37,6 +37,16 @@ class FrameSpec:
     rate_error_ppm: float = 0.0
     corrupt_block: int | None = None  # flip one data bit of this block after its CRC is made
     receivable: bool = True  # False for a frame that another one overlaps and destroys
+    preamble_pairs: int | None = None  # more pairs than the mode's least
+
+
+@dataclass
+class Preamble:
+    """Preamble pairs 01 alone, with no sync word behind them: on air, but no frame."""
+    pairs: int
+    offset_hz: float
+    amplitude: float
+    start: float
 
 
 @dataclass
@@ -48,6 +58,10 @@ class Case:
     length: int | None = None  # samples; by default the last frame's end plus a tail
     notes: list = field(default_factory=list)
     chained: bool = False  # frames overlap only in header and postamble
+    others: list = field(default_factory=list)  # preambles on air beside the frames
+    carrier_header: bool = False  # header fields from the carrier rather than from the model
+    tail: int = TAIL_SAMPLES
+    quiet: int = QUIET_SAMPLES  # noise alone before the first burst, more than the 256 of the fill
 
 
 @dataclass
@@ -72,7 +86,7 @@ def chain(specs, first_start, gap=0.375):
     for spec in specs:
         spec.start = start
         form = wmbus.frame_format(spec.mode)
-        header = 2 * wmbus.PREAMBLE_PAIRS[spec.mode] + len(wmbus.SYNC_T)
+        header = 2 * (spec.preamble_pairs or wmbus.PREAMBLE_PAIRS[spec.mode]) + len(wmbus.SYNC_T)
         if spec.mode != wmbus.MODE_T:
             header += len(wmbus.SYNC_C_FORMAT_A)
         chips_per_byte = 12 if spec.mode == wmbus.MODE_T else 8
@@ -115,6 +129,72 @@ def case_list():
         Case("collide", 108, [weak, strong],
              notes=["the C-mode frame is 10 dB stronger and its signal covers the T-mode frame's data,",
                     "so only the C-mode frame is expected and the T-mode frame fails (CRC_ERRORS = 1)"]),
+    ] + claim_cases()
+
+
+# Frames that reach a context which another detection claimed: the last detections of a committed
+# frame, a tone 50 kHz from a carrier, a side bin or a false detection. Each follower starts two
+# chips after the data of the frame before it, and every header is checked against the carrier.
+def claim_cases():
+    T, CA, CB = wmbus.MODE_T, wmbus.MODE_C_FORMAT_A, wmbus.MODE_C_FORMAT_B
+    follower_gap = 2 * channel.SAMPLES_PER_CHIP
+    seed_note = "the seed was chosen for a frame that reaches a context which another detection claimed"
+
+    # A T-mode frame with 20 preamble pairs, then a frame at the edge of bins 13 and 14 whose tone
+    # in bin 1 is detected before its own bins
+    edge = chain([FrameSpec(T, 12, -46_000.0, 46, 0.0, preamble_pairs=20),
+                  FrameSpec(CB, 29, 8_000.0, 92, 0.0)], 340.0, follower_gap)
+
+    # A follower 7.5 dB weaker than the frame before it, 10 bins away
+    weak = chain([FrameSpec(CA, 24, 46_300.0, 116, 0.0),
+                  FrameSpec(T, 16, 5_400.0, 49, 0.0, preamble_pairs=20)], 308.0, follower_gap)
+
+    # Followers 11 and 12 bins from the frame before them
+    far_11 = chain([FrameSpec(CB, 40, 10_000.0, 50, 0.0),
+                    FrameSpec(CB, 40, -34_000.0, 55, 0.0)], 308.0, follower_gap)
+    far_12 = chain([FrameSpec(CB, 40, 10_000.0, 50, 0.0),
+                    FrameSpec(CB, 40, bin_centre(2), 55, 0.0)], 308.0, follower_gap)
+
+    # The workload's conditions: eight short frames within 0.15 bin of a bin centre, at least
+    # 12 kHz apart, amplitudes 15 to 40. Frames 1 and 2 start at samples 2104 and 3416.
+    workload = chain([
+        FrameSpec(T, 9, 2_000.0, 30, 0.0),
+        FrameSpec(CB, 12, 38_200.0, 18, 0.0),
+        FrameSpec(CB, 13, -10_600.0, 35, 0.0, 40.0),
+        FrameSpec(CA, 9, -46_640.0, 25, 0.0, -30.0),
+        FrameSpec(CB, 12, 14_030.0, 15, 0.0, 55.0),
+        FrameSpec(CA, 9, -34_620.0, 40, 0.0, -60.0),
+        FrameSpec(CA, 10, 26_030.0, 22, 0.0, 20.0),
+        FrameSpec(CA, 9, -22_610.0, 28, 0.0, -15.0),
+    ], 552.0, follower_gap)
+
+    # A short preamble at bin 12 with no sync word, detected some 30 ticks before a frame 6 bins
+    # away starts
+    lone = FrameSpec(CA, 34, 26_400.0, 99, 1201.0)
+    decoy = Preamble(8, bin_centre(12), 4.0, 885.0)
+
+    return [
+        Case("follow_edge", 322, edge, noise_sigma=0.0, chained=True, carrier_header=True, tail=320,
+             notes=["no noise; frame 0 has 20 preamble pairs, so frame 1 starts at sample 2388",
+                    "with these bytes and phases frame 1's tone 50 kHz below its carrier (bin 1)",
+                    "is detected before its own bins 13 and 14", seed_note]),
+        Case("follow_weak", 417, weak, quiet=300, chained=True, carrier_header=True, tail=320,
+             notes=["frame 1 has 20 preamble pairs and is 7.5 dB weaker than frame 0", seed_note]),
+        Case("follow_far11", 500, far_11, quiet=300, chained=True, carrier_header=True, tail=320,
+             notes=["frame 1 is 11 bins from frame 0", seed_note]),
+        Case("follow_far12", 538, far_12, quiet=300, chained=True, carrier_header=True, tail=320,
+             notes=["frame 1 is 12 bins from frame 0", seed_note]),
+    ] + [
+        Case(f"chain_{index}", seed, workload, chained=True, carrier_header=True, tail=320, notes=[seed_note])
+        for index, seed in enumerate((628, 621, 739, 608), 1)
+    ] + [
+        Case("false_claim", 700, [lone], others=[decoy], carrier_header=True, tail=320,
+             notes=["the false detection comes from a preamble of 8 pairs with no sync word, at the",
+                    "centre of bin 12, amplitude 4, from sample 885; the T template detects it some",
+                    "60 ticks before the frame's first detection, and the context it claims hunts",
+                    "through the frame's sync word",
+                    "noise alone gives such a detection only by chance, so the preamble makes it at a",
+                    "known tick and the frame starts at sample 1201 rather than after long noise", seed_note]),
     ]
 
 
@@ -130,7 +210,7 @@ def build_frame(spec, rng):
         corrupted = bytearray(raw)
         corrupted[position] ^= 1 << int(rng.integers(0, 8))
         raw = bytes(corrupted)
-    transmission = wmbus.transmission(stored, spec.mode, raw=raw)
+    transmission = wmbus.transmission(stored, spec.mode, spec.preamble_pairs, raw=raw)
     burst = channel.Burst(transmission.chips, spec.start, spec.offset_hz, spec.amplitude,
                           spec.rate_error_ppm, float(rng.uniform(0.0, 2.0 * math.pi)))
     return Frame(spec, transmission, burst)
@@ -157,12 +237,30 @@ def arrival_tick(frame):
     return channel.word_of_edge(frame.burst.edge(frame.transmission.sync_end))
 
 
-def record_words(frame, model=None):
-    """The .exp record; header fields from the receiver model's record where it has one."""
+# A full match at a bin centre gives P / E = 3200 with E = 64 |h|^2, so x = P >> 4 = 12800 |h|^2.
+# The channelizer passes 4 x 127 / 512 of the amplitude, and the 90 degree turn of a half-chip
+# keeps 0.9 of that. The least level lies 15 dB (40 levels) below the full match, which leaves
+# 7 dB for a bin edge and 8 dB for noise, timing and the template's coarse phases.
+def least_level(amplitude):
+    magnitude = 0.9 * amplitude * 4 * 127 / 512
+    return receiver.level_of(round(12800 * magnitude ** 2)) - 40
+
+
+def record_words(frame, model=None, carrier=False):
+    """The .exp record; header fields from the receiver model's record where it has one.
+
+    From the carrier, the bin is the one that holds it, within one, and the level field of the
+    header holds the least level of the frame's own detections.
+    """
     stored = frame.transmission.stored
     padded = stored + bytes(4 * PAYLOAD_WORDS - len(stored))
     payload = [int.from_bytes(padded[4 * k:4 * k + 4], "little") for k in range(PAYLOAD_WORDS)]
-    if model is None:
+    bin_tolerance = BIN_TOLERANCE
+    if carrier:
+        header = header_word(frame) | least_level(frame.spec.amplitude) << 24
+        tick, bin_index = arrival_tick(frame), nearest_bin(frame.spec.offset_hz)
+        bin_tolerance = 1
+    elif model is None:
         header, tick, bin_index = header_word(frame), arrival_tick(frame), nearest_bin(frame.spec.offset_hz)
     else:
         header, tick, bin_index = model.header0, model.tick, model.bin
@@ -173,7 +271,7 @@ def record_words(frame, model=None):
         TICK_TOLERANCE,
         len(stored),
         bin_index,
-        BIN_TOLERANCE,
+        bin_tolerance,
         round(frame.spec.offset_hz) & 0xFFFFFFFF,
     ]
     return head + payload
@@ -194,9 +292,10 @@ def milliseconds(samples):
 # CASE FILES
 HEAD_LABELS = ("header word 0", "header mask", "arrival tick", "tick tolerance",
                "stored bytes", "bin", "bin tolerance", "carrier offset, Hz")
+CARRIER_LABELS = ("header word 0, least level in bits 31:24",) + HEAD_LABELS[1:]
 
 
-def write_expected(path, header, frames, notes, models=None):
+def write_expected(path, header, frames, notes, models=None, carrier=False):
     models = models or {}
     expected = sorted((frame for frame in frames if frame.expected), key=lambda frame: frame.burst.end)
     lines = [f"// {header}"]
@@ -206,9 +305,10 @@ def write_expected(path, header, frames, notes, models=None):
     lines.append(f"{len(expected):08x} // frames")
     for number, frame in enumerate(expected):
         lines.append(f"// frame {number}: {describe(frame)}")
-        words = record_words(frame, models.get(id(frame)))
+        words = record_words(frame, models.get(id(frame)), carrier)
         assert len(words) == RECORD_WORDS
-        lines += [f"{word:08x} // {label}" for word, label in zip(words[:8], HEAD_LABELS)]
+        labels = CARRIER_LABELS if carrier else HEAD_LABELS
+        lines += [f"{word:08x} // {label}" for word, label in zip(words[:8], labels)]
         for row in range(8, RECORD_WORDS, 8):
             lines.append(" ".join(f"{word:08x}" for word in words[row:row + 8]))
     with open(path, "w") as handle:
@@ -249,6 +349,23 @@ def model_records(frames, samples):
     return models, notes
 
 
+def carrier_notes(frames, models):
+    """Model records whose bin, carrier or level a header from the carrier does not allow."""
+    notes = []
+    for number, frame in enumerate(frames):
+        record = models.get(id(frame))
+        if record is None:
+            continue
+        carrier = bin_centre(record.bin) + record.offset * OFFSET_UNIT
+        if (abs(record.bin - nearest_bin(frame.spec.offset_hz)) > 1
+                or abs(carrier - frame.spec.offset_hz) > BIN_SPACING
+                or record.level < least_level(frame.spec.amplitude)):
+            notes.append(f"the receiver model queues frame {number} with bin {record.bin}, "
+                         f"offset {record.offset} ({carrier / 1e3:+.1f} kHz) and level {record.level} "
+                         f"(least {least_level(frame.spec.amplitude)})")
+    return notes
+
+
 def check_chain(frames):
     """No chip from the T-mode sync end to the last data chip overlaps another frame."""
     for frame in frames:
@@ -266,19 +383,25 @@ def generate(case, directory, seed=None):
     rng = np.random.default_rng(seed)
     frames = [build_frame(spec, rng) for spec in case.frames]
     for frame in frames:
-        if frame.spec.start < QUIET_SAMPLES:
-            raise ValueError(f"{case.name}: a frame starts inside the first {QUIET_SAMPLES} samples")
+        if frame.spec.start < case.quiet:
+            raise ValueError(f"{case.name}: a frame starts inside the first {case.quiet} samples")
         if abs(frame.spec.offset_hz) > OFFSET_LIMIT:
             raise ValueError(f"{case.name}: offset {frame.spec.offset_hz:.0f} Hz is outside the band")
 
+    others = [channel.Burst(np.array(wmbus.pattern_chips("01" * other.pairs), dtype=np.uint8), other.start,
+                            other.offset_hz, other.amplitude, 0.0, float(rng.uniform(0.0, 2.0 * math.pi)))
+              for other in case.others]
+    if any(other.start < case.quiet for other in others):
+        raise ValueError(f"{case.name}: a preamble starts inside the first {case.quiet} samples")
+
     length = case.length
     if length is None:
-        length = math.ceil(max(frame.burst.end for frame in frames)) + TAIL_SAMPLES
+        length = math.ceil(max(frame.burst.end for frame in frames)) + case.tail
     length = -(-length // channel.SAMPLES_PER_WORD) * channel.SAMPLES_PER_WORD
-    if max(frame.burst.end for frame in frames) > length:
-        raise ValueError(f"{case.name}: a frame runs past the end of the file")
+    if max(burst.end for burst in [frame.burst for frame in frames] + others) > length:
+        raise ValueError(f"{case.name}: a burst runs past the end of the file")
 
-    signal = channel.render([frame.burst for frame in frames], length, case.noise_sigma, rng)
+    signal = channel.render([frame.burst for frame in frames] + others, length, case.noise_sigma, rng)
     samples, clipped = channel.quantize(signal)
 
     notes = list(case.notes)
@@ -303,11 +426,14 @@ def generate(case, directory, seed=None):
 
     models, model_notes = model_records(frames, samples)
     notes += model_notes
+    if case.carrier_header:
+        notes += carrier_notes(frames, models)
 
     header = f"generated by model/gen_cases.py --case {case.name} --seed {seed}"
     directory.mkdir(parents=True, exist_ok=True)
     channel.write_samples(directory / f"{case.name}.smp", samples, header)
-    expected = write_expected(directory / f"{case.name}.exp", header, frames, notes, models)
+    expected = write_expected(directory / f"{case.name}.exp", header, frames, notes, models,
+                              case.carrier_header)
     return frames, expected, samples, clipped
 
 
