@@ -58,6 +58,7 @@
                  "+test=review",
                  "+test=strong",
                  "+test=maxlen",
+                 "+test=claims",
                  "+test=interrupted +verilator+seed+7 +verilator+rand+reset+2"]
   },
   "spec": "doc/plan.rst",

@@ -726,3 +726,37 @@ task automatic run_maxlen();
   expect_quiet_end("maxlen");
   expect_counters(1, 0, -1, 0, -1, "maxlen");
 endtask
+
+// FRAMES IN CONTEXTS THAT ANOTHER DETECTION CLAIMED
+// Followers of a committed frame, a workload of chained frames on four noise sequences, and a
+// frame after a false detection. Each case starts at the first sample after rst_n, and each
+// frame must be queued once, with a bin within one of its carrier's and with bin and offset
+// within a bin of the carrier.
+task automatic receive_claimed(input string name);
+  int first;
+  reset_chip();
+  first = expected_count;
+  receive_case(name);
+  expect_quiet_end(name);
+  expect_counters(expected_count - first, -1, -1, 0, -1, name);
+endtask
+
+task automatic run_claims();
+  start_run(140000.0);
+  check_offset = 1'b1;
+  offset_tolerance_hz = BIN_HZ;
+
+  // The case files hold a least level 15 dB under a full match at the frame's amplitude (128 at
+  // amplitude 15), while a context claimed by noise carries its detection's level, near 110.
+  check_level = 1'b1;
+
+  receive_claimed("follow_edge");
+  receive_claimed("follow_weak");
+  receive_claimed("follow_far11");
+  receive_claimed("follow_far12");
+  receive_claimed("chain_1");
+  receive_claimed("chain_2");
+  receive_claimed("chain_3");
+  receive_claimed("chain_4");
+  receive_claimed("false_claim");
+endtask

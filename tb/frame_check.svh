@@ -29,9 +29,10 @@ longint expected_tick_error [EXPECTED_CAPACITY];
 
 // The carrier loop moves the fine offset one 12.2 Hz step a chip, so a frame of 256 bytes
 // leaves it some 2,000 chips to settle on the carrier.
-localparam real OFFSET_TOLERANCE_HZ = 500.0;
+real offset_tolerance_hz = 500.0;
 
 bit check_offset = 0;                           // header offset against the true carrier
+bit check_level = 0;                            // header level against the case file's least level
 bit exact_header = 0;                           // bin and offset equal to the case file's header
 logic [7:0] threshold_lowest = 8'h20;
 
@@ -104,8 +105,9 @@ endfunction
 task automatic expect_all_received(input string what);
   for (int entry = 0; entry < expected_count; entry++)
     if (!expected_found[entry] && !expected_dropped[entry])
-      fail($sformatf("%s: frame %0d of %s (length %0d, tick %0d) not received", what, entry,
-                     expected_case[entry], expected_length[entry], expected_tick[entry]));
+      fail($sformatf("%s: frame %0d of %s (length %0d, tick %0d) not received", what,
+                     expected_index[entry], expected_case[entry], expected_length[entry],
+                     expected_tick[entry]));
 endtask
 
 // RECORD PARSER
@@ -200,7 +202,8 @@ task automatic check_record(input int words);
     bin_error = bin - expected_bin[best];
     if ((bin_error < 0 ? -bin_error : bin_error) > expected_bin_tolerance[best])
       fail($sformatf("record %0d (%s frame %0d): bin %0d, expected %0d +- %0d", records_received,
-                     expected_case[best], best, bin, expected_bin[best], expected_bin_tolerance[best]));
+                     expected_case[best], expected_index[best], bin, expected_bin[best],
+                     expected_bin_tolerance[best]));
     // The demodulator's arithmetic is specified bit for bit, so a case file whose header comes
     // from the reference model fixes the bin and offset exactly.
     if (exact_header && header[23:11] != expected_header[best][23:11])
@@ -209,14 +212,20 @@ task automatic check_record(input int words);
                      expected_header[best][15:11], $signed(expected_header[best][23:16])));
     if ((best_error < 0 ? -best_error : best_error) > expected_tick_tolerance[best])
       fail($sformatf("record %0d (%s frame %0d): tick %0d, expected %0d +- %0d", records_received,
-                     expected_case[best], best, tick, expected_tick[best], expected_tick_tolerance[best]));
+                     expected_case[best], expected_index[best], tick, expected_tick[best],
+                     expected_tick_tolerance[best]));
     if (check_offset) begin
       offset_hz = (real'(bin) - BIN_MIDDLE) * BIN_HZ + real'(offset) * OFFSET_UNIT_HZ;
       true_hz = real'(expected_carrier_hz[best]);
-      if (offset_hz - true_hz > OFFSET_TOLERANCE_HZ || true_hz - offset_hz > OFFSET_TOLERANCE_HZ)
-        fail($sformatf("record %0d: bin and offset give %.0f Hz, the carrier is at %.0f Hz (allowed %.0f Hz)",
-                       records_received, offset_hz, true_hz, OFFSET_TOLERANCE_HZ));
+      if (offset_hz - true_hz > offset_tolerance_hz || true_hz - offset_hz > offset_tolerance_hz)
+        fail($sformatf("record %0d (%s frame %0d): bin and offset give %.0f Hz, the carrier is at %.0f Hz %s",
+                       records_received, expected_case[best], expected_index[best], offset_hz, true_hz,
+                       $sformatf("(allowed %.0f Hz)", offset_tolerance_hz)));
     end
+    if (check_level && level < int'(expected_header[best][31:24]))
+      fail($sformatf("record %0d (%s frame %0d): level %0d, below %0d, the least of its own detections",
+                     records_received, expected_case[best], expected_index[best], level,
+                     expected_header[best][31:24]));
     expected_found[best] = 1'b1;
     expected_tick_error[best] = best_error;
   end

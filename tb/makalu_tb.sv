@@ -268,6 +268,7 @@ module makalu_tb;
       "review": run_review();
       "strong": run_strong();
       "maxlen": run_maxlen();
+      "claims": run_claims();
       "interrupted": run_interrupted();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
