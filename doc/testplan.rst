@@ -70,6 +70,8 @@ ppm          word rate 100 ppm fast and slow, jitter         short_t, short_c   
 review       C frames with seven contexts busy, two claims   r1_a_*, r1_b_*, r2, c_header    R1, R2
 strong       strong frame at sub-chip shifts                 strong_shift                    R13, R15
 maxlen       every header field of a 256-byte frame          maxlen                          R4
+claims       bin, carrier and level of frames in claimed     follow_*, chain_*, false_claim
+             contexts
 interrupted  rst_n alone, three marches, random start          short_c
 ===========  ==============================================  ==============================  ==========
 
@@ -152,6 +154,19 @@ because contexts that false detections start end in them. In detail:
   fine offset by one 12.2 Hz step a chip, so the 2,000 chips of the frame
   leave it ample time to settle. The frame lies 1.2 kHz from its bin centre,
   so an offset left at 0 fails.
+- claims plays nine cases in which a frame reaches a context that another
+  detection claimed: the last detections of the frame before it, a tone
+  50 kHz from its carrier, a side bin or a false detection. Each case starts
+  at the first sample after rst_n. Once every context is idle FRAMES must
+  equal the case's frames, so each frame is queued exactly once. Every
+  header's bin must lie within one of the bin that holds the carrier, and
+  bin and offset must give the carrier within one bin (4,004 Hz). The level
+  must reach the least level that the case file gives, 15 dB under a full
+  match at the frame's amplitude. A full match gives x = 12,800 h^2, where
+  the bin sample h is 0.9 x 4 x 127 / 512 of the amplitude, and 40 levels
+  below it leave 7 dB for a bin edge and 8 dB for noise and timing. That is
+  128 at amplitude 15 and 171 at amplitude 99, while a context that noise
+  claimed carries the level of its own detection, near 110.
 
 - interrupted (run as +test=interrupted +verilator+seed+7
   +verilator+rand+reset+2, so every flop and memory starts from a fixed random
@@ -222,9 +237,10 @@ because contexts that false detections start end in them. In detail:
   march cycle (mutant 94) loads the fourth word in the first of these
   marches, commits the frame and fails with the same message.
 
-The runs simulate about 126 ms together: the full-load phase adds 7 ms to
-the workload run and the interrupted run takes 16 ms, about 2 ms for each
-march on the last slot and 2.3 ms for the wait for the overrun release.
+The runs simulate about 226 ms together: the claims run takes 100 ms, the
+full-load phase adds 7 ms to the workload run and the interrupted run takes
+16 ms, about 2 ms for each march on the last slot and 2.3 ms for the wait
+for the overrun release.
 Before the full-load phase they simulated 104 ms, which took 35 to 47 s on
 one thread of the shared machine, depending on its load. On a busier
 machine the sign-off bench check reported 68 s and 80 s for all runs before
@@ -233,16 +249,21 @@ command's 40 s aim. The march after the last load and the
 overrun release (commit 40f1b15) took the interrupted run from 11.4 ms to
 15.7 ms of simulated time. Run alone on one thread, one after the other, it
 took 5.1 s and 5.3 s before that commit and 7.6 s and 7.0 s with it, so the
-change adds about 2 s to the runs. The runs' wall time on the machine of a
-whole sign-off run is in that run's record.
+change adds about 2 s to the runs. The claims run plays 94 ms of case
+files, 58 ms of them the four chains, whose eight frames and four noise
+sequences are what the run is for. Run alone on one thread it took 48 s at
+d7bffe1 with +max_failures=100, and it stops after 4.5 s at its first
+failure without that option. The runs' wall time on the machine of a whole
+sign-off run is in that run's record.
 
 Cases
 -----
 
 model/gen_cases.py writes the cases of the specification's reference model
-(tmode, cmode_a, cmode_b, workload, maxlen, crcfail, strong_c, collide), and
-model/gen_bench_cases.py the ones that the bench needs beyond them. Both take
-the bin grid from the model and keep every carrier within 44 kHz of nominal.
+(tmode, cmode_a, cmode_b, workload, maxlen, crcfail, strong_c, collide) and
+those of the claims run, and model/gen_bench_cases.py the ones that the bench
+needs beyond them. Both take the bin grid from the model and keep every
+carrier within 48 kHz of nominal.
 `python3 model/run_model.py` must show that the model receives what every
 case file expects.
 
@@ -312,6 +333,82 @@ the case expects the bin of every frame's own carrier (16, 4 and 10 for
 those three). model/test_receiver.py checks that the model's bin and offset
 of every workload record lie within 1 kHz of the carrier, and that the
 check fails without the retag.
+
+The claims run's cases take their headers from the carrier, not from the
+model: the bin that holds the carrier with a tolerance of one, the arrival
+tick where the frame's T-mode sync word ends, and the least level in the
+level field. Every follower starts two chips after the last data chip of the
+frame before it.
+
+==============  ==========================================================
+case            contents
+==============  ==========================================================
+follow_edge     T mode, L = 12, 20 preamble pairs, at -46.0 kHz (bin 0),
+                amplitude 46, from sample 340, then C format B, L = 29, at
+                +8.0 kHz (the edge of bins 13 and 14), amplitude 92, from
+                sample 2388; no noise
+follow_weak     C format A, L = 24, at +46.3 kHz (bin 23), amplitude 116,
+                from sample 308, then T mode, L = 16, at +5.4 kHz (bin 13),
+                amplitude 49 (7.5 dB weaker), from sample 2644
+follow_far11    C format B, L = 40, at +10.0 kHz (bin 14), amplitude 50,
+                from sample 308, then the same at -34.0 kHz (bin 3, 11 bins
+                away), amplitude 55, from sample 3412
+follow_far12    as follow_far11 with the follower at the centre of bin 2,
+                12 bins away
+chain_1 to 4    eight chained frames of mixed modes and the shortest
+                lengths, within 0.15 bin of a bin centre, at least 12 kHz
+                apart, amplitudes 15 to 40, on four noise sequences; frame 1
+                is C format B, L = 12, at +38.2 kHz, amplitude 18, from
+                sample 2104, and frame 2 C format B, L = 13, at -10.6 kHz,
+                amplitude 35, from sample 3416
+false_claim     a preamble of 8 pairs with no sync word at the centre of
+                bin 12, amplitude 4, from sample 885, then C format A,
+                L = 34, at +26.4 kHz (bin 18), amplitude 99, from sample 1201
+==============  ==========================================================
+
+Each seed was picked among those with which the reference model showed the
+fault: 1 of 40 seeds tried for follow_edge, 10 of 20 for follow_weak, 9 of
+16 for follow_far11, 1 of 60 for follow_far12, 22 of 160 for the chain and 3
+of 12 for false_claim. The frame of follow_edge is lost only where its tone
+in bin 1 is detected before its own bins, which depends on its bytes and
+phases. In false_claim the preamble stands in for a false detection in
+noise. The T template detects it some 60 ticks before the frame's first
+detection, 6 bins away, and the context it claims hunts through the frame's
+sync word. Noise alone gives such a detection only by chance, so the frame
+follows the preamble at sample 1201 rather than after a long stretch of
+noise.
+
+On the RTL of commit d7bffe1 the claims run fails in every case. It was run
+with the option +max_failures=100, so that it plays them all:
+
+==============  ==========================================================
+case            what the run reported
+==============  ==========================================================
+follow_edge     frame 1 not received, FRAMES 1 for 2
+follow_weak     frame 1 with bin 23 for 13 +- 1, and bin and offset giving
+                42,432 Hz for 5,400 Hz
+follow_far11    frame 1 with bin 14 for 3 +- 1, giving 6,006 Hz for
+                -34,000 Hz
+follow_far12    frame 1 not received, FRAMES 1 for 2
+chain_1         frame 2 with bin 7 for 9 +- 1, giving -16,357 Hz for
+                -10,600 Hz
+chain_2         frame 5 with bin 1 for 3 +- 1 (-40,625 Hz for -34,620 Hz)
+                and frame 7 with bin 3 for 6 +- 1 (-32,617 Hz for
+                -22,610 Hz)
+chain_3         frame 2 with bin 7 for 9 +- 1, giving -16,455 Hz for
+                -10,600 Hz
+chain_4         frame 7 with bin 4 for 6 +- 1, giving -28,662 Hz for
+                -22,610 Hz
+false_claim     frame 0 with bin 12 for 18 +- 1, giving 6,006 Hz for
+                26,400 Hz, and level 121 under its least level of 171
+==============  ==========================================================
+
+The model and the RTL agreed on every record of these cases. They differ on
+one noise sequence of the chain, seed 697, which was first picked for
+chain_3: the model loses frame 2 there, after four claims by frame 1's last
+detections that each end at once in a coding failure, while the RTL queues
+it with bin 9. That seed was replaced by 739. `python3 model/run_model.py`
+at d7bffe1 fails the same nine cases in the model (22 of 31 cases match).
 
 Frame queue unit bench
 ----------------------
