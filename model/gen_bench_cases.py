@@ -284,20 +284,28 @@ def model_run(samples, threshold, pause_ticks, watched):
     bins = receiver.channelize(samples)
     raw = samples[:4 * len(bins)].tolist()
     correlator = receiver.Correlator(threshold)
-    scheduler = receiver.Scheduler()
+    synced = {}
+    scheduler = receiver.Scheduler(synced=synced)
     contexts = [None] * receiver.CONTEXTS
     claimed_at = [0] * receiver.CONTEXTS
-    synced = {}
     run = ModelRun(receiver.Result(ticks=len(bins)), 0, {}, {})
     served = receiver.CONTEXTS - 1
 
     for tick in range(len(bins)):
         correlator.write(tick, bins[tick])
+        scheduler.age()
+        for number in range(receiver.CONTEXTS):
+            if (contexts[number] is not None and number not in synced and not scheduler.live(number, tick)
+                    and tick + 1 - contexts[number].pointer < receiver.CAUGHT_UP_WORDS):
+                run.result.events.append(receiver.Event(tick, number, "nosync", claimed_at[number]))
+                contexts[number] = None
+                scheduler.release(number)
         for detection in correlator.detect(tick, tick + 1):
             number = scheduler.accept(detection, tick + 1)
             run.result.detections.append(detection)
             if number is not None:
                 contexts[number] = receiver.Demodulator(scheduler.tags[number].start, synced, number)
+                contexts[number].judge = lambda chosen, others: scheduler.judge(chosen, others, tick)
                 claimed_at[number] = tick
                 run.claims += 1
                 run.starts.append((tick + 1, scheduler.tags[number].start))
@@ -324,6 +332,11 @@ def model_run(samples, threshold, pause_ticks, watched):
             else:
                 word = context.pointer
                 outcome = context.run(raw[4 * word:4 * word + 8], tag.bin)
+            for number in context.replaced:
+                run.result.events.append(receiver.Event(tick, number, "replaced", claimed_at[number]))
+                contexts[number] = None
+                scheduler.release(number)
+            context.replaced = []
             if outcome is None:
                 continue
             if outcome == "frame":

@@ -20,12 +20,13 @@ THRESHOLD_RESET = 0x20
 FILL_WORDS = 64
 
 MATCH_BINS = 2
+HUNT_BINS = 2             # bins either side of its tag that a hunting context takes
 DUPLICATE_TICKS = 2
 DUPLICATE_BITS = 16
 ABSORB_BINS = 13
-RETAG_BINS = 10
-RETAG_MARGIN = 16
 MATCH_TICKS = 40
+LIVE_TICKS = 63
+CAUGHT_UP_WORDS = 4
 START_LEAD = 71
 
 HUNT_CHIPS = 96
@@ -220,6 +221,7 @@ class Tag:
     level: int = 0
     start: int = 0
     last_tick: int = 0
+    score: int = 0      # level that an update must pass; falls a level a tick before the sync
 
 
 class Scheduler:
@@ -233,14 +235,23 @@ class Scheduler:
         self.synced = {} if synced is None else synced   # contexts past their sync word
 
     def matches(self, detection):
-        found = []
+        """Contexts that take the detection, those within MATCH_BINS of their tag first."""
+        near, far = [], []
         for number, tag in enumerate(self.tags):
             reference = tag.last_tick if self.sliding else tag.first_tick
-            if not (tag.valid and abs(detection.bin - tag.bin) <= ABSORB_BINS):
+            if not tag.valid or wrap32(detection.tick - reference) > self.window:
                 continue
-            if wrap32(detection.tick - reference) <= self.window:
-                found.append(number)
-        return found
+            distance = abs(detection.bin - tag.bin)
+            if distance <= MATCH_BINS:
+                near.append(number)
+            elif distance <= (ABSORB_BINS if number in self.synced else HUNT_BINS):
+                far.append(number)
+        return near + far
+
+    def live(self, number, tick):
+        """A detection has claimed the context or moved its window within LIVE_TICKS."""
+        tag = self.tags[number]
+        return tag.valid and tick - tag.last_tick < LIVE_TICKS
 
     def accept(self, detection, words_written):
         found = self.matches(detection)
@@ -249,17 +260,9 @@ class Scheduler:
             tag = self.tags[number]
             tag.last_tick = detection.tick
             detection.context = number
-            distance = abs(detection.bin - tag.bin)
-            if detection.level > tag.level and distance <= MATCH_BINS:
-                tag.bin, tag.level = detection.bin, detection.level
+            if detection.level > tag.score and abs(detection.bin - tag.bin) <= MATCH_BINS:
+                tag.bin, tag.level, tag.score = detection.bin, detection.level, detection.level
                 detection.action = "update"
-            elif (len(found) == 1 and number not in self.synced and MATCH_BINS < distance <= RETAG_BINS
-                  and detection.level + RETAG_MARGIN > tag.level):
-                # Before the sync word, a detection 3 to 10 bins away is another frame: a
-                # frame's own detections lie within 2 bins and its tones 11 to 13 bins away.
-                # One that another context also absorbs may be that frame's tone.
-                tag.bin, tag.level = detection.bin, detection.level
-                detection.action = "retag"
             else:
                 detection.action = "drop"
             return None
@@ -267,13 +270,27 @@ class Scheduler:
             if not tag.valid:
                 start = 0 if words_written <= START_LEAD else wrap32(detection.tick - START_LEAD)
                 self.tags[number] = Tag(True, detection.bin, detection.tick, detection.level, start,
-                                        detection.tick)
+                                        detection.tick, detection.level)
                 detection.action = "claim"
                 detection.context = number
                 return number
         detection.action = "lost"
         self.lost += 1
         return None
+
+    def judge(self, number, others, tick):
+        """A live context takes a frame from synced contexts that are not live or weaker."""
+        if not self.live(number, tick):
+            return False
+        level = self.tags[number].level
+        return all(not self.live(other, tick) or level > self.tags[other].level for other in others)
+
+    def age(self):
+        """A tick passes: a hunting tag's score falls, so that its bin follows the frame's
+        strongest detections of the last few ticks rather than one early side detection."""
+        for number, tag in enumerate(self.tags):
+            if tag.valid and number not in self.synced:
+                tag.score = max(0, tag.score - 1)
 
     def release(self, number):
         self.tags[number] = Tag()
@@ -364,6 +381,8 @@ class Demodulator:
         self.check = []
         self.stored = bytearray()
         self.arrival = None
+        self.judge = None         # decides a sync that another context found within two ticks
+        self.replaced = []        # contexts whose frame this one took at its sync
 
     # RAW SAMPLES
     def run(self, samples, bin_index):
@@ -438,9 +457,14 @@ class Demodulator:
             self.hunt = (self.hunt + [chip])[-len(HUNT_PATTERN):]
             if self.hunt == HUNT_PATTERN:
                 # another context past its sync within two ticks, compared on the low bits
-                if any((word - other + DUPLICATE_TICKS) % (1 << DUPLICATE_BITS) <= 2 * DUPLICATE_TICKS
-                       for other in self.synced.values()):
-                    return "duplicate"
+                others = [number for number, other in self.synced.items()
+                          if (word - other + DUPLICATE_TICKS) % (1 << DUPLICATE_BITS) <= 2 * DUPLICATE_TICKS]
+                if others:
+                    if self.judge is None or not self.judge(self.number, others):
+                        return "duplicate"
+                    self.replaced = others
+                    for number in others:
+                        self.synced.pop(number)
                 self.state = "mode"
                 self.arrival = word
                 self.synced[self.number] = word
@@ -520,7 +544,7 @@ class Demodulator:
 class Event:
     tick: int
     context: int
-    kind: str  # frame, nosync, crc, coding, length, overrun, duplicate
+    kind: str  # frame, nosync, crc, coding, length, overrun, duplicate, replaced
     claim_tick: int = 0
 
 
@@ -575,6 +599,11 @@ def receive(samples, threshold=THRESHOLD_RESET, rx_enable=True, slots_per_tick=S
             else:
                 word = context.pointer
                 outcome = context.run(raw[4 * word:4 * word + 8], tag.bin)
+            for number in context.replaced:
+                result.events.append(Event(tick, number, "replaced", claim_ticks[number]))
+                contexts[number] = None
+                scheduler.release(number)
+            context.replaced = []
             if outcome is None:
                 continue
             if outcome == "frame":
@@ -588,12 +617,24 @@ def receive(samples, threshold=THRESHOLD_RESET, rx_enable=True, slots_per_tick=S
             synced.pop(chosen, None)
             scheduler.release(chosen)
 
+        scheduler.age()
+
+        # A hunting context is given up once its replay has caught up with the ring and no
+        # detection has joined it for LIVE_TICKS.
+        for number in range(CONTEXTS):
+            if (contexts[number] is not None and number not in synced and not scheduler.live(number, tick)
+                    and tick + 1 - contexts[number].pointer < CAUGHT_UP_WORDS):
+                result.events.append(Event(tick, number, "nosync", claim_ticks[number]))
+                contexts[number] = None
+                scheduler.release(number)
+
         # sweep of tick T, in the period while word T + 1 fills
         for detection in correlator.detect(tick, tick + 1):
             claimed = scheduler.accept(detection, tick + 1)
             result.detections.append(detection)
             if claimed is not None:
                 contexts[claimed] = Demodulator(scheduler.tags[claimed].start, synced, claimed)
+                contexts[claimed].judge = lambda number, others: scheduler.judge(number, others, tick)
                 claim_ticks[claimed] = tick
 
     result.contexts_busy_at_end = [number for number in range(CONTEXTS) if contexts[number] is not None]

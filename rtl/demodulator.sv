@@ -15,6 +15,7 @@ module demodulator (
   output logic [7:0]       ctx_init,
   output logic [7:0]       ctx_release,
   output logic [7:0]       ctx_synced,
+  input  logic [7:0]       ctx_live,
   input  logic [31:0]      tick_count,
 
   // ring
@@ -60,6 +61,7 @@ module demodulator (
   localparam logic [1:0]  STORE = 2'd2;
 
   localparam logic [9:0]  OVERRUN_DISTANCE = 10'd1008;
+  localparam logic [9:0]  CAUGHT_UP_DISTANCE = 10'd4;
   localparam int          ARRIVAL_BITS = 16;            // arrival bits kept for the duplicate test
   localparam logic [ARRIVAL_BITS-1:0] DUPLICATE_TICKS = 2;
   localparam logic [63:0] INIT_WORD0 = 64'h0040_0000_0000_0000;  // window length 4
@@ -247,11 +249,18 @@ module demodulator (
   // DUPLICATE TEST
   // A context that has passed its sync keeps the low bits of its arrival
   // until it is released. A new sync within two ticks of one of them is the
-  // same frame seen again, and its context is dropped without a count.
+  // same frame seen again. The new context takes the frame when it is live and
+  // each holder is neither committing, nor live and at least as strong, and the
+  // holders are then released. Otherwise the new context is dropped. Neither
+  // counts. A context that hunts from a stale or false claim so loses the frame
+  // to the one its own detections claimed.
   logic [7:0]                   synced;
   logic [7:0][ARRIVAL_BITS-1:0] synced_arrival;
   logic [ARRIVAL_BITS-1:0]      arrival_plus;     // new arrival plus the span
   logic [7:0]                   arrival_near;
+  logic [7:0]                   holders;
+  logic [7:0]                   yields;           // holder that gives way to the slot's context
+  logic [7:0]                   replace;
 
   // (plus - stored) mod 2^ARRIVAL_BITS is at most 4 when the low three bits
   // differ by at most 4 and the upper difference is zero. As in the
@@ -277,7 +286,35 @@ module demodulator (
     end
   end
 
-  assign duplicate = sync_found & |(synced & arrival_near);
+  // The slot's context is fixed from the first load, so the comparison is
+  // registered.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      yields <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        yields[k] <= ~committing[k] & ctx_live[slot_context]
+                   & (~ctx_live[k] | (ctx_level[slot_context] > ctx_level[k]));
+      end
+    end
+  end
+
+  // STALE CONTEXTS
+  // A hunting context whose replay has caught up with the ring and that no
+  // detection has joined for the scheduler's live span is released with a
+  // NO_SYNC count. A context claimed by noise, a tone or a frame that has ended
+  // is so freed before it can take the next frame's sync word. The release
+  // waits for the next visit when a slot start or end needs the cycle.
+  logic scan_stale;
+
+  assign scan_stale = scan_live & ~synced[scan_index] & ~ctx_live[scan_index]
+                    & (scan_distance < CAUGHT_UP_DISTANCE)
+                    & ~(consume & (candidate == scan_index))
+                    & ~((slot_state == STORE) & (store_step == 2'd3));
+
+  assign holders   = synced & arrival_near;
+  assign duplicate = sync_found & |(holders & ~yields);
+  assign replace   = (sync_found & ~duplicate) ? holders : '0;
   assign ctx_synced = synced;
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -353,7 +390,7 @@ module demodulator (
       scan_index <= scan_index + 3'd1;
       if (pause) begin
         candidate_valid <= 1'b0;
-      end else if (!candidate_valid && scan_eligible) begin
+      end else if (!candidate_valid && scan_eligible && !replace[scan_index] && !scan_stale) begin
         candidate <= scan_index;
         candidate_pointer <= read_pointer[scan_index];
         candidate_valid <= 1'b1;
@@ -364,6 +401,14 @@ module demodulator (
       if (scan_overrun && !(consume && overrun)) begin
         ctx_release[scan_index] <= 1'b1;
         overrun_pulse <= 1'b1;
+        if (candidate_valid && (candidate == scan_index)) begin
+          candidate_valid <= 1'b0;
+        end
+      end
+
+      if (scan_stale) begin
+        ctx_release[scan_index] <= 1'b1;
+        nosync_pulse <= 1'b1;
         if (candidate_valid && (candidate == scan_index)) begin
           candidate_valid <= 1'b0;
         end
@@ -455,6 +500,16 @@ module demodulator (
           end
         end
       endcase
+
+      // contexts whose frame the slot's context took
+      for (int k = 0; k < 8; k++) begin
+        if (replace[k]) begin
+          ctx_release[k] <= 1'b1;
+        end
+      end
+      if (candidate_valid && replace[candidate]) begin
+        candidate_valid <= 1'b0;
+      end
 
       // a committed frame has been copied
       if (commit_done) begin

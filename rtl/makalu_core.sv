@@ -70,6 +70,7 @@ module makalu_core (
   logic [7:0]       ctx_init;
   logic [7:0]       ctx_release;
   logic [7:0]       ctx_synced;
+  logic [7:0]       ctx_live;
 
   // STAGING AND COMMIT
   logic        stage_wr_en;
@@ -278,6 +279,7 @@ module makalu_core (
     .ctx_init      (ctx_init),
     .ctx_release   (ctx_release),
     .ctx_synced    (ctx_synced),
+    .ctx_live      (ctx_live),
     .lost_pulse    (lost_pulse)
   );
 
@@ -295,6 +297,7 @@ module makalu_core (
     .ctx_init         (ctx_init),
     .ctx_release      (ctx_release),
     .ctx_synced       (ctx_synced),
+    .ctx_live         (ctx_live),
     .tick_count       (tick_count),
     .dm_req           (dm_req),
     .dm_addr          (dm_addr),

@@ -12,7 +12,7 @@ module scheduler (
   input  logic [7:0]       det_level,
   input  logic [31:0]      det_tick,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]      tick_count,
+  input  logic [31:0]      tick_count,      // only bit 0, to count ticks
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]       ticks_written,
 
@@ -26,15 +26,15 @@ module scheduler (
   input  logic [7:0]       ctx_init,
   input  logic [7:0]       ctx_release,
   input  logic [7:0]       ctx_synced,      // sync word found, the frame is fixed
+  output logic [7:0]       ctx_live,        // claimed or moved within LIVE_TICKS
   output logic             lost_pulse
 );
 
   localparam int CONTEXTS = 8;
   localparam logic [5:0]  BIN_SPAN    = 6'd2;    // bins either side of the tag that may move it
   localparam logic [5:0]  ABSORB_SPAN = 6'd13;   // bins either side that a frame's detections reach
-  localparam logic [5:0]  RETAG_SPAN  = 6'd10;   // bins either side that may retag a hunting context
-  localparam logic [8:0]  RETAG_MARGIN = 9'd16;  // levels, 6 dB
   localparam logic [5:0]  TICK_WINDOW = 6'd40;   // ticks after the last matching detection
+  localparam logic [5:0]  LIVE_TICKS  = 6'd63;
   localparam logic [31:0] START_LEAD  = 32'd71;  // words before the detection
   localparam logic [7:0]  CLAMP_WORDS = 8'd71;
 
@@ -60,13 +60,6 @@ module scheduler (
     upper_b = ~last[31:6];
     carry   = {upper_a[24:0] | upper_b[24:0], ~low[6]};
     return (&(~(upper_a ^ upper_b ^ carry))) & (low[5:0] <= TICK_WINDOW);
-  endfunction
-
-  // 3 to 10 bins away and less than 6 dB weaker
-  function automatic logic retag_near(input logic [4:0] bin, input logic [7:0] level,
-                                      input logic [4:0] tag, input logic [7:0] tag_level);
-    return bins_within(bin, tag, RETAG_SPAN) & ~bins_within(bin, tag, BIN_SPAN)
-         & ({1'b0, level} + RETAG_MARGIN > {1'b0, tag_level});
   endfunction
 
   function automatic logic [CONTEXTS-1:0] lowest(input logic [CONTEXTS-1:0] vector);
@@ -110,11 +103,11 @@ module scheduler (
   // the stale tag.
   logic [CONTEXTS-1:0][31:0] tag_start;     // unclamped replay start, never updated
   logic [CONTEXTS-1:0][31:0] tag_last;      // start of the last matching detection
+  logic [CONTEXTS-1:0][7:0]  score;         // level that an update must pass
   logic [CONTEXTS-1:0]       tag_bin_near;
   logic [CONTEXTS-1:0]       tag_bin_absorb;
   logic [CONTEXTS-1:0]       tag_tick_near;
   logic [CONTEXTS-1:0]       tag_stronger;
-  logic [CONTEXTS-1:0]       tag_retag;
 
   logic        s2_valid;
   logic [4:0]  s2_bin;
@@ -125,20 +118,17 @@ module scheduler (
   logic [CONTEXTS-1:0] s2_tag_tick_near;
   logic [CONTEXTS-1:0] s2_tag_stronger;
   logic [CONTEXTS-1:0] s2_tag_bin_absorb;
-  logic [CONTEXTS-1:0] s2_tag_retag;
   logic        s2_ahead_bin_near;
   logic        s2_ahead_bin_absorb;
   logic        s2_ahead_tick_near;
   logic        s2_ahead_stronger;
-  logic        s2_ahead_retag;
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
       tag_tick_near[i] = ticks_near(s1_start, tag_last[i]);
       tag_bin_near[i]   = bins_within(s1_bin, ctx_bin[i], BIN_SPAN);
       tag_bin_absorb[i] = bins_within(s1_bin, ctx_bin[i], ABSORB_SPAN);
-      tag_stronger[i]   = s1_level > ctx_level[i];
-      tag_retag[i]      = retag_near(s1_bin, s1_level, ctx_bin[i], ctx_level[i]);
+      tag_stronger[i]   = s1_level > score[i];
     end
   end
 
@@ -153,12 +143,10 @@ module scheduler (
       s2_tag_tick_near   <= '0;
       s2_tag_stronger    <= '0;
       s2_tag_bin_absorb  <= '0;
-      s2_tag_retag       <= '0;
       s2_ahead_bin_near  <= 1'b0;
       s2_ahead_bin_absorb <= 1'b0;
       s2_ahead_tick_near <= 1'b0;
       s2_ahead_stronger  <= 1'b0;
-      s2_ahead_retag     <= 1'b0;
     end else begin
       s2_valid           <= s1_valid;
       s2_bin             <= s1_bin;
@@ -169,12 +157,10 @@ module scheduler (
       s2_tag_tick_near   <= tag_tick_near;
       s2_tag_stronger    <= tag_stronger;
       s2_tag_bin_absorb  <= tag_bin_absorb;
-      s2_tag_retag       <= tag_retag;
       s2_ahead_bin_near  <= bins_within(s1_bin, s2_bin, BIN_SPAN);
       s2_ahead_bin_absorb <= bins_within(s1_bin, s2_bin, ABSORB_SPAN);
       s2_ahead_tick_near <= ticks_near(s1_start, s2_start);
       s2_ahead_stronger  <= s1_level > s2_level;
-      s2_ahead_retag     <= retag_near(s1_bin, s1_level, s2_bin, s2_level);
     end
   end
 
@@ -187,11 +173,13 @@ module scheduler (
   logic                s3_clamp;
 
   logic [CONTEXTS-1:0] live;
-  logic [CONTEXTS-1:0] match;
+  logic [CONTEXTS-1:0] near;
+  logic [CONTEXTS-1:0] absorb;
   logic [CONTEXTS-1:0] stronger;
-  logic [CONTEXTS-1:0] retag;
-  logic                sole;
-  logic [CONTEXTS-1:0] first_hit;
+  logic [CONTEXTS-1:0] window;
+  logic [CONTEXTS-1:0] match;
+  logic [CONTEXTS-1:0] near_match;
+  logic [CONTEXTS-1:0] chosen;
   logic [CONTEXTS-1:0] free;
   logic [CONTEXTS-1:0] first_free;
   logic                update;
@@ -203,34 +191,30 @@ module scheduler (
 
   always_comb begin
     live = ctx_valid & ~ctx_release;
-    // Inside the window a detection within the absorb span belongs to the
-    // frame, since an FSK frame is seen up to 50 kHz from its centre. Only one
-    // within the bin span may move the tag of a frame past its sync word.
     for (int i = 0; i < CONTEXTS; i++) begin
-      match[i]    = live[i]
-                  & (s3_write[i] ? s2_ahead_bin_absorb : s2_tag_bin_absorb[i])
-                  & (s3_touch[i] ? s2_ahead_tick_near : s2_tag_tick_near[i]);
-      stronger[i] = (s3_write[i] ? s2_ahead_bin_near : s2_tag_bin_near[i])
-                  & (s3_write[i] ? s2_ahead_stronger : s2_tag_stronger[i]);
-      retag[i]    = ~ctx_synced[i] & (s3_write[i] ? s2_ahead_retag : s2_tag_retag[i]);
+      near[i]     = s3_write[i] ? s2_ahead_bin_near : s2_tag_bin_near[i];
+      absorb[i]   = s3_write[i] ? s2_ahead_bin_absorb : s2_tag_bin_absorb[i];
+      stronger[i] = s3_write[i] ? s2_ahead_stronger : s2_tag_stronger[i];
+      window[i]   = s3_touch[i] ? s2_ahead_tick_near : s2_tag_tick_near[i];
     end
 
-    first_hit  = lowest(match);
+    // A synced frame takes every detection within the absorb span, since an FSK
+    // frame is seen up to 50 kHz from its centre. A hunting context takes only
+    // those within the bin span, so a context claimed by the last detections of a
+    // frame, a tone or noise never swallows the next frame, which claims its own.
+    match      = live & window & (near | (absorb & ctx_synced));
+    near_match = match & near;
+    chosen     = |near_match ? lowest(near_match) : lowest(match);
     free       = ~ctx_valid | ctx_release;
     first_free = lowest(free);
 
-    // A hunting context takes the bin of a detection 3 to 10 bins away, which
-    // is another frame, so a context claimed by a frame's last detections
-    // demodulates the next frame at its own bin. A detection that a second
-    // context also absorbs may be that context's tone and retags nothing.
-    sole   = ~|(match & ~first_hit);
-    update = s2_valid & |(first_hit & (stronger | (retag & {CONTEXTS{sole}})));
+    update = s2_valid & |(chosen & near & stronger);
     claim  = s2_valid & ~|match & |free;
     lost   = s2_valid & ~|match & ~|free;
 
     claimed = claim ? first_free : '0;
-    write   = update ? first_hit : claimed;
-    touch   = s2_valid ? (first_hit | claimed) : '0;
+    write   = update ? chosen : claimed;
+    touch   = s2_valid ? (chosen | claimed) : '0;
   end
 
   // TAGS
@@ -257,6 +241,45 @@ module scheduler (
           tag_last[i] <= s2_start;
         end
       end
+    end
+  end
+
+  // AGES AND SCORES
+  // An age counts ticks since a detection claimed the context or moved its
+  // window, and stops at LIVE_TICKS. Before the sync word the score falls a
+  // level a tick, so the bin follows the frame's strongest detections of the
+  // last few ticks and not one early side detection.
+  logic                     tick_parity;
+  logic                     tick_step;
+  logic [CONTEXTS-1:0][5:0] age;
+
+  assign tick_step = tick_parity != tick_count[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_parity <= 1'b0;
+      age         <= '0;
+      score       <= '0;
+    end else begin
+      tick_parity <= tick_count[0];
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (touch[i]) begin
+          age[i] <= '0;
+        end else if (tick_step && (age[i] != LIVE_TICKS)) begin
+          age[i] <= age[i] + 6'd1;
+        end
+        if (write[i]) begin
+          score[i] <= s2_level;
+        end else if (tick_step && !ctx_synced[i] && (score[i] != 8'd0)) begin
+          score[i] <= score[i] - 8'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      ctx_live[i] = ctx_valid[i] & (age[i] != LIVE_TICKS);
     end
   end
 
