@@ -236,22 +236,30 @@ Scheduler
 ---------
 
 The scheduler keeps each context's tag in flops: valid, ready, new, bin,
-level, replay start and the tick of the last detection that matched it.
+level, score, age, replay start and the tick of the last detection that
+matched it. A context hunts until the demodulator finds its sync word and is
+synced from then on.
 
-- A detection matches a live context when |bin - tag bin| <= 13 and
+- A detection matches a hunting context when |bin - tag bin| <= 2, and a
+  synced context when |bin - tag bin| <= 13, in both cases only while
   0 <= D - last tick <= 40. An FSK frame with 50 kHz deviation is detected
-  up to 12.5 bins from its centre, and at several ticks around its sync
-  word, so all of these belong to one context. The window slides with every
-  matching detection.
-- A matching detection within 2 bins and with a higher level moves the tag's
-  bin and level.
-- Until the demodulator has found the context's sync word, a matching
-  detection 3 to 10 bins away that is less than 6 dB weaker than the tag and
-  matches no other context also moves bin and level (retag). Every other
-  matching detection is dropped.
+  up to 12.5 bins from its centre, so a synced frame takes its tones. A
+  hunting context does not, so the next frame's own detections are never
+  taken by a context that a committed frame's last detections, a tone, a
+  side bin or noise claimed. The window slides with every matching
+  detection.
+- Where a detection matches several contexts, the lowest one within 2 bins
+  is used, or else the lowest one.
+- A matching detection within 2 bins whose level is above the tag's score
+  writes bin, level and score. The score falls one level a tick while the
+  context hunts, so the bin follows the frame's strongest detections of the
+  last few ticks. Every other matching detection is dropped.
 - A detection that matches nothing claims the lowest free context. With no
   free context it is dropped and LOST counts it.
-- Where a detection matches several contexts, the lowest is used.
+- A context is live while fewer than 63 ticks have passed since a detection
+  claimed it or moved its window. The demodulator releases a hunting context
+  that is not live once its replay has caught up with the ring, and uses
+  live and level to settle two contexts that find one sync word.
 
 ========  ============================================================
 stage     work
@@ -291,11 +299,15 @@ in-chip rotation R = b_I a_I + b_Q a_Q. The unit note gives the exact rules.
 
 - Hunt: when the last 12 chips are 010000111101, the sync word has ended,
   and the arrival tick is the ring word that holds the chip's last raw
-  sample. After 96 chips without it the context is released and NO_SYNC
-  counts it.
-- Duplicates: a context whose sync end lands within 2 ticks of another live
-  context's is released with no count, so a frame reaches the queue once
-  however many contexts locked onto it.
+  sample. After 96 chips without it, or once its replay is within 4 words of
+  the ring's head while the context is not live, the context is released and
+  NO_SYNC counts it.
+- Duplicates: a context whose sync end lands within 2 ticks of a synced
+  context's is the same frame. It takes the frame when it is live and every
+  such holder is not committing and is either not live or has a lower level,
+  and the holders are released. Otherwise it is released itself. Neither
+  release counts, so a frame reaches the queue once however many contexts
+  locked onto it, and from the context its own detections claimed.
 - Mode: the next 16 chips decide the mode (interface note). In T mode they
   are the first 16 data chips.
 - T mode: six chips form a 3-of-6 code word, two code words a byte, high

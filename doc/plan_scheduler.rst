@@ -13,60 +13,67 @@ A detection with tick D matches a context when all of these hold in the
 detection's S3 cycle:
 
 - the context is valid and is not released in that cycle,
-- abs(bin - tag bin) <= 13,
+- abs(bin - tag bin) <= 2, or <= 13 when ``ctx_synced`` of the context is
+  high,
 - 0 <= D - L <= 40 in 32-bit modulo arithmetic, where L is the tick of the
   last detection that matched the context, or of the one that claimed it.
 
 The window therefore slides with the frame. Every match moves L, a dropped
 one as well as an update, and the replay start stays with the claiming
 detection. Where a detection matches several contexts, the lowest-numbered
-one is used and only its window moves. A detection within 2 bins of the tag
-updates bin and level when its level is strictly higher. A detection 3 to
-10 bins from the tag retags the context, writing bin and level, when all of
-these hold in its S3 cycle:
+one within 2 bins is used, or the lowest-numbered one if none is within 2
+bins, and only its window moves. A detection within 2 bins updates bin,
+level and score when its level is strictly higher than the score. Every
+other matching detection is dropped. With no match it claims the lowest free
+context, counting one released in the same cycle as free, and writes bin,
+level and score. With none free it is lost and lost_pulse is high in cycle 3.
 
-- ``ctx_synced`` of the context is low,
-- its level plus 16 is greater than the tag's level,
-- it matches no other context.
+The score is the level that an update must pass. It falls by one at each
+tick while ``ctx_synced`` is low and stops at 0, and holds once the context
+is synced. The age counts ticks since the last claim or match and stops at
+63, and ``ctx_live`` is high while the context is valid and its age is below
+63.
 
-Every other matching detection is dropped. With no match it
-claims the lowest free context, counting one released in the same cycle as
-free. With none free it is lost and lost_pulse is high in cycle 3.
+We use a span of 13 bins for a synced frame because a frame with plus or
+minus 50 kHz deviation is detected up to 12.5 bins from its centre, and its
+tones must not claim contexts while it is decoded. Only a detection within 2
+bins may move the tag, because at a bin edge the detection 12.5 bins away
+(the frame's tone at 50 kHz) can be stronger than the true one, and the
+demodulator tolerates the 2 kHz error of a near bin but not 50 kHz. The
+window slides because the T template already fires on the preamble up to 48
+ticks before the sync word ends and the C template fires 32 ticks after it,
+so a window fixed at the first detection let the late detections of one
+frame claim a second context.
 
-We use a span of 13 bins because a frame with plus or minus 50 kHz deviation
-is detected up to 12.5 bins from its centre. Only a detection within 2 bins
-may move the tag, because at a bin edge the detection 12.5 bins away (the
-frame's tone at 50 kHz) is stronger than the true one, and the demodulator
-tolerates the 2 kHz error of a near bin but not 50 kHz. The window slides because the T
-template already fires on the preamble up to 48 ticks before the sync word
-ends and the C template fires 32 ticks after it, so a window fixed at the
-first detection let the late detections of one frame claim a second context.
+A context is not always claimed by its frame's own detection. A frame is
+detected through its data and for some 16 ticks after it ends, so once its
+context is released its last detections claim a new one, which hunts. A
+tone, a side bin or noise can claim a context in the same way. While a
+hunting context took every detection within 13 bins, such a context kept the
+next frame's own detections from claiming, demodulated that frame up to 13
+bins off, or lost it when a tone had moved its tag. A hunting context now
+takes only detections within 2 bins, so the next frame's own detections
+claim a context of their own. The price is that a hunting frame's tones
+claim contexts too. They never find the sync word, and the demodulator
+releases them with a NO_SYNC count once no tone has joined them for 63 ticks
+(demodulator note, Stale contexts). In the reference model the tones of a
+single frame claim one or two contexts, and the full-load case still keeps
+all eight contexts busy.
 
-Because the tag's bin follows updates, a run of updates within 2 bins of each
-other walks the bin and stays in one context.
+The same stale context can still find the next frame's sync word first,
+while it demodulates that frame several bins off. The demodulator settles
+this at the second sync (demodulator note, Duplicate contexts): the context
+that the frame's own detections keep live takes the frame. A context claimed
+by noise or by a frame that has ended is usually released even earlier,
+since no detection keeps it live.
 
-The retag exists because a context is not always claimed by its frame's own
-detection. A frame is detected through its data and for some 16 ticks after
-it ends, so once its context is released its last detections claim a new
-one, which hunts. A false detection can claim a context in the same way. A
-frame that starts within the window and within 13 bins is then absorbed by
-that context. Its sync word is found there, but without the retag the tag
-kept the earlier bin, so the frame was demodulated up to 13 bins (52 kHz)
-off and its header carried that bin and an offset from it. In the reference
-model this hit 50 of 96 frames in 12 chained workloads of 8 frames, and the
-retag leaves none.
-
-The band of 3 to 10 bins holds neither a frame's own detections (within 2
-bins) nor its tones (11 to 13 bins), so a detection there is another frame
-or noise. The margin of 16 levels (6 dB) keeps noise detections, which lie
-some 50 levels below a frame, from moving the tag, while a following frame
-up to 6 dB weaker than the one before still takes the context. A tone of a
-frame that holds its own context lies within 13 bins of that context too, so
-the rule against a second match keeps a hunting context off that tone. Once
-the sync word is found the frame is fixed, and only the 2-bin update can move
-its bin, so a stronger frame nearby cannot pull a frame that is being
+The falling score lets a frame's own detections take the tag back from an
+early side detection as strong as they are, and lets a following frame
+within 2 bins of a stale tag write its own bin and level, since the stale
+score has fallen by the time it arrives. Once the sync word is found the
+score holds, so a stronger frame nearby cannot pull a frame that is being
 decoded. The demodulator takes the bin at each slot start and clears the
-fine offset on a new bin, so a retag is seen from the next slot.
+fine offset on a new bin, so an update is seen from the next slot.
 
 Pipeline
 --------
