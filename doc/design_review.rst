@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported only faults they could show. A second reading of the plan, later,
 added R13 to R15, and our own model and bench runs found R16 to R19. R20
-came after release 1.0 and is fixed in release 1.1 by an ECO. R21 came
+came after release 1.0 and is fixed in release 1.1 by an ECO. R22 came
+after release 1.1 and is fixed in release 2.0, a new layout. R21 came
 after release 1.1, and the plan for release 1.2 was read once more for
 cases that fail as written (S1 to S5). Every
 finding below changed the plan. The last column
@@ -191,17 +192,11 @@ needs that run.
        context that then absorbs the next frame within 13 bins. That frame is
        received, but its header reports the earlier detection's bin and an
        offset from it, up to 13 bins away (3 of the 8 workload frames).
-     - Until its sync word is found, a context takes bin and level from a
-       matching detection 3 to 10 bins away (another frame, since a frame's
-       own detections lie within 2 bins and its tones 11 to 13 away) that is
-       less than 6 dB weaker and matches no other context. After the sync
-       only the 2-bin update applies. The demodulator hands its synced flags
-       to the scheduler, which adds 9 flops.
-     - Bench run workload, which checks every frame's bin and offset
-       exactly against the model's header: frames 2, 5 and 7 report bins
-       16, 4 and 10 with offsets 3, -1 and -3.
-       The model test checks bin and offset within 1 kHz of each carrier.
-       Murphi run claim_retag.
+     - Replaced in release 2.0 by the rule of R22, which covers this case
+       as well. The retag it added (a detection 3 to 10 bins away, less than
+       6 dB weaker, moving a hunting context's bin) is gone.
+     - Bench runs workload and claims, and the model test's own-bin check,
+       as for R22.
    * - R20
      - medium
      - The receiver listens to noise between frames, and a false detection
@@ -218,6 +213,32 @@ needs that run.
        clear, and LOST alone and OVERRUNS alone each raising both. Run
        eco-1.1 (equivalence of the patched database with the resynthesized
        RTL).
+   * - R22
+     - high
+     - A frame is demodulated in a context that another detection claimed:
+       the last detections of a committed frame, a tone 12.5 bins from a
+       carrier, a side bin or noise. The 13-bin absorb span of a hunting
+       context swallows the frame's own detections, the 2-bin update lets a
+       tone move a stale tag, the lowest-numbered of several matches takes a
+       detection even when it is the stale one, and the first context to
+       find the sync word keeps the frame. The follower is lost, or queued
+       with a bin up to 12 bins away (R19's retag covered only followers
+       within 10 bins and less than 6 dB weaker).
+     - Release 2.0. A hunting context takes only detections within 2 bins,
+       so the frame's own detections claim a context of their own; a match
+       within 2 bins is chosen before a further one; an update must pass a
+       score that falls a level a tick before the sync. A hunting context
+       that no detection has joined for 63 ticks is released once its
+       replay has caught up (NO_SYNC). At a second sync within two ticks, a
+       live context takes the frame from holders that are stale or weaker.
+       A hunting frame's tones now claim contexts of their own, which are
+       released in the same way.
+     - Bench run claims (nine cases: a follower at a bin edge after a
+       tone, 7.5 dB weaker, 11 and 12 bins away, four chains on the
+       workload's conditions, a false detection before a frame), which
+       fails on release 1.0's RTL in every case (release 1.1 changed no
+       part of the receiver). The model test's
+       own-bin check on the same cases.
    * - R21
      - high
      - The base holds no spare cells. Release 1.1's fix put 49 gates and 11

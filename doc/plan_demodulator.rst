@@ -133,7 +133,7 @@ cycles. In the bench's workload run S3 came 288 cycles after that slot's
 start for bin 7 and 420 cycles after it for bin 16, which puts bin 0 near
 160. So:
 
-- an update or retag by a detection of tick T acts from the context's next
+- an update by a detection of tick T acts from the context's next
   slot, the one that reads word T + 1,
 - a context released after the slot that reads word T (a failure, or a
   commit that has been copied) is free for the detections of tick T, and a
@@ -240,23 +240,35 @@ processed, so the fine offset stays as it was at the last CRC byte.
 Duplicate contexts
 ------------------
 
-Two contexts can lock onto one frame, for example when they were claimed
-from detections in bins more than 12 apart or outside the merge window. Both
-then find the end of the sync word at the same ring word, give or take the
-timing loop, so the second one is dropped at its sync.
+Two contexts can lock onto one frame, for example when one was claimed by a
+side detection, a tone or noise and hunts a few bins off, or by the last
+detections of a frame that has ended. Both then find the end of the sync
+word at the same ring word, give or take the timing loop. The frame must stay
+with the context that its own detections claimed, since only that one
+demodulates it at its own bin and carries its level.
 
 - Each context has a ``synced`` flag and the low 16 bits of its ``arrival``
   in flops. They are set in the cycle after the context's sync chip, unless
   that sync is a duplicate, and the flag is cleared whenever ``ctx_release``
   is high for the context and by rst_n. A context that waits for
   ``commit_done`` still holds its flag.
-- When a context finds the end of the sync word at arrival A, and another
-  context's flag is set with ``(A - stored + 2) mod 65536 <= 4``, that is
-  within two ticks, the sync is a duplicate. The test is made in the cycle
-  after the sync chip, before the next chip can arrive.
-- A duplicate sets the frame state to finished, so the slot stops issuing
-  samples, and the context is released after the slot's stores. No counter
-  pulse is given and nothing is committed.
+- When a context finds the end of the sync word at arrival A, every context
+  whose flag is set with ``(A - stored + 2) mod 65536 <= 4``, that is within
+  two ticks, is a holder. The test is made in the cycle after the sync chip,
+  before the next chip can arrive.
+- The new context takes the frame when its ``ctx_live`` is high and every
+  holder is not committing and has either ``ctx_live`` low or a
+  ``ctx_level`` below the new context's. Its flag and arrival are then set,
+  and every holder gets ``ctx_release`` in the next cycle, with no counter
+  pulse. A holder that was the scan's candidate is dropped as candidate.
+- Otherwise the sync is a duplicate. It sets the frame state to finished, so
+  the slot stops issuing samples, and the context is released after the
+  slot's stores. No counter pulse is given and nothing is committed.
+
+The comparison of live and level with each holder is registered from the
+slot's context, which is fixed from the slot's first cycle, many cycles
+before a sync can occur. A holder that is live and at least as strong keeps
+the frame, so two contexts at the frame's own bins leave it with the first.
 
 A context's own flag is always clear at its sync, since every frame ends in a
 release, so the test needs no exception for it. The test compares 16 bits to
@@ -266,6 +278,26 @@ by a context is therefore dropped. No frame keeps a context that long by
 itself, since the longest T-mode frame runs 6,960 ticks past its sync, so it
 needs a context that waits over 290 ms for room in the FIFO.
 
+Stale contexts
+--------------
+
+The round-robin scan releases a hunting context that nothing supports any
+more. On its visit of context k it gives ``ctx_release`` and a
+``nosync_pulse`` when all of these hold:
+
+- k is valid, ready, not committing and not in the running slot,
+- k's ``synced`` flag is low and its ``ctx_live`` is low,
+- k's read pointer is within 4 words of the ring's head, so its replay has
+  caught up and found no sync word in what has been received.
+
+The release waits for the next visit when a slot starts on k in that cycle
+or a slot ends in it, because that cycle may carry its own release and
+``nosync_pulse``. The caught-up condition keeps contexts held under PAUSE,
+which the overrun test then releases. A context claimed by noise, a tone or
+the last detections of a frame that has ended is so freed some 63 ticks
+after the last detection that joined it, before it can take the next
+frame's sync word.
+
 Outputs
 -------
 
@@ -274,7 +306,7 @@ port                           behaviour
 =============================  ==================================================
 ``ctx_init``                   pulse in cycle 1 of a new context's first slot
 ``ctx_synced``                 the ``synced`` flags of Duplicate contexts, which
-                               stop the scheduler's retag of a hunting context
+                               widen the scheduler's match span to 13 bins
 ``stage_wr_*``                 one write a data byte: address 64 ctx + index / 4,
                                data the byte in all four lanes, mask 0xFF in
                                lane index mod 4
@@ -286,10 +318,14 @@ port                           behaviour
 ``commit_header1``             valid with ``commit_valid``: ``arrival``
 ``ctx_release``                after the slot's last store on a failure, no sync
                                or duplicate, on a slot start that finds an
-                               overrun, and in the cycle after ``commit_done``
+                               overrun, on a scan visit that finds an overrun or
+                               a stale context, in the cycle after a sync that
+                               takes a holder's frame, and in the cycle after
+                               ``commit_done``
 ``crc_error_pulse``            with the release of a failed frame (CRC, code or
                                length field)
-``nosync_pulse``               with the release after 96 chips of hunt
+``nosync_pulse``               with the release after 96 chips of hunt and with
+                               the release of a stale context
 ``overrun_pulse``              with the release of an overrun
 =============================  ==================================================
 

@@ -158,8 +158,8 @@ Where requests meet
 ======================================  =============================================
 requests in one cycle                   outcome
 ======================================  =============================================
-sync found (``ctx_synced`` rising) and  the retag acts, because S3 reads
-a retag of that context in S3           ``ctx_synced`` as it stood in that cycle
+sync found (``ctx_synced`` rising) and  the 2-bin span applies, because S3 reads
+a detection 3 to 13 bins from the tag   ``ctx_synced`` as it stood in that cycle
 release of a context and a claim in S3  the release acts first and the claim may
                                         take that context, which then stays valid
                                         with new set and ready clear
@@ -180,5 +180,11 @@ Assumptions at the boundary
   registers.
   S1 subtracts 71 from det_tick and S3 decodes ctx_release in the same cycle
   they arrive.
-- det_mode and tick_count reach the scheduler but are not used, since the
-  merge ignores the mode and the window is taken from det_tick.
+- det_mode reaches the scheduler but is not used, since the merge ignores
+  the mode. Of tick_count only bit 0 is used, whose change marks a tick for
+  the ages and scores; the window is taken from det_tick.
+- The S2 level comparison is made against the score a cycle before S3, so a
+  score that falls at a tick between the two is compared one level high for
+  that detection.
+- The ages and scores belong to the context, so a claim resets them whatever
+  they held before.

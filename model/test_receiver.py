@@ -15,6 +15,8 @@ CASE_THRESHOLDS = {"tmode": receiver.THRESHOLD_RESET, "cmode_b": receiver.THRESH
 BIN_HZ = channel.SAMPLE_RATE * receiver.BIN_STEP / 2 ** 16
 OFFSET_UNIT_HZ = channel.SAMPLE_RATE / 2 ** 14
 CARRIER_TOLERANCE_HZ = 1000.0   # a quarter bin
+OWN_BIN_CASES = ("workload", "follow_edge", "follow_weak", "follow_far11", "follow_far12",
+                 "chain_1", "chain_2", "chain_3", "chain_4", "false_claim")
 
 
 # CHECKS
@@ -142,18 +144,21 @@ def main():
     for name in CASE_THRESHOLDS:
         check_received(name)
     check_crc_failure()
-    check_own_bins("workload")
+    for name in OWN_BIN_CASES:
+        check_own_bins(name)
 
     wrong = run_model.read_expected(CASES / "tmode.exp")
     wrong[0]["stored"] = bytes([wrong[0]["stored"][0] ^ 1]) + wrong[0]["stored"][1:]
     expect_failure(check_received, "tmode", wrong)
 
-    # Without the retag a context claimed by a frame's last detections keeps their bin
-    # for the next frame.
-    retag_bins = receiver.RETAG_BINS
-    receiver.RETAG_BINS = receiver.MATCH_BINS
-    expect_failure(check_own_bins, "workload")
-    receiver.RETAG_BINS = retag_bins
+    # With the 13-bin span of a synced frame also for hunting contexts, and no
+    # context ever stale, a context claimed by a frame's last detections or a
+    # tone takes the next frame at its own bin.
+    spans = receiver.HUNT_BINS, receiver.LIVE_TICKS
+    receiver.HUNT_BINS, receiver.LIVE_TICKS = receiver.ABSORB_BINS, 1 << 30
+    for name in ("follow_edge", "follow_far11"):
+        expect_failure(check_own_bins, name)
+    receiver.HUNT_BINS, receiver.LIVE_TICKS = spans
     print("test_receiver: all checks passed")
     return 0
 
