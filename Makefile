@@ -86,13 +86,29 @@ check-model:
 	$(PYTHON) model/test_receiver.py
 
 # OWN CHECKS ON BAD INPUT
-# The floorplan check must fail on settings that move the signal layers and
-# the keep-out, and on a database that is not there.
+# The floorplan check must fail on a copy of the flow's settings that moves
+# the signal layers, the keep-out edge or the utilization target, each alone,
+# and on a database that is not there.
 check-bad: $(FLOW_BUILD)/5_scan.odb
-	sed -e 's/^set signal_layers .*/set signal_layers Metal1-TopMetal1/' \
-	    -e 's/^set keepout_edge .*/set keepout_edge 200.0/' flow/makalu/setup.tcl > $(FLOW_BUILD)/bad_setup.tcl
-	! openroad -no_init -exit -python scripts/check_floorplan.py $(FLOW_BUILD)/5_scan.odb --stage scan \
-	    --settings $(FLOW_BUILD)/bad_setup.tcl
+	@mkdir -p $(CHECKS_DIR)
+	sed -e 's/^set signal_layers .*/set signal_layers Metal1-TopMetal1/' flow/makalu/setup.tcl > $(CHECKS_DIR)/bad_layers.tcl
+	! cmp -s flow/makalu/setup.tcl $(CHECKS_DIR)/bad_layers.tcl
+	openroad -no_init -exit -python scripts/check_floorplan.py $< --stage scan --settings $(CHECKS_DIR)/bad_layers.tcl \
+	  > $(CHECKS_DIR)/bad_layers.log 2>&1; status=$$?; cat $(CHECKS_DIR)/bad_layers.log; test $$status != 0
+	grep -q "^  the flow's signal_layers is Metal1-TopMetal1" $(CHECKS_DIR)/bad_layers.log
+
+	sed -e 's/^set keepout_edge .*/set keepout_edge 200.0/' flow/makalu/setup.tcl > $(CHECKS_DIR)/bad_keepout.tcl
+	! cmp -s flow/makalu/setup.tcl $(CHECKS_DIR)/bad_keepout.tcl
+	openroad -no_init -exit -python scripts/check_floorplan.py $< --stage scan --settings $(CHECKS_DIR)/bad_keepout.tcl \
+	  > $(CHECKS_DIR)/bad_keepout.log 2>&1; status=$$?; cat $(CHECKS_DIR)/bad_keepout.log; test $$status != 0
+	grep -q "^  the flow's keepout_edge is 200.0, not 250" $(CHECKS_DIR)/bad_keepout.log
+
+	sed -e 's/^set target_utilization .*/set target_utilization 45.0/' flow/makalu/setup.tcl > $(CHECKS_DIR)/bad_utilization.tcl
+	! cmp -s flow/makalu/setup.tcl $(CHECKS_DIR)/bad_utilization.tcl
+	openroad -no_init -exit -python scripts/check_floorplan.py $< --stage scan --settings $(CHECKS_DIR)/bad_utilization.tcl \
+	  > $(CHECKS_DIR)/bad_utilization.log 2>&1; status=$$?; cat $(CHECKS_DIR)/bad_utilization.log; test $$status != 0
+	grep -q "^  the flow's target_utilization is 45.0, not 52" $(CHECKS_DIR)/bad_utilization.log
+
 	! openroad -no_init -exit -python scripts/check_floorplan.py $(FLOW_BUILD)/missing.odb --stage scan
 
 # A signal wire planted in the keep-out of the routed database must fail it.

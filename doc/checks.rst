@@ -4,8 +4,9 @@ Own checks
 makalu-wmrx is signed off by the sign-off command together with a few
 scripts of our own, which judge the specification's targets that the command
 does not measure: the march BIST read through the TAP, known controls after
-rst_n, supply current density and the area of hold buffers. Each script runs
-from make (flow/checks.mk) and writes its log to build/makalu/checks/. A
+rst_n, supply current density, the area of hold buffers, and the floorplan
+and scan targets. The first four run from make (flow/checks.mk) and write
+their logs to build/makalu/checks/. A
 check fails when its input is missing, when a tool crashes or times out, or
 when a line it needs cannot be read. None of them builds its own input.
 
@@ -151,6 +152,62 @@ of 0 would prove nothing.
 Bad inputs: the routed database with ``--limit 0.5``, which fails on its
 measured share, and the stitched database from before clock tree synthesis,
 which fails as having no clock tree.
+
+Floorplan and scan
+------------------
+
+scripts/check_floorplan.py runs in ``openroad -python`` on the placed
+database (``make check-floorplan``), on the stitched database in CI (``make
+check-scan``) and on the final database in ``make final-checks``. It holds both the database and the flow's settings
+(flow/makalu/setup.tcl) to targets that the script keeps itself, and an item
+fails when either one misses its target. A setup.tcl that moved the
+keep-out or the utilization target would build a database that agrees with
+it, so the settings are compared on their own.
+
+===============  ===============================================================
+item             passes when
+===============  ===============================================================
+utilization      standard cells (no fill or decap) and macros over the core less
+                 the keep-out are within 52 +- 3%, and target_utilization is 52
+keep-out         the 250 x 250 um square at the core's northeast corner has a
+                 hard placement blockage and an obstruction on each of Metal1 to
+                 Metal5, holds no instance, row, supply shape or routed signal
+                 wire of those layers, and keepout_edge is 250
+pads             every signal pad is on its side of the inherited pinout, with
+                 16 pads a side and core VDD pads two north, two south, one
+                 east and one west
+macros           each of the six macros is fixed, on grid, in its orientation
+                 and on its edge, with the halo of macro_halo, clear of the
+                 keep-out and of the other macros, and the ring and queue
+                 channels are 72 and 60 um
+chains           eight chains run from sample_data[k] to status[k] through
+                 test_ctrl, within 5% of their mean length, with every flop but
+                 the TAP's on exactly one
+chain order      each chain's flops of its first clock tree lie in their own
+                 band, the bands rising from south to north
+scan enable      scan_en drives SCE of every chain flop and scan clock gate
+lockup latches   every change of clock tree passes one latch, with RESET_B tied
+                 high, open while the launching clock is low, and each other
+                 clock tree sits at one chain's tail
+chain ends       no chain ends on a synchronizer's first stage
+layers           signal_layers is Metal1-Metal5, the database routes signals on
+                 Metal1 to Metal5, and no routed signal wire lies above
+===============  ===============================================================
+
+Before scan stitching (``--stage pre-scan``) the chains item accepts a
+database with no chain, and the other chain items are left out. The utilization tolerance can be widened with
+``--tolerance``.
+
+Bad inputs, in ``make check-bad`` on the stitched database, each a separate
+run that must fail in the item named:
+
+- a copy of setup.tcl with signal_layers Metal1-TopMetal1 (layers),
+- a copy with keepout_edge 200.0 (keep-out),
+- a copy with target_utilization 45.0 (utilization),
+- a missing database.
+
+``make check-keepout-bad``, part of ``make final-checks``, plants a Metal3
+wire in the keep-out of a copy of the final database, which must fail.
 
 Release 1.1
 -----------

@@ -18,6 +18,9 @@ SIDE_PORTS = {
 }
 CORE_PAIRS = {"west": 1, "east": 1, "north": 2, "south": 2}
 PADS_PER_SIDE = 16
+TARGET_UTILIZATION = 52.0
+UTILIZATION_TOLERANCE = 3.0
+KEEPOUT_EDGE = 250.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAIN_SPREAD = 0.05
 SYNC_FIRST_STAGE = re.compile(r"\.stage1$")
@@ -64,6 +67,13 @@ def read_settings(path):
     return settings
 
 
+def setting_differs(settings, name, target):
+    try:
+        return float(settings[name]) != target
+    except ValueError:
+        return True
+
+
 def side_of(inst, core):
     x1, y1, x2, y2 = box(inst.getBBox())
     if x2 <= core[0]:
@@ -79,8 +89,8 @@ def side_of(inst, core):
 
 # UTILIZATION
 def check_utilization(block, core, settings, tolerance):
-    target = float(settings["target_utilization"])
-    keepout = float(settings["keepout_edge"])
+    target = TARGET_UTILIZATION
+    keepout = KEEPOUT_EDGE
     cells = macros = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -94,6 +104,8 @@ def check_utilization(block, core, settings, tolerance):
     edge = math.sqrt((cells + macros) / (target / 100.0) + keepout ** 2)
     problems = [] if abs(utilization - target) <= tolerance else [
         f"{utilization:.1f}% is outside {target:g} +- {tolerance:g}%; a core edge of {edge:.0f} um gives {target:g}%"]
+    if setting_differs(settings, "target_utilization", target):
+        problems.append(f"the flow's target_utilization is {settings['target_utilization']}, not {target:g}")
     report("utilization", problems,
            f"{utilization:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2 less the "
            f"keep-out), core edge for {target:g}%: {edge:.0f} um")
@@ -145,9 +157,11 @@ def routed_shapes(block, layers):
 
 
 def check_keepout(block, core, settings):
-    edge = int(round(float(settings["keepout_edge"]) * 1000))
+    edge = int(round(KEEPOUT_EDGE * 1000))
     region = (core[2] - edge, core[3] - edge, core[2], core[3])
     problems = []
+    if setting_differs(settings, "keepout_edge", KEEPOUT_EDGE):
+        problems.append(f"the flow's keepout_edge is {settings['keepout_edge']}, not {KEEPOUT_EDGE:g}")
     if not any(not blockage.isSoft() and box(blockage.getBBox())[0] <= region[0] and box(blockage.getBBox())[1] <= region[1]
                and box(blockage.getBBox())[2] >= region[2] and box(blockage.getBBox())[3] >= region[3]
                for blockage in block.getBlockages()):
@@ -178,7 +192,7 @@ def check_keepout(block, core, settings):
     for layer, shape in routed_shapes(block, SIGNAL_LAYERS):
         if overlaps(shape, region):
             problems.append(f"signal wire on {layer} at {um(shape[0]):.1f}, {um(shape[1]):.1f}")
-    report("keep-out", problems, f"{settings['keepout_edge']} um square at the core's northeast corner "
+    report("keep-out", problems, f"{KEEPOUT_EDGE:g} um square at the core's northeast corner "
            f"({um(region[0]):.1f}, {um(region[1]):.1f}) to ({um(region[2]):.1f}, {um(region[3]):.1f})")
     return region
 
@@ -434,7 +448,7 @@ def main():
     parser.add_argument("database")
     parser.add_argument("--settings", default="flow/makalu/setup.tcl")
     parser.add_argument("--stage", choices=["pre-scan", "scan"], default="scan")
-    parser.add_argument("--tolerance", type=float, default=3.0, help="utilization tolerance in points")
+    parser.add_argument("--tolerance", type=float, default=UTILIZATION_TOLERANCE, help="utilization tolerance in points")
     args = parser.parse_args()
 
     try:
