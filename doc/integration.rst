@@ -279,6 +279,26 @@ BIST procedure). A march test takes 5,125 clk cycles (44.6 us) and the
 receiver loses its data for the time of the test and the 320 us refill after
 the rst_n that ends it.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout from the RTL, with release 1.1's function and
+the scheduler and demodulator rules of design review R22: a frame is
+demodulated at a bin of its own detections and queued once, whatever
+detection claimed the context that finds its sync word. Firmware sees
+VERSION 0x03, IDCODE 0x35742001, and more NO_SYNC counts, since a frame's
+tones claim contexts of their own before its sync word (interface note,
+Counters). Pins, pads, die, the pin map in every mode and the BIST
+procedure are those of release 1.0. The placement, clock trees and scan
+chain order are new, and doc/scan_chains.txt gives them. ``make finish
+views`` builds it into build/makalu/.
+
+Releases 1.1 and 1.2 below are ECOs on release 1.0's database. Their
+scripts, patches and sign-off configurations stay in the tree (eco/,
+flow/eco.mk, flow/base.mk, flow/release_1p2.mk, flow/makalu/eco_1p1.tcl,
+flow/makalu/base.tcl, flow/makalu/eco_1p2.tcl) but are outside the build
+and CI, and they run at commit d7bffe1, whose RTL is release 1.0's.
+
 Release 1.1
 -----------
 

@@ -213,7 +213,7 @@ Registers
 addr     name           type  reset      contents
 =======  =============  ====  =========  ====================================================
 0x00     ID             RO    0x57       chip identifier
-0x01     VERSION        RO    0x02       design version (0x01 in release 1.0)
+0x01     VERSION        RO    0x03       design version (0x01 in release 1.0, 0x02 in 1.1)
 0x02     CONTROL        RW    0x07       bits 7:4 read 0; bit 0 RX_EN: detections may claim contexts;
                                          bit 1 IRQ_FIFO: irq on a non-empty queue;
                                          bit 2 IRQ_LOSS: irq on a counted loss;
@@ -258,9 +258,14 @@ measure of channel quality, and a frame is lost only when it is missing from
 the queue. For that reason CRC_ERRORS neither sets LOSS nor raises irq.
 Release 1.0 counted it in LOSS, so irq rose on false detections.
 
+NO_SYNC also counts the contexts that a frame's tones and side bins claim
+while the frame is before its sync word, so one frame usually leaves a few
+counts. Such a context is released once no detection has joined it for 63
+ticks.
+
 A context can also be released with no count at all: when two contexts
-lock onto one frame, the one that finds the sync word second is released,
-so the frame is queued once.
+lock onto one frame, the frame stays with the one that the frame's own
+detections keep live, the other is released, and the frame is queued once.
 
 LOST counts detections, not frames. A frame that finds every context busy is
 usually detected in several ticks and bins, and each of those counts.
@@ -283,7 +288,7 @@ edge of tck.
 =============  =====  ========  ===================================================
 instruction    code   DR bits   action
 =============  =====  ========  ===================================================
-IDCODE         0001   32        0x25742001 (reset instruction; 0x15742001 in 1.0)
+IDCODE         0001   32        0x35742001 (reset instruction; 0x15742001 in 1.0, 0x25742001 in 1.1)
 BIST_START     1000   1         Update-DR with a 1 starts one march pass
 BIST_STATUS    1001   80        march result, captured in Capture-DR, read only
 BYPASS         1111   1         bypass; every other code also selects bypass
