@@ -187,8 +187,11 @@ which sign-off takes on the written reason:
 
 - trst_n clears the TAP directly. In Test-Logic-Reset every TAP flop takes
   its reset value again on the next tck edge, except the state, whose next
-  code (Run-Test/Idle) differs from the reset code in one bit. A release near
-  a tck edge therefore ends in one of those two legal states.
+  code (Run-Test/Idle) differs from the reset code in one bit, and the first
+  stages of u_done_sync and u_running_sync, which take bist_done and
+  bist_running and can go to 1. Their second stages take the reset value on
+  that edge whether or not the release is seen. A release near a tck edge
+  therefore ends in a legal state.
 - spi_enable is a clk flop that releases the SPI domain only while spi_cs_n
   is seen high, when the host does not clock spi_sclk.
 - spi_cs_n releases the shift state on its fall, at least 25 ns before the

@@ -45,8 +45,7 @@ The model receives all eight with correct bytes. With the scheduler's
 are also queued a second time, because the T template already fires on the
 preamble up to 48 ticks before the sync word ends. Every offset lies within
 0.15 bin of a bin centre. Near the edge of a bin the correlation loses up to
-7 dB, and at the reset THRESHOLD of 0x60 a frame about 0.3 bin or more from
-a centre is not detected.
+7 dB, which the reset THRESHOLD of 0x20 allows for.
 
 Overlapping data
 ----------------

@@ -120,13 +120,12 @@ A change of the synchronized rx_toggle starts a six-step sequence:
 6. The register value, or the queue byte, goes to tx_byte, tx_toggle flips
    and the address advances.
 
-Steps 2 to 6 run for reads only. A written byte takes effect within 5 clk
-cycles after the spi_sclk edge that carried its last bit. The next read byte
-is handed over at most 10 clk cycles (87 ns) after the edge that ended a
-byte. The SPI side needs the handover synchronized before the sixth edge of
-the next byte, which leaves 300 ns at 20 MHz.
+Steps 2 to 6 run for reads only. The next read byte is handed over at most
+10 clk cycles (87 ns) after the edge that ended a byte. The SPI side needs
+the handover synchronized before the sixth edge of the next byte, which
+leaves 300 ns at 20 MHz.
 
-The byte fetched in step 6 is sent during the byte after next, so up to two
+The byte fetched after the end of byte n is sent as byte n + 2, so up to two
 queue bytes are in flight. Two flags follow them: one for the byte on MISO
 and one for tx_byte. A queue byte is removed only at the event of the byte
 that carried it, that is once all eight of its bits have been clocked. A
@@ -136,8 +135,8 @@ counts removed bytes, and the fourth removal pulses fifo_pop.
 
 - The address advances by one after every byte, from 0x7F to 0x00, and stays
   at 0x10 (FIFO_DATA) in reads and writes.
-- A snapshot (FIFO_WORDS_HI, TICK1 to TICK3, SWEEP_HI) is taken when its low
-  register is fetched in step 6, one byte ahead of its shifting.
+- A snapshot (FIFO_WORDS_HI, TICK1 to TICK3, SWEEP_HI) is taken whenever its
+  low register is fetched in step 6, whether or not that byte is then sent.
 - An RC counter's next value is the event count added to 0 when a write
   clears it in that cycle, and to its value otherwise, saturating at 255.
 - irq is a flop, one cycle behind its condition.

@@ -131,7 +131,7 @@ reason = "test mode bypasses the reset synchronizer, so rst_n clears every core 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "trst_n clears the TAP directly. In Test-Logic-Reset every TAP flop takes its reset value again except the state, whose next code differs in one bit, so a release near a tck edge ends in a legal state"
+reason = "trst_n clears the TAP directly. In Test-Logic-Reset every TAP flop takes its reset value again, except the state, whose next code differs in one bit, and the first stages of u_done_sync and u_running_sync, which take bist_done and bist_running and can go to 1. Their second stages take the reset value on that edge whether or not the release is seen, so a release near a tck edge ends in a legal state"
 
 [[crossing]]
 scheme = "other"
