@@ -515,13 +515,21 @@ Two more followed during closure:
 
 - Review R19 (commit dfee24d). A frame absorbed by a context that the
   previous frame's last detections had claimed reported that detection's
-  bin. Until its sync word is found, a context now takes the bin of a
-  matching detection of another frame (Scheduler), at a cost of 9 flops.
+  bin. Until its sync word is found, a context took the bin of a matching
+  detection of another frame, at a cost of 9 flops. R22 replaced this rule.
 - The march's ownership of the memories (commit cb9483c). A host that read
   FIFO_DATA during a march got march data and removed queue bytes, and
   detections on march data claimed contexts that were never served. SPI
   writes, queue fetches and claims are now gated while the march owns the
   memories (Interface, Ports while the march owns the memories).
+
+Release 1.1 changed LOSS, VERSION and IDCODE by an ECO. Release 2.0 takes
+those changes into the RTL and makes one more, for review R22 (commit
+9f4a2d7): a frame reached a context that another detection had claimed and
+was lost or queued with a bin up to 12 bins from its own. A hunting context
+now takes only detections within 2 bins, stale hunting contexts are
+released, and a live context takes a frame from a stale or weaker one at its
+sync (Scheduler, Demodulator). It adds some 780 cells to synthesis.
 
 .. include:: plan_frontend.rst
 
