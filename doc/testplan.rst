@@ -144,11 +144,28 @@ because contexts that false detections start end in them. In detail:
   THRESHOLD 0x6D, the c_header frame must be received. It is sent from its
   last three preamble pairs, so only the C template detects it.
 - strong sends one strong frame at shifts of 0, 3/8 and 5/8 chip and again
-  with other noise. From 80 ticks before each frame's arrival tick to 40
-  after it exactly one context may be claimed (R13), each frame must be
-  received once, and the arrival ticks must agree within 2 (R15). A context
-  that a frame's last detections claim after its commit hunts without sync
-  and is allowed.
+  with other noise. Each frame must be received once, and the arrival ticks
+  must agree within 2 (R15). For R13 a frame's own detections must claim
+  exactly one context. A hunting context takes only detections within 2
+  bins of its tag, so each tone of the frame (the carrier plus or minus
+  50 kHz) that lies inside the outer edges of bins 0 and 23 may claim one
+  more, which ends without sync. From 80 ticks before each frame's arrival
+  tick to 40 after it, status[7:0] must therefore rise at least once and at
+  most 1 + N times, where N is the number of such tones. The frames lie at
+  +18.4 kHz, so only the tone at -31.6 kHz (bin 4) counts and two claims
+  are allowed. A context that a frame's last detections claim after its
+  commit lies outside that window.
+  A second context on one frame finds the same sync word and is released
+  without a count. Every other release of the strong run counts in FRAMES,
+  NO_SYNC, CRC_ERRORS or OVERRUNS, because no other context can reach a
+  sync word there. A tone's context demodulates 50 kHz off the carrier. A
+  context that a frame's last detections claim (up to 16 ticks after its
+  end) hunts 96 chips from 71 ticks before its claim, so it stops at most
+  137 ticks after the frame's end, and the next sync word ends 165 ticks or
+  more after it. Once every context is idle, the rises of status[7:0] since
+  rst_n must therefore not exceed the sum of those four counters. A release
+  and a claim of one context in the same cycle show no rise, so the sum may
+  be higher.
 - maxlen checks every header field of a frame of 256 stored bytes, with bin
   and offset within 500 Hz of the true carrier. The carrier loop moves the
   fine offset by one 12.2 Hz step a chip, so the 2,000 chips of the frame
@@ -271,7 +288,7 @@ A stub is the shortest pattern that the T template matches (11 chip pairs and
 the sync word). It claims a context but carries no frame. At THRESHOLD 0x60 a
 stub is detected only in its own bin, from 4 ticks before the end of its sync
 word to 8 ticks after. Two stubs at once therefore claim two contexts when
-they lie more than 13 bins apart, and stubs 96 ticks apart leave each other's
+they lie more than 2 bins apart, and stubs 96 ticks apart leave each other's
 40-tick window. Pairs use bins 2 and 21, where both stubs first pass 0x60 in
 the tick that ends their sync words. At bins 1 and 22 one of them passes it
 four ticks early, in an earlier sweep.
@@ -325,14 +342,17 @@ half a full match at the frame's sync word and about 0.8 of the C
 template's value where the C-mode sync word ends, so 0x6D lies between the
 two with some 10% on each side.
 
-In the workload chain, frames 2, 5 and 7 are absorbed by a context that a
-detection in the last ticks of the frame before claimed, 9 bins away, after
-that frame's context had been released. The context retags to the frame's
-own bin before its sync word (Scheduler and capture ring, Merge rule), so
-the case expects the bin of every frame's own carrier (16, 4 and 10 for
-those three). model/test_receiver.py checks that the model's bin and offset
-of every workload record lie within 1 kHz of the carrier, and that the
-check fails without the retag.
+In the workload chain, a detection in the last ticks of frames 1, 4 and 6
+claims a context after that frame's context has been released, 9 bins from
+the next frame. That context hunts and takes only detections within 2 bins
+of its tag (Scheduler and capture ring, Merge rule), so frames 2, 5 and 7
+claim contexts of their own, and the case expects the bin of every frame's
+own carrier (16, 4 and 10 for those three). model/test_receiver.py checks
+that the model's bin and offset of every workload record lie within 1 kHz of
+the carrier. Its last step, which showed that check failing without the
+retag of the earlier rule, still sets the model's RETAG_BINS, which the
+model no longer has. The script therefore stops there with an
+AttributeError, and make check-model fails until that step is replaced.
 
 The claims run's cases take their headers from the carrier, not from the
 model: the bin that holds the carrier with a tolerance of one, the arrival
@@ -410,6 +430,38 @@ detections that each end at once in a coding failure, while the RTL queues
 it with bin 9. That seed was replaced by 739. `python3 model/run_model.py`
 at d7bffe1 fails the same nine cases in the model (22 of 31 cases match).
 
+On the RTL of 2d7955b, which has the present merge rule, the claims run
+passes in all nine cases, and the strong run passes with the R13 checks
+described above. We ran the whole bench with `signoff run
+signoff/makalu.toml --only lock,design,bench --out build/signoff/bench -j 4`.
+All 17 bench items passed, and the command noted that the runs took 139 s in
+all (claims 58 s, strong 6 s). The strong run printed 2, 2, 1 and 2 claims
+around its four frames, with 1 to 2 allowed, and 11 claims against 11
+counted releases (FRAMES 4, NO_SYNC 6, CRC_ERRORS 1). Frame 2 is the
+5/8-chip shift, whose tone is never detected. `python3 model/run_model.py`
+at 2d7955b matches all 31 cases.
+
+The R13 checks fail on copies of the scheduler made outside the repository,
+run with +max_failures=100 in our own Verilator build with the command's
+options:
+
+==========================================  ==============================================
+change in the copy                          strong run
+==========================================  ==============================================
+the first C-template detection after the    "strong_shift frame 0: 3 claims from 80 ticks
+sync word that is at least as strong as     before tick 163 to 40 after, 1 to 2 allowed",
+the tag's level claims a new context (the   likewise frames 1 and 3, and "strong: 15 claims
+exact C match of R13)                       and 11 releases in FRAMES, NO_SYNC, CRC_ERRORS
+                                            and OVERRUNS"
+a window of 34 ticks counted from the       11, 11, 9 and 11 claims around the frames, and
+claiming detection, as in R13               109 claims against 57 releases
+==========================================  ==============================================
+
+In the first copy the extra context syncs two ticks after its claim and is
+released as a duplicate, and the frame is still queued once. Frame 2 then
+shows 2 claims, within its allowance, so only the count of releases catches
+it there. No other check of the run failed on either copy.
+
 Frame queue unit bench
 ----------------------
 
@@ -475,9 +527,17 @@ Not covered
   exercised. The TICK and SWEEP snapshots are.
 - A counter clear and an event in the same clk cycle cannot be aligned from
   the pins.
-- Two detections of different frames cannot leave the correlator in
-  adjacent cycles, because frames within 13 bins share a context and a lane
-  group spans 6 bins. The review run checks two claims in one sweep.
+- Detections leave the correlator in adjacent cycles only from bins of
+  one lane group, which spans 6 bins. Two hunting frames 3 to 5 bins apart
+  now claim separate contexts and can do so in adjacent cycles, which is
+  the R2 case, but no case sends such a pair. The review run checks two
+  claims in one sweep, some 400 cycles apart.
+- A merge window of 34 ticks in place of 40, counted from the last
+  matching detection as in the design, passes every run. The strong frames
+  are detected at least every 8 ticks through their preamble, sync word and
+  data, so a sliding window never closes on them. R13's gap of 36 ticks
+  would need a frame that is detected only at its two sync words, and no
+  case has one.
 - A context aborts under PAUSE once it is 1008 words behind, so none is
   ever held a whole ring behind.
 - R6, R7 and R9 are layout findings and are checked by the flow.

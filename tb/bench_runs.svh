@@ -733,9 +733,18 @@ task automatic run_review();
 endtask
 
 // SECOND REVIEW: strong frames at sub-chip shifts
+localparam real DEVIATION_HZ = 50000.0;
+
+// Tones of a carrier that lie inside the outer edges of bins 0 and 23
+function automatic int tones_in_band(input int carrier_hz);
+  real edge_hz;
+  edge_hz = (BIN_MIDDLE + 0.5) * BIN_HZ;
+  return int'(real'(carrier_hz) - DEVIATION_HZ >= -edge_hz) + int'(real'(carrier_hz) + DEVIATION_HZ <= edge_hz);
+endfunction
+
 task automatic run_strong();
   longint low, high;
-  int count;
+  int count, allowed, released;
   bit first;
   start_run(11000.0);
   noise_on();
@@ -746,9 +755,8 @@ task automatic run_strong();
   expect_counters(4, 0, -1, 0, -1, "strong");
   expect_crc_without_loss(1, "strong");
 
-  // R13: a strong frame's shifted and exact matches, from 80 ticks before its arrival to 40
-  // after it, claim one context. A context that its tail claims after the commit is not counted.
-  // R15: identical frames report the same point whatever their noise and shift.
+  // R13: a frame's own detections claim one context. A hunting context takes only detections
+  // within 2 bins, so each tone 50 kHz off the carrier that lies in the band may claim one more.
   first = 1'b1;
   for (int entry = 0; entry < expected_count; entry++)
     if (expected_case[entry] == "strong_shift" && expected_found[entry]) begin
@@ -756,11 +764,14 @@ task automatic run_strong();
       foreach (claim_ticks[k])
         if (claim_ticks[k] >= expected_tick[entry] - 80 && claim_ticks[k] <= expected_tick[entry] + 40)
           count++;
-      $display("strong_shift frame %0d: tick %0d from the expected, %0d claims around it", entry,
-               expected_tick_error[entry], count);
-      if (count != 1)
-        fail($sformatf("strong_shift frame %0d: %0d claims from 80 ticks before tick %0d to 40 after", entry,
-                       count, expected_tick[entry]));
+      allowed = 1 + tones_in_band(expected_carrier_hz[entry]);
+      $display("strong_shift frame %0d: tick %0d from the expected, %0d claims around it, 1 to %0d allowed", entry,
+               expected_tick_error[entry], count, allowed);
+      if (count < 1 || count > allowed)
+        fail($sformatf("strong_shift frame %0d: %0d claims from 80 ticks before tick %0d to 40 after, 1 to %0d allowed",
+                       entry, count, expected_tick[entry], allowed));
+
+      // R15: identical frames report the same point whatever their noise and shift.
       if (first || expected_tick_error[entry] < low)
         low = expected_tick_error[entry];
       if (first || expected_tick_error[entry] > high)
@@ -769,6 +780,16 @@ task automatic run_strong();
     end
   if (high - low > 2)
     fail($sformatf("arrival ticks of identical frames spread over %0d ticks", high - low));
+
+  // A second context on one frame is released at its sync without a count. Every other release
+  // counts, since no other context reaches a sync word here: tones lie 50 kHz off, and a tail
+  // context stops hunting at least 28 ticks before the next frame's sync word ends. A release and
+  // a claim of one context in one cycle show no edge, so the pins may show fewer claims, never more.
+  released = count_frames + count_no_sync + count_crc + count_overruns;
+  $display("strong: %0d claims, %0d releases counted", claims - claims_at_clear, released);
+  if (claims - claims_at_clear > released)
+    fail($sformatf("strong: %0d claims and %0d releases in FRAMES, NO_SYNC, CRC_ERRORS and OVERRUNS",
+                   claims - claims_at_clear, released));
 endtask
 
 // LONGEST FRAMES
