@@ -136,7 +136,10 @@ needs that run.
      - The window is 40 ticks: 4 early, 32 between the templates and 4
        late.
      - The window now slides from the last matching detection (R18). Bench
-       run strong: one claim per strong frame at three sub-chip shifts.
+       run strong: each strong frame at three sub-chip shifts is queued
+       once, the claims around it are at most one for its own bins and one
+       for each of its tones in the band (R22), and every claim ends in a
+       counted release or a record.
    * - R14
      - high
      - A claim sets valid in S3, but the start word lands only after S8. A
@@ -182,10 +185,12 @@ needs that run.
        several ticks, so a fixed 40-tick window and a 2-bin span gave it two
        or more contexts, and the model queued most frames twice.
      - Inside a 40-tick window that slides with every match, detections
-       within 13 bins belong to the frame. A context whose sync end lands
-       within 2 ticks of another's is released with no count.
-     - Bench run strong (one claim a frame); every bench run rejects a frame
-       that arrives twice.
+       within 2 bins belong to the frame, and within 13 bins once its sync
+       word is found (R22). A context whose sync end lands within 2 ticks of
+       another's is released with no count, or takes the frame from it
+       (R22).
+     - Bench run strong (claims around each frame); every bench run rejects
+       a frame that arrives twice.
    * - R19
      - low
      - A frame's last detections, after its context is released, can claim a
@@ -227,7 +232,8 @@ needs that run.
      - Release 2.0. A hunting context takes only detections within 2 bins,
        so the frame's own detections claim a context of their own; a match
        within 2 bins is chosen before a further one; an update must pass a
-       score that falls a level a tick before the sync. A hunting context
+       score that falls a level a tick before the sync, and bin and level
+       are fixed from the sync on. A hunting context
        that no detection has joined for 63 ticks is released once its
        replay has caught up (NO_SYNC). At a second sync within two ticks, a
        live context takes the frame from holders that are stale or weaker.

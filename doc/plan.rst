@@ -250,10 +250,11 @@ synced from then on.
   detection.
 - Where a detection matches several contexts, the lowest one within 2 bins
   is used, or else the lowest one.
-- A matching detection within 2 bins whose level is above the tag's score
-  writes bin, level and score. The score falls one level a tick while the
-  context hunts, so the bin follows the frame's strongest detections of the
-  last few ticks. Every other matching detection is dropped.
+- While the context hunts, a matching detection within 2 bins whose level
+  is above the tag's score writes bin, level and score. The score falls one
+  level a tick, so the bin follows the frame's strongest detections of the
+  last few ticks. From the sync word on, bin and level are fixed. Every
+  other matching detection is dropped.
 - A detection that matches nothing claims the lowest free context. With no
   free context it is dropped and LOST counts it.
 - A context is live while fewer than 63 ticks have passed since a detection

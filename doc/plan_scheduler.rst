@@ -22,15 +22,15 @@ The window therefore slides with the frame. Every match moves L, a dropped
 one as well as an update, and the replay start stays with the claiming
 detection. Where a detection matches several contexts, the lowest-numbered
 one within 2 bins is used, or the lowest-numbered one if none is within 2
-bins, and only its window moves. A detection within 2 bins updates bin,
-level and score when its level is strictly higher than the score. Every
-other matching detection is dropped. With no match it claims the lowest free
+bins, and only its window moves. While ``ctx_synced`` is low, a detection
+within 2 bins updates bin, level and score when its level is strictly
+higher than the score. Every other matching detection is dropped. With no match it claims the lowest free
 context, counting one released in the same cycle as free, and writes bin,
 level and score. With none free it is lost and lost_pulse is high in cycle 3.
 
 The score is the level that an update must pass. It falls by one at each
-tick while ``ctx_synced`` is low and stops at 0, and holds once the context
-is synced. The age counts ticks since the last claim or match and stops at
+tick while ``ctx_synced`` is low and stops at 0. Once the context is synced
+its bin and level are fixed. The age counts ticks since the last claim or match and stops at
 63, and ``ctx_live`` is high while the context is valid and its age is below
 63.
 
@@ -71,9 +71,11 @@ The falling score lets a frame's own detections take the tag back from an
 early side detection as strong as they are, and lets a following frame
 within 2 bins of a stale tag write its own bin and level, since the stale
 score has fallen by the time it arrives. Once the sync word is found the
-score holds, so a stronger frame nearby cannot pull a frame that is being
-decoded. The demodulator takes the bin at each slot start and clears the
-fine offset on a new bin, so an update is seen from the next slot.
+bin and level are fixed, so neither a stronger frame nearby nor a late side
+detection above the fallen score can move a frame that is being decoded,
+and the fine offset, which a new bin clears, keeps converging. The
+demodulator takes the bin at each slot start, so an update is seen from the
+next slot.
 
 Pipeline
 --------

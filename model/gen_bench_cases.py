@@ -293,7 +293,7 @@ def model_run(samples, threshold, pause_ticks, watched):
 
     for tick in range(len(bins)):
         correlator.write(tick, bins[tick])
-        scheduler.age()
+        scheduler.age(tick)
         for number in range(receiver.CONTEXTS):
             if (contexts[number] is not None and number not in synced and not scheduler.live(number, tick)
                     and tick + 1 - contexts[number].pointer < receiver.CAUGHT_UP_WORDS):

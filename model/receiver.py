@@ -26,6 +26,7 @@ DUPLICATE_BITS = 16
 ABSORB_BINS = 13
 MATCH_TICKS = 40
 LIVE_TICKS = 63
+SCORE_TICKS = 1
 CAUGHT_UP_WORDS = 4
 START_LEAD = 71
 
@@ -260,7 +261,8 @@ class Scheduler:
             tag = self.tags[number]
             tag.last_tick = detection.tick
             detection.context = number
-            if detection.level > tag.score and abs(detection.bin - tag.bin) <= MATCH_BINS:
+            if (number not in self.synced and detection.level > tag.score
+                    and abs(detection.bin - tag.bin) <= MATCH_BINS):
                 tag.bin, tag.level, tag.score = detection.bin, detection.level, detection.level
                 detection.action = "update"
             else:
@@ -285,9 +287,11 @@ class Scheduler:
         level = self.tags[number].level
         return all(not self.live(other, tick) or level > self.tags[other].level for other in others)
 
-    def age(self):
-        """A tick passes: a hunting tag's score falls, so that its bin follows the frame's
-        strongest detections of the last few ticks rather than one early side detection."""
+    def age(self, tick):
+        """A tick passes: a hunting tag's score falls every SCORE_TICKS ticks, so that its bin
+        follows the frame's strongest recent detections rather than one early side detection."""
+        if (tick + 1) % SCORE_TICKS:
+            return
         for number, tag in enumerate(self.tags):
             if tag.valid and number not in self.synced:
                 tag.score = max(0, tag.score - 1)
@@ -617,7 +621,7 @@ def receive(samples, threshold=THRESHOLD_RESET, rx_enable=True, slots_per_tick=S
             synced.pop(chosen, None)
             scheduler.release(chosen)
 
-        scheduler.age()
+        scheduler.age(tick)
 
         # A hunting context is given up once its replay has caught up with the ring and no
         # detection has joined it for LIVE_TICKS.

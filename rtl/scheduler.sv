@@ -208,7 +208,7 @@ module scheduler (
     free       = ~ctx_valid | ctx_release;
     first_free = lowest(free);
 
-    update = s2_valid & |(chosen & near & stronger);
+    update = s2_valid & |(chosen & near & stronger & ~ctx_synced);
     claim  = s2_valid & ~|match & |free;
     lost   = s2_valid & ~|match & ~|free;
 
@@ -248,7 +248,8 @@ module scheduler (
   // An age counts ticks since a detection claimed the context or moved its
   // window, and stops at LIVE_TICKS. Before the sync word the score falls a
   // level a tick, so the bin follows the frame's strongest detections of the
-  // last few ticks and not one early side detection.
+  // last few ticks and not one early side detection. From the sync word on the
+  // bin and level are fixed.
   logic                     tick_parity;
   logic                     tick_step;
   logic [CONTEXTS-1:0][5:0] age;
