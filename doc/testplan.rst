@@ -715,14 +715,16 @@ Release 1.1
 
 Release 1.1 takes CRC_ERRORS out of LOSS. CRC_ERRORS counts as before, but
 LOSS is set by LOST or OVERRUNS alone, so a CRC error never raises irq.
-VERSION reads 0x02 and IDCODE 0x25742001. The 1.0 bench stays as it is, and
-the bench of 1.1 is a patch on it in eco/, which `make eco-source` applies
-before the RTL patch to a copy of both.
+Release 1.1 read VERSION 0x02 and IDCODE 0x25742001, and its bench was a
+patch in eco/ on the 1.0 bench. From release 2.0 that patch is part of the
+bench, with VERSION 0x03 and IDCODE 0x35742001 (constants CHIP_VERSION and
+IDCODE_VALUE). This section describes what the patch changed, and the runs
+below were made at release 1.1.
 
 The patch changes these expectations of the 1.0 bench:
 
-- VERSION 0x02 wherever a run reads it (resets, spi, interrupted) and
-  IDCODE 0x25742001 in every TAP data scan (resets, bist, interrupted).
+- VERSION wherever a run reads it (resets, spi, interrupted) and IDCODE in
+  every TAP data scan (resets, bist, interrupted).
 - irq at the end of workload and tmode, and LOSS at each march start of the
   interrupted run, follow LOST and OVERRUNS only.
 - The coding case of the errors run expects STATUS 0x00 after its CRC
