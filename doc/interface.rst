@@ -139,44 +139,40 @@ in progress at once.
 Reception limits
 ~~~~~~~~~~~~~~~~
 
-We measured these limits on the reference model (model/receiver.py), which
-follows the chip's arithmetic bit for bit, and replayed seven of its frames
-on the RTL with the top-level testbench, which received the same ones with
-the same headers. Each frame had L = 20, random bytes, start and carrier
-phase, and a chip rate within 100 ppm unless the table says otherwise, and
-was sent alone in Gaussian noise of 3 codes rms on I and on Q. Amplitudes
-are in codes of the 8-bit samples. Near a centre means within 0.1 bin of a
-bin centre, and any offset means anywhere in the band.
+We measured these limits on the reference model (model/receiver.py) with the
+rules of release 2.0. The model follows the chip's arithmetic bit for bit,
+and seven of its frames, replayed on the RTL with the top-level testbench
+before release 2.0, were received or lost alike with the same headers. Each
+frame had L = 20, random bytes, start and carrier phase, and a chip rate
+within 100 ppm unless the table says otherwise, and was sent alone in
+Gaussian noise of 3 codes rms on I and on Q. Amplitudes are in codes of the
+8-bit samples. Near a centre means within 0.1 bin of a bin centre, and any
+offset means anywhere in the band.
 
 =========================  ==============================  ==================================================
 limit                      value                           frames received of those sent
 =========================  ==============================  ==================================================
-weakest frame, near a      amplitude 15 (5 times the       amplitude 10: 90 of 90, 8: 88 of 90, 6: 66 of 90
-centre                     noise rms)
-weakest frame, any offset  amplitude 35                    amplitude 25, 30, 35, 40 and 50: 90 of 90 each,
-                                                           20: 89 of 90
+weakest frame, near a      amplitude 15 (5 times the       amplitude 10 to 20: 90 of 90 each, 8: 89 of 90,
+centre                     noise rms)                      6: 67 of 90
+weakest frame, any offset  amplitude 20                    amplitude 15 to 50: 90 of 90 each; within 0.1
+                                                           bin of a bin edge, amplitude 20 to 120: 90 of 90
+                                                           each
 chip rate, near a centre   100 kchip/s within 2%           2% fast or slow: 480 of 480, 4%: 0 of 120
-deviation, near a centre   plus or minus 25 to 75 kHz      20 kHz: 180 of 180, 25 to 80 kHz: 60 of 60 each,
-                                                           85 kHz: 103 of 180, 90 kHz: 0 of 60
+deviation, near a centre   plus or minus 25 to 80 kHz      20 kHz: 180 of 180, 25 to 80 kHz: 60 of 60 each,
+                                                           85 kHz: 107 of 180, 90 kHz: 0 of 60
 =========================  ==============================  ==================================================
 
-T-mode frames were also received with the chip rate 3% off (117 of 120 near
-a centre), and C-mode frames mostly were not (164 of 240). Beyond 3% the
-timing loop cannot follow the drift.
-
-A frame within 0.1 bin of a bin edge is lost now and then at any amplitude
-(1 to 6 of 90 at each amplitude from 35 to 120). Its tone 50 kHz from the
-carrier then lies near the centre of a bin 12 or 13 bins away, where its
-first detection can claim a context that is never moved to the frame's own
-bin. A chip rate or deviation off nominal makes this more likely. At any
-offset, 8 of 180 frames were lost at plus or minus 40 kHz and 32 of 180 at
-80 kHz, most of them more than 0.3 bin from a centre.
+With the chip rate 3% off, T-mode frames near a centre were received in 159
+of 160 trials and C-mode frames in 213 of 320. Beyond 3% the timing loop
+cannot follow the drift. At any offset, deviations of plus or minus 40 kHz
+gave 180 of 180 and 80 kHz 166 of 180, the lost ones all more than 0.3 bin
+from a centre.
 
 EN 13757-4 (physical layer of mode T) allows a T-mode meter a chip rate of
 100 kchip/s plus or minus 10 kchip/s and a deviation of plus or minus 40 to
 80 kHz. The receiver misses both. T-mode frames 4% or more off the chip rate
-are never received, and at 80 kHz deviation frames away from a bin centre
-are lost as above. We have not read the standard's C-mode tolerances, so the
+are never received, and at 80 kHz deviation some frames away from a bin
+centre are lost. We have not read the standard's C-mode tolerances, so the
 C-mode limits above are not checked against it.
 
 Frame queue
@@ -196,7 +192,8 @@ bits     field         meaning
 =======  ============  ==========================================================
 8:0      length        stored bytes, 1 to 256
 10:9     mode          0 T mode, 1 C mode format A, 2 C mode format B
-15:11    bin           offset bin in which the frame was demodulated (0 to 23)
+15:11    bin           offset bin in which the frame was demodulated, that of
+                       one of the frame's own detections (0 to 23)
 23:16    offset        fine frequency offset found by the demodulator, signed,
                        in units of 48.83 Hz (800 kHz / 2^14) from the bin centre
 31:24    level         detection level, 8-bit pseudo-logarithm of the strongest
@@ -204,23 +201,21 @@ bits     field         meaning
 =======  ============  ==========================================================
 
 Bin k is centred on (k - 11.5) x 4003.9 Hz, so bin and offset together give
-the frame's carrier. For a frame sent at the nominal chip rate and deviation
-whose own detection claimed its context, they give it within 2 kHz (worst
-1.74 kHz in 2,997 frames of amplitude 6 to 124 and L = 9 to 60, on the
-reference model as under Reception limits). Off the nominal chip rate or
-deviation the error reached 6.9 kHz. A context that a noise detection
-claimed before the frame can find the frame's sync word once it no longer
-matches the frame's detections, and the record then carries that context's
-bin. In those runs 30 of 3,027 records came from such a context, and 16 of
-them lay 2.9 to 38 kHz from the carrier.
+the frame's carrier. The bin is that of one of the frame's own detections,
+also when the context that receives the frame was claimed by another
+detection. For a frame sent at the nominal chip rate and deviation, bin and
+offset give the carrier within 2 kHz (worst 1.61 kHz in 2,466 records of
+2,490 frames of amplitude 6 to 124 and L = 9 to 60, on the reference model
+as under Reception limits), and off the nominal chip rate or deviation
+within 2.6 kHz (worst 2.54 kHz in all 6,840 records of those runs).
 
 Header word 1 is the arrival time in ticks (units of 5 us): the number of
 the ring word that holds the last sample of the frame's T-mode sync word as
 sent, within one tick either way. Both modes report this point, so two
 copies of one frame report times at most 2 ticks apart whatever their
 strength. In all our runs, off the nominal chip rate and deviation too, the
-8,713 records lay within that tolerance, 7,197 of them on the ring word
-itself.
+6,840 records lay within that tolerance, 5,592 of them on the ring word
+itself, and no frame was queued twice.
 
 Records enter the queue whole. The host sees a record only after all of its
 words have been written.
