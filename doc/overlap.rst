@@ -47,6 +47,16 @@ preamble up to 48 ticks before the sync word ends. Every offset lies within
 0.15 bin of a bin centre. Near the edge of a bin the correlation loses up to
 7 dB, which the reset THRESHOLD of 0x20 allows for.
 
+A frame that starts in the postamble of the one before often finds a context
+that the earlier frame's last detections claimed, and a tone or noise can
+claim one in the same way. Before its sync word such a context takes only
+detections within 2 bins of its tag, so the new frame's own detections claim
+a context of their own whatever its level and distance, and the stale
+context is released once no detection joins it (scheduler note, Merge rule).
+The bench's claims run holds followers at a bin edge, 7.5 dB weaker, and 11
+and 12 bins away, and four chains on the conditions above, and each frame is
+queued once at its own bin.
+
 Overlapping data
 ----------------
 
