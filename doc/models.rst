@@ -84,77 +84,96 @@ Claim model
 -----------
 
 One rule fires per clock cycle. In each cycle the inputs are an optional
-detection from one of two sources, an optional writer access, and a
-``ctx_release``, a ``ctx_init`` or a sync of a ready context (which sets its
-``ctx_synced``) from the demodulator.
+detection from one of two sources, an optional writer access, which ends the
+tick, and a ``ctx_release``, a ``ctx_init`` or a sync of a ready context
+(which sets its ``ctx_synced``) from the demodulator.
 
 =====  ==========================================================================
 Stage  Work in the model
 =====  ==========================================================================
 S1     The detection is registered.
-S2     Bin, window and level are compared against every tag, and against the
-       detection in S3.
-S3     Releases act first. The detection joins the lowest live context that
-       matches, and updates bin and level when it is stronger within the near
-       span, or retags a context without sync when it lies in the retag band,
-       passes the level margin and matches no other context. Otherwise it
-       claims the lowest free context, counting one
+S2     Bin and window are compared against every tag, and the level against
+       the tag's score. All three are compared against the detection in S3
+       as well, whose level is the score it writes.
+S3     Releases act first. A live context matches when the detection lies in
+       its window and within the near span, or within the absorb span once
+       the context is synced. Of several matches the lowest-numbered one
+       within the near span is chosen, else the lowest-numbered one. The
+       chosen context's window moves, and its bin and score are written when
+       the detection is within the near span and above the score. With no
+       match the detection claims the lowest free context, counting one
        released in this cycle, or is lost. For the context that the detection
        ahead wrote or whose window it moved, S3 takes the S2 result against
        that detection instead of the stale tag.
-S4     The clamp is decided and ``ready_due`` is set.
+S4     ``ready_due`` is set (the clamp is in the replay model).
 S5     ``ctx_ready`` rises unless the context was released.
 =====  ==========================================================================
 
 Ticks are kept as ages: ticks since the last matching detection in the tags,
 and ticks since the detection in S1 and S2. Ages saturate at WINDOW + 2, which
 gives the same window result as the 32-bit difference because detections
-arrive in tick order (this is asserted). Each source sends in one bin (0 and
-4) at levels 1 and 2. A frame is a source plus a generation bit.
-
-With one bin a source no detection falls in the retag band, so ``run.sh``
-checks the model twice. The run ``claim`` has both sources, each in one bin,
-and no sync events. The run ``claim_retag`` has source 0 alone, seen in bins
-0 and 1, and sync events, so a hunting context retags and a synced one
-keeps its bin.
-Consecutive detections of a frame are at most WINDOW ticks apart. A source
-starts its next frame only after its last detection has left the window.
+arrive in tick order (this is asserted). Detections have levels 1 and 2, and
+a score runs from 2 down to 0. At each writer access the score of every
+valid context that is not synced falls by one, down to 0, unless S3 wrote it
+in that cycle. Source 0 sends from bin 0 and source 1 from bin 4, so no span
+reaches from one source to the other. A frame is a source plus a generation
+bit. Consecutive detections of a frame are at most WINDOW ticks apart, and a
+source starts its next frame only after its last detection has left the
+window.
 
 The reference tag table applies each detection whole in its S3 cycle, after
-that cycle's releases. The model checks these properties:
+that cycle's releases, and the tick's fall after it. The model checks these
+properties:
 
-- S3 makes the same decision as the reference (join which context, claim
-  which context, or lose), and after every cycle the tags equal the
-  reference's tags.
-- Under the reference, a detection joins only its own frame's context, and a
-  detection whose frame holds a context always matches it.
-- No two valid contexts hold the same frame.
+- S3 makes the same decision as the reference (the context chosen, whether
+  it is updated, the context claimed, or loss), and after every cycle the
+  tags (valid, synced, bin, score, window and frame) equal the reference's.
+- Under the reference a detection joins only its own frame's context. This
+  checks the sources and spans of the model rather than the rule.
+- With one bin a source, no two valid contexts hold the same frame.
 - A context is ready only from the second cycle after its claim. By then
   ``ctx_start`` is final and the demodulator's pointer holds it.
 - A valid context that is not ready has its claim in S4 or S5, so no claim
   can stall.
 
-=============  =====  ======================================
+=============  =====  ======================================================
 Constant       Model  Chip
-=============  =====  ======================================
+=============  =====  ======================================================
 CONTEXTS       2      8
 WINDOW         1      40 ticks
-NEAR_SPAN      0      2 bins (a detection may move the tag)
-ABSORB_SPAN    1      13 bins (a detection joins the frame)
-RETAG_SPAN     1      10 bins (a detection may retag a hunting context)
-RETAG_MARGIN   1      16 levels below the tag
+NEAR_SPAN      0      2 bins (a hunting context's match, and an update)
+ABSORB_SPAN    1      13 bins (a synced context's match)
+levels         1, 2   0 to 255, the score as well
 SENDERS        2, 1   any number of frames
 BIN_SPREAD     1, 2   27 bins from a frame's tone to the other
 WRITER_GAP     3      572 cycles or more
 FILL_TICKS     1      64 ticks
-=============  =====  ======================================
+=============  =====  ======================================================
+
+``run.sh`` checks the claim model three times. Each run sets its own sources
+and leaves out one kind of input:
+
+==========  =========================  ====================================
+Run         Sources                    Left out
+==========  =========================  ====================================
+claim       0 and 1, one bin each      sync events, ticks in an S2 cycle
+claim_near  0 alone, bins 0 and 1      ``ctx_init``, ticks in an S2 cycle
+claim_step  0 alone, one bin           nothing
+==========  =========================  ====================================
+
+In ``claim`` the near and absorb spans are equal in effect and every score
+falls. In ``claim_near`` a detection in bin 1 lies outside the near span of a
+hunting context in bin 0 and claims a context of its own, and once the first
+context is synced a later detection matches a hunting and a synced context.
+``claim`` and ``claim_near`` keep every tick out of a cycle in which a
+detection is in S2 (STEP_IN_S2 = 0), because that case fails, as the run
+``claim_step`` shows (rule 6 below).
 
 Rules the models decided
 ------------------------
 
-Two rules of the Scheduler and capture ring note and the Demodulator note fail
-in the replay model, and the others hold as stated. The models hold the rules
-below. The RTL needs the first two changes.
+The models decided the rules below. The RTL holds the first five and does
+not yet hold the sixth.
 
 #. **Overrun during a pause.** The read pointer is kept modulo 1024, and
    overrun is tested only when a slot starts. A context that falls more than
@@ -186,54 +205,79 @@ below. The RTL needs the first two changes.
    would read that as 1023 words behind and abort a healthy frame (replay
    fault 5).
 #. **S3 substitution.** The outcome equals taking each detection whole in its
-   S3 cycle only with all of the following (claim faults 1, 2, 3, 5 and 6):
+   S3 cycle only with all of the following (claim faults 1, 2, 3, 5, 6 and
+   9):
 
-   - The bin and level results are substituted for a context that the
-     detection ahead wrote, and a claim counts as a write.
+   - The bin results and the level against the score are substituted for a
+     context that the detection ahead wrote, and a claim counts as a write.
    - The window result is substituted for every context whose window the
      detection ahead moved, including one that it joined without writing.
    - A context released in the same cycle does not match.
    - A context released in the same cycle counts as free.
+#. **Score after the tick's fall.** S2 compares the level with the score as
+   it stands in that cycle. When a tick ends in the same cycle, the score
+   falls after the compare, and S3 decides against a score one level above
+   the one that the merge rule gives. A detection whose level equals the old
+   score is then dropped where the rule moves the tag to it (run
+   ``claim_step``). S2 must compare against the score that the cycle leaves,
+   score - 1 when ``tick_step`` is high, ``ctx_synced`` is low and the score
+   is not 0, else the score. With that compare in a copy of the model, not
+   in ``run.sh``, ``claim_step`` found no error (74,676 states), and
+   neither did ``claim`` and ``claim_near`` with ticks in every cycle
+   (1,288,064 states in 106 s and 1,485,956 states in 135 s, four threads).
 
 Results
 -------
 
-The counts below are exact. The times are for three threads
-(``MODEL_THREADS=3``) on the shared 15-core build machine under load. The
-first run of the claim model, before the retag, took 114 s on four threads.
+The counts below are exact. The times are from one run of ``run.sh`` on four
+threads (``MODEL_THREADS=4``) on the shared 15-core build machine under load.
 
-===========  ==========================================  ==========  ===========  ======
-Run          Size                                        States      Rules fired  Time
-===========  ==========================================  ==========  ===========  ======
-replay       8-word ring, margin 2, 3 contexts           3,463,455   14,929,327   66 s
-claim        2 contexts, 2 sources of one bin, window 1  1,585,944   38,823,200   243 s
-claim_retag  2 contexts, 1 source of two bins, window 1  1,084,540   36,805,464   219 s
-===========  ==========================================  ==========  ===========  ======
+==========  ==========================================  ==========  ===========  ======
+Run         Size                                        States      Rules fired  Time
+==========  ==========================================  ==========  ===========  ======
+replay      8-word ring, margin 2, 3 contexts           3,463,455   14,929,327   37 s
+claim       2 contexts, 2 sources of one bin, window 1  760,808     15,006,496   51 s
+claim_near  2 contexts, 1 source of two bins, window 1  878,116     18,319,132   63 s
+claim_step  2 contexts, 1 source of one bin, window 1   334         703          0 s
+==========  ==========================================  ==========  ===========  ======
 
-With the rules above, no run finds an error. Every cover point is hit in a run:
+``replay``, ``claim`` and ``claim_near`` find no error. ``claim_step`` stops
+on "S3 decides otherwise than the whole detection would" after 6 steps,
+which is rule 6. Its count of states before the stop varies with the
+threads' timing from run to run. ``run.sh`` therefore fails until the RTL
+and the model take that rule. Every cover point below is hit in a run:
 
 - The writer takes the port from a slot read.
 - A start is clamped after reset.
 - The scan aborts an overrun, including during a pause, and a slot start
   aborts one.
 - A detection is decided on the tag that the detection ahead has just
-  written.
+  written or moved.
 - A claim takes a context released in the same cycle.
-- A detection is lost while every context is busy (``claim`` only, since
-  one source never holds more than two frames).
-- A hunting context is retagged, and a synced one keeps its bin against a
-  detection in the band (``claim_retag`` only).
+- A detection is lost while every context is busy.
+- An update passes a score that has fallen to 0, and a detection within the
+  near span is dropped because it does not pass the score.
+- A synced context joins a detection outside the near span, a detection
+  that matches a synced context and a higher-numbered hunting one within
+  the near span goes to the hunting one, a detection of a frame that holds
+  a context claims one of its own, and a synced context keeps its score at
+  a tick (``claim_near`` only, since they need sync events or a second bin).
 
+The cover "tick ends while a detection is in S2" is hit in no run of
+``run.sh``, because ``claim`` and ``claim_near`` exclude the case and
+``claim_step`` stops first. The copies with the compare of rule 6 hit it.
 rumur counts a cover that is never hit as an error, so ``run.sh`` passes a
-run with exactly the covers that its sizes cannot reach unhit and no other
-error.
+run with exactly the covers listed for it unhit and no other error. The
+list gives each cover's reason.
 
-The claim model was cut down twice. With two bins a source it had passed 6
-million states when it was stopped at 420 s. With three contexts it had
-passed 4.4 million states at 290 s and ran past the five-minute limit. So
-each source has one bin, and there are two contexts. Two sources with source
-0 in two bins and the sync events had passed 2.8 million states when it was
-stopped at 600 s on three threads, which is why the retag has its own run.
+The claim model was cut down for the new merge rule. With the tag's level
+(``ctx_level``) beside the score, ``claim`` with sync events had passed 6.8
+million states when it was stopped at 571 s, and ``claim_near`` with
+``ctx_init`` 5.6 million at 563 s. Without the level, ``claim_near`` with
+``ctx_init`` took 2,724,084 states and 258 s, too near the limit. So the
+level is left out, ``claim`` has no sync events and ``claim_near`` no
+``ctx_init``. Two contexts were kept from the earlier merge rule, under which
+three contexts ran past the limit.
 
 Counterexamples and bench tests
 -------------------------------
@@ -241,7 +285,8 @@ Counterexamples and bench tests
 Each fault is switched on by the model's FAULT constant and is caught in the
 number of steps shown. ``run.sh faults`` runs on one thread, so it prints the
 same shortest trace every time. Each fault names the bench test that must
-cover the same case in the RTL.
+cover the same case in the RTL. The last row is no fault but the trace of
+``claim_step`` on the pipeline as the RTL has it.
 
 .. list-table::
    :header-rows: 1
@@ -322,35 +367,85 @@ cover the same case in the RTL.
    * - claim 6
      - Window substituted only after a write
      - Frame A holds context 0 with a window about to close. A weak
-       detection of A moves the window, and the next one, decided on the old
-       window, claims context 1 (10 steps).
+       detection of A, which does not pass the score, moves the window, and
+       the next one, decided on the old window, claims context 1 (10 steps).
      - Sliding window (scheduler unit bench): detections of one frame at
        one level, each 40 ticks after the one before, two of them in
        consecutive cycles. One context is claimed.
-   * - claim_retag 7
-     - Retag result not substituted after a write
-     - Frame A is detected in bins 0, 1 and 0 in consecutive cycles. The
-       first claims context 0, the second retags it to bin 1, and the third,
-       decided against bin 0, leaves the tag where the reference moves it
-       back (5 steps).
-     - Workload run: frames 2, 5 and 7 report their own bins.
-   * - claim_retag 8
-     - Retag ignores ``ctx_synced``
-     - Context 0 is claimed at bin 0, becomes ready and finds its sync word.
-       A detection in bin 1 then moves its bin (8 steps).
-     - Not covered by a bench run: no case puts a second frame within 10
-       bins of a frame past its sync word inside the window.
+   * - claim_near 7
+     - Lowest-numbered match chosen, near or not
+     - Frame A is detected in bin 0 and then twice in bin 1. The first
+       detection claims context 0. The second lies outside the near span of
+       hunting context 0 and claims context 1 in the cycle in which context
+       0 finds its sync word. The third matches both and joins context 0,
+       where the reference chooses context 1 (8 steps).
+     - Near match first (scheduler unit bench): a synced context at bin B
+       and a higher-numbered hunting one at bin B + 5, both in their
+       windows. A detection at
+       B + 5 joins the hunting context and leaves the window of the synced
+       one where it was.
+   * - claim_near 8
+     - A hunting context matches within the absorb span
+     - Frame A is detected in bins 0 and 1 in consecutive cycles. The first
+       claims context 0, and the second joins it although context 0 is
+       hunting, where the reference claims context 1 (5 steps).
+     - Hunting span (scheduler unit bench): a detection 3 bins from a
+       hunting context, inside its window, claims a context of its own.
+   * - claim 9
+     - Level result against the score not substituted after a write
+     - Frame A is detected at levels 1 and 2 in consecutive cycles. The first
+       claims context 0. The second is decided on its S2 result against the
+       context while it was still free and is dropped, where the reference
+       updates the score to 2 (5 steps).
+     - Update behind a claim (scheduler unit bench): detections of one frame
+       at levels L and L + 1 in consecutive cycles, the second 1 bin away.
+       ``ctx_bin`` and ``ctx_level`` take the second.
+   * - claim_near 10
+     - The score falls after the sync
+     - Context 0 is claimed at level 1, becomes ready and finds its sync
+       word. At the next tick its score falls to 0, where the reference
+       holds it at 1 (8 steps).
+     - Synced score (scheduler unit bench): a synced context with score L.
+       Five ticks later a detection at level L - 1 within 2 bins leaves bin
+       and level as they were.
+   * - claim_step
+     - None (the RTL as it stands, rule 6)
+     - Frame A is detected in one bin in consecutive cycles. The first
+       detection claims context 0 and writes its level as the score. A tick
+       ends while a later detection at that level is in S2, which finds it
+       not above the score, and the score falls by one. S3 then drops that
+       detection, where the reference updates the tag (6 steps).
+     - Score at a tick (scheduler unit bench): a claim at level L in bin B,
+       then a detection at level L in bin B + 1 whose S2 cycle is the cycle
+       of ``tick_step``. ``ctx_bin`` moves to B + 1. The RTL fails it until
+       it takes rule 6.
 
 What the models leave out
 -------------------------
 
 - Sizes. The models use the ring, contexts, window and spacing in the tables
   above. In the run ``claim`` one bin a source makes the near and absorb
-  spans equal in effect. The run ``claim_retag`` has one source in two bins,
-  so the retag and the synced flag are exercised, but no detection matches
-  two contexts, and the rule that such a detection retags nothing always
-  holds there. The reference model covers that rule (a tone of a frame
-  held elsewhere).
+  spans equal in effect, and with no sync events every score falls. The run
+  ``claim_near`` has one source in two bins, so the spans, the near-first
+  choice and the score held by a synced context are exercised. With a near
+  span of 0 bins no detection is within the near span of two contexts, so
+  the choice of the lowest-numbered among several near matches is not
+  exercised.
+- Levels are 1 and 2, so a score falls at most twice before it stops at 0.
+- ``claim`` and ``claim_near`` keep ticks out of every cycle in which a
+  detection is in S2, the case of rule 6, and with it the cases there that
+  would pass. ``claim`` has no sync events and ``claim_near`` no
+  ``ctx_init``, so ``ctx_new`` is checked in ``claim`` and ``claim_step``
+  only.
+- The score falls at the writer access that ends a tick, and a detection
+  in that cycle has the old tick. In the chip it falls when ``tick_step`` is
+  high, in the first cycle of the new tick, whose detection has the new
+  tick.
+- The tag's level (``ctx_level``), the age and ``ctx_live`` are not
+  modelled. The level is written with the score from the same detection, so
+  it would only repeat the check of the writes. The age restarts on the
+  claim or match that moves the window, which is checked, and otherwise
+  counts ticks alone.
 - The claim model allows a release of any valid context. The demodulator
   releases only contexts it has served, so the model covers more than the
   chip does, including the release in S4 or S5 of a claim.

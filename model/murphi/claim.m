@@ -3,12 +3,13 @@
 const
   CONTEXTS: 2;                      -- 8 in the chip
   WINDOW: 1;                        -- ticks after the last matching detection, 40 in the chip
-  NEAR_SPAN: 0;                     -- bins within which a detection may move the tag, 2 in the chip
-  ABSORB_SPAN: 1;                   -- bins within which a detection joins the frame, 13 in the chip
-  RETAG_SPAN: 1;                    -- bins within which a detection may retag a hunting context, 10 in the chip
-  RETAG_MARGIN: 1;                  -- levels below the tag that may still retag, 16 in the chip
-  SENDERS: 2;                       -- sources that send, 1 in the retag run
-  BIN_SPREAD: 1;                    -- bins source 0 is seen in, 2 in the retag run
+  NEAR_SPAN: 0;                     -- bins of a hunting context's match and of an update, 2 in the chip
+  ABSORB_SPAN: 1;                   -- bins of a synced context's match, 13 in the chip
+  SENDERS: 2;                       -- sources that send, 1 in the run claim_near
+  BIN_SPREAD: 1;                    -- bins source 0 is seen in, 2 in the run claim_near
+  SYNCS: 1;                         -- 0 leaves out the sync events
+  INITS: 1;                         -- 0 leaves out ctx_init
+  STEP_IN_S2: 1;                    -- 0 keeps ticks out of the cycles with a detection in S2
   WRITER_GAP: 3;                    -- cycles between writer accesses at least, 572 in the chip
   FILL_TICKS: 1;                    -- 64 in the chip
   FAULT: 0;                         -- planted faults, see run.sh
@@ -30,6 +31,7 @@ type
   input_t: 0 .. 2;                  -- source of this cycle's detection, 2 for none
   age_t: 0 .. AGE_TOP;
   level_t: 1 .. 2;
+  score_t: 0 .. 2;
   gap_t: 0 .. WRITER_GAP - 1;
   fill_t: 0 .. FILL_TICKS;
   settle_t: 0 .. 2;
@@ -40,7 +42,7 @@ type
     ready: boolean;
     synced: boolean;                -- the demodulator has found the sync word
     bin: bin_t;
-    level: level_t;
+    score: score_t;                 -- level that an update must pass, ctx_level left out
     last: age_t;                    -- ticks since the last matching detection
     owner: frame_t;                 -- ghost
     settle: settle_t;               -- ghost, cycles since the claim's S3, saturating
@@ -50,7 +52,7 @@ type
     valid: boolean;
     synced: boolean;
     bin: bin_t;
-    level: level_t;
+    score: score_t;
     last: age_t;
     owner: frame_t;
   end;
@@ -68,7 +70,6 @@ type
     near: boolean;
     window: boolean;
     stronger: boolean;
-    retag: boolean;
   end;
 
   source_r: record
@@ -110,19 +111,12 @@ begin
   return last - lag <= WINDOW;
 end;
 
-function retag_near(bin: bin_t; level: level_t; tag_bin: bin_t; tag_level: level_t): boolean;
-begin
-  return distance(bin, tag_bin) > NEAR_SPAN & distance(bin, tag_bin) <= RETAG_SPAN
-    & level + RETAG_MARGIN > tag_level;
-end;
-
-procedure compare(var result: compare_r; bin: bin_t; last: age_t; level: level_t);
+procedure compare(var result: compare_r; bin: bin_t; last: age_t; score: score_t);
 begin
   result.absorb := distance(s1.bin, bin) <= ABSORB_SPAN;
   result.near := distance(s1.bin, bin) <= NEAR_SPAN;
   result.window := in_window(last, s1.lag);
-  result.stronger := s1.level > level;
-  result.retag := retag_near(s1.bin, s1.level, bin, level);
+  result.stronger := s1.level > score;
 end;
 
 procedure no_compare(var result: compare_r);
@@ -131,7 +125,6 @@ begin
   result.near := false;
   result.window := false;
   result.stronger := false;
-  result.retag := false;
 end;
 
 procedure empty(var detection: detection_r);
@@ -212,15 +205,18 @@ end;
 
 -- CLOCK
 
--- One firing is one clock cycle. The demodulator releases any valid context,
--- initializes a new, ready one, or finds the sync word of a ready one.
+-- One firing is one clock cycle, and a writer access ends the tick. The
+-- demodulator releases any valid context, initializes a new, ready one, or
+-- finds the sync word of a ready one.
 ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod: demod_t do
   rule "cycle"
     (write -> since_write = WRITER_GAP - 1)
+    & (write & STEP_IN_S2 = 0 -> !s1.full)
     & (demod < CONTEXTS -> tags[demod].valid)
-    & (demod >= CONTEXTS & demod < 2 * CONTEXTS -> tags[demod - CONTEXTS].new & tags[demod - CONTEXTS].ready)
+    & (demod >= CONTEXTS & demod < 2 * CONTEXTS
+       -> INITS = 1 & tags[demod - CONTEXTS].new & tags[demod - CONTEXTS].ready)
     & (demod >= 2 * CONTEXTS & demod < 3 * CONTEXTS
-       -> BIN_SPREAD > 1 & tags[demod - 2 * CONTEXTS].ready & !tags[demod - 2 * CONTEXTS].synced)
+       -> SYNCS = 1 & tags[demod - 2 * CONTEXTS].ready & !tags[demod - 2 * CONTEXTS].synced)
     & (input != 0 -> offset = 0)
     & (input = 2 -> level = 1)
     & (input != 2 -> input < SENDERS)
@@ -236,19 +232,27 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
     next_ahead: compare_r;
     live: array [context_t] of boolean;
     free: array [context_t] of boolean;
-    match: array [context_t] of boolean;
+    near: array [context_t] of boolean;
+    absorb: array [context_t] of boolean;
     stronger: array [context_t] of boolean;
-    retag: array [context_t] of boolean;
-    matches: 0 .. CONTEXTS;
-    hit: match_t;
+    window: array [context_t] of boolean;
+    match: array [context_t] of boolean;
+    written: array [context_t] of boolean;
+    near_hit: match_t;
+    any_hit: match_t;
+    first_free: match_t;
     chosen: match_t;
     update: boolean;
     claimed: match_t;
     lost: boolean;
-    whole_hit: match_t;
-    whole_matches: 0 .. CONTEXTS;
+    apart: bin_t;
+    whole_near_hit: match_t;
+    whole_any_hit: match_t;
+    whole_chosen: match_t;
+    whole_update: boolean;
     whole_claimed: match_t;
     whole_lost: boolean;
+    whole_written: array [context_t] of boolean;
   begin
     release := NO_CONTEXT;
     init := NO_CONTEXT;
@@ -259,6 +263,9 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
       init := demod - CONTEXTS;
     elsif demod < 3 * CONTEXTS then
       sync := demod - 2 * CONTEXTS;
+    end;
+    if write & s1.full then
+      cover "tick ends while a detection is in S2" true;
     end;
 
     -- S1 detection register
@@ -279,9 +286,11 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
     end;
 
     -- S2 compare against every tag and against the detection one stage ahead
+    -- The score is taken as it stands, as in the RTL. A tick that ends in
+    -- this cycle lowers it only afterwards, which S3 does not see.
     for k: context_t do
       if s1.full & tags[k].valid then
-        compare(next_tag[k], tags[k].bin, tags[k].last, tags[k].level);
+        compare(next_tag[k], tags[k].bin, tags[k].last, tags[k].score);
       else
         no_compare(next_tag[k]);
       end;
@@ -293,50 +302,57 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
     end;
 
     -- S3 decision, releases of this cycle first
-    hit := NO_CONTEXT;
-    chosen := NO_CONTEXT;
+    near_hit := NO_CONTEXT;
+    any_hit := NO_CONTEXT;
+    first_free := NO_CONTEXT;
     update := false;
     claimed := NO_CONTEXT;
     lost := false;
-    matches := 0;
     for k: context_t do
       live[k] := tags[k].valid & (FAULT = 2 | release != k);
       free[k] := !tags[k].valid | (FAULT != 3 & release = k);
       if FAULT = 1 then
-        match[k] := live[k] & s2_tag[k].absorb & s2_tag[k].window;
-        stronger[k] := s2_tag[k].near & s2_tag[k].stronger;
+        near[k] := s2_tag[k].near;
+        absorb[k] := s2_tag[k].absorb;
+        stronger[k] := s2_tag[k].stronger;
+        window[k] := s2_tag[k].window;
       else
-        match[k] := live[k]
-          & (s3_write[k] ? s2_ahead.absorb : s2_tag[k].absorb)
-          & ((FAULT = 6 ? s3_write[k] : s3_touch[k]) ? s2_ahead.window : s2_tag[k].window);
-        stronger[k] := (s3_write[k] ? s2_ahead.near : s2_tag[k].near)
-          & (s3_write[k] ? s2_ahead.stronger : s2_tag[k].stronger);
+        near[k] := s3_write[k] ? s2_ahead.near : s2_tag[k].near;
+        absorb[k] := s3_write[k] ? s2_ahead.absorb : s2_tag[k].absorb;
+        stronger[k] := (FAULT != 9 & s3_write[k]) ? s2_ahead.stronger : s2_tag[k].stronger;
+        window[k] := (FAULT = 6 ? s3_write[k] : s3_touch[k]) ? s2_ahead.window : s2_tag[k].window;
       end;
-      retag[k] := (FAULT = 8 | !tags[k].synced)
-        & ((FAULT != 7 & s3_write[k]) ? s2_ahead.retag : s2_tag[k].retag);
-      if match[k] then
-        matches := matches + 1;
+      match[k] := live[k] & window[k] & (near[k] | (absorb[k] & (FAULT = 8 | tags[k].synced)));
+      if match[k] & near[k] & near_hit = NO_CONTEXT then
+        near_hit := k;
       end;
-      if match[k] & hit = NO_CONTEXT then
-        hit := k;
+      if match[k] & any_hit = NO_CONTEXT then
+        any_hit := k;
       end;
-      if free[k] & chosen = NO_CONTEXT then
-        chosen := k;
+      if free[k] & first_free = NO_CONTEXT then
+        first_free := k;
       end;
     end;
+    if FAULT != 7 & near_hit != NO_CONTEXT then
+      chosen := near_hit;
+    else
+      chosen := any_hit;
+    end;
     if s2.full then
-      if hit != NO_CONTEXT then
-        update := stronger[hit] | (retag[hit] & matches = 1);
-      elsif chosen != NO_CONTEXT then
-        claimed := chosen;
+      if chosen != NO_CONTEXT then
+        update := near[chosen] & stronger[chosen];
+      elsif first_free != NO_CONTEXT then
+        claimed := first_free;
       else
         lost := true;
       end;
     end;
 
     -- REFERENCE, every detection taken whole in its S3 cycle
-    whole_hit := NO_CONTEXT;
-    whole_matches := 0;
+    whole_near_hit := NO_CONTEXT;
+    whole_any_hit := NO_CONTEXT;
+    whole_chosen := NO_CONTEXT;
+    whole_update := false;
     whole_claimed := NO_CONTEXT;
     whole_lost := false;
     for k: context_t do
@@ -346,30 +362,45 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
     end;
     if s2.full then
       for k: context_t do
-        if whole[k].valid
-           & distance(s2.bin, whole[k].bin) <= ABSORB_SPAN & in_window(whole[k].last, s2.lag) then
-          whole_matches := whole_matches + 1;
-          if whole_hit = NO_CONTEXT then
-            whole_hit := k;
+        if whole[k].valid & in_window(whole[k].last, s2.lag) then
+          apart := distance(s2.bin, whole[k].bin);
+          if apart <= NEAR_SPAN & whole_near_hit = NO_CONTEXT then
+            whole_near_hit := k;
+          end;
+          if (apart <= NEAR_SPAN | (whole[k].synced & apart <= ABSORB_SPAN)) & whole_any_hit = NO_CONTEXT then
+            whole_any_hit := k;
           end;
         end;
       end;
-      if whole_hit != NO_CONTEXT then
-        alias tag: whole[whole_hit] do
+      if whole_near_hit != NO_CONTEXT then
+        whole_chosen := whole_near_hit;
+      else
+        whole_chosen := whole_any_hit;
+      end;
+      if whole_chosen != NO_CONTEXT then
+        if whole_chosen != whole_any_hit then
+          cover "near match chosen over a lower-numbered synced one" true;
+        end;
+        alias tag: whole[whole_chosen] do
           assert tag.owner = s2.frame "detection joins another frame's context";
-          if distance(s2.bin, tag.bin) <= NEAR_SPAN & s2.level > tag.level then
+          if distance(s2.bin, tag.bin) > NEAR_SPAN then
+            cover "synced context joins a detection outside the near span" true;
+          elsif s2.level > tag.score then
+            if tag.score = 0 then
+              cover "update passes a score that has fallen" true;
+            end;
             tag.bin := s2.bin;
-            tag.level := s2.level;
-          elsif !tag.synced & whole_matches = 1 & retag_near(s2.bin, s2.level, tag.bin, tag.level) then
-            tag.bin := s2.bin;
-            tag.level := s2.level;
-            cover "hunting context retagged" true;
+            tag.score := s2.level;
+            whole_update := true;
+          else
+            cover "detection in the near span dropped by the score" true;
           end;
           tag.last := s2.lag;
         end;
       else
-        assert !(exists k: context_t do whole[k].valid & whole[k].owner = s2.frame end)
-          "detection of a held frame matches nothing";
+        if exists k: context_t do whole[k].valid & whole[k].owner = s2.frame end then
+          cover "detection of a held frame claims a context of its own" true;
+        end;
         for k: context_t do
           if whole_claimed = NO_CONTEXT & !whole[k].valid then
             whole_claimed := k;
@@ -380,7 +411,7 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
             tag.valid := true;
             tag.synced := false;
             tag.bin := s2.bin;
-            tag.level := s2.level;
+            tag.score := s2.level;
             tag.last := s2.lag;
             tag.owner := s2.frame;
           end;
@@ -390,47 +421,40 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
         end;
       end;
     end;
-    assert hit = whole_hit & claimed = whole_claimed & lost = whole_lost
+    assert chosen = whole_chosen & update = whole_update & claimed = whole_claimed & lost = whole_lost
       "S3 decides otherwise than the whole detection would";
-    if s2.full & hit != NO_CONTEXT & (s3_write[hit] | s3_touch[hit]) then
+    if s2.full & chosen != NO_CONTEXT & (s3_write[chosen] | s3_touch[chosen]) then
       cover "detection decided on the tag the detection ahead just wrote" true;
     end;
     if s2.full & release != NO_CONTEXT & claimed = release then
       cover "claim takes a context released in the same cycle" true;
     end;
-    if s2.full & hit != NO_CONTEXT & tags[hit].synced & retag_near(s2.bin, s2.level, tags[hit].bin, tags[hit].level) then
-      cover "context past its sync word keeps its bin" true;
-    end;
-    if sync != NO_CONTEXT then
-      whole[sync].synced := true;
-    end;
 
     -- TAGS
     for k: context_t do
+      written[k] := (update & chosen = k) | claimed = k;
+      whole_written[k] := (whole_update & whole_chosen = k) | whole_claimed = k;
       alias tag: tags[k] do
         if claimed = k then
           tag.valid := true;
-          tag.new := true;
+          tag.new := INITS = 1;
           tag.ready := false;
           tag.synced := false;
           tag.bin := s2.bin;
-          tag.level := s2.level;
+          tag.score := s2.level;
           tag.last := s2.lag;
           tag.owner := s2.frame;
           tag.settle := 0;
         else
-          if update & hit = k then
+          if update & chosen = k then
             tag.bin := s2.bin;
-            tag.level := s2.level;
+            tag.score := s2.level;
           end;
-          if hit = k then
+          if chosen = k then
             tag.last := s2.lag;
           end;
           if init = k then
             tag.new := false;
-          end;
-          if sync = k then
-            tag.synced := true;
           end;
           if FAULT = 4 then
             tag.ready := (tag.ready | s3_claimed[k]) & release != k;
@@ -445,30 +469,45 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
         end;
       end;
     end;
+
     -- PIPELINE REGISTERS
     for k: context_t do
       ready_due[k] := s3_claimed[k] & release != k;
       s3_claimed[k] := claimed = k;
-      s3_write[k] := (update & hit = k) | (FAULT != 5 & claimed = k);
-      s3_touch[k] := hit = k | claimed = k;
+      s3_write[k] := (update & chosen = k) | (FAULT != 5 & claimed = k);
+      s3_touch[k] := chosen = k | claimed = k;
       s2_tag[k] := next_tag[k];
     end;
     s2_ahead := next_ahead;
     s2 := s1;
     s1 := next1;
 
-    -- writer access ends the tick
+    -- writer access ends the tick, and a score written in this cycle does
+    -- not fall
     if write then
       since_write := 0;
       if fill < FILL_TICKS then
         fill := fill + 1;
       end;
       for k: context_t do
-        if !isundefined(tags[k].last) & tags[k].last < AGE_TOP then
-          tags[k].last := tags[k].last + 1;
+        alias tag: tags[k] do
+          if tag.valid & tag.synced & tag.score > 0 then
+            cover "synced context holds its score at a tick" true;
+          end;
+          if tag.valid & !written[k] & (FAULT = 10 | !tag.synced) & tag.score > 0 then
+            tag.score := tag.score - 1;
+          end;
+          if !isundefined(tag.last) & tag.last < AGE_TOP then
+            tag.last := tag.last + 1;
+          end;
         end;
-        if !isundefined(whole[k].last) & whole[k].last < AGE_TOP then
-          whole[k].last := whole[k].last + 1;
+        alias tag: whole[k] do
+          if tag.valid & !whole_written[k] & !tag.synced & tag.score > 0 then
+            tag.score := tag.score - 1;
+          end;
+          if !isundefined(tag.last) & tag.last < AGE_TOP then
+            tag.last := tag.last + 1;
+          end;
         end;
       end;
       for s: source_t do
@@ -486,10 +525,16 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
       since_write := since_write + 1;
     end;
 
+    -- ctx_synced rises after this cycle's fall
+    if sync != NO_CONTEXT then
+      tags[sync].synced := true;
+      whole[sync].synced := true;
+    end;
+
     for k: context_t do
       assert tags[k].valid = whole[k].valid
              & tags[k].synced = whole[k].synced
-             & (tags[k].valid -> tags[k].bin = whole[k].bin & tags[k].level = whole[k].level
+             & (tags[k].valid -> tags[k].bin = whole[k].bin & tags[k].score = whole[k].score
                                & tags[k].last = whole[k].last & tags[k].owner = whole[k].owner)
              "tags differ from taking every detection whole";
     end;
@@ -505,7 +550,8 @@ end;
 
 -- PROPERTIES
 
-invariant "no two contexts hold one frame"
+invariant "with one bin a source no two contexts hold one frame"
+  BIN_SPREAD = 1 ->
   forall a: context_t do forall b: context_t do
     (a != b & tags[a].valid & tags[b].valid) -> tags[a].owner != tags[b].owner
   end end;

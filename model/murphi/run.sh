@@ -13,22 +13,31 @@ if ! command -v rumur >/dev/null; then
 fi
 mkdir -p "$work"
 
-# VARIANTS: name, model, constants it sets. With one bin a source no
-# detection falls in the retag band, so the sync event is left out of claim
-# and claim_retag has one source seen in two bins.
+# VARIANTS: name, model, constants it sets. S3 decides an update on the
+# score as S2 saw it, before the fall of a tick that ends in the S2 cycle,
+# while the reference takes the fallen score. claim and claim_near keep ticks
+# out of those cycles, and claim_step lets them in and fails. claim leaves
+# out the sync events and claim_near ctx_init, to stay within the limit.
 variants=$(cat <<'EOF'
 replay replay
-claim claim
-claim_retag claim SENDERS=1 BIN_SPREAD=2
+claim claim STEP_IN_S2=0 SYNCS=0
+claim_near claim SENDERS=1 BIN_SPREAD=2 STEP_IN_S2=0 INITS=0
+claim_step claim SENDERS=1
 EOF
 )
 
-# COVERS that a variant's sizes cannot reach. rumur counts each cover never
-# hit as an error, so such a variant passes with exactly these unhit.
+# COVERS that a variant cannot reach, each under its reason. rumur counts
+# each cover never hit as an error, so such a variant passes with exactly
+# these unhit.
 unreached=$(cat <<'EOF'
-claim hunting context retagged
-claim context past its sync word keeps its bin
-claim_retag detection lost with every context busy
+# no tick in a detection's S2 cycle
+claim tick ends while a detection is in S2
+claim_near tick ends while a detection is in S2
+# one bin a source and no sync events
+claim near match chosen over a lower-numbered synced one
+claim synced context joins a detection outside the near span
+claim detection of a held frame claims a context of its own
+claim synced context holds its score at a tick
 EOF
 )
 
@@ -45,8 +54,10 @@ claim 3 S3 decides otherwise than the whole detection would
 claim 4 ready only once the replay start is final and copied
 claim 5 S3 decides otherwise than the whole detection would
 claim 6 S3 decides otherwise than the whole detection would
-claim_retag 7 tags differ from taking every detection whole
-claim_retag 8 tags differ from taking every detection whole
+claim_near 7 S3 decides otherwise than the whole detection would
+claim_near 8 S3 decides otherwise than the whole detection would
+claim 9 S3 decides otherwise than the whole detection would
+claim_near 10 tags differ from taking every detection whole
 EOF
 )
 
@@ -109,13 +120,16 @@ else
       passed=$((passed + 1))
     elif [ "$status" = 1 ] && [ -n "$expected" ] && [ "$unhit" = "$expected" ] \
          && [ "$errors" = "$(wc -l <<< "$expected")" ]; then
-      echo "pass $variant: $result, $errors cover(s) unreachable at its sizes"
+      echo "pass $variant: $result, $errors cover(s) unreachable in this run"
       passed=$((passed + 1))
     elif [ "$status" = 124 ]; then
       echo "FAIL $variant: ran past $limit s"
       failed=$((failed + 1))
     else
-      echo "FAIL $variant (exit $status), see $work/$variant.log"
+      message=$(sed -n -e 's/^[[:space:]]*Assertion failed: .*: \(.*\)$/\1/p' \
+                       -e 's/^[[:space:]]*invariant "\(.*\)" failed$/\1/p' "$work/$variant.log" | head -n 1)
+      steps=$(grep -cE '^Rule .* fired' "$work/$variant.log" || true)
+      echo "FAIL $variant (exit $status): ${message:-unhit covers differ from the list} after $steps steps ($result), see $work/$variant.log"
       failed=$((failed + 1))
     fi
   done <<< "$variants"
