@@ -185,8 +185,8 @@ Assumptions at the boundary
 - det_mode reaches the scheduler but is not used, since the merge ignores
   the mode. Of tick_count only bit 0 is used, whose change marks a tick for
   the ages and scores; the window is taken from det_tick.
-- The S2 level comparison is made against the score a cycle before S3, so a
-  score that falls at a tick between the two is compared one level high for
-  that detection.
+- S2 compares a level with the score as it will stand in S3, that is one
+  less when a tick falls in the S2 cycle on a hunting context with a score
+  above 0.
 - The ages and scores belong to the context, so a claim resets them whatever
   they held before.

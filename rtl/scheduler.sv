@@ -71,6 +71,12 @@ module scheduler (
     end
   endfunction
 
+  // TICKS
+  logic tick_parity;
+  logic tick_step;
+
+  assign tick_step = tick_parity != tick_count[0];
+
   // S1 DETECTION REGISTER
   // The tick is kept as its replay start D - 71 from here on, so the tags
   // hold starts in place of ticks and the window test compares starts, which
@@ -123,12 +129,17 @@ module scheduler (
   logic        s2_ahead_tick_near;
   logic        s2_ahead_stronger;
 
+  // A score that falls at the end of this cycle is compared as it will
+  // stand in S3.
+  logic [CONTEXTS-1:0][7:0]  score_next;
+
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
+      score_next[i] = (tick_step && !ctx_synced[i] && (score[i] != 8'd0)) ? score[i] - 8'd1 : score[i];
       tag_tick_near[i] = ticks_near(s1_start, tag_last[i]);
       tag_bin_near[i]   = bins_within(s1_bin, ctx_bin[i], BIN_SPAN);
       tag_bin_absorb[i] = bins_within(s1_bin, ctx_bin[i], ABSORB_SPAN);
-      tag_stronger[i]   = s1_level > score[i];
+      tag_stronger[i]   = s1_level > score_next[i];
     end
   end
 
@@ -250,11 +261,7 @@ module scheduler (
   // level a tick, so the bin follows the frame's strongest detections of the
   // last few ticks and not one early side detection. From the sync word on the
   // bin and level are fixed.
-  logic                     tick_parity;
-  logic                     tick_step;
   logic [CONTEXTS-1:0][5:0] age;
-
-  assign tick_step = tick_parity != tick_count[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
