@@ -156,8 +156,8 @@ and leaves out one kind of input:
 ==========  =========================  ====================================
 Run         Sources                    Left out
 ==========  =========================  ====================================
-claim       0 and 1, one bin each      sync events, ticks in an S2 cycle
-claim_near  0 alone, bins 0 and 1      ``ctx_init``, ticks in an S2 cycle
+claim       0 and 1, one bin each      sync events
+claim_near  0 alone, bins 0 and 1      ``ctx_init``
 claim_step  0 alone, one bin           nothing
 ==========  =========================  ====================================
 
@@ -165,15 +165,12 @@ In ``claim`` the near and absorb spans are equal in effect and every score
 falls. In ``claim_near`` a detection in bin 1 lies outside the near span of a
 hunting context in bin 0 and claims a context of its own, and once the first
 context is synced a later detection matches a hunting and a synced context.
-``claim`` and ``claim_near`` keep every tick out of a cycle in which a
-detection is in S2 (STEP_IN_S2 = 0), because that case fails, as the run
-``claim_step`` shows (rule 6 below).
+Ticks may end in any cycle in every run, a detection's S2 cycle included.
 
 Rules the models decided
 ------------------------
 
-The models decided the rules below. The RTL holds the first five and does
-not yet hold the sixth.
+The models decided the rules below, and the RTL holds all six.
 
 #. **Overrun during a pause.** The read pointer is kept modulo 1024, and
    overrun is tested only when a slot starts. A context that falls more than
@@ -214,17 +211,14 @@ not yet hold the sixth.
      detection ahead moved, including one that it joined without writing.
    - A context released in the same cycle does not match.
    - A context released in the same cycle counts as free.
-#. **Score after the tick's fall.** S2 compares the level with the score as
-   it stands in that cycle. When a tick ends in the same cycle, the score
-   falls after the compare, and S3 decides against a score one level above
-   the one that the merge rule gives. A detection whose level equals the old
-   score is then dropped where the rule moves the tag to it (run
-   ``claim_step``). S2 must compare against the score that the cycle leaves,
-   score - 1 when ``tick_step`` is high, ``ctx_synced`` is low and the score
-   is not 0, else the score. With that compare in a copy of the model, not
-   in ``run.sh``, ``claim_step`` found no error (74,676 states), and
-   neither did ``claim`` and ``claim_near`` with ticks in every cycle
-   (1,288,064 states in 106 s and 1,485,956 states in 135 s, four threads).
+#. **Score after the tick's fall.** When a tick ends in a detection's S2
+   cycle, the score falls after that cycle. A compare with the score as it
+   stands then decides S3 against a score one level above the one that the
+   merge rule gives, and a detection whose level equals the old score is
+   dropped where the rule moves the tag to it (claim fault 11, found first
+   on the RTL as it stood). S2 compares against the score that the cycle
+   leaves, score - 1 when ``tick_step`` is high, ``ctx_synced`` is low and
+   the score is not 0, else the score.
 
 Results
 -------
@@ -235,17 +229,13 @@ threads (``MODEL_THREADS=4``) on the shared 15-core build machine under load.
 ==========  ==========================================  ==========  ===========  ======
 Run         Size                                        States      Rules fired  Time
 ==========  ==========================================  ==========  ===========  ======
-replay      8-word ring, margin 2, 3 contexts           3,463,455   14,929,327   37 s
-claim       2 contexts, 2 sources of one bin, window 1  760,808     15,006,496   51 s
-claim_near  2 contexts, 1 source of two bins, window 1  878,116     18,319,132   63 s
-claim_step  2 contexts, 1 source of one bin, window 1   334         703          0 s
+replay      8-word ring, margin 2, 3 contexts           3,463,455   14,929,327   42 s
+claim       2 contexts, 2 sources of one bin, window 1  1,288,064   32,083,544   112 s
+claim_near  2 contexts, 1 source of two bins, window 1  1,531,276   41,124,232   145 s
+claim_step  2 contexts, 1 source of one bin, window 1   79,380      1,501,220    6 s
 ==========  ==========================================  ==========  ===========  ======
 
-``replay``, ``claim`` and ``claim_near`` find no error. ``claim_step`` stops
-on "S3 decides otherwise than the whole detection would" after 6 steps,
-which is rule 6. Its count of states before the stop varies with the
-threads' timing from run to run. ``run.sh`` therefore fails until the RTL
-and the model take that rule. Every cover point below is hit in a run:
+Every run finds no error. Every cover point below is hit in a run:
 
 - The writer takes the port from a slot read.
 - A start is clamped after reset.
@@ -263,9 +253,8 @@ and the model take that rule. Every cover point below is hit in a run:
   a context claims one of its own, and a synced context keeps its score at
   a tick (``claim_near`` only, since they need sync events or a second bin).
 
-The cover "tick ends while a detection is in S2" is hit in no run of
-``run.sh``, because ``claim`` and ``claim_near`` exclude the case and
-``claim_step`` stops first. The copies with the compare of rule 6 hit it.
+- A tick ends while a detection is in S2.
+
 rumur counts a cover that is never hit as an error, so ``run.sh`` passes a
 run with exactly the covers listed for it unhit and no other error. The
 list gives each cover's reason.
@@ -285,8 +274,7 @@ Counterexamples and bench tests
 Each fault is switched on by the model's FAULT constant and is caught in the
 number of steps shown. ``run.sh faults`` runs on one thread, so it prints the
 same shortest trace every time. Each fault names the bench test that must
-cover the same case in the RTL. The last row is no fault but the trace of
-``claim_step`` on the pipeline as the RTL has it.
+cover the same case in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -408,17 +396,16 @@ cover the same case in the RTL. The last row is no fault but the trace of
      - Synced score (scheduler unit bench): a synced context with score L.
        Five ticks later a detection at level L - 1 within 2 bins leaves bin
        and level as they were.
-   * - claim_step
-     - None (the RTL as it stands, rule 6)
+   * - claim_step 11
+     - S2 compares with the score as it stands, as the RTL did before rule 6
      - Frame A is detected in one bin in consecutive cycles. The first
        detection claims context 0 and writes its level as the score. A tick
        ends while a later detection at that level is in S2, which finds it
        not above the score, and the score falls by one. S3 then drops that
        detection, where the reference updates the tag (6 steps).
-     - Score at a tick (scheduler unit bench): a claim at level L in bin B,
-       then a detection at level L in bin B + 1 whose S2 cycle is the cycle
-       of ``tick_step``. ``ctx_bin`` moves to B + 1. The RTL fails it until
-       it takes rule 6.
+     - None. The top-level bench cannot place a detection in the cycle of
+       ``tick_step``, and the project has no scheduler unit bench (test
+       plan, Not covered).
 
 What the models leave out
 -------------------------

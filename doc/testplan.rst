@@ -348,11 +348,10 @@ the next frame. That context hunts and takes only detections within 2 bins
 of its tag (Scheduler and capture ring, Merge rule), so frames 2, 5 and 7
 claim contexts of their own, and the case expects the bin of every frame's
 own carrier (16, 4 and 10 for those three). model/test_receiver.py checks
-that the model's bin and offset of every workload record lie within 1 kHz of
-the carrier. Its last step, which showed that check failing without the
-retag of the earlier rule, still sets the model's RETAG_BINS, which the
-model no longer has. The script therefore stops there with an
-AttributeError, and make check-model fails until that step is replaced.
+that the model's bin and offset of every record of the workload and of the
+nine claims cases lie within 1 kHz of the carrier, and that the check fails
+on follow_edge and follow_far11 when hunting contexts take the 13-bin span
+and no context goes stale.
 
 The claims run's cases take their headers from the carrier, not from the
 model: the bin that holds the carrier with a tolerance of one, the arrival
@@ -540,6 +539,12 @@ Not covered
   case has one.
 - A context aborts under PAUSE once it is 1008 words behind, so none is
   ever held a whole ring behind.
+- A detection in the cycle in which a tick ends, whose level equals the
+  score it updates, needs cycle-exact placement that the pins do not give.
+  Only the claim model checks that case (models note, claim fault 11). The
+  stale-context release of the demodulator and the duplicate rule's choice
+  between a live and a stale holder are exercised by the claims run but not
+  timed against a slot start or end in the same cycle.
 - R6, R7 and R9 are layout findings and are checked by the flow.
 
 Interface rows found by the interrupted run

@@ -286,11 +286,12 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
     end;
 
     -- S2 compare against every tag and against the detection one stage ahead
-    -- The score is taken as it stands, as in the RTL. A tick that ends in
-    -- this cycle lowers it only afterwards, which S3 does not see.
+    -- The score is taken as it will stand in S3, less the fall of a tick
+    -- that ends in this cycle.
     for k: context_t do
       if s1.full & tags[k].valid then
-        compare(next_tag[k], tags[k].bin, tags[k].last, tags[k].score);
+        compare(next_tag[k], tags[k].bin, tags[k].last,
+                (FAULT != 11 & write & !tags[k].synced & tags[k].score > 0) ? tags[k].score - 1 : tags[k].score);
       else
         no_compare(next_tag[k]);
       end;
@@ -340,7 +341,7 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
     end;
     if s2.full then
       if chosen != NO_CONTEXT then
-        update := near[chosen] & stronger[chosen];
+        update := near[chosen] & stronger[chosen] & !tags[chosen].synced;
       elsif first_free != NO_CONTEXT then
         claimed := first_free;
       else
@@ -385,7 +386,7 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; demod:
           assert tag.owner = s2.frame "detection joins another frame's context";
           if distance(s2.bin, tag.bin) > NEAR_SPAN then
             cover "synced context joins a detection outside the near span" true;
-          elsif s2.level > tag.score then
+          elsif !tag.synced & s2.level > tag.score then
             if tag.score = 0 then
               cover "update passes a score that has fallen" true;
             end;

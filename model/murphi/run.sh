@@ -13,15 +13,13 @@ if ! command -v rumur >/dev/null; then
 fi
 mkdir -p "$work"
 
-# VARIANTS: name, model, constants it sets. S3 decides an update on the
-# score as S2 saw it, before the fall of a tick that ends in the S2 cycle,
-# while the reference takes the fallen score. claim and claim_near keep ticks
-# out of those cycles, and claim_step lets them in and fails. claim leaves
-# out the sync events and claim_near ctx_init, to stay within the limit.
+# VARIANTS: name, model, constants it sets. claim leaves out the sync events
+# and claim_near ctx_init, to stay within the limit; claim_step has one
+# source in one bin and every event.
 variants=$(cat <<'EOF'
 replay replay
-claim claim STEP_IN_S2=0 SYNCS=0
-claim_near claim SENDERS=1 BIN_SPREAD=2 STEP_IN_S2=0 INITS=0
+claim claim SYNCS=0
+claim_near claim SENDERS=1 BIN_SPREAD=2 INITS=0
 claim_step claim SENDERS=1
 EOF
 )
@@ -30,14 +28,16 @@ EOF
 # each cover never hit as an error, so such a variant passes with exactly
 # these unhit.
 unreached=$(cat <<'EOF'
-# no tick in a detection's S2 cycle
-claim tick ends while a detection is in S2
-claim_near tick ends while a detection is in S2
 # one bin a source and no sync events
 claim near match chosen over a lower-numbered synced one
 claim synced context joins a detection outside the near span
 claim detection of a held frame claims a context of its own
 claim synced context holds its score at a tick
+# one source in one bin
+claim_step near match chosen over a lower-numbered synced one
+claim_step synced context joins a detection outside the near span
+claim_step detection of a held frame claims a context of its own
+claim_step detection lost with every context busy
 EOF
 )
 
@@ -58,6 +58,7 @@ claim_near 7 S3 decides otherwise than the whole detection would
 claim_near 8 S3 decides otherwise than the whole detection would
 claim 9 S3 decides otherwise than the whole detection would
 claim_near 10 tags differ from taking every detection whole
+claim_step 11 S3 decides otherwise than the whole detection would
 EOF
 )
 
