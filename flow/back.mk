@@ -13,7 +13,7 @@ VIEW_MODES   = func shift capture bist
 
 cts: $(FLOW_BUILD)/6_cts.odb
 route: $(FLOW_BUILD)/7_route.odb
-eco: $(FLOW_BUILD)/7_eco2.odb
+eco: $(FLOW_BUILD)/7_eco3.odb
 finish: $(FLOW_BUILD)/8_final.gds
 views: $(VIEWS_DIR)/makalu.gds $(VIEWS_DIR)/makalu.lef $(VIEWS_DIR)/makalu.v $(VIEWS_DIR)/makalu_pg.v \
 	$(VIEWS_DIR)/makalu_pads.csv $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/makalu_$(mode).sdc) \
@@ -59,7 +59,21 @@ $(FLOW_BUILD)/7_eco2.odb: $(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco_slow.spef 
 	$(call run_stage,eco2,$(BACK_ENV) ECO_INPUT=$(FLOW_BUILD)/7_eco.odb ECO_OUTPUT=$(FLOW_BUILD)/7_eco2.odb \
 	  $(OPENROAD) flow/makalu/eco.tcl,$(FLOW_BUILD)/7_eco2.log,^(ECO|CHECK))
 
-$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_eco2.odb flow/makalu/finish.tcl flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
+# A third round on the second round's extracted wires resizes only, with a
+# margin of 0.1 ns: new buffers and their wires are what the extraction
+# read worse than the round's estimate.
+$(FLOW_BUILD)/7_eco2_slow.spef: $(FLOW_BUILD)/7_eco2.odb flow/makalu/extract.tcl flow/makalu/reports.tcl $(FLOW_SETUP)
+	$(call run_stage,extract eco2,$(BACK_ENV) EXTRACT_INPUT=$(FLOW_BUILD)/7_eco2.odb EXTRACT_OUTPUT=$(FLOW_BUILD)/7_eco2 \
+	  $(OPENROAD) flow/makalu/extract.tcl,$(FLOW_BUILD)/7_eco2_extract.log,^EXTRACT)
+
+$(FLOW_BUILD)/7_eco2_typ.spef $(FLOW_BUILD)/7_eco2_fast.spef: $(FLOW_BUILD)/7_eco2_slow.spef
+
+$(FLOW_BUILD)/7_eco3.odb: $(FLOW_BUILD)/7_eco2.odb $(FLOW_BUILD)/7_eco2_slow.spef flow/makalu/eco.tcl \
+	flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	$(call run_stage,eco3,$(BACK_ENV) ECO_INPUT=$(FLOW_BUILD)/7_eco2.odb ECO_OUTPUT=$(FLOW_BUILD)/7_eco3.odb \
+	  ECO_SIZING_ONLY=1 ECO_SETUP_MARGIN=0.1 $(OPENROAD) flow/makalu/eco.tcl,$(FLOW_BUILD)/7_eco3.log,^(ECO|CHECK))
+
+$(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_eco3.odb flow/makalu/finish.tcl flow/makalu/reports.tcl $(FLOW_SETUP) $(FLOW_SDC)
 	$(call run_stage,finish,$(BACK_ENV) $(OPENROAD) flow/makalu/finish.tcl,$(FLOW_BUILD)/8_final.log,^(FINAL|CHECK))
 
 # The seal ring and fill are added to the streamed layout in the design's own top cell.

@@ -104,12 +104,24 @@ foreach inst [$block getInsts] {
 # quarter is kept. New buffers take the place of fill.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 25 -cap_margin 25
 # No pin swaps: a swap leaves the cell where it is, so its nets kept their
 # old wires on the swapped pins (seen on the database of run clean-530a0a2,
 # two swaps a round, and the path they were to speed up stayed short).
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap
-set split_drivers [split_slow_loads 0.02 sg13g2_buf_2]
+# A sizing round only resizes, against a wider margin: release 2.0's second
+# round saw +0.041 ns on its estimates of new wires and -0.595 ns once they
+# were routed and extracted, on fanout buffers of one drive that its own
+# buffering had routed long.
+set sizing_only [setting ECO_SIZING_ONLY 0]
+set setup_margin [setting ECO_SETUP_MARGIN 0.02]
+if {$sizing_only} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  set split_drivers 0
+} else {
+  repair_design -slew_margin 25 -cap_margin 25
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+  set split_drivers [split_slow_loads 0.02 sg13g2_buf_2]
+}
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 

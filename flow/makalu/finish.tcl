@@ -2,7 +2,7 @@ source flow/makalu/setup.tcl
 source flow/lib/openroad.tcl
 source flow/makalu/reports.tcl
 
-load_stage $build_dir/7_eco2.odb constraints/flow.sdc
+load_stage $build_dir/7_eco3.odb constraints/flow.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
