@@ -5,19 +5,19 @@ makalu,bench_full_load_busy_least,8
 makalu,bench_full_load_from_ns,5.6161e+06
 makalu,bench_full_load_to_ns,6.9261e+06
 makalu,bench_sweep_cycles,553
-makalu,cell_area_um2,786125
+makalu,cell_area_um2,801000
 makalu,core_area_um2,3.09299e+06
 makalu,die_area_um2,6.0516e+06
-makalu,excepted_endpoints,11827
+makalu,excepted_endpoints,12483
 makalu,exceptions,29
-makalu,hold_slack_ns,0.050586
+makalu,hold_slack_ns,0.050798
 makalu,max_delays_ns,8.695
 makalu,period_ns,8.695
-makalu,power_mw,51.955
-makalu,setup_slack_ns,0.016261
-makalu,synth_cells,40840
-makalu,timed_endpoints,58478
-makalu,wire_length_um,2.48995e+06
+makalu,power_mw,53.6281
+makalu,setup_slack_ns,0.152829
+makalu,synth_cells,41953
+makalu,timed_endpoints,59926
+makalu,wire_length_um,2.54791e+06
 makalu_1p1,bench_bist_cycles,5125
 makalu_1p1,bench_frames_lost,0
 makalu_1p1,bench_full_load_busy_least,8
