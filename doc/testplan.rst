@@ -70,8 +70,8 @@ ppm          word rate 100 ppm fast and slow, jitter         short_t, short_c   
 review       C frames with seven contexts busy, two claims   r1_a_*, r1_b_*, r2, c_header    R1, R2
 strong       strong frame at sub-chip shifts                 strong_shift                    R13, R15
 maxlen       every header field of a 256-byte frame          maxlen                          R4
-claims       bin, carrier and level of frames in claimed     follow_*, chain_*, false_claim
-             contexts
+claims       bin, carrier and level of frames in claimed     follow_*, chain_*, false_claim,
+             contexts, release of a stale context            side_preamble, stale_preamble
 interrupted  rst_n alone, three marches, random start          short_c
 ===========  ==============================================  ==============================  ==========
 
@@ -184,6 +184,21 @@ because contexts that false detections start end in them. In detail:
   below it leave 7 dB for a bin edge and 8 dB for noise and timing. That is
   128 at amplitude 15 and 171 at amplitude 99, while a context that noise
   claimed carries the level of its own detection, near 110.
+  Two more cases check the hunting context itself. In side_preamble a
+  preamble with no sync word, 3 dB weaker than the frame and 2 bins above
+  it, is on air from just after the frame's start to 10 chips before its
+  sync word ends. Its detections join the frame's hunting context in every
+  sweep, but the frame's own detections are stronger and come every few
+  ticks, so they keep the score above the preamble's level and the record
+  must carry the frame's bin, within one of the carrier's, as above.
+  stale_preamble sends a preamble of 4 pairs alone, whose last sample lies
+  in word 115 of the case. Every context that it claims must be released
+  with a NO_SYNC count by word 243. No sweep holds word 115 after word 178,
+  and a hunting context that no detection has joined for 63 ticks is
+  released at the scan's next visit, since its replay has caught up. The
+  bench prints the word of each release. A context that hunted its whole
+  96 chips would stay busy until 121 ticks after its claim, which is seen
+  near word 131.
 
 - interrupted (run as +test=interrupted +verilator+seed+7
   +verilator+rand+reset+2, so every flop and memory starts from a fixed random
@@ -383,6 +398,13 @@ chain_1 to 4    eight chained frames of mixed modes and the shortest
 false_claim     a preamble of 8 pairs with no sync word at the centre of
                 bin 12, amplitude 4, from sample 885, then C format A,
                 L = 34, at +26.4 kHz (bin 18), amplitude 99, from sample 1201
+side_preamble   T mode, L = 9, 0.1 bin below the centre of bin 10 (-6.41 kHz),
+                amplitude 40, from sample 600, with a preamble of 16 pairs and
+                no sync word at the centre of bin 12, amplitude 28, from
+                sample 648 to 904
+stale_preamble  a preamble of 4 pairs with no sync word at the centre of bin
+                12, amplitude 20, from sample 400 to 464 (word 115); 1,280
+                samples
 ==============  ==========================================================
 
 Each seed was picked among those with which the reference model showed the
@@ -396,6 +418,14 @@ detection, 6 bins away, and the context it claims hunts through the frame's
 sync word. Noise alone gives such a detection only by chance, so the frame
 follows the preamble at sample 1201 rather than after a long stretch of
 noise.
+
+The two newer cases keep their first seed. In side_preamble the frame's bin
+10 is the last but one of its lane group, so the preamble's bin 12 is
+decided some 130 cycles after the frame's bins in every sweep. A score that
+falls in every cycle rather than at each tick (mutant 98 below) then lets
+the preamble move the tag, and the tag holds bin 12 when the sync word is
+found. The reference model queues the frame with bin 10 and level 187, and
+releases the context of stale_preamble in word 226.
 
 On the RTL of commit d7bffe1 the claims run fails in every case. It was run
 with the option +max_failures=100, so that it plays them all:

@@ -16,7 +16,7 @@ BIN_HZ = channel.SAMPLE_RATE * receiver.BIN_STEP / 2 ** 16
 OFFSET_UNIT_HZ = channel.SAMPLE_RATE / 2 ** 14
 CARRIER_TOLERANCE_HZ = 1000.0   # a quarter bin
 OWN_BIN_CASES = ("workload", "follow_edge", "follow_weak", "follow_far11", "follow_far12",
-                 "chain_1", "chain_2", "chain_3", "chain_4", "false_claim")
+                 "chain_1", "chain_2", "chain_3", "chain_4", "false_claim", "side_preamble")
 
 
 # CHECKS

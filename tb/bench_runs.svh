@@ -815,6 +815,34 @@ task automatic receive_claimed(input string name);
   expect_counters(expected_count - first, -1, -1, 0, -1, name);
 endtask
 
+// STALE CONTEXTS
+localparam int STALE_LAST_WORD = 115;           // last word of the stale_preamble burst
+
+task automatic receive_stale();
+  int first_release, burst_claims;
+  longint bound;
+  reset_chip();
+  first_release = release_ticks.size();
+  receive_case("stale_preamble");
+  expect_quiet_end("stale_preamble");
+  burst_claims = claims - claims_at_clear;
+  expect_counters(0, 0, 0, 0, burst_claims, "stale_preamble");
+  if (burst_claims == 0)
+    fail("stale_preamble: the burst claimed no context");
+
+  // No sweep holds the burst's last word after 63 more ticks, and a hunting context that no
+  // detection has joined for 63 ticks is released as soon as its caught-up replay is visited, so
+  // every context of the burst is idle 128 ticks after that word, long before a 96-chip hunt ends.
+  bound = case_tick_base + STALE_LAST_WORD + 128;
+  for (int k = first_release; k < release_ticks.size(); k++) begin
+    $display("stale_preamble: release in word %0d of the case, at most %0d allowed", release_ticks[k] - case_tick_base,
+             bound - case_tick_base);
+    if (release_ticks[k] > bound)
+      fail($sformatf("stale_preamble: context released in word %0d of the case, after word %0d",
+                     release_ticks[k] - case_tick_base, bound - case_tick_base));
+  end
+endtask
+
 task automatic run_claims();
   start_run(140000.0);
   check_offset = 1'b1;
@@ -833,4 +861,6 @@ task automatic run_claims();
   receive_claimed("chain_3");
   receive_claimed("chain_4");
   receive_claimed("false_claim");
+  receive_claimed("side_preamble");
+  receive_stale();
 endtask

@@ -109,6 +109,7 @@ module makalu_tb;
   int claims_at_clear = 0;
   int busy_peak = 0;
   longint claim_ticks [$];               // newest complete ring word at each claim
+  longint release_ticks [$];             // and at each release
   realtime rise_last = 0.0;
   realtime rise_gap_least = 1.0e9;          // least time between claims of two contexts
   logic [7:0] window_or = 8'h00;
@@ -130,6 +131,8 @@ module makalu_tb;
       claims += $countones(status & ~status_previous);
       repeat ($countones(status & ~status_previous))
         claim_ticks.push_back(samples_sent / 4 - 1);
+      repeat ($countones(status_previous & ~status))
+        release_ticks.push_back(samples_sent / 4 - 1);
       if ($countones(status & ~status_previous) > 1)
         rise_gap_least = 0.0;
       else if ((status & ~status_previous) != 8'h00) begin
