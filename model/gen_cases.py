@@ -173,10 +173,13 @@ def claim_cases():
     lone = FrameSpec(CA, 34, 26_400.0, 99, 1201.0)
     decoy = Preamble(8, bin_centre(12), 4.0, 885.0)
 
-    # A T-mode frame 0.1 bin below the centre of bin 10, and a preamble 3 dB weaker at the centre
-    # of bin 12 that starts 6 chips after the frame and ends 10 chips before its sync word does
-    beside = FrameSpec(T, 9, near_centre(10, -0.1), 40, 600.0)
-    side = Preamble(16, bin_centre(12), 28.0, 648.0)
+    # Five preambles that claim contexts 0 to 4 under PAUSE, then a T-mode frame 0.1 bin below the
+    # centre of bin 10 with a preamble 3 dB weaker at the centre of bin 12 that starts 6 chips
+    # after the frame and ends 10 chips before its sync word does
+    holders = [Preamble(6, bin_centre(index), 20.0, 400.0 + 256 * number)
+               for number, index in enumerate((0, 15, 3, 18, 6))]
+    beside = FrameSpec(T, 9, near_centre(10, -0.1), 40, 1776.0)
+    side = Preamble(16, bin_centre(12), 28.0, 1824.0)
 
     # A preamble of 4 pairs alone, ending in word 115
     stale = Preamble(4, bin_centre(12), 20.0, 400.0)
@@ -203,11 +206,15 @@ def claim_cases():
                     "through the frame's sync word",
                     "noise alone gives such a detection only by chance, so the preamble makes it at a",
                     "known tick and the frame starts at sample 1201 rather than after long noise", seed_note]),
-        Case("side_preamble", 1, [beside], others=[side], carrier_header=True, tail=320,
-             notes=["a preamble of 16 pairs with no sync word at the centre of bin 12, amplitude 28, from",
-                    "sample 648 to 904, overlaps the frame's preamble and ends 10 chips before its sync",
+        Case("side_preamble", 5, [beside], others=holders + [side], carrier_header=True, tail=320,
+             notes=["preambles of 6 pairs with no sync word, amplitude 20, at the centres of bins 0, 15, 3,",
+                    "18 and 6, from samples 400, 656, 912, 1168 and 1424, claim contexts 0 to 4 while",
+                    "the bench holds PAUSE, so the frame claims context 5 in tick 471",
+                    "a preamble of 16 pairs with no sync word at the centre of bin 12, amplitude 28, from",
+                    "sample 1824 to 2080, overlaps the frame's preamble and ends 10 chips before its sync",
                     "word; its detections in bin 12 join the frame's hunting context but stay below",
-                    "the frame's own, so the frame keeps its bin"]),
+                    "the frame's own, so the frame keeps its bin",
+                    "the seed was chosen for claims in that order with no noise detection among them"]),
         Case("stale_preamble", 1, [], others=[stale], length=1280,
              notes=["a preamble of 4 pairs with no sync word at the centre of bin 12, amplitude 20, from",
                     "sample 400 to 464 (its last sample in word 115); the context that it claims is",

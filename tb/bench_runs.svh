@@ -815,6 +815,26 @@ task automatic receive_claimed(input string name);
   expect_counters(expected_count - first, -1, -1, 0, -1, name);
 endtask
 
+// HUNTING CONTEXT 5
+// Under PAUSE no context is released, so the five preambles of side_preamble hold contexts 0 to 4
+// and its frame claims context 5 in tick 471. PAUSE clears two ticks later, 66 ticks before the
+// frame's sync word ends, which leaves the replay time to catch up.
+localparam int SIDE_CLAIM_TICK = 471;
+
+task automatic receive_side();
+  int first;
+  reset_chip();
+  first = expected_count;
+  write_register(ADDR_CONTROL, CONTROL_DEFAULT | CONTROL_PAUSE);
+  noise_on();
+  start_case("side_preamble");
+  expect_busy_at(SIDE_CLAIM_TICK + 2, 8'h3F, 0, "side_preamble, five preambles and the frame under PAUSE");
+  write_register(ADDR_CONTROL, CONTROL_DEFAULT);
+  collect_case();
+  expect_quiet_end("side_preamble");
+  expect_counters(expected_count - first, -1, -1, 0, -1, "side_preamble");
+endtask
+
 // STALE CONTEXTS
 localparam int STALE_LAST_WORD = 115;           // last word of the stale_preamble burst
 
@@ -831,8 +851,9 @@ task automatic receive_stale();
     fail("stale_preamble: the burst claimed no context");
 
   // No sweep holds the burst's last word after 63 more ticks, and a hunting context that no
-  // detection has joined for 63 ticks is released as soon as its caught-up replay is visited, so
-  // every context of the burst is idle 128 ticks after that word, long before a 96-chip hunt ends.
+  // detection has joined for 63 ticks is released at the scan's next visit once its replay has
+  // caught up, so with a tick for each of those steps every context of the burst is idle 128 ticks
+  // after that word.
   bound = case_tick_base + STALE_LAST_WORD + 128;
   for (int k = first_release; k < release_ticks.size(); k++) begin
     $display("stale_preamble: release in word %0d of the case, at most %0d allowed", release_ticks[k] - case_tick_base,
@@ -861,6 +882,6 @@ task automatic run_claims();
   receive_claimed("chain_3");
   receive_claimed("chain_4");
   receive_claimed("false_claim");
-  receive_claimed("side_preamble");
+  receive_side();
   receive_stale();
 endtask
