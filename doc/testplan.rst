@@ -190,7 +190,12 @@ because contexts that false detections start end in them. In detail:
   sync word ends. Its detections join the frame's hunting context in every
   sweep, but the frame's own detections are stronger and come every few
   ticks, so they keep the score above the preamble's level and the record
-  must carry the frame's bin, within one of the carrier's, as above.
+  must carry the frame's bin, within one of the carrier's, as above. The
+  frame hunts in context 5: five earlier preambles claim contexts 0 to 4
+  while the run holds PAUSE, under which no context is released, and BUSY
+  must read 0x3F after tick 473 of the case, two ticks after the frame's
+  claim. PAUSE then clears, 66 ticks before the frame's sync word ends, and
+  the preambles' contexts end without a sync word as their replays run.
   stale_preamble sends a preamble of 4 pairs alone, whose last sample lies
   in word 115 of the case. Every context that it claims must be released
   with a NO_SYNC count by word 243. No sweep holds word 115 after word 178,
@@ -269,7 +274,7 @@ because contexts that false detections start end in them. In detail:
   march cycle (mutant 94) loads the fourth word in the first of these
   marches, commits the frame and fails with the same message.
 
-The runs simulate about 226 ms together: the claims run takes 100 ms, the
+The runs simulate about 232 ms together: the claims run takes 102 ms, the
 full-load phase adds 7 ms to the workload run and the interrupted run takes
 16 ms, about 2 ms for each march on the last slot and 2.3 ms for the wait
 for the overrun release.
@@ -285,8 +290,11 @@ change adds about 2 s to the runs. The claims run plays 94 ms of case
 files, 58 ms of them the four chains, whose eight frames and four noise
 sequences are what the run is for. Run alone on one thread it took 48 s at
 d7bffe1 with +max_failures=100, and it stops after 4.5 s at its first
-failure without that option. The runs' wall time on the machine of a whole
-sign-off run is in that run's record.
+failure without that option. side_preamble and stale_preamble add 6.2 ms
+to it. In the sign-off bench check its log read 96 ms in 44 s at 7eec8bb
+and 102 ms in 39 s at 94aba04, where the check noted 89 s for all runs.
+The runs' wall time on the machine of a whole sign-off run is in that run's
+record.
 
 Cases
 -----
@@ -398,10 +406,12 @@ chain_1 to 4    eight chained frames of mixed modes and the shortest
 false_claim     a preamble of 8 pairs with no sync word at the centre of
                 bin 12, amplitude 4, from sample 885, then C format A,
                 L = 34, at +26.4 kHz (bin 18), amplitude 99, from sample 1201
-side_preamble   T mode, L = 9, 0.1 bin below the centre of bin 10 (-6.41 kHz),
-                amplitude 40, from sample 600, with a preamble of 16 pairs and
-                no sync word at the centre of bin 12, amplitude 28, from
-                sample 648 to 904
+side_preamble   preambles of 6 pairs with no sync word, amplitude 20, at the
+                centres of bins 0, 15, 3, 18 and 6, from samples 400, 656,
+                912, 1168 and 1424, then T mode, L = 9, 0.1 bin below the
+                centre of bin 10 (-6.41 kHz), amplitude 40, from sample 1776,
+                with a preamble of 16 pairs and no sync word at the centre of
+                bin 12, amplitude 28, from sample 1824 to 2080
 stale_preamble  a preamble of 4 pairs with no sync word at the centre of bin
                 12, amplitude 20, from sample 400 to 464 (word 115); 1,280
                 samples
@@ -419,13 +429,18 @@ sync word. Noise alone gives such a detection only by chance, so the frame
 follows the preamble at sample 1201 rather than after a long stretch of
 noise.
 
-The two newer cases keep their first seed. In side_preamble the frame's bin
-10 is the last but one of its lane group, so the preamble's bin 12 is
-decided some 130 cycles after the frame's bins in every sweep. A score that
-falls in every cycle rather than at each tick (mutant 98 below) then lets
-the preamble move the tag, and the tag holds bin 12 when the sync word is
-found. The reference model queues the frame with bin 10 and level 187, and
-releases the context of stale_preamble in word 226.
+stale_preamble keeps its first seed. For side_preamble seed 5 was the first
+of six with which the five preambles claim contexts 0 to 4 in order and no
+noise detection claims one before the frame (with the model's PAUSE, as
+model/gen_bench_cases.py runs it). The frame's bin 10 is the last but one
+of its lane group, so the preamble's bin 12 is decided some 130 cycles
+after the frame's bins in every sweep. A score that falls in every cycle
+rather than at each tick (mutant 98 below) then lets the preamble move the
+tag, and the tag holds bin 12 when the sync word is found. Run with PAUSE
+as the bench plays the case, the reference model queues the frame from
+context 5 with bin 10, and the design's record has bin 10 and level 187.
+The model releases the context of stale_preamble in word 226, the design in
+word 225.
 
 On the RTL of commit d7bffe1 the claims run fails in every case. It was run
 with the option +max_failures=100, so that it plays them all:
@@ -636,26 +651,61 @@ frame_pulse masked by bist_own              "march after the last load: FIFO_WOR
 Mutant survivors
 ----------------
 
-The sign-off mutant check of the default draw leaves six survivors among
-the 20 control mutants, all equivalent at the pins, so the control bar of
-14 is met.
+The sign-off mutant check draws 30 mutants over all modules and 20 in the
+control logic. The scheduler's falling score and fixed bin (commit 66101e5)
+changed the draw and its ids. Before the cases below the check read 25 of
+30 and 13 of 20 on that RTL, short of both bars, and two of the survivors
+lay in rules of the scheduler that no run observed. The claims run's
+side_preamble and stale_preamble cases catch them:
+
+- Mutant 98 (rtl/scheduler.sv:281, the condition of the score's fall
+  inverted) lowers the score in every cycle except at a tick step and wraps
+  it below 0, so a detection within 2 bins can pass it whatever its level.
+  The command plants it in context 5 alone (the netlist's mux for that
+  context's score), so side_preamble holds contexts 0 to 4 under PAUSE and
+  lets the frame hunt in context 5. The weaker preamble in bin 12 then moves
+  the tag after the frame's own bins in each sweep, and the frame is queued
+  with bin 12 and level 176, where the design gives bin 10 and level 187.
+  The first form of the case, with the frame in context 0, caught a copy
+  that changed all eight scores but not the command's mutant.
+- Mutant 3 (rtl/scheduler.sv:276, bit 1 of LIVE_TICKS inverted in the age's
+  saturation) stops every age at 61, so ctx_live never falls and a hunting
+  context is released only when its 96-chip hunt ends, 121 ticks after its
+  claim. The design releases the context of stale_preamble in word 225.
+
+We ran the claims run on two copies of the RTL made outside the repository,
+one with the score's condition inverted for context 5 alone and one with
+ages stopping at 61, built with the command's Verilator options and run as
+the command runs it. Each stopped on the new check, and every other case of
+the run passed on both:
+
+=======  ===============================================================
+mutant   the run stopped with
+=======  ===============================================================
+98       "record 41 (side_preamble frame 0): bin 12, expected 10 +- 1" at
+         100,061 us, and "bin and offset give 244 Hz, the carrier is at
+         -6406 Hz (allowed 4004 Hz)"
+3        "stale_preamble: context released in word 253 of the case, after
+         word 243"
+=======  ===============================================================
+
+With them the check meets both bars:
 
 =====================  ===========  =====  =================================
 draw                   caught       bar    note
 =====================  ===========  =====  =================================
 all modules            26 of 30     85%    86.7%
-control                14 of 20     70%    70%, one more proved equivalent
+control                14 of 20     70%    70%, one of them proved equivalent
 =====================  ===========  =====  =================================
 
-These figures come from the sign-off mutant check of commit 3ed678e
-(signoff run signoff/makalu.toml --only mutants -j 3, 1,637 s). Against the
-closing run clean-7a0c6f0 only mutant 94 changed its verdict, from survived
-to caught by the interrupted run. The whole sign-off run of clean-4463354
-read the same figures and the same ten survivors, and so did the mutant
-check of 40f1b15 (signoff run signoff/makalu.toml --only mutants -j 3,
-1,577 s), in which the interrupted run still catches mutant 94. The whole
-sign-off run of clean-b4201a8, the closing run, with that bench, read the
-same figures and survivors.
+These figures come from `signoff run signoff/makalu.toml --only mutants
+--out build/signoff/mutants -j 6` at 94aba04 (1,028 s), in which the claims
+run caught mutants 3 and 98. The same command at 20975f2, with the frame of
+side_preamble in context 0, caught 26 of 30 and 13 of 20 (1,083 s): mutant
+3 was caught and mutant 98 survived. Both runs drew mutants 109 and 110 in
+the control draw, which the list of the earlier check did not hold. The
+figures and survivors of the draw on the RTL before 66101e5 are in this
+file's history at 7eec8bb.
 
 Mutant 94 (rtl/sram_1p_64x64.sv:26, '~bist_own' stuck at 1 in the context
 macro's functional enable) differs from the design only in the first clk
@@ -684,17 +734,31 @@ id   place                            change                                    
 ===  ===============================  ==========================================  ===========
 93   rtl/demod_decoder.sv:237         staging write also on a byte that fails     equivalent
                                       its code or length check
-95   rtl/demodulator.sv:315           dm_req never reset                          equivalent
-97   rtl/demodulator.sv:364           consume stuck at 0 in consume && overrun,   equivalent
+95   rtl/demodulator.sv:352           dm_req never reset                          equivalent
+99   rtl/demodulator.sv:401           consume stuck at 0 in consume && overrun,   equivalent
                                       for overrun_pulse only
-99   rtl/correlator_lane.sv:114       product_valid of lane 1 never reset         equivalent
-100  rtl/sample_in.sv:83              i_word loaded when word_valid is low        equivalent
+101  rtl/correlator_lane.sv:114       product_valid of lane 1 never reset         equivalent
+102  rtl/sample_in.sv:83              i_word loaded when word_valid is low        equivalent
                                       instead of high
-107  rtl/mbist.sv:180                 the last_op arm no longer clears            equivalent
+109  rtl/mbist.sv:180                 the last_op arm never taken for             equivalent
                                       wait_count
 ===  ===============================  ==========================================  ===========
 
-The arguments:
+In one line each:
+
+- 93 rewrites the byte that the last staging write left, in the same lane
+  of the same word.
+- 95 leaves a request high only while the demodulator's gated clock is
+  stopped, and the first gated edge after a claim clears it.
+- 99 sets overrun_pulse on scan overrun or (consume and overrun), which is
+  exactly what the design sets.
+- 101 adds one accumulation whose sums the first products of every
+  correlation clear before result_valid, which is reset, reads them.
+- 102 loads i_word in a cycle in which word_data already holds the I word.
+- 109 skips a clear of wait_count, which is already 0 whenever last_op
+  enters DRAIN.
+
+The arguments in full:
 
 - 93: stage_wr_addr, stage_byte and stage_lane change only with a staging
   write, so they hold the most recent one. The extra write puts the same
@@ -716,34 +780,44 @@ The arguments:
   and so takes away the slot's own read, lets the slot run on the stale
   words, and the interface fixes nothing about what a slot does with stale
   words.
-- 97: the pulse is set when (scan overrun and not (consume and overrun)) or
+- 99: the pulse is set when (scan overrun and not (consume and overrun)) or
   (consume and overrun), which equals scan overrun or (consume and overrun),
   the mutant's expression. The release and the candidate logic keep the
   original term.
-- 99: product_valid only enables the lane's sum clock, and it falls at the
+- 101: product_valid only enables the lane's sum clock, and it falls at the
   first clk edge of the reset because its input, the lane control, is
   reset. The one extra accumulation changes current, other and energy,
   which have no reset, are cleared by the first two products of every
   correlation (clear_pair on the T and C products of the first sample,
   clear_energy on the T product), and are read only with result_valid,
   which is reset.
-- 100: i_word is used only when a Q word completes a pair. word_valid comes
+- 102: i_word is used only when a Q word completes a pair. word_valid comes
   from an edge detector and is never high in two adjacent cycles, so the I
   word that set i_pending sits in word_data with word_iq 1 for at least one
   cycle with word_valid low before the Q word arrives, and the mutant loads
   the same value there.
-- 107: wait_count is 0 at reset and changes only in DRAIN, which counts it
+- 109: wait_count is 0 at reset and changes only in DRAIN, which counts it
   from 0 to 3 and leaves as the 2-bit increment wraps it to 0. It is
-  therefore 0 whenever last_op enters DRAIN, and the clear writes the value
-  it already holds.
+  therefore 0 whenever last_op enters DRAIN, and the skipped clear would
+  write the value it already holds.
+
+The same arguments were first made at 40f1b15, where 99, 101, 102 and 109
+were numbered 97, 99, 100 and 107. The decoder, the lanes, sample_in and
+the march controller have not changed since, and neither have the lines of
+the demodulator that mutants 95 and 99 touch. Mutant 90
+(rtl/demodulator.sv:434, the consume arm of slot_pointer always taken) is
+counted as equivalent by the command itself.
 
 The four survivors of the draw over all modules are outside the control
 bar. A memory fault cannot be planted from the pins, so the march's
 compare for ring0 (0) and the context macro's part in the march (29) are
 only ever seen with good memories, and the context macro's march port works
 as well on the inverted clock (21), since the comparator still reads the
-same solid data. An early load of the SPI holding register (3) would reach
-MISO only with byte boundaries some ten clk cycles apart, far above 20 MHz.
+same solid data. Mutant 4 (rtl/spi_regs.sv:163, a constant of the SPI
+register file's byte sequence, in the logic of tx_byte) lies on the line of
+the earlier draw's survivor 3, an early load of the holding register that
+would reach MISO only with byte boundaries some ten clk cycles apart, far
+above 20 MHz. We have not analysed it again for this draw.
 
 Release 1.1
 -----------
