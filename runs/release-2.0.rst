@@ -91,3 +91,61 @@ worst carrier error, those 600          38.4 kHz    1.04 kHz
 
 In 40 random eight-frame chains on the overlap note's conditions, every
 frame was queued once at its own bin after the change.
+
+Layout
+------
+
+Run clean-66101e5 started `make signoff THREADS=10` from a clean clone of
+commit 66101e5 at 00:50 on 2026-12-25. Its stages read:
+
+::
+
+  PLACE cells 43047 cell_area_um2 703114 wns_ns 0.074 tns_ns 0.000 hold_ns -0.553
+  SCAN wns_ns 0.045 tns_ns 0.000 hold_ns -0.529
+  CTS setup_slow_wns_ns 0.081 setup_slow_tns_ns 0.000 hold_slow_ns 0.137 hold_fast_ns 0.040
+  ROUTE_REPAIRED setup_slow_wns_ns -0.871 setup_slow_tns_ns -113.026 hold_slow_ns 0.144 hold_fast_ns 0.050
+  ROUTE drc_violations 0 antenna_nets 1 diodes 352
+  ECO_BEFORE setup_slow_wns_ns 0.092 setup_slow_tns_ns 0.000 hold_slow_ns -0.041 hold_fast_ns -0.066
+  ECO added 84 (sg13g2_dlygate4sd3_1 52, sg13g2_buf_1 14, sg13g2_antennanp 18)
+  ECO rerouted_nets 961 drc_violations 0 antenna_nets 0
+  ECO2_BEFORE setup_slow_wns_ns -0.461 setup_slow_tns_ns -6.492 hold_slow_ns 0.190 hold_fast_ns 0.000
+  FINAL setup_slow_wns_ns -0.595 setup_slow_tns_ns -5.233 hold_slow_ns 0.203 hold_fast_ns 0.051
+
+The first round fixed hold at the fast corner, and its rerouting of 961
+nets left setup at -0.461 ns once extracted. The second round's own
+estimate after repair was +0.041 ns, but its new buffers were routed long:
+extracted, the final database read -0.595 ns, on buf_1 fanout buffers of
+tick_count's bit 2 (0.53 and 0.70 ns on 0.09 and 0.12 pF) into the arrival
+field of commit_header1 and the scheduler's s1_start. We stopped the run and
+added a third round (commit 540a1c2) on the second round's extracted wires
+that only resizes, against a margin of 0.1 ns. The change to
+flow/makalu/eco.tcl leaves the commands of the first two rounds as they
+were, so their databases were kept and `make finish views` carried on from
+them in the same clone:
+
+::
+
+  ECO3_BEFORE setup_slow_wns_ns -0.595 setup_slow_tns_ns -5.233 hold_slow_ns 0.203 hold_fast_ns 0.051
+  ECO3 resized 6 moved 4 reconnected 0 removed 0 antenna_buffers 0 split_drivers 0
+  ECO3 rerouted_nets 17 drc_violations 0 antenna_nets 0
+  FINAL setup_slow_wns_ns 0.153 setup_slow_tns_ns 0.000 hold_slow_ns 0.203 hold_fast_ns 0.051
+  FINAL cell_area_um2 798904 antenna_nets 0 hold_buffers 610 hold_buffer_area_um2 9961 hold_buffer_pct 1.25
+
+====================  ===========  ===========
+figure                release 1.0  release 2.0
+====================  ===========  ===========
+logic cells, synth    35,219       36,003
+setup, slow           +0.016 ns    +0.153 ns
+hold, fast            +0.051 ns    +0.051 ns
+power, full load      51.955 mW    53.628 mW
+scan flops            5,610        5,722
+====================  ===========  ===========
+
+runs/signoff.csv was written from this build (`signoff run signoff/makalu.toml
+--only bench,size,placement,routing,power,slack,constrained,exceptions
+--record`, 7 passed, routing open on its tool row), with doc/scan_chains.txt
+and doc/layout.png, at commit 55cd3aa.
+
+The stricter antenna run (`make antenna-strict`) reads "ANTENNA 32 gates
+over 200, 10 over 220", worst 249.3, all at SRAM inputs. Release 2.0's flow
+places no diodes at the SRAM pins, as release 1.1's ECO did.
