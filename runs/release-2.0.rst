@@ -71,6 +71,16 @@ allowed, and 15 claims against 11 releases). A mutant with the window cut
 to 34 ticks on the sliding window passes every run, since no case detects a
 frame only at its two template matches. The test plan lists it.
 
+The sign-off mutant check on the first release 2.0 RTL left mutants 3 (ages
+stop at 61, so no context goes stale) and 98 (the score's fall inverted)
+alive, and missed both bars (26 and 13 of 20 in control would have been
+needed). Two cases joined the claims run: side_preamble, a weaker preamble 2
+bins from a hunting frame that must not move its bin, and stale_preamble, a
+lone preamble whose context must be released within 128 ticks of its last
+word. Each fails on its mutant ("bin 12, expected 10 +- 1" and "context
+released in word 253 of the case, after word 243"). The mutant check then
+read 26 of 30 and 14 of 20 in control (`signoff run --only mutants`, 1,028 s).
+
 Reference model
 ---------------
 
