@@ -107,15 +107,18 @@ global_route -start_incremental
 # No pin swaps: a swap leaves the cell where it is, so its nets kept their
 # old wires on the swapped pins (seen on the database of run clean-530a0a2,
 # two swaps a round, and the path they were to speed up stayed short).
-# A sizing round only resizes, against a wider margin: release 2.0's second
-# round saw +0.041 ns on its estimates of new wires and -0.595 ns once they
-# were routed and extracted, on fanout buffers of one drive that its own
-# buffering had routed long.
+# A sizing round only resizes for setup, against a wider margin: release
+# 2.0's second round saw +0.041 ns on its estimates of new wires and
+# -0.595 ns once they were routed and extracted, on fanout buffers of one
+# drive that its own buffering had routed long. Slew and load are repaired
+# after it, since sign-off read two SRAM BIST data pins 7% over their slew
+# limit on the second round's wires.
 set sizing_only [setting ECO_SIZING_ONLY 0]
 set setup_margin [setting ECO_SETUP_MARGIN 0.02]
 if {$sizing_only} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_design -slew_margin 25 -cap_margin 25
   set split_drivers 0
 } else {
   repair_design -slew_margin 25 -cap_margin 25
