@@ -112,13 +112,14 @@ global_route -start_incremental
 # -0.595 ns once they were routed and extracted, on fanout buffers of one
 # drive that its own buffering had routed long. Slew and load are repaired
 # after it, since sign-off read two SRAM BIST data pins 7% over their slew
-# limit on the second round's wires.
+# limit on the second round's wires. repair_design goes first: after the
+# sizing it stopped on a resized driver's net (RSZ-0074).
 set sizing_only [setting ECO_SIZING_ONLY 0]
 set setup_margin [setting ECO_SETUP_MARGIN 0.02]
 if {$sizing_only} {
+  repair_design -slew_margin 25 -cap_margin 25
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  repair_design -slew_margin 25 -cap_margin 25
   set split_drivers 0
 } else {
   repair_design -slew_margin 25 -cap_margin 25
