@@ -112,12 +112,25 @@ global_route -start_incremental
 # -0.595 ns once they were routed and extracted, on fanout buffers of one
 # drive that its own buffering had routed long. Slew and load are repaired
 # after it, since sign-off read two SRAM BIST data pins 7% over their slew
-# limit on the second round's wires. repair_design goes first: after the
-# sizing it stopped on a resized driver's net (RSZ-0074).
+# limit on the second round's wires. repair_design goes first, since after
+# the sizing it stopped on a resized driver's net (RSZ-0074), and it may not
+# buffer a net of a path within 0.3 ns of its limit: a fanout buffer it put
+# on tick_count's bit 2 read 0.66 ns once routed and took setup to -0.609 ns.
 set sizing_only [setting ECO_SIZING_ONLY 0]
 set setup_margin [setting ECO_SETUP_MARGIN 0.02]
 if {$sizing_only} {
+  set critical {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max 0.3] {
+    foreach pin [[$path_end path] pins] {
+      lappend critical {*}[get_nets -quiet -of_objects $pin]
+    }
+  }
+  set critical [lsort -unique $critical]
+  puts "$label kept [llength $critical] nets of critical paths from buffering"
+  set_dont_touch $critical
   repair_design -slew_margin 25 -cap_margin 25
+  unset_dont_touch $critical
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   set split_drivers 0
