@@ -107,32 +107,52 @@ global_route -start_incremental
 # No pin swaps: a swap leaves the cell where it is, so its nets kept their
 # old wires on the swapped pins (seen on the database of run clean-530a0a2,
 # two swaps a round, and the path they were to speed up stayed short).
-# A sizing round only resizes for setup, against a wider margin: release
-# 2.0's second round saw +0.041 ns on its estimates of new wires and
-# -0.595 ns once they were routed and extracted, on fanout buffers of one
-# drive that its own buffering had routed long. Slew and load are repaired
-# after it, since sign-off read two SRAM BIST data pins 7% over their slew
-# limit on the second round's wires. repair_design goes first, since after
-# the sizing it stopped on a resized driver's net (RSZ-0074), and it may not
-# buffer a net of a path within 0.3 ns of its limit: a fanout buffer it put
-# on tick_count's bit 2 read 0.66 ns once routed and took setup to -0.609 ns.
+# A sizing round only resizes, for setup against a wider margin and then the
+# drivers of macro pins over their slew limit. Release 2.0's second round saw
+# +0.041 ns on its estimates of new wires and -0.595 ns once they were routed
+# and extracted, on fanout buffers that its own buffering had routed long, and
+# sign-off then read two SRAM BIST data pins 7% over their slew limit. With
+# repair_design in this round, a fanout buffer it put on tick_count's bit 2
+# took setup to -0.609 ns once routed.
+proc upsize_slew_drivers {} {
+  set changed 0
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] || [regexp {/pad$} $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [get_cells -of_objects $driver]
+      set master [get_property $inst ref_name]
+      if {[regexp {^(sg13g2_buf_)(\d+)$} $master -> stem drive] && $drive < 8} {
+        replace_cell [get_full_name $inst] $stem[expr {$drive * 2}]
+        incr changed
+      }
+    }
+  }
+  return $changed
+}
+
 set sizing_only [setting ECO_SIZING_ONLY 0]
 set setup_margin [setting ECO_SETUP_MARGIN 0.02]
 if {$sizing_only} {
-  set critical {}
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max 0.3] {
-    foreach pin [[$path_end path] pins] {
-      lappend critical {*}[get_nets -quiet -of_objects $pin]
-    }
-  }
-  set critical [lsort -unique $critical]
-  puts "$label kept [llength $critical] nets of critical paths from buffering"
-  set_dont_touch $critical
-  repair_design -slew_margin 25 -cap_margin 25
-  unset_dont_touch $critical
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  set upsized 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set count [upsize_slew_drivers]
+    incr upsized $count
+    if {!$count} {
+      break
+    }
+  }
+  puts "$label upsized $upsized drivers of pins over their slew limit"
   set split_drivers 0
 } else {
   repair_design -slew_margin 25 -cap_margin 25
