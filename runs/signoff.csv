@@ -5,7 +5,7 @@ makalu,bench_full_load_busy_least,8
 makalu,bench_full_load_from_ns,5.6161e+06
 makalu,bench_full_load_to_ns,6.9261e+06
 makalu,bench_sweep_cycles,553
-makalu,cell_area_um2,801000
+makalu,cell_area_um2,801007
 makalu,core_area_um2,3.09299e+06
 makalu,die_area_um2,6.0516e+06
 makalu,excepted_endpoints,12483
