@@ -156,6 +156,78 @@ runs/signoff.csv was written from this build (`signoff run signoff/makalu.toml
 --record`, 7 passed, routing open on its tool row), with doc/scan_chains.txt
 and doc/layout.png, at commit 55cd3aa.
 
+A first `make signoff THREADS=10` on that build (at 7882adf) failed
+electrical, 33 of 37: ring0's A_BIST_DIN[31] and [30] read 0.6396 ns
+against 0.5952 at slow in every mode, on one net driven by a buf_1 repeater
+(wire9238). We stopped it. Two tries with repair_design in the third round
+failed: after the sizing it stopped with RSZ-0074 on a resized driver's net,
+and before it, it put a buf_1 fanout buffer on tick_count's bit 2 that read
+0.66 ns once routed (FINAL -0.609 ns); keeping the nets of critical paths
+from it kept that net and the SRAM net alike. The third round now upsizes
+the buffers that drive pins over their slew limit after its sizing (commit
+18ffc6b): wire9238 went to buf_4, the pin read 0.197 ns, and the final
+database came out as before with one more resized cell (7 in all, 19 nets
+rerouted, FINAL +0.153 ns and +0.051 ns). runs/signoff.csv was recorded
+again from it beside the sign-off run (only cell_area_um2 changed, 801,000
+to 801,007), and committed as 4d9c838 before the command's record check.
+
+Sign-off
+--------
+
+`make signoff THREADS=11` in the same clone, every flow stage up to date,
+from 03:39 on 2026-12-25; sign-off command 63.6 minutes:
+
+::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      1 of 1 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 6 s
+  PASS  structure    7 of 7 items passed, 19 s
+  PASS  placement    3 of 3 items passed, 102 s
+  PASS  antenna      1 of 1 items passed, 105 s
+  PASS  equiv        6 of 6 items passed, 108 s
+  PASS  crossings    22 of 22 items passed, 115 s
+  PASS  parasitics   3 of 3 items passed, 127 s
+  PASS  bench        17 of 17 items passed, 128 s
+  PASS  electrical   37 of 37 items passed, 129 s
+  PASS  grid         11 of 11 items passed, 135 s
+  PASS  corners      18 of 18 items passed, 136 s
+  PASS  slack        78 of 78 items passed, 136 s
+  PASS  coverage     3 of 3 items passed, 139 s
+  PASS  constrained  33 of 33 items passed, 190 s
+  PASS  clocks       35 of 35 items passed, 190 s
+  PASS  exceptions   3 of 3 items passed, 190 s
+  PASS  sdc          44 of 44 items passed, 191 s
+  OPEN  routing      5 of 6 items passed, 405 s
+  PASS  macros       15 of 15 items passed, 1117 s
+  PASS  lvs          24 of 24 items passed, 1143 s
+  PASS  power        5 of 5 items passed, 1997 s
+  PASS  rtl          7 of 7 items passed, 2333 s
+  PASS  ir           2 of 2 items passed, 2369 s
+  PASS  drc          3 of 3 items passed, 2708 s
+  PASS  mutants      2 of 2 items passed, 3177 s
+  PASS  gatesim      24 of 24 items passed, 3532 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF OPEN makalu (not signed off): 29 passed; open: routing; not applicable: lock, frozen, levels, faults
+
+lock reads N/A because the clone has no copy of the locked limits beside
+it; `signoff lock` in the working checkout passes. routing's top_layer item
+is the 'tool:' row of signoff/pending. Our final checks all passed: the
+floorplan check (utilization 52.9%), its planted keep-out wire failing,
+scan shift through 8 of 8 chains, BIST through the TAP with IDCODE
+0x35742001 and a planted fault found in each macro kind, 0 of 28 signals
+unknown after reset on the RTL and the final netlist, current density
+33.5% worst (TopVia1), hold buffers 1.25%. The clock report: clk 1.929 to
+2.186 ns at slow (skew 0.257 ns), worst setup path +0.153 ns from tick
+count bit 2 to the arrival field of commit_header1.
+
+Not run: `signoff run --release`.
+
 The stricter antenna run (`make antenna-strict`) reads "ANTENNA 32 gates
 over 200, 10 over 220", worst 249.3, all at SRAM inputs. Release 2.0's flow
 places no diodes at the SRAM pins, as release 1.1's ECO did.

@@ -5,162 +5,211 @@ whole chip in IHP SG13G2. It takes 8-bit I and Q words from an external
 sub-GHz transceiver, searches 24 frequency-offset bins for the header of
 both modes, demodulates up to eight frames from a 5 ms capture ring, checks
 every block CRC and queues finished frames for a host on SPI. It runs at
-115 MHz with about 35,000 logic cells and six SRAM macros in a 64-pad ring,
+115 MHz with about 36,000 logic cells and six SRAM macros in a 64-pad ring,
 and is tested by full scan and a march BIST behind JTAG.
 
 ![layout of the routed chip](doc/layout.png)
 
-The picture is the final database of the closing run (`make picture`): ring
-banks on the west, history south, context north, queue banks east, and the
-keep-out for the process monitor in the northeast corner of the core.
+The picture is release 2.0's final database (`make picture`): ring banks on
+the west, history south, context north, queue banks east, and the keep-out
+for the process monitor in the northeast corner of the core.
 
-**The chip is not signed off: no run has ended SIGNOFF PASS.** Release 1.1,
-an ECO on release 1.0's final database that takes CRC_ERRORS out of LOSS,
-ended SIGNOFF OPEN with only the same routing 'tool:' row open in run clean-c3285cc, a whole `make signoff` of both releases
-from a clean clone of its release commit (section Release 1.1 below). The
-figures of this section and of the table are release 1.0's. The closing
-run is `make signoff THREADS=8` from a clean clone of commit d6f7939, moved
-to commit b4201a8 during its fill stage (runs/runs.csv row clean-b4201a8,
-record in runs/closing.rst), on 2026-12-23 from 12:21; its sign-off command
-ended at 15:23 with **SIGNOFF OPEN, 30 checks passed, open only routing**,
-and `make signoff` exited 0. The commits between the two change only the
-bench, the test plan and this file, which no flow stage reads, so every
-stage ran from the committed files and the sign-off step with the bench of
-b4201a8. Among the checks passed are slack (setup +0.016 ns at slow, hold
-+0.051 ns at fast, every mode), mutants (control 14 of 20), drc with seal
-ring and fill, lvs, antenna, electrical, ir, power, gatesim, equiv, rtl,
-crossings, bench, coverage, rebuilt and record (21 of 21 figures of
-runs/signoff.csv). Our own final checks passed. runs/signoff.csv was then
-written again from this run's build (`signoff run --only
-bench,size,placement,routing,power,slack,constrained,exceptions
---record`), and came out the same file. Every database from
-routing to the final one is byte-identical to that of the previous closing
-run, clean-4463354, whose flow files are the same. Release 1.1's commits leave release 1.0's
-RTL, constraints and flow stages unchanged, and run eco-1.1 rebuilt
-release 1.0's databases to the byte.
+**The chip is not signed off: no run has ended SIGNOFF PASS.** The current
+release is 2.0, a new layout from the RTL with release 1.1's function and
+the claimed-context rules of design review R22 (section Release 2.0). Its
+run is clean-66101e5: `make signoff` from a clean clone of commit 66101e5,
+whose flow was moved to commit 18ffc6b for a third post-route round, and
+whose sign-off step ran there (section Release 2.0, runs/release-2.0.rst,
+runs/runs.csv). Its sign-off command ended
+**SIGNOFF OPEN, 29 checks passed, open only routing** (the 'tool:' row
+below), and `make signoff` exited 0 after our own final checks, which all
+passed. Among the checks passed are slack (setup +0.153 ns at slow, hold
++0.051 ns at fast, every mode), electrical, drc with seal ring and fill,
+lvs, antenna, ir, power, gatesim (24 of 24), equiv, rtl, crossings, bench,
+coverage, mutants (control 14 of 20), rebuilt and record (21 of 21 figures
+of runs/signoff.csv). The lock check read N/A in the clone, which has no
+copy of the locked limits beside it; signoff/makalu.limits.toml is the
+locked file unchanged.
 
 Open:
 
-- routing, top_layer (the only row of signoff/pending, a 'tool:' row): the
-  check counts the 32 signal ports, bond pads on TopMetal2 by the kit's pad
-  design, as nets above Metal5. Our floorplan check finds every routed
-  signal wire on Metal1 to Metal5. Retried with signoff 1.6d in the closing
-  run and again in runs clean-18bde07 and clean-c3285cc (both releases),
-  with the same 32 items. This item alone keeps the verdict from
-  SIGNOFF PASS.
+- routing, top_layer (the only makalu row of signoff/pending, a 'tool:'
+  row): the check counts the 32 signal ports, bond pads on TopMetal2 by the
+  kit's pad design, as nets above Metal5. Our floorplan check finds every
+  routed signal wire on Metal1 to Metal5. Retried with signoff 1.6d in
+  release 2.0's run, with the same 32 items. This item alone keeps the
+  verdict from SIGNOFF PASS.
+- The stricter antenna run of the kit's deck (`make antenna-strict`, our
+  own check) lists 32 gates over a ratio of 200 and 10 over 220 (worst
+  249.3) on release 2.0's GDS, all at SRAM inputs. Release 1.1 cleared the
+  same kind of finding of release 1.0 with diodes placed by its ECO; release
+  2.0's flow places none. The kit's deck and the sign-off antenna check pass
+  them.
+- The receiver misses the chip-rate and deviation tolerance that EN 13757-4
+  allows a T-mode meter (interface note, Reception limits).
 
 ## Targets and results
 
-Figures come from the closing run (run clean-b4201a8, `make signoff
-THREADS=8` from a clean clone; flow from commit d6f7939, sign-off step at
-commit b4201a8), unless a row names another run. Its flow results equal
-those of clean-4463354 to the byte, so rows that name that run hold for it.
+Figures come from release 2.0's run clean-66101e5 unless a row names
+another run.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup, slow corner, every mode | 0 ns slack at 8.695 ns | +0.016 ns (demodulator store-word compare) | met |
+| setup, slow corner, every mode | 0 ns slack at 8.695 ns | +0.153 ns (tick count to the arrival field of commit_header1) | met |
 | hold, every mode and corner | 0 ns slack | +0.051 ns (fast) | met |
-| clk insertion delay, func | | 1.846 to 2.090 ns slow, 0.770 to 0.921 ns fast | recorded |
-| clk skew among registers and macros | | 0.244 ns slow, 0.151 ns fast (0.549 and 0.270 in clean-7a0c6f0; runs/cts-skew.rst) | recorded |
-| clk skew at the port registers, shift | | 0.213 ns slow, 0.127 ns fast (23 registers) | recorded |
-| spi_sclk and tck insertion and skew | | spi_sclk 0.779 to 0.793 ns, tck 0.911 to 0.983 ns (slow) | recorded |
-| hold at the lockup latch and where clk and spi_sclk meet, shift, fast | 0 ns | +0.125 ns and +0.338 ns | met |
+| clk insertion delay, func | | 1.929 to 2.186 ns slow, 0.815 to 0.950 ns fast | recorded |
+| clk skew among registers and macros | | 0.257 ns slow, 0.136 ns fast | recorded |
+| clk skew at the port registers, shift | | 0.118 ns slow, 0.082 ns fast (23 registers) | recorded |
+| spi_sclk and tck insertion and skew | | spi_sclk 0.774 to 0.781 ns, tck 0.922 to 0.990 ns (slow) | recorded |
+| hold at the lockup latch and where clk and spi_sclk meet, shift, fast | 0 ns | +0.140 ns and +0.336 ns | met |
 | longest correlator sweep | 575 cycles | 553 cycles | met |
 | frames lost in the workload | 0 | 0 of 8 | met |
+| frames of the claims cases at their own bin, queued once | all | 9 cases and 2 more, every frame | met |
 | BIST, one March C- pass over six macros | 50,000 cycles | 5,125 cycles | met |
-| logic cells | 62,000 (sign-off ceiling) | 35,155 | met |
-| utilization, cells and macros over core less keep-out | 52 +- 3% | 52.4% on the final database | met |
+| logic cells | 62,000 (sign-off ceiling) | 36,003 at synthesis (41,953 with buffers and ties, the sign-off count) | met |
+| utilization, cells and macros over core less keep-out | 52 +- 3% | 52.9% on the final database | met |
 | die | at most 6,086,089 um2 | 2,460 um square, 6,051,600 um2; core 1,759.68 x 1,757.70 um | met |
-| scan chains within 5% of the mean | 5% | 8 chains of 701 to 702 flops (5,610) | met |
+| scan chains within 5% of the mean | 5% | 8 chains of 715 to 716 flops (5,722) | met |
 | lockup latch where a chain changes clock tree | every change | 1 latch, 1 change | met |
 | scan shift through every chain, final netlist | all chains | 8 of 8 | met |
-| BIST through the TAP, final netlist | pass, and fail on a planted fault | pass; a planted fault in each macro kind found at its macro and address | met |
+| BIST through the TAP, final netlist | pass, and fail on a planted fault | pass; a planted fault in each macro kind found at its macro and address; IDCODE 0x35742001 | met |
 | no control output unknown after reset (four-state) | 0 | 0 of 28 on RTL and final netlist | met |
-| hold buffers | under 8% of cell area | 1.37% (658 cells) | met |
-| gate-level runs of the bench, synthesized and final netlists | pass | 22 of 22 items | met |
-| power of the workload, full-load phase, all eight contexts busy (typical) | | 51.95 mW | recorded |
-| static IR drop at full load | 1.6% (the specification's 2% at 1.25 x full load) | VDD 0.62%, VSS 0.73% (0.78% and 0.92% at 1.25 x) | met |
-| supply current density at 1.25 x full load | under 70% of DC limit | 32.4% worst (TopVia1 on VSS) | met |
+| hold buffers | under 8% of cell area | 1.25% (610 cells) | met |
+| gate-level runs of the bench, synthesized and final netlists | pass | 24 of 24 items | met |
+| power of the workload, full-load phase, all eight contexts busy (typical) | | 53.63 mW | recorded |
+| static IR drop at full load | 1.6% (the specification's 2% at 1.25 x full load) | VDD 0.65%, VSS 0.76% | met |
+| supply current density at 1.25 x full load | under 70% of DC limit | 33.5% worst (TopVia1) | met |
 | slew, load and fanout | every pin | 37 of 37 items | met |
 | antennas | none | 0 nets | met |
-| antennas, stricter run of the kit's deck (`make antenna-strict`) | ratio 220 may stand | 243.4 worst, 2 SRAM input pins over 220 | missed |
 | LVS | clean | 24 of 24 items | met |
-| DRC with seal ring and fill | clean | 0 markers, density included | met |
+| DRC with seal ring and fill | clean | 3 of 3 items | met |
 | final netlist against the RTL | equal | rtl 7 of 7, equiv 6 of 6 | met |
+| antennas, stricter run of the kit's deck (`make antenna-strict`) | ratio 220 may stand | 249.3 worst, 10 gates over 220 (32 over 200), all at SRAM inputs | missed |
 | mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 14 of 20 (70%) in control | met |
-| coverage | 90% of lines and branches | 98.0% of lines (1,382 of 1,410), 96.4% of branches (543 of 563) | met |
-| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 1,071 s (17.9 minutes), `.ci/run` on a clean clone of b4201a8 with an empty HOME and a 4-thread sign-off record run beside it; 1,040 s on 367b308 with nothing beside it | met |
+| coverage | 90% of lines and branches | 98.4% of lines (1,417 of 1,440), 97.0% of branches (577 of 595) | met |
+| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 1,168 s (`.ci/run` on a clean clone of 7882adf with an empty HOME, a sign-off run beside it) | met |
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification: doc/plan.rst with the unit notes, doc/interface.rst
-  (including what each port does while the march owns the memories), the
-  review table doc/design_review.rst (R1 to R19, each with the test or run
-  that shows its fix), the overlap note doc/overlap.rst and the constraints
-  note doc/constraints.rst.
-- The reference model (model/receiver.py, `make check-model`) and the Murphi
-  models of the replay and the claim pipeline (`make model`).
-- The whole RTL at full size, LANES = 6 (runs/lanes.rst), with the closure
-  changes listed in doc/plan.rst, RTL freeze: R19 (a frame's header carries
-  its own detections' bin and offset) and the march's ownership of the
-  ports.
+  (with the reception limits measured on the reference model, the arrival
+  and carrier accuracy of a record, the snapshots and what each port does
+  while the march owns the memories), the review table
+  doc/design_review.rst (R1 to R22, each with the test or run that shows its
+  fix), the overlap note doc/overlap.rst and the constraints note
+  doc/constraints.rst.
+- The reference model (model/receiver.py, `make check-model`, which checks
+  every record of the workload and the claims cases at its own carrier) and
+  the Murphi models of the replay and the claim pipeline (`make model`: four
+  runs pass, 16 of 16 planted faults caught).
+- The whole RTL at full size, LANES = 6 (runs/lanes.rst), with the changes
+  listed in doc/plan.rst, RTL freeze, the last of them R22.
 - The testbench: every run passing on the RTL and on the synthesized and
-  final netlists (`make bench`, sign-off bench and gatesim), the frame-queue
-  unit bench, and the interrupted run (rst_n alone mid-reception and
-  mid-burst from Verilator's random reset, every port behind the march, the
-  overrun scan releasing a context busy at the march start, and marches on
-  and one cycle after a frame's last context load, which bracket that load
-  at the pins). The control
-  mutants reach 14 of 20; the six survivors are argued equivalent in
-  doc/testplan.rst, Mutant survivors.
+  final netlists (`make bench`, sign-off bench and gatesim), with the
+  claims run for R22, the frame-queue unit bench, and the interrupted run.
+  The control mutants reach 14 of 20; the six survivors are argued
+  equivalent in doc/testplan.rst, Mutant survivors.
 - The flow from synthesis to a GDS with seal ring and fill: scan stitching
   with one lockup latch, clock trees with the gated branches balanced
-  (runs/cts-skew.rst), routing, two rounds of post-route repair on extracted wires (flow/makalu/eco.tcl,
-  runs/eco-rounds.rst), and our own checks (doc/checks.rst). Timing in
-  every mode and corner, DRC, LVS, antennas, slew and load, IR drop,
-  current density and utilization are met.
+  (runs/cts-skew.rst), routing, three rounds of post-route repair on
+  extracted wires, the last one resizing only (flow/makalu/eco.tcl,
+  runs/eco-rounds.rst, runs/release-2.0.rst), and our own checks
+  (doc/checks.rst), whose floorplan check holds the requirements' own
+  utilization and keep-out targets.
 - Test hand-off: doc/test.rst (pin map of the 64 pads in every mode, scan
   protocol, chain table, BIST procedure with its codes, counts and good-die
-  values) and doc/scan_chains.txt, the order of every flop, which sign-off
-  compares with the one rebuilt from the final database.
+  values, IDCODE 0x35742001) and doc/scan_chains.txt, the order of every
+  flop, which sign-off compares with the one rebuilt from the final database.
 - Integration: doc/integration.rst and `make views`.
 
-- Release 1.1: the ECO of the LOSS change (eco/, flow/makalu/eco_1p1.tcl,
-  scripts/eco_patch.py, signoff/makalu_1p1.toml), signed off to SIGNOFF
-  OPEN with only the routing tool row open, and its GDS clean in the
-  stricter antenna run (section Release 1.1).
-
-Open: the routing tool row (above), for both releases.
+Open: the routing tool row, the stricter antenna run and the T-mode
+tolerance (above).
 
 Weaknesses found and not fixed, outside the pending list:
 
-- Setup ends at +0.016 ns, at the post-route repair's setup margin of
-  0.02 ns (the first ECO round started from -0.143 ns), on the same
-  demodulator path as before (runs/cts-skew.rst). Hold sits at its repair
-  margin (+0.051 ns at fast).
-- Release 1.0 only: two SRAM input pins read an antenna ratio over 220 in
-  `make antenna-strict`, the kit's antenna deck in a copy that counts only
-  diodes over 0.16 um2 (243.4 and 237.2 in queue1; nine more pins between
-  200.2 and 219.3 in queue1, queue0, history and ring0). The kit's own deck
-  (0 items) and the sign-off antenna check pass them, since they count the
-  driver's diffusion that a higher metal joins. Release 1.0 is handed off
-  as it is; release 1.1's diodes on those 11 pins leave no gate over 200.
-- The sign-off bench's runs take 101 s together (the bench check's note in
-  the closing run), against the 40 s that sign-off asks for to keep gatesim
-  and mutants short.
+- A hunting frame's tones now claim contexts of their own, so NO_SYNC
+  counts more (interface note, Counters), and eight frames in their
+  preambles at once need more than eight contexts. The bench's full-load
+  case, eight frames past their sync words, keeps every context busy with
+  none lost.
+- The claims run is 102 ms of simulation, and the bench's runs take some
+  90 s together against the 40 s that sign-off asks for to keep gatesim and
+  mutants short.
+- Control mutants are exactly at their bar (14 of 20). A merge window of 34
+  ticks in place of 40 passes every run, and a detection in the cycle in
+  which a tick ends is checked only by the claim model (doc/testplan.rst,
+  Not covered).
 - The interrupted run checks the march rows of the interface for one frame
-  and two march positions. A record queued in a march is checked for its
-  size only, since FIFO_DATA reads 0 until rst_n, and a last slot that fails
-  its CRC or hunts to its limit in a march is not run (doc/testplan.rst).
+  and two march positions (doc/testplan.rst).
 
-## Release 1.0
+## Release 2.0
+
+Release 2.0 is a new layout of the RTL. It carries release 1.1's change
+(LOSS without CRC_ERRORS), reads VERSION 0x03 and IDCODE 0x35742001, and
+fixes design review R22: a frame reached a context that another detection
+had claimed (a committed frame's last detections, a tone, a side bin or
+noise) and was lost or queued with a bin up to 12 bins from its own. Before
+its sync word a context now takes only detections within 2 bins of its tag,
+the nearest match wins, the bin follows a score that falls a level a tick
+and is fixed from the sync on, a stale hunting context is released, and a
+live context takes a frame from a stale or weaker one at its sync
+(scheduler note, Merge rule; demodulator note, Duplicate and Stale
+contexts). Pins, pads, die and BIST procedure are release 1.0's.
+
+- Release commit: 4d9c838 (the commits after it change only this file and the run records). Run: clean-66101e5
+  (runs/release-2.0.rst, runs/runs.csv). `make signoff THREADS=10` started
+  from a clean clone of 66101e5 on 2026-12-25 at 00:50. Its second
+  post-route round ended at -0.595 ns once extracted, so we stopped it and
+  added a third round that only resizes. The changes to
+  flow/makalu/eco.tcl keep the commands of the first two rounds, and their
+  databases were kept, so `make finish views` carried on in the same clone
+  from the third round: at 540a1c2, where a first sign-off read two SRAM
+  BIST data pins 7% over their slew limit (electrical 33 of 37), and at
+  18ffc6b, whose third round also upsizes the buffers that drive such pins.
+  The bench gained the checks of two mutants on the way (7882adf), which no
+  flow stage reads. `make signoff THREADS=11` then ran in the same clone at
+  18ffc6b with every flow stage up to date, from 03:39, with
+  runs/signoff.csv recorded from the same build beside it
+  (`signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions --record`)
+  and committed as 4d9c838 before the command's record check:
+  **SIGNOFF OPEN, 29 checks passed, open only routing**, sign-off step
+63.6 minutes, `make signoff` exit 0, and every final check passed: the
+floorplan check (10 of 10) and its planted keep-out wire failing, scan
+shift through all 8 chains, the clock report, BIST through the TAP (6 of 6
+runs), the four-state reset run, current density and hold buffers.
+- Stage figures: placement WNS +0.074 ns, clock trees +0.081 ns, global
+  route -0.871 ns after repair, extracted routing +0.092 ns, first round
+  hold fixed and 961 nets rerouted, second round -0.595 ns after extraction,
+  third round +0.153 ns (setup, slow corner) and +0.051 ns (hold, fast),
+  seven cells resized and 19 nets rerouted.
+  Synthesis: 36,003 logic cells against 35,219 for release 1.0's RTL.
+- The claims run fails on release 1.0's RTL in all nine of its cases and
+  passes on release 2.0's; the reference model receives every frame at a
+  bin edge (720 of 720, against 693 of 720 before) (runs/release-2.0.rst).
+- Release bars (`signoff run --release`) were not run on release 2.0; with the routing tool row open they would fail on it, as for releases 1.0 and 1.1.
+
+## Earlier releases
+
+Releases 1.0, 1.1 and 1.2 were made from release 1.0's RTL. Their flow,
+ECO scripts, patches and sign-off configurations stay in the tree (eco/,
+flow/eco.mk, flow/base.mk, flow/release_1p2.mk, flow/makalu/eco_1p1.tcl,
+flow/makalu/base.tcl, flow/makalu/eco_1p2.tcl, signoff/makalu_1p1.toml,
+signoff/makalu_base.toml, signoff/makalu_1p2.toml) but are outside the
+build and CI. They run at commit d7bffe1 (`git checkout d7bffe1`, then the
+make targets named below), where `make finish views` builds release 1.0.
+
+### Release 1.0
 
 Release 1.0 was commit 367b308, with the design, flow, constraints and
-sign-off configuration of commit 7a0c6f0. The closing run above comes after
-it and has no release of its own: the release bars were not run on it. The
-hand-off views and documents listed here are made the same way from it.
+sign-off configuration of commit 7a0c6f0. Its closing run came after it and
+has no release of its own: `make signoff THREADS=8` from a clean clone of
+d6f7939, moved to b4201a8 during its fill stage (runs/closing.rst), ended
+SIGNOFF OPEN with 30 checks passed and only the routing tool row open, with
+setup +0.016 ns at slow and hold +0.051 ns at fast. Its stricter antenna run
+read 243.4 worst, two SRAM input pins over 220. The hand-off views and
+documents listed here are made the same way from it.
 
 - Run: clean-7a0c6f0, `make signoff THREADS=8` from a clean clone, on
   2026-12-23 (runs/closing.rst): SIGNOFF OPEN, 29 checks passed, open
@@ -187,7 +236,7 @@ hand-off views and documents listed here are made the same way from it.
   makalu:mutants:control (13 of 20, each survivor's reason in
   doc/testplan.rst).
 
-## Release 1.1
+### Release 1.1
 
 Release 1.1 takes CRC_ERRORS out of LOSS, so that irq no longer rises on
 false detections, and reads VERSION 0x02 and IDCODE 0x25742001 (design
@@ -198,7 +247,7 @@ flow/makalu/eco_1p1.tcl brings the changed registers' cones into the
 routed database and puts a diode on each SRAM input that the stricter
 antenna run of release 1.0 flags (runs/eco-1.1.rst, with a picture of the
 ECO's cells). Release 1.0's RTL, constraints and flow are unchanged, and
-its databases are rebuilt to the byte. `make finish views` builds release
+its databases are rebuilt to the byte. At commit d7bffe1, `make finish views` builds release
 1.0 into build/makalu/, and `make eco-1p1` builds release 1.1 from it into
 build/makalu_1p1/.
 
@@ -247,7 +296,7 @@ build/makalu_1p1/.
   clone of c3285cc with an empty HOME passed in 764 s, with the clean run's
   flow beside it.
 
-## Release 1.2
+### Release 1.2
 
 Release 1.2 is the database meant for tape-out: release 1.1's function on a
 spare-cell base, with release 1.1's change carried in the metal layers only
@@ -280,25 +329,22 @@ Murphi models outside CI.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: model self tests, the frame-queue unit bench and its run on a bad copy, the sign-off bench, the flow through placement and scan, our floorplan and scan check and its runs on bad input, `signoff run --early` on the stitched database, and release 1.1's bench on its patched RTL (`make eco-bench`) |
+| `make test` | the CI test: model self tests, the frame-queue unit bench and its run on a bad copy, the sign-off bench with coverage and mutants, the flow through placement and scan, our floorplan and scan check and its runs on bad input, and `signoff run --early` on the stitched database |
 | `make synth floorplan pdn place scan` | the flow stage by stage into build/makalu/ |
-| `make cts route eco finish` | clock trees, routing, two rounds of post-route repair on extracted wires, GDS with seal ring and fill |
-| `make signoff` | every stage of every release from a clean checkout, the views, then the sign-off command and our own final checks on each: release 1.0's sign-off, release 1.1, and the base followed by release 1.2, side by side |
-| `make base`, `make signoff-base` | the spare-cell base into build/makalu_base/ (flow/makalu/base.tcl), then its sign-off run (--only) and the spread check with its bad inputs (`make base-checks`) |
-| `make release-1p2`, `make signoff-1p2` | release 1.2: the metal-only change on the base, GDS and views in build/makalu_1p2/, then its sign-off command (signoff/makalu_1p2.toml) and our final checks, with the base-layer XOR against the base's GDS |
-| `make finish views` | release 1.0: final database, GDS and views in build/makalu/ |
-| `make eco-1p1` | release 1.1: the patched RTL copy, its resynthesis, the ECO on release 1.0's final database, GDS and views in build/makalu_1p1/ |
-| `make eco-signoff`, `make eco-final-checks` | release 1.1's sign-off command (signoff/makalu_1p1.toml) and our own checks on its final netlist and database |
-| `make eco-antenna-strict`, `make eco-picture` | the stricter antenna run on release 1.1's GDS, and the picture of the ECO's cells |
-| `make antenna-strict`, then `make antenna-pins` | the stricter antenna run on release 1.0's GDS (it fails there: four gates over 220), then the SRAM pin behind each gate over 200, checked against release 1.1's diode list |
+| `make cts route eco finish` | clock trees, routing, three rounds of post-route repair on extracted wires, GDS with seal ring and fill |
+| `make finish views` | release 2.0: final database, GDS and views in build/makalu/ |
+| `make signoff` | every stage from a clean checkout, the views and the picture, then the sign-off command and our own final checks |
 | `make views` | hand-off views into build/makalu/views/: GDS, LEF, Liberty at slow, typical and fast, netlist with and without supply pins, SPEF a corner, SDC a mode, pad list (doc/integration.rst) |
+| `make final-checks` | our own checks on the final netlist and database: floorplan, scan shift, clock report, BIST through the TAP, four-state reset, current density, hold buffers and the planted keep-out wire |
+| `make antenna-strict` | the stricter antenna run on the final GDS |
 | `make clock-report` | clock insertion, skew, lockup-latch and clock-meeting hold, and the worst paths, one session a mode and corner |
 | `make test-pins` | the pad tables of doc/test.rst from the final database |
+| `make scan-order-doc` | doc/scan_chains.txt from the final database |
 | `make model` | the Murphi models |
 | `make cases` | regenerate the test inputs in tests/cases/ |
 
 runs/ has the table of runs (runs/runs.csv) and a short record of each run
 that decided something. The chain order for the test engineer is
-doc/scan_chains.txt, written by scripts/chain_order.py from the stitched
-database; `make signoff` writes it again from the final database to
+doc/scan_chains.txt, written by scripts/chain_order.py from the final
+database; `make signoff` writes it again to
 build/makalu/scan_chains_final.txt, and sign-off compares the two.
