@@ -179,7 +179,7 @@ from 03:39 on 2026-12-25; sign-off command 63.6 minutes:
 
 ::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (the locked limits were not beside the clone)
   N/A   frozen       the configuration freezes nothing
   PASS  rebuilt      1 of 1 items passed, 0 s
   PASS  design       14 of 14 items passed, 1 s
