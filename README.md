@@ -87,7 +87,7 @@ another run.
 | antennas, stricter run of the kit's deck (`make antenna-strict`) | ratio 220 may stand | 249.3 worst, 10 gates over 220 (32 over 200), all at SRAM inputs | missed |
 | mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 14 of 20 (70%) in control | met |
 | coverage | 90% of lines and branches | 98.4% of lines (1,417 of 1,440), 97.0% of branches (577 of 595) | met |
-| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 1,168 s (`.ci/run` on a clean clone of 7882adf with an empty HOME, a sign-off run beside it) | met |
+| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 1,263 s (21.1 minutes, `.ci/run` on a clean clone of 4d9c838 with an empty HOME); 1,168 s on 7882adf, each with a sign-off run beside it | met, 1.1 minutes over the aim |
 
 ## What is closed and what is open
 
