@@ -455,15 +455,14 @@ row of the pending list.
   TopMetal2, as nets above Metal5. This is a fault of the check. Our
   floorplan check finds no routed signal wire above Metal5 on the final
   database.
-- In release 1.0, two SRAM input pins read an antenna ratio over 220 in the
-  stricter run of the kit's antenna deck (``make antenna-strict``), which
-  sign-off does not judge. Release 1.1's diodes bring every such gate under
-  200 (section Release 1.1).
+- The stricter run of the kit's antenna deck (``make antenna-strict``), which
+  sign-off does not judge, reads 32 gates over a ratio of 200 and 10 over
+  220 on release 2.0's GDS (worst 249.3), all at SRAM inputs. Release 2.0's
+  flow places no antenna diodes at the SRAM pins.
 
-The header's bin and offset of a frame that the previous frame's last
-detections claimed (design review, R19) are fixed in the RTL: every header
-carries its own detections' bin and offset, which the workload bench checks
-for all eight frames.
+The header's bin and offset of a frame whose context another detection
+claimed (design review, R22) are those of one of the frame's own
+detections. The workload and claims runs of the testbench check them.
 
 The hand-off views are not judged by sign-off. The Liberty views were not
 compared against the flat timing, and the LEF and the netlist with supply

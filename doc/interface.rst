@@ -196,8 +196,8 @@ bits     field         meaning
                        one of the frame's own detections (0 to 23)
 23:16    offset        fine frequency offset found by the demodulator, signed,
                        in units of 48.83 Hz (800 kHz / 2^14) from the bin centre
-31:24    level         detection level, 8-bit pseudo-logarithm of the strongest
-                       correlation (see the plan)
+31:24    level         level of the detection that last set the bin before the
+                       sync word, 8-bit pseudo-logarithm (see the plan)
 =======  ============  ==========================================================
 
 Bin k is centred on (k - 11.5) x 4003.9 Hz, so bin and offset together give
