@@ -293,10 +293,15 @@ def model_run(samples, threshold, pause_ticks, watched):
 
     for tick in range(len(bins)):
         correlator.write(tick, bins[tick])
-        scheduler.age(tick)
+        scheduler.age(tick, tick < pause_ticks)
         for number in range(receiver.CONTEXTS):
             if (contexts[number] is not None and number not in synced and not scheduler.live(number, tick)
                     and tick + 1 - contexts[number].pointer < receiver.CAUGHT_UP_WORDS):
+                if scheduler.retry(number, tick):
+                    run.result.events.append(receiver.Event(tick, number, "retry", claimed_at[number]))
+                    contexts[number] = receiver.Demodulator(scheduler.tags[number].start, synced, number)
+                    contexts[number].judge = lambda chosen, others: scheduler.judge(chosen, others, tick)
+                    continue
                 run.result.events.append(receiver.Event(tick, number, "nosync", claimed_at[number]))
                 contexts[number] = None
                 scheduler.release(number)
@@ -337,12 +342,19 @@ def model_run(samples, threshold, pause_ticks, watched):
                 contexts[number] = None
                 scheduler.release(number)
             context.replaced = []
+            if context.faded:
+                scheduler.faded.add(chosen)
             if outcome is None:
                 continue
             if outcome == "frame":
                 run.result.records.append(receiver.Record(chosen, context.mode, context.bin, context.offset,
                                                           tag.level, context.arrival, bytes(context.stored),
                                                           tick, claimed_at[chosen]))
+            if outcome == "nosync" and scheduler.retry(chosen, tick):
+                run.result.events.append(receiver.Event(tick, chosen, "retry", claimed_at[chosen]))
+                contexts[chosen] = receiver.Demodulator(scheduler.tags[chosen].start, synced, chosen)
+                contexts[chosen].judge = lambda number, others: scheduler.judge(number, others, tick)
+                continue
             run.result.events.append(receiver.Event(tick, chosen, outcome, claimed_at[chosen]))
             contexts[chosen] = None
             synced.pop(chosen, None)

@@ -28,9 +28,11 @@ MATCH_TICKS = 40
 LIVE_TICKS = 63
 SCORE_TICKS = 1
 CAUGHT_UP_WORDS = 4
+MAGNITUDE_SHIFT = 3        # the chip magnitude's average spans about 2^3 chips
 START_LEAD = 71
 
 HUNT_CHIPS = 96
+HUNT_SPAN = 2 * HUNT_CHIPS - START_LEAD     # ticks from a claim to the last word its hunt reaches
 MODE_CHIPS = 16
 FINE_LIMIT = 328
 TIMING_LIMIT = 2
@@ -223,6 +225,9 @@ class Tag:
     start: int = 0
     last_tick: int = 0
     score: int = 0      # level that an update must pass; falls a level a tick before the sync
+    live_tick: int = 0  # last claim, window move or second hunt
+    alternate: int | None = None    # bin of the strongest detection held for a second hunt
+    alternate_level: int = 0
 
 
 class Scheduler:
@@ -234,15 +239,18 @@ class Scheduler:
         self.window = window
         self.sliding = sliding
         self.synced = {} if synced is None else synced   # contexts past their sync word
+        self.faded = set()      # synced contexts whose signal has gone
 
     def matches(self, detection):
         """Contexts that take the detection, those within MATCH_BINS of their tag first."""
         near, far = [], []
         for number, tag in enumerate(self.tags):
             reference = tag.last_tick if self.sliding else tag.first_tick
-            if not tag.valid or wrap32(detection.tick - reference) > self.window:
+            if not tag.valid or number in self.faded or wrap32(detection.tick - reference) > self.window:
                 continue
             distance = abs(detection.bin - tag.bin)
+            if number not in self.synced and wrap32(detection.tick - tag.first_tick) > HUNT_SPAN:
+                continue
             if distance <= MATCH_BINS:
                 near.append(number)
             elif distance <= (ABSORB_BINS if number in self.synced else HUNT_BINS):
@@ -252,17 +260,20 @@ class Scheduler:
     def live(self, number, tick):
         """A detection has claimed the context or moved its window within LIVE_TICKS."""
         tag = self.tags[number]
-        return tag.valid and tick - tag.last_tick < LIVE_TICKS
+        return tag.valid and tick - tag.live_tick < LIVE_TICKS
 
     def accept(self, detection, words_written):
         found = self.matches(detection)
         number = found[0] if found else None
         if number is not None:
             tag = self.tags[number]
-            tag.last_tick = detection.tick
             detection.context = number
-            if (number not in self.synced and detection.level > tag.score
-                    and abs(detection.bin - tag.bin) <= MATCH_BINS):
+            near = abs(detection.bin - tag.bin) <= MATCH_BINS
+            # A synced frame's far detections do not move its window, so it stops
+            # absorbing once its own bin has gone quiet.
+            if near:
+                tag.last_tick = tag.live_tick = detection.tick
+            if number not in self.synced and detection.level > tag.score and near:
                 tag.bin, tag.level, tag.score = detection.bin, detection.level, detection.level
                 detection.action = "update"
             else:
@@ -272,32 +283,62 @@ class Scheduler:
             if not tag.valid:
                 start = 0 if words_written <= START_LEAD else wrap32(detection.tick - START_LEAD)
                 self.tags[number] = Tag(True, detection.bin, detection.tick, detection.level, start,
-                                        detection.tick, detection.level)
+                                        detection.tick, detection.level, detection.tick)
                 detection.action = "claim"
                 detection.context = number
                 return number
+        # With every context busy, a detection within the absorb span of a hunting tag is
+        # kept as that tag's alternate bin, so a frame whose tone claimed the last context is
+        # hunted again at its own bin once the hunt at the tone fails.
+        for number, tag in enumerate(self.tags):
+            if (tag.valid and number not in self.synced and abs(detection.bin - tag.bin) <= ABSORB_BINS
+                    and wrap32(detection.tick - tag.first_tick) <= HUNT_SPAN):
+                if tag.alternate is None or detection.level > tag.alternate_level:
+                    tag.alternate, tag.alternate_level = detection.bin, detection.level
+                detection.action = "alternate"
+                detection.context = number
+                self.lost += 1
+                return None
         detection.action = "lost"
         self.lost += 1
         return None
 
     def judge(self, number, others, tick):
-        """A live context takes a frame from synced contexts that are not live or weaker."""
-        if not self.live(number, tick):
-            return False
+        """At a sync that other contexts found within two ticks, the slot's context takes the
+        frame from each holder that is not live while it is, or that it outranks, unless that
+        holder is live and it is not."""
+        mine = self.live(number, tick)
         level = self.tags[number].level
-        return all(not self.live(other, tick) or level > self.tags[other].level for other in others)
+        for other in others:
+            theirs = self.live(other, tick)
+            if not ((mine and not theirs) or (level > self.tags[other].level and (mine or not theirs))):
+                return False
+        return True
 
-    def age(self, tick):
+    def age(self, tick, paused=False):
         """A tick passes: a hunting tag's score falls every SCORE_TICKS ticks, so that its bin
-        follows the frame's strongest recent detections rather than one early side detection."""
-        if (tick + 1) % SCORE_TICKS:
+        follows the frame's strongest recent detections rather than one early side detection.
+        While PAUSE holds the replay the score stays."""
+        if (tick + 1) % SCORE_TICKS or paused:
             return
         for number, tag in enumerate(self.tags):
             if tag.valid and number not in self.synced:
                 tag.score = max(0, tag.score - 1)
 
+    def retry(self, number, tick):
+        """A hunt that ended without a sync starts again from the same replay start at the
+        alternate bin, if the tag holds one."""
+        tag = self.tags[number]
+        if tag.alternate is None:
+            return False
+        tag.bin, tag.level, tag.score = tag.alternate, tag.alternate_level, tag.alternate_level
+        tag.alternate = None
+        tag.live_tick = tick
+        return True
+
     def release(self, number):
         self.tags[number] = Tag()
+        self.faded.discard(number)
 
 
 # DEMODULATOR
@@ -387,6 +428,10 @@ class Demodulator:
         self.arrival = None
         self.judge = None         # decides a sync that another context found within two ticks
         self.replaced = []        # contexts whose frame this one took at its sync
+        self.magnitude = 0        # average of |D| >> 8, 8 bits
+        self.reference = 0        # half the average at the sync word, 7 bits
+        self.recent = []          # last chips, for a sync word seen again past the sync
+        self.resync = False
 
     # RAW SAMPLES
     def run(self, samples, bin_index):
@@ -452,11 +497,28 @@ class Demodulator:
 
         self.previous_b = b
         self.previous_chip = chip
+        self.track(d)
         return self.decode(chip, word)
+
+    def track(self, d):
+        """Average in-chip discriminator; its value at the sync word is kept as the reference."""
+        magnitude = min(255, abs(d >> 8))
+        self.magnitude += (magnitude - self.magnitude) >> MAGNITUDE_SHIFT
+        if self.state == "hunt":
+            self.reference = self.magnitude >> 1
+
+    @property
+    def faded(self):
+        """Past the sync word, the average has fallen under a quarter of its value there, or a
+        sync word has come again: the frame's signal has ended or another frame has begun."""
+        return self.state != "hunt" and (self.resync or self.magnitude < self.reference >> 1)
 
     # CHIPS
     def decode(self, chip, word):
         self.chips_seen += 1
+        self.recent = (self.recent + [chip])[-len(HUNT_PATTERN):]
+        if self.state == "data" and self.recent == HUNT_PATTERN:
+            self.resync = True
         if self.state == "hunt":
             self.hunt = (self.hunt + [chip])[-len(HUNT_PATTERN):]
             if self.hunt == HUNT_PATTERN:
@@ -608,6 +670,8 @@ def receive(samples, threshold=THRESHOLD_RESET, rx_enable=True, slots_per_tick=S
                 contexts[number] = None
                 scheduler.release(number)
             context.replaced = []
+            if context.faded:
+                scheduler.faded.add(chosen)
             if outcome is None:
                 continue
             if outcome == "frame":
@@ -617,6 +681,11 @@ def receive(samples, threshold=THRESHOLD_RESET, rx_enable=True, slots_per_tick=S
             result.events.append(Event(tick, chosen, outcome, claim_ticks[chosen]))
             if keep_demodulators:
                 result.demodulators[(chosen, claim_ticks[chosen])] = context
+            if outcome == "nosync" and scheduler.retry(chosen, tick):
+                result.events[-1].kind = "retry"
+                contexts[chosen] = Demodulator(scheduler.tags[chosen].start, synced, chosen)
+                contexts[chosen].judge = lambda number, others: scheduler.judge(number, others, tick)
+                continue
             contexts[chosen] = None
             synced.pop(chosen, None)
             scheduler.release(chosen)
@@ -628,6 +697,11 @@ def receive(samples, threshold=THRESHOLD_RESET, rx_enable=True, slots_per_tick=S
         for number in range(CONTEXTS):
             if (contexts[number] is not None and number not in synced and not scheduler.live(number, tick)
                     and tick + 1 - contexts[number].pointer < CAUGHT_UP_WORDS):
+                if scheduler.retry(number, tick):
+                    result.events.append(Event(tick, number, "retry", claim_ticks[number]))
+                    contexts[number] = Demodulator(scheduler.tags[number].start, synced, number)
+                    contexts[number].judge = lambda chosen, others: scheduler.judge(chosen, others, tick)
+                    continue
                 result.events.append(Event(tick, number, "nosync", claim_ticks[number]))
                 contexts[number] = None
                 scheduler.release(number)

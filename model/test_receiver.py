@@ -151,14 +151,14 @@ def main():
     wrong[0]["stored"] = bytes([wrong[0]["stored"][0] ^ 1]) + wrong[0]["stored"][1:]
     expect_failure(check_received, "tmode", wrong)
 
-    # With the 13-bin span of a synced frame also for hunting contexts, and no
-    # context ever stale, a context claimed by a frame's last detections or a
-    # tone takes the next frame at its own bin.
-    spans = receiver.HUNT_BINS, receiver.LIVE_TICKS
-    receiver.HUNT_BINS, receiver.LIVE_TICKS = receiver.ABSORB_BINS, 1 << 30
-    for name in ("follow_edge", "follow_far11"):
+    # With the 13-bin span of a synced frame also for hunting contexts, no hunt
+    # span and no context ever stale, a context claimed by a frame's last
+    # detections or a tone takes the next frame at its own bin.
+    spans = receiver.HUNT_BINS, receiver.LIVE_TICKS, receiver.HUNT_SPAN
+    receiver.HUNT_BINS, receiver.LIVE_TICKS, receiver.HUNT_SPAN = receiver.ABSORB_BINS, 1 << 30, 1 << 30
+    for name in ("follow_edge", "follow_weak", "chain_2"):
         expect_failure(check_own_bins, name)
-    receiver.HUNT_BINS, receiver.LIVE_TICKS = spans
+    receiver.HUNT_BINS, receiver.LIVE_TICKS, receiver.HUNT_SPAN = spans
     print("test_receiver: all checks passed")
     return 0
 

@@ -28,7 +28,8 @@ module demod_datapath #(
   input  logic         hunting,
   output logic         chip_valid,
   output logic         chip_value,
-  output logic         chip_word
+  output logic         chip_word,
+  output logic [7:0]   chip_magnitude  // |D| >> 8 of the last chip, at most 255
 );
 
   localparam logic [15:0]       CENTRE = 16'(164 * (BINS - 1));
@@ -119,6 +120,13 @@ module demod_datapath #(
   assign scaled = discriminator[19:8];
   assign positive = ~discriminator[19] & (discriminator != 20'sd0);
 
+  // MAGNITUDE
+  logic [11:0] scaled_abs;
+  logic [7:0]  magnitude;
+
+  assign scaled_abs = scaled[11] ? 12'(-scaled) : 12'(scaled);
+  assign magnitude = (scaled_abs > 12'd255) ? 8'd255 : scaled_abs[7:0];
+
   // LOOP DECISION
   logic               transition;
   logic               e_pos;
@@ -191,6 +199,7 @@ module demod_datapath #(
       chip_valid <= 1'b0;
       chip_value <= 1'b0;
       chip_word <= 1'b0;
+      chip_magnitude <= '0;
     end else begin
       // state load
       if (load_word0) begin
@@ -315,6 +324,7 @@ module demod_datapath #(
       c3_valid <= c2_valid;
       c3_word <= c2_word;
       if (c2_valid) begin
+        chip_magnitude <= magnitude;
         decided_chip <= positive;
         d_up <= scaled > dprev;
         d_down <= scaled < dprev;

@@ -17,6 +17,7 @@ module demod_decoder (
   output logic        hunting,
   output logic        finished,
   output logic        sync_found,       // arrival has just been set
+  output logic        resync,           // the sync word has come again in the data
   input  logic        duplicate,        // another context holds this arrival
 
   // slot
@@ -153,6 +154,7 @@ module demod_decoder (
       result_nosync <= 1'b0;
       result_duplicate <= 1'b0;
       sync_found <= 1'b0;
+      resync <= 1'b0;
       stage_wr_en <= 1'b0;
       stage_wr_addr <= '0;
       stage_byte <= '0;
@@ -181,8 +183,12 @@ module demod_decoder (
       // chip stage
       byte_pending <= 1'b0;
       sync_found <= 1'b0;
+      resync <= 1'b0;
       if (chip_valid) begin
         shift <= shift_next;
+        if ((fstate == DATA) && (shift_next[11:0] == SYNC_TAIL)) begin
+          resync <= 1'b1;
+        end
         case (fstate)
           HUNT: begin
             if (shift_next[11:0] == SYNC_TAIL) begin

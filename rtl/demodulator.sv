@@ -16,6 +16,9 @@ module demodulator (
   output logic [7:0]       ctx_release,
   output logic [7:0]       ctx_synced,
   input  logic [7:0]       ctx_live,
+  output logic [7:0]       ctx_ended,
+  input  logic [7:0]       ctx_alternate,
+  output logic [7:0]       ctx_retry,
   input  logic [31:0]      tick_count,
 
   // ring
@@ -65,6 +68,7 @@ module demodulator (
   localparam int          ARRIVAL_BITS = 16;            // arrival bits kept for the duplicate test
   localparam logic [ARRIVAL_BITS-1:0] DUPLICATE_TICKS = 2;
   localparam logic [63:0] INIT_WORD0 = 64'h0040_0000_0000_0000;  // window length 4
+  localparam int          MAGNITUDE_SHIFT = 3;          // the average spans about 2^3 chips
 
   // CLOCK GATE
   logic       gclk;
@@ -126,7 +130,7 @@ module demodulator (
   // that a long pause left a whole ring behind.
   assign scan_distance = tick_count[9:0] - read_pointer[scan_index];
   assign scan_live     = ctx_valid[scan_index] & ctx_ready[scan_index] & ~committing[scan_index]
-                       & ~ctx_release[scan_index]
+                       & ~ctx_release[scan_index] & ~ctx_retry[scan_index]
                        & ~((slot_state != IDLE) & (slot_context == scan_index));
   assign scan_overrun  = scan_live & (scan_distance >= OVERRUN_DISTANCE) & (scan_distance != 10'h3FF);
   assign scan_eligible = scan_live & ~pause & (scan_distance < OVERRUN_DISTANCE) & (scan_distance != 10'd0);
@@ -166,6 +170,8 @@ module demodulator (
   logic         chip_valid;
   logic         chip_value;
   logic         chip_word;
+  logic [7:0]   chip_magnitude;
+  logic         resync;
   logic         result_commit;
   logic         result_fail;
   logic         result_nosync;
@@ -212,7 +218,8 @@ module demodulator (
     .hunting     (hunting),
     .chip_valid  (chip_valid),
     .chip_value  (chip_value),
-    .chip_word   (chip_word)
+    .chip_word   (chip_word),
+    .chip_magnitude(chip_magnitude)
   );
 
   demod_decoder u_decoder (
@@ -229,6 +236,7 @@ module demodulator (
     .hunting      (hunting),
     .finished     (finished),
     .sync_found   (sync_found),
+    .resync       (resync),
     .duplicate    (duplicate),
     .tick_count   (tick_count),
     .slot_pointer (slot_pointer),
@@ -249,11 +257,12 @@ module demodulator (
   // DUPLICATE TEST
   // A context that has passed its sync keeps the low bits of its arrival
   // until it is released. A new sync within two ticks of one of them is the
-  // same frame seen again. The new context takes the frame when it is live and
-  // each holder is neither committing, nor live and at least as strong, and the
-  // holders are then released. Otherwise the new context is dropped. Neither
-  // counts. A context that hunts from a stale or false claim so loses the frame
-  // to the one its own detections claimed.
+  // same frame seen again. The new context takes the frame from a holder that
+  // is not committing when it is live and the holder is not, or when it is
+  // stronger and not less live, and the holders are then released. Otherwise
+  // the new context is dropped. Neither counts. A context that hunts from a
+  // stale or false claim so loses the frame to the one its own detections
+  // claimed, and after a PAUSE the stronger tag keeps it.
   logic [7:0]                   synced;
   logic [7:0][ARRIVAL_BITS-1:0] synced_arrival;
   logic [ARRIVAL_BITS-1:0]      arrival_plus;     // new arrival plus the span
@@ -293,8 +302,9 @@ module demodulator (
       yields <= '0;
     end else begin
       for (int k = 0; k < 8; k++) begin
-        yields[k] <= ~committing[k] & ctx_live[slot_context]
-                   & (~ctx_live[k] | (ctx_level[slot_context] > ctx_level[k]));
+        yields[k] <= ~committing[k]
+                   & ((ctx_live[slot_context] & ~ctx_live[k])
+                    | ((ctx_level[slot_context] > ctx_level[k]) & (ctx_live[slot_context] | ~ctx_live[k])));
       end
     end
   end
@@ -321,14 +331,60 @@ module demodulator (
     if (!rst_n) begin
       synced <= '0;
       synced_arrival <= '0;
+      ended <= '0;
     end else begin
+      if ((slot_state == STORE) && (store_step == 2'd3) && !hunting && !finished
+          && (slot_resync || resync || (magnitude < {2'b0, reference[6:1]}))) begin
+        ended[slot_context] <= 1'b1;
+      end
       for (int k = 0; k < 8; k++) begin
+        if (ctx_release[k]) begin
+          ended[k] <= 1'b0;
+        end
         if (ctx_release[k]) begin
           synced[k] <= 1'b0;
         end else if (sync_found && !duplicate && slot_context == 3'(k)) begin
           synced[k] <= 1'b1;
           synced_arrival[k] <= commit_header1[ARRIVAL_BITS-1:0];
         end
+      end
+    end
+  end
+
+  // ENDED FRAMES
+  // A synced context whose average in-chip discriminator falls under a quarter
+  // of its value at the sync word, or that sees the sync word again, absorbs no
+  // more detections, so the next frame claims its own context although this
+  // one decodes on to its CRC.
+  logic [7:0] magnitude;
+  logic [6:0] reference;              // half the average at the sync word
+  logic [8:0] magnitude_step;
+  logic [7:0] magnitude_next;
+  logic       slot_resync;
+  logic [7:0] ended;
+
+  assign magnitude_step = 9'(signed'({1'b0, chip_magnitude} - {1'b0, magnitude}) >>> MAGNITUDE_SHIFT);
+  assign magnitude_next = magnitude + magnitude_step[7:0];
+  assign ctx_ended = ended;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude <= '0;
+      reference <= '0;
+      slot_resync <= 1'b0;
+    end else begin
+      if (load_word3) begin
+        magnitude <= load_data[44:37];
+        reference <= load_data[51:45];
+        slot_resync <= 1'b0;
+      end else if (chip_valid) begin
+        magnitude <= magnitude_next;
+        if (hunting) begin
+          reference <= magnitude_next[7:1];
+        end
+      end
+      if (resync) begin
+        slot_resync <= 1'b1;
       end
     end
   end
@@ -344,7 +400,7 @@ module demodulator (
       2'd0: context_din = store_word0;
       2'd1: context_din = store_word1;
       2'd2: context_din = store_word2;
-      default: context_din = {store_dprev, 15'd0, store_frame};
+      default: context_din = {store_dprev, reference, magnitude, store_frame};
     endcase
   end
 
@@ -373,6 +429,7 @@ module demodulator (
       dm_addr <= '0;
       ctx_init <= '0;
       ctx_release <= '0;
+      ctx_retry <= '0;
       commit_valid <= 1'b0;
       commit_ctx <= '0;
       crc_error_pulse <= 1'b0;
@@ -381,6 +438,7 @@ module demodulator (
     end else begin
       ctx_init <= '0;
       ctx_release <= '0;
+      ctx_retry <= '0;
       commit_valid <= 1'b0;
       crc_error_pulse <= 1'b0;
       overrun_pulse <= 1'b0;
@@ -406,9 +464,11 @@ module demodulator (
         end
       end
 
+      // A hunt that holds an alternate bin starts again there instead.
       if (scan_stale) begin
-        ctx_release[scan_index] <= 1'b1;
-        nosync_pulse <= 1'b1;
+        ctx_release[scan_index] <= ~ctx_alternate[scan_index];
+        ctx_retry[scan_index] <= ctx_alternate[scan_index];
+        nosync_pulse <= ~ctx_alternate[scan_index];
         if (candidate_valid && (candidate == scan_index)) begin
           candidate_valid <= 1'b0;
         end
@@ -492,11 +552,12 @@ module demodulator (
               commit_ctx <= slot_context;
               committing[slot_context] <= 1'b1;
             end
-            if (result_fail || result_nosync || result_duplicate) begin
+            if (result_fail || result_duplicate || (result_nosync && !ctx_alternate[slot_context])) begin
               ctx_release[slot_context] <= 1'b1;
             end
+            ctx_retry[slot_context] <= result_nosync & ctx_alternate[slot_context];
             crc_error_pulse <= result_fail;
-            nosync_pulse <= result_nosync;
+            nosync_pulse <= result_nosync & ~ctx_alternate[slot_context];
           end
         end
       endcase

@@ -71,6 +71,9 @@ module makalu_core (
   logic [7:0]       ctx_release;
   logic [7:0]       ctx_synced;
   logic [7:0]       ctx_live;
+  logic [7:0]       ctx_ended;
+  logic [7:0]       ctx_alternate;
+  logic [7:0]       ctx_retry;
 
   // STAGING AND COMMIT
   logic        stage_wr_en;
@@ -270,6 +273,7 @@ module makalu_core (
     .det_tick      (det_tick),
     .tick_count    (tick_count),
     .ticks_written (ticks_written),
+    .pause         (pause),
     .ctx_valid     (ctx_valid),
     .ctx_ready     (ctx_ready),
     .ctx_new       (ctx_new),
@@ -280,6 +284,9 @@ module makalu_core (
     .ctx_release   (ctx_release),
     .ctx_synced    (ctx_synced),
     .ctx_live      (ctx_live),
+    .ctx_ended     (ctx_ended),
+    .ctx_alternate (ctx_alternate),
+    .ctx_retry     (ctx_retry),
     .lost_pulse    (lost_pulse)
   );
 
@@ -298,6 +305,9 @@ module makalu_core (
     .ctx_release      (ctx_release),
     .ctx_synced       (ctx_synced),
     .ctx_live         (ctx_live),
+    .ctx_ended        (ctx_ended),
+    .ctx_alternate    (ctx_alternate),
+    .ctx_retry        (ctx_retry),
     .tick_count       (tick_count),
     .dm_req           (dm_req),
     .dm_addr          (dm_addr),

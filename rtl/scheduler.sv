@@ -15,6 +15,7 @@ module scheduler (
   input  logic [31:0]      tick_count,      // only bit 0, to count ticks
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]       ticks_written,
+  input  logic             pause,           // replay held, scores stay
 
   // contexts
   output logic [7:0]       ctx_valid,
@@ -27,6 +28,9 @@ module scheduler (
   input  logic [7:0]       ctx_release,
   input  logic [7:0]       ctx_synced,      // sync word found, the frame is fixed
   output logic [7:0]       ctx_live,        // claimed or moved within LIVE_TICKS
+  input  logic [7:0]       ctx_ended,       // synced frame's signal gone or a new sync seen
+  output logic [7:0]       ctx_alternate,   // an alternate bin is held for a second hunt
+  input  logic [7:0]       ctx_retry,       // hunt again from the start at the alternate bin
   output logic             lost_pulse
 );
 
@@ -37,6 +41,7 @@ module scheduler (
   localparam logic [5:0]  LIVE_TICKS  = 6'd63;
   localparam logic [31:0] START_LEAD  = 32'd71;  // words before the detection
   localparam logic [7:0]  CLAMP_WORDS = 8'd71;
+  localparam logic [7:0]  HUNT_SPAN   = 8'd121;  // ticks from the claim to the last word a hunt reaches
 
   // bin - tag + span lies in -31 to 44, which seven bits hold without
   // aliasing into 0 to 26.
@@ -60,6 +65,20 @@ module scheduler (
     upper_b = ~last[31:6];
     carry   = {upper_a[24:0] | upper_b[24:0], ~low[6]};
     return (&(~(upper_a ^ upper_b ^ carry))) & (low[5:0] <= TICK_WINDOW);
+  endfunction
+
+  // The same test for the hunt span: tick - first is at most 121 when the low
+  // eight bits differ by at most 121 and the upper difference is zero.
+  function automatic logic ticks_in_span(input logic [31:0] tick, input logic [31:0] first);
+    logic [8:0]  low;
+    logic [23:0] upper_a;
+    logic [23:0] upper_b;
+    logic [23:0] carry;
+    low     = {1'b0, tick[7:0]} - {1'b0, first[7:0]};
+    upper_a = tick[31:8];
+    upper_b = ~first[31:8];
+    carry   = {upper_a[22:0] | upper_b[22:0], ~low[8]};
+    return (&(~(upper_a ^ upper_b ^ carry))) & (low[7:0] <= HUNT_SPAN);
   endfunction
 
   function automatic logic [CONTEXTS-1:0] lowest(input logic [CONTEXTS-1:0] vector);
@@ -114,6 +133,7 @@ module scheduler (
   logic [CONTEXTS-1:0]       tag_bin_absorb;
   logic [CONTEXTS-1:0]       tag_tick_near;
   logic [CONTEXTS-1:0]       tag_stronger;
+  logic [CONTEXTS-1:0]       tag_in_span;
 
   logic        s2_valid;
   logic [4:0]  s2_bin;
@@ -124,6 +144,7 @@ module scheduler (
   logic [CONTEXTS-1:0] s2_tag_tick_near;
   logic [CONTEXTS-1:0] s2_tag_stronger;
   logic [CONTEXTS-1:0] s2_tag_bin_absorb;
+  logic [CONTEXTS-1:0] s2_tag_in_span;
   logic        s2_ahead_bin_near;
   logic        s2_ahead_bin_absorb;
   logic        s2_ahead_tick_near;
@@ -135,8 +156,9 @@ module scheduler (
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
-      score_next[i] = (tick_step && !ctx_synced[i] && (score[i] != 8'd0)) ? score[i] - 8'd1 : score[i];
+      score_next[i] = (tick_step && !pause && !ctx_synced[i] && (score[i] != 8'd0)) ? score[i] - 8'd1 : score[i];
       tag_tick_near[i] = ticks_near(s1_start, tag_last[i]);
+      tag_in_span[i]   = ticks_in_span(s1_start, tag_start[i]);
       tag_bin_near[i]   = bins_within(s1_bin, ctx_bin[i], BIN_SPAN);
       tag_bin_absorb[i] = bins_within(s1_bin, ctx_bin[i], ABSORB_SPAN);
       tag_stronger[i]   = s1_level > score_next[i];
@@ -154,6 +176,7 @@ module scheduler (
       s2_tag_tick_near   <= '0;
       s2_tag_stronger    <= '0;
       s2_tag_bin_absorb  <= '0;
+      s2_tag_in_span     <= '0;
       s2_ahead_bin_near  <= 1'b0;
       s2_ahead_bin_absorb <= 1'b0;
       s2_ahead_tick_near <= 1'b0;
@@ -168,6 +191,7 @@ module scheduler (
       s2_tag_tick_near   <= tag_tick_near;
       s2_tag_stronger    <= tag_stronger;
       s2_tag_bin_absorb  <= tag_bin_absorb;
+      s2_tag_in_span     <= tag_in_span;
       s2_ahead_bin_near  <= bins_within(s1_bin, s2_bin, BIN_SPAN);
       s2_ahead_bin_absorb <= bins_within(s1_bin, s2_bin, ABSORB_SPAN);
       s2_ahead_tick_near <= ticks_near(s1_start, s2_start);
@@ -188,6 +212,7 @@ module scheduler (
   logic [CONTEXTS-1:0] absorb;
   logic [CONTEXTS-1:0] stronger;
   logic [CONTEXTS-1:0] window;
+  logic [CONTEXTS-1:0] in_span;
   logic [CONTEXTS-1:0] match;
   logic [CONTEXTS-1:0] near_match;
   logic [CONTEXTS-1:0] chosen;
@@ -196,28 +221,38 @@ module scheduler (
   logic                update;
   logic                claim;
   logic                lost;
+  logic [CONTEXTS-1:0] spare;          // hunting tags that may hold the detection as alternate
+  logic [CONTEXTS-1:0] alternate;
   logic [CONTEXTS-1:0] write;
   logic [CONTEXTS-1:0] claimed;
   logic [CONTEXTS-1:0] touch;
 
   always_comb begin
-    live = ctx_valid & ~ctx_release;
+    live = ctx_valid & ~ctx_release & ~ctx_ended;
     for (int i = 0; i < CONTEXTS; i++) begin
       near[i]     = s3_write[i] ? s2_ahead_bin_near : s2_tag_bin_near[i];
       absorb[i]   = s3_write[i] ? s2_ahead_bin_absorb : s2_tag_bin_absorb[i];
       stronger[i] = s3_write[i] ? s2_ahead_stronger : s2_tag_stronger[i];
       window[i]   = s3_touch[i] ? s2_ahead_tick_near : s2_tag_tick_near[i];
+      in_span[i]  = s3_claimed[i] | s2_tag_in_span[i];
     end
 
     // A synced frame takes every detection within the absorb span, since an FSK
     // frame is seen up to 50 kHz from its centre. A hunting context takes only
-    // those within the bin span, so a context claimed by the last detections of a
-    // frame, a tone or noise never swallows the next frame, which claims its own.
-    match      = live & window & (near | (absorb & ctx_synced));
+    // those within the bin span and up to the last word its hunt reaches, so a
+    // context claimed by the last detections of a frame, a tone or noise never
+    // swallows the next frame, which claims its own.
+    match      = live & window & ((near & (in_span | ctx_synced)) | (absorb & ctx_synced));
     near_match = match & near;
     chosen     = |near_match ? lowest(near_match) : lowest(match);
     free       = ~ctx_valid | ctx_release;
     first_free = lowest(free);
+
+    // With every context busy, a detection within the absorb span of a hunting
+    // tag is kept as that tag's alternate bin, so a frame whose tone took the
+    // last context is hunted again at its own bin once the hunt at the tone fails.
+    spare     = live & ~ctx_synced & absorb & in_span;
+    alternate = (s2_valid & ~|match & ~|free) ? lowest(spare) : '0;
 
     update = s2_valid & |(chosen & near & stronger & ~ctx_synced);
     claim  = s2_valid & ~|match & |free;
@@ -225,7 +260,32 @@ module scheduler (
 
     claimed = claim ? first_free : '0;
     write   = update ? chosen : claimed;
-    touch   = s2_valid ? (chosen | claimed) : '0;
+
+    // Far detections that a synced frame absorbs do not move its window, so it
+    // stops absorbing once its own bin has gone quiet.
+    touch   = s2_valid ? ((chosen & near) | claimed) : '0;
+  end
+
+  // ALTERNATE BINS
+  logic [CONTEXTS-1:0][4:0] alternate_bin;
+  logic [CONTEXTS-1:0][7:0] alternate_level;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_alternate   <= '0;
+      alternate_bin   <= '0;
+      alternate_level <= '0;
+    end else begin
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (ctx_release[i] || ctx_retry[i] || claimed[i]) begin
+          ctx_alternate[i] <= 1'b0;
+        end else if (alternate[i] && (!ctx_alternate[i] || s2_level > alternate_level[i])) begin
+          ctx_alternate[i]   <= 1'b1;
+          alternate_bin[i]   <= s2_bin;
+          alternate_level[i] <= s2_level;
+        end
+      end
+    end
   end
 
   // TAGS
@@ -239,9 +299,12 @@ module scheduler (
       tag_last  <= '0;
     end else begin
       ctx_valid <= claimed | (ctx_valid & ~ctx_release);
-      ctx_new   <= claimed | (ctx_new & ~ctx_release & ~ctx_init);
+      ctx_new   <= claimed | ctx_retry | (ctx_new & ~ctx_release & ~ctx_init);
       for (int i = 0; i < CONTEXTS; i++) begin
-        if (write[i]) begin
+        if (ctx_retry[i]) begin
+          ctx_bin[i]   <= alternate_bin[i];
+          ctx_level[i] <= alternate_level[i];
+        end else if (write[i]) begin
           ctx_bin[i]   <= s2_bin;
           ctx_level[i] <= s2_level;
         end
@@ -259,8 +322,9 @@ module scheduler (
   // An age counts ticks since a detection claimed the context or moved its
   // window, and stops at LIVE_TICKS. Before the sync word the score falls a
   // level a tick, so the bin follows the frame's strongest detections of the
-  // last few ticks and not one early side detection. From the sync word on the
-  // bin and level are fixed.
+  // last few ticks and not one early side detection. While PAUSE holds the
+  // replay the score stays, so a held tag keeps its frame's strongest
+  // detection. From the sync word on the bin and level are fixed.
   logic [CONTEXTS-1:0][5:0] age;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -271,14 +335,16 @@ module scheduler (
     end else begin
       tick_parity <= tick_count[0];
       for (int i = 0; i < CONTEXTS; i++) begin
-        if (touch[i]) begin
+        if (touch[i] || ctx_retry[i]) begin
           age[i] <= '0;
         end else if (tick_step && (age[i] != LIVE_TICKS)) begin
           age[i] <= age[i] + 6'd1;
         end
-        if (write[i]) begin
+        if (ctx_retry[i]) begin
+          score[i] <= alternate_level[i];
+        end else if (write[i]) begin
           score[i] <= s2_level;
-        end else if (tick_step && !ctx_synced[i] && (score[i] != 8'd0)) begin
+        end else if (tick_step && !pause && !ctx_synced[i] && (score[i] != 8'd0)) begin
           score[i] <= score[i] - 8'd1;
         end
       end
@@ -326,8 +392,8 @@ module scheduler (
           clamp[i] <= s3_clamp;
         end
       end
-      ready_due <= s3_claimed & ~ctx_release;
-      ctx_ready <= (ctx_ready | ready_due) & ~ctx_release;
+      ready_due <= (s3_claimed & ~ctx_release) | ctx_retry;
+      ctx_ready <= (ctx_ready | ready_due) & ~ctx_release & ~ctx_retry;
     end
   end
 
