@@ -240,23 +240,28 @@ level, score, age, replay start and the tick of the last detection that
 matched it. A context hunts until the demodulator finds its sync word and is
 synced from then on.
 
-- A detection matches a hunting context when |bin - tag bin| <= 2, and a
-  synced context when |bin - tag bin| <= 13, in both cases only while
-  0 <= D - last tick <= 40. An FSK frame with 50 kHz deviation is detected
-  up to 12.5 bins from its centre, so a synced frame takes its tones. A
-  hunting context does not, so the next frame's own detections are never
-  taken by a context that a committed frame's last detections, a tone, a
-  side bin or noise claimed. The window slides with every matching
-  detection.
+- A detection matches a hunting context when |bin - tag bin| <= 2 and
+  D - claim tick <= 121, and a synced context when |bin - tag bin| <= 13,
+  in both cases only while 0 <= D - last tick <= 40. An FSK frame with
+  50 kHz deviation is detected up to 12.5 bins from its centre, so a synced
+  frame takes its tones. A hunting context does not, and takes nothing past
+  the last word its hunt reaches, so the next frame's own detections are
+  never taken by a context that a committed frame's last detections, a
+  tone, a side bin or noise claimed. The window slides with every matching
+  detection within 2 bins.
+- A synced context that the demodulator has marked ended (its frame's signal
+  has faded, or its sync word has come again in the data) matches nothing.
 - Where a detection matches several contexts, the lowest one within 2 bins
   is used, or else the lowest one.
 - While the context hunts, a matching detection within 2 bins whose level
   is above the tag's score writes bin, level and score. The score falls one
-  level a tick, so the bin follows the frame's strongest detections of the
-  last few ticks. From the sync word on, bin and level are fixed. Every
-  other matching detection is dropped.
+  level a tick, or stays while PAUSE is set, so the bin follows the frame's
+  strongest detections of the last few ticks. From the sync word on, bin and
+  level are fixed. Every other matching detection is dropped.
 - A detection that matches nothing claims the lowest free context. With no
-  free context it is dropped and LOST counts it.
+  free context it is dropped and LOST counts it. It is kept as the alternate
+  bin of a hunting context within 13 bins, and that context hunts again from
+  its start at the alternate bin once its hunt fails.
 - A context is live while fewer than 63 ticks have passed since a detection
   claimed it or moved its window. The demodulator releases a hunting context
   that is not live once its replay has caught up with the ring, and uses
@@ -302,13 +307,17 @@ in-chip rotation R = b_I a_I + b_Q a_Q. The unit note gives the exact rules.
   and the arrival tick is the ring word that holds the chip's last raw
   sample. After 96 chips without it, or once its replay is within 4 words of
   the ring's head while the context is not live, the context is released and
-  NO_SYNC counts it.
+  NO_SYNC counts it, unless it holds an alternate bin and hunts again there.
 - Duplicates: a context whose sync end lands within 2 ticks of a synced
-  context's is the same frame. It takes the frame when it is live and every
-  such holder is not committing and is either not live or has a lower level,
-  and the holders are released. Otherwise it is released itself. Neither
-  release counts, so a frame reaches the queue once however many contexts
-  locked onto it, and from the context its own detections claimed.
+  context's is the same frame. It takes the frame when every such holder is
+  not committing and either is not live while it is, or has a lower level
+  and is not live while it is not, and the holders are released. Otherwise
+  it is released itself. Neither release counts, so a frame reaches the
+  queue once however many contexts locked onto it, and from the context its
+  own detections claimed.
+- Ended frames: a synced context whose average abs(D) has fallen below a
+  quarter of its value at the sync word, or whose data chips show 01 and the
+  sync word, is marked ended and absorbs no more detections.
 - Mode: the next 16 chips decide the mode (interface note). In T mode they
   are the first 16 data chips.
 - T mode: six chips form a 3-of-6 code word, two code words a byte, high
@@ -531,6 +540,15 @@ was lost or queued with a bin up to 12 bins from its own. A hunting context
 now takes only detections within 2 bins, stale hunting contexts are
 released, and a live context takes a frame from a stale or weaker one at its
 sync (Scheduler, Demodulator). It adds some 780 cells to synthesis.
+
+Release 3.0 changes the rules again (run record of release 3.0, Cause):
+frames were lost where every context was busy, after a frame cut short and
+after a PAUSE. A hunting context now takes detections only up
+to the last word of its hunt, a synced context's far absorptions no longer
+move its window and an ended frame absorbs nothing, a detection with every
+context busy is kept as an alternate bin for a second hunt, scores stay
+under PAUSE, and the stronger tag takes a frame at a duplicate sync where
+neither is live. Together these add some 2,700 cells to synthesis.
 
 .. include:: plan_frontend.rst
 

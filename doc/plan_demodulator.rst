@@ -105,6 +105,8 @@ word   bits      field          meaning
 3      27:19     index          stored bytes so far
 3      34:28     block_left     data bytes still to come in the block
 3      36:35     crc_phase      0 data, 1 CRC high byte, 2 CRC low byte
+3      44:37     magnitude      average of abs(D) >> 8, 0 to 255
+3      51:45     reference      half the average at the sync word
 3      63:52     dprev          previous D, shifted right by 8
 =====  ========  =============  ================================================
 
@@ -256,9 +258,10 @@ demodulates it at its own bin and carries its level.
   whose flag is set with ``(A - stored + 2) mod 65536 <= 4``, that is within
   two ticks, is a holder. The test is made in the cycle after the sync chip,
   before the next chip can arrive.
-- The new context takes the frame when its ``ctx_live`` is high and every
-  holder is not committing and has either ``ctx_live`` low or a
-  ``ctx_level`` below the new context's. Its flag and arrival are then set,
+- The new context takes the frame when every holder is not committing and
+  either the new context's ``ctx_live`` is high and the holder's low, or the
+  holder's ``ctx_level`` is below the new context's and the holder is not
+  live while the new context is not. Its flag and arrival are then set,
   and every holder gets ``ctx_release`` in the next cycle, with no counter
   pulse. A holder that was the scan's candidate is dropped as candidate.
 - Otherwise the sync is a duplicate. It sets the frame state to finished, so
@@ -269,6 +272,10 @@ The comparison of live and level with each holder is registered from the
 slot's context, which is fixed from the slot's first cycle, many cycles
 before a sync can occur. A holder that is live and at least as strong keeps
 the frame, so two contexts at the frame's own bins leave it with the first.
+Where neither is live, as after a PAUSE that held both replays past the
+frame's detections, the stronger tag takes the frame. A tone's context
+reaches the sync word first when its replay starts later, but the frame's
+own bin carries the template's full match, which a tone does not reach.
 
 A context's own flag is always clear at its sync, since every frame ends in a
 release, so the test needs no exception for it. The test compares 16 bits to
@@ -283,7 +290,8 @@ Stale contexts
 
 The round-robin scan releases a hunting context that nothing supports any
 more. On its visit of context k it gives ``ctx_release`` and a
-``nosync_pulse`` when all of these hold:
+``nosync_pulse``, or ``ctx_retry`` alone when k holds an alternate bin
+(``ctx_alternate``), when all of these hold:
 
 - k is valid, ready, not committing and not in the running slot,
 - k's ``synced`` flag is low and its ``ctx_live`` is low,
@@ -298,6 +306,40 @@ the last detections of a frame that has ended is so freed some 63 ticks
 after the last detection that joined it, before it can take the next
 frame's sync word.
 
+A hunt that ends after 96 chips without a sync word gives ``ctx_retry`` in
+place of the release and ``nosync_pulse`` when the context holds an
+alternate bin, in the cycle after the slot's last store. The scheduler then
+moves the tag to that bin and sets ``ctx_new``, so the next slot starts a new
+hunt from the replay start with the initial words. ``ctx_retry`` keeps the
+scan off the context in its own cycle, and ``ctx_ready`` is low for the next
+two, until the read pointer holds the start again.
+
+Ended frames
+------------
+
+A synced context decodes until its frame commits or fails, also when the
+signal has gone, for example a frame cut short that fails only at its first
+CRC, 1,024 chips after the sync word. Meanwhile it must not keep absorbing
+the next frame's detections. Two tests in the slot find such a context:
+
+- The average of abs(D) >> 8 over about 8 chips (``magnitude`` m, with
+  abs(D) >> 8 saturated at 255 and m += (abs(D) >> 8 - m) >>> 3 at each
+  chip) has fallen below a quarter of its value at the sync word. Half of
+  that value is kept as ``reference``, taken at every hunting chip.
+- The last 12 chips in the data state equal ``01`` and the T-mode sync word,
+  so a new frame has started in the context's own bin and timing.
+
+Either sets the context's ``ended`` flag after the slot's last store, while
+the frame state is mode or data. The flag is cleared with ``ctx_release``,
+and the scheduler's ``ctx_ended`` input takes it, so the context matches no
+detection from then on. D falls when the signal goes, and also when another
+frame of equal amplitude more than about 42 kHz from the context's carrier
+takes the air, since D of a frame offset by f from the NCO's bin scales with
+cos(pi f / 100 kHz). A following frame nearer than that leaves D above a
+quarter, and only its sync word in the data ends the context. The data of a frame hold that pattern by
+chance, in about 1 of 4096 chip positions, which ends the absorption early
+and lets its own later detections claim contexts that find no sync word.
+
 Outputs
 -------
 
@@ -307,6 +349,10 @@ port                           behaviour
 ``ctx_init``                   pulse in cycle 1 of a new context's first slot
 ``ctx_synced``                 the ``synced`` flags of Duplicate contexts, which
                                widen the scheduler's match span to 13 bins
+``ctx_ended``                  the ``ended`` flags of Ended frames
+``ctx_retry``                  pulse in the cycle after the slot's last store of
+                               a hunt that failed, or at a stale context's scan
+                               visit, when the context holds an alternate bin
 ``stage_wr_*``                 one write a data byte: address 64 ctx + index / 4,
                                data the byte in all four lanes, mask 0xFF in
                                lane index mod 4
@@ -325,7 +371,8 @@ port                           behaviour
 ``crc_error_pulse``            with the release of a failed frame (CRC, code or
                                length field)
 ``nosync_pulse``               with the release after 96 chips of hunt and with
-                               the release of a stale context
+                               the release of a stale context, neither when the
+                               context holds an alternate bin
 ``overrun_pulse``              with the release of an overrun
 =============================  ==================================================
 
@@ -349,3 +396,5 @@ Changes to the plan
 - A finished frame ends its slot early.
 - A context that syncs within two ticks of another context's arrival is
   released without a count (Duplicate contexts).
+- A failed hunt starts again at an alternate bin (Stale contexts), and a
+  synced context whose frame has ended absorbs no detection (Ended frames).

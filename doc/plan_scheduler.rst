@@ -12,27 +12,42 @@ Merge rule
 A detection with tick D matches a context when all of these hold in the
 detection's S3 cycle:
 
-- the context is valid and is not released in that cycle,
+- the context is valid, is not released in that cycle and is not ended
+  (``ctx_ended``, set by the demodulator),
 - abs(bin - tag bin) <= 2, or <= 13 when ``ctx_synced`` of the context is
   high,
 - 0 <= D - L <= 40 in 32-bit modulo arithmetic, where L is the tick of the
-  last detection that matched the context, or of the one that claimed it.
+  last detection within 2 bins that matched the context, or of the one that
+  claimed it,
+- while ``ctx_synced`` is low, 0 <= D - C <= 121, where C is the tick of the
+  claiming detection.
 
-The window therefore slides with the frame. Every match moves L, a dropped
-one as well as an update, and the replay start stays with the claiming
-detection. Where a detection matches several contexts, the lowest-numbered
-one within 2 bins is used, or the lowest-numbered one if none is within 2
-bins, and only its window moves. While ``ctx_synced`` is low, a detection
-within 2 bins updates bin, level and score when its level is strictly
-higher than the score. Every other matching detection is dropped. With no match it claims the lowest free
-context, counting one released in the same cycle as free, and writes bin,
-level and score. With none free it is lost and lost_pulse is high in cycle 3.
+Where a detection matches several contexts, the lowest-numbered one within 2
+bins is used, or the lowest-numbered one if none is within 2 bins. A match
+within 2 bins moves L of that context and resets its age, a dropped one as
+well as an update. A detection 3 to 13 bins from a synced tag is absorbed
+without moving L, so a synced frame stops absorbing 40 ticks after its own
+bin has gone quiet. While ``ctx_synced`` is low, a detection within 2 bins
+updates bin, level and score when its level is strictly higher than the
+score. Every other matching detection is dropped. With no match it claims
+the lowest free context, counting one released in the same cycle as free,
+and writes bin, level and score, and the replay start stays with the
+claiming detection.
+
+With no match and no free context the detection is lost, and lost_pulse is
+high in cycle 3. It is still kept as the alternate bin of the lowest-numbered
+hunting context within 13 bins and 121 ticks of its claim, when that context
+holds no alternate yet or the detection's level is higher than the one
+held. A hunt that then ends without a sync word starts again from the same
+replay start at the alternate bin (``ctx_retry`` from the demodulator), with
+the alternate's level as level and score and the age reset. Each claim holds
+at most one alternate, and a release, a retry or a new claim clears it.
 
 The score is the level that an update must pass. It falls by one at each
-tick while ``ctx_synced`` is low and stops at 0. Once the context is synced
-its bin and level are fixed. The age counts ticks since the last claim or match and stops at
-63, and ``ctx_live`` is high while the context is valid and its age is below
-63.
+tick while ``ctx_synced`` is low and PAUSE is clear, and stops at 0. Once
+the context is synced its bin and level are fixed. The age counts ticks
+since the last claim, match within 2 bins or retry and stops at 63, and
+``ctx_live`` is high while the context is valid and its age is below 63.
 
 We use a span of 13 bins for a synced frame because a frame with plus or
 minus 50 kHz deviation is detected up to 12.5 bins from its centre, and its
@@ -43,39 +58,56 @@ demodulator tolerates the 2 kHz error of a near bin but not 50 kHz. The
 window slides because the T template already fires on the preamble up to 48
 ticks before the sync word ends and the C template fires 32 ticks after it,
 so a window fixed at the first detection let the late detections of one
-frame claim a second context.
+frame claim a second context. Only the frame's own bin moves it, because the
+detections of a following frame 3 to 13 bins away, or its tones, would
+otherwise keep the window of a frame that has ended open for as long as
+they come.
 
 A context is not always claimed by its frame's own detection. A frame is
 detected through its data and for some 16 ticks after it ends, so once its
 context is released its last detections claim a new one, which hunts. A
-tone, a side bin or noise can claim a context in the same way. While a
-hunting context took every detection within 13 bins, such a context kept the
-next frame's own detections from claiming, demodulated that frame up to 13
-bins off, or lost it when a tone had moved its tag. A hunting context now
-takes only detections within 2 bins, so the next frame's own detections
-claim a context of their own. The price is that a hunting frame's tones
-claim contexts too. They never find the sync word, and the demodulator
-releases them with a NO_SYNC count once no tone has joined them for 63 ticks
-(demodulator note, Stale contexts). In the reference model the tones of a
-single frame claim one or two contexts, and the full-load case still keeps
-all eight contexts busy.
+tone, a side bin or noise can claim a context in the same way. A hunting
+context takes only detections within 2 bins, so the next frame's own
+detections claim a context of their own, and only up to 121 ticks after its
+claim. Its hunt reaches 96 chips from the replay start, 71 words before the
+claim, which is word C + 121, so a later detection cannot belong to the sync
+word that this hunt can find. The span matters where the replay is held:
+under PAUSE a hunting context would otherwise take every later frame within
+2 bins. The price of the 2-bin span is that a hunting frame's tones claim
+contexts too. They never find the sync word, and the demodulator releases
+them with a NO_SYNC count once no tone has joined them for 63 ticks
+(demodulator note, Stale contexts).
+
+When a tone takes the last free context, the frame's own detections 12 or 13
+bins away find no context. The alternate bin keeps the strongest of them, so
+once the hunt at the tone fails the same context hunts the frame at its own
+bin. Its ring words are still there: the second hunt ends at most 192 words
+after the first, far inside the ring's 1008.
 
 The same stale context can still find the next frame's sync word first,
 while it demodulates that frame several bins off. The demodulator settles
 this at the second sync (demodulator note, Duplicate contexts): the context
-that the frame's own detections keep live takes the frame. A context claimed
-by noise or by a frame that has ended is usually released even earlier,
-since no detection keeps it live.
+that the frame's own detections keep live takes the frame, or the stronger
+one where neither is live, as after a PAUSE. A context claimed by noise or
+by a frame that has ended is usually released even earlier, since no
+detection keeps it live.
+
+A synced context whose frame has ended goes on decoding until its CRC fails,
+up to 1024 chips for a frame cut short. The demodulator sets ``ctx_ended``
+once the frame's signal has faded or the sync word appears again in the
+data, and from then on the context matches nothing, so the next frame claims
+its own context even within 2 bins (demodulator note, Ended frames).
 
 The falling score lets a frame's own detections take the tag back from an
 early side detection as strong as they are, and lets a following frame
 within 2 bins of a stale tag write its own bin and level, since the stale
-score has fallen by the time it arrives. Once the sync word is found the
-bin and level are fixed, so neither a stronger frame nearby nor a late side
-detection above the fallen score can move a frame that is being decoded,
-and the fine offset, which a new bin clears, keeps converging. The
-demodulator takes the bin at each slot start, so an update is seen from the
-next slot.
+score has fallen by the time it arrives. Under PAUSE the score stays, so a
+held tag keeps its strongest detection and a later side detection must pass
+it. Once the sync word is found the bin and level are fixed, so neither a
+stronger frame nearby nor a late side detection above the fallen score can
+move a frame that is being decoded, and the fine offset, which a new bin
+clears, keeps converging. The demodulator takes the bin at each slot start,
+so an update or a retry is seen from the next slot.
 
 Pipeline
 --------
@@ -126,6 +158,12 @@ difference and a borrow. The upper 26 bits of the difference are zero exactly
 when tick + ~last + ~borrow sums to zero, and for a zero sum the carry into
 each bit follows from the two bits below it. Every upper bit is therefore
 checked on its own and the results are ANDed, with no carry chain.
+
+The hunt span needs no compare of ticks. Each tag has a 7-bit count of the
+ticks since its claim, which stops at 127, and a hunting context is in span
+while the count is 121 or less. The sweep of tick T ends within tick T + 1,
+so every detection reaches S3 in the tick after its own, as the claim did,
+and the count equals D - C.
 
 The bin tests add the span to bin - tag bin in seven bits. The true value
 lies in -31 to 44, so it lands in 0 to twice the span exactly when the bins
@@ -178,8 +216,8 @@ writer and demodulator read             the writer wins and dm_grant follows in 
 Assumptions at the boundary
 ---------------------------
 
-- det_valid and its fields, ctx_release, ctx_init and ctx_synced come from
-  registers.
+- det_valid and its fields, ctx_release, ctx_init, ctx_synced, ctx_ended
+  and ctx_retry come from registers.
   S1 subtracts 71 from det_tick and S3 decodes ctx_release in the same cycle
   they arrive.
 - det_mode reaches the scheduler but is not used, since the merge ignores
@@ -190,3 +228,5 @@ Assumptions at the boundary
   above 0.
 - The ages and scores belong to the context, so a claim resets them whatever
   they held before.
+- A retry clears ctx_ready and sets ctx_new, so the demodulator copies the
+  start into the read pointer again before ready returns two cycles later.

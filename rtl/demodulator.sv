@@ -254,6 +254,44 @@ module demodulator (
     .arrival      (commit_header1)
   );
 
+  // ENDED FRAMES
+  // A synced context whose average in-chip discriminator falls under a quarter
+  // of its value at the sync word, or that sees the sync word again, absorbs no
+  // more detections, so the next frame claims its own context although this
+  // one decodes on to its CRC.
+  logic [7:0] magnitude;
+  logic [6:0] reference;              // half the average at the sync word
+  logic [8:0] magnitude_step;
+  logic [7:0] magnitude_next;
+  logic       slot_resync;
+  logic [7:0] ended;
+
+  assign magnitude_step = 9'(signed'({1'b0, chip_magnitude} - {1'b0, magnitude}) >>> MAGNITUDE_SHIFT);
+  assign magnitude_next = magnitude + magnitude_step[7:0];
+  assign ctx_ended = ended;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude <= '0;
+      reference <= '0;
+      slot_resync <= 1'b0;
+    end else begin
+      if (load_word3) begin
+        magnitude <= load_data[44:37];
+        reference <= load_data[51:45];
+        slot_resync <= 1'b0;
+      end else if (chip_valid) begin
+        magnitude <= magnitude_next;
+        if (hunting) begin
+          reference <= magnitude_next[7:1];
+        end
+      end
+      if (resync) begin
+        slot_resync <= 1'b1;
+      end
+    end
+  end
+
   // DUPLICATE TEST
   // A context that has passed its sync keeps the low bits of its arrival
   // until it is released. A new sync within two ticks of one of them is the
@@ -347,44 +385,6 @@ module demodulator (
           synced[k] <= 1'b1;
           synced_arrival[k] <= commit_header1[ARRIVAL_BITS-1:0];
         end
-      end
-    end
-  end
-
-  // ENDED FRAMES
-  // A synced context whose average in-chip discriminator falls under a quarter
-  // of its value at the sync word, or that sees the sync word again, absorbs no
-  // more detections, so the next frame claims its own context although this
-  // one decodes on to its CRC.
-  logic [7:0] magnitude;
-  logic [6:0] reference;              // half the average at the sync word
-  logic [8:0] magnitude_step;
-  logic [7:0] magnitude_next;
-  logic       slot_resync;
-  logic [7:0] ended;
-
-  assign magnitude_step = 9'(signed'({1'b0, chip_magnitude} - {1'b0, magnitude}) >>> MAGNITUDE_SHIFT);
-  assign magnitude_next = magnitude + magnitude_step[7:0];
-  assign ctx_ended = ended;
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      magnitude <= '0;
-      reference <= '0;
-      slot_resync <= 1'b0;
-    end else begin
-      if (load_word3) begin
-        magnitude <= load_data[44:37];
-        reference <= load_data[51:45];
-        slot_resync <= 1'b0;
-      end else if (chip_valid) begin
-        magnitude <= magnitude_next;
-        if (hunting) begin
-          reference <= magnitude_next[7:1];
-        end
-      end
-      if (resync) begin
-        slot_resync <= 1'b1;
       end
     end
   end

@@ -41,7 +41,8 @@ module scheduler (
   localparam logic [5:0]  LIVE_TICKS  = 6'd63;
   localparam logic [31:0] START_LEAD  = 32'd71;  // words before the detection
   localparam logic [7:0]  CLAMP_WORDS = 8'd71;
-  localparam logic [7:0]  HUNT_SPAN   = 8'd121;  // ticks from the claim to the last word a hunt reaches
+  localparam logic [6:0]  HUNT_SPAN   = 7'd121;  // ticks from the claim to the last word a hunt reaches
+  localparam logic [6:0]  SPAN_TOP    = 7'd127;
 
   // bin - tag + span lies in -31 to 44, which seven bits hold without
   // aliasing into 0 to 26.
@@ -65,20 +66,6 @@ module scheduler (
     upper_b = ~last[31:6];
     carry   = {upper_a[24:0] | upper_b[24:0], ~low[6]};
     return (&(~(upper_a ^ upper_b ^ carry))) & (low[5:0] <= TICK_WINDOW);
-  endfunction
-
-  // The same test for the hunt span: tick - first is at most 121 when the low
-  // eight bits differ by at most 121 and the upper difference is zero.
-  function automatic logic ticks_in_span(input logic [31:0] tick, input logic [31:0] first);
-    logic [8:0]  low;
-    logic [23:0] upper_a;
-    logic [23:0] upper_b;
-    logic [23:0] carry;
-    low     = {1'b0, tick[7:0]} - {1'b0, first[7:0]};
-    upper_a = tick[31:8];
-    upper_b = ~first[31:8];
-    carry   = {upper_a[22:0] | upper_b[22:0], ~low[8]};
-    return (&(~(upper_a ^ upper_b ^ carry))) & (low[7:0] <= HUNT_SPAN);
   endfunction
 
   function automatic logic [CONTEXTS-1:0] lowest(input logic [CONTEXTS-1:0] vector);
@@ -133,7 +120,6 @@ module scheduler (
   logic [CONTEXTS-1:0]       tag_bin_absorb;
   logic [CONTEXTS-1:0]       tag_tick_near;
   logic [CONTEXTS-1:0]       tag_stronger;
-  logic [CONTEXTS-1:0]       tag_in_span;
 
   logic        s2_valid;
   logic [4:0]  s2_bin;
@@ -144,7 +130,6 @@ module scheduler (
   logic [CONTEXTS-1:0] s2_tag_tick_near;
   logic [CONTEXTS-1:0] s2_tag_stronger;
   logic [CONTEXTS-1:0] s2_tag_bin_absorb;
-  logic [CONTEXTS-1:0] s2_tag_in_span;
   logic        s2_ahead_bin_near;
   logic        s2_ahead_bin_absorb;
   logic        s2_ahead_tick_near;
@@ -158,7 +143,7 @@ module scheduler (
     for (int i = 0; i < CONTEXTS; i++) begin
       score_next[i] = (tick_step && !pause && !ctx_synced[i] && (score[i] != 8'd0)) ? score[i] - 8'd1 : score[i];
       tag_tick_near[i] = ticks_near(s1_start, tag_last[i]);
-      tag_in_span[i]   = ticks_in_span(s1_start, tag_start[i]);
+
       tag_bin_near[i]   = bins_within(s1_bin, ctx_bin[i], BIN_SPAN);
       tag_bin_absorb[i] = bins_within(s1_bin, ctx_bin[i], ABSORB_SPAN);
       tag_stronger[i]   = s1_level > score_next[i];
@@ -176,7 +161,6 @@ module scheduler (
       s2_tag_tick_near   <= '0;
       s2_tag_stronger    <= '0;
       s2_tag_bin_absorb  <= '0;
-      s2_tag_in_span     <= '0;
       s2_ahead_bin_near  <= 1'b0;
       s2_ahead_bin_absorb <= 1'b0;
       s2_ahead_tick_near <= 1'b0;
@@ -191,7 +175,6 @@ module scheduler (
       s2_tag_tick_near   <= tag_tick_near;
       s2_tag_stronger    <= tag_stronger;
       s2_tag_bin_absorb  <= tag_bin_absorb;
-      s2_tag_in_span     <= tag_in_span;
       s2_ahead_bin_near  <= bins_within(s1_bin, s2_bin, BIN_SPAN);
       s2_ahead_bin_absorb <= bins_within(s1_bin, s2_bin, ABSORB_SPAN);
       s2_ahead_tick_near <= ticks_near(s1_start, s2_start);
@@ -207,6 +190,7 @@ module scheduler (
   logic [CONTEXTS-1:0] s3_claimed;     // context that the detection ahead claimed
   logic                s3_clamp;
 
+  logic [CONTEXTS-1:0][6:0] hunt_age;  // ticks since the claim, saturating
   logic [CONTEXTS-1:0] live;
   logic [CONTEXTS-1:0] near;
   logic [CONTEXTS-1:0] absorb;
@@ -234,7 +218,7 @@ module scheduler (
       absorb[i]   = s3_write[i] ? s2_ahead_bin_absorb : s2_tag_bin_absorb[i];
       stronger[i] = s3_write[i] ? s2_ahead_stronger : s2_tag_stronger[i];
       window[i]   = s3_touch[i] ? s2_ahead_tick_near : s2_tag_tick_near[i];
-      in_span[i]  = s3_claimed[i] | s2_tag_in_span[i];
+      in_span[i]  = hunt_age[i] <= HUNT_SPAN;
     end
 
     // A synced frame takes every detection within the absorb span, since an FSK
@@ -330,11 +314,17 @@ module scheduler (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_parity <= 1'b0;
+      hunt_age    <= '0;
       age         <= '0;
       score       <= '0;
     end else begin
       tick_parity <= tick_count[0];
       for (int i = 0; i < CONTEXTS; i++) begin
+        if (claimed[i]) begin
+          hunt_age[i] <= '0;
+        end else if (tick_step && (hunt_age[i] != SPAN_TOP)) begin
+          hunt_age[i] <= hunt_age[i] + 7'd1;
+        end
         if (touch[i] || ctx_retry[i]) begin
           age[i] <= '0;
         end else if (tick_step && (age[i] != LIVE_TICKS)) begin
