@@ -33,7 +33,14 @@ START_LEAD = 71
 HUNT_CHIPS = 96
 MODE_CHIPS = 16
 FINE_LIMIT = 328
-TIMING_LIMIT = 2
+TIMING_UNIT = 32          # timing and rate count 1/32 of a raw sample
+TIMING_LIMIT = 63
+RATE_LIMIT = 31           # 1/32 sample a chip, 12% of the chip rate
+HUNT_GAIN = 40            # proportional gains, 1/32 sample a chip
+HUNT_RATE_GAIN = 2
+EDGELESS_GAIN = 8         # hunt, chip without a transition
+DATA_GAIN = 24
+DATA_RATE_GAIN = 1
 OVERRUN_WORDS = 1008
 
 # Shortest tick less the writer's cycle, in 45-cycle slots
@@ -369,7 +376,8 @@ class Demodulator:
         self.previous_b = (0, 0)  # zero, so the first chip gives no timing error
         self.previous_chip = 0
         self.previous_d = 0       # D of the previous chip, shifted right by 8
-        self.timing = 0
+        self.timing = 0           # 1/32 sample, within half a sample after each chip
+        self.rate = 0             # 1/32 sample a chip
         self.chips_seen = 0
         self.hunt = []
         self.state = "hunt"
@@ -435,16 +443,24 @@ class Demodulator:
         boundary = a[1] * previous[0] - a[0] * previous[1]
         if chip != self.previous_chip:
             error = boundary if chip else -boundary
+            gain, rate_gain = (HUNT_GAIN, HUNT_RATE_GAIN) if self.state == "hunt" else (DATA_GAIN, DATA_RATE_GAIN)
         elif self.state == "hunt":
             error = sign(boundary) * sign((d >> 8) - self.previous_d)
+            gain, rate_gain = EDGELESS_GAIN, 0
         else:
-            error = 0
+            error, gain, rate_gain = 0, 0, 0
         self.previous_d = d >> 8
-        self.timing += sign(error)
-        if self.timing >= TIMING_LIMIT:
-            self.window, self.timing = 3, 0
-        elif self.timing <= -TIMING_LIMIT:
-            self.window, self.timing = 5, 0
+
+        # Second-order loop on the sign of the error. The timing sum takes the rate
+        # before this chip's update, and a whole sample of it moves the next window.
+        step = sign(error)
+        timing = min(TIMING_LIMIT, max(-TIMING_LIMIT, self.timing + self.rate + gain * step))
+        self.rate = min(RATE_LIMIT, max(-RATE_LIMIT, self.rate + rate_gain * step))
+        if timing >= TIMING_UNIT:
+            self.window, timing = 3, timing - TIMING_UNIT
+        elif timing <= -TIMING_UNIT:
+            self.window, timing = 5, timing + TIMING_UNIT
+        self.timing = timing
 
         rotation = b[0] * a[0] + b[1] * a[1]
         error = -rotation if chip else rotation

@@ -33,6 +33,11 @@ module demod_datapath #(
 
   localparam logic [15:0]       CENTRE = 16'(164 * (BINS - 1));
   localparam logic signed [9:0] FINE_LIMIT = 10'sd328;
+  localparam logic [5:0]        HUNT_GAIN = 6'd40;
+  localparam logic [5:0]        EDGELESS_GAIN = 6'd8;
+  localparam logic [5:0]        DATA_GAIN = 6'd24;
+  localparam logic [1:0]        HUNT_RATE_GAIN = 2'd2;
+  localparam logic [1:0]        DATA_RATE_GAIN = 2'd1;
 
   // CONTEXT STATE
   logic [15:0]        phase;           // phase of the next sample
@@ -43,7 +48,8 @@ module demod_datapath #(
   logic [2:0]         length;          // length of the open window
   logic               half;            // 1 while the open window is the second half-chip
   logic               last_chip;
-  logic signed [1:0]  tcount;
+  logic signed [5:0]  timing;          // 1/32 sample
+  logic signed [5:0]  rate;            // 1/32 sample a chip
   logic signed [9:0]  a_i;
   logic signed [9:0]  a_q;
   logic signed [9:0]  bp_i;
@@ -123,7 +129,12 @@ module demod_datapath #(
   logic               transition;
   logic               e_pos;
   logic               e_neg;
-  logic signed [2:0]  tcount_next;
+  logic [5:0]         gain;
+  logic [1:0]         rate_gain;
+  logic signed [7:0]  timing_step;
+  logic signed [7:0]  timing_sum;
+  logic signed [6:0]  rate_step;
+  logic signed [6:0]  rate_sum;
   logic               fine_up;
   logic               fine_down;
 
@@ -132,7 +143,14 @@ module demod_datapath #(
                             : hunting & ((b_pos & d_up) | (b_neg & d_down));
   assign e_neg = transition ? (decided_chip ? b_neg : b_pos)
                             : hunting & ((b_pos & d_down) | (b_neg & d_up));
-  assign tcount_next = 3'(tcount) + 3'(e_pos) - 3'(e_neg);
+
+  // Both sums start from the registered rate, so the two adders work side by side.
+  assign gain = ~transition ? EDGELESS_GAIN : hunting ? HUNT_GAIN : DATA_GAIN;
+  assign rate_gain = ~transition ? 2'd0 : hunting ? HUNT_RATE_GAIN : DATA_RATE_GAIN;
+  assign timing_step = e_pos ? signed'({2'b00, gain}) : e_neg ? -signed'({2'b00, gain}) : 8'sd0;
+  assign timing_sum = {{2{timing[5]}}, timing} + {{2{rate[5]}}, rate} + timing_step;
+  assign rate_step = e_pos ? signed'({5'd0, rate_gain}) : e_neg ? -signed'({5'd0, rate_gain}) : 7'sd0;
+  assign rate_sum = {rate[5], rate} + rate_step;
   assign fine_up = (decided_chip ? discriminator[19] : positive) & (fine != FINE_LIMIT);
   assign fine_down = (decided_chip ? positive : discriminator[19]) & (fine != -FINE_LIMIT);
 
@@ -148,7 +166,8 @@ module demod_datapath #(
       length <= 3'd4;
       half <= 1'b0;
       last_chip <= 1'b0;
-      tcount <= '0;
+      timing <= '0;
+      rate <= '0;
       a_i <= '0;
       a_q <= '0;
       bp_i <= '0;
@@ -202,7 +221,7 @@ module demod_datapath #(
         length <= load_data[54:52];
         half <= load_data[55];
         last_chip <= load_data[56];
-        tcount <= load_data[58:57];
+        timing <= load_data[62:57];
       end
       if (load_word1) begin
         acc_v <= load_data[17:0];
@@ -210,6 +229,7 @@ module demod_datapath #(
         a_q <= load_data[37:28];
         bp_i <= load_data[47:38];
         bp_q <= load_data[57:48];
+        rate <= load_data[63:58];
       end
       if (load_word3) begin
         dprev <= load_data[63:52];
@@ -335,22 +355,35 @@ module demod_datapath #(
         end else if (fine_down) begin
           fine <= fine - 10'sd1;
         end
-        if (tcount_next == 3'sd2) begin
+        if (timing_sum > 8'sd63) begin
           length <= 3'd3;
-          tcount <= '0;
-        end else if (tcount_next == -3'sd2) begin
+          timing <= 6'sd31;
+        end else if (timing_sum >= 8'sd32) begin
+          length <= 3'd3;
+          timing <= 6'(timing_sum - 8'sd32);
+        end else if (timing_sum < -8'sd63) begin
           length <= 3'd5;
-          tcount <= '0;
+          timing <= -6'sd31;
+        end else if (timing_sum <= -8'sd32) begin
+          length <= 3'd5;
+          timing <= 6'(timing_sum + 8'sd32);
         end else begin
-          tcount <= tcount_next[1:0];
+          timing <= timing_sum[5:0];
+        end
+        if (rate_sum > 7'sd31) begin
+          rate <= 6'sd31;
+        end else if (rate_sum < -7'sd31) begin
+          rate <= -6'sd31;
+        end else begin
+          rate <= rate_sum[5:0];
         end
       end
     end
   end
 
   // STATE WORDS
-  assign store_word0 = {5'd0, tcount, last_chip, half, length, count, acc_u, bin_used, fine, phase};
-  assign store_word1 = {6'd0, bp_q, bp_i, a_q, a_i, acc_v};
+  assign store_word0 = {1'b0, timing, last_chip, half, length, count, acc_u, bin_used, fine, phase};
+  assign store_word1 = {rate, bp_q, bp_i, a_q, a_i, acc_v};
   assign store_dprev = dprev;
   assign fine_offset = fine[9:2];
 
