@@ -140,40 +140,53 @@ Reception limits
 ~~~~~~~~~~~~~~~~
 
 We measured these limits on the reference model (model/receiver.py) with the
-rules of release 2.0. The model follows the chip's arithmetic bit for bit,
-and seven of its frames, replayed on the RTL with the top-level testbench
-before release 2.0, were received or lost alike with the same headers. Each
-frame had L = 20, random bytes, start and carrier phase, and a chip rate
-within 100 ppm unless the table says otherwise, and was sent alone in
-Gaussian noise of 3 codes rms on I and on Q. Amplitudes are in codes of the
-8-bit samples. Near a centre means within 0.1 bin of a bin centre, and any
-offset means anywhere in the band.
+second-order timing loop (demodulator note, Arithmetic). The model follows
+the chip's arithmetic bit for bit, and the bench runs tmode, ppm, workload
+and strong received the same frames on the RTL. Each frame had L = 20,
+random bytes, start and carrier phase, and a chip rate within 100 ppm unless
+the table says otherwise, and was sent alone in Gaussian noise of 3 codes
+rms on I and on Q. Amplitudes are in codes of the 8-bit samples. Near a
+centre means within 0.1 bin of a bin centre, at an edge within 0.1 bin of
+the edge between two bins, and any offset anywhere in the band. Rows with
+all three kinds of frame had them in equal numbers.
 
 =========================  ==============================  ==================================================
 limit                      value                           frames received of those sent
 =========================  ==============================  ==================================================
-weakest frame, near a      amplitude 15 (5 times the       amplitude 10 to 20: 90 of 90 each, 8: 89 of 90,
-centre                     noise rms)                      6: 67 of 90
-weakest frame, any offset  amplitude 20                    amplitude 15 to 50: 90 of 90 each; within 0.1
-                                                           bin of a bin edge, amplitude 20 to 120: 90 of 90
-                                                           each
-chip rate, near a centre   100 kchip/s within 2%           2% fast or slow: 480 of 480, 4%: 0 of 120
-deviation, near a centre   plus or minus 25 to 80 kHz      20 kHz: 180 of 180, 25 to 80 kHz: 60 of 60 each,
-                                                           85 kHz: 107 of 180, 90 kHz: 0 of 60
+weakest frame, near a      amplitude 15 (5 times the       amplitude 8 to 20: 90 of 90 each, 6: 72 of 90
+centre                     noise rms)
+weakest frame, any offset  amplitude 20                    amplitude 15 to 50: 90 of 90 each; at an edge,
+                                                           amplitude 20 to 120: 90 of 90 each
+chip rate, T mode, near a  90 to 110% of 100 kchip/s       amplitude 40, 2 to 10% fast or slow: 719 of 720
+centre
+chip rate, C mode, near a  100 kchip/s within 3%           amplitude 40, 2 and 3% fast or slow: 240 of 240,
+centre                                                     4 to 10%: 477 of 480
+deviation, near a centre   plus or minus 20 to 80 kHz      amplitude 40, 20, 25, 40, 50, 60, 70 and 80 kHz:
+                                                           60 of 60 each, 85 kHz: 28 of 60, 90 kHz: 0 of 60
 =========================  ==============================  ==================================================
 
-With the chip rate 3% off, T-mode frames near a centre were received in 159
-of 160 trials and C-mode frames in 213 of 320. Beyond 3% the timing loop
-cannot follow the drift. At any offset, deviations of plus or minus 40 kHz
-gave 180 of 180 and 80 kHz 166 of 180, the lost ones all more than 0.3 bin
-from a centre.
+At any offset, amplitude 40, deviations of plus or minus 40 kHz gave 180 of
+180 and 80 kHz 167 of 180. T-mode frames at any offset, 90 to 110% of the
+chip rate and amplitude 40 to 100 gave 300 of 300 at 50 kHz deviation, and
+513 of 600 with the deviation anywhere from 40 to 80 kHz. T-mode frames at
+80 kHz deviation at an edge, amplitude 60 to 100, gave 292 of 400.
+
+Every frame lost in those three rows, and the T-mode frame lost 6% slow
+near a centre, had no detection within 2 bins of its
+carrier around its sync word, and every frame that had one was received.
+The correlator's templates are those of 50 kHz deviation at 100 kchip/s, and
+at a high deviation, the more so off the chip rate, the frame correlates
+best in a bin of one of its tones. The frames lost at 85 kHz near a centre,
+and the three C-mode frames lost 4% and 10% fast, were detected
+and then not received.
 
 EN 13757-4 (physical layer of mode T) allows a T-mode meter a chip rate of
 100 kchip/s plus or minus 10 kchip/s and a deviation of plus or minus 40 to
-80 kHz. The receiver misses both. T-mode frames 4% or more off the chip rate
-are never received, and at 80 kHz deviation some frames away from a bin
-centre are lost. We have not read the standard's C-mode tolerances, so the
-C-mode limits above are not checked against it.
+80 kHz. The receiver meets the chip rate at any offset, and the deviation
+near a bin centre. At 80 kHz, and off the chip rate at the higher
+deviations, frames away from a bin centre are lost as above. We have not read the
+standard's C-mode tolerances, so the C-mode limits above are not checked
+against it.
 
 Frame queue
 -----------
@@ -204,18 +217,19 @@ Bin k is centred on (k - 11.5) x 4003.9 Hz, so bin and offset together give
 the frame's carrier. The bin is that of one of the frame's own detections,
 also when the context that receives the frame was claimed by another
 detection. For a frame sent at the nominal chip rate and deviation, bin and
-offset give the carrier within 2 kHz (worst 1.61 kHz in 2,466 records of
-2,490 frames of amplitude 6 to 124 and L = 9 to 60, on the reference model
-as under Reception limits), and off the nominal chip rate or deviation
-within 2.6 kHz (worst 2.54 kHz in all 6,840 records of those runs).
+offset give the carrier within 2 kHz (worst 1.68 kHz in the 1,512 records
+of the amplitude rows under Reception limits). Off the nominal chip rate
+the offset is pulled away from the carrier, most of all for slow frames:
+near a centre the worst was 3.6 kHz at 90% of the chip rate, and at any
+offset 6.1 kHz with the chip rate and deviation both off.
 
 Header word 1 is the arrival time in ticks (units of 5 us): the number of
 the ring word that holds the last sample of the frame's T-mode sync word as
 sent, within one tick either way. Both modes report this point, so two
 copies of one frame report times at most 2 ticks apart whatever their
-strength. In all our runs, off the nominal chip rate and deviation too, the
-6,840 records lay within that tolerance, 5,592 of them on the ring word
-itself, and no frame was queued twice.
+strength. In all 5,147 records of the runs under Reception limits, off the
+nominal chip rate and deviation too, the arrival lay within that tolerance,
+and no frame was queued twice.
 
 Records enter the queue whole. The host sees a record only after all of its
 words have been written.

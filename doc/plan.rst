@@ -296,7 +296,11 @@ half-chip windows of 4 samples, or 3 or 5 once after a timing correction.
 Two half-chips a and b make a chip, decided by the discriminator
 D = b_Q a_I - b_I a_Q (chip 1 when D > 0). The timing loop uses the boundary
 discriminator between a chip and the one before, and the carrier loop the
-in-chip rotation R = b_I a_I + b_Q a_Q. The unit note gives the exact rules.
+in-chip rotation R = b_I a_I + b_Q a_Q. The timing loop is of second order:
+each chip the sign of the timing error steps a rate and the window timing,
+with higher gains while the context hunts than once it has the sync word, so
+it follows chip rates from 90 to 110% of 100 kchip/s. The unit note gives the
+exact rules.
 
 - Hunt: when the last 12 chips are 010000111101, the sync word has ended,
   and the arrival tick is the ring word that holds the chip's last raw

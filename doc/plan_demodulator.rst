@@ -89,12 +89,13 @@ word   bits      field          meaning
 0      54:52     length         length of the open window, 3, 4 or 5
 0      55        half           1 while the open window is the second half
 0      56        last_chip      the previous chip
-0      58:57     tcount         timing counter, -1 to 1
+0      62:57     timing         window timing, -31 to 31 (1/32 raw sample)
 1      17:0      acc_v          open window, Q sum (18 bits)
 1      27:18     a_i            first half of the current chip, I
 1      37:28     a_q            first half of the current chip, Q
 1      47:38     bp_i           second half of the previous chip, I
 1      57:48     bp_q           second half of the previous chip, Q
+1      63:58     rate           timing drift, -31 to 31 (1/32 raw sample a chip)
 2      31:0      arrival        arrival tick
 2      47:32     crc            CRC register of the open block
 2      63:48     shift          last 16 chips, newest in bit 0
@@ -170,13 +171,34 @@ For each chip, with ``a``, ``b`` and ``b'`` as in the plan:
 #. Timing error ``e``. If the chip differs from ``last_chip``, ``e = B`` for a
    chip 1 and ``-B`` for a chip 0. Otherwise, while the frame state is the
    hunt, ``e = sign(B) x sign((D >>> 8) - dprev)``. Otherwise ``e = 0``.
-#. ``tcount += sign(e)``. At 2 the length of the window now open becomes 3,
-   at -2 it becomes 5, and ``tcount`` returns to 0.
+#. The timing loop is of second order on ``s = sign(e)``, with the gains
+   ``kp`` and ``ki`` of the table below. ``t = timing + rate + kp s``, held
+   within -63 to 63, and ``rate += ki s``, held within -31 to 31. Both sums
+   use the rate before this chip. If ``t >= 32`` the length of the window now
+   open becomes 3 and ``timing = t - 32``, if ``t <= -32`` it becomes 5 and
+   ``timing = t + 32``, otherwise ``timing = t``.
 #. ``dprev = D >>> 8``, ``b' = b``, ``last_chip`` = the chip.
 #. Carrier error ``-R`` for a chip 1 and ``R`` for a chip 0 moves the fine
    offset by one step towards its sign, held within -328 to 328.
 #. The chip goes to the frame state machine. The hunt test in step 2 uses
    the state before this chip.
+
+=============================================  ==========  ==========
+chip                                           kp          ki
+=============================================  ==========  ==========
+hunt, a transition                             40          2
+hunt, no transition (the hunt term of step 2)  8           0
+mode and data, a transition                    24          1
+=============================================  ==========  ==========
+
+Timing and rate count 1/32 of a raw sample, so a rate of 31 follows a chip
+period of up to 8.97 raw samples (89% of the chip rate) or down to 7.03
+(114%). A window moves by at most one sample a chip. The hunt's gains are
+high so that the timing holds while the rate builds up from 0 in the
+preamble. With a proportional step below the drift at 90% of the chip rate
+(0.89 sample a chip) the windows slip by whole chips before the rate has
+grown. The data gains are lower, which limits the jitter once the frame is
+locked.
 
 The loop signs of the plan are right. With the timing error inverted no frame
 is received, and the carrier loop converges to the residual offset.
@@ -184,18 +206,11 @@ is received, and the carrier loop converges to the residual offset.
 The hunt term of step 2 is new. When a window pair starts near the middle of
 a chip, the pair straddles a chip edge, ``D`` is close to 0 and the residual
 carrier tilts every decision the same way. No transition is then seen, the
-plan's rule never moves the timing, and the sync word is missed. The difference ``D - D_prev`` removes the carrier's bias, so the
-counter walks away from that point within a few chips. We checked this on a
-bit-exact model with 1,500 frames of all three kinds (12 to 100 LSB
-amplitude, noise of 3 LSB, carrier offset within 2 kHz of the bin centre,
-rate error within 100 ppm, start within one half-chip):
-
-==========================================  ==========  ==========
-chip edges                                  plan rule   this rule
-==========================================  ==========  ==========
-anywhere in a ring word                     1 lost      0 lost
-3.3 to 3.7 samples into a ring word         14 lost     0 lost
-==========================================  ==========  ==========
+plan's rule never moves the timing, and the sync word is missed. The
+difference ``D - D_prev`` removes the carrier's bias, so the timing walks away
+from that point within a few chips. The term has a small gain and no rate
+step, because at the hunt's full gain the four 0 chips that open the sync
+word moved the windows by a whole chip.
 
 Frame state machine
 -------------------
@@ -340,7 +355,8 @@ the march.
 Changes to the plan
 -------------------
 
-- The timing loop has the hunt term (Arithmetic).
+- The timing loop is of second order, with its own gains for the hunt, and
+  has the hunt term (Arithmetic).
 - Half-chip values and window sums are narrower, with the same values.
 - The bin is taken at each slot start, and a new bin clears the fine offset.
 - A slot uses 4 state words, and the first slot reads both words from the
