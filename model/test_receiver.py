@@ -156,7 +156,7 @@ def main():
     # tone takes the next frame at its own bin.
     spans = receiver.HUNT_BINS, receiver.LIVE_TICKS
     receiver.HUNT_BINS, receiver.LIVE_TICKS = receiver.ABSORB_BINS, 1 << 30
-    for name in ("follow_edge", "follow_far11"):
+    for name in ("follow_edge", "chain_1"):
         expect_failure(check_own_bins, name)
     receiver.HUNT_BINS, receiver.LIVE_TICKS = spans
     print("test_receiver: all checks passed")
