@@ -50,6 +50,7 @@ class Burst:
     corrupt_block: int | None = None
     payload_seed: int | None = None  # frames with one seed carry the same bytes
     cut_chips: int | None = None  # chips sent; the rest of the frame never goes on air
+    deviation_hz: float = channel.DEVIATION
 
 
 @dataclass
@@ -75,6 +76,8 @@ class Case:
     c_only: bool = False  # the frame is detected by the C template alone
     full_load: tuple | None = None  # first and last tick that must end with every context busy
     model_headers: bool = False  # header fields of the records from the receiver model
+    carrier_header: bool = False  # header fields from the carrier; the model's outcome is only noted
+    pause: tuple | None = None  # first and last tick of the case over which the bench holds PAUSE
     notes: list = field(default_factory=list)
 
 
@@ -112,7 +115,7 @@ def build(burst, rng):
                                               transmission.data_start - cut)
     phase = float(rng.uniform(0.0, 2.0 * math.pi))
     air = channel.Burst(transmission.chips, burst.start, burst.offset_hz, burst.amplitude,
-                        burst.rate_error_ppm, phase)
+                        burst.rate_error_ppm, phase, burst.deviation_hz)
     return gen_cases.Frame(spec, transmission, air)
 
 
@@ -233,6 +236,8 @@ def case_list():
         "identical strong frames shifted by 0, 3/8, 5/8 and 0 chips"]))
 
     cases.append(full_load_case())
+    cases += held_context_cases()
+    cases += tmode_tolerance_cases()
     return cases
 
 
@@ -267,6 +272,98 @@ def full_load_case():
         "C-mode frame the eighth; each cut frame's block fails its CRC after the whole frame ends"])
 
 
+# FRAMES BEHIND A HELD OR CLAIMED CONTEXT
+# A cut frame is C format B with L = 127, sent up to its third data byte, so the context that
+# receives it decodes whatever is on air until its first CRC, 1,024 chips after the mode word.
+# Its block fails there. The headers of these cases come from the carrier, and the model's
+# outcome, which shows each fault, is only noted in the case file.
+CUT_CHIPS = 2 * wmbus.PREAMBLE_PAIRS[CB] + len(wmbus.SYNC_T) + len(wmbus.SYNC_C_FORMAT_B) + 3 * 8
+CUT_GAP = 4  # chips from the end of one burst to the start of the next
+
+
+def cut_frame(offset_hz, amplitude, start):
+    return Burst("frame", CB, 127, offset_hz, amplitude, start, cut_chips=CUT_CHIPS)
+
+
+def full_tone(name, seed, carrier_hz):
+    """Seven cut frames hold seven contexts, and a whole frame follows as the eighth frame in progress."""
+    carriers = (29_700.0, -41_900.0, 42_400.0, -30_400.0, 34_400.0, -29_900.0, 42_300.0)
+    amplitudes = (69.0, 68.0, 60.0, 63.0, 55.0, 55.0, 54.0)
+    spacing = chips_to_samples(CUT_CHIPS + CUT_GAP)
+    first = 265.5
+    bursts = [cut_frame(carrier, amplitude, first + k * spacing)
+              for k, (carrier, amplitude) in enumerate(zip(carriers, amplitudes))]
+    bursts.append(Burst("frame", CB, 12, carrier_hz, 67.0, first + 7 * spacing))
+    return Case(name, seed, bursts, carrier_header=True, notes=[
+        f"seven cut frames, each starting {CUT_GAP} chips after the one before ends, then a whole frame",
+        f"at {carrier_hz / 1e3:+.1f} kHz, a bin edge, whose tone 50 kHz off lies on a bin centre 12 and 13 bins",
+        "from its own bins; each cut frame's context fails its CRC some 8 ms after the case starts",
+        "the seed was chosen for a frame whose tone is detected before its own bins"])
+
+
+def held_context_cases():
+    cases = [full_tone("full_tone_13", 13, 8_000.0), full_tone("full_tone_12", 24, 4_000.0)]
+
+    # A frame that starts 4 chips after a cut frame ends, while the cut frame's context decodes
+    cut_end = 308.0 + chips_to_samples(CUT_CHIPS + CUT_GAP)
+    for name, carrier_hz in (("after_cut", 2_000.0), ("after_cut_13", -14_000.0)):
+        cases.append(Case(name, 1, [cut_frame(38_400.0, 73.0, 308.0), Burst("frame", CB, 12, carrier_hz, 64.0, cut_end)],
+                          carrier_header=True, notes=[
+            f"a cut frame at +38.4 kHz (bin 21), then a whole frame {21 - gen_cases.nearest_bin(carrier_hz)} bins away",
+            f"from {cut_end:.0f} samples, {CUT_GAP} chips after the cut frame's last chip; the two do not overlap"]))
+
+    # PAUSE over the sync words. The bench sets PAUSE at the first tick and clears it at the second.
+    cases.append(Case("pause_sync", 25, [Burst("frame", CB, 12, -34_200.0, 59.0, 265.0),
+                                         Burst("frame", CB, 12, 27_600.0, 75.0, 1801.0)],
+                      length=4000, pause=(0, 906), carrier_header=True, notes=[
+        "PAUSE from before the case to tick 906, some 120 ticks after frame 1 ends; frame 0's sync word",
+        "ends in word 150, and both frames stay well inside the ring",
+        "the seed was chosen for a frame that the model loses after PAUSE"]))
+    cases.append(Case("pause_preamble", 3, [Burst("frame", CA, 12, -36_000.0, 59.0, 265.0)],
+                      pause=(100, 300), carrier_header=True, notes=[
+        "PAUSE from tick 100, in the frame's preamble, to tick 300, past its sync word (word 150); the",
+        "carrier lies on the edge of bins 2 and 3"]))
+    return cases
+
+
+# T-MODE METERS WITHIN EN 13757-4
+# T-mode frames of L = 20, each sent alone, at chip rates from 90 to 110% of nominal and at
+# deviations of 40 and 80 kHz.
+TMODE_GAP = 24  # chips between frames
+
+
+def tmode_series(specs):
+    bursts = []
+    start = QUIET_SAMPLES
+    chips = 2 * wmbus.PREAMBLE_PAIRS[T] + len(wmbus.SYNC_T) + 12 * wmbus.transmitted_length(20, wmbus.FORMAT_A) \
+        + wmbus.POSTAMBLE_CHIPS
+    for offset_hz, amplitude, ppm, deviation, shift in specs:
+        bursts.append(Burst("frame", T, 20, offset_hz, amplitude, start + shift, ppm, deviation_hz=deviation))
+        start += chips_to_samples(chips) / (1.0 + 1e-6 * ppm) + chips_to_samples(TMODE_GAP)
+    return bursts
+
+
+def tmode_tolerance_cases():
+    rates = [(offset_of_bin(5, 0.05), 0.96), (offset_of_bin(18, -0.08), 1.04), (offset_of_bin(10, 0.1), 0.94),
+             (offset_of_bin(15, -0.03), 1.06), (offset_of_bin(7, -0.1), 0.90), (offset_of_bin(20, 0.07), 1.10)]
+    anywhere = np.random.default_rng(431).uniform(-gen_cases.OFFSET_LIMIT, gen_cases.OFFSET_LIMIT, 2)
+    # At 80 kHz the sample phase of the chips decides whether a frame on a bin edge is lost, so the
+    # edge frames start at other fractions of a sample, with chip rates within 100 ppm.
+    deviations = [(-32_000.0, 60.0, 16.0, 80_000.0, 2.01), (4_000.0, 75.0, -30.0, 80_000.0, 7.57),
+                  (20_000.0, 90.0, -3.0, 80_000.0, 1.51), (40_000.0, 100.0, -54.0, 80_000.0, 1.43),
+                  (float(anywhere[0]), 60.0, 0.0, 40_000.0, 0.5), (float(anywhere[1]), 60.0, 0.0, 40_000.0, 0.5)]
+    return [
+        Case("tmode_rate", 431, tmode_series([(offset, 80.0, 1e6 * (rate - 1.0), channel.DEVIATION, 0.5)
+                                              for offset, rate in rates]),
+             carrier_header=True, notes=["six T-mode frames at 96, 104, 94, 106, 90 and 110% of the nominal chip rate,",
+                                         "each within 0.1 bin of a bin centre, amplitude 80"]),
+        Case("tmode_deviation", 432, tmode_series(deviations),
+             carrier_header=True, notes=["T-mode frames at plus or minus 80 kHz deviation on the bin edges at -32.0, +4.0,",
+                                         "+20.0 and +40.0 kHz, amplitudes 60 to 100, then two at plus or minus 40 kHz",
+                                         "deviation at random offsets, amplitude 60"]),
+    ]
+
+
 # RECEIVER MODEL
 @dataclass
 class ModelRun:
@@ -277,7 +374,7 @@ class ModelRun:
     starts: list = field(default_factory=list)  # (words written, replay start) of each claim
 
 
-def model_run(samples, threshold, pause_ticks, watched):
+def model_run(samples, threshold, pause, watched):
     """The receiver as the bench plays a case: no demodulator slot while PAUSE holds the head."""
     # receiver.receive has no PAUSE, so its loop is repeated here with the slots held off.
     samples = np.asarray(samples, dtype=np.int64)
@@ -312,7 +409,7 @@ def model_run(samples, threshold, pause_ticks, watched):
         if tick in watched:
             run.busy[tick] = sum(1 << number for number in range(receiver.CONTEXTS) if contexts[number])
             run.lost[tick] = scheduler.lost
-        if tick < pause_ticks:
+        if pause[0] <= tick < pause[1]:
             continue
 
         for _ in range(receiver.SLOTS_PER_TICK):
@@ -349,6 +446,35 @@ def model_run(samples, threshold, pause_ticks, watched):
             scheduler.release(chosen)
     run.result.lost = scheduler.lost
     return run
+
+
+NOTE_TAIL_SAMPLES = 8192  # noise after the file, as the bench sends it, so that cut frames' contexts end
+
+
+def model_notes(case, frames, samples):
+    """What the model does with a case whose headers come from the carrier, PAUSE as the bench holds it."""
+    tail, _ = channel.quantize(channel.render([], NOTE_TAIL_SAMPLES, 3.0, np.random.default_rng(case.seed)))
+    run = model_run(np.concatenate((samples, tail)), case.threshold, case.pause or (0, 0), set())
+    result = run.result
+    notes = []
+    for number, frame in enumerate(frames):
+        if not frame.expected:
+            continue
+        copies = [record for record in result.records
+                  if record.stored == frame.transmission.stored and record.mode == frame.spec.mode]
+        for record in copies:
+            carrier = gen_cases.bin_centre(record.bin) + record.offset * gen_cases.OFFSET_UNIT
+            notes.append(f"the receiver model queues burst {number} with bin {record.bin}, offset {record.offset} "
+                         f"({carrier / 1e3:+.2f} kHz for {frame.spec.offset_hz / 1e3:+.2f} kHz) and level {record.level}")
+        if not copies:
+            notes.append(f"the receiver model does not queue burst {number}")
+    failures = result.count("crc") + result.count("coding") + result.count("length")
+    notes.append(f"receiver model over the file and {NOTE_TAIL_SAMPLES} samples of noise at THRESHOLD 0x{case.threshold:02x}"
+                 f"{f', PAUSE from tick {case.pause[0]} to {case.pause[1]}' if case.pause else ''}: "
+                 f"{len(result.records)} record(s), {run.claims} claim(s), {result.lost} lost, "
+                 f"{failures} CRC or coding failure(s), {result.count('nosync')} without sync, "
+                 f"{result.count('duplicate')} duplicate(s)")
+    return notes
 
 
 def check_run(case, frames, run):
@@ -406,7 +532,7 @@ def check_case(case, frames, samples):
     if case.full_load:
         watched |= set(range(case.full_load[0] - FULL_LOAD_SLACK, case.full_load[1] + FULL_LOAD_SLACK + 1))
     for threshold in (case.threshold, case.threshold / 1.1, case.threshold * 1.1):
-        run = model_run(samples, threshold, pause_ticks, watched)
+        run = model_run(samples, threshold, (0, pause_ticks), watched)
         problems = check_run(case, frames, run)
         if problems:
             raise ValueError(f"{case.name} at THRESHOLD {threshold:.1f}: " + "; ".join(problems))
@@ -447,6 +573,9 @@ def generate(case, directory, seed=None):
     notes = list(case.notes)
     for frame, burst in zip(frames, case.bursts):
         kind = burst.kind if burst.cut_chips is None else f"frame (L = {burst.length_field}) cut after {burst.cut_chips} chips,"
+        if case.carrier_header:
+            kind += (f" {wmbus.MODE_NAMES[burst.mode]} at {burst.offset_hz / 1e3:+.2f} kHz, amplitude {burst.amplitude:g},"
+                     f" chip rate {burst.rate_error_ppm:+g} ppm, deviation {burst.deviation_hz / 1e3:g} kHz,")
         notes.append(f"{kind} bin {gen_cases.nearest_bin(burst.offset_hz)}, "
                      f"start sample {burst.start:.2f}, sync end tick {sync_tick(frame)}, "
                      f"end tick {math.ceil(frame.burst.end / SAMPLES_PER_TICK)}")
@@ -455,8 +584,12 @@ def generate(case, directory, seed=None):
                      f"LOST {'above 0' if point.lost < 0 else point.lost}")
     if clipped:
         notes.append(f"{clipped} of {2 * length} I and Q values saturated")
-    case_notes, result = check_case(case, frames, samples)
-    notes += case_notes
+    if case.carrier_header:
+        notes += model_notes(case, frames, samples)
+        result = None
+    else:
+        case_notes, result = check_case(case, frames, samples)
+        notes += case_notes
     models = {}
     if case.model_headers:
         for frame in frames:
@@ -469,7 +602,7 @@ def generate(case, directory, seed=None):
     if case.split is None:
         header = f"generated by {command}"
         channel.write_samples(directory / f"{case.name}.smp", samples, header)
-        gen_cases.write_expected(directory / f"{case.name}.exp", header, frames, notes, models)
+        gen_cases.write_expected(directory / f"{case.name}.exp", header, frames, notes, models, case.carrier_header)
     else:
         if case.split % SAMPLES_PER_TICK:
             raise ValueError(f"{case.name}: the split is not on a tick")
