@@ -166,15 +166,31 @@ task automatic run_workload();
 endtask
 
 // T MODE, TWO BLOCKS
+// Off the nominal chip rate or deviation, bin and offset give the carrier within 2.6 kHz.
+task automatic receive_tolerance(input string name);
+  int first;
+  reset_chip();
+  first = expected_count;
+  check_offset = 1'b1;
+  offset_tolerance_hz = 2600.0;
+  receive_case(name);
+  expect_quiet_end(name);
+  expect_counters(expected_count - first, 0, -1, 0, -1, name);
+  check_offset = 1'b0;
+endtask
+
 task automatic run_tmode();
   int sweep;
-  start_run(8000.0);
+  start_run(40000.0);
   receive_case("tmode");
   expect_quiet_end("tmode");
   expect_counters(1, 0, -1, 0, -1, "tmode");
   expect_loss_irq("tmode, queue empty");
   expect_sweep_in_tick("tmode", sweep);
   expect_tick_count("tmode");
+
+  // 80 kHz deviation on bin edges, 40 kHz anywhere
+  receive_tolerance("tmode_deviation");
 endtask
 
 // RESETS
@@ -656,7 +672,7 @@ endtask
 // WORD RATE OFF NOMINAL
 task automatic run_ppm();
   int sweep;
-  start_run(8000.0);
+  start_run(40000.0);
   jitter_ns = 10.0;
   word_ns = NOMINAL_WORD_NS / (1.0 + 100.0e-6);
   receive_case("short_t");
@@ -672,6 +688,11 @@ task automatic run_ppm();
   expect_counters(1, 0, -1, 0, -1, "100 ppm slow");
   expect_sweep_in_tick("100 ppm slow", sweep);
   expect_tick_count("100 ppm slow");
+
+  // Chip rates from 90 to 110% of nominal
+  jitter_ns = 0.0;
+  word_ns = NOMINAL_WORD_NS;
+  receive_tolerance("tmode_rate");
 endtask
 
 // REVIEW FINDINGS
@@ -864,8 +885,67 @@ task automatic receive_stale();
   end
 endtask
 
+// CUT FRAMES
+// A cut frame's context decodes until its first CRC, 1,024 chips after the mode word. With cut
+// above 0 the case ends once every context is idle, and each cut frame must have counted in
+// CRC_ERRORS. With cut 0 the cut frames' contexts are left to the next rst_n, and the case ends
+// 1 ms after the whole frame's last expected record, by which time any copy would be queued.
+task automatic receive_cut(input string name, input int cut);
+  int first;
+  realtime deadline;
+  reset_chip();
+  first = expected_count;
+  receive_case(name);
+  if (cut > 0) begin
+    deadline = $realtime + 12.0e6;
+    do begin
+      wait_us(50.0);
+      service_queue();
+    end while (last_busy != 8'h00 && $realtime < deadline);
+    expect_quiet_end(name);
+  end else begin
+    wait_us(1000.0);
+    service_queue();
+    expect_all_received(name);
+  end
+  expect_counters(expected_count - first, -1, -1, 0, -1, name);
+  if (count_crc < cut)
+    fail($sformatf("%s: CRC_ERRORS %0d, the blocks of the %0d cut frames must all fail", name, count_crc, cut));
+endtask
+
+// PAUSE OVER A SYNC WORD
+// PAUSE is set at tick hold of the case, or before it for 0, and cleared at tick resume. No
+// context may finish meanwhile.
+task automatic receive_paused(input string name, input int hold, input int resume);
+  int first;
+  logic [7:0] frames, crc, no_sync;
+  reset_chip();
+  first = expected_count;
+  if (hold == 0)
+    write_register(ADDR_CONTROL, CONTROL_DEFAULT | CONTROL_PAUSE);
+  noise_on();
+  start_case(name);
+  if (hold > 0) begin
+    wait_case_sample(4 * hold);
+    write_register(ADDR_CONTROL, CONTROL_DEFAULT | CONTROL_PAUSE);
+  end
+  read_counters();
+  frames = count_frames;
+  crc = count_crc;
+  no_sync = count_no_sync;
+  wait_case_sample(4 * resume);
+  read_counters();
+  if (count_frames != frames || count_crc != crc || count_no_sync != no_sync || count_overruns != 0)
+    fail($sformatf("%s: a context finished under PAUSE (FRAMES %0d CRC_ERRORS %0d NO_SYNC %0d OVERRUNS %0d)", name,
+                   count_frames, count_crc, count_no_sync, count_overruns));
+  write_register(ADDR_CONTROL, CONTROL_DEFAULT);
+  collect_case();
+  expect_quiet_end(name);
+  expect_counters(expected_count - first, -1, -1, 0, -1, name);
+endtask
+
 task automatic run_claims();
-  start_run(140000.0);
+  start_run(220000.0);
   check_offset = 1'b1;
   offset_tolerance_hz = BIN_HZ;
 
@@ -884,4 +964,14 @@ task automatic run_claims();
   receive_claimed("false_claim");
   receive_side();
   receive_stale();
+
+  // A frame as the eighth in progress, after a cut frame and under PAUSE. Bin and offset must
+  // give the carrier within 2 kHz.
+  offset_tolerance_hz = 2000.0;
+  receive_cut("full_tone_13", 7);
+  receive_cut("full_tone_12", 0);
+  receive_cut("after_cut", 1);
+  receive_cut("after_cut_13", 0);
+  receive_paused("pause_sync", 0, 906);
+  receive_paused("pause_preamble", 100, 300);
 endtask
