@@ -61,18 +61,23 @@ Runs
 run          main checks                                     cases                           covers
 ===========  ==============================================  ==============================  ==========
 workload     eight contexts busy, chained frames received    full_load, workload             throughput, power
-tmode        T mode with two blocks at the nominal rate      tmode
+tmode        T mode with two blocks at the nominal rate,     tmode, tmode_deviation
+             80 and 40 kHz deviation
 resets       each reset alone, first access after each       short_c                         R11, R12
 bist         march through the TAP, rst_n after it           short_c                         R10, R11
 spi          registers, snapshots, queue bursts, irq         spi_pair
 errors       coding and CRC errors, claims, LOST, overrun    coding, pause_head, pause_tail  R11
-ppm          word rate 100 ppm fast and slow, jitter         short_t, short_c                R8
+ppm          word rate 100 ppm fast and slow, jitter, T      short_t, short_c, tmode_rate    R8
+             mode at 90 to 110% of the chip rate
 review       C frames with seven contexts busy, two claims   r1_a_*, r1_b_*, r2, c_header    R1, R2
 strong       strong frame at sub-chip shifts                 strong_shift                    R13, R15
 maxlen       every header field of a 256-byte frame          maxlen                          R4
-claims       bin, carrier and level of frames in claimed     follow_*, chain_*, false_claim,
-             contexts, release of a stale context            side_preamble, stale_preamble
-interrupted  rst_n alone, three marches, random start          short_c
+claims       bin, carrier and level of frames in claimed     follow_*, chain_*,
+             contexts, release of a stale context, frames    false_claim, side_preamble,
+             after cut frames and under PAUSE                stale_preamble, full_tone_*,
+                                                             after_cut*, pause_sync,
+                                                             pause_preamble
+interrupted  rst_n alone, three marches, random start        short_c
 ===========  ==============================================  ==============================  ==========
 
 Every run checks the records it receives, FRAMES, and LOST and OVERRUNS
@@ -132,8 +137,21 @@ because contexts that false detections start end in them. In detail:
   have aborted under PAUSE (BUSY 0xFC, OVERRUNS 2). Once PAUSE clears, no
   other context overruns. A write to OVERRUNS must clear it and leave LOST,
   and a write to LOST clear LOST.
+- tmode receives the T-mode frame of two blocks and then, after rst_n,
+  tmode_deviation. Its first four frames have a deviation of plus or minus
+  80 kHz and lie on the bin edges at -32.0, +4.0, +20.0 and +40.0 kHz, with
+  amplitudes 60 to 100, and the last two have 40 kHz at random offsets. Each
+  must be queued once with bin and offset within 2.6 kHz of the carrier, the
+  interface's bound off the nominal deviation, and LOST and OVERRUNS must
+  stay 0. At 80 kHz the sample phase of the chips decides whether a frame on
+  a bin edge is lost, so the edge frames start at other fractions of a
+  sample and at chip rates within 100 ppm.
 - ppm runs the word rate 100 ppm fast and 100 ppm slow with 10 ns of strobe
-  jitter, and checks reception, the sweep and the tick count.
+  jitter, and checks reception, the sweep and the tick count. After rst_n, at
+  the nominal word rate, it plays tmode_rate, six T-mode frames of L = 20 at
+  96, 104, 94, 106, 90 and 110% of 100 kchip/s, each within 0.1 bin of a bin
+  centre at amplitude 80. EN 13757-4 allows a T-mode meter 10% on its chip
+  rate, so each must be queued once as in tmode_deviation.
 - review covers R1 twice, once for each C-mode format. Under PAUSE seven
   stubs hold contexts 0 to 6 (BUSY 0x7F), and the frame claims context 7.
   Its C-template detections 32 ticks later then find every context busy, so
@@ -204,6 +222,24 @@ because contexts that false detections start end in them. In detail:
   bench prints the word of each release. A context that hunted its whole
   96 chips would stay busy until 121 ticks after its claim, which is seen
   near word 131.
+  The last six cases meet a context that another frame holds or that PAUSE
+  held over a sync word, and their records must give the carrier within
+  2 kHz. In full_tone_13 seven cut frames hold seven contexts and a whole
+  frame at +8.0 kHz, on the edge of bins 13 and 14, is the eighth frame in
+  progress. Its tone 50 kHz below, on the centre of bin 1, is detected
+  first. The run waits until every context is idle, and the whole frame must
+  be queued once with FRAMES 1, OVERRUNS 0 and CRC_ERRORS at least 7, one
+  for each cut frame's block. full_tone_12 repeats it at +4.0 kHz, with the
+  tone in bin 0, and after_cut and after_cut_13 send a frame 4 chips after a
+  cut frame at +38.4 kHz, 9 and 13 bins from it. after_cut waits for the
+  cut frame's CRC error as well. The two variants leave the cut frames'
+  contexts to the next rst_n and read the counters 1 ms after the whole
+  frame's last expected record, which saves about 13 ms of simulated time.
+  pause_sync holds PAUSE from before the case to tick 906, over both frames'
+  sync words, and pause_preamble sets it at tick 100, in the preamble of a
+  C format A frame at -36.0 kHz, and clears it at tick 300. FRAMES,
+  CRC_ERRORS and NO_SYNC must not move while PAUSE is set, and each frame
+  must then be queued once.
 
 - interrupted (run as +test=interrupted +verilator+seed+7
   +verilator+rand+reset+2, so every flop and memory starts from a fixed random
@@ -274,10 +310,10 @@ because contexts that false detections start end in them. In detail:
   march cycle (mutant 94) loads the fourth word in the first of these
   marches, commits the frame and fails with the same message.
 
-The runs simulate about 232 ms together: the claims run takes 102 ms, the
-full-load phase adds 7 ms to the workload run and the interrupted run takes
-16 ms, about 2 ms for each march on the last slot and 2.3 ms for the wait
-for the overrun release.
+Before the cases of the next paragraph the runs simulated about 232 ms
+together: the claims run took 102 ms, the full-load phase added 7 ms to the
+workload run and the interrupted run took 16 ms, about 2 ms for each march
+on the last slot and 2.3 ms for the wait for the overrun release.
 Before the full-load phase they simulated 104 ms, which took 35 to 47 s on
 one thread of the shared machine, depending on its load. On a busier
 machine the sign-off bench check reported 68 s and 80 s for all runs before
@@ -296,6 +332,16 @@ and 102 ms in 39 s at 94aba04, where the check noted 89 s for all runs.
 The runs' wall time on the machine of a whole sign-off run is in that run's
 record.
 
+The cut frames, PAUSE and T-mode tolerance cases (commit f207446) took the
+claims run from 102 ms to 158 ms of simulated time, and tmode and ppm from
+5 ms and 6 ms to 31 ms each. Run alone from our own Verilator build with
++max_failures=100, so that every case is played, the claims run took 64.8 s
+against 41.0 s before, and tmode and ppm 12.4 s and 12.5 s against 2.1 s and
+2.2 s. Most of the claims run's new time goes to full_tone_13 and after_cut,
+whose cut frames' contexts decode for 1,024 chips after the whole frame has
+gone. With the default of one failure the claims run stops in full_tone_13
+on the present RTL, after 119 ms and 48.7 s.
+
 Cases
 -----
 
@@ -305,7 +351,10 @@ those of the claims run, and model/gen_bench_cases.py the ones that the bench
 needs beyond them. Both take the bin grid from the model and keep every
 carrier within 48 kHz of nominal.
 `python3 model/run_model.py` must show that the model receives what every
-case file expects.
+case file expects, except in the cases that the model is known to miss
+(below). At f207446 it matches 35 of 41 cases and misses full_tone_13,
+full_tone_12, after_cut, after_cut_13, tmode_rate and tmode_deviation. It
+plays no PAUSE, so it receives both PAUSE cases.
 
 A stub is the shortest pattern that the T template matches (11 chip pairs and
 the sync word). It claims a context but carries no frame. At THRESHOLD 0x60 a
@@ -316,29 +365,55 @@ they lie more than 2 bins apart, and stubs 96 ticks apart leave each other's
 the tick that ends their sync words. At bins 1 and 22 one of them passes it
 four ticks early, in an earlier sweep.
 
-=============  =========================================================
-case           contents
-=============  =========================================================
-short_c        one C-mode frame, format A, L = 9
-short_t        one T-mode frame, L = 9
-spi_pair       C format A (L = 14) then C format B (L = 14)
-coding         T-mode frame with an invalid code word, then a C-mode frame
-               whose second block fails its CRC
-pause          four stub pairs at bins 2 and 21, 128 ticks apart, the
-               first ending its sync words in tick 65, then a ninth stub at
-               bin 12; played from the first sample after rst_n and cut
-               where the first pair is 1018 words behind and the second 896
-r1_a, r1_b     three stub pairs 96 ticks apart and a seventh stub, then a
-               C-mode frame of format A or B at bin 12; cut 24 ticks after
-               the frame, some 700 words behind the first stub
-r2             a stub pair ending in one tick, then a C-mode frame
-c_header       C format A (L = 9) at bin 12, sent from its last three
-               preamble pairs
-strong_shift   four identical C-mode frames at amplitude 124
-full_load      seven C-mode format B frames cut after their L field, at
-               bins alternating between 1 to 7 and 17 to 21, then a whole
-               C-mode frame at bin 22 after a pause of 40 chips
-=============  =========================================================
+===============  =========================================================
+case             contents
+===============  =========================================================
+short_c          one C-mode frame, format A, L = 9
+short_t          one T-mode frame, L = 9
+spi_pair         C format A (L = 14) then C format B (L = 14)
+coding           T-mode frame with an invalid code word, then a C-mode frame
+                 whose second block fails its CRC
+pause            four stub pairs at bins 2 and 21, 128 ticks apart, the
+                 first ending its sync words in tick 65, then a ninth stub at
+                 bin 12; played from the first sample after rst_n and cut
+                 where the first pair is 1018 words behind and the second 896
+r1_a, r1_b       three stub pairs 96 ticks apart and a seventh stub, then a
+                 C-mode frame of format A or B at bin 12; cut 24 ticks after
+                 the frame, some 700 words behind the first stub
+r2               a stub pair ending in one tick, then a C-mode frame
+c_header         C format A (L = 9) at bin 12, sent from its last three
+                 preamble pairs
+strong_shift     four identical C-mode frames at amplitude 124
+full_load        seven C-mode format B frames cut after their L field, at
+                 bins alternating between 1 to 7 and 17 to 21, then a whole
+                 C-mode frame at bin 22 after a pause of 40 chips
+full_tone_13     seven cut frames at +29.7, -41.9, +42.4, -30.4, +34.4,
+                 -29.9 and +42.3 kHz, amplitudes 69 to 54, each from 4 chips
+                 after the one before, then C format B, L = 12, at +8.0 kHz,
+                 amplitude 67, from sample 5082
+full_tone_12     as full_tone_13 with the whole frame at +4.0 kHz
+after_cut        a cut frame at +38.4 kHz, amplitude 73, from sample 308,
+                 then C format B, L = 12, at +2.0 kHz, amplitude 64, from
+                 sample 996
+after_cut_13     as after_cut with the whole frame at -14.0 kHz, 13 bins
+                 from the cut frame
+pause_sync       C format B, L = 12, at -34.2 kHz, amplitude 59, from sample
+                 265 (sync word ending in word 150), and the same at
+                 +27.6 kHz, amplitude 75, from sample 1801
+pause_preamble   C format A, L = 12, at -36.0 kHz (the edge of bins 2 and 3),
+                 amplitude 59, from sample 265
+tmode_rate       six T-mode frames, L = 20, at 96, 104, 94, 106, 90 and 110%
+                 of the chip rate, within 0.1 bin of a bin centre, amplitude
+                 80, 24 chips apart
+tmode_deviation  T-mode frames, L = 20, at 80 kHz deviation on the bin edges
+                 at -32.0, +4.0, +20.0 and +40.0 kHz, amplitudes 60, 75, 90
+                 and 100, then two at 40 kHz deviation at -42.45 and
+                 +32.50 kHz, amplitude 60, 24 chips apart
+===============  =========================================================
+
+A cut frame is C format B with L = 127, sent up to its third data byte, so
+the context that receives it decodes whatever is on air until its block of
+126 bytes fails its CRC, 1,024 chips after the mode word.
 
 The full_load case holds all eight contexts with the demodulator running,
 which no set of receivable frames can do, since frames whose data overlap on
@@ -364,6 +439,27 @@ template detects nothing at the three thresholds. The T template reaches
 half a full match at the frame's sync word and about 0.8 of the C
 template's value where the C-mode sync word ends, so 0x6D lies between the
 two with some 10% on each side.
+
+The cases from full_tone_13 on are not judged by the model. As in the claims
+cases, their headers come from the carrier: the bin that holds it with a
+tolerance of one, the arrival tick where the T-mode sync word ends, and the
+least level. The case file notes what the model does with the case, with
+PAUSE as the bench holds it and 8,192 samples of noise after the file so
+that the cut frames' contexts can end. The model shows the fault in each
+case, and the seeds were chosen for that. With the whole frame at +8.0 kHz,
+3 of 30 seeds had the frame's tone detected first with every own detection
+lost, 3 received the frame, and the rest lost it to a cut frame's synced
+context (seed 13). At +4.0 kHz 7 of 40 seeds showed the tone first (seed
+24). Every seed of after_cut lost the frame. pause_sync went wrong in 7 of
+60 seeds (seed 25 loses frame 0), and the outcome depends on the noise, so a
+change of the file's length alone moves it. pause_preamble is C format A
+because a format B frame at the same carrier kept its bin in every seed,
+while format A was queued at bin 4 in all ten seeds tried. At 80 kHz the
+model lost 12 of 32 single edge frames whose start fractions and chip
+rates within 100 ppm were spread over a sample and over that range, and
+none of 32 that all started at half a sample. tmode_deviation takes its
+start fractions and chip rates from one of 12 random draws, one of two that
+lost three of their four edge frames.
 
 In the workload chain, a detection in the last ticks of frames 1, 4 and 6
 claims a context after that frame's context has been released, 9 bins from
@@ -505,6 +601,48 @@ In the first copy the extra context syncs two ticks after its claim and is
 released as a duplicate, and the frame is still queued once. Frame 2 then
 shows 2 claims, within its allowance, so only the count of releases catches
 it there. No other check of the run failed on either copy.
+
+The cases from full_tone_13 on fail on the RTL of 2f87bbf. We ran claims,
+tmode and ppm from our own Verilator build with the command's options and
++max_failures=100, so that every case is played. Each case's first failure:
+
+===============  =========================================================
+case             first failure, and the counters after it
+===============  =========================================================
+full_tone_13     "full_tone_13: frame 0 of full_tone_13 (length 11, tick
+                 1354) not received"; FRAMES 0, LOST 5, CRC_ERRORS 7
+full_tone_12     "full_tone_12: frame 0 of full_tone_12 (length 11, tick
+                 1354) not received"; FRAMES 0, LOST 5
+after_cut        "after_cut: frame 0 of after_cut (length 11, tick 332) not
+                 received"; FRAMES 0, CRC_ERRORS 1
+after_cut_13     "after_cut_13: frame 0 of after_cut_13 (length 11, tick
+                 332) not received"; FRAMES 0
+pause_sync       "pause_sync: frame 0 of pause_sync (length 11, tick 150)
+                 not received"; FRAMES 1, CRC_ERRORS 1
+pause_preamble   "record 43 (pause_preamble frame 0): bin and offset give
+                 -32031 Hz, the carrier is at -36000 Hz (allowed 2000 Hz)"
+tmode_deviation  "tmode_deviation: frame 0 of tmode_deviation (length 21,
+                 tick 176) not received", and frames 2 and 3; FRAMES 3
+tmode_rate       "tmode_rate: frame 0 of tmode_rate (length 21, tick 180)
+                 not received", and frames 1 to 5; FRAMES 0, CRC_ERRORS 4,
+                 NO_SYNC 47
+===============  =========================================================
+
+With the default of one failure the claims run stops with the full_tone_13
+line at 118,783 us, and every earlier check of the run passes. The tmode
+and ppm runs stop with their lines above after their earlier cases have
+passed. The one frame of tmode_deviation that the RTL queues at 80 kHz, on
+the edge at +4.0 kHz, came with bin 12 and offset 0, which gives the carrier
+1,998 Hz off.
+
+To show that these checks pass where the RTL receives the frames, we played
+five variants of the cases on the same RTL from a copy of the bench outside
+the repository: full_tone_13 with seed 10, which the model receives, a
+frame 15 bins from the cut frame, pause_sync with seed 1 and 3,800 samples,
+pause_preamble with a format B frame, and T-mode frames at 98 and 102% of
+the chip rate and at 80 kHz near a bin centre. All passed. The first showed
+LOST 21 and the pause_sync variant LOST 16, so LOST is left unchecked in
+these cases.
 
 Frame queue unit bench
 ----------------------
