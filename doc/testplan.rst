@@ -340,7 +340,11 @@ against 41.0 s before, and tmode and ppm 12.4 s and 12.5 s against 2.1 s and
 2.2 s. Most of the claims run's new time goes to full_tone_13 and after_cut,
 whose cut frames' contexts decode for 1,024 chips after the whole frame has
 gone. With the default of one failure the claims run stops in full_tone_13
-on the present RTL, after 119 ms and 48.7 s.
+on the present RTL, after 119 ms and 48.7 s. Through the sign-off command
+(`signoff run COPY.toml --only design,bench`, with a copy of the design
+description that holds one run) the claims run took 46.9 s to that failure,
+and tmode and ppm 11.9 s and 12.2 s, against 41.0 s, 2.1 s and 2.2 s at
+2f87bbf in the same way.
 
 Cases
 -----

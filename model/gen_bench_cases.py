@@ -297,7 +297,7 @@ def full_tone(name, seed, carrier_hz):
     return Case(name, seed, bursts, carrier_header=True, notes=[
         f"seven cut frames, each starting {CUT_GAP} chips after the one before ends, then a whole frame",
         f"at {carrier_hz / 1e3:+.1f} kHz, a bin edge, whose tone 50 kHz off lies on a bin centre 12 and 13 bins",
-        "from its own bins; each cut frame's context fails its CRC some 8 ms after the case starts",
+        "from its own bins; the cut frames' contexts fail their CRCs 11 to 16 ms after the case starts",
         "the seed was chosen for a frame whose tone is detected before its own bins"])
 
 
@@ -448,7 +448,7 @@ def model_run(samples, threshold, pause, watched):
     return run
 
 
-NOTE_TAIL_SAMPLES = 8192  # noise after the file, as the bench sends it, so that cut frames' contexts end
+NOTE_TAIL_SAMPLES = 8192  # noise after the file, where the bench keeps sending noise, so that cut frames' contexts end
 
 
 def model_notes(case, frames, samples):
