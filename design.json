@@ -54,7 +54,7 @@
                  "+test=bist",
                  "+test=spi",
                  "+test=errors",
-                 "+test=ppm",
+                 "+test=tolerance",
                  "+test=review",
                  "+test=strong",
                  "+test=maxlen",

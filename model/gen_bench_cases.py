@@ -390,7 +390,7 @@ def model_run(samples, threshold, pause, watched):
 
     for tick in range(len(bins)):
         correlator.write(tick, bins[tick])
-        scheduler.age(tick, tick < pause_ticks)
+        scheduler.age(tick, pause[0] <= tick < pause[1])
         for number in range(receiver.CONTEXTS):
             if (contexts[number] is not None and number not in synced and not scheduler.live(number, tick)
                     and tick + 1 - contexts[number].pointer < receiver.CAUGHT_UP_WORDS):

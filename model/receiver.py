@@ -35,6 +35,7 @@ HUNT_CHIPS = 96
 HUNT_SPAN = 2 * HUNT_CHIPS - START_LEAD     # ticks from a claim to the last word its hunt reaches
 MODE_CHIPS = 16
 FINE_LIMIT = 328
+FINE_STEP = 4           # one unit of the header's offset; 328 is 82 steps
 TIMING_UNIT = 32          # timing and rate count 1/32 of a raw sample
 TIMING_LIMIT = 63
 RATE_LIMIT = 31           # 1/32 sample a chip, 12% of the chip rate
@@ -509,7 +510,7 @@ class Demodulator:
 
         rotation = b[0] * a[0] + b[1] * a[1]
         error = -rotation if chip else rotation
-        self.fine = min(FINE_LIMIT, max(-FINE_LIMIT, self.fine + sign(error)))
+        self.fine = min(FINE_LIMIT, max(-FINE_LIMIT, self.fine + FINE_STEP * sign(error)))
 
         self.previous_b = b
         self.previous_chip = chip

@@ -34,6 +34,7 @@ module demod_datapath #(
 
   localparam logic [15:0]       CENTRE = 16'(164 * (BINS - 1));
   localparam logic signed [9:0] FINE_LIMIT = 10'sd328;
+  localparam logic signed [9:0] FINE_STEP = 10'sd4;      // one unit of the header's offset
   localparam logic [5:0]        HUNT_GAIN = 6'd40;
   localparam logic [5:0]        EDGELESS_GAIN = 6'd8;
   localparam logic [5:0]        DATA_GAIN = 6'd24;
@@ -361,9 +362,9 @@ module demod_datapath #(
         bp_i <= op1a;
         bp_q <= op0a;
         if (fine_up) begin
-          fine <= fine + 10'sd1;
+          fine <= fine + FINE_STEP;
         end else if (fine_down) begin
-          fine <= fine - 10'sd1;
+          fine <= fine - FINE_STEP;
         end
         if (timing_sum > 8'sd63) begin
           length <= 3'd3;

@@ -181,7 +181,7 @@ endtask
 
 task automatic run_tmode();
   int sweep;
-  start_run(40000.0);
+  start_run(80000.0);
   receive_case("tmode");
   expect_quiet_end("tmode");
   expect_counters(1, 0, -1, 0, -1, "tmode");
@@ -189,7 +189,33 @@ task automatic run_tmode();
   expect_sweep_in_tick("tmode", sweep);
   expect_tick_count("tmode");
 
-  // 80 kHz deviation on bin edges, 40 kHz anywhere
+  // Word rate 100 ppm fast and slow, with strobe jitter
+  reset_chip();
+  jitter_ns = 10.0;
+  word_ns = NOMINAL_WORD_NS / (1.0 + 100.0e-6);
+  receive_case("short_t");
+  expect_quiet_end("100 ppm fast");
+  expect_counters(1, 0, -1, 0, -1, "100 ppm fast");
+  expect_sweep_in_tick("100 ppm fast", sweep);
+  expect_tick_count("100 ppm fast");
+
+  reset_chip();
+  word_ns = NOMINAL_WORD_NS / (1.0 - 100.0e-6);
+  receive_case("short_c");
+  expect_quiet_end("100 ppm slow");
+  expect_counters(1, 0, -1, 0, -1, "100 ppm slow");
+  expect_sweep_in_tick("100 ppm slow", sweep);
+  expect_tick_count("100 ppm slow");
+
+  // Chip rates from 90 to 110% of nominal
+  jitter_ns = 0.0;
+  word_ns = NOMINAL_WORD_NS;
+  receive_tolerance("tmode_rate");
+endtask
+
+// 80 kHz deviation on bin edges, 40 kHz anywhere
+task automatic run_tolerance();
+  start_run(40000.0);
   receive_tolerance("tmode_deviation");
 endtask
 
@@ -670,30 +696,6 @@ task automatic run_errors();
 endtask
 
 // WORD RATE OFF NOMINAL
-task automatic run_ppm();
-  int sweep;
-  start_run(40000.0);
-  jitter_ns = 10.0;
-  word_ns = NOMINAL_WORD_NS / (1.0 + 100.0e-6);
-  receive_case("short_t");
-  expect_quiet_end("100 ppm fast");
-  expect_counters(1, 0, -1, 0, -1, "100 ppm fast");
-  expect_sweep_in_tick("100 ppm fast", sweep);
-  expect_tick_count("100 ppm fast");
-
-  reset_chip();
-  word_ns = NOMINAL_WORD_NS / (1.0 - 100.0e-6);
-  receive_case("short_c");
-  expect_quiet_end("100 ppm slow");
-  expect_counters(1, 0, -1, 0, -1, "100 ppm slow");
-  expect_sweep_in_tick("100 ppm slow", sweep);
-  expect_tick_count("100 ppm slow");
-
-  // Chip rates from 90 to 110% of nominal
-  jitter_ns = 0.0;
-  word_ns = NOMINAL_WORD_NS;
-  receive_tolerance("tmode_rate");
-endtask
 
 // REVIEW FINDINGS
 // R1: three stub pairs and a seventh stub hold seven contexts under PAUSE, then a C-mode frame
@@ -774,7 +776,10 @@ task automatic run_strong();
   collect_case();
   expect_quiet_end("strong");
   expect_counters(4, 0, -1, 0, -1, "strong");
-  expect_crc_without_loss(1, "strong");
+
+  // The four frames are queued and nothing is lost. A failed block elsewhere in the case
+  // sets no LOSS, which the coding and full-load cases test with failed blocks of their own.
+  expect_crc_without_loss(0, "strong");
 
   // R13: a frame's own detections claim one context. A hunting context takes only detections
   // within 2 bins, so each tone 50 kHz off the carrier that lies in the band may claim one more.

@@ -273,7 +273,7 @@ module makalu_tb;
       "bist": run_bist();
       "spi": run_spi();
       "errors": run_errors();
-      "ppm": run_ppm();
+      "tolerance": run_tolerance();
       "review": run_review();
       "strong": run_strong();
       "maxlen": run_maxlen();
