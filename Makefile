@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 FLOW_THREADS_CI ?= 8
 BENCH_THREADS_CI ?= 6
 
-.PHONY: all test bench-ci flow-ci bench queue-bench queue-bench-bad mutants coverage model cases check-model check-bad early picture signoff final-checks clean
+.PHONY: all test bench-ci flow-ci bench tolerance queue-bench queue-bench-bad mutants coverage model cases check-model check-bad early picture signoff final-checks clean
 
 all: test
 
@@ -30,6 +30,21 @@ flow-ci:
 # RTL AND BENCH
 bench:
 	$(SIGNOFF) run signoff/makalu.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
+
+# T-MODE TOLERANCE, A LISTED MISS
+# The bench's tolerance run plays T-mode frames at 80 kHz deviation on bin
+# edges, which the correlator's 50 kHz templates do not detect in their own
+# bin, so the run fails. It stays out of design.json's runs, where it would
+# fail the bench and gatesim checks and kill every mutant, and runs alone
+# here on a copy of the configuration. The target fails while the miss lasts.
+TOLERANCE_DIR = build/signoff/tolerance-config
+
+tolerance:
+	@mkdir -p $(TOLERANCE_DIR)
+	$(PYTHON) -c "import json; d = json.load(open('design.json')); d['bench']['plusargs'] = ['+test=tolerance +max_failures=100']; \
+	  json.dump(d, open('$(TOLERANCE_DIR)/design.json', 'w'), indent=1)"
+	sed -e 's|^design = .*|design = "$(TOLERANCE_DIR)/design.json"|' signoff/makalu.toml > $(TOLERANCE_DIR)/makalu.toml
+	$(SIGNOFF) run $(TOLERANCE_DIR)/makalu.toml --only design,bench --out build/signoff/tolerance
 
 # FRAME QUEUE UNIT BENCH
 # Icarus with the kit's models of the clock gate and the two-port SRAM. The

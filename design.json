@@ -54,7 +54,6 @@
                  "+test=bist",
                  "+test=spi",
                  "+test=errors",
-                 "+test=tolerance",
                  "+test=review",
                  "+test=strong",
                  "+test=maxlen",

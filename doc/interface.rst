@@ -128,7 +128,11 @@ in progress at once.
 - A frame is queued only once all its blocks have passed. Its stored bytes
   are the frame's bytes from the L field on, with every CRC removed. The
   longest stored frame has 256 bytes.
-- A frame that finds no free context is lost and counted in LOST.
+- A detection that finds no free context is counted in LOST. Where a tone
+  of the frame took the last free context, that context hunts the frame
+  again at the frame's own bin once its hunt at the tone has failed, so
+  eight frames in progress are received although their tones claim
+  contexts too.
 - A context that falls too far behind the writer (the capture ring holds
   5.12 ms) aborts its frame and counts it in OVERRUNS. This does not happen
   under any load that the chip is specified for.
@@ -140,53 +144,57 @@ Reception limits
 ~~~~~~~~~~~~~~~~
 
 We measured these limits on the reference model (model/receiver.py) with the
-second-order timing loop (demodulator note, Arithmetic). The model follows
-the chip's arithmetic bit for bit, and the bench runs tmode, ppm, workload
-and strong received the same frames on the RTL. Each frame had L = 20,
-random bytes, start and carrier phase, and a chip rate within 100 ppm unless
-the table says otherwise, and was sent alone in Gaussian noise of 3 codes
-rms on I and on Q. Amplitudes are in codes of the 8-bit samples. Near a
-centre means within 0.1 bin of a bin centre, at an edge within 0.1 bin of
-the edge between two bins, and any offset anywhere in the band. Rows with
-all three kinds of frame had them in equal numbers.
+release 3.0 rules and loops (demodulator note, Arithmetic). The model
+follows the chip's arithmetic bit for bit, and the bench's tmode run
+received the same records on the RTL. Each frame had L = 20, random bytes,
+start and carrier phase, and a chip rate within 100 ppm unless the table
+says otherwise, and was sent alone in Gaussian noise of 3 codes rms on I and
+on Q. Amplitudes are in codes of the 8-bit samples. Near a centre means
+within 0.1 bin of a bin centre, at an edge within 0.1 bin of the edge
+between two bins, and any offset anywhere in the band. Rows with all three
+kinds of frame had them in equal numbers.
 
 =========================  ==============================  ==================================================
 limit                      value                           frames received of those sent
 =========================  ==============================  ==================================================
-weakest frame, near a      amplitude 15 (5 times the       amplitude 8 to 20: 90 of 90 each, 6: 72 of 90
+weakest frame, near a      amplitude 15 (5 times the       amplitude 8 to 20: 90 of 90 each, 6: 64 of 90
 centre                     noise rms)
 weakest frame, any offset  amplitude 20                    amplitude 15 to 50: 90 of 90 each; at an edge,
                                                            amplitude 20 to 120: 90 of 90 each
 chip rate, T mode, near a  90 to 110% of 100 kchip/s       amplitude 40, 2 to 10% fast or slow: 719 of 720
 centre
 chip rate, C mode, near a  100 kchip/s within 3%           amplitude 40, 2 and 3% fast or slow: 240 of 240,
-centre                                                     4 to 10%: 477 of 480
+centre                                                     4 to 10%: 479 of 480
 deviation, near a centre   plus or minus 20 to 80 kHz      amplitude 40, 20, 25, 40, 50, 60, 70 and 80 kHz:
-                                                           60 of 60 each, 85 kHz: 28 of 60, 90 kHz: 0 of 60
+                                                           60 of 60 each, 85 kHz: 30 of 60, 90 kHz: 0 of 60
 =========================  ==============================  ==================================================
 
 At any offset, amplitude 40, deviations of plus or minus 40 kHz gave 180 of
-180 and 80 kHz 167 of 180. T-mode frames at any offset, 90 to 110% of the
-chip rate and amplitude 40 to 100 gave 300 of 300 at 50 kHz deviation, and
-513 of 600 with the deviation anywhere from 40 to 80 kHz. T-mode frames at
-80 kHz deviation at an edge, amplitude 60 to 100, gave 292 of 400.
+180 and 80 kHz 168 of 180. T-mode frames at 90 to 110% of the chip rate and
+amplitude 40 to 100 gave 300 of 300 near a centre and 299 of 300 at any
+offset at 50 kHz deviation, and 513 of 600 at any offset with the deviation
+anywhere from 40 to 80 kHz. T-mode frames at 80 kHz deviation at an edge,
+amplitude 60 to 100, gave 292 of 400.
 
-Every frame lost in those three rows, and the T-mode frame lost 6% slow
-near a centre, had no detection within 2 bins of its
-carrier around its sync word, and every frame that had one was received.
-The correlator's templates are those of 50 kHz deviation at 100 kchip/s, and
-at a high deviation, the more so off the chip rate, the frame correlates
-best in a bin of one of its tones. The frames lost at 85 kHz near a centre,
-and the three C-mode frames lost 4% and 10% fast, were detected
-and then not received.
+Every frame lost in those rows, and the T-mode frame lost 6% slow near a
+centre, had no detection within 2 bins of its carrier around its sync word,
+and every frame that had one was received. The correlator's templates are
+those of 50 kHz deviation at 100 kchip/s, and at a high deviation, the more
+so off the chip rate, the frame correlates best in a bin of one of its
+tones. The frames lost at 85 kHz near a centre, and the C-mode frame lost
+10% fast, were detected and then not received.
 
 EN 13757-4 (physical layer of mode T) allows a T-mode meter a chip rate of
 100 kchip/s plus or minus 10 kchip/s and a deviation of plus or minus 40 to
-80 kHz. The receiver meets the chip rate at any offset, and the deviation
-near a bin centre. At 80 kHz, and off the chip rate at the higher
-deviations, frames away from a bin centre are lost as above. We have not read the
-standard's C-mode tolerances, so the C-mode limits above are not checked
-against it.
+80 kHz. The receiver meets the chip rate at any offset at 50 kHz deviation,
+and the deviation near a bin centre. At 80 kHz, and off the chip rate at the
+higher deviations, frames away from a bin centre are lost as above, so the
+standard's tolerance is not met in full. A T template for 70 kHz in place of
+50 kHz raised the 80 kHz row at an edge to 370 of 400 on the model, but cost
+33 of the 300 frames at 50 kHz off the chip rate, and the correlator has no
+cycles for a third template (sweep of 553 of a tick's 572 cycles). We have
+not read the standard's C-mode tolerances, so the C-mode limits above are
+not checked against it.
 
 Frame queue
 -----------
@@ -217,17 +225,21 @@ Bin k is centred on (k - 11.5) x 4003.9 Hz, so bin and offset together give
 the frame's carrier. The bin is that of one of the frame's own detections,
 also when the context that receives the frame was claimed by another
 detection. For a frame sent at the nominal chip rate and deviation, bin and
-offset give the carrier within 2 kHz (worst 1.68 kHz in the 1,512 records
+offset give the carrier within 2 kHz (worst 1.63 kHz in the 1,504 records
 of the amplitude rows under Reception limits). Off the nominal chip rate
-the offset is pulled away from the carrier, most of all for slow frames:
-near a centre the worst was 3.6 kHz at 90% of the chip rate, and at any
-offset 6.1 kHz with the chip rate and deviation both off.
+within 10%, at 50 kHz deviation, the worst was 2.60 kHz near a centre (1,438
+records, 8 over 2 kHz, all of slow frames) and 2.11 kHz at any offset (299
+records). Off the nominal deviation the fine offset
+has less to steer by, since both chip values then turn the phase by the
+same angle within a half-chip, and the worst was 2.6 kHz near a centre and
+3.4 kHz at any offset, and 5.8 kHz at any offset with the chip rate and the
+deviation both off.
 
 Header word 1 is the arrival time in ticks (units of 5 us): the number of
 the ring word that holds the last sample of the frame's T-mode sync word as
 sent, within one tick either way. Both modes report this point, so two
 copies of one frame report times at most 2 ticks apart whatever their
-strength. In all 5,147 records of the runs under Reception limits, off the
+strength. In all 5,144 records of the runs under Reception limits, off the
 nominal chip rate and deviation too, the arrival lay within that tolerance,
 and no frame was queued twice.
 
@@ -311,7 +323,10 @@ the SWEEP snapshot), so LO and HI must be read in one burst.
 
 PAUSE is a test aid. Contexts keep their frames while it is set, and one
 that falls 1008 words behind the writer aborts with an overrun, which no
-specified load can otherwise cause.
+specified load can otherwise cause. Detections still claim and update
+contexts under PAUSE, with each tag keeping the level of its strongest
+detection, so once PAUSE clears every held frame is received at a bin of
+its own detections.
 
 RC counters are 8 bits, saturate at 255, and are cleared by a write of any
 value. When a clear and an event land in the same clk cycle, the clear acts
@@ -332,10 +347,15 @@ ticks.
 
 A context can also be released with no count at all: when two contexts
 lock onto one frame, the frame stays with the one that the frame's own
-detections keep live, the other is released, and the frame is queued once.
+detections keep live, or with the stronger one where neither is live, the
+other is released, and the frame is queued once. A hunt that fails while
+its context holds a second bin is not counted, since the context hunts
+again there.
 
 LOST counts detections, not frames. A frame that finds every context busy is
-usually detected in several ticks and bins, and each of those counts.
+usually detected in several ticks and bins, and each of those counts, also
+when a context later hunts the frame at its bin, so LOST can count while no
+frame is lost.
 
 Interrupt and status pins
 -------------------------

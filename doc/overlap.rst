@@ -20,8 +20,8 @@ Frames in a chain
 Frames that overlap only in preamble and postamble are all received. The
 workload case holds eight short frames, mixed in mode, at offsets at least
 12 kHz apart, each starting in the postamble of the one before. No data chip
-of any frame overlaps another frame's signal. They are on air from 0.625 ms
-to 14.609 ms.
+of any frame overlaps another frame's signal. They are on air from 0.400 ms
+to 13.764 ms.
 
 ::
 
@@ -30,22 +30,23 @@ to 14.609 ms.
 ===  ==========  =====  ==========  =========  ===  =====  =====
 no   mode        L      offset      amplitude  bin  level  tick
 ===  ==========  =====  ==========  =========  ===  =====  =====
-0    T           9      +54.53 kHz  40         29   186    221
-1    C format A  10     -42.24 kHz  18         5    171    593
-2    C format B  12     +18.26 kHz  25         20   177    949
-3    T           9      -17.70 kHz  32         11   182    1285
-4    C format A  9      +41.76 kHz  15         26   164    1657
-5    C format B  13     -54.53 kHz  22         2    175    1965
-6    T           9      +5.61 kHz   28         17   181    2317
-7    C format A  9      -30.03 kHz  20         8    174    2689
+0    T           9      +42.44 kHz  40         22   187    175
+1    C format A  9      -18.14 kHz  18         7    168    547
+2    C format B  12     +18.14 kHz  25         16   177    856
+3    C format A  9      -42.44 kHz  32         1    181    1180
+4    T           9      +6.01 kHz   15         13   161    1500
+5    C format B  12     -30.27 kHz  22         4    169    1872
+6    C format A  9      +30.27 kHz  28         19   178    2196
+7    C format B  12     -6.05 kHz   20         10   171    2504
 ===  ==========  =====  ==========  =========  ===  =====  =====
 
-The model receives all eight with correct bytes. With the scheduler's
-40-tick merge window, measured from a context's first detection, six of them
-are also queued a second time, because the T template already fires on the
-preamble up to 48 ticks before the sync word ends. Every offset lies within
-0.15 bin of a bin centre. Near the edge of a bin the correlation loses up to
-7 dB, which the reset THRESHOLD of 0x20 allows for.
+The model receives all eight with correct bytes and counts 12 NO_SYNC, from
+contexts that the frames' tones and last detections claimed. With the
+scheduler's 40-tick merge window fixed at a context's first detection
+instead of sliding, it still queues each frame once, since the duplicate
+test drops the second copy. Every offset lies within 0.15 bin of a bin
+centre. Near the edge of a bin the correlation loses up to 7 dB, which the
+reset THRESHOLD of 0x20 allows for.
 
 A frame that starts in the postamble of the one before often finds a context
 that the earlier frame's last detections claimed, and a tone or noise can
@@ -53,9 +54,15 @@ claim one in the same way. Before its sync word such a context takes only
 detections within 2 bins of its tag, so the new frame's own detections claim
 a context of their own whatever its level and distance, and the stale
 context is released once no detection joins it (scheduler note, Merge rule).
+The same holds after a frame cut short: its context decodes on to its CRC
+but absorbs nothing once its signal has faded or the next frame's sync word
+has come in its data. Where every context is busy and a tone of the new
+frame took the last one, that context hunts the frame again at its own bin.
 The bench's claims run holds followers at a bin edge, 7.5 dB weaker, and 11
-and 12 bins away, and four chains on the conditions above, and each frame is
-queued once at its own bin.
+and 12 bins away, four chains on the conditions above, frames right after a
+cut frame 9 and 13 bins away, and a frame that starts while seven cut
+frames hold the other contexts, and each frame is queued once at its own
+bin.
 
 Overlapping data
 ----------------
