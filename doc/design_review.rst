@@ -6,7 +6,8 @@ requirements and the plan. They worked concrete cases through it and
 reported only faults they could show. A second reading of the plan, later,
 added R13 to R15, and our own model and bench runs found R16 to R19. R20
 came after release 1.0 and is fixed in release 1.1 by an ECO. R22 came
-after release 1.1 and is fixed in release 2.0, a new layout. R21 came
+after release 1.1 and is fixed in release 2.0, a new layout, and R23 came
+after release 2.0 and is fixed in release 3.0, another new layout. R21 came
 after release 1.1, and the plan for release 1.2 was read once more for
 cases that fail as written (S1 to S5). Every
 finding below changed the plan. The last column
@@ -245,6 +246,33 @@ needs that run.
        fails on release 1.0's RTL in every case (release 1.1 changed no
        part of the receiver). The model test's
        own-bin check on the same cases.
+   * - R23
+     - high
+     - Frames are lost or queued with a wrong bin, and meters within the
+       T-mode tolerance of EN 13757-4 are not heard. With every context busy
+       a frame whose tone was detected first loses every own detection. A
+       synced context that decodes a frame cut short keeps absorbing, for
+       as long as detections within 13 bins keep its window open, the next
+       frame's detections. Under PAUSE no context is live, so the first to
+       reach a sync word keeps the frame even at a tone's bin, and a held
+       score falls until a late side detection moves the tag. A hunting
+       context held by PAUSE takes every later frame within 2 bins. The
+       first-order timing loop follows only about 3% of chip-rate error.
+     - Release 3.0. A lost detection is kept as a hunting tag's alternate
+       bin and a failed hunt starts again there; a hunting context takes
+       detections only up to 121 ticks after its claim; only a match within
+       2 bins moves a window; a synced context whose discriminator has
+       faded to a quarter, or that sees the sync word again in its data,
+       absorbs nothing; scores stay under PAUSE; where neither of two
+       contexts at one sync is live, the stronger takes the frame; a
+       second-order timing loop and a fine step of 4. The T-mode tolerance
+       is met for the chip rate, not in full for the deviation (open, see
+       the interface note's Reception limits).
+     - Bench run claims (full_tone_13 and full_tone_12, after_cut and
+       after_cut_13, pause_sync and pause_preamble) and tmode (tmode_rate),
+       each failing on release 2.0's RTL. ``make tolerance``
+       (tmode_deviation) fails: frames at 80 kHz deviation on bin edges are
+       not detected in their own bin.
    * - R21
      - high
      - The base holds no spare cells. Release 1.1's fix put 49 gates and 11
