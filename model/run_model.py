@@ -235,7 +235,7 @@ def overlap_trial(arguments):
     """N frames on air together, one strong and the others weaker by difference_db; what is received."""
     count, difference_db, seed = arguments
     rng = np.random.default_rng(seed)
-    bins = rng.choice(np.arange(1, 31, 4), size=count, replace=False)
+    bins = rng.choice(np.arange(1, receiver.BINS, 3), size=count, replace=False)
     specs = []
     for number in range(count):
         amplitude = 40.0 if number == 0 else 40.0 * 10 ** (-difference_db / 20)
@@ -252,7 +252,7 @@ def overlap_trial(arguments):
 
 
 def capture(count, differences, trials):
-    print(f"{count} frames start within 2 chips of each other, L = 20, offsets at least 15 kHz apart;")
+    print(f"{count} frames start within 2 chips of each other, L = 20, offsets 3 bins apart or more, each within 0.1 bin of a centre;")
     print(f"frame 0 at amplitude 40, the other {count - 1} weaker by the given difference, noise 3 ({trials} trials)")
     print("difference dB   strongest received   others received")
     margin = None
