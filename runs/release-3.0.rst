@@ -1,0 +1,141 @@
+Release 3.0
+===========
+
+Release 3.0 is a new layout from the RTL. It changes the scheduler, the
+demodulator's context rules and both of its loops for design review R23,
+and reads VERSION 0x04 and IDCODE 0x45742001.
+
+Cause
+-----
+
+Release 2.0's rules still let a context that another detection had claimed
+or held take a frame's detections or its sync word, in three ways, and the
+timing loop did not follow the T-mode tolerance of EN 13757-4.
+
+- With every context busy, a frame whose tone 12.5 bins away was detected
+  first lost the last free context to it. The tone's context hunted only
+  within 2 bins, so the frame's own detections found nothing and were
+  counted in LOST. The tone's context failed its hunt and the frame was never
+  queued.
+- A synced context decodes up to its CRC, 1,024 chips after the sync word
+  for a frame cut short, and took every detection within 13 bins while its
+  40-tick window was open. Each absorbed detection moved the window, so the
+  detections of the next frame, and its tones near the cut frame's bin, kept
+  it open, and the next frame never claimed a context.
+- Under PAUSE no context is live when it clears. The first context to reach
+  a sync word kept the frame, which could be a tone's context 11 or 12 bins
+  off. A held score kept falling, so a late side detection moved the tag,
+  and a held hunting context took a later frame within 2 bins.
+- The timing loop corrected at most half a sample every two chips, so it
+  followed about 3% of chip-rate error, where the standard allows 10%.
+
+Fix
+---
+
+- With every context busy, a lost detection within 13 bins of a hunting tag
+  is kept as that tag's alternate bin, the strongest one held. A hunt that
+  fails then starts again from the same replay start at the alternate bin,
+  with no NO_SYNC count. LOST still counts the detection.
+- A hunting context takes detections only up to 121 ticks after its claim,
+  the last word its 96-chip hunt reaches. A synced context's far absorptions
+  no longer move its window.
+- The demodulator marks a synced context ended when the average of its
+  in-chip discriminator falls below a quarter of its value at the sync
+  word, or when its data chips show 01 and the sync word. An ended context
+  matches no detection.
+- Scores stay while PAUSE is set, and at a duplicate sync the stronger tag
+  takes the frame where neither context is live.
+- The timing loop is second order on the sign of the timing error, with
+  gains for the hunt's transitions, its edgeless chips and the data, and the
+  fine offset steps by 4, one unit of the header's offset.
+
+The first version compared each tag's 32-bit start against the detection's
+for the hunt span, and cost 2,333 cells in a generic synthesis of the
+scheduler (6,509 against 4,176 for release 2.0). A 7-bit count of ticks
+since the claim does the same for 1,096 (5,272). The first version of the
+resync test also looked at the 16 mode chips, where C mode format A ends in
+the sync word's last 12 chips. Every format A frame then ended its own
+context, its later detections claimed contexts that took the format word
+for a sync word, and the strong and interrupted runs failed (26 CRC errors
+in strong). The test now looks at data chips only.
+
+Synthesis gives 37,624 logic cells against 36,099 in release 2.0's build
+(run clean-66101e5) on the same flow.
+
+Bench
+-----
+
+Eight cases, written to the defect's descriptions by someone other than the
+RTL's author, each fail on release 2.0's RTL (the test plan lists each
+failure). On release 3.0's RTL, run by `signoff run signoff/makalu.toml
+--only design,bench` on the release's commit:
+
+===============  =================================  ==============================
+case             release 2.0's RTL                  release 3.0's RTL
+===============  =================================  ==============================
+full_tone_13     frame not received, LOST 5          received at its bin
+full_tone_12     frame not received, LOST 5          received at its bin
+after_cut        frame not received                  received at its bin
+after_cut_13     frame not received                  received at its bin
+pause_sync       frame 0 not received                both received at their bins
+pause_preamble   -32.0 kHz for a carrier at          within 2 kHz
+                 -36.0 kHz
+tmode_rate       none of six received                six of six, within 2.6 kHz
+tmode_deviation  three of six received               three of six received (miss)
+===============  =================================  ==============================
+
+tmode_deviation is the open part of R23. Its frames at 80 kHz deviation on
+bin edges are never detected within 2 bins of their carrier, because the
+correlator's templates are those of 50 kHz deviation. It runs in the
+tolerance run, which `make tolerance` plays alone and which fails, and is
+kept out of the sign-off bench (test plan, Runs). We made three attempts:
+
+- the second-order timing loop, which received every frame that was
+  detected near its carrier, at any chip rate within 10%, but cannot help
+  a frame that is not;
+- a faster fine loop, which corrects the carrier of a frame demodulated a
+  bin off and changes no detection;
+- the T template at a deviation of 60 to 80 kHz in place of 50 kHz, on the
+  reference model. At 70 kHz, T-mode frames at 80 kHz on bin edges (amplitude
+  60 to 100) went from 292 to 370 of 400, but T-mode frames at 50 kHz off the
+  chip rate (90 to 110%, any offset) fell from 299 to 267 of 300. At 60, 65,
+  75 and 80 kHz the edge row read 326, 315, 346 and 299 of 400, with the
+  same kind of loss at 50 kHz. We kept the 50 kHz template.
+
+A third template would need correlator cycles that the sweep does not have
+(553 of a tick's 572 cycles).
+
+The strong run required a CRC failure of its own, which came from a context
+after frame 3 that found a false sync word in noise. With the new loops that
+context ends without a sync word, so strong now requires at least 0, and
+the coding and full-load cases keep the check of a CRC failure alone.
+
+Reference model
+---------------
+
+The cases of the defect at random offsets, on model/receiver.py before and
+after the change (scripts outside the tree, 40 runs each, noise 3 codes
+rms): a frame counts when it is queued once with bin and offset within
+2 kHz of its carrier.
+
+=========================================  =========  ==========
+runs                                       release    release
+                                           2.0        3.0
+=========================================  =========  ==========
+seven cut frames and a whole frame at a    13 of 40   38 of 40
+random offset, every context busy
+a cut frame and a frame 4 chips after it   10 of 40   40 of 40
+within 13 bins
+two frames held under PAUSE past their     34 of 40   40 of 40
+sync words, random offsets
+=========================================  =========  ==========
+
+The two runs still lost of the first row have the whole frame within 2 bins
+of the last cut frame and starting 4 chips after it. The cut frame's
+context sees the whole frame in its own bin and timing, and ends only at
+the whole frame's sync word, after its own detections have stopped.
+
+The interface note's Reception limits were measured again with release
+3.0's rules and loops (5,144 records). T-mode frames at 90 to 110% of the
+chip rate went from 95 to 300 of 300 near a centre and from 100 to 299 of
+300 at any offset, at 50 kHz deviation.
