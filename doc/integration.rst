@@ -279,19 +279,31 @@ BIST procedure). A march test takes 5,125 clk cycles (44.6 us) and the
 receiver loses its data for the time of the test and the 320 us refill after
 the rst_n that ends it.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new layout from the RTL, with the scheduler and
+demodulator rules of design review R23 and a second-order timing loop.
+Frames are received while every context is busy, after a frame cut short
+and after a PAUSE, and T-mode frames up to 10% off the chip rate. Firmware
+sees VERSION 0x04 and IDCODE 0x45742001. LOST can count while no frame is
+lost, since a context may hunt a frame again at the bin of a lost detection
+(interface note, Registers). Pins, pads, die, the pin map in every mode and
+the BIST procedure are those of release 1.0. The placement, clock trees and
+scan chain order are new, and doc/scan_chains.txt gives them. ``make finish
+views`` builds it into build/makalu/.
+
 Release 2.0
 -----------
 
-Release 2.0 is a new layout from the RTL, with release 1.1's function and
+Release 2.0 was a new layout from the RTL, with release 1.1's function and
 the scheduler and demodulator rules of design review R22: a frame is
 demodulated at a bin of its own detections and queued once, whatever
-detection claimed the context that finds its sync word. Firmware sees
+detection claimed the context that finds its sync word. Firmware saw
 VERSION 0x03, IDCODE 0x35742001, and more NO_SYNC counts, since a frame's
 tones claim contexts of their own before its sync word (interface note,
-Counters). Pins, pads, die, the pin map in every mode and the BIST
-procedure are those of release 1.0. The placement, clock trees and scan
-chain order are new, and doc/scan_chains.txt gives them. ``make finish
-views`` builds it into build/makalu/.
+Counters). Release 3.0 keeps its function and rules except where R23
+changes them.
 
 Releases 1.1 and 1.2 below are ECOs on release 1.0's database. Their
 scripts, patches and sign-off configurations stay in the tree (eco/,

@@ -130,7 +130,7 @@ tolerance (above).
 Weaknesses found and not fixed, outside the pending list:
 
 - A hunting frame's tones now claim contexts of their own, so NO_SYNC
-  counts more (interface note, Counters), and eight frames in their
+  counts more (interface note, Registers), and eight frames in their
   preambles at once need more than eight contexts. The bench's full-load
   case, eight frames past their sync words, keeps every context busy with
   none lost.
