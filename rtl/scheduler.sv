@@ -136,17 +136,27 @@ module scheduler (
   logic        s2_ahead_stronger;
 
   // A score that falls at the end of this cycle is compared as it will
-  // stand in S3.
+  // stand in S3. A retry in this cycle writes the alternate's bin and level,
+  // so those are compared instead.
   logic [CONTEXTS-1:0][7:0]  score_next;
+  logic [CONTEXTS-1:0][4:0]  alternate_bin;
+  logic [CONTEXTS-1:0][7:0]  alternate_level;
+  logic [CONTEXTS-1:0]       retry;
+  logic [CONTEXTS-1:0][4:0]  compare_bin;
+  logic [CONTEXTS-1:0][7:0]  compare_score;
+
+  assign retry = ctx_retry & ctx_valid & ~ctx_release;
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
       score_next[i] = (tick_step && !pause && !ctx_synced[i] && (score[i] != 8'd0)) ? score[i] - 8'd1 : score[i];
       tag_tick_near[i] = ticks_near(s1_start, tag_last[i]);
 
-      tag_bin_near[i]   = bins_within(s1_bin, ctx_bin[i], BIN_SPAN);
-      tag_bin_absorb[i] = bins_within(s1_bin, ctx_bin[i], ABSORB_SPAN);
-      tag_stronger[i]   = s1_level > score_next[i];
+      compare_bin[i]    = retry[i] ? alternate_bin[i] : ctx_bin[i];
+      compare_score[i]  = retry[i] ? alternate_level[i] : score_next[i];
+      tag_bin_near[i]   = bins_within(s1_bin, compare_bin[i], BIN_SPAN);
+      tag_bin_absorb[i] = bins_within(s1_bin, compare_bin[i], ABSORB_SPAN);
+      tag_stronger[i]   = s1_level > compare_score[i];
     end
   end
 
@@ -212,7 +222,9 @@ module scheduler (
   logic [CONTEXTS-1:0] touch;
 
   always_comb begin
-    live = ctx_valid & ~ctx_release & ~ctx_ended;
+    // A context retried in this cycle takes no detection, since its tag
+    // changes at the end of it.
+    live = ctx_valid & ~ctx_release & ~ctx_ended & ~retry;
     for (int i = 0; i < CONTEXTS; i++) begin
       near[i]     = s3_write[i] ? s2_ahead_bin_near : s2_tag_bin_near[i];
       absorb[i]   = s3_write[i] ? s2_ahead_bin_absorb : s2_tag_bin_absorb[i];
@@ -251,9 +263,6 @@ module scheduler (
   end
 
   // ALTERNATE BINS
-  logic [CONTEXTS-1:0][4:0] alternate_bin;
-  logic [CONTEXTS-1:0][7:0] alternate_level;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx_alternate   <= '0;
@@ -261,7 +270,7 @@ module scheduler (
       alternate_level <= '0;
     end else begin
       for (int i = 0; i < CONTEXTS; i++) begin
-        if (ctx_release[i] || ctx_retry[i] || claimed[i]) begin
+        if (ctx_release[i] || retry[i] || claimed[i]) begin
           ctx_alternate[i] <= 1'b0;
         end else if (alternate[i] && (!ctx_alternate[i] || s2_level > alternate_level[i])) begin
           ctx_alternate[i]   <= 1'b1;
@@ -283,9 +292,9 @@ module scheduler (
       tag_last  <= '0;
     end else begin
       ctx_valid <= claimed | (ctx_valid & ~ctx_release);
-      ctx_new   <= claimed | ctx_retry | (ctx_new & ~ctx_release & ~ctx_init);
+      ctx_new   <= claimed | retry | (ctx_new & ~ctx_release & ~ctx_init);
       for (int i = 0; i < CONTEXTS; i++) begin
-        if (ctx_retry[i]) begin
+        if (retry[i]) begin
           ctx_bin[i]   <= alternate_bin[i];
           ctx_level[i] <= alternate_level[i];
         end else if (write[i]) begin
@@ -325,12 +334,12 @@ module scheduler (
         end else if (tick_step && (hunt_age[i] != SPAN_TOP)) begin
           hunt_age[i] <= hunt_age[i] + 7'd1;
         end
-        if (touch[i] || ctx_retry[i]) begin
+        if (touch[i] || retry[i]) begin
           age[i] <= '0;
         end else if (tick_step && (age[i] != LIVE_TICKS)) begin
           age[i] <= age[i] + 6'd1;
         end
-        if (ctx_retry[i]) begin
+        if (retry[i]) begin
           score[i] <= alternate_level[i];
         end else if (write[i]) begin
           score[i] <= s2_level;
@@ -382,8 +391,8 @@ module scheduler (
           clamp[i] <= s3_clamp;
         end
       end
-      ready_due <= (s3_claimed & ~ctx_release) | ctx_retry;
-      ctx_ready <= (ctx_ready | ready_due) & ~ctx_release & ~ctx_retry;
+      ready_due <= (s3_claimed & ~ctx_release) | retry;
+      ctx_ready <= (ctx_ready | ready_due) & ~ctx_release & ~retry;
     end
   end
 
