@@ -139,7 +139,9 @@ We write all of a claimed context's tag at the end of S3, not only its valid
 bit. Only the detection one stage ahead is then in flight. S2 compares the
 new detection with it (bin, window and level) beside the eight tags, and S3
 uses that result for the context whose bin and level the detection ahead
-wrote or whose window it moved. The outcome is exactly that of taking every
+wrote or whose window it moved. A retry rewrites bin, level and score in the
+same way, so a retried context takes no detection in its retry cycle and
+S2 compares against the alternate's values in it. The outcome is exactly that of taking every
 detection whole, in arrival order, in its S3 cycle.
 
 Tag storage
@@ -209,6 +211,10 @@ in S3 that matches it                   detection claims a free context, possibl
 release and ctx_init                    new is cleared
 claim and ctx_init of one context       new is set
 release in S4 or S5 of the claim        ready stays clear
+retry of a context and a detection in   the context matches nothing in that cycle
+S3                                      and is no spare for an alternate
+retry of a context and a detection in   S2 compares it with the alternate's bin and
+S2                                      level, which the retry writes
 writer and demodulator read             the writer wins and dm_grant follows in the
                                         next cycle
 ======================================  =============================================
