@@ -454,7 +454,7 @@ LANES = 6 comes nearest the estimate of 31,000, so the chip has 6 lanes and
 24 bins. The estimate was low. The scheduler, demodulator and detection
 arbiter came out two to three times their planned sizes, so the planned size
 of the chip is about 35,000 logic cells. The scheduler and demodulator rules
-of releases 2.0 and 3.0 bring it to 37,624 (RTL freeze).
+of releases 2.0 and 3.0 bring it to 37,780 (RTL freeze).
 
 The macros take 0.802 mm2 (three 784.48 x 191.34 um, one 784.48 x 64.36 um,
 two 685.49 x 219.77 um). Our utilization is standard-cell area (no fill or
@@ -554,7 +554,7 @@ move its window and an ended frame absorbs nothing, a detection with every
 context busy is kept as an alternate bin for a second hunt, scores stay
 under PAUSE, and the stronger tag takes a frame at a duplicate sync where
 neither is live. The timing loop becomes second order and the fine offset
-steps by 4. Together these add some 1,500 cells to synthesis (37,624 logic
+steps by 4. Together these add some 1,700 cells to synthesis (37,780 logic
 cells against 36,099).
 
 .. include:: plan_frontend.rst

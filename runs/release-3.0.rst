@@ -59,7 +59,7 @@ context, its later detections claimed contexts that took the format word
 for a sync word, and the strong and interrupted runs failed (26 CRC errors
 in strong). The test now looks at data chips only.
 
-Synthesis gives 37,624 logic cells against 36,099 in release 2.0's build
+Synthesis gives 37,780 logic cells against 36,099 in release 2.0's build
 (run clean-66101e5) on the same flow.
 
 Bench
