@@ -59,6 +59,15 @@ context, its later detections claimed contexts that took the format word
 for a sync word, and the strong and interrupted runs failed (26 CRC errors
 in strong). The test now looks at data chips only.
 
+The claim model (model/murphi/claim.m), brought to the new rules, stopped on
+the first retry logic after 254,001 states: a detection in S2 in the cycle
+of a retry was compared against the tag's bin from before it, so in S3 it
+joined the retried context where taking it whole would have claimed
+another. A retried context now takes no detection in its retry cycle, and S2
+compares the next detection against the alternate's bin and level (commit
+c00e037, 156 more cells). The layout run that had started on the earlier
+RTL was stopped at its detailed routing and started again.
+
 Synthesis gives 37,780 logic cells against 36,099 in release 2.0's build
 (run clean-66101e5) on the same flow.
 
