@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 FLOW_THREADS_CI ?= 8
 BENCH_THREADS_CI ?= 6
 
-.PHONY: all test bench-ci flow-ci bench tolerance queue-bench queue-bench-bad mutants coverage model cases check-model check-bad early picture signoff final-checks clean
+.PHONY: all test bench-ci flow-ci bench tolerance check-alternate check-alternate-bad queue-bench queue-bench-bad mutants coverage model cases check-model check-bad early picture signoff final-checks clean
 
 all: test
 
@@ -15,7 +15,7 @@ all: test
 # CI
 # The README's test command. Each step fails the run on its own. The bench
 # and the flow share nothing, so they run side by side.
-test: check-model queue-bench queue-bench-bad
+test: check-model check-alternate check-alternate-bad queue-bench queue-bench-bad
 	$(MAKE) -j2 --output-sync=target bench-ci flow-ci
 
 bench-ci:
@@ -30,6 +30,30 @@ flow-ci:
 # RTL AND BENCH
 bench:
 	$(SIGNOFF) run signoff/makalu.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
+
+# ALTERNATE BINS, PROOF
+# Induction proves that a context holds an alternate bin only while it is
+# valid, so the claim's clear of the alternate changes nothing that the
+# release of the same cycle does not. The proof must fail on a copy whose
+# release keeps the alternate.
+ALTERNATE_DIR = build/formal
+
+check-alternate:
+	@mkdir -p $(ALTERNATE_DIR)
+	printf '%s\n' 'read_slang rtl/makalu_pkg.sv rtl/scheduler.sv tests/formal/alternate_invariant.sv --top alternate_invariant' \
+	  'prep -top alternate_invariant' 'async2sync' 'dffunmap' \
+	  'sat -tempinduct -prove-asserts -verify -set-init-zero -seq 1 -maxsteps 4' > $(ALTERNATE_DIR)/proof.ys
+	yosys -q -l $(ALTERNATE_DIR)/proof.log -s $(ALTERNATE_DIR)/proof.ys
+	grep -q 'Induction step proven: SUCCESS' $(ALTERNATE_DIR)/proof.log
+
+check-alternate-bad: check-alternate
+	@mkdir -p $(ALTERNATE_DIR)/bad
+	sed -e 's/if (ctx_release\[i\] || retry\[i\] || claimed\[i\]) begin/if (retry[i] || claimed[i]) begin/' \
+	  rtl/scheduler.sv > $(ALTERNATE_DIR)/bad/scheduler.sv
+	! cmp -s rtl/scheduler.sv $(ALTERNATE_DIR)/bad/scheduler.sv
+	sed -e 's|rtl/scheduler.sv|$(ALTERNATE_DIR)/bad/scheduler.sv|' $(ALTERNATE_DIR)/proof.ys > $(ALTERNATE_DIR)/bad/proof.ys
+	! yosys -q -l $(ALTERNATE_DIR)/bad/proof.log -s $(ALTERNATE_DIR)/bad/proof.ys
+	grep -q 'proof did fail' $(ALTERNATE_DIR)/bad/proof.log
 
 # T-MODE TOLERANCE, A LISTED MISS
 # The bench's tolerance run plays T-mode frames at 80 kHz deviation on bin

@@ -301,8 +301,33 @@ def full_tone(name, seed, carrier_hz):
         "the seed was chosen for a frame whose tone is detected before its own bins"])
 
 
+def full_tone_first(name, seed, carrier_hz):
+    """As full_tone, with an eighth cut frame ahead of the seven whose block is short, so that
+    context 0 is released just before the whole frame and is the last free one."""
+    case = full_tone(name, seed, carrier_hz)
+    spacing = chips_to_samples(CUT_CHIPS + CUT_GAP)
+    for burst in case.bursts:
+        burst.start += spacing
+    first = Burst("frame", CB, FIRST_CUT_LENGTH, -10_000.0, 60.0, 265.5, cut_chips=CUT_CHIPS)
+    case.bursts.insert(0, first)
+    case.notes = [
+        f"eight cut frames, each starting {CUT_GAP} chips after the one before ends, then a whole frame",
+        f"at {carrier_hz / 1e3:+.1f} kHz; the first cut frame has L = {FIRST_CUT_LENGTH}, so its context fails its CRC",
+        "after the eighth has claimed its own, and context 0 is the last free one when the whole frame",
+        "arrives; the seed was chosen for a frame whose tone takes context 0 and that the model receives",
+        "only through the hunt at the alternate bin"]
+    return case
+
+
+# The first cut frame's block ends 58 + 8 (L + 1) chips after its start: 682 chips for L = 77,
+# between the eighth cut frame's claim and the whole frame's start at 688.
+FIRST_CUT_LENGTH = 77
+FULL_TONE_FIRST_SEED = 1
+
+
 def held_context_cases():
-    cases = [full_tone("full_tone_13", 13, 8_000.0), full_tone("full_tone_12", 24, 4_000.0)]
+    cases = [full_tone("full_tone_13", 13, 8_000.0), full_tone("full_tone_12", 24, 4_000.0),
+             full_tone_first("full_tone_0", FULL_TONE_FIRST_SEED, 8_000.0)]
 
     # A frame that starts 4 chips after a cut frame ends, while the cut frame's context decodes
     cut_end = 308.0 + chips_to_samples(CUT_CHIPS + CUT_GAP)

@@ -975,6 +975,7 @@ task automatic run_claims();
   offset_tolerance_hz = 2000.0;
   receive_cut("full_tone_13", 7);
   receive_cut("full_tone_12", 0);
+  receive_cut("full_tone_0", 8);
   receive_cut("after_cut", 1);
   receive_cut("after_cut_13", 0);
   receive_paused("pause_sync", 0, 906);
