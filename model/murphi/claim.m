@@ -16,6 +16,7 @@ const
   STEP_IN_S2: 1;                    -- 0 keeps ticks out of the cycles with a detection in S2
   WRITER_GAP: 3;                    -- cycles between writer accesses at least, 572 in the chip
   FILL_TICKS: 1;                    -- 64 in the chip
+  LEVELS: 2;                        -- detection levels, 255 in the chip
   FAULT: 0;                         -- planted faults, see run.sh
 
   AGE_TOP: WINDOW + 2;              -- ages saturate here, outside every window test
@@ -36,8 +37,8 @@ type
   input_t: 0 .. 2;                  -- source of this cycle's detection, 2 for none
   age_t: 0 .. AGE_TOP;
   hunt_t: 0 .. HUNT_TOP;
-  level_t: 1 .. 2;
-  score_t: 0 .. 2;
+  level_t: 1 .. LEVELS;
+  score_t: 0 .. LEVELS;
   gap_t: 0 .. WRITER_GAP - 1;
   fill_t: 0 .. FILL_TICKS;
   settle_t: 0 .. 2;
@@ -362,9 +363,15 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; pause:
 
     -- S2 compare against every tag and against the detection one stage ahead
     -- The score is taken as it will stand in S3, less the fall of a tick
-    -- that ends in this cycle.
+    -- that ends in this cycle. A retry in this cycle writes the alternate's
+    -- bin and level, so those are compared instead.
+    if s1.full & retry != NO_CONTEXT then
+      cover "detection compared in the cycle of a retry" true;
+    end;
     for k: context_t do
-      if s1.full & tags[k].valid then
+      if s1.full & tags[k].valid & retry = k & FAULT != 20 then
+        compare(next_tag[k], tags[k].alternate_bin, tags[k].last, tags[k].alternate_level);
+      elsif s1.full & tags[k].valid then
         compare(next_tag[k], tags[k].bin, tags[k].last,
                 (FAULT != 11 & write & (FAULT = 18 | !pause) & !tags[k].synced & tags[k].score > 0)
                   ? tags[k].score - 1 : tags[k].score);
@@ -379,6 +386,8 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; pause:
     end;
 
     -- S3 decision, releases of this cycle first
+    -- A context retried in this cycle takes no detection, since its tag
+    -- changes at the end of it.
     near_hit := NO_CONTEXT;
     any_hit := NO_CONTEXT;
     first_free := NO_CONTEXT;
@@ -389,7 +398,8 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; pause:
     lost := false;
     kept := NO_CONTEXT;
     for k: context_t do
-      live[k] := tags[k].valid & (FAULT = 2 | release != k) & (FAULT = 13 | !tags[k].ended);
+      live[k] := tags[k].valid & (FAULT = 2 | release != k) & (FAULT = 13 | !tags[k].ended)
+                 & (FAULT = 21 | retry != k);
       free[k] := !tags[k].valid | (FAULT != 3 & release = k);
       in_span[k] := FAULT = 14 | (tags[k].valid & tags[k].hunt <= HUNT_SPAN);
       if FAULT = 1 then
@@ -442,6 +452,7 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; pause:
     end;
 
     -- REFERENCE, every detection taken whole in its S3 cycle
+    -- A context retried in this cycle is skipped, as one released is.
     whole_near_hit := NO_CONTEXT;
     whole_any_hit := NO_CONTEXT;
     whole_spare := NO_CONTEXT;
@@ -458,7 +469,7 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; pause:
     end;
     if s2.full then
       for k: context_t do
-        if whole[k].valid & !whole[k].ended then
+        if whole[k].valid & !whole[k].ended & retry != k then
           apart := distance(s2.bin, whole[k].bin);
           if in_window(whole[k].last, s2.lag) then
             if apart <= NEAR_SPAN & (whole[k].synced | whole[k].hunt <= HUNT_SPAN) then
@@ -479,8 +490,12 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; pause:
              & in_window(whole[k].last, s2.lag) & whole[k].owner = s2.frame then
             cover "own frame's detection past the hunt span finds no match" true;
           end;
-        elsif whole[k].valid & in_window(whole[k].last, s2.lag) & distance(s2.bin, whole[k].bin) <= NEAR_SPAN then
+        elsif whole[k].valid & whole[k].ended
+              & in_window(whole[k].last, s2.lag) & distance(s2.bin, whole[k].bin) <= NEAR_SPAN then
           cover "ended context passes over a detection in its near span" true;
+        elsif whole[k].valid & retry = k
+              & in_window(whole[k].last, s2.lag) & distance(s2.bin, whole[k].bin) <= NEAR_SPAN then
+          cover "retried context passes over a detection in its near span" true;
         end;
       end;
       if whole_near_hit != NO_CONTEXT then
@@ -689,9 +704,13 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; pause:
     end;
 
     -- ctx_synced and ctx_ended rise after this cycle's fall
+    -- A synced context has no hunt span, so its count is parked at the top
+    -- to keep the states down.
     if sync != NO_CONTEXT then
       tags[sync].synced := true;
+      tags[sync].hunt := HUNT_TOP;
       whole[sync].synced := true;
+      whole[sync].hunt := HUNT_TOP;
     end;
     if ending != NO_CONTEXT then
       tags[ending].ended := true;
@@ -700,8 +719,8 @@ ruleset input: input_t; offset: offset_t; level: level_t; write: boolean; pause:
     end;
 
     -- A retry takes bin, level and score from the alternate held at the start
-    -- of this cycle, over any write, fall or new alternate of the cycle, and
-    -- leaves the window and the hunt span as they are.
+    -- of this cycle, over the fall of a tick, and leaves the window and the
+    -- hunt span as they are.
     if retry != NO_CONTEXT then
       alias tag: tags[retry] do
         tag.bin := retried.alternate_bin;
