@@ -85,8 +85,10 @@ Claim model
 
 One rule fires per clock cycle. In each cycle the inputs are an optional
 detection from one of two sources, an optional writer access, which ends the
-tick, and a ``ctx_release``, a ``ctx_init`` or a sync of a ready context
-(which sets its ``ctx_synced``) from the demodulator.
+tick, PAUSE with that access, and one event from the demodulator: a
+``ctx_release``, a ``ctx_init``, a sync of a ready context (which sets its
+``ctx_synced``), a ``ctx_ended`` of a synced one or a ``ctx_retry`` of a
+hunting one that holds an alternate bin.
 
 =====  ==========================================================================
 Stage  Work in the model
@@ -170,7 +172,7 @@ Ticks may end in any cycle in every run, a detection's S2 cycle included.
 Rules the models decided
 ------------------------
 
-The models decided the rules below, and the RTL holds all six.
+The models decided the rules below, and the RTL holds all seven.
 
 #. **Overrun during a pause.** The read pointer is kept modulo 1024, and
    overrun is tested only when a slot starts. A context that falls more than
@@ -219,6 +221,20 @@ The models decided the rules below, and the RTL holds all six.
    on the RTL as it stood). S2 compares against the score that the cycle
    leaves, score - 1 when ``tick_step`` is high, ``ctx_synced`` is low and
    the score is not 0, else the score.
+#. **Retry in the pipeline.** A retry writes the alternate's bin, level and
+   score at the end of its cycle. A detection in S2 in that cycle that is
+   compared with the old bin is decided one cycle later against a tag that
+   no longer holds it. In the counterexample a detection at the tone's bin
+   joins the retried context, where taking it whole after the retry would
+   claim the other context (claim fault 20, found first on the RTL as it
+   stood). The retry is ``ctx_retry & ctx_valid & ~ctx_release``, and two
+   rules follow:
+
+   - S2 compares a context retried in that cycle with the alternate's bin
+     and level.
+   - A context retried in a cycle is not live in that cycle's S3, so it
+     takes no detection and keeps no alternate (claim fault 21). The
+     reference skips it in the same way.
 
 Results
 -------
@@ -267,6 +283,45 @@ million states when it was stopped at 571 s, and ``claim_near`` with
 level is left out, ``claim`` has no sync events and ``claim_near`` no
 ``ctx_init``. Two contexts were kept from the earlier merge rule, under which
 three contexts ran past the limit.
+
+Release 3.0 runs
+~~~~~~~~~~~~~~~~
+
+The claim model now follows the release 3.0 rule (hunt span, ``ctx_ended``,
+alternate bins with ``ctx_retry``, scores held under PAUSE) and the retry
+rule above. The table above is from the model before release 3.0 and was not
+run again. We ran the following on the shared build machine, one thread each
+unless stated:
+
+=======================  ===============================  =======  ==========================
+Run                      Change from ``run.sh``           Time     Result
+=======================  ===============================  =======  ==========================
+claim_retry              none                             300 s    stopped, no error
+claim_retry              two threads                      300 s    stopped after 3,220,000
+                                                                   states, 856,292 queued,
+                                                                   no error
+claim_retry              HUNT_SPAN 2                      400 s    stopped, no error
+claim                    none                             400 s    stopped, no error
+claim                    WRITER_GAP 2                     150 s    stopped, no error
+claim_step               HUNT_SPAN 2, WRITER_GAP 2        46 s     invariant fails
+=======================  ===============================  =======  ==========================
+
+A run that stopped was ended by its time limit. No run of the release 3.0
+model without a fault finished within the limit, so ``run.sh``
+does not pass and no state count is given. Faults 20 and 21 are caught in
+``claim_retry`` (209,948 and 97,575 states on one thread). Faults 1 to 19
+were not run again on this model.
+
+The run of ``claim_step`` with a hunt span of 2 ticks fails the property
+that one frame holds two contexts only once one has lapsed, after 203,292
+states and 14 steps. Frame A claims context 0, which hunts past its span,
+so A claims context 1. Context 0 then finds its sync word and, as the
+lower-numbered near match, takes every later detection of A, so the window
+of context 1 closes while its hunt span still runs. Context 0 is released,
+and the next detection of A claims it again. The RTL and the reference agree
+on every step, so the merge rule itself allows the two contexts, which the
+demodulator's duplicate rule must settle. The property is kept and this
+failure stands open.
 
 Counterexamples and bench tests
 -------------------------------
@@ -406,6 +461,22 @@ cover the same case in the RTL.
      - None. The top-level bench cannot place a detection in the cycle of
        ``tick_step``, and the project has no scheduler unit bench (test
        plan, Not covered).
+   * - claim_retry 20
+     - S2 compares the old bin and score in the cycle of a retry
+     - Frame A is detected in bins 0 and 1. Context 0 hunts at bin 0,
+       context 1 at bin 1, and context 0 holds bin 1 as its alternate. A
+       detection at bin 0 is in S2 when context 0 is retried to bin 1. In
+       the next cycle context 1 is released and S3 joins the detection to
+       context 0, where the reference claims context 1 (12 steps, the trace
+       of rule 7).
+     - None yet. It needs ``ctx_retry`` in the cycle after a detection at
+       the tag's old bin.
+   * - claim_retry 21
+     - A context retried in a cycle stays live in that cycle's S3
+     - A detection at bin 1 reaches S3 in the cycle in which context 0 is
+       retried and joins it, where the reference skips context 0 (11
+       steps).
+     - As claim_retry 20, with the detection one cycle later.
 
 What the models leave out
 -------------------------

@@ -15,12 +15,15 @@ mkdir -p "$work"
 
 # VARIANTS: name, model, constants it sets. claim leaves out the sync events
 # and claim_near ctx_init, to stay within the limit; claim_step has one
-# source in one bin and every event.
+# source in one bin and every event. claim_retry has one source in two bins
+# and only releases and retries from the demodulator, with no tick in a
+# detection's S2 cycle.
 variants=$(cat <<'EOF'
 replay replay
 claim claim SYNCS=0
 claim_near claim SENDERS=1 BIN_SPREAD=2 INITS=0
 claim_step claim SENDERS=1
+claim_retry claim SENDERS=1 BIN_SPREAD=2 INITS=0 SYNCS=0 ENDS=0 PAUSES=0 STEP_IN_S2=0
 EOF
 )
 
@@ -59,6 +62,8 @@ claim_near 8 S3 decides otherwise than the whole detection would
 claim 9 S3 decides otherwise than the whole detection would
 claim_near 10 tags differ from taking every detection whole
 claim_step 11 S3 decides otherwise than the whole detection would
+claim_retry 20 S3 decides otherwise than the whole detection would
+claim_retry 21 S3 decides otherwise than the whole detection would
 EOF
 )
 
