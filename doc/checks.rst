@@ -5,8 +5,11 @@ makalu-wmrx is signed off by the sign-off command together with a few
 scripts of our own, which judge the specification's targets that the command
 does not measure: the march BIST read through the TAP, known controls after
 rst_n, supply current density, the area of hold buffers, and the floorplan
-and scan targets. The first four run from make (flow/checks.mk) and write
-their logs to build/makalu/checks/. A
+and scan targets, and one property of the scheduler that stands in for the
+sign-off mutant check where its prover stops (test plan, Mutant survivors).
+The first four run from make (flow/checks.mk) and write their logs to
+build/makalu/checks/, and check-alternate runs in ``make test`` and writes
+to build/formal/. A
 check fails when its input is missing, when a tool crashes or times out, or
 when a line it needs cannot be read. None of them builds its own input.
 
@@ -26,6 +29,10 @@ current-density  SIGNOFF_IR (the ir folder of a      every supply segment and vi
                                                      current
 hold-buffers     CHECK_ODB (build/makalu/            hold buffers take less than 8% of the
                  8_final.odb)                        standard-cell area
+check-alternate  rtl/scheduler.sv with               Yosys proves by induction that a context holds
+                 tests/formal/alternate_invariant.sv an alternate bin only while it is valid, and
+                                                     that a claim never meets a held alternate
+                                                     without a release in the same cycle
 ===============  ==================================  =================================================
 
 ``make checks`` runs all four and ``make checks-bad`` runs each on the bad
@@ -153,6 +160,25 @@ of 0 would prove nothing.
 Bad inputs: the routed database with ``--limit 0.5``, which fails on its
 measured share, and the stitched database from before clock tree synthesis,
 which fails as having no clock tree.
+
+Alternate bins
+--------------
+
+``make check-alternate`` writes a Yosys script into build/formal/ that reads
+the scheduler under tests/formal/alternate_invariant.sv, which leaves every
+input free and asserts two properties in every cycle out of reset: a context
+that holds an alternate bin is valid, and no claim meets a held alternate
+without a release in the same cycle. ``sat -tempinduct -verify`` proves them
+by induction from the reset state, and the target passes only on the log's
+"Induction step proven: SUCCESS" line. The first property is inductive
+alone: an alternate is set only on a live context, and a release clears it.
+The second follows from it, since a claim takes only a free context. It
+shows that the claim's term in the clear of the alternate (mutant 3 of the
+sign-off draw) cannot change any output.
+
+Bad input, in ``make check-alternate-bad``: a copy of rtl/scheduler.sv whose
+release keeps the alternate, on which the proof must fail ("proof did
+fail"). Both targets run in ``make test``.
 
 Floorplan and scan
 ------------------
