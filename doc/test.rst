@@ -136,7 +136,7 @@ pos  pin    pad cell           dir     bond pad (um)  functional         scan sh
 Scan
 ----
 
-Every flop except the TAP's is on one of eight chains, 5,610 flops in all.
+Every flop except the TAP's is on one of eight chains, 5,941 flops in all.
 In test mode the core reset synchronizer is bypassed, so rst_n acts directly
 on every flop, and spi_cs_n resets nothing. The clock gates take scan_en as
 their test enable, so they are open through shift and follow their own
@@ -178,10 +178,10 @@ status         valid from 20 ns after the rising edge to the next rising
 We drive sample_data at 5 ns and strobe status at 35 ns. The sign-off times
 the shift mode with these budgets at every corner.
 
-The longest chain has 702 flops, so a load with its unload takes 702 shift
-cycles (28.1 us at 25 MHz). Status shows the last flop of each chain before
+The longest chain has 743 flops, so a load with its unload takes 743 shift
+cycles (29.7 us at 25 MHz). Status shows the last flop of each chain before
 the first shift edge, so the first unloaded bit is strobed ahead of the
-first rising edge and the last one after edge 701 of a 702-flop chain.
+first rising edge and the last one after edge 742 of a 743-flop chain.
 Shorter chains are padded at the head of the load.
 
 Capture
@@ -217,17 +217,17 @@ Chains
 =====  ==============  ==========  =====  ==============  ========================
 chain  scan in         scan out    flops  clocks          lockup latch
 =====  ==============  ==========  =====  ==============  ========================
-0      sample_data[0]  status[0]   701    clk
-1      sample_data[1]  status[1]   701    clk
-2      sample_data[2]  status[2]   701    clk
-3      sample_data[3]  status[3]   702    clk
-4      sample_data[4]  status[4]   701    clk, spi_sclk   scan_lockup_4, after 667
-5      sample_data[5]  status[5]   701    clk
-6      sample_data[6]  status[6]   701    clk
-7      sample_data[7]  status[7]   702    clk
+0      sample_data[0]  status[0]   742    clk
+1      sample_data[1]  status[1]   743    clk
+2      sample_data[2]  status[2]   742    clk
+3      sample_data[3]  status[3]   743    clk
+4      sample_data[4]  status[4]   743    clk, spi_sclk   scan_lockup_4, after 709
+5      sample_data[5]  status[5]   742    clk
+6      sample_data[6]  status[6]   743    clk
+7      sample_data[7]  status[7]   743    clk
 =====  ==============  ==========  =====  ==============  ========================
 
-The chains are within 0.11% of their mean length of 701.2 flops and are
+The chains are within 0.08% of their mean length of 742.6 flops and are
 ordered by placement. doc/scan_chains.txt gives the order of every flop,
 position 1 being the one next to the scan input, with its clock, its clock
 gate and its instance name. It is written by scripts/chain_order.py from the
