@@ -230,7 +230,7 @@ because contexts that false detections start end in them. In detail:
   bench prints the word of each release. A context that hunted its whole
   96 chips would stay busy until 121 ticks after its claim, which is seen
   near word 131.
-  The last six cases meet a context that another frame holds or that PAUSE
+  The last seven cases meet a context that another frame holds or that PAUSE
   held over a sync word, and their records must give the carrier within
   2 kHz. In full_tone_13 seven cut frames hold seven contexts and a whole
   frame at +8.0 kHz, on the edge of bins 13 and 14, is the eighth frame in
@@ -238,7 +238,11 @@ because contexts that false detections start end in them. In detail:
   first. The run waits until every context is idle, and the whole frame must
   be queued once with FRAMES 1, OVERRUNS 0 and CRC_ERRORS at least 7, one
   for each cut frame's block. full_tone_12 repeats it at +4.0 kHz, with the
-  tone in bin 0, and after_cut and after_cut_13 send a frame 4 chips after a
+  tone in bin 0. full_tone_0 puts an eighth cut frame ahead of the seven,
+  with L = 77, whose context fails its CRC just before the whole frame
+  starts, so that the whole frame's tone takes context 0, the last free one,
+  and the frame is received only through the hunt at the alternate bin. It
+  waits for all eight CRC errors. after_cut and after_cut_13 send a frame 4 chips after a
   cut frame at +38.4 kHz, 9 and 13 bins from it. after_cut waits for the
   cut frame's CRC error as well. The two variants leave the cut frames'
   contexts to the next rst_n and read the counters 1 ms after the whole
@@ -364,9 +368,9 @@ needs beyond them. Both take the bin grid from the model and keep every
 carrier within 48 kHz of nominal.
 `python3 model/run_model.py` must show that the model receives what every
 case file expects, except in the cases that the model is known to miss
-(below). At f207446 it matches 35 of 41 cases and misses full_tone_13,
-full_tone_12, after_cut, after_cut_13, tmode_rate and tmode_deviation. It
-plays no PAUSE, so it receives both PAUSE cases.
+(below). On release 3.0's model it matches 41 of 42 cases and misses
+tmode_deviation, the listed miss of the tolerance run. It plays no PAUSE, so
+it receives both PAUSE cases with or without the rules for them.
 
 A stub is the shortest pattern that the T template matches (11 chip pairs and
 the sync word). It claims a context but carries no frame. At THRESHOLD 0x60 a
@@ -404,6 +408,8 @@ full_tone_13     seven cut frames at +29.7, -41.9, +42.4, -30.4, +34.4,
                  after the one before, then C format B, L = 12, at +8.0 kHz,
                  amplitude 67, from sample 5082
 full_tone_12     as full_tone_13 with the whole frame at +4.0 kHz
+full_tone_0      as full_tone_13, one cut frame later, after a first cut frame
+                 at -10.0 kHz with L = 77
 after_cut        a cut frame at +38.4 kHz, amplitude 73, from sample 308,
                  then C format B, L = 12, at +2.0 kHz, amplitude 64, from
                  sample 996
