@@ -148,3 +148,55 @@ The interface note's Reception limits were measured again with release
 3.0's rules and loops (5,144 records). T-mode frames at 90 to 110% of the
 chip rate went from 95 to 300 of 300 near a centre and from 100 to 299 of
 300 at any offset, at 50 kHz deviation.
+
+Layout
+------
+
+Run clean-c00e037 started `make signoff THREADS=10` from a clean clone of
+commit c00e037 on 2026-12-25 at 07:31, after a first start on 29741ac was
+stopped at its detailed routing for the retry fix. Its stages read:
+
+::
+
+  SYNTH logic_cells 37780 logic_area_um2 587701.5 buffers_and_ties 6118 buffer_area_um2 51418.3
+  PLACE cells 45065 cell_area_um2 730666 wns_ns 0.064 tns_ns 0.000 hold_ns -0.575
+  SCAN wns_ns 0.029 tns_ns 0.000 hold_ns -0.530
+  CTS setup_slow_wns_ns 0.101 setup_slow_tns_ns 0.000 hold_slow_ns 0.159 hold_fast_ns -0.003
+  ROUTE_REPAIRED setup_slow_wns_ns -0.861 setup_slow_tns_ns -126.507 hold_slow_ns 0.171 hold_fast_ns 0.051
+  ROUTE drc_violations 0 antenna_nets 1 diodes 297
+  ECO_BEFORE setup_slow_wns_ns 0.100 setup_slow_tns_ns 0.000 hold_slow_ns 0.018 hold_fast_ns -0.061
+  ECO added 94 (sg13g2_dlygate4sd3_1 70, sg13g2_buf_1 9, sg13g2_antennanp 15)
+  ECO rerouted_nets 534 drc_violations 0 antenna_nets 0
+  ECO2_BEFORE setup_slow_wns_ns -0.720 setup_slow_tns_ns -63.276 hold_slow_ns 0.185 hold_fast_ns 0.047
+  ECO2 resized 1 moved 3 reconnected 9 removed 0 antenna_buffers 0 split_drivers 0
+  ECO3_BEFORE setup_slow_wns_ns -1.120 setup_slow_tns_ns -218.975 hold_slow_ns 0.185 hold_fast_ns 0.050
+  ECO3 resized 4 moved 3 reconnected 0 removed 0 antenna_buffers 0 split_drivers 0
+  FINAL setup_slow_wns_ns 0.160 setup_slow_tns_ns 0.000 hold_slow_ns 0.185 hold_fast_ns 0.050
+  FINAL cell_area_um2 827717 antenna_nets 0 hold_buffers 675 hold_buffer_area_um2 11022 hold_buffer_pct 1.33
+
+The flow ran as committed, with no change between its stages: routing took
+1,423 s and the three post-route rounds 407, 372 and 197 s. As in release
+2.0, the second round's buffers read worse once extracted (-1.120 ns), and
+the third round, which only resizes, closed setup with 4 cells resized and
+10 nets rerouted.
+
+====================  ===========  ===========
+figure                release 2.0  release 3.0
+====================  ===========  ===========
+logic cells, synth    36,099       37,780
+setup, slow           +0.153 ns    +0.160 ns
+hold, fast            +0.051 ns    +0.050 ns
+power, full load      53.628 mW    54.164 mW
+scan flops            5,722        5,941
+stricter antenna run  32 over 200  22 over 200
+                      10 over 220  4 over 220
+====================  ===========  ===========
+
+The flow had reached its final database when the claims run gained
+full_tone_0 and the own proof and pending row came in (d094824), so the
+sign-off step was stopped and run again in the same clone at e23f023, with
+runs/signoff.csv recorded from the build (`signoff run --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record`,
+committed as 0a3a866) and doc/scan_chains.txt written again from the final
+database (`make scan-order-doc`), which the rebuilt check had found stale.
+No flow input changed between c00e037 and e23f023.
