@@ -121,36 +121,33 @@ Every core VDD and VSS pad must be bonded. The grid was judged for drop and
 current density with all six pairs feeding it, and a missing pair moves the
 current to its neighbours.
 
-Power at full load, from the sign-off power and ir checks of the closing
-run (run clean-b4201a8 in runs/runs.csv, which read the same figures as
-clean-4463354):
+Power at full load, from the sign-off power and ir checks of release 3.0's
+run (run clean-c00e037 in runs/runs.csv):
 
 ================================================  ===========  ========================================
 condition                                         figure       source
 ================================================  ===========  ========================================
-workload bench, typical corner, functional mode   51.95 mW     sign-off power check, over the bench's
+workload bench, typical corner, functional mode   54.16 mW     sign-off power check, over the bench's
 at 115 MHz, full-load phase (all eight                         full-load window (5.616 to 6.926 ms of
 contexts busy)                                                 the run)
-of which clock tree and registers                 24.6 mW and  the same check
-                                                  20.0 mW
-1.25 times full load, for the grid                64.9 mW      derived from the first line
-core current, all on VDD at 1.2 V                 43.3 mA      derived, 7.2 mA a VDD pad
-core current at 1.25 times                        54.1 mA      derived, 9.0 mA a VDD pad
-static drop at full load                          VDD 0.62%,   sign-off ir check (limit 1.6%, the
-                                                  VSS 0.73%    specification's 2% at 1.25 times full
+1.25 times full load, for the grid                67.7 mW      derived from the first line
+core current, all on VDD at 1.2 V                 45.1 mA      derived, 7.5 mA a VDD pad
+core current at 1.25 times                        56.4 mA      derived, 9.4 mA a VDD pad
+static drop at full load                          VDD 0.66%,   sign-off ir check (limit 1.6%, the
+                                                  VSS 0.78%    specification's 2% at 1.25 times full
                                                                load)
-static drop at 1.25 times full load               VDD 0.78%,   derived: the static drop scales with
-                                                  VSS 0.92%    the current
-supply current density at 1.25 times              32.4% of     our current-density check (TopVia1 on
-                                                  DC limit     VSS; VDD 20.6% on Metal1; limit 70%)
+static drop at 1.25 times full load               VDD 0.83%,   derived: the static drop scales with
+                                                  VSS 0.98%    the current
+supply current density at 1.25 times              33.5% of     our current-density check (TopVia1 on
+                                                  DC limit     VSS; VDD 28.8% on Metal1; limit 70%)
 ================================================  ===========  ========================================
 
 The power figure is the sign-off total for the final netlist with its
 parasitics, over the part of the workload bench in which all eight
 contexts are busy (the bench prints the fewest busy contexts over that
-window, 8). The run recorded no split between VDD and IOVDD (the pads' own
-power is 0.035 mW), so the currents take the whole figure on VDD and are an
-upper bound for that net at that load. Power at lighter traffic, at the
+window, 8). The check reports no split between VDD and IOVDD or between
+clock tree and registers, so the currents take the whole figure on VDD and
+are an upper bound for that net at that load. Power at lighter traffic, at the
 slow and fast corners, in scan shift and during a march test has not been
 measured.
 
@@ -460,17 +457,21 @@ What is not signed off
 ----------------------
 
 The chip is not signed off: only SIGNOFF PASS from the sign-off command
-counts. The closing run ended SIGNOFF OPEN with one item open, the only
-row of the pending list.
+counts. Release 3.0's run ended SIGNOFF OPEN with two items open, both
+'tool:' rows of the pending list.
 
 - The routing check counts the 32 signal ports, which are bond pads on
   TopMetal2, as nets above Metal5. This is a fault of the check. Our
   floorplan check finds no routed signal wire above Metal5 on the final
   database.
 - The stricter run of the kit's antenna deck (``make antenna-strict``), which
-  sign-off does not judge, reads 32 gates over a ratio of 200 and 10 over
-  220 on release 2.0's GDS (worst 249.3), all at SRAM inputs. Release 2.0's
+  sign-off does not judge, reads 22 gates over a ratio of 200 and 4 over 220
+  on release 3.0's GDS (worst 242.1), all at the queue banks' inputs. The
   flow places no antenna diodes at the SRAM pins.
+- The mutant check's draw over all modules reads 25 of 30 against its 85%
+  bar. Its mutant 3 cannot change any output, which our own proof shows
+  (``make check-alternate``), and a 'tool:' row of the pending list holds it
+  open.
 
 The header's bin and offset of a frame whose context another detection
 claimed (design review, R22) are those of one of the frame's own

@@ -807,6 +807,36 @@ frame_pulse masked by bist_own              "march after the last load: FIFO_WOR
 Mutant survivors
 ----------------
 
+Release 3.0's RTL changed the draw again. On it, before full_tone_0, the
+check read 25 of 30 and 13 of 20 (`signoff run --only design,bench,mutants
+-j 3`, 2,363 s on the RTL of 29741ac; the retry fix of c00e037 left the
+draw's changes and ids as they were). Two survivors lay in the new rules:
+
+- Mutant 98 (rtl/scheduler.sv:275, the condition that keeps or replaces a
+  context's alternate bin inverted) is planted in context 0 alone, so no
+  alternate is ever kept there. full_tone_13 and full_tone_12 leave the
+  tone's context in context 7. full_tone_0 releases context 0 just before
+  the whole frame, so the tone takes it, and the frame is received only
+  through the second hunt. On a copy of the RTL with the condition inverted
+  for context 0 alone, the claims run stopped with "full_tone_0: frame 0 of
+  full_tone_0 (length 11, tick 1526) not received"; on a copy with it
+  inverted in every context, with the same line for full_tone_13 and
+  full_tone_12. The design passes.
+- Mutant 3 (rtl/scheduler.sv:273, the claim's term in the clear of the
+  alternate stuck at 0 for context 2) cannot change any output. A claim
+  takes only a free context, that is one not valid or released in the same
+  cycle, a release clears the alternate, and an alternate is set only on a
+  live context, so a context that is not valid holds none. ``make
+  check-alternate`` proves both properties by induction (own checks note,
+  Alternate bins). The command's prover did not find it, so the draw over
+  all modules reads 25 of 30, 86.2% of the 29 that can differ, and the item
+  is open on a 'tool:' row of the pending list.
+
+Release 3.0's sign-off run read 25 of 30 and 14 of 20 (one proved
+equivalent by the command), with the survivors 0, 3, 5, 21, 29 and 93, 95,
+99, 101, 102, 109. The older survivors are those discussed below and in
+earlier draws.
+
 The sign-off mutant check draws 30 mutants over all modules and 20 in the
 control logic. The scheduler's falling score and fixed bin (commit 66101e5)
 changed the draw and its ids. Before the cases below the check read 25 of

@@ -200,3 +200,73 @@ bench,size,placement,routing,power,slack,constrained,exceptions --record`,
 committed as 0a3a866) and doc/scan_chains.txt written again from the final
 database (`make scan-order-doc`), which the rebuilt check had found stale.
 No flow input changed between c00e037 and e23f023.
+
+Sign-off
+--------
+
+`make signoff THREADS=10` in the same clone at e23f023, every flow stage up to
+date, from 08:55 on 2026-12-25; sign-off command 96.7 minutes (5,800 s):
+
+::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      1 of 1 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 9 s
+  PASS  structure    7 of 7 items passed, 25 s
+  PASS  antenna      1 of 1 items passed, 96 s
+  PASS  placement    3 of 3 items passed, 131 s
+  PASS  crossings    22 of 22 items passed, 140 s
+  PASS  bench        16 of 16 items passed, 161 s
+  PASS  equiv        6 of 6 items passed, 188 s
+  PASS  grid         11 of 11 items passed, 302 s
+  PASS  parasitics   3 of 3 items passed, 361 s
+  PASS  electrical   37 of 37 items passed, 369 s
+  PASS  slack        78 of 78 items passed, 381 s
+  PASS  corners      18 of 18 items passed, 382 s
+  PASS  coverage     3 of 3 items passed, 384 s
+  OPEN  routing      5 of 6 items passed, 598 s
+  PASS  lvs          24 of 24 items passed, 1536 s
+  PASS  constrained  33 of 33 items passed, 1877 s
+  PASS  clocks       35 of 35 items passed, 1877 s
+  PASS  sdc          44 of 44 items passed, 1877 s
+  PASS  exceptions   3 of 3 items passed, 1877 s
+  PASS  power        5 of 5 items passed, 2099 s
+  PASS  macros       15 of 15 items passed, 2231 s
+  PASS  ir           2 of 2 items passed, 2671 s
+  PASS  rtl          7 of 7 items passed, 3290 s
+  PASS  drc          3 of 3 items passed, 3704 s
+  OPEN  mutants      1 of 2 items passed, 4602 s
+  PASS  gatesim      22 of 22 items passed, 5800 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF OPEN makalu (not signed off): 28 passed; open: mutants, routing; not applicable: lock, frozen, levels, faults
+
+Both open items are 'tool:' rows of signoff/pending: routing's top_layer
+(the 32 bond-pad ports) and the all-module mutant draw, 25 of 30 with mutant
+3 equivalent by our induction proof (`make check-alternate`). The control
+draw read 14 of 20 with full_tone_0 catching mutant 98. Coverage read 98.6%
+of lines (1,498 of 1,520) and 97.2% of branches (633 of 651), IR 0.78% (VSS)
+and 0.66% (VDD), and gatesim 22 of 22 (11 runs on both netlists, four
+starts each). record compared 21 of 21 figures with runs/signoff.csv. lock
+read N/A in the clone, which has no locked limits beside it.
+
+`make signoff` exited 0. Our final checks all passed: the floorplan check
+(10 of 10, utilization 53.8%) and its planted keep-out wire failing, scan
+shift through all 8 chains (742 and 743 cycles), the clock report (clk skew
+0.341 ns slow and 0.165 ns fast, lockup latch hold +0.137 ns fast), BIST
+through the TAP with IDCODE 0x45742001 (6 of 6 runs), the four-state reset
+run (0 of 28 unknown on the RTL and the final netlist), current density
+(worst 33.5% of the DC limit, TopVia1) and hold buffers (1.33%).
+
+The stricter antenna run on this GDS (`make antenna-strict`) read 22 gates
+over 200 and 4 over 220 (worst 242.1), all at x 1,891 to 1,944 um at the
+queue banks, against 32 and 10 (worst 249.3) for release 2.0.
+
+CI (`.ci/run` on a clean clone of 0a3a866 with an empty HOME) passed in
+3,189 s with FLOW_THREADS_CI=2 and BENCH_THREADS_CI=3, beside the sign-off
+run at 10 threads; its mutant check read 25 of 30 (open on the tool row)
+and 14 of 20.
