@@ -257,7 +257,7 @@ read N/A in the clone, which has no locked limits beside it.
 `make signoff` exited 0. Our final checks all passed: the floorplan check
 (10 of 10, utilization 53.8%) and its planted keep-out wire failing, scan
 shift through all 8 chains (742 and 743 cycles), the clock report (clk skew
-0.341 ns slow and 0.165 ns fast, lockup latch hold +0.137 ns fast), BIST
+0.341 ns slow and 0.165 ns fast, lockup latch hold +0.137 ns fast, clk and spi_sclk meeting +0.347 ns fast), BIST
 through the TAP with IDCODE 0x45742001 (6 of 6 runs), the four-state reset
 run (0 of 28 unknown on the RTL and the final netlist), current density
 (worst 33.5% of the DC limit, TopVia1) and hold buffers (1.33%).

@@ -5,148 +5,220 @@ whole chip in IHP SG13G2. It takes 8-bit I and Q words from an external
 sub-GHz transceiver, searches 24 frequency-offset bins for the header of
 both modes, demodulates up to eight frames from a 5 ms capture ring, checks
 every block CRC and queues finished frames for a host on SPI. It runs at
-115 MHz with about 36,000 logic cells and six SRAM macros in a 64-pad ring,
+115 MHz with about 38,000 logic cells and six SRAM macros in a 64-pad ring,
 and is tested by full scan and a march BIST behind JTAG.
 
 ![layout of the routed chip](doc/layout.png)
 
-The picture is release 2.0's final database (`make picture`): ring banks on
+The picture is release 3.0's final database (`make picture`): ring banks on
 the west, history south, context north, queue banks east, and the keep-out
 for the process monitor in the northeast corner of the core.
 
 **The chip is not signed off: no run has ended SIGNOFF PASS.** The current
-release is 2.0, a new layout from the RTL with release 1.1's function and
-the claimed-context rules of design review R22 (section Release 2.0). Its
-run is clean-66101e5: `make signoff` from a clean clone of commit 66101e5,
-whose flow was moved to commit 18ffc6b for a third post-route round, and
-whose sign-off step ran there (section Release 2.0, runs/release-2.0.rst,
-runs/runs.csv). Its sign-off command ended
-**SIGNOFF OPEN, 29 checks passed, open only routing** (the 'tool:' row
-below), and `make signoff` exited 0 after our own final checks, which all
-passed. Among the checks passed are slack (setup +0.153 ns at slow, hold
-+0.051 ns at fast, every mode), electrical, drc with seal ring and fill,
-lvs, antenna, ir, power, gatesim (24 of 24), equiv, rtl, crossings, bench,
-coverage, mutants (control 14 of 20), rebuilt and record (21 of 21 figures
-of runs/signoff.csv). The lock check read N/A in the clone, which has no
-copy of the locked limits beside it; signoff/makalu.limits.toml is the
-locked file unchanged.
+release is 3.0, a new layout from the RTL with the scheduler and
+demodulator rules of design review R23 and a second-order timing loop
+(section Release 3.0). Its run is clean-c00e037: `make signoff THREADS=10`
+from a clean clone of commit c00e037, whose sign-off step ran in the same
+clone at e23f023, which adds a bench case, an own proof, a pending row and
+the recorded figures and changes no flow input (section Release 3.0,
+runs/release-3.0.rst, runs/runs.csv). Its sign-off command ended
+**SIGNOFF OPEN, 28 checks passed, open only routing and mutants**, both
+'tool:' rows below, and `make signoff` exited 0 after our own final checks,
+which all passed. Among the checks passed are slack (setup +0.160 ns at
+slow, hold +0.050 ns at fast, every mode), electrical, drc with seal ring
+and fill, lvs, antenna, ir, power, gatesim (22 of 22), equiv, rtl,
+crossings, bench, coverage, rebuilt and record (21 of 21 figures of
+runs/signoff.csv). The lock check read N/A in the clone, which has no copy
+of the locked limits beside it; signoff/makalu.limits.toml is the locked
+file unchanged (`signoff lock` passes).
 
 Open:
 
-- routing, top_layer (the only makalu row of signoff/pending, a 'tool:'
-  row): the check counts the 32 signal ports, bond pads on TopMetal2 by the
-  kit's pad design, as nets above Metal5. Our floorplan check finds every
-  routed signal wire on Metal1 to Metal5. Retried with signoff 1.6d in
-  release 2.0's run, with the same 32 items. This item alone keeps the
-  verdict from SIGNOFF PASS.
+- routing, top_layer (a 'tool:' row of signoff/pending): the check counts
+  the 32 signal ports, bond pads on TopMetal2 by the kit's pad design, as
+  nets above Metal5. Our floorplan check finds every routed signal wire on
+  Metal1 to Metal5. Retried with signoff 1.6d in release 3.0's run, with the
+  same 32 items.
+- mutants, all (a 'tool:' row): 25 of 30 caught, against a bar of 85%. The
+  draw's mutant 3 cannot change any output, since a claim takes only a free
+  context and a context holds an alternate bin only while valid; our
+  induction proof (`make check-alternate`, which fails on a bad copy) shows
+  it, and the command's prover does not. Without it the draw reads 25 of 29
+  (86.2%). The control bar is met (14 of 20).
+- The T-mode deviation tolerance of EN 13757-4 (design review R23): frames
+  at 80 kHz deviation away from a bin centre are not detected in their own
+  bin by the correlator's 50 kHz templates. On the reference model 292 of
+  400 T-mode frames at 80 kHz on bin edges were received, and 513 of 600 at
+  90 to 110% of the chip rate with 40 to 80 kHz deviation at any offset
+  (interface note, Reception limits). The bench's tolerance run holds the
+  case and fails (`make tolerance`, 3 of 6 frames), so it stays out of the
+  sign-off bench. Three attempts are in the run record; a T template for
+  70 kHz raised the edge row to 370 of 400 but lost 33 of 300 frames at
+  50 kHz off the chip rate.
 - The stricter antenna run of the kit's deck (`make antenna-strict`, our
-  own check) lists 32 gates over a ratio of 200 and 10 over 220 (worst
-  249.3) on release 2.0's GDS, all at SRAM inputs. Release 1.1 cleared the
-  same kind of finding of release 1.0 with diodes placed by its ECO; release
-  2.0's flow places none. The kit's deck and the sign-off antenna check pass
-  them.
-- The receiver misses the chip-rate and deviation tolerance that EN 13757-4
-  allows a T-mode meter (interface note, Reception limits).
+  own check) lists 22 gates over a ratio of 200 and 4 over 220 (worst 242.1)
+  on release 3.0's GDS, all at the queue banks' inputs (x 1,891 to 1,944
+  um). The flow places no SRAM-pin diodes. The kit's deck and the sign-off
+  antenna check pass them.
 
 ## Targets and results
 
-Figures come from release 2.0's run clean-66101e5 unless a row names
+Figures come from release 3.0's run clean-c00e037 unless a row names
 another run.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup, slow corner, every mode | 0 ns slack at 8.695 ns | +0.153 ns (tick count to the arrival field of commit_header1) | met |
-| hold, every mode and corner | 0 ns slack | +0.051 ns (fast) | met |
-| clk insertion delay, func | | 1.929 to 2.186 ns slow, 0.815 to 0.950 ns fast | recorded |
-| clk skew among registers and macros | | 0.257 ns slow, 0.136 ns fast | recorded |
-| clk skew at the port registers, shift | | 0.118 ns slow, 0.082 ns fast (23 registers) | recorded |
-| spi_sclk and tck insertion and skew | | spi_sclk 0.774 to 0.781 ns, tck 0.922 to 0.990 ns (slow) | recorded |
-| hold at the lockup latch and where clk and spi_sclk meet, shift, fast | 0 ns | +0.140 ns and +0.336 ns | met |
+| setup, slow corner, every mode | 0 ns slack at 8.695 ns | +0.160 ns | met |
+| hold, every mode and corner | 0 ns slack | +0.050 ns (fast) | met |
+| clk insertion delay, func | | 1.852 to 2.193 ns slow, 0.775 to 0.939 ns fast | recorded |
+| clk skew among registers and macros | | 0.341 ns slow, 0.165 ns fast | recorded |
+| clk skew at the port registers, shift | | 0.187 ns slow, 0.141 ns fast (23 registers) | recorded |
+| spi_sclk and tck insertion and skew | | spi_sclk 0.846 to 0.850 ns, tck 0.935 to 0.997 ns (slow) | recorded |
+| hold at the lockup latch and where clk and spi_sclk meet, shift, fast | 0 ns | +0.137 ns and +0.347 ns | met |
 | longest correlator sweep | 575 cycles | 553 cycles | met |
 | frames lost in the workload | 0 | 0 of 8 | met |
-| frames of the claims cases at their own bin, queued once | all | 9 cases and 2 more, every frame | met |
+| frames of the claims cases at their own bin, queued once | all | every frame of the claims run, 17 cases with frames | met |
+| T-mode chip rate 90 to 110% at 50 kHz deviation (reference model) | every frame | 300 of 300 near a centre, 299 of 300 at any offset | met |
+| T-mode deviation 40 to 80 kHz at any offset (reference model) | every frame | 292 of 400 at 80 kHz on bin edges; tolerance run 3 of 6 | missed |
 | BIST, one March C- pass over six macros | 50,000 cycles | 5,125 cycles | met |
-| logic cells | 62,000 (sign-off ceiling) | 36,003 at synthesis (41,953 with buffers and ties, the sign-off count) | met |
-| utilization, cells and macros over core less keep-out | 52 +- 3% | 52.9% on the final database | met |
+| logic cells | 62,000 (sign-off ceiling) | 37,780 at synthesis (43,866 with buffers and ties, the sign-off count) | met |
+| utilization, cells and macros over core less keep-out | 52 +- 3% | 53.8% on the final database | met |
 | die | at most 6,086,089 um2 | 2,460 um square, 6,051,600 um2; core 1,759.68 x 1,757.70 um | met |
-| scan chains within 5% of the mean | 5% | 8 chains of 715 to 716 flops (5,722) | met |
+| scan chains within 5% of the mean | 5% | 8 chains of 742 to 743 flops (5,941) | met |
 | lockup latch where a chain changes clock tree | every change | 1 latch, 1 change | met |
 | scan shift through every chain, final netlist | all chains | 8 of 8 | met |
-| BIST through the TAP, final netlist | pass, and fail on a planted fault | pass; a planted fault in each macro kind found at its macro and address; IDCODE 0x35742001 | met |
+| BIST through the TAP, final netlist | pass, and fail on a planted fault | pass; a planted fault in each macro kind found at its macro and address; IDCODE 0x45742001 | met |
 | no control output unknown after reset (four-state) | 0 | 0 of 28 on RTL and final netlist | met |
-| hold buffers | under 8% of cell area | 1.25% (610 cells) | met |
-| gate-level runs of the bench, synthesized and final netlists | pass | 24 of 24 items | met |
-| power of the workload, full-load phase, all eight contexts busy (typical) | | 53.63 mW | recorded |
-| static IR drop at full load | 1.6% (the specification's 2% at 1.25 x full load) | VDD 0.65%, VSS 0.76% | met |
+| hold buffers | under 8% of cell area | 1.33% (675 cells) | met |
+| gate-level runs of the bench, synthesized and final netlists | pass | 22 of 22 items | met |
+| power of the workload, full-load phase, all eight contexts busy (typical) | | 54.16 mW | recorded |
+| static IR drop at full load | 1.6% (the specification's 2% at 1.25 x full load) | VDD 0.66%, VSS 0.78% | met |
 | supply current density at 1.25 x full load | under 70% of DC limit | 33.5% worst (TopVia1) | met |
 | slew, load and fanout | every pin | 37 of 37 items | met |
 | antennas | none | 0 nets | met |
 | LVS | clean | 24 of 24 items | met |
 | DRC with seal ring and fill | clean | 3 of 3 items | met |
 | final netlist against the RTL | equal | rtl 7 of 7, equiv 6 of 6 | met |
-| antennas, stricter run of the kit's deck (`make antenna-strict`) | ratio 220 may stand | 249.3 worst, 10 gates over 220 (32 over 200), all at SRAM inputs | missed |
-| mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 14 of 20 (70%) in control | met |
-| coverage | 90% of lines and branches | 98.4% of lines (1,417 of 1,440), 97.0% of branches (577 of 595) | met |
-| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 1,263 s (21.1 minutes, `.ci/run` on a clean clone of 4d9c838 with an empty HOME); 1,168 s on 7882adf, each with a sign-off run beside it | met, 1.1 minutes over the aim |
+| antennas, stricter run of the kit's deck (`make antenna-strict`) | ratio 220 may stand | 242.1 worst, 4 gates over 220 (22 over 200), all at the queue banks | missed |
+| mutants | 85% of all, 70% in control | 25 of 30 (83.3%; 86.2% of the 29 that can differ), 14 of 20 (70%) in control | all: open on a tool row; control: met |
+| coverage | 90% of lines and branches | 98.6% of lines (1,498 of 1,520), 97.2% of branches (633 of 651) | met |
+| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 3,189 s (53 minutes, on a clean clone of 0a3a866, with 2 flow and 3 bench threads beside a sign-off run at 10) | passed, over the aim |
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification: doc/plan.rst with the unit notes, doc/interface.rst
-  (with the reception limits measured on the reference model, the arrival
-  and carrier accuracy of a record, the snapshots and what each port does
-  while the march owns the memories), the review table
-  doc/design_review.rst (R1 to R22, each with the test or run that shows its
-  fix), the overlap note doc/overlap.rst and the constraints note
-  doc/constraints.rst.
+  (with the reception limits measured again on the reference model for
+  release 3.0, the arrival and carrier accuracy of a record, the snapshots
+  and what each port does while the march owns the memories), the review
+  table doc/design_review.rst (R1 to R23, each with the test or run that
+  shows its fix, R23 open for the deviation tolerance), the overlap note
+  doc/overlap.rst and the constraints note doc/constraints.rst.
 - The reference model (model/receiver.py, `make check-model`, which checks
-  every record of the workload and the claims cases at its own carrier) and
-  the Murphi models of the replay and the claim pipeline (`make model`: four
-  runs pass, 16 of 16 planted faults caught).
+  every record of the workload and the claims cases at its own carrier).
 - The whole RTL at full size, LANES = 6 (runs/lanes.rst), with the changes
-  listed in doc/plan.rst, RTL freeze, the last of them R22.
-- The testbench: every run passing on the RTL and on the synthesized and
-  final netlists (`make bench`, sign-off bench and gatesim), with the
-  claims run for R22, the frame-queue unit bench, and the interrupted run.
-  The control mutants reach 14 of 20; the six survivors are argued
-  equivalent in doc/testplan.rst, Mutant survivors.
+  listed in doc/plan.rst, RTL freeze, the last of them R23.
+- The testbench: every run of the sign-off bench passing on the RTL and on
+  the synthesized and final netlists (`make bench`, sign-off bench and
+  gatesim), with the claims run for R22 and R23, the frame-queue unit bench,
+  and the interrupted run.
 - The flow from synthesis to a GDS with seal ring and fill: scan stitching
   with one lockup latch, clock trees with the gated branches balanced
   (runs/cts-skew.rst), routing, three rounds of post-route repair on
   extracted wires, the last one resizing only (flow/makalu/eco.tcl,
-  runs/eco-rounds.rst, runs/release-2.0.rst), and our own checks
-  (doc/checks.rst), whose floorplan check holds the requirements' own
-  utilization and keep-out targets.
+  runs/eco-rounds.rst), and our own checks (doc/checks.rst), whose floorplan
+  check holds the requirements' own utilization and keep-out targets.
 - Test hand-off: doc/test.rst (pin map of the 64 pads in every mode, scan
   protocol, chain table, BIST procedure with its codes, counts and good-die
-  values, IDCODE 0x35742001) and doc/scan_chains.txt, the order of every
+  values, IDCODE 0x45742001) and doc/scan_chains.txt, the order of every
   flop, which sign-off compares with the one rebuilt from the final database.
 - Integration: doc/integration.rst and `make views`.
 
-Open: the routing tool row, the stricter antenna run and the T-mode
-tolerance (above).
+Open: the two tool rows, the T-mode deviation tolerance and the stricter
+antenna run (above), and the Murphi claim model (below).
 
 Weaknesses found and not fixed, outside the pending list:
 
-- A hunting frame's tones now claim contexts of their own, so NO_SYNC
-  counts more (interface note, Registers), and eight frames in their
-  preambles at once need more than eight contexts. The bench's full-load
-  case, eight frames past their sync words, keeps every context busy with
-  none lost.
-- The claims run is 102 ms of simulation, and the bench's runs take some
-  90 s together against the 40 s that sign-off asks for to keep gatesim and
-  mutants short.
-- Control mutants are exactly at their bar (14 of 20). A merge window of 34
-  ticks in place of 40 passes every run, and a detection in the cycle in
-  which a tick ends is checked only by the claim model (doc/testplan.rst,
-  Not covered).
-- The interrupted run checks the march rows of the interface for one frame
-  and two march positions (doc/testplan.rst).
+- The Murphi claim model follows release 3.0's rules and found the retry
+  hazard that commit c00e037 fixed, but no run of it without a planted fault
+  finishes within its 300 s limit, so `make model` does not pass. Its
+  property that one frame holds two contexts only once one has lapsed fails
+  on a sequence that the merge rule allows (a context that hunted past its
+  span syncs and takes the frame's later detections, and the frame claims
+  again), which the demodulator's duplicate rule settles (doc/models.rst).
+- On the reference model, a whole frame that starts 4 chips after a cut
+  frame and within 2 bins of it, with every other context busy, was lost in
+  2 of 40 random runs: the cut frame's context ends only at the new frame's
+  sync word, after its own detections have stopped (runs/release-3.0.rst).
+- The sync word in a frame's data (about 1 in 4,096 chip positions) ends
+  that frame's absorption early, so its later detections claim contexts
+  that end in NO_SYNC.
+- Off the nominal deviation the carrier is reported up to 3.4 kHz off at any
+  offset (5.8 kHz with the chip rate off as well), against 2 kHz at the
+  nominal rate and deviation (interface note, Frame queue).
+- The capture margins of the overlap note were measured on a grid of 32
+  bins, some outside the band; the model's capture runs now draw from the 24
+  bins, and the note's tables were not measured again.
+- The bench's runs take some 150 s together against the 40 s that sign-off
+  asks for to keep gatesim and mutants short, and CI (`.ci/run`) took 53
+  minutes, over its 20-minute aim.
+- A merge window of 34 ticks in place of 40 passes every run, and a
+  detection in the cycle in which a tick ends is checked only by the claim
+  model (doc/testplan.rst, Not covered).
+
+## Release 3.0
+
+Release 3.0 is a new layout of the RTL. It fixes design review R23: frames
+were lost or queued with a wrong bin where no context was free, where a
+synced context outlived a frame cut short, and after PAUSE, and T-mode
+meters off the nominal chip rate were not heard. A lost detection is kept as
+a hunting tag's alternate bin for a second hunt, a hunting context takes
+detections only up to the last word of its hunt, only a match within 2 bins
+moves a window, a synced context whose signal has faded or that sees the
+sync word again in its data absorbs nothing, scores stay under PAUSE, and
+the stronger tag takes a frame where neither context is live (scheduler
+note, Merge rule; demodulator note, Stale contexts and Ended frames). The
+timing loop is second order and the fine offset steps by 4 (demodulator
+note, Arithmetic). It reads VERSION 0x04 and IDCODE 0x45742001. Pins, pads,
+die and BIST procedure are release 1.0's.
+
+- Release commit: e23f023 (later commits change only the notes, the run
+  records and this file). Run: clean-c00e037 (runs/release-3.0.rst,
+  runs/runs.csv). `make signoff THREADS=10` started from a clean clone of
+  c00e037 on 2026-12-25 at 07:31; a first start on 29741ac was stopped at
+  its detailed routing when the claim model found the retry hazard that
+  c00e037 fixes. The flow reached its final database unchanged. The claims
+  run then gained full_tone_0, and the own proof and the mutant row came in,
+  so the sign-off step was stopped and run again in the same clone at
+  e23f023 with every flow stage up to date, from 08:55, after
+  runs/signoff.csv had been recorded from the build (`signoff run
+  --only bench,size,placement,routing,power,slack,constrained,exceptions
+  --record`, commit 0a3a866) and doc/scan_chains.txt written again from the
+  final database. No flow input changed between c00e037 and e23f023.
+  **SIGNOFF OPEN, 28 checks passed, open only routing and mutants**, sign-off
+  step 96.7 minutes, `make signoff` exit 0, and every final check passed:
+  the floorplan check (10 of 10) and its planted keep-out wire failing, scan
+  shift through all 8 chains, the clock report, BIST through the TAP (6 of
+  6 runs), the four-state reset run, current density and hold buffers.
+- Stage figures: placement WNS +0.064 ns, clock trees +0.101 ns, global
+  route -0.861 ns after repair, extracted routing +0.100 ns, first round
+  hold fixed and 534 nets rerouted, second round -1.120 ns after
+  extraction, third round +0.160 ns (setup, slow corner) and +0.050 ns
+  (hold, fast), four cells resized and 10 nets rerouted. Synthesis: 37,780
+  logic cells against 36,099 for release 2.0.
+- The eight cases of R23 fail on release 2.0's RTL and all but
+  tmode_deviation pass on release 3.0's (test plan, Runs). On the reference
+  model the defect's cases at random offsets went from 13, 10 and 34 of 40
+  to 38, 40 and 40 of 40 (runs/release-3.0.rst).
+- Release bars (`signoff run --release`) were not run on release 3.0; with
+  two rows open they would fail on it.
+- The ECO, base and 1.2 flows stay in the tree outside the build and CI,
+  and run at commit d7bffe1 (section Earlier releases).
 
 ## Release 2.0
 
-Release 2.0 is a new layout of the RTL. It carries release 1.1's change
+Release 2.0 was a new layout of the RTL. It carries release 1.1's change
 (LOSS without CRC_ERRORS), reads VERSION 0x03 and IDCODE 0x35742001, and
 fixes design review R22: a frame reached a context that another detection
 had claimed (a committed frame's last detections, a tone, a side bin or
@@ -329,10 +401,12 @@ Murphi models outside CI.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: model self tests, the frame-queue unit bench and its run on a bad copy, the sign-off bench with coverage and mutants, the flow through placement and scan, our floorplan and scan check and its runs on bad input, and `signoff run --early` on the stitched database |
+| `make test` | the CI test: model self tests, the alternate-bin proof and its bad copy, the frame-queue unit bench and its run on a bad copy, the sign-off bench with coverage and mutants, the flow through placement and scan, our floorplan and scan check and its runs on bad input, and `signoff run --early` on the stitched database |
 | `make synth floorplan pdn place scan` | the flow stage by stage into build/makalu/ |
 | `make cts route eco finish` | clock trees, routing, three rounds of post-route repair on extracted wires, GDS with seal ring and fill |
-| `make finish views` | release 2.0: final database, GDS and views in build/makalu/ |
+| `make finish views` | release 3.0: final database, GDS and views in build/makalu/ |
+| `make tolerance` | the bench's tolerance run alone (T-mode frames at 80 and 40 kHz deviation), a listed miss that fails |
+| `make check-alternate` | the induction proof that a context holds an alternate bin only while valid |
 | `make signoff` | every stage from a clean checkout, the views and the picture, then the sign-off command and our own final checks |
 | `make views` | hand-off views into build/makalu/views/: GDS, LEF, Liberty at slow, typical and fast, netlist with and without supply pins, SPEF a corner, SDC a mode, pad list (doc/integration.rst) |
 | `make final-checks` | our own checks on the final netlist and database: floorplan, scan shift, clock report, BIST through the TAP, four-state reset, current density, hold buffers and the planted keep-out wire |
@@ -340,7 +414,7 @@ Murphi models outside CI.
 | `make clock-report` | clock insertion, skew, lockup-latch and clock-meeting hold, and the worst paths, one session a mode and corner |
 | `make test-pins` | the pad tables of doc/test.rst from the final database |
 | `make scan-order-doc` | doc/scan_chains.txt from the final database |
-| `make model` | the Murphi models |
+| `make model` | the Murphi models (the claim model does not finish within its limit on release 3.0's rules) |
 | `make cases` | regenerate the test inputs in tests/cases/ |
 
 runs/ has the table of runs (runs/runs.csv) and a short record of each run
