@@ -74,8 +74,8 @@ Synthesis gives 37,780 logic cells against 36,099 in release 2.0's build
 Bench
 -----
 
-Eight cases, written to the defect's descriptions by someone other than the
-RTL's author, each fail on release 2.0's RTL (the test plan lists each
+Eight cases, written from the defect's descriptions and not from the RTL,
+each fail on release 2.0's RTL (the test plan lists each
 failure). On release 3.0's RTL, run by `signoff run signoff/makalu.toml
 --only design,bench` on the release's commit:
 
@@ -92,6 +92,9 @@ pause_preamble   -32.0 kHz for a carrier at          within 2 kHz
 tmode_rate       none of six received                six of six, within 2.6 kHz
 tmode_deviation  three of six received               three of six received (miss)
 ===============  =================================  ==============================
+
+full_tone_0 came later, for the sign-off draw's mutant 98 (test plan,
+Mutant survivors); it passes on release 3.0's RTL.
 
 tmode_deviation is the open part of R23. Its frames at 80 kHz deviation on
 bin edges are never detected within 2 bins of their carrier, because the
