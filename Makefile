@@ -58,7 +58,8 @@ check-alternate-bad: check-alternate
 # T-MODE TOLERANCE, A LISTED MISS
 # The bench's tolerance run plays T-mode frames at 80 kHz deviation on bin
 # edges, which the correlator's 50 kHz templates do not detect in their own
-# bin, so the run fails. It stays out of design.json's runs, where it would
+# bin, so the run fails. Its frames at 40 kHz deviation may also be queued more
+# than 2.6 kHz from their carrier. It stays out of design.json's runs, where it would
 # fail the bench and gatesim checks and kill every mutant, and runs alone
 # here on a copy of the configuration. The target fails while the miss lasts.
 TOLERANCE_DIR = build/signoff/tolerance-config

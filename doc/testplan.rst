@@ -75,10 +75,12 @@ claims       bin, carrier and level of frames in claimed     follow_*, chain_*,
              contexts, release of a stale context, frames    false_claim, side_preamble,
              after cut frames and under PAUSE                stale_preamble, full_tone_*,
                                                              after_cut*, pause_sync,
-                                                             pause_preamble
+                                                             pause_preamble, full_tmode_13,
+                                                             pause_side, pause_retry,
+                                                             pause_stale
 interrupted  rst_n alone, three marches, random start        short_c
-tolerance    80 and 40 kHz deviation (listed miss, outside   tmode_deviation                 R23
-             the sign-off bench)
+tolerance    80 and 40 kHz deviation (listed miss, outside   tmode_deviation, tmode_edge,    R23
+             the sign-off bench)                             tmode_carrier
 ===========  ==============================================  ==============================  ==========
 
 Every run checks the records it receives, FRAMES, and LOST and OVERRUNS
@@ -152,6 +154,14 @@ because contexts that false detections start end in them. In detail:
   (interface note, Reception limits). It is kept out of design.json's runs,
   where its failure would fail the bench and gatesim checks and kill every
   mutant, and ``make tolerance`` fails while the miss lasts.
+  After rst_n each, the run then plays tmode_edge and tmode_carrier under the
+  same checks. tmode_edge is tmode_deviation's frame at -32.0 kHz again, at
+  amplitude 99. tmode_carrier holds eight T-mode frames of L = 20, five at
+  40 kHz deviation (on the bin edges at -8.0, +12.0 and -28.0 kHz, and at
+  +19.22 and -23.42 kHz) and three within 0.1 bin of a bin centre at 25, 60
+  and 80 kHz. Both are listed misses on the RTL of cc896c0, which loses
+  tmode_edge's frame and queues one frame of tmode_carrier 2.9 kHz from its
+  carrier.
 - tmode receives the T-mode frame of two blocks, and after rst_n runs the
   word rate 100 ppm fast and 100 ppm slow with 10 ns of strobe jitter, and
   checks reception, the sweep and the tick count. After rst_n, at the
@@ -230,7 +240,7 @@ because contexts that false detections start end in them. In detail:
   bench prints the word of each release. A context that hunted its whole
   96 chips would stay busy until 121 ticks after its claim, which is seen
   near word 131.
-  The last seven cases meet a context that another frame holds or that PAUSE
+  The last thirteen cases meet a context that another frame holds or that PAUSE
   held over a sync word, and their records must give the carrier within
   2 kHz. In full_tone_13 seven cut frames hold seven contexts and a whole
   frame at +8.0 kHz, on the edge of bins 13 and 14, is the eighth frame in
@@ -252,6 +262,23 @@ because contexts that false detections start end in them. In detail:
   C format A frame at -36.0 kHz, and clears it at tick 300. FRAMES,
   CRC_ERRORS and NO_SYNC must not move while PAUSE is set, and each frame
   must then be queued once.
+  full_tmode_13 is full_tone_13 with other cut frames and a T-mode frame
+  (L = 11) at +8.0 kHz as the eighth frame in progress. The T template
+  fires near the sync word, so the frame's first context waits through most
+  of the long preamble. It waits for the seven CRC errors. after_cut_tone
+  sends a C format B frame (L = 19) at -19.8 kHz, between bins 6 and 7,
+  4 chips after a cut frame at +29.9 kHz (bin 19), so that the frame's upper
+  tone lies on the cut frame's bin. after_cut_pair does the same with the cut
+  frame near the centre of bin 4 and the frame exactly 50 kHz above it. Both
+  wait for the cut frame's CRC error. pause_side, pause_retry and
+  pause_stale hold PAUSE from before the case over two frames, to ticks 878,
+  890 and 891, and are checked as pause_sync. In pause_side the second frame
+  lies on the edge of bins 21 and 22, where a side detection 3 bins off can
+  be stronger than its own. In pause_retry the frames, their tones and side
+  detections fill every context, and a side detection of the second frame
+  becomes the alternate of its tone's context. In pause_stale a late
+  detection of the first frame claims a context whose hunt spans the second
+  frame's sync word, and PAUSE keeps that context from the stale release.
 
 - interrupted (run as +test=interrupted +verilator+seed+7
   +verilator+rand+reset+2, so every flop and memory starts from a fixed random
@@ -371,6 +398,10 @@ case file expects, except in the cases that the model is known to miss
 (below). On release 3.0's model it matches 41 of 42 cases and misses
 tmode_deviation, the listed miss of the tolerance run. It plays no PAUSE, so
 it receives both PAUSE cases with or without the rules for them.
+On the model of cc896c0 the eight cases from full_tmode_13 on give 4 of 8.
+It misses full_tmode_13, after_cut_tone, after_cut_pair and tmode_edge, and
+matches pause_side, pause_retry and pause_stale, whose PAUSE it does not
+play, and tmode_carrier, since it checks the bin and not the offset.
 
 A stub is the shortest pattern that the T template matches (11 chip pairs and
 the sync word). It claims a context but carries no frame. At THRESHOLD 0x60 a
@@ -420,6 +451,25 @@ pause_sync       C format B, L = 12, at -34.2 kHz, amplitude 59, from sample
                  +27.6 kHz, amplitude 75, from sample 1801
 pause_preamble   C format A, L = 12, at -36.0 kHz (the edge of bins 2 and 3),
                  amplitude 59, from sample 265
+full_tmode_13    seven cut frames at -33.7, +42.2, -29.7, +41.9, -38.2,
+                 +34.1 and -34.4 kHz, amplitudes 68, 58, 72, 68, 60, 63 and
+                 78, each from 4 chips after the one before, then T mode,
+                 L = 11, at +8.0 kHz, amplitude 72, from sample 5082
+after_cut_tone   a cut frame at +29.9 kHz, amplitude 76, from sample 264,
+                 then C format B, L = 19, at -19.8 kHz, amplitude 66, from
+                 sample 952
+after_cut_pair   a cut frame at -29.83 kHz (bin 4), amplitude 75, from sample
+                 264, then C format B, L = 19, at +20.17 kHz, amplitude 95,
+                 from sample 952
+pause_side       C format A, L = 9, at +32.0 kHz, amplitude 98, from sample
+                 265, then C format A, L = 9, at +40.04 kHz (the edge of bins
+                 21 and 22), amplitude 52, from sample 1737
+pause_retry      C format B, L = 12, at +41.7 kHz, amplitude 59, from sample
+                 265, then C format A, L = 9, at -32.4 kHz, amplitude 89, from
+                 sample 1800
+pause_stale      C format B, L = 12, at +40.04 kHz, amplitude 66, from sample
+                 262, then C format A, L = 9, at +8.01 kHz, amplitude 99, from
+                 sample 1798
 tmode_rate       six T-mode frames, L = 20, at 96, 104, 94, 106, 90 and 110%
                  of the chip rate, within 0.1 bin of a bin centre, amplitude
                  80, 24 chips apart
@@ -427,6 +477,12 @@ tmode_deviation  T-mode frames, L = 20, at 80 kHz deviation on the bin edges
                  at -32.0, +4.0, +20.0 and +40.0 kHz, amplitudes 60, 75, 90
                  and 100, then two at 40 kHz deviation at -42.45 and
                  +32.50 kHz, amplitude 60, 24 chips apart
+tmode_edge       a T-mode frame, L = 20, at 80 kHz deviation on the edge at
+                 -32.0 kHz, amplitude 99, 16 ppm fast, from sample 322.01
+tmode_carrier    T-mode frames, L = 20, at 40 kHz deviation at -8.0, +12.0,
+                 -28.0, +19.22 and -23.42 kHz, then at 25, 60 and 80 kHz
+                 deviation at -9.81, +9.69 and +26.43 kHz, amplitudes 60 to
+                 90, 24 chips apart
 ===============  =========================================================
 
 A cut frame is C format B with L = 127, sent up to its third data byte, so
@@ -478,6 +534,22 @@ rates within 100 ppm were spread over a sample and over that range, and
 none of 32 that all started at half a sample. tmode_deviation takes its
 start fractions and chip rates from one of 12 random draws, one of two that
 lost three of their four edge frames.
+
+The seeds of the cases from full_tmode_13 on were chosen on the model of
+cc896c0, which mirrors its RTL, and each was then played on that RTL. The
+T-mode frame of full_tmode_13 was lost with 4 of seeds 1 to 59 (seed 14).
+after_cut_tone lost its frame with seed 138 alone of 1 to 199, and
+after_cut_pair with 17 of seeds 1 to 60. Its first such seed, 1, was
+received on the RTL, and the next eight were all lost there, so seed 7 was
+taken. pause_side queued its second frame at bin 19 with 21 of seeds 1 to 60
+(seed 6). pause_retry went wrong with 3 of seeds 1 to 79, and seed 11 queued
+its second frame at bin 6. pause_stale went wrong with 5 of seeds 1 to 399,
+and seeds 312 and 331 queued its second frame at the first frame's bin 22
+(seed 312). tmode_edge, with the start fraction and chip rate of
+tmode_deviation's frame at -32.0 kHz, was lost with each of seeds 1 to 40,
+while a start at half a sample at the nominal rate kept it with each of
+seeds 1 to 59. tmode_carrier gave a record more than 2.6 kHz from its carrier
+with 2 of seeds 1 to 199 (seed 169, 2,860 Hz).
 
 In the workload chain, a detection in the last ticks of frames 1, 4 and 6
 claims a context after that frame's context has been released, 9 bins from
@@ -661,6 +733,42 @@ pause_preamble with a format B frame, and T-mode frames at 98 and 102% of
 the chip rate and at 80 kHz near a bin centre. All passed. The first showed
 LOST 21 and the pause_sync variant LOST 16, so LOST is left unchecked in
 these cases.
+
+The cases from full_tmode_13 on fail on the RTL of cc896c0. We ran claims
+and tolerance through the sign-off command with copies of the design
+description that hold one run each, with +max_failures=100
+(`signoff run COPY.toml --only design,bench`, folders
+build/signoff/claims1 and build/signoff/tol2). Every earlier check of both
+runs passed, and the new cases gave:
+
+===============  =========================================================
+case             failure, and the counters after it
+===============  =========================================================
+full_tmode_13    "full_tmode_13: frame 0 of full_tmode_13 (length 12, tick
+                 1366) not received"; FRAMES 0, CRC_ERRORS 8
+after_cut_tone   "after_cut_tone: frame 0 of after_cut_tone (length 18, tick
+                 321) not received"; FRAMES 0, CRC_ERRORS 1
+after_cut_pair   "after_cut_pair: frame 0 of after_cut_pair (length 18, tick
+                 321) not received"; FRAMES 0, CRC_ERRORS 1
+pause_side       "record 51 (pause_side frame 1): bin 19, expected 22 +- 1"
+                 and "bin and offset give 34033 Hz, the carrier is at
+                 40040 Hz (allowed 2000 Hz)"
+pause_retry      "record 53 (pause_retry frame 1): bin 6, expected 3 +- 1"
+                 and "bin and offset give -26025 Hz, the carrier is at
+                 -32400 Hz (allowed 2000 Hz)"
+pause_stale      "record 55 (pause_stale frame 1): bin 22, expected 14 +- 1"
+                 and "bin and offset give 38037 Hz, the carrier is at 8010 Hz
+                 (allowed 2000 Hz)"
+tmode_edge       "tmode_edge: frame 0 of tmode_edge (length 21, tick 176)
+                 not received"; FRAMES 0
+tmode_carrier    "record 6 (tmode_carrier frame 3): bin and offset give
+                 16357 Hz, the carrier is at 19219 Hz (allowed 2600 Hz)"
+===============  =========================================================
+
+With the default of one failure the claims run stops with the full_tmode_13
+line at 185,827 us. With +max_failures=100 it ran to 223 ms of simulated
+time in 110 s, beside the tolerance run, which took 63 ms in 30 s. The
+tolerance run's other failures are those of tmode_deviation above.
 
 Frame queue unit bench
 ----------------------

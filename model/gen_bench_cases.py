@@ -285,15 +285,18 @@ def cut_frame(offset_hz, amplitude, start):
     return Burst("frame", CB, 127, offset_hz, amplitude, start, cut_chips=CUT_CHIPS)
 
 
+def cut_series(carriers, amplitudes, first=265.5):
+    spacing = chips_to_samples(CUT_CHIPS + CUT_GAP)
+    return [cut_frame(carrier, amplitude, first + k * spacing)
+            for k, (carrier, amplitude) in enumerate(zip(carriers, amplitudes))]
+
+
 def full_tone(name, seed, carrier_hz):
     """Seven cut frames hold seven contexts, and a whole frame follows as the eighth frame in progress."""
     carriers = (29_700.0, -41_900.0, 42_400.0, -30_400.0, 34_400.0, -29_900.0, 42_300.0)
     amplitudes = (69.0, 68.0, 60.0, 63.0, 55.0, 55.0, 54.0)
-    spacing = chips_to_samples(CUT_CHIPS + CUT_GAP)
-    first = 265.5
-    bursts = [cut_frame(carrier, amplitude, first + k * spacing)
-              for k, (carrier, amplitude) in enumerate(zip(carriers, amplitudes))]
-    bursts.append(Burst("frame", CB, 12, carrier_hz, 67.0, first + 7 * spacing))
+    bursts = cut_series(carriers, amplitudes)
+    bursts.append(Burst("frame", CB, 12, carrier_hz, 67.0, 265.5 + 7 * chips_to_samples(CUT_CHIPS + CUT_GAP)))
     return Case(name, seed, bursts, carrier_header=True, notes=[
         f"seven cut frames, each starting {CUT_GAP} chips after the one before ends, then a whole frame",
         f"at {carrier_hz / 1e3:+.1f} kHz, a bin edge, whose tone 50 kHz off lies on a bin centre 12 and 13 bins",
@@ -319,6 +322,29 @@ def full_tone_first(name, seed, carrier_hz):
     return case
 
 
+# A T-mode frame of L = 11 as the eighth in progress, on the edge of bins 13 and 14. The T
+# template fires near the sync word, so its first context waits through most of the preamble.
+FULL_TMODE_CARRIERS = (-33_700.0, 42_200.0, -29_700.0, 41_900.0, -38_200.0, 34_100.0, -34_400.0)
+FULL_TMODE_AMPLITUDES = (68.0, 58.0, 72.0, 68.0, 60.0, 63.0, 78.0)
+
+
+def full_tmode(name, seed):
+    bursts = cut_series(FULL_TMODE_CARRIERS, FULL_TMODE_AMPLITUDES)
+    bursts.append(Burst("frame", T, 11, 8_000.0, 72.0, 265.5 + 7 * chips_to_samples(CUT_CHIPS + CUT_GAP)))
+    return Case(name, seed, bursts, carrier_header=True, notes=[
+        f"seven cut frames, each starting {CUT_GAP} chips after the one before ends, then a T-mode frame",
+        "at +8.0 kHz, the edge of bins 13 and 14, as the eighth frame in progress",
+        "the seed was chosen for a frame that the model loses, as in 4 of seeds 1 to 59, and the RTL lost it too"])
+
+
+FULL_TMODE_SEED = 14
+AFTER_CUT_TONE_SEED = 138
+AFTER_CUT_PAIR_SEED = 7
+PAUSE_SIDE_SEED = 6
+PAUSE_RETRY_SEED = 11
+PAUSE_STALE_SEED = 312
+
+
 # The first cut frame's block ends 58 + 8 (L + 1) chips after its start: 682 chips for L = 77,
 # between the eighth cut frame's claim and the whole frame's start at 688.
 FIRST_CUT_LENGTH = 77
@@ -337,6 +363,29 @@ def held_context_cases():
             f"a cut frame at +38.4 kHz (bin 21), then a whole frame {21 - gen_cases.nearest_bin(carrier_hz)} bins away",
             f"from {cut_end:.0f} samples, {CUT_GAP} chips after the cut frame's last chip; the two do not overlap"]))
 
+    cases.append(full_tmode("full_tmode_13", FULL_TMODE_SEED))
+
+    # A frame 4 chips after a cut frame, whose upper tone lies on the cut frame's bin
+    cases.append(Case("after_cut_tone", AFTER_CUT_TONE_SEED,
+                      [cut_frame(29_900.0, 76.0, 264.0),
+                       Burst("frame", CB, 19, -19_800.0, 66.0, 264.0 + chips_to_samples(CUT_CHIPS + CUT_GAP))],
+                      carrier_header=True, notes=[
+        "a cut frame at +29.9 kHz (bin 19), then a whole frame at -19.8 kHz, between bins 6 and 7, whose",
+        "upper tone lies on the cut frame's bin; it starts 4 chips after the cut frame's last chip",
+        "the seed was chosen for a frame that the model loses, which only seed 138 of 1 to 199 did"]))
+
+    # The same with the cut frame near the centre of bin 4 and the whole frame exactly 50 kHz above,
+    # so that its lower tone lies on the cut frame's bin
+    pair_hz = offset_of_bin(4, 0.05)
+    cases.append(Case("after_cut_pair", AFTER_CUT_PAIR_SEED,
+                      [cut_frame(pair_hz, 75.0, 264.0),
+                       Burst("frame", CB, 19, pair_hz + 50_000.0, 95.0, 264.0 + chips_to_samples(CUT_CHIPS + CUT_GAP))],
+                      carrier_header=True, notes=[
+        f"a cut frame at {pair_hz / 1e3:+.2f} kHz (bin 4), then a whole frame exactly 50 kHz above it, whose",
+        "lower tone lies on the cut frame's bin; it starts 4 chips after the cut frame's last chip",
+        "the model lost the frame with 17 of seeds 1 to 60; the RTL received it with seed 1 and lost it with",
+        "the next eight of them, and seed 7 was taken"]))
+
     # PAUSE over the sync words. The bench sets PAUSE at the first tick and clears it at the second.
     cases.append(Case("pause_sync", 25, [Burst("frame", CB, 12, -34_200.0, 59.0, 265.0),
                                          Burst("frame", CB, 12, 27_600.0, 75.0, 1801.0)],
@@ -348,6 +397,29 @@ def held_context_cases():
                       pause=(100, 300), carrier_header=True, notes=[
         "PAUSE from tick 100, in the frame's preamble, to tick 300, past its sync word (word 150); the",
         "carrier lies on the edge of bins 2 and 3"]))
+
+    # Two frames held under PAUSE from before the case, where a context that is not the frame's own
+    # tag meets the second frame's sync word
+    cases.append(Case("pause_side", PAUSE_SIDE_SEED, [Burst("frame", CA, 9, 32_000.0, 98.0, 265.0),
+                                                      Burst("frame", CA, 9, 40_040.0, 52.0, 1737.0)],
+                      length=4000, pause=(0, 878), carrier_header=True, notes=[
+        "PAUSE from before the case to tick 878; frame 1 lies on the edge of bins 21 and 22, and its",
+        "side detections 3 bins off may be stronger than its own",
+        "the seed was chosen for frame 1 queued at bin 19 in the model, as in 21 of seeds 1 to 60"]))
+    cases.append(Case("pause_retry", PAUSE_RETRY_SEED, [Burst("frame", CB, 12, 41_700.0, 59.0, 265.0),
+                                                        Burst("frame", CA, 9, -32_400.0, 89.0, 1800.0)],
+                      length=4000, pause=(0, 890), carrier_header=True, notes=[
+        "PAUSE from before the case to tick 890; the frames, their tones and side detections fill every",
+        "context, and frame 1's side detection becomes the alternate of its tone's context",
+        "the seed was chosen for frame 1 queued at bin 6 in the model; 3 of seeds 1 to 79 went wrong, the",
+        "other two losing frame 0"]))
+    cases.append(Case("pause_stale", PAUSE_STALE_SEED, [Burst("frame", CB, 12, 40_040.0, 66.0, 262.0),
+                                                        Burst("frame", CA, 9, 8_010.0, 99.0, 1798.0)],
+                      length=4000, pause=(0, 891), carrier_header=True, notes=[
+        "PAUSE from before the case to tick 891; a late detection of frame 0 claims a context whose",
+        "hunt spans frame 1's sync word, and PAUSE keeps it from the stale release",
+        "the seed was chosen for frame 1 queued at frame 0's bin 22 in the model; 5 of seeds 1 to 399",
+        "went wrong, two of them in that way"]))
     return cases
 
 
@@ -368,6 +440,10 @@ def tmode_series(specs):
     return bursts
 
 
+TMODE_EDGE_SEED = 1
+TMODE_CARRIER_SEED = 169
+
+
 def tmode_tolerance_cases():
     rates = [(offset_of_bin(5, 0.05), 0.96), (offset_of_bin(18, -0.08), 1.04), (offset_of_bin(10, 0.1), 0.94),
              (offset_of_bin(15, -0.03), 1.06), (offset_of_bin(7, -0.1), 0.90), (offset_of_bin(20, 0.07), 1.10)]
@@ -377,6 +453,13 @@ def tmode_tolerance_cases():
     deviations = [(-32_000.0, 60.0, 16.0, 80_000.0, 2.01), (4_000.0, 75.0, -30.0, 80_000.0, 7.57),
                   (20_000.0, 90.0, -3.0, 80_000.0, 1.51), (40_000.0, 100.0, -54.0, 80_000.0, 1.43),
                   (float(anywhere[0]), 60.0, 0.0, 40_000.0, 0.5), (float(anywhere[1]), 60.0, 0.0, 40_000.0, 0.5)]
+    # Bin and offset of frames off the nominal deviation must give the carrier within 2.6 kHz,
+    # which the present loops miss now and then, so tmode_carrier is a listed miss of the
+    # tolerance run.
+    carrier_specs = [(-8_000.0, 60.0, 0.0, 40_000.0, 0.5), (12_000.0, 70.0, 0.0, 40_000.0, 0.5),
+                     (-28_000.0, 80.0, 0.0, 40_000.0, 0.5), (offset_of_bin(16, 0.3), 60.0, 0.0, 40_000.0, 0.5),
+                     (offset_of_bin(6, -0.35), 90.0, 0.0, 40_000.0, 0.5), (offset_of_bin(9, 0.05), 70.0, 0.0, 25_000.0, 0.5),
+                     (offset_of_bin(14, -0.08), 80.0, 0.0, 60_000.0, 0.5), (offset_of_bin(18, 0.1), 90.0, 0.0, 80_000.0, 0.5)]
     return [
         Case("tmode_rate", 431, tmode_series([(offset, 80.0, 1e6 * (rate - 1.0), channel.DEVIATION, 0.5)
                                               for offset, rate in rates]),
@@ -386,6 +469,17 @@ def tmode_tolerance_cases():
              carrier_header=True, notes=["T-mode frames at plus or minus 80 kHz deviation on the bin edges at -32.0, +4.0,",
                                          "+20.0 and +40.0 kHz, amplitudes 60 to 100, then two at plus or minus 40 kHz",
                                          "deviation at random offsets, amplitude 60"]),
+        Case("tmode_edge", TMODE_EDGE_SEED, tmode_series([(-32_000.0, 99.0, 16.0, 80_000.0, 2.01)]),
+             carrier_header=True, notes=["a T-mode frame at plus or minus 80 kHz deviation on the edge of bins 3 and 4,",
+                                         "amplitude 99, with the start fraction and chip rate of tmode_deviation's frame",
+                                         "there; the model lost it with each of seeds 1 to 40, and kept it with each of",
+                                         "seeds 1 to 59 when it started at half a sample at the nominal chip rate"]),
+        Case("tmode_carrier", TMODE_CARRIER_SEED, tmode_series(carrier_specs),
+             carrier_header=True, notes=["T-mode frames at plus or minus 40 kHz deviation on the bin edges at -8.0, +12.0",
+                                         "and -28.0 kHz and at two offsets between, then at 25, 60 and 80 kHz deviation",
+                                         "within 0.1 bin of a bin centre, amplitudes 60 to 90",
+                                         "a listed miss: the seed was chosen for a record over 2.6 kHz from its carrier",
+                                         "in the model, which 2 of seeds 1 to 199 gave"]),
     ]
 
 

@@ -213,10 +213,14 @@ task automatic run_tmode();
   receive_tolerance("tmode_rate");
 endtask
 
-// 80 kHz deviation on bin edges, 40 kHz anywhere
+// 80 kHz deviation on bin edges, 40 kHz anywhere. tmode_edge and tmode_carrier are listed
+// misses as well, since the RTL loses the first and queues a frame of the second more than
+// 2.6 kHz from its carrier.
 task automatic run_tolerance();
-  start_run(40000.0);
+  start_run(90000.0);
   receive_tolerance("tmode_deviation");
+  receive_tolerance("tmode_edge");
+  receive_tolerance("tmode_carrier");
 endtask
 
 // RESETS
@@ -950,7 +954,7 @@ task automatic receive_paused(input string name, input int hold, input int resum
 endtask
 
 task automatic run_claims();
-  start_run(220000.0);
+  start_run(280000.0);
   check_offset = 1'b1;
   offset_tolerance_hz = BIN_HZ;
 
@@ -980,4 +984,11 @@ task automatic run_claims();
   receive_cut("after_cut_13", 0);
   receive_paused("pause_sync", 0, 906);
   receive_paused("pause_preamble", 100, 300);
+
+  receive_cut("full_tmode_13", 7);
+  receive_cut("after_cut_tone", 1);
+  receive_cut("after_cut_pair", 1);
+  receive_paused("pause_side", 0, 878);
+  receive_paused("pause_retry", 0, 890);
+  receive_paused("pause_stale", 0, 891);
 endtask
