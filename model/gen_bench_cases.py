@@ -511,12 +511,10 @@ def model_run(samples, threshold, pause, watched):
         correlator.write(tick, bins[tick])
         scheduler.age(tick, pause[0] <= tick < pause[1])
         for number in range(receiver.CONTEXTS):
-            if (contexts[number] is not None and number not in synced and not scheduler.live(number, tick)
-                    and tick + 1 - contexts[number].pointer < receiver.CAUGHT_UP_WORDS):
+            if contexts[number] is not None and scheduler.stale(number, tick, contexts[number].pointer):
                 if scheduler.retry(number, tick):
                     run.result.events.append(receiver.Event(tick, number, "retry", claimed_at[number]))
-                    contexts[number] = receiver.Demodulator(scheduler.tags[number].start, synced, number)
-                    contexts[number].judge = lambda chosen, others: scheduler.judge(chosen, others, tick)
+                    contexts[number] = receiver.start_context(scheduler, synced, number, tick)
                     continue
                 run.result.events.append(receiver.Event(tick, number, "nosync", claimed_at[number]))
                 contexts[number] = None
@@ -525,8 +523,7 @@ def model_run(samples, threshold, pause, watched):
             number = scheduler.accept(detection, tick + 1)
             run.result.detections.append(detection)
             if number is not None:
-                contexts[number] = receiver.Demodulator(scheduler.tags[number].start, synced, number)
-                contexts[number].judge = lambda chosen, others: scheduler.judge(chosen, others, tick)
+                contexts[number] = receiver.start_context(scheduler, synced, number, tick)
                 claimed_at[number] = tick
                 run.claims += 1
                 run.starts.append((tick + 1, scheduler.tags[number].start))
@@ -568,8 +565,7 @@ def model_run(samples, threshold, pause, watched):
                                                           tick, claimed_at[chosen]))
             if outcome == "nosync" and scheduler.retry(chosen, tick):
                 run.result.events.append(receiver.Event(tick, chosen, "retry", claimed_at[chosen]))
-                contexts[chosen] = receiver.Demodulator(scheduler.tags[chosen].start, synced, chosen)
-                contexts[chosen].judge = lambda number, others: scheduler.judge(number, others, tick)
+                contexts[chosen] = receiver.start_context(scheduler, synced, chosen, tick)
                 continue
             run.result.events.append(receiver.Event(tick, chosen, outcome, claimed_at[chosen]))
             contexts[chosen] = None

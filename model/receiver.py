@@ -27,7 +27,7 @@ ABSORB_BINS = 13
 MATCH_TICKS = 40
 LIVE_TICKS = 63
 SCORE_TICKS = 1
-CAUGHT_UP_WORDS = 4
+WEAK_LIMIT = 64           # weak-chip average past which a synced frame has ended
 MAGNITUDE_SHIFT = 3        # the chip magnitude's average spans about 2^3 chips
 START_LEAD = 71
 
@@ -248,15 +248,20 @@ class Scheduler:
         self.sliding = sliding
         self.synced = {} if synced is None else synced   # contexts past their sync word
         self.faded = set()      # synced contexts whose signal has gone
+        self.fines = {}         # |fine| >> 2 of each synced context at its sync
 
     def matches(self, detection):
         """Contexts that take the detection, those within MATCH_BINS of their tag first."""
         near, far = [], []
         for number, tag in enumerate(self.tags):
             reference = tag.last_tick if self.sliding else tag.first_tick
-            if not tag.valid or number in self.faded or wrap32(detection.tick - reference) > self.window:
+            if not tag.valid or wrap32(detection.tick - reference) > self.window:
                 continue
             distance = abs(detection.bin - tag.bin)
+            if number in self.faded:
+                if distance <= MATCH_BINS:
+                    near.append(number)
+                continue
             if number not in self.synced and wrap32(detection.tick - tag.first_tick) > HUNT_SPAN:
                 continue
             if distance <= MATCH_BINS:
@@ -279,7 +284,7 @@ class Scheduler:
             near = abs(detection.bin - tag.bin) <= MATCH_BINS
             # A synced frame's far detections do not move its window, so it stops
             # absorbing once its own bin has gone quiet.
-            if near:
+            if near and number not in self.faded:
                 tag.last_tick = tag.live_tick = detection.tick
             if number not in self.synced and detection.level > tag.score and near:
                 tag.bin, tag.level, tag.score = detection.bin, detection.level, detection.level
@@ -311,17 +316,28 @@ class Scheduler:
         self.lost += 1
         return None
 
-    def judge(self, number, others, tick):
+    def judge(self, number, others, tick, fine=0):
         """At a sync that other contexts found within two ticks, the slot's context takes the
-        frame from each holder that is not live while it is, or that it outranks, unless that
-        holder is live and it is not."""
+        frame from each holder whose fine offset at its sync was larger, or, with equal offsets,
+        that is not live while it is, or that it outranks, unless that holder is live and it is not."""
         mine = self.live(number, tick)
         level = self.tags[number].level
         for other in others:
             theirs = self.live(other, tick)
+            if fine != self.fines.get(other, 0):
+                if fine < self.fines.get(other, 0):
+                    continue
+                return False
             if not ((mine and not theirs) or (level > self.tags[other].level and (mine or not theirs))):
                 return False
         return True
+
+    def stale(self, number, tick, pointer):
+        """A hunting context that no detection has joined for LIVE_TICKS, once its replay has
+        passed the word LIVE_TICKS after its last detection."""
+        if number in self.synced or self.live(number, tick):
+            return False
+        return pointer - self.tags[number].last_tick >= LIVE_TICKS
 
     def age(self, tick, paused=False):
         """A tick passes: a hunting tag's score falls every SCORE_TICKS ticks, so that its bin
@@ -347,6 +363,7 @@ class Scheduler:
     def release(self, number):
         self.tags[number] = Tag()
         self.faded.discard(number)
+        self.fines.pop(number, None)
 
 
 # DEMODULATOR
@@ -436,8 +453,10 @@ class Demodulator:
         self.stored = bytearray()
         self.arrival = None
         self.judge = None         # decides a sync that another context found within two ticks
+        self.fines = None         # the scheduler's fine offsets of synced contexts
         self.replaced = []        # contexts whose frame this one took at its sync
         self.magnitude = 0        # average of |D| >> 8, 8 bits
+        self.weak = 0             # average of 255 for a weak chip and 0 for another, 8 bits
         self.reference = 0        # half the average at the sync word, 7 bits
         self.recent = []          # last chips, for a sync word seen again past the sync
         self.resync = False
@@ -518,17 +537,21 @@ class Demodulator:
         return self.decode(chip, word)
 
     def track(self, d):
-        """Average in-chip discriminator; its value at the sync word is kept as the reference."""
+        """Average in-chip discriminator, whose half at the sync word is kept as the reference,
+        and past the sync the rate of weak chips, whose discriminator lies under the reference."""
         magnitude = min(255, abs(d >> 8))
+        if self.state != "hunt":
+            target = 255 if magnitude < self.reference else 0
+            self.weak += (target - self.weak) >> MAGNITUDE_SHIFT
         self.magnitude += (magnitude - self.magnitude) >> MAGNITUDE_SHIFT
         if self.state == "hunt":
             self.reference = self.magnitude >> 1
 
     @property
     def faded(self):
-        """Past the sync word, the average has fallen under a quarter of its value there, or a
-        sync word has come again: the frame's signal has ended or another frame has begun."""
-        return self.state != "hunt" and (self.resync or self.magnitude < self.reference >> 1)
+        """Past the sync word, weak chips have become common, or a sync word has come again:
+        the frame's signal has ended or another frame has begun."""
+        return self.state != "hunt" and (self.resync or self.weak > WEAK_LIMIT)
 
     # CHIPS
     def decode(self, chip, word):
@@ -543,7 +566,7 @@ class Demodulator:
                 others = [number for number, other in self.synced.items()
                           if (word - other + DUPLICATE_TICKS) % (1 << DUPLICATE_BITS) <= 2 * DUPLICATE_TICKS]
                 if others:
-                    if self.judge is None or not self.judge(self.number, others):
+                    if self.judge is None or not self.judge(self.number, others, abs(self.fine) >> 2):
                         return "duplicate"
                     self.replaced = others
                     for number in others:
@@ -551,6 +574,8 @@ class Demodulator:
                 self.state = "mode"
                 self.arrival = word
                 self.synced[self.number] = word
+                if self.fines is not None:
+                    self.fines[self.number] = abs(self.fine) >> 2
             elif self.chips_seen >= HUNT_CHIPS:
                 return "nosync"
             return None
@@ -620,6 +645,14 @@ class Demodulator:
     @property
     def offset(self):
         return min(127, max(-128, self.fine >> 2))
+
+
+def start_context(scheduler, synced, number, tick):
+    """A demodulator for a claimed or retried context, judged by the scheduler at a duplicate sync."""
+    context = Demodulator(scheduler.tags[number].start, synced, number)
+    context.judge = lambda chosen, others, fine: scheduler.judge(chosen, others, tick, fine)
+    context.fines = scheduler.fines
+    return context
 
 
 # RECEIVER
@@ -700,8 +733,7 @@ def receive(samples, threshold=THRESHOLD_RESET, rx_enable=True, slots_per_tick=S
                 result.demodulators[(chosen, claim_ticks[chosen])] = context
             if outcome == "nosync" and scheduler.retry(chosen, tick):
                 result.events[-1].kind = "retry"
-                contexts[chosen] = Demodulator(scheduler.tags[chosen].start, synced, chosen)
-                contexts[chosen].judge = lambda number, others: scheduler.judge(number, others, tick)
+                contexts[chosen] = start_context(scheduler, synced, chosen, tick)
                 continue
             contexts[chosen] = None
             synced.pop(chosen, None)
@@ -709,15 +741,13 @@ def receive(samples, threshold=THRESHOLD_RESET, rx_enable=True, slots_per_tick=S
 
         scheduler.age(tick)
 
-        # A hunting context is given up once its replay has caught up with the ring and no
-        # detection has joined it for LIVE_TICKS.
+        # A hunting context is given up once its replay has passed LIVE_TICKS beyond its last
+        # detection with no detection joining it, or hunts again at its alternate bin.
         for number in range(CONTEXTS):
-            if (contexts[number] is not None and number not in synced and not scheduler.live(number, tick)
-                    and tick + 1 - contexts[number].pointer < CAUGHT_UP_WORDS):
+            if contexts[number] is not None and scheduler.stale(number, tick, contexts[number].pointer):
                 if scheduler.retry(number, tick):
                     result.events.append(Event(tick, number, "retry", claim_ticks[number]))
-                    contexts[number] = Demodulator(scheduler.tags[number].start, synced, number)
-                    contexts[number].judge = lambda chosen, others: scheduler.judge(chosen, others, tick)
+                    contexts[number] = start_context(scheduler, synced, number, tick)
                     continue
                 result.events.append(Event(tick, number, "nosync", claim_ticks[number]))
                 contexts[number] = None
@@ -728,8 +758,7 @@ def receive(samples, threshold=THRESHOLD_RESET, rx_enable=True, slots_per_tick=S
             claimed = scheduler.accept(detection, tick + 1)
             result.detections.append(detection)
             if claimed is not None:
-                contexts[claimed] = Demodulator(scheduler.tags[claimed].start, synced, claimed)
-                contexts[claimed].judge = lambda number, others: scheduler.judge(number, others, tick)
+                contexts[claimed] = start_context(scheduler, synced, claimed, tick)
                 claim_ticks[claimed] = tick
 
     result.contexts_busy_at_end = [number for number in range(CONTEXTS) if contexts[number] is not None]

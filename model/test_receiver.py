@@ -153,10 +153,11 @@ def main():
 
     # With the 13-bin span of a synced frame also for hunting contexts, no hunt
     # span and no context ever stale, a context claimed by a frame's last
-    # detections or a tone takes the next frame at its own bin.
+    # detections or a tone takes the next frame at its own bin. follow_weak is
+    # received at its own bin even so under the present rules.
     spans = receiver.HUNT_BINS, receiver.LIVE_TICKS, receiver.HUNT_SPAN
     receiver.HUNT_BINS, receiver.LIVE_TICKS, receiver.HUNT_SPAN = receiver.ABSORB_BINS, 1 << 30, 1 << 30
-    for name in ("follow_edge", "follow_weak", "chain_2"):
+    for name in ("follow_edge", "chain_2"):
         expect_failure(check_own_bins, name)
     receiver.HUNT_BINS, receiver.LIVE_TICKS, receiver.HUNT_SPAN = spans
     print("test_receiver: all checks passed")

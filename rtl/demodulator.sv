@@ -16,6 +16,7 @@ module demodulator (
   output logic [7:0]       ctx_release,
   output logic [7:0]       ctx_synced,
   input  logic [7:0]       ctx_live,
+  input  logic [7:0][9:0]  ctx_last,
   output logic [7:0]       ctx_ended,
   input  logic [7:0]       ctx_alternate,
   output logic [7:0]       ctx_retry,
@@ -64,11 +65,13 @@ module demodulator (
   localparam logic [1:0]  STORE = 2'd2;
 
   localparam logic [9:0]  OVERRUN_DISTANCE = 10'd1008;
-  localparam logic [9:0]  CAUGHT_UP_DISTANCE = 10'd4;
+  localparam logic [9:0]  STALE_DISTANCE = 10'd134;     // 63 ticks past a detection whose start is 71 words before it
+  localparam logic [9:0]  BEHIND_DISTANCE = 10'd896;    // a retried replay starts up to 121 ticks before the last detection
   localparam int          ARRIVAL_BITS = 16;            // arrival bits kept for the duplicate test
   localparam logic [ARRIVAL_BITS-1:0] DUPLICATE_TICKS = 2;
   localparam logic [63:0] INIT_WORD0 = 64'h0040_0000_0000_0000;  // window length 4
-  localparam int          MAGNITUDE_SHIFT = 3;          // the average spans about 2^3 chips
+  localparam int          MAGNITUDE_SHIFT = 3;          // the averages span about 2^3 chips
+  localparam logic [7:0]  WEAK_LIMIT = 8'd64;
 
   // CLOCK GATE
   logic       gclk;
@@ -255,25 +258,32 @@ module demodulator (
   );
 
   // ENDED FRAMES
-  // A synced context whose average in-chip discriminator falls under a quarter
-  // of its value at the sync word, or that sees the sync word again, absorbs no
-  // more detections, so the next frame claims its own context although this
-  // one decodes on to its CRC.
-  logic [7:0] magnitude;
-  logic [6:0] reference;              // half the average at the sync word
-  logic [8:0] magnitude_step;
-  logic [7:0] magnitude_next;
-  logic       slot_resync;
-  logic [7:0] ended;
+  // Past the sync word a chip whose discriminator lies under half its average
+  // at the sync word is weak, and the rate of weak chips is averaged. A synced
+  // context whose weak rate passes a quarter, or that sees the sync word again,
+  // absorbs no more detections, so the next frame claims its own context
+  // although this one decodes on to its CRC. A later frame's tone on this bin
+  // leaves the average up but makes every other chip weak.
+  logic [7:0]      magnitude;
+  logic [6:0]      reference;          // half the average at the sync word
+  logic [7:0][7:0] weak_rate;          // one register a context
+  logic [8:0]      magnitude_step;
+  logic [7:0]      magnitude_next;
+  logic [8:0]      weak_step;
+  logic            slot_resync;
+  logic [7:0]      ended;
 
   assign magnitude_step = 9'(signed'({1'b0, chip_magnitude} - {1'b0, magnitude}) >>> MAGNITUDE_SHIFT);
   assign magnitude_next = magnitude + magnitude_step[7:0];
+  assign weak_step = 9'(signed'({1'b0, {8{chip_magnitude < {1'b0, reference}}}} - {1'b0, weak_rate[slot_context]})
+                        >>> MAGNITUDE_SHIFT);
   assign ctx_ended = ended;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude <= '0;
       reference <= '0;
+      weak_rate <= '0;
       slot_resync <= 1'b0;
     end else begin
       if (load_word3) begin
@@ -284,6 +294,13 @@ module demodulator (
         magnitude <= magnitude_next;
         if (hunting) begin
           reference <= magnitude_next[7:1];
+        end else begin
+          weak_rate[slot_context] <= weak_rate[slot_context] + weak_step[7:0];
+        end
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (ctx_init[k]) begin
+          weak_rate[k] <= '0;
         end
       end
       if (resync) begin
@@ -293,16 +310,20 @@ module demodulator (
   end
 
   // DUPLICATE TEST
-  // A context that has passed its sync keeps the low bits of its arrival
-  // until it is released. A new sync within two ticks of one of them is the
-  // same frame seen again. The new context takes the frame from a holder that
-  // is not committing when it is live and the holder is not, or when it is
-  // stronger and not less live, and the holders are then released. Otherwise
-  // the new context is dropped. Neither counts. A context that hunts from a
-  // stale or false claim so loses the frame to the one its own detections
-  // claimed, and after a PAUSE the stronger tag keeps it.
+  // A context that has passed its sync keeps the low bits of its arrival and
+  // the size of its fine offset there until it is released. A new sync within
+  // two ticks of one of them is the same frame seen again. The new context
+  // takes the frame from a holder that is not committing when its fine offset
+  // is smaller. With equal offsets it takes the frame when it is live and the
+  // holder is not, or when it is stronger and not less live. The holders are
+  // then released, and otherwise the new context is dropped. Neither counts.
+  // The carrier loop of a context hunting off the frame's bin runs towards
+  // its limit, so the tag nearest the carrier keeps the frame, whichever
+  // context reached the sync word first and whatever claimed it.
   logic [7:0]                   synced;
   logic [7:0][ARRIVAL_BITS-1:0] synced_arrival;
+  logic [7:0][6:0]              synced_fine;
+  logic [6:0]                   fine_size;
   logic [ARRIVAL_BITS-1:0]      arrival_plus;     // new arrival plus the span
   logic [7:0]                   arrival_near;
   logic [7:0]                   holders;
@@ -333,30 +354,37 @@ module demodulator (
     end
   end
 
-  // The slot's context is fixed from the first load, so the comparison is
-  // registered.
+  // The slot's context is fixed from the first load, and its fine offset
+  // holds from the chip before the sync, so the comparison is registered.
+  assign fine_size = fine_offset[7] ? 7'(-fine_offset) : fine_offset[6:0];
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       yields <= '0;
     end else begin
       for (int k = 0; k < 8; k++) begin
         yields[k] <= ~committing[k]
-                   & ((ctx_live[slot_context] & ~ctx_live[k])
-                    | ((ctx_level[slot_context] > ctx_level[k]) & (ctx_live[slot_context] | ~ctx_live[k])));
+                   & ((fine_size < synced_fine[k])
+                    | ((fine_size == synced_fine[k])
+                     & ((ctx_live[slot_context] & ~ctx_live[k])
+                      | ((ctx_level[slot_context] > ctx_level[k]) & (ctx_live[slot_context] | ~ctx_live[k])))));
       end
     end
   end
 
   // STALE CONTEXTS
-  // A hunting context whose replay has caught up with the ring and that no
-  // detection has joined for the scheduler's live span is released with a
-  // NO_SYNC count. A context claimed by noise, a tone or a frame that has ended
-  // is so freed before it can take the next frame's sync word. The release
-  // waits for the next visit when a slot start or end needs the cycle.
-  logic scan_stale;
+  // A hunting context that no detection has joined for the scheduler's live
+  // span is released with a NO_SYNC count once its replay has passed the word
+  // of that span's end. A context claimed by noise, a tone or a frame that has
+  // ended is so freed before it can take the next frame's sync word, also when
+  // PAUSE has held its replay back. The release waits for the next visit when
+  // a slot start or end needs the cycle.
+  logic [9:0] stale_distance;
+  logic       scan_stale;
 
+  assign stale_distance = read_pointer[scan_index] - ctx_last[scan_index];
   assign scan_stale = scan_live & ~synced[scan_index] & ~ctx_live[scan_index]
-                    & (scan_distance < CAUGHT_UP_DISTANCE)
+                    & (stale_distance >= STALE_DISTANCE) & (stale_distance < BEHIND_DISTANCE)
                     & ~(consume & (candidate == scan_index))
                     & ~((slot_state == STORE) & (store_step == 2'd3));
 
@@ -369,10 +397,11 @@ module demodulator (
     if (!rst_n) begin
       synced <= '0;
       synced_arrival <= '0;
+      synced_fine <= '0;
       ended <= '0;
     end else begin
       if ((slot_state == STORE) && (store_step == 2'd3) && !hunting && !finished
-          && (slot_resync || resync || (magnitude < {2'b0, reference[6:1]}))) begin
+          && (slot_resync || resync || (weak_rate[slot_context] > WEAK_LIMIT))) begin
         ended[slot_context] <= 1'b1;
       end
       for (int k = 0; k < 8; k++) begin
@@ -384,6 +413,7 @@ module demodulator (
         end else if (sync_found && !duplicate && slot_context == 3'(k)) begin
           synced[k] <= 1'b1;
           synced_arrival[k] <= commit_header1[ARRIVAL_BITS-1:0];
+          synced_fine[k] <= fine_size;
         end
       end
     end

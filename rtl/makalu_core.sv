@@ -71,6 +71,7 @@ module makalu_core (
   logic [7:0]       ctx_release;
   logic [7:0]       ctx_synced;
   logic [7:0]       ctx_live;
+  logic [7:0][9:0]  ctx_last;
   logic [7:0]       ctx_ended;
   logic [7:0]       ctx_alternate;
   logic [7:0]       ctx_retry;
@@ -284,6 +285,7 @@ module makalu_core (
     .ctx_release   (ctx_release),
     .ctx_synced    (ctx_synced),
     .ctx_live      (ctx_live),
+    .ctx_last      (ctx_last),
     .ctx_ended     (ctx_ended),
     .ctx_alternate (ctx_alternate),
     .ctx_retry     (ctx_retry),
@@ -305,6 +307,7 @@ module makalu_core (
     .ctx_release      (ctx_release),
     .ctx_synced       (ctx_synced),
     .ctx_live         (ctx_live),
+    .ctx_last         (ctx_last),
     .ctx_ended        (ctx_ended),
     .ctx_alternate    (ctx_alternate),
     .ctx_retry        (ctx_retry),

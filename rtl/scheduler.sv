@@ -24,6 +24,7 @@ module scheduler (
   output logic [7:0][4:0]  ctx_bin,
   output logic [7:0][7:0]  ctx_level,
   output logic [7:0][31:0] ctx_start,
+  output logic [7:0][9:0]  ctx_last,        // replay start of the last detection that claimed or moved it
   input  logic [7:0]       ctx_init,
   input  logic [7:0]       ctx_release,
   input  logic [7:0]       ctx_synced,      // sync word found, the frame is fixed
@@ -224,7 +225,7 @@ module scheduler (
   always_comb begin
     // A context retried in this cycle takes no detection, since its tag
     // changes at the end of it.
-    live = ctx_valid & ~ctx_release & ~ctx_ended & ~retry;
+    live = ctx_valid & ~ctx_release & ~retry;
     for (int i = 0; i < CONTEXTS; i++) begin
       near[i]     = s3_write[i] ? s2_ahead_bin_near : s2_tag_bin_near[i];
       absorb[i]   = s3_write[i] ? s2_ahead_bin_absorb : s2_tag_bin_absorb[i];
@@ -237,8 +238,10 @@ module scheduler (
     // frame is seen up to 50 kHz from its centre. A hunting context takes only
     // those within the bin span and up to the last word its hunt reaches, so a
     // context claimed by the last detections of a frame, a tone or noise never
-    // swallows the next frame, which claims its own.
-    match      = live & window & ((near & (in_span | ctx_synced)) | (absorb & ctx_synced));
+    // swallows the next frame, which claims its own. A frame that has ended
+    // takes only its own late detections within the bin span, and they no
+    // longer move its window.
+    match      = live & window & ((near & (in_span | ctx_synced)) | (absorb & ctx_synced & ~ctx_ended));
     near_match = match & near;
     chosen     = |near_match ? lowest(near_match) : lowest(match);
     free       = ~ctx_valid | ctx_release;
@@ -259,7 +262,7 @@ module scheduler (
 
     // Far detections that a synced frame absorbs do not move its window, so it
     // stops absorbing once its own bin has gone quiet.
-    touch   = s2_valid ? ((chosen & near) | claimed) : '0;
+    touch   = s2_valid ? ((chosen & near & ~ctx_ended) | claimed) : '0;
   end
 
   // ALTERNATE BINS
@@ -399,6 +402,7 @@ module scheduler (
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
       ctx_start[i] = clamp[i] ? 32'd0 : tag_start[i];
+      ctx_last[i]  = tag_last[i][9:0];
     end
   end
 
