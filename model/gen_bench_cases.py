@@ -557,6 +557,8 @@ def model_run(samples, threshold, pause, watched):
             context.replaced = []
             if context.faded:
                 scheduler.faded.add(chosen)
+            elif context.state == "hunt":
+                scheduler.faded.discard(chosen)
             if outcome is None:
                 continue
             if outcome == "frame":

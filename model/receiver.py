@@ -236,6 +236,8 @@ class Tag:
     live_tick: int = 0  # last claim, window move or second hunt
     alternate: int | None = None    # bin of the strongest detection held for a second hunt
     alternate_level: int = 0
+    alternate_start: int = 0        # its replay start
+    alternate_tick: int = 0
 
 
 class Scheduler:
@@ -308,6 +310,8 @@ class Scheduler:
                     and wrap32(detection.tick - tag.first_tick) <= HUNT_SPAN):
                 if tag.alternate is None or detection.level > tag.alternate_level:
                     tag.alternate, tag.alternate_level = detection.bin, detection.level
+                    tag.alternate_start = 0 if words_written <= START_LEAD else wrap32(detection.tick - START_LEAD)
+                    tag.alternate_tick = detection.tick
                 detection.action = "alternate"
                 detection.context = number
                 self.lost += 1
@@ -350,14 +354,16 @@ class Scheduler:
                 tag.score = max(0, tag.score - 1)
 
     def retry(self, number, tick):
-        """A hunt that ended without a sync starts again from the same replay start at the
-        alternate bin, if the tag holds one."""
+        """A hunt that ended without a sync starts again at the alternate bin, if the tag holds
+        one, as if the alternate's detection had claimed the context now: from its replay start,
+        with its window and a new hunt span."""
         tag = self.tags[number]
         if tag.alternate is None:
             return False
         tag.bin, tag.level, tag.score = tag.alternate, tag.alternate_level, tag.alternate_level
+        tag.start, tag.last_tick = tag.alternate_start, tag.alternate_tick
+        tag.first_tick = tag.live_tick = tick
         tag.alternate = None
-        tag.live_tick = tick
         return True
 
     def release(self, number):
@@ -589,11 +595,31 @@ class Demodulator:
             if self.mode == wmbus.MODE_T:
                 for early in self.mode_chips:
                     result = self.data_chip(early)
+                    if result == "coding":
+                        self.resume()
+                        return None
                     if result is not None:
                         return result
             return None
 
         return self.data_chip(chip)
+
+    def resume(self):
+        """A T-mode first byte that is no 3-of-6 code: the sync word was noise, so the hunt goes
+        on from here as if it had not been found."""
+        self.state = "hunt"
+        self.hunt = list(self.recent)
+        self.chips_seen = 0
+        self.mode = None
+        self.mode_chips = []
+        self.code = []
+        self.nibble = None
+        self.arrival = None
+        self.weak = 0
+        self.resync = False
+        self.synced.pop(self.number, None)
+        if self.fines is not None:
+            self.fines.pop(self.number, None)
 
     def data_chip(self, chip):
         if self.mode == wmbus.MODE_T:
@@ -722,6 +748,8 @@ def receive(samples, threshold=THRESHOLD_RESET, rx_enable=True, slots_per_tick=S
             context.replaced = []
             if context.faded:
                 scheduler.faded.add(chosen)
+            elif context.state == "hunt":
+                scheduler.faded.discard(chosen)
             if outcome is None:
                 continue
             if outcome == "frame":

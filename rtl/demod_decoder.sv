@@ -18,6 +18,7 @@ module demod_decoder (
   output logic        finished,
   output logic        sync_found,       // arrival has just been set
   output logic        resync,           // the sync word has come again in the data
+  output logic        resume,           // the sync word was noise, the hunt goes on
   input  logic        duplicate,        // another context holds this arrival
 
   // slot
@@ -155,6 +156,7 @@ module demod_decoder (
       result_duplicate <= 1'b0;
       sync_found <= 1'b0;
       resync <= 1'b0;
+      resume <= 1'b0;
       stage_wr_en <= 1'b0;
       stage_wr_addr <= '0;
       stage_byte <= '0;
@@ -238,9 +240,16 @@ module demod_decoder (
       end
 
       // byte stage
+      // A T-mode first byte that is no 3-of-6 code follows a sync word found
+      // in noise, so the hunt goes on rather than losing the frame behind it.
       stage_wr_en <= 1'b0;
+      resume <= 1'b0;
       if (byte_pending) begin
-        if (!code_ok || (first && length_bad)) begin
+        if (!code_ok && (byte_kind == KIND_FIRST)) begin
+          fstate <= HUNT;
+          chips <= '0;
+          resume <= 1'b1;
+        end else if (!code_ok || (first && length_bad)) begin
           fstate <= FINISHED;
           result_fail <= 1'b1;
         end else begin

@@ -175,6 +175,7 @@ module demodulator (
   logic         chip_word;
   logic [7:0]   chip_magnitude;
   logic         resync;
+  logic         resume;
   logic         result_commit;
   logic         result_fail;
   logic         result_nosync;
@@ -240,6 +241,7 @@ module demodulator (
     .finished     (finished),
     .sync_found   (sync_found),
     .resync       (resync),
+    .resume       (resume),
     .duplicate    (duplicate),
     .tick_count   (tick_count),
     .slot_pointer (slot_pointer),
@@ -299,7 +301,7 @@ module demodulator (
         end
       end
       for (int k = 0; k < 8; k++) begin
-        if (ctx_init[k]) begin
+        if (ctx_init[k] || (resume && (slot_context == 3'(k)))) begin
           weak_rate[k] <= '0;
         end
       end
@@ -405,10 +407,10 @@ module demodulator (
         ended[slot_context] <= 1'b1;
       end
       for (int k = 0; k < 8; k++) begin
-        if (ctx_release[k]) begin
+        if (ctx_release[k] || (resume && (slot_context == 3'(k)))) begin
           ended[k] <= 1'b0;
         end
-        if (ctx_release[k]) begin
+        if (ctx_release[k] || (resume && (slot_context == 3'(k)))) begin
           synced[k] <= 1'b0;
         end else if (sync_found && !duplicate && slot_context == 3'(k)) begin
           synced[k] <= 1'b1;

@@ -137,21 +137,25 @@ module scheduler (
   logic        s2_ahead_stronger;
 
   // A score that falls at the end of this cycle is compared as it will
-  // stand in S3. A retry in this cycle writes the alternate's bin and level,
-  // so those are compared instead.
+  // stand in S3. A retry in this cycle writes the alternate's bin, level and
+  // start, so those are compared instead.
   logic [CONTEXTS-1:0][7:0]  score_next;
   logic [CONTEXTS-1:0][4:0]  alternate_bin;
   logic [CONTEXTS-1:0][7:0]  alternate_level;
+  logic [CONTEXTS-1:0][31:0] alternate_start;
+  logic [CONTEXTS-1:0]       alternate_clamp;
   logic [CONTEXTS-1:0]       retry;
   logic [CONTEXTS-1:0][4:0]  compare_bin;
   logic [CONTEXTS-1:0][7:0]  compare_score;
+  logic [CONTEXTS-1:0][31:0] compare_last;
 
   assign retry = ctx_retry & ctx_valid & ~ctx_release;
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
       score_next[i] = (tick_step && !pause && !ctx_synced[i] && (score[i] != 8'd0)) ? score[i] - 8'd1 : score[i];
-      tag_tick_near[i] = ticks_near(s1_start, tag_last[i]);
+      compare_last[i]  = retry[i] ? alternate_start[i] : tag_last[i];
+      tag_tick_near[i] = ticks_near(s1_start, compare_last[i]);
 
       compare_bin[i]    = retry[i] ? alternate_bin[i] : ctx_bin[i];
       compare_score[i]  = retry[i] ? alternate_level[i] : score_next[i];
@@ -266,11 +270,15 @@ module scheduler (
   end
 
   // ALTERNATE BINS
+  // A retry takes the alternate as if its detection claimed the context then:
+  // its replay start, window and a new hunt span.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx_alternate   <= '0;
       alternate_bin   <= '0;
       alternate_level <= '0;
+      alternate_start <= '0;
+      alternate_clamp <= '0;
     end else begin
       for (int i = 0; i < CONTEXTS; i++) begin
         if (ctx_release[i] || retry[i] || claimed[i]) begin
@@ -279,6 +287,8 @@ module scheduler (
           ctx_alternate[i]   <= 1'b1;
           alternate_bin[i]   <= s2_bin;
           alternate_level[i] <= s2_level;
+          alternate_start[i] <= s2_start;
+          alternate_clamp[i] <= s2_clamp;
         end
       end
     end
@@ -303,6 +313,10 @@ module scheduler (
         end else if (write[i]) begin
           ctx_bin[i]   <= s2_bin;
           ctx_level[i] <= s2_level;
+        end
+        if (retry[i]) begin
+          tag_start[i] <= alternate_start[i];
+          tag_last[i]  <= alternate_start[i];
         end
         if (claimed[i]) begin
           tag_start[i] <= s2_start;
@@ -332,7 +346,7 @@ module scheduler (
     end else begin
       tick_parity <= tick_count[0];
       for (int i = 0; i < CONTEXTS; i++) begin
-        if (claimed[i]) begin
+        if (claimed[i] || retry[i]) begin
           hunt_age[i] <= '0;
         end else if (tick_step && (hunt_age[i] != SPAN_TOP)) begin
           hunt_age[i] <= hunt_age[i] + 7'd1;
@@ -390,7 +404,9 @@ module scheduler (
       ctx_ready <= '0;
     end else begin
       for (int i = 0; i < CONTEXTS; i++) begin
-        if (s3_claimed[i]) begin
+        if (retry[i]) begin
+          clamp[i] <= alternate_clamp[i];
+        end else if (s3_claimed[i]) begin
           clamp[i] <= s3_clamp;
         end
       end
