@@ -7,8 +7,9 @@ reported only faults they could show. A second reading of the plan, later,
 added R13 to R15, and our own model and bench runs found R16 to R19. R20
 came after release 1.0 and is fixed in release 1.1 by an ECO. R22 came
 after release 1.1 and is fixed in release 2.0, a new layout, and R23 came
-after release 2.0 and is fixed in release 3.0, another new layout. R21 came
-after release 1.1, and the plan for release 1.2 was read once more for
+after release 2.0 and is fixed in release 3.0, another new layout. R24
+came after release 3.0 and is fixed in release 4.0, except for two listed
+misses. R21 came after release 1.1, and the plan for release 1.2 was read once more for
 cases that fail as written (S1 to S5). Every
 finding below changed the plan. The last column
 names the test or run that shows the fix; a finding marked open still
@@ -235,9 +236,10 @@ needs that run.
        within 2 bins is chosen before a further one; an update must pass a
        score that falls a level a tick before the sync, and bin and level
        are fixed from the sync on. A hunting context
-       that no detection has joined for 63 ticks is released once its
-       replay has caught up (NO_SYNC). At a second sync within two ticks, a
-       live context takes the frame from holders that are stale or weaker.
+       that no detection has joined for 63 ticks is released (NO_SYNC, at
+       the replay position of R24). At a second sync within two ticks, a
+       live context takes the frame from holders that are stale or weaker
+       (after the fine offset of R24).
        A hunting frame's tones now claim contexts of their own, which are
        released in the same way.
      - Bench run claims (nine cases: a follower at a bin edge after a
@@ -261,10 +263,11 @@ needs that run.
      - Release 3.0. A lost detection is kept as a hunting tag's alternate
        bin and a failed hunt starts again there; a hunting context takes
        detections only up to 121 ticks after its claim; only a match within
-       2 bins moves a window; a synced context whose discriminator has
-       faded to a quarter, or that sees the sync word again in its data,
-       absorbs nothing; scores stay under PAUSE; where neither of two
-       contexts at one sync is live, the stronger takes the frame; a
+       2 bins moves a window; a synced context whose signal has gone (test
+       of R24), or that sees the sync word again in its data, absorbs
+       nothing; scores stay under PAUSE; where neither of two contexts at
+       one sync is live, the stronger takes the frame (after the fine
+       offset of R24); a
        second-order timing loop and a fine step of 4. The T-mode tolerance
        is met for the chip rate, not in full for the deviation (open, see
        the interface note's Reception limits).
@@ -273,6 +276,46 @@ needs that run.
        each failing on release 2.0's RTL. ``make tolerance``
        (tmode_deviation) fails: frames at 80 kHz deviation on bin edges are
        not detected in their own bin.
+   * - R24
+     - high
+     - Frames were still lost, or queued 6 to 26 kHz from their carrier.
+       Under full load a T-mode frame at a bin edge, the eighth in progress,
+       got no detection within 2 bins for 63 ticks of its long preamble, so
+       its context was caught up and not live, and the stale scan retried it
+       at its tone's bin and then released it. After a frame cut short, the
+       next frame's tone on the cut frame's bin kept the average
+       discriminator there above a quarter of its sync value, so the cut
+       frame's context was not ended and absorbed the next frame's own
+       detections. Under PAUSE a side detection stronger than the frame's
+       own tag, or a retried context whose age the retry had reset, took the
+       frame at the duplicate sync. The stale release waited for the replay
+       to catch up, which PAUSE prevents, so a context claimed by one
+       frame's last detections was held over the next frame's sync word and
+       took it.
+     - Release 4.0. A hunting context that is not live is released, or
+       retried at its alternate bin, once its replay has passed the word 63
+       ticks after its last detection (``ctx_last``), with or without
+       PAUSE. At a duplicate sync the context with the smaller fine offset
+       takes the frame, and live and level decide only between equal
+       offsets, since a context hunting off the frame's bin runs its carrier
+       loop towards its limit. A synced context is ended when its rate of
+       weak chips, under half the sync word's average discriminator, passes
+       a quarter. An ended context still takes its own late detections
+       within 2 bins, without moving its window, so that under full load
+       they claim no free context. Open: T-mode frames at 80 kHz deviation
+       away from a bin centre are not detected in their own bin, because the
+       correlator's templates are those of 50 kHz deviation and the sweep
+       has no cycles for a third template (as in R23). Off the nominal
+       deviation, bin and offset are not held within 2.6 kHz of the carrier
+       at any offset, with the carrier loop's step of 4 and the second-order
+       timing loop of release 3.0. A context claimed after the sync word can
+       show a smaller fine offset than one at the frame's own bin
+       (demodulator note, Duplicate contexts), and no case has it.
+     - Bench run claims (full_tmode_13, after_cut_tone, after_cut_pair,
+       pause_side, pause_retry and pause_stale), each failing on release
+       3.0's RTL and passing on release 4.0's (claims run through the
+       sign-off command's bench at commit 80cdf65). ``make tolerance``
+       (tmode_edge and tmode_carrier) fails on both, as listed misses.
    * - R21
      - high
      - The base holds no spare cells. Release 1.1's fix put 49 gates and 11

@@ -224,9 +224,9 @@ bits     field         meaning
 Bin k is centred on (k - 11.5) x 4003.9 Hz, so bin and offset together give
 the frame's carrier. The bin is that of one of the frame's own detections,
 also when the context that receives the frame was claimed by another
-detection. For a frame sent at the nominal chip rate and deviation, bin and
-offset give the carrier within 2 kHz (worst 1.63 kHz in the 1,504 records
-of the amplitude rows under Reception limits). Off the nominal chip rate
+detection or held under PAUSE. For a frame sent at the nominal chip rate
+and deviation, bin and offset give the carrier within 2 kHz (worst 1.63 kHz
+in the 1,504 records of the amplitude rows under Reception limits). Off the nominal chip rate
 within 10%, at 50 kHz deviation, the worst was 2.60 kHz near a centre (1,438
 records, 8 over 2 kHz, all of slow frames) and 2.11 kHz at any offset (299
 records). Off the nominal deviation the fine offset
@@ -234,6 +234,12 @@ has less to steer by, since both chip values then turn the phase by the
 same angle within a half-chip, and the worst was 2.6 kHz near a centre and
 3.4 kHz at any offset, and 5.8 kHz at any offset with the chip rate and the
 deviation both off.
+
+Off the nominal chip rate or deviation we bound bin and offset at 2.6 kHz
+from the carrier. Off the nominal deviation, away from a bin centre, the
+receiver does not meet that bound, and this is a listed miss (design
+review, R24). The larger errors come with the carrier loop's step of one
+header unit a chip and the second-order timing loop (plan, Demodulator).
 
 Header word 1 is the arrival time in ticks (units of 5 us): the number of
 the ring word that holds the last sample of the frame's T-mode sync word as
@@ -288,7 +294,7 @@ Registers
 addr     name           type  reset      contents
 =======  =============  ====  =========  ====================================================
 0x00     ID             RO    0x57       chip identifier
-0x01     VERSION        RO    0x04       design version (0x01 in release 1.0, 0x02 in 1.1, 0x03 in 2.0)
+0x01     VERSION        RO    0x05       design version (0x01 in release 1.0, 0x02 in 1.1, 0x03 in 2.0, 0x04 in 3.0)
 0x02     CONTROL        RW    0x07       bits 7:4 read 0; bit 0 RX_EN: detections may claim contexts;
                                          bit 1 IRQ_FIFO: irq on a non-empty queue;
                                          bit 2 IRQ_LOSS: irq on a counted loss;
@@ -325,8 +331,11 @@ PAUSE is a test aid. Contexts keep their frames while it is set, and one
 that falls 1008 words behind the writer aborts with an overrun, which no
 specified load can otherwise cause. Detections still claim and update
 contexts under PAUSE, with each tag keeping the level of its strongest
-detection, so once PAUSE clears every held frame is received at a bin of
-its own detections.
+detection. Once PAUSE clears, a context that no detection has joined for
+63 ticks and that has found no sync word is released at the same point of
+its frame as without PAUSE (NO_SYNC, below), and where two contexts find
+one sync word the rule below decides which keeps the frame. So every held
+frame is received at a bin of its own detections.
 
 RC counters are 8 bits, saturate at 255, and are cleared by a write of any
 value. When a clear and an event land in the same clk cycle, the clear acts
@@ -343,14 +352,16 @@ Release 1.0 counted it in LOSS, so irq rose on false detections.
 NO_SYNC also counts the contexts that a frame's tones and side bins claim
 while the frame is before its sync word, so one frame usually leaves a few
 counts. Such a context is released once no detection has joined it for 63
-ticks.
+ticks and it has demodulated the samples up to 63 ticks after the last
+detection that did.
 
-A context can also be released with no count at all: when two contexts
-lock onto one frame, the frame stays with the one that the frame's own
-detections keep live, or with the stronger one where neither is live, the
-other is released, and the frame is queued once. A hunt that fails while
-its context holds a second bin is not counted, since the context hunts
-again there.
+A context can also be released with no count at all, when two contexts
+lock onto one frame and find its sync word within 2 ticks of each other.
+The frame stays with the one whose fine offset at the sync word is
+smaller, which is the one nearer the carrier, or with equal offsets as the
+plan's Demodulator section (Duplicates) gives. The other is released, and
+the frame is queued once. A hunt that fails while its context holds a
+second bin is not counted, since the context hunts again there.
 
 LOST counts detections, not frames. A frame that finds every context busy is
 usually detected in several ticks and bins, and each of those counts, also
@@ -375,7 +386,7 @@ edge of tck.
 =============  =====  ========  ===================================================
 instruction    code   DR bits   action
 =============  =====  ========  ===================================================
-IDCODE         0001   32        0x45742001 (reset instruction; 0x15742001 in 1.0, 0x25742001 in 1.1, 0x35742001 in 2.0)
+IDCODE         0001   32        0x55742001 (reset instruction; 0x15742001 in 1.0, 0x25742001 in 1.1, 0x35742001 in 2.0, 0x45742001 in 3.0)
 BIST_START     1000   1         Update-DR with a 1 starts one march pass
 BIST_STATUS    1001   80        march result, captured in Capture-DR, read only
 BYPASS         1111   1         bypass; every other code also selects bypass

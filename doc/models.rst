@@ -289,9 +289,13 @@ Release 3.0 runs
 
 The claim model now follows the release 3.0 rule (hunt span, ``ctx_ended``,
 alternate bins with ``ctx_retry``, scores held under PAUSE) and the retry
-rule above. The table above is from the model before release 3.0 and was not
-run again. We ran the following on the shared build machine, one thread each
-unless stated:
+rule above. It has not been brought to release 4.0, in which an ended
+context still matches detections within its near span but moves neither
+its window nor its age. In the model an ended context matches nothing, and
+a match on one is an error. The stale release and the duplicate test lie
+in the demodulator and neither model holds them. The table above is from
+the model before release 3.0 and was not run again. We ran the following on
+the shared build machine, one thread each unless stated:
 
 =======================  ===============================  =======  ==========================
 Run                      Change from ``run.sh``           Time     Result

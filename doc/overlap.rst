@@ -52,17 +52,26 @@ A frame that starts in the postamble of the one before often finds a context
 that the earlier frame's last detections claimed, and a tone or noise can
 claim one in the same way. Before its sync word such a context takes only
 detections within 2 bins of its tag, so the new frame's own detections claim
-a context of their own whatever its level and distance, and the stale
-context is released once no detection joins it (scheduler note, Merge rule).
-The same holds after a frame cut short: its context decodes on to its CRC
-but absorbs nothing once its signal has faded or the next frame's sync word
-has come in its data. Where every context is busy and a tone of the new
-frame took the last one, that context hunts the frame again at its own bin.
+a context of their own whatever its level and distance (scheduler note,
+Merge rule). The stale context is released once no detection has joined it
+for 63 ticks and its replay has passed the word 63 ticks after the last one
+that did (demodulator note, Stale contexts). Where it still reaches the new
+frame's sync word, the context with the smaller fine offset there, the one
+nearer the carrier, keeps the frame.
+
+The same holds after a frame cut short. Its context decodes on to its CRC,
+but it absorbs nothing once its chips have turned weak or the next frame's
+sync word has come in its data. A following frame whose tone lies on the
+cut frame's bin keeps the signal there up, but about half of the cut
+frame's chips are then weak, so the context ends all the same. Where every
+context is busy and a tone of the new frame took the last one, that context
+hunts the frame again at its own bin.
+
 The bench's claims run holds followers at a bin edge, 7.5 dB weaker, and 11
 and 12 bins away, four chains on the conditions above, frames right after a
-cut frame 9 and 13 bins away, and a frame that starts while seven cut
-frames hold the other contexts, and each frame is queued once at its own
-bin.
+cut frame 9 and 13 bins away and with a tone on the cut frame's bin, and a
+C-mode and a T-mode frame that start while seven cut frames hold the other
+contexts. Each frame is queued once at its own bin.
 
 Overlapping data
 ----------------

@@ -99,6 +99,14 @@ ctx_start[31:0]               sch    per context, tick of the replay start word
 ctx_init[7:0]                 dem    pulse: context initialized, clears ctx_new
 ctx_release[7:0]              dem    pulse: context free again
 ctx_synced[7:0]               dem    the context has found its sync word
+ctx_live[7:0]                 sch    the context was claimed, had its window moved
+                                     or was retried in the last 63 ticks
+ctx_last[9:0]                 sch    per context, low bits of the replay start of
+                                     the last detection that claimed it or moved
+                                     its window
+ctx_ended[7:0]                dem    the synced context's frame has ended
+ctx_alternate[7:0]            sch    the hunting context holds an alternate bin
+ctx_retry[7:0]                dem    pulse: hunt again at the alternate bin
 stage_wr_en, _addr, _data,    dem    staging write: queue0 word address 64 x context
 _bm                                  + byte index / 4, 32-bit data, bit mask
 commit_valid, commit_ctx      dem    pulse: a frame of this context is complete
@@ -240,8 +248,8 @@ level, score, age, replay start and the tick of the last detection that
 matched it. A context hunts until the demodulator finds its sync word and is
 synced from then on.
 
-- A detection matches a hunting context when |bin - tag bin| <= 2 and
-  D - claim tick <= 121, and a synced context when |bin - tag bin| <= 13,
+- A detection matches a hunting context when abs(bin - tag bin) <= 2 and
+  D - claim tick <= 121, and a synced context when abs(bin - tag bin) <= 13,
   in both cases only while 0 <= D - last tick <= 40. An FSK frame with
   50 kHz deviation is detected up to 12.5 bins from its centre, so a synced
   frame takes its tones. A hunting context does not, and takes nothing past
@@ -249,8 +257,10 @@ synced from then on.
   never taken by a context that a committed frame's last detections, a
   tone, a side bin or noise claimed. The window slides with every matching
   detection within 2 bins.
-- A synced context that the demodulator has marked ended (its frame's signal
-  has faded, or its sync word has come again in the data) matches nothing.
+- A synced context that the demodulator has marked ended (its frame's chips
+  have turned weak, or its sync word has come again in the data) absorbs
+  nothing. It still takes detections within 2 bins while its window is
+  open, but they move neither the window nor the age.
 - Where a detection matches several contexts, the lowest one within 2 bins
   is used, or else the lowest one.
 - While the context hunts, a matching detection within 2 bins whose level
@@ -263,9 +273,10 @@ synced from then on.
   bin of a hunting context within 13 bins, and that context hunts again from
   its start at the alternate bin once its hunt fails.
 - A context is live while fewer than 63 ticks have passed since a detection
-  claimed it or moved its window. The demodulator releases a hunting context
-  that is not live once its replay has caught up with the ring, and uses
-  live and level to settle two contexts that find one sync word.
+  claimed it or moved its window, or since it was retried. The demodulator
+  releases a hunting context that is not live once its replay has passed
+  the word 63 ticks after that detection (ctx_last), and uses the fine
+  offset, live and level to settle two contexts that find one sync word.
 
 ========  ============================================================
 stage     work
@@ -309,19 +320,26 @@ exact rules.
 
 - Hunt: when the last 12 chips are 010000111101, the sync word has ended,
   and the arrival tick is the ring word that holds the chip's last raw
-  sample. After 96 chips without it, or once its replay is within 4 words of
-  the ring's head while the context is not live, the context is released and
-  NO_SYNC counts it, unless it holds an alternate bin and hunts again there.
+  sample. After 96 chips without it, or once the context is not live and its
+  replay has passed the word 63 ticks after its last detection, the context
+  is released and NO_SYNC counts it, unless it holds an alternate bin and
+  hunts again there.
 - Duplicates: a context whose sync end lands within 2 ticks of a synced
-  context's is the same frame. It takes the frame when every such holder is
-  not committing and either is not live while it is, or has a lower level
-  and is not live while it is not, and the holders are released. Otherwise
-  it is released itself. Neither release counts, so a frame reaches the
-  queue once however many contexts locked onto it, and from the context its
-  own detections claimed.
-- Ended frames: a synced context whose average abs(D) has fallen below a
-  quarter of its value at the sync word, or whose data chips show 01 and the
-  sync word, is marked ended and absorbs no more detections.
+  context's is the same frame. Each synced context keeps the size of its
+  fine offset at its sync (abs(fine >>> 2), in header units). The new
+  context takes the frame from a holder that is not committing when its own
+  fine offset size at the sync is smaller than the holder's. With equal
+  sizes it takes the frame when it is live and the holder is not, or when
+  its level is higher and it is live or the holder is not. The holders are
+  then released. Otherwise the new context is released itself. Neither
+  release counts, so a frame reaches the queue once however many contexts
+  locked onto it, and from the context nearest its carrier.
+- Ended frames: past the sync word a chip is weak when abs(D) >> 8 lies
+  under half its average at the sync word. Each context averages its own
+  weak-chip rate (8 bits, 255 for a weak chip and 0 otherwise, step 1/8,
+  cleared when the context starts). A synced context whose rate passes 64,
+  or whose data chips show 01 and the sync word, is marked ended and
+  absorbs no more detections.
 - Mode: the next 16 chips decide the mode (interface note). In T mode they
   are the first 16 data chips.
 - T mode: six chips form a 3-of-6 code word, two code words a byte, high
@@ -538,24 +556,23 @@ Two more followed during closure:
   writes, queue fetches and claims are now gated while the march owns the
   memories (Interface, Ports while the march owns the memories).
 
-Release 1.1 changed LOSS, VERSION and IDCODE by an ECO. Release 2.0 takes
-those changes into the RTL and makes one more, for review R22 (commit
-9f4a2d7): a frame reached a context that another detection had claimed and
-was lost or queued with a bin up to 12 bins from its own. A hunting context
-now takes only detections within 2 bins, stale hunting contexts are
-released, and a live context takes a frame from a stale or weaker one at its
-sync (Scheduler, Demodulator). It adds some 780 cells to synthesis.
+Release 1.1 changed LOSS, VERSION and IDCODE by an ECO. The later releases
+change the context rules of the Scheduler and Demodulator sections, each
+for a finding of the design review:
 
-Release 3.0 changes the rules again (run record of release 3.0, Cause):
-frames were lost where every context was busy, after a frame cut short and
-after a PAUSE. A hunting context now takes detections only up
-to the last word of its hunt, a synced context's far absorptions no longer
-move its window and an ended frame absorbs nothing, a detection with every
-context busy is kept as an alternate bin for a second hunt, scores stay
-under PAUSE, and the stronger tag takes a frame at a duplicate sync where
-neither is live. The timing loop becomes second order and the fine offset
-steps by 4. Together these add some 1,700 cells to synthesis (37,780 logic
-cells against 36,099).
+- Release 2.0 (commit 9f4a2d7), for R22: a frame reached a context that
+  another detection had claimed and was lost or queued with a bin up to 12
+  bins from its own. It adds some 780 cells to synthesis.
+- Release 3.0, for R23: frames were lost where every context was busy,
+  after a frame cut short and after a PAUSE (run record of release 3.0,
+  Cause). It also makes the timing loop second order and the fine offset
+  step by 4. Together these add some 1,700 cells to synthesis (37,780 logic
+  cells against 36,099).
+- Release 4.0 (commits 80cdf65 and 6568f3f), for R24: frames were still
+  lost or queued a bin or more off under full load, after a frame cut short
+  and after a PAUSE. It changes the stale release, the duplicate test and
+  the end of a synced frame, and reads VERSION 0x05. No synthesis of it is
+  recorded yet.
 
 .. include:: plan_frontend.rst
 

@@ -258,39 +258,55 @@ Duplicate contexts
 ------------------
 
 Two contexts can lock onto one frame, for example when one was claimed by a
-side detection, a tone or noise and hunts a few bins off, or by the last
-detections of a frame that has ended. Both then find the end of the sync
-word at the same ring word, give or take the timing loop. The frame must stay
-with the context that its own detections claimed, since only that one
-demodulates it at its own bin and carries its level.
+side detection, a tone or noise and hunts a few bins off, by the last
+detections of a frame that has ended, or hunts again at an alternate bin.
+Both then find the end of the sync word at the same ring word, give or take
+the timing loop. The frame must stay with the context nearest its carrier.
+The carrier loop of a context that hunts off the frame's bin runs towards
+its limit of one bin, so the size of the fine offset at the sync word tells
+the two apart, whichever context reached the sync word first and whatever
+claimed it.
 
-- Each context has a ``synced`` flag and the low 16 bits of its ``arrival``
-  in flops. They are set in the cycle after the context's sync chip, unless
-  that sync is a duplicate, and the flag is cleared whenever ``ctx_release``
-  is high for the context and by rst_n. A context that waits for
-  ``commit_done`` still holds its flag.
+- Each context has a ``synced`` flag, the low 16 bits of its ``arrival``
+  and ``synced_fine`` in flops. ``synced_fine`` is the size of the fine
+  offset in header units, abs(fine >>> 2), 0 to 82, as it stands after the
+  sync word's last chip. They are set in the cycle after the context's sync
+  chip, unless that sync is a duplicate, and the flag is cleared whenever
+  ``ctx_release`` is high for the context and by rst_n. A context that waits
+  for ``commit_done`` still holds its flag.
 - When a context finds the end of the sync word at arrival A, every context
   whose flag is set with ``(A - stored + 2) mod 65536 <= 4``, that is within
   two ticks, is a holder. The test is made in the cycle after the sync chip,
   before the next chip can arrive.
-- The new context takes the frame when every holder is not committing and
-  either the new context's ``ctx_live`` is high and the holder's low, or the
-  holder's ``ctx_level`` is below the new context's and the holder is not
-  live while the new context is not. Its flag and arrival are then set,
-  and every holder gets ``ctx_release`` in the next cycle, with no counter
-  pulse. A holder that was the scan's candidate is dropped as candidate.
+- The new context takes the frame from a holder that is not committing when
+  its own fine offset size at the sync is smaller than the holder's. With
+  equal sizes it takes the frame when it is live and the holder is not, or
+  when its level is higher and it is live or the holder is not. Live is
+  ``ctx_live`` and level is ``ctx_level`` of the scheduler. With several
+  holders it must take the frame from each of them. Its flag, arrival and
+  fine size are then set, and every holder gets ``ctx_release`` in the next
+  cycle, with no counter pulse. A holder that was the scan's candidate is
+  dropped as candidate.
 - Otherwise the sync is a duplicate. It sets the frame state to finished, so
   the slot stops issuing samples, and the context is released after the
   slot's stores. No counter pulse is given and nothing is committed.
 
-The comparison of live and level with each holder is registered from the
-slot's context, which is fixed from the slot's first cycle, many cycles
-before a sync can occur. A holder that is live and at least as strong keeps
-the frame, so two contexts at the frame's own bins leave it with the first.
-Where neither is live, as after a PAUSE that held both replays past the
-frame's detections, the stronger tag takes the frame. A tone's context
-reaches the sync word first when its replay starts later, but the frame's
-own bin carries the template's full match, which a tone does not reach.
+The comparison with each holder is registered from the slot's context,
+which is fixed from the slot's first cycle, and from its fine offset, which
+no chip changes between the sync chip and the test. A context at the bin
+nearest the carrier settles within half a bin of it (41 in header units,
+plus the loop's error), while one that hunts further off runs towards 82.
+Equal sizes are left to live and level. A holder that is live and at
+least as strong keeps the frame, so two contexts at the frame's own bins
+with equal sizes leave it with the first.
+
+The carrier loop moves the fine offset by one header unit a chip, so a
+context hunting off the frame's bin holds a size of about the number of
+chips it has hunted, up to 82. A context claimed late, by a detection after
+the sync word, hunts only some 20 chips before the sync word, and so can
+show a smaller size than a context at the frame's own bins near a bin edge
+and take the frame from it. We found this by reasoning. No case of the
+bench has it, and we have not run one.
 
 A context's own flag is always clear at its sync, since every frame ends in a
 release, so the test needs no exception for it. The test compares 16 bits to
@@ -310,16 +326,27 @@ more. On its visit of context k it gives ``ctx_release`` and a
 
 - k is valid, ready, not committing and not in the running slot,
 - k's ``synced`` flag is low and its ``ctx_live`` is low,
-- k's read pointer is within 4 words of the ring's head, so its replay has
-  caught up and found no sync word in what has been received.
+- ``(r - ctx_last) mod 1024`` lies in 134 to 895, where ``r`` is k's read
+  pointer and ``ctx_last`` the low 10 bits of the replay start of the last
+  detection that claimed k or moved its window.
+
+A replay start lies 71 words before its detection, so a distance of 134
+means that the replay has passed the word 63 ticks after that detection.
+The T template fires at most 48 ticks before the sync word ends, so the
+sync word of the frame that the detection belongs to lies before it.
+Distances of 896 and more are a replay that lies behind the detection's start: a
+retried hunt starts again from the claim's start, up to 121 ticks before
+the last detection, and a replay held by PAUSE has not reached it yet.
 
 The release waits for the next visit when a slot starts on k in that cycle
 or a slot ends in it, because that cycle may carry its own release and
-``nosync_pulse``. The caught-up condition keeps contexts held under PAUSE,
-which the overrun test then releases. A context claimed by noise, a tone or
-the last detections of a frame that has ended is so freed some 63 ticks
-after the last detection that joined it, before it can take the next
-frame's sync word.
+``nosync_pulse``. A context that keeps up with the writer reaches the word
+at about the tick at which it stops being live, so a context claimed by
+noise, a tone or the last detections of a frame that has ended is freed
+some 63 ticks after the last detection that joined it. Under PAUSE its
+replay stops, and once PAUSE has cleared the release comes at the same word
+of the replay as it would have without PAUSE. A context held by PAUSE until
+it falls 1008 words behind is released by the overrun test instead.
 
 A hunt that ends after 96 chips without a sync word gives ``ctx_retry`` in
 place of the release and ``nosync_pulse`` when the context holds an
@@ -337,23 +364,32 @@ signal has gone, for example a frame cut short that fails only at its first
 CRC, 1,024 chips after the sync word. Meanwhile it must not keep absorbing
 the next frame's detections. Two tests in the slot find such a context:
 
-- The average of abs(D) >> 8 over about 8 chips (``magnitude`` m, with
-  abs(D) >> 8 saturated at 255 and m += (abs(D) >> 8 - m) >>> 3 at each
-  chip) has fallen below a quarter of its value at the sync word. Half of
-  that value is kept as ``reference``, taken at every hunting chip.
+- Its weak-chip rate passes 64, a quarter of full scale. A chip past the
+  sync word is weak when abs(D) >> 8, saturated at 255, lies under
+  ``reference``, half the average of abs(D) >> 8 at the sync word. Each
+  context has its own 8-bit rate register ``w``, cleared at ``ctx_init``,
+  and every chip in the mode and data states steps it by
+  w += (s - w) >>> 3, with s = 255 for a weak chip and 0 otherwise.
 - The last 12 chips in the data state equal ``01`` and the T-mode sync word,
   so a new frame has started in the context's own bin and timing.
 
-Either sets the context's ``ended`` flag after the slot's last store, while
-the frame state is mode or data. The flag is cleared with ``ctx_release``,
-and the scheduler's ``ctx_ended`` input takes it, so the context matches no
-detection from then on. D falls when the signal goes, and also when another
-frame of equal amplitude more than about 42 kHz from the context's carrier
-takes the air, since D of a frame offset by f from the NCO's bin scales with
-cos(pi f / 100 kHz). A following frame nearer than that leaves D above a
-quarter, and only its sync word in the data ends the context. The data of a frame hold that pattern by
-chance, in about 1 of 4096 chip positions, which ends the absorption early
-and lets its own later detections claim contexts that find no sync word.
+The average itself is ``magnitude`` m, with m += (abs(D) >> 8 - m) >>> 3
+at each chip, and ``reference`` takes m / 2 at every hunting chip, so it
+holds half the average at the sync word. Both are kept in state word 3.
+
+Either test sets the context's ``ended`` flag after the slot's last store,
+while the frame state is mode or data. The flag is cleared with
+``ctx_release``, and the scheduler's ``ctx_ended`` input takes it (scheduler
+note, Merge rule). From a rate of 0, three weak chips in a row pass the
+limit (31, 59, 83), and a chip that is not weak takes an eighth of the rate
+away, so a frame that has gone ends its context within a few chips. A later
+frame whose tone lies on the context's bin keeps the average of abs(D) up,
+but about half of the chips are weak there, so the rate settles near 128
+and passes the limit as well. Noise can make a weak frame's chips weak
+three in a row. Its context then stops absorbing early and its far detections claim
+contexts that end in NO_SYNC, while the frame itself decodes on. The data
+of a frame hold the sync pattern by chance, in about 1 of 4096 chip
+positions, with the same effect.
 
 Outputs
 -------
@@ -412,5 +448,10 @@ Changes to the plan
 - A finished frame ends its slot early.
 - A context that syncs within two ticks of another context's arrival is
   released without a count (Duplicate contexts).
-- A failed hunt starts again at an alternate bin (Stale contexts), and a
-  synced context whose frame has ended absorbs no detection (Ended frames).
+- A failed hunt starts again at an alternate bin, and a hunting context
+  that no detection supports is released by the position of its replay
+  (Stale contexts).
+- At a duplicate sync the smaller fine offset keeps the frame (Duplicate
+  contexts).
+- A synced context whose chips turn weak is ended and absorbs no far
+  detection (Ended frames).

@@ -12,24 +12,24 @@ Merge rule
 A detection with tick D matches a context when all of these hold in the
 detection's S3 cycle:
 
-- the context is valid, is not released in that cycle and is not ended
-  (``ctx_ended``, set by the demodulator),
+- the context is valid and is not released in that cycle,
 - abs(bin - tag bin) <= 2, or <= 13 when ``ctx_synced`` of the context is
-  high,
+  high and ``ctx_ended`` (set by the demodulator) is low,
 - 0 <= D - L <= 40 in 32-bit modulo arithmetic, where L is the tick of the
-  last detection within 2 bins that matched the context, or of the one that
-  claimed it,
+  last detection within 2 bins that matched the context before it was
+  ended, or of the one that claimed it,
 - while ``ctx_synced`` is low, 0 <= D - C <= 121, where C is the tick of the
   claiming detection.
 
 Where a detection matches several contexts, the lowest-numbered one within 2
 bins is used, or the lowest-numbered one if none is within 2 bins. A match
 within 2 bins moves L of that context and resets its age, a dropped one as
-well as an update. A detection 3 to 13 bins from a synced tag is absorbed
-without moving L, so a synced frame stops absorbing 40 ticks after its own
-bin has gone quiet. While ``ctx_synced`` is low, a detection within 2 bins
-updates bin, level and score when its level is strictly higher than the
-score. Every other matching detection is dropped. With no match it claims
+well as an update, except on an ended context, where it moves neither. A
+detection 3 to 13 bins from a synced tag is absorbed without moving L, so a
+synced frame stops absorbing 40 ticks after its own bin has gone quiet.
+While ``ctx_synced`` is low, a detection within 2 bins updates bin, level
+and score when its level is strictly higher than the score. Every other
+matching detection is dropped. With no match it claims
 the lowest free context, counting one released in the same cycle as free,
 and writes bin, level and score, and the replay start stays with the
 claiming detection.
@@ -46,7 +46,7 @@ at most one alternate, and a release, a retry or a new claim clears it.
 The score is the level that an update must pass. It falls by one at each
 tick while ``ctx_synced`` is low and PAUSE is clear, and stops at 0. Once
 the context is synced its bin and level are fixed. The age counts ticks
-since the last claim, match within 2 bins or retry and stops at 63, and
+since the last claim, retry or match that moved L, and stops at 63, and
 ``ctx_live`` is high while the context is valid and its age is below 63.
 
 We use a span of 13 bins for a synced frame because a frame with plus or
@@ -75,8 +75,11 @@ word that this hunt can find. The span matters where the replay is held:
 under PAUSE a hunting context would otherwise take every later frame within
 2 bins. The price of the 2-bin span is that a hunting frame's tones claim
 contexts too. They never find the sync word, and the demodulator releases
-them with a NO_SYNC count once no tone has joined them for 63 ticks
-(demodulator note, Stale contexts).
+them with a NO_SYNC count once no tone has joined them for 63 ticks and
+their replay has passed the word 63 ticks after the last one that did
+(demodulator note, Stale contexts). For that test the scheduler gives the
+demodulator ``ctx_last``, the low 10 bits of the replay start of the last
+detection that claimed the context or moved its window.
 
 When a tone takes the last free context, the frame's own detections 12 or 13
 bins away find no context. The alternate bin keeps the strongest of them, so
@@ -84,19 +87,26 @@ once the hunt at the tone fails the same context hunts the frame at its own
 bin. Its ring words are still there: the second hunt ends at most 192 words
 after the first, far inside the ring's 1008.
 
-The same stale context can still find the next frame's sync word first,
-while it demodulates that frame several bins off. The demodulator settles
-this at the second sync (demodulator note, Duplicate contexts): the context
-that the frame's own detections keep live takes the frame, or the stronger
-one where neither is live, as after a PAUSE. A context claimed by noise or
-by a frame that has ended is usually released even earlier, since no
-detection keeps it live.
+A stale context can still find the next frame's sync word first, while it
+demodulates that frame several bins off, and under PAUSE a side detection, a
+tone or a retried alternate can hold a context over the frame's sync word.
+The demodulator settles this at the second sync (demodulator note,
+Duplicate contexts). The context with the smaller fine offset takes the
+frame, since the carrier loop of a context hunting off the frame's bin runs
+towards its limit, and live and level decide between equal offsets.
 
 A synced context whose frame has ended goes on decoding until its CRC fails,
 up to 1024 chips for a frame cut short. The demodulator sets ``ctx_ended``
-once the frame's signal has faded or the sync word appears again in the
-data, and from then on the context matches nothing, so the next frame claims
-its own context even within 2 bins (demodulator note, Ended frames).
+once the frame's chips turn weak or the sync word appears again in the data
+(demodulator note, Ended frames). From then on the context absorbs nothing,
+so the next frame's detections 3 to 13 bins away claim a context of their
+own. It still takes its own late detections within 2 bins while its window
+is open, and they move neither its window nor its age, so the window closes
+40 ticks after the last detection that moved it. We keep these detections
+with the ended context because under full load a cut frame's late
+detection would otherwise claim the last free context. A following frame
+within 2 bins has its detections dropped there until the window closes,
+and then claims its own context.
 
 The falling score lets a frame's own detections take the tag back from an
 early side detection as strong as they are, and lets a following frame
@@ -150,8 +160,9 @@ Tag storage
 The replay start of a claim is S = D - 71, so S1 converts every tick to its
 start and the tags hold starts in place of ticks. Each tag keeps the
 unclamped start of the claiming detection, which is never updated, and the
-start of the last matching detection for the window. Starts differ exactly
-as ticks do, so the 40-tick window is unchanged.
+start of the last detection that claimed it or moved its window (L), whose
+low 10 bits leave as ``ctx_last``. Starts differ exactly as ticks do, so the
+40-tick window is unchanged.
 
 The window test must fit S2 with eight copies in parallel. A 32-bit subtract
 followed by a compare is too deep for one cycle at the slow corner, so the

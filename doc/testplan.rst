@@ -236,7 +236,9 @@ because contexts that false detections start end in them. In detail:
   in word 115 of the case. Every context that it claims must be released
   with a NO_SYNC count by word 243. No sweep holds word 115 after word 178,
   and a hunting context that no detection has joined for 63 ticks is
-  released at the scan's next visit, since its replay has caught up. The
+  released at the scan's next visit once its replay has passed the word 63
+  ticks after that detection, which a replay that keeps up with the writer
+  reaches at about the tick in which the context stops being live. The
   bench prints the word of each release. A context that hunted its whole
   96 chips would stay busy until 121 ticks after its claim, which is seen
   near word 131.
@@ -278,7 +280,8 @@ because contexts that false detections start end in them. In detail:
   detections fill every context, and a side detection of the second frame
   becomes the alternate of its tone's context. In pause_stale a late
   detection of the first frame claims a context whose hunt spans the second
-  frame's sync word, and PAUSE keeps that context from the stale release.
+  frame's sync word, and PAUSE holds that context's replay until both frames
+  have passed.
 
 - interrupted (run as +test=interrupted +verilator+seed+7
   +verilator+rand+reset+2, so every flop and memory starts from a fixed random
@@ -852,7 +855,7 @@ Not covered
   score it updates, needs cycle-exact placement that the pins do not give.
   Only the claim model checks that case (models note, claim fault 11). The
   stale-context release of the demodulator and the duplicate rule's choice
-  between a live and a stale holder are exercised by the claims run but not
+  between two holders are exercised by the claims run but not
   timed against a slot start or end in the same cycle.
 - R6, R7 and R9 are layout findings and are checked by the flow.
 
@@ -1120,8 +1123,9 @@ Release 1.1 takes CRC_ERRORS out of LOSS. CRC_ERRORS counts as before, but
 LOSS is set by LOST or OVERRUNS alone, so a CRC error never raises irq.
 Release 1.1 read VERSION 0x02 and IDCODE 0x25742001, and its bench was a
 patch in eco/ on the 1.0 bench. From release 2.0 that patch is part of the
-bench, with VERSION 0x03 and IDCODE 0x35742001 in release 2.0 and 0x04 and
-0x45742001 in release 3.0 (constants CHIP_VERSION and IDCODE_VALUE). This section describes what the patch changed, and the runs
+bench, with VERSION 0x03 and IDCODE 0x35742001 in release 2.0, 0x04 and
+0x45742001 in release 3.0 and 0x05 and 0x55742001 in release 4.0 (constants
+CHIP_VERSION and IDCODE_VALUE). This section describes what the patch changed, and the runs
 below were made at release 1.1.
 
 The patch changes these expectations of the 1.0 bench:
