@@ -237,7 +237,6 @@ class Tag:
     alternate: int | None = None    # bin of the strongest detection held for a second hunt
     alternate_level: int = 0
     alternate_start: int = 0        # its replay start
-    alternate_tick: int = 0
 
 
 class Scheduler:
@@ -311,7 +310,6 @@ class Scheduler:
                 if tag.alternate is None or detection.level > tag.alternate_level:
                     tag.alternate, tag.alternate_level = detection.bin, detection.level
                     tag.alternate_start = 0 if words_written <= START_LEAD else wrap32(detection.tick - START_LEAD)
-                    tag.alternate_tick = detection.tick
                 detection.action = "alternate"
                 detection.context = number
                 self.lost += 1
@@ -355,13 +353,13 @@ class Scheduler:
 
     def retry(self, number, tick):
         """A hunt that ended without a sync starts again at the alternate bin, if the tag holds
-        one, as if the alternate's detection had claimed the context now: from its replay start,
-        with its window and a new hunt span."""
+        one, from the alternate detection's replay start, with a window and a hunt span that
+        start now, as if a claim had come now."""
         tag = self.tags[number]
         if tag.alternate is None:
             return False
         tag.bin, tag.level, tag.score = tag.alternate, tag.alternate_level, tag.alternate_level
-        tag.start, tag.last_tick = tag.alternate_start, tag.alternate_tick
+        tag.start, tag.last_tick = tag.alternate_start, tick
         tag.first_tick = tag.live_tick = tick
         tag.alternate = None
         return True

@@ -11,7 +11,7 @@ module demodulator (
   input  logic [7:0]       ctx_new,
   input  logic [7:0][4:0]  ctx_bin,
   input  logic [7:0][7:0]  ctx_level,
-  input  logic [7:0][31:0] ctx_start,
+  input  logic [7:0][9:0]  ctx_start,
   output logic [7:0]       ctx_init,
   output logic [7:0]       ctx_release,
   output logic [7:0]       ctx_synced,
@@ -509,7 +509,7 @@ module demodulator (
       // new contexts
       for (int k = 0; k < 8; k++) begin
         if (ctx_new[k] && !((slot_state != IDLE) && (slot_context == 3'(k)))) begin
-          read_pointer[k] <= ctx_start[k][9:0];
+          read_pointer[k] <= ctx_start[k];
         end
       end
 

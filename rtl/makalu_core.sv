@@ -66,7 +66,7 @@ module makalu_core (
   logic [7:0]       ctx_new;
   logic [7:0][4:0]  ctx_bin;
   logic [7:0][7:0]  ctx_level;
-  logic [7:0][31:0] ctx_start;
+  logic [7:0][9:0]  ctx_start;
   logic [7:0]       ctx_init;
   logic [7:0]       ctx_release;
   logic [7:0]       ctx_synced;

@@ -11,9 +11,7 @@ module scheduler (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]       det_level,
   input  logic [31:0]      det_tick,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]      tick_count,      // only bit 0, to count ticks
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0]      tick_count,
   input  logic [7:0]       ticks_written,
   input  logic             pause,           // replay held, scores stay
 
@@ -23,7 +21,7 @@ module scheduler (
   output logic [7:0]       ctx_new,
   output logic [7:0][4:0]  ctx_bin,
   output logic [7:0][7:0]  ctx_level,
-  output logic [7:0][31:0] ctx_start,
+  output logic [7:0][9:0]  ctx_start,       // replay start in the ring
   output logic [7:0][9:0]  ctx_last,        // replay start of the last detection that claimed or moved it
   input  logic [7:0]       ctx_init,
   input  logic [7:0]       ctx_release,
@@ -114,7 +112,7 @@ module scheduler (
   // The detection one stage ahead writes its context only at the end of this
   // cycle, so it is compared here as well and S3 substitutes that result for
   // the stale tag.
-  logic [CONTEXTS-1:0][31:0] tag_start;     // unclamped replay start, never updated
+  logic [CONTEXTS-1:0][9:0]  tag_start;     // unclamped replay start in the ring
   logic [CONTEXTS-1:0][31:0] tag_last;      // start of the last matching detection
   logic [CONTEXTS-1:0][7:0]  score;         // level that an update must pass
   logic [CONTEXTS-1:0]       tag_bin_near;
@@ -137,25 +135,27 @@ module scheduler (
   logic        s2_ahead_stronger;
 
   // A score that falls at the end of this cycle is compared as it will
-  // stand in S3. A retry in this cycle writes the alternate's bin, level and
-  // start, so those are compared instead.
+  // stand in S3. A retry in this cycle writes the alternate's bin and level
+  // and opens a window from now, so those are compared instead.
   logic [CONTEXTS-1:0][7:0]  score_next;
   logic [CONTEXTS-1:0][4:0]  alternate_bin;
   logic [CONTEXTS-1:0][7:0]  alternate_level;
-  logic [CONTEXTS-1:0][31:0] alternate_start;
+  logic [CONTEXTS-1:0][9:0]  alternate_start;
   logic [CONTEXTS-1:0]       alternate_clamp;
   logic [CONTEXTS-1:0]       retry;
   logic [CONTEXTS-1:0][4:0]  compare_bin;
   logic [CONTEXTS-1:0][7:0]  compare_score;
-  logic [CONTEXTS-1:0][31:0] compare_last;
+  logic [31:0]               now_start;       // replay start of a detection in this tick
+  logic                      now_near;
 
   assign retry = ctx_retry & ctx_valid & ~ctx_release;
+  assign now_start = tick_count - START_LEAD;
+  assign now_near = ticks_near(s1_start, now_start);
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
       score_next[i] = (tick_step && !pause && !ctx_synced[i] && (score[i] != 8'd0)) ? score[i] - 8'd1 : score[i];
-      compare_last[i]  = retry[i] ? alternate_start[i] : tag_last[i];
-      tag_tick_near[i] = ticks_near(s1_start, compare_last[i]);
+      tag_tick_near[i] = retry[i] ? now_near : ticks_near(s1_start, tag_last[i]);
 
       compare_bin[i]    = retry[i] ? alternate_bin[i] : ctx_bin[i];
       compare_score[i]  = retry[i] ? alternate_level[i] : score_next[i];
@@ -270,8 +270,8 @@ module scheduler (
   end
 
   // ALTERNATE BINS
-  // A retry takes the alternate as if its detection claimed the context then:
-  // its replay start, window and a new hunt span.
+  // A retry hunts from the alternate detection's replay start, with a window
+  // and a hunt span that start at the retry, as if a claim had come then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx_alternate   <= '0;
@@ -287,7 +287,7 @@ module scheduler (
           ctx_alternate[i]   <= 1'b1;
           alternate_bin[i]   <= s2_bin;
           alternate_level[i] <= s2_level;
-          alternate_start[i] <= s2_start;
+          alternate_start[i] <= s2_start[9:0];
           alternate_clamp[i] <= s2_clamp;
         end
       end
@@ -316,10 +316,10 @@ module scheduler (
         end
         if (retry[i]) begin
           tag_start[i] <= alternate_start[i];
-          tag_last[i]  <= alternate_start[i];
+          tag_last[i]  <= now_start;
         end
         if (claimed[i]) begin
-          tag_start[i] <= s2_start;
+          tag_start[i] <= s2_start[9:0];
         end
         if (touch[i]) begin
           tag_last[i] <= s2_start;
@@ -417,7 +417,7 @@ module scheduler (
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
-      ctx_start[i] = clamp[i] ? 32'd0 : tag_start[i];
+      ctx_start[i] = clamp[i] ? 10'd0 : tag_start[i];
       ctx_last[i]  = tag_last[i][9:0];
     end
   end

@@ -22,7 +22,7 @@ module alternate_invariant (
   logic [7:0]       ctx_new;
   logic [7:0][4:0]  ctx_bin;
   logic [7:0][7:0]  ctx_level;
-  logic [7:0][31:0] ctx_start;
+  logic [7:0][9:0]  ctx_start;
   logic [7:0][9:0]  ctx_last;
   logic [7:0]       ctx_live;
   logic [7:0]       ctx_alternate;
