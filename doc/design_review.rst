@@ -302,7 +302,16 @@ needs that run.
        weak chips, under half the sync word's average discriminator, passes
        a quarter. An ended context still takes its own late detections
        within 2 bins, without moving its window, so that under full load
-       they claim no free context. Open: T-mode frames at 80 kHz deviation
+       they claim no free context. A retry takes the alternate as if its
+       detection claimed the context then: the new hunt starts at the
+       alternate's replay start, which also becomes the window and
+       ``ctx_last``, and the hunt span counts from the retry, so a context
+       claimed by a cut frame's last detection reaches a T-mode frame's
+       sync word. A T-mode first byte that is no 3-of-6 code follows a sync
+       word found in noise, so the context hunts on, with no count and its
+       synced and ended flags and weak-chip rate cleared, and a context
+       held under PAUSE that found a false sync word before its frame still
+       receives the frame. Open: T-mode frames at 80 kHz deviation
        away from a bin centre are not detected in their own bin, because the
        correlator's templates are those of 50 kHz deviation and the sweep
        has no cycles for a third template (as in R23). Off the nominal
@@ -315,7 +324,10 @@ needs that run.
        pause_side, pause_retry and pause_stale), each failing on release
        3.0's RTL and passing on release 4.0's (claims run through the
        sign-off command's bench at commit 80cdf65). ``make tolerance``
-       (tmode_edge and tmode_carrier) fails on both, as listed misses.
+       (tmode_edge and tmode_carrier) fails on both, as listed misses. On
+       the model of commit c3742d9, ``python3 context_runs.py`` run from
+       model/ (40 random runs of each of six families of these cases) gives
+       40 of 40 in every family.
    * - R21
      - high
      - The base holds no spare cells. Release 1.1's fix put 49 gates and 11

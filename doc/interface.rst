@@ -124,7 +124,9 @@ in progress at once.
 
 - Every block CRC is checked (CRC-16, polynomial 0x3D65, initial value 0,
   final complement). A frame with a failing CRC, or with an invalid 3-of-6
-  code, is dropped and counted in CRC_ERRORS.
+  code, is dropped and counted in CRC_ERRORS. A T-mode first byte that is
+  no 3-of-6 code is the exception: the sync word before it is taken to be
+  noise, and the context hunts on (Registers).
 - A frame is queued only once all its blocks have passed. Its stored bytes
   are the frame's bytes from the L field on, with every CRC removed. The
   longest stored frame has 256 bytes.
@@ -143,58 +145,103 @@ in progress at once.
 Reception limits
 ~~~~~~~~~~~~~~~~
 
-We measured these limits on the reference model (model/receiver.py) with the
-release 3.0 rules and loops (demodulator note, Arithmetic). The model
-follows the chip's arithmetic bit for bit, and the bench's tmode run
-received the same records on the RTL. Each frame had L = 20, random bytes,
-start and carrier phase, and a chip rate within 100 ppm unless the table
-says otherwise, and was sent alone in Gaussian noise of 3 codes rms on I and
-on Q. Amplitudes are in codes of the 8-bit samples. Near a centre means
-within 0.1 bin of a bin centre, at an edge within 0.1 bin of the edge
-between two bins, and any offset anywhere in the band. Rows with all three
-kinds of frame had them in equal numbers.
+The value column below gives the specification's limits. The figures beside
+them come from the reference model (model/receiver.py), which follows the
+chip's arithmetic bit for bit, measured with the script of commit a4df262
+on the model of commit c3742d9 (receiver.py sha1 8c80ac8b5bdc), run from
+model/:
 
-=========================  ==============================  ==================================================
-limit                      value                           frames received of those sent
-=========================  ==============================  ==================================================
-weakest frame, near a      amplitude 15 (5 times the       amplitude 8 to 20: 90 of 90 each, 6: 64 of 90
-centre                     noise rms)
-weakest frame, any offset  amplitude 20                    amplitude 15 to 50: 90 of 90 each; at an edge,
-                                                           amplitude 20 to 120: 90 of 90 each
-chip rate, T mode, near a  90 to 110% of 100 kchip/s       amplitude 40, 2 to 10% fast or slow: 719 of 720
-centre
-chip rate, C mode, near a  100 kchip/s within 3%           amplitude 40, 2 and 3% fast or slow: 240 of 240,
-centre                                                     4 to 10%: 479 of 480
-deviation, near a centre   plus or minus 20 to 80 kHz      amplitude 40, 20, 25, 40, 50, 60, 70 and 80 kHz:
-                                                           60 of 60 each, 85 kHz: 30 of 60, 90 kHz: 0 of 60
-=========================  ==============================  ==================================================
+::
 
-At any offset, amplitude 40, deviations of plus or minus 40 kHz gave 180 of
-180 and 80 kHz 168 of 180. T-mode frames at 90 to 110% of the chip rate and
-amplitude 40 to 100 gave 300 of 300 near a centre and 299 of 300 at any
-offset at 50 kHz deviation, and 513 of 600 at any offset with the deviation
-anywhere from 40 to 80 kHz. T-mode frames at 80 kHz deviation at an edge,
-amplitude 60 to 100, gave 292 of 400.
+    python3 reception_limits.py
 
-Every frame lost in those rows, and the T-mode frame lost 6% slow near a
-centre, had no detection within 2 bins of its carrier around its sync word,
-and every frame that had one was received. The correlator's templates are
-those of 50 kHz deviation at 100 kchip/s, and at a high deviation, the more
-so off the chip rate, the frame correlates best in a bin of one of its
-tones. The frames lost at 85 kHz near a centre, and the C-mode frame lost
-10% fast, were detected and then not received.
+The run sent 5,470 frames on 4 workers in 262 s, and a repeat on commit
+dd6ba9c gave the same output. Every frame had L = 20, random bytes, carrier
+phase and start (within 8 chips), and was sent alone in Gaussian noise of 3
+codes rms on I and on Q. Amplitudes are in codes of the 8-bit samples. Each
+row of the script holds settings (an amplitude, a chip rate or a deviation)
+with a fixed count of frames each. Within a setting, every value given as a
+range is drawn uniformly, and so is the carrier:
+
+- near a centre: within 0.1 bin of the centre of a random bin,
+- at an edge: within 0.1 bin of a random edge between two bins,
+- any offset: anywhere within plus or minus 48 kHz.
+
+The chip rate is drawn within 100 ppm of nominal and the deviation is
+50 kHz unless the setting gives others. The modes take turns, so a setting
+of all three modes holds T, C format A and C format B frames in equal
+numbers, and a C-mode setting formats A and B in equal numbers. A frame is
+received when a record holds its stored bytes and its mode. The seeds are
+fixed, so the run repeats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - limit
+     - value
+     - frames received of those sent
+   * - weakest frame, near a centre
+     - amplitude 15 (5 times the noise rms)
+     - all modes, amplitude 8 to 20: 90 of 90 each, amplitude 6: 71 of 90
+   * - weakest frame, any offset
+     - amplitude 20
+     - all modes, amplitude 15 to 50: 90 of 90 each; at an edge, amplitude
+       20 to 120: 90 of 90 each
+   * - chip rate, T mode, near a centre
+     - 90 to 110% of 100 kchip/s
+     - amplitude 40, 2, 3, 4, 6, 8 and 10% fast and slow: 60 of 60 each;
+       rate drawn from 90 to 110%, amplitude 40 to 100: 299 of 300
+       (shortfall)
+   * - chip rate, C mode, near a centre
+     - 100 kchip/s within 3%
+     - amplitude 40, 2 and 3% fast and slow: 60 of 60 each; beyond the
+       limit, 4% fast 59 and slow 58, 6 and 8% 60 each, 10% fast 59 and
+       slow 58 of 60
+   * - deviation, near a centre
+     - plus or minus 20 to 80 kHz
+     - all modes, amplitude 40, 20, 25, 40, 50, 60, 70 and 80 kHz: 60 of 60
+       each; beyond the limit, 85 kHz: 29 of 60, 90 kHz: 0 of 60
+
+The other rows of the run measure frames off the nominal deviation away
+from a bin centre, among them the T-mode tolerance of EN 13757-4 (below):
+
+======================================================  ===========  ================  ==============
+row                                                     amplitude    received of sent  detected/lost
+======================================================  ===========  ================  ==============
+all modes, 40 kHz deviation, any offset                 40           180 of 180        none lost
+all modes, 80 kHz deviation, any offset                 40           170 of 180        0 of 10
+T mode, 90 to 110% chip rate, 50 kHz, any offset        40 to 100    300 of 300        none lost
+T mode, 90 to 110% chip rate, 40 to 80 kHz, any offset  40 to 100    524 of 600        0 of 76
+T mode, 80 kHz deviation, at an edge                    60 to 100    285 of 400        0 of 115
+======================================================  ===========  ================  ==============
+
+A lost frame counts as detected when the model made a detection within 2
+bins of its carrier's bin from 8 ticks before to 40 ticks after the end of
+its sync word. No frame lost in the rows of the second table had one. The
+correlator's templates are those of 50 kHz deviation at 100 kchip/s, and at
+a high deviation, the more so off the chip rate, the frame correlates best
+in a bin of one of its tones. The other lost frames were detected and then
+not received: all 19 lost at amplitude 6, the one T-mode frame near a
+centre off the chip rate, 5 of the 6 C-mode frames lost at 4 and 10%, all
+31 lost at 85 kHz and 50 of the 60 at 90 kHz.
+
+The run shows a shortfall against the T-mode chip rate limit. With rate
+and amplitude drawn over the whole range, a frame near a centre was lost,
+so the limit of 90 to 110% is not met for every frame. The C-mode chip
+rate is met within its limit of 3%, and beyond it frames were lost at 4%
+and 10%.
 
 EN 13757-4 (physical layer of mode T) allows a T-mode meter a chip rate of
 100 kchip/s plus or minus 10 kchip/s and a deviation of plus or minus 40 to
-80 kHz. The receiver meets the chip rate at any offset at 50 kHz deviation,
-and the deviation near a bin centre. At 80 kHz, and off the chip rate at the
-higher deviations, frames away from a bin centre are lost as above, so the
-standard's tolerance is not met in full. A T template for 70 kHz in place of
-50 kHz raised the 80 kHz row at an edge to 370 of 400 on the model, but cost
-33 of the 300 frames at 50 kHz off the chip rate, and the correlator has no
-cycles for a third template (sweep of 553 of a tick's 572 cycles). We have
-not read the standard's C-mode tolerances, so the C-mode limits above are
-not checked against it.
+80 kHz. The receiver does not meet that tolerance in full, and this is a
+listed miss (design review, R24). At the nominal chip rate it receives
+every frame from 20 to 80 kHz deviation near a bin centre, but at 80 kHz
+away from a bin centre, and off the chip rate at 40 to 80 kHz, frames are
+lost as the second table shows. The correlator has no cycles for a third
+template, since its sweep takes 553 of the shortest tick's 572 cycles. We
+have not read the standard's C-mode tolerances, so the C-mode limits above
+are not checked against it.
 
 Frame queue
 -----------
@@ -225,29 +272,59 @@ Bin k is centred on (k - 11.5) x 4003.9 Hz, so bin and offset together give
 the frame's carrier. The bin is that of one of the frame's own detections,
 also when the context that receives the frame was claimed by another
 detection or held under PAUSE. For a frame sent at the nominal chip rate
-and deviation, bin and offset give the carrier within 2 kHz (worst 1.63 kHz
-in the 1,504 records of the amplitude rows under Reception limits). Off the nominal chip rate
-within 10%, at 50 kHz deviation, the worst was 2.60 kHz near a centre (1,438
-records, 8 over 2 kHz, all of slow frames) and 2.11 kHz at any offset (299
-records). Off the nominal deviation the fine offset
-has less to steer by, since both chip values then turn the phase by the
-same angle within a half-chip, and the worst was 2.6 kHz near a centre and
-3.4 kHz at any offset, and 5.8 kHz at any offset with the chip rate and the
-deviation both off.
+and deviation, bin and offset give the carrier within 2 kHz. Off the
+nominal chip rate or deviation we bound them at 2.6 kHz from the carrier.
+The run under Reception limits gave these errors:
 
-Off the nominal chip rate or deviation we bound bin and offset at 2.6 kHz
-from the carrier. Off the nominal deviation, away from a bin centre, the
-receiver does not meet that bound, and this is a listed miss (design
-review, R24). The larger errors come with the carrier loop's step of one
-header unit a chip and the second-order timing loop (plan, Demodulator).
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 30
+
+   * - frames (rows of that run)
+     - records
+     - worst
+     - over 2 kHz
+   * - nominal rate and deviation (weakest frame rows)
+     - 1,511
+     - 1.43 kHz
+     - 0
+   * - off rate, near a centre (chip rate rows)
+     - 1,434
+     - 2.31 kHz
+     - 2, both over 0.1% slow
+   * - off rate, any offset (T mode, 90 to 110%, 50 kHz)
+     - 300
+     - 2.42 kHz
+     - 3, 2 of them over 0.1% slow
+   * - off deviation, near a centre (deviation rows)
+     - 449
+     - 1.97 kHz
+     - 0
+   * - off deviation, any offset (40 and 80 kHz rows)
+     - 350
+     - 3.33 kHz
+     - 46
+   * - off rate and deviation, any offset (T mode, 40 to 80 kHz)
+     - 524
+     - 5.82 kHz
+     - 55, 28 of them over 0.1% slow
+
+Off the nominal deviation the fine offset has less to steer by, since both
+chip values then turn the phase by the same angle within a half-chip.
+Off the nominal deviation and away from a bin centre the receiver does not
+hold bin and offset within 2.6 kHz of the carrier (last two rows), and this
+is a listed miss (design review, R24). The larger
+errors come with the carrier loop's step of one header unit a chip and the
+second-order timing loop (plan, Demodulator).
 
 Header word 1 is the arrival time in ticks (units of 5 us): the number of
 the ring word that holds the last sample of the frame's T-mode sync word as
 sent, within one tick either way. Both modes report this point, so two
 copies of one frame report times at most 2 ticks apart whatever their
-strength. In all 5,144 records of the runs under Reception limits, off the
-nominal chip rate and deviation too, the arrival lay within that tolerance,
-and no frame was queued twice.
+strength. In all 5,152 records of the run under Reception limits, off the
+nominal chip rate and deviation too, the arrival lay within one tick
+(-1 to +1), no frame was queued twice, and no record had the wrong mode or
+held bytes of no frame sent.
 
 Records enter the queue whole. The host sees a record only after all of its
 words have been written.
@@ -309,9 +386,10 @@ addr     name           type  reset      contents
 0x07     FIFO_WORDS_HI  RO    0x00       bits 9:8 of the snapshot
 0x08     FRAMES         RC    0x00       frames queued
 0x09     LOST           RC    0x00       detections dropped with no free context
-0x0A     CRC_ERRORS     RC    0x00       frames dropped by a CRC or coding error
+0x0A     CRC_ERRORS     RC    0x00       frames dropped by a CRC, length or coding error,
+                                         not counting a T-mode first byte
 0x0B     OVERRUNS       RC    0x00       contexts aborted by overrun
-0x0C     NO_SYNC        RC    0x00       contexts released without a sync word
+0x0C     NO_SYNC        RC    0x00       contexts released while hunting for a sync word
 0x10     FIFO_DATA      RO    -          next queue byte
 0x14     TICK0          RO    0x00       tick counter bits 7:0; reading it takes a snapshot
                                          of bits 31:8 for TICK1 to TICK3
@@ -334,8 +412,10 @@ contexts under PAUSE, with each tag keeping the level of its strongest
 detection. Once PAUSE clears, a context that no detection has joined for
 63 ticks and that has found no sync word is released at the same point of
 its frame as without PAUSE (NO_SYNC, below), and where two contexts find
-one sync word the rule below decides which keeps the frame. So every held
-frame is received at a bin of its own detections.
+one sync word the rule below decides which keeps the frame. A context that
+found a false sync word in the noise before a held frame goes back to
+hunting at its T-mode first byte and can still find the frame's sync word.
+So every held frame is received at a bin of its own detections.
 
 RC counters are 8 bits, saturate at 255, and are cleared by a write of any
 value. When a clear and an event land in the same clk cycle, the clear acts
@@ -344,16 +424,23 @@ first and the event is counted, so the counter reads 1.
 CRC_ERRORS and NO_SYNC also count contexts that a false detection started.
 An FSK frame is detected in bins up to 50 kHz from its centre, and noise can
 match a template now and then. Such a context usually ends without a sync
-word, but it can find a false one and then fail its CRC. So CRC_ERRORS is a
-measure of channel quality, and a frame is lost only when it is missing from
-the queue. For that reason CRC_ERRORS neither sets LOSS nor raises irq.
+word, but it can find a false one. The 16 chips after a false sync word
+almost always read as T mode, and noise forms a first byte of two valid
+3-of-6 code words only about once in 16. Where the first byte is no code,
+nothing is counted at that point, and the context goes on hunting and
+counts in NO_SYNC if it finds no sync word. Where the first byte is valid,
+the frame fails later and counts in CRC_ERRORS. A frame whose own T-mode
+first byte has been corrupted by noise is lost in the same way and counts
+in NO_SYNC. So CRC_ERRORS is a measure of
+channel quality, and a frame is lost only when it is missing from the
+queue. For that reason CRC_ERRORS neither sets LOSS nor raises irq.
 Release 1.0 counted it in LOSS, so irq rose on false detections.
 
 NO_SYNC also counts the contexts that a frame's tones and side bins claim
 while the frame is before its sync word, so one frame usually leaves a few
 counts. Such a context is released once no detection has joined it for 63
 ticks and it has demodulated the samples up to 63 ticks after the last
-detection that did.
+detection that did (after a retry, the second bin's detection, below).
 
 A context can also be released with no count at all, when two contexts
 lock onto one frame and find its sync word within 2 ticks of each other.
@@ -361,7 +448,8 @@ The frame stays with the one whose fine offset at the sync word is
 smaller, which is the one nearer the carrier, or with equal offsets as the
 plan's Demodulator section (Duplicates) gives. The other is released, and
 the frame is queued once. A hunt that fails while its context holds a
-second bin is not counted, since the context hunts again there.
+second bin is not counted, since the context hunts again there, from the
+replay start of the detection that gave the second bin.
 
 LOST counts detections, not frames. A frame that finds every context busy is
 usually detected in several ticks and bins, and each of those counts, also

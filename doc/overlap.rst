@@ -10,9 +10,10 @@ detection, because the 32-chip correlation falls off within a bin or two of
 the carrier. The demodulator's half-chip windows pass the whole band, so
 whatever else is on air during a frame's data reaches its discriminator.
 
-The figures below come from the receiver model in model/receiver.py, run
-from the repository root. Amplitudes are in codes of the 8-bit samples, and
-the noise has a standard deviation of 3 codes on I and on Q.
+The figures below come from the receiver model in model/receiver.py at
+commit dd6ba9c, whose model is that of commit c3742d9, run from the
+repository root. Amplitudes are in codes of the 8-bit samples, and the
+noise has a standard deviation of 3 codes on I and on Q.
 
 Frames in a chain
 -----------------
@@ -64,8 +65,11 @@ but it absorbs nothing once its chips have turned weak or the next frame's
 sync word has come in its data. A following frame whose tone lies on the
 cut frame's bin keeps the signal there up, but about half of the cut
 frame's chips are then weak, so the context ends all the same. Where every
-context is busy and a tone of the new frame took the last one, that context
-hunts the frame again at its own bin.
+context is busy and a tone of the new frame, or the last detections of a
+cut frame, took the last one, that context hunts the frame again at its
+own bin. The new hunt starts 71 words before the frame's own detection, as
+if that detection had claimed the context, so it covers the frame's sync
+word even after a long T-mode preamble.
 
 The bench's claims run holds followers at a bin edge, 7.5 dB weaker, and 11
 and 12 bins away, four chains on the conditions above, frames right after a
@@ -79,17 +83,19 @@ Overlapping data
 When the data of two frames overlap, at most the stronger is received. In
 the collide case a T-mode frame (amplitude 12.6) is detected and claims a
 context, and 60 chips later a C-mode frame 10 dB stronger starts over its
-data. The weak frame fails at its first invalid 3-of-6 code word and counts
-in CRC_ERRORS. The strong frame is received.
+data. The weak frame fails at its first invalid 3-of-6 code word, past its
+first byte, and counts in CRC_ERRORS. The strong frame is received.
 
 ::
 
     python3 model/run_model.py collide
 
 We measured the capture margin with two frames of L = 20 that start within
-two chips of each other, at offsets at least 15 kHz apart and in random
-modes. The stronger frame has amplitude 40, and the other is weaker by the
-given difference. Each row is 40 trials.
+two chips of each other, in random modes, near the centres of two random
+bins among 1, 4, 7 and so on to 22, so at least 3 bins (12 kHz) apart, each
+within 0.1 bin of its centre. The stronger frame has amplitude 40, and the
+other is weaker by the given difference. Each row is 40 trials, and the run
+took 22 s on 4 workers.
 
 ::
 
@@ -98,16 +104,18 @@ given difference. Each row is 40 trials.
 ==========  ==================  ==============
 difference  stronger received   weaker received
 ==========  ==================  ==============
-2 dB        2                   0
-3 dB        11                  0
-4 dB        31                  0
-5 dB        38                  0
+2 dB        0                   0
+3 dB        7                   0
+4 dB        17                  0
+5 dB        36                  0
 6 dB        40                  0
-7 to 9 dB   40 each             0
+7 dB        39                  0
+8 and 9 dB  40 each             0
 ==========  ==================  ==============
 
-The capture margin is 6 dB. From there on the stronger frame was received in
-every trial, and the weaker frame was never received.
+The capture margin is 8 dB. From there on the stronger frame was received in
+every trial. At 6 dB it was received in every trial as well, but at 7 dB
+one was lost. The weaker frame was never received.
 
 Eight frames at once
 --------------------
@@ -131,12 +139,14 @@ them.
 each of the other seven lower  strongest received
 =============================  ==================
 0 to 12 dB                     0 of 12
-15 dB                          7 of 12
+15 dB                          5 of 12
 18 to 24 dB                    12 of 12
 =============================  ==================
 
-The strongest of eight is received once it leads each of the others by
-18 dB, which puts it 9.5 dB above their sum. No weaker frame was received in
-any trial. The eight contexts therefore serve frames that overlap in time
-at their headers and postambles, and frames whose replay lags the writer,
-not frames whose data are on air together.
+The run took 8 s on 4 workers. The eight frames lie near the centres of
+bins 1, 4, 7 and so on to 22, in random order. The strongest of eight is
+received once it leads each of the others by 18 dB, which puts it 9.5 dB
+above their sum. No weaker frame was received in any trial. The eight
+contexts therefore serve frames that overlap in time at their headers and
+postambles, and frames whose replay lags the writer, not frames whose data
+are on air together.

@@ -103,7 +103,7 @@ ctx_live[7:0]                 sch    the context was claimed, had its window mov
                                      or was retried in the last 63 ticks
 ctx_last[9:0]                 sch    per context, low bits of the replay start of
                                      the last detection that claimed it or moved
-                                     its window
+                                     its window, or of its alternate after a retry
 ctx_ended[7:0]                dem    the synced context's frame has ended
 ctx_alternate[7:0]            sch    the hunting context holds an alternate bin
 ctx_retry[7:0]                dem    pulse: hunt again at the alternate bin
@@ -113,7 +113,8 @@ commit_valid, commit_ctx      dem    pulse: a frame of this context is complete
 commit_header0, _header1      dem    the record's two header words
 commit_done, commit_done_ctx  fq     pulse: record copied, the context may be released
 lost_pulse                    sch    a detection found no free context
-crc_error_pulse               dem    a frame failed a CRC or a 3-of-6 code
+crc_error_pulse               dem    a frame failed a CRC, its L field or a 3-of-6
+                                     code past a T-mode first byte
 overrun_pulse, nosync_pulse   dem    a context overran, or found no sync word
 frame_pulse                   fq     a record entered the FIFO
 threshold[7:0], rx_enable,    spi    CONTROL and THRESHOLD register values
@@ -249,7 +250,8 @@ matched it. A context hunts until the demodulator finds its sync word and is
 synced from then on.
 
 - A detection matches a hunting context when abs(bin - tag bin) <= 2 and
-  D - claim tick <= 121, and a synced context when abs(bin - tag bin) <= 13,
+  D - claim tick <= 121 (a retry counts as a claim), and a synced context
+  when abs(bin - tag bin) <= 13,
   in both cases only while 0 <= D - last tick <= 40. An FSK frame with
   50 kHz deviation is detected up to 12.5 bins from its centre, so a synced
   frame takes its tones. A hunting context does not, and takes nothing past
@@ -270,8 +272,11 @@ synced from then on.
   level are fixed. Every other matching detection is dropped.
 - A detection that matches nothing claims the lowest free context. With no
   free context it is dropped and LOST counts it. It is kept as the alternate
-  bin of a hunting context within 13 bins, and that context hunts again from
-  its start at the alternate bin once its hunt fails.
+  of a hunting context within 13 bins, with its bin, level and replay
+  start. Once that context's hunt fails it is retried as if the alternate
+  had claimed it then: it hunts again from the alternate's start at the
+  alternate's bin, its window runs from the alternate's detection, and its
+  hunt span counts from the retry.
 - A context is live while fewer than 63 ticks have passed since a detection
   claimed it or moved its window, or since it was retried. The demodulator
   releases a hunting context that is not live once its replay has passed
@@ -343,8 +348,11 @@ exact rules.
 - Mode: the next 16 chips decide the mode (interface note). In T mode they
   are the first 16 data chips.
 - T mode: six chips form a 3-of-6 code word, two code words a byte, high
-  nibble first. An invalid code word fails the frame. C mode: eight chips
-  form a byte, MSB first.
+  nibble first. An invalid code word fails the frame, except in the first
+  byte: a first byte that is no 3-of-6 code means that the sync word was
+  found in noise, and the context hunts on from there, with the hunt's
+  chip count at 0, no counter pulse, and its synced and ended flags and
+  weak-chip rate cleared. C mode: eight chips form a byte, MSB first.
 - Blocks: format A has a first block of 10 bytes and blocks of 16, each
   followed by its CRC (L + 1 data bytes, L of 9 or more). Format B counts
   L + 1 bytes including CRCs, with a first CRC after byte 125 or at the end
@@ -353,8 +361,8 @@ exact rules.
   complement, high byte first.
 - Data bytes go to staging at once. When the last CRC passes, the
   demodulator sends the commit with both header words and releases the
-  context on commit_done. A CRC or code failure releases it and counts
-  CRC_ERRORS.
+  context on commit_done. A CRC, L field or code failure other than that of
+  a T-mode first byte releases it and counts CRC_ERRORS.
 
 Frame queue
 -----------
@@ -568,11 +576,11 @@ for a finding of the design review:
   Cause). It also makes the timing loop second order and the fine offset
   step by 4. Together these add some 1,700 cells to synthesis (37,780 logic
   cells against 36,099).
-- Release 4.0 (commits 80cdf65 and 6568f3f), for R24: frames were still
-  lost or queued a bin or more off under full load, after a frame cut short
-  and after a PAUSE. It changes the stale release, the duplicate test and
-  the end of a synced frame, and reads VERSION 0x05. No synthesis of it is
-  recorded yet.
+- Release 4.0 (commits 80cdf65, 6568f3f and c3742d9), for R24: frames were
+  still lost or queued a bin or more off under full load, after a frame cut
+  short and after a PAUSE. It changes the stale release, the duplicate
+  test, the end of a synced frame, the retry and the T-mode first byte, and
+  reads VERSION 0x05. No synthesis of it is recorded yet.
 
 .. include:: plan_frontend.rst
 

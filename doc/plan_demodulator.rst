@@ -231,7 +231,19 @@ frames) says. For the C mode, data starts with the next chip and a byte is
 taken every 8 chips, MSB first. For the T mode the 16 chips are data, so the
 first byte is decoded from the two code words in chips 1 to 12 at once and
 the counter continues at 4. After that a byte is taken every 12 chips, high
-nibble first. An invalid code word fails the frame.
+nibble first. An invalid code word fails the frame, except in the first
+byte.
+
+A T-mode first byte that is no 3-of-6 code follows a sync word found in
+noise, and a real frame may still follow, for example where a context held
+under PAUSE has taken the frame's detections. The frame state then returns
+to the hunt with the chip counter at 0, so the hunt has another 96 chips,
+and no counter pulse is given. On the decoder's ``resume`` pulse the
+demodulator clears the context's ``synced`` and ``ended`` flags and its
+weak-chip rate, so the context is a hunting one again for the scheduler,
+the duplicate test and the stale scan. A T-mode frame whose first byte
+noise has corrupted is lost all the same, and it counts in NO_SYNC, not in
+CRC_ERRORS, when its context then ends without a sync word.
 
 Bytes then follow the block rules. The first byte is ``L``, and it fails the
 frame when it is below 9 in format A, or below 12, or 128 or 129, in
@@ -272,8 +284,8 @@ claimed it.
   offset in header units, abs(fine >>> 2), 0 to 82, as it stands after the
   sync word's last chip. They are set in the cycle after the context's sync
   chip, unless that sync is a duplicate, and the flag is cleared whenever
-  ``ctx_release`` is high for the context and by rst_n. A context that waits
-  for ``commit_done`` still holds its flag.
+  ``ctx_release`` is high for the context, at its ``resume`` and by rst_n.
+  A context that waits for ``commit_done`` still holds its flag.
 - When a context finds the end of the sync word at arrival A, every context
   whose flag is set with ``(A - stored + 2) mod 65536 <= 4``, that is within
   two ticks, is a holder. The test is made in the cycle after the sync chip,
@@ -308,8 +320,9 @@ show a smaller size than a context at the frame's own bins near a bin edge
 and take the frame from it. We found this by reasoning. No case of the
 bench has it, and we have not run one.
 
-A context's own flag is always clear at its sync, since every frame ends in a
-release, so the test needs no exception for it. The test compares 16 bits to
+A context's own flag is always clear at its sync, since a release or a
+resume comes between two syncs of one context, so the test needs no
+exception for it. The test compares 16 bits to
 save flops, which makes arrivals 65,536 ticks (327.68 ms) apart look equal. A
 frame whose sync ends 65,534 to 65,538 ticks after that of a frame still held
 by a context is therefore dropped. No frame keeps a context that long by
@@ -328,15 +341,17 @@ more. On its visit of context k it gives ``ctx_release`` and a
 - k's ``synced`` flag is low and its ``ctx_live`` is low,
 - ``(r - ctx_last) mod 1024`` lies in 134 to 895, where ``r`` is k's read
   pointer and ``ctx_last`` the low 10 bits of the replay start of the last
-  detection that claimed k or moved its window.
+  detection that claimed k or moved its window, or of its alternate after a
+  retry.
 
 A replay start lies 71 words before its detection, so a distance of 134
 means that the replay has passed the word 63 ticks after that detection.
 The T template fires at most 48 ticks before the sync word ends, so the
 sync word of the frame that the detection belongs to lies before it.
-Distances of 896 and more are a replay that lies behind the detection's start: a
-retried hunt starts again from the claim's start, up to 121 ticks before
-the last detection, and a replay held by PAUSE has not reached it yet.
+Distances of 896 and more are a replay that lies behind the detection's
+start, as a replay held by PAUSE can. A retried hunt starts at the
+alternate's replay start, which also becomes ``ctx_last``, so its distance
+counts up from 0.
 
 The release waits for the next visit when a slot starts on k in that cycle
 or a slot ends in it, because that cycle may carry its own release and
@@ -351,10 +366,13 @@ it falls 1008 words behind is released by the overrun test instead.
 A hunt that ends after 96 chips without a sync word gives ``ctx_retry`` in
 place of the release and ``nosync_pulse`` when the context holds an
 alternate bin, in the cycle after the slot's last store. The scheduler then
-moves the tag to that bin and sets ``ctx_new``, so the next slot starts a new
-hunt from the replay start with the initial words. ``ctx_retry`` keeps the
-scan off the context in its own cycle, and ``ctx_ready`` is low for the next
-two, until the read pointer holds the start again.
+takes the alternate as if its detection claimed the context at that moment
+(scheduler note, Merge rule). The tag moves to the alternate's bin, level
+and replay start, ``ctx_last`` becomes that start, and ``ctx_new`` is set,
+so the next slot starts a new hunt from that start with the initial words.
+``ctx_retry`` keeps the scan off the context in its own cycle, and
+``ctx_ready`` is low for the next two, until the read pointer holds the new
+start.
 
 Ended frames
 ------------
@@ -367,9 +385,9 @@ the next frame's detections. Two tests in the slot find such a context:
 - Its weak-chip rate passes 64, a quarter of full scale. A chip past the
   sync word is weak when abs(D) >> 8, saturated at 255, lies under
   ``reference``, half the average of abs(D) >> 8 at the sync word. Each
-  context has its own 8-bit rate register ``w``, cleared at ``ctx_init``,
-  and every chip in the mode and data states steps it by
-  w += (s - w) >>> 3, with s = 255 for a weak chip and 0 otherwise.
+  context has its own 8-bit rate register ``w``, cleared at ``ctx_init``
+  and at a ``resume``, and every chip in the mode and data states steps it
+  by w += (s - w) >>> 3, with s = 255 for a weak chip and 0 otherwise.
 - The last 12 chips in the data state equal ``01`` and the T-mode sync word,
   so a new frame has started in the context's own bin and timing.
 
@@ -419,8 +437,9 @@ port                           behaviour
                                a stale context, in the cycle after a sync that
                                takes a holder's frame, and in the cycle after
                                ``commit_done``
-``crc_error_pulse``            with the release of a failed frame (CRC, code or
-                               length field)
+``crc_error_pulse``            with the release of a failed frame (CRC, length
+                               field, or a code word other than a T-mode
+                               first byte)
 ``nosync_pulse``               with the release after 96 chips of hunt and with
                                the release of a stale context, neither when the
                                context holds an alternate bin
@@ -448,9 +467,11 @@ Changes to the plan
 - A finished frame ends its slot early.
 - A context that syncs within two ticks of another context's arrival is
   released without a count (Duplicate contexts).
-- A failed hunt starts again at an alternate bin, and a hunting context
-  that no detection supports is released by the position of its replay
-  (Stale contexts).
+- A failed hunt starts again at an alternate bin, from the alternate's
+  replay start, and a hunting context that no detection supports is
+  released by the position of its replay (Stale contexts).
+- A T-mode first byte that is no 3-of-6 code resumes the hunt (Frame state
+  machine).
 - At a duplicate sync the smaller fine offset keeps the frame (Duplicate
   contexts).
 - A synced context whose chips turn weak is ended and absorbs no far

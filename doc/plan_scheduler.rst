@@ -17,9 +17,9 @@ detection's S3 cycle:
   high and ``ctx_ended`` (set by the demodulator) is low,
 - 0 <= D - L <= 40 in 32-bit modulo arithmetic, where L is the tick of the
   last detection within 2 bins that matched the context before it was
-  ended, or of the one that claimed it,
+  ended, or of the one that claimed it, or after a retry of the alternate,
 - while ``ctx_synced`` is low, 0 <= D - C <= 121, where C is the tick of the
-  claiming detection.
+  claiming detection, or after a retry the tick before the retry.
 
 Where a detection matches several contexts, the lowest-numbered one within 2
 bins is used, or the lowest-numbered one if none is within 2 bins. A match
@@ -35,13 +35,21 @@ and writes bin, level and score, and the replay start stays with the
 claiming detection.
 
 With no match and no free context the detection is lost, and lost_pulse is
-high in cycle 3. It is still kept as the alternate bin of the lowest-numbered
-hunting context within 13 bins and 121 ticks of its claim, when that context
+high in cycle 3. It is still kept as the alternate of the lowest-numbered
+hunting context within 13 bins and in its hunt span, when that context
 holds no alternate yet or the detection's level is higher than the one
-held. A hunt that then ends without a sync word starts again from the same
-replay start at the alternate bin (``ctx_retry`` from the demodulator), with
-the alternate's level as level and score and the age reset. Each claim holds
-at most one alternate, and a release, a retry or a new claim clears it.
+held. The alternate keeps the detection's bin, level, replay start and
+clamp. A hunt that then ends without a sync word is retried at the
+alternate (``ctx_retry`` from the demodulator) as if the alternate's
+detection claimed the context at that moment:
+
+- bin, level and score become the alternate's,
+- the replay start and L become the alternate's start, so the new hunt
+  starts 71 words before that detection and the window runs from it,
+- the age and the hunt span count from the retry.
+
+Each claim holds at most one alternate, and a release, a retry or a new
+claim clears it.
 
 The score is the level that an update must pass. It falls by one at each
 tick while ``ctx_synced`` is low and PAUSE is clear, and stops at 0. Once
@@ -71,21 +79,26 @@ context takes only detections within 2 bins, so the next frame's own
 detections claim a context of their own, and only up to 121 ticks after its
 claim. Its hunt reaches 96 chips from the replay start, 71 words before the
 claim, which is word C + 121, so a later detection cannot belong to the sync
-word that this hunt can find. The span matters where the replay is held:
-under PAUSE a hunting context would otherwise take every later frame within
-2 bins. The price of the 2-bin span is that a hunting frame's tones claim
-contexts too. They never find the sync word, and the demodulator releases
-them with a NO_SYNC count once no tone has joined them for 63 ticks and
-their replay has passed the word 63 ticks after the last one that did
-(demodulator note, Stale contexts). For that test the scheduler gives the
-demodulator ``ctx_last``, the low 10 bits of the replay start of the last
-detection that claimed the context or moved its window.
+word that this hunt can find. A retry starts the span again, as a claim at
+that moment would. The span matters where the replay is held: under PAUSE a
+hunting context would otherwise take every later frame within 2 bins. The
+price of the 2-bin span is that a hunting frame's tones claim contexts too.
+They never find the sync word, and the demodulator releases them with a
+NO_SYNC count once no tone has joined them for 63 ticks and their replay has
+passed the word 63 ticks after the last one that did (demodulator note,
+Stale contexts). For that test the scheduler gives the demodulator
+``ctx_last``, the low 10 bits of the replay start of the last detection that
+claimed the context or moved its window, or of the alternate after a retry.
 
 When a tone takes the last free context, the frame's own detections 12 or 13
-bins away find no context. The alternate bin keeps the strongest of them, so
+bins away find no context. The alternate keeps the strongest of them, so
 once the hunt at the tone fails the same context hunts the frame at its own
-bin. Its ring words are still there: the second hunt ends at most 192 words
-after the first, far inside the ring's 1008.
+bin, over the words that a claim by that detection would have hunted. This
+also holds where the context was claimed long before the frame, for
+example by the last detections of a frame cut short, whose hunt from its
+own start would end before a T-mode frame's sync word. The alternate's
+detection comes after the claim, so the second hunt starts no earlier than
+the first did, and its ring words are still there.
 
 A stale context can still find the next frame's sync word first, while it
 demodulates that frame several bins off, and under PAUSE a side detection, a
@@ -149,20 +162,23 @@ We write all of a claimed context's tag at the end of S3, not only its valid
 bit. Only the detection one stage ahead is then in flight. S2 compares the
 new detection with it (bin, window and level) beside the eight tags, and S3
 uses that result for the context whose bin and level the detection ahead
-wrote or whose window it moved. A retry rewrites bin, level and score in the
-same way, so a retried context takes no detection in its retry cycle and
-S2 compares against the alternate's values in it. The outcome is exactly that of taking every
-detection whole, in arrival order, in its S3 cycle.
+wrote or whose window it moved. A retry rewrites bin, level, score, start
+and L in the same way, so a retried context takes no detection in its retry
+cycle and S2 compares against the alternate's bin, level and start in it.
+The outcome is exactly that of taking every detection whole, in arrival
+order, in its S3 cycle.
 
 Tag storage
 -----------
 
 The replay start of a claim is S = D - 71, so S1 converts every tick to its
 start and the tags hold starts in place of ticks. Each tag keeps the
-unclamped start of the claiming detection, which is never updated, and the
-start of the last detection that claimed it or moved its window (L), whose
-low 10 bits leave as ``ctx_last``. Starts differ exactly as ticks do, so the
-40-tick window is unchanged.
+unclamped start of the claiming detection, which only a retry replaces, and
+the start of the last detection that claimed it, moved its window or was
+retried to (L), whose low 10 bits leave as ``ctx_last``. Starts differ
+exactly as ticks do, so the 40-tick window is unchanged. The alternate holds
+its detection's unclamped start and clamp bit beside its bin and level, and
+a retry writes them into the tag's start, L and clamp.
 
 The window test must fit S2 with eight copies in parallel. A 32-bit subtract
 followed by a compare is too deep for one cycle at the slow corner, so the
@@ -173,10 +189,10 @@ each bit follows from the two bits below it. Every upper bit is therefore
 checked on its own and the results are ANDed, with no carry chain.
 
 The hunt span needs no compare of ticks. Each tag has a 7-bit count of the
-ticks since its claim, which stops at 127, and a hunting context is in span
-while the count is 121 or less. The sweep of tick T ends within tick T + 1,
-so every detection reaches S3 in the tick after its own, as the claim did,
-and the count equals D - C.
+ticks since its claim or retry, which stops at 127, and a hunting context is
+in span while the count is 121 or less. The sweep of tick T ends within tick
+T + 1, so every detection reaches S3 in the tick after its own, as the claim
+did, and the count equals D - C.
 
 The bin tests add the span to bin - tag bin in seven bits. The true value
 lies in -31 to 44, so it lands in 0 to twice the span exactly when the bins
@@ -224,8 +240,8 @@ claim and ctx_init of one context       new is set
 release in S4 or S5 of the claim        ready stays clear
 retry of a context and a detection in   the context matches nothing in that cycle
 S3                                      and is no spare for an alternate
-retry of a context and a detection in   S2 compares it with the alternate's bin and
-S2                                      level, which the retry writes
+retry of a context and a detection in   S2 compares it with the alternate's bin,
+S2                                      level and start, which the retry writes
 writer and demodulator read             the writer wins and dm_grant follows in the
                                         next cycle
 ======================================  =============================================
@@ -246,4 +262,5 @@ Assumptions at the boundary
 - The ages and scores belong to the context, so a claim resets them whatever
   they held before.
 - A retry clears ctx_ready and sets ctx_new, so the demodulator copies the
-  start into the read pointer again before ready returns two cycles later.
+  alternate's start into the read pointer before ready returns two cycles
+  later.
