@@ -304,8 +304,8 @@ needs that run.
        within 2 bins, without moving its window, so that under full load
        they claim no free context. A retry takes the alternate as if its
        detection claimed the context then: the new hunt starts at the
-       alternate's replay start, which also becomes the window and
-       ``ctx_last``, and the hunt span counts from the retry, so a context
+       alternate's replay start, and the window, ``ctx_last`` and the hunt
+       span run from the retry, so a context
        claimed by a cut frame's last detection reaches a T-mode frame's
        sync word. A T-mode first byte that is no 3-of-6 code follows a sync
        word found in noise, so the context hunts on, with no count and its

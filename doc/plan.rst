@@ -103,7 +103,7 @@ ctx_live[7:0]                 sch    the context was claimed, had its window mov
                                      or was retried in the last 63 ticks
 ctx_last[9:0]                 sch    per context, low bits of the replay start of
                                      the last detection that claimed it or moved
-                                     its window, or of its alternate after a retry
+                                     its window, or of its retry's tick
 ctx_ended[7:0]                dem    the synced context's frame has ended
 ctx_alternate[7:0]            sch    the hunting context holds an alternate bin
 ctx_retry[7:0]                dem    pulse: hunt again at the alternate bin
@@ -275,8 +275,7 @@ synced from then on.
   of a hunting context within 13 bins, with its bin, level and replay
   start. Once that context's hunt fails it is retried as if the alternate
   had claimed it then: it hunts again from the alternate's start at the
-  alternate's bin, its window runs from the alternate's detection, and its
-  hunt span counts from the retry.
+  alternate's bin, and its window and hunt span run from the retry.
 - A context is live while fewer than 63 ticks have passed since a detection
   claimed it or moved its window, or since it was retried. The demodulator
   releases a hunting context that is not live once its replay has passed

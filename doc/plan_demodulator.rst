@@ -350,8 +350,9 @@ The T template fires at most 48 ticks before the sync word ends, so the
 sync word of the frame that the detection belongs to lies before it.
 Distances of 896 and more are a replay that lies behind the detection's
 start, as a replay held by PAUSE can. A retried hunt starts at the
-alternate's replay start, which also becomes ``ctx_last``, so its distance
-counts up from 0.
+alternate's replay start, and ``ctx_last`` becomes the start of a detection
+at the retry's tick, so the distance reaches 134 only once the replay has
+passed the word 63 ticks after the retry.
 
 The release waits for the next visit when a slot starts on k in that cycle
 or a slot ends in it, because that cycle may carry its own release and

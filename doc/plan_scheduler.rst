@@ -17,7 +17,8 @@ detection's S3 cycle:
   high and ``ctx_ended`` (set by the demodulator) is low,
 - 0 <= D - L <= 40 in 32-bit modulo arithmetic, where L is the tick of the
   last detection within 2 bins that matched the context before it was
-  ended, or of the one that claimed it, or after a retry of the alternate,
+  ended, or of the one that claimed it, or after a retry the tick of the
+  retry,
 - while ``ctx_synced`` is low, 0 <= D - C <= 121, where C is the tick of the
   claiming detection, or after a retry the tick before the retry.
 
@@ -44,9 +45,10 @@ alternate (``ctx_retry`` from the demodulator) as if the alternate's
 detection claimed the context at that moment:
 
 - bin, level and score become the alternate's,
-- the replay start and L become the alternate's start, so the new hunt
-  starts 71 words before that detection and the window runs from it,
-- the age and the hunt span count from the retry.
+- the replay start becomes the alternate's, so the new hunt starts 71
+  words before that detection,
+- L becomes the retry's tick, so the window, the age and the hunt span
+  count from the retry.
 
 Each claim holds at most one alternate, and a release, a retry or a new
 claim clears it.
@@ -87,8 +89,9 @@ They never find the sync word, and the demodulator releases them with a
 NO_SYNC count once no tone has joined them for 63 ticks and their replay has
 passed the word 63 ticks after the last one that did (demodulator note,
 Stale contexts). For that test the scheduler gives the demodulator
-``ctx_last``, the low 10 bits of the replay start of the last detection that
-claimed the context or moved its window, or of the alternate after a retry.
+``ctx_last``, the low 10 bits of L as a replay start (L - 71): that of the
+last detection that claimed the context or moved its window, or after a
+retry that of the retry's tick.
 
 When a tone takes the last free context, the frame's own detections 12 or 13
 bins away find no context. The alternate keeps the strongest of them, so
@@ -164,7 +167,8 @@ new detection with it (bin, window and level) beside the eight tags, and S3
 uses that result for the context whose bin and level the detection ahead
 wrote or whose window it moved. A retry rewrites bin, level, score, start
 and L in the same way, so a retried context takes no detection in its retry
-cycle and S2 compares against the alternate's bin, level and start in it.
+cycle and S2 compares against the alternate's bin and level, and a window
+from the retry, in it.
 The outcome is exactly that of taking every detection whole, in arrival
 order, in its S3 cycle.
 
@@ -172,13 +176,15 @@ Tag storage
 -----------
 
 The replay start of a claim is S = D - 71, so S1 converts every tick to its
-start and the tags hold starts in place of ticks. Each tag keeps the
-unclamped start of the claiming detection, which only a retry replaces, and
-the start of the last detection that claimed it, moved its window or was
-retried to (L), whose low 10 bits leave as ``ctx_last``. Starts differ
-exactly as ticks do, so the 40-tick window is unchanged. The alternate holds
-its detection's unclamped start and clamp bit beside its bin and level, and
-a retry writes them into the tag's start, L and clamp.
+start and the tags hold starts in place of ticks. Each tag keeps the ring
+word (low 10 bits) of the unclamped start of the claiming detection, which
+only a retry replaces, and the whole start of the last detection that
+claimed it or moved its window (L), whose low 10 bits leave as
+``ctx_last``. Starts differ exactly as ticks do, so the 40-tick window is
+unchanged. The alternate holds the ring word of its detection's unclamped
+start and its clamp bit beside its bin and level. A retry writes them into
+the tag's start and clamp, and sets L to the current tick count less 71,
+one subtract shared by the eight tags.
 
 The window test must fit S2 with eight copies in parallel. A 32-bit subtract
 followed by a compare is too deep for one cycle at the slow corner, so the
@@ -240,8 +246,9 @@ claim and ctx_init of one context       new is set
 release in S4 or S5 of the claim        ready stays clear
 retry of a context and a detection in   the context matches nothing in that cycle
 S3                                      and is no spare for an alternate
-retry of a context and a detection in   S2 compares it with the alternate's bin,
-S2                                      level and start, which the retry writes
+retry of a context and a detection in   S2 compares it with the alternate's bin
+S2                                      and level and a window from the retry,
+                                        which the retry writes
 writer and demodulator read             the writer wins and dm_grant follows in the
                                         next cycle
 ======================================  =============================================
