@@ -77,7 +77,8 @@ claims       bin, carrier and level of frames in claimed     follow_*, chain_*,
                                                              after_cut*, pause_sync,
                                                              pause_preamble, full_tmode_13,
                                                              pause_side, pause_retry,
-                                                             pause_stale
+                                                             pause_stale, full_tmode_stale,
+                                                             pause_noise
 interrupted  rst_n alone, three marches, random start        short_c
 tolerance    80 and 40 kHz deviation (listed miss, outside   tmode_deviation, tmode_edge,    R23
              the sign-off bench)                             tmode_carrier
@@ -242,7 +243,7 @@ because contexts that false detections start end in them. In detail:
   bench prints the word of each release. A context that hunted its whole
   96 chips would stay busy until 121 ticks after its claim, which is seen
   near word 131.
-  The last thirteen cases meet a context that another frame holds or that PAUSE
+  The last fifteen cases meet a context that another frame holds or that PAUSE
   held over a sync word, and their records must give the carrier within
   2 kHz. In full_tone_13 seven cut frames hold seven contexts and a whole
   frame at +8.0 kHz, on the edge of bins 13 and 14, is the eighth frame in
@@ -282,6 +283,18 @@ because contexts that false detections start end in them. In detail:
   detection of the first frame claims a context whose hunt spans the second
   frame's sync word, and PAUSE holds that context's replay until both frames
   have passed.
+  full_tmode_stale is full_tmode_13 with the cut frames spread over the band
+  and the T-mode frame at -31.99 kHz, on the edge of bins 3 and 4. A late
+  detection of the seventh cut frame claims a context, which then takes the
+  T-mode frame's own detections and those of its tone only as alternates.
+  The frame is received only if the retry at the alternate bin replays from
+  the alternate's detection, so that the new hunt reaches the frame's sync
+  word. It waits for the seven CRC errors. pause_noise is pause_retry on other
+  noise, with PAUSE to tick 890, and is checked as pause_sync. The first
+  frame's first detection claims a context that finds a sync word in the
+  noise before the frame, and the frame's detections join that context under
+  PAUSE. Once PAUSE clears, the byte after that false sync word is no 3-of-6
+  code, and the frame is received only if the context hunts on from there.
 
 - interrupted (run as +test=interrupted +verilator+seed+7
   +verilator+rand+reset+2, so every flop and memory starts from a fixed random
@@ -405,6 +418,8 @@ On the model of cc896c0 the eight cases from full_tmode_13 on give 4 of 8.
 It misses full_tmode_13, after_cut_tone, after_cut_pair and tmode_edge, and
 matches pause_side, pause_retry and pause_stale, whose PAUSE it does not
 play, and tmode_carrier, since it checks the bin and not the offset.
+On the model of c3742d9 it matches 50 of the 52 cases and misses
+tmode_deviation and tmode_edge, listed misses of the tolerance run.
 
 A stub is the shortest pattern that the T template matches (11 chip pairs and
 the sync word). It claims a context but carries no frame. At THRESHOLD 0x60 a
@@ -415,78 +430,84 @@ they lie more than 2 bins apart, and stubs 96 ticks apart leave each other's
 the tick that ends their sync words. At bins 1 and 22 one of them passes it
 four ticks early, in an earlier sweep.
 
-===============  =========================================================
-case             contents
-===============  =========================================================
-short_c          one C-mode frame, format A, L = 9
-short_t          one T-mode frame, L = 9
-spi_pair         C format A (L = 14) then C format B (L = 14)
-coding           T-mode frame with an invalid code word, then a C-mode frame
-                 whose second block fails its CRC
-pause            four stub pairs at bins 2 and 21, 128 ticks apart, the
-                 first ending its sync words in tick 65, then a ninth stub at
-                 bin 12; played from the first sample after rst_n and cut
-                 where the first pair is 1018 words behind and the second 896
-r1_a, r1_b       three stub pairs 96 ticks apart and a seventh stub, then a
-                 C-mode frame of format A or B at bin 12; cut 24 ticks after
-                 the frame, some 700 words behind the first stub
-r2               a stub pair ending in one tick, then a C-mode frame
-c_header         C format A (L = 9) at bin 12, sent from its last three
-                 preamble pairs
-strong_shift     four identical C-mode frames at amplitude 124
-full_load        seven C-mode format B frames cut after their L field, at
-                 bins alternating between 1 to 7 and 17 to 21, then a whole
-                 C-mode frame at bin 22 after a pause of 40 chips
-full_tone_13     seven cut frames at +29.7, -41.9, +42.4, -30.4, +34.4,
-                 -29.9 and +42.3 kHz, amplitudes 69 to 54, each from 4 chips
-                 after the one before, then C format B, L = 12, at +8.0 kHz,
-                 amplitude 67, from sample 5082
-full_tone_12     as full_tone_13 with the whole frame at +4.0 kHz
-full_tone_0      as full_tone_13, one cut frame later, after a first cut frame
-                 at -10.0 kHz with L = 77
-after_cut        a cut frame at +38.4 kHz, amplitude 73, from sample 308,
-                 then C format B, L = 12, at +2.0 kHz, amplitude 64, from
-                 sample 996
-after_cut_13     as after_cut with the whole frame at -14.0 kHz, 13 bins
-                 from the cut frame
-pause_sync       C format B, L = 12, at -34.2 kHz, amplitude 59, from sample
-                 265 (sync word ending in word 150), and the same at
-                 +27.6 kHz, amplitude 75, from sample 1801
-pause_preamble   C format A, L = 12, at -36.0 kHz (the edge of bins 2 and 3),
-                 amplitude 59, from sample 265
-full_tmode_13    seven cut frames at -33.7, +42.2, -29.7, +41.9, -38.2,
-                 +34.1 and -34.4 kHz, amplitudes 68, 58, 72, 68, 60, 63 and
-                 78, each from 4 chips after the one before, then T mode,
-                 L = 11, at +8.0 kHz, amplitude 72, from sample 5082
-after_cut_tone   a cut frame at +29.9 kHz, amplitude 76, from sample 264,
-                 then C format B, L = 19, at -19.8 kHz, amplitude 66, from
-                 sample 952
-after_cut_pair   a cut frame at -29.83 kHz (bin 4), amplitude 75, from sample
-                 264, then C format B, L = 19, at +20.17 kHz, amplitude 95,
-                 from sample 952
-pause_side       C format A, L = 9, at +32.0 kHz, amplitude 98, from sample
-                 265, then C format A, L = 9, at +40.04 kHz (the edge of bins
-                 21 and 22), amplitude 52, from sample 1737
-pause_retry      C format B, L = 12, at +41.7 kHz, amplitude 59, from sample
-                 265, then C format A, L = 9, at -32.4 kHz, amplitude 89, from
-                 sample 1800
-pause_stale      C format B, L = 12, at +40.04 kHz, amplitude 66, from sample
-                 262, then C format A, L = 9, at +8.01 kHz, amplitude 99, from
-                 sample 1798
-tmode_rate       six T-mode frames, L = 20, at 96, 104, 94, 106, 90 and 110%
-                 of the chip rate, within 0.1 bin of a bin centre, amplitude
-                 80, 24 chips apart
-tmode_deviation  T-mode frames, L = 20, at 80 kHz deviation on the bin edges
-                 at -32.0, +4.0, +20.0 and +40.0 kHz, amplitudes 60, 75, 90
-                 and 100, then two at 40 kHz deviation at -42.45 and
-                 +32.50 kHz, amplitude 60, 24 chips apart
-tmode_edge       a T-mode frame, L = 20, at 80 kHz deviation on the edge at
-                 -32.0 kHz, amplitude 99, 16 ppm fast, from sample 322.01
-tmode_carrier    T-mode frames, L = 20, at 40 kHz deviation at -8.0, +12.0,
-                 -28.0, +19.22 and -23.42 kHz, then at 25, 60 and 80 kHz
-                 deviation at -9.81, +9.69 and +26.43 kHz, amplitudes 60 to
-                 90, 24 chips apart
-===============  =========================================================
+================  =========================================================
+case              contents
+================  =========================================================
+short_c           one C-mode frame, format A, L = 9
+short_t           one T-mode frame, L = 9
+spi_pair          C format A (L = 14) then C format B (L = 14)
+coding            T-mode frame with an invalid code word, then a C-mode frame
+                  whose second block fails its CRC
+pause             four stub pairs at bins 2 and 21, 128 ticks apart, the
+                  first ending its sync words in tick 65, then a ninth stub at
+                  bin 12; played from the first sample after rst_n and cut
+                  where the first pair is 1018 words behind and the second 896
+r1_a, r1_b        three stub pairs 96 ticks apart and a seventh stub, then a
+                  C-mode frame of format A or B at bin 12; cut 24 ticks after
+                  the frame, some 700 words behind the first stub
+r2                a stub pair ending in one tick, then a C-mode frame
+c_header          C format A (L = 9) at bin 12, sent from its last three
+                  preamble pairs
+strong_shift      four identical C-mode frames at amplitude 124
+full_load         seven C-mode format B frames cut after their L field, at
+                  bins alternating between 1 to 7 and 17 to 21, then a whole
+                  C-mode frame at bin 22 after a pause of 40 chips
+full_tone_13      seven cut frames at +29.7, -41.9, +42.4, -30.4, +34.4,
+                  -29.9 and +42.3 kHz, amplitudes 69 to 54, each from 4 chips
+                  after the one before, then C format B, L = 12, at +8.0 kHz,
+                  amplitude 67, from sample 5082
+full_tone_12      as full_tone_13 with the whole frame at +4.0 kHz
+full_tone_0       as full_tone_13, one cut frame later, after a first cut frame
+                  at -10.0 kHz with L = 77
+after_cut         a cut frame at +38.4 kHz, amplitude 73, from sample 308,
+                  then C format B, L = 12, at +2.0 kHz, amplitude 64, from
+                  sample 996
+after_cut_13      as after_cut with the whole frame at -14.0 kHz, 13 bins
+                  from the cut frame
+pause_sync        C format B, L = 12, at -34.2 kHz, amplitude 59, from sample
+                  265 (sync word ending in word 150), and the same at
+                  +27.6 kHz, amplitude 75, from sample 1801
+pause_preamble    C format A, L = 12, at -36.0 kHz (the edge of bins 2 and 3),
+                  amplitude 59, from sample 265
+full_tmode_13     seven cut frames at -33.7, +42.2, -29.7, +41.9, -38.2,
+                  +34.1 and -34.4 kHz, amplitudes 68, 58, 72, 68, 60, 63 and
+                  78, each from 4 chips after the one before, then T mode,
+                  L = 11, at +8.0 kHz, amplitude 72, from sample 5082
+after_cut_tone    a cut frame at +29.9 kHz, amplitude 76, from sample 264,
+                  then C format B, L = 19, at -19.8 kHz, amplitude 66, from
+                  sample 952
+after_cut_pair    a cut frame at -29.83 kHz (bin 4), amplitude 75, from sample
+                  264, then C format B, L = 19, at +20.17 kHz, amplitude 95,
+                  from sample 952
+pause_side        C format A, L = 9, at +32.0 kHz, amplitude 98, from sample
+                  265, then C format A, L = 9, at +40.04 kHz (the edge of bins
+                  21 and 22), amplitude 52, from sample 1737
+pause_retry       C format B, L = 12, at +41.7 kHz, amplitude 59, from sample
+                  265, then C format A, L = 9, at -32.4 kHz, amplitude 89, from
+                  sample 1800
+pause_stale       C format B, L = 12, at +40.04 kHz, amplitude 66, from sample
+                  262, then C format A, L = 9, at +8.01 kHz, amplitude 99, from
+                  sample 1798
+full_tmode_stale  seven cut frames at -6.72, -26.07, -2.19, +40.67, -5.99,
+                  -14.31 and +43.87 kHz, amplitudes 74.6, 60.5, 70.0, 79.7,
+                  66.3, 57.5 and 67.9, each from 4 chips after the one before,
+                  then T mode, L = 11, at -31.99 kHz (43 Hz above the edge of
+                  bins 3 and 4), amplitude 72, from sample 5082
+pause_noise       the frames of pause_retry with seed 3
+tmode_rate        six T-mode frames, L = 20, at 96, 104, 94, 106, 90 and 110%
+                  of the chip rate, within 0.1 bin of a bin centre, amplitude
+                  80, 24 chips apart
+tmode_deviation   T-mode frames, L = 20, at 80 kHz deviation on the bin edges
+                  at -32.0, +4.0, +20.0 and +40.0 kHz, amplitudes 60, 75, 90
+                  and 100, then two at 40 kHz deviation at -42.45 and
+                  +32.50 kHz, amplitude 60, 24 chips apart
+tmode_edge        a T-mode frame, L = 20, at 80 kHz deviation on the edge at
+                  -32.0 kHz, amplitude 99, 16 ppm fast, from sample 322.01
+tmode_carrier     T-mode frames, L = 20, at 40 kHz deviation at -8.0, +12.0,
+                  -28.0, +19.22 and -23.42 kHz, then at 25, 60 and 80 kHz
+                  deviation at -9.81, +9.69 and +26.43 kHz, amplitudes 60 to
+                  90, 24 chips apart
+================  =========================================================
 
 A cut frame is C format B with L = 127, sent up to its third data byte, so
 the context that receives it decodes whatever is on air until its block of
@@ -522,9 +543,13 @@ cases, their headers come from the carrier: the bin that holds it with a
 tolerance of one, the arrival tick where the T-mode sync word ends, and the
 least level. The case file notes what the model does with the case, with
 PAUSE as the bench holds it and 8,192 samples of noise after the file so
-that the cut frames' contexts can end. The model shows the fault in each
-case, and the seeds were chosen for that. With the whole frame at +8.0 kHz,
-3 of 30 seeds had the frame's tone detected first with every own detection
+that the cut frames' contexts can end. The seeds were chosen for a fault
+that the model showed at the time, while the notes come from the present
+model. On the model of c3742d9 the notes show every frame of these cases
+queued once within 2 kHz of its carrier, except the listed misses of the
+tolerance run: three frames of tmode_deviation and the frame of tmode_edge
+are not queued, and one frame of tmode_carrier is 2.86 kHz off.
+With the whole frame at +8.0 kHz, 3 of 30 seeds had the frame's tone detected first with every own detection
 lost, 3 received the frame, and the rest lost it to a cut frame's synced
 context (seed 13). At +4.0 kHz 7 of 40 seeds showed the tone first (seed
 24). Every seed of after_cut lost the frame. pause_sync went wrong in 7 of
@@ -553,6 +578,24 @@ tmode_deviation's frame at -32.0 kHz, was lost with each of seeds 1 to 40,
 while a start at half a sample at the nominal rate kept it with each of
 seeds 1 to 59. tmode_carrier gave a record more than 2.6 kHz from its carrier
 with 2 of seeds 1 to 199 (seed 169, 2,860 Hz).
+
+The seeds of full_tmode_stale and pause_noise were chosen on the model of
+6568f3f, whose RTL loses their frames, and both cases were then played on
+that RTL and on the RTL of c3742d9, which receives them.
+full_tmode_stale takes its carriers from run 1 of the full_tmode_edge family
+of model/context_runs.py, with the amplitudes rounded to 0.1. The case file
+is shorter than that run, so the same seed gives the same bytes and phases
+but other noise. The model of 6568f3f lost the T-mode frame with 25 of seeds
+1 to 60, and the model of c3742d9 received it with all 60 (seed 1, the run's
+own). Run 8 of the pause_retry family lost both frames on the model of
+6568f3f, but in the 4,000 samples of the case file no seed of 1 to 1,600
+did. Ten seeds lost one frame (seven the first, three the second), each
+through a context whose false sync word was followed by a byte that is no
+3-of-6 code, and the model of c3742d9 received both frames with all ten
+(seed 3). On the RTL of 6568f3f seeds 1, 2, 4 and 5 of full_tmode_stale and
+seeds 3, 24, 420, 471 and 742 of pause_noise each lost a frame, and the RTL
+of c3742d9 received every frame of these nine, in claims runs that played
+them alone from a copy of the bench outside the repository.
 
 In the workload chain, a detection in the last ticks of frames 1, 4 and 6
 claims a context after that frame's context has been released, 9 bins from
@@ -772,6 +815,27 @@ With the default of one failure the claims run stops with the full_tmode_13
 line at 185,827 us. With +max_failures=100 it ran to 223 ms of simulated
 time in 110 s, beside the tolerance run, which took 63 ms in 30 s. The
 tolerance run's other failures are those of tmode_deviation above.
+
+full_tmode_stale and pause_noise fail on the RTL of 6568f3f. We played the
+claims run in the same way from a work tree at 6568f3f with this bench and
+these case files (folder build/signoff/claims41 of that tree). Every other
+check of the run passed, and the two cases gave:
+
+================  ========================================================
+case              failure, and the counters after it
+================  ========================================================
+full_tmode_stale  "full_tmode_stale: frame 0 of full_tmode_stale (length 12,
+                  tick 1366) not received"; FRAMES 0, CRC_ERRORS 7,
+                  NO_SYNC 10
+pause_noise       "pause_noise: frame 0 of pause_noise (length 11, tick
+                  150) not received"; FRAMES 1, CRC_ERRORS 2, NO_SYNC 5
+================  ========================================================
+
+The run ended at 247 ms of simulated time, in 138 s. On the RTL of c3742d9
+both cases pass, and the sign-off bench check (`signoff run
+signoff/makalu.toml --only design,bench -j 4`, folder build/signoff/bench41)
+passed 16 of 16 items. Its claims run ended at 245 ms, in 120 s, within its
+280 ms watchdog.
 
 Frame queue unit bench
 ----------------------

@@ -334,7 +334,25 @@ def full_tmode(name, seed):
     return Case(name, seed, bursts, carrier_header=True, notes=[
         f"seven cut frames, each starting {CUT_GAP} chips after the one before ends, then a T-mode frame",
         "at +8.0 kHz, the edge of bins 13 and 14, as the eighth frame in progress",
-        "the seed was chosen for a frame that the model loses, as in 4 of seeds 1 to 59, and the RTL lost it too"])
+        "the seed was chosen for a frame that the model of cc896c0 loses, as in 4 of seeds 1 to 59, and its",
+        "RTL lost it too"])
+
+
+# Run 1 of the model's full_tmode_edge draw: the cut frames anywhere in the band and the T-mode
+# frame 3 bins above the lower band edge, 43 Hz above the edge of bins 3 and 4
+def full_tmode_stale(name, seed):
+    draw = np.random.default_rng(2001)
+    carriers = [float(carrier) for carrier in draw.uniform(-44_000.0, 44_000.0, 7)]
+    amplitudes = [round(float(amplitude), 1) for amplitude in draw.uniform(55.0, 80.0, 7)]
+    edge = float(draw.integers(1, 23)) * gen_cases.BIN_SPACING - 44_000.0
+    bursts = cut_series(carriers, amplitudes)
+    bursts.append(Burst("frame", T, 11, edge, 72.0, 265.5 + 7 * chips_to_samples(CUT_CHIPS + CUT_GAP)))
+    return Case(name, seed, bursts, carrier_header=True, notes=[
+        f"seven cut frames, each starting {CUT_GAP} chips after the one before ends, then a T-mode frame",
+        f"at {edge / 1e3:+.2f} kHz, on the edge of bins 3 and 4, as the eighth frame in progress; a context",
+        "that a cut frame's last detection claimed holds the T-mode frame's detections as alternates",
+        "the seed was chosen for a frame that the model of 6568f3f loses, as with 25 of seeds 1 to 60, and",
+        "that the model of c3742d9, whose retry starts from the alternate's replay start, receives with each"])
 
 
 FULL_TMODE_SEED = 14
@@ -343,6 +361,8 @@ AFTER_CUT_PAIR_SEED = 7
 PAUSE_SIDE_SEED = 6
 PAUSE_RETRY_SEED = 11
 PAUSE_STALE_SEED = 312
+FULL_TMODE_STALE_SEED = 1
+PAUSE_NOISE_SEED = 3
 
 
 # The first cut frame's block ends 58 + 8 (L + 1) chips after its start: 682 chips for L = 77,
@@ -372,7 +392,7 @@ def held_context_cases():
                       carrier_header=True, notes=[
         "a cut frame at +29.9 kHz (bin 19), then a whole frame at -19.8 kHz, between bins 6 and 7, whose",
         "upper tone lies on the cut frame's bin; it starts 4 chips after the cut frame's last chip",
-        "the seed was chosen for a frame that the model loses, which only seed 138 of 1 to 199 did"]))
+        "the seed was chosen for a frame that the model of cc896c0 loses, which only seed 138 of 1 to 199 did"]))
 
     # The same with the cut frame near the centre of bin 4 and the whole frame exactly 50 kHz above,
     # so that its lower tone lies on the cut frame's bin
@@ -383,8 +403,8 @@ def held_context_cases():
                       carrier_header=True, notes=[
         f"a cut frame at {pair_hz / 1e3:+.2f} kHz (bin 4), then a whole frame exactly 50 kHz above it, whose",
         "lower tone lies on the cut frame's bin; it starts 4 chips after the cut frame's last chip",
-        "the model lost the frame with 17 of seeds 1 to 60; the RTL received it with seed 1 and lost it with",
-        "the next eight of them, and seed 7 was taken"]))
+        "the model of cc896c0 lost the frame with 17 of seeds 1 to 60; its RTL received it with seed 1 and",
+        "lost it with the next eight of them, and seed 7 was taken"]))
 
     # PAUSE over the sync words. The bench sets PAUSE at the first tick and clears it at the second.
     cases.append(Case("pause_sync", 25, [Burst("frame", CB, 12, -34_200.0, 59.0, 265.0),
@@ -405,21 +425,34 @@ def held_context_cases():
                       length=4000, pause=(0, 878), carrier_header=True, notes=[
         "PAUSE from before the case to tick 878; frame 1 lies on the edge of bins 21 and 22, and its",
         "side detections 3 bins off may be stronger than its own",
-        "the seed was chosen for frame 1 queued at bin 19 in the model, as in 21 of seeds 1 to 60"]))
+        "the seed was chosen for frame 1 queued at bin 19 in the model of cc896c0, as in 21 of seeds 1 to 60"]))
     cases.append(Case("pause_retry", PAUSE_RETRY_SEED, [Burst("frame", CB, 12, 41_700.0, 59.0, 265.0),
                                                         Burst("frame", CA, 9, -32_400.0, 89.0, 1800.0)],
                       length=4000, pause=(0, 890), carrier_header=True, notes=[
         "PAUSE from before the case to tick 890; the frames, their tones and side detections fill every",
         "context, and frame 1's side detection becomes the alternate of its tone's context",
-        "the seed was chosen for frame 1 queued at bin 6 in the model; 3 of seeds 1 to 79 went wrong, the",
-        "other two losing frame 0"]))
+        "the seed was chosen for frame 1 queued at bin 6 in the model of cc896c0; 3 of seeds 1 to 79 went",
+        "wrong, the other two losing frame 0"]))
     cases.append(Case("pause_stale", PAUSE_STALE_SEED, [Burst("frame", CB, 12, 40_040.0, 66.0, 262.0),
                                                         Burst("frame", CA, 9, 8_010.0, 99.0, 1798.0)],
                       length=4000, pause=(0, 891), carrier_header=True, notes=[
         "PAUSE from before the case to tick 891; a late detection of frame 0 claims a context whose",
         "hunt spans frame 1's sync word, and PAUSE keeps it from the stale release",
-        "the seed was chosen for frame 1 queued at frame 0's bin 22 in the model; 5 of seeds 1 to 399",
-        "went wrong, two of them in that way"]))
+        "the seed was chosen for frame 1 queued at frame 0's bin 22 in the model of cc896c0; 5 of seeds",
+        "1 to 399 went wrong, two of them in that way"]))
+
+    cases.append(full_tmode_stale("full_tmode_stale", FULL_TMODE_STALE_SEED))
+
+    # pause_retry's frames on other noise, where a context that frame 0's first detection claimed
+    # finds a false sync word before the frame and fails on its first byte once PAUSE clears
+    cases.append(Case("pause_noise", PAUSE_NOISE_SEED, [Burst("frame", CB, 12, 41_700.0, 59.0, 265.0),
+                                                        Burst("frame", CA, 9, -32_400.0, 89.0, 1800.0)],
+                      length=4000, pause=(0, 890), carrier_header=True, notes=[
+        "PAUSE from before the case to tick 890; a context claimed by frame 0's first detection finds a",
+        "sync word in the noise before the frame, and the frame's detections join that context",
+        "the seed was chosen for frame 0 lost in that way in the model of 6568f3f; 10 of seeds 1 to 1600",
+        "lost one frame so and none both, and the model of c3742d9, where a T-mode first byte that is no",
+        "3-of-6 code resumes the hunt, receives both frames with each of the ten"]))
     return cases
 
 

@@ -991,4 +991,6 @@ task automatic run_claims();
   receive_paused("pause_side", 0, 878);
   receive_paused("pause_retry", 0, 890);
   receive_paused("pause_stale", 0, 891);
+  receive_cut("full_tmode_stale", 7);
+  receive_paused("pause_noise", 0, 890);
 endtask
