@@ -41,6 +41,14 @@ def full_tmode_edge(index):
     return bursts, None
 
 
+def full_random(index):
+    """The seven cut frames of the earlier full-load cases, then a whole C-mode frame at a random
+    offset as the eighth in progress."""
+    rng = np.random.default_rng(3000 + index)
+    case = bench.full_tone("full_random", index, float(rng.uniform(-gen_cases.OFFSET_LIMIT, gen_cases.OFFSET_LIMIT)))
+    return case.bursts, None
+
+
 def cut_pair(index):
     """A cut frame near the centre of bins 2 to 7, then 4 chips later a frame exactly 50 kHz above."""
     rng = np.random.default_rng(1000 + index)
@@ -66,6 +74,7 @@ def pause_stale(index):
 FAMILIES = {
     "full_tmode": full_tmode,
     "full_tmode_edge": full_tmode_edge,
+    "full_random": full_random,
     "cut_pair": cut_pair,
     "pause_side": pause_side,
     "pause_retry": pause_retry,
