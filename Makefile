@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 FLOW_THREADS_CI ?= 8
 BENCH_THREADS_CI ?= 6
 
-.PHONY: all test bench-ci flow-ci bench tolerance check-alternate check-alternate-bad queue-bench queue-bench-bad mutants coverage model cases check-model check-bad early picture signoff final-checks clean
+.PHONY: all test bench-ci flow-ci bench tolerance check-alternate check-alternate-bad check-alternate-start check-alternate-start-bad queue-bench queue-bench-bad mutants coverage model cases check-model check-bad early picture signoff final-checks clean
 
 all: test
 
@@ -15,7 +15,7 @@ all: test
 # CI
 # The README's test command. Each step fails the run on its own. The bench
 # and the flow share nothing, so they run side by side.
-test: check-model check-alternate check-alternate-bad queue-bench queue-bench-bad
+test: check-model check-alternate check-alternate-bad check-alternate-start check-alternate-start-bad queue-bench queue-bench-bad
 	$(MAKE) -j2 --output-sync=target bench-ci flow-ci
 
 bench-ci:
@@ -54,6 +54,34 @@ check-alternate-bad: check-alternate
 	sed -e 's|rtl/scheduler.sv|$(ALTERNATE_DIR)/bad/scheduler.sv|' $(ALTERNATE_DIR)/proof.ys > $(ALTERNATE_DIR)/bad/proof.ys
 	! yosys -q -l $(ALTERNATE_DIR)/bad/proof.log -s $(ALTERNATE_DIR)/bad/proof.ys
 	grep -q 'proof did fail' $(ALTERNATE_DIR)/bad/proof.log
+
+# ALTERNATE START, PROOF
+# A copy of the scheduler whose alternate start has no reset gives the same
+# outputs as the scheduler itself, so that register's reset is unobservable.
+# Induction over a miter of the two proves it, under the demodulator's rule
+# that a retry comes only for a context that holds an alternate. The proof
+# must fail on a copy that drops the reset of the tag's start instead.
+START_DIR = build/formal/start
+
+check-alternate-start:
+	@mkdir -p $(START_DIR)
+	sed -e 's/^module scheduler (/module scheduler_unreset (/' -e "/^      alternate_start <= '0;$$/d" \
+	  rtl/scheduler.sv > $(START_DIR)/scheduler_unreset.sv
+	! cmp -s rtl/scheduler.sv $(START_DIR)/scheduler_unreset.sv
+	printf '%s\n' 'read_slang rtl/makalu_pkg.sv rtl/scheduler.sv $(START_DIR)/scheduler_unreset.sv tests/formal/alternate_start_miter.sv --top alternate_start_miter' \
+	  'prep -top alternate_start_miter' 'async2sync' 'dffunmap' \
+	  'sat -tempinduct -prove-asserts -set-assumes -verify -set-init-zero -seq 1 -maxsteps 4' > $(START_DIR)/proof.ys
+	yosys -q -l $(START_DIR)/proof.log -s $(START_DIR)/proof.ys
+	grep -q 'Induction step proven: SUCCESS' $(START_DIR)/proof.log
+
+check-alternate-start-bad: check-alternate-start
+	@mkdir -p $(START_DIR)/bad
+	sed -e 's/^module scheduler (/module scheduler_unreset (/' -e "/^      tag_start <= '0;$$/d" \
+	  rtl/scheduler.sv > $(START_DIR)/bad/scheduler_unreset.sv
+	! cmp -s $(START_DIR)/scheduler_unreset.sv $(START_DIR)/bad/scheduler_unreset.sv
+	sed -e 's|$(START_DIR)/scheduler_unreset.sv|$(START_DIR)/bad/scheduler_unreset.sv|' $(START_DIR)/proof.ys > $(START_DIR)/bad/proof.ys
+	! yosys -q -l $(START_DIR)/bad/proof.log -s $(START_DIR)/bad/proof.ys
+	grep -q 'proof did fail' $(START_DIR)/bad/proof.log
 
 # T-MODE TOLERANCE, A LISTED MISS
 # The bench's tolerance run plays T-mode frames at 80 kHz deviation on bin
