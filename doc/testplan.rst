@@ -78,7 +78,8 @@ claims       bin, carrier and level of frames in claimed     follow_*, chain_*,
                                                              pause_preamble, full_tmode_13,
                                                              pause_side, pause_retry,
                                                              pause_stale, full_tmode_stale,
-                                                             pause_noise
+                                                             pause_noise, full_tmode_wrap,
+                                                             full_tmode_first
 interrupted  rst_n alone, three marches, random start        short_c
 tolerance    80 and 40 kHz deviation (listed miss, outside   tmode_deviation, tmode_edge,    R23
              the sign-off bench)                             tmode_carrier
@@ -295,6 +296,21 @@ because contexts that false detections start end in them. In detail:
   noise before the frame, and the frame's detections join that context under
   PAUSE. Once PAUSE clears, the byte after that false sync word is no 3-of-6
   code, and the frame is received only if the context hunts on from there.
+  full_tmode_wrap and full_tmode_first play full_tmode_13's frames with an
+  eighth cut frame, whose short block releases its context just before the
+  T-mode frame arrives. That context is the last free one, and the frame's
+  tone takes it. In full_tmode_wrap it is context 2 and in full_tmode_first
+  context 0. Both cases start 485 ticks late, so the frame's sync word ends
+  in word 2023 and the hunt at the tone fails after the ring has wrapped
+  (retry in word 2086 to 2089 on our RTL). The frame is received only if the
+  retry replays from the strongest alternate's own start and at its bin,
+  since ring word 0 then lies after the sync word. Each waits for eight CRC
+  errors. We added them for two control mutants of the scheduler that
+  full_tmode_stale missed, because they act on one context each (mutant 91
+  on the alternate start of context 2, mutant 98 on the alternate bin of
+  context 0) while the earlier cases retry on context 7. full_tmode_wrap
+  fails on mutant 91 and full_tmode_first on mutant 98, each with "frame 0
+  ... not received".
 
 - interrupted (run as +test=interrupted +verilator+seed+7
   +verilator+rand+reset+2, so every flop and memory starts from a fixed random

@@ -338,6 +338,32 @@ def full_tmode(name, seed):
         "RTL lost it too"])
 
 
+# As full_tmode_13 with an eighth cut frame whose block ends just before the T-mode frame, so that
+# its context is the last free one and the frame's tone takes it. The whole case is moved so that
+# the frame's sync word ends just before ring word 2048 and the hunt at the tone fails after the
+# ring has wrapped. The retry must replay from the alternate's own start at the strongest
+# detection's bin, as ring word 0 then lies after the sync word.
+WRAP_LEAD = 4 * 485  # samples
+WRAP_CUT_LENGTH = 55  # a third cut frame's block ends 678 chips after the first cut frame starts
+ORDINALS = ("first", "second", "third")
+
+
+def full_tmode_wrap(name, seed, short=2, short_length=WRAP_CUT_LENGTH):
+    carriers = list(FULL_TMODE_CARRIERS)
+    amplitudes = list(FULL_TMODE_AMPLITUDES)
+    carriers.insert(short, -10_000.0)
+    amplitudes.insert(short, 60.0)
+    bursts = cut_series(carriers, amplitudes, 265.5 + WRAP_LEAD)
+    bursts[short].length_field = short_length
+    bursts.append(Burst("frame", T, 11, 8_000.0, 72.0, 265.5 + WRAP_LEAD + 8 * chips_to_samples(CUT_CHIPS + CUT_GAP)))
+    return Case(name, seed, bursts, carrier_header=True, notes=[
+        f"eight cut frames from sample {265.5 + WRAP_LEAD:.1f}, each starting {CUT_GAP} chips after the one before ends,",
+        f"then a T-mode frame at +8.0 kHz, the edge of bins 13 and 14; the {ORDINALS[short]} cut frame has L = {short_length},",
+        f"so context {short} is the last free one when the frame arrives and its tone takes it",
+        "the frame's sync word ends just before ring word 2048 and the hunt at the tone fails after the",
+        "ring has wrapped, so the retry at the alternate bin must replay from the alternate's own start"])
+
+
 # Run 1 of the model's full_tmode_edge draw: the cut frames anywhere in the band and the T-mode
 # frame 3 bins above the lower band edge, 43 Hz above the edge of bins 3 and 4
 def full_tmode_stale(name, seed):
@@ -363,6 +389,8 @@ PAUSE_RETRY_SEED = 11
 PAUSE_STALE_SEED = 312
 FULL_TMODE_STALE_SEED = 1
 PAUSE_NOISE_SEED = 3
+FULL_TMODE_WRAP_SEED = 6
+FULL_TMODE_FIRST_SEED = 1
 
 
 # The first cut frame's block ends 58 + 8 (L + 1) chips after its start: 682 chips for L = 77,
@@ -442,6 +470,8 @@ def held_context_cases():
         "1 to 399 went wrong, two of them in that way"]))
 
     cases.append(full_tmode_stale("full_tmode_stale", FULL_TMODE_STALE_SEED))
+    cases.append(full_tmode_wrap("full_tmode_wrap", FULL_TMODE_WRAP_SEED))
+    cases.append(full_tmode_wrap("full_tmode_first", FULL_TMODE_FIRST_SEED, 0, FIRST_CUT_LENGTH))
 
     # pause_retry's frames on other noise, where a context that frame 0's first detection claimed
     # finds a false sync word before the frame and fails on its first byte once PAUSE clears

@@ -993,4 +993,8 @@ task automatic run_claims();
   receive_paused("pause_stale", 0, 891);
   receive_cut("full_tmode_stale", 7);
   receive_paused("pause_noise", 0, 890);
+
+  // Retries on contexts 2 and 0 after the ring has wrapped
+  receive_cut("full_tmode_wrap", 8);
+  receive_cut("full_tmode_first", 8);
 endtask
