@@ -954,7 +954,7 @@ task automatic receive_paused(input string name, input int hold, input int resum
 endtask
 
 task automatic run_claims();
-  start_run(280000.0);
+  start_run(330000.0);
   check_offset = 1'b1;
   offset_tolerance_hz = BIN_HZ;
 
