@@ -310,7 +310,10 @@ because contexts that false detections start end in them. In detail:
   on the alternate start of context 2, mutant 98 on the alternate bin of
   context 0) while the earlier cases retry on context 7. full_tmode_wrap
   fails on mutant 91 and full_tmode_first on mutant 98, each with "frame 0
-  ... not received".
+  ... not received". They take the claims run from 245 ms to 285 ms of
+  simulated time. In `signoff run signoff/makalu.toml --only design,bench
+  -j 5` on the RTL of 8e5070b every run passed, the claims run took 120.6 s
+  and the runs 183 s in all.
 
 - interrupted (run as +test=interrupted +verilator+seed+7
   +verilator+rand+reset+2, so every flop and memory starts from a fixed random
@@ -997,6 +1000,46 @@ frame_pulse masked by bist_own              "march after the last load: FIFO_WOR
 
 Mutant survivors
 ----------------
+
+On the RTL of 8e5070b the control draw read 13 of 20, one short of the
+bar, with the survivors 91, 95, 98, 100, 102, 103 and 106. Mutants 91 and
+98 act on one context each, and the claims run's earlier retries all fell
+in context 7. full_tmode_wrap and full_tmode_first (claims run, above)
+retry in contexts 2 and 0 after the ring has wrapped. We ran them on the
+command's mutated netlist of that draw, built with the command's Verilator
+options and this bench, with each case played alone:
+
+=======  ==========================================  =========================================================
+mutant   change                                      the case stopped with
+=======  ==========================================  =========================================================
+91       alternate start of context 2 never written  "full_tmode_wrap: frame 0 of full_tmode_wrap (length 12,
+                                                     tick 2023) not received"
+98       alternate bin of context 0 kept or          "full_tmode_first: frame 0 of full_tmode_first (length
+         replaced on the inverted condition          12, tick 2023) not received"
+=======  ==========================================  =========================================================
+
+With no mutant both cases pass, and mutant 91 passes full_tmode_first and
+mutant 98 full_tmode_wrap, as expected. full_tmode_wrap on seeds 15 and 19
+also failed on mutant 91, and full_tmode_first on seeds 2, 4, 7 and 11 on
+mutant 98.
+
+The other survivors are still open:
+
+- Mutant 103 (rtl/sample_in.sv:83, word_valid inverted as the load
+  condition of i_pending and i_word) cannot change any output. word_data
+  and word_iq change only in the cycle after a strobe edge, and word_valid
+  is a one-cycle pulse that two edges of the synchronized strobe keep at
+  least two cycles apart. The mutant loads the same values one cycle later,
+  in the first cycle without word_valid, which is still before the next
+  word that reads them, and it matches the design from reset. No sample
+  source can catch it, including one that drives the bus away from the
+  strobe, because only the flops of the word capture read the pads.
+- Mutant 106 (rtl/demodulator.sv:414, the release and resume clear stuck at
+  0 in the logic of synced_fine) writes a context's fine offset at a sync
+  found in the same cycle as that context's release or resume. The value is
+  read only while the context is synced, and the next sync writes it
+  again. We did not find an input that makes the two coincide.
+- Mutants 95, 100 and 102 were not looked at.
 
 Release 3.0's RTL changed the draw again. On it, before full_tone_0, the
 check read 25 of 30 and 13 of 20 (`signoff run --only design,bench,mutants
