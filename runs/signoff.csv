@@ -5,19 +5,19 @@ makalu,bench_full_load_busy_least,8
 makalu,bench_full_load_from_ns,5.6161e+06
 makalu,bench_full_load_to_ns,6.9261e+06
 makalu,bench_sweep_cycles,553
-makalu,cell_area_um2,829420
+makalu,cell_area_um2,864240
 makalu,core_area_um2,3.09299e+06
 makalu,die_area_um2,6.0516e+06
-makalu,excepted_endpoints,13155
+makalu,excepted_endpoints,14023
 makalu,exceptions,29
-makalu,hold_slack_ns,0.050398
+makalu,hold_slack_ns,0.051079
 makalu,max_delays_ns,8.695
 makalu,period_ns,8.695
-makalu,power_mw,54.1642
-makalu,setup_slack_ns,0.159853
-makalu,synth_cells,43866
-makalu,timed_endpoints,62452
-makalu,wire_length_um,2.63223e+06
+makalu,power_mw,57.8277
+makalu,setup_slack_ns,0.11747
+makalu,synth_cells,46117
+makalu,timed_endpoints,64952
+makalu,wire_length_um,2.78221e+06
 makalu_1p1,bench_bist_cycles,5125
 makalu_1p1,bench_frames_lost,0
 makalu_1p1,bench_full_load_busy_least,8
