@@ -276,19 +276,32 @@ BIST procedure). A march test takes 5,125 clk cycles (44.6 us) and the
 receiver loses its data for the time of the test and the 320 us refill after
 the rst_n that ends it.
 
+Release 4.0
+-----------
+
+Release 4.0 is a new layout from the RTL, with the context rules of design
+review R24. Frames are received at their own bins under full load, after a
+frame cut short whatever bin the next frame's tone falls in, and after a
+PAUSE. Firmware sees VERSION 0x05 and IDCODE 0x55742001. A T-mode frame
+whose first byte after a sync word is no 3-of-6 code is no longer counted in
+CRC_ERRORS, since the hunt goes on past such a sync word (interface note,
+Registers). Pins, pads, die, the pin map in every mode and the BIST
+procedure are those of release 1.0. The placement, clock trees and scan
+chain order are new (6,144 flops in 8 chains of 768), and
+doc/scan_chains.txt gives them. ``make finish views`` builds it into
+build/makalu/.
+
 Release 3.0
 -----------
 
-Release 3.0 is a new layout from the RTL, with the scheduler and
+Release 3.0 was a new layout from the RTL, with the scheduler and
 demodulator rules of design review R23 and a second-order timing loop.
 Frames are received while every context is busy, after a frame cut short
 and after a PAUSE, and T-mode frames up to 10% off the chip rate. Firmware
-sees VERSION 0x04 and IDCODE 0x45742001. LOST can count while no frame is
+saw VERSION 0x04 and IDCODE 0x45742001. LOST can count while no frame is
 lost, since a context may hunt a frame again at the bin of a lost detection
-(interface note, Registers). Pins, pads, die, the pin map in every mode and
-the BIST procedure are those of release 1.0. The placement, clock trees and
-scan chain order are new, and doc/scan_chains.txt gives them. ``make finish
-views`` builds it into build/makalu/.
+(interface note, Registers). Release 4.0 keeps its function and rules
+except where R24 changes them.
 
 Release 2.0
 -----------

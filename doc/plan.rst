@@ -575,11 +575,12 @@ for a finding of the design review:
   Cause). It also makes the timing loop second order and the fine offset
   step by 4. Together these add some 1,700 cells to synthesis (37,780 logic
   cells against 36,099).
-- Release 4.0 (commits 80cdf65, 6568f3f and c3742d9), for R24: frames were
-  still lost or queued a bin or more off under full load, after a frame cut
-  short and after a PAUSE. It changes the stale release, the duplicate
-  test, the end of a synced frame, the retry and the T-mode first byte, and
-  reads VERSION 0x05. No synthesis of it is recorded yet.
+- Release 4.0 (commits 80cdf65, 6568f3f, c3742d9 and c64818f), for R24:
+  frames were still lost or queued a bin or more off under full load,
+  after a frame cut short and after a PAUSE. It changes the stale release,
+  the duplicate test, the end of a synced frame, the retry and the T-mode
+  first byte, and reads VERSION 0x05. Together these add some 1,900 cells
+  to synthesis (39,640 logic cells against 37,780).
 
 .. include:: plan_frontend.rst
 
