@@ -113,3 +113,64 @@ test plan, and all pass on this RTL: the sign-off bench read 16 of 16
 items on c64818f. `make tolerance` fails on tmode_deviation (3 of 6
 frames), tmode_edge (its frame lost) and tmode_carrier (one record 2.86 kHz
 off), the listed misses.
+
+Layout
+------
+
+The flow ran three times from a clean clone. The start on 6568f3f (12:28)
+and the one on c3742d9 (12:48) were stopped in routing when the RTL changed
+again: first for the retry's start and the T-mode first byte, then for
+area. c3742d9 synthesized to 40,412 logic cells and placed at 776,710 um2
+(52.5% at the scan stage against release 3.0's 50.9%, which ended at
+53.8%), so its end was heading for 55.4%, over the band. Run clean-c64818f
+started `make finish views picture THREADS=10` from a clean clone of
+c64818f at 13:07. Its stages read:
+
+::
+
+  SYNTH logic_cells 39640 logic_area_um2 612636.1 buffers_and_ties 6509 buffer_area_um2 57411.2
+  PLACE cells 47154 cell_area_um2 760110 wns_ns 0.073 tns_ns 0.000 hold_ns -0.573
+  SCAN flops 6144 chains 8 lockup_latches 1 tap_ties 99
+  SCAN wns_ns -0.012 tns_ns -0.043 hold_ns -0.533
+  CTS setup_slow_wns_ns 0.083 setup_slow_tns_ns 0.000 hold_slow_ns 0.172 hold_fast_ns 0.040 hold_fast_tns_ns 0.000
+  ROUTE overflow 0
+  ROUTE_GLOBAL setup_slow_wns_ns -0.734 setup_slow_tns_ns -103.567 hold_slow_ns -0.103 hold_fast_ns -0.178 hold_fast_tns_ns -4.156
+  ROUTE_REPAIRED setup_slow_wns_ns -0.777 setup_slow_tns_ns -119.656 hold_slow_ns 0.164 hold_fast_ns 0.051 hold_fast_tns_ns 0.000
+  ROUTE drc_violations 0 antenna_nets 0 diodes 352
+  ECO_BEFORE setup_slow_wns_ns -0.039 setup_slow_tns_ns -0.039 hold_slow_ns 0.075 hold_fast_ns -0.057 hold_fast_tns_ns -0.325
+  ECO added 89 (sg13g2_antennanp 23, sg13g2_dlygate4sd3_1 55, sg13g2_buf_1 11)
+  ECO rerouted_nets 682 drc_violations 0 antenna_nets 0
+  ECO2_BEFORE setup_slow_wns_ns -0.087 setup_slow_tns_ns -0.087 hold_slow_ns 0.206 hold_fast_ns 0.021 hold_fast_tns_ns 0.000
+  ECO2 rerouted_nets 262 drc_violations 0 antenna_nets 0
+  ECO3_BEFORE setup_slow_wns_ns 0.048 setup_slow_tns_ns 0.000 hold_slow_ns 0.221 hold_fast_ns 0.051 hold_fast_tns_ns 0.000
+  ECO3 resized 2 moved 1 reconnected 0 removed 0 antenna_buffers 0 split_drivers 0
+  FINAL setup_slow_wns_ns 0.117 setup_slow_tns_ns 0.000 hold_slow_ns 0.221 hold_fast_ns 0.051 hold_fast_tns_ns 0.000
+  FINAL cell_area_um2 862167 antenna_nets 0 hold_buffers 588 hold_buffer_area_um2 9602 hold_buffer_pct 1.11
+
+Routing took 1,718 s and the three post-route rounds 785, 697 and 233 s;
+fill 377 s. The flow ran as committed, with no change between its stages.
+Our floorplan check read 55.0% on the final database (cells 864,240 um2,
+macros 802,097 um2), the top of the 52 +- 3% band.
+
+====================  ===========  ===========
+figure                release 3.0  release 4.0
+====================  ===========  ===========
+logic cells, synth    37,780       39,640
+setup, slow           +0.160 ns    +0.117 ns
+hold, fast            +0.050 ns    +0.051 ns
+power, full load      54.164 mW    57.828 mW
+scan flops            5,941        6,144
+utilization           53.8%        55.0%
+stricter antenna run  22 over 200  26 over 200
+                      4 over 220   6 over 220
+====================  ===========  ===========
+
+runs/signoff.csv was recorded from this build (`signoff run --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record`,
+19 m 27 s) and committed with doc/scan_chains.txt and doc/layout.png from
+its final database as 6b476f3.
+
+The stricter antenna run on this GDS (`make antenna-strict`, 12 m 40 s)
+read 26 gates over 200 and 6 over 220 (worst 234.1): 22 at the queue banks
+(x 1,891 to 1,944 um, 4 over 220) and 4 at the upper ring bank (x 496 to
+502 um, 2 over 220, 224.5 worst), against 22 and 4 for release 3.0.
