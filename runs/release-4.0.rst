@@ -122,9 +122,11 @@ and the one on c3742d9 (12:48) were stopped in routing when the RTL changed
 again: first for the retry's start and the T-mode first byte, then for
 area. c3742d9 synthesized to 40,412 logic cells and placed at 776,710 um2
 (52.5% at the scan stage against release 3.0's 50.9%, which ended at
-53.8%), so its end was heading for 55.4%, over the band. Run clean-c64818f
-started `make finish views picture THREADS=10` from a clean clone of
-c64818f at 13:07. Its stages read:
+53.8%), so its end was heading for 55.4%, over the band. Run clean-942e16f
+started `make finish views picture THREADS=10` at 13:07 in the same clone,
+pulled to 942e16f, whose RTL and flow inputs are those of c64818f (the
+commits between change only documents); every stage ran again from
+synthesis. Its stages read:
 
 ::
 
