@@ -77,7 +77,7 @@ $(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/7_eco3.odb flow/makalu/finish.tcl flow/
 	$(call run_stage,finish,$(BACK_ENV) $(OPENROAD) flow/makalu/finish.tcl,$(FLOW_BUILD)/8_final.log,^(FINAL|CHECK))
 
 # The seal ring and fill are added to the streamed layout in the design's own top cell.
-$(FLOW_BUILD)/8_final.gds: $(FLOW_BUILD)/8_final.odb flow/makalu/stream.py flow/makalu/fill.py
+$(FLOW_BUILD)/8_final.gds: $(FLOW_BUILD)/8_final.odb flow/makalu/stream.py flow/makalu/fill.py flow/makalu/metal_patch.txt
 	$(call run_stage,stream,$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/makalu/stream.py \
 	  -rd design=$(FLOW_BUILD)/8_final.def -rd output=$(FLOW_BUILD)/8_streamed.gds,$(FLOW_BUILD)/8_stream.log,^STREAM)
 	$(call run_stage,sealring,$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \

@@ -47,6 +47,7 @@ GRID = 0.005
 
 
 def fill(region, name, layers, size):
+    """Fill the region with arrays of the tile and return what is left."""
     tile = layout.create_cell(f"{top.name}_{name}_fill")
     for layer, corners in layers:
         tile.shapes(layout.layer(layer, 22)).insert(box(corners))
@@ -63,7 +64,15 @@ def fill(region, name, layers, size):
                 instance.transform(pya.Trans(pya.Vector(round(place.disp.x / step) * step, round(place.disp.y / step) * step) - place.disp))
                 arrays += 1
     print(f"FILL {name}: {arrays} arrays over {region.area() * dbu * dbu / 1e6:.3f} mm2")
+    return left
 
+
+# METAL PATCHES
+for line in open("flow/makalu/metal_patch.txt"):
+    if line.strip() and not line.startswith("#"):
+        layer, datatype, *corners = line.split()
+        top.shapes(layout.layer(int(layer), int(datatype))).insert(box([float(value) for value in corners]))
+        print(f"FILL patch {layer}/{datatype} at {' '.join(corners)}")
 
 inside = shapes(39, 0).holes().sized(-um(SEAL_MARGIN))
 keepout = pya.Region()
@@ -79,13 +88,22 @@ free = inside - cells.sized(um(CELL_MARGIN)) - keepout.sized(um(CELL_MARGIN))
 fill(free, "active", [(1, ACTIV), (5, GATPOLY)], TILE)
 
 # METAL1 TO METAL5
+# Metal2 takes 2 um squares first where they fit, since 1 um squares alone
+# left an 800 um window of release 4.0's core at 24.8%, under the 25% local
+# density.
+LARGE = 2.0
 trans = shapes(26, 0).sized(um(TRANS_SPACE))
 no_fill = shapes(160, 0)
 pitch = SQUARE + SPACE
+margin = SPACE / 2
 for metal in METALS:
     taken = shapes(metal, 0) + shapes(metal, 2)
     free = inside - taken.sized(um(SPACE)) - trans - no_fill - shapes(metal, 23) - keepout.sized(um(SPACE))
-    margin = SPACE / 2
-    fill(free.sized(um(margin)), f"metal{METALS.index(metal) + 1}", [(metal, (margin, margin, margin + SQUARE, margin + SQUARE))], (pitch, pitch))
+    name = f"metal{METALS.index(metal) + 1}"
+    region = free.sized(um(margin))
+    if metal == 10:
+        region = fill(region, f"{name}_large", [(metal, (margin, margin, margin + LARGE, margin + LARGE))],
+                      (LARGE + SPACE, LARGE + SPACE))
+    fill(region, name, [(metal, (margin, margin, margin + SQUARE, margin + SQUARE))], (pitch, pitch))
 
 layout.write(output)  # noqa: F821
