@@ -15,7 +15,7 @@ SECONDS = 900
 # Icarus rejects a part-select after a variable index into a packed array, so
 # the simulated copy takes the equivalent cast.
 ICARUS_REWRITES = {
-    "rtl/demodulator.sv": [(r"\bctx_start\[k\]\[9:0\]", "10'(ctx_start[k])")],
+    "rtl/scheduler.sv": [(r"\btag_last\[i\]\[9:0\]", "10'(tag_last[i])")],
 }
 
 
