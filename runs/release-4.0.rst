@@ -176,3 +176,70 @@ The stricter antenna run on this GDS (`make antenna-strict`, 12 m 40 s)
 read 26 gates over 200 and 6 over 220 (worst 234.1): 22 at the queue banks
 (x 1,891 to 1,944 um, 4 over 220) and 4 at the upper ring bank (x 496 to
 502 um, 2 over 220, 224.5 worst), against 22 and 4 for release 3.0.
+
+Sign-off
+--------
+
+`make signoff THREADS=10` in the same clone at 6b476f3, every flow stage up
+to date, from 14:51 on 2026-12-25; sign-off command 117.7 minutes:
+
+::
+
+  PASS  slack        78 of 78 items passed, 189 s
+  PASS  electrical   37 of 37 items passed, 188 s
+  OPEN  routing      5 of 6 items passed, 305 s
+  PASS  lvs          24 of 24 items passed, 1102 s
+  PASS  power        5 of 5 items passed, 2791 s
+  PASS  ir           2 of 2 items passed, 2935 s
+  FAIL  drc          3 of 5 items passed, 3023 s
+          fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1581.12, 964.57) in makalu
+          fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1200.00, 1200.00) in makalu
+  OPEN  mutants      1 of 2 items passed, 4339 s
+  PASS  gatesim      22 of 22 items passed, 6833 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF FAIL makalu (not signed off): 27 passed; failed: drc; open: mutants, routing; not applicable: lock, frozen, levels, faults
+
+Every other check passed (rebuilt, design, size, structure, placement,
+antenna, grid, crossings, equiv, bench 16 of 16, parasitics, corners,
+coverage, exceptions, constrained, clocks, sdc, macros, rtl, goals). Coverage
+read 98.6% of lines and 97.3% of branches, IR 0.82% at worst, and the
+mutant draws 25 of 30 over all modules (open on the tool row for mutant 3,
+the alternate start never reset, which `make check-alternate-start` proves
+unobservable) and 15 of 20 in control.
+
+The two drc items:
+
+- M2Fil.h: Metal2 and its fill cover 24.77% of the window (800, 800) to
+  (1600, 1600) um (10.68% wires, 14.08% fill of 1 um squares), against 25%.
+- M2.b: the router put net _15136_'s Via1_YY and Via2_YX on x 1581.120 and
+  its wire on x 1581.115, so the wire's east edge steps out twice by 5 nm,
+  and the step's corner lies 0.2099 um from the corner where the net's
+  horizontal wire meets its west edge. The router's own check does not read
+  this rule. Rerouting the net from scratch on the repaired database (a
+  trial outside the flow) gave the same via and wire positions.
+
+Commit ee4b570 changes the fill step: Metal2 takes 2 um squares first where
+they fit (the window then reads 27.44%), and flow/makalu/metal_patch.txt
+adds one 10 by 245 nm Metal2 box inside the net's polygon, which leaves no
+Metal2 notch or space under 0.21 um on the whole die in KLayout's check.
+The kit's density deck on that fill reported only the global TopMetal2
+minimum, which the top-metal fill after it supplies. Its sign-off had not
+ended when this record was written.
+
+`make signoff` stopped in our final checks: Icarus could not elaborate
+rtl/scheduler.sv:421 (tag_last[i][9:0], a part select of a variable index
+in always_comb) for the four-state RTL run. Commit d8c3938 adds the rewrite
+to scripts/reset_xcheck.py, and `make final-checks` in the same clone then
+passed: the floorplan check (10 of 10, utilization 55.0%) and its planted
+keep-out wire failing, scan shift through all 8 chains (768 cycles), the
+clock report (clk skew 0.252 ns slow and 0.132 ns fast, lockup latch hold
++0.140 ns fast, clk and spi_sclk meeting +0.338 ns fast), BIST through the
+TAP with IDCODE 0x55742001 (6 of 6 runs), the four-state reset run (0 of 28
+unknown on the RTL and the final netlist), current density (worst 36.7% of
+the DC limit, TopVia1) and hold buffers (1.11%).
+
+CI (`.ci/run` on a clean clone of 6b476f3 with an empty HOME) passed in
+3,341 s with FLOW_THREADS_CI=2 and BENCH_THREADS_CI=3, beside the sign-off
+run; its mutant check read 25 of 30 (open on the tool row) and 15 of 20. An
+earlier CI run on 8e5070b failed on the control draw (13 of 20), which the
+cases full_tmode_wrap and full_tmode_first then raised.

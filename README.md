@@ -5,123 +5,148 @@ whole chip in IHP SG13G2. It takes 8-bit I and Q words from an external
 sub-GHz transceiver, searches 24 frequency-offset bins for the header of
 both modes, demodulates up to eight frames from a 5 ms capture ring, checks
 every block CRC and queues finished frames for a host on SPI. It runs at
-115 MHz with about 38,000 logic cells and six SRAM macros in a 64-pad ring,
+115 MHz with about 40,000 logic cells and six SRAM macros in a 64-pad ring,
 and is tested by full scan and a march BIST behind JTAG.
 
 ![layout of the routed chip](doc/layout.png)
 
-The picture is release 3.0's final database (`make picture`): ring banks on
+The picture is release 4.0's final database (`make picture`): ring banks on
 the west, history south, context north, queue banks east, and the keep-out
 for the process monitor in the northeast corner of the core.
 
 **The chip is not signed off: no run has ended SIGNOFF PASS.** The current
-release is 3.0, a new layout from the RTL with the scheduler and
-demodulator rules of design review R23 and a second-order timing loop
-(section Release 3.0). Its run is clean-c00e037: `make signoff THREADS=10`
-from a clean clone of commit c00e037, whose sign-off step ran in the same
-clone at e23f023, which adds a bench case, an own proof, a pending row and
-the recorded figures and changes no flow input (section Release 3.0,
-runs/release-3.0.rst, runs/runs.csv). Its sign-off command ended
-**SIGNOFF OPEN, 28 checks passed, open only routing and mutants**, both
-'tool:' rows below, and `make signoff` exited 0 after our own final checks,
-which all passed. Among the checks passed are slack (setup +0.160 ns at
-slow, hold +0.050 ns at fast, every mode), electrical, drc with seal ring
-and fill, lvs, antenna, ir, power, gatesim (22 of 22), equiv, rtl,
-crossings, bench, coverage, rebuilt and record (21 of 21 figures of
-runs/signoff.csv). The lock check read N/A in the clone, which has no copy
-of the locked limits beside it; signoff/makalu.limits.toml is the locked
-file unchanged (`signoff lock` passes).
+release is 4.0, a new layout from the RTL with the context rules of design
+review R24 (section Release 4.0). Its run is clean-942e16f: the flow
+(`make finish views picture THREADS=10`) in a clean clone at commit 942e16f
+(the RTL and flow inputs of c64818f), whose sign-off step (`make signoff THREADS=10`, every flow stage
+up to date) ran in the same clone at 6b476f3, which adds bench cases, an
+own proof, a pending row and the recorded figures and changes no flow input
+(section Release 4.0, runs/release-4.0.rst, runs/runs.csv). Its sign-off
+command ended **SIGNOFF FAIL, 27 checks passed; failed drc, open only routing
+and mutants**, both 'tool:' rows below. drc failed 2 of its 5 items: Metal2
+with its fill covers 24.77% of the 800 um window at (800, 800) um, under the
+25% of M2Fil.h, and one Metal2 notch of net _15136_ measures 0.2099 um
+against the 0.21 of M2.b. Commit ee4b570 fixes both in the fill step of the
+flow (section Release 4.0); the sign-off of that GDS had not ended at this
+commit. Among the checks passed are slack (setup +0.117 ns at slow, hold
++0.051 ns at fast, every mode), electrical, lvs, antenna, ir, power,
+gatesim (22 of 22), equiv, rtl, crossings, bench, coverage, rebuilt and
+record (21 of 21 figures of runs/signoff.csv). `make signoff` stopped in
+our own final checks, whose four-state RTL run did not compile under
+Icarus; with the rewrite of d8c3938, `make final-checks` in the same clone
+then passed every one of our checks (section Release 4.0). The lock check read N/A in the
+clone, which has no copy of the locked limits beside it;
+signoff/makalu.limits.toml is the locked file unchanged.
 
 Open:
 
 - routing, top_layer (a 'tool:' row of signoff/pending): the check counts
   the 32 signal ports, bond pads on TopMetal2 by the kit's pad design, as
   nets above Metal5. Our floorplan check finds every routed signal wire on
-  Metal1 to Metal5. Retried with signoff 1.6d in release 3.0's run, with the
+  Metal1 to Metal5. Retried with signoff 1.6d in release 4.0's run, with the
   same 32 items.
 - mutants, all (a 'tool:' row): 25 of 30 caught, against a bar of 85%. The
-  draw's mutant 3 cannot change any output, since a claim takes only a free
-  context and a context holds an alternate bin only while valid; our
-  induction proof (`make check-alternate`, which fails on a bad copy) shows
-  it, and the command's prover does not. Without it the draw reads 25 of 29
-  (86.2%). The control bar is met (14 of 20).
-- The T-mode deviation tolerance of EN 13757-4 (design review R23): frames
-  at 80 kHz deviation away from a bin centre are not detected in their own
-  bin by the correlator's 50 kHz templates. On the reference model 292 of
-  400 T-mode frames at 80 kHz on bin edges were received, and 513 of 600 at
-  90 to 110% of the chip rate with 40 to 80 kHz deviation at any offset
-  (interface note, Reception limits). The bench's tolerance run holds the
-  case and fails (`make tolerance`, 3 of 6 frames), so it stays out of the
-  sign-off bench. Three attempts are in the run record; a T template for
-  70 kHz raised the edge row to 370 of 400 but lost 33 of 300 frames at
-  50 kHz off the chip rate.
+  draw's mutant 3 (the alternate start never reset) cannot change any output,
+  since a retry reads the alternate start only for a context that holds an
+  alternate, and every capture of one writes it; our induction proof over a
+  miter of the scheduler and a copy without that reset (`make
+  check-alternate-start`, which fails on a bad copy) shows it, and the
+  command's prover does not. Without it the draw reads 25 of 29 (86.2%).
+  The control bar is met (15 of 20).
+- drc (above): the fill change of ee4b570 has not been through sign-off at
+  this commit.
+- The T-mode tolerance of EN 13757-4 (design review R24, open since R23):
+  frames at 80 kHz deviation away from a bin centre are not detected in
+  their own bin by the correlator's 50 kHz templates. On the reference model
+  285 of 400 T-mode frames at 80 kHz on bin edges were received, and 524 of
+  600 at 90 to 110% of the chip rate with 40 to 80 kHz deviation at any
+  offset (interface note, Reception limits). The bench's tolerance run holds
+  the cases and fails (`make tolerance`: tmode_deviation 3 of 6 frames,
+  tmode_edge 0 of 1), so it stays out of the sign-off bench. Three attempts
+  are in release 3.0's run record; a T template for 70 kHz raised the edge
+  row to 370 of 400 but lost 33 of 300 frames at 50 kHz off the chip rate,
+  and a third template has no correlator cycles (553 of 572 used).
+- Carrier accuracy off the nominal deviation (R24): bin and offset lie up to
+  3.33 kHz from the carrier at 40 and 80 kHz deviation at any offset (46 of
+  350 records over 2 kHz) and 5.82 kHz with the chip rate off as well,
+  against the 2.6 kHz that release 2.0's note gave. The carrier loop steers
+  by the rotation within a chip, which only 50 kHz turns by a quarter cycle.
+  The tolerance run's tmode_carrier case fails on it (one record 2.86 kHz
+  off).
+- T-mode chip rate: with rate and amplitude drawn over 90 to 110% and 40 to
+  100, one frame of 300 near a centre was lost (reference model, interface
+  note, Reception limits).
 - The stricter antenna run of the kit's deck (`make antenna-strict`, our
-  own check) lists 22 gates over a ratio of 200 and 4 over 220 (worst 242.1)
-  on release 3.0's GDS, all at the queue banks' inputs (x 1,891 to 1,944
-  um). The flow places no SRAM-pin diodes. The kit's deck and the sign-off
-  antenna check pass them.
+  own check) lists 26 gates over a ratio of 200 and 6 over 220 (worst 234.1)
+  on release 4.0's GDS: 22 at the queue banks' inputs (x 1,891 to 1,944
+  um) and 4 at the upper ring bank (x 496 to 502 um). The flow places no
+  SRAM-pin diodes. The kit's deck and the sign-off antenna check pass them.
 
 ## Targets and results
 
-Figures come from release 3.0's run clean-c00e037 unless a row names
+Figures come from release 4.0's run clean-942e16f unless a row names
 another run.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup, slow corner, every mode | 0 ns slack at 8.695 ns | +0.160 ns | met |
-| hold, every mode and corner | 0 ns slack | +0.050 ns (fast) | met |
-| clk insertion delay, func | | 1.852 to 2.193 ns slow, 0.775 to 0.939 ns fast | recorded |
-| clk skew among registers and macros | | 0.341 ns slow, 0.165 ns fast | recorded |
-| clk skew at the port registers, shift | | 0.187 ns slow, 0.141 ns fast (23 registers) | recorded |
-| spi_sclk and tck insertion and skew | | spi_sclk 0.846 to 0.850 ns, tck 0.935 to 0.997 ns (slow) | recorded |
-| hold at the lockup latch and where clk and spi_sclk meet, shift, fast | 0 ns | +0.137 ns and +0.347 ns | met |
+| setup, slow corner, every mode | 0 ns slack at 8.695 ns | +0.117 ns | met |
+| hold, every mode and corner | 0 ns slack | +0.051 ns (fast) | met |
+| clk insertion delay, func | | 1.905 to 2.157 ns slow, 0.809 to 0.941 ns fast | recorded |
+| clk skew among registers and macros | | 0.252 ns slow, 0.132 ns fast | recorded |
+| clk skew at the port registers, shift | | 0.100 ns slow, 0.052 ns fast (23 registers) | recorded |
+| spi_sclk and tck insertion and skew | | spi_sclk 0.774 to 0.781 ns, tck 0.903 to 0.988 ns (slow) | recorded |
+| hold at the lockup latch and where clk and spi_sclk meet, shift, fast | 0 ns | +0.140 ns and +0.338 ns | met |
 | longest correlator sweep | 575 cycles | 553 cycles | met |
 | frames lost in the workload | 0 | 0 of 8 | met |
-| frames of the claims cases at their own bin, queued once | all | every frame of the claims run, 17 cases with frames | met |
-| T-mode chip rate 90 to 110% at 50 kHz deviation (reference model) | every frame | 300 of 300 near a centre, 299 of 300 at any offset | met |
-| T-mode deviation 40 to 80 kHz at any offset (reference model) | every frame | 292 of 400 at 80 kHz on bin edges; tolerance run 3 of 6 | missed |
+| frames of the claims cases at their own bin, queued once | all | every frame of the claims run, 27 cases with frames | met |
+| T-mode chip rate 90 to 110% at 50 kHz deviation (reference model) | every frame | 720 of 720 at 2 to 10% fast or slow (amplitude 40), 300 of 300 at any offset, 299 of 300 near a centre with rate and amplitude drawn at random | missed (1 frame) |
+| T-mode deviation 40 to 80 kHz at any offset (reference model) | every frame | 524 of 600 at 90 to 110% of the chip rate, 285 of 400 at 80 kHz on bin edges; tolerance run 3 of 6 and 0 of 1 | missed |
+| bin and offset off the nominal deviation (reference model) | within 2.6 kHz | 3.33 kHz worst at any offset (46 of 350 over 2 kHz), 5.82 kHz with the chip rate off too | missed |
 | BIST, one March C- pass over six macros | 50,000 cycles | 5,125 cycles | met |
-| logic cells | 62,000 (sign-off ceiling) | 37,780 at synthesis (43,866 with buffers and ties, the sign-off count) | met |
-| utilization, cells and macros over core less keep-out | 52 +- 3% | 53.8% on the final database | met |
+| logic cells | 62,000 (sign-off ceiling) | 39,640 at synthesis (46,117 with buffers and ties, the sign-off count) | met |
+| utilization, cells and macros over core less keep-out | 52 +- 3% | 55.0% on the final database, at the top of the band | met |
 | die | at most 6,086,089 um2 | 2,460 um square, 6,051,600 um2; core 1,759.68 x 1,757.70 um | met |
-| scan chains within 5% of the mean | 5% | 8 chains of 742 to 743 flops (5,941) | met |
+| scan chains within 5% of the mean | 5% | 8 chains of 768 flops (6,144) | met |
 | lockup latch where a chain changes clock tree | every change | 1 latch, 1 change | met |
 | scan shift through every chain, final netlist | all chains | 8 of 8 | met |
-| BIST through the TAP, final netlist | pass, and fail on a planted fault | pass; a planted fault in each macro kind found at its macro and address; IDCODE 0x45742001 | met |
-| no control output unknown after reset (four-state) | 0 | 0 of 28 on RTL and final netlist | met |
-| hold buffers | under 8% of cell area | 1.33% (675 cells) | met |
+| BIST through the TAP, final netlist | pass, and fail on a planted fault | pass; a planted fault in each macro kind found at its macro and address; IDCODE 0x55742001 | met |
+| no control output unknown after reset (four-state) | 0 | 0 of 28 on the RTL and the final netlist (the RTL run after the rewrite of d8c3938) | met |
+| hold buffers | under 8% of cell area | 1.11% (588 cells) | met |
 | gate-level runs of the bench, synthesized and final netlists | pass | 22 of 22 items | met |
-| power of the workload, full-load phase, all eight contexts busy (typical) | | 54.16 mW | recorded |
-| static IR drop at full load | 1.6% (the specification's 2% at 1.25 x full load) | VDD 0.66%, VSS 0.78% | met |
-| supply current density at 1.25 x full load | under 70% of DC limit | 33.5% worst (TopVia1) | met |
+| power of the workload, full-load phase, all eight contexts busy (typical) | | 57.83 mW | recorded |
+| static IR drop at full load | 1.6% (the specification's 2% at 1.25 x full load) | 0.82% worst of VDD and VSS | met |
+| supply current density at 1.25 x full load | under 70% of DC limit | 36.7% worst (TopVia1, VSS) | met |
 | slew, load and fanout | every pin | 37 of 37 items | met |
 | antennas | none | 0 nets | met |
 | LVS | clean | 24 of 24 items | met |
-| DRC with seal ring and fill | clean | 3 of 3 items | met |
+| DRC with seal ring and fill | clean | 3 of 5 items: M2Fil.h (24.77% in one window) and M2.b (one notch, 0.2099 um) failed; fixed in ee4b570, not yet signed off | missed |
 | final netlist against the RTL | equal | rtl 7 of 7, equiv 6 of 6 | met |
-| antennas, stricter run of the kit's deck (`make antenna-strict`) | ratio 220 may stand | 242.1 worst, 4 gates over 220 (22 over 200), all at the queue banks | missed |
-| mutants | 85% of all, 70% in control | 25 of 30 (83.3%; 86.2% of the 29 that can differ), 14 of 20 (70%) in control | all: open on a tool row; control: met |
-| coverage | 90% of lines and branches | 98.6% of lines (1,498 of 1,520), 97.2% of branches (633 of 651) | met |
-| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 3,189 s (53 minutes, on a clean clone of 0a3a866, with 2 flow and 3 bench threads beside a sign-off run at 10) | passed, over the aim |
+| antennas, stricter run of the kit's deck (`make antenna-strict`) | ratio 220 may stand | 234.1 worst, 6 gates over 220 (26 over 200), at the queue banks and the upper ring bank | missed |
+| mutants | 85% of all, 70% in control | 25 of 30 (83.3%; 86.2% of the 29 that can differ), 15 of 20 (75%) in control | all: open on a tool row; control: met |
+| coverage | 90% of lines and branches | 98.6% of lines, 97.3% of branches | met |
+| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 3,341 s (56 minutes, on a clean clone of 6b476f3, with 2 flow and 3 bench threads beside a sign-off run at 10); the later commits change no step that CI runs | passed, over the aim |
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification: doc/plan.rst with the unit notes, doc/interface.rst
-  (with the reception limits measured again on the reference model for
-  release 3.0, the arrival and carrier accuracy of a record, the snapshots
-  and what each port does while the march owns the memories), the review
-  table doc/design_review.rst (R1 to R23, each with the test or run that
-  shows its fix, R23 open for the deviation tolerance), the overlap note
+  (with the reception limits measured on the reference model by
+  model/reception_limits.py, the arrival and carrier accuracy of a record,
+  the snapshots and what each port does while the march owns the memories),
+  the review table doc/design_review.rst (R1 to R24, each with the test or
+  run that shows its fix, R24 open for the deviation tolerance and the
+  carrier accuracy off the nominal deviation), the overlap note
   doc/overlap.rst and the constraints note doc/constraints.rst.
 - The reference model (model/receiver.py, `make check-model`, which checks
-  every record of the workload and the claims cases at its own carrier).
+  every record of the workload and the claims cases at its own carrier),
+  with model/context_runs.py (the context cases at random) and
+  model/reception_limits.py (the interface note's limits).
 - The whole RTL at full size, LANES = 6 (runs/lanes.rst), with the changes
-  listed in doc/plan.rst, RTL freeze, the last of them R23.
+  listed in doc/plan.rst, RTL freeze, the last of them R24.
 - The testbench: every run of the sign-off bench passing on the RTL and on
   the synthesized and final netlists (`make bench`, sign-off bench and
-  gatesim), with the claims run for R22 and R23, the frame-queue unit bench,
+  gatesim), with the claims run for R22 to R24, the frame-queue unit bench,
   and the interrupted run.
 - The flow from synthesis to a GDS with seal ring and fill: scan stitching
   with one lockup latch, clock trees with the gated branches balanced
@@ -131,45 +156,115 @@ Closed:
   check holds the requirements' own utilization and keep-out targets.
 - Test hand-off: doc/test.rst (pin map of the 64 pads in every mode, scan
   protocol, chain table, BIST procedure with its codes, counts and good-die
-  values, IDCODE 0x45742001) and doc/scan_chains.txt, the order of every
+  values, IDCODE 0x55742001) and doc/scan_chains.txt, the order of every
   flop, which sign-off compares with the one rebuilt from the final database.
 - Integration: doc/integration.rst and `make views`.
 
-Open: the two tool rows, the T-mode deviation tolerance and the stricter
-antenna run (above), and the Murphi claim model (below).
+Open: the tool rows, the T-mode tolerance, the carrier accuracy off the
+nominal deviation, the one T-mode frame lost off the chip rate and the
+stricter antenna run (above), and the Murphi claim model (below).
 
 Weaknesses found and not fixed, outside the pending list:
 
-- The Murphi claim model follows release 3.0's rules and found the retry
-  hazard that commit c00e037 fixed, but no run of it without a planted fault
-  finishes within its 300 s limit, so `make model` does not pass. Its
-  property that one frame holds two contexts only once one has lapsed fails
-  on a sequence that the merge rule allows (a context that hunted past its
-  span syncs and takes the frame's later detections, and the frame claims
-  again), which the demodulator's duplicate rule settles (doc/models.rst).
-- On the reference model, a whole frame that starts 4 chips after a cut
-  frame and within 2 bins of it, with every other context busy, was lost in
-  2 of 40 random runs: the cut frame's context ends only at the new frame's
-  sync word, after its own detections have stopped (runs/release-3.0.rst).
+- Utilization reads 55.0%, the top of the 52 +- 3% band, and the die is
+  within 0.6% of its area limit, so the floorplan has no room left for
+  logic. The core edge for 52% would be 1,807 um.
+- The Murphi claim model follows release 3.0's rules (doc/models.rst), not
+  release 4.0's stale, retry and ended rules, and no run of it without a
+  planted fault finishes within its 300 s limit, so `make model` does not
+  pass. Its property that one frame holds two contexts only once one has
+  lapsed fails on a sequence that the merge rule allows, which the
+  demodulator's duplicate rule settles.
+- A context claimed by a detection after a frame's sync word hunts only
+  some 20 chips of the frame before it, so its fine offset can be smaller
+  than that of the context at the frame's own bin near a bin edge, and it
+  can take the frame at the duplicate test. This was found by reasoning; no
+  bench case or model run has shown it (demodulator note, Duplicate
+  contexts).
+- A sync word found in noise is recognised only by a T-mode first byte that
+  is no 3-of-6 code; one that decodes as C mode, or whose first byte is a
+  valid code, still fails its frame later and counts in CRC_ERRORS.
 - The sync word in a frame's data (about 1 in 4,096 chip positions) ends
   that frame's absorption early, so its later detections claim contexts
   that end in NO_SYNC.
-- Off the nominal deviation the carrier is reported up to 3.4 kHz off at any
-  offset (5.8 kHz with the chip rate off as well), against 2 kHz at the
-  nominal rate and deviation (interface note, Frame queue).
-- The capture margins of the overlap note were measured on a grid of 32
-  bins, some outside the band; the model's capture runs now draw from the 24
-  bins, and the note's tables were not measured again.
-- The bench's runs take some 150 s together against the 40 s that sign-off
-  asks for to keep gatesim and mutants short, and CI (`.ci/run`) took 53
-  minutes, over its 20-minute aim.
+- Control mutants 103 (sample word loaded a cycle late, which no output
+  shows, by reasoning) and 106 (a fine offset written when a sync and a
+  release meet in one cycle) survive, besides the older kinds (test plan,
+  Mutant survivors).
+- The bench's runs take some 190 s together against the 40 s that sign-off
+  asks for to keep gatesim and mutants short, and CI (`.ci/run`) takes
+  about an hour, over its 20-minute aim.
 - A merge window of 34 ticks in place of 40 passes every run, and a
   detection in the cycle in which a tick ends is checked only by the claim
   model (doc/testplan.rst, Not covered).
 
+## Release 4.0
+
+Release 4.0 is a new layout of the RTL. It fixes design review R24: frames
+were lost, or queued 6 kHz and more from their carriers, under full load
+through a long T-mode preamble, after a frame cut short whose successor's
+tone fell on its bin, and after PAUSE. A hunting context is now released or
+retried once its replay has passed the word 63 ticks after its last
+detection, a retry hunts from the alternate detection's replay start with a
+window and hunt span from the retry, the context with the smaller fine
+offset takes a frame at a duplicate sync, a synced frame ends when its
+weak-chip rate passes a quarter and still takes its own late detections
+within 2 bins, and a T-mode first byte that is no 3-of-6 code resumes the
+hunt (scheduler note, Merge rule; demodulator note, Duplicate contexts,
+Stale contexts and Ended frames). It reads VERSION 0x05 and IDCODE
+0x55742001. Pins, pads, die and BIST procedure are release 1.0's.
+
+- Release commit: 6b476f3 for the sign-off step (later commits change only
+  the notes, the run records and this file); RTL and flow inputs as at
+  c64818f. Run: clean-942e16f (runs/release-4.0.rst, runs/runs.csv). The
+  flow started in a clean clone at 942e16f on 2026-12-25 at 13:07, every
+  stage from synthesis, after two earlier starts in it on 6568f3f and
+  c3742d9 were stopped at routing when the RTL changed again (the first for the retry's start and the T-mode first
+  byte, the second for area). runs/signoff.csv was recorded from its build
+  (`signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions --record`)
+  and doc/scan_chains.txt written again from its final database, both
+  committed as 6b476f3 with the bench cases that kill two control mutants
+  and the own proof for the all-module draw's mutant 3. The sign-off step
+  ran in the same clone at 6b476f3, from 14:51, for 117.7 minutes:
+  **SIGNOFF FAIL, 27 checks passed; failed drc (M2Fil.h and M2.b), open
+  only routing and mutants** (tool rows). Our final checks passed the
+  floorplan check (10 of 10, utilization 55.0%), scan shift through all 8
+  chains (768 cycles each), the clock report and BIST through the TAP (6 of
+  6 runs); the four-state RTL run did not compile under Icarus, and with
+  the rewrite of d8c3938 it read 0 of 28 unknown, as did the final
+  netlist. `make final-checks` at d8c3938 in the same clone then passed
+  every check: those above, current density (worst 36.7% of the DC limit,
+  TopVia1) and hold buffers (1.11%), with the planted keep-out wire failing
+  as it must.
+- DRC fix (ee4b570): the fill step puts 2 um Metal2 squares first where
+  they fit, which takes the failing window to 27.44%, and adds one 10 by
+  245 nm Metal2 box inside net _15136_'s own polygon
+  (flow/makalu/metal_patch.txt), which removes the notch; rerouting that
+  net on the repaired database gave the same via and wire positions. The
+  kit's density deck on the new fill reports nothing but the global
+  TopMetal2 minimum, which the later top-metal fill supplies. Only the GDS
+  stages change; the sign-off of that GDS had not ended at this commit.
+- Stage figures: placement WNS +0.073 ns, clock trees +0.083 ns, global
+  route -0.777 ns after repair, extracted routing -0.039 ns, first round
+  hold fixed and 682 nets rerouted, second round -0.087 ns after extraction,
+  third round +0.117 ns (setup, slow corner) and +0.051 ns (hold, fast),
+  two cells resized and 8 nets rerouted. Synthesis: 39,640 logic cells
+  against 37,780 for release 3.0.
+- Eight of the claims run's ten new cases fail on the RTL before the fix
+  that each checks, and the other two, full_tmode_wrap and full_tmode_first,
+  catch control mutants 91 and 98 of the alternate's start and level; all
+  pass on release 4.0's RTL (test plan, Runs). On the reference
+  model the defect's cases at random went from 35, 32, 37, 28, 21, 39 and
+  40 of 40 to 40 of 40 in each family (`python3 model/context_runs.py`,
+  runs/release-4.0.rst).
+- Release bars (`signoff run --release`) were not run on release 4.0; with
+  tool rows open they would fail on it.
+- The ECO, base and 1.2 flows stay in the tree outside the build and CI,
+  and run at commit d7bffe1 (section Earlier releases).
+
 ## Release 3.0
 
-Release 3.0 is a new layout of the RTL. It fixes design review R23: frames
+Release 3.0 was a new layout of the RTL. It fixes design review R23: frames
 were lost or queued with a wrong bin where no context was free, where a
 synced context outlived a frame cut short, and after PAUSE, and T-mode
 meters off the nominal chip rate were not heard. A lost detection is kept as
@@ -401,12 +496,13 @@ Murphi models outside CI.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: model self tests, the alternate-bin proof and its bad copy, the frame-queue unit bench and its run on a bad copy, the sign-off bench with coverage and mutants, the flow through placement and scan, our floorplan and scan check and its runs on bad input, and `signoff run --early` on the stitched database |
+| `make test` | the CI test: model self tests, the two alternate-bin proofs and their bad copies, the frame-queue unit bench and its run on a bad copy, the sign-off bench with coverage and mutants, the flow through placement and scan, our floorplan and scan check and its runs on bad input, and `signoff run --early` on the stitched database |
 | `make synth floorplan pdn place scan` | the flow stage by stage into build/makalu/ |
 | `make cts route eco finish` | clock trees, routing, three rounds of post-route repair on extracted wires, GDS with seal ring and fill |
-| `make finish views` | release 3.0: final database, GDS and views in build/makalu/ |
-| `make tolerance` | the bench's tolerance run alone (T-mode frames at 80 and 40 kHz deviation), a listed miss that fails |
+| `make finish views` | release 4.0: final database, GDS and views in build/makalu/ |
+| `make tolerance` | the bench's tolerance run alone (T-mode frames at 80 and 40 kHz deviation, and the carrier off the nominal deviation), a listed miss that fails |
 | `make check-alternate` | the induction proof that a context holds an alternate bin only while valid |
+| `make check-alternate-start` | the induction proof that the alternate start's reset reaches no output |
 | `make signoff` | every stage from a clean checkout, the views and the picture, then the sign-off command and our own final checks |
 | `make views` | hand-off views into build/makalu/views/: GDS, LEF, Liberty at slow, typical and fast, netlist with and without supply pins, SPEF a corner, SDC a mode, pad list (doc/integration.rst) |
 | `make final-checks` | our own checks on the final netlist and database: floorplan, scan shift, clock report, BIST through the TAP, four-state reset, current density, hold buffers and the planted keep-out wire |
@@ -414,8 +510,10 @@ Murphi models outside CI.
 | `make clock-report` | clock insertion, skew, lockup-latch and clock-meeting hold, and the worst paths, one session a mode and corner |
 | `make test-pins` | the pad tables of doc/test.rst from the final database |
 | `make scan-order-doc` | doc/scan_chains.txt from the final database |
-| `make model` | the Murphi models (the claim model does not finish within its limit on release 3.0's rules) |
+| `make model` | the Murphi models (the claim model follows release 3.0's rules and does not finish within its limit) |
 | `make cases` | regenerate the test inputs in tests/cases/ |
+| `python3 model/context_runs.py` | the context cases of design review R24 at random on the reference model, 40 runs a family |
+| `cd model && python3 reception_limits.py` | the interface note's reception limits on the reference model (about 5 minutes on 4 workers) |
 
 runs/ has the table of runs (runs/runs.csv) and a short record of each run
 that decided something. The chain order for the test engineer is
