@@ -223,8 +223,8 @@ they fit (the window then reads 27.44%), and flow/makalu/metal_patch.txt
 adds one 10 by 245 nm Metal2 box inside the net's polygon, which leaves no
 Metal2 notch or space under 0.21 um on the whole die in KLayout's check.
 The kit's density deck on that fill reported only the global TopMetal2
-minimum, which the top-metal fill after it supplies. Its sign-off had not
-ended when this record was written.
+minimum, which the top-metal fill after it supplies. Its sign-off is the
+last section below.
 
 `make signoff` stopped in our final checks: Icarus could not elaborate
 rtl/scheduler.sv:421 (tag_last[i][9:0], a part select of a variable index
@@ -243,3 +243,39 @@ CI (`.ci/run` on a clean clone of 6b476f3 with an empty HOME) passed in
 run; its mutant check read 25 of 30 (open on the tool row) and 15 of 20. An
 earlier CI run on 8e5070b failed on the control draw (13 of 20), which the
 cases full_tmode_wrap and full_tmode_first then raised.
+
+Sign-off of the fill fix
+------------------------
+
+Run fill-ee4b570 took a clean clone of ee4b570 and a copy of clean-942e16f's
+build folder, with every tracked source dated before the build, so that
+`make` ran only the GDS stages again for the new fill.py (stream 8 s, fill
+314 s). `make signoff THREADS=10` ran there from 16:49, and d8c3938's check
+script was pulled in before its final checks (117.6 minutes in all):
+
+::
+
+  PASS  slack        78 of 78 items passed, 189 s
+  OPEN  routing      5 of 6 items passed, 466 s
+  PASS  lvs          24 of 24 items passed, 1173 s
+  PASS  power        5 of 5 items passed, 2198 s
+  PASS  ir           2 of 2 items passed, 2646 s
+  PASS  drc          3 of 3 items passed, 2651 s
+  PASS  rtl          7 of 7 items passed, 2751 s
+  OPEN  mutants      1 of 2 items passed, 4022 s
+  PASS  gatesim      22 of 22 items passed, 6446 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF OPEN makalu (not signed off): 28 passed; open: mutants, routing; not applicable: lock, frozen, levels, faults
+
+drc passed on this GDS with no M2Fil.h or M2.b marker, and lvs with the
+patch box in place. Every other check passed as in the first sign-off, and
+both open items are the 'tool:' rows of signoff/pending. `make signoff`
+exited 0, and our final checks all passed: the floorplan check (10 of 10)
+and its planted keep-out wire failing, scan shift through all 8 chains
+(768 cycles), BIST through the TAP (6 of 6 runs), the four-state reset run
+(0 of 28 unknown on the RTL and the final netlist), current density (worst
+36.7%, TopVia1) and hold buffers (1.11%).
+
+CI (`.ci/run` on a clean clone of 1582606 with an empty HOME) passed in
+3,193 s with FLOW_THREADS_CI=2 and BENCH_THREADS_CI=3, beside this sign-off
+run.

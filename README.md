@@ -16,27 +16,23 @@ for the process monitor in the northeast corner of the core.
 
 **The chip is not signed off: no run has ended SIGNOFF PASS.** The current
 release is 4.0, a new layout from the RTL with the context rules of design
-review R24 (section Release 4.0). Its run is clean-942e16f: the flow
+review R24 (section Release 4.0). Its layout is run clean-942e16f: the flow
 (`make finish views picture THREADS=10`) in a clean clone at commit 942e16f
-(the RTL and flow inputs of c64818f), whose sign-off step (`make signoff THREADS=10`, every flow stage
-up to date) ran in the same clone at 6b476f3, which adds bench cases, an
-own proof, a pending row and the recorded figures and changes no flow input
-(section Release 4.0, runs/release-4.0.rst, runs/runs.csv). Its sign-off
-command ended **SIGNOFF FAIL, 27 checks passed; failed drc, open only routing
-and mutants**, both 'tool:' rows below. drc failed 2 of its 5 items: Metal2
-with its fill covers 24.77% of the 800 um window at (800, 800) um, under the
-25% of M2Fil.h, and one Metal2 notch of net _15136_ measures 0.2099 um
-against the 0.21 of M2.b. Commit ee4b570 fixes both in the fill step of the
-flow (section Release 4.0); the sign-off of that GDS had not ended at this
-commit. Among the checks passed are slack (setup +0.117 ns at slow, hold
-+0.051 ns at fast, every mode), electrical, lvs, antenna, ir, power,
-gatesim (22 of 22), equiv, rtl, crossings, bench, coverage, rebuilt and
-record (21 of 21 figures of runs/signoff.csv). `make signoff` stopped in
-our own final checks, whose four-state RTL run did not compile under
-Icarus; with the rewrite of d8c3938, `make final-checks` in the same clone
-then passed every one of our checks (section Release 4.0). The lock check read N/A in the
-clone, which has no copy of the locked limits beside it;
-signoff/makalu.limits.toml is the locked file unchanged.
+(the RTL and flow inputs of c64818f). That run's sign-off at 6b476f3 failed
+drc on two items, which commit ee4b570 fixes in the fill step. Run
+fill-ee4b570 then rebuilt only the GDS stages, with the fill of ee4b570, on
+a copy of that build, and its `make signoff THREADS=10` (at ee4b570, with
+d8c3938's check script) ended
+**SIGNOFF OPEN, 28 checks passed, open only routing and mutants**, both
+'tool:' rows below, and `make signoff` exited 0 after our own final
+checks, which all passed (section Release 4.0, runs/release-4.0.rst,
+runs/runs.csv). Among the checks passed are slack (setup +0.117 ns at slow,
+hold +0.051 ns at fast, every mode), electrical, drc with seal ring and
+fill, lvs, antenna, ir, power, gatesim (22 of 22), equiv, rtl, crossings,
+bench, coverage, rebuilt and record (21 of 21 figures of runs/signoff.csv).
+The lock check read N/A in the clone, which has no copy of the locked
+limits beside it; signoff/makalu.limits.toml is the locked file unchanged
+(`signoff lock` passes).
 
 Open:
 
@@ -53,8 +49,6 @@ Open:
   check-alternate-start`, which fails on a bad copy) shows it, and the
   command's prover does not. Without it the draw reads 25 of 29 (86.2%).
   The control bar is met (15 of 20).
-- drc (above): the fill change of ee4b570 has not been through sign-off at
-  this commit.
 - The T-mode tolerance of EN 13757-4 (design review R24, open since R23):
   frames at 80 kHz deviation away from a bin centre are not detected in
   their own bin by the correlator's 50 kHz templates. On the reference model
@@ -84,7 +78,8 @@ Open:
 
 ## Targets and results
 
-Figures come from release 4.0's run clean-942e16f unless a row names
+Figures come from release 4.0's run clean-942e16f and its sign-off
+fill-ee4b570, which differ only in the GDS's fill, unless a row names
 another run.
 
 | target | limit | measured | state |
@@ -119,12 +114,12 @@ another run.
 | slew, load and fanout | every pin | 37 of 37 items | met |
 | antennas | none | 0 nets | met |
 | LVS | clean | 24 of 24 items | met |
-| DRC with seal ring and fill | clean | 3 of 5 items: M2Fil.h (24.77% in one window) and M2.b (one notch, 0.2099 um) failed; fixed in ee4b570, not yet signed off | missed |
+| DRC with seal ring and fill | clean | 3 of 3 items (run fill-ee4b570; the first sign-off, before ee4b570, failed M2Fil.h and M2.b) | met |
 | final netlist against the RTL | equal | rtl 7 of 7, equiv 6 of 6 | met |
 | antennas, stricter run of the kit's deck (`make antenna-strict`) | ratio 220 may stand | 234.1 worst, 6 gates over 220 (26 over 200), at the queue banks and the upper ring bank | missed |
 | mutants | 85% of all, 70% in control | 25 of 30 (83.3%; 86.2% of the 29 that can differ), 15 of 20 (75%) in control | all: open on a tool row; control: met |
 | coverage | 90% of lines and branches | 98.6% of lines, 97.3% of branches | met |
-| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 3,341 s (56 minutes, on a clean clone of 6b476f3, with 2 flow and 3 bench threads beside a sign-off run at 10); the later commits change no step that CI runs | passed, over the aim |
+| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 3,193 s (53 minutes, on a clean clone of 1582606, with 2 flow and 3 bench threads beside a sign-off run at 10) | passed, over the aim |
 
 ## What is closed and what is open
 
@@ -214,9 +209,10 @@ hunt (scheduler note, Merge rule; demodulator note, Duplicate contexts,
 Stale contexts and Ended frames). It reads VERSION 0x05 and IDCODE
 0x55742001. Pins, pads, die and BIST procedure are release 1.0's.
 
-- Release commit: 6b476f3 for the sign-off step (later commits change only
-  the notes, the run records and this file); RTL and flow inputs as at
-  c64818f. Run: clean-942e16f (runs/release-4.0.rst, runs/runs.csv). The
+- Release commit: ee4b570, with the RTL and flow inputs of c64818f and the
+  fill of ee4b570 (d8c3938 changes only our reset check's script, and the
+  later commits only the notes, the run records and this file). Runs:
+  clean-942e16f and fill-ee4b570 (runs/release-4.0.rst, runs/runs.csv). The
   flow started in a clean clone at 942e16f on 2026-12-25 at 13:07, every
   stage from synthesis, after two earlier starts in it on 6568f3f and
   c3742d9 were stopped at routing when the RTL changed again (the first for the retry's start and the T-mode first
@@ -240,10 +236,12 @@ Stale contexts and Ended frames). It reads VERSION 0x05 and IDCODE
   they fit, which takes the failing window to 27.44%, and adds one 10 by
   245 nm Metal2 box inside net _15136_'s own polygon
   (flow/makalu/metal_patch.txt), which removes the notch; rerouting that
-  net on the repaired database gave the same via and wire positions. The
-  kit's density deck on the new fill reports nothing but the global
-  TopMetal2 minimum, which the later top-metal fill supplies. Only the GDS
-  stages change; the sign-off of that GDS had not ended at this commit.
+  net on the repaired database gave the same via and wire positions. Only
+  the GDS stages change. Run fill-ee4b570 took a clean clone of ee4b570,
+  copied clean-942e16f's build folder into it with the sources dated before
+  it, so that `make` ran only the stream, seal-ring and fill stages again
+  (fill 314 s), and ran `make signoff THREADS=10` there from 16:49, with
+  d8c3938's check script pulled in before the final checks: **SIGNOFF OPEN, 28 checks passed, open only routing and mutants** (tool rows), drc 3 of 3, lvs 24 of 24, gatesim 22 of 22, sign-off command and final checks 117.6 minutes in all, `make signoff` exit 0, and every final check passed as above.
 - Stage figures: placement WNS +0.073 ns, clock trees +0.083 ns, global
   route -0.777 ns after repair, extracted routing -0.039 ns, first round
   hold fixed and 682 nets rerouted, second round -0.087 ns after extraction,
