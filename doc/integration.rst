@@ -121,25 +121,25 @@ Every core VDD and VSS pad must be bonded. The grid was judged for drop and
 current density with all six pairs feeding it, and a missing pair moves the
 current to its neighbours.
 
-Power at full load, from the sign-off power and ir checks of release 3.0's
-run (run clean-c00e037 in runs/runs.csv):
+Power at full load, from the sign-off power and ir checks of release 4.0's
+run (run fill-ee4b570 in runs/runs.csv):
 
 ================================================  ===========  ========================================
 condition                                         figure       source
 ================================================  ===========  ========================================
-workload bench, typical corner, functional mode   54.16 mW     sign-off power check, over the bench's
+workload bench, typical corner, functional mode   57.83 mW     sign-off power check, over the bench's
 at 115 MHz, full-load phase (all eight                         full-load window (5.616 to 6.926 ms of
 contexts busy)                                                 the run)
-1.25 times full load, for the grid                67.7 mW      derived from the first line
-core current, all on VDD at 1.2 V                 45.1 mA      derived, 7.5 mA a VDD pad
-core current at 1.25 times                        56.4 mA      derived, 9.4 mA a VDD pad
-static drop at full load                          VDD 0.66%,   sign-off ir check (limit 1.6%, the
-                                                  VSS 0.78%    specification's 2% at 1.25 times full
+1.25 times full load, for the grid                72.3 mW      derived from the first line
+core current, all on VDD at 1.2 V                 48.2 mA      derived, 8.0 mA a VDD pad
+core current at 1.25 times                        60.2 mA      derived, 10.0 mA a VDD pad
+static drop at full load                          VDD 0.69%,   sign-off ir check (limit 1.6%, the
+                                                  VSS 0.82%    specification's 2% at 1.25 times full
                                                                load)
-static drop at 1.25 times full load               VDD 0.83%,   derived: the static drop scales with
-                                                  VSS 0.98%    the current
-supply current density at 1.25 times              33.5% of     our current-density check (TopVia1 on
-                                                  DC limit     VSS; VDD 28.8% on Metal1; limit 70%)
+static drop at 1.25 times full load               VDD 0.86%,   derived: the static drop scales with
+                                                  VSS 1.02%    the current
+supply current density at 1.25 times              36.7% of     our current-density check (TopVia1 on
+                                                  DC limit     VSS; VDD 23.8% on Metal1; limit 70%)
 ================================================  ===========  ========================================
 
 The power figure is the sign-off total for the final netlist with its
