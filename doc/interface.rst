@@ -65,8 +65,9 @@ rst_n returns every register of the core to its reset value, stops a running
 march test, and returns all memories to their functional ports. It does not
 clear the memories. After rst_n the chip ignores detections until 64 ticks
 (320 us) of samples have been written, so that history left from before the
-reset, or from a march test, cannot start a frame. The tick counter restarts
-at 0.
+reset, or from a march test, cannot start a frame. A frame whose sync word
+ends before the 64 ticks have been written may be lost, or queued with bin
+and offset more than 2 kHz from its carrier. The tick counter restarts at 0.
 
 The SPI domain stays in reset after rst_n ends until spi_cs_n has been seen
 high, and leaves reset on the next falling edge of spi_cs_n. So a reset that
