@@ -8,7 +8,7 @@ CHECK_ODB     ?= $(FLOW_BUILD)/8_final.odb
 SIGNOFF_IR    ?= build/signoff/makalu/ir
 CHECK_PYTHON   = openroad -no_init -exit -python
 CHECK_DESIGN  ?= design.json
-BIST_IDCODE   ?= 0x55742001
+BIST_IDCODE   ?= 0x65742001
 
 .PHONY: checks bist-sim reset-xcheck current-density hold-buffers \
 	checks-bad bist-sim-bad reset-xcheck-bad current-density-bad hold-buffers-bad

@@ -30,6 +30,7 @@ SCORE_TICKS = 1
 WEAK_LIMIT = 64           # weak-chip average past which a synced frame has ended
 MAGNITUDE_SHIFT = 3        # the chip magnitude's average spans about 2^3 chips
 START_LEAD = 71
+SETTLE_CHIPS = 16         # hunt chips before a sync, under which its fine offset says little
 
 HUNT_CHIPS = 96
 HUNT_SPAN = 2 * HUNT_CHIPS - START_LEAD     # ticks from a claim to the last word its hunt reaches
@@ -570,7 +571,7 @@ class Demodulator:
                 others = [number for number, other in self.synced.items()
                           if (word - other + DUPLICATE_TICKS) % (1 << DUPLICATE_BITS) <= 2 * DUPLICATE_TICKS]
                 if others:
-                    if self.judge is None or not self.judge(self.number, others, abs(self.fine) >> 2):
+                    if self.judge is None or not self.judge(self.number, others, self.sync_size()):
                         return "duplicate"
                     self.replaced = others
                     for number in others:
@@ -579,7 +580,7 @@ class Demodulator:
                 self.arrival = word
                 self.synced[self.number] = word
                 if self.fines is not None:
-                    self.fines[self.number] = abs(self.fine) >> 2
+                    self.fines[self.number] = self.sync_size()
             elif self.chips_seen >= HUNT_CHIPS:
                 return "nosync"
             return None
@@ -601,6 +602,11 @@ class Demodulator:
             return None
 
         return self.data_chip(chip)
+
+    def sync_size(self):
+        """Fine offset size at the sync, or 127 after a hunt of under SETTLE_CHIPS chips before
+        it, whose carrier loop has hardly run."""
+        return 127 if self.chips_seen - 1 < SETTLE_CHIPS else abs(self.fine) >> 2
 
     def resume(self):
         """A T-mode first byte that is no 3-of-6 code: the sync word was noise, so the hunt goes

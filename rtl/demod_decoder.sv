@@ -19,6 +19,7 @@ module demod_decoder (
   output logic        sync_found,       // arrival has just been set
   output logic        resync,           // the sync word has come again in the data
   output logic        resume,           // the sync word was noise, the hunt goes on
+  output logic        hunt_short,       // under SETTLE_CHIPS chips hunted so far
   input  logic        duplicate,        // another context holds this arrival
 
   // slot
@@ -53,6 +54,7 @@ module demod_decoder (
 
   localparam logic [11:0] SYNC_TAIL = {2'b01, makalu_pkg::SYNC_T};
   localparam logic [6:0]  HUNT_LIMIT = 7'd95;
+  localparam logic [6:0]  SETTLE_CHIPS = 7'd16;
 
   // CONTEXT STATE
   logic [1:0]  fstate;
@@ -307,6 +309,7 @@ module demod_decoder (
 
   // OUTPUTS
   assign hunting = (fstate == HUNT);
+  assign hunt_short = chips < SETTLE_CHIPS;
   assign finished = (fstate == FINISHED);
   assign stage_wr_data = {4{stage_byte}};
   assign stage_wr_bm = 32'h0000_00FF << {stage_lane, 3'b000};

@@ -176,6 +176,7 @@ module demodulator (
   logic [7:0]   chip_magnitude;
   logic         resync;
   logic         resume;
+  logic         hunt_short;
   logic         result_commit;
   logic         result_fail;
   logic         result_nosync;
@@ -242,6 +243,7 @@ module demodulator (
     .sync_found   (sync_found),
     .resync       (resync),
     .resume       (resume),
+    .hunt_short   (hunt_short),
     .duplicate    (duplicate),
     .tick_count   (tick_count),
     .slot_pointer (slot_pointer),
@@ -321,11 +323,16 @@ module demodulator (
   // then released, and otherwise the new context is dropped. Neither counts.
   // The carrier loop of a context hunting off the frame's bin runs towards
   // its limit, so the tag nearest the carrier keeps the frame, whichever
-  // context reached the sync word first and whatever claimed it.
+  // context reached the sync word first and whatever claimed it. A hunt of
+  // under 16 chips before the sync has hardly moved its loop, so its size
+  // counts as the largest, and a context claimed that late takes no frame
+  // from one that hunted longer.
   logic [7:0]                   synced;
   logic [7:0][ARRIVAL_BITS-1:0] synced_arrival;
   logic [7:0][6:0]              synced_fine;
   logic [6:0]                   fine_size;
+  logic [6:0]                   sync_size;
+  logic                         short_at_sync;    // hunt_short of the sync's chip
   logic [ARRIVAL_BITS-1:0]      arrival_plus;     // new arrival plus the span
   logic [7:0]                   arrival_near;
   logic [7:0]                   holders;
@@ -359,15 +366,18 @@ module demodulator (
   // The slot's context is fixed from the first load, and its fine offset
   // holds from the chip before the sync, so the comparison is registered.
   assign fine_size = fine_offset[7] ? 7'(-fine_offset) : fine_offset[6:0];
+  assign sync_size = fine_size | {7{hunt_short}};
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       yields <= '0;
+      short_at_sync <= 1'b0;
     end else begin
+      short_at_sync <= hunt_short;
       for (int k = 0; k < 8; k++) begin
         yields[k] <= ~committing[k]
-                   & ((fine_size < synced_fine[k])
-                    | ((fine_size == synced_fine[k])
+                   & ((sync_size < synced_fine[k])
+                    | ((sync_size == synced_fine[k])
                      & ((ctx_live[slot_context] & ~ctx_live[k])
                       | ((ctx_level[slot_context] > ctx_level[k]) & (ctx_live[slot_context] | ~ctx_live[k])))));
       end
@@ -415,7 +425,7 @@ module demodulator (
         end else if (sync_found && !duplicate && slot_context == 3'(k)) begin
           synced[k] <= 1'b1;
           synced_arrival[k] <= commit_header1[ARRIVAL_BITS-1:0];
-          synced_fine[k] <= fine_size;
+          synced_fine[k] <= fine_size | {7{short_at_sync}};
         end
       end
     end

@@ -37,7 +37,7 @@ module jtag_tap (
   localparam logic [3:0]  IR_IDCODE      = 4'b0001;
   localparam logic [3:0]  IR_BIST_START  = 4'b1000;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE         = 32'h55742001;
+  localparam logic [31:0] IDCODE         = 32'h65742001;
 
   tap_state_t  state;
   tap_state_t  state_next;

@@ -53,7 +53,7 @@ module spi_regs (
   localparam logic [6:0] ADDR_SWEEP_HI      = 7'h19;
 
   localparam logic [7:0] CHIP_ID      = 8'h57;
-  localparam logic [7:0] CHIP_VERSION = 8'h05;
+  localparam logic [7:0] CHIP_VERSION = 8'h06;
 
   // BYTE SEQUENCE
   logic        rx_sync;

@@ -4,7 +4,7 @@ localparam logic [3:0] IR_IDCODE = 4'b0001;
 localparam logic [3:0] IR_BIST_START = 4'b1000;
 localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
 localparam logic [3:0] IR_BYPASS = 4'b1111;
-localparam logic [31:0] IDCODE_VALUE = 32'h55742001;
+localparam logic [31:0] IDCODE_VALUE = 32'h65742001;
 
 longint tap_rise_cycle = 0;
 longint tap_capture_cycle = 0;

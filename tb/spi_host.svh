@@ -28,7 +28,7 @@ localparam logic [7:0] CONTROL_IRQ_LOSS = 8'h04;
 localparam logic [7:0] CONTROL_PAUSE = 8'h08;
 localparam logic [7:0] CONTROL_DEFAULT = 8'h07;
 localparam logic [7:0] THRESHOLD_DEFAULT = 8'h20;
-localparam logic [7:0] CHIP_VERSION = 8'h05;
+localparam logic [7:0] CHIP_VERSION = 8'h06;
 
 localparam logic [7:0] STATUS_NOT_EMPTY = 8'h01;
 localparam logic [7:0] STATUS_LOSS = 8'h02;
