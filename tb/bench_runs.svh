@@ -831,6 +831,18 @@ task automatic run_maxlen();
   expect_counters(1, 0, -1, 0, -1, "maxlen");
 endtask
 
+// CASE FILTER
+// +case=NAME plays that case of the claims run alone.
+int cases_selected = 0;
+
+function automatic bit case_selected(input string name);
+  string only;
+  if ($value$plusargs("case=%s", only) && only != name)
+    return 1'b0;
+  cases_selected++;
+  return 1'b1;
+endfunction
+
 // FRAMES IN CONTEXTS THAT ANOTHER DETECTION CLAIMED
 // Followers of a committed frame, a workload of chained frames on four noise sequences, and a
 // frame after a false detection. Each case starts at the first sample after rst_n, and each
@@ -838,6 +850,8 @@ endtask
 // within a bin of the carrier.
 task automatic receive_claimed(input string name);
   int first;
+  if (!case_selected(name))
+    return;
   reset_chip();
   first = expected_count;
   receive_case(name);
@@ -853,6 +867,8 @@ localparam int SIDE_CLAIM_TICK = 471;
 
 task automatic receive_side();
   int first;
+  if (!case_selected("side_preamble"))
+    return;
   reset_chip();
   first = expected_count;
   write_register(ADDR_CONTROL, CONTROL_DEFAULT | CONTROL_PAUSE);
@@ -871,6 +887,8 @@ localparam int STALE_LAST_WORD = 115;           // last word of the stale_preamb
 task automatic receive_stale();
   int first_release, burst_claims;
   longint bound;
+  if (!case_selected("stale_preamble"))
+    return;
   reset_chip();
   first_release = release_ticks.size();
   receive_case("stale_preamble");
@@ -902,6 +920,8 @@ endtask
 task automatic receive_cut(input string name, input int cut);
   int first;
   realtime deadline;
+  if (!case_selected(name))
+    return;
   reset_chip();
   first = expected_count;
   receive_case(name);
@@ -928,6 +948,8 @@ endtask
 task automatic receive_paused(input string name, input int hold, input int resume);
   int first;
   logic [7:0] frames, crc, no_sync;
+  if (!case_selected(name))
+    return;
   reset_chip();
   first = expected_count;
   if (hold == 0)
@@ -997,4 +1019,7 @@ task automatic run_claims();
   // Retries on contexts 2 and 0 after the ring has wrapped
   receive_cut("full_tmode_wrap", 8);
   receive_cut("full_tmode_first", 8);
+
+  if (cases_selected == 0)
+    fail("+case names no case of the claims run");
 endtask
