@@ -51,6 +51,7 @@ class Burst:
     payload_seed: int | None = None  # frames with one seed carry the same bytes
     cut_chips: int | None = None  # chips sent; the rest of the frame never goes on air
     deviation_hz: float = channel.DEVIATION
+    preamble_pairs: int | None = None  # more pairs than the mode's least
 
 
 @dataclass
@@ -91,7 +92,8 @@ def build(burst, rng):
     else:
         payload_rng = rng if burst.payload_seed is None else np.random.default_rng(burst.payload_seed)
         spec = gen_cases.FrameSpec(burst.mode, burst.length_field, burst.offset_hz, burst.amplitude,
-                                   burst.start, burst.rate_error_ppm, burst.corrupt_block)
+                                   burst.start, burst.rate_error_ppm, burst.corrupt_block,
+                                   preamble_pairs=burst.preamble_pairs)
         frame = gen_cases.build_frame(spec, payload_rng)
         transmission = frame.transmission
         if burst.kind == "coding":
@@ -238,6 +240,7 @@ def case_list():
     cases.append(full_load_case())
     cases += held_context_cases()
     cases += tmode_tolerance_cases()
+    cases += quiet_preamble_cases()
     return cases
 
 
@@ -543,6 +546,35 @@ def tmode_tolerance_cases():
                                          "within 0.1 bin of a bin centre, amplitudes 60 to 90",
                                          "a listed miss: the seed was chosen for a record over 2.6 kHz from its carrier",
                                          "in the model, which 2 of seeds 1 to 199 gave"]),
+    ]
+
+
+# FRAMES WHOSE OWN BINS GO QUIET, AND A CONTEXT CLAIMED LATE
+# A T-mode frame of 26 preamble pairs as the eighth in progress, on the edge of bins 12 and 13.
+# Its own bins are detected early in the preamble and then not for more than 63 ticks before
+# its sync word ends, while its lower tone on the centre of bin 0 is held as the alternate of
+# its context.
+FULL_TMODE_LONG_SEED = 54
+
+
+def full_tmode_long(name, seed):
+    carriers = (38_060.0, -38_080.0, 34_240.0, -41_780.0, 29_850.0, -38_070.0, 42_320.0)
+    amplitudes = (75.0, 72.0, 67.0, 74.0, 50.0, 64.0, 76.0)
+    bursts = cut_series(carriers, amplitudes)
+    bursts.append(Burst("frame", T, 20, 4_004.0, 61.0, 265.5 + 7 * chips_to_samples(CUT_CHIPS + CUT_GAP),
+                        preamble_pairs=26))
+    return Case(name, seed, bursts, carrier_header=True, notes=[
+        f"seven cut frames, each starting {CUT_GAP} chips after the one before ends, then a T-mode frame",
+        "of L = 20 with 26 preamble pairs at +4.004 kHz, the edge of bins 12 and 13, as the eighth frame in",
+        "progress; its lower tone lies on the centre of bin 0",
+        "the seed was chosen for a frame whose own detection at bin 12 claims context 7 and whose own bins",
+        "then go quiet for more than 63 ticks before its sync word ends, so that the model of 51097bc",
+        "retries context 7 at the tone while the preamble is on air and loses the frame"])
+
+
+def quiet_preamble_cases():
+    return [
+        full_tmode_long("full_tmode_long", FULL_TMODE_LONG_SEED),
     ]
 
 

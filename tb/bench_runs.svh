@@ -976,7 +976,7 @@ task automatic receive_paused(input string name, input int hold, input int resum
 endtask
 
 task automatic run_claims();
-  start_run(330000.0);
+  start_run(380000.0);
   check_offset = 1'b1;
   offset_tolerance_hz = BIN_HZ;
 
@@ -1019,6 +1019,9 @@ task automatic run_claims();
   // Retries on contexts 2 and 0 after the ring has wrapped
   receive_cut("full_tmode_wrap", 8);
   receive_cut("full_tmode_first", 8);
+
+  // A T-mode frame whose own bins go quiet in a long preamble, as the eighth in progress
+  receive_cut("full_tmode_long", 7);
 
   if (cases_selected == 0)
     fail("+case names no case of the claims run");
