@@ -555,6 +555,7 @@ def tmode_tolerance_cases():
 # its sync word ends, while its lower tone on the centre of bin 0 is held as the alternate of
 # its context.
 FULL_TMODE_LONG_SEED = 54
+TMODE_WIDE_STALE_SEED = 2
 
 
 def full_tmode_long(name, seed):
@@ -572,9 +573,18 @@ def full_tmode_long(name, seed):
         "retries context 7 at the tone while the preamble is on air and loses the frame"])
 
 
+# T-mode frames alone: at 80 kHz deviation on the edge of bins 3 and 4, where one detection in
+# the frame's own bins claims a context early in a preamble of 25 pairs.
 def quiet_preamble_cases():
     return [
         full_tmode_long("full_tmode_long", FULL_TMODE_LONG_SEED),
+        Case("tmode_wide_stale", TMODE_WIDE_STALE_SEED,
+             [Burst("frame", T, 20, -32_030.0, 99.0, 266.25, deviation_hz=80_000.0, preamble_pairs=25)],
+             carrier_header=True, notes=[
+            "a T-mode frame of L = 20 with 25 preamble pairs at plus or minus 80 kHz deviation and the",
+            "nominal chip rate, at -32.03 kHz on the edge of bins 3 and 4, amplitude 99",
+            "the start and seed were chosen for a frame whose one detection at bin 4 claims context 1, which",
+            "the model of 51097bc releases 17 ticks before the sync word ends, and which it loses"]),
     ]
 
 

@@ -1023,6 +1023,12 @@ task automatic run_claims();
   // A T-mode frame whose own bins go quiet in a long preamble, as the eighth in progress
   receive_cut("full_tmode_long", 7);
 
+  // T-mode frames within the standard's tolerance, each alone.
+  // Off the nominal chip rate or deviation the bound is 2.6 kHz. The least level of the case
+  // files holds for the nominal deviation and chip rate alone, so it is not checked here.
+  offset_tolerance_hz = 2600.0;
+  check_level = 1'b0;
+  receive_claimed("tmode_wide_stale");
   if (cases_selected == 0)
     fail("+case names no case of the claims run");
 endtask
