@@ -556,6 +556,7 @@ def tmode_tolerance_cases():
 # its context.
 FULL_TMODE_LONG_SEED = 54
 TMODE_WIDE_STALE_SEED = 2
+TMODE_SLOW_TOP_SEED = 1
 
 
 def full_tmode_long(name, seed):
@@ -574,7 +575,8 @@ def full_tmode_long(name, seed):
 
 
 # T-mode frames alone: at 80 kHz deviation on the edge of bins 3 and 4, where one detection in
-# the frame's own bins claims a context early in a preamble of 25 pairs.
+# the frame's own bins claims a context early in a preamble of 25 pairs, and at 92.3% of the
+# chip rate near the top of the band, where the frame's own bins give no detection.
 def quiet_preamble_cases():
     return [
         full_tmode_long("full_tmode_long", FULL_TMODE_LONG_SEED),
@@ -585,6 +587,13 @@ def quiet_preamble_cases():
             "nominal chip rate, at -32.03 kHz on the edge of bins 3 and 4, amplitude 99",
             "the start and seed were chosen for a frame whose one detection at bin 4 claims context 1, which",
             "the model of 51097bc releases 17 ticks before the sync word ends, and which it loses"]),
+        Case("tmode_slow_top", TMODE_SLOW_TOP_SEED,
+             [Burst("frame", T, 20, 47_540.0, 83.0, 267.5, -77_000.0, preamble_pairs=22)],
+             carrier_header=True, notes=[
+            "a T-mode frame of L = 20 with 22 preamble pairs at 92.3% of the nominal chip rate and 50 kHz",
+            "deviation, at +47.54 kHz near the top of the band, amplitude 83",
+            "the seed was chosen for a frame that the model of 51097bc detects only in bins 11 and 12, its",
+            "lower tone's, and loses"]),
     ]
 
 

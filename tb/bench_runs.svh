@@ -1029,6 +1029,7 @@ task automatic run_claims();
   offset_tolerance_hz = 2600.0;
   check_level = 1'b0;
   receive_claimed("tmode_wide_stale");
+  receive_claimed("tmode_slow_top");
   if (cases_selected == 0)
     fail("+case names no case of the claims run");
 endtask
