@@ -27,6 +27,10 @@ STUB_CHIPS = "01" * 11 + wmbus.SYNC_T + "10"
 OVERRUN_WORDS = 1008
 REPLAY_LEAD = 71
 
+ADDRESS_CONTROL = 0x02
+ADDRESS_THRESHOLD = 0x03
+CONTROL_RX_EN = 0x01
+
 CASE_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
@@ -79,6 +83,7 @@ class Case:
     model_headers: bool = False  # header fields of the records from the receiver model
     carrier_header: bool = False  # header fields from the carrier; the model's outcome is only noted
     pause: tuple | None = None  # first and last tick of the case over which the bench holds PAUSE
+    writes: list = field(default_factory=list)  # (tick, address, value) that the host writes at that tick
     notes: list = field(default_factory=list)
 
 
@@ -557,6 +562,7 @@ def tmode_tolerance_cases():
 FULL_TMODE_LONG_SEED = 54
 TMODE_WIDE_STALE_SEED = 2
 TMODE_SLOW_TOP_SEED = 1
+LATE_CLAIM_SEED = 7
 
 
 def full_tmode_long(name, seed):
@@ -574,12 +580,34 @@ def full_tmode_long(name, seed):
         "retries context 7 at the tone while the preamble is on air and loses the frame"])
 
 
+# A C-mode frame whose context 0 finds the sync word. The host clears RX_EN two ticks later and
+# sets it again 40 ticks on with THRESHOLD 0x08 for 20 ticks, so that detections in and beside
+# the frame's bins claim contexts that replay from 28 ticks before the sync word and find it too.
+def late_claim(name, seed):
+    start = 264.875
+    burst = Burst("frame", CB, 42, -31_420.0, 86.0, start)
+    sync_chips = 2 * wmbus.PREAMBLE_PAIRS[CB] + len(wmbus.SYNC_T)
+    sync = channel.word_of_edge(start + chips_to_samples(sync_chips))
+    writes = [(sync + 2, ADDRESS_CONTROL, 0x06), (sync + 42, ADDRESS_THRESHOLD, 0x08),
+              (sync + 42, ADDRESS_CONTROL, 0x07), (sync + 62, ADDRESS_THRESHOLD, 0x20)]
+    return Case(name, seed, [burst], carrier_header=True, writes=writes, notes=[
+        "a C-mode frame at -31.42 kHz, 1.39 kHz below the centre of bin 4; the host writes CONTROL 0x06",
+        f"at tick {sync + 2}, THRESHOLD 0x08 and CONTROL 0x07 at tick {sync + 42} and THRESHOLD 0x20 at tick {sync + 62}",
+        "(NAME.wr), so that contexts claimed after the sync word replay it",
+        "the start and seed were chosen for a frame that a context claimed at bin 7 and moved to bin 9",
+        "takes from context 0 at the sync word in the model of 51097bc, which queues it 17.4 kHz from its",
+        "carrier; the RTL of 51097bc did the same, while with six other starts and seeds that the model",
+        "got wrong it kept the frame at bin 4, as the sweep in which the writes land decides which",
+        "detections claim"])
+
+
 # T-mode frames alone: at 80 kHz deviation on the edge of bins 3 and 4, where one detection in
 # the frame's own bins claims a context early in a preamble of 25 pairs, and at 92.3% of the
 # chip rate near the top of the band, where the frame's own bins give no detection.
 def quiet_preamble_cases():
     return [
         full_tmode_long("full_tmode_long", FULL_TMODE_LONG_SEED),
+        late_claim("late_claim", LATE_CLAIM_SEED),
         Case("tmode_wide_stale", TMODE_WIDE_STALE_SEED,
              [Burst("frame", T, 20, -32_030.0, 99.0, 266.25, deviation_hz=80_000.0, preamble_pairs=25)],
              carrier_header=True, notes=[
@@ -607,8 +635,9 @@ class ModelRun:
     starts: list = field(default_factory=list)  # (words written, replay start) of each claim
 
 
-def model_run(samples, threshold, pause, watched):
-    """The receiver as the bench plays a case: no demodulator slot while PAUSE holds the head."""
+def model_run(samples, threshold, pause, watched, writes=()):
+    """The receiver as the bench plays a case: no demodulator slot while PAUSE holds the head,
+    and the host's CONTROL and THRESHOLD writes from the sweep of their tick on."""
     # receiver.receive has no PAUSE, so its loop is repeated here with the slots held off.
     samples = np.asarray(samples, dtype=np.int64)
     bins = receiver.channelize(samples)
@@ -622,6 +651,11 @@ def model_run(samples, threshold, pause, watched):
     served = receiver.CONTEXTS - 1
 
     for tick in range(len(bins)):
+        for when, address, value in writes:
+            if when == tick and address == ADDRESS_CONTROL:
+                correlator.rx_enable = bool(value & CONTROL_RX_EN)
+            elif when == tick and address == ADDRESS_THRESHOLD:
+                correlator.threshold = value
         correlator.write(tick, bins[tick])
         scheduler.age(tick, pause[0] <= tick < pause[1])
         for number in range(receiver.CONTEXTS):
@@ -697,7 +731,7 @@ NOTE_TAIL_SAMPLES = 8192  # noise after the file, where the bench keeps sending 
 def model_notes(case, frames, samples):
     """What the model does with a case whose headers come from the carrier, PAUSE as the bench holds it."""
     tail, _ = channel.quantize(channel.render([], NOTE_TAIL_SAMPLES, 3.0, np.random.default_rng(case.seed)))
-    run = model_run(np.concatenate((samples, tail)), case.threshold, case.pause or (0, 0), set())
+    run = model_run(np.concatenate((samples, tail)), case.threshold, case.pause or (0, 0), set(), case.writes)
     result = run.result
     notes = []
     for number, frame in enumerate(frames):
@@ -713,7 +747,8 @@ def model_notes(case, frames, samples):
             notes.append(f"the receiver model does not queue burst {number}")
     failures = result.count("crc") + result.count("coding") + result.count("length")
     notes.append(f"receiver model over the file and {NOTE_TAIL_SAMPLES} samples of noise at THRESHOLD 0x{case.threshold:02x}"
-                 f"{f', PAUSE from tick {case.pause[0]} to {case.pause[1]}' if case.pause else ''}: "
+                 f"{f', PAUSE from tick {case.pause[0]} to {case.pause[1]}' if case.pause else ''}"
+                 f"{', with the host writes of the case' if case.writes else ''}: "
                  f"{len(result.records)} record(s), {run.claims} claim(s), {result.lost} lost, "
                  f"{failures} CRC or coding failure(s), {result.count('nosync')} without sync, "
                  f"{result.count('duplicate')} duplicate(s)")
@@ -858,8 +893,19 @@ def generate(case, directory, seed=None):
         channel.write_samples(directory / f"{case.name}_tail.smp", samples[case.split:], header)
         gen_cases.write_expected(directory / f"{case.name}_tail.exp", header, [],
                                  [f"continues {case.name}_head; its frames are listed there"])
+    if case.writes:
+        write_host_writes(directory / f"{case.name}.wr", f"generated by {command}", case.writes)
     expected = [frame for frame in frames if frame.expected]
     return frames, expected, samples, clipped
+
+
+def write_host_writes(path, header, writes):
+    lines = [f"// {header}",
+             "// tick, address and value of each host write, made as the tick's ring word is written",
+             f"{len(writes):08x} // writes"]
+    lines += [f"{tick:08x} {address:08x} {value:08x}" for tick, address, value in sorted(writes, key=lambda write: write[0])]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def main(argv):

@@ -975,6 +975,51 @@ task automatic receive_paused(input string name, input int hold, input int resum
   expect_counters(expected_count - first, -1, -1, 0, -1, name);
 endtask
 
+// HOST WRITES AT SET TICKS
+// NAME.wr holds a count and then the tick, address and value of each write. The writes of tick T
+// start as sample 4T of the case is sent.
+localparam int WRITE_CAPACITY = 8;
+
+logic [31:0] write_list [1 + 3 * WRITE_CAPACITY];
+
+task automatic receive_written(input string name);
+  string path;
+  int handle, count, first, tick;
+  if (!case_selected(name))
+    return;
+  path = {"tests/cases/", name, ".wr"};
+  handle = $fopen(path, "r");
+  if (handle == 0) begin
+    fail($sformatf("cannot open %s", path));
+    return;
+  end
+  $fclose(handle);
+  // The simulation has two states, so words that the file leaves out keep an all-ones mark
+  for (int k = 0; k < 1 + 3 * WRITE_CAPACITY; k++)
+    write_list[k] = '1;
+  $readmemh(path, write_list);
+  count = write_list[0];
+  if (count < 1 || count > WRITE_CAPACITY || write_list[3 * count] == '1) begin
+    fail($sformatf("%s: bad write list", path));
+    return;
+  end
+
+  reset_chip();
+  first = expected_count;
+  noise_on();
+  start_case(name);
+  for (int k = 0; k < count; k++) begin
+    tick = write_list[1 + 3 * k];
+    wait_case_sample(4 * tick);
+    if (play_count == 0)
+      fail($sformatf("%s: the case ended before the write for tick %0d", name, tick));
+    write_register(7'(write_list[2 + 3 * k]), 8'(write_list[3 + 3 * k]));
+  end
+  collect_case();
+  expect_quiet_end(name);
+  expect_counters(expected_count - first, -1, -1, 0, -1, name);
+endtask
+
 task automatic run_claims();
   start_run(380000.0);
   check_offset = 1'b1;
@@ -1020,8 +1065,10 @@ task automatic run_claims();
   receive_cut("full_tmode_wrap", 8);
   receive_cut("full_tmode_first", 8);
 
-  // A T-mode frame whose own bins go quiet in a long preamble, as the eighth in progress
+  // A T-mode frame whose own bins go quiet in a long preamble, as the eighth in progress, and a
+  // frame that contexts claimed after its sync word find as well
   receive_cut("full_tmode_long", 7);
+  receive_written("late_claim");
 
   // T-mode frames within the standard's tolerance, each alone.
   // Off the nominal chip rate or deviation the bound is 2.6 kHz. The least level of the case
