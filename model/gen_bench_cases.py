@@ -563,6 +563,7 @@ FULL_TMODE_LONG_SEED = 54
 TMODE_WIDE_STALE_SEED = 2
 TMODE_SLOW_TOP_SEED = 1
 LATE_CLAIM_SEED = 7
+NARROW_TOP_SEED = 4
 
 
 def full_tmode_long(name, seed):
@@ -603,7 +604,8 @@ def late_claim(name, seed):
 
 # T-mode frames alone: at 80 kHz deviation on the edge of bins 3 and 4, where one detection in
 # the frame's own bins claims a context early in a preamble of 25 pairs, and at 92.3% of the
-# chip rate near the top of the band, where the frame's own bins give no detection.
+# chip rate near the top of the band, where the frame's own bins give no detection. Then a
+# C-mode frame at 40 kHz deviation, 1.62 kHz above the centre of bin 23.
 def quiet_preamble_cases():
     return [
         full_tmode_long("full_tmode_long", FULL_TMODE_LONG_SEED),
@@ -622,6 +624,13 @@ def quiet_preamble_cases():
             "deviation, at +47.54 kHz near the top of the band, amplitude 83",
             "the seed was chosen for a frame that the model of 51097bc detects only in bins 11 and 12, its",
             "lower tone's, and loses"]),
+        Case("narrow_top", NARROW_TOP_SEED,
+             [Burst("frame", CB, 30, 47_660.0, 63.0, 265.5, deviation_hz=40_000.0)],
+             carrier_header=True, notes=[
+            "a C-mode format B frame of L = 30 at plus or minus 40 kHz deviation and the nominal chip rate,",
+            "at +47.66 kHz, 1.62 kHz above the centre of bin 23, amplitude 63",
+            "the start and seed were chosen for a frame that the model of 51097bc queues 3.4 kHz from its",
+            "carrier"]),
     ]
 
 

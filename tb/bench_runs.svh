@@ -1070,13 +1070,14 @@ task automatic run_claims();
   receive_cut("full_tmode_long", 7);
   receive_written("late_claim");
 
-  // T-mode frames within the standard's tolerance, each alone.
+  // T-mode frames within the standard's tolerance and a frame at 40 kHz deviation, each alone.
   // Off the nominal chip rate or deviation the bound is 2.6 kHz. The least level of the case
   // files holds for the nominal deviation and chip rate alone, so it is not checked here.
   offset_tolerance_hz = 2600.0;
   check_level = 1'b0;
   receive_claimed("tmode_wide_stale");
   receive_claimed("tmode_slow_top");
+  receive_claimed("narrow_top");
   if (cases_selected == 0)
     fail("+case names no case of the claims run");
 endtask
