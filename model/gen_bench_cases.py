@@ -27,6 +27,10 @@ STUB_CHIPS = "01" * 11 + wmbus.SYNC_T + "10"
 OVERRUN_WORDS = 1008
 REPLAY_LEAD = 71
 
+ADDRESS_CONTROL = 0x02
+ADDRESS_THRESHOLD = 0x03
+CONTROL_RX_EN = 0x01
+
 CASE_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
@@ -51,6 +55,7 @@ class Burst:
     payload_seed: int | None = None  # frames with one seed carry the same bytes
     cut_chips: int | None = None  # chips sent; the rest of the frame never goes on air
     deviation_hz: float = channel.DEVIATION
+    preamble_pairs: int | None = None  # more pairs than the mode's least
 
 
 @dataclass
@@ -78,6 +83,7 @@ class Case:
     model_headers: bool = False  # header fields of the records from the receiver model
     carrier_header: bool = False  # header fields from the carrier; the model's outcome is only noted
     pause: tuple | None = None  # first and last tick of the case over which the bench holds PAUSE
+    writes: list = field(default_factory=list)  # (tick, address, value) that the host writes at that tick
     notes: list = field(default_factory=list)
 
 
@@ -91,7 +97,8 @@ def build(burst, rng):
     else:
         payload_rng = rng if burst.payload_seed is None else np.random.default_rng(burst.payload_seed)
         spec = gen_cases.FrameSpec(burst.mode, burst.length_field, burst.offset_hz, burst.amplitude,
-                                   burst.start, burst.rate_error_ppm, burst.corrupt_block)
+                                   burst.start, burst.rate_error_ppm, burst.corrupt_block,
+                                   preamble_pairs=burst.preamble_pairs)
         frame = gen_cases.build_frame(spec, payload_rng)
         transmission = frame.transmission
         if burst.kind == "coding":
@@ -238,6 +245,7 @@ def case_list():
     cases.append(full_load_case())
     cases += held_context_cases()
     cases += tmode_tolerance_cases()
+    cases += quiet_preamble_cases()
     return cases
 
 
@@ -546,6 +554,86 @@ def tmode_tolerance_cases():
     ]
 
 
+# FRAMES WHOSE OWN BINS GO QUIET, AND A CONTEXT CLAIMED LATE
+# A T-mode frame of 26 preamble pairs as the eighth in progress, on the edge of bins 12 and 13.
+# Its own bins are detected early in the preamble and then not for more than 63 ticks before
+# its sync word ends, while its lower tone on the centre of bin 0 is held as the alternate of
+# its context.
+FULL_TMODE_LONG_SEED = 54
+TMODE_WIDE_STALE_SEED = 2
+TMODE_SLOW_TOP_SEED = 1
+LATE_CLAIM_SEED = 7
+NARROW_TOP_SEED = 4
+
+
+def full_tmode_long(name, seed):
+    carriers = (38_060.0, -38_080.0, 34_240.0, -41_780.0, 29_850.0, -38_070.0, 42_320.0)
+    amplitudes = (75.0, 72.0, 67.0, 74.0, 50.0, 64.0, 76.0)
+    bursts = cut_series(carriers, amplitudes)
+    bursts.append(Burst("frame", T, 20, 4_004.0, 61.0, 265.5 + 7 * chips_to_samples(CUT_CHIPS + CUT_GAP),
+                        preamble_pairs=26))
+    return Case(name, seed, bursts, carrier_header=True, notes=[
+        f"seven cut frames, each starting {CUT_GAP} chips after the one before ends, then a T-mode frame",
+        "of L = 20 with 26 preamble pairs at +4.004 kHz, the edge of bins 12 and 13, as the eighth frame in",
+        "progress; its lower tone lies on the centre of bin 0",
+        "the seed was chosen for a frame whose own detection at bin 12 claims context 7 and whose own bins",
+        "then go quiet for more than 63 ticks before its sync word ends, so that the model of 51097bc",
+        "retries context 7 at the tone while the preamble is on air and loses the frame"])
+
+
+# A C-mode frame whose context 0 finds the sync word. The host clears RX_EN two ticks later and
+# sets it again 40 ticks on with THRESHOLD 0x08 for 20 ticks, so that detections in and beside
+# the frame's bins claim contexts that replay from 28 ticks before the sync word and find it too.
+def late_claim(name, seed):
+    start = 264.875
+    burst = Burst("frame", CB, 42, -31_420.0, 86.0, start)
+    sync_chips = 2 * wmbus.PREAMBLE_PAIRS[CB] + len(wmbus.SYNC_T)
+    sync = channel.word_of_edge(start + chips_to_samples(sync_chips))
+    writes = [(sync + 2, ADDRESS_CONTROL, 0x06), (sync + 42, ADDRESS_THRESHOLD, 0x08),
+              (sync + 42, ADDRESS_CONTROL, 0x07), (sync + 62, ADDRESS_THRESHOLD, 0x20)]
+    return Case(name, seed, [burst], carrier_header=True, writes=writes, notes=[
+        "a C-mode frame at -31.42 kHz, 1.39 kHz below the centre of bin 4; the host writes CONTROL 0x06",
+        f"at tick {sync + 2}, THRESHOLD 0x08 and CONTROL 0x07 at tick {sync + 42} and THRESHOLD 0x20 at tick {sync + 62}",
+        "(NAME.wr), so that contexts claimed after the sync word replay it",
+        "the start and seed were chosen for a frame that a context claimed at bin 7 and moved to bin 9",
+        "takes from context 0 at the sync word in the model of 51097bc, which queues it 17.4 kHz from its",
+        "carrier; the RTL of 51097bc did the same, while with six other starts and seeds that the model",
+        "got wrong it kept the frame at bin 4, as the sweep in which the writes land decides which",
+        "detections claim"])
+
+
+# T-mode frames alone: at 80 kHz deviation on the edge of bins 3 and 4, where one detection in
+# the frame's own bins claims a context early in a preamble of 25 pairs, and at 92.3% of the
+# chip rate near the top of the band, where the frame's own bins give no detection. Then a
+# C-mode frame at 40 kHz deviation, 1.62 kHz above the centre of bin 23.
+def quiet_preamble_cases():
+    return [
+        full_tmode_long("full_tmode_long", FULL_TMODE_LONG_SEED),
+        late_claim("late_claim", LATE_CLAIM_SEED),
+        Case("tmode_wide_stale", TMODE_WIDE_STALE_SEED,
+             [Burst("frame", T, 20, -32_030.0, 99.0, 266.25, deviation_hz=80_000.0, preamble_pairs=25)],
+             carrier_header=True, notes=[
+            "a T-mode frame of L = 20 with 25 preamble pairs at plus or minus 80 kHz deviation and the",
+            "nominal chip rate, at -32.03 kHz on the edge of bins 3 and 4, amplitude 99",
+            "the start and seed were chosen for a frame whose one detection at bin 4 claims context 1, which",
+            "the model of 51097bc releases 17 ticks before the sync word ends, and which it loses"]),
+        Case("tmode_slow_top", TMODE_SLOW_TOP_SEED,
+             [Burst("frame", T, 20, 47_540.0, 83.0, 267.5, -77_000.0, preamble_pairs=22)],
+             carrier_header=True, notes=[
+            "a T-mode frame of L = 20 with 22 preamble pairs at 92.3% of the nominal chip rate and 50 kHz",
+            "deviation, at +47.54 kHz near the top of the band, amplitude 83",
+            "the seed was chosen for a frame that the model of 51097bc detects only in bins 11 and 12, its",
+            "lower tone's, and loses"]),
+        Case("narrow_top", NARROW_TOP_SEED,
+             [Burst("frame", CB, 30, 47_660.0, 63.0, 265.5, deviation_hz=40_000.0)],
+             carrier_header=True, notes=[
+            "a C-mode format B frame of L = 30 at plus or minus 40 kHz deviation and the nominal chip rate,",
+            "at +47.66 kHz, 1.62 kHz above the centre of bin 23, amplitude 63",
+            "the start and seed were chosen for a frame that the model of 51097bc queues 3.4 kHz from its",
+            "carrier"]),
+    ]
+
+
 # RECEIVER MODEL
 @dataclass
 class ModelRun:
@@ -556,8 +644,9 @@ class ModelRun:
     starts: list = field(default_factory=list)  # (words written, replay start) of each claim
 
 
-def model_run(samples, threshold, pause, watched):
-    """The receiver as the bench plays a case: no demodulator slot while PAUSE holds the head."""
+def model_run(samples, threshold, pause, watched, writes=()):
+    """The receiver as the bench plays a case: no demodulator slot while PAUSE holds the head,
+    and the host's CONTROL and THRESHOLD writes from the sweep of their tick on."""
     # receiver.receive has no PAUSE, so its loop is repeated here with the slots held off.
     samples = np.asarray(samples, dtype=np.int64)
     bins = receiver.channelize(samples)
@@ -571,6 +660,11 @@ def model_run(samples, threshold, pause, watched):
     served = receiver.CONTEXTS - 1
 
     for tick in range(len(bins)):
+        for when, address, value in writes:
+            if when == tick and address == ADDRESS_CONTROL:
+                correlator.rx_enable = bool(value & CONTROL_RX_EN)
+            elif when == tick and address == ADDRESS_THRESHOLD:
+                correlator.threshold = value
         correlator.write(tick, bins[tick])
         scheduler.age(tick, pause[0] <= tick < pause[1])
         for number in range(receiver.CONTEXTS):
@@ -646,7 +740,7 @@ NOTE_TAIL_SAMPLES = 8192  # noise after the file, where the bench keeps sending 
 def model_notes(case, frames, samples):
     """What the model does with a case whose headers come from the carrier, PAUSE as the bench holds it."""
     tail, _ = channel.quantize(channel.render([], NOTE_TAIL_SAMPLES, 3.0, np.random.default_rng(case.seed)))
-    run = model_run(np.concatenate((samples, tail)), case.threshold, case.pause or (0, 0), set())
+    run = model_run(np.concatenate((samples, tail)), case.threshold, case.pause or (0, 0), set(), case.writes)
     result = run.result
     notes = []
     for number, frame in enumerate(frames):
@@ -662,7 +756,8 @@ def model_notes(case, frames, samples):
             notes.append(f"the receiver model does not queue burst {number}")
     failures = result.count("crc") + result.count("coding") + result.count("length")
     notes.append(f"receiver model over the file and {NOTE_TAIL_SAMPLES} samples of noise at THRESHOLD 0x{case.threshold:02x}"
-                 f"{f', PAUSE from tick {case.pause[0]} to {case.pause[1]}' if case.pause else ''}: "
+                 f"{f', PAUSE from tick {case.pause[0]} to {case.pause[1]}' if case.pause else ''}"
+                 f"{', with the host writes of the case' if case.writes else ''}: "
                  f"{len(result.records)} record(s), {run.claims} claim(s), {result.lost} lost, "
                  f"{failures} CRC or coding failure(s), {result.count('nosync')} without sync, "
                  f"{result.count('duplicate')} duplicate(s)")
@@ -807,8 +902,19 @@ def generate(case, directory, seed=None):
         channel.write_samples(directory / f"{case.name}_tail.smp", samples[case.split:], header)
         gen_cases.write_expected(directory / f"{case.name}_tail.exp", header, [],
                                  [f"continues {case.name}_head; its frames are listed there"])
+    if case.writes:
+        write_host_writes(directory / f"{case.name}.wr", f"generated by {command}", case.writes)
     expected = [frame for frame in frames if frame.expected]
     return frames, expected, samples, clipped
+
+
+def write_host_writes(path, header, writes):
+    lines = [f"// {header}",
+             "// tick, address and value of each host write, made as the tick's ring word is written",
+             f"{len(writes):08x} // writes"]
+    lines += [f"{tick:08x} {address:08x} {value:08x}" for tick, address, value in sorted(writes, key=lambda write: write[0])]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def main(argv):

@@ -831,6 +831,18 @@ task automatic run_maxlen();
   expect_counters(1, 0, -1, 0, -1, "maxlen");
 endtask
 
+// CASE FILTER
+// +case=NAME plays that case of the claims run alone.
+int cases_selected = 0;
+
+function automatic bit case_selected(input string name);
+  string only;
+  if ($value$plusargs("case=%s", only) && only != name)
+    return 1'b0;
+  cases_selected++;
+  return 1'b1;
+endfunction
+
 // FRAMES IN CONTEXTS THAT ANOTHER DETECTION CLAIMED
 // Followers of a committed frame, a workload of chained frames on four noise sequences, and a
 // frame after a false detection. Each case starts at the first sample after rst_n, and each
@@ -838,6 +850,8 @@ endtask
 // within a bin of the carrier.
 task automatic receive_claimed(input string name);
   int first;
+  if (!case_selected(name))
+    return;
   reset_chip();
   first = expected_count;
   receive_case(name);
@@ -853,6 +867,8 @@ localparam int SIDE_CLAIM_TICK = 471;
 
 task automatic receive_side();
   int first;
+  if (!case_selected("side_preamble"))
+    return;
   reset_chip();
   first = expected_count;
   write_register(ADDR_CONTROL, CONTROL_DEFAULT | CONTROL_PAUSE);
@@ -871,6 +887,8 @@ localparam int STALE_LAST_WORD = 115;           // last word of the stale_preamb
 task automatic receive_stale();
   int first_release, burst_claims;
   longint bound;
+  if (!case_selected("stale_preamble"))
+    return;
   reset_chip();
   first_release = release_ticks.size();
   receive_case("stale_preamble");
@@ -902,6 +920,8 @@ endtask
 task automatic receive_cut(input string name, input int cut);
   int first;
   realtime deadline;
+  if (!case_selected(name))
+    return;
   reset_chip();
   first = expected_count;
   receive_case(name);
@@ -928,6 +948,8 @@ endtask
 task automatic receive_paused(input string name, input int hold, input int resume);
   int first;
   logic [7:0] frames, crc, no_sync;
+  if (!case_selected(name))
+    return;
   reset_chip();
   first = expected_count;
   if (hold == 0)
@@ -953,8 +975,53 @@ task automatic receive_paused(input string name, input int hold, input int resum
   expect_counters(expected_count - first, -1, -1, 0, -1, name);
 endtask
 
+// HOST WRITES AT SET TICKS
+// NAME.wr holds a count and then the tick, address and value of each write. The writes of tick T
+// start as sample 4T of the case is sent.
+localparam int WRITE_CAPACITY = 8;
+
+logic [31:0] write_list [1 + 3 * WRITE_CAPACITY];
+
+task automatic receive_written(input string name);
+  string path;
+  int handle, count, first, tick;
+  if (!case_selected(name))
+    return;
+  path = {"tests/cases/", name, ".wr"};
+  handle = $fopen(path, "r");
+  if (handle == 0) begin
+    fail($sformatf("cannot open %s", path));
+    return;
+  end
+  $fclose(handle);
+  // The simulation has two states, so words that the file leaves out keep an all-ones mark
+  for (int k = 0; k < 1 + 3 * WRITE_CAPACITY; k++)
+    write_list[k] = '1;
+  $readmemh(path, write_list);
+  count = write_list[0];
+  if (count < 1 || count > WRITE_CAPACITY || write_list[3 * count] == '1) begin
+    fail($sformatf("%s: bad write list", path));
+    return;
+  end
+
+  reset_chip();
+  first = expected_count;
+  noise_on();
+  start_case(name);
+  for (int k = 0; k < count; k++) begin
+    tick = write_list[1 + 3 * k];
+    wait_case_sample(4 * tick);
+    if (play_count == 0)
+      fail($sformatf("%s: the case ended before the write for tick %0d", name, tick));
+    write_register(7'(write_list[2 + 3 * k]), 8'(write_list[3 + 3 * k]));
+  end
+  collect_case();
+  expect_quiet_end(name);
+  expect_counters(expected_count - first, -1, -1, 0, -1, name);
+endtask
+
 task automatic run_claims();
-  start_run(330000.0);
+  start_run(380000.0);
   check_offset = 1'b1;
   offset_tolerance_hz = BIN_HZ;
 
@@ -997,4 +1064,20 @@ task automatic run_claims();
   // Retries on contexts 2 and 0 after the ring has wrapped
   receive_cut("full_tmode_wrap", 8);
   receive_cut("full_tmode_first", 8);
+
+  // A T-mode frame whose own bins go quiet in a long preamble, as the eighth in progress, and a
+  // frame that contexts claimed after its sync word find as well
+  receive_cut("full_tmode_long", 7);
+  receive_written("late_claim");
+
+  // T-mode frames within the standard's tolerance and a frame at 40 kHz deviation, each alone.
+  // Off the nominal chip rate or deviation the bound is 2.6 kHz. The least level of the case
+  // files holds for the nominal deviation and chip rate alone, so it is not checked here.
+  offset_tolerance_hz = 2600.0;
+  check_level = 1'b0;
+  receive_claimed("tmode_wide_stale");
+  receive_claimed("tmode_slow_top");
+  receive_claimed("narrow_top");
+  if (cases_selected == 0)
+    fail("+case names no case of the claims run");
 endtask
