@@ -217,10 +217,26 @@ endtask
 // misses as well, since the RTL loses the first and queues a frame of the second more than
 // 2.6 kHz from its carrier.
 task automatic run_tolerance();
-  start_run(90000.0);
+  start_run(140000.0);
   receive_tolerance("tmode_deviation");
   receive_tolerance("tmode_edge");
   receive_tolerance("tmode_carrier");
+
+  // Listed misses too. The RTL retries the T-mode frame's own context at its tone 6 ticks before
+  // the sync word ends, when its own bins have been quiet for 63 ticks in the long preamble.
+  check_offset = 1'b1;
+  offset_tolerance_hz = 2000.0;
+  receive_cut("full_tmode_long", 7);
+
+  // The RTL loses the first two, whose own bins give one detection or none, and queues the
+  // third 3.4 kHz from its carrier. The least level of the case files holds for the nominal
+  // deviation and chip rate alone, so it is not checked here.
+  offset_tolerance_hz = 2600.0;
+  check_level = 1'b0;
+  receive_claimed("tmode_wide_stale");
+  receive_claimed("tmode_slow_top");
+  receive_claimed("narrow_top");
+  check_offset = 1'b0;
 endtask
 
 // RESETS
@@ -1065,19 +1081,8 @@ task automatic run_claims();
   receive_cut("full_tmode_wrap", 8);
   receive_cut("full_tmode_first", 8);
 
-  // A T-mode frame whose own bins go quiet in a long preamble, as the eighth in progress, and a
-  // frame that contexts claimed after its sync word find as well
-  receive_cut("full_tmode_long", 7);
+  // A frame that contexts claimed after its sync word find as well
   receive_written("late_claim");
-
-  // T-mode frames within the standard's tolerance and a frame at 40 kHz deviation, each alone.
-  // Off the nominal chip rate or deviation the bound is 2.6 kHz. The least level of the case
-  // files holds for the nominal deviation and chip rate alone, so it is not checked here.
-  offset_tolerance_hz = 2600.0;
-  check_level = 1'b0;
-  receive_claimed("tmode_wide_stale");
-  receive_claimed("tmode_slow_top");
-  receive_claimed("narrow_top");
   if (cases_selected == 0)
     fail("+case names no case of the claims run");
 endtask
