@@ -1,5 +1,5 @@
 // EXPECTED FRAMES
-localparam int EXPECTED_CAPACITY = 64;
+localparam int EXPECTED_CAPACITY = 128;
 localparam int RECORD_WORDS = 72;
 localparam int PAYLOAD_WORDS = 64;
 localparam int EXPECTED_FILE_WORDS = 1 + RECORD_WORDS * EXPECTED_CAPACITY;
