@@ -668,7 +668,7 @@ def model_run(samples, threshold, pause, watched, writes=()):
         correlator.write(tick, bins[tick])
         scheduler.age(tick, pause[0] <= tick < pause[1])
         for number in range(receiver.CONTEXTS):
-            if contexts[number] is not None and scheduler.stale(number, tick, contexts[number]):
+            if contexts[number] is not None and scheduler.stale(number, tick, contexts[number].pointer):
                 if scheduler.retry(number, tick):
                     run.result.events.append(receiver.Event(tick, number, "retry", claimed_at[number]))
                     contexts[number] = receiver.start_context(scheduler, synced, number, tick)

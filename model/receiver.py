@@ -1,5 +1,4 @@
 import math
-import os
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -26,15 +25,12 @@ DUPLICATE_TICKS = 2
 DUPLICATE_BITS = 16
 ABSORB_BINS = 13
 MATCH_TICKS = 40
+HUNT_MATCH_TICKS = 63     # window of a hunting tag for detections within MATCH_BINS
 LIVE_TICKS = 63
 SCORE_TICKS = 1
 WEAK_LIMIT = 64           # weak-chip average past which a synced frame has ended
 MAGNITUDE_SHIFT = 3        # the chip magnitude's average spans about 2^3 chips
 START_LEAD = 71
-GUARD = bool(os.environ.get('GUARD'))
-HOLD = bool(os.environ.get('HOLD'))
-MIRROR = bool(os.environ.get('MIRROR'))
-FAR_RATIO = int(os.environ.get('FAR', 3))
 SETTLE_CHIPS = 16         # hunt chips before a sync, under which its fine offset says little
 
 HUNT_CHIPS = 96
@@ -243,7 +239,6 @@ class Tag:
     alternate: int | None = None    # bin of the strongest detection held for a second hunt
     alternate_level: int = 0
     alternate_start: int = 0        # its replay start
-    mirrored: bool = False
 
 
 class Scheduler:
@@ -263,6 +258,13 @@ class Scheduler:
         near, far = [], []
         for number, tag in enumerate(self.tags):
             reference = tag.last_tick if self.sliding else tag.first_tick
+            # A T-mode preamble's own bins can go quiet for longer than the window, so a
+            # hunting tag keeps its near detections for HUNT_MATCH_TICKS within its hunt span.
+            if (tag.valid and number not in self.synced and abs(detection.bin - tag.bin) <= MATCH_BINS
+                    and wrap32(detection.tick - tag.first_tick) <= HUNT_SPAN
+                    and wrap32(detection.tick - reference) <= HUNT_MATCH_TICKS):
+                near.append(number)
+                continue
             if not tag.valid or wrap32(detection.tick - reference) > self.window:
                 continue
             distance = abs(detection.bin - tag.bin)
@@ -346,10 +348,6 @@ class Scheduler:
         passed the word LIVE_TICKS after its last detection."""
         if number in self.synced or self.live(number, tick):
             return False
-        if not isinstance(pointer, int):
-            if pointer.preamble:
-                return False
-            pointer = pointer.pointer
         return pointer - self.tags[number].last_tick >= LIVE_TICKS
 
     def age(self, tick, paused=False):
@@ -368,13 +366,7 @@ class Scheduler:
         start now, as if a claim had come now."""
         tag = self.tags[number]
         if tag.alternate is None:
-            if not MIRROR or tag.mirrored:
-                return False
-            tag.bin = tag.bin - 12 if tag.bin >= 12 else tag.bin + 12
-            tag.mirrored = True
-            tag.score = tag.level
-            tag.last_tick = tag.first_tick = tag.live_tick = tick
-            return True
+            return False
         tag.bin, tag.level, tag.score = tag.alternate, tag.alternate_level, tag.alternate_level
         tag.start, tag.last_tick = tag.alternate_start, tick
         tag.first_tick = tag.live_tick = tick
@@ -481,10 +473,6 @@ class Demodulator:
         self.reference = 0        # half the average at the sync word, 7 bits
         self.recent = []          # last chips, for a sync word seen again past the sync
         self.resync = False
-        self.error = 0            # average carrier error in the hunt, 7 bits signed
-        self.far = False
-        self.preamble = False
-        self.shift = []
 
     # RAW SAMPLES
     def run(self, samples, bin_index):
@@ -520,13 +508,7 @@ class Demodulator:
             step = (base + self.fine) & PHASE_MASK
             if result is not None:
                 return result
-        self.preamble = HOLD and self.state == "hunt" and self.in_preamble()
         return None
-
-    def in_preamble(self):
-        chips = [0] * (16 - len(self.shift)) + self.shift
-        missing = [int(first == second) for first, second in zip(chips[-12:], chips[-11:])]
-        return sum(missing) <= 2 or any(chips[-k:] == HUNT_PATTERN[:k] for k in range(6, 12))
 
     # HALF-CHIPS
     def chip(self, b, word):
@@ -562,19 +544,15 @@ class Demodulator:
         error = -rotation if chip else rotation
         self.fine = min(FINE_LIMIT, max(-FINE_LIMIT, self.fine + FINE_STEP * sign(error)))
 
-        transition = chip != self.previous_chip
         self.previous_b = b
         self.previous_chip = chip
-        self.track(d, error, transition)
+        self.track(d)
         return self.decode(chip, word)
 
-    def track(self, d, error=0, transition=False):
+    def track(self, d):
         """Average in-chip discriminator, whose half at the sync word is kept as the reference,
         and past the sync the rate of weak chips, whose discriminator lies under the reference."""
         magnitude = min(255, abs(d >> 8))
-        self.far = self.state == "hunt" and abs(self.error) * 8 > FAR_RATIO * self.magnitude
-        if self.state == "hunt" and transition:
-            self.error += (min(63, max(-64, error >> 7)) - self.error + 4) >> MAGNITUDE_SHIFT
         if self.state != "hunt":
             target = 255 if magnitude < self.reference else 0
             self.weak += (target - self.weak) >> MAGNITUDE_SHIFT
@@ -591,13 +569,12 @@ class Demodulator:
     # CHIPS
     def decode(self, chip, word):
         self.chips_seen += 1
-        self.shift = (self.shift + [chip])[-16:]
         self.recent = (self.recent + [chip])[-len(HUNT_PATTERN):]
         if self.state == "data" and self.recent == HUNT_PATTERN:
             self.resync = True
         if self.state == "hunt":
             self.hunt = (self.hunt + [chip])[-len(HUNT_PATTERN):]
-            if self.hunt == HUNT_PATTERN and not (GUARD and self.far):
+            if self.hunt == HUNT_PATTERN:
                 # another context past its sync within two ticks, compared on the low bits
                 others = [number for number, other in self.synced.items()
                           if (word - other + DUPLICATE_TICKS) % (1 << DUPLICATE_BITS) <= 2 * DUPLICATE_TICKS]
@@ -651,7 +628,6 @@ class Demodulator:
         self.nibble = None
         self.arrival = None
         self.weak = 0
-        self.error = 0
         self.resync = False
         self.synced.pop(self.number, None)
         if self.fines is not None:
@@ -808,7 +784,7 @@ def receive(samples, threshold=THRESHOLD_RESET, rx_enable=True, slots_per_tick=S
         # A hunting context is given up once its replay has passed LIVE_TICKS beyond its last
         # detection with no detection joining it, or hunts again at its alternate bin.
         for number in range(CONTEXTS):
-            if contexts[number] is not None and scheduler.stale(number, tick, contexts[number]):
+            if contexts[number] is not None and scheduler.stale(number, tick, contexts[number].pointer):
                 if scheduler.retry(number, tick):
                     result.events.append(Event(tick, number, "retry", claim_ticks[number]))
                     contexts[number] = start_context(scheduler, synced, number, tick)

@@ -37,6 +37,7 @@ module scheduler (
   localparam logic [5:0]  BIN_SPAN    = 6'd2;    // bins either side of the tag that may move it
   localparam logic [5:0]  ABSORB_SPAN = 6'd13;   // bins either side that a frame's detections reach
   localparam logic [5:0]  TICK_WINDOW = 6'd40;   // ticks after the last matching detection
+  localparam logic [5:0]  HUNT_WINDOW = 6'd63;   // the same for a hunting tag's near detections
   localparam logic [5:0]  LIVE_TICKS  = 6'd63;
   localparam logic [31:0] START_LEAD  = 32'd71;  // words before the detection
   localparam logic [7:0]  CLAMP_WORDS = 8'd71;
@@ -51,11 +52,11 @@ module scheduler (
     return offset <= {span, 1'b0};
   endfunction
 
-  // The window test needs no carry chain. tick - last is at most 40 when the
-  // low six bits differ by at most 40 and the upper difference is zero. An
-  // upper sum of zero fixes the carry into every bit from the bit below it, so
-  // each bit is checked alone.
-  function automatic logic ticks_near(input logic [31:0] tick, input logic [31:0] last);
+  // The window test needs no carry chain. tick - last is at most the window
+  // when the low six bits differ by at most the window and the upper
+  // difference is zero. An upper sum of zero fixes the carry into every bit
+  // from the bit below it, so each bit is checked alone.
+  function automatic logic ticks_near(input logic [31:0] tick, input logic [31:0] last, input logic [5:0] limit);
     logic [6:0]  low;
     logic [25:0] upper_a;
     logic [25:0] upper_b;
@@ -64,7 +65,7 @@ module scheduler (
     upper_a = tick[31:6];
     upper_b = ~last[31:6];
     carry   = {upper_a[24:0] | upper_b[24:0], ~low[6]};
-    return (&(~(upper_a ^ upper_b ^ carry))) & (low[5:0] <= TICK_WINDOW);
+    return (&(~(upper_a ^ upper_b ^ carry))) & (low[5:0] <= limit);
   endfunction
 
   function automatic logic [CONTEXTS-1:0] lowest(input logic [CONTEXTS-1:0] vector);
@@ -118,6 +119,7 @@ module scheduler (
   logic [CONTEXTS-1:0]       tag_bin_near;
   logic [CONTEXTS-1:0]       tag_bin_absorb;
   logic [CONTEXTS-1:0]       tag_tick_near;
+  logic [CONTEXTS-1:0]       tag_tick_hunt;
   logic [CONTEXTS-1:0]       tag_stronger;
 
   logic        s2_valid;
@@ -127,11 +129,13 @@ module scheduler (
   logic        s2_clamp;
   logic [CONTEXTS-1:0] s2_tag_bin_near;
   logic [CONTEXTS-1:0] s2_tag_tick_near;
+  logic [CONTEXTS-1:0] s2_tag_tick_hunt;
   logic [CONTEXTS-1:0] s2_tag_stronger;
   logic [CONTEXTS-1:0] s2_tag_bin_absorb;
   logic        s2_ahead_bin_near;
   logic        s2_ahead_bin_absorb;
   logic        s2_ahead_tick_near;
+  logic        s2_ahead_tick_hunt;
   logic        s2_ahead_stronger;
 
   // A score that falls at the end of this cycle is compared as it will
@@ -147,15 +151,18 @@ module scheduler (
   logic [CONTEXTS-1:0][7:0]  compare_score;
   logic [31:0]               now_start;       // replay start of a detection in this tick
   logic                      now_near;
+  logic                      now_hunt;
 
   assign retry = ctx_retry & ctx_valid & ~ctx_release;
   assign now_start = tick_count - START_LEAD;
-  assign now_near = ticks_near(s1_start, now_start);
+  assign now_near = ticks_near(s1_start, now_start, TICK_WINDOW);
+  assign now_hunt = ticks_near(s1_start, now_start, HUNT_WINDOW);
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
       score_next[i] = (tick_step && !pause && !ctx_synced[i] && (score[i] != 8'd0)) ? score[i] - 8'd1 : score[i];
-      tag_tick_near[i] = retry[i] ? now_near : ticks_near(s1_start, tag_last[i]);
+      tag_tick_near[i] = retry[i] ? now_near : ticks_near(s1_start, tag_last[i], TICK_WINDOW);
+      tag_tick_hunt[i] = retry[i] ? now_hunt : ticks_near(s1_start, tag_last[i], HUNT_WINDOW);
 
       compare_bin[i]    = retry[i] ? alternate_bin[i] : ctx_bin[i];
       compare_score[i]  = retry[i] ? alternate_level[i] : score_next[i];
@@ -174,11 +181,13 @@ module scheduler (
       s2_clamp           <= 1'b0;
       s2_tag_bin_near    <= '0;
       s2_tag_tick_near   <= '0;
+      s2_tag_tick_hunt   <= '0;
       s2_tag_stronger    <= '0;
       s2_tag_bin_absorb  <= '0;
       s2_ahead_bin_near  <= 1'b0;
       s2_ahead_bin_absorb <= 1'b0;
       s2_ahead_tick_near <= 1'b0;
+      s2_ahead_tick_hunt <= 1'b0;
       s2_ahead_stronger  <= 1'b0;
     end else begin
       s2_valid           <= s1_valid;
@@ -188,11 +197,13 @@ module scheduler (
       s2_clamp           <= s1_clamp;
       s2_tag_bin_near    <= tag_bin_near;
       s2_tag_tick_near   <= tag_tick_near;
+      s2_tag_tick_hunt   <= tag_tick_hunt;
       s2_tag_stronger    <= tag_stronger;
       s2_tag_bin_absorb  <= tag_bin_absorb;
       s2_ahead_bin_near  <= bins_within(s1_bin, s2_bin, BIN_SPAN);
       s2_ahead_bin_absorb <= bins_within(s1_bin, s2_bin, ABSORB_SPAN);
-      s2_ahead_tick_near <= ticks_near(s1_start, s2_start);
+      s2_ahead_tick_near <= ticks_near(s1_start, s2_start, TICK_WINDOW);
+      s2_ahead_tick_hunt <= ticks_near(s1_start, s2_start, HUNT_WINDOW);
       s2_ahead_stronger  <= s1_level > s2_level;
     end
   end
@@ -211,6 +222,7 @@ module scheduler (
   logic [CONTEXTS-1:0] absorb;
   logic [CONTEXTS-1:0] stronger;
   logic [CONTEXTS-1:0] window;
+  logic [CONTEXTS-1:0] hunt_window;
   logic [CONTEXTS-1:0] in_span;
   logic [CONTEXTS-1:0] match;
   logic [CONTEXTS-1:0] near_match;
@@ -235,6 +247,7 @@ module scheduler (
       absorb[i]   = s3_write[i] ? s2_ahead_bin_absorb : s2_tag_bin_absorb[i];
       stronger[i] = s3_write[i] ? s2_ahead_stronger : s2_tag_stronger[i];
       window[i]   = s3_touch[i] ? s2_ahead_tick_near : s2_tag_tick_near[i];
+      hunt_window[i] = s3_touch[i] ? s2_ahead_tick_hunt : s2_tag_tick_hunt[i];
       in_span[i]  = hunt_age[i] <= HUNT_SPAN;
     end
 
@@ -242,10 +255,12 @@ module scheduler (
     // frame is seen up to 50 kHz from its centre. A hunting context takes only
     // those within the bin span and up to the last word its hunt reaches, so a
     // context claimed by the last detections of a frame, a tone or noise never
-    // swallows the next frame, which claims its own. A frame that has ended
-    // takes only its own late detections within the bin span, and they no
-    // longer move its window.
-    match      = live & window & ((near & (in_span | ctx_synced)) | (absorb & ctx_synced & ~ctx_ended));
+    // swallows the next frame, which claims its own. Its window is the longer
+    // one, since a T-mode preamble's own bins can go quiet for over 40 ticks.
+    // A frame that has ended takes only its own late detections within the bin
+    // span, and they no longer move its window.
+    match      = live & ((hunt_window & near & in_span & ~ctx_synced)
+                       | (window & ((near & ctx_synced) | (absorb & ctx_synced & ~ctx_ended))));
     near_match = match & near;
     chosen     = |near_match ? lowest(near_match) : lowest(match);
     free       = ~ctx_valid | ctx_release;

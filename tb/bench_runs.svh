@@ -222,15 +222,10 @@ task automatic run_tolerance();
   receive_tolerance("tmode_edge");
   receive_tolerance("tmode_carrier");
 
-  // Listed misses too. The RTL retries the T-mode frame's own context at its tone 6 ticks before
-  // the sync word ends, when its own bins have been quiet for 63 ticks in the long preamble.
+  // Listed misses too. The RTL loses the first two, whose own bins give one detection or none,
+  // and queues the third 3.4 kHz from its carrier. The least level of the case files holds for
+  // the nominal deviation and chip rate alone, so it is not checked here.
   check_offset = 1'b1;
-  offset_tolerance_hz = 2000.0;
-  receive_cut("full_tmode_long", 7);
-
-  // The RTL loses the first two, whose own bins give one detection or none, and queues the
-  // third 3.4 kHz from its carrier. The least level of the case files holds for the nominal
-  // deviation and chip rate alone, so it is not checked here.
   offset_tolerance_hz = 2600.0;
   check_level = 1'b0;
   receive_claimed("tmode_wide_stale");
@@ -1081,7 +1076,9 @@ task automatic run_claims();
   receive_cut("full_tmode_wrap", 8);
   receive_cut("full_tmode_first", 8);
 
-  // A frame that contexts claimed after its sync word find as well
+  // A T-mode frame whose own bins go quiet in a long preamble, as the eighth in progress, and a
+  // frame that contexts claimed after its sync word find as well
+  receive_cut("full_tmode_long", 7);
   receive_written("late_claim");
   if (cases_selected == 0)
     fail("+case names no case of the claims run");
