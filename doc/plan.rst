@@ -249,10 +249,12 @@ level, score, age, replay start and the tick of the last detection that
 matched it. A context hunts until the demodulator finds its sync word and is
 synced from then on.
 
-- A detection matches a hunting context when abs(bin - tag bin) <= 2 and
-  D - claim tick <= 121 (a retry counts as a claim), and a synced context
-  when abs(bin - tag bin) <= 13,
-  in both cases only while 0 <= D - last tick <= 40. An FSK frame with
+- A detection matches a hunting context when abs(bin - tag bin) <= 2,
+  D - claim tick <= 121 (a retry counts as a claim) and
+  0 <= D - last tick <= 63, and a synced context when
+  abs(bin - tag bin) <= 13 and 0 <= D - last tick <= 40. The own bins of a
+  T-mode frame away from a bin centre can go quiet for over 40 ticks in a
+  long preamble, hence the longer hunting window. An FSK frame with
   50 kHz deviation is detected up to 12.5 bins from its centre, so a synced
   frame takes its tones. A hunting context does not, and takes nothing past
   the last word its hunt reaches, so the next frame's own detections are
@@ -332,7 +334,10 @@ exact rules.
   context's is the same frame. Each synced context keeps the size of its
   fine offset at its sync (abs(fine >>> 2), in header units). The new
   context takes the frame from a holder that is not committing when its own
-  fine offset size at the sync is smaller than the holder's. With equal
+  fine offset size at the sync is smaller than the holder's. A context that
+  hunted under 16 chips before its sync counts its size as 127, since its
+  carrier loop has hardly moved, so a context claimed after a frame's sync
+  word takes no frame from one that hunted longer. With equal
   sizes it takes the frame when it is live and the holder is not, or when
   its level is higher and it is live or the holder is not. The holders are
   then released. Otherwise the new context is released itself. Neither

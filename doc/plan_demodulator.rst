@@ -282,7 +282,8 @@ claimed it.
 - Each context has a ``synced`` flag, the low 16 bits of its ``arrival``
   and ``synced_fine`` in flops. ``synced_fine`` is the size of the fine
   offset in header units, abs(fine >>> 2), 0 to 82, as it stands after the
-  sync word's last chip. They are set in the cycle after the context's sync
+  sync word's last chip, or 127 when the context hunted under 16 chips
+  before that chip (the decoder's chip counter, ``hunt_short``). They are set in the cycle after the context's sync
   chip, unless that sync is a duplicate, and the flag is cleared whenever
   ``ctx_release`` is high for the context, at its ``resume`` and by rst_n.
   A context that waits for ``commit_done`` still holds its flag.
@@ -291,7 +292,7 @@ claimed it.
   two ticks, is a holder. The test is made in the cycle after the sync chip,
   before the next chip can arrive.
 - The new context takes the frame from a holder that is not committing when
-  its own fine offset size at the sync is smaller than the holder's. With
+  its own size at the sync, formed in the same way, is smaller than the holder's. With
   equal sizes it takes the frame when it is live and the holder is not, or
   when its level is higher and it is live or the holder is not. Live is
   ``ctx_live`` and level is ``ctx_level`` of the scheduler. With several
@@ -315,10 +316,16 @@ with equal sizes leave it with the first.
 The carrier loop moves the fine offset by one header unit a chip, so a
 context hunting off the frame's bin holds a size of about the number of
 chips it has hunted, up to 82. A context claimed late, by a detection after
-the sync word, hunts only some 20 chips before the sync word, and so can
-show a smaller size than a context at the frame's own bins near a bin edge
-and take the frame from it. We found this by reasoning. No case of the
-bench has it, and we have not run one.
+the sync word, hunts only some 14 to 20 chips before the sync word. With
+its plain size it could take the frame from a context at the frame's own
+bins near a bin edge, and late_claim of the claims run has such a context,
+claimed at bin 7 once RX_EN is set again 40 ticks after a sync word at bin 4.
+Its size counts as 127 when it hunted under 16 chips, so it never takes a
+frame from a context that hunted longer. A context claimed by a detection
+at the sync word's end hunts some 35 chips before it, since its replay
+starts 71 words earlier. A late context that hunted 16 chips or more can
+still take a frame with a smaller plain size, which the reference model's
+late_claim family (40 runs) did not show.
 
 A context's own flag is always clear at its sync, since a release or a
 resume comes between two syncs of one context, so the test needs no
@@ -352,7 +359,10 @@ Distances of 896 and more are a replay that lies behind the detection's
 start, as a replay held by PAUSE can. A retried hunt starts at the
 alternate's replay start, and ``ctx_last`` becomes the start of a detection
 at the retry's tick, so the distance reaches 134 only once the replay has
-passed the word 63 ticks after the retry.
+passed the word 63 ticks after the retry. A hunting tag keeps its own bins'
+detections for 63 ticks after the last one (scheduler note, Merge rule), so
+a T-mode frame whose own bins go quiet for 41 to 63 ticks in its preamble
+still moves ``ctx_last`` before its sync word ends.
 
 The release waits for the next visit when a slot starts on k in that cycle
 or a slot ends in it, because that cycle may carry its own release and

@@ -15,10 +15,11 @@ detection's S3 cycle:
 - the context is valid and is not released in that cycle,
 - abs(bin - tag bin) <= 2, or <= 13 when ``ctx_synced`` of the context is
   high and ``ctx_ended`` (set by the demodulator) is low,
-- 0 <= D - L <= 40 in 32-bit modulo arithmetic, where L is the tick of the
-  last detection within 2 bins that matched the context before it was
-  ended, or of the one that claimed it, or after a retry the tick of the
-  retry,
+- 0 <= D - L <= 40 in 32-bit modulo arithmetic, or 0 <= D - L <= 63 for a
+  detection within 2 bins while ``ctx_synced`` is low, where L is the tick
+  of the last detection within 2 bins that matched the context before it
+  was ended, or of the one that claimed it, or after a retry the tick of
+  the retry,
 - while ``ctx_synced`` is low, 0 <= D - C <= 121, where C is the tick of the
   claiming detection, or after a retry the tick before the retry.
 
@@ -68,7 +69,12 @@ demodulator tolerates the 2 kHz error of a near bin but not 50 kHz. The
 window slides because the T template already fires on the preamble up to 48
 ticks before the sync word ends and the C template fires 32 ticks after it,
 so a window fixed at the first detection let the late detections of one
-frame claim a second context. Only the frame's own bin moves it, because the
+frame claim a second context. A hunting tag keeps its own bin's detections
+for 63 ticks, the span of its age, because the own bins of a T-mode frame
+away from a bin centre can go quiet for over 40 ticks in a long preamble.
+With the 40-tick window their next detections, some 10 ticks before the
+sync word ends, found the window closed and were lost, and the stale scan
+retried the frame's own context at a tone. Only the frame's own bin moves it, because the
 detections of a following frame 3 to 13 bins away, or its tones, would
 otherwise keep the window of a frame that has ended open for as long as
 they come.
@@ -109,7 +115,11 @@ tone or a retried alternate can hold a context over the frame's sync word.
 The demodulator settles this at the second sync (demodulator note,
 Duplicate contexts). The context with the smaller fine offset takes the
 frame, since the carrier loop of a context hunting off the frame's bin runs
-towards its limit, and live and level decide between equal offsets.
+towards its limit, and live and level decide between equal offsets. A
+context that hunted under 16 chips before the sync word counts as the
+largest offset, since its loop has hardly moved, so a context claimed after
+a frame's sync word, for example once RX_EN is set again, takes no frame
+from one that hunted longer.
 
 A synced context whose frame has ended goes on decoding until its CRC fails,
 up to 1024 chips for a frame cut short. The demodulator sets ``ctx_ended``

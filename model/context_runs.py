@@ -10,6 +10,7 @@ import channel
 import gen_bench_cases as bench
 import gen_cases
 import receiver
+import wmbus
 from gen_bench_cases import CA, CB, T, Burst, cut_frame
 
 SPACING = bench.chips_to_samples(bench.CUT_CHIPS + bench.CUT_GAP)
@@ -71,6 +72,34 @@ def pause_stale(index):
     return [Burst("frame", CB, 12, 40_040.0, 66.0, 350.0), Burst("frame", CA, 9, 8_010.0, 99.0, 1886.0)], (32, 913)
 
 
+def full_tmode_quiet(index):
+    """As full_tmode_edge with a T-mode frame of L = 20 and 19 to 26 preamble pairs, whose own bins
+    can go quiet in the preamble."""
+    rng = np.random.default_rng(5000 + index)
+    carriers = rng.uniform(-44_000.0, 44_000.0, 7)
+    amplitudes = rng.uniform(50.0, 80.0, 7)
+    edge = (float(rng.integers(0, 23)) - 11.0) * gen_cases.BIN_SPACING
+    bursts = [cut_frame(float(carrier), float(amplitude), 265.5 + k * SPACING)
+              for k, (carrier, amplitude) in enumerate(zip(carriers, amplitudes))]
+    bursts.append(Burst("frame", T, 20, edge, float(rng.uniform(50.0, 80.0)), 265.5 + 7 * SPACING,
+                        preamble_pairs=int(rng.integers(19, 27))))
+    return bursts, None
+
+
+def late_claim(index):
+    """A C-mode frame alone, RX_EN cleared 2 ticks after its sync word and set again 30 to 44 ticks
+    later with THRESHOLD 0x08 for 20 ticks, so that contexts claimed after the sync word find it."""
+    rng = np.random.default_rng(8000 + index)
+    start = 265.0 + float(rng.uniform(0.0, 1.0))
+    burst = Burst("frame", CB, 42, float(rng.uniform(-44_000.0, 44_000.0)), float(rng.uniform(50.0, 99.0)), start)
+    sync_chips = 2 * wmbus.PREAMBLE_PAIRS[CB] + len(wmbus.SYNC_T)
+    sync = channel.word_of_edge(start + bench.chips_to_samples(sync_chips))
+    gap = int(rng.integers(30, 45))
+    writes = [(sync + 2, bench.ADDRESS_CONTROL, 0x06), (sync + gap, bench.ADDRESS_THRESHOLD, 0x08),
+              (sync + gap, bench.ADDRESS_CONTROL, 0x07), (sync + gap + 20, bench.ADDRESS_THRESHOLD, 0x20)]
+    return [burst], None, writes
+
+
 FAMILIES = {
     "full_tmode": full_tmode,
     "full_tmode_edge": full_tmode_edge,
@@ -79,6 +108,8 @@ FAMILIES = {
     "pause_side": pause_side,
     "pause_retry": pause_retry,
     "pause_stale": pause_stale,
+    "full_tmode_quiet": full_tmode_quiet,
+    "late_claim": late_claim,
 }
 
 
@@ -87,13 +118,13 @@ def run(arguments):
     """Whole frames received once with bin and offset within 2 kHz of the carrier, and the run's
     outcome for each."""
     family, index = arguments
-    bursts, pause = FAMILIES[family](index)
+    bursts, pause, *writes = FAMILIES[family](index)
     rng = np.random.default_rng(index)
     frames = [bench.build(burst, rng) for burst in bursts]
     length = math.ceil(max(frame.burst.end for frame in frames)) + bench.TAIL_SAMPLES + bench.NOTE_TAIL_SAMPLES
     length = -(-length // 4) * 4
     samples, _ = channel.quantize(channel.render([frame.burst for frame in frames], length, 3.0, rng))
-    result = bench.model_run(samples, receiver.THRESHOLD_RESET, pause or (0, 0), set()).result
+    result = bench.model_run(samples, receiver.THRESHOLD_RESET, pause or (0, 0), set(), writes[0] if writes else ()).result
     outcomes = []
     for burst, frame in zip(bursts, frames):
         if burst.cut_chips is not None:

@@ -525,8 +525,7 @@ def tmode_tolerance_cases():
                   (20_000.0, 90.0, -3.0, 80_000.0, 1.51), (40_000.0, 100.0, -54.0, 80_000.0, 1.43),
                   (float(anywhere[0]), 60.0, 0.0, 40_000.0, 0.5), (float(anywhere[1]), 60.0, 0.0, 40_000.0, 0.5)]
     # Bin and offset of frames off the nominal deviation must give the carrier within 2.6 kHz,
-    # which the present loops miss now and then, so tmode_carrier is a listed miss of the
-    # tolerance run.
+    # which the loops miss now and then (narrow_top).
     carrier_specs = [(-8_000.0, 60.0, 0.0, 40_000.0, 0.5), (12_000.0, 70.0, 0.0, 40_000.0, 0.5),
                      (-28_000.0, 80.0, 0.0, 40_000.0, 0.5), (offset_of_bin(16, 0.3), 60.0, 0.0, 40_000.0, 0.5),
                      (offset_of_bin(6, -0.35), 90.0, 0.0, 40_000.0, 0.5), (offset_of_bin(9, 0.05), 70.0, 0.0, 25_000.0, 0.5),
@@ -549,8 +548,8 @@ def tmode_tolerance_cases():
              carrier_header=True, notes=["T-mode frames at plus or minus 40 kHz deviation on the bin edges at -8.0, +12.0",
                                          "and -28.0 kHz and at two offsets between, then at 25, 60 and 80 kHz deviation",
                                          "within 0.1 bin of a bin centre, amplitudes 60 to 90",
-                                         "a listed miss: the seed was chosen for a record over 2.6 kHz from its carrier",
-                                         "in the model, which 2 of seeds 1 to 199 gave"]),
+                                         "the seed was chosen for a record over 2.6 kHz from its carrier in release 4.0's",
+                                         "model, which 2 of seeds 1 to 199 gave"]),
     ]
 
 

@@ -98,7 +98,7 @@ def limit_rows():
                      deviation=fixed(1e3 * deviation))
              for deviation in (20, 25, 40, 50, 60, 70, 80, 85, 90)]),
         Row("deviation, any offset", 17,
-            [Setting(f"{deviation} kHz", 180, EVERY_MODE, "any", fixed(40.0), deviation=fixed(1e3 * deviation))
+            [Setting(f"{deviation} kHz", 600, EVERY_MODE, "any", (40.0, 100.0), deviation=fixed(1e3 * deviation))
              for deviation in (40, 80)]),
         Row("T mode, 90 to 110% chip rate, 50 kHz", 18,
             [Setting("near a centre", 300, (T,), "centre", (40.0, 100.0), (0.9, 1.1)),

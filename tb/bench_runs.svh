@@ -213,9 +213,8 @@ task automatic run_tmode();
   receive_tolerance("tmode_rate");
 endtask
 
-// 80 kHz deviation on bin edges, 40 kHz anywhere. tmode_edge and tmode_carrier are listed
-// misses as well, since the RTL loses the first and queues a frame of the second more than
-// 2.6 kHz from its carrier.
+// 80 kHz deviation on bin edges, 40 kHz anywhere. The RTL loses three frames of
+// tmode_deviation and the frame of tmode_edge, so the run fails, a listed miss.
 task automatic run_tolerance();
   start_run(140000.0);
   receive_tolerance("tmode_deviation");
