@@ -38,6 +38,7 @@ HUNT_SPAN = 2 * HUNT_CHIPS - START_LEAD     # ticks from a claim to the last wor
 MODE_CHIPS = 16
 FINE_LIMIT = 328
 FINE_STEP = 4           # one unit of the header's offset; 328 is 82 steps
+DATA_FINE_STEP = 8      # past the sync, where about half the chips steer
 TIMING_UNIT = 32          # timing and rate count 1/32 of a raw sample
 TIMING_LIMIT = 63
 RATE_LIMIT = 31           # 1/32 sample a chip, 12% of the chip rate
@@ -542,7 +543,11 @@ class Demodulator:
 
         rotation = b[0] * a[0] + b[1] * a[1]
         error = -rotation if chip else rotation
-        self.fine = min(FINE_LIMIT, max(-FINE_LIMIT, self.fine + FINE_STEP * sign(error)))
+        # Only a chip after a transition steers the carrier: those alternate between 1 and 0
+        # whatever the data, so a deviation other than 50 kHz leaves no bias.
+        if chip != self.previous_chip:
+            step = FINE_STEP if self.state == "hunt" else DATA_FINE_STEP
+            self.fine = min(FINE_LIMIT, max(-FINE_LIMIT, self.fine + step * sign(error)))
 
         self.previous_b = b
         self.previous_chip = chip

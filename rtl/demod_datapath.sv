@@ -35,6 +35,7 @@ module demod_datapath #(
   localparam logic [15:0]       CENTRE = 16'(164 * (BINS - 1));
   localparam logic signed [9:0] FINE_LIMIT = 10'sd328;
   localparam logic signed [9:0] FINE_STEP = 10'sd4;      // one unit of the header's offset
+  localparam logic signed [9:0] DATA_FINE_STEP = 10'sd8;  // past the sync, where about half the chips steer
   localparam logic [5:0]        HUNT_GAIN = 6'd40;
   localparam logic [5:0]        EDGELESS_GAIN = 6'd8;
   localparam logic [5:0]        DATA_GAIN = 6'd24;
@@ -146,6 +147,9 @@ module demod_datapath #(
   logic signed [6:0]  rate_sum;
   logic               fine_up;
   logic               fine_down;
+  logic signed [9:0]  fine_step;
+  logic signed [10:0] fine_sum;
+  logic signed [9:0]  fine_next;
 
   assign transition = decided_chip ^ last_chip;
   assign e_pos = transition ? (decided_chip ? b_pos : b_neg)
@@ -160,8 +164,16 @@ module demod_datapath #(
   assign timing_sum = {{2{timing[5]}}, timing} + {{2{rate[5]}}, rate} + timing_step;
   assign rate_step = e_pos ? signed'({5'd0, rate_gain}) : e_neg ? -signed'({5'd0, rate_gain}) : 7'sd0;
   assign rate_sum = {rate[5], rate} + rate_step;
-  assign fine_up = (decided_chip ? discriminator[19] : positive) & (fine != FINE_LIMIT);
-  assign fine_down = (decided_chip ? positive : discriminator[19]) & (fine != -FINE_LIMIT);
+  // Only a chip after a transition steers the carrier. Those chips alternate
+  // between 1 and 0 whatever the data, so a deviation other than 50 kHz
+  // leaves the loop no bias.
+  assign fine_up = transition & (decided_chip ? discriminator[19] : positive) & (fine != FINE_LIMIT);
+  assign fine_down = transition & (decided_chip ? positive : discriminator[19]) & (fine != -FINE_LIMIT);
+  assign fine_step = hunting ? FINE_STEP : DATA_FINE_STEP;
+  assign fine_sum = fine_up ? {fine[9], fine} + {fine_step[9], fine_step} : {fine[9], fine} - {fine_step[9], fine_step};
+  assign fine_next = (fine_sum > 11'(FINE_LIMIT)) ? FINE_LIMIT
+                   : (fine_sum < -11'(FINE_LIMIT)) ? -FINE_LIMIT
+                   : fine_sum[9:0];
 
   // PIPELINE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -361,10 +373,8 @@ module demod_datapath #(
         last_chip <= decided_chip;
         bp_i <= op1a;
         bp_q <= op0a;
-        if (fine_up) begin
-          fine <= fine + FINE_STEP;
-        end else if (fine_down) begin
-          fine <= fine - FINE_STEP;
+        if (fine_up || fine_down) begin
+          fine <= fine_next;
         end
         if (timing_sum > 8'sd63) begin
           length <= 3'd3;
