@@ -328,6 +328,41 @@ needs that run.
        the model of commit c3742d9, ``python3 context_runs.py`` run from
        model/ (40 random runs of each of six families of these cases) gives
        40 of 40 in every family.
+   * - R25
+     - high
+     - T-mode frames were still lost, and frames queued up to 9 kHz off.
+       Under full load a T-mode frame's own bins went quiet for over 40
+       ticks in a long preamble, so its next detections found the window
+       closed, and 6 ticks before its sync word ended the stale scan retried
+       its context at a tone. A context claimed a few chips before a sync
+       word, once RX_EN was set again, showed a small fine offset because
+       its loop had hardly moved, and took the frame from the context at
+       the frame's bin. Off the nominal deviation a chip 1 and a chip 0
+       push the carrier loop in opposite directions, so unbalanced data
+       biased it by up to 3.5 kHz. T-mode frames that the correlator
+       detects only in their tone's bins, at 80 kHz deviation away from a
+       bin centre or off the chip rate near the band edges, are lost.
+     - Release 4.1. A hunting tag takes its own bins' detections (within 2
+       bins) for 63 ticks after the last one, within its hunt span. A
+       context that hunted under 16 chips before its sync counts as the
+       largest fine offset at a duplicate sync. The carrier loop steers
+       only on chips after a transition, by 4 in the hunt and 8 past the
+       sync word. Open: frames detected only in their tone's bins. Mirror
+       retries (a failed hunt retried 12 bins away) and a test of the
+       carrier error's average at the sync word were tried on the model
+       and not kept (run record of release 4.1). The T-mode tolerance of
+       EN 13757-4 is met for the chip rate and the deviation near a bin
+       centre, not at 80 kHz away from one (as in R24). Bin and offset are
+       not held within 2.6 kHz with the chip rate and the deviation both
+       off.
+     - Bench run claims (full_tmode_long, late_claim and narrow_top), each
+       failing on release 4.0's RTL and passing on release 4.1's.
+       ``make tolerance`` (tmode_deviation, tmode_edge, tmode_wide_stale
+       and tmode_slow_top) fails on both, as listed misses. On the model
+       of commit 9f1e316, ``python3 context_runs.py`` gives 40 of 40 in
+       eight of nine families and 39 of 40 in pause_side (one record
+       2.3 kHz off), and ``python3 reception_limits.py`` gives the figures
+       of the interface note's Reception limits and Frame queue.
    * - R21
      - high
      - The base holds no spare cells. Release 1.1's fix put 49 gates and 11

@@ -135,7 +135,13 @@ in progress at once.
   of the frame took the last free context, that context hunts the frame
   again at the frame's own bin once its hunt at the tone has failed, so
   eight frames in progress are received although their tones claim
-  contexts too.
+  contexts too. A context keeps the detections of its own bins for 63 ticks
+  after the last one until its sync word, so a T-mode frame whose own bins
+  go quiet in a long preamble keeps its context.
+- A frame that the correlator detects only in the bins of its tones, and
+  none within 2 bins of its carrier, is not received. This happens to
+  T-mode frames at 80 kHz deviation away from a bin centre and to frames off
+  the chip rate near the edges of the band (Reception limits).
 - A context that falls too far behind the writer (the capture ring holds
   5.12 ms) aborts its frame and counts it in OVERRUNS. This does not happen
   under any load that the chip is specified for.
@@ -148,16 +154,15 @@ Reception limits
 
 The value column below gives the specification's limits. The figures beside
 them come from the reference model (model/receiver.py), which follows the
-chip's arithmetic bit for bit, measured with the script of commit a4df262
-on the model of commit c3742d9 (receiver.py sha1 8c80ac8b5bdc), run from
+chip's arithmetic bit for bit, measured with the script of commit c9ff98a
+on the model of commit 9f1e316 (receiver.py sha1 7763abd77afb), run from
 model/:
 
 ::
 
     python3 reception_limits.py
 
-The run sent 5,470 frames on 4 workers in 262 s, and a repeat on commit
-dd6ba9c gave the same output. Every frame had L = 20, random bytes, carrier
+The run sent 6,310 frames on 4 workers in 589 s. Every frame had L = 20, random bytes, carrier
 phase and start (within 8 chips), and was sent alone in Gaussian noise of 3
 codes rms on I and on Q. Amplitudes are in codes of the 8-bit samples. Each
 row of the script holds settings (an amplitude, a chip rate or a deviation)
@@ -184,7 +189,7 @@ fixed, so the run repeats.
      - frames received of those sent
    * - weakest frame, near a centre
      - amplitude 15 (5 times the noise rms)
-     - all modes, amplitude 8 to 20: 90 of 90 each, amplitude 6: 71 of 90
+     - all modes, amplitude 8 to 20: 90 of 90 each, amplitude 6: 75 of 90
    * - weakest frame, any offset
      - amplitude 20
      - all modes, amplitude 15 to 50: 90 of 90 each; at an edge, amplitude
@@ -192,17 +197,16 @@ fixed, so the run repeats.
    * - chip rate, T mode, near a centre
      - 90 to 110% of 100 kchip/s
      - amplitude 40, 2, 3, 4, 6, 8 and 10% fast and slow: 60 of 60 each;
-       rate drawn from 90 to 110%, amplitude 40 to 100: 299 of 300
-       (shortfall)
+       rate drawn from 90 to 110%, amplitude 40 to 100: 300 of 300
    * - chip rate, C mode, near a centre
      - 100 kchip/s within 3%
      - amplitude 40, 2 and 3% fast and slow: 60 of 60 each; beyond the
-       limit, 4% fast 59 and slow 58, 6 and 8% 60 each, 10% fast 59 and
+       limit, 4% fast 60 and slow 59, 6 and 8% 60 each, 10% fast 59 and
        slow 58 of 60
    * - deviation, near a centre
      - plus or minus 20 to 80 kHz
      - all modes, amplitude 40, 20, 25, 40, 50, 60, 70 and 80 kHz: 60 of 60
-       each; beyond the limit, 85 kHz: 29 of 60, 90 kHz: 0 of 60
+       each; beyond the limit, 85 kHz: 30 of 60, 90 kHz: 0 of 60
 
 The other rows of the run measure frames off the nominal deviation away
 from a bin centre, among them the T-mode tolerance of EN 13757-4 (below):
@@ -210,8 +214,8 @@ from a bin centre, among them the T-mode tolerance of EN 13757-4 (below):
 ======================================================  ===========  ================  ==============
 row                                                     amplitude    received of sent  detected/lost
 ======================================================  ===========  ================  ==============
-all modes, 40 kHz deviation, any offset                 40           180 of 180        none lost
-all modes, 80 kHz deviation, any offset                 40           170 of 180        0 of 10
+all modes, 40 kHz deviation, any offset                 40 to 100    600 of 600        none lost
+all modes, 80 kHz deviation, any offset                 40 to 100    545 of 600        0 of 55
 T mode, 90 to 110% chip rate, 50 kHz, any offset        40 to 100    300 of 300        none lost
 T mode, 90 to 110% chip rate, 40 to 80 kHz, any offset  40 to 100    524 of 600        0 of 76
 T mode, 80 kHz deviation, at an edge                    60 to 100    285 of 400        0 of 115
@@ -223,23 +227,24 @@ its sync word. No frame lost in the rows of the second table had one. The
 correlator's templates are those of 50 kHz deviation at 100 kchip/s, and at
 a high deviation, the more so off the chip rate, the frame correlates best
 in a bin of one of its tones. The other lost frames were detected and then
-not received: all 19 lost at amplitude 6, the one T-mode frame near a
-centre off the chip rate, 5 of the 6 C-mode frames lost at 4 and 10%, all
-31 lost at 85 kHz and 50 of the 60 at 90 kHz.
+not received: all 15 lost at amplitude 6, 3 of the 4 C-mode frames lost at
+4 and 10%, all 30 lost at 85 kHz and 50 of the 60 at 90 kHz.
 
-The run shows a shortfall against the T-mode chip rate limit. With rate
-and amplitude drawn over the whole range, a frame near a centre was lost,
-so the limit of 90 to 110% is not met for every frame. The C-mode chip
-rate is met within its limit of 3%, and beyond it frames were lost at 4%
-and 10%.
+The T-mode chip rate limit held for every frame of the run, near a centre
+and at any offset. A random run is no proof, and near the edges of the band
+a frame off the chip rate can be detected in its lower tone's bins alone
+and lost: the tolerance run's tmode_slow_top (T mode at 92.3% of the chip
+rate, +47.54 kHz) is lost on the RTL. The C-mode chip rate is met within
+its limit of 3%, and beyond it frames were lost at 4% and 10%.
 
 EN 13757-4 (physical layer of mode T) allows a T-mode meter a chip rate of
 100 kchip/s plus or minus 10 kchip/s and a deviation of plus or minus 40 to
 80 kHz. The receiver does not meet that tolerance in full, and this is a
-listed miss (design review, R24). At the nominal chip rate it receives
+listed miss (design review, R25). At the nominal chip rate it receives
 every frame from 20 to 80 kHz deviation near a bin centre, but at 80 kHz
 away from a bin centre, and off the chip rate at 40 to 80 kHz, frames are
-lost as the second table shows. The correlator has no cycles for a third
+lost as the second table shows, and so are frames off the chip rate near
+the band edges that only their tone's bins detect. The correlator has no cycles for a third
 template, since its sweep takes 553 of the shortest tick's 572 cycles. We
 have not read the standard's C-mode tolerances, so the C-mode limits above
 are not checked against it.
@@ -272,10 +277,12 @@ bits     field         meaning
 Bin k is centred on (k - 11.5) x 4003.9 Hz, so bin and offset together give
 the frame's carrier. The bin is that of one of the frame's own detections,
 also when the context that receives the frame was claimed by another
-detection or held under PAUSE. For a frame sent at the nominal chip rate
-and deviation, bin and offset give the carrier within 2 kHz. Off the
-nominal chip rate or deviation we bound them at 2.6 kHz from the carrier.
-The run under Reception limits gave these errors:
+detection or held under PAUSE. For a frame within the reception limits at
+the nominal chip rate and deviation, bin and offset give the carrier within
+2 kHz. Off the nominal chip rate or off the nominal deviation we bound them
+at 2.6 kHz from the carrier. With both off at once, and for frames weaker
+than the limit, the bound does not hold. The run under Reception limits
+gave these errors:
 
 .. list-table::
    :header-rows: 1
@@ -286,43 +293,45 @@ The run under Reception limits gave these errors:
      - worst
      - over 2 kHz
    * - nominal rate and deviation (weakest frame rows)
-     - 1,511
-     - 1.43 kHz
-     - 0
+     - 1,515
+     - 2.15 kHz
+     - 1, at amplitude 6 (below the limit); 1.55 kHz worst at 8 and above
    * - off rate, near a centre (chip rate rows)
-     - 1,434
-     - 2.31 kHz
-     - 2, both over 0.1% slow
+     - 1,436
+     - 1.93 kHz
+     - 0
    * - off rate, any offset (T mode, 90 to 110%, 50 kHz)
      - 300
      - 2.42 kHz
-     - 3, 2 of them over 0.1% slow
+     - 3, 1 of them over 0.1% slow
    * - off deviation, near a centre (deviation rows)
-     - 449
-     - 1.97 kHz
+     - 450
+     - 1.17 kHz
      - 0
    * - off deviation, any offset (40 and 80 kHz rows)
-     - 350
-     - 3.33 kHz
-     - 46
+     - 1,145
+     - 2.34 kHz
+     - 68
    * - off rate and deviation, any offset (T mode, 40 to 80 kHz)
      - 524
-     - 5.82 kHz
-     - 55, 28 of them over 0.1% slow
+     - 5.87 kHz
+     - 53, 28 of them over 0.1% slow
 
-Off the nominal deviation the fine offset has less to steer by, since both
-chip values then turn the phase by the same angle within a half-chip.
-Off the nominal deviation and away from a bin centre the receiver does not
-hold bin and offset within 2.6 kHz of the carrier (last two rows), and this
-is a listed miss (design review, R24). The larger
-errors come with the carrier loop's step of one header unit a chip and the
-second-order timing loop (plan, Demodulator).
+Off the nominal deviation both chip values turn the phase by the same angle
+within a half-chip, and so bias the carrier loop in opposite directions.
+The loop therefore steers only on a chip that follows a transition, and
+those alternate between 1 and 0 whatever the data (plan, Demodulator). With
+the chip rate and the deviation both off, and away from a bin centre, the
+receiver does not hold bin and offset within 2.6 kHz of the carrier (last
+row), and this is a listed miss (design review, R25). These are random
+runs, so the figures are no proof of a bound: the worst seen off the
+nominal deviation is 2.34 kHz in 1,595 records.
 
 Header word 1 is the arrival time in ticks (units of 5 us): the number of
 the ring word that holds the last sample of the frame's T-mode sync word as
 sent, within one tick either way. Both modes report this point, so two
 copies of one frame report times at most 2 ticks apart whatever their
-strength. In all 5,152 records of the run under Reception limits, off the
+strength. In all 5,955 records of the run under Reception limits, off the
 nominal chip rate and deviation too, the arrival lay within one tick
 (-1 to +1), no frame was queued twice, and no record had the wrong mode or
 held bytes of no frame sent.
@@ -447,8 +456,11 @@ A context can also be released with no count at all, when two contexts
 lock onto one frame and find its sync word within 2 ticks of each other.
 The frame stays with the one whose fine offset at the sync word is
 smaller, which is the one nearer the carrier, or with equal offsets as the
-plan's Demodulator section (Duplicates) gives. The other is released, and
-the frame is queued once. A hunt that fails while its context holds a
+plan's Demodulator section (Duplicates) gives. A context that demodulated
+under 16 chips before the sync word counts as the largest offset, so a
+context claimed after the sync word, for example once RX_EN is set again,
+never takes the frame from one that demodulated longer. The other is
+released, and the frame is queued once. A hunt that fails while its context holds a
 second bin is not counted, since the context hunts again there, from the
 replay start of the detection that gave the second bin.
 

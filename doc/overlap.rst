@@ -11,8 +11,7 @@ the carrier. The demodulator's half-chip windows pass the whole band, so
 whatever else is on air during a frame's data reaches its discriminator.
 
 The figures below come from the receiver model in model/receiver.py at
-commit dd6ba9c, whose model is that of commit c3742d9, run from the
-repository root. Amplitudes are in codes of the 8-bit samples, and the
+commit 9f1e316, run from the repository root. Amplitudes are in codes of the 8-bit samples, and the
 noise has a standard deviation of 3 codes on I and on Q.
 
 Frames in a chain
@@ -95,7 +94,7 @@ two chips of each other, in random modes, near the centres of two random
 bins among 1, 4, 7 and so on to 22, so at least 3 bins (12 kHz) apart, each
 within 0.1 bin of its centre. The stronger frame has amplitude 40, and the
 other is weaker by the given difference. Each row is 40 trials, and the run
-took 22 s on 4 workers.
+took 40 s on 4 workers beside other runs.
 
 ::
 
@@ -105,17 +104,14 @@ took 22 s on 4 workers.
 difference  stronger received   weaker received
 ==========  ==================  ==============
 2 dB        0                   0
-3 dB        7                   0
-4 dB        17                  0
-5 dB        36                  0
-6 dB        40                  0
-7 dB        39                  0
-8 and 9 dB  40 each             0
+3 dB        5                   0
+4 dB        14                  0
+5 dB        34                  0
+6 to 9 dB   40 each             0
 ==========  ==================  ==============
 
-The capture margin is 8 dB. From there on the stronger frame was received in
-every trial. At 6 dB it was received in every trial as well, but at 7 dB
-one was lost. The weaker frame was never received.
+The capture margin is 6 dB. From there on the stronger frame was received in
+every trial. The weaker frame was never received.
 
 Eight frames at once
 --------------------
@@ -139,11 +135,11 @@ them.
 each of the other seven lower  strongest received
 =============================  ==================
 0 to 12 dB                     0 of 12
-15 dB                          5 of 12
+15 dB                          7 of 12
 18 to 24 dB                    12 of 12
 =============================  ==================
 
-The run took 8 s on 4 workers. The eight frames lie near the centres of
+The run took 16 s on 4 workers beside other runs. The eight frames lie near the centres of
 bins 1, 4, 7 and so on to 22, in random order. The strongest of eight is
 received once it leads each of the others by 18 dB, which puts it 9.5 dB
 above their sum. No weaker frame was received in any trial. The eight

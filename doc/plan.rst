@@ -318,7 +318,8 @@ half-chip windows of 4 samples, or 3 or 5 once after a timing correction.
 Two half-chips a and b make a chip, decided by the discriminator
 D = b_Q a_I - b_I a_Q (chip 1 when D > 0). The timing loop uses the boundary
 discriminator between a chip and the one before, and the carrier loop the
-in-chip rotation R = b_I a_I + b_Q a_Q. The timing loop is of second order:
+in-chip rotation R = b_I a_I + b_Q a_Q, on chips that follow a transition
+alone, so that a deviation other than 50 kHz does not bias it. The timing loop is of second order:
 each chip the sign of the timing error steps a rate and the window timing,
 with higher gains while the context hunts than once it has the sync word, so
 it follows chip rates from 90 to 110% of 100 kchip/s. The unit note gives the
@@ -586,6 +587,13 @@ for a finding of the design review:
   the duplicate test, the end of a synced frame, the retry and the T-mode
   first byte, and reads VERSION 0x05. Together these add some 1,900 cells
   to synthesis (39,640 logic cells against 37,780).
+- Release 4.1 (commits 89bb0f3, 580c20f and 9f1e316), for R25: a T-mode
+  frame's own context was retried at a tone when its own bins went quiet in
+  a long preamble, a context claimed after a sync word took the frame 9 kHz
+  off, and off the nominal deviation bin and offset lay up to 3.5 kHz from
+  the carrier. It lengthens a hunting tag's window to 63 ticks, counts a
+  short hunt as the largest offset at a duplicate sync, steers the carrier
+  loop on chips after a transition alone, and reads VERSION 0x06.
 
 .. include:: plan_frontend.rst
 

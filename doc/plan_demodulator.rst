@@ -180,8 +180,10 @@ For each chip, with ``a``, ``b`` and ``b'`` as in the plan:
    open becomes 3 and ``timing = t - 32``, if ``t <= -32`` it becomes 5 and
    ``timing = t + 32``, otherwise ``timing = t``.
 #. ``dprev = D >>> 8``, ``b' = b``, ``last_chip`` = the chip.
-#. Carrier error ``-R`` for a chip 1 and ``R`` for a chip 0 moves the fine
-   offset by one step towards its sign, held within -328 to 328.
+#. On a chip that differs from the one before, the carrier error ``-R``
+   for a chip 1 and ``R`` for a chip 0 moves the fine offset towards its
+   sign, by 4 in the hunt and by 8 from the sync word on, and the sum is
+   held within -328 to 328. A chip without a transition leaves it.
 #. The chip goes to the frame state machine. The hunt test in step 2 uses
    the state before this chip.
 
@@ -204,6 +206,16 @@ locked.
 
 The loop signs of the plan are right. With the timing error inverted no frame
 is received, and the carrier loop converges to the residual offset.
+
+At a deviation other than 50 kHz a half-chip turns the phase by more or
+less than a quarter cycle, so ``R`` is not zero at the carrier, and a chip 1
+and a chip 0 push the fine offset by the same amount in opposite
+directions. Every chip steered until release 4.1, so data with more of one
+chip value than the other biased the loop, by up to 3.5 kHz at 40 and
+80 kHz deviation in the reference model. The chips that follow a transition
+alternate between 1 and 0 whatever the data, so steering on them alone
+removes that bias. In the preamble every chip is such a chip. Past the sync
+word about half are, so the step doubles there to keep the loop's speed.
 
 The hunt term of step 2 is new. When a window pair starts near the middle of
 a chip, the pair straddles a chip edge, ``D`` is close to 0 and the residual
@@ -313,7 +325,7 @@ Equal sizes are left to live and level. A holder that is live and at
 least as strong keeps the frame, so two contexts at the frame's own bins
 with equal sizes leave it with the first.
 
-The carrier loop moves the fine offset by one header unit a chip, so a
+The carrier loop moves the fine offset by one header unit a chip in the hunt, so a
 context hunting off the frame's bin holds a size of about the number of
 chips it has hunted, up to 82. A context claimed late, by a detection after
 the sync word, hunts only some 14 to 20 chips before the sync word. With
