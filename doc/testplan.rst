@@ -79,10 +79,14 @@ claims       bin, carrier and level of frames in claimed     follow_*, chain_*,
                                                              pause_side, pause_retry,
                                                              pause_stale, full_tmode_stale,
                                                              pause_noise, full_tmode_wrap,
-                                                             full_tmode_first
+                                                             full_tmode_first,
+                                                             full_tmode_long, late_claim,
+                                                             narrow_top
 interrupted  rst_n alone, three marches, random start        short_c
-tolerance    80 and 40 kHz deviation (listed miss, outside   tmode_deviation, tmode_edge,    R23
-             the sign-off bench)                             tmode_carrier
+tolerance    80 and 40 kHz deviation (listed miss, outside   tmode_deviation, tmode_edge,    R23, R25
+             the sign-off bench)                             tmode_carrier,
+                                                             tmode_wide_stale,
+                                                             tmode_slow_top
 ===========  ==============================================  ==============================  ==========
 
 Every run checks the records it receives, FRAMES, and LOST and OVERRUNS
@@ -163,7 +167,14 @@ because contexts that false detections start end in them. In detail:
   +19.22 and -23.42 kHz) and three within 0.1 bin of a bin centre at 25, 60
   and 80 kHz. Both are listed misses on the RTL of cc896c0, which loses
   tmode_edge's frame and queues one frame of tmode_carrier 2.9 kHz from its
-  carrier.
+  carrier. The RTL of 9f1e316 passes tmode_carrier and still loses
+  tmode_edge's frame. Then tmode_wide_stale and tmode_slow_top, each a
+  T-mode frame alone, must be queued once with bin and offset within
+  2.6 kHz, with no least level. tmode_wide_stale is at 80 kHz deviation on
+  the edge of bins 3 and 4, where a single detection at bin 4 claims a
+  context early in a preamble of 25 pairs. tmode_slow_top is at 92.3% of the
+  chip rate at +47.54 kHz, where only the lower tone's bins 11 and 12 detect
+  it. Both are lost on the RTL of 9f1e316, listed misses of R25.
 - tmode receives the T-mode frame of two blocks, and after rst_n runs the
   word rate 100 ppm fast and 100 ppm slow with 10 ns of strobe jitter, and
   checks reception, the sweep and the tick count. After rst_n, at the
@@ -314,6 +325,21 @@ because contexts that false detections start end in them. In detail:
   simulated time. In `signoff run signoff/makalu.toml --only design,bench
   -j 5` on the RTL of 8e5070b every run passed, the claims run took 120.6 s
   and the runs 183 s in all.
+  full_tmode_long plays seven cut frames, then a T-mode frame of L = 20
+  with 26 preamble pairs at +4.004 kHz, the edge of bins 12 and 13, whose
+  lower tone lies on the centre of bin 0. Its own bins give no detection for
+  over 40 ticks of the preamble, and the frame is received only if its
+  context keeps them and is not retried at the tone before the sync word.
+  late_claim is a C-mode frame at -31.42 kHz with timed host writes
+  (NAME.wr): CONTROL 0x06 two ticks after its sync word, THRESHOLD 0x08 and
+  CONTROL 0x07 40 ticks later and THRESHOLD 0x20 20 ticks after that, so
+  that contexts claimed after the sync word replay it. Its record must give
+  the carrier within 2 kHz. narrow_top is a C-mode frame at 40 kHz deviation
+  at +47.66 kHz, whose record must give the carrier within 2.6 kHz, with no
+  least level. All three fail on the RTL of 51097bc (release 4.0's): frame
+  not received, bin 9 offset -82 for bin 4, and 44,238 Hz for 47,660 Hz.
+  `+case=NAME` plays one case of the claims run alone, and the run fails
+  when the name matches no case.
 
 - interrupted (run as +test=interrupted +verilator+seed+7
   +verilator+rand+reset+2, so every flop and memory starts from a fixed random
@@ -513,6 +539,19 @@ full_tmode_stale  seven cut frames at -6.72, -26.07, -2.19, +40.67, -5.99,
                   then T mode, L = 11, at -31.99 kHz (43 Hz above the edge of
                   bins 3 and 4), amplitude 72, from sample 5082
 pause_noise       the frames of pause_retry with seed 3
+full_tmode_long   seven cut frames at +38.06, -38.08, +34.24, -41.78, +29.85,
+                  -38.07 and +42.32 kHz, amplitudes 75, 72, 67, 74, 50, 64
+                  and 76, each from 4 chips after the one before, then T
+                  mode, L = 20, 26 preamble pairs, at +4.004 kHz, amplitude
+                  61, from sample 5081.5
+late_claim        C format B, L = 42, at -31.42 kHz, amplitude 86, from sample
+                  264.875, with host writes at ticks 152, 192 and 212
+narrow_top        C format B, L = 30, at 40 kHz deviation, +47.66 kHz,
+                  amplitude 63, from sample 265.5
+tmode_wide_stale  T mode, L = 20, 25 preamble pairs, at 80 kHz deviation,
+                  -32.03 kHz, amplitude 99, from sample 266.25
+tmode_slow_top    T mode, L = 20, 22 preamble pairs, at 92.3% of the chip
+                  rate, +47.54 kHz, amplitude 83, from sample 267.5
 tmode_rate        six T-mode frames, L = 20, at 96, 104, 94, 106, 90 and 110%
                   of the chip rate, within 0.1 bin of a bin centre, amplitude
                   80, 24 chips apart
@@ -564,10 +603,11 @@ least level. The case file notes what the model does with the case, with
 PAUSE as the bench holds it and 8,192 samples of noise after the file so
 that the cut frames' contexts can end. The seeds were chosen for a fault
 that the model showed at the time, while the notes come from the present
-model. On the model of c3742d9 the notes show every frame of these cases
-queued once within 2 kHz of its carrier, except the listed misses of the
-tolerance run: three frames of tmode_deviation and the frame of tmode_edge
-are not queued, and one frame of tmode_carrier is 2.86 kHz off.
+model. On the model of 9f1e316 the notes show every frame of these cases
+queued once within 2 kHz of its carrier, or 2.6 kHz off the nominal chip
+rate or deviation, except the listed misses of the tolerance run: three
+frames of tmode_deviation and the frames of tmode_edge, tmode_wide_stale
+and tmode_slow_top are not queued.
 With the whole frame at +8.0 kHz, 3 of 30 seeds had the frame's tone detected first with every own detection
 lost, 3 received the frame, and the rest lost it to a cut frame's synced
 context (seed 13). At +4.0 kHz 7 of 40 seeds showed the tone first (seed
