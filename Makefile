@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 FLOW_THREADS_CI ?= 8
 BENCH_THREADS_CI ?= 6
 
-.PHONY: all test bench-ci flow-ci bench tolerance check-alternate check-alternate-bad check-alternate-start check-alternate-start-bad queue-bench queue-bench-bad mutants coverage model cases check-model check-bad early picture signoff final-checks clean
+.PHONY: all test bench-ci flow-ci bench tolerance quarter-bin check-alternate check-alternate-bad check-alternate-start check-alternate-start-bad queue-bench queue-bench-bad mutants coverage model cases check-model check-bad early picture signoff final-checks clean
 
 all: test
 
@@ -147,6 +147,12 @@ cases:
 check-model:
 	$(PYTHON) model/test_wmbus.py
 	$(PYTHON) model/test_receiver.py
+
+# A LISTED MISS
+# chain_1's record must lie within a quarter bin of its carrier, and fails
+# while the miss lasts.
+quarter-bin:
+	$(PYTHON) model/test_receiver.py --misses
 
 # OWN CHECKS ON BAD INPUT
 # The floorplan check must fail on a copy of the flow's settings that moves
