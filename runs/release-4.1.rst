@@ -1,0 +1,120 @@
+Release 4.1
+===========
+
+Release 4.1 is a new layout from the RTL. It changes the scheduler's window
+for hunting contexts, the demodulator's duplicate test and the carrier
+loop for design review R25, and reads VERSION 0x06 and IDCODE 0x65742001.
+
+Cause
+-----
+
+Release 4.0's rules still lost frames, or queued them several kHz from their
+carriers, in four ways.
+
+- A hunting tag took detections within 2 bins for 40 ticks after the last
+  one. The own bins of a T-mode frame away from a bin centre can go quiet
+  for longer in a long preamble, so under full load the frame's next own
+  detections, some 10 ticks before its sync word ended, found the window
+  closed and were lost. Its context was then not live, and the stale scan
+  retried it at the frame's tone 6 ticks before the sync word ended.
+- At a duplicate sync the smaller fine offset took the frame. A context
+  claimed once RX_EN was set again, 40 ticks after a sync word, replayed
+  only 14 chips of the frame before the sync word, so its loop had hardly
+  moved, and with a size of 10 it took the frame from the context at the
+  frame's bin (size 12). Its loop then ran to its limit at bin 7, 9 kHz
+  from the carrier.
+- The carrier loop steered on every chip. At a deviation other than 50 kHz
+  a chip 1 and a chip 0 push it by the same amount in opposite directions,
+  so unbalanced data biased it, by up to 3.5 kHz at 40 and 80 kHz on the
+  reference model.
+- T-mode frames that the correlator detects only in their tones' bins, at
+  80 kHz deviation away from a bin centre or off the chip rate near the band
+  edges, are lost. This release does not change that (below).
+
+Fix
+---
+
+- A hunting tag takes its own bins' detections for 63 ticks after the last
+  one, within its hunt span (``HUNT_WINDOW`` in rtl/scheduler.sv). A synced
+  tag keeps the 40-tick window.
+- A context that hunted under 16 chips before its sync word counts its fine
+  offset size as 127 at the duplicate test (``hunt_short`` of the decoder),
+  so it never takes a frame from one that hunted longer.
+- The carrier loop steers only on a chip that follows a transition, by 4
+  in the hunt and by 8 from the sync word on, with the sum held to the
+  limit. Such chips alternate between 1 and 0 whatever the data.
+
+The RTL is in commits 89bb0f3 (duplicate test), 580c20f (window) and
+9f1e316 (carrier loop), each with the model's mirror of it.
+
+Variants tried on the model and not kept:
+
+- A context whose last 12 chips look like a preamble (at most two of the 11
+  transitions missing), or end in the first 6 to 11 chips of the sync word,
+  is not stale. This kept the frame's own context over its sync word, but
+  also held contexts at wrong bins, which then decoded the frame 6 to
+  30 kHz off: 77 of 96 runs of the full-load T-mode family right, against
+  89 of 96 with release 4.0's rule. The same with the hunt's chip budget
+  counted from the last preamble chips: 75 of 96.
+- A failed hunt without an alternate retried once at the mirror bin, 12
+  bins away, within 121 ticks of its claim. At 80 kHz deviation on bin
+  edges 55 of 96 frames were then received, against none, but frames at
+  40 kHz deviation were queued up to 5.5 kHz off, and one full-load run
+  queued a frame 34 kHz off. A test of the average carrier error at the sync
+  word, normalised to the chip's discriminator, turned those records into
+  losses but could not tell a context 1.5 to 2.5 bins off from one at the
+  frame's bin.
+- The carrier loop on chips after a transition with a step of 4 past the
+  sync word met the off-deviation bound (2.29 kHz) but lost the off-rate
+  one (3.47 kHz at any offset). A step of 6 in the hunt as well lost a weak
+  frame at a bin edge.
+
+Reference model
+---------------
+
+``python3 model/context_runs.py`` (40 runs a family, 4 workers) on the model
+of 9f1e316, and on release 4.0's model (25d034a) for the two new families:
+
+==================  ===========  ===========
+family              release 4.0  release 4.1
+==================  ===========  ===========
+full_tmode          40           40
+full_tmode_edge     40           40
+full_random         40           40
+cut_pair            40           40
+pause_side          40           39
+pause_retry         40           40
+pause_stale         40           40
+full_tmode_quiet    32           40
+late_claim          39           40
+==================  ===========  ===========
+
+pause_side's run 14 queues its second frame at bin 20 with the loop at its
+limit, 2.3 kHz from the carrier: the context at bin 20 hunted some 50 chips
+of the frame and the one at bin 21 some 20, and the first showed the
+smaller size at the sync word. Over 120 runs pause_side gives 118 on release
+4.1's model and 119 on release 4.0's (run 53, 2.0 kHz, fails on both).
+
+``python3 model/reception_limits.py`` (6,310 frames, 589 s) gives the figures
+of the interface note. Off the nominal deviation the worst record went from
+3.49 and 3.54 kHz to 2.34 and 2.28 kHz at 40 and 80 kHz (600 frames each,
+any offset); off the chip rate at any offset it stays at 2.42 kHz; at the
+nominal rate and deviation the worst is 1.55 kHz from amplitude 8 up (1.43
+before), and one frame at amplitude 6, below the limit, lies 2.15 kHz off.
+The T-mode chip rate row near a centre reads 300 of 300 (299 before).
+chain_1 of the claims cases lies 1.29 kHz from its carrier (0.69 before),
+over the model test's quarter bin, a listed miss (``make quarter-bin``).
+
+Bench
+-----
+
+full_tmode_long, late_claim and narrow_top join the claims run. Each fails
+on release 4.0's RTL (51097bc): frame not received; bin 9, offset -82 for a
+frame at bin 4; 44,238 Hz for a carrier at 47,660 Hz. The tolerance run
+gains tmode_wide_stale and tmode_slow_top, both lost on release 4.0's RTL
+and on release 4.1's. On the RTL of 9f1e316 (``signoff run
+signoff/makalu.toml --only design,bench -j 5``) every run of the sign-off
+bench passed before narrow_top joined the claims run, and narrow_top then
+passed alone (``+test=claims +case=narrow_top``). ``make tolerance`` failed on tmode_deviation (frames 0, 2
+and 3), tmode_edge, tmode_wide_stale and tmode_slow_top, while tmode_carrier
+and narrow_top passed.
