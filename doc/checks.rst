@@ -64,8 +64,8 @@ Six runs are made, two at a time:
 
 Pass rule:
 
-- IDCODE reads the release's value (0x55742001 for 4.0, 0x45742001 for
-  3.0, 0x35742001 for 2.0, 0x25742001 for 1.1 and 0x15742001 for 1.0),
+- IDCODE reads the release's value (0x65742001 for 4.1, 0x55742001 for
+  4.0, 0x45742001 for 3.0, 0x35742001 for 2.0, 0x25742001 for 1.1 and 0x15742001 for 1.0),
   given by ``--idcode``,
   and both instruction scans capture 0001.
 - status, irq and spi_miso are 0 at the status read.

@@ -276,20 +276,32 @@ BIST procedure). A march test takes 5,125 clk cycles (44.6 us) and the
 receiver loses its data for the time of the test and the 320 us refill after
 the rst_n that ends it.
 
+Release 4.1
+-----------
+
+Release 4.1 is a new layout from the RTL, with the rules of design review
+R25. A T-mode frame whose own bins go quiet in a long preamble keeps its
+context, a context claimed after a frame's sync word no longer takes the
+frame, and off the nominal deviation bin and offset gave the carrier within
+2.6 kHz in the reference model's run (interface note, Frame queue).
+Firmware sees VERSION 0x06 and IDCODE 0x65742001. Pins, pads, die,
+the pin map in every mode and the BIST procedure are those of release 1.0.
+The placement, clock trees and scan chain order are new, and
+doc/scan_chains.txt gives them. ``make finish views`` builds it into
+build/makalu/.
+
 Release 4.0
 -----------
 
-Release 4.0 is a new layout from the RTL, with the context rules of design
+Release 4.0 was a new layout from the RTL, with the context rules of design
 review R24. Frames are received at their own bins under full load, after a
 frame cut short whatever bin the next frame's tone falls in, and after a
-PAUSE. Firmware sees VERSION 0x05 and IDCODE 0x55742001. A T-mode frame
+PAUSE. Firmware saw VERSION 0x05 and IDCODE 0x55742001. A T-mode frame
 whose first byte after a sync word is no 3-of-6 code is no longer counted in
 CRC_ERRORS, since the hunt goes on past such a sync word (interface note,
 Registers). Pins, pads, die, the pin map in every mode and the BIST
-procedure are those of release 1.0. The placement, clock trees and scan
-chain order are new (6,144 flops in 8 chains of 768), and
-doc/scan_chains.txt gives them. ``make finish views`` builds it into
-build/makalu/.
+procedure are those of release 1.0. Release 4.1 keeps its function and
+rules except where R25 changes them.
 
 Release 3.0
 -----------

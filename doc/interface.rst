@@ -381,7 +381,7 @@ Registers
 addr     name           type  reset      contents
 =======  =============  ====  =========  ====================================================
 0x00     ID             RO    0x57       chip identifier
-0x01     VERSION        RO    0x05       design version (0x01 in release 1.0, 0x02 in 1.1, 0x03 in 2.0, 0x04 in 3.0)
+0x01     VERSION        RO    0x06       design version (0x01 in release 1.0, 0x02 in 1.1, 0x03 in 2.0, 0x04 in 3.0, 0x05 in 4.0)
 0x02     CONTROL        RW    0x07       bits 7:4 read 0; bit 0 RX_EN: detections may claim contexts;
                                          bit 1 IRQ_FIFO: irq on a non-empty queue;
                                          bit 2 IRQ_LOSS: irq on a counted loss;
@@ -487,7 +487,7 @@ edge of tck.
 =============  =====  ========  ===================================================
 instruction    code   DR bits   action
 =============  =====  ========  ===================================================
-IDCODE         0001   32        0x55742001 (reset instruction; 0x15742001 in 1.0, 0x25742001 in 1.1, 0x35742001 in 2.0, 0x45742001 in 3.0)
+IDCODE         0001   32        0x65742001 (reset instruction; 0x15742001 in 1.0, 0x25742001 in 1.1, 0x35742001 in 2.0, 0x45742001 in 3.0, 0x55742001 in 4.0)
 BIST_START     1000   1         Update-DR with a 1 starts one march pass
 BIST_STATUS    1001   80        march result, captured in Capture-DR, read only
 BYPASS         1111   1         bypass; every other code also selects bypass

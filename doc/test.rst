@@ -249,7 +249,7 @@ it ahead of the next rising edge.
 ===========  ====  =======  ==================================================
 instruction  code  DR bits  use
 ===========  ====  =======  ==================================================
-IDCODE       0001  32       0x55742001 (1.0: 0x15742001, 1.1: 0x25742001, 2.0: 0x35742001, 3.0: 0x45742001), in Test-Logic-Reset
+IDCODE       0001  32       0x65742001 (1.0: 0x15742001, 1.1: 0x25742001, 2.0: 0x35742001, 3.0: 0x45742001, 4.0: 0x55742001), in Test-Logic-Reset
 BIST_START   1000  1        a 1 shifted in starts one march at Update-DR
 BIST_STATUS  1001  80       the result, captured in Capture-DR
 BYPASS       1111  1        every other code also selects the bypass bit
@@ -268,7 +268,7 @@ Run-Test/Idle, and data registers shift bit 0 first.
 step  action                  TMS, first to last    TDI               TDO in the shift cycles       tck
 ====  ======================  ====================  ================  ============================  ===
 1     reset the TAP           11111 0               0                 0                             6
-2     read IDCODE             100, 31 x 0, 1, 10    0                 0x55742001                    37
+2     read IDCODE             100, 31 x 0, 1, 10    0                 0x65742001                    37
 3     load BIST_START         1100, 0001, 10        0001 in Shift-IR  1000                          10
 4     start the march         100, 1, 10            1 in Shift-DR     0                             6
 5     load BIST_STATUS        1100, 0001, 10        1001 in Shift-IR  1000                          10
@@ -324,10 +324,10 @@ queue1      u_core.u_frame_queue.u_queue1.u_macro    RM_IHPSG13_2P_512x32_c2_bm_
 
 A good die returns these values:
 
-- IDCODE 0x55742001 in step 2, that is 1000 0000 0000 0100 0010 1110 1010
-  1010 on TDO in shift order. Dies of releases 1.0, 1.1, 2.0 and 3.0 return
-  0x15742001, 0x25742001, 0x35742001 and 0x45742001, whose last four bits in
-  shift order are 1000, 0100, 1100 and 0010.
+- IDCODE 0x65742001 in step 2, that is 1000 0000 0000 0100 0010 1110 1010
+  0110 on TDO in shift order. Dies of releases 1.0, 1.1, 2.0, 3.0 and 4.0
+  return 0x15742001, 0x25742001, 0x35742001, 0x45742001 and 0x55742001,
+  whose last four bits in shift order are 1000, 0100, 1100, 0010 and 1010.
 - 1, 0, 0, 0 on TDO in the four Shift-IR cycles of steps 3 and 5.
 - BIST_STATUS 0x1405_0000_0000_0000_0001 in step 7: done 1, running 0, no
   flag, every address 0 and 5,125 cycles. On TDO that is a 1, 63 zeros and

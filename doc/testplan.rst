@@ -1287,7 +1287,8 @@ LOSS is set by LOST or OVERRUNS alone, so a CRC error never raises irq.
 Release 1.1 read VERSION 0x02 and IDCODE 0x25742001, and its bench was a
 patch in eco/ on the 1.0 bench. From release 2.0 that patch is part of the
 bench, with VERSION 0x03 and IDCODE 0x35742001 in release 2.0, 0x04 and
-0x45742001 in release 3.0 and 0x05 and 0x55742001 in release 4.0 (constants
+0x45742001 in release 3.0, 0x05 and 0x55742001 in release 4.0 and 0x06 and
+0x65742001 in release 4.1 (constants
 CHIP_VERSION and IDCODE_VALUE). This section describes what the patch changed, and the runs
 below were made at release 1.1.
 
