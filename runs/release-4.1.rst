@@ -118,3 +118,41 @@ bench passed before narrow_top joined the claims run, and narrow_top then
 passed alone (``+test=claims +case=narrow_top``). ``make tolerance`` failed on tmode_deviation (frames 0, 2
 and 3), tmode_edge, tmode_wide_stale and tmode_slow_top, while tmode_carrier
 and narrow_top passed.
+
+Layout
+------
+
+The flow (``make finish views picture THREADS=10``) ran in a clean clone
+started at 9f1e316 on 2026-12-26 at 02:18, beside a CI run of 0e2fc5c, and
+the clone was brought to 77c93b3 before its fill stage, whose fill then
+placed no metal patch. Two earlier starts, at 1b82411 and 580c20f, were
+stopped before their GDS when the RTL changed again. The flow took
+2 h 15 min, 54 min of it in routing (0 violations, one antenna net that the
+first repair round fixed).
+
+====================  ===========  ===========
+figure                release 4.0  release 4.1
+====================  ===========  ===========
+logic cells, synth    39,640       39,614
+placement WNS         +0.073 ns    +0.071 ns
+global route WNS      -0.777 ns    -0.788 ns
+setup, slow           +0.117 ns    +0.133 ns
+hold, fast            +0.051 ns    +0.049 ns
+cell area             864,240 um2  864,211 um2
+hold buffers          1.11% (588)  1.39% (735)
+scan flops            6,144        6,154
+====================  ===========  ===========
+
+Stage lines from the logs:
+
+::
+
+    SYNTH logic_cells 39614 logic_area_um2 614063.0 buffers_and_ties 6604 buffer_area_um2 59867.9
+    PLACE cells 47127 cell_area_um2 761656 wns_ns 0.071 tns_ns 0.000 hold_ns -0.568
+    CTS setup_slow_wns_ns 0.020 setup_slow_tns_ns 0.000 hold_slow_ns 0.165 hold_fast_ns 0.024 hold_fast_tns_ns 0.000
+    ROUTE_REPAIRED setup_slow_wns_ns -0.788 setup_slow_tns_ns -139.975 hold_slow_ns 0.162 hold_fast_ns 0.051 hold_fast_tns_ns 0.000
+    ECO_BEFORE setup_slow_wns_ns 0.062 setup_slow_tns_ns 0.000 hold_slow_ns -0.014 hold_fast_ns -0.074 hold_fast_tns_ns -0.758
+    ECO2_BEFORE setup_slow_wns_ns -0.339 setup_slow_tns_ns -2.658 hold_slow_ns 0.227 hold_fast_ns 0.021 hold_fast_tns_ns 0.000
+    ECO3_BEFORE setup_slow_wns_ns -1.038 setup_slow_tns_ns -13.549 hold_slow_ns 0.227 hold_fast_ns 0.014 hold_fast_tns_ns 0.000
+    FINAL setup_slow_wns_ns 0.133 setup_slow_tns_ns 0.000 hold_slow_ns 0.226 hold_fast_ns 0.049 hold_fast_tns_ns 0.000
+    FINAL cell_area_um2 864211 antenna_nets 0 hold_buffers 735 hold_buffer_area_um2 12000 hold_buffer_pct 1.39

@@ -10,37 +10,27 @@ and is tested by full scan and a march BIST behind JTAG.
 
 ![layout of the routed chip](doc/layout.png)
 
-The picture is release 4.0's final database (`make picture`): ring banks on
+The picture is release 4.1's final database (`make picture`): ring banks on
 the west, history south, context north, queue banks east, and the keep-out
 for the process monitor in the northeast corner of the core.
 
 **The chip is not signed off: no run has ended SIGNOFF PASS.** The current
-release is 4.0, a new layout from the RTL with the context rules of design
-review R24 (section Release 4.0). Its layout is run clean-942e16f: the flow
-(`make finish views picture THREADS=10`) in a clean clone at commit 942e16f
-(the RTL and flow inputs of c64818f). That run's sign-off at 6b476f3 failed
-drc on two items, which commit ee4b570 fixes in the fill step. Run
-fill-ee4b570 then rebuilt only the GDS stages, with the fill of ee4b570, on
-a copy of that build, and its `make signoff THREADS=10` (at ee4b570, with
-d8c3938's check script) ended
-**SIGNOFF OPEN, 28 checks passed, open only routing and mutants**, both
-'tool:' rows below, and `make signoff` exited 0 after our own final
-checks, which all passed (section Release 4.0, runs/release-4.0.rst,
-runs/runs.csv). Among the checks passed are slack (setup +0.117 ns at slow,
-hold +0.051 ns at fast, every mode), electrical, drc with seal ring and
-fill, lvs, antenna, ir, power, gatesim (22 of 22), equiv, rtl, crossings,
-bench, coverage, rebuilt and record (21 of 21 figures of runs/signoff.csv).
-The lock check read N/A in the clone, which has no copy of the locked
-limits beside it; signoff/makalu.limits.toml is the locked file unchanged
-(`signoff lock` passes).
+release is 4.1, a new layout from the RTL with the rules of design review
+R25 (section Release 4.1). Its layout is run clean-9f1e316: the flow (`make
+finish views picture THREADS=10`) in a clean clone started at commit
+9f1e316 and brought to 77c93b3 before its fill stage, so its RTL and flow
+inputs are those of 77c93b3. It met timing on extracted wires (setup
++0.133 ns at slow, hold +0.049 ns at fast, every mode) with no routing
+violation. Its sign-off had not ended when this file was last committed;
+the last finished sign-off is release 4.0's (run fill-ee4b570: SIGNOFF
+OPEN, 28 checks passed, open only routing and mutants on 'tool:' rows).
 
 Open:
 
 - routing, top_layer (a 'tool:' row of signoff/pending): the check counts
   the 32 signal ports, bond pads on TopMetal2 by the kit's pad design, as
   nets above Metal5. Our floorplan check finds every routed signal wire on
-  Metal1 to Metal5. Retried with signoff 1.6d in release 4.0's run, with the
-  same 32 items.
+  Metal1 to Metal5. Tried again with signoff 1.6d in release 4.1's run.
 - mutants, all (a 'tool:' row): 25 of 30 caught, against a bar of 85%. The
   draw's mutant 3 (the alternate start never reset) cannot change any output,
   since a retry reads the alternate start only for a context that holds an
@@ -48,44 +38,50 @@ Open:
   miter of the scheduler and a copy without that reset (`make
   check-alternate-start`, which fails on a bad copy) shows it, and the
   command's prover does not. Without it the draw reads 25 of 29 (86.2%).
-  The control bar is met (15 of 20).
-- The T-mode tolerance of EN 13757-4 (design review R24, open since R23):
-  frames at 80 kHz deviation away from a bin centre are not detected in
-  their own bin by the correlator's 50 kHz templates. On the reference model
-  285 of 400 T-mode frames at 80 kHz on bin edges were received, and 524 of
-  600 at 90 to 110% of the chip rate with 40 to 80 kHz deviation at any
-  offset (interface note, Reception limits). The bench's tolerance run holds
-  the cases and fails (`make tolerance`: tmode_deviation 3 of 6 frames,
-  tmode_edge 0 of 1), so it stays out of the sign-off bench. Three attempts
-  are in release 3.0's run record; a T template for 70 kHz raised the edge
-  row to 370 of 400 but lost 33 of 300 frames at 50 kHz off the chip rate,
-  and a third template has no correlator cycles (553 of 572 used).
-- Carrier accuracy off the nominal deviation (R24): bin and offset lie up to
-  3.33 kHz from the carrier at 40 and 80 kHz deviation at any offset (46 of
-  350 records over 2 kHz) and 5.82 kHz with the chip rate off as well,
-  against the 2.6 kHz that release 2.0's note gave. The carrier loop steers
-  by the rotation within a chip, which only 50 kHz turns by a quarter cycle.
-  The tolerance run's tmode_carrier case fails on it (one record 2.86 kHz
-  off).
-- T-mode chip rate: with rate and amplitude drawn over 90 to 110% and 40 to
-  100, one frame of 300 near a centre was lost (reference model, interface
-  note, Reception limits).
+  The control bar is met (CI run of 0e2fc5c: the bench check's mutants,
+  control 1 of 2 items, all open on the tool row).
+- Frames that the correlator detects only in their tones' bins are lost
+  (design review R25, open since R23 for the deviation). T-mode frames at
+  80 kHz deviation away from a bin centre: on the reference model 285 of
+  400 received at bin edges, and 524 of 600 at 90 to 110% of the chip rate
+  with 40 to 80 kHz deviation at any offset. Frames off the chip rate near
+  the band edges can be detected only in the lower tone's bins. The bench's
+  tolerance run holds the cases and fails (`make tolerance`:
+  tmode_deviation 3 of 6 frames, tmode_edge, tmode_wide_stale and
+  tmode_slow_top 0 of 1 each), so it stays out of the sign-off bench. Three
+  attempts are in release 3.0's run record, and release 4.1's run record
+  gives two more tried on the model and not kept: a retry at the mirror bin
+  12 bins away (55 of 96 edge frames at 80 kHz received, but records up to
+  34 kHz off elsewhere) and a test of the carrier error at the sync word.
+  A third template has no correlator cycles (553 of 572 used).
+- Carrier accuracy with the chip rate and the deviation both off: bin and
+  offset lie up to 5.87 kHz from the carrier (T mode, 90 to 110% and 40 to
+  80 kHz, any offset, 53 of 524 records over 2 kHz), against 2.6 kHz. Off
+  the nominal deviation alone the worst is now 2.34 kHz and off the chip
+  rate alone 2.42 kHz, both within 2.6 kHz (reference model, interface
+  note, Frame queue).
+- The model's own-bin check holds chain_1's record to a quarter bin, and
+  the record lies 1.29 kHz from its carrier since the carrier loop steers
+  on chips after a transition alone (0.69 kHz before). `make check-model`
+  holds it to the specified 2 kHz, and `make quarter-bin`, outside CI,
+  fails as the listed miss.
 - The stricter antenna run of the kit's deck (`make antenna-strict`, our
-  own check) lists 26 gates over a ratio of 200 and 6 over 220 (worst 234.1)
-  on release 4.0's GDS: 22 at the queue banks' inputs (x 1,891 to 1,944
-  um) and 4 at the upper ring bank (x 496 to 502 um). The flow places no
-  SRAM-pin diodes. The kit's deck and the sign-off antenna check pass them.
+  own check) listed 26 gates over a ratio of 200 and 6 over 220 (worst
+  234.1) on release 4.0's GDS, at the queue banks' inputs and the upper
+  ring bank. Its run on release 4.1's GDS had not ended when this file was
+  last committed.
 
 ## Targets and results
 
-Figures come from release 4.0's run clean-942e16f and its sign-off
-fill-ee4b570, which differ only in the GDS's fill, unless a row names
-another run.
+Rows marked 4.1 come from release 4.1's run clean-9f1e316 and its sign-off
+(section Release 4.1), the reference model of 9f1e316 or the bench on the
+RTL of 9f1e316. The others are release 4.0's (runs clean-942e16f and
+fill-ee4b570) until release 4.1's sign-off has given them.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup, slow corner, every mode | 0 ns slack at 8.695 ns | +0.117 ns | met |
-| hold, every mode and corner | 0 ns slack | +0.051 ns (fast) | met |
+| setup, slow corner, every mode | 0 ns slack at 8.695 ns | 4.1: +0.133 ns (flow's final report) | met |
+| hold, every mode and corner | 0 ns slack | 4.1: +0.049 ns (fast, flow's final report) | met |
 | clk insertion delay, func | | 1.905 to 2.157 ns slow, 0.809 to 0.941 ns fast | recorded |
 | clk skew among registers and macros | | 0.252 ns slow, 0.132 ns fast | recorded |
 | clk skew at the port registers, shift | | 0.100 ns slow, 0.052 ns fast (23 registers) | recorded |
@@ -93,20 +89,21 @@ another run.
 | hold at the lockup latch and where clk and spi_sclk meet, shift, fast | 0 ns | +0.140 ns and +0.338 ns | met |
 | longest correlator sweep | 575 cycles | 553 cycles | met |
 | frames lost in the workload | 0 | 0 of 8 | met |
-| frames of the claims cases at their own bin, queued once | all | every frame of the claims run, 27 cases with frames | met |
-| T-mode chip rate 90 to 110% at 50 kHz deviation (reference model) | every frame | 720 of 720 at 2 to 10% fast or slow (amplitude 40), 300 of 300 at any offset, 299 of 300 near a centre with rate and amplitude drawn at random | missed (1 frame) |
-| T-mode deviation 40 to 80 kHz at any offset (reference model) | every frame | 524 of 600 at 90 to 110% of the chip rate, 285 of 400 at 80 kHz on bin edges; tolerance run 3 of 6 and 0 of 1 | missed |
-| bin and offset off the nominal deviation (reference model) | within 2.6 kHz | 3.33 kHz worst at any offset (46 of 350 over 2 kHz), 5.82 kHz with the chip rate off too | missed |
+| frames of the claims cases at their own bin, queued once | all | 4.1: every frame of the claims run, 30 cases with frames | met |
+| T-mode chip rate 90 to 110% at 50 kHz deviation (reference model) | every frame | 4.1: 720 of 720 at 2 to 10% fast or slow (amplitude 40), 300 of 300 at any offset and 300 of 300 near a centre with rate and amplitude drawn at random; on the RTL, tmode_slow_top (92.3%, +47.54 kHz) is lost | missed (band edge) |
+| T-mode deviation 40 to 80 kHz at any offset (reference model) | every frame | 4.1: 524 of 600 at 90 to 110% of the chip rate, 285 of 400 at 80 kHz on bin edges; tolerance run 3 of 6, and 0 of 1 in each of tmode_edge and tmode_wide_stale | missed |
+| bin and offset off the nominal chip rate or deviation (reference model) | within 2.6 kHz | 4.1: 2.34 kHz worst off the deviation at any offset (68 of 1,145 over 2 kHz), 2.42 kHz off the chip rate; 5.87 kHz with both off | met one at a time; missed with both |
+| bin and offset at the nominal rate and deviation (reference model) | within 2 kHz | 4.1: 1.55 kHz worst from amplitude 8 up (1,515 records); 2.15 kHz for one frame at amplitude 6, below the limit | met |
 | BIST, one March C- pass over six macros | 50,000 cycles | 5,125 cycles | met |
-| logic cells | 62,000 (sign-off ceiling) | 39,640 at synthesis (46,117 with buffers and ties, the sign-off count) | met |
+| logic cells | 62,000 (sign-off ceiling) | 4.1: 39,614 at synthesis (46,218 with buffers and ties) | met |
 | utilization, cells and macros over core less keep-out | 52 +- 3% | 55.0% on the final database, at the top of the band | met |
 | die | at most 6,086,089 um2 | 2,460 um square, 6,051,600 um2; core 1,759.68 x 1,757.70 um | met |
 | scan chains within 5% of the mean | 5% | 8 chains of 768 flops (6,144) | met |
 | lockup latch where a chain changes clock tree | every change | 1 latch, 1 change | met |
 | scan shift through every chain, final netlist | all chains | 8 of 8 | met |
-| BIST through the TAP, final netlist | pass, and fail on a planted fault | pass; a planted fault in each macro kind found at its macro and address; IDCODE 0x55742001 | met |
+| BIST through the TAP, final netlist | pass, and fail on a planted fault | pass; a planted fault in each macro kind found at its macro and address; IDCODE 0x55742001 (release 4.1 reads 0x65742001) | met |
 | no control output unknown after reset (four-state) | 0 | 0 of 28 on the RTL and the final netlist (the RTL run after the rewrite of d8c3938) | met |
-| hold buffers | under 8% of cell area | 1.11% (588 cells) | met |
+| hold buffers | under 8% of cell area | 4.1: 1.39% (735 cells, flow's final report) | met |
 | gate-level runs of the bench, synthesized and final netlists | pass | 22 of 22 items | met |
 | power of the workload, full-load phase, all eight contexts busy (typical) | | 57.83 mW | recorded |
 | static IR drop at full load | 1.6% (the specification's 2% at 1.25 x full load) | 0.82% worst of VDD and VSS | met |
@@ -119,7 +116,7 @@ another run.
 | antennas, stricter run of the kit's deck (`make antenna-strict`) | ratio 220 may stand | 234.1 worst, 6 gates over 220 (26 over 200), at the queue banks and the upper ring bank | missed |
 | mutants | 85% of all, 70% in control | 25 of 30 (83.3%; 86.2% of the 29 that can differ), 15 of 20 (75%) in control | all: open on a tool row; control: met |
 | coverage | 90% of lines and branches | 98.6% of lines, 97.3% of branches | met |
-| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 3,193 s (53 minutes, on a clean clone of 1582606, with 2 flow and 3 bench threads beside a sign-off run at 10) | passed, over the aim |
+| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 4.1: 6,427 s (107 minutes, on a clean clone of 0e2fc5c, with 2 flow and 3 bench threads beside the layout run at 10) | passed, over the aim |
 
 ## What is closed and what is open
 
@@ -129,19 +126,19 @@ Closed:
   (with the reception limits measured on the reference model by
   model/reception_limits.py, the arrival and carrier accuracy of a record,
   the snapshots and what each port does while the march owns the memories),
-  the review table doc/design_review.rst (R1 to R24, each with the test or
-  run that shows its fix, R24 open for the deviation tolerance and the
-  carrier accuracy off the nominal deviation), the overlap note
+  the review table doc/design_review.rst (R1 to R25, each with the test or
+  run that shows its fix, R25 open for frames detected only in their tones'
+  bins and the carrier accuracy with rate and deviation both off), the overlap note
   doc/overlap.rst and the constraints note doc/constraints.rst.
 - The reference model (model/receiver.py, `make check-model`, which checks
   every record of the workload and the claims cases at its own carrier),
   with model/context_runs.py (the context cases at random) and
   model/reception_limits.py (the interface note's limits).
 - The whole RTL at full size, LANES = 6 (runs/lanes.rst), with the changes
-  listed in doc/plan.rst, RTL freeze, the last of them R24.
+  listed in doc/plan.rst, RTL freeze, the last of them R25.
 - The testbench: every run of the sign-off bench passing on the RTL and on
   the synthesized and final netlists (`make bench`, sign-off bench and
-  gatesim), with the claims run for R22 to R24, the frame-queue unit bench,
+  gatesim), with the claims run for R22 to R25, the frame-queue unit bench,
   and the interrupted run.
 - The flow from synthesis to a GDS with seal ring and fill: scan stitching
   with one lockup latch, clock trees with the gated branches balanced
@@ -151,13 +148,14 @@ Closed:
   check holds the requirements' own utilization and keep-out targets.
 - Test hand-off: doc/test.rst (pin map of the 64 pads in every mode, scan
   protocol, chain table, BIST procedure with its codes, counts and good-die
-  values, IDCODE 0x55742001) and doc/scan_chains.txt, the order of every
+  values, IDCODE 0x65742001) and doc/scan_chains.txt, the order of every
   flop, which sign-off compares with the one rebuilt from the final database.
 - Integration: doc/integration.rst and `make views`.
 
-Open: the tool rows, the T-mode tolerance, the carrier accuracy off the
-nominal deviation, the one T-mode frame lost off the chip rate and the
-stricter antenna run (above), and the Murphi claim model (below).
+Open: the tool rows, frames detected only in their tones' bins (the T-mode
+tolerance), the carrier accuracy with rate and deviation both off, chain_1's
+quarter bin and the stricter antenna run (above), and the Murphi claim model
+(below).
 
 Weaknesses found and not fixed, outside the pending list:
 
@@ -165,17 +163,18 @@ Weaknesses found and not fixed, outside the pending list:
   within 0.6% of its area limit, so the floorplan has no room left for
   logic. The core edge for 52% would be 1,807 um.
 - The Murphi claim model follows release 3.0's rules (doc/models.rst), not
-  release 4.0's stale, retry and ended rules, and no run of it without a
+  release 4.0's and 4.1's stale, retry, window and ended rules, and no run of it without a
   planted fault finishes within its 300 s limit, so `make model` does not
   pass. Its property that one frame holds two contexts only once one has
   lapsed fails on a sequence that the merge rule allows, which the
   demodulator's duplicate rule settles.
-- A context claimed by a detection after a frame's sync word hunts only
-  some 20 chips of the frame before it, so its fine offset can be smaller
-  than that of the context at the frame's own bin near a bin edge, and it
-  can take the frame at the duplicate test. This was found by reasoning; no
-  bench case or model run has shown it (demodulator note, Duplicate
-  contexts).
+- At a duplicate sync the smaller fine offset takes the frame, and a
+  context whose loop has not settled can show the smaller one. A context
+  that hunted under 16 chips counts as the largest (late_claim), but one
+  that hunted longer can still take a frame from the context nearer the
+  carrier: on the reference model the pause_side family gives 118 of 120
+  runs (two records 2.2 and 2.3 kHz off), against 119 of 120 on release
+  4.0's model (demodulator note, Duplicate contexts).
 - A sync word found in noise is recognised only by a T-mode first byte that
   is no 3-of-6 code; one that decodes as C mode, or whose first byte is a
   valid code, still fails its frame later and counts in CRC_ERRORS.
@@ -183,9 +182,9 @@ Weaknesses found and not fixed, outside the pending list:
   that frame's absorption early, so its later detections claim contexts
   that end in NO_SYNC.
 - Control mutants 103 (sample word loaded a cycle late, which no output
-  shows, by reasoning) and 106 (a fine offset written when a sync and a
-  release meet in one cycle) survive, besides the older kinds (test plan,
-  Mutant survivors).
+  shows, by reasoning) and 105 (a fine offset written when a sync and a
+  release meet in one cycle; 106 in release 4.0's draw) survive, besides
+  the older kinds (test plan, Mutant survivors).
 - The bench's runs take some 190 s together against the 40 s that sign-off
   asks for to keep gatesim and mutants short, and CI (`.ci/run`) takes
   about an hour, over its 20-minute aim.
@@ -193,9 +192,49 @@ Weaknesses found and not fixed, outside the pending list:
   detection in the cycle in which a tick ends is checked only by the claim
   model (doc/testplan.rst, Not covered).
 
+## Release 4.1
+
+Release 4.1 is a new layout of the RTL. It fixes design review R25: a
+T-mode frame under full load whose own bins went quiet in a long preamble
+was lost when its context was retried at a tone, a context claimed after a
+frame's sync word took the frame 9 kHz from its carrier, and off the
+nominal deviation bin and offset lay up to 3.5 kHz from the carrier. A
+hunting tag now keeps its own bins' detections for 63 ticks, a context that
+hunted under 16 chips counts as the largest fine offset at a duplicate sync,
+and the carrier loop steers only on chips after a transition, by 4 in the
+hunt and 8 past the sync word (scheduler note, Merge rule; demodulator
+note, Duplicate contexts and the loop steps). It reads VERSION 0x06 and
+IDCODE 0x65742001. Pins, pads, die and BIST procedure are release 1.0's.
+
+- RTL of 89bb0f3, 580c20f and 9f1e316, and
+  the fill of 77c93b3, which moves release 4.0's metal patch out of the
+  flow to eco/release_4p0_metal_patch.txt (it runs only at ee4b570, with
+  release 4.0's GDS). Run: clean-9f1e316 (runs/release-4.1.rst,
+  runs/runs.csv). The flow started in a clean clone at 9f1e316 on
+  2026-12-26 at 02:18, every stage from synthesis, after two earlier starts
+  (at 1b82411 and 580c20f) were stopped before their GDS when the RTL
+  changed again; the clone was brought to 77c93b3 before its fill stage.
+  The flow took 2 h 15 min beside CI. runs/signoff.csv, doc/scan_chains.txt
+  and doc/layout.png come from its build. The sign-off step had not ended
+  when this file was last committed.
+- Stage figures: placement WNS +0.071 ns, clock trees +0.020 ns, global
+  route -0.788 ns after repair, extracted routing +0.062 ns, first round
+  hold fixed (136 cells, 1,182 nets rerouted), second round -0.339 ns after
+  extraction (19 cells, 314 nets), third round -1.038 ns after extraction
+  and +0.133 ns (setup, slow corner) and +0.049 ns (hold, fast) after it,
+  four cells resized and 18 nets rerouted. Synthesis: 39,614 logic cells
+  against 39,640 for release 4.0; 6,154 scan flops in 8 chains.
+- full_tmode_long, late_claim and narrow_top fail on release 4.0's RTL and
+  pass on release 4.1's (test plan, Runs). On the reference model the new
+  families full_tmode_quiet and late_claim went from 32 and 39 of 40 to 40
+  of 40, and the others keep 40 of 40 except pause_side, 39 of 40
+  (`python3 model/context_runs.py`, runs/release-4.1.rst).
+- Release bars (`signoff run --release`) were not run on release 4.1; with
+  tool rows open they would fail on it.
+
 ## Release 4.0
 
-Release 4.0 is a new layout of the RTL. It fixes design review R24: frames
+Release 4.0 was a new layout of the RTL. It fixes design review R24: frames
 were lost, or queued 6 kHz and more from their carriers, under full load
 through a long T-mode preamble, after a frame cut short whose successor's
 tone fell on its bin, and after PAUSE. A hunting context is now released or
