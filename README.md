@@ -95,7 +95,7 @@ fill-ee4b570) until release 4.1's sign-off has given them.
 | bin and offset off the nominal chip rate or deviation (reference model) | within 2.6 kHz | 4.1: 2.34 kHz worst off the deviation at any offset (68 of 1,145 over 2 kHz), 2.42 kHz off the chip rate; 5.87 kHz with both off | met one at a time; missed with both |
 | bin and offset at the nominal rate and deviation (reference model) | within 2 kHz | 4.1: 1.55 kHz worst from amplitude 8 up (1,515 records); 2.15 kHz for one frame at amplitude 6, below the limit | met |
 | BIST, one March C- pass over six macros | 50,000 cycles | 5,125 cycles | met |
-| logic cells | 62,000 (sign-off ceiling) | 4.1: 39,614 at synthesis (46,218 with buffers and ties) | met |
+| logic cells | 62,000 (sign-off ceiling) | 4.1: 39,614 at synthesis (46,186 with buffers and ties, the sign-off count) | met |
 | utilization, cells and macros over core less keep-out | 52 +- 3% | 55.0% on the final database, at the top of the band | met |
 | die | at most 6,086,089 um2 | 2,460 um square, 6,051,600 um2; core 1,759.68 x 1,757.70 um | met |
 | scan chains within 5% of the mean | 5% | 8 chains of 768 flops (6,144) | met |
