@@ -156,3 +156,13 @@ Stage lines from the logs:
     ECO3_BEFORE setup_slow_wns_ns -1.038 setup_slow_tns_ns -13.549 hold_slow_ns 0.227 hold_fast_ns 0.014 hold_fast_tns_ns 0.000
     FINAL setup_slow_wns_ns 0.133 setup_slow_tns_ns 0.000 hold_slow_ns 0.226 hold_fast_ns 0.049 hold_fast_tns_ns 0.000
     FINAL cell_area_um2 864211 antenna_nets 0 hold_buffers 735 hold_buffer_area_um2 12000 hold_buffer_pct 1.39
+
+The stricter antenna run on this GDS (``make antenna-strict THREADS=2``, our
+own check) lists 16 gates over a ratio of 200 and 4 over 220, worst 238.1,
+against 26 and 6 (worst 234.1) on release 4.0's GDS:
+
+::
+
+    ANTENNA gate at 1937.530 1440.830 um ratio 238.1 over
+    ANTENNA gate at 1941.765 1467.350 um ratio 228.4 over
+    ANTENNA 16 gates over 200, 4 over 220

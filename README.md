@@ -66,10 +66,12 @@ Open:
   holds it to the specified 2 kHz, and `make quarter-bin`, outside CI,
   fails as the listed miss.
 - The stricter antenna run of the kit's deck (`make antenna-strict`, our
-  own check) listed 26 gates over a ratio of 200 and 6 over 220 (worst
-  234.1) on release 4.0's GDS, at the queue banks' inputs and the upper
-  ring bank. Its run on release 4.1's GDS had not ended when this file was
-  last committed.
+  own check) lists 16 gates over a ratio of 200 and 4 over 220 (worst
+  238.1) on release 4.1's GDS (26 and 6, worst 234.1, on release 4.0's):
+  the four over 220 at the inputs of the upper queue bank (x 1,937 to
+  1,944 um), the rest there, at the lower queue bank and beside the ring
+  banks. The flow places no SRAM-pin diodes. The kit's deck and the
+  sign-off antenna check pass them.
 
 ## Targets and results
 
@@ -113,7 +115,7 @@ fill-ee4b570) until release 4.1's sign-off has given them.
 | LVS | clean | 24 of 24 items | met |
 | DRC with seal ring and fill | clean | 3 of 3 items (run fill-ee4b570; the first sign-off, before ee4b570, failed M2Fil.h and M2.b) | met |
 | final netlist against the RTL | equal | rtl 7 of 7, equiv 6 of 6 | met |
-| antennas, stricter run of the kit's deck (`make antenna-strict`) | ratio 220 may stand | 234.1 worst, 6 gates over 220 (26 over 200), at the queue banks and the upper ring bank | missed |
+| antennas, stricter run of the kit's deck (`make antenna-strict`) | ratio 220 may stand | 4.1: 238.1 worst, 4 gates over 220 (16 over 200), at the queue banks | missed |
 | mutants | 85% of all, 70% in control | 25 of 30 (83.3%; 86.2% of the 29 that can differ), 15 of 20 (75%) in control | all: open on a tool row; control: met |
 | coverage | 90% of lines and branches | 98.6% of lines, 97.3% of branches | met |
 | CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 4.1: 6,427 s (107 minutes, on a clean clone of 0e2fc5c, with 2 flow and 3 bench threads beside the layout run at 10) | passed, over the aim |
