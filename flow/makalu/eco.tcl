@@ -130,7 +130,11 @@ proc upsize_slew_drivers {} {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
       set inst [get_cells -of_objects $driver]
       set master [get_property $inst ref_name]
-      if {[regexp {^(sg13g2_buf_)(\d+)$} $master -> stem drive] && $drive < 8} {
+      # A gate takes the kit's next drive where there is one: release 4.1's
+      # final report read an sg13g2_nor2b_1 driving an SRAM's A_MEN at 0.84 ns
+      # against the pin's 0.60.
+      if {[regexp {^(sg13g2_\w+_)(\d+)$} $master -> stem drive] && $drive < 8
+          && [get_lib_cells -quiet */$stem[expr {$drive * 2}]] ne ""} {
         replace_cell [get_full_name $inst] $stem[expr {$drive * 2}]
         incr changed
       }
