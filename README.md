@@ -21,9 +21,16 @@ finish views picture THREADS=10`) in a clean clone started at commit
 9f1e316 and brought to 77c93b3 before its fill stage, so its RTL and flow
 inputs are those of 77c93b3. It met timing on extracted wires (setup
 +0.133 ns at slow, hold +0.049 ns at fast, every mode) with no routing
-violation. Its sign-off had not ended when this file was last committed;
-the last finished sign-off is release 4.0's (run fill-ee4b570: SIGNOFF
-OPEN, 28 checks passed, open only routing and mutants on 'tool:' rows).
+violation. Its sign-off step (`make signoff THREADS=14` in the same clone
+at f1af6cd, from 05:02) had not ended when this file was last committed;
+its electrical check had already failed on one pin (the history SRAM's
+A_MEN at 0.845 ns against 0.595 ns at slow, driven by an sg13g2_nor2b_1,
+which the flow's third ECO round, upsizing only buffers, left). Commit
+31a95d2 lets that round upsize any driver, and run eco-31a95d2 redoes the
+third round and the later stages on a copy of the build (section Release
+4.1); `make` on the present tree builds that layout. The last finished
+sign-off is release 4.0's (run fill-ee4b570: SIGNOFF OPEN, 28 checks
+passed, open only routing and mutants on 'tool:' rows).
 
 Open:
 
