@@ -130,12 +130,35 @@ proc upsize_slew_drivers {} {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
       set inst [get_cells -of_objects $driver]
       set master [get_property $inst ref_name]
-      # A gate takes the kit's next drive where there is one: release 4.1's
-      # final report read an sg13g2_nor2b_1 driving an SRAM's A_MEN at 0.84 ns
-      # against the pin's 0.60.
+      # A gate takes the kit's next drive where there is one, and at its
+      # largest drive hands the pin to a buffer: release 4.1's final report
+      # read an sg13g2_nor2b_1 driving an SRAM's A_MEN at 0.84 ns against
+      # the pin's 0.60, and the sg13g2_nor2b_2 still at 0.596.
       if {[regexp {^(sg13g2_\w+_)(\d+)$} $master -> stem drive] && $drive < 8
           && [get_lib_cells -quiet */$stem[expr {$drive * 2}]] ne ""} {
         replace_cell [get_full_name $inst] $stem[expr {$drive * 2}]
+        incr changed
+      } elseif {![regexp {^sg13g2_buf_} $master]} {
+        # The buffer stands at the pin, or past a macro's 40 um halo from its
+        # nearest edge, as for the antenna buffers (reports.tcl).
+        set iterm [[ord::get_db_block] findITerm $name]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set owner [[$iterm getInst] getBBox]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set gaps [list [expr {$x - [$owner xMin]}] [expr {[$owner xMax] - $x}] \
+            [expr {$y - [$owner yMin]}] [expr {[$owner yMax] - $y}]]
+          switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+            0 {set x [expr {[$owner xMin] - 42000}]}
+            1 {set x [expr {[$owner xMax] + 42000}]}
+            2 {set y [expr {[$owner yMin] - 42000}]}
+            3 {set y [expr {[$owner yMax] + 42000}]}
+          }
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        puts "$::label buffered $name ($master at its largest drive)"
         incr changed
       }
     }
