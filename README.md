@@ -26,9 +26,12 @@ at f1af6cd, from 05:02) had not ended when this file was last committed;
 its electrical check had already failed on one pin (the history SRAM's
 A_MEN at 0.845 ns against 0.595 ns at slow, driven by an sg13g2_nor2b_1,
 which the flow's third ECO round, upsizing only buffers, left). Commit
-31a95d2 lets that round upsize any driver, and run eco-31a95d2 redoes the
-third round and the later stages on a copy of the build (section Release
-4.1); `make` on the present tree builds that layout. The last finished
+31a95d2 let that round upsize any driver: on a copy of the build, with the
+third round and the later stages run again, the pin read 0.5962 ns against
+0.5952 (electrical alone). Commit 75a7eb6 then hands a pin that a gate at
+its largest drive cannot bring under its limit to a buffer; its run on a
+copy of the build had not ended when this file was last committed, and
+`make` on the present tree builds that layout. The last finished
 sign-off is release 4.0's (run fill-ee4b570: SIGNOFF OPEN, 28 checks
 passed, open only routing and mutants on 'tool:' rows).
 
