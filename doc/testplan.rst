@@ -1063,6 +1063,12 @@ mutant 98 full_tmode_wrap, as expected. full_tmode_wrap on seeds 15 and 19
 also failed on mutant 91, and full_tmode_first on seeds 2, 4, 7 and 11 on
 mutant 98.
 
+Release 4.1's draw (sign-off at f1af6cd) reads 14 of 20 in control, with
+mutant 90 proved equivalent and the survivors 95, 100, 102, 103, 105 and
+110: mutant 105 is release 4.0's 106 and 110 its 109, renumbered by the
+draw, and the others are those of release 4.0. None of the three cases that
+release 4.1 adds catches a survivor.
+
 The other survivors are still open:
 
 - Mutant 103 (rtl/sample_in.sv:83, word_valid inverted as the load

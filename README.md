@@ -48,8 +48,8 @@ Open:
   miter of the scheduler and a copy without that reset (`make
   check-alternate-start`, which fails on a bad copy) shows it, and the
   command's prover does not. Without it the draw reads 25 of 29 (86.2%).
-  The control bar is met (CI run of 0e2fc5c: the bench check's mutants,
-  control 1 of 2 items, all open on the tool row).
+  The control bar is met at its edge: 14 of 20 (70%; 21 drawn, mutant 90
+  proved equivalent), against 15 of 20 in release 4.0.
 - Frames that the correlator detects only in their tones' bins are lost
   (design review R25, open since R23 for the deviation). T-mode frames at
   80 kHz deviation away from a bin centre: on the reference model 285 of
@@ -126,7 +126,7 @@ fill-ee4b570) until release 4.1's sign-off has given them.
 | DRC with seal ring and fill | clean | 3 of 3 items (run fill-ee4b570; the first sign-off, before ee4b570, failed M2Fil.h and M2.b) | met |
 | final netlist against the RTL | equal | rtl 7 of 7, equiv 6 of 6 | met |
 | antennas, stricter run of the kit's deck (`make antenna-strict`) | ratio 220 may stand | 4.1: 238.1 worst, 4 gates over 220 (16 over 200), at the queue banks | missed |
-| mutants | 85% of all, 70% in control | 25 of 30 (83.3%; 86.2% of the 29 that can differ), 15 of 20 (75%) in control | all: open on a tool row; control: met |
+| mutants | 85% of all, 70% in control | 4.1: 25 of 30 (83.3%; 86.2% of the 29 that can differ), 14 of 20 (70%) in control | all: open on a tool row; control: met |
 | coverage | 90% of lines and branches | 98.6% of lines, 97.3% of branches | met |
 | CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 4.1: 6,427 s (107 minutes, on a clean clone of 0e2fc5c, with 2 flow and 3 bench threads beside the layout run at 10) | passed, over the aim |
 
@@ -194,9 +194,10 @@ Weaknesses found and not fixed, outside the pending list:
   that frame's absorption early, so its later detections claim contexts
   that end in NO_SYNC.
 - Control mutants 103 (sample word loaded a cycle late, which no output
-  shows, by reasoning) and 105 (a fine offset written when a sync and a
-  release meet in one cycle; 106 in release 4.0's draw) survive, besides
-  the older kinds (test plan, Mutant survivors).
+  shows, by reasoning), 105 (a fine offset written when a sync and a
+  release meet in one cycle; 106 in release 4.0's draw) and 110 (the clear
+  of the march's wait count skipped, 109 before) survive, besides the older
+  kinds 95, 100 and 102 (test plan, Mutant survivors).
 - The bench's runs take some 190 s together against the 40 s that sign-off
   asks for to keep gatesim and mutants short, and CI (`.ci/run`) takes
   about an hour, over its 20-minute aim.
