@@ -117,14 +117,14 @@ fill-ee4b570) until release 4.1's sign-off has given them.
 | no control output unknown after reset (four-state) | 0 | 0 of 28 on the RTL and the final netlist (the RTL run after the rewrite of d8c3938) | met |
 | hold buffers | under 8% of cell area | 4.1: 1.39% (735 cells, flow's final report) | met |
 | gate-level runs of the bench, synthesized and final netlists | pass | 22 of 22 items | met |
-| power of the workload, full-load phase, all eight contexts busy (typical) | | 57.83 mW | recorded |
+| power of the workload, full-load phase, all eight contexts busy (typical) | | 4.1: 57.85 mW | recorded |
 | static IR drop at full load | 1.6% (the specification's 2% at 1.25 x full load) | 0.82% worst of VDD and VSS | met |
 | supply current density at 1.25 x full load | under 70% of DC limit | 36.7% worst (TopVia1, VSS) | met |
-| slew, load and fanout | every pin | 37 of 37 items | met |
-| antennas | none | 0 nets | met |
-| LVS | clean | 24 of 24 items | met |
-| DRC with seal ring and fill | clean | 3 of 3 items (run fill-ee4b570; the first sign-off, before ee4b570, failed M2Fil.h and M2.b) | met |
-| final netlist against the RTL | equal | rtl 7 of 7, equiv 6 of 6 | met |
+| slew, load and fanout | every pin | 4.1: 29 of 37 items; the history SRAM's A_MEN at 0.845 ns against 0.595 ns (slow) in every mode, 0.489 against 0.476 (typical) | missed |
+| antennas | none | 4.1: 0 nets | met |
+| LVS | clean | 4.1: 24 of 24 items | met |
+| DRC with seal ring and fill | clean | 4.1: 3 of 3 items, with no metal patch | met |
+| final netlist against the RTL | equal | 4.1: rtl 7 of 7, equiv 6 of 6 | met |
 | antennas, stricter run of the kit's deck (`make antenna-strict`) | ratio 220 may stand | 4.1: 238.1 worst, 4 gates over 220 (16 over 200), at the queue banks | missed |
 | mutants | 85% of all, 70% in control | 4.1: 25 of 30 (83.3%; 86.2% of the 29 that can differ), 14 of 20 (70%) in control | all: open on a tool row; control: met |
 | coverage | 90% of lines and branches | 98.6% of lines, 97.3% of branches | met |
