@@ -22,21 +22,47 @@ finish views picture THREADS=10`) in a clean clone started at commit
 inputs are those of 77c93b3. It met timing on extracted wires (setup
 +0.133 ns at slow, hold +0.049 ns at fast, every mode) with no routing
 violation. Its sign-off step (`make signoff THREADS=14` in the same clone
-at f1af6cd, from 05:02) had not ended when this file was last committed;
-its electrical check had already failed on one pin (the history SRAM's
-A_MEN at 0.845 ns against 0.595 ns at slow, driven by an sg13g2_nor2b_1,
-which the flow's third ECO round, upsizing only buffers, left). Commit
-31a95d2 let that round upsize any driver: on a copy of the build, with the
-third round and the later stages run again, the pin read 0.5962 ns against
-0.5952 (electrical alone). Commit 75a7eb6 then hands a pin that a gate at
-its largest drive cannot bring under its limit to a buffer; its run on a
-copy of the build had not ended when this file was last committed, and
-`make` on the present tree builds that layout. The last finished
+at f1af6cd, 05:02 to 07:15) ended **SIGNOFF FAIL, 26 checks passed; failed
+gatesim and electrical, open routing and mutants** (tool rows):
+
+- electrical, 29 of 37: the history SRAM's A_MEN reads 0.845 ns against
+  0.595 ns at slow in every mode (0.489 against 0.476 at typical). An
+  sg13g2_nor2b_1 drives it, which the flow's third ECO round, upsizing only
+  buffers, left.
+- gatesim, 21 of 22: the final netlist's claims run gave no verdict within
+  the command's 20 minutes (seeds 1 to 3 and the all-ones start). The same
+  run on the synthesized netlist passed in 2,011 s, and the RTL bench passed.
+  The claims run is 308 ms of simulated time with release 4.1's three new
+  cases, against 285 ms in release 4.0, whose final-netlist run passed.
+- Our final checks stopped at the floorplan check: utilization 55.1%, over
+  the 52 +- 3% band (cells 866,334 um2, 2,094 more than release 4.0's). The
+  die is within 0.6% of its area limit, so the core cannot grow.
+
+Commit 31a95d2 lets the third ECO round upsize any driver: on a copy of the
+build, with that round and the later stages run again (run eco-31a95d2),
+the pin read 0.5962 ns against 0.5952 at slow (electrical alone, typical
+passed). Commit 75a7eb6 hands a pin that a gate at its largest drive cannot
+bring under its limit to a buffer, but the round's own estimate put the
+upsized gate under the limit, so its run upsized the same gate and gave the
+same layout. `make` on the present tree builds that layout. The last
+finished sign-off without a failed check is release 4.0's (run
+fill-ee4b570: SIGNOFF OPEN, 28 checks passed, open only routing and
+mutants on 'tool:' rows). The last finished
 sign-off is release 4.0's (run fill-ee4b570: SIGNOFF OPEN, 28 checks
 passed, open only routing and mutants on 'tool:' rows).
 
 Open:
 
+- electrical (release 4.1): one SRAM pin's slew, above. The fix of
+  31a95d2 and 75a7eb6 leaves it 1 ps over its limit; a buffer placed by
+  hand, or a slew margin in the third round's check, is the next step, and
+  needs a new sign-off.
+- gatesim (release 4.1): the final netlist's claims run outruns the
+  command's 20 minutes. The bench's runs take some 280 s on the RTL against
+  the 40 s that sign-off asks for; splitting the claims run into shorter
+  runs is the next step.
+- utilization (release 4.1): 55.1%, over the band, with the die at its
+  area limit.
 - routing, top_layer (a 'tool:' row of signoff/pending): the check counts
   the 32 signal ports, bond pads on TopMetal2 by the kit's pad design, as
   nets above Metal5. Our floorplan check finds every routed signal wire on
@@ -108,7 +134,7 @@ fill-ee4b570) until release 4.1's sign-off has given them.
 | bin and offset at the nominal rate and deviation (reference model) | within 2 kHz | 4.1: 1.55 kHz worst from amplitude 8 up (1,515 records); 2.15 kHz for one frame at amplitude 6, below the limit | met |
 | BIST, one March C- pass over six macros | 50,000 cycles | 5,125 cycles | met |
 | logic cells | 62,000 (sign-off ceiling) | 4.1: 39,614 at synthesis (46,186 with buffers and ties, the sign-off count) | met |
-| utilization, cells and macros over core less keep-out | 52 +- 3% | 55.0% on the final database, at the top of the band | met |
+| utilization, cells and macros over core less keep-out | 52 +- 3% | 4.1: 55.1% on the final database (55.0% in release 4.0) | missed |
 | die | at most 6,086,089 um2 | 2,460 um square, 6,051,600 um2; core 1,759.68 x 1,757.70 um | met |
 | scan chains within 5% of the mean | 5% | 8 chains of 768 flops (6,144) | met |
 | lockup latch where a chain changes clock tree | every change | 1 latch, 1 change | met |
@@ -116,7 +142,7 @@ fill-ee4b570) until release 4.1's sign-off has given them.
 | BIST through the TAP, final netlist | pass, and fail on a planted fault | pass; a planted fault in each macro kind found at its macro and address; IDCODE 0x55742001 (release 4.1 reads 0x65742001) | met |
 | no control output unknown after reset (four-state) | 0 | 0 of 28 on the RTL and the final netlist (the RTL run after the rewrite of d8c3938) | met |
 | hold buffers | under 8% of cell area | 4.1: 1.39% (735 cells, flow's final report) | met |
-| gate-level runs of the bench, synthesized and final netlists | pass | 22 of 22 items | met |
+| gate-level runs of the bench, synthesized and final netlists | pass | 4.1: 21 of 22 items; the final netlist's claims run gave no verdict within the command's 20 minutes | missed |
 | power of the workload, full-load phase, all eight contexts busy (typical) | | 4.1: 57.85 mW | recorded |
 | static IR drop at full load | 1.6% (the specification's 2% at 1.25 x full load) | 0.82% worst of VDD and VSS | met |
 | supply current density at 1.25 x full load | under 70% of DC limit | 36.7% worst (TopVia1, VSS) | met |
@@ -171,9 +197,9 @@ quarter bin and the stricter antenna run (above), and the Murphi claim model
 
 Weaknesses found and not fixed, outside the pending list:
 
-- Utilization reads 55.0%, the top of the 52 +- 3% band, and the die is
-  within 0.6% of its area limit, so the floorplan has no room left for
-  logic. The core edge for 52% would be 1,807 um.
+- Utilization reads 55.1% on release 4.1's final database, over the 52 +-
+  3% band, and the die is within 0.6% of its area limit, so the floorplan
+  has no room left for logic. The core edge for 52% would be 1,809 um.
 - The Murphi claim model follows release 3.0's rules (doc/models.rst), not
   release 4.0's and 4.1's stale, retry, window and ended rules, and no run of it without a
   planted fault finishes within its 300 s limit, so `make model` does not
@@ -227,9 +253,16 @@ IDCODE 0x65742001. Pins, pads, die and BIST procedure are release 1.0's.
   2026-12-26 at 02:18, every stage from synthesis, after two earlier starts
   (at 1b82411 and 580c20f) were stopped before their GDS when the RTL
   changed again; the clone was brought to 77c93b3 before its fill stage.
-  The flow took 2 h 15 min beside CI. runs/signoff.csv, doc/scan_chains.txt
-  and doc/layout.png come from its build. The sign-off step had not ended
-  when this file was last committed.
+  The flow took 2 h 15 min beside CI. runs/signoff.csv (`signoff run --only
+  bench,size,placement,routing,power,slack,constrained,exceptions
+  --record`, 26 minutes), doc/scan_chains.txt and doc/layout.png come from
+  its build, committed as f1af6cd. The sign-off step ran in the same clone
+  at f1af6cd from 05:02 to 07:15: SIGNOFF FAIL, 26 passed, failed gatesim
+  (final netlist's claims run, no verdict in 20 minutes) and electrical (one
+  SRAM pin's slew), open routing and mutants (tool rows); drc 3 of 3, lvs 24
+  of 24, slack 78 of 78, record 21 of 21. Our final checks failed the
+  floorplan check's utilization (55.1%) and stopped there; the others were
+  run by hand after it (run record).
 - Stage figures: placement WNS +0.071 ns, clock trees +0.020 ns, global
   route -0.788 ns after repair, extracted routing +0.062 ns, first round
   hold fixed (136 cells, 1,182 nets rerouted), second round -0.339 ns after
