@@ -166,3 +166,43 @@ against 26 and 6 (worst 234.1) on release 4.0's GDS:
     ANTENNA gate at 1937.530 1440.830 um ratio 238.1 over
     ANTENNA gate at 1941.765 1467.350 um ratio 228.4 over
     ANTENNA 16 gates over 200, 4 over 220
+
+Sign-off
+--------
+
+runs/signoff.csv was recorded from this build (``signoff run --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record``,
+26 minutes) and committed with doc/scan_chains.txt and doc/layout.png as
+f1af6cd. ``make signoff THREADS=14`` then ran in the same clone at f1af6cd
+from 05:02 to 07:15:
+
+::
+
+    FAIL  electrical   29 of 37 items passed, 204 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_correlator.u_history.u_macro/A_MEN 0.8447 ns (at most 0.5952)
+    FAIL  gatesim      21 of 22 items passed, 7971 s
+            fail final/test=claims: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+    SIGNOFF FAIL makalu (not signed off): 26 passed; failed: gatesim, electrical; open: mutants, routing; not applicable: lock, frozen, levels, faults
+
+Passed among others: drc 3 of 3 (with no metal patch), lvs 24 of 24, slack
+78 of 78, equiv 6 of 6, rtl 7 of 7, bench 16 of 16, coverage, power, ir and
+record 21 of 21. Mutants: all 25 of 30 (the tool row), control 14 of 20.
+
+- The A_MEN pin of the history SRAM is driven by an sg13g2_nor2b_1 over a
+  long wire, and the flow's third ECO round upsizes only buffers. Commit
+  31a95d2 upsizes any driver there. On a copy of the build with the third
+  round and the later stages run again (run eco-31a95d2, the first two
+  rounds' outputs kept, since the change is in the third round's path
+  alone), the round upsized that gate to sg13g2_nor2b_2 and ``signoff run
+  --only electrical`` read 0.5962 ns against 0.5952 at slow, and passed at
+  typical. Commit 75a7eb6 buffers a pin whose gate has no larger drive, but
+  the round's own estimate put the nor2b_2 under the limit, so the round
+  came out the same (same ECO3 lines, same electrical figure).
+- The claims run on the final netlist gave no verdict within the command's
+  20 minutes, for each of its four starts; on the synthesized netlist it
+  passed in 2,011 s. Release 4.1's three new cases take the run from 285 to
+  308 ms of simulated time.
+- Our final checks stopped at the floorplan check: utilization 55.1% (cells
+  866,334 um2), over 52 +- 3%. Scan shift, the clock report and the checks
+  (BIST through the TAP, four-state reset, current density, hold buffers)
+  were then run by hand in the same clone.

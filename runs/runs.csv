@@ -30,4 +30,5 @@ clean-66101e5,2026-12-25,4d9c838,signoff,0.153,0.000,0.051,0,0,798911,41953,rele
 clean-c00e037,2026-12-25,e23f023,signoff,0.160,0.000,0.050,0,0,829420,43866,release 3.0: make signoff THREADS=10 from a clean clone of c00e037 (07:31); sign-off step at e23f023 in the same clone with the flow up to date (08:55 to 10:32): SIGNOFF OPEN with 28 passed and open only routing and mutants (both tool rows); every final check passed; stricter antenna run 22 gates over 200 and 4 over 220
 clean-942e16f,2026-12-25,6b476f3,signoff,0.117,0.000,0.051,0,2,864240,46117,"release 4.0: flow in a clean clone at 942e16f (RTL and flow inputs of c64818f, 13:07); sign-off step at 6b476f3 in the same clone (14:51 to 16:49): SIGNOFF FAIL with 27 passed, failed drc (M2Fil.h 24.77% in one window, one M2.b notch), open routing and mutants (tool rows); final checks passed at d8c3938 after an Icarus rewrite; stricter antenna run 26 gates over 200 and 6 over 220"
 fill-ee4b570,2026-12-25,ee4b570,signoff,0.117,0.000,0.051,0,0,864240,46117,"release 4.0: GDS stages of ee4b570 (Metal2 fill of 2 um squares first, one metal patch) on a copy of clean-942e16f's build; make signoff THREADS=10 (16:49 to 18:47): SIGNOFF OPEN with 28 passed and open only routing and mutants (tool rows); drc 3 of 3; every final check passed"
-clean-9f1e316,2026-12-26,f1af6cd,final,0.133,0.000,0.049,0,0,864211,46186,"release 4.1: flow in a clean clone started at 9f1e316 (02:18) and brought to 77c93b3 before its fill stage; runs/signoff.csv recorded from its build (f1af6cd); stricter antenna run 16 gates over 200 and 4 over 220; the sign-off step started at f1af6cd at 05:02"
+clean-9f1e316,2026-12-26,f1af6cd,signoff,0.133,0.000,0.049,0,0,864211,46186,"release 4.1: flow in a clean clone started at 9f1e316 (02:18) and brought to 77c93b3 before its fill stage; runs/signoff.csv recorded from its build (f1af6cd); make signoff THREADS=14 at f1af6cd (05:02 to 07:15): SIGNOFF FAIL with 26 passed, failed gatesim (final netlist claims run, no verdict in 20 minutes) and electrical (history SRAM A_MEN slew 0.845 ns against 0.595), open routing and mutants (tool rows); our floorplan check failed utilization 55.1%; stricter antenna run 16 gates over 200 and 4 over 220"
+eco-31a95d2,2026-12-26,31a95d2,final,0.133,0.000,0.049,0,,864215,,"release 4.1: third ECO round and later stages of 31a95d2 on a copy of clean-9f1e316 build (nor2b_1 to nor2b_2 on the A_MEN driver): signoff electrical alone still fails, A_MEN 0.5962 ns against 0.5952 at slow; 75a7eb6 gave the same round"
