@@ -136,16 +136,16 @@ fill-ee4b570) until release 4.1's sign-off has given them.
 | logic cells | 62,000 (sign-off ceiling) | 4.1: 39,614 at synthesis (46,186 with buffers and ties, the sign-off count) | met |
 | utilization, cells and macros over core less keep-out | 52 +- 3% | 4.1: 55.1% on the final database (55.0% in release 4.0) | missed |
 | die | at most 6,086,089 um2 | 2,460 um square, 6,051,600 um2; core 1,759.68 x 1,757.70 um | met |
-| scan chains within 5% of the mean | 5% | 8 chains of 768 flops (6,144) | met |
+| scan chains within 5% of the mean | 5% | 4.1: 8 chains of 769 and 770 flops (6,154) | met |
 | lockup latch where a chain changes clock tree | every change | 1 latch, 1 change | met |
-| scan shift through every chain, final netlist | all chains | 8 of 8 | met |
-| BIST through the TAP, final netlist | pass, and fail on a planted fault | pass; a planted fault in each macro kind found at its macro and address; IDCODE 0x55742001 (release 4.1 reads 0x65742001) | met |
-| no control output unknown after reset (four-state) | 0 | 0 of 28 on the RTL and the final netlist (the RTL run after the rewrite of d8c3938) | met |
+| scan shift through every chain, final netlist | all chains | 4.1: 8 of 8 (run by hand after the floorplan check) | met |
+| BIST through the TAP, final netlist | pass, and fail on a planted fault | 4.1: pass; a planted fault in each macro kind found at its macro and address; IDCODE 0x65742001 | met |
+| no control output unknown after reset (four-state) | 0 | 4.1: 0 of 28 on the RTL and the final netlist | met |
 | hold buffers | under 8% of cell area | 4.1: 1.39% (735 cells, flow's final report) | met |
 | gate-level runs of the bench, synthesized and final netlists | pass | 4.1: 21 of 22 items; the final netlist's claims run gave no verdict within the command's 20 minutes | missed |
 | power of the workload, full-load phase, all eight contexts busy (typical) | | 4.1: 57.85 mW | recorded |
 | static IR drop at full load | 1.6% (the specification's 2% at 1.25 x full load) | 0.82% worst of VDD and VSS | met |
-| supply current density at 1.25 x full load | under 70% of DC limit | 36.7% worst (TopVia1, VSS) | met |
+| supply current density at 1.25 x full load | under 70% of DC limit | 4.1: 36.8% worst (TopVia1, VSS) | met |
 | slew, load and fanout | every pin | 4.1: 29 of 37 items; the history SRAM's A_MEN at 0.845 ns against 0.595 ns (slow) in every mode, 0.489 against 0.476 (typical) | missed |
 | antennas | none | 4.1: 0 nets | met |
 | LVS | clean | 4.1: 24 of 24 items | met |
@@ -261,8 +261,12 @@ IDCODE 0x65742001. Pins, pads, die and BIST procedure are release 1.0's.
   (final netlist's claims run, no verdict in 20 minutes) and electrical (one
   SRAM pin's slew), open routing and mutants (tool rows); drc 3 of 3, lvs 24
   of 24, slack 78 of 78, record 21 of 21. Our final checks failed the
-  floorplan check's utilization (55.1%) and stopped there; the others were
-  run by hand after it (run record).
+  floorplan check's utilization (55.1%) and stopped there. Run by hand in
+  the same clone after it, the other final checks passed: scan shift
+  through all 8 chains, the clock report, BIST through the TAP (good,
+  resets and a planted fault in each macro kind), the four-state reset run
+  on the RTL and the final netlist (0 of 28), current density (36.8% worst)
+  and hold buffers (1.39%).
 - Stage figures: placement WNS +0.071 ns, clock trees +0.020 ns, global
   route -0.788 ns after repair, extracted routing +0.062 ns, first round
   hold fixed (136 cells, 1,182 nets rerouted), second round -0.339 ns after
