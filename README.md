@@ -175,9 +175,10 @@ Closed:
 - The whole RTL at full size, LANES = 6 (runs/lanes.rst), with the changes
   listed in doc/plan.rst, RTL freeze, the last of them R25.
 - The testbench: every run of the sign-off bench passing on the RTL and on
-  the synthesized and final netlists (`make bench`, sign-off bench and
-  gatesim), with the claims run for R22 to R25, the frame-queue unit bench,
-  and the interrupted run.
+  the synthesized netlist, and every run but the claims run on the final
+  netlist, whose claims run outruns the command's 20 minutes in release 4.1
+  (`make bench`, sign-off bench and gatesim), with the claims run for R22
+  to R25, the frame-queue unit bench, and the interrupted run.
 - The flow from synthesis to a GDS with seal ring and fill: scan stitching
   with one lockup latch, clock trees with the gated branches balanced
   (runs/cts-skew.rst), routing, three rounds of post-route repair on
