@@ -187,6 +187,10 @@ if {$sizing_only} {
   set split_drivers [split_slow_loads 0.02 sg13g2_buf_2]
 }
 repair_timing -hold -hold_margin 0.05
+# Buffers that the repairs put on SRAM nets take the pin diodes back to
+# their pins (place_pin_diodes), and new loads of SRAM outputs get theirs.
+set pin_diodes [place_pin_diodes]
+global_connect
 detailed_placement
 
 # Nets of every new, resized or moved cell, and of every cell whose pins
@@ -224,6 +228,8 @@ if {[check_antennas -report_file ${stem}_antennas.rpt]} {
   remove_fillers
   global_route -start_incremental
   set antenna_buffers [buffer_macro_antennas ${stem}_antennas.rpt sg13g2_buf_2]
+  incr pin_diodes [place_pin_diodes]
+  global_connect
   global_route -end_incremental
   place_fill
   if {[llength $antenna_buffers]} {
@@ -273,7 +279,7 @@ foreach line $added {
   dict incr kinds [lindex $line 1]
 }
 puts "$label added [llength $added] ([join [lmap {master count} $kinds {string cat $master " " $count}] {, }])"
-puts "$label resized [llength $resized] moved [llength $moved] reconnected [llength $reconnected] removed [llength $removed] antenna_buffers [llength $antenna_buffers] split_drivers $split_drivers"
+puts "$label resized [llength $resized] moved [llength $moved] reconnected [llength $reconnected] removed [llength $removed] antenna_buffers [llength $antenna_buffers] split_drivers $split_drivers pin_diodes $pin_diodes"
 
 set violations 0
 if {[llength $touched] || [llength $antenna_buffers]} {

@@ -243,7 +243,8 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 
 # ROWS
 # Rows stop at the macros' halos and at the keep-out, so the rails stay out of
-# both. cut_rows sees only the macros, so rows under the keep-out are cut here.
+# both, but for the pin-edge rows below. cut_rows sees only the macros, so
+# rows under the keep-out are cut here.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 lassign $keepout_dbu keepout_x1 keepout_y1 keepout_x2 keepout_y2
 foreach row [$block getRows] {
@@ -268,6 +269,13 @@ foreach row [$block getRows] {
     odb::dbRow_create $block ${name}_east $site $right_x $y $orient HORIZONTAL $right $site_width
   }
 }
+
+# PIN-EDGE ROWS
+# Rows for the SRAM inputs' antenna diodes reach into each macro's halo on
+# its pin edge (make_pin_rows), so that the grid gives them rails. The
+# placement stage removes them, and the routing stage makes them again for
+# the diodes.
+make_pin_rows 0
 
 # TIES
 # Flops without a reset have their reset pin tied high, so each tie is split.

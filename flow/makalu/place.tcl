@@ -14,6 +14,11 @@ foreach inst [macro_instances] {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
+# PIN-EDGE ROWS
+# The grid has their rails. They leave until the routing stage's diodes
+# (make_pin_rows), so no cell is placed in a halo.
+remove_pin_rows
+
 # GLOBAL PLACEMENT
 global_placement -density $place_density -routability_driven
 

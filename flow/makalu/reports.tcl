@@ -176,12 +176,12 @@ proc repair_routed_antennas {antenna_report drc_report} {
 }
 
 # ANTENNAS AT MACRO INPUTS
-# Rows stop 40 um from each macro, so no diode can sit beside a macro's input
-# pin, and a long Metal2 stub on the pin that only an upper layer joins to
-# the rest of the net keeps breaking the ratio after every diode round. A
-# buffer in the nearest row then drives the pin alone, and its output
-# diffusion protects the stub. The buffer is legalized with every other cell
-# locked, and the nets it splits are routed again. Returns the buffers made.
+# A macro input that still breaks the ratio beside its pin diode
+# (place_pin_diodes), after every diode round, gets a buffer past the halo,
+# which then drives the pin alone; its output diffusion protects the stub.
+# The pin diode follows the pin onto the buffer's net. The buffer is
+# legalized with every other cell locked, and the nets it splits are routed
+# again. Returns the buffers made.
 proc buffer_macro_antennas {antenna_report buffer_cell} {
   set block [ord::get_db_block]
   set file [open $antenna_report]
@@ -254,4 +254,201 @@ proc buffer_macro_antennas {antenna_report buffer_cell} {
     }
   }
   return $made
+}
+
+# PIN DIODES
+# The GDS counts a driver or a diode only from the metal that joins it to a
+# gate, and an SRAM's own wire takes up to 41% of an input's antenna ratio,
+# so diodes placed by the ratio that the router sees leave some SRAM inputs
+# over the limit. Every SRAM input therefore gets an sg13g2_antennanp of its
+# own, FIRM in the pin-edge rows beside its pin (make_pin_rows), and every
+# gate that an SRAM output drives gets one at its side, for legalization.
+# Pin diodes are named pin_diode_M_P by macro and pin, so a later round finds
+# them and puts one that an edit has moved to another net back on its pin's
+# net. Fill must be out. The wires of each net that gains a diode are
+# destroyed. Returns the number of diodes made or reconnected.
+proc place_pin_diodes {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set rows_at [dict create]
+  foreach row [$block getRows] {
+    if {[string match *_pin [$row getName]]} {
+      dict lappend rows_at [[$row getBBox] yMin] $row
+    }
+  }
+  set group [$block findGroup pin_diodes]
+  if {$group eq "NULL" || ![dict size $rows_at]} {
+    error "place_pin_diodes: no pin rows and group pin_diodes (make_pin_rows 1)"
+  }
+  set step [[[lindex [dict values $rows_at] 0 0] getSite] getWidth]
+  set slots [expr {$width / $step}]
+  # Sites already taken in the pin rows, by row name
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $rows_at [$box yMin]]} {
+      continue
+    }
+    foreach row [dict get $rows_at [$box yMin]] {
+      set row_box [$row getBBox]
+      if {[$box xMax] <= [$row_box xMin] || [$box xMin] >= [$row_box xMax]} {
+        continue
+      }
+      if {[regexp {^sg13g2_fill} [[$inst getMaster] getName]]} {
+        error "place_pin_diodes: fill [$inst getName] stands in pin row [$row getName]"
+      }
+      for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
+        dict set taken [$row getName] [expr {($x - [$row_box xMin]) / $step}] 1
+      }
+    }
+  }
+  set changed 0
+  set nets {}
+  set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macro_instances]]
+  set macro_index 0
+  foreach macro $macros {
+    set pin_index 0
+    foreach iterm [$macro getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set name pin_diode_${macro_index}_$pin_index
+      incr pin_index
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set diode [$block findInst $name]
+      if {$diode ne "NULL"} {
+        set diode_pin [$diode findITerm A]
+        if {[$diode_pin getNet] ne $net} {
+          if {[$diode_pin getNet] ne "NULL"} {
+            lappend nets [$diode_pin getNet]
+            $diode_pin disconnect
+          }
+          $diode_pin connect $net
+          lappend nets $net
+          incr changed
+        }
+        continue
+      }
+      # The free slot in a pin row nearest the pin
+      set box [$iterm getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best {}
+      dict for {y rows} $rows_at {
+        if {abs($y + $height / 2 - $py) > 20000} {
+          continue
+        }
+        foreach row $rows {
+          set row_box [$row getBBox]
+          set sites [$row getSiteCount]
+          set target [expr {int(round(($px - $width / 2.0 - [$row_box xMin]) / $step))}]
+          set target [expr {max(0, min($sites - $slots, $target))}]
+          for {set offset 0} {$offset < 400} {incr offset} {
+            set found {}
+            foreach start [list [expr {$target + $offset}] [expr {$target - $offset}]] {
+              if {$start < 0 || $start > $sites - $slots} {
+                continue
+              }
+              set free 1
+              for {set site $start} {$site < $start + $slots} {incr site} {
+                if {[dict exists $taken [$row getName] $site]} {
+                  set free 0
+                  break
+                }
+              }
+              if {$free} {
+                set found $start
+                break
+              }
+            }
+            if {$found ne {}} {
+              break
+            }
+          }
+          if {$found eq {}} {
+            continue
+          }
+          set x [expr {[$row_box xMin] + $found * $step}]
+          set cost [expr {abs($x + $width / 2 - $px) + abs($y + $height / 2 - $py)}]
+          if {$best eq {} || $cost < [lindex $best 0]} {
+            set best [list $cost $row $found $x $y]
+          }
+        }
+      }
+      if {$best eq {}} {
+        error "place_pin_diodes: no free pin-row site near [$macro getName]/[$mterm getName]"
+      }
+      lassign $best cost row found x y
+      for {set site $found} {$site < $found + $slots} {incr site} {
+        dict set taken [$row getName] $site 1
+      }
+      set diode [odb::dbInst_create $block $master $name]
+      $group addInst $diode
+      $diode setOrient [$row getOrient]
+      $diode setLocation $x $y
+      $diode setPlacementStatus FIRM
+      [$diode findITerm A] connect $net
+      lappend nets $net
+      incr changed
+    }
+    incr macro_index
+  }
+  # A diode at the side of each gate that an SRAM output drives
+  set load_index 0
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set diodes {}
+      set loads {}
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+          lappend diodes $inst
+        } elseif {![[$inst getMaster] isBlock] && [$load isInputSignal]} {
+          lappend loads $inst
+        }
+      }
+      foreach inst $loads {
+        set location [$inst getLocation]
+        set near 0
+        foreach diode $diodes {
+          set at [$diode getLocation]
+          if {abs([lindex $at 0] - [lindex $location 0]) + abs([lindex $at 1] - [lindex $location 1]) <= 20000} {
+            set near 1
+          }
+        }
+        if {$near} {
+          continue
+        }
+        while {[$block findInst load_diode_$load_index] ne "NULL"} {
+          incr load_index
+        }
+        set diode [odb::dbInst_create $block $master load_diode_$load_index]
+        $diode setLocation {*}$location
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        lappend diodes $diode
+        lappend nets $net
+        incr changed
+      }
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $changed
 }

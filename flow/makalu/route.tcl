@@ -51,6 +51,18 @@ for {set round 1} {$round <= 2} {incr round} {
 estimate_parasitics -global_routing
 report_corners route_repaired
 
+# PIN DIODES
+# A diode beside each SRAM input and at the side of each gate that an SRAM
+# output drives (place_pin_diodes), after the last repair that can split
+# their nets.
+make_pin_rows 1
+global_route -start_incremental
+set pin_diodes [place_pin_diodes]
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+puts "ROUTE pin_diodes $pin_diodes"
+
 # ANTENNAS
 # Diodes go in before the filler cells, which would leave them no room.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20

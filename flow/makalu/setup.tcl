@@ -53,3 +53,7 @@ set core_edge [setting CORE_EDGE 1744]
 set target_utilization 52.0
 set keepout_edge 250.0
 set macro_halo 40.0
+# Rows for the SRAM inputs' antenna diodes reach into the halo on each pin
+# edge and stop this far from the macro (make_pin_rows).
+set pin_row_gap 2.0
+set pin_band_rows 3
