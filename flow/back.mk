@@ -134,9 +134,10 @@ clock-report:
 
 # STRICT ANTENNA RUN
 # The kit's antenna deck counts a driver's diffusion that only a higher metal
-# joins, so a run-time copy counts only diodes over 0.16 um2. Gates up to a
-# ratio of 220 stand. Not part of sign-off or CI. The deck reads a relative
-# report path from the input's folder, so the path is made absolute.
+# joins, so a run-time copy counts only diodes over 0.16 um2. It reads the
+# final GDS, with seal ring and fill. Gates up to a ratio of 220 stand. Not
+# part of sign-off or CI. The deck reads a relative report path from the
+# input's folder, so the path is made absolute.
 ANTENNA_DECKS = $(KLAYOUT_TECH)/tech/drc/rule_decks
 ANTENNA_OUT  ?= $(FLOW_BUILD)/antenna_strict
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -145,7 +146,7 @@ antenna-strict: $(FLOW_BUILD)/8_final.gds
 	@mkdir -p $(ANTENNA_OUT)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
-	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(FLOW_BUILD)/8_streamed.gds -rd topcell=makalu \
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(FLOW_BUILD))/8_final.gds -rd topcell=makalu \
 	  -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb -rd threads=$(THREADS) > $(ANTENNA_OUT)/strict.log 2>&1
 	$(KLAYOUT_PYTHON) scripts/antenna_strict.py $(ANTENNA_OUT)/antenna.lyrdb --log $(ANTENNA_OUT)/strict.log
 
