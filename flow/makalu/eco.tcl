@@ -156,8 +156,11 @@ proc upsize_slew_drivers {} {
             3 {set y [expr {[$owner yMax] + 42000}]}
           }
         }
+        # Without its names, insert_buffer crashes here (signal 11 in
+        # makeNewInstName).
         insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
-          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name slew_buffer -net_name slew_net
         puts "$::label buffered $name ($master at its largest drive)"
         incr changed
       }
