@@ -169,6 +169,47 @@ proc upsize_slew_drivers {} {
   return $changed
 }
 
+# A macro output over its load limit cannot be upsized, so a buffer past the
+# halo from the pin's nearest macro edge takes all of its loads, as for an
+# SRAM read-data pin whose capture flop lies far from it. Returns the
+# buffers made.
+proc buffer_macro_loads {} {
+  set made 0
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] || [regexp {/pad$} $name]} {
+      continue
+    }
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set owner [[$iterm getInst] getBBox]
+    set gaps [list [expr {$x - [$owner xMin]}] [expr {[$owner xMax] - $x}] \
+      [expr {$y - [$owner yMin]}] [expr {[$owner yMax] - $y}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 {set x [expr {[$owner xMin] - 42000}]}
+      1 {set x [expr {[$owner xMax] + 42000}]}
+      2 {set y [expr {[$owner yMin] - 42000}]}
+      3 {set y [expr {[$owner yMax] + 42000}]}
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name load_buffer -net_name load_net
+    puts "$::label buffered the [llength $loads] loads of $name"
+    incr made
+  }
+  return $made
+}
+
 set sizing_only [setting ECO_SIZING_ONLY 0]
 set setup_margin [setting ECO_SETUP_MARGIN 0.02]
 if {$sizing_only} {
@@ -183,6 +224,7 @@ if {$sizing_only} {
     }
   }
   puts "$label upsized $upsized drivers of pins over their slew limit"
+  puts "$label buffered [buffer_macro_loads] macro outputs over their load limit"
   set split_drivers 0
 } else {
   repair_design -slew_margin 25 -cap_margin 25
