@@ -253,6 +253,11 @@ eco-antenna-strict`` runs the stricter antenna deck (the kit's deck in a
 run-time copy that counts only diodes over 0.16 um2) on release 1.1's GDS,
 and fails when a gate is over a ratio of 220.
 
+``make antenna-strict`` runs the same stricter deck on the final GDS, with
+seal ring and fill, and fails when a gate is over a ratio of 220; it lists
+every gate over 200. It is outside sign-off and CI. It failed on release
+4.1's layout, then read before seal ring and fill (4 gates over 220).
+
 ``make antenna-pins``, after ``make antenna-strict`` on release 1.0, names
 the SRAM pin behind each gate that the stricter run lists over 200, and
 fails unless those pins are release 1.1's diode list in

@@ -9,7 +9,7 @@ came after release 1.0 and is fixed in release 1.1 by an ECO. R22 came
 after release 1.1 and is fixed in release 2.0, a new layout, and R23 came
 after release 2.0 and is fixed in release 3.0, another new layout. R24
 came after release 3.0 and is fixed in release 4.0, except for two listed
-misses. R21 came after release 1.1, and the plan for release 1.2 was read once more for
+misses. R25 came after release 4.0 and R26 after release 4.1. R21 came after release 1.1, and the plan for release 1.2 was read once more for
 cases that fail as written (S1 to S5). Every
 finding below changed the plan. The last column
 names the test or run that shows the fix; a finding marked open still
@@ -328,6 +328,23 @@ needs that run.
        the model of commit c3742d9, ``python3 context_runs.py`` run from
        model/ (40 random runs of each of six families of these cases) gives
        40 of 40 in every family.
+   * - R26
+     - high
+     - Nets into the SRAMs broke the antenna rule in the GDS: on release
+       4.1's final GDS, read with the metal and gates inside the macros and
+       a driver or diode counted only from the metal that joins it, queue1's
+       B_ADDR[5] read 239 on Metal3 and B_ADDR[8] 230 on Metal2, against
+       200. The flow's antenna check passes them. Rows stop at the 40 um
+       halo, so any diode stood 40 um or more from its pin, and the SRAM's
+       own Metal2 takes up to 41% of an input's ratio (its LEF's partial
+       metal area over gate area, 81.5 at the 2P macro's A_ADDR[7]).
+     - Release 4.2. Every SRAM input has a diode beside its pin, in rows
+       that reach into the halo on the pin edge, 2 um from the macro, and
+       held there by an exclusive region, and every gate that an SRAM
+       output drives has one at its side. Each post-route repair round
+       puts a pin diode that a new buffer took away back on its pin's net.
+     - The stricter antenna run on release 4.2's GDS (``make
+       antenna-strict``).
    * - R25
      - high
      - T-mode frames were still lost, and frames queued up to 9 kHz off.

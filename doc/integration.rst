@@ -482,17 +482,21 @@ What is not signed off
 ----------------------
 
 The chip is not signed off: only SIGNOFF PASS from the sign-off command
-counts. Release 3.0's run ended SIGNOFF OPEN with two items open, both
-'tool:' rows of the pending list.
+counts. The README gives release 4.2's sign-off runs and every open item;
+those that bear on integration are these.
 
 - The routing check counts the 32 signal ports, which are bond pads on
   TopMetal2, as nets above Metal5. This is a fault of the check. Our
   floorplan check finds no routed signal wire above Metal5 on the final
   database.
-- The stricter run of the kit's antenna deck (``make antenna-strict``), which
-  sign-off does not judge, reads 22 gates over a ratio of 200 and 4 over 220
-  on release 3.0's GDS (worst 242.1), all at the queue banks' inputs. The
-  flow places no antenna diodes at the SRAM pins.
+- Every SRAM input has an antenna diode (sg13g2_antennanp) beside its pin,
+  in rows inside the macro's halo on its pin edge, and every gate that an
+  SRAM output drives has one at its side. The stricter run of the kit's
+  antenna deck (``make antenna-strict``), which sign-off does not judge,
+  reads no gate over 220 and two over 200 on the final GDS of run
+  clean-83dabea, both at 200.5 and both inputs of one scan flop in the
+  frame queue, away from the SRAMs; up to 220 may stand. Release 4.1's
+  streamed GDS read 16 over 200 and 4 over 220.
 - The mutant check's draw over all modules reads 25 of 30 against its 85%
   bar. Its mutant 3 cannot change any output, which our own proof shows
   (``make check-alternate``), and a 'tool:' row of the pending list holds it

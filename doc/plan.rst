@@ -505,6 +505,17 @@ demodulator, and the queue banks on the east edge below the keep-out. The
 keep-out for the process monitor is the last 250 um of the core in x and y,
 with no cells and no wires on Metal1 to Metal5.
 
+Every SRAM input has an antenna diode (sg13g2_antennanp) beside its pin,
+and every gate that an SRAM output drives has one at its side. The layout
+counts a diode only from the metal that joins it to the gate, and an SRAM's
+own wire takes up to 41% of an input's ratio, so a diode 40 um away at the
+halo's edge does not protect the pin. Rows therefore reach into each halo
+on the pin edge and stop 2 um from the macro: beside the ring and queue
+banks each row alongside the macro runs on to it, and along history and
+context three rows cross the halo. Their rails run on from the cut rows.
+They hold only the pin diodes, which an exclusive region keeps there, and
+the rest of each halo stays free of cells.
+
 The power grid has Metal1 rails, TopMetal1 and TopMetal2 straps and a
 TopMetal core ring tied to the six VDD/VSS pad pairs. History and context
 get Metal5 straps across their upright Metal4 supply stripes. The turned
