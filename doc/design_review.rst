@@ -9,7 +9,9 @@ came after release 1.0 and is fixed in release 1.1 by an ECO. R22 came
 after release 1.1 and is fixed in release 2.0, a new layout, and R23 came
 after release 2.0 and is fixed in release 3.0, another new layout. R24
 came after release 3.0 and is fixed in release 4.0, except for two listed
-misses. R25 came after release 4.0 and R26 after release 4.1. R21 came after release 1.1, and the plan for release 1.2 was read once more for
+misses. R25 came after release 4.0 and is fixed in release 4.1, except
+for frames detected only in their tones' bins, and R26 came after release
+4.1 and is fixed in release 4.2. R21 came after release 1.1, and the plan for release 1.2 was read once more for
 cases that fail as written (S1 to S5). Every
 finding below changed the plan. The last column
 names the test or run that shows the fix; a finding marked open still
