@@ -10,59 +10,52 @@ and is tested by full scan and a march BIST behind JTAG.
 
 ![layout of the routed chip](doc/layout.png)
 
-The picture is release 4.1's final database (`make picture`): ring banks on
+The picture is release 4.2's final database (`make picture`): ring banks on
 the west, history south, context north, queue banks east, and the keep-out
 for the process monitor in the northeast corner of the core.
 
 **The chip is not signed off: no run has ended SIGNOFF PASS.** The current
-release is 4.1, a new layout from the RTL with the rules of design review
-R25 (section Release 4.1). Its layout is run clean-9f1e316: the flow (`make
-finish views picture THREADS=10`) in a clean clone started at commit
-9f1e316 and brought to 77c93b3 before its fill stage, so its RTL and flow
-inputs are those of 77c93b3. It met timing on extracted wires (setup
-+0.133 ns at slow, hold +0.049 ns at fast, every mode) with no routing
-violation. Its sign-off step (`make signoff THREADS=14` in the same clone
-at f1af6cd, 05:02 to 07:15) ended **SIGNOFF FAIL, 26 checks passed; failed
-gatesim and electrical, open routing and mutants** (tool rows):
+release is 4.2: release 4.1's RTL (VERSION 0x06, IDCODE 0x65742001) in a
+new layout that puts an antenna diode beside every SRAM input and at every
+gate that an SRAM output drives (design review R26, section Release 4.2).
+Its layout is run clean-83dabea (runs/release-4.2.rst): the flow in a clone
+of ba0c297's flow inputs, from synthesis, with the third post-route round
+and the later stages run again at 83dabea after that round's slew fallback
+crashed. It met timing on extracted wires (setup +0.122 ns at slow, hold
++0.050 ns at fast) with no routing violation and no antenna net, and the
+stricter antenna run on its final GDS (`make antenna-strict`) lists no gate
+over 220 and two over 200, both at 200.5 and both inputs of one scan flop in
+the frame queue, away from the SRAMs (release 4.1: 16 over 200 and 4 over
+220, beside the queue and ring banks).
+Two sign-off runs were made, and neither had ended when this README was
+written (12:00):
 
-- electrical, 29 of 37: the history SRAM's A_MEN reads 0.845 ns against
-  0.595 ns at slow in every mode (0.489 against 0.476 at typical). An
-  sg13g2_nor2b_1 drives it, which the flow's third ECO round, upsizing only
-  buffers, left.
-- gatesim, 21 of 22: the final netlist's claims run gave no verdict within
-  the command's 20 minutes (seeds 1 to 3 and the all-ones start). The same
-  run on the synthesized netlist passed in 2,011 s, and the RTL bench passed.
-  The claims run is 308 ms of simulated time with release 4.1's three new
-  cases, against 285 ms in release 4.0, whose final-netlist run passed.
-- Our final checks stopped at the floorplan check: utilization 55.1%, over
-  the 52 +- 3% band (cells 866,334 um2, 2,094 more than release 4.0's). The
-  die is within 0.6% of its area limit, so the core cannot grow.
-
-Commit 31a95d2 lets the third ECO round upsize any driver: on a copy of the
-build, with that round and the later stages run again (run eco-31a95d2),
-the pin read 0.5962 ns against 0.5952 at slow (electrical alone, typical
-passed). Commit 75a7eb6 hands a pin that a gate at its largest drive cannot
-bring under its limit to a buffer, but the round's own estimate put the
-upsized gate under the limit, so its run upsized the same gate and gave the
-same layout. `make` on the present tree builds that layout. The last
-finished sign-off without a failed check is release 4.0's (run
-fill-ee4b570: SIGNOFF OPEN, 28 checks passed, open only routing and
-mutants on 'tool:' rows). The last finished
-sign-off is release 4.0's (run fill-ee4b570: SIGNOFF OPEN, 28 checks
-passed, open only routing and mutants on 'tool:' rows).
+- Run clean-83dabea, the whole sign-off (`make signoff THREADS=12` at
+  83dabea, from 09:43): 24 checks passed by 12:00 (lvs 24 of 24, slack 78 of 78,
+  power, ir, rtl, equiv, bench 16 of 16, coverage and the rest), routing
+  open on its tool row, and **electrical failed**, 33 of 37: ring0's
+  A_DOUT[41] at 68.51 fF and queue0's B_DOUT[7] at 67.63 fF against 64 fF
+  in every mode at slow. The history SRAM's A_MEN, release 4.1's miss, now
+  passes. gatesim, mutants, drc and the project checks were still running.
+- Run eco3-609c0b1, release 4.2's layout, `signoff run signoff/makalu.toml
+  --only lock,logic,layout,decks,timing,levels,goals,record` (from 10:32,
+  3 jobs): **electrical 37 of 37**, slack 78 of 78, lvs 24 of 24, power,
+  antenna, placement, grid, macros, equiv, crossings and the timing checks
+  passed, and routing is open on its tool row only. drc, ir, rtl and the
+  project checks were still running. Its bench, gatesim, coverage and
+  mutants were left to the whole run above, since the RTL is the same and
+  the netlists differ by two buffers and two diodes.
 
 Open:
 
-- electrical (release 4.1): one SRAM pin's slew, above. The fix of
-  31a95d2 and 75a7eb6 leaves it 1 ps over its limit; a buffer placed by
-  hand, or a slew margin in the third round's check, is the next step, and
-  needs a new sign-off.
-- gatesim (release 4.1): the final netlist's claims run outruns the
-  command's 20 minutes. The bench's runs take some 280 s on the RTL against
-  the 40 s that sign-off asks for; splitting the claims run into shorter
-  runs is the next step.
-- utilization (release 4.1): 55.1%, over the band, with the die at its
-  area limit.
+- gatesim: the final netlist's claims run outruns the command's 20
+  minutes (release 4.1's sign-off; release 4.2's gatesim had not ended at
+  12:00). The bench's runs take some
+  280 s on the RTL against the 40 s that sign-off asks for; splitting the
+  claims run into shorter runs is the next step.
+- utilization: 55.4% on release 4.2's final database, over the 52 +- 3%
+  band (55.1% in release 4.1; the 2,256 antenna diodes add 12,280 um2),
+  with the die at its area limit.
 - routing, top_layer (a 'tool:' row of signoff/pending): the check counts
   the 32 signal ports, bond pads on TopMetal2 by the kit's pad design, as
   nets above Metal5. Our floorplan check finds every routed signal wire on
@@ -102,29 +95,30 @@ Open:
   holds it to the specified 2 kHz, and `make quarter-bin`, outside CI,
   fails as the listed miss.
 - The stricter antenna run of the kit's deck (`make antenna-strict`, our
-  own check) lists 16 gates over a ratio of 200 and 4 over 220 (worst
-  238.1) on release 4.1's GDS (26 and 6, worst 234.1, on release 4.0's):
-  the four over 220 at the inputs of the upper queue bank (x 1,937 to
-  1,944 um), the rest there, at the lower queue bank and beside the ring
-  banks. The flow places no SRAM-pin diodes. The kit's deck and the
-  sign-off antenna check pass them.
+  own check, 64 minutes) stands on release 4.2's final GDS, with two gates
+  between 200 and the 220 that may stand: 200.5 at two inputs of the scan
+  flop u_core.u_frame_queue.g_request[1].entry_data[29], on a net that no
+  SRAM drives or reads. The kit's deck and the sign-off antenna check pass
+  the layout.
 
 ## Targets and results
 
-Rows marked 4.1 come from release 4.1's run clean-9f1e316 and its sign-off
-(section Release 4.1), the reference model of 9f1e316 or the bench on the
-RTL of 9f1e316. The others are release 4.0's (runs clean-942e16f and
-fill-ee4b570) until release 4.1's sign-off has given them.
+Rows marked 4.2 come from release 4.2's run eco3-609c0b1, our checks on it
+and its sign-off runs (section Release 4.2). Rows marked 4.1 come from
+release 4.1's run clean-9f1e316 and its sign-off (section Release 4.1), the
+reference model of 9f1e316 or the bench on the RTL of 9f1e316; release 4.2
+has the same RTL. The others are release 4.0's (runs clean-942e16f and
+fill-ee4b570).
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup, slow corner, every mode | 0 ns slack at 8.695 ns | 4.1: +0.133 ns (flow's final report) | met |
-| hold, every mode and corner | 0 ns slack | 4.1: +0.049 ns (fast, flow's final report) | met |
-| clk insertion delay, func | | 1.905 to 2.157 ns slow, 0.809 to 0.941 ns fast | recorded |
-| clk skew among registers and macros | | 0.252 ns slow, 0.132 ns fast | recorded |
-| clk skew at the port registers, shift | | 0.100 ns slow, 0.052 ns fast (23 registers) | recorded |
-| spi_sclk and tck insertion and skew | | spi_sclk 0.774 to 0.781 ns, tck 0.903 to 0.988 ns (slow) | recorded |
-| hold at the lockup latch and where clk and spi_sclk meet, shift, fast | 0 ns | +0.140 ns and +0.338 ns | met |
+| setup, slow corner, every mode | 0 ns slack at 8.695 ns | 4.2: +0.122 ns (flow's final report) | met |
+| hold, every mode and corner | 0 ns slack | 4.2: +0.050 ns (fast, flow's final report) | met |
+| clk insertion delay, func | | 4.2: 1.910 to 2.254 ns slow, 0.796 to 0.978 ns fast | recorded |
+| clk skew among registers and macros | | 4.2: 0.344 ns slow, 0.182 ns fast | recorded |
+| clk skew at the port registers, shift | | 4.2: 0.234 ns slow, 0.162 ns fast (22 registers) | recorded |
+| spi_sclk and tck insertion and skew | | 4.2: spi_sclk 0.768 to 0.778 ns, tck 0.873 to 0.925 ns (slow) | recorded |
+| hold at the lockup latch and where clk and spi_sclk meet, shift, fast | 0 ns | 4.2: +0.126 ns and +0.329 ns | met |
 | longest correlator sweep | 575 cycles | 553 cycles | met |
 | frames lost in the workload | 0 | 0 of 8 | met |
 | frames of the claims cases at their own bin, queued once | all | 4.1: every frame of the claims run, 30 cases with frames | met |
@@ -134,24 +128,24 @@ fill-ee4b570) until release 4.1's sign-off has given them.
 | bin and offset at the nominal rate and deviation (reference model) | within 2 kHz | 4.1: 1.55 kHz worst from amplitude 8 up (1,515 records); 2.15 kHz for one frame at amplitude 6, below the limit | met |
 | BIST, one March C- pass over six macros | 50,000 cycles | 5,125 cycles | met |
 | logic cells | 62,000 (sign-off ceiling) | 4.1: 39,614 at synthesis (46,186 with buffers and ties, the sign-off count) | met |
-| utilization, cells and macros over core less keep-out | 52 +- 3% | 4.1: 55.1% on the final database (55.0% in release 4.0) | missed |
+| utilization, cells and macros over core less keep-out | 52 +- 3% | 4.2: 55.4% on the final database, with 2,259 antenna diodes (55.1% in release 4.1) | missed |
 | die | at most 6,086,089 um2 | 2,460 um square, 6,051,600 um2; core 1,759.68 x 1,757.70 um | met |
 | scan chains within 5% of the mean | 5% | 4.1: 8 chains of 769 and 770 flops (6,154) | met |
 | lockup latch where a chain changes clock tree | every change | 1 latch, 1 change | met |
-| scan shift through every chain, final netlist | all chains | 4.1: 8 of 8 (run by hand after the floorplan check) | met |
+| scan shift through every chain, final netlist | all chains | 4.2: 8 of 8 (run by hand) | met |
 | BIST through the TAP, final netlist | pass, and fail on a planted fault | 4.1: pass; a planted fault in each macro kind found at its macro and address; IDCODE 0x65742001 | met |
 | no control output unknown after reset (four-state) | 0 | 4.1: 0 of 28 on the RTL and the final netlist | met |
-| hold buffers | under 8% of cell area | 4.1: 1.39% (735 cells, flow's final report) | met |
+| hold buffers | under 8% of cell area | 4.2: 1.34% (711 cells, flow's final report) | met |
 | gate-level runs of the bench, synthesized and final netlists | pass | 4.1: 21 of 22 items; the final netlist's claims run gave no verdict within the command's 20 minutes | missed |
 | power of the workload, full-load phase, all eight contexts busy (typical) | | 4.1: 57.85 mW | recorded |
 | static IR drop at full load | 1.6% (the specification's 2% at 1.25 x full load) | 0.82% worst of VDD and VSS | met |
-| supply current density at 1.25 x full load | under 70% of DC limit | 4.1: 36.8% worst (TopVia1, VSS) | met |
-| slew, load and fanout | every pin | 4.1: 29 of 37 items; the history SRAM's A_MEN at 0.845 ns against 0.595 ns (slow) in every mode, 0.489 against 0.476 (typical) | missed |
-| antennas | none | 4.1: 0 nets | met |
-| LVS | clean | 4.1: 24 of 24 items | met |
-| DRC with seal ring and fill | clean | 4.1: 3 of 3 items, with no metal patch | met |
-| final netlist against the RTL | equal | 4.1: rtl 7 of 7, equiv 6 of 6 | met |
-| antennas, stricter run of the kit's deck (`make antenna-strict`) | ratio 220 may stand | 4.1: 238.1 worst, 4 gates over 220 (16 over 200), at the queue banks | missed |
+| supply current density at 1.25 x full load | under 70% of DC limit | 4.2: 36.5% worst (TopVia1, VSS; IR of run clean-83dabea) | met |
+| slew, load and fanout | every pin | 4.2: 37 of 37 items (run eco3-609c0b1); clean-83dabea 33 of 37, two SRAM read-data pins at 68.51 and 67.63 fF against 64; 4.1: A_MEN's slew 0.845 ns against 0.595 | met |
+| antennas | none | 4.2: 0 nets | met |
+| LVS | clean | 4.2: 24 of 24 items (both runs) | met |
+| DRC with seal ring and fill | clean | 4.2: both runs still running at 12:00; 4.1: 3 of 3 items, with no metal patch | open |
+| final netlist against the RTL | equal | 4.2: equiv 6 of 6 (both runs), rtl 7 of 7 (clean-83dabea) | met |
+| antennas, stricter run of the kit's deck (`make antenna-strict`) | ratio 220 may stand | 4.2: 200.5 worst, 0 gates over 220 (2 over 200, one scan flop's inputs); 4.1: 238.1, 4 over 220 | met |
 | mutants | 85% of all, 70% in control | 4.1: 25 of 30 (83.3%; 86.2% of the 29 that can differ), 14 of 20 (70%) in control | all: open on a tool row; control: met |
 | coverage | 90% of lines and branches | 98.6% of lines, 97.3% of branches | met |
 | CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 4.1: 6,427 s (107 minutes, on a clean clone of 0e2fc5c, with 2 flow and 3 bench threads beside the layout run at 10) | passed, over the aim |
@@ -164,7 +158,7 @@ Closed:
   (with the reception limits measured on the reference model by
   model/reception_limits.py, the arrival and carrier accuracy of a record,
   the snapshots and what each port does while the march owns the memories),
-  the review table doc/design_review.rst (R1 to R25, each with the test or
+  the review table doc/design_review.rst (R1 to R26, each with the test or
   run that shows its fix, R25 open for frames detected only in their tones'
   bins and the carrier accuracy with rate and deviation both off), the overlap note
   doc/overlap.rst and the constraints note doc/constraints.rst.
@@ -183,7 +177,8 @@ Closed:
   with one lockup latch, clock trees with the gated branches balanced
   (runs/cts-skew.rst), routing, three rounds of post-route repair on
   extracted wires, the last one resizing only (flow/makalu/eco.tcl,
-  runs/eco-rounds.rst), and our own checks (doc/checks.rst), whose floorplan
+  runs/eco-rounds.rst), an antenna diode beside every SRAM input and at
+  every gate that an SRAM output drives (R26), and our own checks (doc/checks.rst), whose floorplan
   check holds the requirements' own utilization and keep-out targets.
 - Test hand-off: doc/test.rst (pin map of the 64 pads in every mode, scan
   protocol, chain table, BIST procedure with its codes, counts and good-die
@@ -193,14 +188,15 @@ Closed:
 
 Open: the tool rows, frames detected only in their tones' bins (the T-mode
 tolerance), the carrier accuracy with rate and deviation both off, chain_1's
-quarter bin and the stricter antenna run (above), and the Murphi claim model
+quarter bin, utilization, gatesim's final-netlist claims run and release
+4.2's unfinished sign-off runs (above), and the Murphi claim model
 (below).
 
 Weaknesses found and not fixed, outside the pending list:
 
-- Utilization reads 55.1% on release 4.1's final database, over the 52 +-
+- Utilization reads 55.4% on release 4.2's final database, over the 52 +-
   3% band, and the die is within 0.6% of its area limit, so the floorplan
-  has no room left for logic. The core edge for 52% would be 1,809 um.
+  has no room left for logic. The core edge for 52% would be 1,814 um.
 - The Murphi claim model follows release 3.0's rules (doc/models.rst), not
   release 4.0's and 4.1's stale, retry, window and ended rules, and no run of it without a
   planted fault finishes within its 300 s limit, so `make model` does not
@@ -231,6 +227,53 @@ Weaknesses found and not fixed, outside the pending list:
 - A merge window of 34 ticks in place of 40 passes every run, and a
   detection in the cycle in which a tick ends is checked only by the claim
   model (doc/testplan.rst, Not covered).
+
+## Release 4.2
+
+Release 4.2 is a new layout of release 4.1's RTL (VERSION 0x06, IDCODE
+0x65742001). It fixes design review R26: nets into the SRAMs broke the
+antenna rule in the GDS, where a diode counts only from the metal that
+joins it to the gate and the SRAM's own wire takes up to 41% of an input's
+ratio, since every diode stood at least 40 um from its pin. Rows now reach
+into each macro's halo on its pin edge and stop 2 um from the macro (780
+rows, made again for the routing stage inside an exclusive region), and
+every SRAM input has an sg13g2_antennanp beside its pin (1,754); every gate
+that an SRAM output drives has one at its side (320 at routing). The
+post-route rounds put a pin diode back on its pin's net where a new buffer
+took the pin (doc/plan.rst, Floorplan; runs/release-4.2.rst). Pins, pads,
+die and BIST procedure are release 1.0's.
+
+- Flow inputs of 609c0b1 (RTL of 9f1e316). Runs (runs/release-4.2.rst,
+  runs/runs.csv): clean-83dabea, the flow from synthesis in a work tree
+  holding ba0c297's flow inputs on 2026-12-27 from 07:20, with its third
+  post-route round and the later stages run again at 83dabea after the
+  round's slew fallback crashed in insert_buffer (commit 83dabea names the
+  buffer); and eco3-609c0b1, that build's third round and later stages run
+  again at 609c0b1 on a copy, which buffers two SRAM read-data pins that
+  clean-83dabea's sign-off read over their load limit. eco3-609c0b1 is the
+  release's layout, and doc/layout.png and the figures below are its own
+  unless a run is named.
+- Flow figures: placement WNS +0.071 ns and clock trees +0.020 ns (both
+  release 4.1's), global route -0.818 ns after repair, routing 0 violations
+  with 2,226 diodes (2,074 of them pin and load diodes), first round hold
+  fixed (+0.079 ns setup before it), second round -0.665 ns and third round
+  -0.941 ns after extraction, and +0.122 ns (setup, slow) and +0.050 ns
+  (hold, fast) after it. 2,256 diodes in the final database; a script run
+  by hand found a diode within 12.78 um of each of the 1,754 SRAM inputs,
+  and one within 20 um of 319 of the 320 gates on SRAM output nets; the
+  last, a buffer beside ring0's pin rows, has its diode 23.28 um away,
+  where legalization moved it beside the round's new buffer.
+- Our final checks, run by hand on eco3-609c0b1: floorplan check 9 of 10
+  (utilization 55.4% fails), scan shift through all 8 chains, the clock
+  report, BIST through the TAP (good, resets, a planted fault in each macro
+  kind), the four-state reset run on the RTL and the final netlist (0 of
+  28), hold buffers (1.34%), the keep-out check's planted wire, and
+  current density (36.5% worst, TopVia1 on VSS, from the IR results of
+  clean-83dabea's sign-off).
+- Sign-off: the two runs at the top of this README. Release bars
+  (`signoff run --release`) were not run; with tool rows open they would
+  fail. runs/signoff.csv is still release 4.1's record, which the record
+  check compares within 2%; it was not renewed.
 
 ## Release 4.1
 
