@@ -18,15 +18,18 @@ for the process monitor in the northeast corner of the core.
 release is 4.2: release 4.1's RTL (VERSION 0x06, IDCODE 0x65742001) in a
 new layout that puts an antenna diode beside every SRAM input and at every
 gate that an SRAM output drives (design review R26, section Release 4.2).
-Its layout is run clean-83dabea (runs/release-4.2.rst): the flow in a clone
-of ba0c297's flow inputs, from synthesis, with the third post-route round
-and the later stages run again at 83dabea after that round's slew fallback
-crashed. It met timing on extracted wires (setup +0.122 ns at slow, hold
-+0.050 ns at fast) with no routing violation and no antenna net, and the
-stricter antenna run on its final GDS (`make antenna-strict`) lists no gate
-over 220 and two over 200, both at 200.5 and both inputs of one scan flop in
-the frame queue, away from the SRAMs (release 4.1: 16 over 200 and 4 over
-220, beside the queue and ring banks).
+Its layout is run eco3-609c0b1 (runs/release-4.2.rst): the third
+post-route round and the later stages of 609c0b1 on a copy of run
+clean-83dabea's build, which is the flow from synthesis in a work tree of
+ba0c297's flow inputs, with its third round and the later stages run again
+at 83dabea after that round's slew fallback crashed. It met timing on
+extracted wires (setup +0.122 ns at slow, hold +0.050 ns at fast) with no
+routing violation and no antenna net, and the stricter antenna run on its
+final GDS (`make antenna-strict`) lists no gate over 220 and two over 200,
+both at 200.5 and both inputs of one scan flop in the frame queue, away
+from the SRAMs (release 4.1: 16 over 200 and 4 over 220, beside the queue
+and ring banks).
+
 Two sign-off runs were made, and neither had ended when this README was
 written (12:00):
 
