@@ -151,7 +151,7 @@ fill-ee4b570).
 | antennas, stricter run of the kit's deck (`make antenna-strict`) | ratio 220 may stand | 4.2: 200.5 worst, 0 gates over 220 (2 over 200, one scan flop's inputs); 4.1: 238.1, 4 over 220 | met |
 | mutants | 85% of all, 70% in control | 4.1: 25 of 30 (83.3%; 86.2% of the 29 that can differ), 14 of 20 (70%) in control | all: open on a tool row; control: met |
 | coverage | 90% of lines and branches | 98.6% of lines, 97.3% of branches | met |
-| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 4.1: 6,427 s (107 minutes, on a clean clone of 0e2fc5c, with 2 flow and 3 bench threads beside the layout run at 10) | passed, over the aim |
+| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 4.2: 5,438 s (91 minutes, on a clean clone of a work-tree commit whose files that CI reaches equal 609c0b1's, with 4 flow and 4 bench threads beside the layout run); 4.1: 6,427 s | passed, over the aim |
 
 ## What is closed and what is open
 
