@@ -54,6 +54,8 @@ set target_utilization 52.0
 set keepout_edge 250.0
 set macro_halo 40.0
 # Rows for the SRAM inputs' antenna diodes reach into the halo on each pin
-# edge and stop this far from the macro (make_pin_rows).
-set pin_row_gap 2.0
+# edge and stop this far from the macro (make_pin_rows). The kit's NW.b1
+# wants 1.8 um of PWell between the macro's NWell, which reaches 0.225 um
+# past its pin edge, and a row cell's NWell, 0.24 um past the cell.
+set pin_row_gap 3.0
 set pin_band_rows 3
