@@ -345,6 +345,9 @@ needs that run.
        held there by an exclusive region, and every gate that an SRAM
        output drives has one at its side. Each post-route repair round
        puts a pin diode that a new buffer took away back on its pin's net.
+       Open: release 4.2's rows stood 2 um from the macros, and its DRC
+       fails NW.b1 at 207 places beside the ring banks; commit 19f3237
+       moves them to 3 um, and no layout of it has been built.
      - The stricter antenna run on release 4.2's GDS (``make
        antenna-strict``).
    * - R25

@@ -510,7 +510,8 @@ and every gate that an SRAM output drives has one at its side. The layout
 counts a diode only from the metal that joins it to the gate, and an SRAM's
 own wire takes up to 41% of an input's ratio, so a diode 40 um away at the
 halo's edge does not protect the pin. Rows therefore reach into each halo
-on the pin edge and stop 2 um from the macro: beside the ring and queue
+on the pin edge and stop 3 um from the macro (2 um in release 4.2's
+layout, which fails the kit's NW.b1 beside the ring banks): beside the ring and queue
 banks each row alongside the macro runs on to it, and along history and
 context three rows cross the halo. Their rails run on from the cut rows.
 They hold only the pin diodes, which an exclusive region keeps there, and

@@ -142,7 +142,7 @@ Sign-off
 --------
 
 Run clean-83dabea, ``make signoff THREADS=12`` in its work tree at 83dabea
-(from 09:43; the stricter antenna run beside it). By 12:00, 24 checks had
+(from 09:43; the stricter antenna run beside it). By 11:57, 24 checks had
 passed, among them lvs (24 of 24), slack (78 of 78), rtl (7 of 7), equiv,
 power, ir, bench (16 of 16), coverage and macros; routing was open on its
 'tool:' row (top_layer); electrical failed, 33 of 37::
@@ -150,13 +150,22 @@ power, ir, bench (16 of 16), coverage and macros; routing was open on its
     fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_core.u_capture_ring.u_ring0.u_macro/A_DOUT[41] 68.51 fF (at most 64), u_core.u_frame_queue.u_queue0.u_macro/B_DOUT[7] 67.63 fF (at most 64)
 
 and the same in shift, capture and bist. The history SRAM's A_MEN, whose
-slew failed release 4.1, passed, with the third round's buffer. gatesim,
-mutants, drc and the project checks were still running.
+slew failed release 4.1, passed, with the third round's buffer. drc failed,
+3 of 4 (7,463 s)::
+
+    fail rule/NW.b1: 207 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (542.78, 1640.52) in makalu, (542.78, 1995.84) in makalu, (542.78, 1988.28) in makalu and 204 more
+
+On eco3-609c0b1's GDS, beside ring1 at y 1640.5, the macro's NWell ends at
+x 541.965 and the pin row's NWell starts at 543.60, 1.635 um apart; beside
+queue0 the gap is 1.935 um. Commit 19f3237 moves the rows to 3 um from the
+macros (2.595 um between the NWells beside the ring banks); no layout has
+been built from it. gatesim, mutants and the project checks were still
+running.
 
 Run eco3-609c0b1, ``signoff run signoff/makalu.toml --only
 lock,logic,layout,decks,timing,levels,goals,record --out
 build/signoff/partial -j 3`` in a work tree at 609c0b1 (from 10:32).
-By 12:00: electrical 37 of 37, slack 78 of 78, lvs 24 of 24, antenna,
+By 11:57: electrical 37 of 37, slack 78 of 78, lvs 24 of 24, antenna,
 placement, grid, macros, power, parasitics, corners, clocks, sdc,
 constrained, exceptions, equiv, crossings, structure, size and lock
 passed, and routing was open on its 'tool:' row only. drc, ir, rtl and

@@ -32,5 +32,5 @@ clean-942e16f,2026-12-25,6b476f3,signoff,0.117,0.000,0.051,0,2,864240,46117,"rel
 fill-ee4b570,2026-12-25,ee4b570,signoff,0.117,0.000,0.051,0,0,864240,46117,"release 4.0: GDS stages of ee4b570 (Metal2 fill of 2 um squares first, one metal patch) on a copy of clean-942e16f's build; make signoff THREADS=10 (16:49 to 18:47): SIGNOFF OPEN with 28 passed and open only routing and mutants (tool rows); drc 3 of 3; every final check passed"
 clean-9f1e316,2026-12-26,f1af6cd,signoff,0.133,0.000,0.049,0,0,864211,46186,"release 4.1: flow in a clean clone started at 9f1e316 (02:18) and brought to 77c93b3 before its fill stage; runs/signoff.csv recorded from its build (f1af6cd); make signoff THREADS=14 at f1af6cd (05:02 to 07:15): SIGNOFF FAIL with 26 passed, failed gatesim (final netlist claims run, no verdict in 20 minutes) and electrical (history SRAM A_MEN slew 0.845 ns against 0.595), open routing and mutants (tool rows); our floorplan check failed utilization 55.1%; stricter antenna run 16 gates over 200 and 4 over 220"
 eco-31a95d2,2026-12-26,31a95d2,final,0.133,0.000,0.049,0,,864215,,"release 4.1: third ECO round and later stages of 31a95d2 on a copy of clean-9f1e316 build (nor2b_1 to nor2b_2 on the A_MEN driver): signoff electrical alone still fails, A_MEN 0.5962 ns against 0.5952 at slow; 75a7eb6 gave the same round"
-clean-83dabea,2026-12-27,83dabea,signoff,0.122,0.000,0.050,0,0,864505,,"release 4.2: pin-edge rows and a diode beside each SRAM input and gate on an SRAM output (2,254 diodes); flow in a work tree of ba0c297 flow inputs from 07:20, third ECO round and later stages run again at 83dabea after its slew fallback crashed; stricter antenna run 2 gates over 200 (200.5) and 0 over 220; make signoff THREADS=12 from 09:43: electrical failed 33 of 37 (ring0 A_DOUT[41] 68.51 fF and queue0 B_DOUT[7] 67.63 fF against 64), lvs 24 of 24, slack 78 of 78, 24 checks passed by 12:00 with gatesim, mutants and drc still running"
-eco3-609c0b1,2026-12-27,609c0b1,final,0.122,0.000,0.050,0,0,864534,,"release 4.2 layout: third ECO round and later stages of 609c0b1 on a copy of clean-83dabea build (A_MEN and two SRAM read-data pins buffered; 2,256 diodes); stricter antenna run 2 gates over 200 (200.5) and 0 over 220; signoff --only lock,logic,layout,decks,timing,levels,goals,record from 10:32: electrical 37 of 37, slack 78 of 78, lvs 24 of 24, routing open on its tool row, drc, ir and rtl still running at 12:00; utilization 55.4%"
+clean-83dabea,2026-12-27,83dabea,signoff,0.122,0.000,0.050,0,0,864505,,"release 4.2: pin-edge rows and a diode beside each SRAM input and gate on an SRAM output (2,254 diodes); flow in a work tree of ba0c297 flow inputs from 07:20, third ECO round and later stages run again at 83dabea after its slew fallback crashed; stricter antenna run 2 gates over 200 (200.5) and 0 over 220; make signoff THREADS=12 from 09:43: electrical failed 33 of 37 (ring0 A_DOUT[41] 68.51 fF and queue0 B_DOUT[7] 67.63 fF against 64), drc failed NW.b1 at 207 places beside the ring banks' pin rows (2.10 um from the macro), lvs 24 of 24, slack 78 of 78, 24 checks passed by 11:57 with gatesim and mutants still running"
+eco3-609c0b1,2026-12-27,609c0b1,final,0.122,0.000,0.050,0,0,864534,,"release 4.2 layout: third ECO round and later stages of 609c0b1 on a copy of clean-83dabea build (A_MEN and two SRAM read-data pins buffered; 2,256 diodes); stricter antenna run 2 gates over 200 (200.5) and 0 over 220; signoff --only lock,logic,layout,decks,timing,levels,goals,record from 10:32: electrical 37 of 37, slack 78 of 78, lvs 24 of 24, routing open on its tool row, drc, ir and rtl still running at 11:57; utilization 55.4%"

@@ -31,15 +31,20 @@ from the SRAMs (release 4.1: 16 over 200 and 4 over 220, beside the queue
 and ring banks).
 
 Two sign-off runs were made, and neither had ended when this README was
-written (12:00):
+written (11:57):
 
 - Run clean-83dabea, the whole sign-off (`make signoff THREADS=12` at
-  83dabea, from 09:43): 24 checks passed by 12:00 (lvs 24 of 24, slack 78 of 78,
+  83dabea, from 09:43): 24 checks passed by 11:57 (lvs 24 of 24, slack 78 of 78,
   power, ir, rtl, equiv, bench 16 of 16, coverage and the rest), routing
   open on its tool row, and **electrical failed**, 33 of 37: ring0's
   A_DOUT[41] at 68.51 fF and queue0's B_DOUT[7] at 67.63 fF against 64 fF
   in every mode at slow. The history SRAM's A_MEN, release 4.1's miss, now
-  passes. gatesim, mutants, drc and the project checks were still running.
+  passes. **drc failed**, 3 of 4: rule NW.b1 (1.8 um of PWell between
+  NWells of different nets) at 207 places beside the ring banks, whose pin
+  rows start 2.10 um from the macro: the macro's NWell ends 0.225 um past
+  its edge and the row cells' NWell 0.24 um past theirs, 1.635 um apart
+  (1.935 um beside the queue banks, which pass). gatesim, mutants and the
+  project checks were still running.
 - Run eco3-609c0b1, release 4.2's layout, `signoff run signoff/makalu.toml
   --only lock,logic,layout,decks,timing,levels,goals,record` (from 10:32,
   3 jobs): **electrical 37 of 37**, slack 78 of 78, lvs 24 of 24, power,
@@ -47,13 +52,22 @@ written (12:00):
   passed, and routing is open on its tool row only. drc, ir, rtl and the
   project checks were still running. Its bench, gatesim, coverage and
   mutants were left to the whole run above, since the RTL is the same and
-  the netlists differ by two buffers and two diodes.
+  the netlists differ by two buffers and two diodes. Its rows are those of
+  clean-83dabea, so its drc will read the same NW.b1 failure.
+
+Commit 19f3237 moves the pin-edge rows to 3 um from the macro
+(`pin_row_gap`), which gives 2.595 um between the NWells beside the ring
+banks. **No layout has been built from it**: the figures above come from
+the flow inputs of 609c0b1, and `make` on the present tree builds a new
+layout, which needs its own run and sign-off.
 
 Open:
 
+- drc (release 4.2): NW.b1 at the ring banks' pin rows, above; the fix of
+  19f3237 is not built.
 - gatesim: the final netlist's claims run outruns the command's 20
   minutes (release 4.1's sign-off; release 4.2's gatesim had not ended at
-  12:00). The bench's runs take some
+  11:57). The bench's runs take some
   280 s on the RTL against the 40 s that sign-off asks for; splitting the
   claims run into shorter runs is the next step.
 - utilization: 55.4% on release 4.2's final database, over the 52 +- 3%
@@ -146,7 +160,7 @@ fill-ee4b570).
 | slew, load and fanout | every pin | 4.2: 37 of 37 items (run eco3-609c0b1); clean-83dabea 33 of 37, two SRAM read-data pins at 68.51 and 67.63 fF against 64; 4.1: A_MEN's slew 0.845 ns against 0.595 | met |
 | antennas | none | 4.2: 0 nets | met |
 | LVS | clean | 4.2: 24 of 24 items (both runs) | met |
-| DRC with seal ring and fill | clean | 4.2: both runs still running at 12:00; 4.1: 3 of 3 items, with no metal patch | open |
+| DRC with seal ring and fill | clean | 4.2: 3 of 4 items (clean-83dabea), NW.b1 at 207 places beside the ring banks' pin rows; 4.1: 3 of 3 items, with no metal patch | missed |
 | final netlist against the RTL | equal | 4.2: equiv 6 of 6 (both runs), rtl 7 of 7 (clean-83dabea) | met |
 | antennas, stricter run of the kit's deck (`make antenna-strict`) | ratio 220 may stand | 4.2: 200.5 worst, 0 gates over 220 (2 over 200, one scan flop's inputs); 4.1: 238.1, 4 over 220 | met |
 | mutants | 85% of all, 70% in control | 4.1: 25 of 30 (83.3%; 86.2% of the 29 that can differ), 14 of 20 (70%) in control | all: open on a tool row; control: met |
@@ -191,8 +205,9 @@ Closed:
 
 Open: the tool rows, frames detected only in their tones' bins (the T-mode
 tolerance), the carrier accuracy with rate and deviation both off, chain_1's
-quarter bin, utilization, gatesim's final-netlist claims run and release
-4.2's unfinished sign-off runs (above), and the Murphi claim model
+quarter bin, utilization, release 4.2's DRC (NW.b1), gatesim's
+final-netlist claims run and release 4.2's unfinished sign-off runs
+(above), and the Murphi claim model
 (below).
 
 Weaknesses found and not fixed, outside the pending list:
