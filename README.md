@@ -57,7 +57,10 @@ written (11:57):
 
 Commit 19f3237 moves the pin-edge rows to 3 um from the macro
 (`pin_row_gap`), which gives 2.595 um between the NWells beside the ring
-banks. **No layout has been built from it**: the figures above come from
+banks. Its stages up to scan were run by hand (rows from 544.80 um at the
+ring banks, placement figures unchanged, our scan check 10 of 10 and the
+early sign-off's 4 checks passed), but **no routed layout has been built
+from it**: the figures above come from
 the flow inputs of 609c0b1, and `make` on the present tree builds a new
 layout, which needs its own run and sign-off.
 
