@@ -522,9 +522,8 @@ foreach inst [$block getInsts] {
     lappend chained {*}$chain
   }
 }
-# Removing a chain can leave its net unbuffered (an inv_1 driving 0.55 pF,
-# -1.59 ns on the 1,760 um core), so slew and load are repaired before the
-# sizing pass.
+# Removing a chain can leave its net unbuffered (an inv_1 driving 0.55 pF
+# gave -1.59 ns), so slew and load are repaired before the sizing pass.
 if {[llength $chained]} {
   remove_buffers {*}$chained
   repair_design -slew_margin 20 -cap_margin 20
