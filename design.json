@@ -48,7 +48,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload",
+    "plusargs": ["+test=claims +part=1",
+                 "+test=claims +part=2",
+                 "+test=workload",
                  "+test=tmode",
                  "+test=resets",
                  "+test=bist",
@@ -57,7 +59,6 @@
                  "+test=review",
                  "+test=strong",
                  "+test=maxlen",
-                 "+test=claims",
                  "+test=interrupted +verilator+seed+7 +verilator+rand+reset+2"]
   },
   "spec": "doc/plan.rst",

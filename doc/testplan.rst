@@ -339,7 +339,14 @@ because contexts that false detections start end in them. In detail:
   least level. All three fail on the RTL of 51097bc (release 4.0's): frame
   not received, bin 9 offset -82 for bin 4, and 44,238 Hz for 47,660 Hz.
   `+case=NAME` plays one case of the claims run alone, and the run fails
-  when the name matches no case.
+  when the name matches no case. `+part=N` plays part N of the run: part 1
+  runs from follow_edge to after_cut and part 2 from after_cut_13 to
+  narrow_top, and the run fails when the part holds no case. The sign-off
+  bench plays the claims run as its two parts, since on the final netlist a
+  gate-level run takes 30 to 40 times as long as on the RTL (follow_edge
+  179 s against 4.7 s, narrow_top 107 s against 3.8 s, on release 4.2's
+  final netlist). On the RTL the two parts queue the same 67 records as the
+  whole run.
 
 - interrupted (run as +test=interrupted +verilator+seed+7
   +verilator+rand+reset+2, so every flop and memory starts from a fixed random

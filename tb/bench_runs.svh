@@ -841,12 +841,18 @@ task automatic run_maxlen();
 endtask
 
 // CASE FILTER
-// +case=NAME plays that case of the claims run alone.
+// +case=NAME plays that case of the claims run alone, and +part=N the cases of its part N. The
+// sign-off bench plays the claims run in its two parts, as two runs, since on the final netlist
+// the whole run takes 30 to 40 times as long as on the RTL.
 int cases_selected = 0;
+int claims_part = 0;                     // part of the claims run that the next cases belong to
 
 function automatic bit case_selected(input string name);
   string only;
+  int part;
   if ($value$plusargs("case=%s", only) && only != name)
+    return 1'b0;
+  if ($value$plusargs("part=%d", part) && part != claims_part)
     return 1'b0;
   cases_selected++;
   return 1'b1;
@@ -1038,6 +1044,8 @@ task automatic run_claims();
   // amplitude 15), while a context claimed by noise carries its detection's level, near 110.
   check_level = 1'b1;
 
+  // Part 1: followers, chained frames, a side and a stale context, and the first cut frames
+  claims_part = 1;
   receive_claimed("follow_edge");
   receive_claimed("follow_weak");
   receive_claimed("follow_far11");
@@ -1057,6 +1065,10 @@ task automatic run_claims();
   receive_cut("full_tone_12", 0);
   receive_cut("full_tone_0", 8);
   receive_cut("after_cut", 1);
+
+  // Part 2: the rest of the cut and paused frames, the T-mode retries, a long T-mode preamble, a
+  // late claim and a frame near the top of the band
+  claims_part = 2;
   receive_cut("after_cut_13", 0);
   receive_paused("pause_sync", 0, 906);
   receive_paused("pause_preamble", 100, 300);
@@ -1085,5 +1097,5 @@ task automatic run_claims();
   check_level = 1'b0;
   receive_claimed("narrow_top");
   if (cases_selected == 0)
-    fail("+case names no case of the claims run");
+    fail("+case and +part name no case of the claims run");
 endtask
