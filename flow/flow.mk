@@ -2,9 +2,10 @@
 FLOW_BUILD    ?= build/makalu
 FLOW_RTL      ?= $(or $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null),$(wildcard rtl/*.sv))
 FLOW_THREADS  ?= $(or $(THREADS),4)
-# The core edge puts the final database's cells and macros at 52% of the core
-# less the keep-out; the floorplan check gives the edge for 52% from them.
-CORE_EDGE     ?= 1814
+# The core edge puts the final database's cells and macros at 52.4% of the
+# core less the keep-out, and the scan stage's at 49.1%: the floorplan check
+# holds both to 52 +- 3%.
+CORE_EDGE     ?= 1808
 PLACE_DENSITY ?= 0.60
 FLOW_STAGE    ?= pre-scan
 SYNTH_ABC_SCRIPT ?=
