@@ -495,6 +495,13 @@ floorplan section gives the core edge that 52% of it needs.
 Floorplan
 ---------
 
+The core edge is 1,808 um (a core of 1,807.68 x 1,806.84 um on whole sites
+and rows), inside a die of 2,508 um, since the pad ring takes 350 um a side. Cells
+and macros of the final database then fill 52.4% of the core less the
+keep-out, and 49.1% at the scan stage, before the clock trees, repairs,
+hold buffers and antenna diodes add about 105,000 um2. The floorplan
+check holds both to 52 +- 3%.
+
 The pads follow the inherited pinout, 16 a side: the sample bus west, SPI,
 interrupt and status east, JTAG and test pins north, clock and reset south.
 The macros sit on the core edges with their pins towards the logic and 40 um
@@ -510,9 +517,9 @@ and every gate that an SRAM output drives has one at its side. The layout
 counts a diode only from the metal that joins it to the gate, and an SRAM's
 own wire takes up to 41% of an input's ratio, so a diode 40 um away at the
 halo's edge does not protect the pin. Rows therefore reach into each halo
-on the pin edge and stop 3 um from the macro (2 um in release 4.2's
-layout, which fails the kit's NW.b1 beside the ring banks): beside the ring and queue
-banks each row alongside the macro runs on to it, and along history and
+on the pin edge and stop 3 um from the macro, which leaves the kit's 1.8 um
+of PWell (NW.b1) between the macro's NWell and the row cells': beside the
+ring and queue banks each row alongside the macro runs on to it, and along history and
 context three rows cross the halo. Their rails run on from the cut rows.
 They hold only the pin diodes, which an exclusive region keeps there, and
 the rest of each halo stays free of cells.

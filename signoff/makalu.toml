@@ -2,9 +2,9 @@ include = ["signoff/makalu.limits.toml", "signoff/makalu_common.toml"]
 design = "design.json"
 # Every tool's time-out is multiplied by patience, and gatesim waits 20
 # minutes a run before that. On the final netlist the bench runs 30 to 40
-# times as long as on the RTL, and slower still beside the other checks: each
-# part of the claims run (about 135 s on the RTL) takes about 85 minutes of
-# one core there, so 10 gives each run 200 minutes.
+# times as long as on the RTL: each part of the claims run took 68 minutes
+# alone on release 4.2's final netlist, and runs beside the other checks take
+# up to twice their time alone, so 10 gives each run 200 minutes.
 patience = 10
 
 # The tester drives clk and spi_sclk with one waveform in scan shift, the only
