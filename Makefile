@@ -183,7 +183,11 @@ check-bad: $(FLOW_BUILD)/5_scan.odb
 # A signal wire planted in the keep-out of the routed database must fail it.
 check-keepout-bad: $(FLOW_BUILD)/8_final.odb
 	openroad -no_init -exit -python tests/checks/plant_keepout_wire.py $< $(FLOW_BUILD)/bad_keepout.odb
-	! openroad -no_init -exit -python scripts/check_floorplan.py $(FLOW_BUILD)/bad_keepout.odb --stage scan --tolerance 10
+	! openroad -no_init -exit -python scripts/check_floorplan.py $(FLOW_BUILD)/bad_keepout.odb --stage scan --tolerance 10 \
+	  > $(FLOW_BUILD)/bad_keepout.log 2>&1
+	cat $(FLOW_BUILD)/bad_keepout.log
+	grep -q '^FAIL keep-out:' $(FLOW_BUILD)/bad_keepout.log
+	grep -q '^  signal wire on Metal3' $(FLOW_BUILD)/bad_keepout.log
 
 # EARLY SIGN-OFF ON THE PLACED AND STITCHED DATABASE
 early: $(FLOW_BUILD)/5_scan.odb

@@ -1,8 +1,8 @@
 Integration
 ===========
 
-makalu-wmrx is a whole chip in IHP SG13G2: a 2,460 um square die with a
-ring of 64 pads, 16 on each side, around a 1,760 um core. It needs a 1.2 V
+makalu-wmrx is a whole chip in IHP SG13G2: a 2,508 um square die with a
+ring of 64 pads, 16 on each side, around a 1,808 um core. It needs a 1.2 V
 core supply, a 3.3 V I/O supply, a 115 MHz clock and a reset, and it talks
 to a transceiver on the sample bus, to a host on SPI and to a tester on JTAG.
 What is seen at the pins and in the registers is specified in the interface
@@ -14,84 +14,85 @@ specification's or the kit's.
 Die and pads
 ------------
 
-The die is 2,460 x 2,460 um with the kit's seal ring inside its edge. Every
-pad has a 70 x 70 um bond pad on TopMetal2 whose centre lies 105 um from the
-die edge, and the pads are 111 um apart. The pad cells are the kit's I/O
-cells, with a corner cell at each corner and I/O fillers between pads.
+In run clean-82c45f4 the die is 2,508 x 2,508 um with the kit's seal ring
+inside its edge, and the core is 1,807.68 x 1,806.84 um with its southwest
+corner at (350.40, 351.54). Every pad has a 70 x 70 um bond pad on TopMetal2
+whose centre lies 105 um from the die edge, and the pads are 114 um apart.
+The pad cells are the kit's I/O cells, with a corner cell at each corner and
+I/O fillers between pads.
 
 Positions count from the south on the west and east sides and from the west
 on the north and south sides. Coordinates are die coordinates with the origin
 at the southwest corner. The table is the pad list that ``make views`` writes
-(makalu_pads.csv), read from the final database of the flow run of commit
-fb133eb.
+(makalu_pads.csv), read from the final database of run clean-82c45f4.
 
 =====  ========  ====================  ===================  ==============  =========
 side   position  bond pad centre (um)  pad cell             signal          direction
 =====  ========  ====================  ===================  ==============  =========
-west   1         105, 391              sg13g2_IOPadIOVdd    IOVDD           supply
-west   2         105, 502              sg13g2_IOPadIOVss    IOVSS           supply
-west   3         105, 613              sg13g2_IOPadVdd      VDD             supply
-west   4         105, 724              sg13g2_IOPadIn       sample_data[0]  in
-west   5         105, 835              sg13g2_IOPadIn       sample_data[1]  in
-west   6         105, 946              sg13g2_IOPadIn       sample_data[2]  in
-west   7         105, 1057             sg13g2_IOPadIn       sample_data[3]  in
-west   8         105, 1168             sg13g2_IOPadIn       sample_data[4]  in
-west   9         105, 1279             sg13g2_IOPadIn       sample_data[5]  in
-west   10        105, 1390             sg13g2_IOPadIn       sample_data[6]  in
-west   11        105, 1501             sg13g2_IOPadIn       sample_data[7]  in
-west   12        105, 1612             sg13g2_IOPadIn       sample_strobe   in
-west   13        105, 1723             sg13g2_IOPadIn       sample_iq       in
-west   14        105, 1834             sg13g2_IOPadVss      VSS             supply
-west   15        105, 1945             sg13g2_IOPadIOVdd    IOVDD           supply
-west   16        105, 2056             sg13g2_IOPadIOVss    IOVSS           supply
-south  1         391, 105              sg13g2_IOPadIOVdd    IOVDD           supply
-south  2         502, 105              sg13g2_IOPadIOVss    IOVSS           supply
-south  3         613, 105              sg13g2_IOPadVdd      VDD             supply
-south  4         724, 105              sg13g2_IOPadVss      VSS             supply
-south  5         835, 105              sg13g2_IOPadIOVdd    IOVDD           supply
-south  6         946, 105              sg13g2_IOPadIOVss    IOVSS           supply
-south  7         1057, 105             sg13g2_IOPadVdd      VDD             supply
-south  8         1168, 105             sg13g2_IOPadVss      VSS             supply
-south  9         1279, 105             sg13g2_IOPadIOVdd    IOVDD           supply
-south  10        1390, 105             sg13g2_IOPadIOVss    IOVSS           supply
-south  11        1501, 105             sg13g2_IOPadIOVdd    IOVDD           supply
-south  12        1612, 105             sg13g2_IOPadIOVss    IOVSS           supply
-south  13        1723, 105             sg13g2_IOPadIn       clk             in
-south  14        1834, 105             sg13g2_IOPadIn       rst_n           in
-south  15        1945, 105             sg13g2_IOPadIOVdd    IOVDD           supply
-south  16        2056, 105             sg13g2_IOPadIOVss    IOVSS           supply
-east   1         2355, 391             sg13g2_IOPadOut16mA  status[0]       out
-east   2         2355, 502             sg13g2_IOPadOut16mA  status[1]       out
-east   3         2355, 613             sg13g2_IOPadIOVdd    IOVDD           supply
-east   4         2355, 724             sg13g2_IOPadOut16mA  status[2]       out
-east   5         2355, 835             sg13g2_IOPadOut16mA  status[3]       out
-east   6         2355, 946             sg13g2_IOPadIn       spi_sclk        in
-east   7         2355, 1057            sg13g2_IOPadIn       spi_cs_n        in
-east   8         2355, 1168            sg13g2_IOPadIn       spi_mosi        in
-east   9         2355, 1279            sg13g2_IOPadVdd      VDD             supply
-east   10        2355, 1390            sg13g2_IOPadOut16mA  spi_miso        out
-east   11        2355, 1501            sg13g2_IOPadOut16mA  irq             out
-east   12        2355, 1612            sg13g2_IOPadOut16mA  status[4]       out
-east   13        2355, 1723            sg13g2_IOPadOut16mA  status[5]       out
-east   14        2355, 1834            sg13g2_IOPadVss      VSS             supply
-east   15        2355, 1945            sg13g2_IOPadOut16mA  status[6]       out
-east   16        2355, 2056            sg13g2_IOPadOut16mA  status[7]       out
-north  1         391, 2355             sg13g2_IOPadIOVdd    IOVDD           supply
-north  2         502, 2355             sg13g2_IOPadIn       tck             in
-north  3         613, 2355             sg13g2_IOPadIOVss    IOVSS           supply
-north  4         724, 2355             sg13g2_IOPadIn       tms             in
-north  5         835, 2355             sg13g2_IOPadVdd      VDD             supply
-north  6         946, 2355             sg13g2_IOPadIn       tdi             in
-north  7         1057, 2355            sg13g2_IOPadVss      VSS             supply
-north  8         1168, 2355            sg13g2_IOPadOut16mA  tdo             out
-north  9         1279, 2355            sg13g2_IOPadIOVdd    IOVDD           supply
-north  10        1390, 2355            sg13g2_IOPadIOVss    IOVSS           supply
-north  11        1501, 2355            sg13g2_IOPadIn       trst_n          in
-north  12        1612, 2355            sg13g2_IOPadVdd      VDD             supply
-north  13        1723, 2355            sg13g2_IOPadIn       test_mode       in
-north  14        1834, 2355            sg13g2_IOPadVss      VSS             supply
-north  15        1945, 2355            sg13g2_IOPadIn       scan_en         in
-north  16        2056, 2355            sg13g2_IOPadIOVss    IOVSS           supply
+west   1         105, 394              sg13g2_IOPadIOVdd    IOVDD           supply
+west   2         105, 508              sg13g2_IOPadIOVss    IOVSS           supply
+west   3         105, 622              sg13g2_IOPadVdd      VDD             supply
+west   4         105, 736              sg13g2_IOPadIn       sample_data[0]  in
+west   5         105, 850              sg13g2_IOPadIn       sample_data[1]  in
+west   6         105, 964              sg13g2_IOPadIn       sample_data[2]  in
+west   7         105, 1078             sg13g2_IOPadIn       sample_data[3]  in
+west   8         105, 1192             sg13g2_IOPadIn       sample_data[4]  in
+west   9         105, 1306             sg13g2_IOPadIn       sample_data[5]  in
+west   10        105, 1420             sg13g2_IOPadIn       sample_data[6]  in
+west   11        105, 1534             sg13g2_IOPadIn       sample_data[7]  in
+west   12        105, 1648             sg13g2_IOPadIn       sample_strobe   in
+west   13        105, 1762             sg13g2_IOPadIn       sample_iq       in
+west   14        105, 1876             sg13g2_IOPadVss      VSS             supply
+west   15        105, 1990             sg13g2_IOPadIOVdd    IOVDD           supply
+west   16        105, 2104             sg13g2_IOPadIOVss    IOVSS           supply
+south  1         394, 105              sg13g2_IOPadIOVdd    IOVDD           supply
+south  2         508, 105              sg13g2_IOPadIOVss    IOVSS           supply
+south  3         622, 105              sg13g2_IOPadVdd      VDD             supply
+south  4         736, 105              sg13g2_IOPadVss      VSS             supply
+south  5         850, 105              sg13g2_IOPadIOVdd    IOVDD           supply
+south  6         964, 105              sg13g2_IOPadIOVss    IOVSS           supply
+south  7         1078, 105             sg13g2_IOPadVdd      VDD             supply
+south  8         1192, 105             sg13g2_IOPadVss      VSS             supply
+south  9         1306, 105             sg13g2_IOPadIOVdd    IOVDD           supply
+south  10        1420, 105             sg13g2_IOPadIOVss    IOVSS           supply
+south  11        1534, 105             sg13g2_IOPadIOVdd    IOVDD           supply
+south  12        1648, 105             sg13g2_IOPadIOVss    IOVSS           supply
+south  13        1762, 105             sg13g2_IOPadIn       clk             in
+south  14        1876, 105             sg13g2_IOPadIn       rst_n           in
+south  15        1990, 105             sg13g2_IOPadIOVdd    IOVDD           supply
+south  16        2104, 105             sg13g2_IOPadIOVss    IOVSS           supply
+east   1         2403, 394             sg13g2_IOPadOut16mA  status[0]       out
+east   2         2403, 508             sg13g2_IOPadOut16mA  status[1]       out
+east   3         2403, 622             sg13g2_IOPadIOVdd    IOVDD           supply
+east   4         2403, 736             sg13g2_IOPadOut16mA  status[2]       out
+east   5         2403, 850             sg13g2_IOPadOut16mA  status[3]       out
+east   6         2403, 964             sg13g2_IOPadIn       spi_sclk        in
+east   7         2403, 1078            sg13g2_IOPadIn       spi_cs_n        in
+east   8         2403, 1192            sg13g2_IOPadIn       spi_mosi        in
+east   9         2403, 1306            sg13g2_IOPadVdd      VDD             supply
+east   10        2403, 1420            sg13g2_IOPadOut16mA  spi_miso        out
+east   11        2403, 1534            sg13g2_IOPadOut16mA  irq             out
+east   12        2403, 1648            sg13g2_IOPadOut16mA  status[4]       out
+east   13        2403, 1762            sg13g2_IOPadOut16mA  status[5]       out
+east   14        2403, 1876            sg13g2_IOPadVss      VSS             supply
+east   15        2403, 1990            sg13g2_IOPadOut16mA  status[6]       out
+east   16        2403, 2104            sg13g2_IOPadOut16mA  status[7]       out
+north  1         394, 2403             sg13g2_IOPadIOVdd    IOVDD           supply
+north  2         508, 2403             sg13g2_IOPadIn       tck             in
+north  3         622, 2403             sg13g2_IOPadIOVss    IOVSS           supply
+north  4         736, 2403             sg13g2_IOPadIn       tms             in
+north  5         850, 2403             sg13g2_IOPadVdd      VDD             supply
+north  6         964, 2403             sg13g2_IOPadIn       tdi             in
+north  7         1078, 2403            sg13g2_IOPadVss      VSS             supply
+north  8         1192, 2403            sg13g2_IOPadOut16mA  tdo             out
+north  9         1306, 2403            sg13g2_IOPadIOVdd    IOVDD           supply
+north  10        1420, 2403            sg13g2_IOPadIOVss    IOVSS           supply
+north  11        1534, 2403            sg13g2_IOPadIn       trst_n          in
+north  12        1648, 2403            sg13g2_IOPadVdd      VDD             supply
+north  13        1762, 2403            sg13g2_IOPadIn       test_mode       in
+north  14        1876, 2403            sg13g2_IOPadVss      VSS             supply
+north  15        1990, 2403            sg13g2_IOPadIn       scan_en         in
+north  16        2104, 2403            sg13g2_IOPadIOVss    IOVSS           supply
 =====  ========  ====================  ===================  ==============  =========
 
 Note that the east side has no IOVSS pad. Its ten output pads return their
@@ -237,21 +238,21 @@ tdo        tck falling       the chip has it valid within 10 ns of the falling e
                              before the next rising edge
 =========  ================  ===========================================================
 
-What the chip itself needs is far less. On the final database of the flow
-run of commit fb133eb, in the functional mode with the board above, the
-pins came out as follows (setup and clock-to-output at the slow corner, hold
+What the chip itself needs is far less. On the final database of run
+clean-82c45f4, in the functional mode with the board above, the pins came
+out as follows (setup and clock-to-output at the slow corner, hold
 and the earliest change at the fast corner, at the pins).
 
 =========  ===================================================================
 pin        measured
 =========  ===================================================================
 spi_mosi   2.0 ns of setup before the sampling edge, and a change up to
-           0.17 ns before that edge is still taken correctly
-tdi        2.1 ns of setup, and a change up to 0.20 ns before the edge
-tms        2.3 ns of setup, and a change up to 0.16 ns before the edge
-spi_miso   valid 6.9 ns after the rising edge, and unchanged until 2.0 ns
+           0.16 ns before that edge is still taken correctly
+tdi        3.0 ns of setup, and a change up to 0.47 ns before the edge
+tms        2.9 ns of setup, and a change up to 0.45 ns before the edge
+spi_miso   valid 6.9 ns after the rising edge, and unchanged until 2.1 ns
            after it
-tdo        valid 7.7 ns after the falling edge, and unchanged until 2.3 ns
+tdo        valid 7.3 ns after the falling edge, and unchanged until 2.3 ns
            after it
 =========  ===================================================================
 
@@ -418,28 +419,30 @@ Process monitor keep-out
 ------------------------
 
 The core's northeast corner is kept free for the process monitor that every
-die of the line carries. In die coordinates the keep-out is the 250 x 250 um
-box from (1,860.08, 1,859.24) to (2,110.08, 2,109.24). It holds no cell, no
-row and no wire or fill on Metal1 to Metal5, and it has a hard placement
-blockage and a routing obstruction on each of those layers.
+die of the line carries. In die coordinates the keep-out of run
+clean-82c45f4 is the 250 x 250 um box from (1,908.08, 1,908.38) to
+(2,158.08, 2,158.38). It holds no cell, no row and no wire or fill on Metal1
+to Metal5, and it has a hard placement blockage and a routing obstruction on
+each of those layers.
 
-We checked the keep-out on the final database of the flow run of commit
-fb133eb in two ways:
+We checked the keep-out on the final database and GDS of run clean-82c45f4
+in two ways:
 
 - Our floorplan check (scripts/check_floorplan.py, its keep-out item) found
   the blockage and the five obstructions, and no instance, row, supply
   shape, routed signal segment or via of Metal1 to Metal5 in the box. It
-  fails, as it must, on a copy of the database with a Metal3 wire planted
-  in the box.
+  fails, as it must, on a copy of the database with a 50 um Metal3 wire
+  planted across the box's centre (``make check-keepout-bad``).
 - A KLayout query of the final GDS, with seal ring and fill, found no shape
   of Metal1 to Metal5, of Via1 to Via4, or of Activ or GatPoly in the box,
-  drawn or fill. The same query on a box of the same size in the routed
-  core of the streamed layout finds shapes on each of Metal1 to Metal5 and
-  Via1 to Via4.
+  drawn or fill. The same query on a box of the same size at the centre of
+  the routed core of the streamed layout, from (1,129.24, 1,129.96) to
+  (1,379.24, 1,379.96), finds shapes on each of Metal1 to Metal5 and Via1 to
+  Via4, and on Activ and GatPoly.
 
 What the box does hold is on the top metals: the core grid's 32 TopMetal1
 and 32 TopMetal2 strap pieces and 25 TopVia2 cuts, and 340 TopMetal1 and
-320 TopMetal2 fill shapes from the kit's top-metal fill, which is not told
+288 TopMetal2 fill shapes from the kit's top-metal fill, which is not told
 of the keep-out. The monitor must sit under them, or the fill must be
 cleared from the box when the monitor is placed. The NWell of the cells in
 the rows west of the box reaches 0.16 um into it along its west edge, which
@@ -470,10 +473,14 @@ makalu_pads.csv                     the pad list of this note: side, position, p
                                     direction and bond pad centre
 ==================================  ====================================================================
 
-On the final database and GDS of the flow run of commit fb133eb, ``make
-views`` wrote all fifteen files, in eight OpenROAD sessions that took
-under two minutes on two threads. The netlist without supply pins linked against the
-kit's views, and each mode's SDC read back onto it without a warning.
+On the final database and GDS of run clean-82c45f4, ``make views`` (at
+ab32117, whose flow inputs are those of 82c45f4) wrote all fifteen files.
+Its eight OpenROAD sessions ran one after another on 12 threads and took
+58 s together, 16 s for the longest, a corner's timing model. The GDS and
+SPEF views are identical to the finish stage's files. The netlist
+without supply pins linked against the kit's views (52,102 instances and
+32 signal ports), and each mode's SDC read back onto it without a warning
+and with no unconstrained endpoint, unclocked register or loop.
 
 The corners are the kit's: slow 1.08 V and 125 C, typical 1.2 V and 25 C,
 fast 1.32 V and -40 C, with the I/O cells at 3.0, 3.3 and 3.6 V.

@@ -41,22 +41,22 @@ West
 ===  ==============  =================  ======  =============  ============  ================  ============  =====
 pos  pin             pad cell           dir     bond pad (um)  functional    scan shift        scan capture  BIST
 ===  ==============  =================  ======  =============  ============  ================  ============  =====
-1    IOVDD           sg13g2_IOPadIOVdd  supply  105, 391       3.3 V         3.3 V             3.3 V         3.3 V
-2    IOVSS           sg13g2_IOPadIOVss  supply  105, 502       0 V           0 V               0 V           0 V
-3    VDD             sg13g2_IOPadVdd    supply  105, 613       1.2 V         1.2 V             1.2 V         1.2 V
-4    sample_data[0]  sg13g2_IOPadIn     in      105, 724       sample bit 0  scan in, chain 0  pattern       0
-5    sample_data[1]  sg13g2_IOPadIn     in      105, 835       sample bit 1  scan in, chain 1  pattern       0
-6    sample_data[2]  sg13g2_IOPadIn     in      105, 946       sample bit 2  scan in, chain 2  pattern       0
-7    sample_data[3]  sg13g2_IOPadIn     in      105, 1057      sample bit 3  scan in, chain 3  pattern       0
-8    sample_data[4]  sg13g2_IOPadIn     in      105, 1168      sample bit 4  scan in, chain 4  pattern       0
-9    sample_data[5]  sg13g2_IOPadIn     in      105, 1279      sample bit 5  scan in, chain 5  pattern       0
-10   sample_data[6]  sg13g2_IOPadIn     in      105, 1390      sample bit 6  scan in, chain 6  pattern       0
-11   sample_data[7]  sg13g2_IOPadIn     in      105, 1501      sample bit 7  scan in, chain 7  pattern       0
-12   sample_strobe   sg13g2_IOPadIn     in      105, 1612      word strobe   0                 pattern       0
-13   sample_iq       sg13g2_IOPadIn     in      105, 1723      I/Q flag      0                 pattern       0
-14   VSS             sg13g2_IOPadVss    supply  105, 1834      0 V           0 V               0 V           0 V
-15   IOVDD           sg13g2_IOPadIOVdd  supply  105, 1945      3.3 V         3.3 V             3.3 V         3.3 V
-16   IOVSS           sg13g2_IOPadIOVss  supply  105, 2056      0 V           0 V               0 V           0 V
+1    IOVDD           sg13g2_IOPadIOVdd  supply  105, 394       3.3 V         3.3 V             3.3 V         3.3 V
+2    IOVSS           sg13g2_IOPadIOVss  supply  105, 508       0 V           0 V               0 V           0 V
+3    VDD             sg13g2_IOPadVdd    supply  105, 622       1.2 V         1.2 V             1.2 V         1.2 V
+4    sample_data[0]  sg13g2_IOPadIn     in      105, 736       sample bit 0  scan in, chain 0  pattern       0
+5    sample_data[1]  sg13g2_IOPadIn     in      105, 850       sample bit 1  scan in, chain 1  pattern       0
+6    sample_data[2]  sg13g2_IOPadIn     in      105, 964       sample bit 2  scan in, chain 2  pattern       0
+7    sample_data[3]  sg13g2_IOPadIn     in      105, 1078      sample bit 3  scan in, chain 3  pattern       0
+8    sample_data[4]  sg13g2_IOPadIn     in      105, 1192      sample bit 4  scan in, chain 4  pattern       0
+9    sample_data[5]  sg13g2_IOPadIn     in      105, 1306      sample bit 5  scan in, chain 5  pattern       0
+10   sample_data[6]  sg13g2_IOPadIn     in      105, 1420      sample bit 6  scan in, chain 6  pattern       0
+11   sample_data[7]  sg13g2_IOPadIn     in      105, 1534      sample bit 7  scan in, chain 7  pattern       0
+12   sample_strobe   sg13g2_IOPadIn     in      105, 1648      word strobe   0                 pattern       0
+13   sample_iq       sg13g2_IOPadIn     in      105, 1762      I/Q flag      0                 pattern       0
+14   VSS             sg13g2_IOPadVss    supply  105, 1876      0 V           0 V               0 V           0 V
+15   IOVDD           sg13g2_IOPadIOVdd  supply  105, 1990      3.3 V         3.3 V             3.3 V         3.3 V
+16   IOVSS           sg13g2_IOPadIOVss  supply  105, 2104      0 V           0 V               0 V           0 V
 ===  ==============  =================  ======  =============  ============  ================  ============  =====
 
 North
@@ -65,22 +65,22 @@ North
 ===  =========  ===================  ======  =============  ===================  ==========  ============  ============
 pos  pin        pad cell             dir     bond pad (um)  functional           scan shift  scan capture  BIST
 ===  =========  ===================  ======  =============  ===================  ==========  ============  ============
-1    IOVDD      sg13g2_IOPadIOVdd    supply  391, 2355      3.3 V                3.3 V       3.3 V         3.3 V
-2    tck        sg13g2_IOPadIn       in      502, 2355      JTAG clock           0           0             10 MHz clock
-3    IOVSS      sg13g2_IOPadIOVss    supply  613, 2355      0 V                  0 V         0 V           0 V
-4    tms        sg13g2_IOPadIn       in      724, 2355      JTAG mode select     1           1             sequence
-5    VDD        sg13g2_IOPadVdd      supply  835, 2355      1.2 V                1.2 V       1.2 V         1.2 V
-6    tdi        sg13g2_IOPadIn       in      946, 2355      JTAG data in         0           0             sequence
-7    VSS        sg13g2_IOPadVss      supply  1057, 2355     0 V                  0 V         0 V           0 V
-8    tdo        sg13g2_IOPadOut16mA  out     1168, 2355     JTAG data out        0           0             read
-9    IOVDD      sg13g2_IOPadIOVdd    supply  1279, 2355     3.3 V                3.3 V       3.3 V         3.3 V
-10   IOVSS      sg13g2_IOPadIOVss    supply  1390, 2355     0 V                  0 V         0 V           0 V
-11   trst_n     sg13g2_IOPadIn       in      1501, 2355     1, 0 resets the TAP  0           0             1
-12   VDD        sg13g2_IOPadVdd      supply  1612, 2355     1.2 V                1.2 V       1.2 V         1.2 V
-13   test_mode  sg13g2_IOPadIn       in      1723, 2355     0                    1           1             0
-14   VSS        sg13g2_IOPadVss      supply  1834, 2355     0 V                  0 V         0 V           0 V
-15   scan_en    sg13g2_IOPadIn       in      1945, 2355     0                    1           0             0
-16   IOVSS      sg13g2_IOPadIOVss    supply  2056, 2355     0 V                  0 V         0 V           0 V
+1    IOVDD      sg13g2_IOPadIOVdd    supply  394, 2403      3.3 V                3.3 V       3.3 V         3.3 V
+2    tck        sg13g2_IOPadIn       in      508, 2403      JTAG clock           0           0             10 MHz clock
+3    IOVSS      sg13g2_IOPadIOVss    supply  622, 2403      0 V                  0 V         0 V           0 V
+4    tms        sg13g2_IOPadIn       in      736, 2403      JTAG mode select     1           1             sequence
+5    VDD        sg13g2_IOPadVdd      supply  850, 2403      1.2 V                1.2 V       1.2 V         1.2 V
+6    tdi        sg13g2_IOPadIn       in      964, 2403      JTAG data in         0           0             sequence
+7    VSS        sg13g2_IOPadVss      supply  1078, 2403     0 V                  0 V         0 V           0 V
+8    tdo        sg13g2_IOPadOut16mA  out     1192, 2403     JTAG data out        0           0             read
+9    IOVDD      sg13g2_IOPadIOVdd    supply  1306, 2403     3.3 V                3.3 V       3.3 V         3.3 V
+10   IOVSS      sg13g2_IOPadIOVss    supply  1420, 2403     0 V                  0 V         0 V           0 V
+11   trst_n     sg13g2_IOPadIn       in      1534, 2403     1, 0 resets the TAP  0           0             1
+12   VDD        sg13g2_IOPadVdd      supply  1648, 2403     1.2 V                1.2 V       1.2 V         1.2 V
+13   test_mode  sg13g2_IOPadIn       in      1762, 2403     0                    1           1             0
+14   VSS        sg13g2_IOPadVss      supply  1876, 2403     0 V                  0 V         0 V           0 V
+15   scan_en    sg13g2_IOPadIn       in      1990, 2403     0                    1           0             0
+16   IOVSS      sg13g2_IOPadIOVss    supply  2104, 2403     0 V                  0 V         0 V           0 V
 ===  =========  ===================  ======  =============  ===================  ==========  ============  ============
 
 East
@@ -89,22 +89,22 @@ East
 ===  =========  ===================  ======  =============  ==============  =================  ============  =====
 pos  pin        pad cell             dir     bond pad (um)  functional      scan shift         scan capture  BIST
 ===  =========  ===================  ======  =============  ==============  =================  ============  =====
-1    status[0]  sg13g2_IOPadOut16mA  out     2355, 391      context 0 busy  scan out, chain 0  not strobed   0
-2    status[1]  sg13g2_IOPadOut16mA  out     2355, 502      context 1 busy  scan out, chain 1  not strobed   0
-3    IOVDD      sg13g2_IOPadIOVdd    supply  2355, 613      3.3 V           3.3 V              3.3 V         3.3 V
-4    status[2]  sg13g2_IOPadOut16mA  out     2355, 724      context 2 busy  scan out, chain 2  not strobed   0
-5    status[3]  sg13g2_IOPadOut16mA  out     2355, 835      context 3 busy  scan out, chain 3  not strobed   0
-6    spi_sclk   sg13g2_IOPadIn       in      2355, 946      SPI clock       25 MHz, with clk   pulse or 0    0
-7    spi_cs_n   sg13g2_IOPadIn       in      2355, 1057     SPI select      1                  pattern       1
-8    spi_mosi   sg13g2_IOPadIn       in      2355, 1168     SPI data in     0                  pattern       0
-9    VDD        sg13g2_IOPadVdd      supply  2355, 1279     1.2 V           1.2 V              1.2 V         1.2 V
-10   spi_miso   sg13g2_IOPadOut16mA  out     2355, 1390     SPI data out    not strobed        not strobed   0
-11   irq        sg13g2_IOPadOut16mA  out     2355, 1501     interrupt       not strobed        not strobed   0
-12   status[4]  sg13g2_IOPadOut16mA  out     2355, 1612     context 4 busy  scan out, chain 4  not strobed   0
-13   status[5]  sg13g2_IOPadOut16mA  out     2355, 1723     context 5 busy  scan out, chain 5  not strobed   0
-14   VSS        sg13g2_IOPadVss      supply  2355, 1834     0 V             0 V                0 V           0 V
-15   status[6]  sg13g2_IOPadOut16mA  out     2355, 1945     context 6 busy  scan out, chain 6  not strobed   0
-16   status[7]  sg13g2_IOPadOut16mA  out     2355, 2056     context 7 busy  scan out, chain 7  not strobed   0
+1    status[0]  sg13g2_IOPadOut16mA  out     2403, 394      context 0 busy  scan out, chain 0  not strobed   0
+2    status[1]  sg13g2_IOPadOut16mA  out     2403, 508      context 1 busy  scan out, chain 1  not strobed   0
+3    IOVDD      sg13g2_IOPadIOVdd    supply  2403, 622      3.3 V           3.3 V              3.3 V         3.3 V
+4    status[2]  sg13g2_IOPadOut16mA  out     2403, 736      context 2 busy  scan out, chain 2  not strobed   0
+5    status[3]  sg13g2_IOPadOut16mA  out     2403, 850      context 3 busy  scan out, chain 3  not strobed   0
+6    spi_sclk   sg13g2_IOPadIn       in      2403, 964      SPI clock       25 MHz, with clk   pulse or 0    0
+7    spi_cs_n   sg13g2_IOPadIn       in      2403, 1078     SPI select      1                  pattern       1
+8    spi_mosi   sg13g2_IOPadIn       in      2403, 1192     SPI data in     0                  pattern       0
+9    VDD        sg13g2_IOPadVdd      supply  2403, 1306     1.2 V           1.2 V              1.2 V         1.2 V
+10   spi_miso   sg13g2_IOPadOut16mA  out     2403, 1420     SPI data out    not strobed        not strobed   0
+11   irq        sg13g2_IOPadOut16mA  out     2403, 1534     interrupt       not strobed        not strobed   0
+12   status[4]  sg13g2_IOPadOut16mA  out     2403, 1648     context 4 busy  scan out, chain 4  not strobed   0
+13   status[5]  sg13g2_IOPadOut16mA  out     2403, 1762     context 5 busy  scan out, chain 5  not strobed   0
+14   VSS        sg13g2_IOPadVss      supply  2403, 1876     0 V             0 V                0 V           0 V
+15   status[6]  sg13g2_IOPadOut16mA  out     2403, 1990     context 6 busy  scan out, chain 6  not strobed   0
+16   status[7]  sg13g2_IOPadOut16mA  out     2403, 2104     context 7 busy  scan out, chain 7  not strobed   0
 ===  =========  ===================  ======  =============  ==============  =================  ============  =====
 
 South
@@ -113,22 +113,22 @@ South
 ===  =====  =================  ======  =============  =================  =====================  ============  =============
 pos  pin    pad cell           dir     bond pad (um)  functional         scan shift             scan capture  BIST
 ===  =====  =================  ======  =============  =================  =====================  ============  =============
-1    IOVDD  sg13g2_IOPadIOVdd  supply  391, 105       3.3 V              3.3 V                  3.3 V         3.3 V
-2    IOVSS  sg13g2_IOPadIOVss  supply  502, 105       0 V                0 V                    0 V           0 V
-3    VDD    sg13g2_IOPadVdd    supply  613, 105       1.2 V              1.2 V                  1.2 V         1.2 V
-4    VSS    sg13g2_IOPadVss    supply  724, 105       0 V                0 V                    0 V           0 V
-5    IOVDD  sg13g2_IOPadIOVdd  supply  835, 105       3.3 V              3.3 V                  3.3 V         3.3 V
-6    IOVSS  sg13g2_IOPadIOVss  supply  946, 105       0 V                0 V                    0 V           0 V
-7    VDD    sg13g2_IOPadVdd    supply  1057, 105      1.2 V              1.2 V                  1.2 V         1.2 V
-8    VSS    sg13g2_IOPadVss    supply  1168, 105      0 V                0 V                    0 V           0 V
-9    IOVDD  sg13g2_IOPadIOVdd  supply  1279, 105      3.3 V              3.3 V                  3.3 V         3.3 V
-10   IOVSS  sg13g2_IOPadIOVss  supply  1390, 105      0 V                0 V                    0 V           0 V
-11   IOVDD  sg13g2_IOPadIOVdd  supply  1501, 105      3.3 V              3.3 V                  3.3 V         3.3 V
-12   IOVSS  sg13g2_IOPadIOVss  supply  1612, 105      0 V                0 V                    0 V           0 V
-13   clk    sg13g2_IOPadIn     in      1723, 105      115 MHz clock      25 MHz, with spi_sclk  pulse or 0    115 MHz clock
-14   rst_n  sg13g2_IOPadIn     in      1834, 105      0 resets the chip  1                      1             1
-15   IOVDD  sg13g2_IOPadIOVdd  supply  1945, 105      3.3 V              3.3 V                  3.3 V         3.3 V
-16   IOVSS  sg13g2_IOPadIOVss  supply  2056, 105      0 V                0 V                    0 V           0 V
+1    IOVDD  sg13g2_IOPadIOVdd  supply  394, 105       3.3 V              3.3 V                  3.3 V         3.3 V
+2    IOVSS  sg13g2_IOPadIOVss  supply  508, 105       0 V                0 V                    0 V           0 V
+3    VDD    sg13g2_IOPadVdd    supply  622, 105       1.2 V              1.2 V                  1.2 V         1.2 V
+4    VSS    sg13g2_IOPadVss    supply  736, 105       0 V                0 V                    0 V           0 V
+5    IOVDD  sg13g2_IOPadIOVdd  supply  850, 105       3.3 V              3.3 V                  3.3 V         3.3 V
+6    IOVSS  sg13g2_IOPadIOVss  supply  964, 105       0 V                0 V                    0 V           0 V
+7    VDD    sg13g2_IOPadVdd    supply  1078, 105      1.2 V              1.2 V                  1.2 V         1.2 V
+8    VSS    sg13g2_IOPadVss    supply  1192, 105      0 V                0 V                    0 V           0 V
+9    IOVDD  sg13g2_IOPadIOVdd  supply  1306, 105      3.3 V              3.3 V                  3.3 V         3.3 V
+10   IOVSS  sg13g2_IOPadIOVss  supply  1420, 105      0 V                0 V                    0 V           0 V
+11   IOVDD  sg13g2_IOPadIOVdd  supply  1534, 105      3.3 V              3.3 V                  3.3 V         3.3 V
+12   IOVSS  sg13g2_IOPadIOVss  supply  1648, 105      0 V                0 V                    0 V           0 V
+13   clk    sg13g2_IOPadIn     in      1762, 105      115 MHz clock      25 MHz, with spi_sclk  pulse or 0    115 MHz clock
+14   rst_n  sg13g2_IOPadIn     in      1876, 105      0 resets the chip  1                      1             1
+15   IOVDD  sg13g2_IOPadIOVdd  supply  1990, 105      3.3 V              3.3 V                  3.3 V         3.3 V
+16   IOVSS  sg13g2_IOPadIOVss  supply  2104, 105      0 V                0 V                    0 V           0 V
 ===  =====  =================  ======  =============  =================  =====================  ============  =============
 
 .. End of the pad tables.
