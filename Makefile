@@ -34,8 +34,9 @@ bench:
 # ALTERNATE BINS, PROOF
 # Induction proves that a context holds an alternate bin only while it is
 # valid, so the claim's clear of the alternate changes nothing that the
-# release of the same cycle does not. The proof must fail on a copy whose
-# release keeps the alternate.
+# release of the same cycle does not, and that no claim comes with an
+# alternate. The proof must fail on a copy whose release keeps the alternate,
+# and on one that keeps a free context as an alternate.
 ALTERNATE_DIR = build/formal
 
 check-alternate:
@@ -54,6 +55,13 @@ check-alternate-bad: check-alternate
 	sed -e 's|rtl/scheduler.sv|$(ALTERNATE_DIR)/bad/scheduler.sv|' $(ALTERNATE_DIR)/proof.ys > $(ALTERNATE_DIR)/bad/proof.ys
 	! yosys -q -l $(ALTERNATE_DIR)/bad/proof.log -s $(ALTERNATE_DIR)/bad/proof.ys
 	grep -q 'proof did fail' $(ALTERNATE_DIR)/bad/proof.log
+	@mkdir -p $(ALTERNATE_DIR)/bad_claim
+	sed -e 's/alternate = (s2_valid & ~|match & ~|free) ? lowest(spare)/alternate = (s2_valid \& ~|match) ? lowest(free)/' \
+	  rtl/scheduler.sv > $(ALTERNATE_DIR)/bad_claim/scheduler.sv
+	! cmp -s rtl/scheduler.sv $(ALTERNATE_DIR)/bad_claim/scheduler.sv
+	sed -e 's|rtl/scheduler.sv|$(ALTERNATE_DIR)/bad_claim/scheduler.sv|' $(ALTERNATE_DIR)/proof.ys > $(ALTERNATE_DIR)/bad_claim/proof.ys
+	! yosys -q -l $(ALTERNATE_DIR)/bad_claim/proof.log -s $(ALTERNATE_DIR)/bad_claim/proof.ys
+	grep -q 'proof did fail' $(ALTERNATE_DIR)/bad_claim/proof.log
 
 # ALTERNATE START, PROOF
 # A copy of the scheduler whose alternate start has no reset gives the same

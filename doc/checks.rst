@@ -167,19 +167,23 @@ Alternate bins
 
 ``make check-alternate`` writes a Yosys script into build/formal/ that reads
 the scheduler under tests/formal/alternate_invariant.sv, which leaves every
-input free and asserts two properties in every cycle out of reset: a context
-that holds an alternate bin is valid, and no claim meets a held alternate
-without a release in the same cycle. ``sat -tempinduct -verify`` proves them
-by induction from the reset state, and the target passes only on the log's
-"Induction step proven: SUCCESS" line. The first property is inductive
-alone: an alternate is set only on a live context, and a release clears it.
-The second follows from it, since a claim takes only a free context. It
-shows that the claim's term in the clear of the alternate (mutant 3 of the
-sign-off draw) cannot change any output.
+input free and asserts three properties in every cycle out of reset: a
+context that holds an alternate bin is valid, no claim meets a held
+alternate without a release in the same cycle, and no context is claimed
+and given an alternate in the same cycle. ``sat -tempinduct -verify`` proves
+them by induction from the reset state, and the target passes only on the
+log's "Induction step proven: SUCCESS" line. The first property is
+inductive alone: an alternate is set only on a live context, and a release
+clears it. The second follows from it, since a claim takes only a free
+context, and the third holds because an alternate is kept only while no
+context is free. Together they show that the claim's term in the clear of
+the alternate (mutant 30 of the sign-off draw, for context 2) cannot change
+any output.
 
 Bad input, in ``make check-alternate-bad``: a copy of rtl/scheduler.sv whose
-release keeps the alternate, on which the proof must fail ("proof did
-fail"). Both targets run in ``make test``.
+release keeps the alternate, and one that keeps a free context as an
+alternate, on each of which the proof must fail ("proof did fail"). Both
+targets run in ``make test``.
 
 Floorplan and scan
 ------------------

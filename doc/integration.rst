@@ -489,7 +489,7 @@ What is not signed off
 ----------------------
 
 The chip is not signed off: only SIGNOFF PASS from the sign-off command
-counts. The README gives release 4.2's sign-off runs and every open item;
+counts. The README gives release 4.3's sign-off run and every open item;
 those that bear on integration are these.
 
 - The routing check counts the 32 signal ports, which are bond pads on
@@ -501,11 +501,10 @@ those that bear on integration are these.
   SRAM output drives has one at its side. The stricter run of the kit's
   antenna deck (``make antenna-strict``), which sign-off does not judge,
   reads no gate over 220 and two over 200 on the final GDS of run
-  clean-83dabea, both at 200.5 and both inputs of one scan flop in the
-  frame queue, away from the SRAMs; up to 220 may stand. Release 4.1's
-  streamed GDS read 16 over 200 and 4 over 220.
+  clean-82c45f4, both at 200.6 and both inputs of one scan flop in the
+  frame queue, away from the SRAMs. Up to 220 may stand.
 - The mutant check's draw over all modules reads 25 of 30 against its 85%
-  bar. Its mutant 3 cannot change any output, which our own proof shows
+  bar. Its mutant 30 cannot change any output, which our own proof shows
   (``make check-alternate``), and a 'tool:' row of the pending list holds it
   open.
 

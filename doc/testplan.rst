@@ -1076,6 +1076,14 @@ mutant 90 proved equivalent and the survivors 95, 100, 102, 103, 105 and
 draw, and the others are those of release 4.0. None of the three cases that
 release 4.1 adds catches a survivor.
 
+Release 4.3's draw (run clean-82c45f4's sign-off) has the same control
+figure and survivors. Over all modules it reads 25 of 30, with the
+survivors 0, 4, 21, 29 and 30. The command now proves mutant 3 (the
+alternate start never reset) equivalent, and mutant 30 takes its place.
+Mutant 30 drops the claim's term from context 2's clear of the alternate,
+which the alternate-bin proof shows can change no output (checks note,
+Alternate bins).
+
 The other survivors are still open:
 
 - Mutant 103 (rtl/sample_in.sv:83, word_valid inverted as the load

@@ -31,12 +31,15 @@ module alternate_invariant (
   scheduler u_scheduler (.*);
 
   // A claim takes only a free context, so the alternate that a claim clears
-  // is already clear unless the release of the same cycle clears it too.
+  // is already clear unless the release of the same cycle clears it too. An
+  // alternate is kept only while no context is free, so no claim comes with
+  // one, and the claim's clear decides nothing.
   always_comb begin
     if (rst_n) begin
       for (int i = 0; i < 8; i++) begin
         assert (!ctx_alternate[i] || ctx_valid[i]);
         assert (!(u_scheduler.claimed[i] && !ctx_release[i] && ctx_alternate[i]));
+        assert (!(u_scheduler.claimed[i] && u_scheduler.alternate[i]));
       end
     end
   end
