@@ -11,7 +11,7 @@ after release 2.0 and is fixed in release 3.0, another new layout. R24
 came after release 3.0 and is fixed in release 4.0, except for two listed
 misses. R25 came after release 4.0 and is fixed in release 4.1, except
 for frames detected only in their tones' bins, and R26 came after release
-4.1 and is fixed in release 4.2. R21 came after release 1.1, and the plan for release 1.2 was read once more for
+4.1 and is fixed in release 4.3. R21 came after release 1.1, and the plan for release 1.2 was read once more for
 cases that fail as written (S1 to S5). Every
 finding below changed the plan. The last column
 names the test or run that shows the fix; a finding marked open still
@@ -340,16 +340,15 @@ needs that run.
        halo, so any diode stood 40 um or more from its pin, and the SRAM's
        own Metal2 takes up to 41% of an input's ratio (its LEF's partial
        metal area over gate area, 81.5 at the 2P macro's A_ADDR[7]).
-     - Release 4.2. Every SRAM input has a diode beside its pin, in rows
-       that reach into the halo on the pin edge, 2 um from the macro, and
+     - Release 4.3. Every SRAM input has a diode beside its pin, in rows
+       that reach into the halo on the pin edge, 3 um from the macro, which
+       leaves the kit's 1.8 um of PWell (NW.b1) to the macro's NWell, and
        held there by an exclusive region, and every gate that an SRAM
        output drives has one at its side. Each post-route repair round
        puts a pin diode that a new buffer took away back on its pin's net.
-       Open: release 4.2's rows stood 2 um from the macros, and its DRC
-       fails NW.b1 at 207 places beside the ring banks; commit 19f3237
-       moves them to 3 um, and no layout of it has been built.
-     - The stricter antenna run on release 4.2's GDS (``make
-       antenna-strict``).
+     - The stricter antenna run on release 4.3's final GDS (``make
+       antenna-strict``, no gate over 220, two at 200.6 on a scan flop of
+       the frame queue) and that layout's sign-off drc.
    * - R25
      - high
      - T-mode frames were still lost, and frames queued up to 9 kHz off.

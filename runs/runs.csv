@@ -34,3 +34,5 @@ clean-9f1e316,2026-12-26,f1af6cd,signoff,0.133,0.000,0.049,0,0,864211,46186,"rel
 eco-31a95d2,2026-12-26,31a95d2,final,0.133,0.000,0.049,0,,864215,,"release 4.1: third ECO round and later stages of 31a95d2 on a copy of clean-9f1e316 build (nor2b_1 to nor2b_2 on the A_MEN driver): signoff electrical alone still fails, A_MEN 0.5962 ns against 0.5952 at slow; 75a7eb6 gave the same round"
 clean-83dabea,2026-12-27,83dabea,signoff,0.122,0.000,0.050,0,0,864505,,"release 4.2: pin-edge rows and a diode beside each SRAM input and gate on an SRAM output (2,254 diodes); flow in a work tree of ba0c297 flow inputs from 07:20, third ECO round and later stages run again at 83dabea after its slew fallback crashed; stricter antenna run 2 gates over 200 (200.5) and 0 over 220; make signoff THREADS=12 from 09:43: electrical failed 33 of 37 (ring0 A_DOUT[41] 68.51 fF and queue0 B_DOUT[7] 67.63 fF against 64), drc failed NW.b1 at 207 places beside the ring banks' pin rows (2.10 um from the macro), lvs 24 of 24, slack 78 of 78, 24 checks passed by 11:57 with gatesim and mutants still running"
 eco3-609c0b1,2026-12-27,609c0b1,final,0.122,0.000,0.050,0,0,864534,,"release 4.2 layout: third ECO round and later stages of 609c0b1 on a copy of clean-83dabea build (A_MEN and two SRAM read-data pins buffered; 2,256 diodes); stricter antenna run 2 gates over 200 (200.5) and 0 over 220; signoff --only lock,logic,layout,decks,timing,levels,goals,record from 10:32: electrical 37 of 37, slack 78 of 78, lvs 24 of 24, routing open on its tool row, drc, ir and rtl still running at 11:57; utilization 55.4%"
+clean-1814,2026-12-27,78b6d6f,eco,-0.090,-0.775,-0.087,0,0,,,"core edge 1,814 um: stopped in its first post-route round, since the scan stage read 48.9% (772,394 um2), under the floorplan check band; global route -1.055 ns after repair"
+clean-82c45f4,2026-12-27,82c45f4,signoff,0.103,0.000,0.050,0,0,863923,,"release 4.3: core edge 1,808 um (die 2,508 um), pin-edge rows 3 um from the macros, claims run in two parts; flow from synthesis at 12 threads 15:01 to 16:22; utilization 52.4% final and 49.1% at scan; stricter antenna run 2 gates over 200 (200.6) and 0 over 220; signoff -j 12 --record at d46521a from 16:30 to 18:31: SIGNOFF OPEN, 28 passed, open mutants and routing (tool rows), drc 3 of 3, lvs 23 of 23, gatesim 24 of 24, electrical 37 of 37, slack 78 of 78"
