@@ -136,7 +136,7 @@ pos  pin    pad cell           dir     bond pad (um)  functional         scan sh
 Scan
 ----
 
-Every flop except the TAP's is on one of eight chains, 5,941 flops in all.
+Every flop except the TAP's is on one of eight chains, 6,154 flops in all.
 In test mode the core reset synchronizer is bypassed, so rst_n acts directly
 on every flop, and spi_cs_n resets nothing. The clock gates take scan_en as
 their test enable, so they are open through shift and follow their own
@@ -178,10 +178,10 @@ status         valid from 20 ns after the rising edge to the next rising
 We drive sample_data at 5 ns and strobe status at 35 ns. The sign-off times
 the shift mode with these budgets at every corner.
 
-The longest chain has 743 flops, so a load with its unload takes 743 shift
-cycles (29.7 us at 25 MHz). Status shows the last flop of each chain before
+The longest chain has 770 flops, so a load with its unload takes 770 shift
+cycles (30.8 us at 25 MHz). Status shows the last flop of each chain before
 the first shift edge, so the first unloaded bit is strobed ahead of the
-first rising edge and the last one after edge 742 of a 743-flop chain.
+first rising edge and the last one after edge 769 of a 770-flop chain.
 Shorter chains are padded at the head of the load.
 
 Capture
@@ -217,17 +217,17 @@ Chains
 =====  ==============  ==========  =====  ==============  ========================
 chain  scan in         scan out    flops  clocks          lockup latch
 =====  ==============  ==========  =====  ==============  ========================
-0      sample_data[0]  status[0]   742    clk
-1      sample_data[1]  status[1]   743    clk
-2      sample_data[2]  status[2]   742    clk
-3      sample_data[3]  status[3]   743    clk
-4      sample_data[4]  status[4]   743    clk, spi_sclk   scan_lockup_4, after 709
-5      sample_data[5]  status[5]   742    clk
-6      sample_data[6]  status[6]   743    clk
-7      sample_data[7]  status[7]   743    clk
+0      sample_data[0]  status[0]   769    clk
+1      sample_data[1]  status[1]   769    clk
+2      sample_data[2]  status[2]   769    clk
+3      sample_data[3]  status[3]   770    clk
+4      sample_data[4]  status[4]   769    clk, spi_sclk   scan_lockup_4, after 735
+5      sample_data[5]  status[5]   769    clk
+6      sample_data[6]  status[6]   769    clk
+7      sample_data[7]  status[7]   770    clk
 =====  ==============  ==========  =====  ==============  ========================
 
-The chains are within 0.08% of their mean length of 742.6 flops and are
+The chains are within 0.10% of their mean length of 769.2 flops and are
 ordered by placement. doc/scan_chains.txt gives the order of every flop,
 position 1 being the one next to the scan input, with its clock, its clock
 gate and its instance name. It is written by scripts/chain_order.py from the
@@ -386,19 +386,18 @@ order file.
 Results
 ~~~~~~~
 
-The figures in these notes come from the final database of the main
-branch's flow run that finished at 19:45 UTC on 22 December 2026 (placed,
-stitched and routed from f374004, then repaired and finished by the ECO and
-finish stages that main held at 19:23), and from the netlist that
-flow/makalu/netlist.tcl wrote from that 8_final.odb. Later changes to the
-RTL have not been through these runs.
+The figures in these notes come from the final database of run
+clean-82c45f4 (release 4.3) and from the netlist that flow/makalu/netlist.tcl
+wrote from it, in ``make final-checks``. bist-sim-bad was last run on an
+earlier layout of the same scan and BIST logic, the flow run that finished
+at 19:45 UTC on 22 December 2026.
 
 =============================================  ==========================================================
 run                                            result
 =============================================  ==========================================================
-scripts/chain_order.py on 8_final.odb          8 chains of 700 to 701 flops, 5,601 in all, 1 lockup
-                                               latch; equal to the order of 5_scan.odb
-scripts/scan_shift.py on 8_final.v             8 of 8 chains shift with their listed length, 1,502
+scripts/chain_order.py on 8_final.odb          8 chains of 769 and 770 flops, 6,154 in all, 1 lockup
+                                               latch
+scripts/scan_shift.py on 8_final.v             8 of 8 chains shift with their listed length, 1,640
                                                cycles
 bist-sim, good                                 BIST_STATUS 0x1405_0000_0000_0000_0001, 5,125 cycles
 bist-sim, trst_n in the march                  the same
@@ -406,11 +405,11 @@ bist-sim, rst_n in the march                   all zeros
 bist-sim, history word 300 bit 17 at 1         history flag only, first failing address 300
 bist-sim, context word 41 bit 50 at 0          context flag only, first failing address 41
 bist-sim, queue1 word 450 bit 9 at 0           queue1 flag only, first failing address 450
-bist-sim-bad                                   fails on ring1 address bit 8 tied low (ring1 at 256),
+bist-sim-bad (22 December run)                 fails on ring1 address bit 8 tied low (ring1 at 256),
                                                on the blind context compare (no flag), on a step 1
                                                of 5 tck and on a missing netlist
-signoff rebuilt, doc/scan_chains.txt           pass; fails on a copy written from 5_scan.odb, whose
-                                               first line names that database
+signoff rebuilt, doc/scan_chains.txt           pass in release 4.3's sign-off; in the 22 December run it
+                                               failed on a copy written from 5_scan.odb
 =============================================  ==========================================================
 
 No scan pattern set has been generated or simulated, and capture has not
