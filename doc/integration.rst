@@ -122,32 +122,33 @@ Every core VDD and VSS pad must be bonded. The grid was judged for drop and
 current density with all six pairs feeding it, and a missing pair moves the
 current to its neighbours.
 
-Power at full load, from the sign-off power and ir checks of release 4.0's
-run (run fill-ee4b570 in runs/runs.csv):
+Power at full load, from the sign-off power and ir checks of release 4.3's
+run (run clean-82c45f4 in runs/runs.csv):
 
 ================================================  ===========  ========================================
 condition                                         figure       source
 ================================================  ===========  ========================================
-workload bench, typical corner, functional mode   57.83 mW     sign-off power check, over the bench's
+workload bench, typical corner, functional mode   57.50 mW     sign-off power check, over the bench's
 at 115 MHz, full-load phase (all eight                         full-load window (5.616 to 6.926 ms of
 contexts busy)                                                 the run)
-1.25 times full load, for the grid                72.3 mW      derived from the first line
-core current, all on VDD at 1.2 V                 48.2 mA      derived, 8.0 mA a VDD pad
-core current at 1.25 times                        60.2 mA      derived, 10.0 mA a VDD pad
-static drop at full load                          VDD 0.69%,   sign-off ir check (limit 1.6%, the
-                                                  VSS 0.82%    specification's 2% at 1.25 times full
+1.25 times full load, for the grid                71.9 mW      derived from the first line
+core current, all on VDD at 1.2 V                 47.9 mA      derived, 8.0 mA a VDD pad
+core current at 1.25 times                        59.9 mA      derived, 10.0 mA a VDD pad
+static drop at full load                          VDD 0.63%,   sign-off ir check (limit 1.6%, the
+                                                  VSS 0.72%    specification's 2% at 1.25 times full
                                                                load)
-static drop at 1.25 times full load               VDD 0.86%,   derived: the static drop scales with
-                                                  VSS 1.02%    the current
-supply current density at 1.25 times              36.7% of     our current-density check (TopVia1 on
-                                                  DC limit     VSS; VDD 23.8% on Metal1; limit 70%)
+static drop at 1.25 times full load               VDD 0.79%,   derived: the static drop scales with
+                                                  VSS 0.90%    the current
+supply current density at 1.25 times              52.6% of     our current-density check (TopVia1 on
+                                                  DC limit     VSS; VDD 24.7% on Metal1; limit 70%)
 ================================================  ===========  ========================================
 
 The power figure is the sign-off total for the final netlist with its
 parasitics, over the part of the workload bench in which all eight
 contexts are busy (the bench prints the fewest busy contexts over that
-window, 8). The check reports no split between VDD and IOVDD or between
-clock tree and registers, so the currents take the whole figure on VDD and
+window, 8). The check splits the total by group (clock tree 27.33 mW,
+registers 22.68 mW, macros 4.07 mW, logic 3.39 mW, pads 0.04 mW) but not
+by supply, so the currents take the whole figure on VDD and
 are an upper bound for that net at that load. Power at lighter traffic, at the
 slow and fast corners, in scan shift and during a march test has not been
 measured.
