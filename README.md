@@ -43,7 +43,9 @@ and fill, lvs 23 of 23, slack 78 of 78, electrical 37 of 37, gatesim 24 of
 24 (the claims run's two parts took 57 to 65 minutes each on the final
 netlist), goals 5 of 5 (utilization 52.39%), and bench, coverage, equiv,
 rtl, power, ir and the rest passed. record wrote runs/signoff.csv and was
-not compared in that run.
+not compared in that run. The commits after d46521a change our own checks,
+the mutants row's reason in signoff/pending and documents, and no flow
+input.
 
 Our final checks (`make final-checks`, at e1856c2 after the sign-off) all
 passed: the floorplan check 10 of 10, scan shift through all 8 chains,
