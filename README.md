@@ -151,7 +151,7 @@ release 4.0's (runs clean-942e16f and fill-ee4b570).
 | antennas, stricter run of the kit's deck (`make antenna-strict`) | ratio 220 may stand | 4.3: 200.6 worst, 0 gates over 220 (2 over 200, one scan flop's inputs); 4.1: 238.1, 4 over 220 | met |
 | mutants | 85% of all, 70% in control | 4.3: 25 of 30 (83.3%; 86.2% of the 29 that can differ), 14 of 20 (70%) in control | all: open on a tool row; control: met |
 | coverage | 90% of lines and branches | 4.3: 98.6% of lines, 97.3% of branches | met |
-| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 4.2: 5,438 s (91 minutes, on a clean clone of a work-tree commit whose files that CI reaches equal 609c0b1's, with 4 flow and 4 bench threads beside the layout run); 4.1: 6,427 s | passed, over the aim |
+| CI (`.ci/run`, empty HOME) | 20 minutes aimed, 180 limit | 4.3: 2,633 s (44 minutes) on a clean clone of 704c7ad, beside no other run; the later commits change documents only; 4.2: 5,438 s | passed, over the aim |
 
 ## What is closed and what is open
 
@@ -221,8 +221,8 @@ Weaknesses found and not fixed, outside the pending list:
 - The bench's runs take 448 s together on the RTL against the 40 s that
   sign-off asks for to keep gatesim and mutants short. On the final netlist
   each part of the claims run takes about an hour, so gatesim needs
-  patience 10, and CI (`.ci/run`) takes 68 to 91 minutes, over its
-  20-minute aim.
+  patience 10, and CI (`.ci/run`) took 44 minutes on release 4.3's
+  files, over its 20-minute aim.
 - A merge window of 34 ticks in place of 40 passes every run, and a
   detection in the cycle in which a tick ends is checked only by the claim
   model (doc/testplan.rst, Not covered).
